@@ -1,0 +1,482 @@
+# -----------------------------------------------------------------------------
+# fdic_model.py
+# Bit-exact reference model of the canceller datapath
+# -----------------------------------------------------------------------------
+import math
+from dataclasses import dataclass, field
+
+import numpy as np
+
+POINTS = 256
+HALF = 128
+STAGES = 4
+USERS = 4
+ANTENNAS = 4
+ACC_BITS = 36
+SET_WORDS = 768
+IFFT_IN_EXP = 2
+
+
+# -----------------------------------------------------------------------------
+# Numeric helpers
+# -----------------------------------------------------------------------------
+def saturate(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return np.clip(np.asarray(value, dtype=np.int64), low, high)
+
+
+def sat16(value):
+    return saturate(value, 16)
+
+
+def sat12(value):
+    return saturate(value, 12)
+
+
+def count_clipped(value, bits):
+    value = np.asarray(value, dtype=np.int64)
+    return int(np.count_nonzero((value < -(1 << (bits - 1))) | (value >= (1 << (bits - 1)))))
+
+
+def mag(value):
+    # v[15] ? ~v[14:0] : v[14:0], which is -v - 1 for a negative 16-bit v
+    value = np.asarray(value, dtype=np.int64)
+    return np.where(value < 0, ~value, value) & 0x7FFF
+
+
+def block_peak(real, imag):
+    return int(np.bitwise_or.reduce(mag(real))) | int(np.bitwise_or.reduce(mag(imag)))
+
+
+def shift_from_peak(peak):
+    if peak & 0x6000:
+        return 2
+    if peak & 0x1000:
+        return 1
+    return 0
+
+
+def digitrev(index):
+    return (((index & 3) << 6) | (((index >> 2) & 3) << 4)
+            | (((index >> 4) & 3) << 2) | ((index >> 6) & 3))
+
+
+DIGITREV = np.array([digitrev(k) for k in range(POINTS)], dtype=np.int64)
+
+
+def to_signed(value, bits):
+    value = int(value) & ((1 << bits) - 1)
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+# -----------------------------------------------------------------------------
+# Word packing
+# -----------------------------------------------------------------------------
+def pack_complex(real, imag, bits):
+    mask = (1 << bits) - 1
+    return ((int(real) & mask) << bits) | (int(imag) & mask)
+
+
+def unpack_complex(word, bits):
+    return to_signed(word >> bits, bits), to_signed(word, bits)
+
+
+def pack_sample(real, imag):
+    return pack_complex(real, imag, 12)
+
+
+def unpack_sample(word):
+    return unpack_complex(word, 12)
+
+
+def pack_spectrum_word(even, odd):
+    return (pack_sample(*odd) << 24) | pack_sample(*even)
+
+
+def unpack_spectrum_word(word):
+    return unpack_sample(word & 0xFFFFFF), unpack_sample(word >> 24)
+
+
+def spectrum_from_words(words):
+    """128 pair words of one user to (real, imag) arrays over bins 0..255."""
+    real = np.zeros(POINTS, dtype=np.int64)
+    imag = np.zeros(POINTS, dtype=np.int64)
+    for pair, word in enumerate(words):
+        for lane, (i, q) in enumerate(unpack_spectrum_word(word)):
+            real[2 * pair + lane] = i
+            imag[2 * pair + lane] = q
+    return real, imag
+
+
+def read_hex(path):
+    """Values of a case file, skipping its comment lines."""
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+
+
+def words_from_spectrum(real, imag):
+    return [pack_spectrum_word((real[2 * p], imag[2 * p]), (real[2 * p + 1], imag[2 * p + 1]))
+            for p in range(HALF)]
+
+
+# -----------------------------------------------------------------------------
+# Twiddle ROM
+# -----------------------------------------------------------------------------
+TWIDDLE_COS = np.array([math.floor(16384 * math.cos(2 * math.pi * m / POINTS) + 0.5)
+                        for m in range(64)], dtype=np.int64)
+TWIDDLE_SIN = np.array([math.floor(16384 * math.sin(2 * math.pi * m / POINTS) + 0.5)
+                        for m in range(64)], dtype=np.int64)
+
+
+# -----------------------------------------------------------------------------
+# FFT engine
+# -----------------------------------------------------------------------------
+def _stage_indices(stage):
+    span = 64 >> (2 * stage)
+    groups = POINTS // (4 * span)
+    base = np.repeat(np.arange(groups) * 4 * span, span)
+    offset = np.tile(np.arange(span), groups)
+    return offset, [base + offset + q * span for q in range(4)]
+
+
+def fft_engine(real, imag, in_peak, in_exp, inverse=False, stats=None):
+    """Runs the in-place engine on a 256-word memory image.
+
+    Returns (real, imag, exponent); bin or sample k sits at address digitrev(k).
+    """
+    real = np.array(real, dtype=np.int64)
+    imag = np.array(imag, dtype=np.int64)
+    peak = int(in_peak)
+    exponent = int(in_exp)
+    shifts = []
+
+    for stage in range(STAGES):
+        shift = shift_from_peak(peak)
+        shifts.append(shift)
+        exponent += shift
+        n, index = _stage_indices(stage)
+        ar = [real[i] for i in index]
+        ai = [imag[i] for i in index]
+
+        # butterfly, exact
+        sum02r, sum02i = ar[0] + ar[2], ai[0] + ai[2]
+        dif02r, dif02i = ar[0] - ar[2], ai[0] - ai[2]
+        sum13r, sum13i = ar[1] + ar[3], ai[1] + ai[3]
+        dif13r, dif13i = ar[1] - ar[3], ai[1] - ai[3]
+        yr = [sum02r + sum13r, None, sum02r - sum13r, None]
+        yi = [sum02i + sum13i, None, sum02i - sum13i, None]
+        # j*(a1 - a3) = -dif13i + j*dif13r
+        if inverse:
+            yr[1], yi[1] = dif02r - dif13i, dif02i + dif13r
+            yr[3], yi[3] = dif02r + dif13i, dif02i - dif13r
+        else:
+            yr[1], yi[1] = dif02r + dif13i, dif02i - dif13r
+            yr[3], yi[3] = dif02r - dif13i, dif02i + dif13r
+
+        # twiddle, quadrant and rounding
+        for q in range(4):
+            angle = n * q * (4 ** stage)
+            cos = TWIDDLE_COS[angle % 64]
+            sin = TWIDDLE_SIN[angle % 64]
+            quadrant = angle // 64
+            if inverse:
+                tr = yr[q] * cos - yi[q] * sin
+                ti = yi[q] * cos + yr[q] * sin
+                rot_r, rot_i = -ti, tr
+            else:
+                tr = yr[q] * cos + yi[q] * sin
+                ti = yi[q] * cos - yr[q] * sin
+                rot_r, rot_i = ti, -tr
+            tr, ti = (np.where(quadrant == 1, rot_r, np.where(quadrant == 2, -tr, tr)),
+                      np.where(quadrant == 1, rot_i, np.where(quadrant == 2, -ti, ti)))
+            rounded_r = (tr + (1 << (13 + shift))) >> (14 + shift)
+            rounded_i = (ti + (1 << (13 + shift))) >> (14 + shift)
+            if stats is not None:
+                key = "ifft_sat" if inverse else "fft_sat"
+                stats[key] = stats.get(key, 0) + count_clipped(rounded_r, 16) + count_clipped(rounded_i, 16)
+            real[index[q]] = sat16(rounded_r)
+            imag[index[q]] = sat16(rounded_i)
+
+        peak = block_peak(real, imag)
+
+    return real, imag, exponent
+
+
+def natural_order(real, imag):
+    return real[DIGITREV], imag[DIGITREV]
+
+
+# -----------------------------------------------------------------------------
+# Framer
+# -----------------------------------------------------------------------------
+@dataclass
+class Window:
+    frame_ok: bool
+    real: np.ndarray
+    imag: np.ndarray
+    in_peak: int
+
+
+class Framer:
+    """Sample memory of one partition, two halves of 128 words."""
+
+    def __init__(self):
+        self.real = np.zeros(POINTS, dtype=np.int64)
+        self.imag = np.zeros(POINTS, dtype=np.int64)
+        self.half = 0
+        self.count = 0
+        self.previous_count = 0
+        self.peaks = [0, 0]
+
+    def address(self):
+        return self.half * HALF + self.count
+
+    def sample(self, real, imag):
+        # A sample past the 128th is dropped but still counted, so that frame is not ok.
+        if self.count < HALF:
+            address = self.address()
+            self.real[address] = real
+            self.imag[address] = imag
+            self.peaks[self.half] |= int(mag(real * 16)) | int(mag(imag * 16))
+        self.count += 1
+
+    def strobe(self):
+        """Frame strobe: returns the window of (older frame, ending frame)."""
+        ending = self.count
+        frame_ok = ending == HALF and self.previous_count == HALF
+        old_half = self.half ^ 1
+        order = np.array([((old_half ^ (i >> 7)) << 7) | (i & 0x7F) for i in range(POINTS)])
+        window = Window(frame_ok=frame_ok,
+                        real=self.real[order] * 16,
+                        imag=self.imag[order] * 16,
+                        in_peak=self.peaks[0] | self.peaks[1])
+
+        # Realign: the next frame starts at address 0 of the other half, whose
+        # peak is cleared now even if no sample arrives in that frame.
+        self.previous_count = ending
+        self.count = 0
+        self.half = old_half
+        self.peaks[self.half] = 0
+        return window
+
+
+# -----------------------------------------------------------------------------
+# Coefficient sets
+# -----------------------------------------------------------------------------
+@dataclass
+class CoefficientSet:
+    """C[u][k] and W[k] of one antenna, 16-bit components, 1.0 = 2^14."""
+    coef_real: np.ndarray
+    coef_imag: np.ndarray
+    weight_real: np.ndarray
+    weight_imag: np.ndarray
+
+    def words(self):
+        words = []
+        for address in range(512):
+            bin_index, pair = address >> 1, address & 1
+            even, odd = 2 * pair, 2 * pair + 1
+            low = pack_complex(self.coef_real[even, bin_index], self.coef_imag[even, bin_index], 16)
+            high = pack_complex(self.coef_real[odd, bin_index], self.coef_imag[odd, bin_index], 16)
+            words.append((high << 32) | low)
+        for bin_index in range(POINTS):
+            words.append(pack_complex(self.weight_real[bin_index], self.weight_imag[bin_index], 16))
+        return words
+
+    @classmethod
+    def from_words(cls, words):
+        assert len(words) == SET_WORDS
+        coef_real = np.zeros((USERS, POINTS), dtype=np.int64)
+        coef_imag = np.zeros((USERS, POINTS), dtype=np.int64)
+        for address in range(512):
+            bin_index, pair = address >> 1, address & 1
+            for half in range(2):
+                i, q = unpack_complex(words[address] >> (32 * half), 16)
+                coef_real[2 * pair + half, bin_index] = i
+                coef_imag[2 * pair + half, bin_index] = q
+        weight = [unpack_complex(w & 0xFFFFFFFF, 16) for w in words[512:]]
+        return cls(coef_real, coef_imag,
+                   np.array([w[0] for w in weight], dtype=np.int64),
+                   np.array([w[1] for w in weight], dtype=np.int64))
+
+
+# -----------------------------------------------------------------------------
+# MAC lanes
+# -----------------------------------------------------------------------------
+def mac(y_real, y_imag, exponent, coefficients, x_real, x_imag, stats=None):
+    """Z[k] of one partition from its transform memory image.
+
+    x_real, x_imag have shape (USERS, 256) and hold zeros for users that take no part.
+    """
+    assert 0 <= exponent <= 8
+    yr, yi = natural_order(y_real, y_imag)
+    wr, wi = coefficients.weight_real, coefficients.weight_imag
+    acc_r = (wr * yr - wi * yi) >> (8 - exponent)
+    acc_i = (wr * yi + wi * yr) >> (8 - exponent)
+    for user in range(USERS):
+        cr, ci = coefficients.coef_real[user], coefficients.coef_imag[user]
+        acc_r = acc_r - (cr * x_real[user] - ci * x_imag[user])
+        acc_i = acc_i - (cr * x_imag[user] + ci * x_real[user])
+    assert count_clipped(acc_r, ACC_BITS) == 0 and count_clipped(acc_i, ACC_BITS) == 0
+
+    z_r = (acc_r + (1 << 11)) >> 12
+    z_i = (acc_i + (1 << 11)) >> 12
+    if stats is not None:
+        stats["z_sat"] = stats.get("z_sat", 0) + count_clipped(z_r, 16) + count_clipped(z_i, 16)
+    return sat16(z_r), sat16(z_i)
+
+
+# -----------------------------------------------------------------------------
+# Sum, inverse FFT and output
+# -----------------------------------------------------------------------------
+def sum_partitions(z_list):
+    s_r = np.zeros(POINTS, dtype=np.int64)
+    s_i = np.zeros(POINTS, dtype=np.int64)
+    for z_r, z_i in z_list:
+        s_r = s_r + z_r
+        s_i = s_i + z_i
+    return s_r >> 2, s_i >> 2
+
+
+def inverse_and_output(s_real, s_imag, stats=None):
+    """Returns the 128 output samples (real, imag) and the IFFT exponent."""
+    peak = block_peak(s_real, s_imag)
+    real, imag, exponent = fft_engine(s_real, s_imag, peak, IFFT_IN_EXP, inverse=True, stats=stats)
+    v_r = real[DIGITREV[HALF:]]
+    v_i = imag[DIGITREV[HALF:]]
+    shift = exponent - 8
+    if shift >= 0:
+        o_r, o_i = v_r << shift, v_i << shift
+    else:
+        o_r = (v_r + (1 << (-shift - 1))) >> -shift
+        o_i = (v_i + (1 << (-shift - 1))) >> -shift
+    if stats is not None:
+        stats["out_sat"] = stats.get("out_sat", 0) + count_clipped(o_r, 12) + count_clipped(o_i, 12)
+    return sat12(o_r), sat12(o_i), exponent
+
+
+# -----------------------------------------------------------------------------
+# Partition and block level
+# -----------------------------------------------------------------------------
+class Partition:
+    def __init__(self):
+        self.framer = Framer()
+        self.coefficients = None
+        self.y_real = None
+        self.y_imag = None
+        self.exponent = 0
+        self.frame_ok = False
+        self.fft_stats = {}
+
+    def frame(self):
+        window = self.framer.strobe()
+        self.frame_ok = window.frame_ok
+        self.fft_stats = {}
+        self.y_real, self.y_imag, self.exponent = fft_engine(
+            window.real, window.imag, window.in_peak, 0, stats=self.fft_stats)
+
+    @property
+    def coef_ok(self):
+        return self.coefficients is not None
+
+
+@dataclass
+class BlockResult:
+    out_real: np.ndarray
+    out_imag: np.ndarray
+    summed: int
+    users: int
+    zero_block: bool
+    fft_exponents: list = field(default_factory=list)
+    ifft_exponent: int = 0
+    stats: dict = field(default_factory=dict)
+
+    def record(self):
+        return (int(self.zero_block) << 12) | (self.summed << 8) | (self.users << 4)
+
+
+class Canceller:
+    """Block-level behaviour of the top and its four partitions.
+
+    Call restart() once at enable, then per frame: sample() for every delivered
+    sample, set_coefficients() for set changes that land before the MAC, and
+    block() at the frame strobe.
+    """
+
+    def __init__(self):
+        self.partitions = [Partition() for _ in range(ANTENNAS)]
+
+    def restart(self):
+        for partition in self.partitions:
+            partition.frame()
+
+    def sample(self, antenna, real, imag):
+        self.partitions[antenna].framer.sample(real, imag)
+
+    def set_coefficients(self, antenna, coefficients):
+        """A complete set, or None while a set for that antenna is incomplete."""
+        self.partitions[antenna].coefficients = coefficients
+
+    def block(self, spectra, drop_sums=False):
+        """spectra: per user, (real, imag) over 256 bins, or None if the user takes no part."""
+        for partition in self.partitions:
+            partition.frame()
+
+        users = 0
+        x_real = np.zeros((USERS, POINTS), dtype=np.int64)
+        x_imag = np.zeros((USERS, POINTS), dtype=np.int64)
+        for user, spectrum in enumerate(spectra):
+            if spectrum is not None:
+                users |= 1 << user
+                x_real[user], x_imag[user] = spectrum
+
+        # saturation counts cover only the partitions that are summed
+        stats = {}
+        summed = 0
+        z_list = []
+        for antenna, partition in enumerate(self.partitions):
+            if not (partition.frame_ok and partition.coef_ok):
+                continue
+            summed |= 1 << antenna
+            for key, count in partition.fft_stats.items():
+                stats[key] = stats.get(key, 0) + count
+            z_list.append(mac(partition.y_real, partition.y_imag, partition.exponent,
+                              partition.coefficients, x_real, x_imag, stats))
+
+        exponents = [p.exponent for p in self.partitions]
+        if drop_sums:
+            zeros = np.zeros(HALF, dtype=np.int64)
+            return BlockResult(zeros, zeros.copy(), summed, users, True, exponents, 0, stats)
+        s_r, s_i = sum_partitions(z_list)
+        out_r, out_i, ifft_exponent = inverse_and_output(s_r, s_i, stats)
+        return BlockResult(out_r, out_i, summed, users, False, exponents, ifft_exponent, stats)
+
+
+def run_stream(samples_real, samples_imag, valid, spectra, set_schedule, users_taken,
+               dropped_blocks=()):
+    """Runs a whole case and returns one BlockResult per frame.
+
+    samples_*: (ANTENNAS, frames*128) ints; valid: same shape, bool.
+    spectra[b][u]: (real, imag) of user u's block b.
+    set_schedule[b]: {antenna: CoefficientSet or None} taking effect before MAC b
+    (block 0 holds the initial sets).
+    users_taken[b]: mask of users holding a complete block at MAC b.
+    """
+    frames = samples_real.shape[1] // HALF
+    canceller = Canceller()
+    canceller.restart()
+    results = []
+    for block in range(frames):
+        for offset in range(HALF):
+            position = block * HALF + offset
+            for antenna in range(ANTENNAS):
+                if valid[antenna, position]:
+                    canceller.sample(antenna, int(samples_real[antenna, position]),
+                                     int(samples_imag[antenna, position]))
+        for antenna, coefficients in set_schedule.get(block, {}).items():
+            canceller.set_coefficients(antenna, coefficients)
+        block_spectra = [spectra[block][u] if users_taken[block] >> u & 1 else None
+                         for u in range(USERS)]
+        results.append(canceller.block(block_spectra, block in dropped_blocks))
+    return results
