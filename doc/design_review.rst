@@ -1,0 +1,197 @@
+.. ============================================================================
+.. design_review.rst
+.. Findings of the architecture reviews and their fixes
+.. ============================================================================
+
+=============================
+Moosilauke-FDIC Design Review
+=============================
+
+The architecture plan was reviewed twice before the RTL was written, the
+second time as amended after the first. Each review worked concrete cases
+through the plan and reported only faults it could show. Every fix taken is
+part of Moosilauke-FDIC Specification. The failing cases are stated against
+the plan as it stood when it was reviewed, so some of their figures (a hold
+to phase 450, a latency of 2,420 cycles) differ from the specification.
+
+The covering runs are the testbench runs of Moosilauke-FDIC Specification,
+section 18. Every run prints its largest block latency, and the latency limit
+applies to the largest figure over all runs.
+
+
+1 First review
+==============
+
+The findings of the first review are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The MAC waited for the FFT (phase 1,100), so spectra complete at
+       phase t below 370 gave a latency of 2,870 - t, over the limit. Spectra
+       were paired with blocks by arrival order, so one skipped block or a
+       core reset in mid-block shifted the pairing for good.
+     - high
+     - First fixed by binding words to blocks by time and holding the
+       completing word until phase 450. That rule was replaced by per-user
+       slots and the pair-127 hold to phase 540 (SR-1, SR-6).
+     - latency, users and core_reset runs
+   * - DR-2
+     - The scheduler waited for all four partitions, so an antenna whose
+       valid stopped halted the sector, and a gap of 67 samples pushed one
+       partition past every deadline.
+     - medium
+     - One frame strobe for all partitions and no wait past the deadline
+       (phase 1,260). A partition without a full window is left out and
+       recorded, with the window rule tightened by SR-3.
+     - antenna run
+   * - DR-3
+     - With ``out_ready`` low for more than about 1,780 cycles, a block
+       needed the IFFT memory whose block was still being sent, so either
+       the unsent samples were overwritten or the partitions' deadline was
+       missed.
+     - medium
+     - An IFFT memory is reused only after its block is sent. The new
+       block's sums are dropped and counted, and zeros are sent in their
+       place (SR-5).
+     - backpressure run
+   * - DR-4
+     - The mean interval between output blocks includes the change of
+       latency over the run. With the MAC start moving from phase 1,100 to
+       1,260 over ten blocks, it read 1,937.8 cycles with no block lost.
+     - medium
+     - The sustained run sends the spectra at a fixed frame offset with
+       ``out_ready`` high, prints ``block_cycles`` as the mean interval and
+       fails if any block is dropped.
+     - workload run (``block_cycles`` at most 1,920)
+   * - DR-5
+     - A set started at phase 800 had written C for bins 0 to 149 when the
+       MAC started at 1,100, so the block used new C with old W. About 40 %
+       of randomly timed updates were cut this way.
+     - medium
+     - First fixed by admitting a set only when it could land before the next
+       possible MAC. Because the source may pause, that was replaced by
+       leaving a partition out while its set is incomplete (SR-4).
+     - coef run
+   * - DR-6
+     - Flat skew had no budget. 5 % OCV on 4 ns of unshared insertion, with
+       the tap spread and the gated branches, gave 0.77 to 0.83 ns against
+       0.7 ns.
+     - medium
+     - A skew budget of 0.3 ns for OCV on at most 3.0 ns of unshared
+       insertion, 0.1 ns of tap spread, 0.2 ns inside a partition and 0.1 ns
+       for the top branch.
+     - clock report and tap report of the first full layout pass, not yet
+       run
+   * - DR-7
+     - With the cell ceiling at twice each estimate, a 30,000-cell partition
+       passed the size check at 70 % utilization. The latency goal read the
+       workload run alone, so a run with early spectra could exceed 2,500
+       cycles and pass.
+     - medium
+     - The latency limit reads the largest figure over all runs. The cell
+       ceiling stays at twice the estimate, because synthesis settings alone
+       move the count by half, and the size is held by the 53 % starting
+       utilization over the core and by the first synthesis count.
+     - every run (block latency), the floorplan check in CI
+   * - DR-8
+     - 747,000 um² over a 1,500 x 940 um outline is 53.0 %, but over a core
+       with a 10 um margin it is 54.9 %.
+     - low
+     - A core of 1,500 x 940 um inside an outline of 1,520 x 960 um, and a
+       die of 3,100 x 2,480 um.
+     - the floorplan check in CI
+   * - DR-9
+     - ``clk`` is the 347th of 368 pins (pin 346 counted from 0), about
+       1,330 um east of the column channel, and the trunk had no east-west
+       leg.
+     - low
+     - The trunk runs west along the strip on Metal5, buffered, and then
+       north on TopMetal1. Every register shares that leg, so it adds
+       insertion delay but no skew.
+     - tap report at both corners and clock report of the first full layout
+       pass, not yet run
+
+
+2 Second review
+===============
+
+The second review found the cases below in the amended plan. Each fix was
+taken as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 35 22
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-1
+     - A user whose block came late completed the next block with it, and
+       its next block on time was then kept for the block after, so the lag
+       never cleared. A repeated block did the same. Every later block
+       subtracted the wrong spectrum while STATUS showed all users present.
+     - Per-user slots in both banks. Pair 0 always starts a new block, and
+       at the MAC start the newest complete block is taken while older and
+       incomplete ones are discarded and counted. The pairing recovers within
+       one block, so the tag needs no block number.
+     - users run (a repeated block, a late pair 0), latency run (a user
+       after the deadline, complete again in the next block)
+   * - SR-2
+     - ``usr_ready`` refused a completed user's next-block word, which then
+       blocked the single port, so a user on time was never cancelled. The
+       refusal also depended on ``usr_user`` in the same cycle and missed
+       its port budgets by 0.18 ns.
+     - ``usr_ready`` is driven from a register and never per user. A
+       completed user's next block goes to the user's other slot, and the
+       hold refuses a new offer only in its first cycle.
+     - latency and users runs, and the port timing of the timing sign-off,
+       not yet run
+   * - SR-3
+     - After an antenna gap, the first new frame had 128 samples, so the
+       partition rejoined the sum with a window whose old half predated the
+       gap. One missing sample likewise spoiled the following block, and
+       neither was recorded.
+     - ``frame_ok`` needs 128 samples in both frames of the window, and the
+       write address is realigned at every frame strobe.
+     - antenna run
+   * - SR-4
+     - A set admitted in time could be paused by the source for 1,000
+       cycles, so the MAC used new C for some bins and old C and W for the
+       rest, with no status. A source at half rate needs 1,536 cycles for a
+       set.
+     - A partition whose set is incomplete at a MAC start is left out and
+       recorded until the set's last word lands. The admission window is
+       stated in the specification.
+     - coef run (a set paused after 400 words)
+   * - SR-5
+     - A dropped output block left the despreaders' sample count 128 short
+       for good. Only a counter showed it, and a test that compared the
+       blocks sent would pass.
+     - 128 zero samples are sent in place of every dropped block, in block
+       order. A block is lost without zeros only when the queue of four
+       records is full, and that is counted separately.
+     - backpressure run (one block sent as zeros)
+   * - SR-6
+     - With the MAC at the deadline the latency reached 2,580 cycles, and
+       3,306 with one user absent, because only the word that completed the
+       whole block was held.
+     - Every pair-127 word is held from a MAC start until phase 540 of the
+       next frame, which bounds the latency at 1,260 - 540 + 1,770 = 2,490
+       cycles.
+     - latency run (pair 127 offered before phase 540, a user missing with
+       the MAC at the deadline)
+
+The reviews also checked these and found them sound: the macro rows against
+the partition and strip widths, the FFT overwrite margin, the memory port use
+of the FFT, MAC and IFFT, the lockstep of the Z streams, the pin counts, the
+TopMetal1 tracks over the near partitions, the SRAM read path, hold across
+the boundary, the hold-buffer area and the IR-drop split.

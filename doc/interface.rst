@@ -1,0 +1,633 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, port timing and registers of the canceller
+.. ============================================================================
+
+=========================
+Moosilauke-FDIC Interface
+=========================
+
+The canceller ``fdic`` has 368 signal pins, all on the south edge of the
+die, in the receive hub's order. Every input is captured in a register and
+every output is driven from one, except on the ``pclk`` side of the APB
+bridge. The four partitions ``u_part0`` to ``u_part3`` are instances of
+``fdic_part`` and register every port on both sides of their boundary. The
+arithmetic and the block rules behind the ports are given in Moosilauke-FDIC
+Specification.
+
+
+1 Top level
+===========
+
+1.1 Ports
+---------
+
+The top-level ports are listed below. A budget is the largest external
+delay, counted from the mean clock arrival at the port registers, with a
+smallest delay of 0 ns. It applies in the ``func`` mode unless the shift mode
+is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 7 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+   * - ``ant0_data`` to ``ant3_data``
+     - in
+     - 24
+     - ``clk``
+     - input 3.9 ns
+   * - ``ant0_valid`` to ``ant3_valid``
+     - in
+     - 1
+     - ``clk``
+     - input 3.9 ns
+   * - ``usr_data``
+     - in
+     - 48
+     - ``clk``
+     - input 4.3 ns
+   * - ``usr_user``
+     - in
+     - 2
+     - ``clk``
+     - input 4.3 ns
+   * - ``usr_pair``
+     - in
+     - 7
+     - ``clk``
+     - input 4.3 ns
+   * - ``usr_valid``
+     - in
+     - 1
+     - ``clk``
+     - input 4.3 ns
+   * - ``usr_ready``
+     - out
+     - 1
+     - ``clk``
+     - output 4.3 ns
+   * - ``coef_data``
+     - in
+     - 64
+     - ``clk``
+     - input 3.5 ns
+   * - ``coef_addr``
+     - in
+     - 10
+     - ``clk``
+     - input 3.5 ns
+   * - ``coef_ant``
+     - in
+     - 2
+     - ``clk``
+     - input 3.5 ns
+   * - ``coef_valid``
+     - in
+     - 1
+     - ``clk``
+     - input 3.5 ns
+   * - ``coef_ready``
+     - out
+     - 1
+     - ``clk``
+     - output 3.5 ns
+   * - ``out_data``
+     - out
+     - 24
+     - ``clk``
+     - output 3.5 ns
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - output 3.5 ns
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk``
+     - input 3.5 ns
+   * - ``pclk``
+     - in
+     - 1
+     - clock
+     - 25.0 ns period, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - ``pclk``
+     - asserted asynchronously, release synchronized
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - input 12.5 ns
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - input 12.5 ns
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - input 12.5 ns
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - output 12.5 ns
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - output 12.5 ns
+   * - ``clk``
+     - in
+     - 1
+     - clock
+     - 8.68 ns period
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - asserted asynchronously, release synchronized
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - constant in each mode (0 in ``func``, 1 in shift)
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - constant in each mode (0 in ``func``, 1 in shift)
+   * - ``scan_in``
+     - in
+     - 9
+     - both
+     - shift input 20 ns, bits 7:0 on ``clk``, bit 8 on ``pclk``
+   * - ``scan_out``
+     - out
+     - 9
+     - both
+     - shift output 20 ns, bits 7:0 on ``clk``, bit 8 on ``pclk``
+
+The shift-mode budgets are half of the 40 ns shift period.
+
+1.2 Pin order
+-------------
+
+Pin k (0 to 367) is centered at x = 52.80 + 8.16 k um on the south edge, from
+west to east. The pitch is 17 tracks of 0.48 um. Within a bus, bit 0 is the
+westmost pin. The groups lie as below, and ``clk`` is
+pin 346 at x = 2,876.16 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 28 28
+
+   * - Port
+     - Pins
+     - x of first pin (um)
+     - x of last pin (um)
+   * - ``ant0_data[23:0]``, ``ant0_valid``
+     - 0 to 24
+     - 52.80
+     - 248.64
+   * - ``ant1_data[23:0]``, ``ant1_valid``
+     - 25 to 49
+     - 256.80
+     - 452.64
+   * - ``ant2_data[23:0]``, ``ant2_valid``
+     - 50 to 74
+     - 460.80
+     - 656.64
+   * - ``ant3_data[23:0]``, ``ant3_valid``
+     - 75 to 99
+     - 664.80
+     - 860.64
+   * - ``usr_data[47:0]``
+     - 100 to 147
+     - 868.80
+     - 1,252.32
+   * - ``usr_user[1:0]``
+     - 148 to 149
+     - 1,260.48
+     - 1,268.64
+   * - ``usr_pair[6:0]``
+     - 150 to 156
+     - 1,276.80
+     - 1,325.76
+   * - ``usr_valid``, ``usr_ready``
+     - 157 to 158
+     - 1,333.92
+     - 1,342.08
+   * - ``coef_data[63:0]``
+     - 159 to 222
+     - 1,350.24
+     - 1,864.32
+   * - ``coef_addr[9:0]``
+     - 223 to 232
+     - 1,872.48
+     - 1,945.92
+   * - ``coef_ant[1:0]``
+     - 233 to 234
+     - 1,954.08
+     - 1,962.24
+   * - ``coef_valid``, ``coef_ready``
+     - 235 to 236
+     - 1,970.40
+     - 1,978.56
+   * - ``out_data[23:0]``
+     - 237 to 260
+     - 1,986.72
+     - 2,174.40
+   * - ``out_valid``, ``out_ready``
+     - 261 to 262
+     - 2,182.56
+     - 2,190.72
+   * - ``pclk``, ``presetn``
+     - 263 to 264
+     - 2,198.88
+     - 2,207.04
+   * - ``apb_paddr[11:0]``
+     - 265 to 276
+     - 2,215.20
+     - 2,304.96
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 277 to 279
+     - 2,313.12
+     - 2,329.44
+   * - ``apb_pwdata[31:0]``
+     - 280 to 311
+     - 2,337.60
+     - 2,590.56
+   * - ``apb_prdata[31:0]``
+     - 312 to 343
+     - 2,598.72
+     - 2,851.68
+   * - ``apb_pready``, ``apb_pslverr``
+     - 344 to 345
+     - 2,859.84
+     - 2,868.00
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - 346 to 349
+     - 2,876.16
+     - 2,900.64
+   * - ``scan_in[8:0]``
+     - 350 to 358
+     - 2,908.80
+     - 2,974.08
+   * - ``scan_out[8:0]``
+     - 359 to 367
+     - 2,982.24
+     - 3,047.52
+
+1.3 Transfers
+-------------
+
+A cycle with ``antN_valid`` high carries one sample of antenna N. The four
+valids rise in the same cycle, and consecutive samples are at least 15
+cycles apart. The antenna ports have no handshake. Samples are ignored while
+the core is in reset or CTRL.enable is 0.
+
+The spectrum, coefficient and output ports use valid and ready. A word is
+transferred in each cycle in which both are high. While valid is high and
+ready is low, the source must hold valid, data and tag stable. Every ready is
+driven from a register.
+
+- On the spectrum port, ``usr_user`` names the user and ``usr_pair`` the bin
+  pair p of the word (bins 2p and 2p + 1). Each user sends the pairs of a
+  block in order from 0 to 127, and the words of different users may
+  interleave in any order. When ``usr_ready`` is low is given in
+  Moosilauke-FDIC Specification, section 7.4.
+- On the coefficient port, ``coef_ant`` names the antenna and ``coef_addr``
+  the word (0 to 511 coefficient, 512 to 767 weight). When ``coef_ready`` is
+  low is given in Moosilauke-FDIC Specification, section 10.
+- The output port sends the blocks in order, 128 samples each, with at most
+  one sample per cycle. ``out_valid`` stays high, with ``out_data`` stable,
+  until the sample is taken.
+
+While ``rst_n`` is asserted, and until the logic behind each port has left
+reset, ``usr_ready``, ``coef_ready`` and ``out_valid`` are low. A word
+offered in the first cycle after reset ends therefore waits for ready.
+
+
+2 Partition
+===========
+
+2.1 Ports
+---------
+
+Every partition port is on the ``clk`` clock and is registered inside the
+partition at the pin. Each side of the boundary gets half of the period, so
+every input and output budget is 4.34 ns, counted from the mean clock
+arrival. The ports are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 66
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - core clock, pin at the middle of the east edge
+   * - ``rst_n``
+     - in
+     - 1
+     - from the top's reset pipeline, asserted asynchronously
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - test control, constant in ``func``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - scan chains 0 and 1 (shift budget 20 ns), ``scan_out`` low until
+       stitching
+   * - ``part_id``
+     - in
+     - 2
+     - tied at the top, instance N gets N
+   * - ``ant_data``, ``ant_valid``
+     - in
+     - 24, 1
+     - antenna sample and its valid
+   * - ``dn_valid``
+     - in
+     - 1
+     - down-bus word present
+   * - ``dn_kind``
+     - in
+     - 2
+     - down-bus word kind (section 2.2)
+   * - ``dn_ant``
+     - in
+     - 2
+     - antenna of a coefficient or weight word
+   * - ``dn_addr``
+     - in
+     - 10
+     - down-bus address
+   * - ``dn_data``
+     - in
+     - 64
+     - down-bus data
+   * - ``frame``, ``mac_start``
+     - in
+     - 1
+     - one-cycle strobes
+   * - ``fft_done``, ``frame_ok``
+     - out
+     - 1
+     - FFT of the window done, both frames of the window had 128 samples
+   * - ``fft_exp``
+     - out
+     - 4
+     - block exponent of the last FFT
+   * - ``z_valid``, ``z_data``
+     - out
+     - 1, 32
+     - Z, one bin per cycle
+
+2.2 Down bus
+------------
+
+One down bus reaches all four partitions. A word is present in each cycle
+in which ``dn_valid`` is high, and its kind selects the fields and the
+partitions that take it, as below. Fields not named, and ``dn_ant`` of a
+spectrum word, are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 30 26
+
+   * - ``dn_kind``
+     - Address
+     - Data
+     - Taken by
+   * - 0, spectrum
+     - ``dn_addr[8:7]`` user, ``dn_addr[6:0]`` pair
+     - ``dn_data[47:0]`` spectrum word
+     - every partition
+   * - 1, coefficient
+     - ``dn_addr[8:0]`` memory address
+     - ``dn_data[63:0]``
+     - the partition whose ``part_id`` equals ``dn_ant``
+   * - 2, weight
+     - ``dn_addr[7:0]`` bin
+     - ``dn_data[31:0]``
+     - the partition whose ``part_id`` equals ``dn_ant``
+   * - 3
+     - unused
+     - unused
+     - ignored
+
+2.3 Frame, MAC and Z timing
+---------------------------
+
+All timing here is in cycles at the partition pins, the cycle in which a
+value is present on the pin.
+
+- ``frame`` comes in the same cycle as the ``ant_valid`` of the frame's
+  128th sample, or alone as a restart strobe. A sample in the frame cycle
+  belongs to the ending frame.
+- For a ``frame`` in cycle t, ``frame_ok`` takes its new value and
+  ``fft_done`` falls by cycle t + 4. The top ignores both until then.
+- ``fft_done`` rises when the FFT is done and stays high until the next
+  ``frame``. ``fft_exp`` holds the block exponent from that rise until the
+  next one.
+- ``mac_start`` comes in cycle m, and the partition runs the MAC.
+- The spectrum word of user u, pair p is on the pins in cycle
+  m + 4 + 5p + u (p = 0 to 127, u = 0 to 3). ``dn_valid`` is low in cycle
+  m + 4 + 5p + 4.
+- The partition sends Z on ``z_valid`` and ``z_data``, one bin per cycle in
+  bin order 0 to 255, with gaps allowed, and the last bin within the bound of
+  Moosilauke-FDIC Specification, section 6. The timing of Z depends only on
+  m, so every partition sends bin k in the same cycle.
+
+
+3 Registers
+===========
+
+3.1 Access
+----------
+
+The register file is an APB3 slave with 32-bit data on ``pclk``. Its
+registers are in the ``clk`` domain behind a request and acknowledge bridge.
+The ``pclk`` side captures the access and toggles a request, which reaches
+``clk`` through a two-stage synchronizer. The core performs the access and
+toggles an acknowledge, with the read data held stable, and the acknowledge
+returns through two stages to ``pclk``. ``apb_pready`` is then high for one
+cycle together with ``apb_prdata`` and ``apb_pslverr``. An access therefore
+has wait states.
+
+``apb_paddr`` is a byte address, and ``apb_paddr[1:0]`` is ignored. An
+unmapped address ends with ``apb_pslverr`` = 1, reads 0 and ignores a write.
+Unused bits read 0 and ignore writes. A write to ID, STATUS or EXPONENT is
+ignored without error. A write of any value to a counter clears the whole
+register.
+
+3.2 Register map
+----------------
+
+The registers are these. Every counter stops at its largest value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 14 11 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - read
+     - 0x46444943
+     - [31:0] the characters FDIC
+   * - 0x004
+     - CTRL
+     - read, write
+     - 0
+     - [0] enable
+   * - 0x008
+     - STATUS
+     - read
+     - 0
+     - [3:0] partitions summed in the last MAC, [7:4] users taken in the last
+       MAC, [11:8] ``frame_ok`` at the last MAC, [15:12] ``coef_ok`` now,
+       [16] last MAC started at the deadline
+   * - 0x00C
+     - EXPONENT
+     - read
+     - 0
+     - [3:0], [7:4], [11:8], [15:12] ``fft_exp`` of partitions 0 to 3 at the
+       last MAC, [19:16] IFFT exponent of the last block completed
+   * - 0x010
+     - BLOCK_COUNT
+     - read, write clears
+     - 0
+     - [15:0] MACs started
+   * - 0x014
+     - USR_DROP_COUNT
+     - read, write clears
+     - 0
+     - [15:0] spectrum words dropped
+   * - 0x018
+     - USR_LATE_COUNT
+     - read, write clears
+     - 0
+     - [15:0] user blocks discarded
+   * - 0x01C
+     - COEF_DROP_COUNT
+     - read, write clears
+     - 0
+     - [15:0] coefficient words dropped and sets restarted
+   * - 0x020
+     - EXCLUDE_COUNT
+     - read, write clears
+     - 0
+     - [7:0], [15:8], [23:16], [31:24] blocks left out for partitions 0 to
+       3
+   * - 0x024
+     - OUT_DROP_COUNT
+     - read, write clears
+     - 0
+     - [15:0] blocks sent as zeros, [31:16] blocks lost with the queue full
+
+Bit a of a four-bit STATUS field belongs to partition a or user a. A
+partition's field in EXPONENT is defined only when its ``frame_ok`` was high
+at that MAC.
+
+
+4 Contention and ordering
+=========================
+
+Requests can meet on one address or resource in the cases below. Each row
+gives the outcome, or states that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - coefficient words against a MAC (down bus, coefficient and weight
+       memories)
+     - ``coef_ready`` is low from the cycle before the MAC's first down-bus
+       word until its reads end, so the down bus carries only spectrum words
+       then. Words accepted earlier may still be written in the first cycles
+       of the MAC, and every accepted word is written. Such a word belongs
+       either to a set that is not complete at the MAC start, whose
+       partition is left out, or to the last weight words of a complete set,
+       which the MAC reads only at its end.
+   * - pair 0 for a user whose two slots are both occupied (READY, FILLING or
+       IN_USE)
+     - accepted. The new block starts in the user's FILLING slot, or else in
+       its READY slot (the older one when both are READY). The block held
+       there is discarded and counted in USR_LATE_COUNT. An IN_USE slot is
+       never touched.
+   * - other pairs for a user whose slot is IN_USE
+     - accepted and handled by the sequence rule of Moosilauke-FDIC
+       Specification, section 7.2, in the user's other slot. A word out of
+       sequence is dropped and counted in USR_DROP_COUNT.
+   * - a bank write and a MAC read of the same bank in one cycle
+     - the MAC read goes first, and the word waits in the input FIFO. Only
+       ``usr_ready`` shows it, when the FIFO fills.
+   * - words of different users on the spectrum port
+     - the order between users is free. Each user's pairs must be in order.
+   * - a pair-127 word during the hold
+     - refused, with ``usr_ready`` low, until the hold ends
+       (Moosilauke-FDIC Specification, section 7.4). Words behind it on the
+       port wait with it.
+   * - words of sets for different antennas
+     - the order between antennas is free. Each antenna's words must be in
+       address order.
+   * - a coefficient word out of order (a gap, a repeat, or an address above
+       767)
+     - accepted, dropped and counted in COEF_DROP_COUNT. The antenna's set is
+       aborted, and its partition is left out until a complete set lands.
+   * - a coefficient word with address 0 during a set of the same antenna
+     - the set restarts and the restart is counted in COEF_DROP_COUNT
+   * - an APB access while the core is in reset
+     - ends at once, with ``apb_pready`` in the first access cycle,
+       ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and has no effect. An
+       access already waiting for the core when ``rst_n`` is asserted ends
+       the same way one ``pclk`` cycle after the ``pclk`` side sees the
+       reset. Its write may be lost, and the core reset clears the registers
+       in any case.
+   * - an APB access in the first three ``pclk`` cycles after ``rst_n`` rises
+     - either ends at once with ``apb_pslverr`` = 1 and no effect, or is
+       performed. Every access that starts later is performed.
+   * - an APB access during ``presetn``
+     - no transfer, ``apb_pready`` stays low. A write cut by ``presetn``
+       either lands whole or not at all, and a read is abandoned.
+   * - an APB access in the first three ``pclk`` cycles after ``presetn``
+       rises
+     - not allowed. The release synchronizer holds the ``pclk`` side in
+       reset for up to three cycles, and a setup phase in that time is not
+       seen. The first access after it is performed.
+   * - a counter cleared by a write in the cycle of an event it counts
+     - the clear goes first, and the event is counted after it.
+   * - output backpressure against IFFT memory reuse
+     - the memory is not reused while its block is unsent. The new block's
+       sums are dropped and 128 zero samples are sent in its place, or, with
+       the queue of four records full, the block is lost. Both are counted in
+       OUT_DROP_COUNT.
+   * - a write and a read of one address of a two-port SRAM in one cycle
+     - never issued. The FFT engines never read an address in its write
+       cycle, the framer writes a half only after the FFT has read the
+       window index there, the MAC's reads end before the next FFT writes
+       the transform memory, and an IFFT memory is written only after its
+       block has been sent.

@@ -1,0 +1,1016 @@
+.. ============================================================================
+.. plan.rst
+.. Specification of the interference canceller
+.. ============================================================================
+
+=============================
+Moosilauke-FDIC Specification
+=============================
+
+Moosilauke-FDIC is the frequency-domain interference canceller of one sector
+of a WCDMA NodeB baseband chip. It takes four antenna streams at 7.68 Msps and
+subtracts from each the regenerated signals of four users, in 256-point
+overlap-save blocks of 128 new samples. It is built in IHP SG13G2 and runs on
+one core clock of 115.2 MHz (8.68 ns), with the APB3 register file on its own
+40 MHz clock. Each antenna is processed by its own hardened partition
+``fdic_part`` (instances ``u_part0`` to ``u_part3``, instance N serving
+antenna N). The top level ``fdic`` buffers the user spectra and broadcasts
+them to the partitions, sums the four cleaned antennas per bin, runs the
+inverse FFT and holds the register file. Ports, port timing and registers are
+given in Moosilauke-FDIC Interface.
+
+
+1 Function and data flow
+========================
+
+1.1 Equations
+-------------
+
+For each block and antenna a, with Y the antenna spectrum, W the per-bin
+equalizer weight, C = W*H the combined coefficient of user u and X the user
+spectrum, the canceller computes::
+
+    Z_a[k] = W_a[k] * Y_a[k] - sum over u of C_a,u[k] * X_u[k]     k = 0 .. 255
+    S[k]   = sum over included a of Z_a[k]
+    out    = samples 128 .. 255 of IFFT(S)
+
+The exact arithmetic of each step is given in sections 3 to 5.
+
+1.2 Data flow
+-------------
+
+The antenna samples are registered at the top and forwarded to the partitions
+through a pipeline of equal depth. In each partition the framer writes them
+into the sample memory, and on every frame strobe the FFT engine transforms
+the 256-sample window. Stage 0 reads the sample memory and writes the
+transform memory, and stages 1 to 3 work in place in the transform memory.
+On ``mac_start`` the MAC lanes read Y from the transform memory, W and C from
+the partition's own weight and coefficient memories, and X from the down bus,
+which the top drives from the spectrum buffer. The resulting Z stream returns
+to the top, where the included partitions are summed bin by bin into one of
+two IFFT memories. The inverse transform runs in place there, and the output
+stage sends the last 128 samples of the block.
+
+The design contains the units below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Level
+     - Unit (module)
+     - Function
+   * - partition
+     - framer (``fdic_framer``)
+     - writes samples into the sample memory, counts the samples of each frame
+   * - partition
+     - FFT engine (``fdic_fft``)
+     - 256-point radix-4 transform with block exponent, shared with the top
+   * - partition
+     - MAC (``fdic_mac``, ``fdic_mac_lane``)
+     - ``LANES`` complex multiply-accumulate lanes, one bin each
+   * - partition
+     - store (``fdic_store``)
+     - writes coefficients and weights from the down bus, reads them for the MAC
+   * - partition
+     - control (``fdic_part_ctrl``)
+     - sequences the FFT on ``frame`` and the MAC on ``mac_start``
+   * - top
+     - input (``fdic_input``)
+     - port registers and the antenna forwarding pipeline
+   * - top
+     - scheduler (``fdic_scheduler``)
+     - frame strobe, MAC start, include mask, frame phase
+   * - top
+     - spectrum buffer (``fdic_spec_buffer``)
+     - two banks of per-user slots (section 7)
+   * - top
+     - coefficient control (``fdic_coef_ctrl``)
+     - set admission and ``coef_ok`` (section 10)
+   * - top
+     - down bus (``fdic_down_bus``)
+     - one bus to all four partitions, registered at both ends
+   * - top
+     - sum, IFFT, output (``fdic_sum``, ``fdic_ifft``, ``fdic_output``)
+     - per-bin sum, inverse transform, normalization and the output queue
+   * - top
+     - APB bridge and registers (``fdic_apb_bridge``, ``fdic_regs``)
+     - request and acknowledge bridge from ``pclk``, registers in the core domain
+   * - top
+     - reset control (``fdic_reset_ctrl``)
+     - reset synchronizers and the reset distribution pipeline
+
+1.3 Memories
+------------
+
+The design holds 20 SRAMs of the PDK. Each sits behind a wrapper that ties
+the BIST inputs inactive and captures the read data in a register beside the
+macro, so every read has a latency of two cycles (address in cycle t, data
+from cycle t + 2). The memories are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 38 10
+
+   * - Level
+     - Use
+     - Macro
+     - Count
+   * - partition
+     - sample memory, two halves of 128 words
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1 each
+   * - partition
+     - transform memory (block under transform, Y)
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1 each
+   * - partition
+     - coefficient memory C, two users per word
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1 each
+   * - partition
+     - weight memory W
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1 each
+   * - top
+     - spectrum buffer banks, address {user, pair}
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2
+   * - top
+     - IFFT memories, used by blocks in turn
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2
+
+A two-port macro has no collision logic. No address of a two-port memory is
+ever read in the cycle in which it is written.
+
+
+2 Numeric formats
+=================
+
+Every complex word carries I in its upper half and Q in its lower half, in
+two's complement. The formats are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 56
+
+   * - Word
+     - Bits
+     - Layout
+   * - antenna sample, cleaned sample
+     - 24
+     - I [23:12], Q [11:0]
+   * - user spectrum word (pair p)
+     - 48
+     - bin 2p in [23:0], bin 2p + 1 in [47:24], each bin 12-bit I and Q
+   * - coefficient word (``coef_addr`` 0 to 511)
+     - 64
+     - user 2h in [31:0], user 2h + 1 in [63:32], with h = ``coef_addr[0]``,
+       each user I [31:16] and Q [15:0] of its half, 1.0 = 2^14
+   * - weight word (``coef_addr`` 512 to 767)
+     - 64
+     - bin ``coef_addr`` - 512 in [31:0] as I [31:16], Q [15:0], 1.0 = 2^14,
+       with [63:32] ignored
+   * - transform data, Z, IFFT memory word
+     - 32
+     - I [31:16], Q [15:0]
+   * - sample memory word
+     - 32
+     - sample in [23:0], zero in [31:24]
+
+A coefficient word at ``coef_addr`` holds bin ``coef_addr[8:1]`` for user pair
+``coef_addr[0]``, and ``coef_addr[8:0]`` is its memory address.
+
+The arithmetic below uses these functions. Every multiply and add is exact,
+and complex products follow (a + jb)(c + jd) = (ac - bd) + j(ad + bc).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Function
+     - Definition
+   * - sat16(v), sat12(v)
+     - v clamped to [-32768, 32767] and to [-2048, 2047]
+   * - v >>> n
+     - arithmetic shift right, which rounds toward minus infinity
+   * - mag(v)
+     - for a 16-bit v, ``~v[14:0]`` when v[15] is set, else ``v[14:0]``
+   * - peak of a block
+     - bitwise OR of mag() over every I and Q component of the block
+   * - shift_from_peak(p)
+     - 2 when p[14] or p[13] is set, else 1 when p[12] is set, else 0
+   * - digitrev(k)
+     - ``{k[1:0], k[3:2], k[5:4], k[7:6]}`` for an 8-bit index k
+
+
+3 FFT arithmetic
+================
+
+One engine design serves the partition's forward transform and the top's
+inverse transform (``INVERSE`` = 1). This section is enough for a bit-exact
+model.
+
+3.1 Stages
+----------
+
+The engine computes a 256-point radix-4 decimation-in-frequency transform in
+place, in four stages s = 0 to 3 with span L = 64 >> 2s (64, 16, 4, 1). Stage
+s processes the groups base = g*4L for g = 0 to 256/(4L) - 1, and in each
+group the butterflies n = 0 to L - 1. Butterfly n reads a_q = mem[i_q] for
+q = 0 to 3, with i_q = base + n + q*L, and writes its outputs o_q back to the
+same addresses. After stage 3, mem[digitrev(k)] holds bin k.
+
+3.2 Butterfly
+-------------
+
+The butterfly is computed exactly in 18 bits, with j*(x + jy) = -y + jx::
+
+    y0 = a0 + a1 + a2 + a3
+    y2 = a0 - a1 + a2 - a3
+    forward:  y1 = a0 - j*a1 - a2 + j*a3      y3 = a0 + j*a1 - a2 - j*a3
+    inverse:  y1 = a0 + j*a1 - a2 - j*a3      y3 = a0 - j*a1 - a2 + j*a3
+
+3.3 Twiddle and rotation
+------------------------
+
+Output q of butterfly n in stage s is rotated by the twiddle of index
+e = n * q * 4^s, which is always below 192. With m = e mod 64 and r = e div 64
+(0, 1 or 2), the engine reads a quarter-wave ROM of 64 words, held in logic::
+
+    C[m] = floor(16384 * cos(2*pi*m/256) + 0.5)
+    S[m] = floor(16384 * sin(2*pi*m/256) + 0.5)
+
+    forward:  tr = yr*C + yi*S      ti = yi*C - yr*S
+    inverse:  tr = yr*C - yi*S      ti = yi*C + yr*S
+
+The quadrant r is applied at full precision, before rounding::
+
+    forward:  r = 1: (tr, ti) <- (ti, -tr)     r = 2: (tr, ti) <- (-tr, -ti)
+    inverse:  r = 1: (tr, ti) <- (-ti, tr)     r = 2: (tr, ti) <- (-tr, -ti)
+
+Output 0 has e = 0, C = 16384 and S = 0, so it takes the same path without
+error.
+
+3.4 Rounding, saturation and block exponent
+-------------------------------------------
+
+Each stage scales by sh_s bits, taken from the peak of that stage's input
+block as sh_s = shift_from_peak(peak). Every output component is rounded and
+saturated as::
+
+    o = sat16((t + 2^(13 + sh_s)) >>> (14 + sh_s))
+
+For stage 0 the caller gives the peak (``in_peak``) and the input exponent
+(``in_exp``). For stages 1 to 3 the engine takes the peak of the previous
+stage's outputs after rounding and saturation. The output exponent is
+``in_exp`` + sh_0 + sh_1 + sh_2 + sh_3.
+
+3.5 Engine timing
+-----------------
+
+The engine completes one butterfly every four cycles, with one read and one
+write of its memory in each cycle. It never reads an address in the cycle in
+which it writes it, and it lets every write of a stage complete before the
+next stage reads. Stage 0 issues its reads in natural order (butterfly
+n = 0, 1, ... of group 0, reading i_0 to i_3), starting within three cycles
+of the start pulse, so that window index i (below 128) is read before cycle
+4i + 12 after the pulse. The whole transform takes at most 1,100 cycles. The
+estimate is 1,024 cycles of butterflies plus one pipeline drain per stage,
+and the measured count replaces it. Every multiplier is pipelined for the 8.68 ns
+period at the slow corner.
+
+
+4 Partition arithmetic
+======================
+
+4.1 Framer and window
+---------------------
+
+The framer writes each sample with ``ant_valid`` into the sample memory.
+Frame f uses half h_f = f mod 2, at address {h_f, count[6:0]}, and samples
+beyond the 128th of a frame are not written. On the frame strobe the
+window of the ending frame and the frame before it is transformed. Window
+index i (0 to 255) is the sample at address {h_old ^ i[7], i[6:0]}, where
+h_old is the half of the frame before the ending one. The stage-0 input is
+v = {I12, 4'b0} and {Q12, 4'b0}, with ``in_exp`` = 0 and ``in_peak`` equal to
+the peak of v over the 256 window samples. The framer keeps a peak for each
+half and clears it when that half starts to be written. In stage 0, a_q is
+window index i_q, read from the sample memory, and o_q is written to address
+i_q of the transform memory. The exponent e of a window whose ``frame_ok`` is
+low is not defined, because such a window can hold samples of other frames
+or memory never written since reset.
+
+4.2 MAC
+-------
+
+The partition has two lanes (``LANES`` = 2). This is the planned figure, to
+be confirmed by the first synthesis count (section 13.5), and the RTL accepts
+no other value. For pair p (0 to 127), lane b (0 or 1) computes bin
+k = 2p + b::
+
+    Y   = transform memory word at address digitrev(k)
+    W   = weight word of bin k
+    C_u = coefficient word at address {k, u[1]}, half u[0]       u = 0 .. 3
+    X_u = bin b of user u's spectrum word for pair p
+
+    acc  = ((W*Y) >>> (8 - e)) - (C_0*X_0 + C_1*X_1 + C_2*X_2 + C_3*X_3)
+    Z[k] = sat16((acc + 2^11) >>> 12)                            per component
+
+Half u[0] is bits [31:0] for u[0] = 0 and bits [63:32] for u[0] = 1. Here e
+is the block's FFT exponent (0 to 8), the shift applies to each
+component of the exact product W*Y, and ``acc`` is 36 bits wide. A user that
+takes no part has X = 0. Each lane adds one product per cycle in a
+one-cycle accumulate loop, so a bin pair takes five cycles (W*Y and four
+users). The Z values leave the partition in bin order as given in
+Moosilauke-FDIC Interface, section 2.3.
+
+
+5 Top arithmetic
+================
+
+5.1 Sum
+-------
+
+For each bin the included partitions' Z values are summed and scaled as
+S[k] = (sum of Z_a[k]) >>> 2 per component, which is exact in 16 bits. S[k] is
+written to address k of the block's IFFT memory. A block in which no
+partition is included has S = 0.
+
+5.2 Inverse transform and output
+--------------------------------
+
+The engine runs in place on the IFFT memory with ``INVERSE`` = 1,
+``in_peak`` = peak of S and ``in_exp`` = 2, and returns the exponent f
+(2 to 10). The output stage then reads n = 128 to 255 in order, with
+v = mem[digitrev(n)] and s = f - 8 (-6 to 2), and sends per component::
+
+    out = sat12(v << s)                          s >= 0
+    out = sat12((v + 2^(-s-1)) >>> (-s))         s < 0
+
+
+6 Block schedule
+================
+
+A block takes 1,920 cycles, the time of 128 antenna samples at 7.68 Msps.
+The frame phase counts cycles from the frame strobe (phase 0). The top counts
+it from the cycle in which it issues ``frame``, and the partitions receive
+``frame`` and ``mac_start`` through registers of the same depth, so the phase
+is the same at both levels. The schedule of one block is given below, with m
+the phase of the MAC start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Phase
+     - Event
+   * - 0
+     - frame strobe, the FFT of the new window is started
+   * - 3 at the latest
+     - FFT start pulse. Window index i (below 128) is then read before phase
+       4i + 15, ahead of new sample i, which reaches the pins at phase
+       15(i + 1) and overwrites it.
+   * - at most 1,100
+     - FFT done, ``fft_done`` rises (section 3.5)
+   * - m, at most 1,260
+     - MAC start in all four partitions (section 8)
+   * - m + 4 to m + 642
+     - spectrum words on the down bus, four in every five cycles
+   * - m + 660 at the latest
+     - last transform memory read of the MAC
+   * - m + 690 at the latest
+     - last Z at the partition pins
+   * - 1,920
+     - next frame strobe, after which stage 0 writes the transform memory
+
+The MAC deadline follows from the transform memory. The next block's stage 0
+writes it from phase 1,920 on, so the MAC's reads must end by then, and
+1,920 - 660 = 1,260 is the latest MAC start. The MAC's 640 cycles of
+down-bus slots cover a third of the block. At the top, the sums of a block are written while
+its Z streams arrive, and the inverse transform starts after the last sum.
+
+
+7 Spectrum buffer
+=================
+
+7.1 Slots
+---------
+
+The spectrum buffer has two banks of 512 words. Bank b holds the word of user
+u, pair p at address {u[1:0], p[6:0]}, so each user owns one slot in each
+bank. A slot is in one of four states:
+
+- FREE,
+- FILLING, with the next pair it expects,
+- READY, holding a complete block that waits for a MAC,
+- IN_USE, being read by the running MAC.
+
+7.2 Accepting words
+-------------------
+
+Accepted words are handled in the order of acceptance. A user has at most one
+FILLING slot. The rules for a word of user u, pair p are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Word
+     - Action
+   * - p = 0
+     - starts a new block in the user's FILLING slot if there is one, else
+       in a FREE slot, else in the slot that is not IN_USE (the older one
+       when both are READY). A block held in that slot is discarded. The
+       slot becomes FILLING and expects pair 1.
+   * - p equal to the pair that the user's FILLING slot expects
+     - is written. After pair 127 the slot becomes READY and is marked as the
+       user's newest complete block.
+   * - any other word (a repeat, a gap, or a word with no FILLING slot)
+     - is accepted and dropped, and counted in USR_DROP_COUNT
+
+Every discarded block is counted in USR_LATE_COUNT.
+
+7.3 At the MAC start and end
+----------------------------
+
+At the MAC start, each user's newest READY slot becomes IN_USE and the user
+takes part. Any other READY slot of the user, and its FILLING slot, are
+discarded. The user's further words are then out of sequence until its next
+pair 0. A user with no READY slot takes part with X = 0 and is recorded in
+STATUS. When the MAC ends, the IN_USE slots become FREE.
+
+7.4 Pair-127 hold and usr_ready
+-------------------------------
+
+From each MAC start until phase 540 of the next frame, a word with pair 127
+is refused. This bounds the block latency (section 17). ``usr_ready`` is
+driven from a register and never from ``usr_user``, ``usr_pair`` or
+``usr_valid`` of the same cycle. The top therefore judges the word that is
+offered, which the source holds stable while ``usr_valid`` is high and
+``usr_ready`` is low. During the hold a new offer is refused in its first
+cycle and accepted from the next cycle, unless it is a pair-127 word, which
+waits until the hold ends. The port then takes at most one word every two
+cycles. Outside the hold, ``usr_ready`` depends only on the room in the
+input FIFO, on reset and on CTRL.enable. ``usr_ready`` is low while the core
+is in reset and while CTRL.enable is 0.
+
+Accepted words pass through an input FIFO of eight words. A write to a bank
+waits when the MAC reads that bank in the same cycle, because the MAC's reads
+take precedence.
+
+7.5 Down bus during the MAC
+---------------------------
+
+During the MAC the down bus carries, for each pair and user, the word from
+the user's IN_USE slot, or zero for a user without one, at the schedule of
+Moosilauke-FDIC Interface, section 2.3.
+
+
+8 Frame strobe and block start
+==============================
+
+8.1 Frame strobe
+----------------
+
+While CTRL.enable is 1, the top counts the cycles in which any
+``antN_valid`` is high and issues ``frame`` to all four partitions in the
+cycle in which the 128th counted sample reaches them. A sample in the cycle
+of the strobe belongs to the ending frame. The four antenna valids are
+expected in the same cycle, because the receive hub samples the antennas
+together, and consecutive samples must be at least 15 cycles apart (the
+nominal rate). When CTRL.enable rises, the top issues one restart strobe,
+which carries no sample and starts no MAC.
+
+8.2 Frame check in the partition
+--------------------------------
+
+On each strobe (a restart strobe included) a partition latches the sample
+count of the ending frame and sets ``frame_ok`` when that count and the count
+of the frame before it are both 128. The next frame is written from address 0
+of the other half, so the write address is realigned at every strobe. After
+reset both counts are 0.
+
+Frame f is the f-th set of 128 samples after the restart strobe, and block f
+is the window of frames f - 1 and f, processed at the strobe that ends frame
+f. Block 0 has no full window, so every partition is left out of it and it is
+sent as 128 zero samples.
+
+8.3 MAC start
+-------------
+
+The MAC of a frame starts in the first cycle in which every partition with
+``frame_ok`` high has ``fft_done`` high and all four users hold a READY
+block, or at phase 1,260, whichever comes first. There is one MAC per frame,
+and none for a restart strobe. ``mac_start`` reaches all four partitions in
+the same cycle, and each of them runs the MAC. A partition whose ``fft_done``
+is still low at that point has ``frame_ok`` low, because the deadline lies
+after the longest FFT. It is left out, and its MAC reads may disturb that
+FFT, whose result is never summed.
+
+8.4 Left-out partitions and users
+---------------------------------
+
+The include mask is fixed at the MAC start. Partition a is summed when
+``frame_ok[a]``, ``fft_done[a]`` and ``coef_ok[a]`` (section 10) are all high.
+A partition that is left out contributes nothing to S and is counted in its
+field of EXCLUDE_COUNT. The mask, the users taken, ``frame_ok`` and whether
+the MAC started at the deadline are recorded in STATUS, and the four FFT
+exponents in EXPONENT. A user without a READY block is left out as given in
+section 7.3.
+
+
+9 Output backpressure and zero blocks
+=====================================
+
+The blocks use the two IFFT memories in turn, whether or not a block is
+dropped. A memory is reused only after its block
+has been sent. If at a MAC start the block's memory still holds a block that
+has not been sent completely, the new block's sums are dropped. The output
+then sends 128 zero samples in its place, in block order, so that the output
+sample count always matches the antenna sample count.
+
+Each block enters a queue of four records at its MAC start, as a memory
+record or a zero record. The output sends the head record's 128 samples, at
+most one per cycle, once its inverse transform is done (at once for a zero
+record). When the queue is full at a MAC start, the block is lost and no zero
+block is sent. Zero blocks and lost blocks are counted in the two fields of
+OUT_DROP_COUNT. The despreaders normally take a sample in every cycle in
+which one is offered. A block is dropped only after a stall of about 1,780
+cycles, which is two block periods (3,840) less the latency from the MAC
+start (1,770), the 128 samples and the 160 cycles by which the MAC start of a
+block with included partitions can move (phase 1,100 to 1,260).
+
+
+10 Coefficient sets
+===================
+
+A set holds the 768 words of one antenna (``coef_ant``) in address order,
+0 to 767. Addresses 0 to 511 are coefficient words and 512 to 767 are weight
+words. The sets of the four antennas are tracked separately, so their words
+may interleave.
+
+- A word with ``coef_addr`` = 0 starts a set for its antenna. A set in
+  progress for that antenna is restarted and counted in COEF_DROP_COUNT.
+- A word whose address is the antenna's next address continues the set.
+- Any other word, including ``coef_addr`` above 767, is accepted, dropped
+  and counted in COEF_DROP_COUNT, and it aborts that antenna's set.
+
+Accepted words in order are sent on the down bus to the partition of
+``coef_ant``. ``coef_ok[a]`` is 0 after reset and from the first word of a set
+for antenna a, and becomes 1 when the 768th word of the set has been accepted
+in order. Words of an aborted or unfinished set have already overwritten part
+of the partition's memories, so the partition is left out of every block
+(section 8.4) until a complete set has landed.
+
+``coef_ready`` is registered. It is low in reset and from the cycle before a
+MAC's first down-bus word until the MAC's reads end (by phase m + 660). While
+CTRL.enable is 1 and no set is in progress for any antenna, it is also low
+from phase T_FFT - 768 of a frame until that frame's MAC starts, where T_FFT
+is the FFT time of section 3.5 (the estimate is 1,100, so phase 332). After a
+restart strobe, which has no MAC, that low time lasts until the next strobe.
+Otherwise ``coef_ready`` is high. A set can therefore start in the window
+from the end of one MAC's reads to phase T_FFT - 768 of the next frame, and it
+lands before the next MAC when it is sent at full rate. With the MAC at the
+deadline the window between the end of the reads and the earliest next MAC
+is T_FFT cycles long, and a set needs 768 of them. A source may pause in mid
+set, because a set that is not complete at a MAC start only leaves its
+partition out.
+
+
+11 Enable and disable
+=====================
+
+CTRL.enable is 0 after a core reset. The coefficient sets can be loaded
+while the canceller is disabled. Setting CTRL.enable to 1 makes the top issue
+the restart strobe and count antenna samples from zero, so frame 0 starts
+with the first sample after the strobe. Clearing CTRL.enable stops the
+forwarding and counting of antenna samples, so no further frame strobe is
+issued, and it holds ``usr_ready`` low. A block whose frame strobe was issued
+before is completed and sent. A later restart realigns every partition
+(section 8.2), so the first block after it is again 128 zero samples.
+
+
+12 Resets
+=========
+
+12.1 Reset domains
+------------------
+
+The design has two resets, one for each clock. Both are asserted
+asynchronously. Each is released through its own two-stage synchronizer
+(``fdic_reset_sync``), which passes the raw reset port through when
+``test_mode`` is 1. The core reset is then carried by two more pipeline
+stages, so that the top's logic and the four partitions' ``rst_n`` pins leave
+reset in the same cycle, four to five ``clk`` cycles after ``rst_n`` rises.
+Data-path registers have no reset. The effect of each reset is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * -
+     - ``rst_n`` (core)
+     - ``presetn`` (APB)
+   * - clears
+     - every control register of the ``clk`` domain in the top and the
+       partitions: registers to their reset values (CTRL.enable = 0), frame
+       counts, spectrum slots (all FREE), set state (``coef_ok`` = 0), the
+       output queue, the core side of the APB bridge
+     - the ``pclk`` side of the APB bridge, and the core side of the bridge
+       through a synchronizer into ``clk``
+   * - keeps
+     - SRAM contents, which are not summed again before they are rewritten,
+       because ``frame_ok`` and ``coef_ok`` are 0
+     - the registers and the whole canceller, which keeps running
+   * - ports while asserted
+     - ``usr_ready``, ``coef_ready`` and ``out_valid`` low, APB accesses
+       end at once with ``apb_pslverr`` = 1
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` low
+   * - release
+     - synchronous to ``clk``, then the pipeline
+     - synchronous to ``pclk``
+
+No port accepts a transfer while the logic behind it is in reset. After a
+core reset the coefficient sets must be loaded again and CTRL.enable set. The
+outcome of an APB access at each reset is given in Moosilauke-FDIC
+Interface, section 4.
+
+12.2 Minimum length
+-------------------
+
+Each reset must be asserted for at least 100 ns with both clocks running.
+That is 12 ``clk`` cycles (104 ns) and 4 ``pclk`` cycles. The longest
+sequence that a reset must clear is the APB bridge's handshake, with two
+synchronizer stages in each direction (two ``clk`` and two ``pclk`` cycles),
+and 100 ns covers it with margin. Both resets may be asserted together or
+apart, in any order.
+
+
+13 Floorplan
+============
+
+13.1 Die
+--------
+
+The die is a 1.25:1 rectangle of 3,100 x 2,480 um (7.69 mm²). The north,
+east and west edges abut neighbors and carry no pins. Every signal pin is on
+the south edge, in the order and at the positions given in Moosilauke-FDIC
+Interface, section 1.2. The regions are placed as below, with the origin at
+the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Region
+     - Place
+     - Size (um)
+   * - top strip
+     - y 0 to 510, full width
+     - 3,100 x 510
+   * - ``u_part0``, ``u_part2``
+     - origin (10, 510) R0, origin (1,570, 510) MY
+     - outline 1,520 x 960
+   * - ``u_part1``, ``u_part3``
+     - origin (10, 1,510) R0, origin (1,570, 1,510) MY
+     - outline 1,520 x 960
+   * - column channel
+     - x 1,530 to 1,570
+     - 40 wide
+   * - row channel
+     - y 1,470 to 1,510
+     - 40 wide
+
+The die width is 10 + 1,520 + 40 + 1,520 + 10 = 3,100 um and its height is
+510 + 960 + 40 + 960 + 10 = 2,480 um. Antennas 0 and 1 come in at the west
+end of the pin order, so their partitions sit in the west column. Mirroring
+the east column puts every partition's ``clk`` pin on the column channel.
+
+13.2 Partition size
+-------------------
+
+The partition core is set by a starting utilization of 53 %, counted over the
+core. The macro areas come from the PDK's LEF sizes, and the cell area is an
+estimate. They add up as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 10 22
+
+   * - Item
+     - Size (um)
+     - Count
+     - Area (um²)
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 2
+     - 192,533
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 1
+     - 150,102
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - 1
+     - 49,488
+   * - standard cells, 18,000 (estimate)
+     -
+     -
+     - 355,000
+   * - total
+     -
+     -
+     - 747,124
+
+The core needs 747,124 / 0.53 = 1,409,668 um², and 1,500 x 940 um
+(1,410,000 um², 53.0 %) is taken. The width follows from the two two-port
+macros side by side (1,405.66 um). A 10 um margin gives the outline of
+1,520 x 960 um.
+
+13.3 Partition layout
+---------------------
+
+The sample and transform memories are placed side by side along the north
+edge (R0, pins facing south), and the FFT engine lies in a band below them.
+The coefficient and weight memories form a second row below that band, also
+facing south. That row is 1,201.12 um wide, so 299 um of the core width
+remain. A gap of 250 um is kept on the east side, next to the clock pin, for
+the antenna path and the transform memory's read path. The MAC and the boundary registers
+sit along the south edge, next to the pins. The pins are on the south edge,
+except ``clk``, which is at the middle of the east edge. Signals use Metal1
+to Metal5. The abstract obstructs Metal1 to Metal5 fully and TopMetal1 only
+at the partition's own straps.
+
+13.4 Top strip
+--------------
+
+The four top SRAMs stand in one row along the south edge, mirrored (MX) so
+that their pins face north into a logic band that borders the near
+partitions' pins. The row is 2 x 784.48 + 2 x 702.83 = 2,974.62 um wide and
+at most 191.34 um tall, which leaves a logic band of about 318 um. The top's
+own logic is estimated at 14,000 cells. The I/O signals cross the SRAM row on
+TopMetal1. The far partitions (``u_part1``, ``u_part3``) are reached straight
+north over the near ones on TopMetal1, landing on their pins in the row
+channel. The 1,500 um core width holds 457 TopMetal1 tracks at the 3.28 um
+pitch for a partition's 154 south-edge signals. The channels are plain.
+
+13.5 Size
+---------
+
+The cell estimates, to be replaced by the synthesis counts, are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Level
+     - Cells (estimate)
+     - Scan flops (estimate)
+   * - ``fdic_part``, two lanes, each
+     - 18,000
+     - 2,500
+   * - ``fdic``, own logic
+     - 14,000
+     -
+   * - whole design
+     - 86,000
+     -
+
+A third lane would add about 4,000 cells per partition.
+
+
+14 Clocks and clock tree
+========================
+
+14.1 Clocks and modes
+---------------------
+
+The clocks and modes are these. Timing is closed at the slow corner
+(1.08 V, 125 °C) with 5 % OCV, and hold also at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - Name
+     - Kind
+     - Value
+   * - ``clk``
+     - core clock
+     - 8.68 ns (115.2 MHz), setup uncertainty 0.26 ns, hold 0.05 ns
+   * - ``pclk``
+     - APB clock, asynchronous to ``clk``
+     - 25.0 ns (40 MHz)
+   * - ``func``
+     - mode
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - mode
+     - ``test_mode`` = 1, ``scan_en`` = 1, both clocks 40 ns (25 MHz)
+
+Every crossing between ``clk`` and ``pclk`` uses a two-stage synchronizer
+(``fdic_sync2``) or data qualified by a synchronized signal, and is bounded by
+a maximum delay of 8.68 ns. After the 0.26 ns uncertainty and the 5 % derate,
+about 7.9 ns of logic and wire remain in a ``clk`` cycle. The slow-corner
+clock-to-output of the SRAMs is about 5.3 ns (256x32) and 6.5 ns (512x64).
+Each read is therefore captured in a register beside the macro with no logic
+in between. For the 512x64 macro, 8.68 - 0.26 - 1.05 x 6.5 = 1.6 ns remain
+for the wire, the register's setup and the clock skew. Every register bank
+with a common enable is clocked through a clock gate (``fdic_clock_gate``,
+``sg13g2_slgcp_1``), whose test enable is ``scan_en``.
+
+14.2 H-tree
+-----------
+
+The H-tree runs on Metal5 and TopMetal1 from the ``clk`` pin to one tap per
+partition and to the top's own branch. The ``clk`` pin is at x = 2,876.16 um,
+1,326 um east of the column channel's center line (x = 1,550). The trunk
+therefore first runs west along the strip on Metal5, buffered, to the column
+channel, and then north on TopMetal1 to the crossing of the two channels at
+(1,550, 1,490). That leg is common to every register, so it adds insertion
+delay but no skew. Two equal arms of 500 um run north and south in the column
+channel to the height of the partitions' clock pins (y = 990 and 1,990), and
+stubs of 20 um reach the four pins at x = 1,530 and 1,570, which are the
+taps. The top's registers and SRAMs hang on a separate branch from the trunk,
+built by the tree builder and balanced to the tap arrival plus the
+partition's internal insertion delay from its timing view.
+
+14.3 Skew budget
+----------------
+
+The clock tree is built to the targets and budgets below. The budget counts
+5 % OCV on the branches that a partition register and a top register do not
+share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 26 26
+
+   * - Item
+     - Target
+     - Budget
+   * - insertion delay, pin to any register
+     - at most 5.1 ns
+     - unshared part at most 3.0 ns, so OCV adds at most 0.3 ns of skew
+   * - tap arrivals, slow and fast corner
+     - within 100 ps
+     - 0.1 ns
+   * - skew inside a partition, gated branches included
+     -
+     - 0.2 ns
+   * - top branch against tap plus partition insertion
+     -
+     - 0.1 ns
+   * - flat skew, all registers
+     - at most 0.7 ns
+     - 0.3 + 0.1 + 0.2 + 0.1 = 0.7 ns
+
+Hold across the partition boundary loses about 0.3 ns to OCV on the unshared
+branches, which is repaired at the boundary registers. Hold buffers must stay
+under 10 % of the cell area.
+
+
+15 Power grid
+=============
+
+The partition grid uses Metal1 rails, Metal5 straps across the SRAMs' upright
+Metal4 supply pins, and TopMetal1 straps, which are the partition's supply
+pins. The top grid uses TopMetal1 and TopMetal2 and joins each partition from
+TopMetal2 down to its TopMetal1 pins. Parallel TopMetal2 lines, power straps
+and rings included, keep 5 um apart where one of them is wider than 5 um and
+they run side by side for more than 50 um. The grid is fed at the east and
+west ends of the TopMetal2 straps, where the chip's straps reach the block.
+The static IR-drop limit of 3 % per rail is shared between the levels, whose
+drops add, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Level
+     - Static IR drop
+   * - ``fdic_part``
+     - at most 2.0 %
+   * - ``fdic``, own grid
+     - at most 1.0 %
+
+The grid must also stay within the PDK's DC electromigration limits.
+
+
+16 Scan
+=======
+
+Full scan covers both clock domains. In ``shift`` mode ``test_mode`` is 1,
+which makes every reset synchronizer pass its raw reset port, and
+``scan_en`` is 1, which opens every clock gate. ``scan_en`` is distributed by
+its own buffer tree. The chains are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Chain
+     - Clock
+     - Path
+   * - 2N + C (N = 0 to 3, C = 0, 1)
+     - ``clk``
+     - ``scan_in[2N+C]``, chain C of ``u_partN``, a segment of the top's own
+       ``clk`` registers, ``scan_out[2N+C]``
+   * - 8
+     - ``pclk``
+     - ``scan_in[8]``, the top's ``pclk`` registers, ``scan_out[8]``
+
+No chain ends on the first stage of a synchronizer. With about 2,500 scan
+flops per partition (estimate), each partition chain holds about 1,250. The
+scan outputs are tied low until the chains are stitched.
+
+
+17 Latency and throughput
+=========================
+
+17.1 Latency
+------------
+
+The block latency is counted from the acceptance of a block's last user
+spectrum word to the cycle in which the block's first sample is offered on
+``out_data``, with ``out_ready`` high. The limit is 2,500 cycles over every
+block of every run. Because every pair-127 word is held until phase 540 of
+the frame after the previous MAC start (section 7.4), and every taken block
+completes with a pair-127 word after that MAC start, the last word of a block
+is accepted at phase 540 or later. The worst case is derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - last word at phase 540 to the MAC start at the deadline (1,260)
+     - 720
+   * - MAC start to first output sample (estimate: MAC 640, sum and inverse
+       transform about 1,100, pipeline registers about 30)
+     - 1,770
+   * - worst case
+     - 2,490
+
+Block 0 after enable is not bounded this way, because no MAC precedes it to
+start the hold. It is never summed (section 8.2). The 1,770-cycle figure is
+the budget for the MAC, the sum, the inverse transform and the output
+pipeline together, and the measured figures must fit in it. The separate
+bounds of the Z stream (m + 690) and of the transform (1,100 cycles) would
+together allow 1,790 cycles plus transport, so they alone do not meet it.
+When all spectra are complete before the FFT ends (phase 1,100 at most), the
+latency is (m - t) + 1,770 for a last word at phase t.
+
+17.2 Throughput
+---------------
+
+Each antenna delivers one block of 128 samples every 1,920 cycles, which is
+7.68 Msps at 2 samples per chip. A partition needs at most 1,100 cycles of FFT
+and 660 of MAC reads per block, 1,760 of 1,920. The top runs one inverse
+transform of at most 1,100 cycles per block and sends 128 samples. The
+sustained output rate is therefore one block every 1,920 cycles. It is
+measured as ``block_cycles``, the mean interval between output blocks in the
+workload run, with spectra at a fixed frame offset and ``out_ready`` high,
+and the run fails if any block is dropped. The limit is 1,920 cycles.
+
+
+18 Verification
+===============
+
+The reference model (``model/fdic_model.py``) and the test cases it
+generates in ``tests/cases/`` follow this specification bit for bit. The
+testbench checks the output samples against the model's and prints the block
+latency in every run. Its runs are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - workload
+     - ten frames with no fault, the sustained rate and the power activity
+   * - latency
+     - last spectra at phases before 540, near 1,100 and near 1,250, a user
+       after the deadline, and a user missing with the MAC at the deadline
+   * - users
+     - a missing user, a repeated pair, a repeated block, a late pair 0 and a
+       skipped pair
+   * - antenna
+     - an antenna without samples for three frames, and one missing sample
+   * - backpressure
+     - ``out_ready`` low for 2,000 cycles (one zero block), then random
+   * - coef
+     - sets loaded between MACs, a set paused for 1,000 cycles, a set that
+       waits for ``coef_ready``, and a set aborted by an out-of-order word
+   * - core_reset
+     - a core reset in mid-traffic, then the workload again from frame 0
+   * - apb_reset
+     - an APB reset in mid-traffic, with the canceller running on
+   * - both_resets
+     - both resets together in mid-traffic
+   * - regs
+     - every register, the error responses and the clearing of counters
