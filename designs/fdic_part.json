@@ -43,6 +43,7 @@
       "rtl/fdic_ifft.v",
       "rtl/fdic_output.v",
       "rtl/fdic_apb_bridge.v",
+      "rtl/fdic_counter.v",
       "rtl/fdic_regs.v",
       "rtl/fdic_reset_ctrl.v",
       "rtl/fdic.v",
