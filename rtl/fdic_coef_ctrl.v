@@ -71,7 +71,10 @@ module fdic_coef_ctrl (
     wire        word_drop = in_move & ~set_start & ~set_next;
     wire        q_push = set_start | set_next;
 
-    wire [77:0] head = queue_flat[78*q_rd +: 78];
+    // Three entries, so the read pointer never reaches 3
+    wire [77:0] head = (q_rd == 2'd2) ? queue_flat[233:156] :
+                       (q_rd == 2'd1) ? queue_flat[155:78] :
+                                        queue_flat[77:0];
 
     integer a;
 

@@ -14,6 +14,7 @@ module fdic_sram_2p_256x32 (
 );
 
     wire [31:0] macro_dout;
+    wire [31:0] unused_write_dout;
     wire        capture_clk;
     reg         rd_pending;
 
@@ -26,7 +27,7 @@ module fdic_sram_2p_256x32 (
         .A_ADDR      (wr_addr),
         .A_DIN       (wr_data),
         .A_DLY       (1'b1),
-        .A_DOUT      (),
+        .A_DOUT      (unused_write_dout),
         .A_BM        ({32{1'b1}}),
         .A_BIST_CLK  (1'b0),
         .A_BIST_EN   (1'b0),
