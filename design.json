@@ -84,11 +84,12 @@
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "fdic_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/fdic/config.mk",
+    "config": "flow/fdic/setup.tcl",
     "sdc": [
       "constraints/fdic_func.sdc"
     ]

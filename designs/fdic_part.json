@@ -68,7 +68,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/fdic_part/config.mk",
+    "config": "flow/fdic_part/setup.tcl",
     "sdc": [
       "constraints/fdic_part_func.sdc"
     ]

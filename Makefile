@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, check and sign-off targets of the canceller
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+BUILD := build
+
+# ============================================================================
+# Levels
+# ============================================================================
+
+# Lists from a design description, one word each
+design_list = $(shell python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))$(2); print(*(v if isinstance(v, list) else [v]))' $(1))
+
+LEVELS := fdic_part fdic
+
+RTL_fdic_part    := $(call design_list,designs/fdic_part.json,["files"])
+SDC_fdic_part    := constraints/fdic_part_func.sdc
+RESETS_fdic_part := rst_n
+
+RTL_fdic         := $(call design_list,design.json,["files"])
+SDC_fdic         := constraints/fdic_func.sdc
+RESETS_fdic      := rst_n presetn
+BOXES_fdic       := fdic_part
+
+# The memories among the macros, since the partition joins that list too
+MACROS := $(filter RM_IHPSG13_%,$(call design_list,design.json,["macros"]))
+
+BENCH_TOP   := $(call design_list,design.json,["bench"]["top"])
+BENCH_FILES := $(call design_list,design.json,["bench"]["files"])
+PERIOD      := $(call design_list,design.json,["clocks"][0]["period_ns"])
+
+# One thread count for every tool, the layout's too
+PNR_THREADS ?= $(THREADS)
+
+include tools/tools.mk
+-include tools/pnr.mk
+
+# ============================================================================
+# Model and RTL checks
+# ============================================================================
+
+.PHONY: all model lint sim
+
+all: synth equiv
+
+model:
+	python3 model/gen_cases.py
+
+lint: $(BUILD)/lint/models.vlt
+	@failed=0; \
+	$(call lint,fdic_part,$(RTL_fdic_part)) || failed=1; \
+	$(call lint,fdic,$(RTL_fdic)) || failed=1; \
+	exit $$failed
+
+# Every run of the testbench, named as sign-off names it, with the period of
+# the first clock added last.
+sim:
+	@mkdir -p $(BUILD)/sim
+	@failed=0; \
+	while IFS=$$'\t' read -r name words; do \
+	    if $(call simulate,$(BENCH_TOP),$(RTL_fdic) $(BENCH_FILES),$$words +period_ns=$(PERIOD),$(BUILD)/sim/$$name.log); then \
+	        echo "PASS $$name"; \
+	    else \
+	        echo "FAIL $$name, see $(BUILD)/sim/$$name.log"; failed=1; \
+	    fi; \
+	done < <(python3 -c 'import json; [print(run.replace("+", "").replace(" ", ","), run, sep="\t") for run in json.load(open("design.json"))["bench"]["plusargs"]]'); \
+	exit $$failed
+
+# ============================================================================
+# Sign-off testbench runs
+# ============================================================================
+
+.PHONY: bench bench-fdic_part bench-fdic
+
+bench: bench-fdic_part bench-fdic
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/bench/$*
+
+# ============================================================================
+# Synthesis and equivalence
+# ============================================================================
+
+.PHONY: synth equiv equiv-placed
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/synth/$(level)/synth.v)
+
+equiv: $(foreach level,$(LEVELS),$(BUILD)/equiv/$(level)/pass)
+
+equiv-placed: $(BUILD)/equiv/fdic_part-placed/pass
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+.PHONY: place early early-fdic_part early-fdic
+
+place: place-fdic_part place-fdic
+
+# A level is judged on its placed DEF once the layout has one, and on its
+# synthesized netlist before that. The DEF lies beside the placed netlist
+# unless the layout include names it.
+placed_def = $(or $(PLACED_DEF_$(1)),$(patsubst %.v,%.def,$(PLACED_NETLIST_$(1))))
+
+early: early-fdic_part early-fdic
+
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
+	$(SIGNOFF) run signoff/$*.toml --early $(or $(wildcard $(call placed_def,$*)),$<) -j $(THREADS) --out $(BUILD)/early/$*
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+.PHONY: ci signoff
+
+CI_STEPS := bench-fdic_part bench-fdic place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "== $$step passed in $$((SECONDS - start)) s"; \
+	    else \
+	        failed=$$((failed + 1)); echo "== $$step FAILED in $$((SECONDS - start)) s"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The flow ends at placement for now, so this target stops there and fails:
+# routing, the hand-off views and the sign-off runs are still to come.
+signoff:
+	-$(MAKE) --no-print-directory -k model lint sim bench synth equiv place early
+	@echo "make signoff: the flow ends at placement, so no level was routed or signed off"
+	@exit 1

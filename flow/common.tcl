@@ -1,0 +1,445 @@
+# ----------------------------------------------------------------------------
+# common.tcl
+# Flow settings by stage, shared by both levels
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Sign-off reads the layout with the flow platform's copies of the kit's LEF
+# where it has them, whose via rules differ in name, so the layout is made
+# with the same LEF. Liberty comes from the kit, because the platform's
+# 512x64 SRAM view gives its output load limit in farads against a unit of
+# picofarads, which would put a buffer on every read data pin.
+proc kit_view {platform_file kit_file} {
+    return [expr {[file exists $platform_file] ? $platform_file : $kit_file}]
+}
+
+set tech_lef     $platform_dir/lef/sg13g2_tech.lef
+set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
+set rc_script    $platform_dir/setRC.tcl
+
+set sram_masters {
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+
+# Liberty corner names differ between the cells and the SRAMs at the fast end
+array set cell_corner {
+    slow  slow_1p08V_125C
+    typ   typ_1p20V_25C
+    fast  fast_1p32V_m40C
+}
+array set sram_corner {
+    slow  slow_1p08V_125C
+    typ   typ_1p20V_25C
+    fast  fast_1p32V_m55C
+}
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set site_name    CoreSite
+set row_height   3.78
+
+# Tracks follow the cells: 0.48 um across on the upright layers and 0.42 um
+# on the flat ones, both counted from the core's corner.
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set lower_layers  {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+set macro_halo    10.0
+
+# A gap between tie and load keeps the repair from merging the ties again
+set tie_separation 2.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set power_net     VDD
+set ground_net    VSS
+
+set rail_width    0.44
+
+# SRAM supply pins run upright on Metal4; Metal5 stripes cross them
+set sram_strap_width  2.0
+set sram_strap_pitch  12.0
+set sram_strap_offset 3.0
+
+# Kept narrower than the row halo, or the last rail beside an SRAM loses its
+# vias to the straps
+set sram_grid_halo    2.0
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density 0.60
+set setup_margin  0.0
+
+# Plain flops and the scan flops that replace them, pin for pin
+array set scan_equivalent {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_data_pin   SCD
+set scan_enable_pin SCE
+
+# First stages of the two-flop synchronizers (fdic_sync2, fdic_reset_sync)
+set sync_first_stage {*.stage1$*}
+
+# ============================================================================
+# Stage handling
+# ============================================================================
+
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+file mkdir $results_dir $reports_dir
+
+set_thread_count $::env(NUM_CORES)
+
+proc flow_fail {message} {
+    puts "FLOW-FAIL: $message"
+    exit 1
+}
+
+proc read_libraries {corner} {
+    global kit_dir platform_dir tech_lef cell_lef sram_masters cell_corner sram_corner
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach master $sram_masters {
+        read_lef [kit_view $platform_dir/lef/$master.lef $kit_dir/sg13g2_sram/lef/$master.lef]
+    }
+    read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+    foreach master $sram_masters {
+        read_liberty $kit_dir/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+    }
+    if {[info exists ::env(BLOCK_LEF)]} {
+        read_lef $::env(BLOCK_LEF)
+        read_liberty [string map [list CORNER $corner] $::env(BLOCK_LIB)]
+    }
+}
+
+# Unmatched names in the SDC
+# The timer only warns on a name that matches nothing, so every object query
+# is wrapped while the file is read, each of its patterns is tried alone, and
+# one that finds nothing stops the flow.
+proc sdc_query_misses {query arguments} {
+    set options  {}
+    set patterns {}
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+        set word [lindex $arguments $index]
+        if {$word in {-filter -of_objects}} {
+            lappend options $word [lindex $arguments [incr index]]
+        } elseif {[string match -* $word]} {
+            lappend options $word
+        } else {
+            set patterns [concat $patterns $word]
+        }
+    }
+    if {"-quiet" in $options} {
+        return {}
+    }
+    if {[llength $patterns] == 0} {
+        set patterns [list {}]
+    }
+    set misses {}
+    foreach pattern $patterns {
+        set tried [expr {$pattern eq {} ? $options : [concat $options [list $pattern]]}]
+        if {[llength [::sdc_plain_$query -quiet {*}$tried]] == 0} {
+            lappend misses "$query $tried"
+        }
+    }
+    return $misses
+}
+
+proc read_checked_sdc {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    set ::sdc_unmatched {}
+    foreach query $queries {
+        rename ::$query ::sdc_plain_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set ::sdc_unmatched [concat $::sdc_unmatched [sdc_query_misses QUERY $args]]
+            return [::sdc_plain_QUERY -quiet {*}$args]
+        }]
+    }
+    set status [catch {read_sdc $file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::sdc_plain_$query ::$query
+    }
+    if {$status} {
+        flow_fail "reading $file: $message"
+    }
+    if {[llength $::sdc_unmatched] > 0} {
+        foreach query $::sdc_unmatched {
+            puts "SDC query matches nothing: $query"
+        }
+        flow_fail "[llength $::sdc_unmatched] SDC queries in $file match nothing"
+    }
+}
+
+proc check_constrained {} {
+    if {![check_setup -verbose -unconstrained_endpoints]} {
+        flow_fail "unconstrained endpoints"
+    }
+}
+
+proc load_stage {stage} {
+    global results_dir rc_script dont_use_cells
+    read_libraries slow
+    read_db $results_dir/$stage.odb
+    read_checked_sdc $::env(SDC_FILE)
+    source $rc_script
+    set_dont_use $dont_use_cells
+}
+
+proc save_stage {stage} {
+    global results_dir
+    write_db $results_dir/$stage.odb
+}
+
+# ============================================================================
+# Legality checks
+# ============================================================================
+
+# Macros: fixed, inside the core, on the grid, apart
+# An SRAM's placed corner sits on the level's routing tracks. A hardened
+# block is on the grid when its upright pins fall on the level's tracks.
+proc check_macros {} {
+    global sram_masters
+    set block [ord::get_db_block]
+    set unit  [$block getDbUnitsPerMicron]
+    set grid  [[ord::get_db_tech] getManufacturingGrid]
+    set core  [$block getCoreArea]
+    lassign [track_pattern Metal2 X] track_x step_x
+    lassign [track_pattern Metal3 Y] track_y step_y
+    set faults {}
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set name [$inst getName]
+        set box  [$inst getBBox]
+        lassign [$inst getLocation] x y
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed"
+        }
+        if {$x % $grid != 0 || $y % $grid != 0} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        if {[[$inst getMaster] getName] in $sram_masters} {
+            if {($x - $track_x) % $step_x != 0 || ($y - $track_y) % $step_y != 0} {
+                lappend faults "$name at ([expr {$x / double($unit)}] [expr {$y / double($unit)}]) is off the track grid"
+            }
+        } else {
+            foreach {layer_name pin_x} [upright_pin_centres $inst] {
+                lassign [track_pattern $layer_name X] pin_track pin_step
+                if {($pin_x - $pin_track) % $pin_step != 0} {
+                    lappend faults "$name has a pin at x [expr {$pin_x / double($unit)}] off the $layer_name tracks"
+                    break
+                }
+            }
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+                || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+    }
+    set count [llength $macros]
+    for {set i 0} {$i < $count} {incr i} {
+        set first [[lindex $macros $i] getBBox]
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            set second [[lindex $macros $j] getBBox]
+            if {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax]
+                    && [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]} {
+                lappend faults "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+            }
+        }
+    }
+    foreach fault $faults {
+        puts "Illegal macro: $fault"
+    }
+    if {[llength $faults] > 0} {
+        flow_fail "[llength $faults] macro faults"
+    }
+    puts "Macros: $count placed, none overlapping or off the grid"
+}
+
+# First track and step of a layer, in database units
+proc track_pattern {layer_name axis} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid  [$block findTrackGrid $layer]
+    if {$axis eq "X"} {
+        lassign [$grid getGridPatternX 0] origin count step
+    } else {
+        lassign [$grid getGridPatternY 0] origin count step
+    }
+    return [list $origin $step]
+}
+
+# Centres of a block's signal pins on upright layers, in the level's frame
+proc upright_pin_centres {inst} {
+    set centres {}
+    set transform [$inst getTransform]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getDirection] ne "VERTICAL"} {
+                    continue
+                }
+                set point [odb::Point x [expr {([$box xMin] + [$box xMax]) / 2}] 0]
+                $transform apply $point
+                lappend centres [$layer getName] [$point getX]
+            }
+        }
+    }
+    return $centres
+}
+
+# Supply pins: every instance joined to the rails and the grid in one piece
+proc check_supplies {stage {grid_only 0}} {
+    global power_net ground_net reports_dir
+    set block [ord::get_db_block]
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set wanted [expr {$type eq "POWER" ? $power_net : $ground_net}]
+            if {$net eq "NULL" || [$net getName] ne $wanted} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    foreach pin [lrange $open 0 19] {
+        puts "Unconnected supply pin: $pin"
+    }
+    if {[llength $open] > 0} {
+        flow_fail "[llength $open] supply pins are not on $power_net or $ground_net"
+    }
+    foreach net [list $power_net $ground_net] {
+        set options [expr {$grid_only ? "-floorplanning" : ""}]
+        if {[catch {check_power_grid -net $net {*}$options -error_file $reports_dir/${stage}_$net.grid.rpt} message]} {
+            flow_fail "$net grid has unconnected parts: $message"
+        }
+    }
+    puts "Supplies: every supply pin on $power_net or $ground_net, grid connected"
+}
+
+# ============================================================================
+# Timing reports
+# ============================================================================
+
+proc report_stage_timing {stage} {
+    global reports_dir
+    set file $reports_dir/$stage.timing.rpt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $file
+    report_checks -path_delay min -group_path_count 3 -digits 3 >> $file
+    report_tns -digits 3 >> $file
+    report_wns -digits 3 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_design_area >> $file
+    puts "Timing at $stage: WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns"
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Port names of a scalar or a bus, lowest bit first
+proc port_bits {name} {
+    set block [ord::get_db_block]
+    if {[$block findBTerm $name] ne "NULL"} {
+        return [list $name]
+    }
+    set bits {}
+    for {set bit 0} {[$block findBTerm "$name\[$bit\]"] ne "NULL"} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    if {[llength $bits] == 0} {
+        flow_fail "no port $name"
+    }
+    return $bits
+}
+
+# Pins in a row along the south edge, west to east, from x_start at pitch
+proc place_south_row {ports layer x_start pitch length} {
+    set unit  [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($unit)}]
+    set x $x_start
+    foreach port $ports {
+        place_pin -pin_name $port -layer $layer -location [list $x [expr {$length / 2.0}]] \
+            -pin_size [list $width $length]
+        set x [expr {$x + $pitch}]
+    }
+}
+
+proc snap_down {value origin step} {
+    return [expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step}]
+}
+
+# ============================================================================
+# Scan enable tree
+# ============================================================================
+
+set max_fanout 8
+
+proc report_scan_enable {} {
+    global max_fanout
+    set block   [ord::get_db_block]
+    set queue   [list [[$block findBTerm scan_en] getNet]]
+    set buffers 0
+    set sinks   0
+    set widest  0
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+                    || [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+                incr buffers
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } else {
+                incr sinks
+            }
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+    puts "Scan enable: $sinks pins behind $buffers buffers, at most $widest loads a net"
+    if {$widest > $max_fanout} {
+        flow_fail "scan_en has a net with $widest loads, over the fanout limit of $max_fanout"
+    }
+}

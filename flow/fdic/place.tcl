@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# place.tcl
+# Top placement, scan stitching and repair
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../scan/stitch.tcl
+
+load_stage 3_grid
+
+set_routing_layers -signal $signal_layers
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+global_placement -timing_driven -density $place_density
+
+scan_stitch $scan_chains
+check_constrained
+global_placement -incremental -density $place_density
+global_connect
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+estimate_parasitics -placement
+
+# The scan enable is held at 0 by case analysis, which the repair leaves
+# alone. Lifting it for the repair gives scan_en its buffer tree.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+global_connect
+check_placement
+
+# ============================================================================
+# Results
+# ============================================================================
+
+estimate_parasitics -placement
+check_constrained
+check_macros
+check_supplies 4_place
+report_stage_timing 4_place
+report_scan_enable
+
+save_stage 4_place
+write_def $results_dir/4_place.def
+write_verilog $results_dir/4_place.v

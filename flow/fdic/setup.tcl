@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# setup.tcl
+# Canceller top settings
+# ----------------------------------------------------------------------------
+
+set design_name fdic
+source [file dirname [info script]]/../common.tcl
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set die_area  {0 0 3100 2480}
+
+# The core's corner lands on the site grid just outside the partitions at x 10
+set core_area {9.6 7.56 3090.4 2472.44}
+
+# Partitions: instance, origin of the outline, orientation
+set partitions {
+    {u_part0   10  696 R0}
+    {u_part1   10 1603 R0}
+    {u_part2 1570  696 MY}
+    {u_part3 1570 1603 MY}
+}
+set central_channel {1530 1570}
+set row_channel     {1563 1603}
+
+# SRAM row along the south edge, west to east: spectrum banks beside the user
+# and coefficient pins, IFFT memories beside the output pins
+set sram_row {
+    {RM_IHPSG13_1P_512x64_c2_bm_bist 0}
+    {RM_IHPSG13_1P_512x64_c2_bm_bist 1}
+    {RM_IHPSG13_2P_256x32_c2_bm_bist 0}
+    {RM_IHPSG13_2P_256x32_c2_bm_bist 1}
+}
+
+# The partitions' upright pins lie on this track offset in both orientations
+set block_pin_track_x 0.08
+
+# Pins: pin k at x 52.80 + 8.16 k, on TopMetal1 tracks that run straight
+# north over the SRAM row
+set pin_layer       TopMetal1
+set pin_first_x     52.80
+set pin_pitch       8.16
+set pin_length      4.0
+set top_track_x     3.84
+set top_track_pitch 4.08
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set signal_layers    Metal2-TopMetal1
+set supply_pin_layer TopMetal2
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# TopMetal1 straps sit midway between two pins, on the tracks that the pins
+# leave free, and are kept narrow enough for a pin wire on each side. Each
+# pair is one pin pitch wide, so that one pair runs up the central channel
+# (x 1542.00 and 1550.16) and joins the north half of the grid to the south.
+set strap_width    2.4
+set strap_pitch    81.6
+set strap_spacing  [expr {8.16 - 2.4}]
+set strap_offset   73.2
+
+# TopMetal2 straps wider than 5 um keep 5 um or more from each other
+set upper_width    10.0
+set upper_pitch    100.0
+set upper_spacing  40.0
+set upper_offset   20.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Chain 2N+C runs through partition N's chain C and then through a segment of
+# the top's own registers on clk; chain 8 holds the pclk registers.
+set scan_chains {}
+foreach partition {0 1 2 3} {
+    foreach chain {0 1} {
+        set index [expr {2 * $partition + $chain}]
+        lappend scan_chains [list "scan_in\[$index\]" "scan_out\[$index\]" clk u_part$partition $chain]
+    }
+}
+lappend scan_chains {scan_in[8] scan_out[8] pclk}
