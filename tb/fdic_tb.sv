@@ -1,0 +1,1581 @@
+// ----------------------------------------------------------------------------
+// fdic_tb.sv
+// Self-checking testbench of the canceller top
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module fdic_tb;
+
+    // ------------------------------------------------------------------------
+    // Constants
+    // ------------------------------------------------------------------------
+    localparam logic [11:0] REG_ID        = 12'h000;
+    localparam logic [11:0] REG_CTRL      = 12'h004;
+    localparam logic [11:0] REG_STATUS    = 12'h008;
+    localparam logic [11:0] REG_EXPONENT  = 12'h00C;
+    localparam logic [11:0] REG_BLOCKS    = 12'h010;
+    localparam logic [11:0] REG_USR_DROP  = 12'h014;
+    localparam logic [11:0] REG_USR_LATE  = 12'h018;
+    localparam logic [11:0] REG_COEF_DROP = 12'h01C;
+    localparam logic [11:0] REG_EXCLUDE   = 12'h020;
+    localparam logic [11:0] REG_OUT_DROP  = 12'h024;
+    localparam logic [31:0] ID_VALUE      = 32'h46444943;
+
+    localparam int SAMPLE_SPACING = 15;
+    localparam int FRAME_CYCLES   = 128 * SAMPLE_SPACING;
+    localparam int MAX_FRAMES     = 12;
+    localparam int MAX_SETS       = 8;
+    localparam int SET_WORDS      = 768;
+    localparam int MAX_USR_WORDS  = 8192;
+    localparam int MAX_COEF_WORDS = 8192;
+    localparam int WATCHDOG       = 160000;
+    localparam real PCLK_PERIOD   = 25.0;
+    localparam real PCLK_PHASE    = 3.3;
+    localparam real APB_RESET_NS  = 100.0;
+
+    localparam int APB_OK      = 0;
+    localparam int APB_ABORTED = 1;
+    localparam int APB_TIMEOUT = 2;
+
+    localparam int RESET_CORE = 1;
+    localparam int RESET_APB  = 2;
+    localparam int RESET_BOTH = 3;
+
+    localparam int READY_HIGH   = 0;
+    localparam int READY_LOW    = 1;
+    localparam int READY_RANDOM = 2;
+
+    // ------------------------------------------------------------------------
+    // Design ports
+    // ------------------------------------------------------------------------
+    logic        clk = 1'b0;
+    logic        pclk = 1'b0;
+    logic        rst_n = 1'b1;
+    logic        presetn = 1'b1;
+    logic        test_mode = 1'b0;
+
+    logic [23:0] ant_data [0:3];
+    logic [3:0]  ant_valid = 4'b0;
+
+    logic [47:0] usr_data = 48'd0;
+    logic [1:0]  usr_user = 2'd0;
+    logic [6:0]  usr_pair = 7'd0;
+    logic        usr_valid = 1'b0;
+    wire         usr_ready;
+
+    logic [63:0] coef_data = 64'd0;
+    logic [9:0]  coef_addr = 10'd0;
+    logic [1:0]  coef_ant = 2'd0;
+    logic        coef_valid = 1'b0;
+    wire         coef_ready;
+
+    wire  [23:0] out_data;
+    wire         out_valid;
+    logic        out_ready = 1'b1;
+
+    logic [11:0] apb_paddr = 12'd0;
+    logic        apb_psel = 1'b0;
+    logic        apb_penable = 1'b0;
+    logic        apb_pwrite = 1'b0;
+    logic [31:0] apb_pwdata = 32'd0;
+    wire  [31:0] apb_prdata;
+    wire         apb_pready;
+    wire         apb_pslverr;
+
+    wire  [8:0]  scan_out;
+
+    initial begin
+        for (int a = 0; a < 4; a++) begin
+            ant_data[a] = 24'd0;
+        end
+    end
+
+    fdic dut (
+        .ant0_data   (ant_data[0]),
+        .ant0_valid  (ant_valid[0]),
+        .ant1_data   (ant_data[1]),
+        .ant1_valid  (ant_valid[1]),
+        .ant2_data   (ant_data[2]),
+        .ant2_valid  (ant_valid[2]),
+        .ant3_data   (ant_data[3]),
+        .ant3_valid  (ant_valid[3]),
+        .usr_data    (usr_data),
+        .usr_user    (usr_user),
+        .usr_pair    (usr_pair),
+        .usr_valid   (usr_valid),
+        .usr_ready   (usr_ready),
+        .coef_data   (coef_data),
+        .coef_addr   (coef_addr),
+        .coef_ant    (coef_ant),
+        .coef_valid  (coef_valid),
+        .coef_ready  (coef_ready),
+        .out_data    (out_data),
+        .out_valid   (out_valid),
+        .out_ready   (out_ready),
+        .pclk        (pclk),
+        .presetn     (presetn),
+        .apb_paddr   (apb_paddr),
+        .apb_psel    (apb_psel),
+        .apb_penable (apb_penable),
+        .apb_pwrite  (apb_pwrite),
+        .apb_pwdata  (apb_pwdata),
+        .apb_prdata  (apb_prdata),
+        .apb_pready  (apb_pready),
+        .apb_pslverr (apb_pslverr),
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_mode   (test_mode),
+        .scan_en     (1'b0),
+        .scan_in     (9'd0),
+        .scan_out    (scan_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Run settings and case data
+    // ------------------------------------------------------------------------
+    string       test_name;
+    string       case_name;
+    int          seed;
+    real         clk_period = 8.68;
+    real         core_reset_ns;
+    bit          setup_done = 1'b0;
+    int          frames;
+    int          errors = 0;
+
+    // One bit wider than the data, so lines that the file did not fill keep the top bit
+    logic [96:0] ant_mem    [0:MAX_FRAMES*128-1];
+    logic [48:0] usr_mem    [0:MAX_FRAMES*512-1];
+    logic [64:0] coef_mem   [0:MAX_SETS*SET_WORDS-1];
+    logic [24:0] exp_mem    [0:MAX_FRAMES*128-1];
+    logic [16:0] blocks_mem [0:MAX_FRAMES-1];
+
+    // ------------------------------------------------------------------------
+    // Error reporting
+    // ------------------------------------------------------------------------
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= 60) begin
+            $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+        end
+        if (errors == 60) begin
+            $display("ERROR further errors are counted but not printed");
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Clocks and cycle count
+    // ------------------------------------------------------------------------
+    longint cycle = 0;
+
+    initial begin
+        wait (setup_done);
+        forever begin
+            #(clk_period / 2.0) clk = ~clk;
+        end
+    end
+
+    initial begin
+        wait (setup_done);
+        #(PCLK_PHASE);
+        forever begin
+            #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+        end
+    end
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    task automatic wait_until(input longint target);
+        while (cycle < target) begin
+            @(posedge clk);
+        end
+    endtask
+
+    task automatic wait_cycles(input int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    // Watchdog
+    initial begin
+        wait (setup_done);
+        #(WATCHDOG * clk_period);
+        $display("ERROR watchdog expired after %0d cycles", WATCHDOG);
+        $display("BENCH FAIL");
+        $fatal(1, "watchdog");
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame timing
+    // ------------------------------------------------------------------------
+    // Frame f ends with sample 128f+127 and its strobe follows that sample by
+    // a few cycles of input pipeline. Every event below is placed with a
+    // margin of 20 cycles or more against that estimate.
+    longint start_cycle;
+
+    function automatic longint frame_time(input int frame, input int phase);
+        return start_cycle + longint'(FRAME_CYCLES) * frame + (FRAME_CYCLES - SAMPLE_SPACING) + phase;
+    endfunction
+
+    bit traffic_on = 1'b0;
+
+    function automatic bit in_latency_hold(input longint now);
+        longint since;
+        int phase;
+        if (!traffic_on || now < frame_time(0, 40)) begin
+            return 1'b0;
+        end
+        since = now - frame_time(0, 0);
+        phase = int'(since % FRAME_CYCLES);
+        return phase >= 1290 || phase <= 520;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Antenna driver
+    // ------------------------------------------------------------------------
+    bit     ant_run = 1'b0;
+    bit     ant_noise = 1'b0;
+    int     ant_index;
+    longint ant_next;
+
+    function automatic bit ant_gap(input int antenna, input int sample);
+        if (case_name == "antenna") begin
+            if (antenna == 2 && sample >= 4 * 128 && sample < 7 * 128) begin
+                return 1'b1;
+            end
+            if (antenna == 1 && sample == 9 * 128 + 64) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    always @(posedge clk) begin
+        if (ant_run && cycle >= ant_next && ant_index < frames * 128) begin
+            for (int a = 0; a < 4; a++) begin
+                ant_data[a]  <= ant_mem[ant_index][24*a +: 24];
+                ant_valid[a] <= !ant_gap(a, ant_index);
+            end
+            ant_index <= ant_index + 1;
+            ant_next  <= ant_next + SAMPLE_SPACING;
+        end else if (ant_noise && cycle % SAMPLE_SPACING == 0) begin
+            for (int a = 0; a < 4; a++) begin
+                ant_data[a] <= 24'($urandom);
+            end
+            ant_valid <= 4'($urandom);
+        end else begin
+            ant_valid <= 4'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // User spectrum schedule and driver
+    // ------------------------------------------------------------------------
+    int     usr_count;
+    int     usr_position;
+    bit     usr_run = 1'b0;
+    bit     usr_noise = 1'b0;
+    int     usr_block_of [0:MAX_USR_WORDS-1];
+    int     usr_user_of  [0:MAX_USR_WORDS-1];
+    int     usr_pair_of  [0:MAX_USR_WORDS-1];
+    longint usr_time_of  [0:MAX_USR_WORDS-1];
+    int     usr_line_of  [0:MAX_USR_WORDS-1];
+
+    // Latency bookkeeping
+    longint last_word_cycle  [0:MAX_FRAMES-1];
+    longint last_word_stall  [0:MAX_FRAMES-1];
+    longint first_out_cycle  [0:MAX_FRAMES-1];
+    longint first_out_stall  [0:MAX_FRAMES-1];
+    longint stall_count = 0;
+    int     latency_max;
+    int     latency_blocks;
+    int     latency_skipped;
+
+    function automatic void add_word(input int block, input int user, input int pair, input longint not_before);
+        if (usr_count >= MAX_USR_WORDS) begin
+            fail("user schedule overflow");
+            return;
+        end
+        usr_block_of[usr_count] = block;
+        usr_user_of[usr_count]  = user;
+        usr_pair_of[usr_count]  = pair;
+        usr_time_of[usr_count]  = not_before;
+        usr_line_of[usr_count]  = (block * 4 + user) * 128 + pair;
+        usr_count++;
+    endfunction
+
+    // A word whose data comes from another block, to show whether it was used
+    function automatic void add_word_from(input int block, input int user, input int pair, input longint not_before,
+                                          input int data_block);
+        add_word(block, user, pair, not_before);
+        usr_line_of[usr_count - 1] = (data_block * 4 + user) * 128 + pair;
+    endfunction
+
+    // Pairs first..last of the users in the mask, interleaved by pair
+    function automatic void add_pairs(input int block, input logic [3:0] users, input int first, input int last,
+                                      input longint not_before);
+        for (int p = first; p <= last; p++) begin
+            for (int u = 0; u < 4; u++) begin
+                if (users[u]) begin
+                    add_word(block, u, p, not_before);
+                end
+            end
+        end
+    endfunction
+
+    function automatic logic [3:0] users_taken(input int block);
+        return blocks_mem[block][7:4];
+    endfunction
+
+    always @(posedge clk) begin : usr_driver
+        bit free;
+        int position;
+        logic [3:0] taken;
+        free = !usr_valid;
+        if (usr_valid && usr_ready) begin
+            free = 1'b1;
+            if (usr_run) begin
+                position = usr_position;
+                if (usr_pair == 7'd127 && in_latency_hold(cycle)) begin
+                    fail($sformatf("pair 127 of user %0d block %0d accepted at frame phase %0d, inside the latency hold",
+                                   usr_user, usr_block_of[position], (cycle - frame_time(0, 0)) % FRAME_CYCLES));
+                end
+                taken = users_taken(usr_block_of[position]);
+                if (usr_block_of[position] < frames && taken[usr_user_of[position]]) begin
+                    last_word_cycle[usr_block_of[position]] = cycle;
+                    last_word_stall[usr_block_of[position]] = stall_count;
+                end
+                usr_position = position + 1;
+            end
+        end
+        if (usr_run && free && usr_position < usr_count && cycle >= usr_time_of[usr_position]) begin
+            position = usr_position;
+            usr_valid <= 1'b1;
+            usr_user  <= 2'(usr_user_of[position]);
+            usr_pair  <= 7'(usr_pair_of[position]);
+            usr_data  <= usr_mem[usr_line_of[position]][47:0];
+        end else if (usr_noise && free) begin
+            usr_valid <= 1'($urandom);
+            usr_user  <= 2'($urandom);
+            usr_pair  <= 7'($urandom);
+            usr_data  <= {16'($urandom), 32'($urandom)};
+        end else if (free || (!usr_run && !usr_noise)) begin
+            usr_valid <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Coefficient schedule and driver
+    // ------------------------------------------------------------------------
+    int     coef_count;
+    int     coef_position;
+    bit     coef_run = 1'b0;
+    bit     coef_noise = 1'b0;
+    int     coef_ant_of   [0:MAX_COEF_WORDS-1];
+    int     coef_addr_of  [0:MAX_COEF_WORDS-1];
+    int     coef_line_of  [0:MAX_COEF_WORDS-1];
+    longint coef_time_of  [0:MAX_COEF_WORDS-1];
+    int     coef_pause_of [0:MAX_COEF_WORDS-1];
+    longint coef_accepted [0:MAX_COEF_WORDS-1];
+    longint coef_last_accept;
+
+    function automatic void add_coef(input int antenna, input int address, input int line, input longint not_before,
+                                     input int pause);
+        if (coef_count >= MAX_COEF_WORDS) begin
+            fail("coefficient schedule overflow");
+            return;
+        end
+        coef_ant_of[coef_count]   = antenna;
+        coef_addr_of[coef_count]  = address;
+        coef_line_of[coef_count]  = line;
+        coef_time_of[coef_count]  = not_before;
+        coef_pause_of[coef_count] = pause;
+        coef_count++;
+    endfunction
+
+    function automatic void add_set(input int antenna, input int set, input int first, input int last,
+                                    input longint not_before, input int pause);
+        for (int a = first; a <= last; a++) begin
+            add_coef(antenna, a, set * SET_WORDS + a, not_before, a == first ? pause : 0);
+        end
+    endfunction
+
+    always @(posedge clk) begin : coef_driver
+        bit free;
+        int position;
+        free = !coef_valid;
+        if (coef_valid && coef_ready) begin
+            free = 1'b1;
+            coef_last_accept = cycle;
+            if (coef_run) begin
+                coef_accepted[coef_position] = cycle;
+                coef_position = coef_position + 1;
+            end
+        end
+        position = coef_position;
+        if (coef_run && free && position < coef_count && cycle >= coef_time_of[position]
+            && cycle >= coef_last_accept + coef_pause_of[position]) begin
+            coef_valid <= 1'b1;
+            coef_ant   <= 2'(coef_ant_of[position]);
+            coef_addr  <= 10'(coef_addr_of[position]);
+            coef_data  <= coef_mem[coef_line_of[position]][63:0];
+        end else if (coef_noise && free) begin
+            coef_valid <= 1'($urandom);
+            coef_ant   <= 2'($urandom);
+            coef_addr  <= 10'($urandom);
+            coef_data  <= {32'($urandom), 32'($urandom)};
+        end else if (free || (!coef_run && !coef_noise)) begin
+            coef_valid <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output monitor and out_ready
+    // ------------------------------------------------------------------------
+    bit     out_check = 1'b0;
+    int     out_count;
+    int     out_mismatches;
+    int     block_mismatches [0:MAX_FRAMES-1];
+    int     block_unknown    [0:MAX_FRAMES-1];
+    int     ready_mode = READY_HIGH;
+    bit     out_stall = 1'b0;
+    longint stall_start;
+    longint stall_release;
+    bit     out_noise = 1'b0;
+
+    always @(posedge clk) begin : out_monitor
+        int index;
+        int block;
+        if (out_stall && out_valid && !out_ready) begin
+            stall_count = stall_count + 1;
+        end
+        if (out_valid && out_ready && out_check) begin
+            index = out_count;
+            block = index / 128;
+            if (index >= frames * 128) begin
+                fail($sformatf("output sample %0d beyond the %0d expected", index, frames * 128));
+            end else begin
+                if (out_data !== exp_mem[index][23:0]) begin
+                    out_mismatches++;
+                    block_mismatches[block]++;
+                    if ($isunknown(out_data)) begin
+                        block_unknown[block]++;
+                    end
+                    if (out_mismatches <= 8) begin
+                        $display("ERROR at cycle %0d: block %0d sample %0d: out_data %06h, expected %06h (blocks.hex %04h)",
+                                 cycle, block, index % 128, out_data, exp_mem[index][23:0], blocks_mem[block][15:0]);
+                    end
+                end
+                if (index % 128 == 0) begin
+                    first_out_cycle[block] = cycle;
+                    first_out_stall[block] = stall_count;
+                end
+            end
+            out_count = index + 1;
+        end
+
+        // Backpressure case: a long stall that forces the drop of block 5, then random ready
+        if (out_check && case_name == "backpressure") begin
+            if (!out_stall && ready_mode == READY_HIGH && out_count == 3 * 128 && stall_start == 0) begin
+                ready_mode = READY_LOW;
+                out_stall = 1'b1;
+            end
+            if (out_stall && stall_start == 0 && out_valid && !out_ready) begin
+                stall_start = cycle;
+                stall_release = cycle + 2000;
+                if (stall_release < frame_time(5, 1400)) begin
+                    stall_release = frame_time(5, 1400);
+                end
+                $display("INFO out_ready held low from cycle %0d to %0d (%0d cycles after the first sample of block 3)",
+                         cycle, stall_release, stall_release - cycle);
+            end
+            if (out_stall && stall_start != 0 && cycle >= stall_release) begin
+                ready_mode = READY_HIGH;
+                out_stall = 1'b0;
+            end
+            if (ready_mode == READY_HIGH && out_count >= 7 * 128) begin
+                ready_mode = READY_RANDOM;
+            end
+        end
+
+        if (out_noise || ready_mode == READY_RANDOM) begin
+            out_ready <= 1'($urandom);
+        end else begin
+            out_ready <= ready_mode == READY_HIGH;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Port checks in the core clock domain
+    // ------------------------------------------------------------------------
+    bit     enable_off = 1'b1;
+    bit     checks_on = 1'b0;
+    int     release_edges = 0;
+    logic   held_valid = 1'b0;
+    logic   [23:0] held_data;
+
+    always @(posedge clk) begin : core_checks
+        if (checks_on) begin
+            if (!rst_n || (release_edges < 2 && !test_mode)) begin
+                if (usr_ready !== 1'b0 || coef_ready !== 1'b0 || out_valid !== 1'b0) begin
+                    fail($sformatf("core in reset (rst_n %b, %0d edges after release): usr_ready %b coef_ready %b out_valid %b, all must be low",
+                                   rst_n, release_edges, usr_ready, coef_ready, out_valid));
+                end
+            end else begin
+                if ($isunknown({usr_ready, coef_ready, out_valid})) begin
+                    fail($sformatf("unknown control output: usr_ready %b coef_ready %b out_valid %b",
+                                   usr_ready, coef_ready, out_valid));
+                end
+                if (held_valid && !(out_valid === 1'b1 && out_data === held_data)) begin
+                    fail($sformatf("output changed before it was accepted: out_valid %b out_data %06h, held %06h",
+                                   out_valid, out_data, held_data));
+                end
+                if (enable_off && usr_ready === 1'b1) begin
+                    fail("usr_ready high while CTRL.enable is 0");
+                end
+            end
+        end
+        if (!rst_n) begin
+            release_edges = 0;
+        end else if (release_edges < 2) begin
+            release_edges++;
+        end
+        held_valid = rst_n && out_valid === 1'b1 && out_ready === 1'b0;
+        held_data = out_data;
+    end
+
+    // Asserted asynchronously, so the outputs must fall without a clock edge
+    always @(negedge rst_n) begin
+        if (checks_on) begin
+            #0.2;
+            if (usr_ready !== 1'b0 || coef_ready !== 1'b0 || out_valid !== 1'b0) begin
+                fail("usr_ready, coef_ready or out_valid still high 0.2 ns after rst_n fell");
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // APB checks and master
+    // ------------------------------------------------------------------------
+    always @(posedge pclk) begin : apb_checks
+        if (checks_on) begin
+            if (!presetn) begin
+                if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0) begin
+                    fail($sformatf("presetn low: pready %b pslverr %b prdata %08h, all must be 0",
+                                   apb_pready, apb_pslverr, apb_prdata));
+                end
+            end else if (apb_psel && apb_penable && $isunknown(apb_pready)) begin
+                fail("apb_pready unknown in an access phase");
+            end
+        end
+    end
+
+    always @(negedge presetn) begin
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        if (checks_on) begin
+            #0.2;
+            if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0) begin
+                fail("APB outputs not cleared 0.2 ns after presetn fell");
+            end
+        end
+    end
+
+    real apb_done_time;
+
+    // Drives from the current time, so the next pclk edge is the setup edge
+    task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output int status);
+        int  waited;
+        bit  whole_in_reset;
+        rdata = 32'd0;
+        error = 1'b0;
+        status = APB_OK;
+        if (!presetn) begin
+            status = APB_ABORTED;
+            return;
+        end
+        apb_psel    <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_paddr   <= address;
+        apb_pwrite  <= write;
+        apb_pwdata  <= wdata;
+        @(posedge pclk);
+        if (!presetn) begin
+            status = APB_ABORTED;
+            apb_done_time = $realtime;
+            return;
+        end
+        whole_in_reset = !rst_n;
+        apb_penable <= 1'b1;
+        waited = 0;
+        forever begin
+            @(posedge pclk);
+            if (!presetn) begin
+                status = APB_ABORTED;
+                break;
+            end
+            whole_in_reset = whole_in_reset && !rst_n && waited == 0;
+            if (apb_pready === 1'b1) begin
+                rdata = apb_prdata;
+                error = apb_pslverr;
+                if ($isunknown({apb_pslverr, write ? 32'd0 : apb_prdata})) begin
+                    fail($sformatf("APB %s %03h ended with unknown pslverr %b or prdata %08h",
+                                   write ? "write" : "read", address, apb_pslverr, apb_prdata));
+                end
+                if (whole_in_reset && (apb_pslverr !== 1'b1 || apb_prdata !== 32'd0)) begin
+                    fail($sformatf("APB %s %03h during core reset: pslverr %b prdata %08h, expected 1 and 0",
+                                   write ? "write" : "read", address, apb_pslverr, apb_prdata));
+                end
+                break;
+            end
+            if (whole_in_reset) begin
+                fail($sformatf("APB access to %03h during core reset did not end in its first access cycle", address));
+                whole_in_reset = 1'b0;
+            end
+            waited++;
+            if (waited > 100) begin
+                fail($sformatf("APB %s %03h: no pready after 100 pclk cycles", write ? "write" : "read", address));
+                status = APB_TIMEOUT;
+                break;
+            end
+        end
+        apb_psel    <= 1'b0;
+        apb_penable <= 1'b0;
+        apb_done_time = $realtime;
+    endtask
+
+    task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata);
+        bit error;
+        int status;
+        apb_access(1'b0, address, 32'd0, rdata, error, status);
+        if (status != APB_OK || error) begin
+            fail($sformatf("APB read %03h: status %0d pslverr %b", address, status, error));
+        end
+    endtask
+
+    task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata);
+        logic [31:0] rdata;
+        bit error;
+        int status;
+        if (address == REG_CTRL) begin
+            enable_off = 1'b0;
+        end
+        apb_access(1'b1, address, wdata, rdata, error, status);
+        if (status != APB_OK || error) begin
+            fail($sformatf("APB write %03h: status %0d pslverr %b", address, status, error));
+        end
+        if (address == REG_CTRL && status == APB_OK && !error) begin
+            enable_off = !wdata[0];
+        end
+    endtask
+
+    task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                                   input string what);
+        logic [31:0] value;
+        apb_read(address, value);
+        if ((value & mask) !== (expected & mask)) begin
+            fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h",
+                           what, address, value, expected, mask));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+    int  reset_count = 0;
+    bit  ctrl_uncertain = 1'b0;
+    real reset_release_time;
+
+    function automatic string reset_name(input int kind);
+        if (kind == RESET_CORE) return "core";
+        if (kind == RESET_APB) return "APB";
+        return "core and APB";
+    endfunction
+
+    task automatic reset_pulse(input int kind);
+        if ((kind & RESET_CORE) != 0) begin
+            rst_n = 1'b0;
+            enable_off = !ctrl_uncertain;
+        end
+        if ((kind & RESET_APB) != 0) begin
+            presetn = 1'b0;
+        end
+        if (kind == RESET_APB) begin
+            #(APB_RESET_NS) presetn = 1'b1;
+        end else if (kind == RESET_CORE) begin
+            #(core_reset_ns) rst_n = 1'b1;
+        end else begin
+            #(APB_RESET_NS) presetn = 1'b1;
+            #(core_reset_ns - APB_RESET_NS) rst_n = 1'b1;
+        end
+        reset_release_time = $realtime;
+        reset_count++;
+    endtask
+
+    // Power-on reset; the reset under test is held at its minimum length
+    task automatic power_up(input int short_kind);
+        #0.5;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        enable_off = 1'b1;
+        fork
+            // From a random start a synchronizer stage can already hold 0, so the
+            // flops behind it see no reset edge until the first clock edge. The
+            // checks therefore start one edge of each clock after power-on.
+            begin
+                @(posedge clk);
+                @(posedge pclk);
+                #0.1;
+                checks_on = 1'b1;
+            end
+        join_none
+        fork
+            begin
+                // Unless it is the reset under test, the core reset is pulsed twice, so
+                // that every internal reset net sees a falling edge from a random start.
+                if ((short_kind & RESET_CORE) != 0) begin
+                    #(core_reset_ns);
+                end else begin
+                    repeat (20) @(posedge clk);
+                    #(clk_period * 0.3);
+                    rst_n = 1'b1;
+                    repeat (8) @(posedge clk);
+                    #(clk_period * 0.3);
+                    rst_n = 1'b0;
+                    repeat (20) @(posedge clk);
+                    #(clk_period * 0.3);
+                end
+                rst_n = 1'b1;
+            end
+            begin
+                if ((short_kind & RESET_APB) != 0) begin
+                    #(APB_RESET_NS);
+                end else begin
+                    repeat (8) @(posedge pclk);
+                    #(PCLK_PERIOD * 0.4);
+                end
+                presetn = 1'b1;
+            end
+        join
+        repeat (4) @(posedge pclk);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Case data
+    // ------------------------------------------------------------------------
+    function automatic int count_loaded97(input int size);
+        int count = 0;
+        for (int i = 0; i < size; i++) begin
+            if (ant_mem[i][96] === 1'b0) count++;
+        end
+        return count;
+    endfunction
+
+    task automatic load_case();
+        string folder;
+        int ant_lines, usr_lines, coef_lines, exp_lines, block_lines;
+        int want_frames, want_sets;
+        folder = {"tests/cases/", case_name, "/"};
+        for (int i = 0; i < MAX_FRAMES * 128; i++) begin
+            ant_mem[i] = {1'b1, 96'd0};
+            exp_mem[i] = {1'b1, 24'd0};
+        end
+        for (int i = 0; i < MAX_FRAMES * 512; i++) usr_mem[i] = {1'b1, 48'd0};
+        for (int i = 0; i < MAX_SETS * SET_WORDS; i++) coef_mem[i] = {1'b1, 64'd0};
+        for (int i = 0; i < MAX_FRAMES; i++) blocks_mem[i] = {1'b1, 16'd0};
+        $readmemh({folder, "ant.hex"}, ant_mem);
+        $readmemh({folder, "usr.hex"}, usr_mem);
+        $readmemh({folder, "coef.hex"}, coef_mem);
+        $readmemh({folder, "exp.hex"}, exp_mem);
+        $readmemh({folder, "blocks.hex"}, blocks_mem);
+        ant_lines = count_loaded97(MAX_FRAMES * 128);
+        usr_lines = 0;
+        for (int i = 0; i < MAX_FRAMES * 512; i++) if (usr_mem[i][48] === 1'b0) usr_lines++;
+        coef_lines = 0;
+        for (int i = 0; i < MAX_SETS * SET_WORDS; i++) if (coef_mem[i][64] === 1'b0) coef_lines++;
+        exp_lines = 0;
+        for (int i = 0; i < MAX_FRAMES * 128; i++) if (exp_mem[i][24] === 1'b0) exp_lines++;
+        block_lines = 0;
+        for (int i = 0; i < MAX_FRAMES; i++) if (blocks_mem[i][16] === 1'b0) block_lines++;
+
+        want_frames = (case_name == "antenna" || case_name == "coef") ? 12 : 10;
+        want_sets = case_name == "coef" ? 8 : 4;
+        frames = want_frames;
+        if (ant_lines != frames * 128 || usr_lines != frames * 512 || exp_lines != frames * 128
+            || block_lines != frames || coef_lines != want_sets * SET_WORDS) begin
+            fail($sformatf("case %s: lines read ant %0d usr %0d coef %0d exp %0d blocks %0d, expected %0d %0d %0d %0d %0d",
+                           folder, ant_lines, usr_lines, coef_lines, exp_lines, block_lines,
+                           frames * 128, frames * 512, want_sets * SET_WORDS, frames * 128, frames));
+            $display("BENCH FAIL");
+            $fatal(1, "case data missing or incomplete");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Stimulus of one pass
+    // ------------------------------------------------------------------------
+    function automatic void default_block(input int block, input logic [3:0] users);
+        add_pairs(block, users, 0, 126, frame_time(block - 1, 1300));
+        add_pairs(block, users, 127, 127, frame_time(block - 1, 1300));
+    endfunction
+
+    // A user that starts after the deadline of its block, so its copy goes stale
+    function automatic void late_user_blocks(input int block, input int user);
+        logic [3:0] others;
+        others = 4'b1111 & ~(4'b0001 << user);
+        add_pairs(block, others, 0, 127, frame_time(block - 1, 1300));
+        add_pairs(block, 4'(1 << user), 0, 126, frame_time(block, 1300));
+        add_pairs(block + 1, others, 0, 126, frame_time(block, 1300));
+        add_pairs(block, 4'(1 << user), 127, 127, frame_time(block, 1300));
+        add_pairs(block + 1, 4'(1 << user), 0, 126, frame_time(block, 1300));
+        add_pairs(block + 1, 4'b1111, 127, 127, frame_time(block, 1300));
+    endfunction
+
+    function automatic void build_user_schedule();
+        usr_count = 0;
+        for (int b = 0; b < frames; b++) begin
+            if (case_name == "latency" && b == 4) begin
+                add_pairs(b, 4'b1111, 0, 126, frame_time(b - 1, 1300));
+                add_pairs(b, 4'b1111, 127, 127, frame_time(b, 1096));
+            end else if (case_name == "latency" && b == 5) begin
+                add_pairs(b, 4'b1111, 0, 126, frame_time(b - 1, 1300));
+                add_pairs(b, 4'b1111, 127, 127, frame_time(b, 1216));
+            end else if ((case_name == "latency" || case_name == "users") && b == 6) begin
+                late_user_blocks(6, 3);
+                b++;
+            end else if (case_name == "latency" && b == 8) begin
+                default_block(b, 4'b0111);
+            end else if (case_name == "users" && b == 3) begin
+                default_block(b, 4'b1011);
+            end else if (case_name == "users" && b == 4) begin
+                for (int p = 0; p < 128; p++) begin
+                    for (int u = 0; u < 4; u++) begin
+                        add_word(b, u, p, frame_time(b - 1, 1300));
+                        if (u == 1 && p == 17) begin
+                            add_word_from(b, u, p, frame_time(b - 1, 1300), b - 1);
+                        end
+                    end
+                end
+            end else if (case_name == "users" && b == 5) begin
+                // The superseded first copy of user 0 carries block 4's words
+                for (int p = 0; p < 127; p++) begin
+                    add_word_from(b, 0, p, frame_time(b - 1, 1300), b - 1);
+                    add_pairs(b, 4'b1110, p, p, frame_time(b - 1, 1300));
+                end
+                add_word_from(b, 0, 127, frame_time(b - 1, 1300), b - 1);
+                add_pairs(b, 4'b0001, 0, 127, frame_time(b - 1, 1300));
+                add_pairs(b, 4'b1110, 127, 127, frame_time(b - 1, 1300));
+            end else if (case_name == "users" && b == 8) begin
+                for (int p = 0; p < 128; p++) begin
+                    for (int u = 0; u < 4; u++) begin
+                        if (!(u == 2 && p == 50)) begin
+                            add_word(b, u, p, frame_time(b - 1, 1300));
+                        end
+                    end
+                end
+            end else begin
+                default_block(b, 4'b1111);
+            end
+        end
+    endfunction
+
+    function automatic void build_coef_schedule();
+        if (case_name != "coef") begin
+            return;
+        end
+        add_set(1, 4, 0, SET_WORDS - 1, frame_time(3, 1300), 0);
+        add_set(2, 5, 0, 399, frame_time(5, 1300), 0);
+        add_set(2, 5, 400, SET_WORDS - 1, frame_time(5, 1300), 1000);
+        add_set(3, 6, 0, SET_WORDS - 1, frame_time(7, 600), 0);
+        add_set(0, 7, 0, 299, frame_time(8, 1300), 0);
+        add_coef(0, 301, 7 * SET_WORDS + 301, frame_time(8, 1300), 0);
+        add_set(0, 7, 0, SET_WORDS - 1, frame_time(9, 1300), 0);
+    endfunction
+
+    task automatic stop_pass();
+        ant_run = 1'b0;
+        usr_run = 1'b0;
+        coef_run = 1'b0;
+        out_check = 1'b0;
+        traffic_on = 1'b0;
+        ready_mode = READY_HIGH;
+        out_stall = 1'b0;
+    endtask
+
+    // Load sets 0..3, enable, and start every stream from frame 0
+    task automatic start_pass();
+        longint deadline;
+        stop_pass();
+        wait_cycles(4);
+        coef_count = 0;
+        coef_position = 0;
+        coef_last_accept = 0;
+        for (int a = 0; a < 4; a++) begin
+            add_set(a, a, 0, SET_WORDS - 1, 0, 0);
+        end
+        coef_run = 1'b1;
+        deadline = cycle + 4 * SET_WORDS + 2000;
+        while (coef_position < 4 * SET_WORDS && cycle < deadline) begin
+            @(posedge clk);
+        end
+        if (coef_position < 4 * SET_WORDS) begin
+            fail($sformatf("initial coefficient sets: %0d of %0d words accepted", coef_position, 4 * SET_WORDS));
+        end
+        wait_cycles(8);
+
+        apb_write(REG_CTRL, 32'd1);
+        @(posedge clk);
+        start_cycle = cycle + 40;
+
+        for (int b = 0; b < MAX_FRAMES; b++) begin
+            last_word_cycle[b] = -1;
+            first_out_cycle[b] = -1;
+        end
+        if (out_mismatches != 0) begin
+            report_mismatches();
+        end
+        for (int b = 0; b < MAX_FRAMES; b++) begin
+            block_mismatches[b] = 0;
+            block_unknown[b] = 0;
+        end
+        build_user_schedule();
+        build_coef_schedule();
+        usr_position = 0;
+        out_count = 0;
+        stall_start = 0;
+        ant_index = 0;
+        ant_next = start_cycle;
+        ant_run = 1'b1;
+        usr_run = 1'b1;
+        out_check = 1'b1;
+        traffic_on = 1'b1;
+        $display("INFO pass started at cycle %0d: %0d frames, %0d user words, %0d coefficient words",
+                 start_cycle, frames, usr_count, coef_count);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Block checks
+    // ------------------------------------------------------------------------
+    bit no_coef_events;
+
+    task automatic check_block_status(input int block);
+        logic [31:0] status;
+        logic [31:0] exponent;
+        logic [15:0] entry;
+        logic [3:0]  parts;
+        logic [3:0]  users;
+        entry = blocks_mem[block][15:0];
+        parts = entry[11:8];
+        users = entry[7:4];
+        apb_read(REG_STATUS, status);
+        apb_read(REG_EXPONENT, exponent);
+        if (!entry[12]) begin
+            if (status[3:0] !== parts || status[7:4] !== users) begin
+                fail($sformatf("block %0d: STATUS %08h, expected partitions %h users %h (blocks.hex %04h)",
+                               block, status, parts, users, entry));
+            end
+            if (status[16] !== (users != 4'hF)) begin
+                fail($sformatf("block %0d: STATUS deadline bit %b, expected %b", block, status[16], users != 4'hF));
+            end
+            if (no_coef_events && (status[11:8] !== parts || status[15:12] !== 4'hF)) begin
+                fail($sformatf("block %0d: STATUS frame_ok %h coef_ok %h, expected %h and f",
+                               block, status[11:8], status[15:12], parts));
+            end
+        end
+        for (int a = 0; a < 4; a++) begin
+            if (exponent[4*a +: 4] > 4'd8) begin
+                fail($sformatf("block %0d: EXPONENT %08h, partition %0d above 8", block, exponent, a));
+            end
+        end
+        if (exponent[31:20] !== 12'd0 || (exponent[19:16] != 4'd0 && (exponent[19:16] < 4'd2 || exponent[19:16] > 4'd10))) begin
+            fail($sformatf("block %0d: EXPONENT %08h out of range", block, exponent));
+        end
+    endtask
+
+    task automatic report_mismatches();
+        string line;
+        line = "";
+        for (int b = 0; b < frames; b++) begin
+            if (block_mismatches[b] != 0) begin
+                line = {line, $sformatf(" %0d:%0d", b, block_mismatches[b])};
+                if (block_unknown[b] != 0) begin
+                    line = {line, $sformatf("(%0d unknown)", block_unknown[b])};
+                end
+            end
+        end
+        $display("INFO samples differing by block (block:count):%s", line);
+    endtask
+
+    // Wait for every output sample of the pass, then a quiet spell
+    task automatic finish_pass();
+        longint deadline;
+        deadline = frame_time(frames - 1, 5000);
+        while (out_count < frames * 128 && cycle < deadline) begin
+            @(posedge clk);
+        end
+        if (out_count < frames * 128) begin
+            fail($sformatf("only %0d of %0d output samples arrived", out_count, frames * 128));
+        end
+        wait_cycles(300);
+        $display("INFO pass ended at cycle %0d: %0d samples, %0d mismatches", cycle, out_count, out_mismatches);
+        if (out_mismatches != 0) begin
+            report_mismatches();
+            fail($sformatf("%0d output samples differ from exp.hex", out_mismatches));
+        end
+    endtask
+
+    // Latency of every block of the pass that has both ends
+    task automatic collect_latency();
+        string line;
+        line = "";
+        for (int b = 0; b < frames; b++) begin
+            if (last_word_cycle[b] >= 0 && first_out_cycle[b] >= 0) begin
+                line = {line, $sformatf(" %0d:%0d", b, first_out_cycle[b] - last_word_cycle[b])};
+                if (first_out_stall[b] != last_word_stall[b]) begin
+                    line = {line, "(held)"};
+                    latency_skipped++;
+                end else begin
+                    latency_blocks++;
+                    if (first_out_cycle[b] - last_word_cycle[b] > latency_max) begin
+                        latency_max = int'(first_out_cycle[b] - last_word_cycle[b]);
+                    end
+                end
+            end
+        end
+        $display("INFO latency by block (block:cycles from the last user word to the first sample):%s", line);
+    endtask
+
+    // Frame and phase of a cycle, for messages
+    function automatic string frame_phase(input longint when);
+        longint since;
+        since = when - frame_time(0, 0) + FRAME_CYCLES;
+        return $sformatf("frame %0d phase %0d", since / FRAME_CYCLES - 1, since % FRAME_CYCLES);
+    endfunction
+
+    task automatic report_coef_sets();
+        int first;
+        first = 4 * SET_WORDS;
+        for (int position = first + 1; position <= coef_count; position++) begin
+            if (position == coef_count || coef_addr_of[position] == 0 || coef_ant_of[position] != coef_ant_of[first]
+                || coef_pause_of[position] != 0 || coef_addr_of[position] != coef_addr_of[position - 1] + 1) begin
+                $display("INFO coefficient words %0d to %0d of antenna %0d accepted from %s to %s",
+                         coef_addr_of[first], coef_addr_of[position - 1], coef_ant_of[first],
+                         frame_phase(coef_accepted[first]), frame_phase(coef_accepted[position - 1]));
+                first = position;
+            end
+        end
+    endtask
+
+    // Run the frames of a pass, reading STATUS once per block
+    task automatic run_frames(input int last_frame);
+        for (int f = 1; f <= last_frame; f++) begin
+            if (cycle > frame_time(f, 480)) begin
+                $display("INFO STATUS of block %0d not read, frame %0d phase 480 passed", f - 1, f);
+                continue;
+            end
+            wait_until(frame_time(f, 300));
+            check_block_status(f - 1);
+            frame_hook(f);
+        end
+    endtask
+
+    // Per-test actions at frame phase 300 (after the STATUS read)
+    task automatic frame_hook(input int frame);
+        if (test_name == "regs" && frame == 2) begin
+            apb_write(REG_EXCLUDE, 32'hFFFF_FFFF);
+            expect_register(REG_EXCLUDE, 32'hFFFF_FFFF, 32'd0, "EXCLUDE_COUNT after clear");
+        end
+        if (test_name == "regs" && frame == 5) begin
+            apb_write(REG_BLOCKS, 32'd0);
+            expect_register(REG_BLOCKS, 32'h0000_FFFF, 32'd0, "BLOCK_COUNT after clear");
+        end
+        if (test_name == "apb_reset" && frame == 2) begin
+            wait_until(frame_time(2, 400));
+            transfer_loop(RESET_APB, 1'b1, -2, 9);
+        end
+        if (test_name == "apb_reset" && frame == 3) begin
+            wait_until(frame_time(3, 400));
+            transfer_loop(RESET_APB, 1'b1, 10, -1);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Counters
+    // ------------------------------------------------------------------------
+    task automatic check_counters(input int blocks_cleared, input bit exclude_cleared);
+        int exclude [0:3];
+        int usr_drop, usr_late, coef_drop, out_drop;
+        logic [31:0] expected_exclude;
+        for (int a = 0; a < 4; a++) exclude[a] = 0;
+        for (int b = 0; b < frames; b++) begin
+            if (!blocks_mem[b][12]) begin
+                for (int a = 0; a < 4; a++) if (!blocks_mem[b][8 + a]) exclude[a]++;
+            end
+        end
+        expected_exclude = exclude_cleared ? 32'd0 : {8'(exclude[3]), 8'(exclude[2]), 8'(exclude[1]), 8'(exclude[0])};
+        usr_drop = case_name == "users" ? 78 : 0;
+        usr_late = case_name == "users" ? 3 : case_name == "latency" ? 1 : 0;
+        coef_drop = (case_name == "coef" || test_name == "regs") ? 1 : 0;
+        out_drop = case_name == "backpressure" ? 1 : 0;
+        expect_register(REG_BLOCKS, 32'h0000_FFFF, frames - blocks_cleared, "BLOCK_COUNT");
+        expect_register(REG_USR_DROP, 32'h0000_FFFF, usr_drop, "USR_DROP_COUNT");
+        expect_register(REG_USR_LATE, 32'h0000_FFFF, usr_late, "USR_LATE_COUNT");
+        expect_register(REG_COEF_DROP, 32'h0000_FFFF, coef_drop, "COEF_DROP_COUNT");
+        expect_register(REG_EXCLUDE, 32'hFFFF_FFFF, expected_exclude, "EXCLUDE_COUNT");
+        expect_register(REG_OUT_DROP, 32'hFFFF_FFFF, out_drop, "OUT_DROP_COUNT");
+    endtask
+
+    task automatic print_registers();
+        logic [31:0] value [0:9];
+        for (int r = 0; r < 10; r++) begin
+            apb_read(12'(4 * r), value[r]);
+        end
+        $display("INFO registers: STATUS %08h EXPONENT %08h BLOCK %0d USR_DROP %0d USR_LATE %0d COEF_DROP %0d EXCLUDE %08h OUT_DROP %08h",
+                 value[2], value[3], value[4][15:0], value[5][15:0], value[6][15:0], value[7][15:0], value[8], value[9]);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Reset against APB transfers
+    // ------------------------------------------------------------------------
+    logic [31:0] ctrl_value;
+
+    // Length of an undisturbed read, in core clock cycles
+    task automatic measure_transfer(output int cycles);
+        real started;
+        logic [31:0] value;
+        @(posedge pclk);
+        started = $realtime;
+        apb_read(REG_ID, value);
+        if (value !== ID_VALUE) begin
+            fail($sformatf("ID reads %08h", value));
+        end
+        cycles = int'(($realtime - started) / clk_period) + 1;
+    endtask
+
+    // One iteration: transfer A, the reset at a given core cycle of it, transfer B
+    // in the first cycle after the reset ends, then transfers C that must succeed.
+    task automatic reset_during_transfer(input int kind, input int offset, input bit write, input logic [31:0] wdata);
+        logic [31:0] rdata;
+        logic [31:0] ctrl_before;
+        bit          error;
+        int          status;
+        real         a_done;
+        bit          a_ok;
+        bit          may_be_set;
+        int          resets_before;
+
+        ctrl_before = ctrl_value;
+        resets_before = reset_count;
+        if (write) begin
+            ctrl_uncertain = 1'b1;
+            enable_off = 1'b0;
+        end
+        // The transfer starts two pclk cycles (5.8 core cycles) from here. The reset
+        // is placed 0.37 of a core cycle after a core clock edge, which at these
+        // periods never meets an edge of either clock.
+        @(posedge pclk);
+        fork
+            begin
+                repeat (offset + 6) @(posedge clk);
+                #(0.37 * clk_period);
+                reset_pulse(kind);
+            end
+        join_none
+        repeat (2) @(posedge pclk);
+
+        // Transfer A
+        if (write) begin
+            apb_access(1'b1, REG_CTRL, wdata, rdata, error, status);
+        end else begin
+            apb_access(1'b0, REG_ID, 32'd0, rdata, error, status);
+            if (status == APB_OK && !error && rdata !== ID_VALUE) begin
+                fail($sformatf("reset at cycle %0d of a read: ID read %08h without pslverr", offset, rdata));
+            end
+        end
+        a_done = apb_done_time;
+        a_ok = status == APB_OK && !error;
+
+        // Transfer B
+        wait (reset_count == resets_before + 1);
+        apb_access(1'b0, REG_ID, 32'd0, rdata, error, status);
+        if (status != APB_OK) begin
+            fail($sformatf("reset at cycle %0d: access after the reset ended did not complete", offset));
+        end else if (!error && rdata !== ID_VALUE) begin
+            fail($sformatf("reset at cycle %0d: first read after the reset gave %08h", offset, rdata));
+        end else if (kind == RESET_APB && error) begin
+            fail($sformatf("presetn at cycle %0d: first read after the reset ended with pslverr", offset));
+        end
+
+        // Transfers C
+        repeat (4) @(posedge pclk);
+        expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after reset");
+        apb_read(REG_CTRL, rdata);
+        if ((kind & RESET_CORE) != 0) begin
+            may_be_set = write && a_ok && a_done > reset_release_time && wdata[0];
+            if (rdata[0] !== 1'b0 && !(may_be_set && rdata[0] === 1'b1)) begin
+                fail($sformatf("reset at cycle %0d: CTRL reads %08h after a core reset", offset, rdata));
+            end
+        end else begin
+            if (write && a_ok && rdata[0] !== wdata[0]) begin
+                fail($sformatf("presetn at cycle %0d: completed CTRL write of %0d lost, reads %08h", offset, wdata[0], rdata));
+            end
+            if (rdata[0] !== ctrl_before[0] && rdata[0] !== wdata[0]) begin
+                fail($sformatf("presetn at cycle %0d: CTRL reads %08h, neither old nor new", offset, rdata));
+            end
+        end
+        ctrl_value = rdata;
+        ctrl_uncertain = 1'b0;
+        enable_off = !rdata[0];
+    endtask
+
+    int transfer_cycles = 0;
+
+    // Offsets first..last; a last below first means up to two cycles past the transfer
+    task automatic transfer_loop(input int kind, input bit during_traffic, input int first, input int last);
+        string where;
+        if (transfer_cycles == 0) begin
+            measure_transfer(transfer_cycles);
+        end
+        if (last < first) begin
+            last = transfer_cycles + 2;
+        end
+        where = during_traffic ? "in mid-traffic" : "between passes";
+        $display("INFO %s reset asserted at core cycles %0d to %0d of a %0d-cycle APB transfer, %s",
+                 reset_name(kind), first, last, transfer_cycles, where);
+        apb_read(REG_CTRL, ctrl_value);
+        for (int offset = first; offset <= last; offset++) begin
+            if (during_traffic) begin
+                reset_during_transfer(kind, offset, offset % 2 == 0, 32'd1);
+            end else if ((kind & RESET_CORE) != 0) begin
+                apb_write(REG_CTRL, 32'd1);
+                ctrl_value = 32'd1;
+                reset_during_transfer(kind, offset, offset % 2 == 0, 32'd1);
+            end else begin
+                reset_during_transfer(kind, offset, 1'b1, {31'd0, ~ctrl_value[0]});
+            end
+        end
+    endtask
+
+    // Random traffic on every port, so each reset meets a random state
+    task automatic noise(input bit on);
+        ant_noise = on;
+        usr_noise = on;
+        coef_noise = on;
+        out_noise = on;
+        if (!on) begin
+            wait_cycles(4);
+        end
+    endtask
+
+    // Core reset (alone or with presetn) in the middle of frame 3, cutting a STATUS read
+    task automatic reset_in_traffic(input int kind);
+        logic [31:0] rdata;
+        bit          error;
+        int          status;
+        int          offset;
+        int          resets_before;
+        wait_until(frame_time(3, 1000));
+        resets_before = reset_count;
+        offset = $urandom_range(0, 12);
+        $display("INFO %s reset at frame 3 phase %0d, %0d core cycles into a STATUS read",
+                 reset_name(kind), 1000 + offset, offset);
+        fork
+            begin
+                #((offset + 0.61) * clk_period) reset_pulse(kind);
+            end
+        join_none
+        apb_access(1'b0, REG_STATUS, 32'd0, rdata, error, status);
+        wait (reset_count == resets_before + 1);
+        apb_access(1'b0, REG_ID, 32'd0, rdata, error, status);
+        if (status != APB_OK || (!error && rdata !== ID_VALUE)) begin
+            fail($sformatf("first read after the reset: status %0d pslverr %b data %08h", status, error, rdata));
+        end
+        stop_pass();
+        collect_latency();
+        $display("INFO first pass cut after %0d output samples, %0d mismatches", out_count, out_mismatches);
+        repeat (4) @(posedge pclk);
+        expect_register(REG_CTRL, 32'h1, 32'd0, "CTRL after core reset");
+        expect_register(REG_BLOCKS, 32'hFFFF, 32'd0, "BLOCK_COUNT after core reset");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Register test
+    // ------------------------------------------------------------------------
+    task automatic regs_before_traffic();
+        logic [31:0] value;
+        bit          error;
+        int          status;
+        logic [11:0] unmapped [0:3];
+
+        // Reset values
+        expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+        expect_register(12'h003, 32'hFFFF_FFFF, ID_VALUE, "ID at byte offset 3");
+        expect_register(REG_CTRL, 32'h1, 32'd0, "CTRL reset");
+        expect_register(REG_STATUS, 32'h1_FFFF, 32'd0, "STATUS reset");
+        expect_register(REG_EXPONENT, 32'hF_FFFF, 32'd0, "EXPONENT reset");
+        for (int r = 4; r < 10; r++) begin
+            expect_register(12'(4 * r), 32'hFFFF_FFFF, 32'd0, "counter reset");
+        end
+
+        // Unmapped addresses
+        unmapped[0] = 12'h028;
+        unmapped[1] = 12'h03C;
+        unmapped[2] = 12'h800;
+        unmapped[3] = 12'hFFC;
+        for (int i = 0; i < 4; i++) begin
+            apb_access(1'b0, unmapped[i], 32'd0, value, error, status);
+            if (status != APB_OK || error !== 1'b1 || value !== 32'd0) begin
+                fail($sformatf("read of unmapped %03h: status %0d pslverr %b data %08h", unmapped[i], status, error, value));
+            end
+            apb_access(1'b1, unmapped[i], 32'hFFFF_FFFF, value, error, status);
+            if (status != APB_OK || error !== 1'b1) begin
+                fail($sformatf("write of unmapped %03h: status %0d pslverr %b", unmapped[i], status, error));
+            end
+        end
+        expect_register(REG_CTRL, 32'h1, 32'd0, "CTRL after unmapped writes");
+
+        // Coefficient events with the canceller disabled: a stray word, an address above 767, a restarted set
+        coef_count = 0;
+        coef_position = 0;
+        coef_last_accept = 0;
+        add_coef(1, 10, 10, 0, 0);
+        add_coef(2, 800, 20, 0, 0);
+        add_set(3, 3, 0, 4, 0, 0);
+        add_coef(3, 0, 3 * SET_WORDS, 0, 0);
+        coef_run = 1'b1;
+        wait_cycles(100);
+        if (coef_position != 8) begin
+            fail($sformatf("register test: %0d of 8 coefficient words accepted", coef_position));
+        end
+        coef_run = 1'b0;
+        expect_register(REG_COEF_DROP, 32'hFFFF, 32'd3, "COEF_DROP_COUNT after 3 coefficient events");
+        expect_register(REG_STATUS, 32'hF000, 32'd0, "STATUS coef_ok with no complete set");
+
+        // CTRL read and write
+        apb_write(REG_CTRL, 32'd1);
+        expect_register(REG_CTRL, 32'h1, 32'd1, "CTRL written 1");
+        apb_write(REG_CTRL, 32'd0);
+        expect_register(REG_CTRL, 32'h1, 32'd0, "CTRL written 0");
+
+        // User words that start no block
+        apb_write(REG_CTRL, 32'd1);
+        usr_count = 0;
+        add_word(0, 1, 5, 0);
+        add_word(0, 2, 9, 0);
+        add_word(0, 3, 100, 0);
+        usr_position = 0;
+        usr_run = 1'b1;
+        wait_cycles(100);
+        if (usr_position != 3) begin
+            fail($sformatf("register test: %0d of 3 user words accepted", usr_position));
+        end
+        usr_run = 1'b0;
+        apb_write(REG_CTRL, 32'd0);
+        expect_register(REG_USR_DROP, 32'hFFFF, 32'd3, "USR_DROP_COUNT after 3 stray words");
+
+        // Counters clear on write
+        apb_write(REG_USR_DROP, 32'd0);
+        apb_write(REG_COEF_DROP, 32'h1234_5678);
+        expect_register(REG_USR_DROP, 32'hFFFF, 32'd0, "USR_DROP_COUNT after clear");
+        expect_register(REG_COEF_DROP, 32'hFFFF, 32'd0, "COEF_DROP_COUNT after clear");
+        $display("INFO register map, unmapped accesses, counter events and clears checked before traffic");
+    endtask
+
+    task automatic regs_after_traffic();
+        logic [31:0] value;
+        apb_read(REG_STATUS, value);
+        if (value[16:0] !== 17'h0_FFFF) begin
+            fail($sformatf("STATUS after the last block reads %08h, expected 0ffff in bits 16:0", value));
+        end
+        for (int r = 4; r < 10; r++) begin
+            apb_write(12'(4 * r), 32'hFFFF_FFFF);
+        end
+        for (int r = 4; r < 10; r++) begin
+            expect_register(12'(4 * r), 32'hFFFF_FFFF, 32'd0, "counter after clear");
+        end
+        apb_read(REG_EXPONENT, value);
+        if (value[19:16] < 4'd2 || value[19:16] > 4'd10) begin
+            fail($sformatf("EXPONENT after the last block reads %08h, IFFT exponent outside 2..10", value));
+        end
+        $display("INFO EXPONENT after the last block %08h", value);
+        test_mode_reset();
+    endtask
+
+    // With test_mode high the core reset passes the synchronizers, so coef_ready
+    // returns by the second edge after release instead of the fifth.
+    task automatic test_mode_reset();
+        int edges;
+        wait_cycles(4);
+        test_mode = 1'b1;
+        wait_cycles(4);
+        #(0.37 * clk_period);
+        reset_pulse(RESET_CORE);
+        edges = 0;
+        while (coef_ready !== 1'b1 && edges < 20) begin
+            @(posedge clk);
+            edges++;
+        end
+        if (edges > 2) begin
+            fail($sformatf("test_mode: coef_ready back %0d edges after the core reset, expected at most 2", edges));
+        end
+        wait_cycles(4);
+        test_mode = 1'b0;
+        wait_cycles(4);
+        expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the test-mode reset");
+        $display("INFO test_mode reset bypass: coef_ready back %0d edges after release", edges);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Main sequence
+    // ------------------------------------------------------------------------
+    task automatic normal_run();
+        power_up(0);
+        if (test_name == "regs") begin
+            regs_before_traffic();
+        end
+        start_pass();
+        run_frames(frames);
+        finish_pass();
+        collect_latency();
+        if (case_name == "coef") begin
+            report_coef_sets();
+        end
+        check_counters(test_name == "regs" ? 5 : 0, test_name == "regs");
+        if (test_name == "regs") begin
+            regs_after_traffic();
+        end
+    endtask
+
+    task automatic core_reset_run(input int kind);
+        power_up(kind);
+
+        // From a random start a clock-gated CTRL may keep its state until a reset
+        // edge reaches it, so its value is not assumed before the sweep writes it.
+        enable_off = 1'b0;
+        noise(1'b1);
+        wait_cycles(400);
+        transfer_loop(kind, 1'b0, -2, -3);
+        noise(1'b0);
+        #(0.37 * clk_period);
+        reset_pulse(kind);
+        repeat (4) @(posedge pclk);
+
+        start_pass();
+        run_frames(3);
+        reset_in_traffic(kind);
+
+        start_pass();
+        run_frames(frames);
+        finish_pass();
+        collect_latency();
+        check_counters(0, 1'b0);
+    endtask
+
+    task automatic apb_reset_run();
+        power_up(RESET_APB);
+        transfer_loop(RESET_APB, 1'b0, -2, -3);
+        apb_write(REG_CTRL, 32'd0);
+        start_pass();
+        run_frames(frames);
+        finish_pass();
+        collect_latency();
+        check_counters(0, 1'b0);
+    endtask
+
+    initial begin : main
+        int block_intervals;
+        longint interval_sum;
+        real block_cycles;
+        logic [31:0] out_drop;
+
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if (!$value$plusargs("period_ns=%f", clk_period)) begin
+            clk_period = 8.68;
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 11;
+        end
+        void'($urandom(seed));
+        core_reset_ns = 12.0 * clk_period;
+        if (core_reset_ns < 100.0) begin
+            core_reset_ns = 100.0;
+        end
+
+        case (test_name)
+            "workload", "latency", "users", "antenna", "backpressure", "coef": case_name = test_name;
+            "core_reset", "apb_reset", "both_resets", "regs": case_name = "workload";
+            default: begin
+                $display("ERROR unknown test %s", test_name);
+                $display("BENCH FAIL");
+                $fatal(1, "unknown test");
+            end
+        endcase
+        no_coef_events = case_name != "coef";
+        load_case();
+        $display("INFO test %s on case %s: %0d frames, clk %.3f ns, pclk %.1f ns", test_name, case_name, frames,
+                 clk_period, PCLK_PERIOD);
+        latency_max = 0;
+        latency_blocks = 0;
+        latency_skipped = 0;
+        out_mismatches = 0;
+        setup_done = 1'b1;
+
+        case (test_name)
+            "core_reset":  core_reset_run(RESET_CORE);
+            "both_resets": core_reset_run(RESET_BOTH);
+            "apb_reset":   apb_reset_run();
+            default:       normal_run();
+        endcase
+
+        print_registers();
+
+        // Figures
+        if (latency_blocks == 0) begin
+            fail("no block gave a latency figure");
+        end
+        $display("INFO block latency over %0d blocks, %0d left out because out_ready was held low by the bench",
+                 latency_blocks, latency_skipped);
+        $display("FIGURE block_latency %0d", latency_max);
+
+        if (test_name == "workload") begin
+            block_intervals = 0;
+            interval_sum = 0;
+            for (int b = 2; b < frames; b++) begin
+                if (first_out_cycle[b] >= 0 && first_out_cycle[b - 1] >= 0) begin
+                    interval_sum += first_out_cycle[b] - first_out_cycle[b - 1];
+                    block_intervals++;
+                end
+            end
+            if (block_intervals != frames - 2) begin
+                fail($sformatf("block_cycles: %0d of %0d intervals measured", block_intervals, frames - 2));
+                block_cycles = 0.0;
+            end else begin
+                block_cycles = real'(interval_sum) / block_intervals;
+            end
+            apb_read(REG_OUT_DROP, out_drop);
+            if (out_drop !== 32'd0) begin
+                fail($sformatf("OUT_DROP_COUNT %08h, no block may be dropped", out_drop));
+            end
+            if (block_cycles > 1920.0) begin
+                fail($sformatf("block_cycles %.1f above 1920", block_cycles));
+            end
+            $display("INFO block_cycles over %0d intervals from block 1 to block %0d", block_intervals, frames - 1);
+            if (block_cycles == $floor(block_cycles)) begin
+                $display("FIGURE block_cycles %0d", longint'(block_cycles));
+            end else begin
+                $display("FIGURE block_cycles %.2f", block_cycles);
+            end
+        end
+
+        if (errors != 0) begin
+            $display("BENCH FAIL: %0d errors", errors);
+            $fatal(1, "bench failed");
+        end
+        $display("BENCH PASS");
+        $finish;
+    end
+
+endmodule
