@@ -16,7 +16,10 @@ to phase 450, a latency of 2,420 cycles) differ from the specification.
 
 The covering runs are the testbench runs of Moosilauke-FDIC Specification,
 section 18. Every run prints its largest block latency, and the latency limit
-applies to the largest figure over all runs.
+applies to the largest figure over all runs. All ten runs (workload, latency,
+users, antenna, backpressure, coef, core_reset, apb_reset, both_resets and
+regs) pass in the simulator and in the bench check of sign-off (B01). The
+largest block latency is 2,440 cycles (B01).
 
 
 1 First review
@@ -41,7 +44,9 @@ The findings of the first review are these.
      - high
      - First fixed by binding words to blocks by time and holding the
        completing word until phase 450. That rule was replaced by per-user
-       slots and the pair-127 hold to phase 540 (SR-1, SR-6).
+       slots and the pair-127 hold to phase 540 (SR-1, SR-6). The hold now
+       also covers block 0, from the restart strobe until phase 540 after
+       the first strobe that is not a restart strobe.
      - latency, users and core_reset runs
    * - DR-2
      - The scheduler waited for all four partitions, so an antenna whose
@@ -98,16 +103,25 @@ The findings of the first review are these.
      - medium
      - The latency limit reads the largest figure over all runs. The cell
        ceiling stays at twice the estimate, because synthesis settings alone
-       move the count by half, and the size is held by the 53 % starting
-       utilization over the core and by the first synthesis count.
-     - every run (block latency), the floorplan check in CI
+       move the count by half. The size is held by the 53 % starting
+       utilization over the core, to which the partition was resized after
+       the first synthesis count (R01).
+     - every run (block latency, B01), and the floorplan check
+       (``scripts/check_floorplan.tcl``, run by ``make ci``), which measures
+       the partition's starting utilization (53.3 %, R03) and holds it
+       within 52 to 54 %
    * - DR-8
      - 747,000 um² over a 1,500 x 940 um outline is 53.0 %, but over a core
        with a 10 um margin it is 54.9 %.
      - low
-     - A core of 1,500 x 940 um inside an outline of 1,520 x 960 um, and a
-       die of 3,100 x 2,480 um.
-     - the floorplan check in CI
+     - The utilization is counted over the core, inside a 10 um margin. After
+       the first synthesis (R01) the core was resized to 1,500 x 847 um
+       inside an outline of 1,520 x 867 um, and the die stays
+       3,100 x 2,480 um. The first core of 1,500 x 940 um started at 48.9 %
+       (R02).
+     - the floorplan check (``scripts/check_floorplan.tcl``, run by
+       ``make ci``), which measures the partition's starting utilization
+       (53.3 %, R03) and holds it within 52 to 54 %
    * - DR-9
      - ``clk`` is the 347th of 368 pins (pin 346 counted from 0), about
        1,330 um east of the column channel, and the trunk had no east-west
@@ -185,8 +199,9 @@ taken as listed.
        3,306 with one user absent, because only the word that completed the
        whole block was held.
      - Every pair-127 word is held from a MAC start until phase 540 of the
-       next frame, which bounds the latency at 1,260 - 540 + 1,770 = 2,490
-       cycles.
+       next frame, and from a restart strobe until phase 540 after the first
+       strobe that is not a restart strobe. This bounds the latency of every
+       block at (1,260 - 540) + 1,722 = 2,442 cycles.
      - latency run (pair 127 offered before phase 540, a user missing with
        the MAC at the deadline)
 

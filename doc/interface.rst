@@ -183,9 +183,10 @@ The shift-mode budgets are half of the 40 ns shift period.
 -------------
 
 Pin k (0 to 367) is centered at x = 52.80 + 8.16 k um on the south edge, from
-west to east. The pitch is 17 tracks of 0.48 um. Within a bus, bit 0 is the
-westmost pin. The groups lie as below, and ``clk`` is
-pin 346 at x = 2,876.16 um.
+west to east. Every pin is on TopMetal1, so that each has a TopMetal1 track
+straight north over the top's SRAM row (Moosilauke-FDIC Specification,
+section 13.4). Within a bus, bit 0 is the westmost pin. The groups lie as
+below, and ``clk`` is pin 346 at x = 2,876.16 um.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +328,10 @@ offered in the first cycle after reset ends therefore waits for ready.
 Every partition port is on the ``clk`` clock and is registered inside the
 partition at the pin. Each side of the boundary gets half of the period, so
 every input and output budget is 4.34 ns, counted from the mean clock
-arrival. The ports are these.
+arrival. The partition's outline is 1,520 x 867 um. Its signal pins are on
+Metal4 along the south edge, and ``clk`` is on Metal5 at the middle of the
+east edge, 433.5 um above the lower edge (Moosilauke-FDIC Specification,
+section 13.3). The ports are these.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +344,7 @@ arrival. The ports are these.
    * - ``clk``
      - in
      - 1
-     - core clock, pin at the middle of the east edge
+     - core clock, pin on Metal5 at the middle of the east edge
    * - ``rst_n``
      - in
      - 1
@@ -443,17 +447,19 @@ value is present on the pin.
   belongs to the ending frame.
 - For a ``frame`` in cycle t, ``frame_ok`` takes its new value and
   ``fft_done`` falls by cycle t + 4. The top ignores both until then.
-- ``fft_done`` rises when the FFT is done and stays high until the next
-  ``frame``. ``fft_exp`` holds the block exponent from that rise until the
-  next one.
-- ``mac_start`` comes in cycle m, and the partition runs the MAC.
+- ``fft_done`` rises when the FFT is done, in cycle t + 1,064, and stays
+  high until the next ``frame``. ``fft_exp`` holds the block exponent from
+  that rise until the next one.
+- ``mac_start`` comes in cycle m, after ``fft_done`` has risen
+  (Moosilauke-FDIC Specification, section 8.3), and the partition runs the
+  MAC. Its last transform memory read is in cycle m + 645.
 - The spectrum word of user u, pair p is on the pins in cycle
   m + 4 + 5p + u (p = 0 to 127, u = 0 to 3). ``dn_valid`` is low in cycle
   m + 4 + 5p + 4.
 - The partition sends Z on ``z_valid`` and ``z_data``, one bin per cycle in
-  bin order 0 to 255, with gaps allowed, and the last bin within the bound of
-  Moosilauke-FDIC Specification, section 6. The timing of Z depends only on
-  m, so every partition sends bin k in the same cycle.
+  bin order 0 to 255, with gaps allowed, from cycle m + 16 to cycle m + 652
+  (Moosilauke-FDIC Specification, section 6). The timing of Z depends only
+  on m, so every partition sends bin k in the same cycle.
 
 
 3 Registers
@@ -587,7 +593,9 @@ gives the outcome, or states that the order is free.
        ``usr_ready`` shows it, when the FIFO fills.
    * - words of different users on the spectrum port
      - the order between users is free. Each user's pairs must be in order.
-   * - a pair-127 word during the hold
+   * - a pair-127 word during the hold, which lasts from a MAC start to
+       phase 540 of the next frame, and from a restart strobe to phase 540
+       after the first strobe that is not a restart strobe
      - refused, with ``usr_ready`` low, until the hold ends
        (Moosilauke-FDIC Specification, section 7.4). Words behind it on the
        port wait with it.

@@ -19,6 +19,12 @@ them to the partitions, sums the four cleaned antennas per bin, runs the
 inverse FFT and holds the register file. Ports, port timing and registers are
 given in Moosilauke-FDIC Interface.
 
+Figures measured in a run carry the run's name. R01 is the first synthesis of
+both levels, R02 and R03 are the placements on the first and on the resized
+partition floorplan, and B01 is the testbench in the simulator and in the
+bench check of sign-off. The runs are recorded in ``runs/``. Figures without
+a run name are set by the design or, where stated, are estimates.
+
 
 1 Function and data flow
 ========================
@@ -273,13 +279,14 @@ stage's outputs after rounding and saturation. The output exponent is
 The engine completes one butterfly every four cycles, with one read and one
 write of its memory in each cycle. It never reads an address in the cycle in
 which it writes it, and it lets every write of a stage complete before the
-next stage reads. Stage 0 issues its reads in natural order (butterfly
-n = 0, 1, ... of group 0, reading i_0 to i_3), starting within three cycles
-of the start pulse, so that window index i (below 128) is read before cycle
-4i + 12 after the pulse. The whole transform takes at most 1,100 cycles. The
-estimate is 1,024 cycles of butterflies plus one pipeline drain per stage,
-and the measured count replaces it. Every multiplier is pipelined for the 8.68 ns
-period at the slow corner.
+next stage reads. Counted from the start pulse, stage s reads in cycles
+1 + 265 s to 256 + 265 s, and the engine is done in cycle 1,061. Stage 0
+issues its reads in natural order (butterfly n = 0, 1, ... of group 0,
+reading i_0 to i_3), so window index i (below 128) is read at least 11 cycles
+before its overwrite deadline (section 6). The schedule was first planned
+for a transform of up to 1,100 cycles, and the coefficient admission of
+section 10 still counts from that bound. Every multiplier is pipelined for
+the 8.68 ns period at the slow corner.
 
 
 4 Partition arithmetic
@@ -305,10 +312,10 @@ or memory never written since reset.
 4.2 MAC
 -------
 
-The partition has two lanes (``LANES`` = 2). This is the planned figure, to
-be confirmed by the first synthesis count (section 13.5), and the RTL accepts
-no other value. For pair p (0 to 127), lane b (0 or 1) computes bin
-k = 2p + b::
+The partition has two lanes (``LANES`` = 2). The number was set from the
+first synthesis count (R01, section 13.5). The RTL accepts only
+``LANES`` = 2, and a third lane is not implemented. For pair p (0 to 127),
+lane b (0 or 1) computes bin k = 2p + b::
 
     Y   = transform memory word at address digitrev(k)
     W   = weight word of bin k
@@ -369,27 +376,29 @@ the phase of the MAC start.
    * - 0
      - frame strobe, the FFT of the new window is started
    * - 3 at the latest
-     - FFT start pulse. Window index i (below 128) is then read before phase
-       4i + 15, ahead of new sample i, which reaches the pins at phase
+     - FFT start pulse. Window index i (below 128) is then read at least 11
+       cycles before new sample i, which reaches the pins at phase
        15(i + 1) and overwrites it.
-   * - at most 1,100
-     - FFT done, ``fft_done`` rises (section 3.5)
-   * - m, at most 1,260
-     - MAC start in all four partitions (section 8)
+   * - 1,064
+     - FFT done, ``fft_done`` rises at the partition pins (section 3.5)
+   * - m, after 1,064, at most 1,260
+     - MAC start in all four partitions (section 8.3)
    * - m + 4 to m + 642
      - spectrum words on the down bus, four in every five cycles
-   * - m + 660 at the latest
+   * - m + 16 to m + 652
+     - Z at the partition pins, first bin to last bin
+   * - m + 645
      - last transform memory read of the MAC
-   * - m + 690 at the latest
-     - last Z at the partition pins
    * - 1,920
      - next frame strobe, after which stage 0 writes the transform memory
 
 The MAC deadline follows from the transform memory. The next block's stage 0
-writes it from phase 1,920 on, so the MAC's reads must end by then, and
-1,920 - 660 = 1,260 is the latest MAC start. The MAC's 640 cycles of
-down-bus slots cover a third of the block. At the top, the sums of a block are written while
-its Z streams arrive, and the inverse transform starts after the last sum.
+writes it from phase 1,920 on, so the MAC's reads must end by then. A MAC
+started at the deadline (phase 1,260) makes its last read at phase 1,905.
+With two lanes the MAC takes 640 cycles (5 per bin pair), which is 33.3 % of
+a block. At the top, the sums of a block are written while its Z streams
+arrive. The inverse transform starts at m + 656, after the last sum, and is
+done at m + 1,717. The first output sample is offered at m + 1,722.
 
 
 7 Spectrum buffer
@@ -444,15 +453,18 @@ STATUS. When the MAC ends, the IN_USE slots become FREE.
 7.4 Pair-127 hold and usr_ready
 -------------------------------
 
-From each MAC start until phase 540 of the next frame, a word with pair 127
-is refused. This bounds the block latency (section 17). ``usr_ready`` is
-driven from a register and never from ``usr_user``, ``usr_pair`` or
-``usr_valid`` of the same cycle. The top therefore judges the word that is
-offered, which the source holds stable while ``usr_valid`` is high and
-``usr_ready`` is low. During the hold a new offer is refused in its first
-cycle and accepted from the next cycle, unless it is a pair-127 word, which
-waits until the hold ends. The port then takes at most one word every two
-cycles. Outside the hold, ``usr_ready`` depends only on the room in the
+A word with pair 127 is accepted only from phase 540 of a frame until the MAC
+start, and only in a frame that still owes its MAC. It is refused between a
+MAC start and phase 540 of the next frame, and from a restart strobe until
+phase 540 after the first strobe that is not a restart strobe. This hold
+bounds the latency of every block, block 0 included (section 17).
+``usr_ready`` is driven from a register and never from ``usr_user``,
+``usr_pair`` or ``usr_valid`` of the same cycle. The top therefore judges the
+word that is offered, which the source holds stable while ``usr_valid`` is
+high and ``usr_ready`` is low. During the hold a new offer is refused in its
+first cycle and accepted from the next cycle, unless it is a pair-127 word,
+which waits until the hold ends. The port then takes at most one word every
+two cycles. Outside the hold, ``usr_ready`` depends only on the room in the
 input FIFO, on reset and on CTRL.enable. ``usr_ready`` is low while the core
 is in reset and while CTRL.enable is 0.
 
@@ -500,14 +512,17 @@ sent as 128 zero samples.
 8.3 MAC start
 -------------
 
-The MAC of a frame starts in the first cycle in which every partition with
-``frame_ok`` high has ``fft_done`` high and all four users hold a READY
-block, or at phase 1,260, whichever comes first. There is one MAC per frame,
-and none for a restart strobe. ``mac_start`` reaches all four partitions in
-the same cycle, and each of them runs the MAC. A partition whose ``fft_done``
-is still low at that point has ``frame_ok`` low, because the deadline lies
-after the longest FFT. It is left out, and its MAC reads may disturb that
-FFT, whose result is never summed.
+The MAC of a frame starts in the first cycle in which all four partitions
+have ``fft_done`` high and all four users hold a READY block, but not before
+phase 16 of the frame, or at phase 1,260, whichever comes first. Every
+partition transforms on every strobe, so all four are waited for. This also
+keeps block 0, in which no partition has ``frame_ok`` high, from starting
+early. There is one MAC per frame, and none for a restart strobe.
+``mac_start`` reaches all four partitions in the same cycle, and each of them
+runs the MAC. The phase-16 guard lets ``fft_done`` of the previous window
+fall first (Moosilauke-FDIC Interface, section 2.3). The FFT is done at phase
+1,064, before the deadline, so every partition has ``fft_done`` high when its
+MAC starts.
 
 8.4 Left-out partitions and users
 ---------------------------------
@@ -537,10 +552,11 @@ most one per cycle, once its inverse transform is done (at once for a zero
 record). When the queue is full at a MAC start, the block is lost and no zero
 block is sent. Zero blocks and lost blocks are counted in the two fields of
 OUT_DROP_COUNT. The despreaders normally take a sample in every cycle in
-which one is offered. A block is dropped only after a stall of about 1,780
-cycles, which is two block periods (3,840) less the latency from the MAC
-start (1,770), the 128 samples and the 160 cycles by which the MAC start of a
-block with included partitions can move (phase 1,100 to 1,260).
+which one is offered. A block is dropped only after a stall of two block
+periods (3,840 cycles) less the time from the MAC start to the first
+sample (1,722 cycles), the 128 samples and the distance by which the MAC
+start of a block with included partitions can move (from the end of the FFT
+at phase 1,064 to the deadline at 1,260).
 
 
 10 Coefficient sets
@@ -565,18 +581,16 @@ of the partition's memories, so the partition is left out of every block
 (section 8.4) until a complete set has landed.
 
 ``coef_ready`` is registered. It is low in reset and from the cycle before a
-MAC's first down-bus word until the MAC's reads end (by phase m + 660). While
-CTRL.enable is 1 and no set is in progress for any antenna, it is also low
-from phase T_FFT - 768 of a frame until that frame's MAC starts, where T_FFT
-is the FFT time of section 3.5 (the estimate is 1,100, so phase 332). After a
-restart strobe, which has no MAC, that low time lasts until the next strobe.
-Otherwise ``coef_ready`` is high. A set can therefore start in the window
-from the end of one MAC's reads to phase T_FFT - 768 of the next frame, and it
-lands before the next MAC when it is sent at full rate. With the MAC at the
-deadline the window between the end of the reads and the earliest next MAC
-is T_FFT cycles long, and a set needs 768 of them. A source may pause in mid
-set, because a set that is not complete at a MAC start only leaves its
-partition out.
+MAC's first down-bus word until phase m + 660, after the MAC's last read at
+m + 645. While CTRL.enable is 1 and no set is in progress for any antenna, it
+is also low from phase 280 of a frame until that frame's MAC starts. A set
+sent at full rate from phase 280 lands by phase 1,048, before the earliest
+MAC start, which follows the FFT at phase 1,064 (section 6).
+After a restart strobe, which has no MAC, that low time lasts until the next
+strobe. Otherwise ``coef_ready`` is high. A set can therefore start in the
+window from the end of one MAC's reads to phase 280 of the next frame. A
+source may still pause in mid set, and the set then only leaves its
+partition out of the block whose MAC it straddles.
 
 
 11 Enable and disable
@@ -668,32 +682,37 @@ the die's lower left corner.
      - Place
      - Size (um)
    * - top strip
-     - y 0 to 510, full width
-     - 3,100 x 510
+     - y 0 to 696, full width
+     - 3,100 x 696
    * - ``u_part0``, ``u_part2``
-     - origin (10, 510) R0, origin (1,570, 510) MY
-     - outline 1,520 x 960
+     - origin (10, 696) R0, origin (1,570, 696) MY
+     - outline 1,520 x 867
    * - ``u_part1``, ``u_part3``
-     - origin (10, 1,510) R0, origin (1,570, 1,510) MY
-     - outline 1,520 x 960
+     - origin (10, 1,603) R0, origin (1,570, 1,603) MY
+     - outline 1,520 x 867
    * - column channel
      - x 1,530 to 1,570
      - 40 wide
    * - row channel
-     - y 1,470 to 1,510
+     - y 1,563 to 1,603
      - 40 wide
 
 The die width is 10 + 1,520 + 40 + 1,520 + 10 = 3,100 um and its height is
-510 + 960 + 40 + 960 + 10 = 2,480 um. Antennas 0 and 1 come in at the west
-end of the pin order, so their partitions sit in the west column. Mirroring
-the east column puts every partition's ``clk`` pin on the column channel.
+696 + 867 + 40 + 867 + 10 = 2,480 um. The width is fixed by the two
+partition columns and by the top's SRAM row (2,974.62 um, section 13.4), so
+the die kept its size when the partitions were made smaller (section 13.2)
+and the top strip took the height they gave up. Antennas 0 and 1 come in at
+the west end of the pin order, so their partitions sit in the west column.
+Mirroring the east column puts every partition's ``clk`` pin on the column
+channel.
 
 13.2 Partition size
 -------------------
 
 The partition core is set by a starting utilization of 53 %, counted over the
-core. The macro areas come from the PDK's LEF sizes, and the cell area is an
-estimate. They add up as below.
+core. The macro areas come from the PDK's LEF sizes. The cell area is that of
+the first synthesis netlist (R01) with its scan flops swapped in, tie cells
+excluded. They add up as below.
 
 .. list-table::
    :header-rows: 1
@@ -706,28 +725,34 @@ estimate. They add up as below.
    * - RM_IHPSG13_2P_256x32_c2_bm_bist
      - 702.83 x 136.97
      - 2
-     - 192,533
+     - 192,533.3
    * - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 784.48 x 191.34
      - 1
-     - 150,102
+     - 150,102.4
    * - RM_IHPSG13_1P_256x32_c2_bm_bist
      - 416.64 x 118.78
      - 1
-     - 49,488
-   * - standard cells, 18,000 (estimate)
+     - 49,488.5
+   * - four SRAMs
+     -
+     - 4
+     - 392,124
+   * - standard cells, with scan flops (R01)
      -
      -
-     - 355,000
+     - 281,103
    * - total
      -
      -
-     - 747,124
+     - 673,227
 
-The core needs 747,124 / 0.53 = 1,409,668 um², and 1,500 x 940 um
-(1,410,000 um², 53.0 %) is taken. The width follows from the two two-port
-macros side by side (1,405.66 um). A 10 um margin gives the outline of
-1,520 x 960 um.
+The core needs 673,227 / 0.53 = 1,270,240 um², and 1,500 x 847 um is taken.
+The width follows from the two two-port macros side by side (1,405.66 um). A
+10 um margin gives the outline of 1,520 x 867 um. The floorplan check
+measures 53.3 % at the start of placement (R03). The first floorplan, a core
+of 1,500 x 940 um sized from the cell estimate of section 13.5, started at
+48.9 % (R02), and the core was resized after it.
 
 13.3 Partition layout
 ---------------------
@@ -735,13 +760,15 @@ macros side by side (1,405.66 um). A 10 um margin gives the outline of
 The sample and transform memories are placed side by side along the north
 edge (R0, pins facing south), and the FFT engine lies in a band below them.
 The coefficient and weight memories form a second row below that band, also
-facing south. That row is 1,201.12 um wide, so 299 um of the core width
-remain. A gap of 250 um is kept on the east side, next to the clock pin, for
-the antenna path and the transform memory's read path. The MAC and the boundary registers
-sit along the south edge, next to the pins. The pins are on the south edge,
-except ``clk``, which is at the middle of the east edge. Signals use Metal1
-to Metal5. The abstract obstructs Metal1 to Metal5 fully and TopMetal1 only
-at the partition's own straps.
+facing south, with its top at y = 440 um in core coordinates as placed. That
+row is 1,201.12 um wide, so 299 um of the core width remain. A gap of 250 um
+is kept on the east side, next to the clock pin, for the antenna path and the
+transform memory's read path. The logic band below the second row holds the
+MAC and the boundary registers, next to the pins. The signal pins are on
+Metal4 on the south edge. ``clk`` is on Metal5 at the middle of the east
+edge, 433.5 um above the outline's lower edge. Signals use Metal1 to Metal5.
+The abstract obstructs Metal1 to Metal5 fully and TopMetal1 only at the
+partition's own straps.
 
 13.4 Top strip
 --------------
@@ -749,36 +776,46 @@ at the partition's own straps.
 The four top SRAMs stand in one row along the south edge, mirrored (MX) so
 that their pins face north into a logic band that borders the near
 partitions' pins. The row is 2 x 784.48 + 2 x 702.83 = 2,974.62 um wide and
-at most 191.34 um tall, which leaves a logic band of about 318 um. The top's
-own logic is estimated at 14,000 cells. The I/O signals cross the SRAM row on
-TopMetal1. The far partitions (``u_part1``, ``u_part3``) are reached straight
-north over the near ones on TopMetal1, landing on their pins in the row
-channel. The 1,500 um core width holds 457 TopMetal1 tracks at the 3.28 um
-pitch for a partition's 154 south-edge signals. The channels are plain.
+at most 191.34 um tall, which leaves a logic band of about 500 um in the
+696 um strip. The top's own logic is 13,192 cells (R01). The top's 368 pins are
+on TopMetal1, pin k at x = 52.80 + 8.16 k um, so that each has a TopMetal1
+track straight north over the SRAM row. The far partitions (``u_part1``,
+``u_part3``) are reached straight north over the near ones on TopMetal1,
+landing on their pins in the row channel. The 1,500 um core width holds 457
+TopMetal1 tracks at the 3.28 um pitch for a partition's 154 south-edge
+signals. The channels are plain.
 
 13.5 Size
 ---------
 
-The cell estimates, to be replaced by the synthesis counts, are these.
+The first synthesis (R01) gives the counts below at the slow corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 34 22 26 18
 
    * - Level
-     - Cells (estimate)
-     - Scan flops (estimate)
+     - Cells
+     - Cells without buffers and ties
+     - Registers
    * - ``fdic_part``, two lanes, each
-     - 18,000
-     - 2,500
+     - 19,707
+     - 19,303
+     - 1,726
    * - ``fdic``, own logic
-     - 14,000
-     -
+     - 13,192
+     - 12,785
+     - about 3,250
    * - whole design
-     - 86,000
+     - 92,020
+     - 89,997
      -
 
-A third lane would add about 4,000 cells per partition.
+The estimate before synthesis was 18,000 cells per partition and 86,000 in
+all. One MAC lane alone synthesizes to 6,077 cells (R01), so a third lane
+would give about 25,800 cells per partition and about 116,000 in all. Two
+lanes are the nearer to the estimate, and ``LANES`` = 2 is set. The RTL
+accepts no other value, and a third lane is not implemented.
 
 
 14 Clocks and clock tree
@@ -829,13 +866,14 @@ partition and to the top's own branch. The ``clk`` pin is at x = 2,876.16 um,
 1,326 um east of the column channel's center line (x = 1,550). The trunk
 therefore first runs west along the strip on Metal5, buffered, to the column
 channel, and then north on TopMetal1 to the crossing of the two channels at
-(1,550, 1,490). That leg is common to every register, so it adds insertion
-delay but no skew. Two equal arms of 500 um run north and south in the column
-channel to the height of the partitions' clock pins (y = 990 and 1,990), and
-stubs of 20 um reach the four pins at x = 1,530 and 1,570, which are the
-taps. The top's registers and SRAMs hang on a separate branch from the trunk,
-built by the tree builder and balanced to the tap arrival plus the
-partition's internal insertion delay from its timing view.
+(1,550, 1,583). That leg is common to every register, so it adds insertion
+delay but no skew. Two equal arms of 453.5 um run north and south in the
+column channel to the height of the partitions' clock pins (y = 1,129.5 and
+2,036.5, each origin plus 433.5), and stubs of 20 um reach the four pins at
+x = 1,530 and 1,570, which are the taps. The top's registers and SRAMs hang on
+a separate branch from the trunk, built by the tree builder and balanced to
+the tap arrival plus the partition's internal insertion delay from its timing
+view.
 
 14.3 Skew budget
 ----------------
@@ -922,9 +960,10 @@ its own buffer tree. The chains are these.
      - ``pclk``
      - ``scan_in[8]``, the top's ``pclk`` registers, ``scan_out[8]``
 
-No chain ends on the first stage of a synchronizer. With about 2,500 scan
-flops per partition (estimate), each partition chain holds about 1,250. The
-scan outputs are tied low until the chains are stitched.
+No chain ends on the first stage of a synchronizer. The first synthesis
+gives 1,726 registers per partition (R01), and each partition chain holds
+about half of them. The scan outputs are tied low until the chains are
+stitched.
 
 
 17 Latency and throughput
@@ -936,10 +975,12 @@ scan outputs are tied low until the chains are stitched.
 The block latency is counted from the acceptance of a block's last user
 spectrum word to the cycle in which the block's first sample is offered on
 ``out_data``, with ``out_ready`` high. The limit is 2,500 cycles over every
-block of every run. Because every pair-127 word is held until phase 540 of
-the frame after the previous MAC start (section 7.4), and every taken block
-completes with a pair-127 word after that MAC start, the last word of a block
-is accepted at phase 540 or later. The worst case is derived below.
+block of every run. A pair-127 word is accepted only from phase 540 until the
+MAC start of a frame that owes its MAC (section 7.4). Every taken block
+completes with a pair-127 word in that window, so its last word is accepted
+at phase 540 or later. This holds for block 0 as well, because the hold
+lasts from the restart strobe until phase 540 after the first strobe that is
+not a restart strobe. The worst case is derived below.
 
 .. list-table::
    :header-rows: 1
@@ -949,32 +990,30 @@ is accepted at phase 540 or later. The worst case is derived below.
      - Cycles
    * - last word at phase 540 to the MAC start at the deadline (1,260)
      - 720
-   * - MAC start to first output sample (estimate: MAC 640, sum and inverse
-       transform about 1,100, pipeline registers about 30)
-     - 1,770
+   * - MAC start to first output sample (last Z at m + 652, inverse
+       transform from m + 656 to m + 1,717, first sample at m + 1,722)
+     - 1,722
    * - worst case
-     - 2,490
+     - 2,442
 
-Block 0 after enable is not bounded this way, because no MAC precedes it to
-start the hold. It is never summed (section 8.2). The 1,770-cycle figure is
-the budget for the MAC, the sum, the inverse transform and the output
-pipeline together, and the measured figures must fit in it. The separate
-bounds of the Z stream (m + 690) and of the transform (1,100 cycles) would
-together allow 1,790 cycles plus transport, so they alone do not meet it.
-When all spectra are complete before the FFT ends (phase 1,100 at most), the
-latency is (m - t) + 1,770 for a last word at phase t.
+For a last word at phase t and a MAC start at phase m, the latency is
+(m - t) + 1,722. The testbench measures a largest ``block_latency`` of 2,440
+cycles in the latency and users runs and 2,246 cycles in the workload run
+(B01), within the bound and the limit.
 
 17.2 Throughput
 ---------------
 
 Each antenna delivers one block of 128 samples every 1,920 cycles, which is
-7.68 Msps at 2 samples per chip. A partition needs at most 1,100 cycles of FFT
-and 660 of MAC reads per block, 1,760 of 1,920. The top runs one inverse
-transform of at most 1,100 cycles per block and sends 128 samples. The
-sustained output rate is therefore one block every 1,920 cycles. It is
-measured as ``block_cycles``, the mean interval between output blocks in the
-workload run, with spectra at a fixed frame offset and ``out_ready`` high,
-and the run fails if any block is dropped. The limit is 1,920 cycles.
+7.68 Msps at 2 samples per chip. A partition's FFT is done at phase 1,064,
+and a MAC started as late as the deadline makes its last read at phase 1,905,
+before the next strobe. The top runs one inverse transform of 1,061 cycles
+per block and sends 128 samples. The sustained output rate is therefore one
+block every 1,920 cycles. It is measured as ``block_cycles``, the mean
+interval between output blocks in the workload run, with spectra at a fixed
+frame offset and ``out_ready`` high, and the run fails if any block is
+dropped. The limit is 1,920 cycles, and the workload run measures 1,920
+(B01).
 
 
 18 Verification
@@ -983,7 +1022,8 @@ and the run fails if any block is dropped. The limit is 1,920 cycles.
 The reference model (``model/fdic_model.py``) and the test cases it
 generates in ``tests/cases/`` follow this specification bit for bit. The
 testbench checks the output samples against the model's and prints the block
-latency in every run. Its runs are these.
+latency in every run. Its runs are listed below. All ten pass in the
+simulator and in the bench check of sign-off (B01).
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ module fdic_scheduler #(
     parameter DEADLINE   = 1260,
     parameter GUARD      = 16,
     parameter HOLD_END   = 540,
-    parameter ADMIT_LAST = 332,
+    parameter ADMIT_LAST = 280,
     parameter READS_END  = 660,
     parameter MAC_SPAN   = 700
 ) (

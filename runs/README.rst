@@ -1,0 +1,45 @@
+.. ============================================================================
+.. README.rst
+.. Table of implementation runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Every run that decided something has a record in this folder. The table
+below gives the stage each run reached and its figures at the slow corner
+(1.08 V, 125 C) with the 5% derates and 0.26 ns of setup uncertainty. Hold
+is read with ideal clocks before the clock tree, so it only shows where hold
+repair will be needed. Area is standard-cell area (placed cells, SRAMs
+apart). A dash means that the stage did not measure the figure.
+
+========  ===========  ==========  =============  ========  =========  ==========  =====  ============
+Run       Level        Commit      Stage          WNS (ns)  TNS (ns)   Hold (ns)   Ovfl   Area (um2)
+========  ===========  ==========  =============  ========  =========  ==========  =====  ============
+R01       fdic_part    709c120     synthesis      -0.952    -          -           -      -
+R01       fdic         709c120     synthesis      -0.783    -          -           -      -
+R02       fdic_part    4fbb6c9+    placement      +0.856    0          -           0      -
+R02       fdic         4fbb6c9+    placement      +1.046    0          -           0      -
+R03       fdic_part    709c120     placement      +0.661    0          -0.636      -      306,390
+R03       fdic         709c120     placement      +0.708    0          -0.615      -      343,548
+========  ===========  ==========  =============  ========  =========  ==========  =====  ============
+
+No run has reached detailed routing, so no DRC count exists yet. R02 ran on
+netlists from RTL that was still being completed (commit 4fbb6c9 with the
+partition and part of the top's units in the working tree), so its figures
+are kept only for the decision they led to.
+
+The testbench runs are recorded apart, in ``B01_bench.rst``.
+
+Records
+=======
+
+- ``R01_first_synthesis.rst``: cell counts of both levels and the choice of
+  two MAC lanes.
+- ``R02_first_floorplan.rst``: the first partition floorplan started under
+  the 53% utilization, which led to a smaller core.
+- ``R03_resized_partition.rst``: the resized partition and the top through
+  placement.
+- ``B01_bench.rst``: the first testbench runs on the full RTL, the faults
+  they found and the figures of the passing runs.
