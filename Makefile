@@ -35,8 +35,8 @@ BENCH_TOP   := $(call design_list,design.json,["bench"]["top"])
 BENCH_FILES := $(call design_list,design.json,["bench"]["files"])
 PERIOD      := $(call design_list,design.json,["clocks"][0]["period_ns"])
 
-# One thread count for every tool, the layout's too
-PNR_THREADS ?= $(THREADS)
+# The layout keeps four threads wherever it runs, so that its results repeat
+PNR_THREADS := 4
 
 include tools/tools.mk
 -include tools/pnr.mk
@@ -45,7 +45,10 @@ include tools/tools.mk
 # Model and RTL checks
 # ============================================================================
 
-.PHONY: all model lint sim
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+.PHONY: all model model-test lint sim
 
 all: synth equiv
 
@@ -81,7 +84,7 @@ sim:
 bench: bench-fdic_part bench-fdic
 
 $(addprefix bench-,$(LEVELS)): bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/bench/$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/bench/$*
 
 # ============================================================================
 # Synthesis and equivalence
@@ -119,7 +122,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
 
 .PHONY: ci signoff
 
-CI_STEPS := bench-fdic_part bench-fdic place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan
+CI_STEPS := model-test bench-fdic_part bench-fdic place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan
 
 ci:
 	@passed=0; failed=0; \
