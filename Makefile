@@ -40,6 +40,7 @@ PNR_THREADS := 4
 
 include tools/tools.mk
 -include tools/pnr.mk
+-include tools/checks.mk
 
 # ============================================================================
 # Model and RTL checks
@@ -122,7 +123,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
 
 .PHONY: ci signoff
 
-CI_STEPS := model-test bench-fdic_part bench-fdic place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan
+CI_STEPS := model-test check-selftest bench-fdic_part bench-fdic place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -141,6 +142,6 @@ ci:
 # The flow ends at placement for now, so this target stops there and fails:
 # routing, the hand-off views and the sign-off runs are still to come.
 signoff:
-	-$(MAKE) --no-print-directory -k model lint sim bench synth equiv place early
+	-$(MAKE) --no-print-directory -k model lint sim bench synth equiv place early checks
 	@echo "make signoff: the flow ends at placement, so no level was routed or signed off"
 	@exit 1
