@@ -22,6 +22,7 @@ proc kit_view {platform_file kit_file} {
 set tech_lef     $platform_dir/lef/sg13g2_tech.lef
 set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
 set rc_script    $platform_dir/setRC.tcl
+set rcx_rules    $platform_dir/rcx_patterns.rules
 
 set sram_masters {
     RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -100,6 +101,45 @@ set scan_enable_pin SCE
 set sync_first_stage {*.stage1$*}
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# Setup is repaired at the slow corner and hold at both ends
+set repair_corners   {slow fast}
+set clock_skew_limit 0.2
+
+# The builder spends the bound it is given on skew on purpose, so it gets
+# less than the budget, which leaves the rest to routing.
+set clock_skew_target 0.15
+
+# The SRAMs' data inputs want 0.895 ns of hold at the slow corner, and
+# repair to a bare zero left misses there.
+set hold_margin 0.1
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Crowding Metal2 slows the detailed router most. Metal4 keeps less in
+# reserve, because every wire between the bands climbs through the channels
+# at the ends of the second SRAM row, and Metal4 is the open upright layer
+# there.
+array set layer_adjustment {
+    Metal2 0.65
+    Metal3 0.5
+    Metal4 0.1
+    Metal5 0.15
+}
+
+set antenna_cell    sg13g2_antennanp
+set antenna_margin  10
+
+# Fill cells alone, because the decap cells break rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+set route_time_limit 5400
+
+# ============================================================================
 # Stage handling
 # ============================================================================
 
@@ -114,20 +154,37 @@ proc flow_fail {message} {
     exit 1
 }
 
-proc read_libraries {corner} {
+# One corner reads plainly. Several are defined as timing corners, each
+# with its own libraries, so that repair sees setup and hold at all of them.
+proc read_libraries {corners} {
     global kit_dir platform_dir tech_lef cell_lef sram_masters cell_corner sram_corner
     read_lef $tech_lef
     read_lef $cell_lef
     foreach master $sram_masters {
         read_lef [kit_view $platform_dir/lef/$master.lef $kit_dir/sg13g2_sram/lef/$master.lef]
     }
-    read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
-    foreach master $sram_masters {
-        read_liberty $kit_dir/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
-    }
     if {[info exists ::env(BLOCK_LEF)]} {
         read_lef $::env(BLOCK_LEF)
-        read_liberty [string map [list CORNER $corner] $::env(BLOCK_LIB)]
+    }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    set ::loaded_corners $corners
+    foreach corner $corners {
+        set files [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib]
+        foreach master $sram_masters {
+            lappend files $kit_dir/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+        }
+        if {[info exists ::env(BLOCK_LIB)]} {
+            lappend files [string map [list CORNER $corner] $::env(BLOCK_LIB)]
+        }
+        foreach file $files {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $file
+            } else {
+                read_liberty $file
+            }
+        }
     }
 }
 
@@ -196,9 +253,9 @@ proc check_constrained {} {
     }
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners slow}} {
     global results_dir rc_script dont_use_cells
-    read_libraries slow
+    read_libraries $corners
     read_db $results_dir/$stage.odb
     read_checked_sdc $::env(SDC_FILE)
     source $rc_script
@@ -363,6 +420,172 @@ proc report_stage_timing {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     report_design_area >> $file
     puts "Timing at $stage: WNS [format %.3f [sta::worst_slack -max]] ns, TNS [format %.3f [sta::total_negative_slack -max]] ns"
+}
+
+# Setup and hold at each loaded corner
+proc report_corner_timing {stage} {
+    foreach corner $::loaded_corners {
+        set scene [expr {[llength $::loaded_corners] > 1 ? [sta::find_scene $corner] : [lindex [sta::scenes] 0]}]
+        puts [format "Timing at %s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
+            $stage $corner \
+            [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
+            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    }
+}
+
+# Overflow against the adjusted capacity, as the router's congestion report
+# lists it edge by edge
+proc report_overflow {file stage} {
+    if {![file exists $file]} {
+        flow_fail "no congestion report $file"
+    }
+    set source [open $file r]
+    set edges  0
+    set tracks 0
+    while {[gets $source line] >= 0} {
+        if {[regexp {capacity:(\d+) usage:(\d+) congestion:(\d+)} $line -> capacity usage overflow]} {
+            incr edges
+            incr tracks $overflow
+        }
+    }
+    close $source
+    puts "Overflow at $stage: $tracks tracks on $edges gcell edges"
+    return $tracks
+}
+
+# Violations in the router's report; a missing report counts as a failure
+proc route_violations {file} {
+    if {![file exists $file]} {
+        flow_fail "no routing report $file"
+    }
+    set source [open $file r]
+    set count 0
+    while {[gets $source line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $source
+    return $count
+}
+
+# ============================================================================
+# Cell counts
+# ============================================================================
+
+proc cell_area {insts} {
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $unit / $unit}]
+    }
+    return $area
+}
+
+proc standard_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![string match sg13g2_fill_* [$master getName]]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# Cells that a repair adds, the hold cells among them by the names that
+# hold repair gives them
+proc hold_repair_start {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+proc hold_repair_count {before stage} {
+    global reports_dir
+    set added {}
+    set hold  {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend added $inst
+            if {[string match hold* [$inst getName]]} {
+                lappend hold $inst
+            }
+        }
+    }
+    set report [open $reports_dir/$stage.repair_cells.rpt w]
+    foreach inst $added {
+        puts $report "[$inst getName] [[$inst getMaster] getName]"
+    }
+    close $report
+    set total [cell_area [standard_cells]]
+    set area  [cell_area $hold]
+    puts [format "Hold buffers at %s: %d cells, %.0f um2, %.2f %% of %.0f um2 of cells (%d cells added in all)" \
+        $stage [llength $hold] $area [expr {100.0 * $area / $total}] $total [llength $added]]
+}
+
+# ============================================================================
+# Clock network
+# ============================================================================
+
+proc clock_tree_cell {master_name} {
+    return [expr {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]
+                  || [string match sg13g2_*lgcp* $master_name]}]
+}
+
+# Every net from the clock pin through buffers, inverters and clock gates
+# keeps within the fanout limit, on the clocks too.
+proc check_clock_fanout {} {
+    global max_fanout
+    set block  [ord::get_db_block]
+    set queue  [list [[$block findBTerm clk] getNet]]
+    set seen   [dict create]
+    set cells  0
+    set sinks  0
+    set widest 0
+    set faults {}
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            if {[clock_tree_cell [[$inst getMaster] getName]]} {
+                incr cells
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } else {
+                incr sinks
+            }
+        }
+        if {$loads > $max_fanout} {
+            lappend faults "[$net getName] $loads"
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+    puts "Clock network: $sinks sinks behind $cells buffers and gates, at most $widest loads a net"
+    foreach fault [lrange $faults 0 9] {
+        puts "Clock net over the fanout limit: $fault"
+    }
+    if {[llength $faults] > 0} {
+        flow_fail "[llength $faults] clock nets have more than $max_fanout loads"
+    }
 }
 
 # ============================================================================

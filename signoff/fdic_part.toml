@@ -7,6 +7,8 @@ design = "designs/fdic_part.json"
 
 [files]
 synth = "build/synth/fdic_part/synth.v"
+def = "build/pnr/fdic_part/7_route.def"
+gds = "build/pnr/fdic_part/fdic_part.gds"
 
 [[mode]]
 name = "func"

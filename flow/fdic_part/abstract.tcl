@@ -6,7 +6,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_libraries slow
-read_db $results_dir/4_place.odb
+read_db $results_dir/7_route.odb
 
 set views_dir $results_dir/views
 file mkdir $views_dir
@@ -19,11 +19,12 @@ write_abstract_lef $raw_lef
 # Obstructions
 # ============================================================================
 
-# The placed block has few wires yet, so the obstructions are drawn from the
-# outline rather than from its shapes. Metal1 to Metal5 are closed but for a
-# notch at each signal pin, so that the top reaches the pins from outside the
-# edge. TopMetal1 stays open between the straps, which are supply pins and
-# block it where they lie; the top's wires cross there.
+# The obstructions are drawn from the outline rather than from the routed
+# shapes, so the top routes nothing through the partition below TopMetal1.
+# Metal1 to Metal5 are closed but for a notch at each signal pin, so that the
+# top reaches the pins from outside the edge. TopMetal1 stays open between
+# the straps, which are supply pins and block it where they lie. The top's
+# wires cross there.
 set block [ord::get_db_block]
 set unit  [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]

@@ -11,6 +11,35 @@ load_stage 3_grid
 set_routing_layers -signal $signal_layers
 
 # ============================================================================
+# Channels between SRAMs
+# ============================================================================
+
+# The channel between two SRAMs of a row carries the down bus and the read
+# data between the bands. Cells placed in it took the vertical tracks that
+# those wires need, so a narrow channel is kept free of cells.
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+        lappend srams [$inst getBBox]
+    }
+}
+foreach west $srams {
+    foreach east $srams {
+        set gap    [expr {[$east xMin] - [$west xMax]}]
+        set bottom [expr {max([$west yMin], [$east yMin])}]
+        set top    [expr {min([$west yMax], [$east yMax])}]
+        if {$gap > 0 && $gap < $sram_channel_width * $unit && $top > $bottom} {
+            odb::dbBlockage_create $block [$west xMax] $bottom [$east xMin] $top
+            puts [format "Channel kept free of cells: x %.2f to %.2f, y %.2f to %.2f" \
+                [expr {[$west xMax] / double($unit)}] [expr {[$east xMin] / double($unit)}] \
+                [expr {$bottom / double($unit)}] [expr {$top / double($unit)}]]
+        }
+    }
+}
+
+# ============================================================================
 # Global placement
 # ============================================================================
 
@@ -28,8 +57,11 @@ global_connect
 estimate_parasitics -placement
 
 # The scan enable is held at 0 by case analysis, which the repair leaves
-# alone. Lifting it for the repair gives scan_en its buffer tree.
+# alone. Lifting it for the repair gives scan_en its buffer tree, and its
+# port buffer. Every switching port gets a buffer of its own, also where it
+# meets a register, as sign-off asks.
 unset_case_analysis [get_ports scan_en]
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

@@ -48,6 +48,9 @@ set pin_track_x    0.16
 # ============================================================================
 
 set signal_layers    Metal2-Metal5
+
+# SRAM channels narrower than this hold no cells
+set sram_channel_width 60.0
 set supply_pin_layer TopMetal1
 
 # ============================================================================

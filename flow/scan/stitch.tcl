@@ -77,7 +77,7 @@ proc scan_centre {inst} {
 
 # Upright strips, north in the even ones and south in the odd ones, an even
 # count of them, so that a chain leaves and ends near the south edge.
-proc scan_serpentine {insts strip_width} {
+proc scan_serpentine {insts strip_width {eastward 1}} {
     if {[llength $insts] == 0} {
         return {}
     }
@@ -86,10 +86,8 @@ proc scan_serpentine {insts strip_width} {
     foreach inst $insts {
         lappend keyed [concat [scan_centre $inst] $inst]
     }
-    set keyed [lsort -integer -index 0 $keyed]
-    set x_min [lindex $keyed 0 0]
-    set x_max [lindex $keyed end 0]
-    set strips [expr {2 * max(1, round(($x_max - $x_min) / ($strip_width * $unit) / 2.0))}]
+    set keyed [lsort -integer -index 0 [expr {$eastward ? "-increasing" : "-decreasing"}] $keyed]
+    set strips [expr {2 * max(1, round(abs([lindex $keyed end 0] - [lindex $keyed 0 0]) / ($strip_width * $unit) / 2.0))}]
     set per_strip [expr {int(ceil([llength $keyed] / double($strips)))}]
     set ordered {}
     for {set strip 0} {$strip < $strips} {incr strip} {
@@ -98,6 +96,64 @@ proc scan_serpentine {insts strip_width} {
         foreach member [lsort -integer $direction -index 1 $members] {
             lappend ordered [lindex $member 2]
         }
+    }
+    return $ordered
+}
+
+# Cuts between the bands that rows of SRAMs leave, at the middle of each row
+proc scan_band_cuts {} {
+    global sram_masters
+    set spans {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $sram_masters} {
+            set box [$inst getBBox]
+            lappend spans [list [$box yMin] [$box yMax]]
+        }
+    }
+    set cuts {}
+    set low  {}
+    set high {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span span_low span_high
+        if {$low ne {} && $span_low <= $high} {
+            set high [expr {max($high, $span_high)}]
+            continue
+        }
+        if {$low ne {}} {
+            lappend cuts [expr {($low + $high) / 2}]
+        }
+        lassign $span low high
+    }
+    if {$low ne {}} {
+        lappend cuts [expr {($low + $high) / 2}]
+    }
+    return $cuts
+}
+
+# A chain takes the bands between SRAM rows one after the other, south to
+# north, in strips west to east and back in turn. Strips that ran the whole
+# height crossed an SRAM row once each and crowded the channels beside it.
+proc scan_order {insts strip_width} {
+    set cuts [scan_band_cuts]
+    set bands [lrepeat [expr {[llength $cuts] + 1}] {}]
+    foreach inst $insts {
+        set y [lindex [scan_centre $inst] 1]
+        set band 0
+        foreach cut $cuts {
+            if {$y >= $cut} {
+                incr band
+            }
+        }
+        lset bands $band [concat [lindex $bands $band] [list $inst]]
+    }
+    set ordered {}
+    set eastward 1
+    foreach band $bands {
+        if {[llength $band] == 0} {
+            continue
+        }
+        set ordered [concat $ordered [scan_serpentine $band $strip_width $eastward]]
+        set eastward [expr {!$eastward}]
     }
     return $ordered
 }
@@ -164,11 +220,69 @@ proc scan_stitch {chains} {
         set by_x [lsort -integer -index 1 [lmap inst $flops($clock) {list $inst [lindex [scan_centre $inst] 0]}]]
         set count [llength $members]
         set per_chain [expr {int(ceil([llength $by_x] / double($count)))}]
+        set columns {}
         for {set index 0} {$index < $count} {incr index} {
-            set column [lmap entry [lrange $by_x [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]] {lindex $entry 0}]
-            scan_connect_chain [lindex $members $index] [scan_serpentine $column $scan_strip_width]
+            lappend columns [lmap entry [lrange $by_x [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]] {lindex $entry 0}]
+        }
+
+        # Every chain must hold a flop that reset clears, to end on. A column
+        # of data registers only trades its flop nearest to the next such
+        # column for that column's nearest resettable flop.
+        for {set index 0} {$index < $count} {incr index} {
+            if {[scan_reset_count [lindex $columns $index]] > 0} {
+                continue
+            }
+            set donor -1
+            for {set step 1} {$step < $count && $donor < 0} {incr step} {
+                foreach other [list [expr {$index + $step}] [expr {$index - $step}]] {
+                    if {$other >= 0 && $other < $count && [scan_reset_count [lindex $columns $other]] > 1} {
+                        set donor $other
+                        break
+                    }
+                }
+            }
+            if {$donor < 0} {
+                continue
+            }
+            set mine   [lindex $columns $index]
+            set theirs [lindex $columns $donor]
+            set given  [expr {$donor > $index ? [lindex $mine end] : [lindex $mine 0]}]
+            set range  [expr {$donor > $index ? [lrange $theirs 0 end] : [lreverse $theirs]}]
+            foreach inst $range {
+                if {[scan_has_reset $inst]} {
+                    set taken_back $inst
+                    break
+                }
+            }
+            lset columns $index [lreplace $mine [lsearch -exact $mine $given] [lsearch -exact $mine $given] $taken_back]
+            lset columns $donor [lreplace $theirs [lsearch -exact $theirs $taken_back] [lsearch -exact $theirs $taken_back] $given]
+        }
+
+        for {set index 0} {$index < $count} {incr index} {
+            scan_connect_chain [lindex $members $index] [scan_order [lindex $columns $index] $scan_strip_width]
         }
     }
+}
+
+proc scan_reset_count {insts} {
+    set found 0
+    foreach inst $insts {
+        incr found [scan_has_reset $inst]
+    }
+    return $found
+}
+
+proc scan_has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 proc scan_connect_chain {chain order} {
@@ -176,9 +290,20 @@ proc scan_connect_chain {chain order} {
     set block [ord::get_db_block]
     lassign $chain in_port out_port clock block_inst block_chain
 
-    # A chain may not end on a synchronizer's first stage
-    if {[llength $order] > 1 && [string match $sync_first_stage [[lindex $order end] getName]]} {
-        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    # Chain end
+    # The last flop drives scan_out in functional mode too, so it must be
+    # one that reset clears, and never a synchronizer's first stage.
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $order $index]
+        if {[scan_has_reset $inst] && ![string match $sync_first_stage [$inst getName]]} {
+            break
+        }
+    }
+    if {$index < 0 && [llength $order] > 0} {
+        flow_fail "chain $in_port has no flop with a reset to end on"
+    }
+    if {$index >= 0 && $index < [llength $order] - 1} {
+        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     }
 
     # Head of the chain
