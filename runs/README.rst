@@ -23,9 +23,14 @@ R02       fdic_part    4fbb6c9+    placement      +0.856    0          -        
 R02       fdic         4fbb6c9+    placement      +1.046    0          -           0      -
 R03       fdic_part    709c120     placement      +0.661    0          -0.636      -      306,390
 R03       fdic         709c120     placement      +0.708    0          -0.615      -      343,548
+R04       fdic_part    cac2c88     clock tree     +0.774    0          +0.201      -      318,688
+R04       fdic_part    cac2c88     global route   +0.859    0          +0.241      1      321,142
+R04       fdic_part    cac2c88     routed         +0.930    0          +0.162      -      321,142
+R04       fdic         cac2c88     placement      +0.980    0          -           -      -
 ========  ===========  ==========  =============  ========  =========  ==========  =====  ============
 
-No run has reached detailed routing, so no DRC count exists yet. R02 ran on
+In R04 the router left no violation in the partition. The kit's DRC deck
+has not been run, and the top has no clock tree yet. R02 ran on
 netlists from RTL that was still being completed (commit 4fbb6c9 with the
 partition and part of the top's units in the working tree), so its figures
 are kept only for the decision they led to.
@@ -41,5 +46,7 @@ Records
   the 53% utilization, which led to a smaller core.
 - ``R03_resized_partition.rst``: the resized partition and the top through
   placement.
+- ``R04_partition_route.rst``: the partition through clock tree, routing,
+  GDS and views, and the top placed again on its routed views.
 - ``B01_bench.rst``: the first testbench runs on the full RTL, the faults
   they found and the figures of the passing runs.
