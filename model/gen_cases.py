@@ -32,6 +32,8 @@ WEIGHT_LIMIT = 1.5
 COEF_LIMIT = 1.9
 TONE_OVERDRIVE = 1.4
 HISTORY = 256
+QUIET_GAIN = 0.1
+PULSE_AMPLITUDE = 1200 + 1200j
 
 
 @dataclass
@@ -49,6 +51,8 @@ class Case:
 
     users: block -> mask of users taking part (default all); dropped: blocks sent as zeros;
     missing: (antenna, first sample, count) not delivered; tones: (first frame, lane);
+    quiet: (first sample, end sample, gain) on every transmitted signal, counted from frame 0;
+    pulses: (frame, offsets, amplitude) added to every antenna at those offsets of the frame;
     expected_summed: block -> partitions summed, as the case table states it.
     """
     name: str
@@ -59,12 +63,16 @@ class Case:
     missing: list = field(default_factory=list)
     later_sets: list = field(default_factory=list)
     tones: list = field(default_factory=list)
+    quiet: list = field(default_factory=list)
+    pulses: list = field(default_factory=list)
     expected_summed: dict = field(default_factory=dict)
 
 
 CASES = [
     Case("workload", 10, 101,
-         tones=[(2, 0), (6, 1)]),
+         tones=[(2, 0), (6, 1)],
+         quiet=[(-HISTORY, HALF, QUIET_GAIN), (4 * HALF - USER_TAPS, 6 * HALF, QUIET_GAIN)],
+         pulses=[(4, (40, 104), PULSE_AMPLITUDE)]),
     Case("latency", 10, 102,
          users={6: 0x7, 8: 0x7}),
     Case("users", 10, 103,
@@ -121,12 +129,15 @@ class Scenario:
         length = HISTORY + frames * HALF
         self.length = length
 
-        # transmitted signals
+        # transmitted signals, quieter where the case asks
+        envelope = np.ones(length)
+        for first, end, gain in case.quiet:
+            envelope[HISTORY + first:HISTORY + end] = gain
         self.users = []
         for _ in range(model.USERS):
-            real, imag, _ = quantize(qpsk(rng, length, USER_RMS), 1.0, 12)
+            real, imag, _ = quantize(qpsk(rng, length, USER_RMS) * envelope, 1.0, 12)
             self.users.append(real + 1j * imag)
-        desired = qpsk(rng, length, DESIRED_RMS)
+        desired = qpsk(rng, length, DESIRED_RMS) * envelope
         noise = (rng.normal(size=(model.ANTENNAS, length))
                  + 1j * rng.normal(size=(model.ANTENNAS, length))) * NOISE_RMS / np.sqrt(2)
 
@@ -160,15 +171,18 @@ class Scenario:
         version_at = np.zeros((model.ANTENNAS, length), dtype=int)
         for antenna, later in changes.items():
             version_at[antenna, HISTORY + later.channel_frame * HALF:] = 1
-        tones = np.zeros((model.ANTENNAS, length), dtype=complex)
+        interferers = np.zeros((model.ANTENNAS, length), dtype=complex)
         for first_frame, lane in case.tones:
-            tones += self.tone(first_frame, lane)
+            interferers += self.tone(first_frame, lane)
+        for frame, offsets, amplitude in case.pulses:
+            for offset in offsets:
+                interferers[:, HISTORY + frame * HALF + offset] += amplitude
         self.antennas = []
         self.clean_antennas = []
         self.input_clipped = 0
         for antenna in range(model.ANTENNAS):
             interference = np.zeros(length, dtype=complex)
-            background = noise[antenna] + tones[antenna]
+            background = noise[antenna] + interferers[antenna]
             for version in range(len(self.desired_channels[antenna])):
                 select = version_at[antenna] == version
                 part = causal_filter(self.desired_channels[antenna][version], desired)

@@ -400,6 +400,43 @@ module fdic_tb;
         end
     endfunction
 
+    // Sets 0..3 with their words interleaved. The antennas join four rounds
+    // apart and antenna 0 sends in every other round, so antenna 0 starts
+    // first and ends last while antenna 1 ends first. Every set then starts
+    // and ends while others are open. In the coef case antenna 2 restarts
+    // its set after 100 words.
+    int initial_coef_words;
+
+    function automatic void add_initial_sets();
+        int join_round [0:3];
+        int period     [0:3];
+        int sent       [0:3];
+        int length     [0:3];
+        int restart_at [0:3];
+        int remaining;
+        int address;
+        join_round = '{0, 4, 8, 12};
+        period = '{2, 1, 1, 1};
+        remaining = 0;
+        for (int a = 0; a < 4; a++) begin
+            sent[a] = 0;
+            restart_at[a] = (case_name == "coef" && a == 2) ? 100 : 0;
+            length[a] = restart_at[a] + SET_WORDS;
+            remaining += length[a];
+        end
+        for (int round = 0; remaining > 0; round++) begin
+            for (int a = 0; a < 4; a++) begin
+                if (round >= join_round[a] && (round - join_round[a]) % period[a] == 0 && sent[a] < length[a]) begin
+                    address = sent[a] < restart_at[a] ? sent[a] : sent[a] - restart_at[a];
+                    add_coef(a, address, a * SET_WORDS + address, 0, 0);
+                    sent[a]++;
+                    remaining--;
+                end
+            end
+        end
+        initial_coef_words = coef_count;
+    endfunction
+
     always @(posedge clk) begin : coef_driver
         bit free;
         int position;
@@ -911,16 +948,14 @@ module fdic_tb;
         coef_count = 0;
         coef_position = 0;
         coef_last_accept = 0;
-        for (int a = 0; a < 4; a++) begin
-            add_set(a, a, 0, SET_WORDS - 1, 0, 0);
-        end
+        add_initial_sets();
         coef_run = 1'b1;
-        deadline = cycle + 4 * SET_WORDS + 2000;
-        while (coef_position < 4 * SET_WORDS && cycle < deadline) begin
+        deadline = cycle + initial_coef_words + 2000;
+        while (coef_position < initial_coef_words && cycle < deadline) begin
             @(posedge clk);
         end
-        if (coef_position < 4 * SET_WORDS) begin
-            fail($sformatf("initial coefficient sets: %0d of %0d words accepted", coef_position, 4 * SET_WORDS));
+        if (coef_position < initial_coef_words) begin
+            fail($sformatf("initial coefficient sets: %0d of %0d words accepted", coef_position, initial_coef_words));
         end
         wait_cycles(8);
 
@@ -1055,7 +1090,7 @@ module fdic_tb;
 
     task automatic report_coef_sets();
         int first;
-        first = 4 * SET_WORDS;
+        first = initial_coef_words;
         for (int position = first + 1; position <= coef_count; position++) begin
             if (position == coef_count || coef_addr_of[position] == 0 || coef_ant_of[position] != coef_ant_of[first]
                 || coef_pause_of[position] != 0 || coef_addr_of[position] != coef_addr_of[position - 1] + 1) begin
@@ -1116,7 +1151,7 @@ module fdic_tb;
         expected_exclude = exclude_cleared ? 32'd0 : {8'(exclude[3]), 8'(exclude[2]), 8'(exclude[1]), 8'(exclude[0])};
         usr_drop = case_name == "users" ? 78 : 0;
         usr_late = case_name == "users" ? 3 : case_name == "latency" ? 1 : 0;
-        coef_drop = (case_name == "coef" || test_name == "regs") ? 1 : 0;
+        coef_drop = case_name == "coef" ? 2 : test_name == "regs" ? 1 : 0;
         out_drop = case_name == "backpressure" ? 1 : 0;
         expect_register(REG_BLOCKS, 32'h0000_FFFF, frames - blocks_cleared, "BLOCK_COUNT");
         expect_register(REG_USR_DROP, 32'h0000_FFFF, usr_drop, "USR_DROP_COUNT");
@@ -1268,18 +1303,22 @@ module fdic_tb;
         end
     endtask
 
-    // Core reset (alone or with presetn) in the middle of frame 3, cutting a STATUS read
+    // Core reset (alone or with presetn) in the middle of frame 3, cutting a STATUS read.
+    // The core reset alone falls in the MAC of block 3, so the MAC sequencer,
+    // the spectrum banks and the lanes are busy when it is asserted.
     task automatic reset_in_traffic(input int kind);
         logic [31:0] rdata;
         bit          error;
         int          status;
         int          offset;
+        int          phase;
         int          resets_before;
-        wait_until(frame_time(3, 1000));
+        phase = kind == RESET_CORE ? 1500 : 1000;
+        wait_until(frame_time(3, phase));
         resets_before = reset_count;
         offset = $urandom_range(0, 12);
         $display("INFO %s reset at frame 3 phase %0d, %0d core cycles into a STATUS read",
-                 reset_name(kind), 1000 + offset, offset);
+                 reset_name(kind), phase + offset, offset);
         fork
             begin
                 #((offset + 0.61) * clk_period) reset_pulse(kind);
