@@ -48,3 +48,31 @@ corrupts one port's behaviour or on a damaged input file. Not covered:
 two FILLING slots of one user (the design restarts the FILLING slot, and
 the bench never sends that case), and a write cut by ``presetn`` on a
 register wider than one bit.
+
+Mutants
+=======
+
+Sign-off's mutant check passes its bars at both levels. The first draw left
+nine survivors. Coefficient sets loaded word-interleaved across the four
+antennas, with one set restarted while others are open, now catch the two
+survivors in the set tracking (``fdic_coef_ctrl``). Workload frames that
+are quiet on one half of a window, with two pulses whose window peak is
+0x4fff, catch the two in the framer's half peaks. The remaining five
+change nothing that the ports can show, for the reasons below. They were
+repeated by simulation of the mutated netlists, not proved.
+
+=========================================  ===================================================
+Survivor                                   Reason no port-level test sees it
+=========================================  ===================================================
+``u_mac.slot`` loses its reset             it is clocked only while the MAC runs, and its
+                                           first clocked edge after a reset sets it to 0
+``count != 129`` with bit 3 inverted       both counts saturate above 128, so every use of
+                                           the count sees the same value
+``u_req_sync.stage1`` loses its reset      the request toggle is cleared at the first pclk
+                                           edge of any core reset, so the stage holds 0 at
+                                           release in both designs
+``bank1_en`` loses its reset               at most one SRAM read in reset, whose data nothing
+                                           uses
+``acc_re[4]`` inverted in the rounding     the rounding constant is zero below bit 11, so
+                                           only the unused bit 4 of the sum changes
+=========================================  ===================================================
