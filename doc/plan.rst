@@ -1023,7 +1023,8 @@ The reference model (``model/fdic_model.py``) and the test cases it
 generates in ``tests/cases/`` follow this specification bit for bit. The
 testbench checks the output samples against the model's and prints the block
 latency in every run. Its runs are listed below. All ten pass in the
-simulator and in the bench check of sign-off (B01).
+simulator and in the bench check of sign-off (B01). In every run the
+initial coefficient sets of the four antennas are loaded word-interleaved.
 
 .. list-table::
    :header-rows: 1
@@ -1032,7 +1033,8 @@ simulator and in the bench check of sign-off (B01).
    * - Run
      - Content
    * - workload
-     - ten frames with no fault, the sustained rate and the power activity
+     - ten frames with no fault, the sustained rate and the power activity;
+       quiet frames and two pulses exercise the stage-0 shift of each half
    * - latency
      - last spectra at phases before 540, near 1,100 and near 1,250, a user
        after the deadline, and a user missing with the MAC at the deadline
@@ -1045,9 +1047,10 @@ simulator and in the bench check of sign-off (B01).
      - ``out_ready`` low for 2,000 cycles (one zero block), then random
    * - coef
      - sets loaded between MACs, a set paused for 1,000 cycles, a set that
-       waits for ``coef_ready``, and a set aborted by an out-of-order word
+       waits for ``coef_ready``, a set restarted while others are open, and a
+       set aborted by an out-of-order word
    * - core_reset
-     - a core reset in mid-traffic, then the workload again from frame 0
+     - a core reset inside a MAC, then the workload again from frame 0
    * - apb_reset
      - an APB reset in mid-traffic, with the canceller running on
    * - both_resets
