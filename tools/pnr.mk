@@ -44,7 +44,7 @@ define pnr_stage
  NUM_CORES=$(PNR_THREADS) DESIGN=$(1) $(6) \
  $(PNR) -exit -no_init -threads $(PNR_THREADS) $(2) > $(PNR_OUT)/$(1)/logs/$(5).log 2>&1 \
  || { tail -n 25 $(PNR_OUT)/$(1)/logs/$(5).log; echo "layout stage $(5) of $(1) failed, see $(PNR_OUT)/$(1)/logs/$(5).log"; exit 1; }; \
- grep -h -E '^(Timing at|Utilization|Macros:|Supplies:|Scan|Channel|Hold buffers|Clock network|Overflow|Antennas|Routing at)' \
+ grep -h -E '^(Timing at|Utilization|Macros:|Supplies:|Scan|Channel|Hold buffers|Clock network|Overflow|Antennas|Routing at|H-tree (leg|taps)|Top branch)' \
      $(PNR_OUT)/$(1)/logs/$(5).log || true; \
  echo "layout: $(1) $(5) took $$(( $$(date +%s) - start )) s"
 endef
@@ -215,8 +215,93 @@ $(TOP_RUN)/4_place.sha256: $(TOP_RUN)/3_grid.odb FORCE
 $(TOP_RUN)/4_place.odb: $(TOP_RUN)/4_place.sha256
 	$(call TOP_STAGE,flow/fdic/place.tcl,4_place)
 
-.PHONY: place-fdic
+# Tap arrivals, the top's insertion delay and skew and the flat budget, one
+# corner a session
+# $(call top_clock_report,STAGE)
+define top_clock_report
+@for corner in slow fast; do \
+     STAGE=$(1) CORNER=$$corner SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_RUN) REPORTS_DIR=$(TOP_RUN)/reports \
+     NUM_CORES=$(PNR_THREADS) DESIGN=fdic BLOCK_LEF=$(VIEWS)/fdic_part.lef BLOCK_LIB=$(VIEWS)/fdic_part_CORNER.lib \
+     $(PNR) -exit -no_init -threads $(PNR_THREADS) flow/fdic/clock_report.tcl \
+     > $(TOP_RUN)/logs/clock_$(1)_$$corner.log 2>&1; status=$$?; \
+     grep -h -E '^(Clock at|FLOW-FAIL)' $(TOP_RUN)/logs/clock_$(1)_$$corner.log; \
+     [ $$status -eq 0 ] || { echo "clock report of $(1) failed, see $(TOP_RUN)/logs/clock_$(1)_$$corner.log"; exit 1; }; \
+ done
+endef
+
+TOP_CLOCK := flow/fdic/clock.tcl flow/fdic/clock_report.tcl
+
+# The H-tree stage writes the tap report; the tree below the top branch and
+# the repair follow in the clock tree stage.
+$(TOP_RUN)/5_htree.sha256: $(TOP_RUN)/4_place.odb FORCE
+	$(call stamp,$< $(PART_VIEWS) $(TOP_INPUTS) $(TOP_CLOCK) flow/fdic/htree.tcl,$(PNR_VERSION))
+
+$(TOP_RUN)/5_htree.odb: $(TOP_RUN)/5_htree.sha256
+	$(call TOP_STAGE,flow/fdic/htree.tcl,5_htree)
+	$(call top_clock_report,5_htree)
+
+$(TOP_RUN)/5_cts.sha256: $(TOP_RUN)/5_htree.odb FORCE
+	$(call stamp,$< $(PART_VIEWS) $(TOP_INPUTS) $(TOP_CLOCK) flow/fdic/cts.tcl,$(PNR_VERSION))
+
+$(TOP_RUN)/5_cts.odb: $(TOP_RUN)/5_cts.sha256
+	$(call TOP_STAGE,flow/fdic/cts.tcl,5_cts)
+	$(call top_clock_report,5_cts)
+
+$(TOP_RUN)/6_groute.sha256: $(TOP_RUN)/5_cts.odb FORCE
+	$(call stamp,$< $(PART_VIEWS) $(TOP_INPUTS) flow/fdic/clock.tcl flow/fdic/groute.tcl,$(PNR_VERSION))
+
+$(TOP_RUN)/6_groute.odb: $(TOP_RUN)/6_groute.sha256
+	$(call TOP_STAGE,flow/fdic/groute.tcl,6_groute)
+
+# The routed stage also writes the DEF that sign-off and the stream read
+$(TOP_RUN)/7_route.sha256: $(TOP_RUN)/6_groute.odb FORCE
+	$(call stamp,$< $(PART_VIEWS) $(TOP_INPUTS) $(TOP_CLOCK) flow/fdic/route.tcl,$(PNR_VERSION))
+
+$(TOP_RUN)/7_route.odb: $(TOP_RUN)/7_route.sha256
+	$(call TOP_STAGE,flow/fdic/route.tcl,7_route)
+	$(call top_clock_report,7_route)
+
+# ============================================================================
+# Top stream
+# ============================================================================
+
+TOP_SRAMS := $(filter RM_IHPSG13_%,$(call design_list,design.json,["macros"]))
+
+TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(foreach sram,$(TOP_SRAMS),$(call platform_copy,lef/$(sram).lef,$(KIT)/sg13g2_sram/lef/$(sram).lef)) \
+            $(VIEWS)/fdic_part.lef
+TOP_GDS  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+            $(foreach sram,$(TOP_SRAMS),$(call platform_copy,gds/$(sram).gds,$(KIT)/sg13g2_sram/gds/$(sram).gds)) \
+            $(PART_RUN)/fdic_part.gds
+
+$(TOP_RUN)/gds.sha256: $(TOP_RUN)/7_route.odb $(PART_RUN)/fdic_part.gds FORCE
+	$(call stamp,$(TOP_RUN)/7_route.def $(TOP_LEFS) $(TOP_GDS) $(KLAYOUT_TECH)/sg13g2.lyt $(KLAYOUT_TECH)/sg13g2.map $(FLOW_HOME)/util/def2stream.py,$(STREAM_VERSION))
+
+# The partition's GDS holds its own copies of the cells and SRAMs that the
+# top also places. Read into the same cells, they add shapes identical to
+# those already there.
+$(TOP_RUN)/fdic.gds: $(TOP_RUN)/gds.sha256
+	@echo "stream: fdic"
+	@mkdir -p $(TOP_RUN)/stream
+	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	     -e 's|<map-file>.*</map-file>|<map-file>$(KLAYOUT_TECH)/sg13g2.map</map-file>|' \
+	     $(KLAYOUT_TECH)/sg13g2.lyt > $(TOP_RUN)/stream/sg13g2.lyt
+	@start=$$(date +%s); \
+	 GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(STREAMER) -zz -rd design_name=fdic \
+	     -rd in_def=$(TOP_RUN)/7_route.def -rd in_files="$(TOP_GDS)" -rd seal_file= -rd layer_map= \
+	     -rd tech_file=$(TOP_RUN)/stream/sg13g2.lyt -rd out_file=$@ \
+	     -r $(FLOW_HOME)/util/def2stream.py > $(TOP_RUN)/logs/stream.log 2>&1 \
+	 && ! grep -E '^\[ERROR\]|^ERROR' $(TOP_RUN)/logs/stream.log \
+	 || { rm -f $@; tail -n 20 $(TOP_RUN)/logs/stream.log; echo "stream of fdic failed, see $(TOP_RUN)/logs/stream.log"; exit 1; }; \
+	 echo "stream: $@ in $$(( $$(date +%s) - start )) s"
+
+.PHONY: place-fdic htree-fdic cts-fdic groute-fdic route-fdic gds-fdic
 place-fdic: $(TOP_RUN)/4_place.odb doc/images/fdic_placed.png
+htree-fdic: $(TOP_RUN)/5_htree.odb
+cts-fdic: $(TOP_RUN)/5_cts.odb
+groute-fdic: $(TOP_RUN)/6_groute.odb
+gds-fdic: $(TOP_RUN)/fdic.gds
+route-fdic: $(TOP_RUN)/7_route.odb $(TOP_RUN)/fdic.gds doc/images/fdic_routed.png
 
 # ============================================================================
 # Pictures and checks
@@ -238,6 +323,9 @@ doc/images/%_placed.png: $(PNR_OUT)/%/4_place.odb flow/%/image.tcl
 
 doc/images/fdic_part_routed.png: $(PART_RUN)/7_route.odb flow/fdic_part/image.tcl
 	$(call picture,fdic_part,$(PART_RUN)/7_route.def)
+
+doc/images/fdic_routed.png: $(TOP_RUN)/7_route.odb flow/fdic/image.tcl
+	$(call picture,fdic,$(TOP_RUN)/7_route.def)
 
 # $(call floorplan_check,LEVEL,STAGE,SDC,EXTRA)
 define floorplan_check
