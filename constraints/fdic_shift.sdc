@@ -93,11 +93,12 @@ set_output_delay {*}$apb -min 0.0       [get_ports {scan_out[8]}]
 # Asynchronous resets
 # ============================================================================
 
-# rst_n and presetn are asserted at any time and released through synchronizers,
-# so only their delay to the first stages is bounded.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# The release is resynchronized, so a hold check from these pins proves nothing.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# The chains shift with both resets released, and with test_mode set the raw
+# resets would otherwise reach the APB outputs through the bypass, so shift
+# mode holds them inactive. Functional mode times them.
+set_case_analysis 1 [get_ports rst_n]
+# The APB reset alike
+set_case_analysis 1 [get_ports presetn]
 
 # ============================================================================
 # Crossings between clk and pclk

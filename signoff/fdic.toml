@@ -7,6 +7,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/fdic/synth.v"
+def = "build/pnr/fdic/7_route.def"
+gds = "build/pnr/fdic/fdic.gds"
 
 [[mode]]
 name = "func"
@@ -27,6 +29,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "fdic_part"
+lef = "build/pnr/fdic_part/views/fdic_part.lef"
+gds = "build/pnr/fdic_part/fdic_part.gds"
+lib = { slow = "build/pnr/fdic_part/views/fdic_part_slow.lib", typical = "build/pnr/fdic_part/views/fdic_part_typ.lib", fast = "build/pnr/fdic_part/views/fdic_part_fast.lib" }
 
 # Scan ports get half the period of their chain's clock in every mode, and
 # every port in shift, where the functional budgets do not apply.

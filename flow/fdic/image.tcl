@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # image.tcl
-# Picture of the placed top
+# Picture of the top from its DEF
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl

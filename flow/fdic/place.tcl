@@ -11,6 +11,22 @@ load_stage 3_grid
 set_routing_layers -signal $signal_layers
 
 # ============================================================================
+# Clock channel
+# ============================================================================
+
+# The column channel between the partitions holds only the H-tree. An
+# exclusive region keeps placement and repair out of it, and the H-tree's
+# buffers join its group when they are placed.
+set block  [ord::get_db_block]
+set region [odb::dbRegion_create $block $clock_channel_name]
+$region setRegionType EXCLUSIVE
+lassign $central_channel channel_x0 channel_x1
+set unit [$block getDbUnitsPerMicron]
+odb::dbBox_create $region [expr {round($channel_x0 * $unit)}] [[[$block findInst u_part0] getBBox] yMin] \
+    [expr {round($channel_x1 * $unit)}] [[[$block findInst u_part1] getBBox] yMax]
+odb::dbGroup_create $region $clock_channel_name
+
+# ============================================================================
 # Global placement
 # ============================================================================
 
@@ -28,8 +44,11 @@ global_connect
 estimate_parasitics -placement
 
 # The scan enable is held at 0 by case analysis, which the repair leaves
-# alone. Lifting it for the repair gives scan_en its buffer tree.
+# alone. Lifting it for the repair gives scan_en its buffer tree, and its
+# port buffer. Every switching port gets a buffer of its own, also where it
+# meets a register, as sign-off asks.
 unset_case_analysis [get_ports scan_en]
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

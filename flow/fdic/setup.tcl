@@ -25,6 +25,9 @@ set partitions {
 set central_channel {1530 1570}
 set row_channel     {1563 1603}
 
+# The column channel's exclusive region, kept for the H-tree's buffers
+set clock_channel_name clock_channel
+
 # SRAM row along the south edge, west to east: spectrum banks beside the user
 # and coefficient pins, IFFT memories beside the output pins
 set sram_row {
@@ -86,3 +89,67 @@ foreach partition {0 1 2 3} {
     }
 }
 lappend scan_chains {scan_in[8] scan_out[8] pclk}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# H-tree buffers stand at most this far apart on a leg
+set htree_buffer         sg13g2_buf_8
+set htree_buffer_spacing 460.0
+set htree_layers         Metal5-TopMetal1
+
+# The top branch is delayed at its root in steps of this cell
+set branch_delay_cell    sg13g2_buf_8
+
+# Tap arrivals and the top branch against the partitions, at both corners
+set tap_spread_limit     0.1
+set branch_balance_limit 0.1
+
+# Before routing the top branch may read this much late on the estimate
+set branch_estimate_limit 0.15
+
+# Insertion and skew over all five instances, with 5 % OCV on the branches
+# that a partition register and a top register do not share
+set insertion_limit      5.1
+set unshared_limit       3.0
+set flat_skew_limit      0.7
+set ocv_derate           0.05
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# A diode serves a partition pin only from a row this close to it
+set diode_reach_limit 20.0
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Once port delays refer to a register, an input port that drives nothing
+# counts as an unconstrained endpoint. Such ports are excused by name, and
+# every other endpoint must be constrained.
+proc check_constrained_but_open_inputs {} {
+    with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+    set open   {}
+    set faults {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} {
+            continue
+        }
+        set port [[ord::get_db_block] findBTerm $name]
+        if {$port ne "NULL" && [$port getIoType] eq "INPUT"
+                && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+            lappend open $name
+        } else {
+            lappend faults $name
+        }
+    }
+    if {[llength $open] > 0} {
+        puts "Open input ports: [llength $open], first [lindex $open 0]"
+    }
+    if {[llength $faults] > 0 || ([llength $open] == 0 && ![check_setup -unconstrained_endpoints])} {
+        flow_fail "[llength $faults] unconstrained endpoints beside open inputs, first [lindex $faults 0]"
+    }
+}

@@ -1,0 +1,165 @@
+# ----------------------------------------------------------------------------
+# groute.tcl
+# Top global route, repair and antennas
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock.tcl
+
+set ::clock_tree_built 1
+load_stage 5_cts $repair_corners
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set unit  [$block getDbUnitsPerMicron]
+
+top_routing_setup
+
+# ============================================================================
+# Diodes at the partitions
+# ============================================================================
+
+# The partition abstract carries no antenna areas, so a net across its edge
+# can break the rule in the GDS while the check here passes. Each partition
+# input and each top gate that a partition drives gets a diode beside it.
+# Inputs on the row channel, which has no rows, are left without one.
+set diode_master [$db findMaster $antenna_cell]
+set diode_reach  [expr {round($diode_reach_limit * $unit)}]
+
+proc row_distance {x y} {
+    set best 1e18
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+        set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+        set best [expr {min($best, hypot($dx, $dy))}]
+    }
+    return $best
+}
+
+proc place_diode {name net x y} {
+    global block diode_master
+    set diode [odb::dbInst_create $block $diode_master $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    foreach iterm [$diode getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            $iterm connect $net
+        }
+    }
+}
+
+set diodes  0
+set skipped 0
+foreach partition $partition_names {
+    foreach iterm [[partition_inst $partition] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[row_distance $x $y] > $diode_reach} {
+                incr skipped
+                continue
+            }
+            place_diode antenna_[incr diodes] $net $x [expr {[[[partition_inst $partition] getBBox] yMin] - round(($macro_halo + $row_height) * $unit)}]
+        } else {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lassign [[$load getInst] getLocation] x y
+                    place_diode antenna_[incr diodes] $net $x $y
+                }
+            }
+        }
+    }
+}
+puts "Antennas at 6_groute: $diodes diodes at partition pins and the gates they drive, $skipped inputs with no row within $diode_reach_limit um"
+global_connect
+detailed_placement
+check_placement
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# The router writes its congestion report only when edges overflow, and
+# otherwise writes the markers of an earlier route again. Before each route
+# the report is deleted and the old markers with it, so a route that leaves
+# no report had no overflow.
+proc clear_overflow {stage} {
+    global reports_dir
+    file delete -force $reports_dir/$stage.congestion.rpt
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+}
+
+proc route_overflow {stage} {
+    global reports_dir
+    set file $reports_dir/$stage.congestion.rpt
+    if {![file exists $file]} {
+        puts "Overflow at $stage: 0 tracks, no congestion report written"
+        return 0
+    }
+    return [report_overflow $file $stage]
+}
+
+clear_overflow 6_groute_first
+global_route -congestion_report_file $reports_dir/6_groute_first.congestion.rpt -verbose
+route_overflow 6_groute_first
+estimate_parasitics -global_routing
+report_corner_timing 6_groute_first
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+clear_overflow 6_groute_incremental
+grt::set_congestion_report_file $reports_dir/6_groute_incremental.congestion.rpt
+global_route -start_incremental
+repair_design
+set before_repair [hold_repair_start]
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+hold_repair_count $before_repair 6_groute
+detailed_placement
+global_connect
+global_route -end_incremental
+route_overflow 6_groute_incremental
+
+# The incremental update leaves the port wires that the repair touched
+# crowded along the die's south edge, under the SRAM row. A full route
+# spreads them again.
+clear_overflow 6_groute
+global_route -congestion_report_file $reports_dir/6_groute.congestion.rpt
+route_overflow 6_groute
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+global_connect
+check_placement
+set antenna_nets [check_antennas -report_file $reports_dir/6_groute.antenna.rpt]
+puts "Antennas at 6_groute: $antenna_nets nets over the ratio after repair"
+
+# ============================================================================
+# Results
+# ============================================================================
+
+read_checked_sdc $::env(SDC_FILE)
+estimate_parasitics -global_routing
+check_constrained_but_open_inputs
+check_supplies 6_groute
+check_clock_fanout
+report_corner_timing 6_groute
+report_stage_timing 6_groute
+
+save_stage 6_groute
