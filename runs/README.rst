@@ -27,10 +27,13 @@ R04       fdic_part    cac2c88     clock tree     +0.774    0          +0.201   
 R04       fdic_part    cac2c88     global route   +0.859    0          +0.241      1      321,142
 R04       fdic_part    cac2c88     routed         +0.930    0          +0.162      -      321,142
 R04       fdic         cac2c88     placement      +0.980    0          -           -      -
+R05       fdic         38b4e86     placement      +0.819    0          -0.571      -      345,246
+R05       fdic         38b4e86     clock tree     +0.815    0          +0.281      -      361,066
+R05       fdic         38b4e86     global route   +0.950    0          +0.244      2      366,443
+R05       fdic         38b4e86     routed         +0.961    0          +0.246      -      366,482
 ========  ===========  ==========  =============  ========  =========  ==========  =====  ============
 
-In R04 the router left no violation in the partition. The kit's DRC deck
-has not been run, and the top has no clock tree yet. R02 ran on
+The router left no violation in the partition (R04) or at the top (R05). R02 ran on
 netlists from RTL that was still being completed (commit 4fbb6c9 with the
 partition and part of the top's units in the working tree), so its figures
 are kept only for the decision they led to.
@@ -48,5 +51,7 @@ Records
   placement.
 - ``R04_partition_route.rst``: the partition through clock tree, routing,
   GDS and views, and the top placed again on its routed views.
+- ``R05_top_route.rst``: the top's H-tree, clock tree, routing and
+  assembled GDS, with its tap and clock figures.
 - ``B01_bench.rst``: the first testbench runs on the full RTL, the faults
   they found and the figures of the passing runs.
