@@ -139,9 +139,18 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The flow ends at placement for now, so this target stops there and fails:
-# routing, the hand-off views and the sign-off runs are still to come.
+# Every level from a clean checkout to GDS, the project's own checks on the
+# routed netlists, then sign-off of the partition and of the top. All steps
+# run, and the target fails if any of them failed.
+ROUTED_CHECKS := CHECK_PART_NETLIST=$(BUILD)/pnr/fdic_part/7_route.v \
+                 CHECK_TOP_NETLIST=$(BUILD)/pnr/fdic/7_route.v \
+                 CHECK_TOP_DEF=$(BUILD)/pnr/fdic/7_route.def
+
 signoff:
-	-$(MAKE) --no-print-directory -k model lint sim bench synth equiv place early checks
-	@echo "make signoff: the flow ends at placement, so no level was routed or signed off"
-	@exit 1
+	@failed=0; \
+	$(MAKE) --no-print-directory model lint sim synth equiv route-fdic_part route-fdic || failed=1; \
+	$(MAKE) --no-print-directory checks $(ROUTED_CHECKS) || failed=1; \
+	for level in fdic_part fdic; do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || failed=1; \
+	done; \
+	exit $$failed
