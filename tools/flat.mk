@@ -18,10 +18,9 @@ FLAT_TOP_NETLIST  ?= $(BUILD)/pnr/fdic/7_route.v
 FLAT_INSTANCES    ?= u_part0 u_part1 u_part2 u_part3
 FLAT_MODES        ?= func constraints/fdic_func.sdc shift constraints/fdic_shift.sdc
 
-# Sign-off runs, whose extraction the SPEF files come from; the whole top run
-# once it has finished, else the timing and layout run of the same layout
-FLAT_PART_RUN ?= $(BUILD)/lead/so_part_rec
-FLAT_TOP_RUN  ?= $(if $(wildcard $(BUILD)/signoff/fdic/report.json),$(BUILD)/signoff/fdic,$(BUILD)/pnr3/so_top)
+# Sign-off runs of make signoff, whose extraction the SPEF files come from
+FLAT_PART_RUN ?= $(BUILD)/signoff/fdic_part
+FLAT_TOP_RUN  ?= $(BUILD)/signoff/fdic
 
 # Cell and memory libraries of each corner; the memories have no -40 C view
 FLAT_CELLS_slow_1p08V_125C  := slow_1p08V_125C
