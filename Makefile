@@ -41,6 +41,7 @@ PNR_THREADS := 4
 include tools/tools.mk
 -include tools/pnr.mk
 -include tools/checks.mk
+-include tools/flat.mk
 
 # ============================================================================
 # Model and RTL checks
@@ -153,4 +154,5 @@ signoff:
 	for level in fdic_part fdic; do \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || failed=1; \
 	done; \
+	$(MAKE) --no-print-directory flat-timing flat-em flat-em-top || failed=1; \
 	exit $$failed

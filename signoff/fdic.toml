@@ -64,18 +64,12 @@ stage = "layout"
 reason = "scan flops and chains are added in layout, and the RTL ties scan_out low"
 
 # Each raw reset enters a two-stage synchronizer in every domain that it
-# resets. In shift, test mode takes both resets around the synchronizers.
+# resets. Shift mode holds both resets inactive, so it has no reset crossing.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, released through fdic_reset_sync in clk and in pclk"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test mode drives every register's reset straight from its pin while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"
