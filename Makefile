@@ -86,7 +86,7 @@ sim:
 bench: bench-fdic_part bench-fdic
 
 $(addprefix bench-,$(LEVELS)): bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/bench/$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/bench/$*
 
 # ============================================================================
 # Synthesis and equivalence

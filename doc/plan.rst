@@ -1057,3 +1057,13 @@ initial coefficient sets of the four antennas are loaded word-interleaved.
      - both resets together in mid-traffic
    * - regs
      - every register, the error responses and the clearing of counters
+
+
+19 RTL freeze
+=============
+
+The RTL is frozen at commit 67afc3e, whose partition is signed off (run S01)
+and whose top is routed to GDS (run R05), with the outline fixed at a die of
+3,100 x 2,480 um (1.25:1) and a partition outline of 1,520 x 867 um. A later
+change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, written in its commit message.
