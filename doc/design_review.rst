@@ -93,8 +93,10 @@ The findings of the first review are these.
      - A skew budget of 0.3 ns for OCV on at most 3.0 ns of unshared
        insertion, 0.1 ns of tap spread, 0.2 ns inside a partition and 0.1 ns
        for the top branch.
-     - clock report and tap report of the first full layout pass, not yet
-       run
+     - clock and tap reports of the routed top (R05) and flat timing (F01):
+       unshared insertion 1.57 ns, taps within 1 ps, partition skew 0.17 ns,
+       top branch 0.054 ns from tap plus partition insertion, flat skew
+       0.590 ns with 5 % OCV
    * - DR-7
      - With the cell ceiling at twice each estimate, a 30,000-cell partition
        passed the size check at 70 % utilization. The latency goal read the
@@ -130,8 +132,9 @@ The findings of the first review are these.
      - The trunk runs west along the strip on Metal5, buffered, and then
        north on TopMetal1. Every register shares that leg, so it adds
        insertion delay but no skew.
-     - tap report at both corners and clock report of the first full layout
-       pass, not yet run
+     - tap report at both corners (R05): the trunk runs west 1,326 um on
+       Metal5, and the taps lie within 1 ps of each other at slow and fast;
+       insertion at most 3.00 ns (F01)
 
 
 2 Second review
@@ -167,8 +170,8 @@ taken as listed.
      - ``usr_ready`` is driven from a register and never per user. A
        completed user's next block goes to the user's other slot, and the
        hold refuses a new offer only in its first cycle.
-     - latency and users runs, and the port timing of the timing sign-off,
-       not yet run
+     - latency and users runs, and the port timing of the top's sign-off
+       (S02, slack and clocks pass)
    * - SR-3
      - After an antenna gap, the first new frame had 128 samples, so the
        partition rejoined the sum with a window whose old half predated the

@@ -53,5 +53,10 @@ Records
   GDS and views, and the top placed again on its routed views.
 - ``R05_top_route.rst``: the top's H-tree, clock tree, routing and
   assembled GDS, with its tap and clock figures.
+- ``S01_partition_signoff.rst``: the partition's whole sign-off run,
+  SIGNOFF PASS.
+- ``S02_top_signoff.rst``: the top's whole sign-off runs.
+- ``F01_flat.rst``: flat timing across the hierarchy, partition budgets,
+  flat skew and electromigration.
 - ``B01_bench.rst``: the first testbench runs on the full RTL, the faults
   they found and the figures of the passing runs.
