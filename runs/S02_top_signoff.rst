@@ -33,3 +33,22 @@ because shift mode now holds both resets inactive by case analysis (the
 change that cleared the shift-mode slack failure of R05's trial run). The
 entry was removed. The record check needs the figures of one run written
 with ``--record``.
+
+The run that followed, with the entry removed and ``--record`` writing the
+top's rows of ``runs/signoff.csv``, ended::
+
+    PASS  crossings    8 of 8 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    figures: setup_slack_ns=0.93308 hold_slack_ns=0.077162 power_mw=62.631
+    SIGNOFF PASS fdic: 30 passed; not applicable: frozen, rebuilt, faults,
+             record
+
+Together with S01 and the project's own checks (F01, ``make checks``),
+every level is signed off. The command's notes say what it left out: DRC
+density, the inside of the SRAMs and of the partition at the top's DRC
+(the partition passed its own), and 85 of 11,445 compare points of the RTL
+check, which rest on random cycles.

@@ -1,4 +1,19 @@
 name,figure,value
+fdic,bench_block_cycles,1920
+fdic,bench_block_latency,2246
+fdic,cell_area_um2,366482
+fdic,core_area_um2,7.17321e+06
+fdic,die_area_um2,7.688e+06
+fdic,excepted_endpoints,226
+fdic,exceptions,16
+fdic,hold_slack_ns,0.077162
+fdic,max_delays_ns,8.68
+fdic,period_ns,8.68
+fdic,power_mw,62.6306
+fdic,setup_slack_ns,0.933078
+fdic,synth_cells,13187
+fdic,timed_endpoints,15131
+fdic,wire_length_um,1.7696e+06
 fdic_part,bench_block_cycles,1920
 fdic_part,bench_block_latency,2246
 fdic_part,cell_area_um2,319815
