@@ -19,64 +19,36 @@ top_routing_setup
 # Diodes at the partitions
 # ============================================================================
 
-# The partition abstract carries no antenna areas, so a net across its edge
-# can break the rule in the GDS while the check here passes. Each partition
-# input and each top gate that a partition drives gets a diode beside it.
-# Inputs on the row channel, which has no rows, are left without one.
+# Each partition input has its own diode inside the partition, and the
+# abstract gives its pins their gate and diffusion areas. A partition output
+# that reaches a top gate over the die is protected at that gate.
 set diode_master [$db findMaster $antenna_cell]
-set diode_reach  [expr {round($diode_reach_limit * $unit)}]
 
-proc row_distance {x y} {
-    set best 1e18
-    foreach row [[ord::get_db_block] getRows] {
-        set box [$row getBBox]
-        set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
-        set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
-        set best [expr {min($best, hypot($dx, $dy))}]
-    }
-    return $best
-}
-
-proc place_diode {name net x y} {
-    global block diode_master
-    set diode [odb::dbInst_create $block $diode_master $name]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    foreach iterm [$diode getITerms] {
-        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-            $iterm connect $net
-        }
-    }
-}
-
-set diodes  0
-set skipped 0
+set diodes 0
 foreach partition $partition_names {
     foreach iterm [[partition_inst $partition] getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
             continue
         }
-        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-            set box [$iterm getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {[row_distance $x $y] > $diode_reach} {
-                incr skipped
-                continue
-            }
-            place_diode antenna_[incr diodes] $net $x [expr {[[[partition_inst $partition] getBBox] yMin] - round(($macro_halo + $row_height) * $unit)}]
-        } else {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                    lassign [[$load getInst] getLocation] x y
-                    place_diode antenna_[incr diodes] $net $x $y
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                set diode [odb::dbInst_create $block $diode_master antenna_[incr diodes]]
+                $diode setLocation {*}[[$load getInst] getLocation]
+                $diode setPlacementStatus PLACED
+                foreach pin [$diode getITerms] {
+                    if {[[$pin getMTerm] getSigType] ni {POWER GROUND}} {
+                        $pin connect $net
+                    }
                 }
             }
         }
     }
 }
-puts "Antennas at 6_groute: $diodes diodes at partition pins and the gates they drive, $skipped inputs with no row within $diode_reach_limit um"
+puts "Antennas at 6_groute: $diodes diodes at the top gates that the partitions drive"
 global_connect
 detailed_placement
 check_placement

@@ -125,4 +125,86 @@ foreach line $lines {
 }
 close $target
 file delete $raw_lef
+
+# ============================================================================
+# Antenna areas of the pins
+# ============================================================================
+
+# The top's repair and check judge a net across the edge by the gate and
+# diffusion areas that the abstract gives its pin. Each signal pin must carry
+# the sums over the cells on its net inside, so a pin without them, or with
+# other values, fails the stage.
+proc cell_antenna_areas {lef_file} {
+    set areas [dict create]
+    set channel [open $lef_file r]
+    while {[gets $channel line] >= 0} {
+        set words [string trim $line]
+        switch -glob -- $words {
+            "MACRO *"           { set macro [lindex $words 1] }
+            "PIN *"             { set pin [lindex $words 1] }
+            "ANTENNAGATEAREA *" { dict set areas $macro/$pin gate [lindex $words 1] }
+            "ANTENNADIFFAREA *" { dict set areas $macro/$pin diff [lindex $words 1] }
+        }
+    }
+    close $channel
+    return $areas
+}
+
+proc abstract_antenna_areas {lef_file} {
+    set areas [dict create]
+    set channel [open $lef_file r]
+    set pin ""
+    while {[gets $channel line] >= 0} {
+        set words [string trim $line]
+        switch -glob -- $words {
+            "PIN *"             { set pin [lindex $words 1]; dict set areas $pin {} }
+            "END *"             { if {[lindex $words 1] eq $pin} { set pin "" } }
+            "ANTENNAGATEAREA *" { if {$pin ne ""} { dict set areas $pin gate [lindex $words 1] } }
+            "ANTENNADIFFAREA *" { if {$pin ne ""} { dict set areas $pin diff [lindex $words 1] } }
+        }
+    }
+    close $channel
+    return $areas
+}
+
+set cell_areas [cell_antenna_areas $cell_lef]
+set pin_areas  [abstract_antenna_areas $lef]
+set mismatches {}
+set protected  0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set name [$bterm getName]
+    set expected [dict create gate 0.0 diff 0.0]
+    foreach iterm [$net getITerms] {
+        set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+        foreach kind {gate diff} {
+            if {[dict exists $cell_areas $key $kind]} {
+                dict set expected $kind [expr {[dict get $expected $kind] + [dict get $cell_areas $key $kind]}]
+            }
+        }
+    }
+    # An unread input has no gate behind it to protect
+    if {[$bterm getIoType] ne "INPUT"} {
+        set needed {diff}
+    } elseif {[dict get $expected gate] > 0} {
+        set needed {gate diff}
+    } else {
+        set needed {}
+    }
+    foreach kind $needed {
+        if {![dict exists $pin_areas $name $kind]} {
+            lappend mismatches "$name has no $kind area"
+        } elseif {abs([dict get $pin_areas $name $kind] - [dict get $expected $kind]) > 0.001} {
+            lappend mismatches "$name $kind area [dict get $pin_areas $name $kind] against [dict get $expected $kind] um2 on its net"
+        }
+    }
+    if {[$bterm getIoType] eq "INPUT" && [dict get $expected diff] > 0} {
+        incr protected
+    }
+}
+puts "Abstract antenna areas: $protected inputs with a diode, [llength $mismatches] pins wrong"
+if {[llength $mismatches]} {
+    flow_fail "abstract antenna areas: [join [lrange $mismatches 0 9] {; }]"
+}
 puts "Abstract: $lef"

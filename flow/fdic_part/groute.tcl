@@ -36,6 +36,49 @@ set_case_analysis 0 [get_ports scan_en]
 hold_repair_count $before_repair 6_groute
 detailed_placement
 global_connect
+
+# ============================================================================
+# Diodes at the inputs
+# ============================================================================
+
+# The top's wires into a far partition cross the die on TopMetal1 before
+# they reach the pin, so each input gets its own diode here, beside the gate
+# nearest the pin. The diodes go in after the repair, which would otherwise
+# move them off the port net when it buffers that net.
+set block        [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set pin_x [[$bterm getBBox] xMin]
+    set pin_y [[$bterm getBBox] yMin]
+    set nearest ""
+    set best 1e18
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        set distance [expr {hypot($x - $pin_x, $y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest [$load getInst]
+        }
+    }
+    if {$nearest eq ""} continue
+    set diode [odb::dbInst_create $block $diode_master input_diode_[incr diodes]]
+    $diode setLocation {*}[$nearest getLocation]
+    $diode setPlacementStatus PLACED
+    foreach iterm [$diode getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            $iterm connect $net
+        }
+    }
+}
+puts "Antennas at 6_groute: $diodes diodes at the partition inputs"
+detailed_placement
+global_connect
 global_route -end_incremental
 report_overflow $reports_dir/6_groute.congestion.rpt 6_groute
 
