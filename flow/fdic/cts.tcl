@@ -102,7 +102,52 @@ while {$offset > $branch_balance_limit / 4.0} {
         flow_fail "the top branch is still [format %.3f $offset] ns early after 40 delay buffers"
     }
 }
-puts [format "Top branch at 5_cts: %d delay buffers, %+.3f ns against the taps plus partition" [llength $delays] [expr {-$offset}]]
+
+# The branch's root can only make the top later. A branch that reads later
+# than half the estimate's allowance delays the taps instead, by the same
+# buffer at the end of each arm, which moves all four taps alike.
+set group [$block findGroup $clock_channel_name]
+set arm_delays {}
+while {$offset < -$branch_estimate_limit / 2.0} {
+    set step [expr {[llength $arm_delays] / 2 + 1}]
+    foreach {arm partition} {south u_part0 north u_part1} {
+        set arm_net [[tap_iterm $partition] getNet]
+        set taps [lmap iterm [$arm_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set last [[$arm_net getFirstOutput] getInst]
+        set name ${htree_prefix}${arm}_delay_$step
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_delay_cell] $name]
+        $buffer setLocation {*}[$last getLocation]
+        $buffer setPlacementStatus PLACED
+        $group addInst $buffer
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        unset_dont_touch [$arm_net getName]
+        foreach tap $taps {
+            $tap disconnect
+            $tap connect $output
+        }
+        foreach iterm [$buffer getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            $iterm connect [expr {[$mterm getIoType] eq "INPUT" ? $arm_net : $output}]
+        }
+        set_dont_touch [list [$arm_net getName] [$output getName]]
+        lappend arm_delays $buffer
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set last   $offset
+    set offset [branch_offset]
+    if {$offset <= $last} {
+        flow_fail "a delay buffer on the arms did not move the taps"
+    }
+    if {[llength $arm_delays] > 8} {
+        flow_fail "the top branch is still [format %.3f [expr {-$offset}]] ns late after 4 arm delays"
+    }
+}
+puts [format "Top branch at 5_cts: %d delay buffers, %d on the arms, %+.3f ns against the taps plus partition" \
+    [llength $delays] [llength $arm_delays] [expr {-$offset}]]
 if {$offset < -$branch_estimate_limit} {
     flow_fail [format "top branch arrives %.3f ns late on the estimate" [expr {-$offset}]]
 }
