@@ -55,6 +55,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set half [expr {0.5 * $period}]
 
+# Every output holds its old value this long after the mean clock arrival.
+# The top's capturing registers sit up to 0.1 ns after the partition's on
+# the clock tree, with 5% OCV on the branches they do not share and their
+# own hold time and uncertainty on top, and a zero minimum delay left them
+# no room.
+set output_hold 0.3
+
 # Antenna and down bus
 set_input_delay  {*}$core -max $half [get_ports {ant_data* ant_valid}]
 set_input_delay  {*}$core -min 0.0   [get_ports {ant_data* ant_valid}]
@@ -65,11 +72,11 @@ set_input_delay  {*}$core -min 0.0   [get_ports dn_*]
 set_input_delay  {*}$core -max $half [get_ports {frame mac_start}]
 set_input_delay  {*}$core -min 0.0   [get_ports {frame mac_start}]
 set_output_delay {*}$core -max $half [get_ports {fft_done frame_ok fft_exp*}]
-set_output_delay {*}$core -min 0.0   [get_ports {fft_done frame_ok fft_exp*}]
+set_output_delay {*}$core -min [expr {-$output_hold}] [get_ports {fft_done frame_ok fft_exp*}]
 
 # Result
 set_output_delay {*}$core -max $half [get_ports {z_valid z_data*}]
-set_output_delay {*}$core -min 0.0   [get_ports {z_valid z_data*}]
+set_output_delay {*}$core -min [expr {-$output_hold}] [get_ports {z_valid z_data*}]
 
 # The top releases rst_n from its reset pipeline on clk, so the pin is timed
 # like data and keeps its recovery and removal checks.
@@ -84,4 +91,4 @@ set_input_delay  {*}$core -min 0.0   [get_ports part_id*]
 set_input_delay  {*}$core -max $half [get_ports scan_in*]
 set_input_delay  {*}$core -min 0.0   [get_ports scan_in*]
 set_output_delay {*}$core -max $half [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0   [get_ports scan_out*]
+set_output_delay {*}$core -min [expr {-$output_hold}] [get_ports scan_out*]

@@ -29,7 +29,20 @@ if {[info commands link_design] eq ""} {
         if {!$finished} { lappend failures "[file tail $result] unfinished" }
     }
     if {![llength $argv]} { lappend failures "no corner was run" }
-    set summary [join [lmap figure $figures { join $figure " " }] ", "]
+    # Each side of every budget goes to the result files, and the summary
+    # keeps the worst of them
+    set shown {}
+    set budget_worst inf
+    foreach figure $figures {
+        lassign $figure corner name value
+        if {[regexp {^u_part[0-9]+_(func|shift)_(setup|hold)_} $name]} {
+            if {$value < $budget_worst} { set budget_worst $value; set budget_name "$corner $name" }
+        } else {
+            lappend shown $figure
+        }
+    }
+    if {$budget_worst ne "inf"} { lappend shown [list worst budget "$budget_worst ($budget_name)"] }
+    set summary [join [lmap figure $shown { join $figure " " }] ", "]
     if {[llength $failures]} {
         puts "CHECK FAIL flat_timing: [join $failures {; }]"
         exit 1
@@ -52,6 +65,13 @@ set budget_share    [expr {[info exists ::env(FLAT_BUDGET_SHARE)] ? $::env(FLAT_
 set budget_mode     func
 set extra_sdc       [expr {[info exists ::env(FLAT_EXTRA_SDC)] ? $::env(FLAT_EXTRA_SDC) : ""}]
 
+# The partition's outputs hold for the time its constraints give them
+set output_hold ""
+if {[info exists ::env(FLAT_PART_SDC)] && ![catch {open $::env(FLAT_PART_SDC)} channel]} {
+    regexp -line {^set output_hold\s+([0-9.]+)} [read $channel] -> output_hold
+    close $channel
+}
+
 file mkdir [file dirname $result_file]
 set result [open $result_file w]
 fconfigure $result -buffering line
@@ -66,6 +86,11 @@ proc figure {name value} {
 }
 
 proc ns {value} { format %.3f $value }
+
+if {$output_hold eq ""} {
+    fail "unreadable input: no output_hold in the partition constraints"
+    exit 1
+}
 
 # ============================================================================
 # Design and parasitics
@@ -115,6 +140,100 @@ foreach line [split $annotation \n] {
 }
 puts "Loaded nets without parasitics: $unannotated"
 if {$unannotated} { fail "$unannotated loaded nets without parasitics" }
+
+# ============================================================================
+# Partition boundary
+# ============================================================================
+
+# Arrival or slack at a leaf pin, the worse of rise and fall, or empty where
+# the pin is not timed
+proc pin_time {pin kind side} {
+    set values {}
+    foreach edge {rise fall} {
+        set value [get_property $pin ${kind}_${side}_$edge]
+        if {[string is double -strict $value] && abs($value) < 1e9} { lappend values $value }
+    }
+    if {![llength $values]} { return "" }
+    if {$kind eq "slack" || $side eq "min"} { return [tcl::mathfunc::min {*}$values] }
+    return [tcl::mathfunc::max {*}$values]
+}
+
+proc timed_loads {net} {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} continue
+        if {[string match sg13g2_antenna* [get_property [get_property $pin instance] ref_name]]} continue
+        lappend loads $pin
+    }
+    return $loads
+}
+
+proc net_driver {net} {
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_hierarchical]} { return $pin }
+    }
+    return ""
+}
+
+# Whether a net reaches a top port, directly or through buffers, upstream or
+# downstream
+proc repeater {cell} {
+    set name [get_property $cell ref_name]
+    foreach pattern {sg13g2_buf* sg13g2_dlygate* sg13g2_inv*} {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+proc buffered_port {net upstream} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {[llength [get_ports -quiet -of_objects $net]]} { return 1 }
+        if {$upstream} {
+            set driver [net_driver $net]
+            if {$driver eq ""} { return 0 }
+            set cell [get_property $driver instance]
+            if {![repeater $cell]} { return 0 }
+            set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+        } else {
+            set next ""
+            foreach load [timed_loads $net] {
+                set cell [get_property $load instance]
+                if {[repeater $cell]} {
+                    set next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                }
+            }
+            if {$next eq ""} { return 0 }
+            set net $next
+        }
+    }
+    return 0
+}
+
+# {name direction driver loads to_port} for each signal pin of the instance,
+# the clock pin left out
+proc boundary_crossings {instance} {
+    set crossings {}
+    foreach pin [get_pins -quiet $instance/*] {
+        set direction [get_property $pin direction]
+        if {$direction ni {input output} || [get_property $pin lib_pin_name] eq $::clock_name} continue
+        set name  [get_full_name $pin]
+        set outer [get_nets -quiet -of_objects $pin]
+        set inner [get_nets -quiet $name]
+        if {$outer eq "" || $inner eq ""} continue
+        if {$direction eq "input"} {
+            set driver  [net_driver $outer]
+            set loads   [timed_loads $inner]
+            set to_port [buffered_port $outer 1]
+        } else {
+            set driver  [net_driver $inner]
+            set loads   [timed_loads $outer]
+            set to_port [buffered_port $outer 0]
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        lappend crossings [list $name $direction $driver $loads $to_port]
+    }
+    return $crossings
+}
 
 # ============================================================================
 # Modes
@@ -193,6 +312,7 @@ foreach {mode sdc} $::env(FLAT_MODES) {
     set early_all {}
     set late_all {}
     set mean_late {}
+    set mean_early {}
     foreach owner [dict keys $arrivals] {
         set list [dict get $arrivals $owner]
         set early [lsort -real -index 0 $list]
@@ -200,6 +320,9 @@ foreach {mode sdc} $::env(FLAT_MODES) {
         set sum 0.0
         foreach item $list { set sum [expr {$sum + [lindex $item 1]}] }
         dict set mean_late $owner [expr {$sum / [llength $list]}]
+        set sum 0.0
+        foreach item $list { set sum [expr {$sum + [lindex $item 0]}] }
+        dict set mean_early $owner [expr {$sum / [llength $list]}]
         puts [format "%-8s %9d %9.3f %9.3f %9.3f" $owner [llength $list] \
             [lindex $early 0 0] [lindex $late end 1] [dict get $mean_late $owner]]
         lappend early_all [lindex $early 0]
@@ -219,89 +342,107 @@ foreach {mode sdc} $::env(FLAT_MODES) {
         fail "$mode flat skew [ns $skew] ns over $skew_limit ns"
     }
 
-    if {$mode ne $budget_mode} continue
-
     # ========================================================================
     # Partition budgets
     # ========================================================================
 
     # The boundary lies at the driver of the net that crosses it, so the wire
-    # to the receiver counts on the receiving side. The budget point is the
-    # mean late clock arrival at the instance's own registers plus its share
-    # of the period, as the partition constraints count from the mean.
-    suppress_message STA 3440
+    # to the receiver counts on the receiving side. The partition constraints
+    # count from the mean clock arrival at its registers: late arrivals plus
+    # the share of the period for setup, early arrivals and the zero minimum
+    # delay for hold. Each side's figure comes from pin arrivals and slacks
+    # rather than from path objects, which this timer stops filling in after
+    # some thousand path queries in one session.
     set period [get_property [get_clocks $clock_name] period]
-    puts "\nPartition budgets, [ns [expr {$budget_share * $period}]] ns after the mean clock arrival (ns)"
-    puts [format "%-8s %10s %10s %10s %10s %10s" instance "mean clk" "in top" "in part" "out part" "out top"]
+    puts "\nPartition budgets in $mode, setup [ns [expr {$budget_share * $period}]] ns, hold 0 ns in and [ns $output_hold] ns out after the mean clock arrival (ns)"
+    puts [format "%-8s %-6s %10s %10s %10s %10s %10s" instance check "mean clk" "in top" "in part" "out part" "out top"]
     foreach instance $instances {
-        set budget_point [expr {[dict get $mean_late $instance] + $budget_share * $period}]
-        set worst [dict create in_top inf in_part inf out_part inf out_top inf]
-        set counted 0
-        set port_paths {}
-        foreach pin [get_pins -quiet $instance/*] {
-            set direction [get_property $pin direction]
-            if {$direction ni {input output}} continue
-            set end [find_timing_paths -through $pin -path_delay max]
-            if {$end eq ""} continue
-            if {[get_full_name [get_property $end startpoint_clock]] ne $clock_name} continue
-            if {[get_full_name [get_property $end endpoint_clock]] ne $clock_name} continue
-            # A path from or to a top port already spends the port's own
-            # budget outside, so it is held to its full slack alone.
-            if {[get_property [get_property $end startpoint] is_port] || [get_property [get_property $end endpoint] is_port]} {
-                lappend port_paths [list [get_property $end slack] [get_full_name $pin]]
-                continue
-            }
-            set points [get_property $end points]
-            set inside [lmap point $points { string match $instance/* [get_full_name [get_property $point pin]] }]
-            set driver -1
-            for {set index 1} {$index < [llength $points]} {incr index} {
-                set from [lindex $inside [expr {$index - 1}]]
-                set to   [lindex $inside $index]
-                if {$direction eq "input" && !$from && $to} { set driver [expr {$index - 1}] }
-                if {$direction eq "output" && $from && !$to && $driver < 0} { set driver [expr {$index - 1}] }
-            }
-            if {$driver < 0} continue
-            set point    [lindex $points $driver]
-            set arrival  [get_property $point arrival]
-            set required [get_property $point required]
-            incr counted
-            if {$direction eq "input"} {
-                set pair [list in_top [expr {$budget_point - $arrival}] in_part [expr {$required - $budget_point}]]
+        set crossings [boundary_crossings $instance]
+        foreach check {setup hold} side {max min} {
+            if {$check eq "setup"} {
+                set mean [dict get $mean_late $instance]
+                set budget_point [expr {$mean + $budget_share * $period}]
             } else {
-                set pair [list out_part [expr {$budget_point - $arrival}] out_top [expr {$required - $budget_point}]]
+                set mean [dict get $mean_early $instance]
+                set budget_point $mean
             }
-            foreach {key slack} $pair {
-                if {$slack < [dict get $worst $key]} {
-                    dict set worst $key $slack
-                    dict set worst ${key}_pin [get_full_name $pin]
+            set worst [dict create in_top inf in_part inf out_part inf out_top inf]
+            set counted 0
+            set port_paths {}
+            foreach crossing $crossings {
+                lassign $crossing name direction driver loads to_port
+                set arrival [pin_time $driver arrival $side]
+                set slack   inf
+                foreach load $loads {
+                    set value [pin_time $load slack $side]
+                    if {$value ne "" && $value < $slack} { set slack $value }
+                }
+                if {$arrival eq "" || $slack eq "inf"} continue
+                # A path from or to a top port already spends the port's own
+                # budget outside, so it is held to its full slack alone.
+                if {$to_port} {
+                    lappend port_paths [list $slack $name]
+                    continue
+                }
+                incr counted
+                # The receiving side gets the path's slack less the sending side's
+                if {$check eq "setup"} {
+                    set sending [expr {$budget_point - $arrival}]
+                } elseif {$direction eq "input"} {
+                    set sending [expr {$arrival - $budget_point}]
+                } else {
+                    set sending [expr {$arrival - $budget_point - $output_hold}]
+                }
+                set receiving [expr {$slack - $sending}]
+                if {$direction eq "input"} {
+                    set pair [list in_top $sending in_part $receiving]
+                } else {
+                    set pair [list out_part $sending out_top $receiving]
+                }
+                foreach {key value} $pair {
+                    if {$value < [dict get $worst $key]} {
+                        dict set worst $key $value
+                        dict set worst ${key}_pin $name
+                    }
                 }
             }
-        }
-        puts [format "%-8s %10.3f %10s %10s %10s %10s" $instance [dict get $mean_late $instance] \
-            {*}[lmap key {in_top in_part out_part out_top} {
-                expr {[dict get $worst $key] eq "inf" ? "-" : [ns [dict get $worst $key]]}
-            }]]
-        puts "         worst at [join [lmap key {in_top in_part out_part out_top} {
-            expr {[dict exists $worst ${key}_pin] ? [dict get $worst ${key}_pin] : "-"}
-        }] {, }]"
-        if {[llength $port_paths]} {
-            set worst_port [lindex [lsort -real -index 0 $port_paths] 0]
-            puts [format "%-8s %d pins on port paths, worst slack %.3f at %s" $instance \
-                [llength $port_paths] {*}$worst_port]
-        }
-        if {!$counted} {
-            fail "$instance has no timed boundary path"
-            continue
-        }
-        foreach key {in_top in_part out_part out_top} {
-            set slack [dict get $worst $key]
-            if {$slack eq "inf"} {
-                fail "$instance has no $key boundary path"
-            } elseif {$slack < 0} {
-                fail "$instance $key budget slack [ns $slack] ns at [dict get $worst ${key}_pin]"
+            puts [format "%-8s %-6s %10.3f %10s %10s %10s %10s" $instance $check $mean \
+                {*}[lmap key {in_top in_part out_part out_top} {
+                    expr {[dict get $worst $key] eq "inf" ? "-" : [ns [dict get $worst $key]]}
+                }]]
+            puts "                worst at [join [lmap key {in_top in_part out_part out_top} {
+                expr {[dict exists $worst ${key}_pin] ? [dict get $worst ${key}_pin] : "-"}
+            }] {, }]"
+            if {[llength $port_paths]} {
+                set worst_port [lindex [lsort -real -index 0 $port_paths] 0]
+                puts [format "%-8s %-6s %d pins on port paths, worst slack %.3f at %s" $instance $check \
+                    [llength $port_paths] {*}$worst_port]
+                figure "${instance}_${mode}_${check}_port" [ns [lindex $worst_port 0]]
+                if {[lindex $worst_port 0] < 0} {
+                    fail "$instance $mode $check port path slack [ns [lindex $worst_port 0]] ns at [lindex $worst_port 1]"
+                }
+            }
+            if {!$counted} {
+                fail "$instance has no timed boundary path for $check in $mode"
+                continue
+            }
+            foreach key {in_top in_part out_part out_top} {
+                set slack [dict get $worst $key]
+                if {$slack eq "inf"} {
+                    # Shift mode times only the chains and the SRAM inputs across the edge
+                    if {$mode ne $budget_mode} continue
+                    fail "$instance has no $key boundary path for $check in $mode"
+                    continue
+                }
+                figure "${instance}_${mode}_${check}_${key}" [ns $slack]
+                if {$slack < 0} {
+                    fail "$instance $mode $check $key budget slack [ns $slack] ns at [dict get $worst ${key}_pin]"
+                }
+            }
+            if {$mode eq $budget_mode && $check eq "setup"} {
+                figure "${instance}_budget" [ns [tcl::mathfunc::min {*}[lmap key {in_top in_part out_part out_top} { dict get $worst $key }]]]
             }
         }
-        figure "${instance}_budget" [ns [tcl::mathfunc::min {*}[lmap key {in_top in_part out_part out_top} { dict get $worst $key }]]]
     }
 }
 
