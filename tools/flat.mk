@@ -17,6 +17,7 @@ FLAT_PART_NETLIST ?= $(BUILD)/pnr/fdic_part/7_route.v
 FLAT_TOP_NETLIST  ?= $(BUILD)/pnr/fdic/7_route.v
 FLAT_INSTANCES    ?= u_part0 u_part1 u_part2 u_part3
 FLAT_MODES        ?= func constraints/fdic_func.sdc shift constraints/fdic_shift.sdc
+FLAT_PART_SDC     ?= constraints/fdic_part_func.sdc
 
 # Sign-off runs of make signoff, whose extraction the SPEF files come from
 FLAT_PART_RUN ?= $(BUILD)/signoff/fdic_part
@@ -43,7 +44,7 @@ define flat_corner
 mkdir -p $(1); \
 FLAT_CORNER=$(2) FLAT_RESULT=$(1)/$(2).result FLAT_TOP=fdic FLAT_INSTANCES="$(FLAT_INSTANCES)" \
 FLAT_LIBERTY="$(call flat_liberty,$(2))" FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(2).spef FLAT_PART_SPEFS="$(3)" FLAT_MODES="$(FLAT_MODES)" $(4) \
+FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(2).spef FLAT_PART_SPEFS="$(3)" FLAT_MODES="$(FLAT_MODES)" FLAT_PART_SDC=$(FLAT_PART_SDC) $(4) \
 $(FLAT_TIMER) -exit -no_init -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(1)/$(2).log 2>&1; \
 grep -E '^(setup|hold|worst) |^Insertion|^Flat skew|^u_part[0-9] |^FAIL' $(1)/$(2).log;
 endef
