@@ -873,7 +873,10 @@ column channel to the height of the partitions' clock pins (y = 1,129.5 and
 x = 1,530 and 1,570, which are the taps. The top's registers and SRAMs hang on
 a separate branch from the trunk, built by the tree builder and balanced to
 the tap arrival plus the partition's internal insertion delay from its timing
-view.
+view. The branch is balanced at its root by delay buffers when it reads
+early. When it reads more than 0.075 ns late on the placement estimate, each
+arm instead gets the same buffer at its end, which delays all four taps
+alike and leaves their spread unchanged.
 
 14.3 Skew budget
 ----------------
@@ -908,6 +911,47 @@ share.
 Hold across the partition boundary loses about 0.3 ns to OCV on the unshared
 branches, which is repaired at the boundary registers. Hold buffers must stay
 under 10 % of the cell area.
+
+14.4 Partition budgets
+----------------------
+
+Both sides of the partition boundary are registered. The partition's
+constraints count every port delay from the mean clock arrival at its own
+registers, and the budgets are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Inputs
+     - Outputs
+   * - setup
+     - valid 4.34 ns (half the period) after the mean arrival
+     - valid 4.34 ns after the mean arrival
+   * - hold
+     - may change at the mean arrival (0 ns)
+     - hold their value 0.3 ns after the mean arrival
+
+The top's registers that capture a partition output sit up to 0.1 ns after
+the partition's registers on the tree (14.3). OCV on the unshared branches
+adds about 0.07 ns at the fast corner, and the capturing register's hold time
+and the 0.05 ns uncertainty follow. A zero output hold would leave the top no
+room, so the outputs are held 0.3 ns. Flat timing splits every boundary path
+of each placed instance at these points, for setup and hold in both modes at
+both corners, and each side must have positive slack. The boundary lies at
+the driver of the net that crosses it, so the wire counts on the receiving
+side.
+
+14.5 Antennas at the partition boundary
+---------------------------------------
+
+The top's nets into the far partitions cross the die on TopMetal1 and come
+down in the row channel, so the partition cannot rely on a diode at the top.
+Every partition input has its own antenna diode beside the gate nearest its
+pin, and the abstract gives each pin the gate and diffusion areas of its net
+inside, so that the top's repair and check work from true values. The top
+places a diode at every top gate that a partition output drives.
 
 
 15 Power grid
