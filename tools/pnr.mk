@@ -129,30 +129,44 @@ platform_copy = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)) $(2))
 
 PART_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
              $(foreach sram,$(PART_SRAMS),$(call platform_copy,lef/$(sram).lef,$(KIT)/sg13g2_sram/lef/$(sram).lef))
-PART_GDS  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-             $(foreach sram,$(PART_SRAMS),$(call platform_copy,gds/$(sram).gds,$(KIT)/sg13g2_sram/gds/$(sram).gds))
+PART_CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+PART_SRAM_GDS := $(foreach sram,$(PART_SRAMS),$(call platform_copy,gds/$(sram).gds,$(KIT)/sg13g2_sram/gds/$(sram).gds))
+PART_GDS      := $(PART_CELL_GDS) $(PART_SRAM_GDS)
 
 # The SRAM views carry bit-cell placeholders with no layout
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
+MERGE_PYTHON  := $(or $(PYTHON_EXE),python3)
+MERGE_VERSION  = $(shell $(MERGE_PYTHON) -c 'import klayout; print("klayout module", klayout.__version__)' 2>&1)
+
+# The stream leaves the SRAMs empty for the merge to fill
+empty             :=
+space             := $(empty) $(empty)
+PART_STREAM_EMPTY := $(SRAM_EMPTY_CELLS)|($(subst $(space),|,$(strip $(PART_SRAMS))))$$
+
 $(PART_RUN)/gds.sha256: $(PART_RUN)/7_route.odb FORCE
-	$(call stamp,$(PART_RUN)/7_route.def $(PART_LEFS) $(PART_GDS) $(KLAYOUT_TECH)/sg13g2.lyt $(KLAYOUT_TECH)/sg13g2.map $(FLOW_HOME)/util/def2stream.py,$(STREAM_VERSION))
+	$(call stamp,$(PART_RUN)/7_route.def $(PART_LEFS) $(PART_GDS) $(KLAYOUT_TECH)/sg13g2.lyt $(KLAYOUT_TECH)/sg13g2.map $(FLOW_HOME)/util/def2stream.py scripts/gds/merge.py,$(STREAM_VERSION) $(MERGE_VERSION))
 
 # The kit's technology file names no LEF and counts its paths from the DEF's
-# folder, so a copy under the build folder gets the absolute paths.
+# folder, so a copy under the build folder gets the absolute paths. The SRAM
+# files share sub-cells, which several files read into one layout would hold
+# more than once, so the merge takes each from the first file that has it.
 $(PART_RUN)/fdic_part.gds: $(PART_RUN)/gds.sha256
 	@echo "stream: fdic_part"
-	@mkdir -p $(PART_RUN)/stream
+	@mkdir -p $(PART_RUN)/stream $(PART_RUN)/logs
 	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(PART_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	     -e 's|<map-file>.*</map-file>|<map-file>$(KLAYOUT_TECH)/sg13g2.map</map-file>|' \
 	     $(KLAYOUT_TECH)/sg13g2.lyt > $(PART_RUN)/stream/sg13g2.lyt
 	@start=$$(date +%s); \
-	 GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(STREAMER) -zz -rd design_name=fdic_part \
-	     -rd in_def=$(PART_RUN)/7_route.def -rd in_files="$(PART_GDS)" -rd seal_file= -rd layer_map= \
-	     -rd tech_file=$(PART_RUN)/stream/sg13g2.lyt -rd out_file=$@ \
+	 GDS_ALLOW_EMPTY='$(PART_STREAM_EMPTY)' $(STREAMER) -zz -rd design_name=fdic_part \
+	     -rd in_def=$(PART_RUN)/7_route.def -rd in_files="$(PART_CELL_GDS)" -rd seal_file= -rd layer_map= \
+	     -rd tech_file=$(PART_RUN)/stream/sg13g2.lyt -rd out_file=$(PART_RUN)/stream/fdic_part_def.gds \
 	     -r $(FLOW_HOME)/util/def2stream.py > $(PART_RUN)/logs/stream.log 2>&1 \
 	 && ! grep -E '^\[ERROR\]|^ERROR' $(PART_RUN)/logs/stream.log \
+	 && $(MERGE_PYTHON) scripts/gds/merge.py $(addprefix --library ,$(PART_SRAM_GDS)) \
+	     --allow-empty '$(SRAM_EMPTY_CELLS)' -o $@ $(PART_RUN)/stream/fdic_part_def.gds >> $(PART_RUN)/logs/stream.log 2>&1 \
 	 || { rm -f $@; tail -n 20 $(PART_RUN)/logs/stream.log; echo "stream of fdic_part failed, see $(PART_RUN)/logs/stream.log"; exit 1; }; \
+	 grep -h -E '^(merged|note)' $(PART_RUN)/logs/stream.log; \
 	 echo "stream: $@ in $$(( $$(date +%s) - start )) s"
 
 # ============================================================================
@@ -270,29 +284,36 @@ TOP_SRAMS := $(filter RM_IHPSG13_%,$(call design_list,design.json,["macros"]))
 TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
             $(foreach sram,$(TOP_SRAMS),$(call platform_copy,lef/$(sram).lef,$(KIT)/sg13g2_sram/lef/$(sram).lef)) \
             $(VIEWS)/fdic_part.lef
-TOP_GDS  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-            $(foreach sram,$(TOP_SRAMS),$(call platform_copy,gds/$(sram).gds,$(KIT)/sg13g2_sram/gds/$(sram).gds)) \
-            $(PART_RUN)/fdic_part.gds
+TOP_CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+TOP_SRAM_GDS := $(foreach sram,$(TOP_SRAMS),$(call platform_copy,gds/$(sram).gds,$(KIT)/sg13g2_sram/gds/$(sram).gds))
+TOP_GDS      := $(TOP_CELL_GDS) $(TOP_SRAM_GDS) $(PART_RUN)/fdic_part.gds
+
+# The stream leaves the SRAMs and the partition empty for the merge to fill
+TOP_STREAM_EMPTY := $(SRAM_EMPTY_CELLS)|($(subst $(space),|,$(strip $(TOP_SRAMS) fdic_part)))$$
 
 $(TOP_RUN)/gds.sha256: $(TOP_RUN)/7_route.odb $(PART_RUN)/fdic_part.gds FORCE
-	$(call stamp,$(TOP_RUN)/7_route.def $(TOP_LEFS) $(TOP_GDS) $(KLAYOUT_TECH)/sg13g2.lyt $(KLAYOUT_TECH)/sg13g2.map $(FLOW_HOME)/util/def2stream.py,$(STREAM_VERSION))
+	$(call stamp,$(TOP_RUN)/7_route.def $(TOP_LEFS) $(TOP_GDS) $(KLAYOUT_TECH)/sg13g2.lyt $(KLAYOUT_TECH)/sg13g2.map $(FLOW_HOME)/util/def2stream.py scripts/gds/merge.py,$(STREAM_VERSION) $(MERGE_VERSION))
 
-# The partition's GDS holds its own copies of the cells and SRAMs that the
-# top also places. Read into the same cells, they add shapes identical to
-# those already there.
+# A GDS read into a layout that already has a cell of the same name adds its
+# shapes to that cell. The stream therefore reads the standard cells alone,
+# and the merge takes every other cell once, from the SRAM files first and
+# from the partition's GDS for the rest.
 $(TOP_RUN)/fdic.gds: $(TOP_RUN)/gds.sha256
 	@echo "stream: fdic"
-	@mkdir -p $(TOP_RUN)/stream
+	@mkdir -p $(TOP_RUN)/stream $(TOP_RUN)/logs
 	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	     -e 's|<map-file>.*</map-file>|<map-file>$(KLAYOUT_TECH)/sg13g2.map</map-file>|' \
 	     $(KLAYOUT_TECH)/sg13g2.lyt > $(TOP_RUN)/stream/sg13g2.lyt
 	@start=$$(date +%s); \
-	 GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(STREAMER) -zz -rd design_name=fdic \
-	     -rd in_def=$(TOP_RUN)/7_route.def -rd in_files="$(TOP_GDS)" -rd seal_file= -rd layer_map= \
-	     -rd tech_file=$(TOP_RUN)/stream/sg13g2.lyt -rd out_file=$@ \
+	 GDS_ALLOW_EMPTY='$(TOP_STREAM_EMPTY)' $(STREAMER) -zz -rd design_name=fdic \
+	     -rd in_def=$(TOP_RUN)/7_route.def -rd in_files="$(TOP_CELL_GDS)" -rd seal_file= -rd layer_map= \
+	     -rd tech_file=$(TOP_RUN)/stream/sg13g2.lyt -rd out_file=$(TOP_RUN)/stream/fdic_def.gds \
 	     -r $(FLOW_HOME)/util/def2stream.py > $(TOP_RUN)/logs/stream.log 2>&1 \
 	 && ! grep -E '^\[ERROR\]|^ERROR' $(TOP_RUN)/logs/stream.log \
+	 && $(MERGE_PYTHON) scripts/gds/merge.py $(addprefix --library ,$(TOP_SRAM_GDS)) --block $(PART_RUN)/fdic_part.gds \
+	     --allow-empty '$(SRAM_EMPTY_CELLS)' -o $@ $(TOP_RUN)/stream/fdic_def.gds >> $(TOP_RUN)/logs/stream.log 2>&1 \
 	 || { rm -f $@; tail -n 20 $(TOP_RUN)/logs/stream.log; echo "stream of fdic failed, see $(TOP_RUN)/logs/stream.log"; exit 1; }; \
+	 grep -h -E '^(merged|note)' $(TOP_RUN)/logs/stream.log; \
 	 echo "stream: $@ in $$(( $$(date +%s) - start )) s"
 
 .PHONY: place-fdic htree-fdic cts-fdic groute-fdic route-fdic gds-fdic
