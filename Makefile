@@ -42,6 +42,8 @@ include tools/tools.mk
 -include tools/pnr.mk
 -include tools/checks.mk
 -include tools/flat.mk
+-include tools/handoff.mk
+include mk/gds.mk
 
 # ============================================================================
 # Model and RTL checks
@@ -151,6 +153,10 @@ signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory model lint sim synth equiv route-fdic_part route-fdic || failed=1; \
 	$(MAKE) --no-print-directory checks $(ROUTED_CHECKS) || failed=1; \
+	for gds in $(BUILD)/pnr/fdic_part/fdic_part.gds $(BUILD)/pnr/fdic/fdic.gds; do \
+	    $(MAKE) --no-print-directory check-gds-cells GDS_CELLS_LAYOUT=$$gds || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory check-gds-cells-selftest || failed=1; \
 	for level in fdic_part fdic; do \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || failed=1; \
 	done; \
