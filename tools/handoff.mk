@@ -1,0 +1,304 @@
+# ----------------------------------------------------------------------------
+# handoff.mk
+# Views of the canceller for chip integration
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+# Every view is made again on each run, and no rule names a layout, sign-off
+# or flat-timing file as a prerequisite. A prerequisite would let make rebuild
+# the layout from the stamps of another include before the hand-off reads it.
+# The age of each view against its databases is checked at the end instead.
+
+BUILD           ?= build
+HANDOFF_OUT     ?= $(BUILD)/handoff
+HANDOFF_DEV     ?= $(BUILD)/handoff_dev
+HANDOFF_RUN     ?=
+HANDOFF_TIMER   ?= laypnr
+HANDOFF_THREADS ?= 4
+HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+
+HANDOFF_PART_RUN     ?= $(BUILD)/pnr/fdic_part
+HANDOFF_TOP_RUN      ?= $(BUILD)/pnr/fdic
+HANDOFF_PART_SIGNOFF ?= $(BUILD)/signoff/fdic_part
+HANDOFF_TOP_SIGNOFF  ?= $(BUILD)/signoff/fdic
+HANDOFF_FLAT         ?= $(BUILD)/flat/timing
+HANDOFF_FLAT_CORNERS ?= $(or $(FLAT_CORNERS),slow_1p08V_125C fast_1p32V_m40C)
+HANDOFF_INSTANCES    ?= u_part0 u_part1 u_part2 u_part3
+
+# The flat run must give every side of every budget; auto also takes a result
+# that gives the worst figure alone
+HANDOFF_SIDES ?= required
+
+HANDOFF_OUTLINE := 3100x2480
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_VIEWS   = $(HANDOFF_PART_RUN)/views
+
+HO = $(HANDOFF_OUT)
+
+# Session settings that the flow's setup reads
+HANDOFF_SESSION = RESULTS_DIR=$(HANDOFF_DEV)/session REPORTS_DIR=$(HANDOFF_DEV)/session NUM_CORES=$(HANDOFF_THREADS) \
+                  BLOCK_LEF=$(HANDOFF_VIEWS)/fdic_part.lef BLOCK_LIB=$(HANDOFF_VIEWS)/fdic_part_CORNER.lib
+
+# $(call handoff_copy,SOURCE)
+define handoff_copy
+@[ -s $(1) ] || { echo "hand-off: no input $(1)"; exit 1; }
+@mkdir -p $(@D)
+@cp $(1) $@.new && mv $@.new $@
+@echo "hand-off: $@"
+endef
+
+# $(call handoff_session,SCRIPT,LOG,SETTINGS)
+define handoff_session
+@mkdir -p $(HANDOFF_DEV)/session $(HANDOFF_DEV)/logs $(@D)
+@$(HANDOFF_SESSION) $(3) $(HANDOFF_TIMER) -exit -no_init -threads $(HANDOFF_THREADS) $(1) \
+    > $(HANDOFF_DEV)/logs/$(2).log 2>&1; status=$$?; \
+ grep -h -E '^(Netlist|Abstract|SDC read|H-tree at|FAIL|Error)' $(HANDOFF_DEV)/logs/$(2).log; \
+ [ $$status -eq 0 ] || { echo "hand-off step $(2) failed, see $(HANDOFF_DEV)/logs/$(2).log"; exit 1; }
+endef
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+$(HO)/gds/fdic.gds: FORCE
+	$(call handoff_copy,$(HANDOFF_TOP_RUN)/fdic.gds)
+
+# ============================================================================
+# Netlists
+# ============================================================================
+
+$(HO)/netlist/fdic_flat.v: FORCE
+	$(call handoff_session,scripts/handoff/netlist.tcl,netlist_flat,NETLIST_MODE=flat NETLIST_PART=$(HANDOFF_PART_RUN)/7_route.v NETLIST_TOP=$(HANDOFF_TOP_RUN)/7_route.v NETLIST_OUT=$@)
+
+# The partition module first, then the top that places it four times
+$(HO)/netlist/fdic_hier.v: $(HO)/netlist/fdic_flat.v FORCE
+	$(call handoff_session,scripts/handoff/netlist.tcl,netlist_part,NETLIST_MODE=part NETLIST_DATABASE=$(HANDOFF_PART_RUN)/7_route.odb NETLIST_OUT=$(HANDOFF_DEV)/session/fdic_part.v)
+	$(call handoff_session,scripts/handoff/netlist.tcl,netlist_top,NETLIST_MODE=top NETLIST_DATABASE=$(HANDOFF_TOP_RUN)/7_route.odb NETLIST_OUT=$(HANDOFF_DEV)/session/fdic_top.v)
+	@cat $(HANDOFF_DEV)/session/fdic_part.v $(HANDOFF_DEV)/session/fdic_top.v > $@.new
+	@python3 -B scripts/handoff/netlist_check.py --flat $(HO)/netlist/fdic_flat.v --hier $@.new --instances "$(HANDOFF_INSTANCES)" \
+	    || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# ============================================================================
+# Abstract
+# ============================================================================
+
+$(HO)/lef/fdic.lef $(HO)/lef/fdic_notes.txt &: FORCE
+	$(call handoff_session,scripts/handoff/abstract.tcl,abstract,ABSTRACT_DATABASE=$(HANDOFF_TOP_RUN)/7_route.odb ABSTRACT_OUT=$(HANDOFF_DEV)/session/fdic.lef ABSTRACT_NOTES=$(HANDOFF_DEV)/session/fdic_notes.txt)
+	@python3 -B scripts/handoff/lef_pins.py --lef $(HANDOFF_DEV)/session/fdic.lef --doc doc/interface.rst --outline $(HANDOFF_OUTLINE)
+	@$(HANDOFF_PYTHON) -B scripts/handoff/gds_upper.py --gds $(HANDOFF_TOP_RUN)/fdic.gds --lef $(HANDOFF_DEV)/session/fdic.lef
+	@mv $(HANDOFF_DEV)/session/fdic_notes.txt $(HO)/lef/fdic_notes.txt
+	@mv $(HANDOFF_DEV)/session/fdic.lef $(HO)/lef/fdic.lef
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# $(call spef_copy,DESIGN,SOURCE): the file must describe the level it is named for
+define spef_copy
+@head -n 5 $(2) | grep -q -x '\*DESIGN "$(1)"' || { echo "$(2) does not describe $(1)"; exit 1; }
+$(call handoff_copy,$(2))
+endef
+
+$(HO)/spef/fdic_part_%.spef: FORCE
+	$(call spef_copy,fdic_part,$(HANDOFF_PART_SIGNOFF)/parasitics/$*.spef)
+
+$(HO)/spef/fdic_%.spef: FORCE
+	$(call spef_copy,fdic,$(HANDOFF_TOP_SIGNOFF)/parasitics/$*.spef)
+
+$(HO)/spef/joining.txt: FORCE
+	@mkdir -p $(@D)
+	@{ echo "Each corner has two files: fdic_CORNER.spef holds the top's own nets and ends at"; \
+	   echo "the partition pins, and fdic_part_CORNER.spef holds one partition. Read the top's"; \
+	   echo "file with -path set to the fdic instance, then the partition's file once for each"; \
+	   echo "of $(HANDOFF_INSTANCES), with -path set to that instance below the fdic"; \
+	   echo "instance (read_spef -path FDIC/u_part0, and so on)."; \
+	   echo "Corners: $(HANDOFF_CORNERS)."; } > $@
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# Both modes are read by the timer on the routed top and held to the port
+# budgets of the interface document before either is kept.
+$(HO)/sdc/fdic_func.sdc $(HO)/sdc/fdic_shift.sdc &: $(HO)/lef/fdic.lef FORCE
+	@mkdir -p $(HANDOFF_DEV)/session $(@D)
+	@for mode in func shift; do \
+	     python3 -B scripts/handoff/sdc.py write --mode $$mode -o $(HANDOFF_DEV)/session/fdic_$$mode.sdc constraints/fdic_$$mode.sdc || exit 1; \
+	 done
+	$(call handoff_session,scripts/handoff/sdc_read.tcl,sdc_func,SDC_DATABASE=$(HANDOFF_TOP_RUN)/7_route.odb SDC_FILE=$(HANDOFF_DEV)/session/fdic_func.sdc)
+	$(call handoff_session,scripts/handoff/sdc_read.tcl,sdc_shift,SDC_DATABASE=$(HANDOFF_TOP_RUN)/7_route.odb SDC_FILE=$(HANDOFF_DEV)/session/fdic_shift.sdc)
+	@python3 -B scripts/handoff/sdc.py check --lef $(HO)/lef/fdic.lef --doc doc/interface.rst \
+	    --func $(HANDOFF_DEV)/session/fdic_func.sdc --shift $(HANDOFF_DEV)/session/fdic_shift.sdc
+	@mv $(HANDOFF_DEV)/session/fdic_func.sdc $(HO)/sdc/fdic_func.sdc
+	@mv $(HANDOFF_DEV)/session/fdic_shift.sdc $(HO)/sdc/fdic_shift.sdc
+
+# ============================================================================
+# Partition
+# ============================================================================
+
+$(HO)/partition/fdic_part%: FORCE
+	$(call handoff_copy,$(HANDOFF_VIEWS)/fdic_part$*)
+
+HANDOFF_FLAT_RESULTS = $(foreach corner,$(HANDOFF_FLAT_CORNERS),$(HANDOFF_FLAT)/$(corner).result)
+HANDOFF_BUDGETS      = $(foreach instance,$(HANDOFF_INSTANCES),$(HO)/partition/budgets/$(instance).txt)
+
+$(HANDOFF_BUDGETS) &: FORCE
+	@python3 -B scripts/handoff/budgets.py --lef $(HANDOFF_VIEWS)/fdic_part.lef \
+	    --func constraints/fdic_part_func.sdc --shift constraints/fdic_part_shift.sdc \
+	    --instances "$(HANDOFF_INSTANCES)" --sides $(HANDOFF_SIDES) --out $(HO)/partition/budgets \
+	    $(foreach corner,$(HANDOFF_FLAT_CORNERS),$(corner)=$(HANDOFF_FLAT)/$(corner).result)
+
+# ============================================================================
+# H-tree
+# ============================================================================
+
+$(HO)/htree/htree.tcl: FORCE
+	$(call handoff_copy,flow/fdic/htree.tcl)
+
+HANDOFF_SPEF_slow := slow_1p08V_125C
+HANDOFF_SPEF_fast := fast_1p32V_m40C
+
+# One corner a session, with the sign-off constraints that the layout was
+# closed to
+htree_report = $(call handoff_session,scripts/handoff/htree_report.tcl,htree_$(1),HTREE_CORNER=$(1) \
+               HTREE_DATABASE=$(HANDOFF_TOP_RUN)/7_route.odb HTREE_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_SPEF_$(1)).spef \
+               SDC_FILE=constraints/fdic_func.sdc HTREE_REPORT=$@)
+
+$(HO)/htree/htree_%.rpt: FORCE
+	$(call htree_report,$*)
+
+# ============================================================================
+# Views and their databases
+# ============================================================================
+
+# Each view with the files it is made from. The check also holds the copied
+# sign-off and layout files to the databases that they come from.
+HANDOFF_PAIRS = \
+    $(HO)/gds/fdic.gds=$(HANDOFF_TOP_RUN)/fdic.gds \
+    $(HANDOFF_TOP_RUN)/fdic.gds=$(HANDOFF_TOP_RUN)/7_route.def,$(HANDOFF_PART_RUN)/fdic_part.gds \
+    $(HANDOFF_PART_RUN)/fdic_part.gds=$(HANDOFF_PART_RUN)/7_route.def \
+    $(HO)/netlist/fdic_flat.v=$(HANDOFF_PART_RUN)/7_route.v,$(HANDOFF_TOP_RUN)/7_route.v \
+    $(HO)/netlist/fdic_hier.v=$(HANDOFF_PART_RUN)/7_route.odb,$(HANDOFF_TOP_RUN)/7_route.odb \
+    $(HO)/lef/fdic.lef=$(HANDOFF_TOP_RUN)/7_route.odb,$(HANDOFF_VIEWS)/fdic_part.lef \
+    $(HO)/lef/fdic_notes.txt=$(HANDOFF_TOP_RUN)/7_route.odb,$(HANDOFF_TOP_RUN)/fdic.gds \
+    $(foreach corner,$(HANDOFF_CORNERS), \
+        $(HO)/spef/fdic_$(corner).spef=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef \
+        $(HO)/spef/fdic_part_$(corner).spef=$(HANDOFF_PART_SIGNOFF)/parasitics/$(corner).spef \
+        $(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef=$(HANDOFF_TOP_RUN)/7_route.def \
+        $(HANDOFF_PART_SIGNOFF)/parasitics/$(corner).spef=$(HANDOFF_PART_RUN)/7_route.def) \
+    $(HO)/spef/joining.txt=tools/handoff.mk \
+    $(foreach mode,func shift,$(HO)/sdc/fdic_$(mode).sdc=constraints/fdic_$(mode).sdc) \
+    $(foreach view,fdic_part.lef fdic_part_slow.lib fdic_part_typ.lib fdic_part_fast.lib, \
+        $(HO)/partition/$(view)=$(HANDOFF_VIEWS)/$(view) \
+        $(HANDOFF_VIEWS)/$(view)=$(HANDOFF_PART_RUN)/7_route.odb) \
+    $(foreach instance,$(HANDOFF_INSTANCES),$(HO)/partition/budgets/$(instance).txt=$(subst $(space),$(comma),$(strip $(HANDOFF_FLAT_RESULTS)))) \
+    $(foreach result,$(HANDOFF_FLAT_RESULTS), \
+        $(result)=$(HANDOFF_PART_RUN)/7_route.v,$(HANDOFF_TOP_RUN)/7_route.v,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(notdir $(basename $(result))).spef,$(HANDOFF_PART_SIGNOFF)/parasitics/$(notdir $(basename $(result))).spef) \
+    $(HO)/htree/htree.tcl=flow/fdic/htree.tcl \
+    $(foreach corner,slow fast,$(HO)/htree/htree_$(corner).rpt=$(HANDOFF_TOP_RUN)/7_route.odb,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_SPEF_$(corner)).spef) \
+    $(HANDOFF_LIBERTY_PAIRS)
+
+space :=
+space +=
+comma := ,
+
+HANDOFF_FILES = $(foreach pair,$(HANDOFF_PAIRS),$(if $(filter $(HO)/%,$(firstword $(subst =, ,$(pair)))),$(firstword $(subst =, ,$(pair)))))
+
+# ============================================================================
+# Liberty and equivalence
+# ============================================================================
+
+# The Liberty of fdic and the proof of the flat netlist have their own
+# include, which names its views in HANDOFF_LIBERTY_PAIRS. Without it the
+# hand-off is incomplete and fails.
+-include tools/handoff_liberty.mk
+
+ifeq ($(wildcard tools/handoff_liberty.mk),)
+.PHONY: handoff-liberty handoff-equiv
+handoff-liberty handoff-equiv:
+	@echo "CHECK FAIL handoff: no tools/handoff_liberty.mk, so $@ has no rule"; exit 1
+endif
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: handoff handoff-views handoff-check handoff-manifest handoff-selftest
+
+HANDOFF_COMMIT = $(shell git rev-parse HEAD 2>/dev/null)$(if $(shell git status --porcelain 2>/dev/null | head -n 1),+)
+
+handoff-views: $(filter-out $(HO)/liberty/% $(HO)/equiv/%,$(HANDOFF_FILES))
+
+handoff-check:
+	@python3 -B scripts/handoff/manifest.py check $(HANDOFF_PAIRS)
+
+handoff-manifest:
+	@python3 -B scripts/handoff/manifest.py write --root $(HO) --run '$(HANDOFF_RUN)' --commit '$(HANDOFF_COMMIT)' -o $(HO)/manifest.txt
+
+# Every step runs in order, and the first failure ends the hand-off before
+# the manifest is written.
+handoff:
+	@[ -n '$(HANDOFF_RUN)' ] || { echo "CHECK FAIL handoff: give the run label as HANDOFF_RUN"; exit 1; }
+	@rm -rf $(HO)
+	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory handoff-liberty handoff-equiv
+	@$(MAKE) --no-print-directory handoff-check
+	@$(MAKE) --no-print-directory handoff-manifest
+	@echo "CHECK PASS handoff: $(HO) for run $(HANDOFF_RUN)"
+
+# ============================================================================
+# Failure of each check on a bad input
+# ============================================================================
+
+HANDOFF_SELFTEST = $(HANDOFF_DEV)/selftest
+
+# $(call handoff_expect,NAME,CHECK,PATTERN,COMMAND): the command must fail,
+# and its closing verdict must name the fault that was put in
+define handoff_expect
+{ $(4); } > $(HANDOFF_SELFTEST)/$(1).log 2>&1; status=$$?; \
+verdict=$$(grep -E '^(CHECK|FAIL) ' $(HANDOFF_SELFTEST)/$(1).log | tail -n 1); \
+if [ $$status -ne 0 ] && echo "$$verdict" | grep -q -E '^(CHECK FAIL|FAIL) $(2): .*$(3)'; then \
+    echo "$(1) fails as it must: $$(echo "$$verdict" | cut -c1-160)"; \
+else \
+    echo "selftest $(1): status $$status, $${verdict:-no verdict}, see $(HANDOFF_SELFTEST)/$(1).log"; failed=1; \
+fi;
+endef
+
+HANDOFF_SCRATCH_RESULT = $(HANDOFF_SELFTEST)/$(firstword $(HANDOFF_FLAT_CORNERS)).result
+
+# Bad inputs: a view made before its database was touched, an empty and a
+# missing view, two pins swapped, an antenna budget moved, a partition's
+# flat figures dropped, a cell without VDD, a VDD strap left out of the
+# abstract, and a spread limit below the layout's spread.
+handoff-selftest:
+	@rm -rf $(HANDOFF_SELFTEST); mkdir -p $(HANDOFF_SELFTEST)
+	@cp $(HO)/sdc/fdic_func.sdc $(HANDOFF_SELFTEST)/stale.sdc
+	@touch -d '1 minute ago' $(HANDOFF_SELFTEST)/stale.sdc
+	@cp constraints/fdic_func.sdc $(HANDOFF_SELFTEST)/database.sdc
+	@: > $(HANDOFF_SELFTEST)/empty.sdc
+	@sed -e 's/RECT  51.98 0 53.62 4 ;/RECT  first ;/' -e 's/RECT  60.14 0 61.78 4 ;/RECT  51.98 0 53.62 4 ;/' \
+	     -e 's/RECT  first ;/RECT  60.14 0 61.78 4 ;/' $(HO)/lef/fdic.lef > $(HANDOFF_SELFTEST)/swapped.lef
+	@sed -e 's/-max 3.9 \[get_ports ant\*\]/-max 4.4 [get_ports ant*]/' $(HO)/sdc/fdic_func.sdc > $(HANDOFF_SELFTEST)/moved.sdc
+	@grep -v ' u_part2_' $(HANDOFF_FLAT)/$(firstword $(HANDOFF_FLAT_CORNERS)).result > $(HANDOFF_SCRATCH_RESULT)
+	@awk '!done && /^ sg13g2_.* \\u_part1\// { cell = 1 } cell && $$0 == "    .VDD(VDD)," { done = 1; cell = 0; next } { print }' \
+	     $(HO)/netlist/fdic_flat.v > $(HANDOFF_SELFTEST)/unpowered.v
+	@grep -v -x '        RECT  0 2372.56 3100 2382.56 ;' $(HO)/lef/fdic.lef > $(HANDOFF_SELFTEST)/strapless.lef
+	@failed=0; \
+	$(call handoff_expect,views_stale,handoff_views,older than,python3 -B scripts/handoff/manifest.py check $(HANDOFF_SELFTEST)/stale.sdc=$(HANDOFF_SELFTEST)/database.sdc) \
+	$(call handoff_expect,views_empty,handoff_views,is empty,python3 -B scripts/handoff/manifest.py check $(HANDOFF_SELFTEST)/empty.sdc=constraints/fdic_func.sdc) \
+	$(call handoff_expect,views_missing,handoff_views,is missing,python3 -B scripts/handoff/manifest.py check $(HANDOFF_SELFTEST)/none.sdc=constraints/fdic_func.sdc) \
+	$(call handoff_expect,pins,handoff_pins,pin 0 from the west is ant0_data\[1\],python3 -B scripts/handoff/lef_pins.py --lef $(HANDOFF_SELFTEST)/swapped.lef --doc doc/interface.rst --outline $(HANDOFF_OUTLINE)) \
+	$(call handoff_expect,sdc,handoff_sdc,ant0_data\[0\] has input delay 4.4,python3 -B scripts/handoff/sdc.py check --lef $(HO)/lef/fdic.lef --doc doc/interface.rst --func $(HANDOFF_SELFTEST)/moved.sdc --shift $(HO)/sdc/fdic_shift.sdc) \
+	$(call handoff_expect,budgets,handoff_budgets,no figure u_part2_budget,python3 -B scripts/handoff/budgets.py --lef $(HANDOFF_VIEWS)/fdic_part.lef --func constraints/fdic_part_func.sdc --shift constraints/fdic_part_shift.sdc --instances "$(HANDOFF_INSTANCES)" --out $(HANDOFF_SELFTEST)/budgets $(firstword $(HANDOFF_FLAT_CORNERS))=$(HANDOFF_SCRATCH_RESULT)) \
+	$(call handoff_expect,netlist,handoff_netlist,u_part1/.* lacks a supply pin,python3 -B scripts/handoff/netlist_check.py --flat $(HANDOFF_SELFTEST)/unpowered.v --hier $(HO)/netlist/fdic_hier.v --instances "$(HANDOFF_INSTANCES)") \
+	$(call handoff_expect,upper,handoff_upper,outside the abstract,$(HANDOFF_PYTHON) -B scripts/handoff/gds_upper.py --gds $(HO)/gds/fdic.gds --lef $(HANDOFF_SELFTEST)/strapless.lef) \
+	$(call handoff_expect,htree,htree slow,tap spread,$(HANDOFF_SESSION) HTREE_CORNER=slow HTREE_DATABASE=$(HANDOFF_TOP_RUN)/7_route.odb HTREE_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_SPEF_slow).spef SDC_FILE=constraints/fdic_func.sdc HTREE_REPORT=$(HANDOFF_SELFTEST)/htree_slow.rpt HTREE_SPREAD_LIMIT=0.0001 $(HANDOFF_TIMER) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff/htree_report.tcl) \
+	if [ $$failed -eq 0 ]; then \
+	    echo "CHECK PASS handoff_selftest: each check failed on its bad input"; \
+	else \
+	    echo "CHECK FAIL handoff_selftest: a check passed a bad input or failed for another cause"; exit 1; \
+	fi
