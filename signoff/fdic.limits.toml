@@ -76,3 +76,8 @@ max = 1920
 [[goal]]
 figure = "bench_max_block_latency"
 max = 2500
+
+# Outline frozen with the RTL: 3,100 x 2,480 um (1.25:1)
+[[goal]]
+figure = "die_area_um2"
+max = 7688000

@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Partition outline frozen with the RTL: 1,520 x 867 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1317840
