@@ -144,7 +144,10 @@ ci:
 
 # Every level from a clean checkout to GDS, the project's own checks on the
 # routed netlists, then sign-off of the partition and of the top. All steps
-# run, and the target fails if any of them failed.
+# run, and the target fails if any of them failed. SIGNOFF_FLAGS=--record
+# writes the run's figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 ROUTED_CHECKS := CHECK_PART_NETLIST=$(BUILD)/pnr/fdic_part/7_route.v \
                  CHECK_TOP_NETLIST=$(BUILD)/pnr/fdic/7_route.v \
                  CHECK_TOP_DEF=$(BUILD)/pnr/fdic/7_route.def
@@ -158,7 +161,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory check-gds-cells-selftest || failed=1; \
 	for level in fdic_part fdic; do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || failed=1; \
+	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$$level || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory flat-timing flat-em flat-em-top || failed=1; \
 	exit $$failed
