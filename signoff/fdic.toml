@@ -18,6 +18,43 @@ sdc = ["constraints/fdic_func.sdc"]
 name = "shift"
 sdc = ["constraints/fdic_shift.sdc"]
 
+# Static drop at the slow corner, so that it reads against 1.08 V. The chip's
+# straps reach the block at the east and west ends of its TopMetal2 straps,
+# so the grid is fed there rather than over the whole length of every strap.
+# The ends lie 1 um inside the die at the straps' centre lines (VDD from
+# y = 77.56 um, VSS from 27.56 um, each every 100 um).
+[power]
+corner = "slow_1p08V_125C"
+sources.VDD = [
+    ["TopMetal2", 1.0, 77.56], ["TopMetal2", 3099.0, 77.56], ["TopMetal2", 1.0, 177.56], ["TopMetal2", 3099.0, 177.56],
+    ["TopMetal2", 1.0, 277.56], ["TopMetal2", 3099.0, 277.56], ["TopMetal2", 1.0, 377.56], ["TopMetal2", 3099.0, 377.56],
+    ["TopMetal2", 1.0, 477.56], ["TopMetal2", 3099.0, 477.56], ["TopMetal2", 1.0, 577.56], ["TopMetal2", 3099.0, 577.56],
+    ["TopMetal2", 1.0, 677.56], ["TopMetal2", 3099.0, 677.56], ["TopMetal2", 1.0, 777.56], ["TopMetal2", 3099.0, 777.56],
+    ["TopMetal2", 1.0, 877.56], ["TopMetal2", 3099.0, 877.56], ["TopMetal2", 1.0, 977.56], ["TopMetal2", 3099.0, 977.56],
+    ["TopMetal2", 1.0, 1077.56], ["TopMetal2", 3099.0, 1077.56], ["TopMetal2", 1.0, 1177.56], ["TopMetal2", 3099.0, 1177.56],
+    ["TopMetal2", 1.0, 1277.56], ["TopMetal2", 3099.0, 1277.56], ["TopMetal2", 1.0, 1377.56], ["TopMetal2", 3099.0, 1377.56],
+    ["TopMetal2", 1.0, 1477.56], ["TopMetal2", 3099.0, 1477.56], ["TopMetal2", 1.0, 1577.56], ["TopMetal2", 3099.0, 1577.56],
+    ["TopMetal2", 1.0, 1677.56], ["TopMetal2", 3099.0, 1677.56], ["TopMetal2", 1.0, 1777.56], ["TopMetal2", 3099.0, 1777.56],
+    ["TopMetal2", 1.0, 1877.56], ["TopMetal2", 3099.0, 1877.56], ["TopMetal2", 1.0, 1977.56], ["TopMetal2", 3099.0, 1977.56],
+    ["TopMetal2", 1.0, 2077.56], ["TopMetal2", 3099.0, 2077.56], ["TopMetal2", 1.0, 2177.56], ["TopMetal2", 3099.0, 2177.56],
+    ["TopMetal2", 1.0, 2277.56], ["TopMetal2", 3099.0, 2277.56], ["TopMetal2", 1.0, 2377.56], ["TopMetal2", 3099.0, 2377.56],
+]
+sources.VSS = [
+    ["TopMetal2", 1.0, 27.56], ["TopMetal2", 3099.0, 27.56], ["TopMetal2", 1.0, 127.56], ["TopMetal2", 3099.0, 127.56],
+    ["TopMetal2", 1.0, 227.56], ["TopMetal2", 3099.0, 227.56], ["TopMetal2", 1.0, 327.56], ["TopMetal2", 3099.0, 327.56],
+    ["TopMetal2", 1.0, 427.56], ["TopMetal2", 3099.0, 427.56], ["TopMetal2", 1.0, 527.56], ["TopMetal2", 3099.0, 527.56],
+    ["TopMetal2", 1.0, 627.56], ["TopMetal2", 3099.0, 627.56], ["TopMetal2", 1.0, 727.56], ["TopMetal2", 3099.0, 727.56],
+    ["TopMetal2", 1.0, 827.56], ["TopMetal2", 3099.0, 827.56], ["TopMetal2", 1.0, 927.56], ["TopMetal2", 3099.0, 927.56],
+    ["TopMetal2", 1.0, 1027.56], ["TopMetal2", 3099.0, 1027.56], ["TopMetal2", 1.0, 1127.56], ["TopMetal2", 3099.0, 1127.56],
+    ["TopMetal2", 1.0, 1227.56], ["TopMetal2", 3099.0, 1227.56], ["TopMetal2", 1.0, 1327.56], ["TopMetal2", 3099.0, 1327.56],
+    ["TopMetal2", 1.0, 1427.56], ["TopMetal2", 3099.0, 1427.56], ["TopMetal2", 1.0, 1527.56], ["TopMetal2", 3099.0, 1527.56],
+    ["TopMetal2", 1.0, 1627.56], ["TopMetal2", 3099.0, 1627.56], ["TopMetal2", 1.0, 1727.56], ["TopMetal2", 3099.0, 1727.56],
+    ["TopMetal2", 1.0, 1827.56], ["TopMetal2", 3099.0, 1827.56], ["TopMetal2", 1.0, 1927.56], ["TopMetal2", 3099.0, 1927.56],
+    ["TopMetal2", 1.0, 2027.56], ["TopMetal2", 3099.0, 2027.56], ["TopMetal2", 1.0, 2127.56], ["TopMetal2", 3099.0, 2127.56],
+    ["TopMetal2", 1.0, 2227.56], ["TopMetal2", 3099.0, 2227.56], ["TopMetal2", 1.0, 2327.56], ["TopMetal2", 3099.0, 2327.56],
+    ["TopMetal2", 1.0, 2427.56], ["TopMetal2", 3099.0, 2427.56],
+]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

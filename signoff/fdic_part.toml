@@ -18,6 +18,12 @@ sdc = ["constraints/fdic_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/fdic_part_shift.sdc"]
 
+# Static drop at the slow corner, so that it reads against 1.08 V. The
+# top's TopMetal2 straps of each supply cross its TopMetal1 pins every 100 um,
+# so the pins stand for the feed points.
+[power]
+corner = "slow_1p08V_125C"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
