@@ -122,19 +122,49 @@ $(HO)/spef/joining.txt: FORCE
 # Constraints
 # ============================================================================
 
-# Both modes are read by the timer on the routed top and held to the port
-# budgets of the interface document before either is kept.
-$(HO)/sdc/fdic_func.sdc $(HO)/sdc/fdic_shift.sdc &: $(HO)/lef/fdic.lef FORCE
-	@mkdir -p $(HANDOFF_DEV)/session $(@D)
-	@for mode in func shift; do \
-	     python3 -B scripts/handoff/sdc.py write --mode $$mode -o $(HANDOFF_DEV)/session/fdic_$$mode.sdc constraints/fdic_$$mode.sdc || exit 1; \
+HANDOFF_SDC_CORNERS := slow typ fast
+HANDOFF_SDC_MODES   := func shift
+
+HANDOFF_LATENCY = $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HO)/liberty/latency_$(corner).txt)
+HANDOFF_SDC     = $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HO)/sdc/fdic_$(mode)_$(corner).sdc))
+
+# $(call handoff_sdc_files,CORNER): both modes of one corner, as written in the session folder
+handoff_sdc_files = $(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_DEV)/session/fdic_$(mode)_$(1).sdc)
+
+# $(call handoff_sdc_model,CORNER): both modes of the corner on its model
+handoff_sdc_model = $(call handoff_session,scripts/handoff/sdc_read.tcl,sdc_model_$(1),SDC_CORNER=$(1) \
+                    SDC_MODEL=$(HO)/liberty/fdic_$(1).lib SDC_WRAPPER=$(HO)/liberty/check/$(1)_model_wrapper.v \
+                    SDC_FILES="$(call handoff_sdc_files,$(1))")
+
+# Mean register arrival of each clock, loaded and constrained as for the
+# timing model of the same corner
+$(HO)/liberty/latency_%.txt: FORCE
+	@mkdir -p $(@D)/logs
+	@$(call liberty_session,$*,scripts/handoff/latency.tcl,$(@D)/logs/latency_$*.log,LATENCY_OUT=$@) \
+	 || { rm -f $@; tail -n 5 $(@D)/logs/latency_$*.log; echo "clock latency of fdic at $* failed, see $(@D)/logs/latency_$*.log"; exit 1; }
+	@grep -h '^Clock latency' $(@D)/logs/latency_$*.log
+
+# The views run before the Liberty step, so the abstract and the models are
+# read here and not named as prerequisites, which would make them again. Each
+# file is read by the timer on the routed top and held to the port budgets of
+# the interface document, and each corner's model, through the wrapper of the
+# model check, must meet setup and hold on every port path in both modes.
+$(HANDOFF_SDC) &: $(HANDOFF_LATENCY) FORCE
+	@mkdir -p $(HANDOFF_DEV)/session $(HO)/sdc
+	@for corner in $(HANDOFF_SDC_CORNERS); do \
+	     for mode in $(HANDOFF_SDC_MODES); do \
+	         python3 -B scripts/handoff/sdc.py write --mode $$mode --corner $$corner --latency $(HO)/liberty/latency_$$corner.txt \
+	             -o $(HANDOFF_DEV)/session/fdic_$${mode}_$$corner.sdc constraints/fdic_$$mode.sdc || exit 1; \
+	     done; \
 	 done
-	$(call handoff_session,scripts/handoff/sdc_read.tcl,sdc_func,SDC_DATABASE=$(HANDOFF_TOP_RUN)/7_route.odb SDC_FILE=$(HANDOFF_DEV)/session/fdic_func.sdc)
-	$(call handoff_session,scripts/handoff/sdc_read.tcl,sdc_shift,SDC_DATABASE=$(HANDOFF_TOP_RUN)/7_route.odb SDC_FILE=$(HANDOFF_DEV)/session/fdic_shift.sdc)
+	$(call handoff_session,scripts/handoff/sdc_read.tcl,sdc_read,SDC_DATABASE=$(HANDOFF_TOP_RUN)/7_route.odb \
+	    SDC_FILES="$(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_sdc_files,$(corner)))")
 	@python3 -B scripts/handoff/sdc.py check --lef $(HO)/lef/fdic.lef --doc doc/interface.rst \
-	    --func $(HANDOFF_DEV)/session/fdic_func.sdc --shift $(HANDOFF_DEV)/session/fdic_shift.sdc
-	@mv $(HANDOFF_DEV)/session/fdic_func.sdc $(HO)/sdc/fdic_func.sdc
-	@mv $(HANDOFF_DEV)/session/fdic_shift.sdc $(HO)/sdc/fdic_shift.sdc
+	    $(foreach corner,$(HANDOFF_SDC_CORNERS),--corner $(corner) $(call handoff_sdc_files,$(corner)) $(HO)/liberty/latency_$(corner).txt)
+	$(call handoff_sdc_model,slow)
+	$(call handoff_sdc_model,typ)
+	$(call handoff_sdc_model,fast)
+	@$(foreach corner,$(HANDOFF_SDC_CORNERS),$(foreach mode,$(HANDOFF_SDC_MODES),mv $(HANDOFF_DEV)/session/fdic_$(mode)_$(corner).sdc $(HO)/sdc/ &&)) true
 
 # ============================================================================
 # Partition
@@ -191,7 +221,9 @@ HANDOFF_PAIRS = \
         $(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef=$(HANDOFF_TOP_RUN)/7_route.def \
         $(HANDOFF_PART_SIGNOFF)/parasitics/$(corner).spef=$(HANDOFF_PART_RUN)/7_route.def) \
     $(HO)/spef/joining.txt=tools/handoff.mk \
-    $(foreach mode,func shift,$(HO)/sdc/fdic_$(mode).sdc=constraints/fdic_$(mode).sdc) \
+    $(foreach corner,$(HANDOFF_SDC_CORNERS), \
+        $(HO)/liberty/latency_$(corner).txt=$(HANDOFF_PART_RUN)/7_route.v,$(HANDOFF_TOP_RUN)/7_route.v,$(word 1,$(call liberty_spefs,$(corner))),$(word 2,$(call liberty_spefs,$(corner))) \
+        $(foreach mode,$(HANDOFF_SDC_MODES),$(HO)/sdc/fdic_$(mode)_$(corner).sdc=constraints/fdic_$(mode).sdc,$(HO)/liberty/latency_$(corner).txt,$(HO)/liberty/fdic_$(corner).lib)) \
     $(foreach view,fdic_part.lef fdic_part_slow.lib fdic_part_typ.lib fdic_part_fast.lib, \
         $(HO)/partition/$(view)=$(HANDOFF_VIEWS)/$(view) \
         $(HANDOFF_VIEWS)/$(view)=$(HANDOFF_PART_RUN)/7_route.odb) \
@@ -202,8 +234,8 @@ HANDOFF_PAIRS = \
     $(foreach corner,slow fast,$(HO)/htree/htree_$(corner).rpt=$(HANDOFF_TOP_RUN)/7_route.odb,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_SPEF_$(corner)).spef) \
     $(HANDOFF_LIBERTY_PAIRS)
 
-space :=
-space +=
+empty :=
+space := $(empty) $(empty)
 comma := ,
 
 HANDOFF_FILES = $(foreach pair,$(HANDOFF_PAIRS),$(if $(filter $(HO)/%,$(firstword $(subst =, ,$(pair)))),$(firstword $(subst =, ,$(pair)))))
@@ -227,11 +259,13 @@ endif
 # Targets
 # ============================================================================
 
-.PHONY: handoff handoff-views handoff-check handoff-manifest handoff-selftest
+.PHONY: handoff handoff-views handoff-sdc handoff-check handoff-manifest handoff-selftest
 
 HANDOFF_COMMIT = $(shell git rev-parse HEAD 2>/dev/null)$(if $(shell git status --porcelain 2>/dev/null | head -n 1),+)
 
-handoff-views: $(filter-out $(HO)/liberty/% $(HO)/equiv/%,$(HANDOFF_FILES))
+handoff-views: $(filter-out $(HO)/liberty/% $(HO)/equiv/% $(HO)/sdc/%,$(HANDOFF_FILES))
+
+handoff-sdc: $(HANDOFF_SDC)
 
 handoff-check:
 	@python3 -B scripts/handoff/manifest.py check $(HANDOFF_PAIRS)
@@ -240,12 +274,14 @@ handoff-manifest:
 	@python3 -B scripts/handoff/manifest.py write --root $(HO) --run '$(HANDOFF_RUN)' --commit '$(HANDOFF_COMMIT)' -o $(HO)/manifest.txt
 
 # Every step runs in order, and the first failure ends the hand-off before
-# the manifest is written.
+# the manifest is written. The constraints are checked on the models of the
+# Liberty step, so they come after it.
 handoff:
 	@[ -n '$(HANDOFF_RUN)' ] || { echo "CHECK FAIL handoff: give the run label as HANDOFF_RUN"; exit 1; }
 	@rm -rf $(HO)
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory handoff-liberty handoff-equiv
+	@$(MAKE) --no-print-directory handoff-sdc
 	@$(MAKE) --no-print-directory handoff-check
 	@$(MAKE) --no-print-directory handoff-manifest
 	@echo "CHECK PASS handoff: $(HO) for run $(HANDOFF_RUN)"
@@ -271,18 +307,24 @@ endef
 HANDOFF_SCRATCH_RESULT = $(HANDOFF_SELFTEST)/$(firstword $(HANDOFF_FLAT_CORNERS)).result
 
 # Bad inputs: a view made before its database was touched, an empty and a
-# missing view, two pins swapped, an antenna budget moved, a partition's
-# flat figures dropped, a cell without VDD, a VDD strap left out of the
-# abstract, and a spread limit below the layout's spread.
+# missing view, two pins swapped, an antenna budget moved, a clock latency
+# moved, budgets counted from the clock pin, a partition's flat figures
+# dropped, a cell without VDD, a VDD strap left out of the abstract, and a
+# spread limit below the layout's spread.
 handoff-selftest:
 	@rm -rf $(HANDOFF_SELFTEST); mkdir -p $(HANDOFF_SELFTEST)
-	@cp $(HO)/sdc/fdic_func.sdc $(HANDOFF_SELFTEST)/stale.sdc
+	@cp $(HO)/sdc/fdic_func_slow.sdc $(HANDOFF_SELFTEST)/stale.sdc
 	@touch -d '1 minute ago' $(HANDOFF_SELFTEST)/stale.sdc
 	@cp constraints/fdic_func.sdc $(HANDOFF_SELFTEST)/database.sdc
 	@: > $(HANDOFF_SELFTEST)/empty.sdc
 	@sed -e 's/RECT  51.98 0 53.62 4 ;/RECT  first ;/' -e 's/RECT  60.14 0 61.78 4 ;/RECT  51.98 0 53.62 4 ;/' \
 	     -e 's/RECT  first ;/RECT  60.14 0 61.78 4 ;/' $(HO)/lef/fdic.lef > $(HANDOFF_SELFTEST)/swapped.lef
-	@sed -e 's/-max 3.9 \[get_ports ant\*\]/-max 4.4 [get_ports ant*]/' $(HO)/sdc/fdic_func.sdc > $(HANDOFF_SELFTEST)/moved.sdc
+	@sed -e 's/-max 3.9 \[get_ports ant\*\]/-max 4.4 [get_ports ant*]/' $(HO)/sdc/fdic_func_slow.sdc > $(HANDOFF_SELFTEST)/moved.sdc
+	@awk '$$1 == "clk" { $$2 += 0.1 } { print }' $(HO)/liberty/latency_slow.txt > $(HANDOFF_SELFTEST)/latency_moved.txt
+	@for mode in $(HANDOFF_SDC_MODES); do \
+	     sed -e 's/^set core {-clock clk_io}$$/set core {-clock clk}/' -e 's/^set apb  {-clock pclk_io}$$/set apb  {-clock pclk}/' \
+	         $(HO)/sdc/fdic_$${mode}_slow.sdc > $(HANDOFF_SELFTEST)/fdic_$${mode}_pin.sdc; \
+	 done
 	@grep -v ' u_part2_' $(HANDOFF_FLAT)/$(firstword $(HANDOFF_FLAT_CORNERS)).result > $(HANDOFF_SCRATCH_RESULT)
 	@awk '!done && /^ sg13g2_.* \\u_part1\// { cell = 1 } cell && $$0 == "    .VDD(VDD)," { done = 1; cell = 0; next } { print }' \
 	     $(HO)/netlist/fdic_flat.v > $(HANDOFF_SELFTEST)/unpowered.v
@@ -292,7 +334,9 @@ handoff-selftest:
 	$(call handoff_expect,views_empty,handoff_views,is empty,python3 -B scripts/handoff/manifest.py check $(HANDOFF_SELFTEST)/empty.sdc=constraints/fdic_func.sdc) \
 	$(call handoff_expect,views_missing,handoff_views,is missing,python3 -B scripts/handoff/manifest.py check $(HANDOFF_SELFTEST)/none.sdc=constraints/fdic_func.sdc) \
 	$(call handoff_expect,pins,handoff_pins,pin 0 from the west is ant0_data\[1\],python3 -B scripts/handoff/lef_pins.py --lef $(HANDOFF_SELFTEST)/swapped.lef --doc doc/interface.rst --outline $(HANDOFF_OUTLINE)) \
-	$(call handoff_expect,sdc,handoff_sdc,ant0_data\[0\] has input delay 4.4,python3 -B scripts/handoff/sdc.py check --lef $(HO)/lef/fdic.lef --doc doc/interface.rst --func $(HANDOFF_SELFTEST)/moved.sdc --shift $(HO)/sdc/fdic_shift.sdc) \
+	$(call handoff_expect,sdc,handoff_sdc,ant0_data\[0\] has input delay 4.4,python3 -B scripts/handoff/sdc.py check --lef $(HO)/lef/fdic.lef --doc doc/interface.rst --corner slow $(HANDOFF_SELFTEST)/moved.sdc $(HO)/sdc/fdic_shift_slow.sdc $(HO)/liberty/latency_slow.txt) \
+	$(call handoff_expect,sdc_latency,handoff_sdc,clk_io min latency,python3 -B scripts/handoff/sdc.py check --lef $(HO)/lef/fdic.lef --doc doc/interface.rst --corner slow $(HO)/sdc/fdic_func_slow.sdc $(HO)/sdc/fdic_shift_slow.sdc $(HANDOFF_SELFTEST)/latency_moved.txt) \
+	$(call handoff_expect,sdc_model,sdc_model,fdic_func_pin.sdc: antennas hold slack -,$(HANDOFF_SESSION) SDC_CORNER=slow SDC_MODEL=$(HO)/liberty/fdic_slow.lib SDC_WRAPPER=$(HO)/liberty/check/slow_model_wrapper.v SDC_FILES="$(HANDOFF_SELFTEST)/fdic_func_pin.sdc $(HANDOFF_SELFTEST)/fdic_shift_pin.sdc" $(HANDOFF_TIMER) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff/sdc_read.tcl) \
 	$(call handoff_expect,budgets,handoff_budgets,no figure u_part2_budget,python3 -B scripts/handoff/budgets.py --lef $(HANDOFF_VIEWS)/fdic_part.lef --func constraints/fdic_part_func.sdc --shift constraints/fdic_part_shift.sdc --instances "$(HANDOFF_INSTANCES)" --out $(HANDOFF_SELFTEST)/budgets $(firstword $(HANDOFF_FLAT_CORNERS))=$(HANDOFF_SCRATCH_RESULT)) \
 	$(call handoff_expect,netlist,handoff_netlist,u_part1/.* lacks a supply pin,python3 -B scripts/handoff/netlist_check.py --flat $(HANDOFF_SELFTEST)/unpowered.v --hier $(HO)/netlist/fdic_hier.v --instances "$(HANDOFF_INSTANCES)") \
 	$(call handoff_expect,upper,handoff_upper,outside the abstract,$(HANDOFF_PYTHON) -B scripts/handoff/gds_upper.py --gds $(HO)/gds/fdic.gds --lef $(HANDOFF_SELFTEST)/strapless.lef) \
