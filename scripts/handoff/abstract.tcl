@@ -252,7 +252,7 @@ foreach band $bands {
     lassign $band from to
     lappend text [format "%-8d %12s %12s %10s" [incr index] [micron $from] [micron $to] [micron [expr {$to - $from}]]]
 }
-lappend text "" [format "%-8s %-6s %12s %12s %12s %12s" strap net "x from" "x to" "y from" "y to"]
+lappend text "" [format "%-8s %-6s %12s %12s %12s %12s" strap net "x from" "y from" "x to" "y to"]
 set index 0
 foreach shape $upper_shapes net $upper_nets {
     lappend text [format "%-8d %-6s %12s %12s %12s %12s" [incr index] $net {*}[lmap value $shape {micron $value}]]

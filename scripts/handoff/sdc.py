@@ -22,26 +22,102 @@ TOLERANCE = 0.0005
 # Lines of the sign-off constraints and what integration gets instead. Each
 # must be found exactly once, or the source has changed under the script.
 REPLACED = [
-    (r'source \S*/sdc\.tcl\n', ''),
-    (r'set core \[at_mean_arrival clk\]\n', '# Budgets count from the clock edge at the block pins\nset core {-clock clk}\n'),
-    (r'set apb  \[at_mean_arrival pclk\]\n', 'set apb  {-clock pclk}\n'),
+    (r'source \S*/sdc\.tcl\nset core \[at_mean_arrival clk\]\nset apb  \[at_mean_arrival pclk\]\n', '@REFERENCE@'),
     (r'if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\n    set_propagated_clock \[all_clocks\]\n\}\n',
-     'set_propagated_clock [all_clocks]\n'),
+     'set_propagated_clock [get_clocks {clk pclk}]\n'),
     (r'set_driving_cell [^\n]*\n', ''),
     (r'set_load [^\n]*\n', ''),
     (r'# =+\n# Port drive and load\n# =+\n\n', ''),
+    (r'(# =+\n# Crossings between clk and pclk\n# =+\n\n)',
+     '\\1# Each bound names the virtual clocks of the port budgets beside the clocks\n'
+     '# that they stand for, so that a path between a port and a register of the\n'
+     '# other clock keeps it.\n\n'),
 ]
 
 FORBIDDEN = ['at_mean_arrival', 'reference_pin', 'source ', 'set_driving_cell', 'set_load']
 
+# Real clock of each port budget and its virtual clock
+CLOCKS = {'clk': 'clk_io', 'pclk': 'pclk_io'}
+RULE = '# ' + '=' * 76
 
-def write(source_path, output, mode):
+
+def read_latency(path):
+    """{clock: (early, late)} of the mean register arrival, one line a clock."""
+    latency = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            words = line.split()
+            if not words:
+                continue
+            try:
+                if len(words) != 3:
+                    raise ValueError
+                early, late = float(words[1]), float(words[2])
+            except ValueError:
+                raise ValueError(f'{path}:{number}: unreadable line {line.strip()}')
+            latency[words[0]] = (early, late)
+    missing = [clock for clock in CLOCKS if clock not in latency]
+    if missing:
+        raise ValueError(f'{path}: no latency of {", ".join(missing)}')
+    return latency
+
+
+def reference(body, latency, corner):
+    """Section of the virtual clocks, their latency and the budget options."""
+    clocks = {}
+    for name in CLOCKS:
+        match = re.findall(rf'^create_clock -name {name}\s+(-period .*?)\s*\[get_ports \w+\]$', body, re.M)
+        if len(match) != 1:
+            raise ValueError(f'{len(match)} create_clock lines of {name}, not one')
+        clocks[name] = match[0]
+    margins = {}
+    for check in ('setup', 'hold'):
+        match = re.findall(rf'^set_clock_uncertainty -{check}\s+(\S+) \[all_clocks\]$', body, re.M)
+        if len(match) != 1:
+            raise ValueError(f'{len(match)} {check} uncertainties on all clocks, not one')
+        margins[check] = match[0]
+    early, late = latency['clk']
+    apb_early, apb_late = latency['pclk']
+    names = list(CLOCKS.values())
+    width = max(len(name) for name in names)
+    lines = [
+        '', RULE, '# Budget reference', RULE, '',
+        "# The port budgets count from the mean clock arrival at the block's",
+        f'# registers, which follows the clk pin by {early:.3f} ns early and {late:.3f} ns late at',
+        f'# the {corner} corner, and the pclk pin by {apb_early:.3f} and {apb_late:.3f} ns.',
+    ]
+    lines += [f'create_clock -name {virtual:<{width}} {clocks[name]}' for name, virtual in CLOCKS.items()]
+    lines += [f'set_clock_latency -{side} {latency[name][index]:.3f} [get_clocks {virtual}]'
+              for name, virtual in CLOCKS.items() for index, side in enumerate(('min', 'max'))]
+    lines += [f'set_clock_uncertainty -{check:<5} {margins[check]} [get_clocks {{{" ".join(names)}}}]'
+              for check in ('setup', 'hold')]
+    lines += ['', 'set core {-clock clk_io}', 'set apb  {-clock pclk_io}', '']
+    return '\n'.join(lines) + '\n'
+
+
+def crossings(body):
+    """Clock exceptions also name the virtual clocks of the clocks that they name."""
+    def widen(match):
+        line = match.group(0)
+        for name, virtual in CLOCKS.items():
+            line = line.replace(f'[get_clocks {name}]', f'[get_clocks {{{name} {virtual}}}]')
+        return line
+    body, count = re.subn(r'^set_(max_delay|false_path) [^\n]*\[get_clocks [^\n]*$', widen, body, flags=re.M)
+    if not count:
+        raise ValueError('no exception between the clocks')
+    return body
+
+
+def write(source_path, output, mode, latency_path, corner):
     text = open(source_path).read()
     body = text.split('\n\n', 1)[1]
+    latency = read_latency(latency_path)
     for pattern, replacement in REPLACED:
         body, count = re.subn(pattern, replacement, body)
         if count != 1:
             raise ValueError(f'{source_path}: {count} matches of {pattern!r}, not one')
+    body = crossings(body)
+    body = body.replace('@REFERENCE@', reference(body, latency, corner))
     body = re.sub(r'\n{3,}', '\n\n', body)
     for word in FORBIDDEN:
         if word in body:
@@ -49,7 +125,7 @@ def write(source_path, output, mode):
     name = output.rsplit('/', 1)[-1]
     title = {'func': 'functional mode', 'shift': 'scan shift mode'}[mode]
     rule = '# ' + '-' * 76
-    banner = f'{rule}\n# {name}\n# Canceller block constraints for integration, {title}\n{rule}\n\n'
+    banner = f'{rule}\n# {name}\n# Canceller constraints for integration, {title}, {corner} corner\n{rule}\n\n'
     with open(output, 'w') as target:
         target.write(banner + body)
 
@@ -67,6 +143,11 @@ class Constraints:
         self.outputs = outputs
         self.delays = {}
         self.clocks = {}
+        self.waveforms = {}
+        self.virtual = set()
+        self.latencies = {}
+        self.uncertainties = {}
+        self.exceptions = []
         self.cases = {}
         self.faults = []
         tcl = tkinter.Tcl()
@@ -76,10 +157,11 @@ class Constraints:
             ('all_outputs', lambda *words: self.listed(self.outputs)),
             ('create_clock', self.create_clock), ('set_input_delay', self.delay('input')),
             ('set_output_delay', self.delay('output')), ('set_case_analysis', self.case_analysis),
+            ('set_clock_latency', self.clock_latency), ('set_clock_uncertainty', self.clock_uncertainty),
+            ('set_max_delay', self.exception('set_max_delay')), ('set_false_path', self.exception('set_false_path')),
         ]:
             tcl.createcommand(name, command)
-        for name in ['set_clock_uncertainty', 'set_timing_derate', 'set_propagated_clock', 'set_max_delay',
-                     'set_false_path', 'set_driving_cell', 'set_load']:
+        for name in ['set_timing_derate', 'set_propagated_clock', 'set_driving_cell', 'set_load']:
             tcl.createcommand(name, lambda *words: '')
         self.tcl = tcl
         # The sign-off constraints keep only the clock of at_mean_arrival
@@ -109,7 +191,8 @@ class Constraints:
         return self.listed(names)
 
     def get_clocks(self, *words):
-        return self.listed([word for word in words if not word.startswith('-')])
+        names = [name for word in words if not word.startswith('-') for name in self.tcl.splitlist(word)]
+        return self.listed(names)
 
     def all_clocks(self, *words):
         return self.listed(list(self.clocks))
@@ -117,8 +200,62 @@ class Constraints:
     def create_clock(self, *words):
         words = list(words)
         name = words[words.index('-name') + 1]
-        self.clocks[name] = float(words[words.index('-period') + 1])
+        period = float(words[words.index('-period') + 1])
+        self.clocks[name] = period
+        waveform = self.tcl.splitlist(words[words.index('-waveform') + 1]) if '-waveform' in words else (0, period / 2)
+        self.waveforms[name] = tuple(float(edge) for edge in waveform)
+        taken = {'-name', '-period', '-waveform'}
+        sources = [word for index, word in enumerate(words) if not word.startswith('-') and words[index - 1] not in taken]
+        if not sources:
+            self.virtual.add(name)
         return name
+
+    def options(self, words, flags, valued):
+        """Flags found, values of valued options, and the remaining words."""
+        found = set()
+        values = {}
+        rest = []
+        index = 0
+        while index < len(words):
+            word = words[index]
+            if word in valued:
+                values[word] = words[index + 1]
+                index += 1
+            elif word in flags:
+                found.add(word)
+            else:
+                rest.append(word)
+            index += 1
+        return found, values, rest
+
+    def clock_latency(self, *words):
+        found, _, rest = self.options(list(words), {'-min', '-max'}, set())
+        if len(rest) != 2 or len(found) != 1:
+            self.faults.append(f'set_clock_latency {" ".join(words)} is not for integration')
+            return ''
+        side = next(iter(found))[1:]
+        for clock in self.tcl.splitlist(rest[1]):
+            self.latencies.setdefault(clock, {})[side] = float(rest[0])
+        return ''
+
+    def clock_uncertainty(self, *words):
+        found, _, rest = self.options(list(words), {'-setup', '-hold'}, set())
+        if len(rest) != 2 or len(found) != 1:
+            self.faults.append(f'set_clock_uncertainty {" ".join(words)} is not for integration')
+            return ''
+        check = next(iter(found))[1:]
+        for clock in self.tcl.splitlist(rest[1]):
+            self.uncertainties.setdefault(clock, {})[check] = float(rest[0])
+        return ''
+
+    def exception(self, command):
+        def record(*words):
+            _, values, _ = self.options(list(words), {'-setup', '-hold', '-ignore_clock_latency'}, {'-from', '-to'})
+            self.exceptions.append((command, ' '.join(words), {
+                side: set(self.tcl.splitlist(values[f'-{side}'])) if f'-{side}' in values else set()
+                for side in ('from', 'to')}))
+            return ''
+        return record
 
     def case_analysis(self, value, ports):
         for port in self.tcl.splitlist(ports):
@@ -217,6 +354,44 @@ def expected(doc, ports):
     return budgets, periods, constants, faults
 
 
+def reference_faults(label, constraints, latency):
+    """The budgets' virtual clocks against their real clocks and the corner's latency."""
+    faults = []
+    for name, virtual in CLOCKS.items():
+        if virtual not in constraints.clocks:
+            faults.append(f'{label}: no virtual clock {virtual}')
+            continue
+        if virtual not in constraints.virtual:
+            faults.append(f'{label}: {virtual} has a source')
+        if name not in constraints.clocks or name in constraints.virtual:
+            faults.append(f'{label}: no clock {name} on its port')
+            continue
+        if abs(constraints.clocks[virtual] - constraints.clocks[name]) > TOLERANCE or \
+                constraints.waveforms[virtual] != constraints.waveforms[name]:
+            faults.append(f'{label}: {virtual} is not timed as {name}')
+        for index, side in enumerate(('min', 'max')):
+            value = constraints.latencies.get(virtual, {}).get(side)
+            if value is None or abs(value - latency[name][index]) > TOLERANCE:
+                faults.append(f'{label}: {virtual} {side} latency {value}, the mean register arrival {latency[name][index]:.3f}')
+        for check in ('setup', 'hold'):
+            mine = constraints.uncertainties.get(virtual, {}).get(check)
+            real = constraints.uncertainties.get(name, {}).get(check)
+            if real is None or mine != real:
+                faults.append(f'{label}: {virtual} {check} uncertainty {mine}, {name} {real}')
+        if name in constraints.latencies:
+            faults.append(f'{label}: {name} has an ideal latency')
+    clock_bounds = 0
+    for command, words, sides in constraints.exceptions:
+        for clocks in sides.values():
+            for name in clocks & set(CLOCKS):
+                if CLOCKS[name] not in clocks:
+                    faults.append(f'{label}: {command} {words} leaves out {CLOCKS[name]}')
+            clock_bounds += bool(clocks & set(CLOCKS))
+    if not clock_bounds:
+        faults.append(f'{label}: no exception between the clocks')
+    return faults
+
+
 def check(args):
     faults = []
     size, pins = read_lef(args.lef, 'fdic')
@@ -229,39 +404,52 @@ def check(args):
     budgets, periods, constants, document_faults = expected(args.doc, ports)
     faults += document_faults
     counted = 0
-    for mode, path in (('func', args.func), ('shift', args.shift)):
+    for corner, func, shift, latency_path in args.corner:
         try:
-            constraints = Constraints(path, ports, inputs, outputs)
-        except (tkinter.TclError, OSError, ValueError) as error:
-            faults.append(f'{mode}: {path} is unreadable: {error}')
+            latency = read_latency(latency_path)
+        except (OSError, ValueError) as error:
+            faults.append(f'{corner}: {error}')
             continue
-        faults += [f'{mode}: {fault}' for fault in constraints.faults]
-        text = open(path).read()
-        faults += [f'{mode}: {word!r} in the constraints' for word in FORBIDDEN if word in text]
-        if mode == 'func':
-            for clock, period in periods.items():
-                if abs(constraints.clocks.get(clock, -1) - period) > TOLERANCE:
-                    faults.append(f'func: clock {clock} period {constraints.clocks.get(clock)}, the document {period}')
-        for port in constants:
-            if port not in constraints.cases:
-                faults.append(f'{mode}: {port} is not held constant')
-        for port, (kind, clock, limit) in budgets[mode].items():
-            counted += 1
-            late = constraints.delays.get((port, 'max'))
-            early = constraints.delays.get((port, 'min'))
-            if late is None or early is None:
-                faults.append(f'{mode}: {port} has no {kind} delay')
+        for mode, path in (('func', func), ('shift', shift)):
+            label = f'{corner} {mode}'
+            try:
+                constraints = Constraints(path, ports, inputs, outputs)
+            except (tkinter.TclError, OSError, ValueError) as error:
+                faults.append(f'{label}: {path} is unreadable: {error}')
                 continue
-            if late[0] != kind or late[1] != clock or abs(late[2] - limit) > TOLERANCE:
-                faults.append(f'{mode}: {port} has {late[0]} delay {late[2]:g} ns on {late[1]}, the document {kind} {limit:g} ns on {clock}')
-            if early[1] != clock or abs(early[2]) > TOLERANCE:
-                faults.append(f'{mode}: {port} has smallest delay {early[2]:g} ns on {early[1]}, not 0 on {clock}')
+            faults += [f'{label}: {fault}' for fault in constraints.faults]
+            text = open(path).read()
+            faults += [f'{label}: {word!r} in the constraints' for word in FORBIDDEN if word in text]
+            faults += reference_faults(label, constraints, latency)
+            if mode == 'func':
+                for clock, period in periods.items():
+                    if abs(constraints.clocks.get(clock, -1) - period) > TOLERANCE:
+                        faults.append(f'{label}: clock {clock} period {constraints.clocks.get(clock)}, the document {period}')
+            for port in constants:
+                if port not in constraints.cases:
+                    faults.append(f'{label}: {port} is not held constant')
+            for port, (kind, clock, limit) in budgets[mode].items():
+                counted += 1
+                virtual = CLOCKS.get(clock, clock)
+                late = constraints.delays.get((port, 'max'))
+                early = constraints.delays.get((port, 'min'))
+                if late is None or early is None:
+                    faults.append(f'{label}: {port} has no {kind} delay')
+                    continue
+                if late[0] != kind or late[1] != virtual or abs(late[2] - limit) > TOLERANCE:
+                    faults.append(f'{label}: {port} has {late[0]} delay {late[2]:g} ns on {late[1]}, '
+                                  f'the document {kind} {limit:g} ns on {virtual}')
+                if early[1] != virtual or abs(early[2]) > TOLERANCE:
+                    faults.append(f'{label}: {port} has smallest delay {early[2]:g} ns on {early[1]}, not 0 on {virtual}')
+    if not args.corner:
+        faults.append('no corner was given')
     if faults:
         more = f'; {len(faults) - 6} more' if len(faults) > 6 else ''
         print('CHECK FAIL handoff_sdc: ' + '; '.join(faults[:6]) + more)
         return 1
-    print(f'CHECK PASS handoff_sdc: {counted} port budgets of both modes as in the interface document, '
-          'on the clocks at the block pins')
+    corners = ', '.join(corner[0] for corner in args.corner)
+    print(f'CHECK PASS handoff_sdc: {counted} port budgets of both modes at {corners} as in the interface document, '
+          'on virtual clocks at the mean register arrival')
     return 0
 
 
@@ -270,17 +458,19 @@ def main():
     commands = parser.add_subparsers(dest='command', required=True)
     writer = commands.add_parser('write')
     writer.add_argument('--mode', choices=['func', 'shift'], required=True)
+    writer.add_argument('--corner', required=True)
+    writer.add_argument('--latency', required=True, help='mean register arrival of each clock at the corner')
     writer.add_argument('-o', '--output', required=True)
     writer.add_argument('source')
     checker = commands.add_parser('check')
     checker.add_argument('--lef', required=True)
     checker.add_argument('--doc', required=True)
-    checker.add_argument('--func', required=True)
-    checker.add_argument('--shift', required=True)
+    checker.add_argument('--corner', nargs=4, action='append', default=[],
+                         metavar=('NAME', 'FUNC', 'SHIFT', 'LATENCY'))
     args = parser.parse_args()
     if args.command == 'write':
         try:
-            write(args.source, args.output, args.mode)
+            write(args.source, args.output, args.mode, args.latency, args.corner)
         except (OSError, ValueError) as error:
             print(f'FAIL sdc: {error}')
             return 1
