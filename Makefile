@@ -44,6 +44,7 @@ include tools/tools.mk
 -include tools/flat.mk
 -include tools/handoff.mk
 include mk/gds.mk
+include mk/mutants.mk
 
 # ============================================================================
 # Model and RTL checks
