@@ -59,7 +59,11 @@ survivors in the set tracking (``fdic_coef_ctrl``). Workload frames that
 are quiet on one half of a window, with two pulses whose window peak is
 0x4fff, catch the two in the framer's half peaks. The remaining five
 change nothing that the ports can show, for the reasons below. They were
-repeated by simulation of the mutated netlists, not proved.
+first repeated by simulation of the mutated netlists. All five were later
+proved equivalent to the design from reset (M01), which also found that the
+framer's reason misses one use of the count: the sample memory's write
+address differs for counts 130 to 137, but only while its write enable is
+low.
 
 =========================================  ===================================================
 Survivor                                   Reason no port-level test sees it

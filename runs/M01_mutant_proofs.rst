@@ -42,8 +42,8 @@ every content and every read that the macro can give. The address and data
 pins of a macro are not compared while its enable is low.
 
 Survivor 21 is purely combinational, so it was left to the equivalence
-checker, which the Tools document names in section 2. The original lane RTL is the
-reference, and the mutated lane, synthesized, is the candidate. The
+checker. The original lane RTL is the reference, and the mutated lane,
+synthesized, is the candidate. The
 registers are paired one to one, so the claim holds for every state.
 
 Results
