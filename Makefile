@@ -45,6 +45,7 @@ include tools/tools.mk
 -include tools/handoff.mk
 include mk/gds.mk
 include mk/mutants.mk
+include mk/antenna.mk
 
 # ============================================================================
 # Model and RTL checks
