@@ -9,36 +9,55 @@ Runs
 
 Every run that decided something has a record in this folder. The table
 below gives the stage each run reached and its figures at the slow corner
-(1.08 V, 125 C) with the 5% derates and 0.26 ns of setup uncertainty. Hold
-is read with ideal clocks before the clock tree, so it only shows where hold
-repair will be needed. Area is standard-cell area (placed cells, SRAMs
-apart). A dash means that the stage did not measure the figure.
+(1.08 V, 125 C) with the 5% derates and 0.26 ns of setup uncertainty. Layout
+rows give the flow's own timing of the stage. Their hold is read at the slow
+corner, with ideal clocks before the clock tree, so it only shows where hold
+repair will be needed. Sign-off and flat rows give hold at the fast corner
+(marked f). Ovfl is the global router's overflow in tracks. DRC is the
+detailed router's marker count, or for sign-off rows the marker count of the
+kit's DRC deck (marked d). Area is standard-cell area, SRAMs apart. A dash
+means that the stage did not measure the figure.
 
-========  ===========  ==========  =============  ========  =========  ==========  =====  ============
-Run       Level        Commit      Stage          WNS (ns)  TNS (ns)   Hold (ns)   Ovfl   Area (um2)
-========  ===========  ==========  =============  ========  =========  ==========  =====  ============
-R01       fdic_part    709c120     synthesis      -0.952    -          -           -      -
-R01       fdic         709c120     synthesis      -0.783    -          -           -      -
-R02       fdic_part    4fbb6c9+    placement      +0.856    0          -           0      -
-R02       fdic         4fbb6c9+    placement      +1.046    0          -           0      -
-R03       fdic_part    709c120     placement      +0.661    0          -0.636      -      306,390
-R03       fdic         709c120     placement      +0.708    0          -0.615      -      343,548
-R04       fdic_part    cac2c88     clock tree     +0.774    0          +0.201      -      318,688
-R04       fdic_part    cac2c88     global route   +0.859    0          +0.241      1      321,142
-R04       fdic_part    cac2c88     routed         +0.930    0          +0.162      -      321,142
-R04       fdic         cac2c88     placement      +0.980    0          -           -      -
-R05       fdic         38b4e86     placement      +0.819    0          -0.571      -      345,246
-R05       fdic         38b4e86     clock tree     +0.815    0          +0.281      -      361,066
-R05       fdic         38b4e86     global route   +0.950    0          +0.244      2      366,443
-R05       fdic         38b4e86     routed         +0.961    0          +0.246      -      366,482
-========  ===========  ==========  =============  ========  =========  ==========  =====  ============
+===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
+Run  Level      Commit    Stage         WNS (ns)  TNS (ns)  Hold (ns)  Ovfl  DRC  Area (um2)
+===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
+R01  fdic_part  709c120   synthesis     -0.952    -         -          -     -    -
+R01  fdic       709c120   synthesis     -0.783    -         -          -     -    -
+R02  fdic_part  4fbb6c9+  placement     +0.856    0         -          0     -    -
+R02  fdic       4fbb6c9+  placement     +1.046    0         -          0     -    -
+R03  fdic_part  709c120   placement     +0.661    0         -0.636     -     -    306,390
+R03  fdic       709c120   placement     +0.708    0         -0.615     -     -    343,548
+R04  fdic_part  cac2c88   clock tree    +0.774    0         +0.201     -     -    318,688
+R04  fdic_part  cac2c88   global route  +0.859    0         +0.241     1     -    321,142
+R04  fdic_part  cac2c88   routed        +0.930    0         +0.162     -     0    321,142
+R04  fdic       cac2c88   placement     +0.980    0         -          -     -    -
+R05  fdic       38b4e86   placement     +0.819    0         -0.571     -     -    345,246
+R05  fdic       38b4e86   clock tree    +0.815    0         +0.281     -     -    361,066
+R05  fdic       38b4e86   global route  +0.950    0         +0.244     2     -    366,443
+R05  fdic       38b4e86   routed        +0.961    0         +0.246     -     0    366,482
+S01  fdic_part  cac2c88   sign-off      +1.060    0         +0.072 f   -     0 d  319,815
+S02  fdic       38b4e86   sign-off      +0.933    0         +0.077 f   -     0 d  366,482
+F01  flat       38b4e86   flat timing   +0.868    0         +0.026 f   -     -    -
+R06  fdic_part  0ede04c   routed        +0.966    0         +0.161     28    0    320,824
+R06  fdic       0ede04c   clock tree    +0.941    0         +0.294     -     -    360,024
+R06  fdic       0ede04c   routed        +1.048    0         +0.263     1     0    362,639
+S03  fdic_part  ee3358b   routed        +0.966    0         +0.161     28    0    320,824
+S03  fdic       ee3358b   routed        +1.048    0         +0.263     1     0    362,639
+S03  fdic_part  ee3358b   sign-off      +1.087    0         +0.072 f   -     0 d  321,428
+S03  fdic       ee3358b   sign-off      +1.043    0         +0.083 f   -     0 d  364,005
+S03  flat       ee3358b   flat timing   +0.900    0         +0.054 f   -     -    -
+===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
-The router left no violation in the partition (R04) or at the top (R05). R02 ran on
-netlists from RTL that was still being completed (commit 4fbb6c9 with the
-partition and part of the top's units in the working tree), so its figures
-are kept only for the decision they led to.
+The router left no marker at either level in any routed run. The small
+overflow of the partition at global route (R06, S03) was closed by the
+detailed router. R02 ran on netlists from RTL that was still being completed
+(commit 4fbb6c9 with the partition and part of the top's units in the working
+tree), so its figures are kept only for the decision they led to. R06 was a
+trial of the same commits' layout in a build folder of its own, and S03
+rebuilt it byte for byte from a clean checkout, so their layout rows agree.
 
-The testbench runs are recorded apart, in ``B01_bench.rst``.
+The testbench runs are recorded apart, in ``B01_bench.rst``, and the proofs
+of its mutant survivors in ``M01_mutant_proofs.rst``.
 
 Records
 =======
@@ -60,3 +79,15 @@ Records
   flat skew and electromigration.
 - ``B01_bench.rst``: the first testbench runs on the full RTL, the faults
   they found and the figures of the passing runs.
+- ``F02_hold_trace.rst``: flat hold against the top's own run, traced path by
+  path.
+- ``R06_boundary.rst``: diodes at the partition inputs, the arm delay of the
+  H-tree and the partition's output hold.
+- ``G01_gds_cells.rst``: library cells defined twice in the assembled GDS,
+  and the merge that defines each once.
+- ``A01_antenna.rst``: the strict antenna check of the assembled GDS.
+- ``M01_mutant_proofs.rst``: the five mutant survivors proved equivalent.
+- ``C01_ci.rst``: duration of the CI run and of each step.
+- ``S03_signoff.rst``: both levels rebuilt and signed off from a clean
+  checkout at one commit.
+- ``H01_handoff.rst``: the hand-off views made from S03 and their checks.
