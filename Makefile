@@ -146,8 +146,9 @@ ci:
 
 # Every level from a clean checkout to GDS, the project's own checks on the
 # routed netlists, then sign-off of the partition and of the top. All steps
-# run, and the target fails if any of them failed. SIGNOFF_FLAGS=--record
-# writes the run's figures into runs/signoff.csv.
+# run, and the target fails if any of them failed. The strict antenna check
+# of the assembled GDS comes last, as it takes about a quarter of an hour.
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 ROUTED_CHECKS := CHECK_PART_NETLIST=$(BUILD)/pnr/fdic_part/7_route.v \
@@ -166,4 +167,5 @@ signoff:
 	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$$level || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory flat-timing flat-em flat-em-top || failed=1; \
+	$(MAKE) --no-print-directory antenna-strict || failed=1; \
 	exit $$failed
