@@ -74,7 +74,23 @@ on four threads and up to 6 GB.
      - 0
      - 0
 
-The S03 run ended::
+The S03 run gave the worst cumulative ratio of every layer, with and without
+a diode joined at or below it, and ended as below::
+
+    layer        no diode   limit             at (um)       diode   limit             at (um)   over
+    Metal1          47.37     200       2768.1, 115.5       22.45   20000       1385.9, 288.1      0
+    Via1            0.463      20        1563.7, 20.5       0.758     500       1235.5, 174.7      0
+    Metal2         161.35     200       100.0, 1396.1      163.63   20000       1548.1, 681.4      0
+    Via2            1.111      20       2806.6, 104.5       0.999     500       1315.3, 307.2      0
+    Metal3         197.73     200        295.6, 218.2      599.09   20000       390.3, 1152.3      0
+    Via3            1.322      20       1624.5, 161.5       1.322     500        815.7, 222.0      0
+    Metal4         199.76     200       3014.0, 156.0     1014.01   20000       1544.3, 677.6      0
+    Via4            1.399      20        594.3, 844.5       1.653     500        804.5, 708.1      0
+    Metal5         139.90     200        815.2, 210.9     1618.62   20000       1542.8, 690.7      0
+    TopVia1         2.938      20        815.2, 210.9       4.884     500       2533.5, 708.1      0
+    TopMetal1      199.97     200        815.2, 210.9    14516.10   20000      2161.5, 1617.1      0
+    TopVia2         2.938      20        815.2, 210.9       4.884     500       2533.5, 708.1      0
+    TopMetal2      199.97     200        815.2, 210.9    14516.10   20000      2161.5, 1617.1      0
 
     CHECK PASS antenna_strict: 3707782 gate shapes, every net part under its limit,
         closest without a diode 199.97 against 200 at TopMetal1
