@@ -3,9 +3,9 @@
 .. First flat timing and electromigration results
 .. ============================================================================
 
-================================
+=================================
 F01 Flat timing and EM, first run
-================================
+=================================
 
 1 Flat timing
 =============
