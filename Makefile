@@ -46,6 +46,8 @@ include tools/tools.mk
 include mk/gds.mk
 include mk/mutants.mk
 include mk/antenna.mk
+include mk/eco.mk
+-include tools/eco.mk
 
 # ============================================================================
 # Model and RTL checks

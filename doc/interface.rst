@@ -471,7 +471,9 @@ value is present on the pin.
 The register file is an APB3 slave with 32-bit data on ``pclk``. Its
 registers are in the ``clk`` domain behind a request and acknowledge bridge.
 The ``pclk`` side captures the access and toggles a request, which reaches
-``clk`` through a two-stage synchronizer. The core performs the access and
+``clk`` through a two-stage synchronizer. The core performs the access in
+one ``clk`` cycle (the access cycle), which begins at the third rising
+``clk`` edge after the ``pclk`` edge that captures the access. It then
 toggles an acknowledge, with the read data held stable, and the acknowledge
 returns through two stages to ``pclk``. ``apb_pready`` is then high for one
 cycle together with ``apb_prdata`` and ``apb_pslverr``. An access therefore
@@ -506,7 +508,8 @@ The registers are these. Every counter stops at its largest value.
      - CTRL
      - read, write
      - 0
-     - [0] enable
+     - [0] enable, [7:4] antenna_off (bit a leaves partition a out of every
+       MAC, Moosilauke-FDIC Specification, section 11.2)
    * - 0x008
      - STATUS
      - read
@@ -615,6 +618,17 @@ gives the outcome, or states that the order is free.
        the same way one ``pclk`` cycle after the ``pclk`` side sees the
        reset. Its write may be lost, and the core reset clears the registers
        in any case.
+   * - a CTRL write against a MAC start (CTRL.antenna_off and the include
+       mask)
+     - the write reaches the MAC whose ``mac_start`` is at the partition
+       pins in cycle m when the core performs it in cycle m - 3 or earlier.
+       Performed in cycle m - 2 or later, the cycle m included, it first
+       reaches the next MAC. A started MAC keeps its mask.
+   * - a CTRL.antenna_off bit set while the antenna's coefficient set is
+       being loaded
+     - both leave the partition out. The set is written and tracked as
+       usual, and the partition is summed again at the first MAC at which
+       the bit is 0 and the set is complete.
    * - an APB access in the first three ``pclk`` cycles after ``rst_n`` rises
      - either ends at once with ``apb_pslverr`` = 1 and no effect, or is
        performed. Every access that starts later is performed.

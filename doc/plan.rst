@@ -528,7 +528,8 @@ MAC starts.
 ---------------------------------
 
 The include mask is fixed at the MAC start. Partition a is summed when
-``frame_ok[a]``, ``fft_done[a]`` and ``coef_ok[a]`` (section 10) are all high.
+``frame_ok[a]``, ``fft_done[a]`` and ``coef_ok[a]`` (section 10) are all high
+and CTRL.antenna_off[a] is 0 (section 11.2).
 A partition that is left out contributes nothing to S and is counted in its
 field of EXCLUDE_COUNT. The mask, the users taken, ``frame_ok`` and whether
 the MAC started at the deadline are recorded in STATUS, and the four FFT
@@ -596,6 +597,9 @@ partition out of the block whose MAC it straddles.
 11 Enable and disable
 =====================
 
+11.1 Enable
+-----------
+
 CTRL.enable is 0 after a core reset. The coefficient sets can be loaded
 while the canceller is disabled. Setting CTRL.enable to 1 makes the top issue
 the restart strobe and count antenna samples from zero, so frame 0 starts
@@ -604,6 +608,45 @@ forwarding and counting of antenna samples, so no further frame strobe is
 issued, and it holds ``usr_ready`` low. A block whose frame strobe was issued
 before is completed and sent. A later restart realigns every partition
 (section 8.2), so the first block after it is again 128 zero samples.
+
+11.2 Antenna disable
+--------------------
+
+The operation and maintenance software takes a failed antenna branch out of
+the antenna sum with CTRL.antenna_off, without a reset and without loading
+the coefficients again. The field is 0 after a core reset. While bit a is 1,
+partition a is left out of every MAC exactly as a partition without a
+complete coefficient set (section 8.4). It is not summed, its STATUS bit is
+0 and its field of EXCLUDE_COUNT counts the MAC. Its framing, its FFT and its
+coefficient set go on as before, so ``frame_ok``, ``coef_ok`` and the
+EXPONENT field of the partition keep their meaning. Clearing the bit takes
+the partition back into the first MAC after the clearing whose frame and set
+are complete.
+
+A write to CTRL sets CTRL.enable and CTRL.antenna_off together. The core
+performs the write in one ``clk`` cycle (the access cycle, section 3.1 of
+Moosilauke-FDIC Interface), and the include mask of a MAC is decided two
+cycles before ``mac_start`` reaches the partitions. For a MAC whose
+``mac_start`` is in cycle m (Moosilauke-FDIC Interface, section 2.3), a write
+performed in cycle m - 3 or earlier reaches that MAC. A write performed in
+cycle m - 2 or later, the cycle of the MAC start included, first reaches the
+next MAC. A MAC that has started keeps its mask to its end. The APB transfer
+of a write ends only after the core has performed it, so every MAC whose
+``mac_start`` follows the write's ``apb_pready`` by three ``clk`` cycles or
+more uses the new value.
+
+With all four bits set, every MAC sums nothing. S is then zero in every bin,
+and each block is sent as 128 zero samples, at the normal block time. The
+MAC, the inverse FFT and the output keep their timing, so block latency and
+throughput do not change, and no block is counted in OUT_DROP_COUNT. A
+partition that is off may receive a new coefficient set at any time within
+the rules of section 10. Its ``coef_ok`` then falls and rises as usual, and
+once the bit is cleared it is summed again from the first MAC at which its
+set is complete.
+
+CTRL.antenna_off was added in release 1.1 as an engineering change on the
+routed release 1.0 top. The partition, the ports and the pin order are those
+of release 1.0.
 
 
 12 Resets
