@@ -66,3 +66,14 @@ eco-sim: $(ECO_TREE)/design.json
 	 exit $$failed
 
 .PHONY: eco-sim
+
+# ============================================================================
+# Sign-off checks of the ECO configuration
+# ============================================================================
+
+# CI judges the ECO's configuration, sources and testbench; make signoff runs
+# the whole configuration, with coverage and mutants.
+.PHONY: bench-fdic_eco1
+
+bench-fdic_eco1: $(ECO_TREE)/design.json
+	$(SIGNOFF) run signoff/fdic_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/bench/fdic_eco1

@@ -78,7 +78,7 @@ def stage_logs(folder, netlist, pattern):
     count = 0
     for path in logs:
         for match in re.finditer(pattern, path.read_text(errors="replace")):
-            count += int(match.group(1))
+            count += int(next(group for group in match.groups() if group is not None))
     return count, logs
 
 

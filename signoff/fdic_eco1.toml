@@ -17,13 +17,36 @@ gds = "build/eco/pnr/fdic/fdic.gds"
 # outline and every placed cell stay. The netlist and the clock tree are
 # expected to differ: the ECO adds twelve scan flops and their logic, and
 # each new flop is a new sink on the clock leaf or gate of its neighbours.
-# Filler cells give way to the new cells and are not start cells in that
-# sense.
 [frozen]
 start = "build/pnr/fdic/7_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fillers are removed where the new cells are placed, and the filler step runs again after the ECO"
+
+# The ECO's own targets, counted from the change before its layout run (run
+# record E01). It adds 35 cells: 12 scan flops, 4 port buffers, 2 ties, 5
+# decode gates, 4 multiplexers, 4 read gates and 4 mask gates. Hold repair may
+# add one delay cell at each of the 15 new chain links and 4 new port inputs.
+# No start cell is removed, resized or moved. The netlist change touches 85
+# nets, new ones included, and 31 more nets cross the new cells' sites on
+# Metal1 or Metal2 and are routed again around them.
+[[goal]]
+figure = "cells_added"
+max = 54
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 116
 
 [[mode]]
 name = "func"

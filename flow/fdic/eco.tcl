@@ -32,6 +32,12 @@ proc touch {net} {
     dict set ::touched [$net getName] $net
 }
 
+# Register names as the database holds them: the brackets of a bit that is
+# not a port are escaped, and synthesis appends the register's kind.
+proc bit_name {base bit {suffix ""}} {
+    return [format {%s\[%d\]%s} $base $bit $suffix]
+}
+
 proc existing_net {name} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} {
@@ -228,7 +234,7 @@ set port_buffer  sg13g2_buf_1
 
 # hold_wdata[7:4] on pclk, behind the capture gate of hold_wdata[0]. Each new
 # port gets the input buffer that every other port has.
-set hold_zero  [register u_apb_bridge.hold_wdata\[0\]]
+set hold_zero  [register [bit_name u_apb_bridge.hold_wdata 0]]
 set hold_tie   [new_cell $tie_master eco1_hold_wdata_tie]
 set hold_tie_net [new_net eco1_hold_wdata_tie_net]
 connect $hold_tie L_HI $hold_tie_net
@@ -263,8 +269,8 @@ foreach bit {4 5 6 7} {
     connect $buffer X $buffered
     place_near $buffer [list $port_zero_buffer]
 
-    set flop [new_cell $flop_master "u_apb_bridge.hold_wdata\[$bit\]\$_DFF_P_"]
-    set q_net [new_net "u_apb_bridge.hold_wdata\[$bit\]"]
+    set flop [new_cell $flop_master [bit_name u_apb_bridge.hold_wdata $bit {$_DFF_P_}]]
+    set q_net [new_net [bit_name u_apb_bridge.hold_wdata $bit]]
     connect $flop Q $q_net
     connect $flop D $buffered
     connect $flop RESET_B $hold_tie_net
@@ -276,7 +282,7 @@ foreach bit {4 5 6 7} {
 }
 
 # acc_wdata[7:4] on clk, behind the access gate of acc_wdata[0]
-set access_zero [register u_apb_bridge.acc_wdata\[0\]]
+set access_zero [register [bit_name u_apb_bridge.acc_wdata 0]]
 set access_tie  [new_cell $tie_master eco1_acc_wdata_tie]
 set access_tie_net [new_net eco1_acc_wdata_tie_net]
 connect $access_tie L_HI $access_tie_net
@@ -284,8 +290,8 @@ place_near $access_tie [list $access_zero]
 
 set previous $access_zero
 foreach bit {4 5 6 7} {
-    set flop [new_cell $flop_master "u_apb_bridge.acc_wdata\[$bit\]\$_DFF_P_"]
-    set q_net [new_net "u_apb_bridge.acc_wdata\[$bit\]"]
+    set flop [new_cell $flop_master [bit_name u_apb_bridge.acc_wdata $bit {$_DFF_P_}]]
+    set q_net [new_net [bit_name u_apb_bridge.acc_wdata $bit]]
     connect $flop Q $q_net
     connect $flop D [pin_net $hold_flop($bit) Q]
     connect $flop RESET_B $access_tie_net
@@ -303,12 +309,12 @@ foreach bit {4 5 6 7} {
 # The register file's word address 1, decoded again from the access
 # registers, and the write strobe of CTRL
 proc address_net {bit} {
-    return [existing_net u_apb_bridge.acc_addr\[$bit\]]
+    return [existing_net [bit_name u_apb_bridge.acc_addr $bit]]
 }
 
 set address_cells {}
 foreach bit {0 1 2 3 4 5 6 7 8 9} {
-    lappend address_cells [register u_apb_bridge.acc_addr\[$bit\]]
+    lappend address_cells [register [bit_name u_apb_bridge.acc_addr $bit]]
 }
 
 set low_zero [new_cell sg13g2_nor4_1 eco1_ctrl_decode_low]
@@ -354,8 +360,8 @@ foreach cell [list $low_zero $high_zero $end_bits $select $strobe] {
 set enable_flop [register u_regs.enable]
 set previous $enable_flop
 foreach bit {0 1 2 3} {
-    set flop [new_cell $flop_master "u_regs.antenna_off\[$bit\]\$_DFFE_PP0P_"]
-    set q_net [new_net "u_regs.antenna_off\[$bit\]"]
+    set flop [new_cell $flop_master [bit_name u_regs.antenna_off $bit {$_DFFE_PP0P_}]]
+    set q_net [new_net [bit_name u_regs.antenna_off $bit]]
     connect $flop Q $q_net
     place_near $flop [list $enable_flop]
     connect $flop RESET_B [net_with_room [pin_net $enable_flop RESET_B] RESET_B [centre $enable_flop]]
@@ -384,7 +390,7 @@ foreach cell [list $strobe] {
 # core_rdata[7:4] capture acc_rdata[7:4]. CTRL reads 0 there in release 1.0,
 # so the field is ORed in under the CTRL select.
 foreach bit {0 1 2 3} {
-    set capture [register u_apb_bridge.core_rdata\[[expr {$bit + 4}]\]]
+    set capture [register [bit_name u_apb_bridge.core_rdata [expr {$bit + 4}]]]
     set old_data [pin_net $capture D]
     set merge [new_cell sg13g2_a21o_1 eco1_ctrl_read_$bit]
     connect $merge A1 $select_net
@@ -403,8 +409,8 @@ foreach bit {0 1 2 3} {
 # The mask registers of the scheduler share one D net per partition. The
 # partition's antenna_off bit clears it.
 foreach bit {0 1 2 3} {
-    set include [register u_scheduler.include_mask\[$bit\]]
-    set last    [register u_scheduler.last_mask\[$bit\]]
+    set include [register [bit_name u_scheduler.include_mask $bit]]
+    set last    [register [bit_name u_scheduler.last_mask $bit]]
     set old_mask [pin_net $include D]
     if {[pin_net $last D] ne $old_mask} {
         flow_fail "include_mask\[$bit\] and last_mask\[$bit\] have different D nets"
@@ -509,14 +515,19 @@ proc repair_eco_hold {round} {
     return $inserted
 }
 
+set hold_cells 0
 foreach round {1 2 3} {
-    if {[repair_eco_hold $round] == 0} {
+    set inserted [repair_eco_hold $round]
+    if {$inserted == 0} {
         break
     }
+    incr hold_cells $inserted
     global_route -start_incremental
     place_new_cells
     route_touched
 }
+
+puts "ECO hold cells added: $hold_cells"
 
 # Worst slack over the ECO's register inputs
 set worst_hold  1e9
@@ -528,6 +539,9 @@ foreach {inst pin} $::endpoints {
 }
 puts [format "Timing at eco_groute on the ECO's %d register inputs: setup %.3f ns, hold %.3f ns" \
     [expr {[llength $::endpoints] / 2}] $worst_setup $worst_hold]
+if {$worst_hold < 0.0 || $worst_setup < 0.0} {
+    flow_fail "the ECO's register inputs miss timing at global route"
+}
 
 puts "ECO cells: [llength $::added] added, [dict size $::touched] nets touched"
 set report [open $reports_dir/eco.changes.rpt w]
