@@ -78,3 +78,77 @@ $(ECO_RUN)/fdic.gds: $(ECO_RUN)/gds.sha256
 
 .PHONY: eco-gds
 eco-gds: $(ECO_RUN)/fdic.gds
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The ECO netlist against the patched RTL. Apart from the ECO's cells it is
+# release 1.0's routed netlist, so the hints come from release 1.0's
+# synthesis.
+ECO_EQUIV := $(ECO_OUT)/equiv/fdic
+
+$(ECO_EQUIV)/inputs.sha256: $(ECO_RUN)/eco.odb FORCE
+	$(call stamp,$(ECO_RUN)/eco.v $(ECO_RTL) tools/equiv/fdic.yaml tools/equiv/drop_ports.tcl,fdic $(BOXES_fdic) $(EQUIV_VERSION))
+
+$(ECO_EQUIV)/pass: $(ECO_EQUIV)/inputs.sha256 $(BUILD)/synth/fdic/synth.v
+	@echo "equivalence: fdic with the ECO against the patched RTL"
+	@rm -rf $(@D)/in $(@D)/pass
+	@mkdir -p $(@D)/in
+	@$(SYNTHESIS) ref --top fdic --lib $(CELL_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+	  $(foreach box,$(BOXES_fdic),--blackbox $(box)) --remove-port scan_out --findings $(@D)/in/findings.txt \
+	  -o $(@D)/in/ref.v $(ECO_RTL) > $(@D)/ref.log 2>&1 \
+	  || { cat $(@D)/ref.log; exit 1; }
+	@cp -r $(BUILD)/synth/fdic/stages $(@D)/in/stages
+	@tclsh tools/equiv/drop_ports.tcl $(ECO_RUN)/eco.v $(@D)/in/net.v fdic scan_out
+	@golden_x=free; \
+	 if grep -E '^(x|undriven|full_case|parallel_case) ' $(@D)/in/findings.txt > $(@D)/in/unknowns.txt; then \
+	     golden_x=dont_care; echo "note: the RTL leaves values open, so an x of the reference may take any value"; \
+	 fi; \
+	 sed -e "s|@LIB@|$(KIT)|g; s|@THREADS@|$(THREADS)|g; s|@GOLDEN_X@|$$golden_x|g" tools/equiv/fdic.yaml > $(@D)/job.yaml
+	@cd $(realpath $(@D)) && $(EQUIVALENCE) --config job.yaml > equiv.out 2>&1 \
+	  || { tail -n 20 equiv.out; echo "equivalence of the ECO failed, see $(@D)/equiv.out"; exit 1; }
+	@tail -n 1 $(@D)/equiv.out
+	@touch $@
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_EQUIV)/pass
+
+# ============================================================================
+# Project checks on the ECO top
+# ============================================================================
+
+# The checks of release 1.0, on the ECO's netlist, DEF and GDS. The hold
+# cells of the ECO carry names of their own, and the ECO stage's log counts
+# them beside release 1.0's stage logs.
+ECO_CHECKS := $(ECO_OUT)/checks
+
+ECO_CHECK_VARS := CHECKS_OUT=$(ECO_CHECKS) \
+                  CHECK_PART_NETLIST=$(PART_RUN)/7_route.v \
+                  CHECK_TOP_NETLIST=$(ECO_RUN)/eco.v \
+                  CHECK_TOP_DEF=$(ECO_RUN)/eco.def \
+                  CHECK_SYNTH_TOP=$(ECO_SYNTH)/synth.v \
+                  HOLD_LOGS_fdic=$(ECO_CHECKS)/hold_logs \
+                  'HOLD_NAME=hold[0-9]+|hold_eco1_[0-9]+' \
+                  'HOLD_LOG_COUNT=Inserted ([0-9]+) hold buffers|ECO hold cells added: ([0-9]+)'
+
+.PHONY: eco-checks eco-flat eco-antenna
+
+eco-checks: $(ECO_RUN)/fdic.gds $(ECO_SYNTH)/synth.v
+	@rm -rf $(ECO_CHECKS)/hold_logs && mkdir -p $(ECO_CHECKS)/hold_logs
+	@for log in $(TOP_RUN)/logs/[0-9]*.log; do cp $$log $(ECO_CHECKS)/hold_logs/; done
+	@cp $(ECO_RUN)/logs/eco.log $(ECO_CHECKS)/hold_logs/8_eco.log
+	@failed=0; \
+	 $(MAKE) --no-print-directory checks $(ECO_CHECK_VARS) || failed=1; \
+	 $(MAKE) --no-print-directory check-gds-cells GDS_CELLS_LAYOUT=$(ECO_RUN)/fdic.gds || failed=1; \
+	 exit $$failed
+
+# Flat timing with the four instances' budgets and the grid's current
+# density, from the ECO's sign-off run
+eco-flat:
+	@$(MAKE) --no-print-directory flat-timing flat-em-top FLAT_TOP_NETLIST=$(ECO_RUN)/eco.v \
+	    FLAT_TOP_RUN=$(BUILD)/signoff/fdic_eco1 FLAT_OUT=$(ECO_OUT)/flat
+
+eco-antenna:
+	@$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ECO_RUN)/fdic.gds ANTENNA_OUT=$(ECO_OUT)/antenna \
+	    ANTENNA_DEFS="fdic=$(ECO_RUN)/eco.def fdic_part=$(PART_RUN)/7_route.def"
