@@ -1144,6 +1144,16 @@ initial coefficient sets of the four antennas are loaded word-interleaved.
      - both resets together in mid-traffic
    * - regs
      - every register, the error responses and the clearing of counters
+   * - antenna_off
+     - release 1.1. CTRL.antenna_off takes partition 1 and then all four out
+       in mid-traffic and back, and STATUS and EXCLUDE_COUNT are read after
+       every block. Blocks with all four off must be zero samples with the
+       latency and block period of the others. Partition 2 is taken out while
+       its set is reloaded, and partition 0 is taken out while its set is
+       loaded. CTRL writes are performed in cycles m - 3, m - 2 and m of
+       chosen MACs, with m taken from the first output sample of an earlier
+       block (m + 1,722). This run also writes and reads CTRL in the first
+       ``pclk`` cycle after a core reset and after an APB reset.
 
 
 19 RTL freeze
