@@ -638,7 +638,12 @@ more uses the new value.
 With all four bits set, every MAC sums nothing. S is then zero in every bin,
 and each block is sent as 128 zero samples, at the normal block time. The
 MAC, the inverse FFT and the output keep their timing, so block latency and
-throughput do not change, and no block is counted in OUT_DROP_COUNT. A
+throughput do not change, and no block is counted in OUT_DROP_COUNT. The sum
+writes the bins of a block with no partition included in step with the
+partitions' result streams, which every partition sends after each MAC
+start, as it does for any other block. In release 1.0 it wrote such a block
+on a count of its own, so that block 0, and any block whose partitions were
+all left out, reached the output 397 cycles early (at m + 1,325). A
 partition that is off may receive a new coefficient set at any time within
 the rules of section 10. Its ``coef_ok`` then falls and rises as usual, and
 once the bit is cleared it is summed again from the first MAC at which its

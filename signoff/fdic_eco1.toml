@@ -22,15 +22,15 @@ start = "build/pnr/fdic/7_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # The ECO's own targets, counted from the change before its layout run (run
-# record E01). It adds 35 cells: 12 scan flops, 4 port buffers, 2 ties, 5
-# decode gates, 4 multiplexers, 4 read gates and 4 mask gates. Hold repair may
-# add one delay cell at each of the 15 new chain links and 4 new port inputs.
-# No start cell is removed, resized or moved. The netlist change touches 85
-# nets, new ones included, and 31 more nets cross the new cells' sites on
-# Metal1 or Metal2 and are routed again around them.
+# record E01). It adds 37 cells: 12 scan flops, 4 port buffers, 2 ties, 5
+# decode gates, 4 multiplexers, 4 read gates, 4 mask gates and 2 gates of the
+# sum's step. Hold repair may add one delay cell at each of the 15 new chain
+# links and 4 new port inputs. No start cell is removed, resized or moved. The
+# netlist change touches 92 nets, new ones included, and 31 more nets cross
+# the new cells' sites on Metal1 or Metal2 and are routed again around them.
 [[goal]]
 figure = "cells_added"
-max = 54
+max = 56
 
 [[goal]]
 figure = "cells_removed"
@@ -46,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 116
+max = 123
 
 [[mode]]
 name = "func"

@@ -426,6 +426,77 @@ foreach bit {0 1 2 3} {
 }
 
 # ============================================================================
+# Sum step with no partition included
+# ============================================================================
+
+# The sum steps on (mask == 0) | (z_valid & mask), and now on
+# (mask == 0 & any z_valid) | (z_valid & mask), so that a block with no
+# partition follows the result streams. In the netlist the step is
+# active & nand3(|mask, ...): the OR of the mask bits gets the NOR of the
+# four z_valid registers beside it.
+proc source_net {net} {
+    while {1} {
+        set driver [driver_inst $net]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [pin_net $driver A]
+    }
+}
+
+set step_gate [driver_inst [pin_net [register u_sum.pair_valid] D]]
+set step_term ""
+foreach iterm [$step_gate getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getNet] getName] ne "u_sum.active"} {
+        set step_term [$iterm getNet]
+    }
+}
+if {$step_term eq ""} {
+    flow_fail "no step term beside u_sum.active"
+}
+set mask_nets {}
+foreach bit {0 1 2 3} {
+    lappend mask_nets [bit_name u_sum.mask $bit]
+}
+set any_mask_pin ""
+foreach iterm [[driver_inst $step_term] getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set gate [driver_inst [$iterm getNet]]
+    if {![string match sg13g2_or4_* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set sources {}
+    foreach input [$gate getITerms] {
+        if {[$input isInputSignal]} {
+            lappend sources [source_net [$input getNet]]
+        }
+    }
+    if {[lsort $sources] eq [lsort $mask_nets]} {
+        set any_mask_pin $iterm
+    }
+}
+if {$any_mask_pin eq ""} {
+    flow_fail "no OR of the four u_sum.mask bits in the step term"
+}
+set step_cell [$any_mask_pin getInst]
+
+set no_result [new_cell sg13g2_nor4_1 eco1_sum_no_result]
+foreach pin {A B C D} bit {0 1 2 3} {
+    connect $no_result $pin [existing_net [bit_name u_sum.z_valid_pin $bit]]
+}
+connect $no_result Y [new_net eco1_sum_no_result_net]
+
+set hold_step [new_cell sg13g2_or2_1 eco1_sum_step_hold]
+connect $hold_step A [$any_mask_pin getNet]
+connect $hold_step B [pin_net $no_result Y]
+connect $hold_step X [new_net eco1_sum_step_hold_net]
+connect $step_cell [[$any_mask_pin getMTerm] getName] [pin_net $hold_step X]
+place_near $no_result [list $step_cell]
+place_near $hold_step [list $step_cell]
+
+# ============================================================================
 # Placement and global route
 # ============================================================================
 
