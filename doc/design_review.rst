@@ -8,8 +8,9 @@ Moosilauke-FDIC Design Review
 =============================
 
 The architecture plan was reviewed twice before the RTL was written, the
-second time as amended after the first. Each review worked concrete cases
-through the plan and reported only faults it could show. Every fix taken is
+second time as amended after the first. The antenna-disable change of
+release 1.1 was reviewed on its own (section 3). Each review worked concrete
+cases through the plan and reported only faults it could show. Every fix taken is
 part of Moosilauke-FDIC Specification. The failing cases are stated against
 the plan as it stood when it was reviewed, so some of their figures (a hold
 to phase 450, a latency of 2,420 cycles) differ from the specification.
@@ -213,3 +214,157 @@ the partition and strip widths, the FFT overwrite margin, the memory port use
 of the FFT, MAC and IFFT, the lockstep of the Z streams, the pin counts, the
 TopMetal1 tracks over the near partitions, the SRAM read path, hold across
 the boundary, the hold-buffer area and the IR-drop split.
+
+
+3 Antenna-disable change
+========================
+
+The change of release 1.1 (CTRL.antenna_off, and the sum stepping a block
+with no partition included on the partitions' result streams) was reviewed
+against the specification and the interface as amended for it. CTRL writes
+were worked through each cycle around a MAC start, with the resets and with
+coefficient sets in progress. The findings are these, and none is fixed
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AD-1
+     - Section 8.1 issues the restart strobe when CTRL.enable rises, and
+       section 11.1 when CTRL.enable is set to 1. Every change of
+       CTRL.antenna_off is a CTRL write that must carry enable = 1. Read as
+       a write of 1, taking antenna 1 out with 0x21 in mid-frame restarts
+       the framing. The frame in progress is cut short, the next block of
+       every antenna is 128 zero samples, and the owed MAC meets AD-2.
+     - high
+     - open
+     - none yet
+   * - AD-2
+     - CTRL.enable cleared at phase 300 and set again at phase 700 issues
+       the restart strobe while the last block still owes its MAC (phase
+       1,064 to 1,260). Every partition starts an FFT on the restart strobe,
+       and stage 0 overwrites the transform memory that MAC has not read,
+       although section 11.1 says the block is completed and sent. Set again
+       at phase 1,100, the FFT overwrites Y under a MAC whose reads run to
+       m + 645. No least time with CTRL.enable at 0 is given.
+     - medium
+     - open
+     - none yet
+   * - AD-3
+     - The include mask is fixed at the MAC start (section 8.4) but decided
+       in cycle m - 2 (section 11.2), and the cycle in which ``coef_ok`` is
+       taken is not stated. With antenna 0 off and its set paused in
+       mid-load, ``coef_ready`` stays high until the cycle before the MAC's
+       first down-bus word (section 10). A word with ``coef_addr`` = 0 for
+       antenna 1, whose set is complete, can then be accepted in cycle m - 1
+       or m + 1. Taken in cycle m - 2, partition 1 is summed in both cases,
+       and taken in cycle m, in the second. Under either reading partition 1
+       is summed while the word overwrites C of bin 0 in the first cycles of
+       the MAC, near its read of bin 0, which section 4 of the interface
+       rules out. Section 11.2 also takes a cleared bit back into the first
+       MAC after the clearing, which a write in cycle m - 1 precedes.
+     - medium
+     - open
+     - none yet
+   * - AD-4
+     - The access cycle begins at the third ``clk`` edge after the ``pclk``
+       edge that captures the access, which can be the edge that ends the
+       APB setup phase or the first edge of the access phase. With ``pclk``
+       edges at 25 and 50 ns and ``clk`` edges at 1 + 8.68 k ns, the two
+       readings give access cycles at 44.40 and 70.44 ns, three cycles
+       apart, so a write aimed at m - 3 is performed in cycle m. A
+       synchronizer that misses an edge adds one more cycle, and the text
+       gives no window.
+     - medium
+     - open
+     - none yet
+   * - AD-5
+     - The antenna_off run takes m from the first output sample, offered at
+       m + 1,722. The rule of section 11.2 counts m at the partition pins,
+       but section 6 counts the top's phase from the cycle in which the top
+       issues ``frame``, which reaches the pins through registers. If 1,722
+       counts from the top's own MAC start, the m found is early by that
+       depth, and for a depth of one or more the write meant for m - 2
+       reaches the MAC. The depth is not stated.
+     - medium
+     - open
+     - none yet
+   * - AD-6
+     - Software cannot see ``mac_start``, so the ``apb_pready`` rule of
+       section 11.2 gives it nothing to check. The cycle in which STATUS,
+       EXCLUDE_COUNT and BLOCK_COUNT take a MAC's values is not given. With
+       a write in cycle m - 2, software that waits for BLOCK_COUNT to step
+       and then reads STATUS sees the new mask if STATUS is taken at the MAC
+       start, and the old one for about 650 cycles if it is taken when the
+       sum ends. The rule also holds only for a write that ends with
+       ``apb_pslverr`` = 0.
+     - medium
+     - open
+     - none yet
+   * - AD-7
+     - The antenna_off run writes and reads CTRL in the first ``pclk`` cycle
+       after an APB reset, but section 4 of the interface does not allow an
+       access in the first three ``pclk`` cycles after ``presetn`` rises, and
+       its setup phase is not seen. Read from the rise of ``presetn``, the
+       test either waits for an ``apb_pready`` that never comes or checks an
+       outcome the interface does not define. When the APB reset ends is not
+       stated.
+     - medium
+     - open
+     - none yet
+   * - AD-8
+     - A CTRL write of 0xF1 waiting for the core when ``rst_n`` is asserted
+       ends with ``apb_pslverr`` = 1, and its write may be lost. The text
+       does not say whether it may instead be performed after the core
+       leaves reset. A bridge whose ``pclk`` side keeps its request toggled
+       does so, and CTRL holds 0xF1 before the coefficients are loaded while
+       software takes it as 0. No run asserts a reset during a CTRL write,
+       though resets in each cycle of a transfer between clocks are to be
+       tested.
+     - medium
+     - open
+     - none yet
+   * - AD-9
+     - With all four bits set and ``out_ready`` low for 2,000 cycles,
+       section 9 drops the block whose IFFT memory is still unsent and
+       counts it in OUT_DROP_COUNT, but section 11.2 says no block is
+       counted. A block built to the second reading takes its IFFT memory
+       anyway and overwrites the unsent samples with zeros.
+     - low
+     - open
+     - none yet
+   * - AD-10
+     - Section 3.1 of the interface now names the ``clk`` cycle of the core's
+       access the access cycle, and the contention row for an access while
+       the core is in reset ends it with ``apb_pready`` in the first access
+       cycle. Read by the new term, ``apb_pready`` comes after the
+       synchronizer round trip, and read as the APB access phase, with no
+       wait state.
+     - low
+     - open
+     - none yet
+   * - AD-11
+     - Section 11.2 takes a failed antenna branch out with CTRL.antenna_off,
+       but the frame strobe still counts that antenna's valid (section 8.1).
+       A branch whose ``ant2_valid`` lags the others by one cycle doubles the
+       count, so every frame has 64 samples and lasts 960 cycles. That is
+       shorter than the FFT, so no MAC starts and the output stops, with
+       antenna 2 off or on. Such a valid breaks the port rules, but it is a
+       failed branch that the bit cannot take out.
+     - low
+     - open
+     - none yet
+
+This review also worked these cases and found them sound: a block with S = 0
+ends with IFFT exponent 2 and 128 zero samples at m + 1,722, the stall that
+drops a block stays at 1,794 cycles with blocks that have no partition
+included, every CTRL write from cycle m - 4 to m + 1 has one stated outcome,
+an off partition's EXCLUDE_COUNT field stops at 255 after 255 blocks
+(4.25 ms), and a set aborted or restarted while its antenna is off keeps
+``coef_ok`` low until a complete set lands.
