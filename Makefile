@@ -47,6 +47,7 @@ include mk/gds.mk
 include mk/mutants.mk
 include mk/antenna.mk
 include mk/eco.mk
+include mk/eco_mutants.mk
 -include tools/eco.mk
 
 # ============================================================================
@@ -161,7 +162,7 @@ ROUTED_CHECKS := CHECK_PART_NETLIST=$(BUILD)/pnr/fdic_part/7_route.v \
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory model lint sim synth equiv route-fdic_part route-fdic || failed=1; \
-	$(MAKE) --no-print-directory eco-tree eco-sim eco-layout eco-gds eco-equiv || failed=1; \
+	$(MAKE) --no-print-directory eco-tree eco-sim eco-mutants eco-layout eco-gds eco-equiv || failed=1; \
 	$(MAKE) --no-print-directory checks $(ROUTED_CHECKS) || failed=1; \
 	for gds in $(BUILD)/pnr/fdic_part/fdic_part.gds $(BUILD)/pnr/fdic/fdic.gds; do \
 	    $(MAKE) --no-print-directory check-gds-cells GDS_CELLS_LAYOUT=$$gds || failed=1; \
