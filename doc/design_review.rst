@@ -223,8 +223,10 @@ The change of release 1.1 (CTRL.antenna_off, and the sum stepping a block
 with no partition included on the partitions' result streams) was reviewed
 against the specification and the interface as amended for it. CTRL writes
 were worked through each cycle around a MAC start, with the resets and with
-coefficient sets in progress. The findings are these, and none is fixed
-yet.
+coefficient sets in progress. The findings are these. Most were faults of
+the text, which the specification and the interface now correct. AD-2 and
+the admission case of AD-3 are release 1.0 behaviour that the ECO does not
+change, and stay open for the next base release, and AD-8 has no run yet.
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +245,10 @@ yet.
        the framing. The frame in progress is cut short, the next block of
        every antenna is 128 zero samples, and the owed MAC meets AD-2.
      - high
-     - open
-     - none yet
+     - The text was ambiguous, the design is not: the restart strobe comes
+       only when a write changes CTRL.enable from 0 to 1. Section 11.1 now
+       says so, and a write that leaves CTRL.enable at 1 issues none.
+     - antenna_off run (every CTRL write there keeps enable at 1 in mid-traffic, and every sample is compared)
    * - AD-2
      - CTRL.enable cleared at phase 300 and set again at phase 700 issues
        the restart strobe while the last block still owes its MAC (phase
@@ -254,8 +258,11 @@ yet.
        at phase 1,100, the FFT overwrites Y under a MAC whose reads run to
        m + 645. No least time with CTRL.enable at 0 is given.
      - medium
-     - open
-     - none yet
+     - Release 1.0 behaviour, unchanged by the ECO. Section 11.1 now states
+       that CTRL.enable must stay 0 for at least 1,920 clk cycles for the
+       last block to be completed, and why. Open for the next base release:
+       hold the restart strobe until the owed MAC has read its memory.
+     - none: a programming rule
    * - AD-3
      - The include mask is fixed at the MAC start (section 8.4) but decided
        in cycle m - 2 (section 11.2), and the cycle in which ``coef_ok`` is
@@ -270,8 +277,13 @@ yet.
        rules out. Section 11.2 also takes a cleared bit back into the first
        MAC after the clearing, which a write in cycle m - 1 precedes.
      - medium
-     - open
-     - none yet
+     - Section 8.4 now gives the decision cycle (m - 2) and takes every flag
+       in that cycle, and section 11.2 takes a cleared bit back at the first
+       MAC that the write reaches. The word of a new set accepted in cycle
+       m - 1 is release 1.0 behaviour, unchanged by the ECO, and stays open
+       for the next base release, which closes coefficient admission from
+       the decision cycle.
+     - the m - 3 and m - 2 writes of the antenna_off run; the admission case is not covered
    * - AD-4
      - The access cycle begins at the third ``clk`` edge after the ``pclk``
        edge that captures the access, which can be the edge that ends the
@@ -282,8 +294,12 @@ yet.
        synchronizer that misses an edge adds one more cycle, and the text
        gives no window.
      - medium
-     - open
-     - none yet
+     - Interface section 3.1 now names the capturing edge (the first with
+       ``apb_psel`` high while no access is in progress, which ends the
+       setup phase) and gives the fourth edge when the capturing edge falls
+       in the synchronizer's setup window. The testbench keeps its edges
+       clear of that window.
+     - antenna_off run (writes aimed at m - 3, m - 2 and m, each checked to land in its cycle)
    * - AD-5
      - The antenna_off run takes m from the first output sample, offered at
        m + 1,722. The rule of section 11.2 counts m at the partition pins,
@@ -293,8 +309,11 @@ yet.
        depth, and for a depth of one or more the write meant for m - 2
        reaches the MAC. The depth is not stated.
      - medium
-     - open
-     - none yet
+     - Section 6 now counts phases and m at the partition pins: the top's
+       phase counter is zero when ``frame`` is at the pins, ``mac_start``
+       goes from the top's register straight to the pins, and the first
+       sample at m + 1,722 uses the same m.
+     - antenna_off run (the m - 3 write reaches its MAC, the m - 2 write does not; mutant mask_late of M02 is caught)
    * - AD-6
      - Software cannot see ``mac_start``, so the ``apb_pready`` rule of
        section 11.2 gives it nothing to check. The cycle in which STATUS,
@@ -305,8 +324,11 @@ yet.
        sum ends. The rule also holds only for a write that ends with
        ``apb_pslverr`` = 0.
      - medium
-     - open
-     - none yet
+     - Section 11.2 now gives the cycles in which STATUS and EXPONENT (m - 1)
+       and BLOCK_COUNT and EXCLUDE_COUNT (m) take a MAC, how the software
+       confirms the new mask, and that a write ending with
+       ``apb_pslverr`` = 1 is not performed.
+     - antenna_off run (STATUS and EXCLUDE_COUNT read after every block)
    * - AD-7
      - The antenna_off run writes and reads CTRL in the first ``pclk`` cycle
        after an APB reset, but section 4 of the interface does not allow an
@@ -316,8 +338,11 @@ yet.
        outcome the interface does not define. When the APB reset ends is not
        stated.
      - medium
-     - open
-     - none yet
+     - The interface row was wrong about the design: ``apb_psel`` stays high
+       until ``apb_pready``, so the ``pclk`` side captures the access at its
+       first edge out of reset and performs it with wait states. The row
+       now says so.
+     - antenna_off run (CTRL written and read in the first ``pclk`` cycle after an APB reset)
    * - AD-8
      - A CTRL write of 0xF1 waiting for the core when ``rst_n`` is asserted
        ends with ``apb_pslverr`` = 1, and its write may be lost. The text
@@ -328,8 +353,11 @@ yet.
        though resets in each cycle of a transfer between clocks are to be
        tested.
      - medium
-     - open
-     - none yet
+     - The interface row now states that the access is never performed after
+       the core leaves reset (the toggles are held at zero while the core is
+       in reset). A run that asserts ``rst_n`` in each cycle of a CTRL write
+       is open.
+     - open: no run yet
    * - AD-9
      - With all four bits set and ``out_ready`` low for 2,000 cycles,
        section 9 drops the block whose IFFT memory is still unsent and
@@ -337,8 +365,10 @@ yet.
        counted. A block built to the second reading takes its IFFT memory
        anyway and overwrites the unsent samples with zeros.
      - low
-     - open
-     - none yet
+     - Section 11.2 now says that a block with no partition uses its IFFT
+       memory and queue place like any other and is dropped and counted
+       under backpressure as section 9 gives.
+     - backpressure run (release 1.0 rule); not run with all four bits set
    * - AD-10
      - Section 3.1 of the interface now names the ``clk`` cycle of the core's
        access the access cycle, and the contention row for an access while
@@ -347,8 +377,9 @@ yet.
        synchronizer round trip, and read as the APB access phase, with no
        wait state.
      - low
-     - open
-     - none yet
+     - The row now reads ``apb_pready`` high in the first cycle of the APB
+       access phase, without wait states.
+     - core_reset run
    * - AD-11
      - Section 11.2 takes a failed antenna branch out with CTRL.antenna_off,
        but the frame strobe still counts that antenna's valid (section 8.1).
@@ -358,8 +389,11 @@ yet.
        antenna 2 off or on. Such a valid breaks the port rules, but it is a
        failed branch that the bit cannot take out.
      - low
-     - open
-     - none yet
+     - Section 11.2 now states that the bit takes a branch out of the sum
+       only, and that a valid that breaks the sample spacing cannot be taken
+       out this way. Counting only the valids of enabled antennas is left to
+       a later change.
+     - none: a limit of the function, stated
 
 This review also worked these cases and found them sound: a block with S = 0
 ends with IFFT exponent 2 and 128 zero samples at m + 1,722, the stall that

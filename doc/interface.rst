@@ -471,9 +471,13 @@ value is present on the pin.
 The register file is an APB3 slave with 32-bit data on ``pclk``. Its
 registers are in the ``clk`` domain behind a request and acknowledge bridge.
 The ``pclk`` side captures the access and toggles a request, which reaches
-``clk`` through a two-stage synchronizer. The core performs the access in
-one ``clk`` cycle (the access cycle), which begins at the third rising
-``clk`` edge after the ``pclk`` edge that captures the access. It then
+``clk`` through a two-stage synchronizer. The ``pclk`` side captures an
+access at the first rising ``pclk`` edge at which ``apb_psel`` is high while
+no access is in progress, which is the edge that ends the setup phase. The
+core performs the access in one ``clk`` cycle (the access cycle), which
+begins at the third rising ``clk`` edge after the capturing edge, or at the
+fourth when that edge falls within the synchronizer's setup window of a
+``clk`` edge. It then
 toggles an acknowledge, with the read data held stable, and the acknowledge
 returns through two stages to ``pclk``. ``apb_pready`` is then high for one
 cycle together with ``apb_prdata`` and ``apb_pslverr``. An access therefore
@@ -514,7 +518,7 @@ The registers are these. Every counter stops at its largest value.
      - STATUS
      - read
      - 0
-     - [3:0] partitions summed in the last MAC, [7:4] users taken in the last
+     - [3:0] partitions summed in the last MAC started, [7:4] users taken in the last
        MAC, [11:8] ``frame_ok`` at the last MAC, [15:12] ``coef_ok`` now,
        [16] last MAC started at the deadline
    * - 0x00C
@@ -612,12 +616,15 @@ gives the outcome, or states that the order is free.
    * - a coefficient word with address 0 during a set of the same antenna
      - the set restarts and the restart is counted in COEF_DROP_COUNT
    * - an APB access while the core is in reset
-     - ends at once, with ``apb_pready`` in the first access cycle,
+     - ends at once, with ``apb_pready`` high in the first cycle of the APB
+       access phase, without wait states,
        ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and has no effect. An
        access already waiting for the core when ``rst_n`` is asserted ends
        the same way one ``pclk`` cycle after the ``pclk`` side sees the
-       reset. Its write may be lost, and the core reset clears the registers
-       in any case.
+       reset. Its write is either performed before the reset, which then
+       clears the registers, or not at all. Both sides of the bridge return
+       to idle, so the access is never performed after the core leaves
+       reset.
    * - a CTRL write against a MAC start (CTRL.antenna_off and the include
        mask)
      - the write reaches the MAC whose ``mac_start`` is at the partition
@@ -637,9 +644,10 @@ gives the outcome, or states that the order is free.
        either lands whole or not at all, and a read is abandoned.
    * - an APB access in the first three ``pclk`` cycles after ``presetn``
        rises
-     - not allowed. The release synchronizer holds the ``pclk`` side in
-       reset for up to three cycles, and a setup phase in that time is not
-       seen. The first access after it is performed.
+     - performed, with wait states. The release synchronizer holds the
+       ``pclk`` side in reset for up to three cycles, with ``apb_pready``
+       low, and the side captures the access at its first edge out of
+       reset, since ``apb_psel`` stays high until ``apb_pready``.
    * - a counter cleared by a write in the cycle of an event it counts
      - the clear goes first, and the event is counted after it.
    * - output backpressure against IFFT memory reuse

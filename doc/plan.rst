@@ -361,10 +361,12 @@ v = mem[digitrev(n)] and s = f - 8 (-6 to 2), and sends per component::
 ================
 
 A block takes 1,920 cycles, the time of 128 antenna samples at 7.68 Msps.
-The frame phase counts cycles from the frame strobe (phase 0). The top counts
-it from the cycle in which it issues ``frame``, and the partitions receive
-``frame`` and ``mac_start`` through registers of the same depth, so the phase
-is the same at both levels. The schedule of one block is given below, with m
+The frame phase counts cycles from the frame strobe (phase 0). Phases and
+the MAC start m count at the partition pins. The top's phase counter is
+zero in the cycle in which ``frame`` is at the pins, and ``mac_start`` leaves
+the top's register straight to the pins, so the phase is the same at both
+levels. The output times below (the first sample at m + 1,722) use the same
+m. The schedule of one block is given below, with m
 the phase of the MAC start.
 
 .. list-table::
@@ -527,9 +529,11 @@ MAC starts.
 8.4 Left-out partitions and users
 ---------------------------------
 
-The include mask is fixed at the MAC start. Partition a is summed when
-``frame_ok[a]``, ``fft_done[a]`` and ``coef_ok[a]`` (section 10) are all high
-and CTRL.antenna_off[a] is 0 (section 11.2).
+The include mask of a MAC is decided in cycle m - 2, with m the cycle in
+which ``mac_start`` is at the partition pins, and it holds for the whole
+MAC. Partition a is summed when ``frame_ok[a]``, ``fft_done[a]`` and
+``coef_ok[a]`` (section 10) are all high in that cycle and CTRL.antenna_off[a]
+is 0 (section 11.2).
 A partition that is left out contributes nothing to S and is counted in its
 field of EXCLUDE_COUNT. The mask, the users taken, ``frame_ok`` and whether
 the MAC started at the deadline are recorded in STATUS, and the four FFT
@@ -601,12 +605,16 @@ partition out of the block whose MAC it straddles.
 -----------
 
 CTRL.enable is 0 after a core reset. The coefficient sets can be loaded
-while the canceller is disabled. Setting CTRL.enable to 1 makes the top issue
-the restart strobe and count antenna samples from zero, so frame 0 starts
-with the first sample after the strobe. Clearing CTRL.enable stops the
-forwarding and counting of antenna samples, so no further frame strobe is
-issued, and it holds ``usr_ready`` low. A block whose frame strobe was issued
-before is completed and sent. A later restart realigns every partition
+while the canceller is disabled. A CTRL write that changes CTRL.enable from
+0 to 1 makes the top issue the restart strobe and count antenna samples from
+zero, so frame 0 starts with the first sample after the strobe. A write that
+leaves CTRL.enable at 1 issues no restart strobe. Clearing CTRL.enable stops
+the forwarding and counting of antenna samples, so no further frame strobe
+is issued, and it holds ``usr_ready`` low. A block whose frame strobe was
+issued before is completed and sent, provided that CTRL.enable stays 0 for
+at least 1,920 ``clk`` cycles. A restart strobe cancels a MAC that is still
+owed, and the FFT that every partition starts on it overwrites the transform
+memory that a running MAC reads. A later restart realigns every partition
 (section 8.2), so the first block after it is again 128 zero samples.
 
 11.2 Antenna disable
@@ -620,8 +628,8 @@ complete coefficient set (section 8.4). It is not summed, its STATUS bit is
 0 and its field of EXCLUDE_COUNT counts the MAC. Its framing, its FFT and its
 coefficient set go on as before, so ``frame_ok``, ``coef_ok`` and the
 EXPONENT field of the partition keep their meaning. Clearing the bit takes
-the partition back into the first MAC after the clearing whose frame and set
-are complete.
+the partition back into the first MAC that the clearing write reaches (below)
+at which its frame and set are complete.
 
 A write to CTRL sets CTRL.enable and CTRL.antenna_off together. The core
 performs the write in one ``clk`` cycle (the access cycle, section 3.1 of
@@ -630,15 +638,23 @@ cycles before ``mac_start`` reaches the partitions. For a MAC whose
 ``mac_start`` is in cycle m (Moosilauke-FDIC Interface, section 2.3), a write
 performed in cycle m - 3 or earlier reaches that MAC. A write performed in
 cycle m - 2 or later, the cycle of the MAC start included, first reaches the
-next MAC. A MAC that has started keeps its mask to its end. The APB transfer
-of a write ends only after the core has performed it, so every MAC whose
-``mac_start`` follows the write's ``apb_pready`` by three ``clk`` cycles or
-more uses the new value.
+next MAC. A MAC that has started keeps its mask to its end. A write that
+ends with ``apb_pslverr`` = 0 has been performed when ``apb_pready`` rises,
+so every MAC whose ``mac_start`` follows that ``apb_pready`` by three ``clk``
+cycles or more uses the new value. A write that ends with ``apb_pslverr`` = 1
+(the core in reset) is not performed. STATUS[3:0], [11:8] and [16] and
+EXPONENT[15:0] take the values of a MAC in cycle m - 1, and BLOCK_COUNT and
+EXCLUDE_COUNT count it from cycle m. The software can therefore confirm the
+new mask in STATUS at the first MAC that BLOCK_COUNT counts after the
+write's ``apb_pready``.
 
 With all four bits set, every MAC sums nothing. S is then zero in every bin,
 and each block is sent as 128 zero samples, at the normal block time. The
 MAC, the inverse FFT and the output keep their timing, so block latency and
-throughput do not change, and no block is counted in OUT_DROP_COUNT. The sum
+throughput do not change. Such a block uses its IFFT memory and its place in
+the output queue like any other, so under output backpressure it is dropped
+and counted as section 9 gives, and with ``out_ready`` high no block is
+counted in OUT_DROP_COUNT. The sum
 writes the bins of a block with no partition included in step with the
 partitions' result streams, which every partition sends after each MAC
 start, as it does for any other block. In release 1.0 it wrote such a block
@@ -648,6 +664,12 @@ partition that is off may receive a new coefficient set at any time within
 the rules of section 10. Its ``coef_ok`` then falls and rises as usual, and
 once the bit is cleared it is summed again from the first MAC at which its
 set is complete.
+
+CTRL.antenna_off takes a branch out of the sum only. The branch's
+``antN_valid`` still counts towards the frame strobe (section 8.1), so a
+failed branch whose valid breaks the sample spacing of Moosilauke-FDIC
+Interface, section 1.3, disturbs the framing of every antenna and cannot be
+taken out this way.
 
 CTRL.antenna_off was added in release 1.1 as an engineering change on the
 routed release 1.0 top. The partition, the ports and the pin order are those
@@ -1114,8 +1136,10 @@ dropped. The limit is 1,920 cycles, and the workload run measures 1,920
 The reference model (``model/fdic_model.py``) and the test cases it
 generates in ``tests/cases/`` follow this specification bit for bit. The
 testbench checks the output samples against the model's and prints the block
-latency in every run. Its runs are listed below. All ten pass in the
-simulator and in the bench check of sign-off (B01). In every run the
+latency in every run. Its runs are listed below. The ten runs of release
+1.0 pass in the simulator and in the bench check of sign-off (B01), and all
+eleven runs of release 1.1 pass on the patched RTL and in the bench check of
+the ECO's sign-off (S04). In every run the
 initial coefficient sets of the four antennas are loaded word-interleaved.
 
 .. list-table::
