@@ -152,3 +152,20 @@ eco-flat:
 eco-antenna:
 	@$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ECO_RUN)/fdic.gds ANTENNA_OUT=$(ECO_OUT)/antenna \
 	    ANTENNA_DEFS="fdic=$(ECO_RUN)/eco.def fdic_part=$(PART_RUN)/7_route.def"
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# The ECO's cells highlighted on the routed top, drawn by the open tool
+doc/images/fdic_eco1.png: $(ECO_RUN)/eco.odb flow/fdic/eco_image.tcl
+	@mkdir -p $(@D) $(ECO_RUN)/logs
+	@DEF_FILE=$(ECO_RUN)/eco.def IMAGE_FILE=$@ BLOCK_LEF=$(VIEWS)/fdic_part.lef \
+	 RESULTS_DIR=$(ECO_RUN) REPORTS_DIR=$(ECO_RUN)/reports NUM_CORES=$(PNR_THREADS) \
+	 QT_QPA_PLATFORM=offscreen $(IMAGER) -exit -no_init -no_splash flow/fdic/eco_image.tcl > $(ECO_RUN)/logs/image_eco.log 2>&1 \
+	 || { tail -n 20 $(ECO_RUN)/logs/image_eco.log; exit 1; }
+	@grep -h '^ECO cells in the picture' $(ECO_RUN)/logs/image_eco.log
+	@echo "picture: $@"
+
+.PHONY: eco-image
+eco-image: doc/images/fdic_eco1.png
