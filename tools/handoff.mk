@@ -20,13 +20,45 @@ HANDOFF_TIMER   ?= laypnr
 HANDOFF_THREADS ?= 4
 HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
+# ============================================================================
+# Releases
+# ============================================================================
+
+# Release 1.1 is the antenna-disable ECO on the routed 1.0 top, with a stage,
+# sign-off configuration, flat timing and patched RTL of its own. Both
+# releases place release 1.0's partition. HANDOFF_RELEASE=1.0 makes the views
+# of the 1.0 top again.
+HANDOFF_RELEASE ?= 1.1
+
+HANDOFF_TOP_RUN_1.0    = $(BUILD)/pnr/fdic
+HANDOFF_TOP_STAGE_1.0  = 7_route
+HANDOFF_TOP_CONFIG_1.0 = fdic
+HANDOFF_TOP_FLAT_1.0   = $(BUILD)/flat/timing
+HANDOFF_RTL_1.0        = $(RTL_fdic)
+HANDOFF_CHANGE_1.0     = release 1.0 as routed
+
+HANDOFF_TOP_RUN_1.1    = $(ECO_OUT)/pnr/fdic
+HANDOFF_TOP_STAGE_1.1  = eco
+HANDOFF_TOP_CONFIG_1.1 = fdic_$(ECO)
+HANDOFF_TOP_FLAT_1.1   = $(ECO_OUT)/flat/timing
+HANDOFF_RTL_1.1        = $(ECO_RTL)
+HANDOFF_CHANGE_1.1     = ECO $(ECO) on the routed release 1.0 top
+HANDOFF_SOURCES_1.1    = $(ECO_TREE)/design.json=$(subst $(space),$(comma),$(strip $(ECO_PATCHES)))
+
 HANDOFF_PART_RUN     ?= $(BUILD)/pnr/fdic_part
-HANDOFF_TOP_RUN      ?= $(BUILD)/pnr/fdic
-HANDOFF_PART_SIGNOFF ?= $(BUILD)/signoff/fdic_part
-HANDOFF_TOP_SIGNOFF  ?= $(BUILD)/signoff/fdic
-HANDOFF_FLAT         ?= $(BUILD)/flat/timing
+HANDOFF_PART_CONFIG  ?= fdic_part
+HANDOFF_PART_SIGNOFF ?= $(BUILD)/signoff/$(HANDOFF_PART_CONFIG)
+HANDOFF_TOP_RUN      ?= $(HANDOFF_TOP_RUN_$(HANDOFF_RELEASE))
+HANDOFF_TOP_STAGE    ?= $(HANDOFF_TOP_STAGE_$(HANDOFF_RELEASE))
+HANDOFF_TOP_CONFIG   ?= $(HANDOFF_TOP_CONFIG_$(HANDOFF_RELEASE))
+HANDOFF_TOP_SIGNOFF  ?= $(BUILD)/signoff/$(HANDOFF_TOP_CONFIG)
+HANDOFF_FLAT         ?= $(HANDOFF_TOP_FLAT_$(HANDOFF_RELEASE))
+HANDOFF_RTL          ?= $(HANDOFF_RTL_$(HANDOFF_RELEASE))
 HANDOFF_FLAT_CORNERS ?= $(or $(FLAT_CORNERS),slow_1p08V_125C fast_1p32V_m40C)
 HANDOFF_INSTANCES    ?= u_part0 u_part1 u_part2 u_part3
+
+# Routed database, DEF and netlist of the top
+HANDOFF_TOP = $(HANDOFF_TOP_RUN)/$(HANDOFF_TOP_STAGE)
 
 # The flat run must give every side of every budget; auto also takes a result
 # that gives the worst figure alone
@@ -71,12 +103,12 @@ $(HO)/gds/fdic.gds: FORCE
 # ============================================================================
 
 $(HO)/netlist/fdic_flat.v: FORCE
-	$(call handoff_session,scripts/handoff/netlist.tcl,netlist_flat,NETLIST_MODE=flat NETLIST_PART=$(HANDOFF_PART_RUN)/7_route.v NETLIST_TOP=$(HANDOFF_TOP_RUN)/7_route.v NETLIST_OUT=$@)
+	$(call handoff_session,scripts/handoff/netlist.tcl,netlist_flat,NETLIST_MODE=flat NETLIST_PART=$(HANDOFF_PART_RUN)/7_route.v NETLIST_TOP=$(HANDOFF_TOP).v NETLIST_OUT=$@)
 
 # The partition module first, then the top that places it four times
 $(HO)/netlist/fdic_hier.v: $(HO)/netlist/fdic_flat.v FORCE
 	$(call handoff_session,scripts/handoff/netlist.tcl,netlist_part,NETLIST_MODE=part NETLIST_DATABASE=$(HANDOFF_PART_RUN)/7_route.odb NETLIST_OUT=$(HANDOFF_DEV)/session/fdic_part.v)
-	$(call handoff_session,scripts/handoff/netlist.tcl,netlist_top,NETLIST_MODE=top NETLIST_DATABASE=$(HANDOFF_TOP_RUN)/7_route.odb NETLIST_OUT=$(HANDOFF_DEV)/session/fdic_top.v)
+	$(call handoff_session,scripts/handoff/netlist.tcl,netlist_top,NETLIST_MODE=top NETLIST_DATABASE=$(HANDOFF_TOP).odb NETLIST_OUT=$(HANDOFF_DEV)/session/fdic_top.v)
 	@cat $(HANDOFF_DEV)/session/fdic_part.v $(HANDOFF_DEV)/session/fdic_top.v > $@.new
 	@python3 -B scripts/handoff/netlist_check.py --flat $(HO)/netlist/fdic_flat.v --hier $@.new --instances "$(HANDOFF_INSTANCES)" \
 	    || { rm -f $@.new; exit 1; }
@@ -87,7 +119,7 @@ $(HO)/netlist/fdic_hier.v: $(HO)/netlist/fdic_flat.v FORCE
 # ============================================================================
 
 $(HO)/lef/fdic.lef $(HO)/lef/fdic_notes.txt &: FORCE
-	$(call handoff_session,scripts/handoff/abstract.tcl,abstract,ABSTRACT_DATABASE=$(HANDOFF_TOP_RUN)/7_route.odb ABSTRACT_OUT=$(HANDOFF_DEV)/session/fdic.lef ABSTRACT_NOTES=$(HANDOFF_DEV)/session/fdic_notes.txt)
+	$(call handoff_session,scripts/handoff/abstract.tcl,abstract,ABSTRACT_DATABASE=$(HANDOFF_TOP).odb ABSTRACT_OUT=$(HANDOFF_DEV)/session/fdic.lef ABSTRACT_NOTES=$(HANDOFF_DEV)/session/fdic_notes.txt)
 	@python3 -B scripts/handoff/lef_pins.py --lef $(HANDOFF_DEV)/session/fdic.lef --doc doc/interface.rst --outline $(HANDOFF_OUTLINE)
 	@$(HANDOFF_PYTHON) -B scripts/handoff/gds_upper.py --gds $(HANDOFF_TOP_RUN)/fdic.gds --lef $(HANDOFF_DEV)/session/fdic.lef
 	@mv $(HANDOFF_DEV)/session/fdic_notes.txt $(HO)/lef/fdic_notes.txt
@@ -157,7 +189,7 @@ $(HANDOFF_SDC) &: $(HANDOFF_LATENCY) FORCE
 	             -o $(HANDOFF_DEV)/session/fdic_$${mode}_$$corner.sdc constraints/fdic_$$mode.sdc || exit 1; \
 	     done; \
 	 done
-	$(call handoff_session,scripts/handoff/sdc_read.tcl,sdc_read,SDC_DATABASE=$(HANDOFF_TOP_RUN)/7_route.odb \
+	$(call handoff_session,scripts/handoff/sdc_read.tcl,sdc_read,SDC_DATABASE=$(HANDOFF_TOP).odb \
 	    SDC_FILES="$(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_sdc_files,$(corner)))")
 	@python3 -B scripts/handoff/sdc.py check --lef $(HO)/lef/fdic.lef --doc doc/interface.rst \
 	    $(foreach corner,$(HANDOFF_SDC_CORNERS),--corner $(corner) $(call handoff_sdc_files,$(corner)) $(HO)/liberty/latency_$(corner).txt)
@@ -195,7 +227,7 @@ HANDOFF_SPEF_fast := fast_1p32V_m40C
 # One corner a session, with the sign-off constraints that the layout was
 # closed to
 htree_report = $(call handoff_session,scripts/handoff/htree_report.tcl,htree_$(1),HTREE_CORNER=$(1) \
-               HTREE_DATABASE=$(HANDOFF_TOP_RUN)/7_route.odb HTREE_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_SPEF_$(1)).spef \
+               HTREE_DATABASE=$(HANDOFF_TOP).odb HTREE_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_SPEF_$(1)).spef \
                SDC_FILE=constraints/fdic_func.sdc HTREE_REPORT=$@)
 
 $(HO)/htree/htree_%.rpt: FORCE
@@ -209,29 +241,30 @@ $(HO)/htree/htree_%.rpt: FORCE
 # sign-off and layout files to the databases that they come from.
 HANDOFF_PAIRS = \
     $(HO)/gds/fdic.gds=$(HANDOFF_TOP_RUN)/fdic.gds \
-    $(HANDOFF_TOP_RUN)/fdic.gds=$(HANDOFF_TOP_RUN)/7_route.def,$(HANDOFF_PART_RUN)/fdic_part.gds \
+    $(HANDOFF_TOP_RUN)/fdic.gds=$(HANDOFF_TOP).def,$(HANDOFF_PART_RUN)/fdic_part.gds \
     $(HANDOFF_PART_RUN)/fdic_part.gds=$(HANDOFF_PART_RUN)/7_route.def \
-    $(HO)/netlist/fdic_flat.v=$(HANDOFF_PART_RUN)/7_route.v,$(HANDOFF_TOP_RUN)/7_route.v \
-    $(HO)/netlist/fdic_hier.v=$(HANDOFF_PART_RUN)/7_route.odb,$(HANDOFF_TOP_RUN)/7_route.odb \
-    $(HO)/lef/fdic.lef=$(HANDOFF_TOP_RUN)/7_route.odb,$(HANDOFF_VIEWS)/fdic_part.lef \
-    $(HO)/lef/fdic_notes.txt=$(HANDOFF_TOP_RUN)/7_route.odb,$(HANDOFF_TOP_RUN)/fdic.gds \
+    $(HO)/netlist/fdic_flat.v=$(HANDOFF_PART_RUN)/7_route.v,$(HANDOFF_TOP).v \
+    $(HO)/netlist/fdic_hier.v=$(HANDOFF_PART_RUN)/7_route.odb,$(HANDOFF_TOP).odb \
+    $(HO)/lef/fdic.lef=$(HANDOFF_TOP).odb,$(HANDOFF_VIEWS)/fdic_part.lef \
+    $(HO)/lef/fdic_notes.txt=$(HANDOFF_TOP).odb,$(HANDOFF_TOP_RUN)/fdic.gds \
     $(foreach corner,$(HANDOFF_CORNERS), \
         $(HO)/spef/fdic_$(corner).spef=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef \
         $(HO)/spef/fdic_part_$(corner).spef=$(HANDOFF_PART_SIGNOFF)/parasitics/$(corner).spef \
-        $(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef=$(HANDOFF_TOP_RUN)/7_route.def \
+        $(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef=$(HANDOFF_TOP).def \
         $(HANDOFF_PART_SIGNOFF)/parasitics/$(corner).spef=$(HANDOFF_PART_RUN)/7_route.def) \
     $(HO)/spef/joining.txt=tools/handoff.mk \
     $(foreach corner,$(HANDOFF_SDC_CORNERS), \
-        $(HO)/liberty/latency_$(corner).txt=$(HANDOFF_PART_RUN)/7_route.v,$(HANDOFF_TOP_RUN)/7_route.v,$(word 1,$(call liberty_spefs,$(corner))),$(word 2,$(call liberty_spefs,$(corner))) \
+        $(HO)/liberty/latency_$(corner).txt=$(HANDOFF_PART_RUN)/7_route.v,$(HANDOFF_TOP).v,$(word 1,$(call liberty_spefs,$(corner))),$(word 2,$(call liberty_spefs,$(corner))) \
         $(foreach mode,$(HANDOFF_SDC_MODES),$(HO)/sdc/fdic_$(mode)_$(corner).sdc=constraints/fdic_$(mode).sdc,$(HO)/liberty/latency_$(corner).txt,$(HO)/liberty/fdic_$(corner).lib)) \
     $(foreach view,fdic_part.lef fdic_part_slow.lib fdic_part_typ.lib fdic_part_fast.lib, \
         $(HO)/partition/$(view)=$(HANDOFF_VIEWS)/$(view) \
         $(HANDOFF_VIEWS)/$(view)=$(HANDOFF_PART_RUN)/7_route.odb) \
     $(foreach instance,$(HANDOFF_INSTANCES),$(HO)/partition/budgets/$(instance).txt=$(subst $(space),$(comma),$(strip $(HANDOFF_FLAT_RESULTS)))) \
     $(foreach result,$(HANDOFF_FLAT_RESULTS), \
-        $(result)=$(HANDOFF_PART_RUN)/7_route.v,$(HANDOFF_TOP_RUN)/7_route.v,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(notdir $(basename $(result))).spef,$(HANDOFF_PART_SIGNOFF)/parasitics/$(notdir $(basename $(result))).spef) \
+        $(result)=$(HANDOFF_PART_RUN)/7_route.v,$(HANDOFF_TOP).v,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(notdir $(basename $(result))).spef,$(HANDOFF_PART_SIGNOFF)/parasitics/$(notdir $(basename $(result))).spef) \
     $(HO)/htree/htree.tcl=flow/fdic/htree.tcl \
-    $(foreach corner,slow fast,$(HO)/htree/htree_$(corner).rpt=$(HANDOFF_TOP_RUN)/7_route.odb,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_SPEF_$(corner)).spef) \
+    $(foreach corner,slow fast,$(HO)/htree/htree_$(corner).rpt=$(HANDOFF_TOP).odb,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_SPEF_$(corner)).spef) \
+    $(HANDOFF_SOURCES_$(HANDOFF_RELEASE)) \
     $(HANDOFF_LIBERTY_PAIRS)
 
 empty :=
@@ -271,13 +304,19 @@ handoff-check:
 	@python3 -B scripts/handoff/manifest.py check $(HANDOFF_PAIRS)
 
 handoff-manifest:
-	@python3 -B scripts/handoff/manifest.py write --root $(HO) --run '$(HANDOFF_RUN)' --commit '$(HANDOFF_COMMIT)' -o $(HO)/manifest.txt
+	@python3 -B scripts/handoff/manifest.py write --root $(HO) --run '$(HANDOFF_RUN)' --commit '$(HANDOFF_COMMIT)' \
+	    --release '$(HANDOFF_RELEASE)' --top '$(HANDOFF_TOP).odb' --change '$(HANDOFF_CHANGE_$(HANDOFF_RELEASE))' \
+	    --signoff signoff/$(HANDOFF_TOP_CONFIG).toml=$(HANDOFF_TOP_SIGNOFF)/report.json \
+	    --signoff signoff/$(HANDOFF_PART_CONFIG).toml=$(HANDOFF_PART_SIGNOFF)/report.json \
+	    --flat '$(HANDOFF_FLAT)' -o $(HO)/manifest.txt
 
 # Every step runs in order, and the first failure ends the hand-off before
 # the manifest is written. The constraints are checked on the models of the
 # Liberty step, so they come after it.
 handoff:
 	@[ -n '$(HANDOFF_RUN)' ] || { echo "CHECK FAIL handoff: give the run label as HANDOFF_RUN"; exit 1; }
+	@[ -n '$(HANDOFF_TOP_STAGE)' ] || { echo "CHECK FAIL handoff: no release $(HANDOFF_RELEASE), give 1.0 or 1.1"; exit 1; }
+	@echo "hand-off: release $(HANDOFF_RELEASE), top $(HANDOFF_TOP).odb, sign-off $(HANDOFF_TOP_SIGNOFF), flat timing $(HANDOFF_FLAT)"
 	@rm -rf $(HO)
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory handoff-liberty handoff-equiv
@@ -340,7 +379,7 @@ handoff-selftest:
 	$(call handoff_expect,budgets,handoff_budgets,no figure u_part2_budget,python3 -B scripts/handoff/budgets.py --lef $(HANDOFF_VIEWS)/fdic_part.lef --func constraints/fdic_part_func.sdc --shift constraints/fdic_part_shift.sdc --instances "$(HANDOFF_INSTANCES)" --out $(HANDOFF_SELFTEST)/budgets $(firstword $(HANDOFF_FLAT_CORNERS))=$(HANDOFF_SCRATCH_RESULT)) \
 	$(call handoff_expect,netlist,handoff_netlist,u_part1/.* lacks a supply pin,python3 -B scripts/handoff/netlist_check.py --flat $(HANDOFF_SELFTEST)/unpowered.v --hier $(HO)/netlist/fdic_hier.v --instances "$(HANDOFF_INSTANCES)") \
 	$(call handoff_expect,upper,handoff_upper,outside the abstract,$(HANDOFF_PYTHON) -B scripts/handoff/gds_upper.py --gds $(HO)/gds/fdic.gds --lef $(HANDOFF_SELFTEST)/strapless.lef) \
-	$(call handoff_expect,htree,htree slow,tap spread,$(HANDOFF_SESSION) HTREE_CORNER=slow HTREE_DATABASE=$(HANDOFF_TOP_RUN)/7_route.odb HTREE_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_SPEF_slow).spef SDC_FILE=constraints/fdic_func.sdc HTREE_REPORT=$(HANDOFF_SELFTEST)/htree_slow.rpt HTREE_SPREAD_LIMIT=0.0001 $(HANDOFF_TIMER) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff/htree_report.tcl) \
+	$(call handoff_expect,htree,htree slow,tap spread,$(HANDOFF_SESSION) HTREE_CORNER=slow HTREE_DATABASE=$(HANDOFF_TOP).odb HTREE_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_SPEF_slow).spef SDC_FILE=constraints/fdic_func.sdc HTREE_REPORT=$(HANDOFF_SELFTEST)/htree_slow.rpt HTREE_SPREAD_LIMIT=0.0001 $(HANDOFF_TIMER) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff/htree_report.tcl) \
 	if [ $$failed -eq 0 ]; then \
 	    echo "CHECK PASS handoff_selftest: each check failed on its bad input"; \
 	else \

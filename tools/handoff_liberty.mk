@@ -8,19 +8,20 @@
 # ============================================================================
 
 # Like the rest of the hand-off, every product is made again on each run and
-# no rule names a layout or sign-off file as a prerequisite.
+# no rule names a layout or sign-off file as a prerequisite. The top's
+# database (HANDOFF_TOP), its sign-off run and its RTL come from the release
+# that handoff.mk selects.
 HANDOFF_OUT          ?= $(BUILD)/handoff
+HANDOFF_DEV          ?= $(BUILD)/handoff_dev
 HANDOFF_TIMER        ?= laypnr
 HANDOFF_THREADS      ?= 4
 HANDOFF_PART_RUN     ?= $(BUILD)/pnr/fdic_part
-HANDOFF_TOP_RUN      ?= $(BUILD)/pnr/fdic
 HANDOFF_PART_SIGNOFF ?= $(BUILD)/signoff/fdic_part
-HANDOFF_TOP_SIGNOFF  ?= $(BUILD)/signoff/fdic
 HANDOFF_INSTANCES    ?= u_part0 u_part1 u_part2 u_part3
 
 LIBERTY_OUT      := $(HANDOFF_OUT)/liberty
 LIBERTY_SDC      := constraints/fdic_func.sdc
-LIBERTY_SELFTEST := $(BUILD)/handoff_lib_dev/selftest/liberty
+LIBERTY_SELFTEST := $(HANDOFF_DEV)/selftest/liberty
 
 # ============================================================================
 # Corners
@@ -52,7 +53,7 @@ LIBERTY_TIME_LIMIT := 600
 # $(call liberty_session,CORNER,SCRIPT,LOG,SETTINGS): one corner a session,
 # because a session with several gives the fast model the slow outputs
 liberty_session = LIBERTY_CORNER=$(LIBERTY_CELLS_$(1)) LIBERTY_LIBS="$(call liberty_kit,$(1))" \
-                  LIBERTY_PART_NETLIST=$(HANDOFF_PART_RUN)/7_route.v LIBERTY_TOP_NETLIST=$(HANDOFF_TOP_RUN)/7_route.v \
+                  LIBERTY_PART_NETLIST=$(HANDOFF_PART_RUN)/7_route.v LIBERTY_TOP_NETLIST=$(HANDOFF_TOP).v \
                   LIBERTY_TOP_SPEF=$(word 1,$(call liberty_spefs,$(1))) LIBERTY_PART_SPEF=$(word 2,$(call liberty_spefs,$(1))) \
                   LIBERTY_INSTANCES="$(HANDOFF_INSTANCES)" LIBERTY_SDC=$(LIBERTY_SDC) $(4) \
                   timeout $(LIBERTY_TIME_LIMIT) $(HANDOFF_TIMER) -exit -no_init -threads $(HANDOFF_THREADS) $(2) > $(3) 2>&1
@@ -109,17 +110,20 @@ handoff-liberty-selftest: $(LIBERTY_OUT)/fdic_slow.lib
 
 FLAT_EQUIV_NETLIST  ?= $(HANDOFF_OUT)/netlist/fdic_flat.v
 FLAT_EQUIV_OUT      := $(HANDOFF_OUT)/equiv
-FLAT_EQUIV_SELFTEST := $(BUILD)/handoff_lib_dev/selftest/equiv
+FLAT_EQUIV_SELFTEST := $(HANDOFF_DEV)/selftest/equiv
 
-# The reference is the whole RTL with no box but the SRAMs. The checker
-# refuses links and inputs in its working folder, so the job runs in the real
-# folder with its inputs in in/, and its exit code is kept in status.
+# The reference is the whole RTL of the release with no box but the SRAMs,
+# for release 1.1 the patched tree that the ECO was proved against. The
+# checker refuses links and inputs in its working folder, so the job runs in
+# the real folder with its inputs in in/, and its exit code is kept in status.
 # $(call flat_equivalence,NETLIST,OUT)
 define flat_equivalence
 [ -s $(1) ] || { echo "equivalence: no netlist $(1)"; exit 1; }; \
+[ -n '$(strip $(HANDOFF_RTL))' ] || { echo "equivalence: no RTL of release $(HANDOFF_RELEASE)"; exit 1; }; \
+for file in $(HANDOFF_RTL); do [ -s $$file ] || { echo "equivalence: no RTL file $$file"; exit 1; }; done; \
 rm -rf $(2); mkdir -p $(2)/in; \
 $(SYNTHESIS) ref --top fdic --lib $(CELL_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
-    --remove-port scan_out --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_fdic) > $(2)/ref.log 2>&1 \
+    --remove-port scan_out --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(HANDOFF_RTL) > $(2)/ref.log 2>&1 \
     || { cat $(2)/ref.log; exit 1; }; \
 tclsh tools/equiv/drop_ports.tcl $(1) $(2)/in/net.v fdic scan_out || exit 1; \
 golden_x=free; \
@@ -131,7 +135,7 @@ sed -e "s|@LIB@|$(KIT)|g; s|@THREADS@|$(HANDOFF_THREADS)|g; s|@GOLDEN_X@|$$golde
 start=$$(date +%s); \
 ( cd "$$(realpath $(2))" && $(EQUIVALENCE) --config job.yaml > equiv.out 2>&1 ); status=$$?; \
 echo $$status > $(2)/status; \
-echo "equivalence: $(1) against the RTL, exit $$status in $$(( $$(date +%s) - start )) s"; \
+echo "equivalence: $(1) against the RTL of release $(HANDOFF_RELEASE), exit $$status in $$(( $$(date +%s) - start )) s"; \
 grep -h 'Verdict:' $(2)/equiv.out | tail -n 1 | cut -c1-400
 endef
 
@@ -140,7 +144,7 @@ endef
 handoff-equiv:
 	@$(call flat_equivalence,$(FLAT_EQUIV_NETLIST),$(FLAT_EQUIV_OUT)); \
 	 if [ "$$(cat $(FLAT_EQUIV_OUT)/status)" = 0 ]; then \
-	     echo "CHECK PASS flat_equivalence: $(FLAT_EQUIV_NETLIST) equals the RTL of fdic" | tee $(FLAT_EQUIV_OUT)/pass; \
+	     echo "CHECK PASS flat_equivalence: $(FLAT_EQUIV_NETLIST) equals the RTL of fdic, release $(HANDOFF_RELEASE)" | tee $(FLAT_EQUIV_OUT)/pass; \
 	 else \
 	     tail -n 20 $(FLAT_EQUIV_OUT)/equiv.out; \
 	     echo "CHECK FAIL flat_equivalence: exit $$(cat $(FLAT_EQUIV_OUT)/status), see $(FLAT_EQUIV_OUT)/equiv.out"; exit 1; \
@@ -165,6 +169,6 @@ handoff-equiv-selftest:
 
 HANDOFF_LIBERTY_PAIRS = \
     $(foreach corner,$(LIBERTY_CORNERS), \
-        $(LIBERTY_OUT)/fdic_$(corner).lib=$(HANDOFF_PART_RUN)/7_route.v,$(HANDOFF_TOP_RUN)/7_route.v,$(subst $(space),$(comma),$(strip $(call liberty_spefs,$(corner))))) \
+        $(LIBERTY_OUT)/fdic_$(corner).lib=$(HANDOFF_PART_RUN)/7_route.v,$(HANDOFF_TOP).v,$(subst $(space),$(comma),$(strip $(call liberty_spefs,$(corner))))) \
     $(LIBERTY_OUT)/check.log=$(subst $(space),$(comma),$(strip $(LIBERTY_MODELS))) \
-    $(FLAT_EQUIV_OUT)/pass=$(FLAT_EQUIV_NETLIST)
+    $(FLAT_EQUIV_OUT)/pass=$(FLAT_EQUIV_NETLIST),$(subst $(space),$(comma),$(strip $(HANDOFF_RTL)))
