@@ -26,7 +26,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # decode gates, 4 multiplexers, 4 read gates, 4 mask gates and 2 gates of the
 # sum's step. Hold repair may add one delay cell at each of the 15 new chain
 # links and 4 new port inputs. No start cell is removed, resized or moved. The
-# netlist change touches 92 nets, new ones included, and 31 more nets cross
+# netlist change touches 90 nets, new ones included, and 31 more nets cross
 # the new cells' sites on Metal1 or Metal2 and are routed again around them.
 [[goal]]
 figure = "cells_added"
@@ -46,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 123
+max = 121
 
 [[mode]]
 name = "func"

@@ -118,9 +118,10 @@ proc centre {inst} {
 }
 
 # The buffers and inverters above a net, up to the cell or port that starts
-# it, and the number of inversions on the way
+# it: the source, the number of inversions and the number of stages
 proc net_source {net} {
     set inversions 0
+    set stages 0
     while {1} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -129,7 +130,7 @@ proc net_source {net} {
             }
         }
         if {$driver eq ""} {
-            return [list [$net getName] $inversions]
+            return [list [$net getName] $inversions $stages]
         }
         set inst   [$driver getInst]
         set master [[$inst getMaster] getName]
@@ -139,20 +140,42 @@ proc net_source {net} {
             set net [pin_net $inst A]
             incr inversions
         } else {
-            return [list [$inst getName] $inversions]
+            return [list [$inst getName] $inversions $stages]
         }
+        incr stages
     }
 }
 
+# A net that drives only cells that end the tree, no buffer or inverter
+proc drives_only_sinks {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 # Nets that serve the same pin of cells near a place, from the same source
-# with the same polarity and with room for one more load. The nearest comes
-# first; the reference net itself is preferred when it has room.
+# with the same polarity and with room for one more load. A clock net must
+# also lie as many stages deep and drive no further buffer: a net that also
+# drives the tree further down is an earlier branch, and a flop on it would
+# be clocked early. The nearest comes first; the reference net itself is
+# preferred when it has room.
 proc net_with_room {reference pin place} {
     global max_fanout
     if {[signal_loads $reference] < $max_fanout} {
         return $reference
     }
+    set clock [expr {$pin eq "CLK"}]
     set want [net_source $reference]
+    if {!$clock} {
+        set want [lrange $want 0 1]
+    }
+    set ends [expr {$clock && [drives_only_sinks $reference]}]
     lassign $place x y
     set best ""
     set best_distance 1e18
@@ -170,7 +193,11 @@ proc net_with_room {reference pin place} {
         if {$distance >= $best_distance} {
             continue
         }
-        if {[net_source $net] ne $want} {
+        set found [net_source $net]
+        if {!$clock} {
+            set found [lrange $found 0 1]
+        }
+        if {$found ne $want || ($ends && ![drives_only_sinks $net])} {
             continue
         }
         set best $net
