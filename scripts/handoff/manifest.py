@@ -45,7 +45,21 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def write(root, output, run, commit):
+def provenance(args):
+    """Lines that name the release, its top and the sign-off runs behind the views."""
+    lines = [f'{"release":<10} {args.release}', f'{"top":<10} {args.top}, {args.change}']
+    for pair in args.signoff:
+        config, _, report = pair.partition('=')
+        if not os.path.isfile(config):
+            raise ValueError(f'no sign-off configuration {config}')
+        if not os.path.isfile(report) or os.path.getsize(report) == 0:
+            raise ValueError(f'no sign-off report {report} of {config}')
+        lines.append(f'{"signoff":<10} {config}, report {report} sha256 {sha256(report)}')
+    lines.append(f'{"flat":<10} {args.flat}')
+    return lines
+
+
+def write(root, output, run, commit, release, header):
     if not run:
         print('FAIL manifest: no run label, give HANDOFF_RUN')
         return 1
@@ -67,14 +81,14 @@ def write(root, output, run, commit):
         print(f'FAIL manifest: empty files {", ".join(sorted(empty))}')
         return 1
     width = max(len(name) for name in files)
-    lines = [f'{"file":<{width}}  {"bytes":>12}  {"sha256":<64}  {"run":<6}  commit']
+    lines = header + ['', f'{"file":<{width}}  {"bytes":>12}  {"sha256":<64}  {"run":<6}  commit']
     for name in sorted(files):
         path = os.path.join(root, name)
         lines.append(f'{name:<{width}}  {os.path.getsize(path):>12}  {sha256(path)}  {run:<6}  {commit}')
     with open(output + '.new', 'w') as target:
         target.write('\n'.join(lines) + '\n')
     os.replace(output + '.new', output)
-    print(f'manifest: {len(files)} files, run {run}, commit {commit}')
+    print(f'manifest: {len(files)} files, release {release}, run {run}, commit {commit}')
     return 0
 
 
@@ -87,6 +101,11 @@ def main():
     writer.add_argument('--root', required=True)
     writer.add_argument('--run', default='')
     writer.add_argument('--commit', default='')
+    writer.add_argument('--release', required=True)
+    writer.add_argument('--top', required=True, help='routed database of the top')
+    writer.add_argument('--change', required=True, help='what the top is')
+    writer.add_argument('--signoff', action='append', required=True, help='CONFIGURATION=REPORT')
+    writer.add_argument('--flat', required=True, help='folder of the flat timing results')
     writer.add_argument('-o', '--output', required=True)
     args = parser.parse_args()
     if args.command == 'check':
@@ -94,7 +113,12 @@ def main():
             print('CHECK FAIL handoff_views: no views listed')
             return 1
         return check(args.pairs)
-    return write(args.root, args.output, args.run, args.commit)
+    try:
+        header = provenance(args)
+    except ValueError as error:
+        print(f'FAIL manifest: {error}')
+        return 1
+    return write(args.root, args.output, args.run, args.commit, args.release, header)
 
 
 if __name__ == '__main__':
