@@ -10,7 +10,7 @@ S04 First clean rebuild with the ECO (failed, stopped)
 S04 ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone
 of commit 99d9360 with an empty build folder, the first run of the target
 that builds release 1.0 and then the antenna-disable ECO (E01). It did not
-finish, and it does not sign off release 1.1. S05 is the run that does.
+finish, and it does not sign off release 1.1. S06 is the run that does.
 
 1 What passed
 =============
@@ -57,6 +57,7 @@ failure was known.
 3 What followed
 ===============
 
-S05 ran the same target from a fresh clone of commit 3d7569d.
-Development runs now stay in folders whose command lines differ from any
-release run, and are stopped by process number.
+S05 ran the same target from a fresh clone of commit 3d7569d and was
+stopped in the top's sign-off by the same kind of mistake (S05). S06 ran it
+again from a fresh clone of commit d2275ee, which differs from 3d7569d only
+in documents and run records, and is the run that signs off release 1.1.
