@@ -21,11 +21,13 @@ outline are those of release 1.0. What changed for the chip is listed in
 section 8.
 
 Each figure carries the name of the run that gave it. S03 is the sign-off run
-of release 1.0, flat timing across the hierarchy included, and the layout of
-release 1.1 differs from it only by the 42 cells of the change and the nets
-routed again round them (E01). H02 is the hand-off run of release 1.1, made
-from the changed top, its sign-off extraction and its flat timing, with the
-checks of its views. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C``
+of release 1.0, flat timing across the hierarchy included. S06 rebuilt
+release 1.0 byte for byte, made the change on its routed top and signed off
+all three configurations, and the layout of release 1.1 differs from release
+1.0 only by the 41 cells of the change and the 98 nets routed again round
+them (E01). H02 is the hand-off run of release 1.1, made from S06's changed
+top, its sign-off extraction and its flat timing, with the checks of its
+views. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C``
 and ``fast_1p32V_m40C``.
 
 
@@ -193,11 +195,10 @@ slow    2.455 to 2.965   2.912      2.853 to 2.855    2.725           0.510
 fast    0.995 to 1.243   1.211      1.174 to 1.175    1.121           0.249
 ======  ===============  =========  ================  ==============  =========
 
-The flat timing of release 1.1 reaches the registers in 2.227 to 2.997 ns at
-slow and 0.907 to 1.243 ns at fast, a flat skew of 0.770 and 0.336 ns (S04,
-H02). The early end is two of the new ``antenna_off`` registers. The skew at
-slow exceeds the 0.7 ns target of Moosilauke-FDIC Specification, section
-14.3, and the hand-off refuses these results (section 8).
+The flat timing of release 1.1 reaches the registers in 2.455 to 2.998 ns at
+slow and 0.995 to 1.243 ns at fast, a flat skew of 0.543 and 0.249 ns (S06).
+The late end at slow is a new ``acc_wdata`` register of the change on the
+leaf of the APB bridge's access gate.
 
 The interface budgets count from the mean arrival at the port registers, which
 is 1.696 ns at the typical corner (S03). A chip register clocked at that
@@ -252,7 +253,7 @@ the block's registers (section 4.1). The hand-off constraints keep the values
 and that reference: they are written for each mode and corner, with the
 budgets on virtual clocks ``clk_io`` and ``pclk_io`` whose latency is the
 mean register arrival of the flat block at the corner (``clk`` 2.427 to
-2.755 ns at slow, 1.511 to 1.726 ns typical, 0.999 to 1.150 ns fast, early to
+2.756 ns at slow, 1.511 to 1.726 ns typical, 0.999 to 1.150 ns fast, early to
 late), and without port driver or load. The hand-off check found all 2,118
 budgets of the six files equal to those of Moosilauke-FDIC Interface,
 section 1.1, and every port path of the Liberty model met setup and hold
@@ -324,8 +325,8 @@ The recovery requirement of the resets at slow is -1.679 ns against ``clk``
 and -0.060 ns against ``pclk`` (H02). Flat timing of the block leaves 0.900 ns
 of setup at slow and 0.184 and 0.054 ns of hold at slow and fast in ``func``,
 and 7.803 ns of setup in ``shift`` (S03). Release 1.1 leaves 0.900 and
-7.774 ns of setup and 0.184 and 0.038 ns of hold, the last at the input
-``ant3_data[17]`` (S04). Hold of the block must be read from
+7.778 ns of setup and 0.184 and 0.038 ns of hold, the last at the input
+``ant3_data[17]`` (S06). Hold of the block must be read from
 flat timing, because the run of the top alone is optimistic on its inputs
 (F02).
 
@@ -349,8 +350,8 @@ budget.
 ======  ==================  =========================  ========  ======
 Corner  Mean arrival, late  Earliest ``out_data[23]``  Required  Margin
 ======  ==================  =========================  ========  ======
-slow    2.755               2.968                      2.805     0.163
-typ     1.726               1.838                      1.776     0.062
+slow    2.756               2.968                      2.806     0.162
+typ     1.726               1.839                      1.776     0.063
 fast    1.150               1.208                      1.200     0.008
 ======  ==================  =========================  ========  ======
 
@@ -359,7 +360,7 @@ the block adds to it, and at the fast corner it is 0.008 ns at
 ``out_data[23]``, 0.014 ns at ``out_data[11]`` and 0.017 ns at
 ``out_data[22]`` (H02). Put another way, the capturing edge plus the hold time
 less the smallest chip path may come at most 1.158 ns after the edge at the
-``clk`` pin at the fast corner, 1.788 ns at typical and 2.918 ns at slow.
+``clk`` pin at the fast corner, 1.789 ns at typical and 2.918 ns at slow.
 Flat timing of the netlist under the same constraints gives the same
 0.008 ns (H02), so the model does not cost this margin. Load on the pin only
 delays the output. With the 20 fF of sign-off the earliest output at fast is
@@ -440,14 +441,18 @@ are not used before they are rewritten.
 The block is started as follows.
 
 1. Run both clocks and assert ``rst_n`` and ``presetn`` for at least 100 ns.
-2. Release both resets. No APB access may start in the first three ``pclk``
-   cycles after ``presetn`` rises. An access in the first three ``pclk``
-   cycles after ``rst_n`` rises either ends at once with ``apb_pslverr`` = 1
-   or is performed, and any later access is performed.
+2. Release both resets. An APB access that starts in the first three
+   ``pclk`` cycles after ``presetn`` rises is performed with wait states. An
+   access in the first three ``pclk`` cycles after ``rst_n`` rises either
+   ends at once with ``apb_pslverr`` = 1 or is performed, and any later
+   access is performed.
 3. Load the coefficient set of each antenna, 768 words in address order.
    CTRL.enable is 0 after reset, and the sets may be loaded while it is 0.
-4. Write CTRL.enable = 1. The block issues a restart strobe, and its first
-   output block is 128 zero samples.
+4. Write CTRL = 0x1 (enable, every antenna on). The block issues a restart
+   strobe, and its first output block is 128 zero samples. Later writes
+   that keep CTRL.enable at 1 issue no restart strobe, and CTRL.enable must
+   stay 0 for at least 1,920 ``clk`` cycles before it is set again if the
+   last block is to be completed.
 
 Steps 3 and 4 must be repeated after any later core reset.
 
@@ -462,7 +467,10 @@ and its framing, FFT and coefficient set go on (Moosilauke-FDIC
 Specification, section 11.2). The field is 0 after a core reset. Release 1.0
 ignored these bits, so software that writes CTRL must now write them as 0
 unless it means to take an antenna out. When a write reaches a MAC is given
-in Moosilauke-FDIC Interface, section 4.
+in Moosilauke-FDIC Interface, section 4. A block in which no partition is
+summed, block 0 after a restart among them, now reaches the output at
+m + 1,722 like every other block. Release 1.0 sent such a block 397 cycles
+early.
 
 The change was made on the routed top of release 1.0, and the hand-off views
 are made from that changed top, its own sign-off extraction and its flat
@@ -485,11 +493,9 @@ outline, the obstructions and the supply straps are unchanged, and the
 pin check of the abstract passed against the same interface document (H02).
 The partition's abstract, timing views and SPEF are the files of release 1.0.
 
-Every view of release 1.1 was made and checked in H02, but the hand-off did
-not pass. Its budget step refuses the flat timing of the change, whose skew
-exceeds the target (section 4.1), and the sign-off report of ``fdic_eco1``
-was not yet written. The views of release 1.1 must not be taken until a
-hand-off run passes and writes its manifest.
+Every view of release 1.1 was made and checked in H02, from the layout,
+extraction and flat timing of S06, and the hand-off passed and wrote its
+manifest of 69 files.
 
 
 9 Not checked
@@ -497,8 +503,6 @@ hand-off run passes and writes its manifest.
 
 The items below were not checked, or only in part.
 
-- The flat skew of release 1.1 at slow, 0.770 ns against the 0.7 ns target,
-  is open (section 4.1).
 - DRC density is not checked by the sign-off command, and TopMetal2 is known
   to fall short (section 1.2). DRC across an abutted edge was not run.
 - The SRAMs are black boxes to DRC and LVS. At the DRC of the top the

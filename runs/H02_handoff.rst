@@ -11,38 +11,25 @@ H02 Hand-off views of release 1.1
 =====
 
 Release 1.1 adds CTRL.antenna_off as an engineering change on the routed top
-of release 1.0 (E01). The hand-off views of release 1.1 were built from the
-changed top (``build/eco/pnr/fdic/eco.odb``, ``eco.def``, ``eco.v`` and the
-assembled ``fdic.gds``, written at 11:24), the extraction of its sign-off
-run in ``build/signoff/fdic_eco1`` (configuration ``fdic_eco1``), the
-partition and its sign-off run of S03, and the patched RTL in
-``build/eco/tree``. The hand-off scripts were those of commit cd6f35e with
-the manifest script of the next commit. Every view went to a folder of its
-own, so that ``build/handoff/`` still holds H01.
+of release 1.0 (E01). Its hand-off views were built in the build folder of
+S06, after S06 had signed off all three configurations and run the flat
+timing of both tops::
 
-The sign-off run of ``fdic_eco1`` in ``build/signoff/fdic_eco1`` wrote its
-extraction at 11:27 but had left no ``report.json`` by 13:10, and
-``build/eco/flat/timing`` was not written. The flat timing of the change was
-therefore run into the run's folder with the project's rule (``make
-flat-timing`` on ``eco.v`` and that extraction). Its figures equal those of
-the ECO's flat timing in S04. The whole hand-off was then run once::
+    make handoff HANDOFF_RUN=S06
 
-    make handoff HANDOFF_RUN=H02 HANDOFF_OUT=/var/cache/fdic/ho11/out \
-        HANDOFF_DEV=/var/cache/fdic/ho11/work HANDOFF_FLAT=/var/cache/fdic/ho11/flat/timing
+The views come from the changed top (``build/eco/pnr/fdic/eco.odb``,
+``eco.def``, ``eco.v`` and the assembled ``fdic.gds``), the extraction of
+the ``fdic_eco1`` sign-off run, the partition and its sign-off run, the flat
+timing of the changed top in ``build/eco/flat/timing`` and the patched RTL in
+``build/eco/tree``, all of S06. The run took 77 s and ended::
 
-It stopped at the partition budgets, because the flat timing of the change
-fails its skew limit (section 6)::
+    manifest: 69 files, release 1.1, run S06, commit d2275eec8eff0fc4f80f8b71ccc585c9c90da25c+
+    CHECK PASS handoff: build/handoff for run S06
 
-    CHECK FAIL handoff_budgets: slow_1p08V_125C: flat run failed: slow_1p08V_125C: func flat skew 0.770 ns over 0.7 ns; ...
-
-No manifest was written, and release 1.1 is not handed off. Every other
-step was run on the same inputs into ``/var/cache/fdic/ho11/pre``::
-
-    make -k handoff-views HANDOFF_OUT=/var/cache/fdic/ho11/pre/out HANDOFF_DEV=/var/cache/fdic/ho11/pre/work
-    make handoff-liberty handoff-equiv handoff-sdc HANDOFF_OUT=... HANDOFF_DEV=...
-
-The freshness check and the manifest were not run there, since the budgets
-and the sign-off report were missing.
+The ``+`` marks the one file that S06 had changed in its clone,
+``runs/signoff.csv``, which its ``--record`` option writes. A first run on
+the layout of S04 stopped at the budgets on that layout's flat skew
+(section 6).
 
 
 2 What changed in the hand-off
@@ -84,23 +71,26 @@ file in its own folder.
 3 Checks
 ========
 
-Every check that does not read the flat timing passed in the second run of
-section 1::
+Every check passed::
 
     CHECK PASS handoff_netlist: 399093 flat cells = 114533 top + 4 x 71140 partition, VDD and VSS on every cell
     CHECK PASS handoff_pins: fdic 3100 x 2480 um, 368 signal pins on the south edge in the order of the interface document, ...
     CHECK PASS handoff_upper: layer 134 (datatypes [0, 2, 25]) of fdic lies within the TopMetal2 supply pins of the abstract, ...
+    CHECK PASS handoff_budgets: 4 instances, 2 corners, worst budget slack 1.208 ns
     H-tree at slow: taps 1.462 1.461 1.461 1.461 ns, spread 0.001 ns, limit 0.100 ns
     H-tree at fast: taps 0.580 0.580 0.580 0.580 ns, spread 0.000 ns, limit 0.100 ns
     CHECK PASS liberty_flat: slow_1p08V_125C setup and hold within 0.000 ns, outputs +0.000 to +0.078 ns pessimistic,
         typ_1p20V_25C ... +0.048 ns, fast_1p32V_m40C ... +0.031 ns (tolerance 0.01 ns, output bound 0.25 ns)
-    equivalence: .../netlist/fdic_flat.v against the RTL of release 1.1, exit 0 in 7 s
+    equivalence: build/handoff/netlist/fdic_flat.v against the RTL of release 1.1, exit 0 in 11 s
     CHECK PASS flat_equivalence: .../netlist/fdic_flat.v equals the RTL of fdic, release 1.1
     CHECK PASS handoff_sdc: 2118 port budgets of both modes at slow, typ, fast as in the interface document, ...
     SDC read: fdic_func_fast.sdc on the model at fast, every query matched, setup 3.126 ns (users, usr_pair[0]),
         hold 0.008 ns (output, out_data[23])
+    CHECK PASS handoff_views: 52 views present, not empty and newer than their databases
 
-The selftests were run on these views. All twelve faults of
+The selftests were run on the views of the first run (section 6), whose
+files differ from these only where the flat timing and the ECO's clock
+leaves enter. All twelve faults of
 ``make handoff-selftest`` were found, and so were the shifted coefficient
 arcs and the swapped gate in ``u_part2``::
 
@@ -129,15 +119,15 @@ Mean ``pclk`` arrival, fast            0.228 to 0.265 ns    0.230 to 0.268 ns
 APB inputs with arcs                   13                   17
 APB hold, slow model                   0.204 (``psel``)     0.250 (``pwdata[7]``)
 APB outputs pessimistic, typ and fast  0.047, 0.034 ns      0.048, 0.031 ns
-Worst setup on the model, slow         1.279 ns             1.277 ns
-Worst hold on the model, slow          0.164 ns             0.163 ns
-Worst hold on the model, typ           0.063 ns             0.062 ns
+Worst setup on the model, slow         1.279 ns             1.273 ns
+Worst hold on the model, slow          0.164 ns             0.162 ns
+Worst hold on the model, typ           0.063 ns             0.063 ns
 Worst hold on the model, fast          0.008 ns             0.008 ns
 Scan chains 4, 5 and 8                 1,262 and 56         1,266 and 60
 =====================================  ===================  ===================
 
-The ``clk`` latencies of the constraints are those of H01 (2.427 to 2.755 ns
-at slow, 1.511 to 1.726 ns typical, 0.999 to 1.150 ns fast). The abstract
+The ``clk`` latencies of the constraints are those of H01 but for 1 ps at
+slow (2.427 to 2.756 ns at slow, 1.511 to 1.726 ns typical, 0.999 to 1.150 ns fast). The abstract
 differs from H01 only in the antenna figures of ``apb_pwdata[7:4]``. The
 change reads these inputs through four buffers of its own without a diode,
 so each pin gets a gate area of 0.1807 um² and no diffusion, with a ratio of
@@ -163,43 +153,42 @@ The earliest output is the model's arc of 1.272 ns with the 0.95 early
 derate, on a pin without load. The same constraints on the flat netlist,
 with the SPEF of the top at ``fdic`` and the partition's at each instance,
 gave the same arrival (1.2079 ns) and slack, so the model costs no margin.
-At typical and slow the margins are 0.062 and 0.163 ns, and at fast
-``out_data[11]`` follows with 0.014 ns and ``out_data[22]`` with 0.017 ns.
-These were read in one timer session for each corner on the views of this
-run, and the flat reading in one more. What the margins leave the chip is
+At typical and slow the margins are 0.063 and 0.162 ns. At fast
+``out_data[11]`` follows with 0.014 ns and ``out_data[22]`` with 0.017 ns,
+and the flat reading gave the same arrival, both read on the views of the
+first run, whose fast ``clk`` latencies and output paths are those of this
+one. What the margins leave the chip is
 derived in Moosilauke-FDIC Integration, section 5.4.
 
 
 6 Flat timing of the change
 ===========================
 
-The flat timing of the change meets setup and hold at both corners, but its
-clock skew at the slow corner exceeds the 0.7 ns limit of Moosilauke-FDIC
-Specification, section 14.3. The flat run marks its result as failed, and
-the budget step refuses such a result. The figures are these (ns).
+The first run of this hand-off used the layout of S04, whose flat timing
+failed on skew, and its budget step stopped::
 
-==========================  ===================  ===================
-Figure                      S03                  Change (H02, S04)
-==========================  ===================  ===================
-Pin to register, slow       2.455 to 2.965       2.227 to 2.997
-Flat skew, slow             0.510                0.770
-Pin to register, fast       0.995 to 1.243       0.907 to 1.243
-Flat skew, fast             0.249                0.336
-Setup, slow, ``func``       0.900                0.900
-Setup, slow, ``shift``      7.803                7.774
-Hold, slow                  0.184                0.184
-Hold, fast                  0.054                0.038
-==========================  ===================  ===================
+    CHECK FAIL handoff_budgets: slow_1p08V_125C: flat run failed: slow_1p08V_125C: func flat skew 0.770 ns over 0.7 ns; ...
 
-The early end is ``u_regs.antenna_off[0]`` and ``[1]``, on the clock leaves
-``clknet_leaf_17_clk_top`` and ``clknet_leaf_18_clk_top``, whose clock
-arrives at 2.227 ns early and 2.544 ns late at slow. ``antenna_off[2]`` and
-``[3]`` on leaves 127 and 128 arrive at 2.564 and 2.567 ns early, and
-``CTRL.enable`` at 2.502 ns. The late end is ``u_apb_bridge.acc_wdata[7]`` on
-the gated clock of ``acc_wdata[0]`` (2.997 ns). The new fast hold minimum is
-the input path ``ant3_data[17]`` to ``u_input.port_data[89]``. The leaves of
-``antenna_off[1:0]`` are a matter for the ECO stage, whose leaf rule (E01)
-took them, and the hand-off keeps its check.
+``u_regs.antenna_off[0]`` and ``[1]`` were on clock nets two stages up the
+tree (E01). With the leaf rule of commit 3d7569d the flat timing of S06
+passes, and the budget step takes it. The figures are these (ns).
+
+==========================  ===================  ===================  ===================
+Figure                      S03                  S04 layout           S06
+==========================  ===================  ===================  ===================
+Pin to register, slow       2.455 to 2.965       2.227 to 2.997       2.455 to 2.998
+Flat skew, slow             0.510                0.770                0.543
+Pin to register, fast       0.995 to 1.243       0.907 to 1.243       0.995 to 1.243
+Flat skew, fast             0.249                0.336                0.249
+Setup, slow, ``func``       0.900                0.900                0.900
+Setup, slow, ``shift``      7.803                7.774                7.778
+Hold, slow                  0.184                0.184                0.184
+Hold, fast                  0.054                0.038                0.038
+==========================  ===================  ===================  ===================
+
+The late end at slow is ``u_apb_bridge.acc_wdata[7]`` on the gated clock of
+``acc_wdata[0]``. The fast hold minimum is the input path ``ant3_data[17]``
+to ``u_input.port_data[89]``, 16 ps below release 1.0's, and positive.
 
 
 7 Failures on the way
@@ -217,9 +206,8 @@ be refused.
   ``u_regs.antenna_off`` registers without partner).
 - The manifest failed without the sign-off report of the partition.
 
-The layout of the change was built again at 11:24 while the hand-off was
-developed, and the trials on the earlier layout were set aside. The figures
-of this record come from the later one.
+The trials were made on development builds of the change. The figures of
+this record come from S06.
 
 ``HANDOFF_RELEASE=1.0`` with S03's extraction and flat timing made the
 abstract, its notes, both netlists, the six constraint files, the three

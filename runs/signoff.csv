@@ -14,6 +14,21 @@ fdic,setup_slack_ns,1.04347
 fdic,synth_cells,13187
 fdic,timed_endpoints,15131
 fdic,wire_length_um,1.77211e+06
+fdic_eco1,bench_block_cycles,1920
+fdic_eco1,bench_block_latency,2246
+fdic_eco1,cell_area_um2,365104
+fdic_eco1,core_area_um2,7.17321e+06
+fdic_eco1,die_area_um2,7.688e+06
+fdic_eco1,excepted_endpoints,242
+fdic_eco1,exceptions,16
+fdic_eco1,hold_slack_ns,0.083232
+fdic_eco1,max_delays_ns,8.68
+fdic_eco1,period_ns,8.68
+fdic_eco1,power_mw,51.9267
+fdic_eco1,setup_slack_ns,1.04347
+fdic_eco1,synth_cells,13257
+fdic_eco1,timed_endpoints,15183
+fdic_eco1,wire_length_um,1.77966e+06
 fdic_part,bench_block_cycles,1920
 fdic_part,bench_block_latency,2246
 fdic_part,cell_area_um2,321428
