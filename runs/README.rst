@@ -46,9 +46,28 @@ S03  fdic       ee3358b   routed        +1.048    0         +0.263     1     0  
 S03  fdic_part  ee3358b   sign-off      +1.087    0         +0.072 f   -     0 d  321,428
 S03  fdic       ee3358b   sign-off      +1.043    0         +0.083 f   -     0 d  364,005
 S03  flat       ee3358b   flat timing   +0.900    0         +0.054 f   -     -    -
+P01  fdic_part  ee3358b+  global route  +0.876    0         +0.212     0     -    322,228
+P01  fdic_part  ee3358b+  routed        +0.919    0         +0.168     -     0    322,228
+E01  fdic_eco1  3d7569d   ECO routed    +1.048    0         +0.263     -     0    363,739
+S04  fdic_part  99d9360   sign-off      +1.087    0         +0.072 f   -     0 d  321,428
+S04  fdic       99d9360   sign-off      +1.043    0         +0.083 f   -     0 d  364,005
+S04  flat       99d9360   flat timing   +0.900    0         +0.054 f   -     -    -
+S04  eco flat   99d9360   flat timing   +0.900    0         +0.038 f   -     -    -
+S06  fdic_part  d2275ee   sign-off      +1.087    0         +0.072 f   -     0 d  321,428
+S06  fdic       d2275ee   sign-off      +1.043    0         +0.083 f   -     0 d  364,005
+S06  fdic_eco1  d2275ee   sign-off      +1.043    0         +0.083 f   -     0 d  365,104
+S06  flat       d2275ee   flat timing   +0.900    0         +0.054 f   -     -    -
+S06  eco flat   d2275ee   flat timing   +0.900    0         +0.038 f   -     -    -
+H02  fdic_eco1  d2275ee   hand-off      +0.900    0         +0.038 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
-The router left no marker at either level in any routed run. The small
+The router left no marker at either level in any routed run. P01 rows are
+trials of the partition with its coefficient SRAM moved 9.6 um east, which
+are not part of any release. P01 also found that R04's routed layout reads
+46 tracks at its first global route: the 1 in R04's row came from a layout
+of the same commit before the scan chain change. E01 gives the ECO stage's
+own timing at the slow corner, and S04's ECO row the flat timing that
+failed on skew (0.770 ns), as the record says. The small
 overflow of the partition at global route (R06, S03) was closed by the
 detailed router. R02 ran on netlists from RTL that was still being completed
 (commit 4fbb6c9 with the partition and part of the top's units in the working
@@ -91,3 +110,18 @@ Records
 - ``S03_signoff.rst``: both levels rebuilt and signed off from a clean
   checkout at one commit.
 - ``H01_handoff.rst``: the hand-off views made from S03 and their checks.
+- ``P01_partition_overflow.rst``: where the partition's 28 tracks of
+  global-route overflow come from, and the fix for the next base release.
+- ``E01_eco.rst``: the antenna-disable ECO on the routed top, its netlist
+  difference, frozen figures and timing.
+- ``M02_eco_mutants.rst``: hand-written mutants of the ECO's logic, all
+  caught by the testbench.
+- ``S04_signoff.rst``: the first clean rebuild with the ECO, stopped on the
+  ECO top's flat skew.
+- ``S05_signoff.rst``: the second clean rebuild with the ECO, stopped in the
+  top's sign-off.
+- ``S06_signoff.rst``: release 1.0 and the ECO rebuilt from a clean checkout
+  and signed off at all three configurations.
+- ``C02_ci.rst``: duration of the CI run with the ECO configuration's checks.
+- ``H02_handoff.rst``: the hand-off views of release 1.1 made from S06 and
+  their checks.
