@@ -46,9 +46,7 @@ include tools/tools.mk
 include mk/gds.mk
 include mk/mutants.mk
 include mk/antenna.mk
-include mk/eco.mk
-include mk/eco_mutants.mk
--include tools/eco.mk
+include mk/rtl_mutants.mk
 
 # ============================================================================
 # Model and RTL checks
@@ -131,7 +129,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
 
 .PHONY: ci signoff
 
-CI_STEPS := model-test bench-fdic_part bench-fdic bench-fdic_eco1 place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan check-selftest
+CI_STEPS := model-test bench-fdic_part bench-fdic place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan check-selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -147,11 +145,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Every level from a clean checkout to GDS, then the ECO on the routed top,
-# the project's own checks on the routed netlists of both tops, then sign-off
-# of the partition, the top and the ECO top. All steps run, and the target
-# fails if any of them failed. The strict antenna checks of the assembled
-# GDS come last, as each takes about a quarter of an hour.
+# Every level from a clean checkout to GDS, the project's own checks on the
+# routed netlists, then sign-off of the partition and the top. All steps run,
+# and the target fails if any of them failed. The strict antenna check of the
+# assembled GDS comes last, as it takes about a quarter of an hour.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -161,19 +158,16 @@ ROUTED_CHECKS := CHECK_PART_NETLIST=$(BUILD)/pnr/fdic_part/7_route.v \
 
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory model lint sim synth equiv route-fdic_part route-fdic || failed=1; \
-	$(MAKE) --no-print-directory eco-tree eco-sim eco-mutants eco-layout eco-gds eco-equiv || failed=1; \
+	$(MAKE) --no-print-directory model model-test lint sim rtl-mutants || failed=1; \
+	$(MAKE) --no-print-directory synth equiv route-fdic_part route-fdic || failed=1; \
 	$(MAKE) --no-print-directory checks $(ROUTED_CHECKS) || failed=1; \
 	for gds in $(BUILD)/pnr/fdic_part/fdic_part.gds $(BUILD)/pnr/fdic/fdic.gds; do \
 	    $(MAKE) --no-print-directory check-gds-cells GDS_CELLS_LAYOUT=$$gds || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory check-gds-cells-selftest || failed=1; \
-	$(MAKE) --no-print-directory eco-checks || failed=1; \
-	for level in fdic_part fdic fdic_eco1; do \
+	for level in fdic_part fdic; do \
 	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$$level || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory flat-timing flat-em flat-em-top || failed=1; \
-	$(MAKE) --no-print-directory eco-flat || failed=1; \
 	$(MAKE) --no-print-directory antenna-strict || failed=1; \
-	$(MAKE) --no-print-directory eco-antenna || failed=1; \
 	exit $$failed

@@ -76,7 +76,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets",
-      "+test=regs"
+      "+test=regs",
+      "+test=antenna_off"
     ]
   },
   "spec": "doc/plan.rst",

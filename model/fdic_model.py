@@ -367,6 +367,8 @@ class Partition:
         self.y_imag = None
         self.exponent = 0
         self.frame_ok = False
+        self.fft_done = False
+        self.antenna_off = False
         self.fft_stats = {}
 
     def frame(self):
@@ -375,10 +377,15 @@ class Partition:
         self.fft_stats = {}
         self.y_real, self.y_imag, self.exponent = fft_engine(
             window.real, window.imag, window.in_peak, 0, stats=self.fft_stats)
+        self.fft_done = True
 
     @property
     def coef_ok(self):
         return self.coefficients is not None
+
+    @property
+    def included(self):
+        return self.frame_ok and self.fft_done and self.coef_ok and not self.antenna_off
 
 
 @dataclass
@@ -400,8 +407,9 @@ class Canceller:
     """Block-level behaviour of the top and its four partitions.
 
     Call restart() once at enable, then per frame: sample() for every delivered
-    sample, set_coefficients() for set changes that land before the MAC, and
-    block() at the frame strobe.
+    sample, set_coefficients() for set changes that land before the MAC,
+    set_antenna_off() for CTRL writes that reach the MAC, and block() at the
+    frame strobe.
     """
 
     def __init__(self):
@@ -417,6 +425,11 @@ class Canceller:
     def set_coefficients(self, antenna, coefficients):
         """A complete set, or None while a set for that antenna is incomplete."""
         self.partitions[antenna].coefficients = coefficients
+
+    def set_antenna_off(self, mask):
+        """CTRL.antenna_off as the next MAC sees it, bit a for partition a."""
+        for antenna, partition in enumerate(self.partitions):
+            partition.antenna_off = bool(mask >> antenna & 1)
 
     def block(self, spectra, drop_sums=False):
         """spectra: per user, (real, imag) over 256 bins, or None if the user takes no part."""
@@ -436,7 +449,7 @@ class Canceller:
         summed = 0
         z_list = []
         for antenna, partition in enumerate(self.partitions):
-            if not (partition.frame_ok and partition.coef_ok):
+            if not partition.included:
                 continue
             summed |= 1 << antenna
             for key, count in partition.fft_stats.items():
@@ -454,7 +467,7 @@ class Canceller:
 
 
 def run_stream(samples_real, samples_imag, valid, spectra, set_schedule, users_taken,
-               dropped_blocks=()):
+               dropped_blocks=(), antenna_off=None):
     """Runs a whole case and returns one BlockResult per frame.
 
     samples_*: (ANTENNAS, frames*128) ints; valid: same shape, bool.
@@ -462,6 +475,7 @@ def run_stream(samples_real, samples_imag, valid, spectra, set_schedule, users_t
     set_schedule[b]: {antenna: CoefficientSet or None} taking effect before MAC b
     (block 0 holds the initial sets).
     users_taken[b]: mask of users holding a complete block at MAC b.
+    antenna_off[b]: CTRL.antenna_off from MAC b on (0 before the first entry).
     """
     frames = samples_real.shape[1] // HALF
     canceller = Canceller()
@@ -476,6 +490,8 @@ def run_stream(samples_real, samples_imag, valid, spectra, set_schedule, users_t
                                      int(samples_imag[antenna, position]))
         for antenna, coefficients in set_schedule.get(block, {}).items():
             canceller.set_coefficients(antenna, coefficients)
+        if antenna_off and block in antenna_off:
+            canceller.set_antenna_off(antenna_off[block])
         block_spectra = [spectra[block][u] if users_taken[block] >> u & 1 else None
                          for u in range(USERS)]
         results.append(canceller.block(block_spectra, block in dropped_blocks))

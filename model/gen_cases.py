@@ -35,6 +35,35 @@ HISTORY = 256
 QUIET_GAIN = 0.1
 PULSE_AMPLITUDE = 1200 + 1200j
 
+# Where the bench performs a CTRL write, against the MAC of its block (m is
+# the cycle of mac_start at the partition pins)
+AHEAD = 0
+CYCLE_M3 = 1
+CYCLE_M2 = 2
+CYCLE_M = 3
+
+
+@dataclass
+class CtrlWrite:
+    block: int
+    place: int
+    antenna_off: int
+
+    def first_block(self):
+        """The first MAC that the write reaches."""
+        return self.block if self.place in (AHEAD, CYCLE_M3) else self.block + 1
+
+    def word(self):
+        return (self.block << 8) | (self.place << 4) | self.antenna_off
+
+
+def antenna_off_plan(writes):
+    """CTRL.antenna_off by the first MAC that each write reaches."""
+    plan = {}
+    for write in writes:
+        plan[write.first_block()] = write.antenna_off
+    return plan
+
 
 @dataclass
 class LaterSet:
@@ -53,6 +82,7 @@ class Case:
     missing: (antenna, first sample, count) not delivered; tones: (first frame, lane);
     quiet: (first sample, end sample, gain) on every transmitted signal, counted from frame 0;
     pulses: (frame, offsets, amplitude) added to every antenna at those offsets of the frame;
+    ctrl_writes: CTRL writes with CTRL.enable = 1, in the order the bench performs them;
     expected_summed: block -> partitions summed, as the case table states it.
     """
     name: str
@@ -65,6 +95,7 @@ class Case:
     tones: list = field(default_factory=list)
     quiet: list = field(default_factory=list)
     pulses: list = field(default_factory=list)
+    ctrl_writes: list = field(default_factory=list)
     expected_summed: dict = field(default_factory=dict)
 
 
@@ -86,6 +117,12 @@ CASES = [
          later_sets=[LaterSet(4, 1, 4, 4), LaterSet(5, 2, 6, 7, (6,)),
                      LaterSet(6, 3, 8, 8), LaterSet(7, 0, 9, 10, (9,))],
          expected_summed={6: 0xB, 9: 0xE}),
+    Case("antenna_off", 12, 107,
+         later_sets=[LaterSet(4, 2, 7, 9, (8,)), LaterSet(5, 0, 10, 10)],
+         ctrl_writes=[CtrlWrite(2, AHEAD, 0x2), CtrlWrite(3, CYCLE_M3, 0xF), CtrlWrite(4, CYCLE_M2, 0x0),
+                      CtrlWrite(6, CYCLE_M, 0x4), CtrlWrite(8, AHEAD, 0x0), CtrlWrite(10, AHEAD, 0x1),
+                      CtrlWrite(11, AHEAD, 0x0)],
+         expected_summed={2: 0xD, 3: 0x0, 4: 0x0, 7: 0xB, 8: 0xB, 10: 0xE}),
 ]
 
 
@@ -277,7 +314,7 @@ class Scenario:
     def run(self, antennas, cancel=True):
         real, imag, valid = self.stream(antennas)
         return model.run_stream(real, imag, valid, self.spectra, self.schedule(cancel),
-                                self.users_taken(), self.case.dropped)
+                                self.users_taken(), self.case.dropped, antenna_off_plan(self.case.ctrl_writes))
 
 
 # -----------------------------------------------------------------------------
@@ -334,8 +371,12 @@ def write_case(scenario, results, folder):
     output_words = [model.pack_sample(i, q) for r in results for i, q in zip(r.out_real, r.out_imag)]
     write_hex(folder, "exp.hex", 6, output_words)
     write_hex(folder, "blocks.hex", 4, [r.record() for r in results])
-    return {"ant.hex": len(antenna_words), "usr.hex": len(user_words), "coef.hex": len(coef_words),
-            "exp.hex": len(output_words), "blocks.hex": len(results)}
+    sizes = {"ant.hex": len(antenna_words), "usr.hex": len(user_words), "coef.hex": len(coef_words),
+             "exp.hex": len(output_words), "blocks.hex": len(results)}
+    if case.ctrl_writes:
+        write_hex(folder, "ctrl.hex", 4, [write.word() for write in case.ctrl_writes])
+        sizes["ctrl.hex"] = len(case.ctrl_writes)
+    return sizes
 
 
 # -----------------------------------------------------------------------------

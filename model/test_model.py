@@ -324,7 +324,7 @@ def test_window_peak():
 # -----------------------------------------------------------------------------
 # Block level
 # -----------------------------------------------------------------------------
-def small_scenario(cancel):
+def small_scenario(cancel, antenna_off=None, set_changes=None):
     rng = np.random.default_rng(21)
     frames = 4
     length = 256 + frames * 128
@@ -352,8 +352,11 @@ def small_scenario(cancel):
             per_user.append((np.floor(bins.real + 0.5).astype(np.int64),
                              np.floor(bins.imag + 0.5).astype(np.int64)))
         spectra.append(per_user)
+    schedule = {0: sets}
+    schedule.update(set_changes or {})
     results = model.run_stream(samples.real.astype(np.int64), samples.imag.astype(np.int64),
-                               np.ones((4, frames * 128), dtype=bool), spectra, {0: sets}, [0xF] * frames)
+                               np.ones((4, frames * 128), dtype=bool), spectra, schedule, [0xF] * frames,
+                               antenna_off=antenna_off)
     return np.concatenate([r.out_real + 1j * r.out_imag for r in results[1:]]), results
 
 
@@ -368,12 +371,51 @@ def test_known_cancellation():
     assert 10 * np.log10(interference / residual) > 40
 
 
+def block_outputs(results):
+    return [np.concatenate([r.out_real, r.out_imag]) for r in results]
+
+
+def test_antenna_off_mask():
+    _, reference = small_scenario(1)
+    _, results = small_scenario(1, antenna_off={1: 0x2, 2: 0xF, 3: 0x0})
+    assert [r.summed for r in results] == [0, 0xD, 0, 0xF]
+    assert [r.zero_block for r in results] == [False] * 4
+    assert np.all(results[2].out_real == 0) and np.all(results[2].out_imag == 0)
+    assert np.array_equal(block_outputs(results)[3], block_outputs(reference)[3])
+    assert not np.array_equal(block_outputs(results)[1], block_outputs(reference)[1])
+
+    # A partition that is off is left out exactly as one without a complete set
+    _, unloaded = small_scenario(1, set_changes={1: {1: None}, 2: {1: None}})
+    assert unloaded[1].summed == 0xD
+    assert np.array_equal(block_outputs(results)[1], block_outputs(unloaded)[1])
+
+    # Clearing the bit during a set leaves the partition out until the set lands
+    _, both = small_scenario(1, antenna_off={1: 0x4, 2: 0x0}, set_changes={1: {2: None}})
+    assert [r.summed for r in both] == [0, 0xB, 0xB, 0xB]
+
+
+def test_ctrl_write_placement():
+    writes = [gen_cases.CtrlWrite(2, gen_cases.AHEAD, 0x1), gen_cases.CtrlWrite(3, gen_cases.CYCLE_M3, 0x2),
+              gen_cases.CtrlWrite(4, gen_cases.CYCLE_M2, 0x4), gen_cases.CtrlWrite(6, gen_cases.CYCLE_M, 0x8)]
+    assert [w.first_block() for w in writes] == [2, 3, 5, 7]
+    assert [w.word() for w in writes] == [0x0201, 0x0312, 0x0424, 0x0638]
+    assert gen_cases.antenna_off_plan(writes) == {2: 0x1, 3: 0x2, 5: 0x4, 7: 0x8}
+    case = next(c for c in gen_cases.CASES if c.name == "antenna_off")
+    assert {w.place for w in case.ctrl_writes} == {gen_cases.AHEAD, gen_cases.CYCLE_M3, gen_cases.CYCLE_M2,
+                                                   gen_cases.CYCLE_M}
+    plan = gen_cases.antenna_off_plan(case.ctrl_writes)
+    assert plan == {2: 0x2, 3: 0xF, 5: 0x0, 7: 0x4, 8: 0x0, 10: 0x1, 11: 0x0}
+
+
 def test_cases_are_current(tmp_path):
     stored = os.path.join(gen_cases.REPOSITORY, "tests", "cases")
     for case in gen_cases.CASES:
         folder = tmp_path / case.name
         gen_cases.generate(case, str(folder))
-        for name in ("ant.hex", "usr.hex", "coef.hex", "exp.hex", "blocks.hex"):
+        names = ["ant.hex", "usr.hex", "coef.hex", "exp.hex", "blocks.hex"]
+        if case.ctrl_writes:
+            names.append("ctrl.hex")
+        for name in names:
             assert filecmp.cmp(folder / name, os.path.join(stored, case.name, name), shallow=False), \
                 f"{case.name}/{name} differs from model/gen_cases.py"
         lines = {name: len(model.read_hex(folder / name)) for name in ("ant.hex", "exp.hex", "blocks.hex")}

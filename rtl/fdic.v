@@ -73,6 +73,7 @@ module fdic (
     // Antenna feed and frame strobe
     // ------------------------------------------------------------------------
     wire        enable;
+    wire [3:0]  antenna_off;
     wire [95:0] part_data;
     wire [3:0]  part_valid;
     wire [3:0]  part_frame;
@@ -124,6 +125,7 @@ module fdic (
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
         .enable        (enable),
+        .antenna_off   (antenna_off),
         .frame_next    (frame_next),
         .restart_next  (restart_next),
         .fft_done      (fft_done),
@@ -464,6 +466,7 @@ module fdic (
         .acc_rdata     (acc_rdata),
         .acc_err       (acc_err),
         .enable        (enable),
+        .antenna_off   (antenna_off),
         .last_mask     (last_mask),
         .users_taken   (users_taken),
         .last_frame_ok (last_frame_ok),

@@ -15,6 +15,7 @@ module fdic_regs (
     output reg         acc_err,
 
     output reg         enable,
+    output reg  [3:0]  antenna_off,
 
     input  wire [3:0]  last_mask,
     input  wire [3:0]  users_taken,
@@ -48,7 +49,7 @@ module fdic_regs (
     localparam A_OUT_DROP  = 10'd9;
 
     wire        write = acc_valid & acc_write;
-    wire        unused_wdata = ^acc_wdata[31:1];
+    wire        unused_wdata = ^{acc_wdata[31:8], acc_wdata[3:1]};
 
     // Counter clears take effect one cycle after the write, to keep the
     // address decode out of the counters' carry paths.
@@ -71,8 +72,10 @@ module fdic_regs (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enable <= 1'b0;
+            antenna_off <= 4'd0;
         end else if (write && acc_addr == A_CTRL) begin
             enable <= acc_wdata[0];
+            antenna_off <= acc_wdata[7:4];
         end
     end
 
@@ -158,7 +161,7 @@ module fdic_regs (
         acc_err = 1'b0;
         case (acc_addr)
             A_ID:        acc_rdata = ID_VALUE;
-            A_CTRL:      acc_rdata = {31'd0, enable};
+            A_CTRL:      acc_rdata = {24'd0, antenna_off, 3'd0, enable};
             A_STATUS:    acc_rdata = {15'd0, last_deadline, coef_ok, last_frame_ok, users_taken, last_mask};
             A_EXPONENT:  acc_rdata = {12'd0, last_ifft_exp, last_fft_exp};
             A_BLOCKS:    acc_rdata = {16'd0, blocks};

@@ -14,6 +14,7 @@ module fdic_scheduler #(
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        enable,
+    input  wire [3:0]  antenna_off,
 
     input  wire        frame_next,
     input  wire        restart_next,
@@ -95,7 +96,7 @@ module fdic_scheduler #(
     wire        parts_ready = &done_pin;
     wire        early = settled & parts_ready & (&users_ready);
     wire        go = owed & ~busy & (late | early);
-    wire [3:0]  mask = ok_pin & done_pin & coef_ok;
+    wire [3:0]  mask = ok_pin & done_pin & coef_ok & ~antenna_off;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

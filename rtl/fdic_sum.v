@@ -48,14 +48,15 @@ module fdic_sum (
     end
 
     // Block state
-    // With no partition included the bins are written as zeros on a count of
-    // their own, because no partition then sends a result stream to follow.
+    // With no partition included the bins are written as zeros in step with
+    // the result streams, which every partition sends after each MAC start,
+    // so that such a block keeps its time at the output.
     reg          active;
     reg  [3:0]   mask;
     reg  [7:0]   bin;
 
-    wire         self_timed = (mask == 4'd0);
-    wire         step = active & (self_timed | (|(z_valid_pin & mask)));
+    wire         none_included = (mask == 4'd0);
+    wire         step = active & ((none_included & (|z_valid_pin)) | (|(z_valid_pin & mask)));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
