@@ -24,26 +24,16 @@ HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 # Releases
 # ============================================================================
 
-# Release 1.1 is the antenna-disable ECO on the routed 1.0 top, with a stage,
-# sign-off configuration, flat timing and patched RTL of its own. Both
-# releases place release 1.0's partition. HANDOFF_RELEASE=1.0 makes the views
-# of the 1.0 top again.
-HANDOFF_RELEASE ?= 1.1
+# Release 2.0 is the base layout with the antenna-disable change in its RTL.
+# Releases 1.0 and 1.1 are built from their own release commits.
+HANDOFF_RELEASE ?= 2.0
 
-HANDOFF_TOP_RUN_1.0    = $(BUILD)/pnr/fdic
-HANDOFF_TOP_STAGE_1.0  = 7_route
-HANDOFF_TOP_CONFIG_1.0 = fdic
-HANDOFF_TOP_FLAT_1.0   = $(BUILD)/flat/timing
-HANDOFF_RTL_1.0        = $(RTL_fdic)
-HANDOFF_CHANGE_1.0     = release 1.0 as routed
-
-HANDOFF_TOP_RUN_1.1    = $(ECO_OUT)/pnr/fdic
-HANDOFF_TOP_STAGE_1.1  = eco
-HANDOFF_TOP_CONFIG_1.1 = fdic_$(ECO)
-HANDOFF_TOP_FLAT_1.1   = $(ECO_OUT)/flat/timing
-HANDOFF_RTL_1.1        = $(ECO_RTL)
-HANDOFF_CHANGE_1.1     = ECO $(ECO) on the routed release 1.0 top
-HANDOFF_SOURCES_1.1    = $(ECO_TREE)/design.json=$(subst $(space),$(comma),$(strip $(ECO_PATCHES)))
+HANDOFF_TOP_RUN_2.0    = $(BUILD)/pnr/fdic
+HANDOFF_TOP_STAGE_2.0  = 7_route
+HANDOFF_TOP_CONFIG_2.0 = fdic
+HANDOFF_TOP_FLAT_2.0   = $(BUILD)/flat/timing
+HANDOFF_RTL_2.0        = $(RTL_fdic)
+HANDOFF_CHANGE_2.0     = release 2.0 as routed
 
 HANDOFF_PART_RUN     ?= $(BUILD)/pnr/fdic_part
 HANDOFF_PART_CONFIG  ?= fdic_part
@@ -315,7 +305,7 @@ handoff-manifest:
 # Liberty step, so they come after it.
 handoff:
 	@[ -n '$(HANDOFF_RUN)' ] || { echo "CHECK FAIL handoff: give the run label as HANDOFF_RUN"; exit 1; }
-	@[ -n '$(HANDOFF_TOP_STAGE)' ] || { echo "CHECK FAIL handoff: no release $(HANDOFF_RELEASE), give 1.0 or 1.1"; exit 1; }
+	@[ -n '$(HANDOFF_TOP_STAGE)' ] || { echo "CHECK FAIL handoff: no release $(HANDOFF_RELEASE), give 2.0"; exit 1; }
 	@echo "hand-off: release $(HANDOFF_RELEASE), top $(HANDOFF_TOP).odb, sign-off $(HANDOFF_TOP_SIGNOFF), flat timing $(HANDOFF_FLAT)"
 	@rm -rf $(HO)
 	@$(MAKE) --no-print-directory handoff-views

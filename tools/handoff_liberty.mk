@@ -112,9 +112,8 @@ FLAT_EQUIV_NETLIST  ?= $(HANDOFF_OUT)/netlist/fdic_flat.v
 FLAT_EQUIV_OUT      := $(HANDOFF_OUT)/equiv
 FLAT_EQUIV_SELFTEST := $(HANDOFF_DEV)/selftest/equiv
 
-# The reference is the whole RTL of the release with no box but the SRAMs,
-# for release 1.1 the patched tree that the ECO was proved against. The
-# checker refuses links and inputs in its working folder, so the job runs in
+# The reference is the whole RTL of the release with no box but the SRAMs.
+# The checker refuses links and inputs in its working folder, so the job runs in
 # the real folder with its inputs in in/, and its exit code is kept in status.
 # $(call flat_equivalence,NETLIST,OUT)
 define flat_equivalence
