@@ -495,7 +495,8 @@ of the strobe belongs to the ending frame. The four antenna valids are
 expected in the same cycle, because the receive hub samples the antennas
 together, and consecutive samples must be at least 15 cycles apart (the
 nominal rate). When CTRL.enable rises, the top issues one restart strobe,
-which carries no sample and starts no MAC.
+which carries no sample and starts no MAC. Section 11.1 gives the cycle in
+which it is issued.
 
 8.2 Frame check in the partition
 --------------------------------
@@ -531,9 +532,11 @@ MAC starts.
 
 The include mask of a MAC is decided in cycle m - 2, with m the cycle in
 which ``mac_start`` is at the partition pins, and it holds for the whole
-MAC. Partition a is summed when ``frame_ok[a]``, ``fft_done[a]`` and
-``coef_ok[a]`` (section 10) are all high in that cycle and CTRL.antenna_off[a]
-is 0 (section 11.2).
+MAC. Partition a is summed when ``frame_ok[a]`` and ``fft_done[a]`` are high
+in that cycle, its coefficient set is complete after every word accepted up
+to cycle m - 3 (section 10), and CTRL.antenna_off[a] is 0 (section 11.2).
+No coefficient word is accepted from cycle m - 2 on, so no later word can
+change the set of a summed partition during the MAC.
 A partition that is left out contributes nothing to S and is counted in its
 field of EXCLUDE_COUNT. The mask, the users taken, ``frame_ok`` and whether
 the MAC started at the deadline are recorded in STATUS, and the four FFT
@@ -585,9 +588,16 @@ in order. Words of an aborted or unfinished set have already overwritten part
 of the partition's memories, so the partition is left out of every block
 (section 8.4) until a complete set has landed.
 
-``coef_ready`` is registered. It is low in reset and from the cycle before a
-MAC's first down-bus word until phase m + 660, after the MAC's last read at
-m + 645. While CTRL.enable is 1 and no set is in progress for any antenna, it
+``coef_ready`` is registered. It is low in reset and from cycle m - 2, in
+which the include mask is decided (section 8.4), to cycle m + 660, after the
+MAC's last read at m + 645. The top finds in cycle m - 3 that the MAC will
+be decided in the next cycle, from the same flags that decide it. The
+include mask takes the set state after every word accepted up to cycle
+m - 3: a word with ``coef_addr`` = 0 accepted in cycle m - 3 leaves its
+partition out of that MAC, and the 768th word of a set accepted in cycle
+m - 3 lets it in. Words accepted up to cycle m - 3 leave the forwarding queue
+in the first cycles of the MAC, before its first spectrum word, so a set
+that is complete at the decision has landed before the MAC reads it. While CTRL.enable is 1 and no set is in progress for any antenna, it
 is also low from phase 280 of a frame until that frame's MAC starts. A set
 sent at full rate from phase 280 lands by phase 1,048, before the earliest
 MAC start, which follows the FFT at phase 1,064 (section 6).
@@ -611,11 +621,19 @@ zero, so frame 0 starts with the first sample after the strobe. A write that
 leaves CTRL.enable at 1 issues no restart strobe. Clearing CTRL.enable stops
 the forwarding and counting of antenna samples, so no further frame strobe
 is issued, and it holds ``usr_ready`` low. A block whose frame strobe was
-issued before is completed and sent, provided that CTRL.enable stays 0 for
-at least 1,920 ``clk`` cycles. A restart strobe cancels a MAC that is still
-owed, and the FFT that every partition starts on it overwrites the transform
-memory that a running MAC reads. A later restart realigns every partition
-(section 8.2), so the first block after it is again 128 zero samples.
+issued before is completed and sent, however soon CTRL.enable is set again.
+
+The FFT that every partition starts on the restart strobe overwrites the
+transform memory, so the strobe waits while the last frame still owes its
+MAC and while a started MAC reads that memory. It is issued in the first
+cycle in which CTRL.enable is 1, no MAC is owed and the last MAC start lies
+at least 660 cycles back, and reaches the partition pins at m + 662 at the
+earliest. An owed MAC starts at phase 1,260 at the latest, so the strobe
+comes at most 1,922 cycles after the last frame strobe. Antenna samples are
+neither forwarded nor counted until it comes, and a CTRL.enable cleared
+again before it cancels it. Software needs no least time with CTRL.enable
+at 0. A restart realigns every partition (section 8.2), so the first block
+after it is again 128 zero samples.
 
 11.2 Antenna disable
 --------------------
