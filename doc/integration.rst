@@ -450,9 +450,10 @@ The block is started as follows.
    CTRL.enable is 0 after reset, and the sets may be loaded while it is 0.
 4. Write CTRL = 0x1 (enable, every antenna on). The block issues a restart
    strobe, and its first output block is 128 zero samples. Later writes
-   that keep CTRL.enable at 1 issue no restart strobe, and CTRL.enable must
-   stay 0 for at least 1,920 ``clk`` cycles before it is set again if the
-   last block is to be completed.
+   that keep CTRL.enable at 1 issue no restart strobe. When CTRL.enable is
+   cleared and set again, the last block is completed and the restart
+   strobe waits for its MAC, at most 1,922 ``clk`` cycles after the last
+   frame strobe.
 
 Steps 3 and 4 must be repeated after any later core reset.
 

@@ -295,7 +295,8 @@ below, and ``clk`` is pin 346 at x = 2,876.16 um.
 A cycle with ``antN_valid`` high carries one sample of antenna N. The four
 valids rise in the same cycle, and consecutive samples are at least 15
 cycles apart. The antenna ports have no handshake. Samples are ignored while
-the core is in reset or CTRL.enable is 0.
+the core is in reset or CTRL.enable is 0, and after CTRL.enable is set until
+the restart strobe (Moosilauke-FDIC Specification, section 11.1).
 
 The spectrum, coefficient and output ports use valid and ready. A word is
 transferred in each cycle in which both are high. While valid is high and
@@ -578,13 +579,13 @@ gives the outcome, or states that the order is free.
      - Outcome
    * - coefficient words against a MAC (down bus, coefficient and weight
        memories)
-     - ``coef_ready`` is low from the cycle before the MAC's first down-bus
-       word until its reads end, so the down bus carries only spectrum words
-       then. Words accepted earlier may still be written in the first cycles
-       of the MAC, and every accepted word is written. Such a word belongs
-       either to a set that is not complete at the MAC start, whose
-       partition is left out, or to the last weight words of a complete set,
-       which the MAC reads only at its end.
+     - ``coef_ready`` is low from cycle m - 2, in which the include mask is
+       decided, until the MAC's reads end (cycle m + 660), so the down bus
+       carries only spectrum words then. Words accepted up to cycle m - 3
+       may still be written in the first cycles of the MAC, before its
+       first spectrum word, and every accepted word is written. The mask
+       counts each of them: a word that starts a set leaves its partition
+       out, and the 768th word of a set lets it in.
    * - pair 0 for a user whose two slots are both occupied (READY, FILLING or
        IN_USE)
      - accepted. The new block starts in the user's FILLING slot, or else in
