@@ -591,8 +591,14 @@ of the partition's memories, so the partition is left out of every block
 ``coef_ready`` is registered. It is low in reset and from cycle m - 2, in
 which the include mask is decided (section 8.4), to cycle m + 660, after the
 MAC's last read at m + 645. The top finds in cycle m - 3 that the MAC will
-be decided in the next cycle, from the same flags that decide it. The
-include mask takes the set state after every word accepted up to cycle
+be decided in the next cycle, from the registers whose flags decide it. It
+does not read ``fft_done`` at the partition pins for this, since the
+partition boundary is registered on both sides (section 14.4), and takes
+every partition's FFT as done from phase 1,064, when the FFT ends. A
+partition whose ``fft_done`` is still low then keeps ``coef_ready`` low from
+phase 1,064, once every user holds a READY block, until the MAC starts.
+That happens only when frame strobes come less than 1,064 cycles apart,
+which antenna valids that break the sample spacing cause (section 11.2). The include mask takes the set state after every word accepted up to cycle
 m - 3: a word with ``coef_addr`` = 0 accepted in cycle m - 3 leaves its
 partition out of that MAC, and the 768th word of a set accepted in cycle
 m - 3 lets it in. Words accepted up to cycle m - 3 leave the forwarding queue
@@ -625,11 +631,13 @@ issued before is completed and sent, however soon CTRL.enable is set again.
 
 The FFT that every partition starts on the restart strobe overwrites the
 transform memory, so the strobe waits while the last frame still owes its
-MAC and while a started MAC reads that memory. It is issued in the first
-cycle in which CTRL.enable is 1, no MAC is owed and the last MAC start lies
-at least 660 cycles back, and reaches the partition pins at m + 662 at the
-earliest. An owed MAC starts at phase 1,260 at the latest, so the strobe
-comes at most 1,922 cycles after the last frame strobe. Antenna samples are
+MAC, while a started MAC reads that memory and while the FFT of the last
+strobe runs. It is issued in the first cycle in which CTRL.enable is 1, no
+MAC is owed, the last MAC start lies at least 660 cycles back and the last
+strobe at least 1,064 cycles back. It then reaches the partition pins at
+m + 662, or 1,066 cycles after the last strobe, at the earliest. An owed MAC
+starts at phase 1,260 at the latest, so the strobe comes at most 1,922
+cycles after the last frame strobe. Antenna samples are
 neither forwarded nor counted until it comes, and a CTRL.enable cleared
 again before it cancels it. Software needs no least time with CTRL.enable
 at 0. A restart realigns every partition (section 8.2), so the first block

@@ -79,12 +79,14 @@ module fdic (
     wire [3:0]  part_frame;
     wire        frame_next;
     wire        restart_next;
+    wire        restart_hold;
 
     fdic_input u_input (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
         .enable       (enable),
+        .restart_hold (restart_hold),
         .ant0_data    (ant0_data),
         .ant0_valid   (ant0_valid),
         .ant1_data    (ant1_data),
@@ -107,7 +109,9 @@ module fdic (
     wire [3:0]  frame_ok;
     wire [15:0] fft_exp;
     wire [3:0]  coef_ok;
+    wire [3:0]  coef_ok_next;
     wire [3:0]  users_ready;
+    wire [3:0]  users_ready_next;
     wire        mac_go;
     wire [3:0]  mac_start;
     wire [3:0]  include_mask;
@@ -121,29 +125,31 @@ module fdic (
     wire [15:0] last_fft_exp;
 
     fdic_scheduler u_scheduler (
-        .clk           (clk),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .enable        (enable),
-        .antenna_off   (antenna_off),
-        .frame_next    (frame_next),
-        .restart_next  (restart_next),
-        .fft_done      (fft_done),
-        .frame_ok      (frame_ok),
-        .fft_exp       (fft_exp),
-        .coef_ok       (coef_ok),
-        .users_ready   (users_ready),
-        .mac_go        (mac_go),
-        .mac_start     (mac_start),
-        .include_mask  (include_mask),
-        .coef_hold     (coef_hold),
-        .bus_block     (bus_block),
-        .admit_late    (admit_late),
-        .usr_hold      (usr_hold),
-        .last_mask     (last_mask),
-        .last_frame_ok (last_frame_ok),
-        .last_deadline (last_deadline),
-        .last_fft_exp  (last_fft_exp)
+        .clk              (clk),
+        .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
+        .enable           (enable),
+        .antenna_off      (antenna_off),
+        .frame_next       (frame_next),
+        .restart_next     (restart_next),
+        .fft_done         (fft_done),
+        .frame_ok         (frame_ok),
+        .fft_exp          (fft_exp),
+        .coef_ok_next     (coef_ok_next),
+        .users_ready      (users_ready),
+        .users_ready_next (users_ready_next),
+        .mac_go           (mac_go),
+        .mac_start        (mac_start),
+        .include_mask     (include_mask),
+        .coef_hold        (coef_hold),
+        .restart_hold     (restart_hold),
+        .bus_block        (bus_block),
+        .admit_late       (admit_late),
+        .usr_hold         (usr_hold),
+        .last_mask        (last_mask),
+        .last_frame_ok    (last_frame_ok),
+        .last_deadline    (last_deadline),
+        .last_fft_exp     (last_fft_exp)
     );
 
     // ------------------------------------------------------------------------
@@ -157,24 +163,25 @@ module fdic (
     wire [2:0]  usr_late_inc;
 
     fdic_spec_buffer u_spec_buffer (
-        .clk         (clk),
-        .rst_n       (core_rst_n),
-        .scan_en     (scan_en),
-        .enable      (enable),
-        .usr_data    (usr_data),
-        .usr_user    (usr_user),
-        .usr_pair    (usr_pair),
-        .usr_valid   (usr_valid),
-        .usr_ready   (usr_ready),
-        .usr_hold    (usr_hold),
-        .mac_go      (mac_go),
-        .users_ready (users_ready),
-        .users_taken (users_taken),
-        .spec_valid  (spec_valid),
-        .spec_addr   (spec_addr),
-        .spec_data   (spec_data),
-        .drop_inc    (usr_drop_inc),
-        .late_inc    (usr_late_inc)
+        .clk              (clk),
+        .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
+        .enable           (enable),
+        .usr_data         (usr_data),
+        .usr_user         (usr_user),
+        .usr_pair         (usr_pair),
+        .usr_valid        (usr_valid),
+        .usr_ready        (usr_ready),
+        .usr_hold         (usr_hold),
+        .mac_go           (mac_go),
+        .users_ready      (users_ready),
+        .users_ready_next (users_ready_next),
+        .users_taken      (users_taken),
+        .spec_valid       (spec_valid),
+        .spec_addr        (spec_addr),
+        .spec_data        (spec_data),
+        .drop_inc         (usr_drop_inc),
+        .late_inc         (usr_late_inc)
     );
 
     // ------------------------------------------------------------------------
@@ -188,24 +195,25 @@ module fdic (
     wire        coef_drop_inc;
 
     fdic_coef_ctrl u_coef_ctrl (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .scan_en    (scan_en),
-        .coef_data  (coef_data),
-        .coef_addr  (coef_addr),
-        .coef_ant   (coef_ant),
-        .coef_valid (coef_valid),
-        .coef_ready (coef_ready),
-        .coef_hold  (coef_hold),
-        .bus_block  (bus_block),
-        .admit_late (admit_late),
-        .cw_send    (cw_send),
-        .cw_kind    (cw_kind),
-        .cw_ant     (cw_ant),
-        .cw_addr    (cw_addr),
-        .cw_data    (cw_data),
-        .coef_ok    (coef_ok),
-        .drop_inc   (coef_drop_inc)
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
+        .coef_data    (coef_data),
+        .coef_addr    (coef_addr),
+        .coef_ant     (coef_ant),
+        .coef_valid   (coef_valid),
+        .coef_ready   (coef_ready),
+        .coef_hold    (coef_hold),
+        .bus_block    (bus_block),
+        .admit_late   (admit_late),
+        .cw_send      (cw_send),
+        .cw_kind      (cw_kind),
+        .cw_ant       (cw_ant),
+        .cw_addr      (cw_addr),
+        .cw_data      (cw_data),
+        .coef_ok      (coef_ok),
+        .coef_ok_next (coef_ok_next),
+        .drop_inc     (coef_drop_inc)
     );
 
     // ------------------------------------------------------------------------

@@ -24,6 +24,7 @@ module fdic_coef_ctrl (
     output wire [63:0] cw_data,
 
     output reg  [3:0]  coef_ok,
+    output reg  [3:0]  coef_ok_next,
     output reg         drop_inc
 );
 
@@ -93,11 +94,21 @@ module fdic_coef_ctrl (
                         in_progress[a] <= 1'b0;
                     end
                 end
-                if (set_start && in_ant == a[1:0]) begin
-                    coef_ok[a] <= 1'b0;
-                end else if (set_last && in_ant == a[1:0]) begin
-                    coef_ok[a] <= 1'b1;
-                end
+            end
+            coef_ok <= coef_ok_next;
+        end
+    end
+
+    // Set state after the word in the capture register
+    integer b;
+
+    always @(*) begin
+        coef_ok_next = coef_ok;
+        for (b = 0; b < 4; b = b + 1) begin
+            if (set_start && in_ant == b[1:0]) begin
+                coef_ok_next[b] = 1'b0;
+            end else if (set_last && in_ant == b[1:0]) begin
+                coef_ok_next[b] = 1'b1;
             end
         end
     end

@@ -7,6 +7,7 @@ module fdic_input (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        enable,
+    input  wire        restart_hold,
 
     input  wire [23:0] ant0_data,
     input  wire        ant0_valid,
@@ -51,7 +52,7 @@ module fdic_input (
     wire        running = enable & enable_seen;
     wire [3:0]  forward_valid = port_valid & {4{running}};
     wire        any_valid = |forward_valid;
-    wire        restart = enable & ~enable_seen;
+    wire        restart = enable & ~enable_seen & ~restart_hold;
     wire        frame_end = any_valid & (count == 7'd127);
 
     always @(posedge clk or negedge rst_n) begin
@@ -62,7 +63,7 @@ module fdic_input (
             frame_next <= 1'b0;
             restart_next <= 1'b0;
         end else begin
-            enable_seen <= enable;
+            enable_seen <= enable & (enable_seen | ~restart_hold);
             count_valid <= forward_valid;
             frame_next <= restart | frame_end;
             restart_next <= restart;

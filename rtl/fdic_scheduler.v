@@ -4,6 +4,7 @@
 // ----------------------------------------------------------------------------
 module fdic_scheduler #(
     parameter DEADLINE   = 1260,
+    parameter FFT_DONE   = 1064,
     parameter GUARD      = 16,
     parameter HOLD_END   = 540,
     parameter ADMIT_LAST = 280,
@@ -22,13 +23,15 @@ module fdic_scheduler #(
     input  wire [3:0]  fft_done,
     input  wire [3:0]  frame_ok,
     input  wire [15:0] fft_exp,
-    input  wire [3:0]  coef_ok,
+    input  wire [3:0]  coef_ok_next,
     input  wire [3:0]  users_ready,
+    input  wire [3:0]  users_ready_next,
 
     output reg         mac_go,
     output reg  [3:0]  mac_start,
     output reg  [3:0]  include_mask,
     output wire        coef_hold,
+    output wire        restart_hold,
     output wire        bus_block,
     output reg         admit_late,
     output reg         usr_hold,
@@ -96,7 +99,7 @@ module fdic_scheduler #(
     wire        parts_ready = &done_pin;
     wire        early = settled & parts_ready & (&users_ready);
     wire        go = owed & ~busy & (late | early);
-    wire [3:0]  mask = ok_pin & done_pin & coef_ok & ~antenna_off;
+    wire [3:0]  mask = ok_pin & done_pin & coef_ok_next & ~antenna_off;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -136,10 +139,29 @@ module fdic_scheduler #(
         end
     end
 
-    // Coefficient words already accepted drain onto the bus in the four
-    // cycles before the first spectrum word. New words wait until the reads
-    // end.
-    assign coef_hold = mac_go | (busy & (timer < READS_END));
+    // Decision of the next cycle
+    // The same terms as go, one cycle early. fft_done is not taken from the
+    // partition pins, because both sides of the boundary are registered: a
+    // partition's FFT ends at phase FFT_DONE, so done_pin is taken as set from
+    // then on. A partition that is late only closes admission early.
+    wire        owed_next = frame_next ? ~restart_next : (owed & ~go);
+    wire        busy_next = go | (busy & (mac_go | (timer != MAC_SPAN - 1)));
+    wire        late_next = ~frame_next & (phase >= DEADLINE - 3);
+    wire        settled_next = ~frame_next & (phase >= GUARD - 1);
+    wire        parts_next = parts_ready | (phase >= FFT_DONE);
+    wire        go_next = owed_next & ~busy_next & (late_next | (settled_next & parts_next & (&users_ready_next)));
+
+    // Admission closes in the decision cycle, so the mask sees every word
+    // that can reach a memory during the MAC. Words accepted before it drain
+    // onto the bus in the four cycles before the first spectrum word. New
+    // words wait until the reads end.
+    assign coef_hold = go_next | go | mac_go | (busy & (timer < READS_END));
+
+    // Restart strobe
+    // The FFT that a strobe starts overwrites the transform memory, so a
+    // restart waits for the owed MAC's reads and for the FFT of the last
+    // strobe.
+    assign restart_hold = owed | (busy & (timer < READS_END)) | (phase < FFT_DONE);
     assign bus_block = busy & (timer >= 10'd3) & (timer < READS_END);
 
     // Coefficient admission closes late in a frame without its MAC. The flag

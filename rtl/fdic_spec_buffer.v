@@ -17,6 +17,7 @@ module fdic_spec_buffer (
 
     input  wire        mac_go,
     output reg  [3:0]  users_ready,
+    output reg  [3:0]  users_ready_next,
     output reg  [3:0]  users_taken,
 
     output wire        spec_valid,
@@ -224,9 +225,16 @@ module fdic_spec_buffer (
             end else if (mac_end) begin
                 inuse_valid <= 4'd0;
             end
-            for (u = 0; u < 4; u = u + 1) begin
-                users_ready[u] <= (slot_state[4*u +: 2] == READY) | (slot_state[4*u+2 +: 2] == READY);
-            end
+            users_ready <= users_ready_next;
+        end
+    end
+
+    // Users with a READY slot, one cycle ahead of users_ready
+    integer r;
+
+    always @(*) begin
+        for (r = 0; r < 4; r = r + 1) begin
+            users_ready_next[r] = (slot_state[4*r +: 2] == READY) | (slot_state[4*r+2 +: 2] == READY);
         end
     end
 
