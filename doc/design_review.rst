@@ -9,7 +9,8 @@ Moosilauke-FDIC Design Review
 
 The architecture plan was reviewed twice before the RTL was written, the
 second time as amended after the first. The antenna-disable change of
-release 1.1 was reviewed on its own (section 3). Each review worked concrete
+release 1.1 was reviewed on its own (section 3), and so was the change of
+release 2.0 before its RTL was written (section 4). Each review worked concrete
 cases through the plan and reported only faults it could show. Every fix taken is
 part of Moosilauke-FDIC Specification. The failing cases are stated against
 the plan as it stood when it was reviewed, so some of their figures (a hold
@@ -225,8 +226,9 @@ against the specification and the interface as amended for it. CTRL writes
 were worked through each cycle around a MAC start, with the resets and with
 coefficient sets in progress. The findings are these. Most were faults of
 the text, which the specification and the interface now correct. AD-2 and
-the admission case of AD-3 are release 1.0 behaviour that the ECO does not
-change, and stay open for the next base release, and AD-8 has no run yet.
+the admission case of AD-3 were release 1.0 behaviour that the ECO did not
+change. Release 2.0 fixes both in the RTL (section 4), and adds the run of
+AD-8.
 
 .. list-table::
    :header-rows: 1
@@ -258,11 +260,11 @@ change, and stay open for the next base release, and AD-8 has no run yet.
        at phase 1,100, the FFT overwrites Y under a MAC whose reads run to
        m + 645. No least time with CTRL.enable at 0 is given.
      - medium
-     - Release 1.0 behaviour, unchanged by the ECO. Section 11.1 now states
-       that CTRL.enable must stay 0 for at least 1,920 clk cycles for the
-       last block to be completed, and why. Open for the next base release:
-       hold the restart strobe until the owed MAC has read its memory.
-     - none: a programming rule
+     - Release 1.0 behaviour, unchanged by the ECO, which made it a
+       programming rule. Fixed in release 2.0: the restart strobe waits
+       until the owed MAC has read the transform memory (section 11.1,
+       review in section 4).
+     - restart run (release 2.0)
    * - AD-3
      - The include mask is fixed at the MAC start (section 8.4) but decided
        in cycle m - 2 (section 11.2), and the cycle in which ``coef_ok`` is
@@ -280,10 +282,9 @@ change, and stay open for the next base release, and AD-8 has no run yet.
      - Section 8.4 now gives the decision cycle (m - 2) and takes every flag
        in that cycle, and section 11.2 takes a cleared bit back at the first
        MAC that the write reaches. The word of a new set accepted in cycle
-       m - 1 is release 1.0 behaviour, unchanged by the ECO, and stays open
-       for the next base release, which closes coefficient admission from
-       the decision cycle.
-     - the m - 3 and m - 2 writes of the antenna_off run; the admission case is not covered
+       m - 1 was release 1.0 behaviour, unchanged by the ECO. Release 2.0
+       closes coefficient admission from the decision cycle (section 10).
+     - the m - 3 and m - 2 writes of the antenna_off run; admission run (release 2.0)
    * - AD-4
      - The access cycle begins at the third ``clk`` edge after the ``pclk``
        edge that captures the access, which can be the edge that ends the
@@ -355,9 +356,9 @@ change, and stay open for the next base release, and AD-8 has no run yet.
      - medium
      - The interface row now states that the access is never performed after
        the core leaves reset (the toggles are held at zero while the core is
-       in reset). A run that asserts ``rst_n`` in each cycle of a CTRL write
-       is open.
-     - open: no run yet
+       in reset). Release 2.0 adds a run that asserts each reset alone in
+       each cycle of a CTRL write.
+     - ctrl_reset run (release 2.0)
    * - AD-9
      - With all four bits set and ``out_ready`` low for 2,000 cycles,
        section 9 drops the block whose IFFT memory is still unsent and
@@ -402,3 +403,147 @@ included, every CTRL write from cycle m - 4 to m + 1 has one stated outcome,
 an off partition's EXCLUDE_COUNT field stops at 255 after 255 blocks
 (4.25 ms), and a set aborted or restarted while its antenna is off keeps
 ``coef_ok`` low until a complete set lands.
+
+
+4 Release 2.0 change
+====================
+
+This section reviews the specification and the interface as amended for
+release 2.0, together with the planned RTL that closes findings AD-2 and
+AD-3 of section 3. The restart strobe now waits until no MAC is owed and the
+last MAC's reads have ended, and coefficient admission closes in the cycle
+in which the include mask is decided. Every case was worked cycle by cycle
+from the register structure of the input, the scheduler and the coefficient
+control. Cycles and phases count at the partition pins, with m the cycle of
+``mac_start``.
+
+The faults found are listed below, with the fix that the RTL and the
+documents took.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - CTRL.enable is cleared at phase 300 and set again at phase 700 of a
+       frame after the first MAC since reset. In cycle m - 1 ``owed`` has
+       been cleared by ``go``, and the timer still holds the count of the
+       previous MAC, which is why ``coef_hold`` carries ``mac_go``.
+       ``restart_hold`` lacks that term and is 0 for that one cycle, so the
+       restart is issued in m - 1 and reaches the pins in m + 1. Stage 0
+       then overwrites Y under the running MAC. This is the fault of AD-2
+       again, now at every re-enable performed before m - 1.
+     - high
+     - None needed in the RTL: ``go`` also clears the timer, so in cycle
+       m - 1 ``busy`` is 1 with the timer at 0 and ``restart_hold`` is 1.
+       The review had no RTL to read this from. The testbench asserts that
+       no ``frame`` reaches the pins in cycles m - 1 to m + 661.
+     - restart run, with the re-enable before m - 1 at a MAC other than
+       the first after reset
+   * - RV-2
+     - An early MAC with every user ready before phase 1,064. ``go_next``
+       takes ``fft_done`` straight from the partition pins, so in phase
+       1,064 the rise on the pin of ``u_part1`` or ``u_part3`` must cross
+       about 1 mm of TopMetal1 to the top strip and pass the four-input AND,
+       ``go_next``, ``coef_hold`` and the admission terms into the
+       ``coef_ready`` register. The partition output is valid only 4.34 ns
+       after the mean clock arrival (section 14.4 of the specification),
+       and both sides of the boundary are meant to be registered. The path
+       is new and has no budget.
+     - medium
+     - Taken with phase 1,064 and later in place of phase 1,064 alone:
+       ``go_next`` counts every partition as done from phase 1,064, so a
+       late ``fft_done`` can only close admission early, until the MAC
+       starts (section 10). The testbench asserts that every ``go`` follows
+       a ``go_next``.
+     - admission run for the prediction, flat timing of the top open
+   * - RV-3
+     - A restart strobe reaches the pins in cycle R with no MAC owed or
+       running (the first enable after reset, for example), and writes
+       performed in R + 20 and R + 40 clear and set CTRL.enable.
+       ``restart_hold`` is 0, so a second restart strobe reaches the pins
+       in R + 43 while every partition runs the FFT of the first one until
+       R + 1,064. The 1,920-cycle rule that kept strobes apart is dropped,
+       and no section gives the partition's behaviour for a strobe during
+       its FFT. Section 1.3 of the specification then no longer shows that
+       no address of a two-port memory is read and written in one cycle.
+     - medium
+     - Taken: the restart also waits until phase 1,064 after every strobe,
+       read from the phase counter, which every strobe clears. Section 11.1
+       states that a restart strobe comes at least 1,066 cycles after the
+       strobe before it. The bound of 1,922 cycles is unchanged.
+     - restart run
+   * - RV-4
+     - The row of coefficient words against a MAC in Moosilauke-FDIC
+       Interface, section 4, still gives ``coef_ready`` low from the cycle
+       before the MAC's first down-bus word. It also says that a word
+       written in the first cycles of the MAC belongs to an incomplete set
+       or to the last weight words of a complete set. Section 10 of the
+       specification now gives cycles m - 2 to m + 660 and sums a partition
+       whose 768th word is accepted in m - 3.
+     - low
+     - Taken: the row now gives ``coef_ready`` low from m - 2 to m + 660
+       and counts in the mask every word accepted up to m - 3.
+     - admission run
+   * - RV-5
+     - Moosilauke-FDIC Interface, section 1.3, says that antenna samples are
+       ignored only in reset or with CTRL.enable at 0. They are now also
+       ignored with CTRL.enable at 1 while the restart waits, up to 1,922
+       cycles after the last strobe. No register shows the wait, since CTRL
+       reads 1 throughout.
+     - low
+     - Taken: section 1.3 of the interface now names the wait.
+     - restart run
+   * - RV-6
+     - The planned assertion that ``go`` equals the previous cycle's
+       ``go_next`` fails on a core reset asserted in cycle m - 3, where
+       ``go_next`` is 1 and ``go`` is reset to 0 in m - 2. The RTL itself
+       is safe there, because ``coef_ready`` is low in reset.
+     - low
+     - Taken: the assertion is off while the core reset is asserted.
+     - core_reset run, with a reset in cycle m - 3
+   * - RV-7
+     - Section 18 of the specification lists no run for the amended rules.
+       The set of the coef run that waits for ``coef_ready`` never offers a
+       word in cycle m - 3, and no run sets CTRL.enable again while a MAC
+       is owed or running.
+     - low
+     - Taken: section 18 lists the restart, admission and ctrl_reset runs.
+       The first sets CTRL.enable
+       again at phases 700 and 1,100, in cycles m - 2, m - 1, m + 659 and
+       m + 660, clears it while the restart waits, toggles it twice within
+       one FFT and resets either domain during the wait. The second offers
+       words in cycles m - 4 to m + 2, with ``coef_addr`` = 0 and a 768th
+       word in m - 3, at early and deadline MACs. Both begin after at least
+       one MAC since reset.
+     - restart run, admission run
+
+The other cases were worked and found sound. With ``mac_go`` added as in
+RV-1, a re-enable at any phase before or after the FFT end, or after the MAC
+start, issues the restart in cycle m + 660, which reaches the pins in
+m + 662 and at most 1,922 cycles after the last strobe. A re-enable performed
+in m + 659 gives the same cycle, and a later one gives a strobe three cycles
+after its access cycle. Clearing CTRL.enable while the restart waits cancels
+it, several toggles give one restart, and a core reset during the wait
+clears CTRL.enable, ``owed`` and ``busy``, so the next enable restarts at
+once, as block 0 did before. An APB reset during the wait keeps CTRL, and the
+restart follows. A frame strobe still in the input pipeline when CTRL.enable
+is cleared sets ``owed`` well before a second CTRL write can be performed,
+because two access cycles lie more than ten ``clk`` cycles apart. The owed
+block, the output queue and output backpressure are untouched by the
+restart. For admission, words offered in cycle m - 4 or m - 3 are accepted
+and counted in the mask, and words offered from m - 2 to m + 2 wait until
+m + 661. A word with ``coef_addr`` = 0 in m - 3 leaves its partition out of
+the MAC, and a 768th word in m - 3 lets it in and leaves the queue by m + 2,
+before ``bus_block`` at m + 3. The queue never holds more than three words,
+and nothing is pushed after m - 2. Built from the D inputs, ``go_next``
+matches ``go`` at deadline and early starts and with a frame or restart
+strobe, a rise of ``fft_done``, a change of ``users_ready`` or the end of
+``busy`` in the prediction cycle. Block 0, ``usr_ready``, EXCLUDE_COUNT, the
+timing of STATUS and EXPONENT, the CTRL.antenna_off rule of cycle m - 3 and
+the admission rule at phase 280 are unchanged.

@@ -698,8 +698,8 @@ Interface, section 1.3, disturbs the framing of every antenna and cannot be
 taken out this way.
 
 CTRL.antenna_off was added in release 1.1 as an engineering change on the
-routed release 1.0 top. The partition, the ports and the pin order are those
-of release 1.0.
+routed release 1.0 top, and is part of the base RTL from release 2.0. The
+ports, the pin order and the register map are those of release 1.0.
 
 
 12 Resets
