@@ -14,7 +14,7 @@ MUTANT_COPIED    := rtl tb tests/cases design.json
 MUTANT_SOURCES    = $(shell git ls-files $(MUTANT_COPIED) 2>/dev/null || find $(MUTANT_COPIED) -type f)
 
 # Each mutant is a patch on its own copy of the sources, and every bench run
-# of the copy is made. A mutant is caught when some run fails. The copy
+# of the copy is made in the copy's folder, where the bench finds its cases. A mutant is caught when some run fails. The copy
 # without a patch comes first, and every run must pass on it, or a failure
 # would count as a catch. A run whose log lacks the bench's first INFO line
 # never started, so the mutant is broken and not caught. RTL_MUTANTS=regex
@@ -38,7 +38,7 @@ rtl-mutants:
 	             continue; \
 	         fi; \
 	     fi; \
-	     files="$$(python3 -c 'import json, sys; root = sys.argv[1]; d = json.load(open(root + "/design.json")); print(*(root + "/" + f for f in d["files"] + d["bench"]["files"]))' $$dir)"; \
+	     files="$$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/design.json")); print(*(d["files"] + d["bench"]["files"]))' $$dir)"; \
 	     failed=""; started=1; \
 	     while IFS=$$'\t' read -r -u 3 run words; do \
 	         log=$$dir/sim/$$run.log; \
