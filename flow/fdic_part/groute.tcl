@@ -17,8 +17,32 @@ foreach layer [lsort [array names layer_adjustment]] {
 # Global route
 # ============================================================================
 
-global_route -congestion_report_file $reports_dir/6_groute.congestion.rpt -verbose
-report_overflow $reports_dir/6_groute.congestion.rpt 6_groute_first
+# The router writes its congestion report only when edges overflow, and
+# otherwise writes the markers of an earlier route again. Before each route
+# the report is deleted and the old markers with it, so a route that leaves
+# no report had no overflow.
+proc clear_overflow {stage} {
+    global reports_dir
+    file delete -force $reports_dir/$stage.congestion.rpt
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+}
+
+proc route_overflow {stage} {
+    global reports_dir
+    set file $reports_dir/$stage.congestion.rpt
+    if {![file exists $file]} {
+        puts "Overflow at $stage: 0 tracks, no congestion report written"
+        return 0
+    }
+    return [report_overflow $file $stage]
+}
+
+clear_overflow 6_groute_first
+global_route -congestion_report_file $reports_dir/6_groute_first.congestion.rpt -verbose
+route_overflow 6_groute_first
 estimate_parasitics -global_routing
 report_corner_timing 6_groute_first
 
@@ -26,6 +50,8 @@ report_corner_timing 6_groute_first
 # Repair
 # ============================================================================
 
+clear_overflow 6_groute
+grt::set_congestion_report_file $reports_dir/6_groute.congestion.rpt
 global_route -start_incremental
 repair_design
 set before_repair [hold_repair_start]
@@ -80,7 +106,7 @@ puts "Antennas at 6_groute: $diodes diodes at the partition inputs"
 detailed_placement
 global_connect
 global_route -end_incremental
-report_overflow $reports_dir/6_groute.congestion.rpt 6_groute
+route_overflow 6_groute
 
 # ============================================================================
 # Antennas
