@@ -86,9 +86,14 @@ put_sram $sample $core_x0 [expr {$core_y1 - $height}]
 lassign [sram_size $transform] width height
 put_sram $transform [expr {$core_x1 - $width}] [expr {$core_y1 - $height}]
 
-# Second row below the FFT band, the gap on the east side next to clk
+# Second row below the FFT band, the gap on the east side next to clk.
+# The coefficient SRAM stands 20 tracks off the core's west edge, so that the
+# nets that pass its west end between the bands get a channel whose rows the
+# halo cuts, free of cells and supply vias. Flush with the edge, the 10 um die
+# margin beside it overflowed at global route.
+set coef_west_gap [expr {20 * $track_pitch_x}]
 lassign [sram_size $coef] width height
-put_sram $coef $core_x0 [expr {$second_row_top - $height}]
+put_sram $coef [expr {$core_x0 + $coef_west_gap}] [expr {$second_row_top - $height}]
 lassign [sram_size $weight] width height
 put_sram $weight [expr {$core_x1 - $east_gap_width - $width}] [expr {$second_row_top - $height}]
 
