@@ -17,6 +17,20 @@ top_routing_setup
 
 # A route that has not closed within the time limit stops with violations
 # left, and the count below then fails the stage.
+detailed_route -output_drc $reports_dir/7_route_first.drc.rpt \
+    -droute_time_limit $route_time_limit -verbose 1
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The detailed router cures antennas only down to the limit itself, which
+# left net parts at 199.97 of 200. The routed nets are therefore repaired
+# again with a margin of 15 %, five points inside the strict check's bar of
+# 90 %, and the route is finished around the new bridges and diodes.
+set routed_antenna_margin 15
+repair_antennas $antenna_cell -ratio_margin $routed_antenna_margin
+global_connect
 detailed_route -output_drc $reports_dir/7_route.drc.rpt \
     -droute_time_limit $route_time_limit -verbose 1
 
@@ -31,6 +45,33 @@ puts "Antennas at 7_route: $antenna_nets nets over the ratio"
 if {$antenna_nets > 0} {
     flow_fail "$antenna_nets nets break the antenna rules"
 }
+
+# Closest cumulative ratio without a diode, from the full report
+set ratio_file $reports_dir/7_route.antenna_ratios.rpt
+check_antennas -verbose -report_file $ratio_file
+set source  [open $ratio_file r]
+set closest 0.0
+set where   ""
+while {[gets $source line] >= 0} {
+    if {[regexp {Pin:\s+(\S+)} $line -> pin]} {
+        continue
+    }
+    if {[regexp {Layer:\s+(\S+)} $line -> layer]} {
+        continue
+    }
+    if {[regexp {Cumulative area ratio:\s+([\d.]+)} $line -> ratio]} {
+        continue
+    }
+    if {[regexp {Required ratio:\s+([\d.]+) \(Cumulative area\)} $line -> limit]
+            && $limit > 0 && $ratio / $limit > $closest} {
+        set closest [expr {$ratio / $limit}]
+        set where   "$ratio of $limit on $layer at $pin"
+    }
+}
+close $source
+file delete $ratio_file
+puts [format "Antennas at 7_route: closest net part %.1f %% of its limit (%s), margin %d %%" \
+    [expr {100.0 * $closest}] $where $routed_antenna_margin]
 
 # ============================================================================
 # Fill
