@@ -11,6 +11,9 @@ net.
     check.py --gds fdic.gds --top fdic --rules sg13g2_tech_default.json \\
         --out build/antenna/fdic --threads 4 --timeout 7200 \\
         --def fdic=7_route.def --def fdic_part=part.def --lef cells.lef ...
+
+With --bar 0.9 the check also fails when the closest net part, with or
+without a diode, metal or via, is above 90 % of its limit.
 """
 
 import argparse
@@ -299,7 +302,12 @@ def main():
     parser.add_argument("--timeout", type=int, default=7200, help="seconds")
     parser.add_argument("--def", dest="defs", action="append", default=[], metavar="CELL=DEF")
     parser.add_argument("--lef", action="append", default=[], help="LEF files for cell sizes")
+    parser.add_argument("--bar", type=float, default=1.0,
+                        help="share of each limit that no net part may exceed; default 1, the limit itself")
     args = parser.parse_args()
+
+    if not 0.0 < args.bar <= 1.0:
+        finish(False, f"bar {args.bar:g} is not a share of the limit between 0 and 1")
 
     for path in [args.gds, args.rules] + [item.partition("=")[2] for item in args.defs] + args.lef:
         if not Path(path).is_file():
@@ -361,14 +369,21 @@ def main():
         finish(False, f"{plural(len(over), 'gate')} on {plural(len(parts), 'net part')} over a limit, worst {layer} {ratio:.2f} "
                       f"against {limit:g} ({'no diode' if rule in ('Ant_b', 'Ant_d') else 'diode'}) "
                       f"at {x:.1f}, {y:.1f}")
-    bare = [(entry[0] / entry[1], layer, entry) for (layer, rule), entry in worst.items()
-            if entry and rule in ("Ant_b", "Ant_d")]
+    # Closest net part of each class, and of all, against the bar
+    shares = [(entry[0] / entry[1], layer, rule, entry) for (layer, rule), entry in worst.items() if entry]
+    share, layer, rule, (ratio, limit, (x, y)) = max(shares, key=lambda item: item[0])
+    diode = "no diode" if rule in ("Ant_b", "Ant_d") else "diode"
+    if share > args.bar:
+        finish(False, f"closest net part {layer} {ratio:.2f} against {limit:g} ({diode}) at {x:.1f}, {y:.1f} "
+                      f"is {100 * share:.2f} % of its limit, over the bar of {100 * args.bar:g} %")
+    bare = [item for item in shares if item[2] in ("Ant_b", "Ant_d")]
     if bare:
-        _, layer, (ratio, limit, _) = max(bare, key=lambda item: item[0])
+        _, layer, _, (ratio, limit, _) = max(bare, key=lambda item: item[0])
         closest = f"closest without a diode {ratio:.2f} against {limit:g} at {layer}"
     else:
         closest = "every net part has a diode from Metal1 on"
-    finish(True, f"{gates} gate shapes, every net part under its limit, {closest}")
+    within = "under its limit" if args.bar == 1.0 else f"within {100 * args.bar:g} % of its limit"
+    finish(True, f"{gates} gate shapes, every net part {within}, {closest}")
 
 
 if __name__ == "__main__":

@@ -8,8 +8,10 @@
 gives the intended ratio of 240.36 at Metal2). In high.gds its diode is
 joined on Metal3 only, which the strict check must reject at Metal2
 while the kit's deck accepts it. In low.gds the diode is joined on
-Metal1 and the check must pass. Two more gates, each with a short net
-inside its own cell, stand for the cells of a real layout.
+Metal1 and the check must pass. near.gds is high.gds with a 316 um wire
+(189.96 at Metal2, 95 % of the limit), which passes the limit and must fail
+a bar of 90 %. Two more gates, each with a short net inside its own cell,
+stand for the cells of a real layout.
 
     selftest_gds.py --out build/antenna/selftest
 """
@@ -38,7 +40,6 @@ LAYERS = {
     "Metal3": (30, 0),
 }
 
-WIRE_LENGTH = 400.0
 WIRE_WIDTH = 0.6
 
 
@@ -58,7 +59,7 @@ def contact_stack(cell, layout, x, y, layers):
             box(cell, layout, layer, x - 0.3, y - 0.3, x + 0.3, y + 0.3)
 
 
-def build(diode_joined_on):
+def build(diode_joined_on, wire_length):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell(TOP)
@@ -85,14 +86,14 @@ def build(diode_joined_on):
     # Long Metal2 wire from the gate pad, the same shape twice
     contact_stack(top, layout, 0.5, 2.6, ["Via1"])
     for copy in range(2):
-        box(top, layout, "Metal2", 0.2, 2.3, 0.2 + WIRE_LENGTH, 2.3 + WIRE_WIDTH)
+        box(top, layout, "Metal2", 0.2, 2.3, 0.2 + wire_length, 2.3 + WIRE_WIDTH)
 
     if diode_joined_on == "Metal1":
         top.insert(db.DCellInstArray(diode.cell_index(), db.DTrans(2.5, 2.6)))
         box(top, layout, "Metal1", 0.2, 2.3, 2.8, 2.9)
     else:
         # Diode 8 um off the far end, joined by a Metal3 strap
-        x_end = WIRE_LENGTH - 0.1
+        x_end = wire_length - 0.1
         top.insert(db.DCellInstArray(diode.cell_index(), db.DTrans(x_end, 10.6)))
         contact_stack(top, layout, x_end, 10.6, ["Via1", "Metal2", "Via2"])
         contact_stack(top, layout, x_end, 2.6, ["Via2"])
@@ -107,10 +108,11 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for name, joined_on in (("high", "Metal3"), ("low", "Metal1")):
+    for name, joined_on, wire_length in (("high", "Metal3", 400.0), ("low", "Metal1", 400.0),
+                                         ("near", "Metal3", 316.0)):
         path = out / f"{name}.gds"
-        build(joined_on).write(str(path))
-        print(f"{path}: diode joined on {joined_on}")
+        build(joined_on, wire_length).write(str(path))
+        print(f"{path}: {wire_length:g} um wire, diode joined on {joined_on}")
 
 
 if __name__ == "__main__":
