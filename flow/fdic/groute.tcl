@@ -16,6 +16,31 @@ set unit  [$block getDbUnitsPerMicron]
 top_routing_setup
 
 # ============================================================================
+# Metal2 along the SRAM pins
+# ============================================================================
+
+# The SRAMs' pins lie on Metal2 at a 0.51 um pitch along their north edge,
+# up to 14 in one gcell, and each needs its own Metal2 drop through the halo.
+# The reserve that Metal2 keeps elsewhere left 5 tracks there and overflowed,
+# so the band from the pins to the first row of cells above the halo keeps
+# its whole capacity, and the rest of the die keeps the reserve.
+set sram_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+        set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
+    }
+}
+set band_low  [expr {$sram_top / double($unit) - $row_height}]
+set band_high [expr {$sram_top / double($unit) + $macro_halo + 2 * $row_height}]
+lassign $die_area die_x0 die_y0 die_x1 die_y1
+set_global_routing_layer_adjustment Metal2 0.0
+set_global_routing_region_adjustment [list $die_x0 $die_y0 $die_x1 $band_low] \
+    -layer Metal2 -adjustment $layer_adjustment(Metal2)
+set_global_routing_region_adjustment [list $die_x0 $band_high $die_x1 $die_y1] \
+    -layer Metal2 -adjustment $layer_adjustment(Metal2)
+puts [format "Metal2 along the SRAM pins: whole capacity from y %.2f to %.2f um" $band_low $band_high]
+
+# ============================================================================
 # Diodes at the partitions
 # ============================================================================
 
