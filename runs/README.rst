@@ -59,6 +59,10 @@ S06  fdic_eco1  d2275ee   sign-off      +1.043    0         +0.083 f   -     0 d
 S06  flat       d2275ee   flat timing   +0.900    0         +0.054 f   -     -    -
 S06  eco flat   d2275ee   flat timing   +0.900    0         +0.038 f   -     -    -
 H02  fdic_eco1  d2275ee   hand-off      +0.900    0         +0.038 f   -     -    -
+P02  fdic_part  65b9640   global route  +0.876    0         +0.212     0     -    322,228
+P02  fdic_part  65b9640   routed        +0.919    0         +0.168     -     0    322,228
+P02  fdic       65b9640   global route  +0.698    0         +0.207     0     -    361,741
+P02  fdic       65b9640   routed        +0.783    0         +0.250     -     0    361,741
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -125,3 +129,5 @@ Records
 - ``C02_ci.rst``: duration of the CI run with the ECO configuration's checks.
 - ``H02_handoff.rst``: the hand-off views of release 1.1 made from S06 and
   their checks.
+- ``P02_overflow_antenna.rst``: release 2.0's layout with no global-route
+  overflow at either level and antennas repaired with a 15 % margin.
