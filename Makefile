@@ -147,8 +147,9 @@ ci:
 
 # Every level from a clean checkout to GDS, the project's own checks on the
 # routed netlists, then sign-off of the partition and the top. All steps run,
-# and the target fails if any of them failed. The strict antenna check of the
-# assembled GDS comes last, as it takes about a quarter of an hour.
+# and the target fails if any of them failed. The strict antenna checks of the
+# partition's GDS and of the assembled GDS come last, as each takes about a
+# quarter of an hour.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -169,5 +170,5 @@ signoff:
 	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$$level || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory flat-timing flat-em flat-em-top || failed=1; \
-	$(MAKE) --no-print-directory antenna-strict || failed=1; \
+	$(MAKE) --no-print-directory antenna-strict antenna-strict-part || failed=1; \
 	exit $$failed
