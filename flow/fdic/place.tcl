@@ -5,6 +5,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../scan/stitch.tcl
+source [file dirname [info script]]/../spares.tcl
 
 load_stage 3_grid
 
@@ -31,6 +32,7 @@ odb::dbGroup_create $region $clock_channel_name
 # ============================================================================
 
 global_placement -timing_driven -density $place_density
+spare_groups
 
 scan_stitch $scan_chains
 check_constrained

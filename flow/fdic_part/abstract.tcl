@@ -208,3 +208,13 @@ if {[llength $mismatches]} {
     flow_fail "abstract antenna areas: [join [lrange $mismatches 0 9] {; }]"
 }
 puts "Abstract: $lef"
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# The abstract holds no cells, so the spare report of the routed partition
+# goes beside it, and must list each spare where placement put it.
+source [file dirname [info script]]/../spares.tcl
+spare_report $views_dir/${design_name}_spares.rpt
+spare_compare $reports_dir/spares.rpt $views_dir/${design_name}_spares.rpt
