@@ -44,7 +44,7 @@ define pnr_stage
  NUM_CORES=$(PNR_THREADS) DESIGN=$(1) $(6) \
  $(PNR) -exit -no_init -threads $(PNR_THREADS) $(2) > $(PNR_OUT)/$(1)/logs/$(5).log 2>&1 \
  || { tail -n 25 $(PNR_OUT)/$(1)/logs/$(5).log; echo "layout stage $(5) of $(1) failed, see $(PNR_OUT)/$(1)/logs/$(5).log"; exit 1; }; \
- grep -h -E '^(Timing at|Utilization|Macros:|Supplies:|Scan|Channel|Hold buffers|Clock network|Overflow|Antennas|Routing at|H-tree (leg|taps)|Top branch)' \
+ grep -h -E '^(Timing at|Utilization|Macros:|Supplies:|Scan|Spares|Channel|Hold buffers|Clock network|Overflow|Antennas|Routing at|H-tree (leg|taps)|Top branch)' \
      $(PNR_OUT)/$(1)/logs/$(5).log || true; \
  echo "layout: $(1) $(5) took $$(( $$(date +%s) - start )) s"
 endef
@@ -76,7 +76,7 @@ $(PART_RUN)/3_grid.odb: $(PART_RUN)/3_grid.sha256
 	$(call PART_STAGE,flow/fdic_part/grid.tcl,3_grid)
 
 $(PART_RUN)/4_place.sha256: $(PART_RUN)/3_grid.odb FORCE
-	$(call stamp,$< $(PART_INPUTS) flow/fdic_part/place.tcl flow/scan/stitch.tcl,$(PNR_VERSION))
+	$(call stamp,$< $(PART_INPUTS) flow/fdic_part/place.tcl flow/scan/stitch.tcl flow/spares.tcl,$(PNR_VERSION))
 
 $(PART_RUN)/4_place.odb: $(PART_RUN)/4_place.sha256
 	$(call PART_STAGE,flow/fdic_part/place.tcl,4_place)
@@ -174,7 +174,7 @@ $(PART_RUN)/fdic_part.gds: $(PART_RUN)/gds.sha256
 # ============================================================================
 
 $(PART_RUN)/abstract.sha256: $(PART_RUN)/7_route.odb FORCE
-	$(call stamp,$< $(PART_INPUTS) flow/fdic_part/abstract.tcl,$(PNR_VERSION))
+	$(call stamp,$< $(PART_INPUTS) flow/fdic_part/abstract.tcl flow/spares.tcl,$(PNR_VERSION))
 
 $(VIEWS)/fdic_part.lef: $(PART_RUN)/abstract.sha256
 	$(call PART_STAGE,flow/fdic_part/abstract.tcl,abstract)
@@ -224,7 +224,7 @@ $(TOP_RUN)/3_grid.odb: $(TOP_RUN)/3_grid.sha256
 	$(call TOP_STAGE,flow/fdic/grid.tcl,3_grid)
 
 $(TOP_RUN)/4_place.sha256: $(TOP_RUN)/3_grid.odb FORCE
-	$(call stamp,$< $(PART_VIEWS) $(TOP_INPUTS) flow/fdic/place.tcl flow/scan/stitch.tcl,$(PNR_VERSION))
+	$(call stamp,$< $(PART_VIEWS) $(TOP_INPUTS) flow/fdic/place.tcl flow/scan/stitch.tcl flow/spares.tcl,$(PNR_VERSION))
 
 $(TOP_RUN)/4_place.odb: $(TOP_RUN)/4_place.sha256
 	$(call TOP_STAGE,flow/fdic/place.tcl,4_place)
