@@ -224,6 +224,16 @@ $(HO)/htree/htree_%.rpt: FORCE
 	$(call htree_report,$*)
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# The top's spares are fixed where placement put them, so its report stands
+# for the routed top. The partition's comes from the routed partition, beside
+# its abstract.
+$(HO)/spares/fdic_spares.rpt: FORCE
+	$(call handoff_copy,$(HANDOFF_TOP_RUN)/reports/spares.rpt)
+
+# ============================================================================
 # Views and their databases
 # ============================================================================
 
@@ -246,7 +256,8 @@ HANDOFF_PAIRS = \
     $(foreach corner,$(HANDOFF_SDC_CORNERS), \
         $(HO)/liberty/latency_$(corner).txt=$(HANDOFF_PART_RUN)/7_route.v,$(HANDOFF_TOP).v,$(word 1,$(call liberty_spefs,$(corner))),$(word 2,$(call liberty_spefs,$(corner))) \
         $(foreach mode,$(HANDOFF_SDC_MODES),$(HO)/sdc/fdic_$(mode)_$(corner).sdc=constraints/fdic_$(mode).sdc,$(HO)/liberty/latency_$(corner).txt,$(HO)/liberty/fdic_$(corner).lib)) \
-    $(foreach view,fdic_part.lef fdic_part_slow.lib fdic_part_typ.lib fdic_part_fast.lib, \
+    $(HO)/spares/fdic_spares.rpt=$(HANDOFF_TOP_RUN)/reports/spares.rpt \
+    $(foreach view,fdic_part.lef fdic_part_slow.lib fdic_part_typ.lib fdic_part_fast.lib fdic_part_spares.rpt, \
         $(HO)/partition/$(view)=$(HANDOFF_VIEWS)/$(view) \
         $(HANDOFF_VIEWS)/$(view)=$(HANDOFF_PART_RUN)/7_route.odb) \
     $(foreach instance,$(HANDOFF_INSTANCES),$(HO)/partition/budgets/$(instance).txt=$(subst $(space),$(comma),$(strip $(HANDOFF_FLAT_RESULTS)))) \
