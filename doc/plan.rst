@@ -905,6 +905,147 @@ would give about 25,800 cells per partition and about 116,000 in all. Two
 lanes are the nearer to the estimate, and ``LANES`` = 2 is set. The RTL
 accepts no other value, and a third lane is not implemented.
 
+13.6 Spare cells
+----------------
+
+Both levels carry groups of spare cells, so that a logic change can be made
+in metal alone. The groups are sized for the two changes that are most
+likely. The first is a register field with its decode and read multiplexer,
+as CTRL.antenna_off was in release 1.1. That change needed 37 functional
+cells: 12 flops, 4 load multiplexers, 4 AND-OR read terms, 5 decode gates,
+6 gates in the mask and sum control paths, 4 port buffers and 2 ties. The
+second is a gate added to a control path, such as a qualifying term on an
+enable or a mask, often with an inverter for its polarity.
+
+A group therefore holds one register bit with its load multiplexer and read
+term, a share of the decode and one control-path gate, as below. The flop
+has both outputs, so a read of either polarity needs no inverter. A group
+takes 161.5 um², of which 21.8 um² are ties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 10 54
+
+   * - Kind
+     - Cell
+     - Count
+     - Use in a change
+   * - flop
+     - ``sg13g2_sdfrbp_1``
+     - 1
+     - register bit, scan flop with reset
+   * - mux2
+     - ``sg13g2_mux2_1``
+     - 1
+     - load multiplexer of the bit
+   * - aoi21
+     - ``sg13g2_a21oi_1``
+     - 1
+     - read term (AND-OR)
+   * - oai21
+     - ``sg13g2_o21ai_1``
+     - 1
+     - read term or qualified enable
+   * - nand2, nor2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - decode, control-path gate
+   * - inv_a, inv_b
+     - ``sg13g2_inv_1``
+     - 2
+     - polarity
+   * - buf
+     - ``sg13g2_buf_2``
+     - 1
+     - port or long-wire buffer
+   * - tielo_a, tielo_b, tiehi
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3
+     - tie-offs of the group
+
+The groups stand on a regular grid of each level's own pitch, centred on
+the rows that lie outside exclusive regions. A grid point is used where two
+adjacent rows hold the group clear of the SRAMs, their halos, the SRAM
+channels kept free of cells and the top's clock channel, and is left out
+otherwise. At the top the grid therefore covers the strip alone, since the
+channels hold only the H-tree. The spare cells must not exceed 2 % of their
+level's standard-cell area, and count, pitch and area are these (E02, after
+routing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 10 12 14 30
+
+   * - Level
+     - Pitch (um)
+     - Groups
+     - Cells
+     - Area (um²)
+     - Share of cell area
+   * - ``fdic_part``
+     - 150 x 150
+     - 24
+     - 288
+     - 3,876
+     - 1.19 % of 325,019 um²
+   * - ``fdic``
+     - 250 x 160
+     - 36
+     - 432
+     - 5,813
+     - 1.56 % of 373,233 um²
+
+The top's register file takes changes of release 1.1's size. With 12
+columns 250 um apart and 3 lines 160 um apart across the 3,080 um strip,
+every 1,000 um of the strip holds 12 groups, so such a change finds its 12
+flops within 500 um of its centre. The partition has no register file,
+and its likely changes are control-path gates and single status bits. Its
+four copies multiply the cost of each group, so its grid is set for gates,
+with 106 um from the centre of a grid cell to its nearest group (148 um at
+the top). At either level no row site lies more than 200 um from a group,
+the farthest being at the core's corners.
+
+Each group has two tie-low cells and one tie-high cell, each driving at
+most eight pins, which is the fanout limit of the library. The flop's reset
+and the single-input cells are tied high, and every other input, the flop's
+D included, is tied low. Every output is left open, except the flop's Q.
+The cells are placed on the rows' sites after the first global placement and
+fixed there, so later placement, repair and the clock tree leave them in
+place. The gates and ties are dont_touch. The flop is not, because a
+dont_touch sink stops the tree builder.
+
+The flop's clock pin is on the clock tree. It joins the clock port of the
+nearest register, traced back through any clock gate, and the tree builder
+balances it with the level's other sinks. Every group of both levels is on
+``clk``. A tied clock pin would leave an unclocked register, and a change
+would then need a new wire from a leaf at the depth of its neighbours, which
+is the rule that release 1.1's change had to meet for the flat skew. The
+flop is also stitched into a scan chain by its place, with its scan enable
+on ``scan_en``, as every other flop is. Because its reset is tied, no chain
+ends on it. A change that takes a spare flop does the following.
+
+- It keeps the clock leaf. A register of ``pclk`` or behind a clock gate
+  moves the clock pin to a leaf of that clock at its neighbours' depth.
+- It moves the reset from the tie-high cell to the reset net of the
+  neighbouring register of the same domain, or leaves it tied for a register
+  without reset.
+- It moves D from the tie-low cell to the new logic, through the group's
+  multiplexer where the bit has a load enable, and adds the new loads to Q
+  or Q_N.
+- It leaves SCD, SCE and Q's chain link as they are, so that the chain keeps
+  its length and order.
+
+Spare cells are named ``spare_gNN_KIND``, where NN is the group number,
+counted from the south-west corner west to east and line by line northward,
+and KIND is one of the kinds in the table above. A tie's output net takes
+the tie's name with ``_net`` appended. A change lists the spare cells that it
+rewires by these names in the exception of the sign-off's frozen check, with
+its reason (for example ``except = ["spare_g07_*"]``). Each level's layout
+writes a report that lists every spare cell with its cell, place, group and
+clock net. The partition's abstract and timing views hold no cells, so the
+report of the routed partition lies beside them, and the hand-off carries
+both reports.
+
 
 14 Clocks and clock tree
 ========================
