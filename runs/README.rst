@@ -59,6 +59,10 @@ S06  fdic_eco1  d2275ee   sign-off      +1.043    0         +0.083 f   -     0 d
 S06  flat       d2275ee   flat timing   +0.900    0         +0.054 f   -     -    -
 S06  eco flat   d2275ee   flat timing   +0.900    0         +0.038 f   -     -    -
 H02  fdic_eco1  d2275ee   hand-off      +0.900    0         +0.038 f   -     -    -
+E02  fdic_part  9e0967c   global route  +0.964    0         +0.199     1     -    324,415
+E02  fdic_part  9e0967c   routed        +0.915    0         +0.169     -     0    325,019
+E02  fdic       9e0967c   global route  +0.774    0         +0.195     0     -    371,867
+E02  fdic       9e0967c   routed        +0.901    0         +0.233     -     0    373,233
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -74,6 +78,9 @@ detailed router. R02 ran on netlists from RTL that was still being completed
 tree), so its figures are kept only for the decision they led to. R06 was a
 trial of the same commits' layout in a build folder of its own, and S03
 rebuilt it byte for byte from a clean checkout, so their layout rows agree.
+E02 rows are the layout of release 2.0's sources with the spare cells, in a
+build folder of its own, whose partition overflow at global route fell from
+28 to 1 track.
 
 The testbench runs are recorded apart, in ``B01_bench.rst``, and the proofs
 of its mutant survivors in ``M01_mutant_proofs.rst``.
