@@ -34,7 +34,12 @@ REPLACED = [
      '# other clock keeps it.\n\n'),
 ]
 
-FORBIDDEN = ['at_mean_arrival', 'reference_pin', 'source ', 'set_driving_cell', 'set_load']
+# The block's own output hold requirement, with the comment above it, and its
+# uses. Integration gets the budget of the interface document in its place.
+OUTPUT_HOLD = r'(?m)^(?:# [^\n]*\n)*set output_hold [\d.]+\n\n'
+OUTPUT_HOLD_USE = r'-min \[expr \{-\$output_hold\}\]( +)'
+
+FORBIDDEN = ['at_mean_arrival', 'reference_pin', 'source ', 'set_driving_cell', 'set_load', 'output_hold']
 
 # Real clock of each port budget and its virtual clock
 CLOCKS = {'clk': 'clk_io', 'pclk': 'pclk_io'}
@@ -108,6 +113,20 @@ def crossings(body):
     return body
 
 
+def budget_hold(body, source_path):
+    """Smallest output delays of 0 ns where the block requires its own output hold."""
+    def zero(match):
+        gap = match.group(1)
+        if len(gap) > 1:
+            gap = ' ' * (len(match.group(0)) - len('-min 0.0'))
+        return '-min 0.0' + gap
+    body, settings = re.subn(OUTPUT_HOLD, '', body)
+    body, uses = re.subn(OUTPUT_HOLD_USE, zero, body)
+    if settings > 1 or bool(settings) != bool(uses):
+        raise ValueError(f'{source_path}: {settings} settings and {uses} uses of output_hold')
+    return body
+
+
 def write(source_path, output, mode, latency_path, corner):
     text = open(source_path).read()
     body = text.split('\n\n', 1)[1]
@@ -116,6 +135,7 @@ def write(source_path, output, mode, latency_path, corner):
         body, count = re.subn(pattern, replacement, body)
         if count != 1:
             raise ValueError(f'{source_path}: {count} matches of {pattern!r}, not one')
+    body = budget_hold(body, source_path)
     body = crossings(body)
     body = body.replace('@REFERENCE@', reference(body, latency, corner))
     body = re.sub(r'\n{3,}', '\n\n', body)
