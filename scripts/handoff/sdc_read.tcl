@@ -152,6 +152,21 @@ proc check_ports {file} {
         append line [format ", %s %.3f ns (%s, %s)" $check $slack $group $port]
     }
 
+    # The three clk outputs with the least hold, the chip's output hold margin
+    set margins {}
+    foreach port [all_outputs] {
+        set path [lindex [find_timing_paths -to $port -path_delay min] 0]
+        if {$path eq "" || [get_full_name [get_property $path endpoint_clock]] ne "clk_io"} continue
+        lappend margins [list [get_property $path slack] [get_full_name $port]]
+    }
+    if {![llength $margins]} {
+        lappend ::failures "[file tail $file]: no clk output has a hold check"
+    } else {
+        set least [lrange [lsort -real -index 0 $margins] 0 2]
+        puts "SDC read: [file tail $file] on $::label, least output hold on clk_io:\
+            [join [lmap item $least {format "%s %.3f ns" [lindex $item 1] [lindex $item 0]}] {, }]"
+    }
+
     # Ports on the virtual clocks that reach a register of the other clock
     foreach {from to} {clk_io pclk pclk_io clk clk pclk_io pclk clk_io} {
         set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
