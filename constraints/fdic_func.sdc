@@ -52,6 +52,14 @@ set apb  [at_mean_arrival pclk]
 # Interfaces on clk
 # ============================================================================
 
+# Every clk output holds its old value this long after the mean clock
+# arrival, stricter than the 0 ns budget on purpose. The chip counts the
+# budget from the late mean arrival of the flat block with no load on the
+# pin, and this timing from the early arrival of the reference register with
+# 20 fF, which reads up to 0.37 ns more slack (slow corner). The rest is kept
+# for the chip.
+set output_hold 0.42
+
 # Antennas
 set_input_delay  {*}$core -max 3.9 [get_ports ant*]
 set_input_delay  {*}$core -min 0.0 [get_ports ant*]
@@ -60,17 +68,17 @@ set_input_delay  {*}$core -min 0.0 [get_ports ant*]
 set_input_delay  {*}$core -max 4.3 [get_ports {usr_data* usr_user* usr_pair* usr_valid}]
 set_input_delay  {*}$core -min 0.0 [get_ports {usr_data* usr_user* usr_pair* usr_valid}]
 set_output_delay {*}$core -max 4.3 [get_ports usr_ready]
-set_output_delay {*}$core -min 0.0 [get_ports usr_ready]
+set_output_delay {*}$core -min [expr {-$output_hold}] [get_ports usr_ready]
 
 # Coefficients
 set_input_delay  {*}$core -max 3.5 [get_ports {coef_data* coef_addr* coef_ant* coef_valid}]
 set_input_delay  {*}$core -min 0.0 [get_ports {coef_data* coef_addr* coef_ant* coef_valid}]
 set_output_delay {*}$core -max 3.5 [get_ports coef_ready]
-set_output_delay {*}$core -min 0.0 [get_ports coef_ready]
+set_output_delay {*}$core -min [expr {-$output_hold}] [get_ports coef_ready]
 
 # Cleaned samples
 set_output_delay {*}$core -max 3.5 [get_ports {out_data* out_valid}]
-set_output_delay {*}$core -min 0.0 [get_ports {out_data* out_valid}]
+set_output_delay {*}$core -min [expr {-$output_hold}] [get_ports {out_data* out_valid}]
 set_input_delay  {*}$core -max 3.5 [get_ports out_ready]
 set_input_delay  {*}$core -min 0.0 [get_ports out_ready]
 
@@ -80,7 +88,7 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
 set_input_delay  {*}$core -max [expr {0.5 * $core_period}] $core_scan_in
 set_input_delay  {*}$core -min 0.0                         $core_scan_in
 set_output_delay {*}$core -max [expr {0.5 * $core_period}] $core_scan_out
-set_output_delay {*}$core -min 0.0                         $core_scan_out
+set_output_delay {*}$core -min [expr {-$output_hold}]      $core_scan_out
 
 # ============================================================================
 # Interfaces on pclk
