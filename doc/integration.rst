@@ -339,37 +339,52 @@ section 1.1). At each chip register that captures an output, the chip-level
 path from the pin must therefore be at least as long as that register's hold
 time plus the time by which its clock edge follows the block's mean register
 arrival. The hand-off constraints hold the block to this with the late mean
-arrival and 0.05 ns of hold uncertainty, and the outputs with the least
-margin are ``out_data[23]``, ``out_data[11]`` and ``out_data[22]``. The
-next table gives the figures of ``out_data[23]`` (ns after the edge at the
-``clk`` pin, H02). The earliest output is read on the model with the 0.95
-early derate and no load on the pin, as section 5.3 requires. The required
-time is the late mean arrival plus the 0.05 ns uncertainty and the 0 ns
+arrival and 0.05 ns of hold uncertainty. The earliest output is read on the
+model with the 0.95 early derate and no load on the pin, as section 5.3
+requires, and the required time is the late mean arrival plus the 0.05 ns
+uncertainty and the 0 ns budget. Release 2.0 keeps at least 0.05 ns beyond
+that at every ``clk`` output and corner.
+
+The block's own constraints count the same budget from the early arrival of
+the register nearest the mean, with 20 fF on the pin. Most ``clk`` outputs
+come from a register through the port buffer alone, so their hold is set by
+this count, and sign-off reads more slack than the chip by 0.17 ns at fast
+and 0.37 ns at slow (0.031 ns of it the load at fast). Release 1.1 therefore
+left 0.008 ns at ``out_data[23]`` at fast (H02), and the development build of
+release 2.0 without a change left 0.036 ns at ``out_data[20]`` (F03). The block's
+constraints now require every ``clk`` output to hold for 0.42 ns after the
+mean arrival, which is the larger of the two differences plus 0.05 ns, so
+that sign-off alone holds the chip's margin at every corner. Hold repair
+delays the outputs to meet it, and the hand-off constraints keep the 0 ns
 budget.
 
-======  ==================  =========================  ========  ======
-Corner  Mean arrival, late  Earliest ``out_data[23]``  Required  Margin
-======  ==================  =========================  ========  ======
-slow    2.756               2.968                      2.806     0.162
-typ     1.726               1.839                      1.776     0.063
-fast    1.150               1.208                      1.200     0.008
-======  ==================  =========================  ========  ======
+The next table gives the three outputs with the least margin at each corner
+(ns after the edge at the ``clk`` pin), from the development build of release
+2.0 at commit 9b3cc40 (``make handoff-liberty handoff-sdc``, whose model check
+prints these outputs, F03). The shift-mode constraints give the same figures.
 
-The chip must meet the 0 ns budget at every corner. The margin is all that
-the block adds to it, and at the fast corner it is 0.008 ns at
-``out_data[23]``, 0.014 ns at ``out_data[11]`` and 0.017 ns at
-``out_data[22]`` (H02). Put another way, the capturing edge plus the hold time
-less the smallest chip path may come at most 1.158 ns after the edge at the
-``clk`` pin at the fast corner, 1.789 ns at typical and 2.918 ns at slow.
-Flat timing of the netlist under the same constraints gives the same
-0.008 ns (H02), so the model does not cost this margin. Load on the pin only
-delays the output. With the 20 fF of sign-off the earliest output at fast is
-1.237 ns and the margin 0.037 ns. Without the early derate the model reads
-0.064 ns later, which the chip must not take as margin. Sign-off counts the
-same hold from the early mean arrival (0.999 ns at fast) and reads 0.159 ns.
-The late mean arrival is the pessimistic side for a capturing clock, so the
-chip should plan with the margin of the table.
+======  ==================  ========  ================  ===============  ======
+Corner  Mean arrival, late  Required  Output            Earliest output  Margin
+======  ==================  ========  ================  ===============  ======
+slow    2.735               2.785     ``scan_out[6]``   4.248            1.463
+slow    2.735               2.785     ``out_data[11]``  4.285            1.500
+slow    2.735               2.785     ``out_data[15]``  4.314            1.529
+typ     1.708               1.758     ``scan_out[6]``   2.636            0.878
+typ     1.708               1.758     ``out_data[11]``  2.652            0.894
+typ     1.708               1.758     ``out_data[15]``  2.669            0.911
+fast    1.134               1.184     ``scan_out[6]``   1.741            0.557
+fast    1.134               1.184     ``out_data[11]``  1.747            0.563
+fast    1.134               1.184     ``out_data[1]``   1.757            0.573
+======  ==================  ========  ================  ===============  ======
 
+The chip must meet the 0 ns budget at every corner, and the margin is all
+that the block adds to it. Put another way, the capturing edge plus the hold
+time less the smallest chip path may come at most 1.691 ns after the edge at
+the ``clk`` pin at the fast corner, 2.586 ns at typical and 4.198 ns at slow.
+Load on the pin only delays the output, and without the early derate the
+model reads later, which the chip must not take as margin. The delay cells
+leave the outputs later at slow as well: sign-off reads 0.957 ns of setup at
+``scan_out[0]``, whose budget is half the period.
 
 6 Test
 ======
