@@ -123,6 +123,16 @@ top, 5,057 of 365,613 um² (1.38 %), and 1.71 % in the partition::
 
     CHECK PASS hold_buffers: fdic_part 1.71 % (5,499 of 322,299 um2), fdic 1.38 % (5,057 of 365,613 um2), each under 10 %
 
+Flat timing of the new layout (``make flat-timing``) passed. Its worst
+setup at slow is now the delayed ``scan_out[0]``, whose budget is half the
+period, at 0.801 ns against 0.900 ns in S06. Hold is 0.184 ns at slow and
+0.043 ns at fast, the last at the input ``ant0_data[1]``, and the worst
+partition budget is 0.110 ns (hold into ``u_part0`` at fast)::
+
+    worst max    0.801  u_spec_buffer.bank0_we$_DFF_PP0_/Q -> scan_out[0]
+    worst min    0.043  ant0_data[1] -> u_input.port_data[1]$_DFF_P_/D
+    CHECK PASS flat_timing: slow_1p08V_125C func_setup_wns 0.801, ... worst budget 0.110 (fast_1p32V_m40C u_part0_func_hold_in_part)
+
 The repair overshoots, because it puts a delay cell in place of the port
 buffer and adds whole ``sg13g2_dlygate4sd3_1`` cells: ``scan_out[6]`` got
 two, 0.64 ns at fast. Two smaller requirements were tried for less delay
@@ -145,9 +155,6 @@ slow corner.
 5 Not checked
 =============
 
-- The flat timing of the block was not run on the new layout, so the flat
-  hold of the outputs and of the SRAM inputs is not known. The partition
-  budgets, which that run gives, were not checked either.
 - Only the slack group of sign-off was run, and of the hand-off only the
   models, their check against flat timing and the constraints. The whole
   sign-off, the views, the proof of the flat netlist and the manifest were
