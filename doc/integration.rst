@@ -383,8 +383,9 @@ time less the smallest chip path may come at most 1.691 ns after the edge at
 the ``clk`` pin at the fast corner, 2.586 ns at typical and 4.198 ns at slow.
 Load on the pin only delays the output, and without the early derate the
 model reads later, which the chip must not take as margin. The delay cells
-leave the outputs later at slow as well: sign-off reads 0.957 ns of setup at
-``scan_out[0]``, whose budget is half the period.
+leave the outputs later at slow as well, and ``scan_out[0]``, whose budget
+is half the period, has 0.957 ns of setup at sign-off and 0.801 ns in flat
+timing (F03).
 
 6 Test
 ======
