@@ -467,7 +467,7 @@ class Canceller:
 
 
 def run_stream(samples_real, samples_imag, valid, spectra, set_schedule, users_taken,
-               dropped_blocks=(), antenna_off=None):
+               dropped_blocks=(), antenna_off=None, restarts=()):
     """Runs a whole case and returns one BlockResult per frame.
 
     samples_*: (ANTENNAS, frames*128) ints; valid: same shape, bool.
@@ -476,12 +476,17 @@ def run_stream(samples_real, samples_imag, valid, spectra, set_schedule, users_t
     (block 0 holds the initial sets).
     users_taken[b]: mask of users holding a complete block at MAC b.
     antenna_off[b]: CTRL.antenna_off from MAC b on (0 before the first entry).
+    restarts: blocks whose frame is the first after a restart strobe. The MAC
+    of the block before is completed first, and samples between its frame and
+    the restart strobe are not part of the stream.
     """
     frames = samples_real.shape[1] // HALF
     canceller = Canceller()
     canceller.restart()
     results = []
     for block in range(frames):
+        if block in restarts:
+            canceller.restart()
         for offset in range(HALF):
             position = block * HALF + offset
             for antenna in range(ANTENNAS):

@@ -75,6 +75,13 @@ class LaterSet:
 
 
 @dataclass
+class ScaledSet:
+    number: int
+    antenna: int
+    weight_scale: float
+
+
+@dataclass
 class Case:
     """Block-level events of one case.
 
@@ -83,6 +90,9 @@ class Case:
     quiet: (first sample, end sample, gain) on every transmitted signal, counted from frame 0;
     pulses: (frame, offsets, amplitude) added to every antenna at those offsets of the frame;
     ctrl_writes: CTRL writes with CTRL.enable = 1, in the order the bench performs them;
+    scaled_sets: sets of the first channel with their weights scaled;
+    set_events: block -> {antenna: set number, or None for a set in progress at that MAC};
+    restarts: blocks whose frame is the first after a restart strobe;
     expected_summed: block -> partitions summed, as the case table states it.
     """
     name: str
@@ -96,6 +106,9 @@ class Case:
     quiet: list = field(default_factory=list)
     pulses: list = field(default_factory=list)
     ctrl_writes: list = field(default_factory=list)
+    scaled_sets: list = field(default_factory=list)
+    set_events: dict = field(default_factory=dict)
+    restarts: tuple = ()
     expected_summed: dict = field(default_factory=dict)
 
 
@@ -123,6 +136,14 @@ CASES = [
                       CtrlWrite(6, CYCLE_M, 0x4), CtrlWrite(8, AHEAD, 0x0), CtrlWrite(10, AHEAD, 0x1),
                       CtrlWrite(11, AHEAD, 0x0)],
          expected_summed={2: 0xD, 3: 0x0, 4: 0x0, 7: 0xB, 8: 0xB, 10: 0xE}),
+    Case("restart", 18, 108,
+         restarts=(3, 6, 9, 12, 15),
+         expected_summed={3: 0x0, 6: 0x0, 9: 0x0, 12: 0x0, 15: 0x0}),
+    Case("admission", 8, 109,
+         ctrl_writes=[CtrlWrite(1, AHEAD, 0x1)],
+         scaled_sets=[ScaledSet(4, 1, 0.5)],
+         set_events={1: {0: None}, 2: {1: None}, 3: {1: 4}, 4: {1: 1}, 5: {1: 4}, 6: {1: 1}, 7: {1: 4}},
+         expected_summed={1: 0xE, 2: 0xC, 3: 0xE, 4: 0xE, 5: 0xE, 6: 0xE, 7: 0xE}),
 ]
 
 
@@ -250,6 +271,9 @@ class Scenario:
         for later in sorted(case.later_sets, key=lambda item: item.number):
             assert later.number == len(self.sets)
             self.sets.append(self.coefficient_set(later.antenna, 1))
+        for scaled in sorted(case.scaled_sets, key=lambda item: item.number):
+            assert scaled.number == len(self.sets)
+            self.sets.append(self.coefficient_set(scaled.antenna, 0, scaled.weight_scale))
 
     def tone(self, first_frame, lane):
         """Narrowband interferer over two frames that drives Z of one lane into saturation.
@@ -272,8 +296,8 @@ class Scenario:
                                 f"{first_frame} and {first_frame + 1}")
         return tones
 
-    def coefficient_set(self, antenna, version):
-        weight = np.fft.fft(self.weights[antenna][version], POINTS)
+    def coefficient_set(self, antenna, version, weight_scale=1.0):
+        weight = np.fft.fft(self.weights[antenna][version], POINTS) * weight_scale
         coef_real = np.zeros((model.USERS, POINTS), dtype=np.int64)
         coef_imag = np.zeros((model.USERS, POINTS), dtype=np.int64)
         for user in range(model.USERS):
@@ -306,6 +330,9 @@ class Scenario:
             for block in later.incomplete:
                 plan.setdefault(block, {})[later.antenna] = None
             plan.setdefault(later.used_from, {})[later.antenna] = prepared(self.sets[later.number])
+        for block, events in self.case.set_events.items():
+            for antenna, number in events.items():
+                plan.setdefault(block, {})[antenna] = None if number is None else prepared(self.sets[number])
         return plan
 
     def users_taken(self):
@@ -314,7 +341,8 @@ class Scenario:
     def run(self, antennas, cancel=True):
         real, imag, valid = self.stream(antennas)
         return model.run_stream(real, imag, valid, self.spectra, self.schedule(cancel),
-                                self.users_taken(), self.case.dropped, antenna_off_plan(self.case.ctrl_writes))
+                                self.users_taken(), self.case.dropped, antenna_off_plan(self.case.ctrl_writes),
+                                self.case.restarts)
 
 
 # -----------------------------------------------------------------------------

@@ -324,7 +324,7 @@ def test_window_peak():
 # -----------------------------------------------------------------------------
 # Block level
 # -----------------------------------------------------------------------------
-def small_scenario(cancel, antenna_off=None, set_changes=None):
+def small_scenario(cancel, antenna_off=None, set_changes=None, restarts=()):
     rng = np.random.default_rng(21)
     frames = 4
     length = 256 + frames * 128
@@ -356,7 +356,7 @@ def small_scenario(cancel, antenna_off=None, set_changes=None):
     schedule.update(set_changes or {})
     results = model.run_stream(samples.real.astype(np.int64), samples.imag.astype(np.int64),
                                np.ones((4, frames * 128), dtype=bool), spectra, schedule, [0xF] * frames,
-                               antenna_off=antenna_off)
+                               antenna_off=antenna_off, restarts=restarts)
     return np.concatenate([r.out_real + 1j * r.out_imag for r in results[1:]]), results
 
 
@@ -405,6 +405,36 @@ def test_ctrl_write_placement():
                                                    gen_cases.CYCLE_M}
     plan = gen_cases.antenna_off_plan(case.ctrl_writes)
     assert plan == {2: 0x2, 3: 0xF, 5: 0x0, 7: 0x4, 8: 0x0, 10: 0x1, 11: 0x0}
+
+
+def test_restart_keeps_owed_block():
+    _, reference = small_scenario(1)
+    _, results = small_scenario(1, restarts=(2,))
+    assert [r.summed for r in results] == [0, 0xF, 0, 0xF]
+    assert [r.zero_block for r in results] == [False] * 4
+
+    # The owed block is completed as if no restart followed, the first block
+    # after the restart is 128 zeros, and the one after it has a whole window.
+    assert np.array_equal(block_outputs(results)[1], block_outputs(reference)[1])
+    assert np.all(results[2].out_real == 0) and np.all(results[2].out_imag == 0)
+    assert np.array_equal(block_outputs(results)[3], block_outputs(reference)[3])
+
+
+def test_restart_and_admission_cases():
+    restart = next(c for c in gen_cases.CASES if c.name == "restart")
+    results = gen_cases.Scenario(restart).run(gen_cases.Scenario(restart).antennas)
+    assert [b for b, r in enumerate(results) if r.summed == 0] == [0, 3, 6, 9, 12, 15]
+    assert all(not np.any(results[b].out_real) and not np.any(results[b].out_imag) for b in restart.restarts)
+
+    # A set of the same channel with half the weights differs in its first word
+    admission = next(c for c in gen_cases.CASES if c.name == "admission")
+    scenario = gen_cases.Scenario(admission)
+    assert scenario.sets[4].words()[0] != scenario.sets[1].words()[0]
+    plan = scenario.schedule()
+    assert plan[2][1] is None and plan[3][1] is scenario.sets[4] and plan[4][1] is scenario.sets[1]
+    assert plan[1][0] is None and gen_cases.antenna_off_plan(admission.ctrl_writes) == {1: 0x1}
+    results = scenario.run(scenario.antennas)
+    assert [r.summed for r in results] == [0, 0xE, 0xC, 0xE, 0xE, 0xE, 0xE, 0xE]
 
 
 def test_cases_are_current(tmp_path):
