@@ -77,7 +77,8 @@
       "+test=apb_reset",
       "+test=both_resets",
       "+test=regs",
-      "+test=antenna_off"
+      "+test=antenna_off",
+      "+test=restart"
     ]
   },
   "spec": "doc/plan.rst",

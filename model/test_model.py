@@ -423,7 +423,7 @@ def test_restart_keeps_owed_block():
 def test_restart_and_admission_cases():
     restart = next(c for c in gen_cases.CASES if c.name == "restart")
     results = gen_cases.Scenario(restart).run(gen_cases.Scenario(restart).antennas)
-    assert [b for b, r in enumerate(results) if r.summed == 0] == [0, 3, 6, 9, 12, 15]
+    assert [b for b, r in enumerate(results) if r.summed == 0] == [0, 3, 6, 9, 12, 15, 18]
     assert all(not np.any(results[b].out_real) and not np.any(results[b].out_imag) for b in restart.restarts)
 
     # A set of the same channel with half the weights differs in its first word

@@ -23,7 +23,7 @@ module fdic_tb;
 
     localparam int SAMPLE_SPACING = 15;
     localparam int FRAME_CYCLES   = 128 * SAMPLE_SPACING;
-    localparam int MAX_FRAMES     = 12;
+    localparam int MAX_FRAMES     = 21;
     localparam int MAX_SETS       = 8;
     localparam int SET_WORDS      = 768;
     localparam int MAX_USR_WORDS  = 8192;
@@ -51,6 +51,12 @@ module fdic_tb;
     localparam int PLACE_M3    = 1;
     localparam int PLACE_M2    = 2;
     localparam int PLACE_M     = 3;
+
+    // Antenna port to partition pins, as for the frame strobe
+    localparam int INPUT_DEPTH = 3;
+
+    // Frames of the stream between two restarts
+    localparam int SEGMENT_FRAMES = 3;
 
     // ------------------------------------------------------------------------
     // Design ports
@@ -190,11 +196,19 @@ module fdic_tb;
         end
     end
 
+    // pclk is asynchronous to clk, so the bench may stretch one low phase
+    // while the APB is idle to move its edges against clk.
+    real pclk_slip = 0.0;
+
     initial begin
         wait (setup_done);
         #(PCLK_PHASE);
         forever begin
             #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+            if (!pclk && pclk_slip > 0.0) begin
+                #(pclk_slip);
+                pclk_slip = 0.0;
+            end
         end
     end
 
@@ -252,7 +266,14 @@ module fdic_tb;
     bit     ant_run = 1'b0;
     bit     ant_noise = 1'b0;
     int     ant_index;
+    int     ant_end;
     longint ant_next;
+
+    // Samples outside the stream, sent between two restart segments
+    bit     junk_run = 1'b0;
+    longint junk_next;
+    longint junk_last;
+    int     junk_sent;
 
     function automatic bit ant_gap(input int antenna, input int sample);
         if (case_name == "antenna") begin
@@ -267,13 +288,29 @@ module fdic_tb;
     endfunction
 
     always @(posedge clk) begin
-        if (ant_run && cycle >= ant_next && ant_index < frames * 128) begin
+        if (ant_run && cycle >= ant_next && ant_index < ant_end) begin
             for (int a = 0; a < 4; a++) begin
                 ant_data[a]  <= ant_mem[ant_index][24*a +: 24];
                 ant_valid[a] <= !ant_gap(a, ant_index);
             end
             ant_index <= ant_index + 1;
             ant_next  <= ant_next + SAMPLE_SPACING;
+            if (junk_run && ant_index == ant_end - 1) begin
+                junk_next <= ant_next + SAMPLE_SPACING;
+                junk_last <= 64'h7FFF_FFFF_FFFF;
+            end
+        end else if (junk_run && cycle >= junk_next && junk_next <= junk_last) begin
+            for (int a = 0; a < 4; a++) begin
+                ant_data[a] <= 24'($urandom);
+            end
+            ant_valid <= 4'hF;
+            junk_sent <= junk_sent + 1;
+            // The last one lands exactly on junk_last, never closer than the spacing
+            if (junk_last - (cycle + SAMPLE_SPACING) > 0 && junk_last - (cycle + SAMPLE_SPACING) < SAMPLE_SPACING) begin
+                junk_next <= junk_last;
+            end else begin
+                junk_next <= cycle + SAMPLE_SPACING;
+            end
         end else if (ant_noise && cycle % SAMPLE_SPACING == 0) begin
             for (int a = 0; a < 4; a++) begin
                 ant_data[a] <= 24'($urandom);
@@ -846,7 +883,7 @@ module fdic_tb;
         $readmemh({folder, "coef.hex"}, coef_mem);
         $readmemh({folder, "exp.hex"}, exp_mem);
         $readmemh({folder, "blocks.hex"}, blocks_mem);
-        if (case_name == "antenna_off") begin
+        if (case_name == "antenna_off" || case_name == "admission") begin
             $readmemh({folder, "ctrl.hex"}, ctrl_mem);
         end
         ant_lines = count_loaded97(MAX_FRAMES * 128);
@@ -861,10 +898,11 @@ module fdic_tb;
         ctrl_writes = 0;
         for (int i = 0; i < MAX_CTRL; i++) if (ctrl_mem[i][16] === 1'b0) ctrl_writes++;
 
-        want_frames = (case_name == "antenna" || case_name == "coef" || case_name == "antenna_off") ? 12 : 10;
-        want_sets = case_name == "coef" ? 8 : case_name == "antenna_off" ? 6 : 4;
+        want_frames = (case_name == "antenna" || case_name == "coef" || case_name == "antenna_off") ? 12 :
+                      case_name == "restart" ? 21 : case_name == "admission" ? 8 : 10;
+        want_sets = case_name == "coef" ? 8 : case_name == "antenna_off" ? 6 : case_name == "admission" ? 5 : 4;
         frames = want_frames;
-        if (case_name == "antenna_off" && ctrl_writes == 0) begin
+        if ((case_name == "antenna_off" || case_name == "admission") && ctrl_writes == 0) begin
             fail($sformatf("case %s: ctrl.hex holds no write", folder));
             $display("BENCH FAIL");
             $fatal(1, "case data missing or incomplete");
@@ -901,7 +939,7 @@ module fdic_tb;
 
     function automatic void build_user_schedule();
         usr_count = 0;
-        for (int b = 0; b < frames; b++) begin
+        for (int b = 0; b < (case_name == "restart" ? SEGMENT_FRAMES : frames); b++) begin
             if (case_name == "latency" && b == 4) begin
                 add_pairs(b, 4'b1111, 0, 126, frame_time(b - 1, 1300));
                 add_pairs(b, 4'b1111, 127, 127, frame_time(b, 1096));
@@ -1019,6 +1057,7 @@ module fdic_tb;
         out_count = 0;
         stall_start = 0;
         ant_index = 0;
+        ant_end = frames * 128;
         ant_next = start_cycle;
         ant_run = 1'b1;
         usr_run = 1'b1;
@@ -1627,6 +1666,22 @@ module fdic_tb;
         return edge_time < start + clk_period;
     endfunction
 
+    // Stretch one pclk cycle so that a rising edge falls 0.3 of a clk period
+    // into cycle target, clear of the synchronizer's setup window.
+    task automatic slip_pclk_into(input longint target);
+        realtime wanted;
+        realtime next_edge;
+        real     slip;
+        @(posedge pclk);
+        #0.1;
+        wanted = clk_edge_time + real'(target - cycle) * clk_period + 0.3 * clk_period;
+        next_edge = pclk_edge_time + PCLK_PERIOD;
+        slip = wanted - next_edge - PCLK_PERIOD * $floor((wanted - next_edge) / PCLK_PERIOD);
+        pclk_slip = slip;
+        @(posedge pclk);
+        #1;
+    endtask
+
     // Start the stream at one phase of pclk against clk, so that the cycles
     // that the CTRL writes of the case can reach stay where they are when the
     // sequence before the pass changes. The clocks repeat every 625 clk cycles.
@@ -1647,6 +1702,9 @@ module fdic_tb;
     task automatic ctrl_write_in_cycle(input logic [31:0] wdata, input longint target, input string what,
                                        output longint performed);
         longint capture;
+        if (!pclk_edge_in(target - 3)) begin
+            slip_pclk_into(target - 3);
+        end
         if (!pclk_edge_in(target - 3)) begin
             fail($sformatf("%s: no pclk edge falls in cycle %0d, so access cycle %0d cannot be reached in this frame",
                            what, target - 3, target));
@@ -1846,6 +1904,188 @@ module fdic_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Restart
+    // ------------------------------------------------------------------------
+    localparam int SET_AT_PHASE_700  = 0;
+    localparam int SET_AT_PHASE_1100 = 1;
+    localparam int SET_IN_M659       = 2;
+    localparam int SET_IN_M660       = 3;
+    localparam int SET_IN_M2         = 4;
+    localparam int SET_IN_M1         = 5;
+
+    longint segment_origin [0:MAX_FRAMES-1];
+
+    // The next segment of the stream from block first, with its first
+    // sample in port cycle after (driver time)
+    task automatic start_segment(input int first, input longint first_sample);
+        int last;
+        last = first + SEGMENT_FRAMES - 1;
+        if (frames - 1 - last < SEGMENT_FRAMES) begin
+            last = frames - 1;
+        end
+        if (usr_position != usr_count) begin
+            fail($sformatf("segment of block %0d: %0d user words of the last segment not taken", first,
+                           usr_count - usr_position));
+        end
+        start_cycle = first_sample - longint'(FRAME_CYCLES) * first;
+        for (int b = first; b <= last; b++) begin
+            segment_origin[b] = start_cycle;
+        end
+        usr_count = 0;
+        for (int b = first; b <= last; b++) begin
+            default_block(b, 4'b1111);
+        end
+        usr_position = 0;
+        ant_index = first * 128;
+        ant_end = (last + 1) * 128;
+        ant_next = first_sample;
+        ant_run = 1'b1;
+    endtask
+
+    // Samples around the expected strobe, in driver time (one cycle ahead of
+    // the port)
+    task automatic restart_probe(input longint strobe, input bit late_probe, output longint first_sample);
+        if (late_probe) begin
+            first_sample = strobe - INPUT_DEPTH;
+            junk_last = first_sample - SAMPLE_SPACING;
+        end else begin
+            junk_last = strobe - INPUT_DEPTH - 1;
+            first_sample = junk_last + SAMPLE_SPACING;
+        end
+        if (junk_next > junk_last + SAMPLE_SPACING) begin
+            fail($sformatf("restart strobe expected in cycle %0d: samples outside the stream already sent up to cycle %0d",
+                           strobe, junk_next - SAMPLE_SPACING));
+        end
+    endtask
+
+    // Clear CTRL.enable after the strobe that ends block last and set it
+    // again as kind says. The strobe must reach the pins in cycle
+    // max(access + 1, m + 660) + 2, and the next segment's samples probe
+    // it: a late probe puts the first sample of the segment at the pins in
+    // the cycle after the strobe, an early probe puts a sample outside the
+    // stream at the pins in the strobe's own cycle.
+    task automatic restart_cut(input int last, input int kind);
+        longint mac;
+        longint strobe;
+        longint performed;
+        longint first_sample;
+        bit     late_probe;
+        string  what;
+
+        bit     status_read;
+        int     clear_phase;
+
+        // Clearing CTRL.enable holds usr_ready low, so a clear at phase 300
+        // keeps the last block's pair-127 words until the set. Only the set at
+        // phase 700 comes early enough for the MAC to start as in every other
+        // block, which the cycles placed against m rely on.
+        clear_phase = kind == SET_AT_PHASE_700 ? 300 : 600;
+        wait_until(frame_time(last, clear_phase));
+        junk_sent = 0;
+        apb_write(REG_CTRL, 32'd0);
+        status_read = 1'b0;
+
+        late_probe = kind == SET_AT_PHASE_1100 || kind == SET_IN_M659 || kind == SET_IN_M2;
+        case (kind)
+            SET_AT_PHASE_700: begin
+                wait_until(frame_time(last, 700));
+                apb_write(REG_CTRL, 32'd1);
+                performed = cycle;
+                predict_mac(last, mac);
+                what = "phase 700";
+            end
+            SET_AT_PHASE_1100: begin
+                predict_mac(last, mac);
+                wait_until(frame_time(last, 1100));
+                apb_write(REG_CTRL, 32'd1);
+                performed = cycle;
+                what = "phase 1,100";
+            end
+            default: begin
+                predict_mac(last, mac);
+                performed = mac + (kind == SET_IN_M659 ? 659 : kind == SET_IN_M660 ? 660 : kind == SET_IN_M2 ? -2 : -1);
+                what = $sformatf("cycle m %s %0d", performed >= mac ? "+" : "-",
+                                 performed >= mac ? performed - mac : mac - performed);
+                strobe = (performed + 1 > mac + 660 ? performed + 1 : mac + 660) + 2;
+                restart_probe(strobe, late_probe, first_sample);
+                if (performed > mac) begin
+                    wait_until(mac + 100);
+                    check_block_status(last);
+                    status_read = 1'b1;
+                end
+                wait_until(performed - 30);
+                ctrl_write_in_cycle(32'd1, performed, {"restart set in ", what}, performed);
+            end
+        endcase
+        if (kind == SET_AT_PHASE_700 || kind == SET_AT_PHASE_1100) begin
+            if (performed + 10 >= mac + 659) begin
+                fail($sformatf("restart after block %0d: the write at %s ended at cycle %0d, too late for m = %0d",
+                               last, what, performed, mac));
+            end
+            strobe = mac + 662;
+            restart_probe(strobe, late_probe, first_sample);
+        end
+        $display("INFO restart after block %0d: CTRL.enable cleared at %s, set at %s, MAC of block %0d at cycle %0d; strobe expected at the pins in cycle %0d (m + %0d), %s probe",
+                 last, frame_phase(frame_time(last, clear_phase)), what, last, mac, strobe, strobe - mac,
+                 late_probe ? "late" : "early");
+        if (!status_read) begin
+            wait_until(mac + 100);
+            check_block_status(last);
+        end
+        wait_until(first_sample - 20);
+        start_segment(last + 1, first_sample);
+        wait_until(junk_last + 2);
+        $display("INFO segment from block %0d: %0d samples outside the stream sent, first sample at the pins in cycle %0d",
+                 last + 1, junk_sent, first_sample + 1 + INPUT_DEPTH);
+    endtask
+
+    // A block's first sample lies at one distance from the end of its frame
+    // in every segment, block 0 and each block after a restart included.
+    task automatic restart_results();
+        longint reference;
+        longint distance;
+        reference = first_out_cycle[1] - (segment_origin[1] + longint'(FRAME_CYCLES) * 1);
+        for (int b = 1; b < frames; b++) begin
+            distance = first_out_cycle[b] - (segment_origin[b] + longint'(FRAME_CYCLES) * b);
+            if (first_out_cycle[b] < 0 || distance != reference) begin
+                fail($sformatf("block %0d: first sample %0d cycles after the end of its frame, block 1 had %0d",
+                               b, distance, reference));
+            end
+        end
+        $display("INFO every block's first sample %0d cycles after its last antenna sample at the port", reference);
+    endtask
+
+    task automatic restart_run();
+        int kinds [0:5];
+        kinds = '{SET_AT_PHASE_700, SET_AT_PHASE_1100, SET_IN_M659, SET_IN_M660, SET_IN_M2, SET_IN_M1};
+        power_up(0);
+        junk_run = 1'b1;
+        start_pass();
+        ant_end = SEGMENT_FRAMES * 128;
+        for (int b = 0; b < MAX_FRAMES; b++) begin
+            segment_origin[b] = start_cycle;
+        end
+        for (int c = 0; c <= 6; c++) begin
+            int first;
+            first = c * SEGMENT_FRAMES;
+            junk_run = c < 6;
+            for (int f = first + 1; f < first + SEGMENT_FRAMES; f++) begin
+                wait_until(frame_time(f, 300));
+                check_block_status(f - 1);
+            end
+            if (c < 6) begin
+                restart_cut(first + SEGMENT_FRAMES - 1, kinds[c]);
+            end
+        end
+        wait_until(frame_time(frames, 300));
+        check_block_status(frames - 1);
+        finish_pass();
+        collect_latency();
+        restart_results();
+        check_counters(0, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main sequence
     // ------------------------------------------------------------------------
     task automatic normal_run();
@@ -1924,7 +2164,7 @@ module fdic_tb;
         end
 
         case (test_name)
-            "workload", "latency", "users", "antenna", "backpressure", "coef", "antenna_off": case_name = test_name;
+            "workload", "latency", "users", "antenna", "backpressure", "coef", "antenna_off", "restart": case_name = test_name;
             "core_reset", "apb_reset", "both_resets", "regs": case_name = "workload";
             default: begin
                 $display("ERROR unknown test %s", test_name);
@@ -1948,6 +2188,7 @@ module fdic_tb;
             "both_resets": core_reset_run(RESET_BOTH);
             "apb_reset":   apb_reset_run();
             "antenna_off": antenna_off_run();
+            "restart":     restart_run();
             default:       normal_run();
         endcase
 
