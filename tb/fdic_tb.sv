@@ -986,6 +986,10 @@ module fdic_tb;
     endfunction
 
     function automatic void build_coef_schedule();
+        if (case_name == "admission") begin
+            add_set(0, 0, 0, 99, frame_time(0, 1800), 0);
+            return;
+        end
         if (case_name == "antenna_off") begin
             add_set(2, 4, 0, 399, frame_time(7, 1300), 0);
             add_set(2, 4, 400, SET_WORDS - 1, frame_time(7, 1300), 1000);
@@ -1101,6 +1105,19 @@ module fdic_tb;
                                block, status[11:8], status[15:12], parts));
             end
         end
+        if (case_name == "admission") begin
+            logic [31:0] exclude;
+            int          count [0:3];
+            for (int a = 0; a < 4; a++) count[a] = 0;
+            for (int b = 0; b <= block; b++) begin
+                for (int a = 0; a < 4; a++) if (!blocks_mem[b][8 + a]) count[a]++;
+            end
+            apb_read(REG_EXCLUDE, exclude);
+            if (exclude !== {8'(count[3]), 8'(count[2]), 8'(count[1]), 8'(count[0])}) begin
+                fail($sformatf("after block %0d: EXCLUDE_COUNT %08h, expected %02h%02h%02h%02h", block, exclude,
+                               8'(count[3]), 8'(count[2]), 8'(count[1]), 8'(count[0])));
+            end
+        end
         for (int a = 0; a < 4; a++) begin
             if (exponent[4*a +: 4] > 4'd8) begin
                 fail($sformatf("block %0d: EXPONENT %08h, partition %0d above 8", block, exponent, a));
@@ -1202,6 +1219,9 @@ module fdic_tb;
     task automatic frame_hook(input int frame);
         if (test_name == "antenna_off") begin
             antenna_off_hook(frame);
+        end
+        if (case_name == "admission") begin
+            admission_hook(frame);
         end
         if (test_name == "regs" && frame == 2) begin
             apb_write(REG_EXCLUDE, 32'hFFFF_FFFF);
@@ -1900,6 +1920,104 @@ module fdic_tb;
         collect_latency();
         report_coef_sets();
         antenna_off_results();
+        check_counters(0, 1'b0);
+        admission_pass();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Coefficient admission
+    // ------------------------------------------------------------------------
+    // Blocks 2 to 6 each get one word with coef_addr = 0 for antenna 1,
+    // offered in cycle m + offset, then the rest of that set.
+    localparam int ADMIT_FIRST = 2;
+    localparam int ADMIT_OFFERS = 5;
+
+    int     admit_offset   [0:ADMIT_OFFERS-1] = '{-3, -2, -1, 0, 1};
+    int     admit_set      [0:ADMIT_OFFERS-1] = '{4, 1, 4, 1, 4};
+    int     admit_position [0:ADMIT_OFFERS-1];
+    longint admit_mac      [0:MAX_FRAMES-1];
+
+    function automatic string from_m(input longint since);
+        return since < 0 ? $sformatf("m - %0d", -since) : $sformatf("m + %0d", since);
+    endfunction
+
+    // coef_ready around each MAC with an offer
+    always @(posedge clk) begin : admission_ready
+        longint since;
+        if (case_name == "admission" && traffic_on && rst_n) begin
+            for (int b = 0; b < MAX_FRAMES; b++) begin
+                if (admit_mac[b] >= 0) begin
+                    since = cycle - admit_mac[b];
+                    if (since >= -2 && since <= 660 && coef_ready !== 1'b0) begin
+                        fail($sformatf("block %0d: coef_ready %b in cycle %s, low from m - 2 to m + 660", b, coef_ready, from_m(since)));
+                    end
+                    if ((since == -3 || since == 661) && coef_ready !== 1'b1) begin
+                        fail($sformatf("block %0d: coef_ready %b in cycle %s, expected high", b, coef_ready, from_m(since)));
+                    end
+                end
+            end
+        end
+    end
+
+    task automatic admission_hook(input int frame);
+        int     offer;
+        longint mac;
+        longint offered;
+        offer = frame - ADMIT_FIRST;
+        if (offer < 0 || offer >= ADMIT_OFFERS) begin
+            return;
+        end
+        predict_mac(frame, mac);
+        admit_mac[frame] = mac;
+        offered = mac + admit_offset[offer];
+
+        // The driver raises coef_valid in the cycle after the one it is given
+        add_coef(1, 0, admit_set[offer] * SET_WORDS, offered - 1, 0);
+        admit_position[offer] = coef_count - 1;
+        add_set(1, admit_set[offer], 1, SET_WORDS - 1, offered - 1, 0);
+        $display("INFO block %0d: word 0 of set %0d for antenna 1 offered from cycle %0d, %s for m = %0d",
+                 frame, admit_set[offer], offered, from_m(admit_offset[offer]), mac);
+    endtask
+
+    // A word offered up to m - 3 is taken at once, a later one in m + 661
+    task automatic admission_results();
+        longint mac;
+        longint expected;
+        longint accepted;
+        for (int offer = 0; offer < ADMIT_OFFERS; offer++) begin
+            mac = admit_mac[ADMIT_FIRST + offer];
+            expected = admit_offset[offer] <= -3 ? mac + admit_offset[offer] : mac + 661;
+            accepted = coef_accepted[admit_position[offer]];
+            if (admit_position[offer] >= coef_position || accepted != expected) begin
+                fail($sformatf("block %0d: word offered in cycle %s accepted in cycle %s, expected %s", ADMIT_FIRST + offer,
+                               from_m(admit_offset[offer]), from_m(accepted - mac), from_m(expected - mac)));
+            end else begin
+                $display("INFO block %0d: word offered in cycle %s accepted in cycle %s", ADMIT_FIRST + offer,
+                         from_m(admit_offset[offer]), from_m(accepted - mac));
+            end
+        end
+    endtask
+
+    // After the antenna_off pass, from a core reset: partition 0 off with its
+    // set in progress, so admission stays open after phase 280
+    task automatic admission_pass();
+        #(0.37 * clk_period);
+        reset_pulse(RESET_CORE);
+        repeat (4) @(posedge pclk);
+        case_name = "admission";
+        no_coef_events = 1'b0;
+        load_case();
+        plan_antenna_off();
+        for (int b = 0; b < MAX_FRAMES; b++) begin
+            admit_mac[b] = -1;
+        end
+        $display("INFO admission pass on case %s: %0d frames", case_name, frames);
+        start_pass();
+        run_frames(frames);
+        finish_pass();
+        collect_latency();
+        report_coef_sets();
+        admission_results();
         check_counters(0, 1'b0);
     endtask
 
