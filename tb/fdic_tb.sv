@@ -1925,6 +1925,99 @@ module fdic_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Reset during a CTRL write
+    // ------------------------------------------------------------------------
+    // One reset alone, asserted in each clk cycle of a CTRL write from the
+    // first cycle of the setup phase to the cycle after the access cycle,
+    // in which CTRL holds the new value. The pclk edge that starts the setup
+    // phase follows a clk edge by at most 0.05 ns, so the capturing edge
+    // falls 0.88 of a period into the second cycle after it and the access
+    // cycle is the fifth.
+    localparam int SETUP_TO_ACCESS = 5;
+
+    task automatic ctrl_write_reset_sweep(input int kind);
+        logic [31:0] old_value;
+        logic [31:0] wdata;
+        logic [31:0] rdata;
+        logic [31:0] after;
+        logic [31:0] later;
+        bit          error;
+        int          status;
+        int          resets_before;
+        longint      setup;
+        real         started;
+        real         ended;
+        string       name;
+        string       outcome;
+        name = kind == RESET_CORE ? "rst_n" : "presetn";
+        old_value = kind == RESET_CORE ? 32'h0000_0000 : 32'h0000_0050;
+        wdata = kind == RESET_CORE ? 32'h0000_00F1 : 32'h0000_00A1;
+        for (int offset = -SETUP_TO_ACCESS; offset <= 1; offset++) begin
+            if (kind == RESET_APB) begin
+                apb_write(REG_CTRL, old_value);
+                expect_register(REG_CTRL, 32'hFFFF_FFFF, old_value, $sformatf("CTRL old_value %s in cycle %0d", name, offset));
+            end
+            ctrl_uncertain = kind == RESET_APB;
+            enable_off = 1'b0;
+            resets_before = reset_count;
+            align_to_pclk();
+            setup = cycle_at(pclk_edge_time + 0.1);
+            fork
+                begin
+                    // wait_until returns at the edge that ends its cycle
+                    wait_until(setup + SETUP_TO_ACCESS + offset - 1);
+                    #(0.37 * clk_period);
+                    reset_pulse(kind);
+                end
+            join_none
+            started = $realtime;
+            apb_access(1'b1, REG_CTRL, wdata, rdata, error, status);
+            ended = apb_done_time;
+            wait (reset_count == resets_before + 1);
+            repeat (4) @(posedge pclk);
+            apb_read(REG_CTRL, after);
+            wait_cycles(200);
+            apb_read(REG_CTRL, later);
+
+            if (status == APB_OK) begin
+                outcome = $sformatf("ended after %0d pclk cycles with pslverr %b", int'((ended - started) / PCLK_PERIOD), error);
+            end else begin
+                outcome = status == APB_ABORTED ? "abandoned" : "timed out";
+            end
+            $display("INFO %s asserted in cycle %s of a CTRL write of %02h over %02h: the write %s, CTRL %08h after the reset",
+                     name, offset < 0 ? $sformatf("access - %0d", -offset) : $sformatf("access + %0d", offset),
+                     wdata[7:0], old_value[7:0], outcome, after);
+            if (later !== after) begin
+                fail($sformatf("%s in cycle %0d of a CTRL write: CTRL reads %08h after the reset, %08h 200 cycles later",
+                               name, offset, after, later));
+            end
+            if (kind == RESET_CORE) begin
+                if (status != APB_OK) begin
+                    fail($sformatf("rst_n in cycle %0d of a CTRL write: the access did not end (status %0d)", offset, status));
+                end
+                if (after !== 32'd0) begin
+                    fail($sformatf("rst_n in cycle %0d of a CTRL write: CTRL reads %08h after the core reset, expected 0",
+                                   offset, after));
+                end
+            end else begin
+                if (status == APB_TIMEOUT) begin
+                    fail($sformatf("presetn in cycle %0d of a CTRL write: the access timed out", offset));
+                end
+                if (status == APB_OK && !error && after !== wdata) begin
+                    fail($sformatf("presetn in cycle %0d of a CTRL write: the write ended without error, CTRL reads %08h",
+                                   offset, after));
+                end
+                if (after !== old_value && after !== wdata) begin
+                    fail($sformatf("presetn in cycle %0d of a CTRL write: CTRL reads %08h, neither %08h nor %08h",
+                                   offset, after, old_value, wdata));
+                end
+            end
+            ctrl_uncertain = 1'b0;
+            enable_off = !after[0];
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Coefficient admission
     // ------------------------------------------------------------------------
     // Blocks 2 to 6 each get one word with coef_addr = 0 for antenna 1,
@@ -2226,6 +2319,9 @@ module fdic_tb;
 
     task automatic core_reset_run(input int kind);
         power_up(kind);
+        if (kind == RESET_CORE) begin
+            ctrl_write_reset_sweep(RESET_CORE);
+        end
 
         // From a random start a clock-gated CTRL may keep its state until a reset
         // edge reaches it, so its value is not assumed before the sweep writes it.
@@ -2252,6 +2348,7 @@ module fdic_tb;
     task automatic apb_reset_run();
         power_up(RESET_APB);
         transfer_loop(RESET_APB, 1'b0, -2, -3);
+        ctrl_write_reset_sweep(RESET_APB);
         apb_write(REG_CTRL, 32'd0);
         start_pass();
         run_frames(frames);
