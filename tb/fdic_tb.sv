@@ -1949,6 +1949,7 @@ module fdic_tb;
         real         ended;
         string       name;
         string       outcome;
+        string       when;
         name = kind == RESET_CORE ? "rst_n" : "presetn";
         old_value = kind == RESET_CORE ? 32'h0000_0000 : 32'h0000_0050;
         wdata = kind == RESET_CORE ? 32'h0000_00F1 : 32'h0000_00A1;
@@ -1984,32 +1985,32 @@ module fdic_tb;
             end else begin
                 outcome = status == APB_ABORTED ? "abandoned" : "timed out";
             end
+            when = offset < 0 ? $sformatf("access - %0d", -offset) : $sformatf("access + %0d", offset);
             $display("INFO %s asserted in cycle %s of a CTRL write of %02h over %02h: the write %s, CTRL %08h after the reset",
-                     name, offset < 0 ? $sformatf("access - %0d", -offset) : $sformatf("access + %0d", offset),
-                     wdata[7:0], old_value[7:0], outcome, after);
+                     name, when, wdata[7:0], old_value[7:0], outcome, after);
             if (later !== after) begin
-                fail($sformatf("%s in cycle %0d of a CTRL write: CTRL reads %08h after the reset, %08h 200 cycles later",
-                               name, offset, after, later));
+                fail($sformatf("%s in cycle %s of a CTRL write: CTRL reads %08h after the reset, %08h 200 cycles later",
+                               name, when, after, later));
             end
             if (kind == RESET_CORE) begin
                 if (status != APB_OK) begin
-                    fail($sformatf("rst_n in cycle %0d of a CTRL write: the access did not end (status %0d)", offset, status));
+                    fail($sformatf("rst_n in cycle %s of a CTRL write: the access did not end (status %0d)", when, status));
                 end
                 if (after !== 32'd0) begin
-                    fail($sformatf("rst_n in cycle %0d of a CTRL write: CTRL reads %08h after the core reset, expected 0",
-                                   offset, after));
+                    fail($sformatf("rst_n in cycle %s of a CTRL write: CTRL reads %08h after the core reset, expected 0",
+                                   when, after));
                 end
             end else begin
                 if (status == APB_TIMEOUT) begin
-                    fail($sformatf("presetn in cycle %0d of a CTRL write: the access timed out", offset));
+                    fail($sformatf("presetn in cycle %s of a CTRL write: the access timed out", when));
                 end
                 if (status == APB_OK && !error && after !== wdata) begin
-                    fail($sformatf("presetn in cycle %0d of a CTRL write: the write ended without error, CTRL reads %08h",
-                                   offset, after));
+                    fail($sformatf("presetn in cycle %s of a CTRL write: the write ended without error, CTRL reads %08h",
+                                   when, after));
                 end
                 if (after !== old_value && after !== wdata) begin
-                    fail($sformatf("presetn in cycle %0d of a CTRL write: CTRL reads %08h, neither %08h nor %08h",
-                                   offset, after, old_value, wdata));
+                    fail($sformatf("presetn in cycle %s of a CTRL write: CTRL reads %08h, neither %08h nor %08h",
+                                   when, after, old_value, wdata));
                 end
             end
             ctrl_uncertain = 1'b0;
