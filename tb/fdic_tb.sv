@@ -23,7 +23,7 @@ module fdic_tb;
 
     localparam int SAMPLE_SPACING = 15;
     localparam int FRAME_CYCLES   = 128 * SAMPLE_SPACING;
-    localparam int MAX_FRAMES     = 12;
+    localparam int MAX_FRAMES     = 21;
     localparam int MAX_SETS       = 8;
     localparam int SET_WORDS      = 768;
     localparam int MAX_USR_WORDS  = 8192;
@@ -51,6 +51,12 @@ module fdic_tb;
     localparam int PLACE_M3    = 1;
     localparam int PLACE_M2    = 2;
     localparam int PLACE_M     = 3;
+
+    // Antenna port to partition pins, as for the frame strobe
+    localparam int INPUT_DEPTH = 3;
+
+    // Frames of the stream between two restarts
+    localparam int SEGMENT_FRAMES = 3;
 
     // ------------------------------------------------------------------------
     // Design ports
@@ -190,11 +196,19 @@ module fdic_tb;
         end
     end
 
+    // pclk is asynchronous to clk, so the bench may stretch one low phase
+    // while the APB is idle to move its edges against clk.
+    real pclk_slip = 0.0;
+
     initial begin
         wait (setup_done);
         #(PCLK_PHASE);
         forever begin
             #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+            if (!pclk && pclk_slip > 0.0) begin
+                #(pclk_slip);
+                pclk_slip = 0.0;
+            end
         end
     end
 
@@ -252,7 +266,14 @@ module fdic_tb;
     bit     ant_run = 1'b0;
     bit     ant_noise = 1'b0;
     int     ant_index;
+    int     ant_end;
     longint ant_next;
+
+    // Samples outside the stream, sent between two restart segments
+    bit     junk_run = 1'b0;
+    longint junk_next;
+    longint junk_last;
+    int     junk_sent;
 
     function automatic bit ant_gap(input int antenna, input int sample);
         if (case_name == "antenna") begin
@@ -267,13 +288,29 @@ module fdic_tb;
     endfunction
 
     always @(posedge clk) begin
-        if (ant_run && cycle >= ant_next && ant_index < frames * 128) begin
+        if (ant_run && cycle >= ant_next && ant_index < ant_end) begin
             for (int a = 0; a < 4; a++) begin
                 ant_data[a]  <= ant_mem[ant_index][24*a +: 24];
                 ant_valid[a] <= !ant_gap(a, ant_index);
             end
             ant_index <= ant_index + 1;
             ant_next  <= ant_next + SAMPLE_SPACING;
+            if (junk_run && ant_index == ant_end - 1) begin
+                junk_next <= ant_next + SAMPLE_SPACING;
+                junk_last <= 64'h7FFF_FFFF_FFFF;
+            end
+        end else if (junk_run && cycle >= junk_next && junk_next <= junk_last) begin
+            for (int a = 0; a < 4; a++) begin
+                ant_data[a] <= 24'($urandom);
+            end
+            ant_valid <= 4'hF;
+            junk_sent <= junk_sent + 1;
+            // The last one lands exactly on junk_last, never closer than the spacing
+            if (junk_last - (cycle + SAMPLE_SPACING) > 0 && junk_last - (cycle + SAMPLE_SPACING) < SAMPLE_SPACING) begin
+                junk_next <= junk_last;
+            end else begin
+                junk_next <= cycle + SAMPLE_SPACING;
+            end
         end else if (ant_noise && cycle % SAMPLE_SPACING == 0) begin
             for (int a = 0; a < 4; a++) begin
                 ant_data[a] <= 24'($urandom);
@@ -846,7 +883,7 @@ module fdic_tb;
         $readmemh({folder, "coef.hex"}, coef_mem);
         $readmemh({folder, "exp.hex"}, exp_mem);
         $readmemh({folder, "blocks.hex"}, blocks_mem);
-        if (case_name == "antenna_off") begin
+        if (case_name == "antenna_off" || case_name == "admission") begin
             $readmemh({folder, "ctrl.hex"}, ctrl_mem);
         end
         ant_lines = count_loaded97(MAX_FRAMES * 128);
@@ -861,10 +898,11 @@ module fdic_tb;
         ctrl_writes = 0;
         for (int i = 0; i < MAX_CTRL; i++) if (ctrl_mem[i][16] === 1'b0) ctrl_writes++;
 
-        want_frames = (case_name == "antenna" || case_name == "coef" || case_name == "antenna_off") ? 12 : 10;
-        want_sets = case_name == "coef" ? 8 : case_name == "antenna_off" ? 6 : 4;
+        want_frames = (case_name == "antenna" || case_name == "coef" || case_name == "antenna_off") ? 12 :
+                      case_name == "restart" ? 21 : case_name == "admission" ? 8 : 10;
+        want_sets = case_name == "coef" ? 8 : case_name == "antenna_off" ? 6 : case_name == "admission" ? 5 : 4;
         frames = want_frames;
-        if (case_name == "antenna_off" && ctrl_writes == 0) begin
+        if ((case_name == "antenna_off" || case_name == "admission") && ctrl_writes == 0) begin
             fail($sformatf("case %s: ctrl.hex holds no write", folder));
             $display("BENCH FAIL");
             $fatal(1, "case data missing or incomplete");
@@ -901,7 +939,7 @@ module fdic_tb;
 
     function automatic void build_user_schedule();
         usr_count = 0;
-        for (int b = 0; b < frames; b++) begin
+        for (int b = 0; b < (case_name == "restart" ? SEGMENT_FRAMES : frames); b++) begin
             if (case_name == "latency" && b == 4) begin
                 add_pairs(b, 4'b1111, 0, 126, frame_time(b - 1, 1300));
                 add_pairs(b, 4'b1111, 127, 127, frame_time(b, 1096));
@@ -948,6 +986,10 @@ module fdic_tb;
     endfunction
 
     function automatic void build_coef_schedule();
+        if (case_name == "admission") begin
+            add_set(0, 0, 0, 99, frame_time(0, 1800), 0);
+            return;
+        end
         if (case_name == "antenna_off") begin
             add_set(2, 4, 0, 399, frame_time(7, 1300), 0);
             add_set(2, 4, 400, SET_WORDS - 1, frame_time(7, 1300), 1000);
@@ -1019,6 +1061,7 @@ module fdic_tb;
         out_count = 0;
         stall_start = 0;
         ant_index = 0;
+        ant_end = frames * 128;
         ant_next = start_cycle;
         ant_run = 1'b1;
         usr_run = 1'b1;
@@ -1060,6 +1103,19 @@ module fdic_tb;
             if (no_coef_events && (status[11:8] !== parts || status[15:12] !== 4'hF)) begin
                 fail($sformatf("block %0d: STATUS frame_ok %h coef_ok %h, expected %h and f",
                                block, status[11:8], status[15:12], parts));
+            end
+        end
+        if (case_name == "admission") begin
+            logic [31:0] exclude;
+            int          count [0:3];
+            for (int a = 0; a < 4; a++) count[a] = 0;
+            for (int b = 0; b <= block; b++) begin
+                for (int a = 0; a < 4; a++) if (!blocks_mem[b][8 + a]) count[a]++;
+            end
+            apb_read(REG_EXCLUDE, exclude);
+            if (exclude !== {8'(count[3]), 8'(count[2]), 8'(count[1]), 8'(count[0])}) begin
+                fail($sformatf("after block %0d: EXCLUDE_COUNT %08h, expected %02h%02h%02h%02h", block, exclude,
+                               8'(count[3]), 8'(count[2]), 8'(count[1]), 8'(count[0])));
             end
         end
         for (int a = 0; a < 4; a++) begin
@@ -1163,6 +1219,9 @@ module fdic_tb;
     task automatic frame_hook(input int frame);
         if (test_name == "antenna_off") begin
             antenna_off_hook(frame);
+        end
+        if (case_name == "admission") begin
+            admission_hook(frame);
         end
         if (test_name == "regs" && frame == 2) begin
             apb_write(REG_EXCLUDE, 32'hFFFF_FFFF);
@@ -1627,6 +1686,22 @@ module fdic_tb;
         return edge_time < start + clk_period;
     endfunction
 
+    // Stretch one pclk cycle so that a rising edge falls 0.3 of a clk period
+    // into cycle target, clear of the synchronizer's setup window.
+    task automatic slip_pclk_into(input longint target);
+        realtime wanted;
+        realtime next_edge;
+        real     slip;
+        @(posedge pclk);
+        #0.1;
+        wanted = clk_edge_time + real'(target - cycle) * clk_period + 0.3 * clk_period;
+        next_edge = pclk_edge_time + PCLK_PERIOD;
+        slip = wanted - next_edge - PCLK_PERIOD * $floor((wanted - next_edge) / PCLK_PERIOD);
+        pclk_slip = slip;
+        @(posedge pclk);
+        #1;
+    endtask
+
     // Start the stream at one phase of pclk against clk, so that the cycles
     // that the CTRL writes of the case can reach stay where they are when the
     // sequence before the pass changes. The clocks repeat every 625 clk cycles.
@@ -1647,6 +1722,9 @@ module fdic_tb;
     task automatic ctrl_write_in_cycle(input logic [31:0] wdata, input longint target, input string what,
                                        output longint performed);
         longint capture;
+        if (!pclk_edge_in(target - 3)) begin
+            slip_pclk_into(target - 3);
+        end
         if (!pclk_edge_in(target - 3)) begin
             fail($sformatf("%s: no pclk edge falls in cycle %0d, so access cycle %0d cannot be reached in this frame",
                            what, target - 3, target));
@@ -1843,6 +1921,380 @@ module fdic_tb;
         report_coef_sets();
         antenna_off_results();
         check_counters(0, 1'b0);
+        admission_pass();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Reset during a CTRL write
+    // ------------------------------------------------------------------------
+    // One reset alone, asserted in each clk cycle of a CTRL write from the
+    // first cycle of the setup phase to the cycle after the access cycle,
+    // in which CTRL holds the new value. The pclk edge that starts the setup
+    // phase follows a clk edge by at most 0.05 ns, so the capturing edge
+    // falls 0.88 of a period into the second cycle after it and the access
+    // cycle is the fifth.
+    localparam int SETUP_TO_ACCESS = 5;
+
+    task automatic ctrl_write_reset_sweep(input int kind);
+        logic [31:0] old_value;
+        logic [31:0] wdata;
+        logic [31:0] rdata;
+        logic [31:0] after;
+        logic [31:0] later;
+        bit          error;
+        int          status;
+        int          resets_before;
+        longint      setup;
+        real         started;
+        real         ended;
+        string       name;
+        string       outcome;
+        string       when;
+        name = kind == RESET_CORE ? "rst_n" : "presetn";
+        old_value = kind == RESET_CORE ? 32'h0000_0000 : 32'h0000_0050;
+        wdata = kind == RESET_CORE ? 32'h0000_00F1 : 32'h0000_00A1;
+        for (int offset = -SETUP_TO_ACCESS; offset <= 1; offset++) begin
+            if (kind == RESET_APB) begin
+                apb_write(REG_CTRL, old_value);
+                expect_register(REG_CTRL, 32'hFFFF_FFFF, old_value, $sformatf("CTRL old_value %s in cycle %0d", name, offset));
+            end
+            ctrl_uncertain = kind == RESET_APB;
+            enable_off = 1'b0;
+            resets_before = reset_count;
+            align_to_pclk();
+            setup = cycle_at(pclk_edge_time + 0.1);
+            fork
+                begin
+                    // wait_until returns at the edge that ends its cycle
+                    wait_until(setup + SETUP_TO_ACCESS + offset - 1);
+                    #(0.37 * clk_period);
+                    reset_pulse(kind);
+                end
+            join_none
+            started = $realtime;
+            apb_access(1'b1, REG_CTRL, wdata, rdata, error, status);
+            ended = apb_done_time;
+            wait (reset_count == resets_before + 1);
+            repeat (4) @(posedge pclk);
+            apb_read(REG_CTRL, after);
+            wait_cycles(200);
+            apb_read(REG_CTRL, later);
+
+            if (status == APB_OK) begin
+                outcome = $sformatf("ended after %0d pclk cycles with pslverr %b", int'((ended - started) / PCLK_PERIOD), error);
+            end else begin
+                outcome = status == APB_ABORTED ? "abandoned" : "timed out";
+            end
+            when = offset < 0 ? $sformatf("access - %0d", -offset) : $sformatf("access + %0d", offset);
+            $display("INFO %s asserted in cycle %s of a CTRL write of %02h over %02h: the write %s, CTRL %08h after the reset",
+                     name, when, wdata[7:0], old_value[7:0], outcome, after);
+            if (later !== after) begin
+                fail($sformatf("%s in cycle %s of a CTRL write: CTRL reads %08h after the reset, %08h 200 cycles later",
+                               name, when, after, later));
+            end
+            if (kind == RESET_CORE) begin
+                if (status != APB_OK) begin
+                    fail($sformatf("rst_n in cycle %s of a CTRL write: the access did not end (status %0d)", when, status));
+                end
+                if (after !== 32'd0) begin
+                    fail($sformatf("rst_n in cycle %s of a CTRL write: CTRL reads %08h after the core reset, expected 0",
+                                   when, after));
+                end
+            end else begin
+                if (status == APB_TIMEOUT) begin
+                    fail($sformatf("presetn in cycle %s of a CTRL write: the access timed out", when));
+                end
+                if (status == APB_OK && !error && after !== wdata) begin
+                    fail($sformatf("presetn in cycle %s of a CTRL write: the write ended without error, CTRL reads %08h",
+                                   when, after));
+                end
+                if (after !== old_value && after !== wdata) begin
+                    fail($sformatf("presetn in cycle %s of a CTRL write: CTRL reads %08h, neither %08h nor %08h",
+                                   when, after, old_value, wdata));
+                end
+            end
+            ctrl_uncertain = 1'b0;
+            enable_off = !after[0];
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Coefficient admission
+    // ------------------------------------------------------------------------
+    // Blocks 2 to 6 each get one word with coef_addr = 0 for antenna 1,
+    // offered in cycle m + offset, then the rest of that set.
+    localparam int ADMIT_FIRST = 2;
+    localparam int ADMIT_OFFERS = 5;
+
+    int     admit_offset   [0:ADMIT_OFFERS-1] = '{-3, -2, -1, 0, 1};
+    int     admit_set      [0:ADMIT_OFFERS-1] = '{4, 1, 4, 1, 4};
+    int     admit_position [0:ADMIT_OFFERS-1];
+    longint admit_mac      [0:MAX_FRAMES-1];
+
+    function automatic string from_m(input longint since);
+        return since < 0 ? $sformatf("m - %0d", -since) : $sformatf("m + %0d", since);
+    endfunction
+
+    // coef_ready around each MAC with an offer
+    always @(posedge clk) begin : admission_ready
+        longint since;
+        if (case_name == "admission" && traffic_on && rst_n) begin
+            for (int b = 0; b < MAX_FRAMES; b++) begin
+                if (admit_mac[b] >= 0) begin
+                    since = cycle - admit_mac[b];
+                    if (since >= -2 && since <= 660 && coef_ready !== 1'b0) begin
+                        fail($sformatf("block %0d: coef_ready %b in cycle %s, low from m - 2 to m + 660", b, coef_ready, from_m(since)));
+                    end
+                    if ((since == -3 || since == 661) && coef_ready !== 1'b1) begin
+                        fail($sformatf("block %0d: coef_ready %b in cycle %s, expected high", b, coef_ready, from_m(since)));
+                    end
+                end
+            end
+        end
+    end
+
+    task automatic admission_hook(input int frame);
+        int     offer;
+        longint mac;
+        longint offered;
+        offer = frame - ADMIT_FIRST;
+        if (offer < 0 || offer >= ADMIT_OFFERS) begin
+            return;
+        end
+        predict_mac(frame, mac);
+        admit_mac[frame] = mac;
+        offered = mac + admit_offset[offer];
+
+        // The driver raises coef_valid in the cycle after the one it is given
+        add_coef(1, 0, admit_set[offer] * SET_WORDS, offered - 1, 0);
+        admit_position[offer] = coef_count - 1;
+        add_set(1, admit_set[offer], 1, SET_WORDS - 1, offered - 1, 0);
+        $display("INFO block %0d: word 0 of set %0d for antenna 1 offered from cycle %0d, %s for m = %0d",
+                 frame, admit_set[offer], offered, from_m(admit_offset[offer]), mac);
+    endtask
+
+    // A word offered up to m - 3 is taken at once, a later one in m + 661
+    task automatic admission_results();
+        longint mac;
+        longint expected;
+        longint accepted;
+        for (int offer = 0; offer < ADMIT_OFFERS; offer++) begin
+            mac = admit_mac[ADMIT_FIRST + offer];
+            expected = admit_offset[offer] <= -3 ? mac + admit_offset[offer] : mac + 661;
+            accepted = coef_accepted[admit_position[offer]];
+            if (admit_position[offer] >= coef_position || accepted != expected) begin
+                fail($sformatf("block %0d: word offered in cycle %s accepted in cycle %s, expected %s", ADMIT_FIRST + offer,
+                               from_m(admit_offset[offer]), from_m(accepted - mac), from_m(expected - mac)));
+            end else begin
+                $display("INFO block %0d: word offered in cycle %s accepted in cycle %s", ADMIT_FIRST + offer,
+                         from_m(admit_offset[offer]), from_m(accepted - mac));
+            end
+        end
+    endtask
+
+    // After the antenna_off pass, from a core reset: partition 0 off with its
+    // set in progress, so admission stays open after phase 280
+    task automatic admission_pass();
+        #(0.37 * clk_period);
+        reset_pulse(RESET_CORE);
+        repeat (4) @(posedge pclk);
+        case_name = "admission";
+        no_coef_events = 1'b0;
+        load_case();
+        plan_antenna_off();
+        for (int b = 0; b < MAX_FRAMES; b++) begin
+            admit_mac[b] = -1;
+        end
+        $display("INFO admission pass on case %s: %0d frames", case_name, frames);
+        start_pass();
+        run_frames(frames);
+        finish_pass();
+        collect_latency();
+        report_coef_sets();
+        admission_results();
+        check_counters(0, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Restart
+    // ------------------------------------------------------------------------
+    localparam int SET_AT_PHASE_700  = 0;
+    localparam int SET_AT_PHASE_1100 = 1;
+    localparam int SET_IN_M659       = 2;
+    localparam int SET_IN_M660       = 3;
+    localparam int SET_IN_M2         = 4;
+    localparam int SET_IN_M1         = 5;
+
+    longint segment_origin [0:MAX_FRAMES-1];
+
+    // The next segment of the stream from block first, with its first
+    // sample in port cycle after (driver time)
+    task automatic start_segment(input int first, input longint first_sample);
+        int last;
+        last = first + SEGMENT_FRAMES - 1;
+        if (frames - 1 - last < SEGMENT_FRAMES) begin
+            last = frames - 1;
+        end
+        if (usr_position != usr_count) begin
+            fail($sformatf("segment of block %0d: %0d user words of the last segment not taken", first,
+                           usr_count - usr_position));
+        end
+        start_cycle = first_sample - longint'(FRAME_CYCLES) * first;
+        for (int b = first; b <= last; b++) begin
+            segment_origin[b] = start_cycle;
+        end
+        usr_count = 0;
+        for (int b = first; b <= last; b++) begin
+            default_block(b, 4'b1111);
+        end
+        usr_position = 0;
+        ant_index = first * 128;
+        ant_end = (last + 1) * 128;
+        ant_next = first_sample;
+        ant_run = 1'b1;
+    endtask
+
+    // Samples around the expected strobe, in driver time (one cycle ahead of
+    // the port)
+    task automatic restart_probe(input longint strobe, input bit late_probe, output longint first_sample);
+        if (late_probe) begin
+            first_sample = strobe - INPUT_DEPTH;
+            junk_last = first_sample - SAMPLE_SPACING;
+        end else begin
+            junk_last = strobe - INPUT_DEPTH - 1;
+            first_sample = junk_last + SAMPLE_SPACING;
+        end
+        if (junk_next > junk_last + SAMPLE_SPACING) begin
+            fail($sformatf("restart strobe expected in cycle %0d: samples outside the stream already sent up to cycle %0d",
+                           strobe, junk_next - SAMPLE_SPACING));
+        end
+    endtask
+
+    // Clear CTRL.enable after the strobe that ends block last and set it
+    // again as kind says. The strobe must reach the pins in cycle
+    // max(access + 1, m + 660) + 2, and the next segment's samples probe
+    // it: a late probe puts the first sample of the segment at the pins in
+    // the cycle after the strobe, an early probe puts a sample outside the
+    // stream at the pins in the strobe's own cycle.
+    task automatic restart_cut(input int last, input int kind);
+        longint mac;
+        longint strobe;
+        longint performed;
+        longint first_sample;
+        bit     late_probe;
+        string  what;
+
+        bit     status_read;
+        int     clear_phase;
+
+        // Clearing CTRL.enable holds usr_ready low, so a clear at phase 300
+        // keeps the last block's pair-127 words until the set. Only the set at
+        // phase 700 comes early enough for the MAC to start as in every other
+        // block, which the cycles placed against m rely on.
+        clear_phase = kind == SET_AT_PHASE_700 ? 300 : 600;
+        wait_until(frame_time(last, clear_phase));
+        junk_sent = 0;
+        apb_write(REG_CTRL, 32'd0);
+        status_read = 1'b0;
+
+        late_probe = kind == SET_AT_PHASE_1100 || kind == SET_IN_M659 || kind == SET_IN_M2;
+        case (kind)
+            SET_AT_PHASE_700: begin
+                wait_until(frame_time(last, 700));
+                apb_write(REG_CTRL, 32'd1);
+                performed = cycle;
+                predict_mac(last, mac);
+                what = "phase 700";
+            end
+            SET_AT_PHASE_1100: begin
+                predict_mac(last, mac);
+                wait_until(frame_time(last, 1100));
+                apb_write(REG_CTRL, 32'd1);
+                performed = cycle;
+                what = "phase 1,100";
+            end
+            default: begin
+                predict_mac(last, mac);
+                performed = mac + (kind == SET_IN_M659 ? 659 : kind == SET_IN_M660 ? 660 : kind == SET_IN_M2 ? -2 : -1);
+                what = $sformatf("cycle m %s %0d", performed >= mac ? "+" : "-",
+                                 performed >= mac ? performed - mac : mac - performed);
+                strobe = (performed + 1 > mac + 660 ? performed + 1 : mac + 660) + 2;
+                restart_probe(strobe, late_probe, first_sample);
+                if (performed > mac) begin
+                    wait_until(mac + 100);
+                    check_block_status(last);
+                    status_read = 1'b1;
+                end
+                wait_until(performed - 30);
+                ctrl_write_in_cycle(32'd1, performed, {"restart set in ", what}, performed);
+            end
+        endcase
+        if (kind == SET_AT_PHASE_700 || kind == SET_AT_PHASE_1100) begin
+            if (performed + 10 >= mac + 659) begin
+                fail($sformatf("restart after block %0d: the write at %s ended at cycle %0d, too late for m = %0d",
+                               last, what, performed, mac));
+            end
+            strobe = mac + 662;
+            restart_probe(strobe, late_probe, first_sample);
+        end
+        $display("INFO restart after block %0d: CTRL.enable cleared at %s, set at %s, MAC of block %0d at cycle %0d; strobe expected at the pins in cycle %0d (m + %0d), %s probe",
+                 last, frame_phase(frame_time(last, clear_phase)), what, last, mac, strobe, strobe - mac,
+                 late_probe ? "late" : "early");
+        if (!status_read) begin
+            wait_until(mac + 100);
+            check_block_status(last);
+        end
+        wait_until(first_sample - 20);
+        start_segment(last + 1, first_sample);
+        wait_until(junk_last + 2);
+        $display("INFO segment from block %0d: %0d samples outside the stream sent, first sample at the pins in cycle %0d",
+                 last + 1, junk_sent, first_sample + 1 + INPUT_DEPTH);
+    endtask
+
+    // A block's first sample lies at one distance from the end of its frame
+    // in every segment, block 0 and each block after a restart included.
+    task automatic restart_results();
+        longint reference;
+        longint distance;
+        reference = first_out_cycle[1] - (segment_origin[1] + longint'(FRAME_CYCLES) * 1);
+        for (int b = 1; b < frames; b++) begin
+            distance = first_out_cycle[b] - (segment_origin[b] + longint'(FRAME_CYCLES) * b);
+            if (first_out_cycle[b] < 0 || distance != reference) begin
+                fail($sformatf("block %0d: first sample %0d cycles after the end of its frame, block 1 had %0d",
+                               b, distance, reference));
+            end
+        end
+        $display("INFO every block's first sample %0d cycles after its last antenna sample at the port", reference);
+    endtask
+
+    task automatic restart_run();
+        int kinds [0:5];
+        kinds = '{SET_AT_PHASE_700, SET_AT_PHASE_1100, SET_IN_M659, SET_IN_M660, SET_IN_M2, SET_IN_M1};
+        power_up(0);
+        junk_run = 1'b1;
+        start_pass();
+        ant_end = SEGMENT_FRAMES * 128;
+        for (int b = 0; b < MAX_FRAMES; b++) begin
+            segment_origin[b] = start_cycle;
+        end
+        for (int c = 0; c <= 6; c++) begin
+            int first;
+            first = c * SEGMENT_FRAMES;
+            junk_run = c < 6;
+            for (int f = first + 1; f < first + SEGMENT_FRAMES; f++) begin
+                wait_until(frame_time(f, 300));
+                check_block_status(f - 1);
+            end
+            if (c < 6) begin
+                restart_cut(first + SEGMENT_FRAMES - 1, kinds[c]);
+            end
+        end
+        wait_until(frame_time(frames, 300));
+        check_block_status(frames - 1);
+        finish_pass();
+        collect_latency();
+        restart_results();
+        check_counters(0, 1'b0);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1868,6 +2320,9 @@ module fdic_tb;
 
     task automatic core_reset_run(input int kind);
         power_up(kind);
+        if (kind == RESET_CORE) begin
+            ctrl_write_reset_sweep(RESET_CORE);
+        end
 
         // From a random start a clock-gated CTRL may keep its state until a reset
         // edge reaches it, so its value is not assumed before the sweep writes it.
@@ -1894,6 +2349,7 @@ module fdic_tb;
     task automatic apb_reset_run();
         power_up(RESET_APB);
         transfer_loop(RESET_APB, 1'b0, -2, -3);
+        ctrl_write_reset_sweep(RESET_APB);
         apb_write(REG_CTRL, 32'd0);
         start_pass();
         run_frames(frames);
@@ -1924,7 +2380,7 @@ module fdic_tb;
         end
 
         case (test_name)
-            "workload", "latency", "users", "antenna", "backpressure", "coef", "antenna_off": case_name = test_name;
+            "workload", "latency", "users", "antenna", "backpressure", "coef", "antenna_off", "restart": case_name = test_name;
             "core_reset", "apb_reset", "both_resets", "regs": case_name = "workload";
             default: begin
                 $display("ERROR unknown test %s", test_name);
@@ -1948,6 +2404,7 @@ module fdic_tb;
             "both_resets": core_reset_run(RESET_BOTH);
             "apb_reset":   apb_reset_run();
             "antenna_off": antenna_off_run();
+            "restart":     restart_run();
             default:       normal_run();
         endcase
 
