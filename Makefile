@@ -47,6 +47,7 @@ include mk/gds.mk
 include mk/mutants.mk
 include mk/antenna.mk
 include mk/rtl_mutants.mk
+include mk/sim_checks.mk
 
 # ============================================================================
 # Model and RTL checks
@@ -129,7 +130,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
 
 .PHONY: ci signoff
 
-CI_STEPS := model-test bench-fdic_part bench-fdic place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan check-selftest
+CI_STEPS := model-test sim-checks sim-checks-selftest bench-fdic_part bench-fdic place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan check-selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -159,7 +160,7 @@ ROUTED_CHECKS := CHECK_PART_NETLIST=$(BUILD)/pnr/fdic_part/7_route.v \
 
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory model model-test lint sim rtl-mutants || failed=1; \
+	$(MAKE) --no-print-directory model model-test lint sim sim-checks sim-checks-selftest rtl-mutants || failed=1; \
 	$(MAKE) --no-print-directory synth equiv route-fdic_part route-fdic || failed=1; \
 	$(MAKE) --no-print-directory checks $(ROUTED_CHECKS) || failed=1; \
 	for gds in $(BUILD)/pnr/fdic_part/fdic_part.gds $(BUILD)/pnr/fdic/fdic.gds; do \
