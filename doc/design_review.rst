@@ -284,7 +284,7 @@ AD-8.
        MAC that the write reaches. The word of a new set accepted in cycle
        m - 1 was release 1.0 behaviour, unchanged by the ECO. Release 2.0
        closes coefficient admission from the decision cycle (section 10).
-     - the m - 3 and m - 2 writes of the antenna_off run; admission run (release 2.0)
+     - the m - 3 and m - 2 writes and the admission pass of the antenna_off run (release 2.0)
    * - AD-4
      - The access cycle begins at the third ``clk`` edge after the ``pclk``
        edge that captures the access, which can be the edge that ends the
@@ -358,7 +358,7 @@ AD-8.
        the core leaves reset (the toggles are held at zero while the core is
        in reset). Release 2.0 adds a run that asserts each reset alone in
        each cycle of a CTRL write.
-     - ctrl_reset run (release 2.0)
+     - core_reset and apb_reset runs, reset sweeps (release 2.0)
    * - AD-9
      - With all four bits set and ``out_ready`` low for 2,000 cycles,
        section 9 drops the block whose IFFT memory is still unsent and
@@ -441,10 +441,10 @@ documents took.
      - high
      - None needed in the RTL: ``go`` also clears the timer, so in cycle
        m - 1 ``busy`` is 1 with the timer at 0 and ``restart_hold`` is 1.
-       The review had no RTL to read this from. The testbench asserts that
-       no ``frame`` reaches the pins in cycles m - 1 to m + 661.
-     - restart run, with the re-enable before m - 1 at a MAC other than
-       the first after reset
+       The review had no RTL to read this from. The scheduler checks bound
+       into every bench run assert that no restart strobe reaches the pins
+       in cycles m - 1 to m + 661 (specification, section 18).
+     - restart run, scheduler checks
    * - RV-2
      - An early MAC with every user ready before phase 1,064. ``go_next``
        takes ``fft_done`` straight from the partition pins, so in phase
@@ -459,9 +459,9 @@ documents took.
      - Taken with phase 1,064 and later in place of phase 1,064 alone:
        ``go_next`` counts every partition as done from phase 1,064, so a
        late ``fft_done`` can only close admission early, until the MAC
-       starts (section 10). The testbench asserts that every ``go`` follows
-       a ``go_next``.
-     - admission run for the prediction, flat timing of the top open
+       starts (section 10). The scheduler checks bound into every bench run
+       assert that every ``go`` follows a ``go_next``.
+     - antenna_off run (admission pass), scheduler checks
    * - RV-3
      - A restart strobe reaches the pins in cycle R with no MAC owed or
        running (the first enable after reset, for example), and writes
@@ -489,7 +489,7 @@ documents took.
      - low
      - Taken: the row now gives ``coef_ready`` low from m - 2 to m + 660
        and counts in the mask every word accepted up to m - 3.
-     - admission run
+     - antenna_off run (admission pass)
    * - RV-5
      - Moosilauke-FDIC Interface, section 1.3, says that antenna samples are
        ignored only in reset or with CTRL.enable at 0. They are now also
@@ -505,23 +505,28 @@ documents took.
        ``go_next`` is 1 and ``go`` is reset to 0 in m - 2. The RTL itself
        is safe there, because ``coef_ready`` is low in reset.
      - low
-     - Taken: the assertion is off while the core reset is asserted.
-     - core_reset run, with a reset in cycle m - 3
+     - Taken: the check is off while the core reset is asserted.
+     - scheduler checks (off in reset); a reset in cycle m - 3 was not run
    * - RV-7
      - Section 18 of the specification lists no run for the amended rules.
        The set of the coef run that waits for ``coef_ready`` never offers a
        word in cycle m - 3, and no run sets CTRL.enable again while a MAC
        is owed or running.
      - low
-     - Taken: section 18 lists the restart, admission and ctrl_reset runs.
-       The first sets CTRL.enable
+     - Taken in part: section 18 lists the restart run. Sign-off allows
+       twelve bench runs, so the admission cases are a pass of the
+       antenna_off run, and the reset sweeps part of the core_reset and
+       apb_reset runs. Not run: a double toggle within one FFT, a clear
+       while the restart waits, a reset during the wait, offers in m - 4 and
+       m + 2, a 768th word in m - 3 and a deadline MAC (B02). The plan was:
+       the first sets CTRL.enable
        again at phases 700 and 1,100, in cycles m - 2, m - 1, m + 659 and
        m + 660, clears it while the restart waits, toggles it twice within
        one FFT and resets either domain during the wait. The second offers
        words in cycles m - 4 to m + 2, with ``coef_addr`` = 0 and a 768th
        word in m - 3, at early and deadline MACs. Both begin after at least
        one MAC since reset.
-     - restart run, admission run
+     - restart run, antenna_off run (admission pass)
 
 The other cases were worked and found sound. With ``mac_go`` added as in
 RV-1, a re-enable at any phase before or after the FFT end, or after the MAC

@@ -1303,11 +1303,14 @@ dropped. The limit is 1,920 cycles, and the workload run measures 1,920
 The reference model (``model/fdic_model.py``) and the test cases it
 generates in ``tests/cases/`` follow this specification bit for bit. The
 testbench checks the output samples against the model's and prints the block
-latency in every run. Its runs are listed below. The ten runs of release
-1.0 pass in the simulator and in the bench check of sign-off (B01), and all
-eleven runs of release 1.1 pass on the patched RTL and in the bench check of
-the ECO's sign-off (S04). In every run the
-initial coefficient sets of the four antennas are loaded word-interleaved.
+latency in every run. Its runs are listed below. The twelve runs of
+release 2.0 pass in the simulator (B02), and in the bench check of
+sign-off (S07). In every run the initial coefficient sets of the four
+antennas are loaded word-interleaved. Sign-off's bench may not reach inside
+the design, so two checks of the scheduler are bound into every run
+separately (``make sim-checks``): every MAC decision follows a ``go_next``
+in the cycle before, and no restart strobe reaches the partitions from
+m - 1 to m + 661.
 
 .. list-table::
    :header-rows: 1
@@ -1333,9 +1336,13 @@ initial coefficient sets of the four antennas are loaded word-interleaved.
        waits for ``coef_ready``, a set restarted while others are open, and a
        set aborted by an out-of-order word
    * - core_reset
-     - a core reset inside a MAC, then the workload again from frame 0
+     - a core reset inside a MAC, then the workload again from frame 0;
+       ``rst_n`` alone asserted in each cycle of a CTRL write, from the APB
+       setup phase to the cycle after the access cycle, with the outcome of
+       Moosilauke-FDIC Interface, section 4, checked for each
    * - apb_reset
-     - an APB reset in mid-traffic, with the canceller running on
+     - an APB reset in mid-traffic, with the canceller running on;
+       ``presetn`` alone asserted in each cycle of a CTRL write, as above
    * - both_resets
      - both resets together in mid-traffic
    * - regs
@@ -1349,7 +1356,18 @@ initial coefficient sets of the four antennas are loaded word-interleaved.
        loaded. CTRL writes are performed in cycles m - 3, m - 2 and m of
        chosen MACs, with m taken from the first output sample of an earlier
        block (m + 1,722). This run also writes and reads CTRL in the first
-       ``pclk`` cycle after a core reset and after an APB reset.
+       ``pclk`` cycle after a core reset and after an APB reset. Its
+       admission pass holds antenna 0 off with its set paused in mid-load
+       and offers a word with ``coef_addr`` = 0 for antenna 1 in one of the
+       cycles m - 3 to m + 1 of each of blocks 2 to 6, and checks the cycle
+       in which it is accepted, ``coef_ready`` from m - 3 to m + 661, STATUS
+       and EXCLUDE_COUNT (section 10)
+   * - restart
+     - release 2.0. CTRL.enable cleared and set again after six blocks, at
+       phases 700 and 1,100 and in cycles m - 2, m - 1, m + 659 and m + 660
+       of an owed or running MAC. Each owed block must be sent whole, and
+       each restart strobe must reach the partitions in the cycle of
+       section 11.1, which a sample one cycle either side of it probes
 
 
 19 RTL freeze

@@ -178,13 +178,17 @@ and the spectrum slot rules.
 5 Not checked
 =============
 
-- The assertion that ``u_scheduler.go`` equals ``go_next`` of the cycle
+- The checks that ``u_scheduler.go`` equals ``go_next`` of the cycle
   before, and that no restart strobe reaches the pins from m - 1 to
-  m + 661, are not in the testbench. Sign-off's design check fails a bench
-  that reaches inside the design. Both were checked by a separate module
-  bound by hand to the twelve runs, which found no error in 416,913 checked
-  cycles, and which was seen to fail on an early ``go_next`` and on a
-  restart that does not wait for the owed MAC.
+  m + 661, are not in the testbench, because sign-off's design check fails
+  a bench that reaches inside the design. Both were first checked by a
+  separate module bound by hand to the twelve runs, which found no error in
+  416,913 checked cycles, and which was seen to fail on an early
+  ``go_next`` and on a restart that does not wait for the owed MAC. They
+  now stand in ``tb/checks/fdic_scheduler_checks.sv``, bound into every run
+  by ``make sim-checks`` (in make signoff and CI), which checks the weaker
+  rule that every ``go`` follows a ``go_next``. ``make
+  sim-checks-selftest`` shows it failing on the restart_not_owed mutant.
 - The depth from the antenna ports to the partition pins is not given in
   the interface. The probes use 3 cycles, the depth of the frame strobe.
 - A clear at phase 300 holds the owed block's pair-127 words until the

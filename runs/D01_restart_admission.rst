@@ -46,8 +46,8 @@ nothing is left to software (Moosilauke-FDIC Specification, section 11.1).
 
 The review's RV-1 asked for ``mac_go`` in the hold, for a gap in cycle
 m - 1. The RTL has no such gap, because ``go`` clears the MAC timer as it
-sets ``busy``. The testbench asserts that no strobe reaches the pins from
-m - 1 to m + 661.
+sets ``busy``. The scheduler checks bound into every bench run (``make
+sim-checks``) assert that no strobe reaches the pins from m - 1 to m + 661.
 
 2 Coefficient admission (AD-3)
 ==============================
@@ -73,8 +73,8 @@ boundary signal is registered on both sides (RV-2). ``go_next`` takes the
 FFT flags as set from phase 1,064 instead, when every partition's FFT ends.
 A partition whose ``fft_done`` comes later can then close admission early,
 until the MAC starts, which is safe, and which only frame strobes less than
-1,064 cycles apart can cause. The testbench asserts that every ``go``
-follows a ``go_next``.
+1,064 cycles apart can cause. The scheduler checks assert that every
+``go`` follows a ``go_next``.
 
 3 Cost
 ======
@@ -99,7 +99,7 @@ setup is given in S07.
 4 Not checked
 =============
 
-The prediction ``go_next`` is checked by the testbench assertion in every
-run, not by a proof. The restart hold and the admission window are covered
+The prediction ``go_next`` is checked by the bound scheduler checks in
+every bench run, not by a proof. The restart hold and the admission window are covered
 by the directed runs of B02 at the phases listed there, and at no other
 phase.
