@@ -668,7 +668,9 @@ next MAC. A MAC that has started keeps its mask to its end. A write that
 ends with ``apb_pslverr`` = 0 has been performed when ``apb_pready`` rises,
 so every MAC whose ``mac_start`` follows that ``apb_pready`` by three ``clk``
 cycles or more uses the new value. A write that ends with ``apb_pslverr`` = 1
-(the core in reset) is not performed. STATUS[3:0], [11:8] and [16] and
+(the core in reset) has no lasting effect. It is either not performed, or
+performed in the cycles before the core reset, which then clears CTRL
+(Moosilauke-FDIC Interface, section 4). STATUS[3:0], [11:8] and [16] and
 EXPONENT[15:0] take the values of a MAC in cycle m - 1, and BLOCK_COUNT and
 EXCLUDE_COUNT count it from cycle m. The software can therefore confirm the
 new mask in STATUS at the first MAC that BLOCK_COUNT counts after the
