@@ -102,6 +102,37 @@ check_macros
 # Halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Rows between two SRAMs closer than the channel width
+# The channel holds no cells, yet each of its rows took a via stack from its
+# rail up to the TopMetal1 strap over it, and those stacks cost the channel
+# a third of its upright tracks at global route. Every row that lies wholly
+# inside the gap, halos included, is removed with its rail and strap vias.
+set block [ord::get_db_block]
+set halo  [expr {round($macro_halo * $unit)}]
+set channels {}
+foreach west [list $coef $sample] east [list $weight $transform] {
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    if {[$east_box xMin] - [$west_box xMax] < $sram_channel_width * $unit} {
+        lappend channels [list [$west_box xMax] [$east_box xMin] \
+            [expr {max([$west_box yMin], [$east_box yMin]) - $halo}] \
+            [expr {min([$west_box yMax], [$east_box yMax]) + $halo}]]
+    }
+}
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach channel $channels {
+        lassign $channel x0 x1 y0 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            odb::dbRow_destroy $row
+            incr removed
+            break
+        }
+    }
+}
+puts "Channel: $removed rows removed between the SRAMs"
+
 # ============================================================================
 # Pins
 # ============================================================================
