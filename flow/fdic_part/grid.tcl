@@ -30,7 +30,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset $strap_offset -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Four cuts a rail, not the strap's full width. The full-width stack under
+# each strap blocked nine upright tracks of Metal2 and Metal4 in every row
+# and left its gcell column a third of its capacity. Four Via1 cuts carry
+# 1.6 mA against the 0.44 mA of the rail itself.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # ============================================================================
 # SRAM grid
