@@ -36,6 +36,19 @@ foreach west $srams {
             puts [format "Channel kept free of cells: x %.2f to %.2f, y %.2f to %.2f" \
                 [expr {[$west xMax] / double($unit)}] [expr {[$east xMin] / double($unit)}] \
                 [expr {$bottom / double($unit)}] [expr {$top / double($unit)}]]
+
+            # The channel's mouth beside the longer SRAM, where the wires
+            # leave it, gets a soft blockage. Placement left it full of the
+            # capture registers of both SRAMs, whose wires then overflowed
+            # the gcells round the longer SRAM's corner.
+            set low  [expr {min([$west yMin], [$east yMin])}]
+            if {$bottom - $low > $row_height * $unit} {
+                set mouth [odb::dbBlockage_create $block [$west xMax] $low [$east xMin] $bottom]
+                $mouth setSoft
+                puts [format "Channel mouth kept clear in placement: x %.2f to %.2f, y %.2f to %.2f" \
+                    [expr {[$west xMax] / double($unit)}] [expr {[$east xMin] / double($unit)}] \
+                    [expr {$low / double($unit)}] [expr {$bottom / double($unit)}]]
+            }
         }
     }
 }
