@@ -435,6 +435,63 @@ proc report_corner_timing {stage} {
     }
 }
 
+# Metal2 keeps its reserve for the pins of the cells. Where no cell stands,
+# or pins line one edge, it keeps its whole capacity. The router can only
+# cut capacity in a region, so Metal2 is left whole and the reserve is cut
+# over the rest of the die, in rectangles that meet at gcell edges: a gcell
+# in two of them would lose its capacity twice.
+set gcell_size [expr {15 * $track_pitch_x}]
+
+proc metal2_whole_capacity {boxes} {
+    global die_area gcell_size layer_adjustment
+    lassign $die_area die_x0 die_y0 die_x1 die_y1
+    set columns [expr {int(ceil(($die_x1 - $die_x0) / $gcell_size))}]
+    set ys [list 0 [expr {int(ceil(($die_y1 - $die_y0) / $gcell_size))}]]
+    set cells {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set cell [list [expr {int(ceil($x0 / $gcell_size))}] [expr {int(ceil($y0 / $gcell_size))}] \
+            [expr {int(floor($x1 / $gcell_size))}] [expr {int(floor($y1 / $gcell_size))}]]
+        lappend cells $cell
+        lappend ys [lindex $cell 1] [lindex $cell 3]
+        puts [format "Metal2 whole from x %.2f to %.2f um, y %.2f to %.2f um" \
+            {*}[lmap index {0 2 1 3} {expr {[lindex $cell $index] * $gcell_size}}]]
+    }
+    set ys [lsort -integer -unique $ys]
+
+    set_global_routing_layer_adjustment Metal2 0.0
+    set margin 0.05
+    foreach low [lrange $ys 0 end-1] high [lrange $ys 1 end] {
+        set free {}
+        foreach cell $cells {
+            lassign $cell x0 y0 x1 y1
+            if {$y0 <= $low && $high <= $y1} {
+                lappend free [list $x0 $x1]
+            }
+        }
+        set x 0
+        foreach span [lsort -integer -index 0 $free] {
+            lassign $span x0 x1
+            if {$x0 > $x} {
+                reserve_metal2 $x $low $x0 $high $margin
+            }
+            set x [expr {max($x, $x1)}]
+        }
+        if {$x < $columns} {
+            reserve_metal2 $x $low $columns $high $margin
+        }
+    }
+}
+
+proc reserve_metal2 {x0 y0 x1 y1 margin} {
+    global die_area gcell_size layer_adjustment
+    lassign $die_area die_x0 die_y0 die_x1 die_y1
+    set_global_routing_region_adjustment [list \
+        [expr {max($die_x0, $x0 * $gcell_size + $margin)}] [expr {max($die_y0, $y0 * $gcell_size + $margin)}] \
+        [expr {min($die_x1, $x1 * $gcell_size - $margin)}] [expr {min($die_y1, $y1 * $gcell_size - $margin)}]] \
+        -layer Metal2 -adjustment $layer_adjustment(Metal2)
+}
+
 # Overflow against the adjusted capacity, as the router's congestion report
 # lists it edge by edge
 proc report_overflow {file stage} {

@@ -13,6 +13,23 @@ foreach layer [lsort [array names layer_adjustment]] {
     set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
 }
 
+# Channels between SRAMs
+# The channel between the coefficient and weight SRAMs has neither rows nor
+# cells, so its Metal2 tracks need no reserve for pins and keep their whole
+# capacity, as do the halos at its ends.
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+set channels {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend channels [list [expr {[$box xMin] / double($unit)}] \
+            [expr {[$box yMin] / double($unit) - $macro_halo}] [expr {[$box xMax] / double($unit)}] \
+            [expr {[$box yMax] / double($unit) + $macro_halo}]]
+    }
+}
+metal2_whole_capacity $channels
+
 # ============================================================================
 # Global route
 # ============================================================================
