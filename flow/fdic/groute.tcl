@@ -16,14 +16,16 @@ set unit  [$block getDbUnitsPerMicron]
 top_routing_setup
 
 # ============================================================================
-# Metal2 along the SRAM pins
+# Metal2 along the SRAM pins and up the column channel
 # ============================================================================
 
 # The SRAMs' pins lie on Metal2 at a 0.51 um pitch along their north edge,
 # up to 14 in one gcell, and each needs its own Metal2 drop through the halo.
 # The reserve that Metal2 keeps elsewhere left 5 tracks there and overflowed,
 # so the band from the pins to the first row of cells above the halo keeps
-# its whole capacity, and the rest of the die keeps the reserve.
+# its whole capacity. So does the column channel between the partitions,
+# halo included, which holds no cells but the H-tree's buffers, and where
+# the reserve left the far partitions' wires short by a track.
 set sram_top 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $sram_masters} {
@@ -33,12 +35,11 @@ foreach inst [$block getInsts] {
 set band_low  [expr {$sram_top / double($unit) - $row_height}]
 set band_high [expr {$sram_top / double($unit) + $macro_halo + 2 * $row_height}]
 lassign $die_area die_x0 die_y0 die_x1 die_y1
-set_global_routing_layer_adjustment Metal2 0.0
-set_global_routing_region_adjustment [list $die_x0 $die_y0 $die_x1 $band_low] \
-    -layer Metal2 -adjustment $layer_adjustment(Metal2)
-set_global_routing_region_adjustment [list $die_x0 $band_high $die_x1 $die_y1] \
-    -layer Metal2 -adjustment $layer_adjustment(Metal2)
-puts [format "Metal2 along the SRAM pins: whole capacity from y %.2f to %.2f um" $band_low $band_high]
+lassign $central_channel channel_x0 channel_x1
+set channel_y0 [expr {[[[partition_inst u_part0] getBBox] yMin] / double($unit) - $macro_halo}]
+set channel_y1 [expr {[[[partition_inst u_part1] getBBox] yMax] / double($unit)}]
+metal2_whole_capacity [list [list $die_x0 $band_low $die_x1 $band_high] \
+    [list $channel_x0 $channel_y0 $channel_x1 $channel_y1]]
 
 # ============================================================================
 # Diodes at the partitions
