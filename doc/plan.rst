@@ -859,7 +859,11 @@ The coefficient and weight memories form a second row below that band, also
 facing south, with its top at y = 440 um in core coordinates as placed. That
 row is 1,201.12 um wide, so 299 um of the core width remain. A gap of 250 um
 is kept on the east side, next to the clock pin, for the antenna path and the
-transform memory's read path. The logic band below the second row holds the
+transform memory's read path. The coefficient memory stands 9.6 um off the
+core's west edge, which leaves a 38.72 um channel between it and the weight
+memory. The channel has no rows, so it holds neither cells nor supply vias,
+and placement keeps out of its south mouth beside the coefficient memory.
+Global routing gives Metal2 its whole capacity over the channel. The logic band below the second row holds the
 MAC and the boundary registers, next to the pins. The signal pins are on
 Metal4 on the south edge. ``clk`` is on Metal5 at the middle of the east
 edge, 433.5 um above the outline's lower edge. Signals use Metal1 to Metal5.
@@ -1196,7 +1200,8 @@ places a diode at every top gate that a partition output drives.
 
 The partition grid uses Metal1 rails, Metal5 straps across the SRAMs' upright
 Metal4 supply pins, and TopMetal1 straps, which are the partition's supply
-pins. The top grid uses TopMetal1 and TopMetal2 and joins each partition from
+pins. Each rail joins a TopMetal1 strap through four cuts a layer, which
+carry more than the rail itself. The top grid uses TopMetal1 and TopMetal2 and joins each partition from
 TopMetal2 down to its TopMetal1 pins. Parallel TopMetal2 lines, power straps
 and rings included, keep 5 um apart where one of them is wider than 5 um and
 they run side by side for more than 50 um. The grid is fed at the east and
