@@ -67,6 +67,12 @@ E02  fdic_part  9e0967c   global route  +0.964    0         +0.199     1     -  
 E02  fdic_part  9e0967c   routed        +0.915    0         +0.169     -     0    325,019
 E02  fdic       9e0967c   global route  +0.774    0         +0.195     0     -    371,867
 E02  fdic       9e0967c   routed        +0.901    0         +0.233     -     0    373,233
+P02  fdic_part  c3d78d2   global route  +0.701    0         +0.200     0     -    324,373
+P02  fdic_part  c3d78d2   routed        +0.655    0         +0.159     -     0    325,549
+P02  fdic_part  c3d78d2   slack check   +0.902    0         +0.069 f   -     -    -
+P02  fdic       c3d78d2   global route  +0.989    0         +0.102     0     -    369,929
+P02  fdic       c3d78d2   routed        +1.007    0         +0.209     -     0    371,940
+P02  fdic       c3d78d2   slack check   +0.994    0         +0.069 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -85,6 +91,9 @@ rebuilt it byte for byte from a clean checkout, so their layout rows agree.
 E02 rows are the layout of release 2.0's sources with the spare cells, in a
 build folder of its own, whose partition overflow at global route fell from
 28 to 1 track.
+The P02 rows at c3d78d2 are the merged layout of release 2.0 (E02, F03 and
+P02's first changes) after the channel and strap changes of P02, section 6,
+and their slack checks are the sign-off command's slack item alone.
 
 The testbench runs are recorded apart, in ``B01_bench.rst``, and the proofs
 of its mutant survivors in ``M01_mutant_proofs.rst``.
