@@ -216,13 +216,15 @@ proc scan_stitch {chains} {
         }
         set members [lmap member [lsort -integer -index 0 $members] {lindex $member 1}]
 
-        # Equal columns of flops, one for each chain
+        # Columns of flops, one for each chain, within one flop of each other
         set by_x [lsort -integer -index 1 [lmap inst $flops($clock) {list $inst [lindex [scan_centre $inst] 0]}]]
         set count [llength $members]
-        set per_chain [expr {int(ceil([llength $by_x] / double($count)))}]
+        set total [llength $by_x]
         set columns {}
         for {set index 0} {$index < $count} {incr index} {
-            lappend columns [lmap entry [lrange $by_x [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]] {lindex $entry 0}]
+            set first [expr {$index * $total / $count}]
+            set last  [expr {($index + 1) * $total / $count - 1}]
+            lappend columns [lmap entry [lrange $by_x $first $last] {lindex $entry 0}]
         }
 
         # Every chain must hold a flop that reset clears, to end on. A column
