@@ -147,3 +147,11 @@ Records
   their checks.
 - ``P02_overflow_antenna.rst``: release 2.0's layout with no global-route
   overflow at either level and antennas repaired with a 15 % margin.
+- ``D01_restart_admission.rst``: the restart strobe's hold and the
+  coefficient admission window of release 2.0, and their cost.
+- ``B02_bench_2_0.rst``: the testbench runs of release 2.0, each shown to
+  fail on release 1.1, the hand-written mutants and coverage.
+- ``E02_spare_cells.rst``: spare-cell groups at both levels, their mix,
+  spacing and share of cell area.
+- ``F03_output_hold.rst``: the output hold of the hand-off model, its cause
+  and the 0.42 ns requirement at the clk outputs.
