@@ -528,6 +528,68 @@ proc route_violations {file} {
     return $count
 }
 
+# Gate pins whose cumulative ratio without a diode lies above the given share
+# of its limit, each with its ratio, limit and layer
+proc antenna_pins_above {file share} {
+    check_antennas -verbose -report_file $file
+    set source [open $file r]
+    set found {}
+    set pin ""
+    while {[gets $source line] >= 0} {
+        if {[regexp {Pin:\s+(\S+)} $line -> pin]} {
+            continue
+        }
+        if {[regexp {Layer:\s+(\S+)} $line -> layer]} {
+            continue
+        }
+        if {[regexp {Cumulative area ratio:\s+([\d.]+)} $line -> ratio]} {
+            continue
+        }
+        if {[regexp {Required ratio:\s+([\d.]+) \(Cumulative area\)} $line -> limit]
+                && $limit > 0 && $ratio > $share * $limit && $pin ni [lmap entry $found {lindex $entry 0}]} {
+            lappend found [list $pin $ratio $limit $layer]
+        }
+    }
+    close $source
+    file delete $file
+    return $found
+}
+
+# A diode beside the gate of each pin, on the gate's net. The new diodes are
+# legalized, and the detailed route that follows joins them.
+proc diodes_beside {pins} {
+    global antenna_cell
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $antenna_cell]
+    set count 0
+    foreach entry $pins {
+        set pin [lindex $entry 0]
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set pin_name  [string range $pin [expr {[string last / $pin] + 1}] end]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            flow_fail "antenna pin $pin: no instance $inst_name"
+        }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            flow_fail "antenna pin $pin: no connected pin $pin_name"
+        }
+        set diode [odb::dbInst_create $block $master antenna_near_[incr count]]
+        $diode setLocation {*}[$inst getLocation]
+        $diode setPlacementStatus PLACED
+        foreach diode_pin [$diode getITerms] {
+            if {[[$diode_pin getMTerm] getSigType] ni {POWER GROUND}} {
+                $diode_pin connect [$iterm getNet]
+            }
+        }
+    }
+    if {$count > 0} {
+        detailed_placement
+        global_connect
+    }
+    return $count
+}
+
 # ============================================================================
 # Cell counts
 # ============================================================================

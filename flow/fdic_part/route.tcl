@@ -30,6 +30,15 @@ detailed_route -output_drc $reports_dir/7_route_first.drc.rpt \
 set routed_antenna_margin 15
 repair_antennas $antenna_cell -ratio_margin $routed_antenna_margin
 global_connect
+
+# The repair leaves a gate whose net reaches it on the upper layers alone,
+# such as an input port's buffer under its TopMetal1 pin, which read 199.81
+# of 200. Each gate still above the margin gets a diode beside it.
+set near_pins [antenna_pins_above $reports_dir/7_route.antenna_near.rpt [expr {1.0 - $routed_antenna_margin / 100.0}]]
+foreach entry $near_pins {
+    puts "Antennas at 7_route: [lindex $entry 0] at [lindex $entry 1] of [lindex $entry 2] on [lindex $entry 3], diode beside it"
+}
+puts "Antennas at 7_route: [diodes_beside $near_pins] diodes beside gates above the margin"
 detailed_route -output_drc $reports_dir/7_route.drc.rpt \
     -droute_time_limit $route_time_limit -verbose 1
 
