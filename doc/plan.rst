@@ -983,7 +983,7 @@ adjacent rows hold the group clear of the SRAMs, their halos, the SRAM
 channels kept free of cells and the top's clock channel, and is left out
 otherwise. At the top the grid therefore covers the strip alone, since the
 channels hold only the H-tree. The spare cells must not exceed 2 % of their
-level's standard-cell area, and count, pitch and area are these (E02, after
+level's standard-cell area, and count, pitch and area are these (S08, after
 routing).
 
 .. list-table::
@@ -1001,13 +1001,13 @@ routing).
      - 24
      - 288
      - 3,876
-     - 1.19 % of 325,019 um²
+     - 1.19 % of 324,983 um²
    * - ``fdic``
      - 250 x 160
      - 36
      - 432
      - 5,813
-     - 1.56 % of 373,233 um²
+     - 1.55 % of 375,129 um²
 
 The top's register file takes changes of release 1.1's size. With 12
 columns 250 um apart and 3 lines 160 um apart across the 3,080 um strip,
@@ -1312,7 +1312,7 @@ generates in ``tests/cases/`` follow this specification bit for bit. The
 testbench checks the output samples against the model's and prints the block
 latency in every run. Its runs are listed below. The twelve runs of
 release 2.0 pass in the simulator (B02), and in the bench check of
-sign-off (S07). In every run the initial coefficient sets of the four
+sign-off (S08). In every run the initial coefficient sets of the four
 antennas are loaded word-interleaved. Sign-off's bench may not reach inside
 the design, so two checks of the scheduler are bound into every run
 separately (``make sim-checks``): every MAC decision follows a ``go_next``

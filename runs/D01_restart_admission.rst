@@ -94,7 +94,7 @@ Setup slack of synthesis    -0.836           -0.959
 Release 2.0's figures hold the antenna-disable change as well. Synthesis
 times the netlist with longer wires and less repair than the layout, so its
 setup slack reads low (``tools/README.rst``, section 3). The routed top's
-setup is given in S07.
+setup at sign-off is +0.882 ns (S08).
 
 4 Not checked
 =============

@@ -73,6 +73,17 @@ P02  fdic_part  c3d78d2   slack check   +0.902    0         +0.069 f   -     -  
 P02  fdic       c3d78d2   global route  +0.989    0         +0.102     0     -    369,929
 P02  fdic       c3d78d2   routed        +1.007    0         +0.209     -     0    371,940
 P02  fdic       c3d78d2   slack check   +0.994    0         +0.069 f   -     -    -
+S07  fdic_part  4ae51d9   global route  +0.701    0         +0.200     0     -    -
+S07  fdic       4ae51d9   global route  +0.831    0         +0.192     0     -    -
+S07  fdic_part  4ae51d9   sign-off      +0.902    0         +0.069 f   -     0 d  324,983
+S07  fdic       4ae51d9   sign-off      +0.882    0         +0.062 f   -     0 d  375,124
+S07  flat       4ae51d9   flat timing   +0.609    0         +0.045 f   -     -    -
+S08  fdic_part  67e9ac9   global route  +0.701    0         +0.200     0     -    -
+S08  fdic       67e9ac9   global route  +0.831    0         +0.192     0     -    -
+S08  fdic_part  67e9ac9   sign-off      +0.902    0         +0.069 f   -     0 d  324,983
+S08  fdic       67e9ac9   sign-off      +0.882    0         +0.062 f   -     0 d  375,129
+S08  flat       67e9ac9   flat timing   +0.609    0         +0.045 f   -     -    -
+H03  fdic       67e9ac9   hand-off      +0.609    0         +0.045 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -90,7 +101,9 @@ trial of the same commits' layout in a build folder of its own, and S03
 rebuilt it byte for byte from a clean checkout, so their layout rows agree.
 E02 rows are the layout of release 2.0's sources with the spare cells, in a
 build folder of its own, whose partition overflow at global route fell from
-28 to 1 track.
+28 to 1 track. S07 and S08 global route rows give the route after
+repair, from which detailed routing starts. Their first routes read 0
+tracks in the partition and 1 at the top.
 The P02 rows at c3d78d2 are the merged layout of release 2.0 (E02, F03 and
 P02's first changes) after the channel and strap changes of P02, section 6,
 and their slack checks are the sign-off command's slack item alone.
@@ -155,3 +168,10 @@ Records
   spacing and share of cell area.
 - ``F03_output_hold.rst``: the output hold of the hand-off model, its cause
   and the 0.42 ns requirement at the clk outputs.
+- ``S07_signoff.rst``: the first clean rebuild of release 2.0, signed off at
+  both levels and failed on the strict antenna check's bar at one port.
+- ``S08_signoff.rst``: release 2.0 rebuilt from a clean checkout and signed
+  off at both levels, with every project check passing.
+- ``H03_handoff.rst``: the hand-off views of release 2.0 made from S08,
+  stopped before the manifest by the timing model check at
+  ``apb_pslverr``.
