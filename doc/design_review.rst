@@ -18,10 +18,11 @@ to phase 450, a latency of 2,420 cycles) differ from the specification.
 
 The covering runs are the testbench runs of Moosilauke-FDIC Specification,
 section 18. Every run prints its largest block latency, and the latency limit
-applies to the largest figure over all runs. All ten runs (workload, latency,
-users, antenna, backpressure, coef, core_reset, apb_reset, both_resets and
-regs) pass in the simulator and in the bench check of sign-off (B01). The
-largest block latency is 2,440 cycles (B01).
+applies to the largest figure over all runs. The twelve runs of release 2.0
+(workload, latency, users, antenna, backpressure, coef, core_reset,
+apb_reset, both_resets, regs, antenna_off and restart) pass in the simulator
+(B02) and in the bench check of sign-off (S08). The largest block latency
+is 2,440 cycles (S08).
 
 
 1 First review
