@@ -68,11 +68,17 @@ every corner agrees within 0.04 ns, and the latest outputs of
 
 The inverter drives a long net to the port buffer with a slow edge, and
 the output is the OR of the refusal and the error response of the bridge.
-Why the model's arc is shorter was not found. An arc that is early makes a
-chip's hold check of this output pessimistic, not optimistic, and its setup
-is not affected. The fix, to be made in the next revision, is to find the
-cause in the model and to drive that net with a stronger cell or a buffer
-near the bridge.
+The slow edge is not the cause. With ``_10448_`` changed to
+``sg13g2_inv_4`` in a copy of the netlist, on the same parasitics, flat
+timing read 1.977 ns and a model written from that copy 1.691 ns, so the
+model stayed early, by 0.286 ns. The model is written without the
+exceptions that end on a clock, which the constraints use for the crossings
+between ``clk`` and ``pclk``, so it may be tighter than flat timing, as its
+log notes. Which path the model's arc follows was not traced. An arc that is
+early makes a chip's hold check of this output pessimistic, not optimistic,
+and its setup is not affected. The next revision has to find that path and
+either write the crossing exceptions in a form that the model keeps or
+correct the arc.
 
 4 Figures
 =========
