@@ -73,8 +73,9 @@ The slow edge is not the cause. With ``_10448_`` changed to
 timing read 1.977 ns and a model written from that copy 1.691 ns, so the
 model stayed early, by 0.286 ns. The model is written without the
 exceptions that end on a clock, which the constraints use for the crossings
-between ``clk`` and ``pclk``, so it may be tighter than flat timing, as its
-log notes. Which path the model's arc follows was not traced. An arc that is
+between ``clk`` and ``pclk``, as its log notes. These are not the cause
+either, since a model written from constraints without them gave the same
+arc (2.0835 ns). Which path the model's arc follows was not traced. An arc that is
 early makes a chip's hold check of this output pessimistic, not optimistic,
 and its setup is not affected. The next revision has to find that path and
 either write the crossing exceptions in a form that the model keeps or
