@@ -14,21 +14,21 @@ three copies, one per sector. Each copy runs on ``clk`` (8.68 ns) and ``pclk``
 through pins on the south edge. Function, ports and registers are given in
 Moosilauke-FDIC Specification and Moosilauke-FDIC Interface.
 
-This is release 1.1. It adds the field CTRL.antenna_off, which takes a
-failed antenna branch out of the antenna sum, as an engineering change on the
-routed top of release 1.0. The partition, the ports, the pin order and the
-outline are those of release 1.0. What changed for the chip is listed in
-section 8.
+This is release 2.0. It takes the field CTRL.antenna_off of release 1.1
+into the base RTL, holds the restart strobe until the owed MAC has read its
+data, closes coefficient admission in the cycle in which the include mask is
+decided, and places spare cells at both levels. The ``clk`` outputs are
+delayed to give the chip hold margin, and the routed nets are repaired for
+antennas with a margin. The ports, the pin order and the outline are those of
+release 1.0. What changed for the chip is listed in sections 8 and 9.
 
 Each figure carries the name of the run that gave it. S03 is the sign-off run
-of release 1.0, flat timing across the hierarchy included. S06 rebuilt
-release 1.0 byte for byte, made the change on its routed top and signed off
-all three configurations, and the layout of release 1.1 differs from release
-1.0 only by the 41 cells of the change and the 98 nets routed again round
-them (E01). H02 is the hand-off run of release 1.1, made from S06's changed
-top, its sign-off extraction and its flat timing, with the checks of its
-views. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C``
-and ``fast_1p32V_m40C``.
+of release 1.0, and H02 the hand-off run of release 1.1, made from the
+changed top of S06. S08 rebuilt release 2.0 at commit 67e9ac9 and signed off
+the partition and the top, flat timing across the hierarchy included. H03
+made the hand-off views of release 2.0 from S08's layout, sign-off extraction
+and flat timing, with the checks of its views. The corners are
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
 
 1 Placement
@@ -37,7 +37,7 @@ and ``fast_1p32V_m40C``.
 1.1 Outline and abutment
 ------------------------
 
-The outline is 3,100 x 2,480 um (H02). The views describe the block in R0,
+The outline is 3,100 x 2,480 um (H03). The views describe the block in R0,
 with all signal pins on the south edge in the order of Moosilauke-FDIC
 Interface, section 1.2, from west to east. Only R0 was built and checked. A
 mirrored placement (MY) would keep the pins on the south edge but reverse
@@ -50,20 +50,20 @@ the access notches of the signal pins.
 1.2 Layers over the block
 -------------------------
 
-The abstract closes Metal1 to Metal5 over the whole outline (H02). TopMetal1
+The abstract closes Metal1 to Metal5 over the whole outline (H03). TopMetal1
 is closed as well, except for a notch 0.5 um round each signal pin, from the
 south edge to y = 4.5 um. TopMetal2 holds the supply straps, each with a 5 um
 keep-off band on both sides, and leaves 50 open bands between them.
 
 A chip wire may cross the block only on TopMetal2, east to west, inside the
-open bands (H02). The 48 inner bands are 30 um high, and the bands at the
+open bands (H03). The 48 inner bands are 30 um high, and the bands at the
 edges are 17.56 um (south, y 0 to 17.56) and 42.44 um (north, y 2,437.56 to
 2,480). The notes of the abstract list all bands. Such a wire couples to the
 TopMetal1 wires below it (pin wires and the H-tree riser). The extraction of
 the chip must count that coupling, which the SPEF of the block does not hold.
 
 The straps cover 19.8 % of the outline on TopMetal2, below the 25 % that the
-technology asks (H02). The chip's fill must therefore add TopMetal2 fill in
+technology asks (H03). The chip's fill must therefore add TopMetal2 fill in
 the open bands.
 
 
@@ -76,7 +76,7 @@ the open bands.
 The block has 298 input and 70 output pins, at the positions and in the order
 of Moosilauke-FDIC Interface, section 1.2. Each is a TopMetal1 rectangle of
 1.64 x 4.0 um at the south edge, reached from the south through its notch
-(H02). ``clk`` is pin 346 (x = 2,876.16 um) and ``pclk`` is pin 263
+(H03). ``clk`` is pin 346 (x = 2,876.16 um) and ``pclk`` is pin 263
 (x = 2,198.88 um).
 
 2.2 Antenna figures
@@ -85,38 +85,43 @@ of Moosilauke-FDIC Interface, section 1.2. Each is a TopMetal1 rectangle of
 The abstract gives each input the gate area of its net inside the block and,
 where the net has a diode, the diffusion area of the diode. Each output has
 the diffusion of its driver and no gate area. The figures are summarized by
-port group below (um², TopMetal1, H02). CAR is the largest cumulative area
+port group below (um², TopMetal1, H03). CAR is the largest cumulative area
 ratio already on the nets of the group inside the block.
 
-==========================  ====  ================  ============  =====
-Group                       Pins  Gate area         Diffusion     CAR
-==========================  ====  ================  ============  =====
-antennas                    100   0.1092, 0.1807    2.0154 on 92  3,303
-users, inputs               58    0.1092, 0.1807    2.0154 on 55  3,360
-coefficients, inputs        77    0.1092, 0.1807    2.0154 on 76  3,260
-``out_ready``               1     0.1807            2.0154        1,424
-APB inputs in use           17    0.1807            2.0154 on 13  1,478
-APB inputs not read         30    none              none          \-
-``clk``, ``pclk``           2     0.7254, 0.5785    2.0154        518
-``rst_n``, ``presetn``      2     0.9061, 0.2132    2.0154        1,168
-``test_mode``, ``scan_en``  2     0.2418, 0.1807    2.0154        3,177
-``scan_in``                 9     0.1807 to 0.7254  2.0154        1,389
-outputs                     70    none              0.7086        \-
-==========================  ====  ================  ============  =====
+==========================  ====  ================  ================  =====
+Group                       Pins  Gate area         Diffusion         CAR
+==========================  ====  ================  ================  =====
+antennas                    100   0.1092 to 0.2132  2.0154 on 91      3,136
+users, inputs               58    0.1092, 0.1807    2.0154 on 57      3,305
+coefficients, inputs        77    0.1092, 0.1807    2.0154            3,260
+``out_ready``               1     0.2132            2.0154            1,178
+APB inputs in use           17    0.1807            2.0154            1,429
+APB inputs not read         30    none              none              \-
+``clk``, ``pclk``           2     0.7254, 1.0088    2.0154            483
+``rst_n``, ``presetn``      2     0.1807            2.0154            1,456
+``test_mode``, ``scan_en``  2     2.2763, 0.1807    2.0154            1,385
+``scan_in``                 9     0.1807 to 1.4508  2.0154            1,431
+outputs                     70    none              0.6324 to 0.7086  \-
+==========================  ====  ================  ================  =====
 
 With 2.0154 um² of diffusion the technology LEF allows a cumulative ratio of
-about 40,300 on TopMetal1, against 200 with none. Sixteen inputs have gate
-area and no diffusion: ``ant3_data`` bits 8, 9, 15, 17, 18, 19, 21 and 23,
-``coef_data[36]``, ``usr_data`` bits 0, 1 and 3, and ``apb_pwdata[7:4]``,
-which release 1.1 reads through buffers of its own without a diode (ratio
-8.2 to 34.2). The ratio of these nets inside the block reaches 139.9
-(``usr_data[1]``), and the chip must protect them on its side. The 30 APB
+about 40,300 on TopMetal1, against 200 with none. Ten inputs have gate area
+and no diffusion: ``ant3_data`` bits 9, 14, 15, 17, 20, 21, 22 and 23,
+``ant3_valid`` and ``usr_data[0]``. The ratio of these nets inside the block
+reaches 80.1 (``ant3_data[9]``), and the chip must protect them on its side.
+The inputs ``apb_pwdata[7:4]``, which release 1.1 read without a diode, now
+have one. The 30 APB
 inputs that the RTL does not read (``apb_paddr[1:0]``, ``apb_penable``,
 ``apb_pwdata[31:8]``, ``apb_pwdata[3:1]``) connect to nothing inside.
 
 Inside, each partition input has a diode beside the gate nearest its pin, and
-the top places a diode at each top gate that a partition output drives. The
-antenna check of the routed block finds no net that breaks a rule (S03).
+the top places a diode at each top gate that a partition output drives. After
+detailed routing the nets of both levels are repaired with a 15 % margin on
+the ratio, and a diode is placed beside any gate that the repair leaves above
+85 % of its limit. The antenna check of the routed block finds no net that
+breaks a rule (S08). The strict check of the assembled GDS credits a diode
+only where it is joined at or below the layer, and it finds the closest net
+part without a diode at 169.02 of 200 on Metal4, 84.5 % of the limit (S08).
 
 
 3 Power
@@ -126,7 +131,7 @@ antenna check of the routed block finds no net that breaks a rule (S03).
 ---------------
 
 The supply pins are the TopMetal2 straps of the top's grid, 10 um wide and
-running over the full width (H02). They are listed below, with the lower edge
+running over the full width (H03). They are listed below, with the lower edge
 of the lowest and highest strap.
 
 =====  =====  =============  ==============  =======
@@ -146,7 +151,7 @@ at the same height line up their straps.
 
 The specification shares a static drop of 3 % per rail between the partition
 (2.0 %) and the grid of the top (1.0 %), and the two drops add. The sign-off
-IR check gave the worst drops below at the slow corner, against 1.08 V (S03).
+IR check gave the worst drops below at the slow corner, against 1.08 V (S08).
 The top's grid was fed only at the east and west ends of its TopMetal2
 straps, where the chip joins them, and the partition over its TopMetal1
 pins, which the top's straps of each rail cross every 100 um. The SRAMs'
@@ -155,22 +160,22 @@ array supply is joined to ``VDD`` and has no rail of its own.
 =============  ====  =====  =================
 Level          Rail  Limit  Worst drop
 =============  ====  =====  =================
-``fdic_part``  VDD   2.0 %  0.581 mV, 0.054 %
-``fdic_part``  VSS   2.0 %  0.492 mV, 0.046 %
-``fdic``       VDD   1.0 %  1.334 mV, 0.124 %
-``fdic``       VSS   1.0 %  1.325 mV, 0.123 %
+``fdic_part``  VDD   2.0 %  0.574 mV, 0.053 %
+``fdic_part``  VSS   2.0 %  0.624 mV, 0.058 %
+``fdic``       VDD   1.0 %  1.453 mV, 0.135 %
+``fdic``       VSS   1.0 %  1.450 mV, 0.134 %
 =============  ====  =====  =================
 
-The block thus takes 0.177 % on VDD and 0.168 % on VSS of the 3 %. The
+The block thus takes 0.188 % on VDD and 0.192 % on VSS of the 3 %. The
 chip's own grid up to the straps' ends is not in these figures.
 
 3.3 Power at the workload
 -------------------------
 
-The block draws 51.9 mW in the workload run at the slow corner in the
-``func`` mode, with both clocks at their functional periods (S03). The figure
+The block draws 53.2 mW in the workload run at the slow corner in the
+``func`` mode, with both clocks at their functional periods (S08). The figure
 includes the partitions, for which the sign-off command adds the power of the
-partition from its own run, 10.25 mW per instance. The partitions were
+partition from its own run, 10.41 mW per instance. The partitions were
 therefore not analysed under the activity of the top. Glitch power is left
 out, because the activity comes from a simulation without cell delays.
 
@@ -182,38 +187,37 @@ out, because the activity comes from a simulation without cell delays.
 -------------------
 
 The clock tree of the chip sees each ``clk`` pin as one sink, behind which the
-registers of the block lie as given below (ns, S03). The figures come from
-flat timing with the 5 % derates, except the mean at the port registers, which
-comes from the sign-off timing of the top. The range runs from the earliest
-early arrival to the latest late one, the means are of the late arrivals, and
-the SRAMs are left out.
+registers of the block lie as given below (ns, S08). The figures come from
+flat timing with the 5 % derates. The range runs from the earliest early
+arrival to the latest late one, the means are of the late arrivals, and the
+SRAMs are left out.
 
-======  ===============  =========  ================  ==============  =========
-Corner  Pin to register  Mean, top  Mean, partitions  Port registers  Flat skew
-======  ===============  =========  ================  ==============  =========
-slow    2.455 to 2.965   2.912      2.853 to 2.855    2.725           0.510
-fast    0.995 to 1.243   1.211      1.174 to 1.175    1.121           0.249
-======  ===============  =========  ================  ==============  =========
+======  ===============  =========  ================  =========
+Corner  Pin to register  Mean, top  Mean, partitions  Flat skew
+======  ===============  =========  ================  =========
+slow    2.581 to 3.116   3.048      2.982 to 2.983    0.535
+fast    1.062 to 1.273   1.240      1.234             0.212
+======  ===============  =========  ================  =========
 
-The flat timing of release 1.1 reaches the registers in 2.455 to 2.998 ns at
-slow and 0.995 to 1.243 ns at fast, a flat skew of 0.543 and 0.249 ns (S06).
-The late end at slow is a new ``acc_wdata`` register of the change on the
-leaf of the APB bridge's access gate.
+The late end is a read register of spectrum bank 0 at slow and an output
+FIFO register at fast. The mean at the port registers comes from the sign-off
+timing of the top and was read for release 1.0 only, 2.725 ns at slow and
+1.121 ns at fast (S03).
 
 The interface budgets count from the mean arrival at the port registers, which
-is 1.696 ns at the typical corner (S03). A chip register clocked at that
+was 1.696 ns at the typical corner (S03). A chip register clocked at that
 arrival sees the budgets exactly as Moosilauke-FDIC Interface, section 1.1,
-states them. The ``pclk`` registers are reached in 0.695 to 0.700 ns at slow
-and 0.291 to 0.297 ns at fast without derates, and the mean at the ``pclk``
-port registers is 0.696, 0.433 and 0.282 ns at the three corners (S03).
+states them. The ``pclk`` registers are reached in 0.613 to 0.636 ns at slow
+and 0.257 to 0.262 ns at fast without derates (S08). The mean at the ``pclk``
+port registers was 0.696, 0.433 and 0.282 ns at the three corners (S03).
 
 4.2 H-tree and clock pins
 -------------------------
 
 The H-tree drives the four partition clock pins from ``clk``. Its taps arrive
-at 1.461 to 1.462 ns at slow and at 0.580 ns at fast, a spread of 0.001 and
-0.000 ns against the limit of 0.100 ns (H02). The branch to the registers of
-the top leaves the tree at 1.804 ns at slow and 0.709 ns at fast. It is
+at 1.436 to 1.437 ns at slow and at 0.572 ns at fast, a spread of 0.001 and
+0.000 ns against the limit of 0.100 ns (H03). The branch to the registers of
+the top leaves the tree at 1.837 ns at slow and 0.713 ns at fast (H03). It is
 balanced to the taps plus the inner insertion of the partitions, within
 0.004 ns on the routed layout (S03).
 
@@ -221,8 +225,8 @@ The block was timed with an ``sg13g2_buf_4`` driving each input, the clock
 pins included, and 20 fF on each output. That driver gave a transition at the
 ``clk`` pin of 0.092, 0.056 and 0.035 ns at slow, typical and fast, and at the
 ``pclk`` pin of 0.109, 0.066 and 0.041 ns (S03). The taps above hold for that
-transition. The clock pins load the chip's tree with 0.046 pF (``clk``) and
-0.058 pF (``pclk``) at slow (H02).
+transition. The clock pins load the chip's tree with 0.047 pF (``clk``) and
+0.075 pF (``pclk``) at slow (H03).
 
 
 5 Timing
@@ -252,12 +256,12 @@ The sign-off constraints count these budgets from the mean clock arrival at
 the block's registers (section 4.1). The hand-off constraints keep the values
 and that reference: they are written for each mode and corner, with the
 budgets on virtual clocks ``clk_io`` and ``pclk_io`` whose latency is the
-mean register arrival of the flat block at the corner (``clk`` 2.427 to
-2.756 ns at slow, 1.511 to 1.726 ns typical, 0.999 to 1.150 ns fast, early to
+mean register arrival of the flat block at the corner (``clk`` 2.562 to
+2.884 ns at slow, 1.596 to 1.805 ns typical, 1.055 to 1.199 ns fast, early to
 late), and without port driver or load. The hand-off check found all 2,118
 budgets of the six files equal to those of Moosilauke-FDIC Interface,
 section 1.1, and every port path of the Liberty model met setup and hold
-under them at its corner (H02). Their output checks are stricter than
+under them at its corner (H03). Their output checks are stricter than
 sign-off's by the spread between early and late arrival. The output hold
 that this leaves at the chip is given in section 5.4.
 
@@ -277,7 +281,7 @@ pass the raw resets to the APB outputs.
 ----------------
 
 The chip times the block with its Liberty at the three corners, each written
-from flat timing in a separate session (H02). A flat run can use the flat
+from flat timing in a separate session (H03). A flat run can use the flat
 netlist instead, with the SPEF of the top read at the ``fdic`` instance and
 that of the partition once for each of ``u_part0`` to ``u_part3``
 (``read_spef -path``). The model has the properties below.
@@ -286,7 +290,7 @@ that of the partition once for each of ``u_part0`` to ``u_part3``
   include the 5 % derates of the paths inside. The chip must apply the 0.95
   and 1.05 cell derates to the delays of the ``fdic`` instances and must not
   derate their checks. Without it, the late clock-to-output times read about
-  5 % early (0.18 ns at slow).
+  5 % early (about 0.28 ns at slow).
 - ``rst_n`` and ``presetn`` have recovery arcs against ``clk`` and ``pclk``,
   clock latency included, and no removal arcs. The 8.68 ns bound of section
   5.2 is held by the block constraints alone.
@@ -300,35 +304,38 @@ that of the partition once for each of ``u_part0`` to ``u_part3``
 The check of the model times each port on the model and on the flat netlist
 with the same parasitics. Setup and hold must agree within 10 ps, and a
 clock-to-output arc may be at most 10 ps optimistic and 0.25 ns pessimistic.
-Setup and hold agreed to the picosecond at all three corners. The APB outputs
-read pessimistic by up to 0.078 ns (slow), 0.048 ns (typical) and 0.031 ns
-(fast), and the other outputs agreed within 2 ps (H02).
+Setup and hold agreed to the picosecond at all three corners. The latest
+APB outputs read pessimistic by up to 0.038 ns (slow), 0.026 ns (typical) and
+0.020 ns (fast), and the other outputs agreed within 6 ps at slow and 2 ps at
+typical and fast (H03). The earliest ``apb_pslverr`` of the model lies
+0.264 ns before flat timing at slow, beyond the bound, so the check failed
+(section 10).
 
 The worst figures of the model per group are given below (ns from the clock
-edge at the pin, 20 fF load, no uncertainty, H02). A negative setup lies after
+edge at the pin, 20 fF load, no uncertainty, H03). A negative setup lies after
 the capturing edge. The output columns give the latest clock-to-output at slow
 and the earliest at fast.
 
 ============  =====  ==========  =========  =========  ========  ========
 Group         Clock  Setup slow  Hold slow  Hold fast  Out slow  Out fast
 ============  =====  ==========  =========  =========  ========  ========
-antennas      clk    -0.749      2.094      0.913      \-        \-
-users         clk    -0.268      2.030      0.847      3.647     1.288
-coefficients  clk    -0.535      2.000      0.875      3.711     1.299
-output        clk    0.888       1.964      0.847      3.825     1.237
-APB           pclk   0.950       0.250      0.105      3.702     0.708
-scan          clk    -0.438      1.696      0.771      4.695     1.337
-scan          pclk   0.428       -0.141     -0.001     2.227     0.696
+antennas      clk    -1.229      2.307      0.962      \-        \-
+users         clk    -0.805      2.223      0.925      5.505     1.911
+coefficients  clk    -0.915      2.234      0.934      5.231     1.880
+output        clk    0.291       2.100      0.883      5.344     1.847
+APB           pclk   1.623       0.035      0.033      3.902     0.668
+scan          clk    -0.049      1.800      0.782      5.759     1.702
+scan          pclk   0.822       -0.500     -0.152     2.369     0.727
 ============  =====  ==========  =========  =========  ========  ========
 
-The recovery requirement of the resets at slow is -1.679 ns against ``clk``
-and -0.060 ns against ``pclk`` (H02). Flat timing of the block leaves 0.900 ns
-of setup at slow and 0.184 and 0.054 ns of hold at slow and fast in ``func``,
-and 7.803 ns of setup in ``shift`` (S03). Release 1.1 leaves 0.900 and
-7.778 ns of setup and 0.184 and 0.038 ns of hold, the last at the input
-``ant3_data[17]`` (S06). Hold of the block must be read from
-flat timing, because the run of the top alone is optimistic on its inputs
-(F02).
+The recovery requirement of the resets at slow is -1.420 ns against ``clk``
+and 0.410 ns against ``pclk`` (H03). Flat timing of the block leaves 0.609 ns
+of setup at slow, inside the MAC of ``u_part1``, and 0.175 and 0.045 ns of
+hold at slow and fast in ``func``, the last at an address of spectrum bank 0
+into its SRAM. It leaves 7.737 ns of setup in ``shift`` (S08). Release 1.1
+left 0.900 ns of setup at slow and 0.038 ns of hold at fast (S06). Hold of
+the block must be read from flat timing, because the run of the top alone
+is optimistic on its inputs (F02).
 
 5.4 Output hold at the chip
 ---------------------------
@@ -359,33 +366,34 @@ delays the outputs to meet it, and the hand-off constraints keep the 0 ns
 budget.
 
 The next table gives the three outputs with the least margin at each corner
-(ns after the edge at the ``clk`` pin), from the development build of release
-2.0 at commit 9b3cc40 (``make handoff-liberty handoff-sdc``, whose model check
-prints these outputs, F03). The shift-mode constraints give the same figures.
+(ns after the edge at the ``clk`` pin, H03). The check of the model prints the
+margins. The late mean arrival is the latency of ``clk_io`` in the hand-off
+constraints, and the earliest output is the required time plus the margin.
+The shift-mode constraints give the same figures.
 
 ======  ==================  ========  ================  ===============  ======
 Corner  Mean arrival, late  Required  Output            Earliest output  Margin
 ======  ==================  ========  ================  ===============  ======
-slow    2.735               2.785     ``scan_out[6]``   4.248            1.463
-slow    2.735               2.785     ``out_data[11]``  4.285            1.500
-slow    2.735               2.785     ``out_data[15]``  4.314            1.529
-typ     1.708               1.758     ``scan_out[6]``   2.636            0.878
-typ     1.708               1.758     ``out_data[11]``  2.652            0.894
-typ     1.708               1.758     ``out_data[15]``  2.669            0.911
-fast    1.134               1.184     ``scan_out[6]``   1.741            0.557
-fast    1.134               1.184     ``out_data[11]``  1.747            0.563
-fast    1.134               1.184     ``out_data[1]``   1.757            0.573
+slow    2.884               2.934     ``scan_out[0]``   4.383            1.449
+slow    2.884               2.934     ``out_data[3]``   4.473            1.539
+slow    2.884               2.934     ``out_data[9]``   4.476            1.542
+typ     1.805               1.855     ``scan_out[0]``   2.618            0.763
+typ     1.805               1.855     ``scan_out[2]``   2.677            0.822
+typ     1.805               1.855     ``out_data[1]``   2.760            0.905
+fast    1.199               1.249     ``scan_out[0]``   1.673            0.424
+fast    1.199               1.249     ``scan_out[2]``   1.711            0.462
+fast    1.199               1.249     ``out_data[1]``   1.812            0.563
 ======  ==================  ========  ================  ===============  ======
 
 The chip must meet the 0 ns budget at every corner, and the margin is all
 that the block adds to it. Put another way, the capturing edge plus the hold
 time less the smallest chip path may come at most 1.691 ns after the edge at
-the ``clk`` pin at the fast corner, 2.586 ns at typical and 4.198 ns at slow.
+the ``clk`` pin at the fast corner, 2.568 ns at typical and 4.333 ns at slow.
 Load on the pin only delays the output, and without the early derate the
 model reads later, which the chip must not take as margin. The delay cells
-leave the outputs later at slow as well, and ``scan_out[0]``, whose budget
-is half the period, has 0.957 ns of setup at sign-off and 0.801 ns in flat
-timing (F03).
+leave the outputs later at slow as well. The least setup of the model under
+the hand-off constraints at slow is 0.975 ns at ``scan_out[1]``, whose budget
+is half the period (H03).
 
 6 Test
 ======
@@ -415,19 +423,19 @@ is not timed as a separate mode.
 Chain 2N + C runs from ``scan_in[2N+C]`` through chain C of ``u_partN`` and
 then through a segment of the top's ``clk`` registers to ``scan_out[2N+C]``.
 Each chain ends on a register that reset clears, so each ``scan_out`` is known
-after reset. The nine chains of release 1.1 are these (H02). The eight
-registers that the change adds on ``clk`` joined the top segments of chains
-4 and 5, and its four ``pclk`` registers joined chain 8.
+after reset. The nine chains of release 2.0 are these (S08). The spare flops
+are on the chains, 12 in each partition chain and the top's 36 in its
+segments, and the segments of one clock differ by one flop at most.
 
 ==========================  =====  =========  ========  ======
 Chains                      Clock  Partition  Top       Length
 ==========================  =====  =========  ========  ======
-0 to 3, 6, 7                clk    863        399       1,262
-4, 5                        clk    863        403       1,266
+0, 1, 4, 5                  clk    875        404       1,279
+2, 3, 6, 7                  clk    875        405       1,280
 8                           pclk   \-         60        60
 ==========================  =====  =========  ========  ======
 
-A full load of the longest chain takes 1,266 shift cycles, 50.6 us at 25 MHz.
+A full load of the longest chain takes 1,280 shift cycles, 51.2 us at 25 MHz.
 
 
 7 Resets and start-up
@@ -467,9 +475,11 @@ The block is started as follows.
 4. Write CTRL = 0x1 (enable, every antenna on). The block issues a restart
    strobe, and its first output block is 128 zero samples. Later writes
    that keep CTRL.enable at 1 issue no restart strobe. When CTRL.enable is
-   cleared and set again, the last block is completed and the restart
-   strobe waits for its MAC, at most 1,922 ``clk`` cycles after the last
-   frame strobe.
+   cleared and set again, the last block is completed, and the restart
+   strobe waits until its MAC has read the transform memory and the FFT of
+   the last strobe has ended, at most 1,922 ``clk`` cycles after the last
+   frame strobe. Antenna samples are ignored until the strobe, and no least
+   time with CTRL.enable at 0 is needed.
 
 Steps 3 and 4 must be repeated after any later core reset.
 
@@ -515,8 +525,70 @@ extraction and flat timing of S06, and the hand-off passed and wrote its
 manifest of 69 files.
 
 
-9 Not checked
-=============
+9 Changes in release 2.0
+========================
+
+Release 2.0 takes CTRL.antenna_off into the base RTL, so the partition and
+the top are built from one set of sources and the change is no longer made
+on a routed top. The field, its offset and its effect are those of release
+1.1.
+
+A restart strobe after CTRL.enable is cleared and set again now waits until
+no MAC is owed, the last MAC has read the transform memory and the FFT of
+the last strobe has ended (Moosilauke-FDIC Specification, section 11.1). It
+comes at most 1,922 ``clk`` cycles after the last frame strobe, and antenna
+samples are ignored until it comes. Release 1.1 issued the strobe at once,
+which could cancel the owed block, and software had to keep CTRL.enable at 0
+for at least 1,920 cycles. That rule is dropped. Coefficient admission now
+closes in cycle m - 2, in which the include mask is decided, and
+``coef_ready`` stays low until the MAC's reads end in cycle m + 660
+(Moosilauke-FDIC Interface, section 4). A word accepted up to cycle m - 3 is
+counted by the mask.
+
+Each partition holds 24 groups of spare cells (288 cells) and the top 36
+groups (432 cells), each group a scan flop on ``clk`` and eleven gates and
+ties (Moosilauke-FDIC Specification, section 13.6). The spare flops are on
+the clock tree and the scan chains. The hand-off carries the report of each
+level, which gives every spare cell with its place, in
+``spares/fdic_spares.rpt`` and ``partition/fdic_part_spares.rpt`` (H03).
+
+Every ``clk`` output must hold for 0.42 ns after the mean clock arrival in
+the block's own constraints, so hold repair delays the outputs (section
+5.4). The latest output of each ``clk`` group of the model comes 1.1 to
+1.9 ns later at slow than in release 1.1 (section 5.3). The
+hand-off constraints keep the 0 ns budget of the interface. Antennas are
+repaired after detailed routing with a 15 % margin, and a diode is placed
+beside any gate still above 85 % of its limit (section 2.2).
+
+The figures of the hand-off that changed are given below.
+
+===================================  ===========================  ===========================
+Item                                 Release 1.1 (H02)            Release 2.0 (H03)
+===================================  ===========================  ===========================
+Flat cells, of them the top's        399,093, 114,533             401,943, 115,047
+Registers on ``clk``, ``pclk``       10,104 and 60                10,236 and 60
+Spare cells, partition and top       none                         288 and 432
+Scan chains 0 to 7                   1,262 or 1,266 flops         1,279 or 1,280 flops
+Mean ``clk`` arrival, slow           2.427 to 2.756 ns            2.562 to 2.884 ns
+H-tree taps, slow                    1.461 to 1.462 ns            1.436 to 1.437 ns
+Load of ``clk``, ``pclk``, slow      0.046, 0.058 pF              0.047, 0.075 pF
+Latest ``clk`` output, slow model    4.695 ns                     5.759 ns
+Earliest ``clk`` output, fast model  1.237 ns                     1.702 ns
+Least output hold, fast              0.008 ns (``out_data[23]``)  0.424 ns (``scan_out[0]``)
+Inputs with gate and no diode        16                           10
+Hand-off manifest                    69 files                     none (section 10)
+===================================  ===========================  ===========================
+
+The ports, their directions and budgets, the pin order and positions, the
+outline, the obstructions and the supply straps are unchanged (H03). The
+equivalence of the flat netlist with the RTL of release 2.0, the budgets of
+the constraints and the view check passed in H03. Its check of the Liberty
+model against flat timing failed at one output, so the hand-off stopped
+before its manifest.
+
+
+10 Not checked
+==============
 
 The items below were not checked, or only in part.
 
@@ -531,19 +603,26 @@ The items below were not checked, or only in part.
 - Flat timing was run at the slow and fast corners. The typical corner is
   covered only by sign-off and by the check of the model.
 - The RTL check leaves a few compare points to random cycles (315 of 6,271
-  in the partition, 85 of 11,445 at the top, S03), and shift mode was not
-  searched for crossings (S03).
+  in the partition, 85 of 11,481 at the top, S08), and shift mode was not
+  searched for crossings (S08).
 - The proof of the flat netlist leaves out the scan outputs and holds
-  ``scan_en`` at 0 (H02). The chains are checked by shifting them in the
-  simulator (S03).
+  ``scan_en`` at 0 (H03). The chains are checked by shifting them in the
+  simulator (S08).
 - The grid of the partition was not analysed under the workload of the top
-  (S03).
+  (S08).
 - No limit was derived for the coupling of chip wires on TopMetal2 to the
   TopMetal1 wires of the block (section 1.2).
 - The antenna figures of the pins come from the abstract writer and were not
-  compared with a separate antenna run. The PDK's antenna rules, with diodes
-  credited only where joined at or below the layer, found no net part over
-  its limit in the assembled GDS, but three layers came within 1.5 % of the
-  200 limit for parts without a diode (A01).
+  compared with a separate antenna run. The strict check of the assembled
+  GDS and of the partition's own GDS holds every net part to 90 % of its
+  limit, and the closest parts without a diode read 169.02 and 168.46 of 200
+  (S08).
 - The bench does not cover two FILLING slots of one user, or a write cut by
   ``presetn`` on a register wider than one bit (B01).
+- The earliest ``apb_pslverr`` output of the Liberty model lies 0.264 ns
+  before flat timing at slow (0.146 ns at typical, 0.093 ns at fast), over
+  the hand-off check's bound of 0.25 ns, so the hand-off of H03 has no
+  manifest. The error is early, which a chip's hold check takes as less
+  margin. Its cause was not found. The path runs from
+  ``u_apb_bridge.in_access`` through an AND-OR gate and an ``sg13g2_inv_1``
+  that drives 0.105 pF to the port buffer, with a slew of 0.668 ns.
