@@ -596,9 +596,11 @@ The items below were not checked, or only in part.
   to fall short (section 1.2). DRC across an abutted edge was not run.
 - The SRAMs are black boxes to DRC and LVS. At the DRC of the top the
   partition is a black box as well, and it passes its own DRC.
-- The five survivors of the sign-off mutant check are proved equivalent to
-  the design from reset (M01), in the functional mode only, on the RTL and
-  with a model of the SRAMs.
+- The survivors of the sign-off mutant check (8, 10 and 27 at the top and
+  21 in the partition in S08) are proved equivalent to the design from
+  reset (M01), in the functional mode only, on the RTL and with a model of
+  the SRAMs. ``make mutant-proofs`` passed again on the RTL of release 2.0,
+  with mutant 110 of release 1.0's draw as well.
 - All fast-corner figures use the -55 C view of the SRAMs for -40 C.
 - Flat timing was run at the slow and fast corners. The typical corner is
   covered only by sign-off and by the check of the model.
