@@ -71,6 +71,14 @@ if {[llength $driven]} { fail "[llength $driven] inputs keep a driver, first [li
 # Model
 # ============================================================================
 
+# Settings of the timer for the model, where the make include gives them
+if {[info exists ::env(LIBERTY_SETUP)]} {
+    if {[catch { source $::env(LIBERTY_SETUP) } message]} {
+        fail "timer settings $::env(LIBERTY_SETUP) not applied: [string map {\n { }} $message]"
+    }
+    puts "Timer settings: $::env(LIBERTY_SETUP)"
+}
+
 file mkdir [file dirname $output]
 if {[catch { write_timing_model -library_name $::env(LIBERTY_NAME) -cell_name fdic $output.new } message]} {
     fail "no model: [string map {\n { }} $message]"
