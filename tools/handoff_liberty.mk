@@ -60,9 +60,12 @@ liberty_session = LIBERTY_CORNER=$(LIBERTY_CELLS_$(1)) LIBERTY_LIBS="$(call libe
 
 LIBERTY_MODELS := $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_OUT)/fdic_$(corner).lib)
 
+# Timer settings of the model sessions alone; handoff_model.tcl gives the reason
+LIBERTY_SETUP := tools/handoff_model.tcl
+
 $(LIBERTY_OUT)/fdic_%.lib: FORCE
 	@mkdir -p $(@D)/logs
-	@$(call liberty_session,$*,scripts/handoff/liberty.tcl,$(@D)/logs/fdic_$*.log,LIBERTY_NAME=fdic_$* LIBERTY_MODEL=$@) \
+	@$(call liberty_session,$*,scripts/handoff/liberty.tcl,$(@D)/logs/fdic_$*.log,LIBERTY_NAME=fdic_$* LIBERTY_MODEL=$@ LIBERTY_SETUP=$(LIBERTY_SETUP)) \
 	 || { rm -f $@; tail -n 20 $(@D)/logs/fdic_$*.log; echo "timing model of fdic at $* failed, see $(@D)/logs/fdic_$*.log"; exit 1; }
 	@echo "timing model: $@"
 
@@ -168,6 +171,6 @@ handoff-equiv-selftest:
 
 HANDOFF_LIBERTY_PAIRS = \
     $(foreach corner,$(LIBERTY_CORNERS), \
-        $(LIBERTY_OUT)/fdic_$(corner).lib=$(HANDOFF_PART_RUN)/7_route.v,$(HANDOFF_TOP).v,$(subst $(space),$(comma),$(strip $(call liberty_spefs,$(corner))))) \
+        $(LIBERTY_OUT)/fdic_$(corner).lib=$(HANDOFF_PART_RUN)/7_route.v,$(HANDOFF_TOP).v,$(LIBERTY_SETUP),$(subst $(space),$(comma),$(strip $(call liberty_spefs,$(corner))))) \
     $(LIBERTY_OUT)/check.log=$(subst $(space),$(comma),$(strip $(LIBERTY_MODELS))) \
     $(FLAT_EQUIV_OUT)/pass=$(FLAT_EQUIV_NETLIST),$(subst $(space),$(comma),$(strip $(HANDOFF_RTL)))
