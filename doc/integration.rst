@@ -25,9 +25,11 @@ release 1.0. What changed for the chip is listed in sections 8 and 9.
 Each figure carries the name of the run that gave it. S03 is the sign-off run
 of release 1.0, and H02 the hand-off run of release 1.1, made from the
 changed top of S06. S08 rebuilt release 2.0 at commit 67e9ac9 and signed off
-the partition and the top, flat timing across the hierarchy included. H03
+the partition and the top, flat timing across the hierarchy included. H04
 made the hand-off views of release 2.0 from S08's layout, sign-off extraction
-and flat timing, with the checks of its views. The corners are
+and flat timing, with the checks of its views and its manifest. H03, an
+earlier hand-off of the same build, gave the same figures except for the
+timing model, whose check it failed. The corners are
 ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
 
@@ -37,7 +39,7 @@ and flat timing, with the checks of its views. The corners are
 1.1 Outline and abutment
 ------------------------
 
-The outline is 3,100 x 2,480 um (H03). The views describe the block in R0,
+The outline is 3,100 x 2,480 um (H04). The views describe the block in R0,
 with all signal pins on the south edge in the order of Moosilauke-FDIC
 Interface, section 1.2, from west to east. Only R0 was built and checked. A
 mirrored placement (MY) would keep the pins on the south edge but reverse
@@ -50,20 +52,20 @@ the access notches of the signal pins.
 1.2 Layers over the block
 -------------------------
 
-The abstract closes Metal1 to Metal5 over the whole outline (H03). TopMetal1
+The abstract closes Metal1 to Metal5 over the whole outline (H04). TopMetal1
 is closed as well, except for a notch 0.5 um round each signal pin, from the
 south edge to y = 4.5 um. TopMetal2 holds the supply straps, each with a 5 um
 keep-off band on both sides, and leaves 50 open bands between them.
 
 A chip wire may cross the block only on TopMetal2, east to west, inside the
-open bands (H03). The 48 inner bands are 30 um high, and the bands at the
+open bands (H04). The 48 inner bands are 30 um high, and the bands at the
 edges are 17.56 um (south, y 0 to 17.56) and 42.44 um (north, y 2,437.56 to
 2,480). The notes of the abstract list all bands. Such a wire couples to the
 TopMetal1 wires below it (pin wires and the H-tree riser). The extraction of
 the chip must count that coupling, which the SPEF of the block does not hold.
 
 The straps cover 19.8 % of the outline on TopMetal2, below the 25 % that the
-technology asks (H03). The chip's fill must therefore add TopMetal2 fill in
+technology asks (H04). The chip's fill must therefore add TopMetal2 fill in
 the open bands.
 
 
@@ -76,7 +78,7 @@ the open bands.
 The block has 298 input and 70 output pins, at the positions and in the order
 of Moosilauke-FDIC Interface, section 1.2. Each is a TopMetal1 rectangle of
 1.64 x 4.0 um at the south edge, reached from the south through its notch
-(H03). ``clk`` is pin 346 (x = 2,876.16 um) and ``pclk`` is pin 263
+(H04). ``clk`` is pin 346 (x = 2,876.16 um) and ``pclk`` is pin 263
 (x = 2,198.88 um).
 
 2.2 Antenna figures
@@ -85,7 +87,7 @@ of Moosilauke-FDIC Interface, section 1.2. Each is a TopMetal1 rectangle of
 The abstract gives each input the gate area of its net inside the block and,
 where the net has a diode, the diffusion area of the diode. Each output has
 the diffusion of its driver and no gate area. The figures are summarized by
-port group below (um², TopMetal1, H03). CAR is the largest cumulative area
+port group below (um², TopMetal1, H04). CAR is the largest cumulative area
 ratio already on the nets of the group inside the block.
 
 ==========================  ====  ================  ================  =====
@@ -131,7 +133,7 @@ part without a diode at 169.02 of 200 on Metal4, 84.5 % of the limit (S08).
 ---------------
 
 The supply pins are the TopMetal2 straps of the top's grid, 10 um wide and
-running over the full width (H03). They are listed below, with the lower edge
+running over the full width (H04). They are listed below, with the lower edge
 of the lowest and highest strap.
 
 =====  =====  =============  ==============  =======
@@ -216,8 +218,8 @@ port registers was 0.696, 0.433 and 0.282 ns at the three corners (S03).
 
 The H-tree drives the four partition clock pins from ``clk``. Its taps arrive
 at 1.436 to 1.437 ns at slow and at 0.572 ns at fast, a spread of 0.001 and
-0.000 ns against the limit of 0.100 ns (H03). The branch to the registers of
-the top leaves the tree at 1.837 ns at slow and 0.713 ns at fast (H03). It is
+0.000 ns against the limit of 0.100 ns (H04). The branch to the registers of
+the top leaves the tree at 1.837 ns at slow and 0.713 ns at fast (H04). It is
 balanced to the taps plus the inner insertion of the partitions, within
 0.004 ns on the routed layout (S03).
 
@@ -226,7 +228,7 @@ pins included, and 20 fF on each output. That driver gave a transition at the
 ``clk`` pin of 0.092, 0.056 and 0.035 ns at slow, typical and fast, and at the
 ``pclk`` pin of 0.109, 0.066 and 0.041 ns (S03). The taps above hold for that
 transition. The clock pins load the chip's tree with 0.047 pF (``clk``) and
-0.075 pF (``pclk``) at slow (H03).
+0.075 pF (``pclk``) at slow (H04).
 
 
 5 Timing
@@ -261,7 +263,7 @@ mean register arrival of the flat block at the corner (``clk`` 2.562 to
 late), and without port driver or load. The hand-off check found all 2,118
 budgets of the six files equal to those of Moosilauke-FDIC Interface,
 section 1.1, and every port path of the Liberty model met setup and hold
-under them at its corner (H03). Their output checks are stricter than
+under them at its corner (H04). Their output checks are stricter than
 sign-off's by the spread between early and late arrival. The output hold
 that this leaves at the chip is given in section 5.4.
 
@@ -281,7 +283,7 @@ pass the raw resets to the APB outputs.
 ----------------
 
 The chip times the block with its Liberty at the three corners, each written
-from flat timing in a separate session (H03). A flat run can use the flat
+from flat timing in a separate session (H04). A flat run can use the flat
 netlist instead, with the SPEF of the top read at the ``fdic`` instance and
 that of the partition once for each of ``u_part0`` to ``u_part3``
 (``read_spef -path``). The model has the properties below.
@@ -304,15 +306,16 @@ that of the partition once for each of ``u_part0`` to ``u_part3``
 The check of the model times each port on the model and on the flat netlist
 with the same parasitics. Setup and hold must agree within 10 ps, and a
 clock-to-output arc may be at most 10 ps optimistic and 0.25 ns pessimistic.
-Setup and hold agreed to the picosecond at all three corners. The latest
-APB outputs read pessimistic by up to 0.038 ns (slow), 0.026 ns (typical) and
-0.020 ns (fast), and the other outputs agreed within 6 ps at slow and 2 ps at
-typical and fast (H03). The earliest ``apb_pslverr`` of the model lies
-0.264 ns before flat timing at slow, beyond the bound, so the check failed
-(section 10).
+Setup and hold agreed to the picosecond at all three corners, and every
+output within 6 ps at slow and 2 ps at typical and fast (H04). The model is
+written with the inputs of a gate that carry one signal timed one by one,
+as flat timing reads them. Written with such inputs switching together, it
+widened the arcs of the 34 APB outputs, and the earliest ``apb_pslverr``
+came 0.264 ns before flat timing at slow (H03). Flat timing of the block
+gives the same figures either way (H04).
 
 The worst figures of the model per group are given below (ns from the clock
-edge at the pin, 20 fF load, no uncertainty, H03). A negative setup lies after
+edge at the pin, 20 fF load, no uncertainty, H04). A negative setup lies after
 the capturing edge. The output columns give the latest clock-to-output at slow
 and the earliest at fast.
 
@@ -323,13 +326,13 @@ antennas      clk    -1.229      2.307      0.962      \-        \-
 users         clk    -0.805      2.223      0.925      5.505     1.911
 coefficients  clk    -0.915      2.234      0.934      5.231     1.880
 output        clk    0.291       2.100      0.883      5.344     1.847
-APB           pclk   1.623       0.035      0.033      3.902     0.668
+APB           pclk   1.623       0.035      0.033      3.869     0.668
 scan          clk    -0.049      1.800      0.782      5.759     1.702
 scan          pclk   0.822       -0.500     -0.152     2.369     0.727
 ============  =====  ==========  =========  =========  ========  ========
 
 The recovery requirement of the resets at slow is -1.420 ns against ``clk``
-and 0.410 ns against ``pclk`` (H03). Flat timing of the block leaves 0.609 ns
+and 0.410 ns against ``pclk`` (H04). Flat timing of the block leaves 0.609 ns
 of setup at slow, inside the MAC of ``u_part1``, and 0.175 and 0.045 ns of
 hold at slow and fast in ``func``, the last at an address of spectrum bank 0
 into its SRAM. It leaves 7.737 ns of setup in ``shift`` (S08). Release 1.1
@@ -366,7 +369,7 @@ delays the outputs to meet it, and the hand-off constraints keep the 0 ns
 budget.
 
 The next table gives the three outputs with the least margin at each corner
-(ns after the edge at the ``clk`` pin, H03). The check of the model prints the
+(ns after the edge at the ``clk`` pin, H04). The check of the model prints the
 margins. The late mean arrival is the latency of ``clk_io`` in the hand-off
 constraints, and the earliest output is the required time plus the margin.
 The shift-mode constraints give the same figures.
@@ -393,7 +396,7 @@ Load on the pin only delays the output, and without the early derate the
 model reads later, which the chip must not take as margin. The delay cells
 leave the outputs later at slow as well. The least setup of the model under
 the hand-off constraints at slow is 0.975 ns at ``scan_out[1]``, whose budget
-is half the period (H03).
+is half the period (H04).
 
 6 Test
 ======
@@ -550,7 +553,7 @@ groups (432 cells), each group a scan flop on ``clk`` and eleven gates and
 ties (Moosilauke-FDIC Specification, section 13.6). The spare flops are on
 the clock tree and the scan chains. The hand-off carries the report of each
 level, which gives every spare cell with its place, in
-``spares/fdic_spares.rpt`` and ``partition/fdic_part_spares.rpt`` (H03).
+``spares/fdic_spares.rpt`` and ``partition/fdic_part_spares.rpt`` (H04).
 
 Every ``clk`` output must hold for 0.42 ns after the mean clock arrival in
 the block's own constraints, so hold repair delays the outputs (section
@@ -563,7 +566,7 @@ beside any gate still above 85 % of its limit (section 2.2).
 The figures of the hand-off that changed are given below.
 
 ===================================  ===========================  ===========================
-Item                                 Release 1.1 (H02)            Release 2.0 (H03)
+Item                                 Release 1.1 (H02)            Release 2.0 (H04)
 ===================================  ===========================  ===========================
 Flat cells, of them the top's        399,093, 114,533             401,943, 115,047
 Registers on ``clk``, ``pclk``       10,104 and 60                10,236 and 60
@@ -576,15 +579,15 @@ Latest ``clk`` output, slow model    4.695 ns                     5.759 ns
 Earliest ``clk`` output, fast model  1.237 ns                     1.702 ns
 Least output hold, fast              0.008 ns (``out_data[23]``)  0.424 ns (``scan_out[0]``)
 Inputs with gate and no diode        16                           10
-Hand-off manifest                    69 files                     none (section 10)
+Hand-off manifest                    69 files                     71 files
 ===================================  ===========================  ===========================
 
 The ports, their directions and budgets, the pin order and positions, the
-outline, the obstructions and the supply straps are unchanged (H03). The
+outline, the obstructions and the supply straps are unchanged (H04). The
 equivalence of the flat netlist with the RTL of release 2.0, the budgets of
-the constraints and the view check passed in H03. Its check of the Liberty
-model against flat timing failed at one output, so the hand-off stopped
-before its manifest.
+the constraints, the check of the Liberty models against flat timing and the
+view check passed in H04, which wrote the manifest. The first hand-off of
+the same build, H03, stopped at the model check, as section 5.3 gives.
 
 
 10 Not checked
@@ -608,7 +611,7 @@ The items below were not checked, or only in part.
   in the partition, 85 of 11,481 at the top, S08), and shift mode was not
   searched for crossings (S08).
 - The proof of the flat netlist leaves out the scan outputs and holds
-  ``scan_en`` at 0 (H03). The chains are checked by shifting them in the
+  ``scan_en`` at 0 (H04). The chains are checked by shifting them in the
   simulator (S08).
 - The grid of the partition was not analysed under the workload of the top
   (S08).
@@ -621,10 +624,3 @@ The items below were not checked, or only in part.
   (S08).
 - The bench does not cover two FILLING slots of one user, or a write cut by
   ``presetn`` on a register wider than one bit (B01).
-- The earliest ``apb_pslverr`` output of the Liberty model lies 0.264 ns
-  before flat timing at slow (0.146 ns at typical, 0.093 ns at fast), over
-  the hand-off check's bound of 0.25 ns, so the hand-off of H03 has no
-  manifest. The error is early, which a chip's hold check takes as less
-  margin. Its cause was not found. The path runs from
-  ``u_apb_bridge.in_access`` through an AND-OR gate and an ``sg13g2_inv_1``
-  that drives 0.105 pF to the port buffer, with a slew of 0.668 ns.

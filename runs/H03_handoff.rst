@@ -81,6 +81,11 @@ and its setup is not affected. The next revision has to find that path and
 either write the crossing exceptions in a form that the model keeps or
 correct the arc.
 
+The cause was found afterwards: the model writer widened the arcs of the
+outputs behind gates whose inputs carry one signal, to cover those inputs
+switching together. H04 gives the trace and the hand-off made again with
+the model written arc for arc.
+
 4 Figures
 =========
 

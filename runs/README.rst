@@ -84,6 +84,7 @@ S08  fdic_part  67e9ac9   sign-off      +0.902    0         +0.069 f   -     0 d
 S08  fdic       67e9ac9   sign-off      +0.882    0         +0.062 f   -     0 d  375,129
 S08  flat       67e9ac9   flat timing   +0.609    0         +0.045 f   -     -    -
 H03  fdic       67e9ac9   hand-off      +0.609    0         +0.045 f   -     -    -
+H04  fdic       1b29f5d   hand-off      +0.609    0         +0.045 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -175,3 +176,6 @@ Records
 - ``H03_handoff.rst``: the hand-off views of release 2.0 made from S08,
   stopped before the manifest by the timing model check at
   ``apb_pslverr``.
+- ``H04_handoff.rst``: the hand-off of release 2.0 made again from S08
+  with the timing model written with gate inputs timed one by one, which
+  passed every check and wrote its manifest; the cause of H03's failure.

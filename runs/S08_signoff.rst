@@ -107,4 +107,5 @@ The items not checked by the sign-off command are those of S06: DRC
 density, the inside of the SRAMs, 315 and 85 compare points of the RTL
 check that rest on random cycles, and crossings in shift mode. The placer
 seed was the flow's own, and other seeds were not routed in this run (P02
-gives the seed trial). The hand-off made from this build is H03.
+gives the seed trial). The hand-offs made from this build are H03, which
+stopped at the timing model check, and H04.
