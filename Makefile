@@ -55,6 +55,7 @@ include mk/sim_checks.mk
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	python3 tests/cases/extra_cases.py --check
 
 .PHONY: all model model-test lint sim
 
@@ -62,6 +63,7 @@ all: synth equiv
 
 model:
 	python3 model/gen_cases.py
+	python3 tests/cases/extra_cases.py
 
 lint: $(BUILD)/lint/models.vlt
 	@failed=0; \
