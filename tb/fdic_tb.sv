@@ -155,6 +155,11 @@ module fdic_tb;
     int          frames;
     int          errors = 0;
 
+    // The admission passes, at early MAC starts and at the deadline
+    function automatic bit admission_case();
+        return case_name == "admission" || case_name == "admission_deadline";
+    endfunction
+
     // One bit wider than the data, so lines that the file did not fill keep the top bit
     logic [96:0] ant_mem    [0:MAX_FRAMES*128-1];
     logic [48:0] usr_mem    [0:MAX_FRAMES*512-1];
@@ -883,7 +888,7 @@ module fdic_tb;
         $readmemh({folder, "coef.hex"}, coef_mem);
         $readmemh({folder, "exp.hex"}, exp_mem);
         $readmemh({folder, "blocks.hex"}, blocks_mem);
-        if (case_name == "antenna_off" || case_name == "admission") begin
+        if (case_name == "antenna_off" || admission_case()) begin
             $readmemh({folder, "ctrl.hex"}, ctrl_mem);
         end
         ant_lines = count_loaded97(MAX_FRAMES * 128);
@@ -899,10 +904,10 @@ module fdic_tb;
         for (int i = 0; i < MAX_CTRL; i++) if (ctrl_mem[i][16] === 1'b0) ctrl_writes++;
 
         want_frames = (case_name == "antenna" || case_name == "coef" || case_name == "antenna_off") ? 12 :
-                      case_name == "restart" ? 21 : case_name == "admission" ? 8 : 10;
-        want_sets = case_name == "coef" ? 8 : case_name == "antenna_off" ? 6 : case_name == "admission" ? 5 : 4;
+                      case_name == "restart" ? 21 : admission_case() ? 8 : 10;
+        want_sets = case_name == "coef" ? 8 : case_name == "antenna_off" ? 6 : admission_case() ? 5 : 4;
         frames = want_frames;
-        if ((case_name == "antenna_off" || case_name == "admission") && ctrl_writes == 0) begin
+        if ((case_name == "antenna_off" || admission_case()) && ctrl_writes == 0) begin
             fail($sformatf("case %s: ctrl.hex holds no write", folder));
             $display("BENCH FAIL");
             $fatal(1, "case data missing or incomplete");
@@ -971,6 +976,8 @@ module fdic_tb;
                 add_word_from(b, 0, 127, frame_time(b - 1, 1300), b - 1);
                 add_pairs(b, 4'b0001, 0, 127, frame_time(b - 1, 1300));
                 add_pairs(b, 4'b1110, 127, 127, frame_time(b - 1, 1300));
+            end else if (case_name == "admission_deadline" && b >= 2) begin
+                default_block(b, 4'b0111);
             end else if (case_name == "users" && b == 8) begin
                 for (int p = 0; p < 128; p++) begin
                     for (int u = 0; u < 4; u++) begin
@@ -986,7 +993,7 @@ module fdic_tb;
     endfunction
 
     function automatic void build_coef_schedule();
-        if (case_name == "admission") begin
+        if (admission_case()) begin
             add_set(0, 0, 0, 99, frame_time(0, 1800), 0);
             return;
         end
@@ -1105,7 +1112,7 @@ module fdic_tb;
                                block, status[11:8], status[15:12], parts));
             end
         end
-        if (case_name == "admission") begin
+        if (admission_case()) begin
             logic [31:0] exclude;
             int          count [0:3];
             for (int a = 0; a < 4; a++) count[a] = 0;
@@ -1220,7 +1227,7 @@ module fdic_tb;
         if (test_name == "antenna_off") begin
             antenna_off_hook(frame);
         end
-        if (case_name == "admission") begin
+        if (admission_case()) begin
             admission_hook(frame);
         end
         if (test_name == "regs" && frame == 2) begin
@@ -1921,7 +1928,8 @@ module fdic_tb;
         report_coef_sets();
         antenna_off_results();
         check_counters(0, 1'b0);
-        admission_pass();
+        admission_pass("admission");
+        admission_pass("admission_deadline");
     endtask
 
     // ------------------------------------------------------------------------
@@ -2021,15 +2029,29 @@ module fdic_tb;
     // ------------------------------------------------------------------------
     // Coefficient admission
     // ------------------------------------------------------------------------
-    // Blocks 2 to 6 each get one word with coef_addr = 0 for antenna 1,
-    // offered in cycle m + offset, then the rest of that set.
-    localparam int ADMIT_FIRST = 2;
-    localparam int ADMIT_OFFERS = 5;
+    // Blocks 2 to 7 each get word 0 of the next set for antenna 1, offered
+    // from cycle m + offset and followed by the rest of that set. In blocks 3
+    // and 4 the 768th word of the set in progress is held back and offered
+    // first, from cycle m - 3 and m - 4, so that set is complete at the
+    // decision only if that word is counted.
+    localparam int ADMIT_FIRST  = 2;
+    localparam int ADMIT_BLOCKS = 6;
+    localparam int NO_OFFER     = 1000;
+    localparam int MAX_OFFERS   = 2 * ADMIT_BLOCKS;
 
-    int     admit_offset   [0:ADMIT_OFFERS-1] = '{-3, -2, -1, 0, 1};
-    int     admit_set      [0:ADMIT_OFFERS-1] = '{4, 1, 4, 1, 4};
-    int     admit_position [0:ADMIT_OFFERS-1];
-    longint admit_mac      [0:MAX_FRAMES-1];
+    int     admit_offset [0:ADMIT_BLOCKS-1] = '{-3, -2, -1, 0, 1, 2};
+    int     admit_set    [0:ADMIT_BLOCKS-1] = '{4, 1, 4, 1, 4, 1};
+    int     admit_last   [0:ADMIT_BLOCKS-1] = '{NO_OFFER, -3, -4, NO_OFFER, NO_OFFER, NO_OFFER};
+    longint admit_mac    [0:MAX_FRAMES-1];
+    bit     admit_deadline = 1'b0;
+
+    // Offers as made
+    int     offers;
+    int     offer_block    [0:MAX_OFFERS-1];
+    int     offer_offset   [0:MAX_OFFERS-1];
+    int     offer_address  [0:MAX_OFFERS-1];
+    int     offer_set      [0:MAX_OFFERS-1];
+    int     offer_position [0:MAX_OFFERS-1];
 
     function automatic string from_m(input longint since);
         return since < 0 ? $sformatf("m - %0d", -since) : $sformatf("m + %0d", since);
@@ -2038,14 +2060,14 @@ module fdic_tb;
     // coef_ready around each MAC with an offer
     always @(posedge clk) begin : admission_ready
         longint since;
-        if (case_name == "admission" && traffic_on && rst_n) begin
+        if (admission_case() && traffic_on && rst_n) begin
             for (int b = 0; b < MAX_FRAMES; b++) begin
                 if (admit_mac[b] >= 0) begin
                     since = cycle - admit_mac[b];
                     if (since >= -2 && since <= 660 && coef_ready !== 1'b0) begin
                         fail($sformatf("block %0d: coef_ready %b in cycle %s, low from m - 2 to m + 660", b, coef_ready, from_m(since)));
                     end
-                    if ((since == -3 || since == 661) && coef_ready !== 1'b1) begin
+                    if ((since == -4 || since == -3 || since == 661) && coef_ready !== 1'b1) begin
                         fail($sformatf("block %0d: coef_ready %b in cycle %s, expected high", b, coef_ready, from_m(since)));
                     end
                 end
@@ -2053,58 +2075,100 @@ module fdic_tb;
         end
     end
 
+    // One word for antenna 1, offered from cycle m + offset. The driver raises
+    // coef_valid in the cycle after the one it is given.
+    function automatic void add_offer(input int block, input int offset, input int set, input int address,
+                                      input longint mac);
+        add_coef(1, address, set * SET_WORDS + address, mac + offset - 1, 0);
+        offer_block[offers] = block;
+        offer_offset[offers] = offset;
+        offer_address[offers] = address;
+        offer_set[offers] = set;
+        offer_position[offers] = coef_count - 1;
+        offers++;
+        $display("INFO block %0d: word %0d of set %0d for antenna 1 offered from cycle %0d, %s for m = %0d",
+                 block, address, set, mac + offset, from_m(offset), mac);
+    endfunction
+
     task automatic admission_hook(input int frame);
-        int     offer;
+        int     index;
+        int     last_word;
         longint mac;
-        longint offered;
-        offer = frame - ADMIT_FIRST;
-        if (offer < 0 || offer >= ADMIT_OFFERS) begin
+        index = frame - ADMIT_FIRST;
+        if (index < 0 || index >= ADMIT_BLOCKS) begin
             return;
         end
-        predict_mac(frame, mac);
-        admit_mac[frame] = mac;
-        offered = mac + admit_offset[offer];
 
-        // The driver raises coef_valid in the cycle after the one it is given
-        add_coef(1, 0, admit_set[offer] * SET_WORDS, offered - 1, 0);
-        admit_position[offer] = coef_count - 1;
-        add_set(1, admit_set[offer], 1, SET_WORDS - 1, offered - 1, 0);
-        $display("INFO block %0d: word 0 of set %0d for antenna 1 offered from cycle %0d, %s for m = %0d",
-                 frame, admit_set[offer], offered, from_m(admit_offset[offer]), mac);
+        // A user is missing in every block of the deadline pass, so each MAC
+        // starts at phase 1,260, counted from the strobe at the pins.
+        if (admit_deadline) begin
+            mac = frame_time(frame, 0) + 1 + INPUT_DEPTH + 1260;
+        end else begin
+            predict_mac(frame, mac);
+        end
+        admit_mac[frame] = mac;
+
+        if (admit_last[index] != NO_OFFER) begin
+            add_offer(frame, admit_last[index], admit_set[index - 1], SET_WORDS - 1, mac);
+        end
+        add_offer(frame, admit_offset[index], admit_set[index], 0, mac);
+        last_word = SET_WORDS - 1;
+        if (index + 1 < ADMIT_BLOCKS && admit_last[index + 1] != NO_OFFER) begin
+            last_word = SET_WORDS - 2;
+        end
+        add_set(1, admit_set[index], 1, last_word, mac + admit_offset[index] - 1, 0);
     endtask
 
-    // A word offered up to m - 3 is taken at once, a later one in m + 661
+    // A word offered up to m - 3 is taken at once, a later one in m + 661.
+    // Every MAC with an offer must start where the offers were placed, which
+    // its first sample shows at m + 1,722.
     task automatic admission_results();
         longint mac;
         longint expected;
         longint accepted;
-        for (int offer = 0; offer < ADMIT_OFFERS; offer++) begin
-            mac = admit_mac[ADMIT_FIRST + offer];
-            expected = admit_offset[offer] <= -3 ? mac + admit_offset[offer] : mac + 661;
-            accepted = coef_accepted[admit_position[offer]];
-            if (admit_position[offer] >= coef_position || accepted != expected) begin
-                fail($sformatf("block %0d: word offered in cycle %s accepted in cycle %s, expected %s", ADMIT_FIRST + offer,
-                               from_m(admit_offset[offer]), from_m(accepted - mac), from_m(expected - mac)));
+        string  word;
+        for (int offer = 0; offer < offers; offer++) begin
+            mac = admit_mac[offer_block[offer]];
+            expected = offer_offset[offer] <= -3 ? mac + offer_offset[offer] : mac + 661;
+            accepted = coef_accepted[offer_position[offer]];
+            word = $sformatf("word %0d of set %0d", offer_address[offer], offer_set[offer]);
+            if (offer_position[offer] >= coef_position) begin
+                fail($sformatf("block %0d: %s offered in cycle %s never accepted, expected in %s", offer_block[offer],
+                               word, from_m(offer_offset[offer]), from_m(expected - mac)));
+            end else if (accepted != expected) begin
+                fail($sformatf("block %0d: %s offered in cycle %s accepted in cycle %s, expected %s", offer_block[offer],
+                               word, from_m(offer_offset[offer]), from_m(accepted - mac), from_m(expected - mac)));
             end else begin
-                $display("INFO block %0d: word offered in cycle %s accepted in cycle %s", ADMIT_FIRST + offer,
-                         from_m(admit_offset[offer]), from_m(accepted - mac));
+                $display("INFO block %0d: %s offered in cycle %s accepted in cycle %s", offer_block[offer], word,
+                         from_m(offer_offset[offer]), from_m(accepted - mac));
             end
         end
+        for (int b = ADMIT_FIRST; b < ADMIT_FIRST + ADMIT_BLOCKS; b++) begin
+            if (first_out_cycle[b] != admit_mac[b] + MAC_TO_OUTPUT) begin
+                fail($sformatf("block %0d: first sample at cycle %0d, m + %0d for the offers' m = %0d, expected m + %0d",
+                               b, first_out_cycle[b], first_out_cycle[b] - admit_mac[b], admit_mac[b], MAC_TO_OUTPUT));
+            end
+        end
+        $display("INFO %0d offers around %s MAC starts of blocks %0d to %0d", offers,
+                 admit_deadline ? "deadline" : "early", ADMIT_FIRST, ADMIT_FIRST + ADMIT_BLOCKS - 1);
     endtask
 
     // After the antenna_off pass, from a core reset: partition 0 off with its
-    // set in progress, so admission stays open after phase 280
-    task automatic admission_pass();
+    // set in progress, so admission stays open after phase 280. The second
+    // case leaves user 3 out of blocks 2 to 7, whose MACs start at the deadline.
+    task automatic admission_pass(input string name);
         #(0.37 * clk_period);
         reset_pulse(RESET_CORE);
         repeat (4) @(posedge pclk);
-        case_name = "admission";
+        case_name = name;
+        admit_deadline = name == "admission_deadline";
         no_coef_events = 1'b0;
         load_case();
         plan_antenna_off();
         for (int b = 0; b < MAX_FRAMES; b++) begin
             admit_mac[b] = -1;
         end
+        offers = 0;
         $display("INFO admission pass on case %s: %0d frames", case_name, frames);
         start_pass();
         run_frames(frames);
