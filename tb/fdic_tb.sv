@@ -1107,7 +1107,9 @@ module fdic_tb;
             if (status[16] !== (users != 4'hF)) begin
                 fail($sformatf("block %0d: STATUS deadline bit %b, expected %b", block, status[16], users != 4'hF));
             end
-            if (no_coef_events && (status[11:8] !== parts || status[15:12] !== 4'hF)) begin
+            // After a core reset the sets are loaded again under traffic, and
+            // coef_ok follows that load until its last word.
+            if (no_coef_events && (status[11:8] !== parts || (status[15:12] !== 4'hF && coef_position >= coef_count))) begin
                 fail($sformatf("block %0d: STATUS frame_ok %h coef_ok %h, expected %h and f",
                                block, status[11:8], status[15:12], parts));
             end
@@ -1251,12 +1253,15 @@ module fdic_tb;
     // ------------------------------------------------------------------------
     // Counters
     // ------------------------------------------------------------------------
+    // First block that the counters hold, after a core reset in the pass
+    int counted_from = 0;
+
     task automatic check_counters(input int blocks_cleared, input bit exclude_cleared);
         int exclude [0:3];
         int usr_drop, usr_late, coef_drop, out_drop;
         logic [31:0] expected_exclude;
         for (int a = 0; a < 4; a++) exclude[a] = 0;
-        for (int b = 0; b < frames; b++) begin
+        for (int b = counted_from; b < frames; b++) begin
             if (!blocks_mem[b][12]) begin
                 for (int a = 0; a < 4; a++) if (!blocks_mem[b][8 + a]) exclude[a]++;
             end
@@ -1266,7 +1271,7 @@ module fdic_tb;
         usr_late = case_name == "users" ? 3 : case_name == "latency" ? 1 : 0;
         coef_drop = case_name == "coef" ? 2 : test_name == "regs" ? 1 : 0;
         out_drop = case_name == "backpressure" ? 1 : 0;
-        expect_register(REG_BLOCKS, 32'h0000_FFFF, frames - blocks_cleared, "BLOCK_COUNT");
+        expect_register(REG_BLOCKS, 32'h0000_FFFF, frames - counted_from - blocks_cleared, "BLOCK_COUNT");
         expect_register(REG_USR_DROP, 32'h0000_FFFF, usr_drop, "USR_DROP_COUNT");
         expect_register(REG_USR_LATE, 32'h0000_FFFF, usr_late, "USR_LATE_COUNT");
         expect_register(REG_COEF_DROP, 32'h0000_FFFF, coef_drop, "COEF_DROP_COUNT");
@@ -2188,8 +2193,15 @@ module fdic_tb;
     localparam int SET_IN_M660       = 3;
     localparam int SET_IN_M2         = 4;
     localparam int SET_IN_M1         = 5;
+    localparam int TOGGLE_TWICE      = 6;
+    localparam int CLEAR_IN_WAIT     = 7;
+    localparam int APB_RESET_IN_WAIT = 8;
+    localparam int CORE_RESET_AHEAD  = 9;
+    localparam int CORE_RESET_IN_MAC = 10;
 
     longint segment_origin [0:MAX_FRAMES-1];
+    bit     block_lost     [0:MAX_FRAMES-1];
+    int     restart_kinds  [0:5];
 
     // The next segment of the stream from block first, with its first
     // sample in port cycle after (driver time)
@@ -2234,18 +2246,61 @@ module fdic_tb;
         end
     endtask
 
+    // With CTRL.enable at 1 and no set in progress, coef_ready falls at
+    // phase 280 of the frame that a restart strobe starts. It is therefore
+    // high in cycle R + 279 and low in R + 280 for a strobe at the pins in
+    // cycle R, which bounds the strobe from both sides.
+    longint admission_strobe = -1;
+
+    always @(posedge clk) begin : restart_admission
+        if (admission_strobe >= 0 && rst_n) begin
+            if (cycle == admission_strobe + 279 && coef_ready !== 1'b1) begin
+                fail($sformatf("restart strobe expected in cycle %0d: coef_ready %b in cycle R + 279, expected high",
+                               admission_strobe, coef_ready));
+            end
+            if (cycle == admission_strobe + 280 && coef_ready !== 1'b0) begin
+                fail($sformatf("restart strobe expected in cycle %0d: coef_ready %b in cycle R + 280, phase 280 of its frame",
+                               admission_strobe, coef_ready));
+            end
+        end
+    end
+
+    // A core reset in the wait clears CTRL.enable and the owed block, whose
+    // samples never come. The sets are loaded again while the stream waits
+    // for the next enable.
+    task automatic core_reset_in_wait(input int last, input longint mac);
+        if (out_count != last * 128) begin
+            fail($sformatf("core reset in the restart wait: %0d output samples, expected %0d", out_count, last * 128));
+        end
+        reset_pulse(RESET_CORE);
+        out_count = (last + 1) * 128;
+        block_lost[last] = 1'b1;
+        counted_from = last + 1;
+        $display("INFO core reset in the restart wait after block %0d, released in cycle %0d (%s); block %0d is lost",
+                 last, cycle, from_m(cycle - mac), last);
+        repeat (4) @(posedge pclk);
+        expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL after a core reset in the restart wait");
+        expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'd0, "STATUS after a core reset in the restart wait");
+        expect_register(REG_BLOCKS, 32'hFFFF_FFFF, 32'd0, "BLOCK_COUNT after a core reset in the restart wait");
+        coef_count = 0;
+        coef_position = 0;
+        add_initial_sets();
+    endtask
+
     // Clear CTRL.enable after the strobe that ends block last and set it
     // again as kind says. The strobe must reach the pins in cycle
-    // max(access + 1, m + 660) + 2, and the next segment's samples probe
-    // it: a late probe puts the first sample of the segment at the pins in
-    // the cycle after the strobe, an early probe puts a sample outside the
-    // stream at the pins in the strobe's own cycle.
+    // max(access + 1, m + 660) + 2 for the last set, and the next segment's
+    // samples probe it: a late probe puts the first sample of the segment at
+    // the pins in the cycle after the strobe, an early probe puts a sample
+    // outside the stream at the pins in the strobe's own cycle.
     task automatic restart_cut(input int last, input int kind);
         longint mac;
         longint strobe;
         longint performed;
         longint first_sample;
+        longint enable_again;
         bit     late_probe;
+        bit     core_reset;
         string  what;
 
         bit     status_read;
@@ -2260,16 +2315,10 @@ module fdic_tb;
         junk_sent = 0;
         apb_write(REG_CTRL, 32'd0);
         status_read = 1'b0;
+        core_reset = kind == CORE_RESET_AHEAD || kind == CORE_RESET_IN_MAC;
 
-        late_probe = kind == SET_AT_PHASE_1100 || kind == SET_IN_M659 || kind == SET_IN_M2;
+        late_probe = kind == SET_AT_PHASE_1100 || kind == SET_IN_M659 || kind == SET_IN_M2 || kind >= CLEAR_IN_WAIT;
         case (kind)
-            SET_AT_PHASE_700: begin
-                wait_until(frame_time(last, 700));
-                apb_write(REG_CTRL, 32'd1);
-                performed = cycle;
-                predict_mac(last, mac);
-                what = "phase 700";
-            end
             SET_AT_PHASE_1100: begin
                 predict_mac(last, mac);
                 wait_until(frame_time(last, 1100));
@@ -2277,11 +2326,10 @@ module fdic_tb;
                 performed = cycle;
                 what = "phase 1,100";
             end
-            default: begin
+            SET_IN_M659, SET_IN_M660, SET_IN_M2, SET_IN_M1: begin
                 predict_mac(last, mac);
                 performed = mac + (kind == SET_IN_M659 ? 659 : kind == SET_IN_M660 ? 660 : kind == SET_IN_M2 ? -2 : -1);
-                what = $sformatf("cycle m %s %0d", performed >= mac ? "+" : "-",
-                                 performed >= mac ? performed - mac : mac - performed);
+                what = $sformatf("cycle %s", from_m(performed - mac));
                 strobe = (performed + 1 > mac + 660 ? performed + 1 : mac + 660) + 2;
                 restart_probe(strobe, late_probe, first_sample);
                 if (performed > mac) begin
@@ -2292,22 +2340,76 @@ module fdic_tb;
                 wait_until(performed - 30);
                 ctrl_write_in_cycle(32'd1, performed, {"restart set in ", what}, performed);
             end
+            default: begin
+                // Set at phase 700; the other kinds add their writes or resets in the wait
+                wait_until(frame_time(last, 700));
+                apb_write(REG_CTRL, 32'd1);
+                what = "phase 700";
+                if (kind == TOGGLE_TWICE) begin
+                    wait_until(frame_time(last, 800));
+                    apb_write(REG_CTRL, 32'd0);
+                    wait_until(frame_time(last, 900));
+                    apb_write(REG_CTRL, 32'd1);
+                    what = "phase 700, cleared at phase 800 and set at phase 900";
+                end
+                performed = cycle;
+                predict_mac(last, mac);
+            end
         endcase
-        if (kind == SET_AT_PHASE_700 || kind == SET_AT_PHASE_1100) begin
+        if (kind == SET_AT_PHASE_700 || kind == SET_AT_PHASE_1100 || kind == TOGGLE_TWICE || kind >= CLEAR_IN_WAIT) begin
             if (performed + 10 >= mac + 659) begin
                 fail($sformatf("restart after block %0d: the write at %s ended at cycle %0d, too late for m = %0d",
                                last, what, performed, mac));
             end
             strobe = mac + 662;
+            if (kind == CLEAR_IN_WAIT) begin
+                strobe = mac + 703;
+                what = {what, ", cleared in cycle m + 659 and set in cycle m + 700"};
+            end
+            if (kind == APB_RESET_IN_WAIT) begin
+                what = {what, ", presetn asserted in cycle m + 655"};
+            end
+            if (core_reset) begin
+                enable_again = mac + (kind == CORE_RESET_AHEAD ? 200 : 450);
+                strobe = enable_again + 3;
+                what = {what, $sformatf(", rst_n asserted in cycle %s and set in cycle %s",
+                                        from_m(kind == CORE_RESET_AHEAD ? -40 : 300), from_m(enable_again - mac))};
+            end
             restart_probe(strobe, late_probe, first_sample);
         end
+        admission_strobe = core_reset ? -1 : strobe;
         $display("INFO restart after block %0d: CTRL.enable cleared at %s, set at %s, MAC of block %0d at cycle %0d; strobe expected at the pins in cycle %0d (m + %0d), %s probe",
                  last, frame_phase(frame_time(last, clear_phase)), what, last, mac, strobe, strobe - mac,
                  late_probe ? "late" : "early");
-        if (!status_read) begin
+        if (!status_read && kind != CORE_RESET_AHEAD) begin
             wait_until(mac + 100);
             check_block_status(last);
         end
+
+        // Writes and resets while the restart waits
+        case (kind)
+            CLEAR_IN_WAIT: begin
+                wait_until(mac + 659 - 30);
+                ctrl_write_in_cycle(32'd0, mac + 659, "restart cancelled in cycle m + 659", performed);
+                ctrl_write_in_cycle(32'd1, mac + 700, "restart set again in cycle m + 700", performed);
+            end
+            APB_RESET_IN_WAIT: begin
+                wait_until(mac + 654);
+                #(0.37 * clk_period);
+                reset_pulse(RESET_APB);
+                repeat (4) @(posedge pclk);
+                expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'd1, "CTRL after an APB reset in the restart wait");
+            end
+            CORE_RESET_AHEAD, CORE_RESET_IN_MAC: begin
+                wait_until(mac + (kind == CORE_RESET_AHEAD ? -41 : 299));
+                #(0.37 * clk_period);
+                core_reset_in_wait(last, mac);
+                wait_until(enable_again - 30);
+                ctrl_write_in_cycle(32'd1, enable_again, "enable after a core reset in the restart wait", performed);
+            end
+            default: ;
+        endcase
+
         wait_until(first_sample - 20);
         start_segment(last + 1, first_sample);
         wait_until(junk_last + 2);
@@ -2320,37 +2422,48 @@ module fdic_tb;
     task automatic restart_results();
         longint reference;
         longint distance;
+        string  lost;
         reference = first_out_cycle[1] - (segment_origin[1] + longint'(FRAME_CYCLES) * 1);
+        lost = "";
         for (int b = 1; b < frames; b++) begin
+            if (block_lost[b]) begin
+                lost = {lost, $sformatf(" %0d", b)};
+                continue;
+            end
             distance = first_out_cycle[b] - (segment_origin[b] + longint'(FRAME_CYCLES) * b);
             if (first_out_cycle[b] < 0 || distance != reference) begin
                 fail($sformatf("block %0d: first sample %0d cycles after the end of its frame, block 1 had %0d",
                                b, distance, reference));
             end
         end
-        $display("INFO every block's first sample %0d cycles after its last antenna sample at the port", reference);
+        $display("INFO every block's first sample %0d cycles after its last antenna sample at the port%s", reference,
+                 lost == "" ? "" : {", blocks lost to a core reset:", lost});
     endtask
 
-    task automatic restart_run();
-        int kinds [0:5];
-        kinds = '{SET_AT_PHASE_700, SET_AT_PHASE_1100, SET_IN_M659, SET_IN_M660, SET_IN_M2, SET_IN_M1};
-        power_up(0);
+    // One pass of the restart case, cut after each segment but the last as
+    // restart_kinds gives
+    task automatic restart_pass(input int cuts);
+        frames = (cuts + 1) * SEGMENT_FRAMES;
+        counted_from = 0;
+        for (int b = 0; b < MAX_FRAMES; b++) begin
+            block_lost[b] = 1'b0;
+        end
         junk_run = 1'b1;
         start_pass();
         ant_end = SEGMENT_FRAMES * 128;
         for (int b = 0; b < MAX_FRAMES; b++) begin
             segment_origin[b] = start_cycle;
         end
-        for (int c = 0; c <= 6; c++) begin
+        for (int c = 0; c <= cuts; c++) begin
             int first;
             first = c * SEGMENT_FRAMES;
-            junk_run = c < 6;
+            junk_run = c < cuts;
             for (int f = first + 1; f < first + SEGMENT_FRAMES; f++) begin
                 wait_until(frame_time(f, 300));
                 check_block_status(f - 1);
             end
-            if (c < 6) begin
-                restart_cut(first + SEGMENT_FRAMES - 1, kinds[c]);
+            if (c < cuts) begin
+                restart_cut(first + SEGMENT_FRAMES - 1, restart_kinds[c]);
             end
         end
         wait_until(frame_time(frames, 300));
@@ -2359,6 +2472,22 @@ module fdic_tb;
         collect_latency();
         restart_results();
         check_counters(0, 1'b0);
+    endtask
+
+    // The second pass starts from a core reset and makes the writes and
+    // resets that can meet a waiting restart.
+    task automatic restart_run();
+        power_up(0);
+        restart_kinds = '{SET_AT_PHASE_700, SET_AT_PHASE_1100, SET_IN_M659, SET_IN_M660, SET_IN_M2, SET_IN_M1};
+        restart_pass(6);
+
+        #(0.37 * clk_period);
+        reset_pulse(RESET_CORE);
+        repeat (4) @(posedge pclk);
+        admission_strobe = -1;
+        restart_kinds = '{TOGGLE_TWICE, CLEAR_IN_WAIT, APB_RESET_IN_WAIT, CORE_RESET_AHEAD, CORE_RESET_IN_MAC, 0};
+        $display("INFO second restart pass: a double toggle, a clear in the wait, an APB reset and two core resets in the wait");
+        restart_pass(5);
     endtask
 
     // ------------------------------------------------------------------------
