@@ -274,6 +274,9 @@ module fdic_tb;
     int     ant_end;
     longint ant_next;
 
+    // Driver cycle of each frame's first sample
+    longint frame_sent [0:MAX_FRAMES-1];
+
     // Samples outside the stream, sent between two restart segments
     bit     junk_run = 1'b0;
     longint junk_next;
@@ -297,6 +300,9 @@ module fdic_tb;
             for (int a = 0; a < 4; a++) begin
                 ant_data[a]  <= ant_mem[ant_index][24*a +: 24];
                 ant_valid[a] <= !ant_gap(a, ant_index);
+            end
+            if (ant_index % 128 == 0) begin
+                frame_sent[ant_index / 128] <= cycle;
             end
             ant_index <= ant_index + 1;
             ant_next  <= ant_next + SAMPLE_SPACING;
@@ -2218,6 +2224,7 @@ module fdic_tb;
         start_cycle = first_sample - longint'(FRAME_CYCLES) * first;
         for (int b = first; b <= last; b++) begin
             segment_origin[b] = start_cycle;
+            frame_sent[b] = -1;
         end
         usr_count = 0;
         for (int b = first; b <= last; b++) begin
@@ -2228,6 +2235,18 @@ module fdic_tb;
         ant_end = (last + 1) * 128;
         ant_next = first_sample;
         ant_run = 1'b1;
+    endtask
+
+    // A CTRL write returns several cycles after its access cycle, and a reset
+    // sequence later still, so the segment is placed by a process of its own
+    // and its first sample keeps its cycle.
+    task automatic place_segment(input int first, input longint first_sample);
+        fork
+            begin
+                wait_until(first_sample - 20);
+                start_segment(first, first_sample);
+            end
+        join_none
     endtask
 
     // Samples around the expected strobe, in driver time (one cycle ahead of
@@ -2249,7 +2268,9 @@ module fdic_tb;
     // With CTRL.enable at 1 and no set in progress, coef_ready falls at
     // phase 280 of the frame that a restart strobe starts. It is therefore
     // high in cycle R + 279 and low in R + 280 for a strobe at the pins in
-    // cycle R, which bounds the strobe from both sides.
+    // cycle R, which bounds the strobe from both sides. After a core reset
+    // the sets are loaded again, so the two core resets are probed from
+    // opposite sides instead.
     longint admission_strobe = -1;
 
     always @(posedge clk) begin : restart_admission
@@ -2317,7 +2338,8 @@ module fdic_tb;
         status_read = 1'b0;
         core_reset = kind == CORE_RESET_AHEAD || kind == CORE_RESET_IN_MAC;
 
-        late_probe = kind == SET_AT_PHASE_1100 || kind == SET_IN_M659 || kind == SET_IN_M2 || kind >= CLEAR_IN_WAIT;
+        late_probe = kind == SET_AT_PHASE_1100 || kind == SET_IN_M659 || kind == SET_IN_M2 || kind == CLEAR_IN_WAIT
+                     || kind == APB_RESET_IN_WAIT || kind == CORE_RESET_IN_MAC;
         case (kind)
             SET_AT_PHASE_1100: begin
                 predict_mac(last, mac);
@@ -2332,6 +2354,7 @@ module fdic_tb;
                 what = $sformatf("cycle %s", from_m(performed - mac));
                 strobe = (performed + 1 > mac + 660 ? performed + 1 : mac + 660) + 2;
                 restart_probe(strobe, late_probe, first_sample);
+                place_segment(last + 1, first_sample);
                 if (performed > mac) begin
                     wait_until(mac + 100);
                     check_block_status(last);
@@ -2376,6 +2399,7 @@ module fdic_tb;
                                         from_m(kind == CORE_RESET_AHEAD ? -40 : 300), from_m(enable_again - mac))};
             end
             restart_probe(strobe, late_probe, first_sample);
+            place_segment(last + 1, first_sample);
         end
         admission_strobe = core_reset ? -1 : strobe;
         $display("INFO restart after block %0d: CTRL.enable cleared at %s, set at %s, MAC of block %0d at cycle %0d; strobe expected at the pins in cycle %0d (m + %0d), %s probe",
@@ -2410,9 +2434,14 @@ module fdic_tb;
             default: ;
         endcase
 
-        wait_until(first_sample - 20);
-        start_segment(last + 1, first_sample);
-        wait_until(junk_last + 2);
+        wait_until(first_sample + 2);
+        if (frame_sent[last + 1] < 0) begin
+            fail($sformatf("segment from block %0d: first sample not sent by cycle %0d, planned for cycle %0d, so the strobe was not probed",
+                           last + 1, cycle, first_sample));
+        end else if (frame_sent[last + 1] != first_sample) begin
+            fail($sformatf("segment from block %0d: first sample sent in cycle %0d, not in cycle %0d, so the strobe was not probed",
+                           last + 1, frame_sent[last + 1], first_sample));
+        end
         $display("INFO segment from block %0d: %0d samples outside the stream sent, first sample at the pins in cycle %0d",
                  last + 1, junk_sent, first_sample + 1 + INPUT_DEPTH);
     endtask
