@@ -514,20 +514,19 @@ documents took.
        word in cycle m - 3, and no run sets CTRL.enable again while a MAC
        is owed or running.
      - low
-     - Taken in part: section 18 lists the restart run. Sign-off allows
-       twelve bench runs, so the admission cases are a pass of the
+     - Taken: section 18 lists the restart run. Sign-off allows twelve
+       bench runs, so the admission cases are two passes of the
        antenna_off run, and the reset sweeps part of the core_reset and
-       apb_reset runs. Not run: a double toggle within one FFT, a clear
-       while the restart waits, a reset during the wait, offers in m - 4 and
-       m + 2, a 768th word in m - 3 and a deadline MAC (B02). The plan was:
-       the first sets CTRL.enable
-       again at phases 700 and 1,100, in cycles m - 2, m - 1, m + 659 and
-       m + 660, clears it while the restart waits, toggles it twice within
-       one FFT and resets either domain during the wait. The second offers
-       words in cycles m - 4 to m + 2, with ``coef_addr`` = 0 and a 768th
-       word in m - 3, at early and deadline MACs. Both begin after at least
-       one MAC since reset.
-     - restart run, antenna_off run (admission pass)
+       apb_reset runs. The restart run sets CTRL.enable again at phases 700
+       and 1,100 and in cycles m - 2, m - 1, m + 659 and m + 660 (B02). Its
+       second pass toggles CTRL.enable twice within one FFT, clears it in
+       m + 659 while the restart waits and sets it in m + 700, and asserts
+       ``presetn`` and ``rst_n`` during the wait (B03). The admission
+       passes offer words in cycles m - 4 to m + 2, with ``coef_addr`` = 0
+       in m - 3 and a 768th word in m - 4 and m - 3, at early MACs and at
+       deadline MACs (B03). Every case begins after at least one MAC since
+       reset.
+     - restart run, antenna_off run (admission passes)
 
 The other cases were worked and found sound. With ``mac_go`` added as in
 RV-1, a re-enable at any phase before or after the FFT end, or after the MAC

@@ -1311,8 +1311,8 @@ The reference model (``model/fdic_model.py``) and the test cases it
 generates in ``tests/cases/`` follow this specification bit for bit. The
 testbench checks the output samples against the model's and prints the block
 latency in every run. Its runs are listed below. The twelve runs of
-release 2.0 pass in the simulator (B02), and in the bench check of
-sign-off (S08). In every run the initial coefficient sets of the four
+release 2.0 pass in the simulator (B02, with the cases of B03 added), and
+in the bench check of sign-off (S08). In every run the initial coefficient sets of the four
 antennas are loaded word-interleaved. Sign-off's bench may not reach inside
 the design, so two checks of the scheduler are bound into every run
 separately (``make sim-checks``): every MAC decision follows a ``go_next``
@@ -1363,18 +1363,30 @@ m - 1 to m + 661.
        loaded. CTRL writes are performed in cycles m - 3, m - 2 and m of
        chosen MACs, with m taken from the first output sample of an earlier
        block (m + 1,722). This run also writes and reads CTRL in the first
-       ``pclk`` cycle after a core reset and after an APB reset. Its
-       admission pass holds antenna 0 off with its set paused in mid-load
-       and offers a word with ``coef_addr`` = 0 for antenna 1 in one of the
-       cycles m - 3 to m + 1 of each of blocks 2 to 6, and checks the cycle
-       in which it is accepted, ``coef_ready`` from m - 3 to m + 661, STATUS
-       and EXCLUDE_COUNT (section 10)
+       ``pclk`` cycle after a core reset and after an APB reset. Its two
+       admission passes hold antenna 0 off with its set paused in mid-load.
+       In each of blocks 2 to 7 a word with ``coef_addr`` = 0 for antenna 1
+       is offered from one of the cycles m - 3 to m + 2, and in blocks 3
+       and 4 the 768th word of the set in progress is offered first, from
+       m - 3 and m - 4. The MACs of the first pass start early, and those
+       of the second, with user 3 missing, at the deadline. The bench
+       checks the cycle in which each word is accepted, ``coef_ready`` from
+       m - 4 to m + 661, the MAC start, STATUS and EXCLUDE_COUNT (section
+       10)
    * - restart
      - release 2.0. CTRL.enable cleared and set again after six blocks, at
        phases 700 and 1,100 and in cycles m - 2, m - 1, m + 659 and m + 660
-       of an owed or running MAC. Each owed block must be sent whole, and
-       each restart strobe must reach the partitions in the cycle of
-       section 11.1, which a sample one cycle either side of it probes
+       of an owed or running MAC. A second pass, from a core reset, toggles
+       CTRL.enable twice within one FFT, clears it in cycle m + 659 while
+       the restart waits and sets it in m + 700, asserts ``presetn`` from
+       m + 655, and asserts ``rst_n`` before and during the owed MAC, after
+       which the next enable must restart at once. Each owed block must be
+       sent whole unless a core reset takes it, and each restart strobe
+       must reach the partitions in the cycle of section 11.1. A sample in
+       the strobe's own cycle or in the cycle after it probes one side of
+       each strobe. Where no set is loaded,
+       ``coef_ready`` must also be high in phase 279 and low in phase 280 of
+       the strobe's frame (section 10)
 
 
 19 RTL freeze
