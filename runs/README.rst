@@ -179,3 +179,6 @@ Records
 - ``H04_handoff.rst``: the hand-off of release 2.0 made again from S08
   with the timing model written with gate inputs timed one by one, which
   passed every check and wrote its manifest; the cause of H03's failure.
+- ``B03_bench_cases.rst``: the restart and admission cases of review
+  finding RV-7 in the restart and antenna_off runs, and the restart probes
+  that did not probe until each segment was placed on its own.
