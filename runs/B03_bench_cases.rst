@@ -136,12 +136,12 @@ make rtl-mutants          34 of 34 caught, 0 survived, 173 s
 sign-off bench            PASS, 16 of 16 items, 5.07 s of simulation in all
 ========================  ====================================================
 
-Each mutant is caught by the same runs as in B02. The sign-off bench ran
-with ``--only bench``, which builds the bench with its own simulator in about nine
+Each mutant is caught by the same runs as in B02. The sign-off bench ran with
+``--only bench``, which builds the bench with its own simulator in about nine
 minutes. It read 5.56 s of simulation on commit ddf72bc, before the fix of
-section 3. Its figures are bench_block_latency 2,246, bench_max_block_latency 2,440 and
-bench_block_cycles 1,920. The antenna_off run now reaches 2,440 cycles, in
-its deadline pass. The longer runs are measured below.
+section 3. Its figures are bench_block_latency 2,246, bench_max_block_latency
+2,440 and bench_block_cycles 1,920. The antenna_off run now reaches 2,440
+cycles, in its deadline pass. The longer runs are measured below.
 
 ==================  ==========================  ==========================
 Run                 Last cycle before (B02)     Last cycle now
