@@ -155,6 +155,11 @@ module fdic_tb;
     int          frames;
     int          errors = 0;
 
+    // The admission passes, at early MAC starts and at the deadline
+    function automatic bit admission_case();
+        return case_name == "admission" || case_name == "admission_deadline";
+    endfunction
+
     // One bit wider than the data, so lines that the file did not fill keep the top bit
     logic [96:0] ant_mem    [0:MAX_FRAMES*128-1];
     logic [48:0] usr_mem    [0:MAX_FRAMES*512-1];
@@ -269,6 +274,9 @@ module fdic_tb;
     int     ant_end;
     longint ant_next;
 
+    // Driver cycle of each frame's first sample
+    longint frame_sent [0:MAX_FRAMES-1];
+
     // Samples outside the stream, sent between two restart segments
     bit     junk_run = 1'b0;
     longint junk_next;
@@ -292,6 +300,9 @@ module fdic_tb;
             for (int a = 0; a < 4; a++) begin
                 ant_data[a]  <= ant_mem[ant_index][24*a +: 24];
                 ant_valid[a] <= !ant_gap(a, ant_index);
+            end
+            if (ant_index % 128 == 0) begin
+                frame_sent[ant_index / 128] <= cycle;
             end
             ant_index <= ant_index + 1;
             ant_next  <= ant_next + SAMPLE_SPACING;
@@ -883,7 +894,7 @@ module fdic_tb;
         $readmemh({folder, "coef.hex"}, coef_mem);
         $readmemh({folder, "exp.hex"}, exp_mem);
         $readmemh({folder, "blocks.hex"}, blocks_mem);
-        if (case_name == "antenna_off" || case_name == "admission") begin
+        if (case_name == "antenna_off" || admission_case()) begin
             $readmemh({folder, "ctrl.hex"}, ctrl_mem);
         end
         ant_lines = count_loaded97(MAX_FRAMES * 128);
@@ -899,10 +910,10 @@ module fdic_tb;
         for (int i = 0; i < MAX_CTRL; i++) if (ctrl_mem[i][16] === 1'b0) ctrl_writes++;
 
         want_frames = (case_name == "antenna" || case_name == "coef" || case_name == "antenna_off") ? 12 :
-                      case_name == "restart" ? 21 : case_name == "admission" ? 8 : 10;
-        want_sets = case_name == "coef" ? 8 : case_name == "antenna_off" ? 6 : case_name == "admission" ? 5 : 4;
+                      case_name == "restart" ? 21 : admission_case() ? 8 : 10;
+        want_sets = case_name == "coef" ? 8 : case_name == "antenna_off" ? 6 : admission_case() ? 5 : 4;
         frames = want_frames;
-        if ((case_name == "antenna_off" || case_name == "admission") && ctrl_writes == 0) begin
+        if ((case_name == "antenna_off" || admission_case()) && ctrl_writes == 0) begin
             fail($sformatf("case %s: ctrl.hex holds no write", folder));
             $display("BENCH FAIL");
             $fatal(1, "case data missing or incomplete");
@@ -971,6 +982,8 @@ module fdic_tb;
                 add_word_from(b, 0, 127, frame_time(b - 1, 1300), b - 1);
                 add_pairs(b, 4'b0001, 0, 127, frame_time(b - 1, 1300));
                 add_pairs(b, 4'b1110, 127, 127, frame_time(b - 1, 1300));
+            end else if (case_name == "admission_deadline" && b >= 2) begin
+                default_block(b, 4'b0111);
             end else if (case_name == "users" && b == 8) begin
                 for (int p = 0; p < 128; p++) begin
                     for (int u = 0; u < 4; u++) begin
@@ -986,7 +999,7 @@ module fdic_tb;
     endfunction
 
     function automatic void build_coef_schedule();
-        if (case_name == "admission") begin
+        if (admission_case()) begin
             add_set(0, 0, 0, 99, frame_time(0, 1800), 0);
             return;
         end
@@ -1100,12 +1113,14 @@ module fdic_tb;
             if (status[16] !== (users != 4'hF)) begin
                 fail($sformatf("block %0d: STATUS deadline bit %b, expected %b", block, status[16], users != 4'hF));
             end
-            if (no_coef_events && (status[11:8] !== parts || status[15:12] !== 4'hF)) begin
+            // After a core reset the sets are loaded again under traffic, and
+            // coef_ok follows that load until its last word.
+            if (no_coef_events && (status[11:8] !== parts || (status[15:12] !== 4'hF && coef_position >= coef_count))) begin
                 fail($sformatf("block %0d: STATUS frame_ok %h coef_ok %h, expected %h and f",
                                block, status[11:8], status[15:12], parts));
             end
         end
-        if (case_name == "admission") begin
+        if (admission_case()) begin
             logic [31:0] exclude;
             int          count [0:3];
             for (int a = 0; a < 4; a++) count[a] = 0;
@@ -1220,7 +1235,7 @@ module fdic_tb;
         if (test_name == "antenna_off") begin
             antenna_off_hook(frame);
         end
-        if (case_name == "admission") begin
+        if (admission_case()) begin
             admission_hook(frame);
         end
         if (test_name == "regs" && frame == 2) begin
@@ -1244,12 +1259,15 @@ module fdic_tb;
     // ------------------------------------------------------------------------
     // Counters
     // ------------------------------------------------------------------------
+    // First block that the counters hold, after a core reset in the pass
+    int counted_from = 0;
+
     task automatic check_counters(input int blocks_cleared, input bit exclude_cleared);
         int exclude [0:3];
         int usr_drop, usr_late, coef_drop, out_drop;
         logic [31:0] expected_exclude;
         for (int a = 0; a < 4; a++) exclude[a] = 0;
-        for (int b = 0; b < frames; b++) begin
+        for (int b = counted_from; b < frames; b++) begin
             if (!blocks_mem[b][12]) begin
                 for (int a = 0; a < 4; a++) if (!blocks_mem[b][8 + a]) exclude[a]++;
             end
@@ -1259,7 +1277,7 @@ module fdic_tb;
         usr_late = case_name == "users" ? 3 : case_name == "latency" ? 1 : 0;
         coef_drop = case_name == "coef" ? 2 : test_name == "regs" ? 1 : 0;
         out_drop = case_name == "backpressure" ? 1 : 0;
-        expect_register(REG_BLOCKS, 32'h0000_FFFF, frames - blocks_cleared, "BLOCK_COUNT");
+        expect_register(REG_BLOCKS, 32'h0000_FFFF, frames - counted_from - blocks_cleared, "BLOCK_COUNT");
         expect_register(REG_USR_DROP, 32'h0000_FFFF, usr_drop, "USR_DROP_COUNT");
         expect_register(REG_USR_LATE, 32'h0000_FFFF, usr_late, "USR_LATE_COUNT");
         expect_register(REG_COEF_DROP, 32'h0000_FFFF, coef_drop, "COEF_DROP_COUNT");
@@ -1921,7 +1939,8 @@ module fdic_tb;
         report_coef_sets();
         antenna_off_results();
         check_counters(0, 1'b0);
-        admission_pass();
+        admission_pass("admission");
+        admission_pass("admission_deadline");
     endtask
 
     // ------------------------------------------------------------------------
@@ -2021,15 +2040,29 @@ module fdic_tb;
     // ------------------------------------------------------------------------
     // Coefficient admission
     // ------------------------------------------------------------------------
-    // Blocks 2 to 6 each get one word with coef_addr = 0 for antenna 1,
-    // offered in cycle m + offset, then the rest of that set.
-    localparam int ADMIT_FIRST = 2;
-    localparam int ADMIT_OFFERS = 5;
+    // Blocks 2 to 7 each get word 0 of the next set for antenna 1, offered
+    // from cycle m + offset and followed by the rest of that set. In blocks 3
+    // and 4 the 768th word of the set in progress is held back and offered
+    // first, from cycle m - 3 and m - 4, so that set is complete at the
+    // decision only if that word is counted.
+    localparam int ADMIT_FIRST  = 2;
+    localparam int ADMIT_BLOCKS = 6;
+    localparam int NO_OFFER     = 1000;
+    localparam int MAX_OFFERS   = 2 * ADMIT_BLOCKS;
 
-    int     admit_offset   [0:ADMIT_OFFERS-1] = '{-3, -2, -1, 0, 1};
-    int     admit_set      [0:ADMIT_OFFERS-1] = '{4, 1, 4, 1, 4};
-    int     admit_position [0:ADMIT_OFFERS-1];
-    longint admit_mac      [0:MAX_FRAMES-1];
+    int     admit_offset [0:ADMIT_BLOCKS-1] = '{-3, -2, -1, 0, 1, 2};
+    int     admit_set    [0:ADMIT_BLOCKS-1] = '{4, 1, 4, 1, 4, 1};
+    int     admit_last   [0:ADMIT_BLOCKS-1] = '{NO_OFFER, -3, -4, NO_OFFER, NO_OFFER, NO_OFFER};
+    longint admit_mac    [0:MAX_FRAMES-1];
+    bit     admit_deadline = 1'b0;
+
+    // Offers as made
+    int     offers;
+    int     offer_block    [0:MAX_OFFERS-1];
+    int     offer_offset   [0:MAX_OFFERS-1];
+    int     offer_address  [0:MAX_OFFERS-1];
+    int     offer_set      [0:MAX_OFFERS-1];
+    int     offer_position [0:MAX_OFFERS-1];
 
     function automatic string from_m(input longint since);
         return since < 0 ? $sformatf("m - %0d", -since) : $sformatf("m + %0d", since);
@@ -2038,14 +2071,14 @@ module fdic_tb;
     // coef_ready around each MAC with an offer
     always @(posedge clk) begin : admission_ready
         longint since;
-        if (case_name == "admission" && traffic_on && rst_n) begin
+        if (admission_case() && traffic_on && rst_n) begin
             for (int b = 0; b < MAX_FRAMES; b++) begin
                 if (admit_mac[b] >= 0) begin
                     since = cycle - admit_mac[b];
                     if (since >= -2 && since <= 660 && coef_ready !== 1'b0) begin
                         fail($sformatf("block %0d: coef_ready %b in cycle %s, low from m - 2 to m + 660", b, coef_ready, from_m(since)));
                     end
-                    if ((since == -3 || since == 661) && coef_ready !== 1'b1) begin
+                    if ((since == -4 || since == -3 || since == 661) && coef_ready !== 1'b1) begin
                         fail($sformatf("block %0d: coef_ready %b in cycle %s, expected high", b, coef_ready, from_m(since)));
                     end
                 end
@@ -2053,58 +2086,100 @@ module fdic_tb;
         end
     end
 
+    // One word for antenna 1, offered from cycle m + offset. The driver raises
+    // coef_valid in the cycle after the one it is given.
+    function automatic void add_offer(input int block, input int offset, input int set, input int address,
+                                      input longint mac);
+        add_coef(1, address, set * SET_WORDS + address, mac + offset - 1, 0);
+        offer_block[offers] = block;
+        offer_offset[offers] = offset;
+        offer_address[offers] = address;
+        offer_set[offers] = set;
+        offer_position[offers] = coef_count - 1;
+        offers++;
+        $display("INFO block %0d: word %0d of set %0d for antenna 1 offered from cycle %0d, %s for m = %0d",
+                 block, address, set, mac + offset, from_m(offset), mac);
+    endfunction
+
     task automatic admission_hook(input int frame);
-        int     offer;
+        int     index;
+        int     last_word;
         longint mac;
-        longint offered;
-        offer = frame - ADMIT_FIRST;
-        if (offer < 0 || offer >= ADMIT_OFFERS) begin
+        index = frame - ADMIT_FIRST;
+        if (index < 0 || index >= ADMIT_BLOCKS) begin
             return;
         end
-        predict_mac(frame, mac);
-        admit_mac[frame] = mac;
-        offered = mac + admit_offset[offer];
 
-        // The driver raises coef_valid in the cycle after the one it is given
-        add_coef(1, 0, admit_set[offer] * SET_WORDS, offered - 1, 0);
-        admit_position[offer] = coef_count - 1;
-        add_set(1, admit_set[offer], 1, SET_WORDS - 1, offered - 1, 0);
-        $display("INFO block %0d: word 0 of set %0d for antenna 1 offered from cycle %0d, %s for m = %0d",
-                 frame, admit_set[offer], offered, from_m(admit_offset[offer]), mac);
+        // A user is missing in every block of the deadline pass, so each MAC
+        // starts at phase 1,260, counted from the strobe at the pins.
+        if (admit_deadline) begin
+            mac = frame_time(frame, 0) + 1 + INPUT_DEPTH + 1260;
+        end else begin
+            predict_mac(frame, mac);
+        end
+        admit_mac[frame] = mac;
+
+        if (admit_last[index] != NO_OFFER) begin
+            add_offer(frame, admit_last[index], admit_set[index - 1], SET_WORDS - 1, mac);
+        end
+        add_offer(frame, admit_offset[index], admit_set[index], 0, mac);
+        last_word = SET_WORDS - 1;
+        if (index + 1 < ADMIT_BLOCKS && admit_last[index + 1] != NO_OFFER) begin
+            last_word = SET_WORDS - 2;
+        end
+        add_set(1, admit_set[index], 1, last_word, mac + admit_offset[index] - 1, 0);
     endtask
 
-    // A word offered up to m - 3 is taken at once, a later one in m + 661
+    // A word offered up to m - 3 is taken at once, a later one in m + 661.
+    // Every MAC with an offer must start where the offers were placed, which
+    // its first sample shows at m + 1,722.
     task automatic admission_results();
         longint mac;
         longint expected;
         longint accepted;
-        for (int offer = 0; offer < ADMIT_OFFERS; offer++) begin
-            mac = admit_mac[ADMIT_FIRST + offer];
-            expected = admit_offset[offer] <= -3 ? mac + admit_offset[offer] : mac + 661;
-            accepted = coef_accepted[admit_position[offer]];
-            if (admit_position[offer] >= coef_position || accepted != expected) begin
-                fail($sformatf("block %0d: word offered in cycle %s accepted in cycle %s, expected %s", ADMIT_FIRST + offer,
-                               from_m(admit_offset[offer]), from_m(accepted - mac), from_m(expected - mac)));
+        string  word;
+        for (int offer = 0; offer < offers; offer++) begin
+            mac = admit_mac[offer_block[offer]];
+            expected = offer_offset[offer] <= -3 ? mac + offer_offset[offer] : mac + 661;
+            accepted = coef_accepted[offer_position[offer]];
+            word = $sformatf("word %0d of set %0d", offer_address[offer], offer_set[offer]);
+            if (offer_position[offer] >= coef_position) begin
+                fail($sformatf("block %0d: %s offered in cycle %s never accepted, expected in %s", offer_block[offer],
+                               word, from_m(offer_offset[offer]), from_m(expected - mac)));
+            end else if (accepted != expected) begin
+                fail($sformatf("block %0d: %s offered in cycle %s accepted in cycle %s, expected %s", offer_block[offer],
+                               word, from_m(offer_offset[offer]), from_m(accepted - mac), from_m(expected - mac)));
             end else begin
-                $display("INFO block %0d: word offered in cycle %s accepted in cycle %s", ADMIT_FIRST + offer,
-                         from_m(admit_offset[offer]), from_m(accepted - mac));
+                $display("INFO block %0d: %s offered in cycle %s accepted in cycle %s", offer_block[offer], word,
+                         from_m(offer_offset[offer]), from_m(accepted - mac));
             end
         end
+        for (int b = ADMIT_FIRST; b < ADMIT_FIRST + ADMIT_BLOCKS; b++) begin
+            if (first_out_cycle[b] != admit_mac[b] + MAC_TO_OUTPUT) begin
+                fail($sformatf("block %0d: first sample at cycle %0d, m + %0d for the offers' m = %0d, expected m + %0d",
+                               b, first_out_cycle[b], first_out_cycle[b] - admit_mac[b], admit_mac[b], MAC_TO_OUTPUT));
+            end
+        end
+        $display("INFO %0d offers around %s MAC starts of blocks %0d to %0d", offers,
+                 admit_deadline ? "deadline" : "early", ADMIT_FIRST, ADMIT_FIRST + ADMIT_BLOCKS - 1);
     endtask
 
     // After the antenna_off pass, from a core reset: partition 0 off with its
-    // set in progress, so admission stays open after phase 280
-    task automatic admission_pass();
+    // set in progress, so admission stays open after phase 280. The second
+    // case leaves user 3 out of blocks 2 to 7, whose MACs start at the deadline.
+    task automatic admission_pass(input string name);
         #(0.37 * clk_period);
         reset_pulse(RESET_CORE);
         repeat (4) @(posedge pclk);
-        case_name = "admission";
+        case_name = name;
+        admit_deadline = name == "admission_deadline";
         no_coef_events = 1'b0;
         load_case();
         plan_antenna_off();
         for (int b = 0; b < MAX_FRAMES; b++) begin
             admit_mac[b] = -1;
         end
+        offers = 0;
         $display("INFO admission pass on case %s: %0d frames", case_name, frames);
         start_pass();
         run_frames(frames);
@@ -2124,8 +2199,15 @@ module fdic_tb;
     localparam int SET_IN_M660       = 3;
     localparam int SET_IN_M2         = 4;
     localparam int SET_IN_M1         = 5;
+    localparam int TOGGLE_TWICE      = 6;
+    localparam int CLEAR_IN_WAIT     = 7;
+    localparam int APB_RESET_IN_WAIT = 8;
+    localparam int CORE_RESET_AHEAD  = 9;
+    localparam int CORE_RESET_IN_MAC = 10;
 
     longint segment_origin [0:MAX_FRAMES-1];
+    bit     block_lost     [0:MAX_FRAMES-1];
+    int     restart_kinds  [0:5];
 
     // The next segment of the stream from block first, with its first
     // sample in port cycle after (driver time)
@@ -2142,6 +2224,7 @@ module fdic_tb;
         start_cycle = first_sample - longint'(FRAME_CYCLES) * first;
         for (int b = first; b <= last; b++) begin
             segment_origin[b] = start_cycle;
+            frame_sent[b] = -1;
         end
         usr_count = 0;
         for (int b = first; b <= last; b++) begin
@@ -2152,6 +2235,18 @@ module fdic_tb;
         ant_end = (last + 1) * 128;
         ant_next = first_sample;
         ant_run = 1'b1;
+    endtask
+
+    // A CTRL write returns several cycles after its access cycle, and a reset
+    // sequence later still, so the segment is placed by a process of its own
+    // and its first sample keeps its cycle.
+    task automatic place_segment(input int first, input longint first_sample);
+        fork
+            begin
+                wait_until(first_sample - 20);
+                start_segment(first, first_sample);
+            end
+        join_none
     endtask
 
     // Samples around the expected strobe, in driver time (one cycle ahead of
@@ -2170,18 +2265,63 @@ module fdic_tb;
         end
     endtask
 
+    // With CTRL.enable at 1 and no set in progress, coef_ready falls at
+    // phase 280 of the frame that a restart strobe starts. It is therefore
+    // high in cycle R + 279 and low in R + 280 for a strobe at the pins in
+    // cycle R, which bounds the strobe from both sides. After a core reset
+    // the sets are loaded again, so the two core resets are probed from
+    // opposite sides instead.
+    longint admission_strobe = -1;
+
+    always @(posedge clk) begin : restart_admission
+        if (admission_strobe >= 0 && rst_n) begin
+            if (cycle == admission_strobe + 279 && coef_ready !== 1'b1) begin
+                fail($sformatf("restart strobe expected in cycle %0d: coef_ready %b in cycle R + 279, expected high",
+                               admission_strobe, coef_ready));
+            end
+            if (cycle == admission_strobe + 280 && coef_ready !== 1'b0) begin
+                fail($sformatf("restart strobe expected in cycle %0d: coef_ready %b in cycle R + 280, phase 280 of its frame",
+                               admission_strobe, coef_ready));
+            end
+        end
+    end
+
+    // A core reset in the wait clears CTRL.enable and the owed block, whose
+    // samples never come. The sets are loaded again while the stream waits
+    // for the next enable.
+    task automatic core_reset_in_wait(input int last, input longint mac);
+        if (out_count != last * 128) begin
+            fail($sformatf("core reset in the restart wait: %0d output samples, expected %0d", out_count, last * 128));
+        end
+        reset_pulse(RESET_CORE);
+        out_count = (last + 1) * 128;
+        block_lost[last] = 1'b1;
+        counted_from = last + 1;
+        $display("INFO core reset in the restart wait after block %0d, released in cycle %0d (%s); block %0d is lost",
+                 last, cycle, from_m(cycle - mac), last);
+        repeat (4) @(posedge pclk);
+        expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL after a core reset in the restart wait");
+        expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'd0, "STATUS after a core reset in the restart wait");
+        expect_register(REG_BLOCKS, 32'hFFFF_FFFF, 32'd0, "BLOCK_COUNT after a core reset in the restart wait");
+        coef_count = 0;
+        coef_position = 0;
+        add_initial_sets();
+    endtask
+
     // Clear CTRL.enable after the strobe that ends block last and set it
     // again as kind says. The strobe must reach the pins in cycle
-    // max(access + 1, m + 660) + 2, and the next segment's samples probe
-    // it: a late probe puts the first sample of the segment at the pins in
-    // the cycle after the strobe, an early probe puts a sample outside the
-    // stream at the pins in the strobe's own cycle.
+    // max(access + 1, m + 660) + 2 for the last set, and the next segment's
+    // samples probe it: a late probe puts the first sample of the segment at
+    // the pins in the cycle after the strobe, an early probe puts a sample
+    // outside the stream at the pins in the strobe's own cycle.
     task automatic restart_cut(input int last, input int kind);
         longint mac;
         longint strobe;
         longint performed;
         longint first_sample;
+        longint enable_again;
         bit     late_probe;
+        bit     core_reset;
         string  what;
 
         bit     status_read;
@@ -2196,16 +2336,11 @@ module fdic_tb;
         junk_sent = 0;
         apb_write(REG_CTRL, 32'd0);
         status_read = 1'b0;
+        core_reset = kind == CORE_RESET_AHEAD || kind == CORE_RESET_IN_MAC;
 
-        late_probe = kind == SET_AT_PHASE_1100 || kind == SET_IN_M659 || kind == SET_IN_M2;
+        late_probe = kind == SET_AT_PHASE_1100 || kind == SET_IN_M659 || kind == SET_IN_M2 || kind == CLEAR_IN_WAIT
+                     || kind == APB_RESET_IN_WAIT || kind == CORE_RESET_IN_MAC;
         case (kind)
-            SET_AT_PHASE_700: begin
-                wait_until(frame_time(last, 700));
-                apb_write(REG_CTRL, 32'd1);
-                performed = cycle;
-                predict_mac(last, mac);
-                what = "phase 700";
-            end
             SET_AT_PHASE_1100: begin
                 predict_mac(last, mac);
                 wait_until(frame_time(last, 1100));
@@ -2213,13 +2348,13 @@ module fdic_tb;
                 performed = cycle;
                 what = "phase 1,100";
             end
-            default: begin
+            SET_IN_M659, SET_IN_M660, SET_IN_M2, SET_IN_M1: begin
                 predict_mac(last, mac);
                 performed = mac + (kind == SET_IN_M659 ? 659 : kind == SET_IN_M660 ? 660 : kind == SET_IN_M2 ? -2 : -1);
-                what = $sformatf("cycle m %s %0d", performed >= mac ? "+" : "-",
-                                 performed >= mac ? performed - mac : mac - performed);
+                what = $sformatf("cycle %s", from_m(performed - mac));
                 strobe = (performed + 1 > mac + 660 ? performed + 1 : mac + 660) + 2;
                 restart_probe(strobe, late_probe, first_sample);
+                place_segment(last + 1, first_sample);
                 if (performed > mac) begin
                     wait_until(mac + 100);
                     check_block_status(last);
@@ -2228,25 +2363,85 @@ module fdic_tb;
                 wait_until(performed - 30);
                 ctrl_write_in_cycle(32'd1, performed, {"restart set in ", what}, performed);
             end
+            default: begin
+                // Set at phase 700; the other kinds add their writes or resets in the wait
+                wait_until(frame_time(last, 700));
+                apb_write(REG_CTRL, 32'd1);
+                what = "phase 700";
+                if (kind == TOGGLE_TWICE) begin
+                    wait_until(frame_time(last, 800));
+                    apb_write(REG_CTRL, 32'd0);
+                    wait_until(frame_time(last, 900));
+                    apb_write(REG_CTRL, 32'd1);
+                    what = "phase 700, cleared at phase 800 and set at phase 900";
+                end
+                performed = cycle;
+                predict_mac(last, mac);
+            end
         endcase
-        if (kind == SET_AT_PHASE_700 || kind == SET_AT_PHASE_1100) begin
+        if (kind == SET_AT_PHASE_700 || kind == SET_AT_PHASE_1100 || kind == TOGGLE_TWICE || kind >= CLEAR_IN_WAIT) begin
             if (performed + 10 >= mac + 659) begin
                 fail($sformatf("restart after block %0d: the write at %s ended at cycle %0d, too late for m = %0d",
                                last, what, performed, mac));
             end
             strobe = mac + 662;
+            if (kind == CLEAR_IN_WAIT) begin
+                strobe = mac + 703;
+                what = {what, ", cleared in cycle m + 659 and set in cycle m + 700"};
+            end
+            if (kind == APB_RESET_IN_WAIT) begin
+                what = {what, ", presetn asserted in cycle m + 655"};
+            end
+            if (core_reset) begin
+                enable_again = mac + (kind == CORE_RESET_AHEAD ? 200 : 450);
+                strobe = enable_again + 3;
+                what = {what, $sformatf(", rst_n asserted in cycle %s and set in cycle %s",
+                                        from_m(kind == CORE_RESET_AHEAD ? -40 : 300), from_m(enable_again - mac))};
+            end
             restart_probe(strobe, late_probe, first_sample);
+            place_segment(last + 1, first_sample);
         end
+        admission_strobe = core_reset ? -1 : strobe;
         $display("INFO restart after block %0d: CTRL.enable cleared at %s, set at %s, MAC of block %0d at cycle %0d; strobe expected at the pins in cycle %0d (m + %0d), %s probe",
                  last, frame_phase(frame_time(last, clear_phase)), what, last, mac, strobe, strobe - mac,
                  late_probe ? "late" : "early");
-        if (!status_read) begin
+        if (!status_read && kind != CORE_RESET_AHEAD) begin
             wait_until(mac + 100);
             check_block_status(last);
         end
-        wait_until(first_sample - 20);
-        start_segment(last + 1, first_sample);
-        wait_until(junk_last + 2);
+
+        // Writes and resets while the restart waits
+        case (kind)
+            CLEAR_IN_WAIT: begin
+                wait_until(mac + 659 - 30);
+                ctrl_write_in_cycle(32'd0, mac + 659, "restart cancelled in cycle m + 659", performed);
+                ctrl_write_in_cycle(32'd1, mac + 700, "restart set again in cycle m + 700", performed);
+            end
+            APB_RESET_IN_WAIT: begin
+                wait_until(mac + 654);
+                #(0.37 * clk_period);
+                reset_pulse(RESET_APB);
+                repeat (4) @(posedge pclk);
+                expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'd1, "CTRL after an APB reset in the restart wait");
+            end
+            CORE_RESET_AHEAD, CORE_RESET_IN_MAC: begin
+                wait_until(mac + (kind == CORE_RESET_AHEAD ? -41 : 299));
+                #(0.37 * clk_period);
+                core_reset_in_wait(last, mac);
+                wait_until(enable_again - 30);
+                ctrl_write_in_cycle(32'd1, enable_again, "enable after a core reset in the restart wait", performed);
+            end
+            default: ;
+        endcase
+
+        wait_until(first_sample + 2);
+        if (frame_sent[last + 1] < 0) begin
+            fail($sformatf("segment from block %0d: first sample not sent by cycle %0d, planned for cycle %0d, so the strobe was not probed",
+                           last + 1, cycle, first_sample));
+        end else if (frame_sent[last + 1] != first_sample) begin
+            fail($sformatf("segment from block %0d: first sample sent in cycle %0d, not in cycle %0d, so the strobe was not probed",
+                           last + 1, frame_sent[last + 1], first_sample));
+        end
         $display("INFO segment from block %0d: %0d samples outside the stream sent, first sample at the pins in cycle %0d",
                  last + 1, junk_sent, first_sample + 1 + INPUT_DEPTH);
     endtask
@@ -2256,37 +2451,48 @@ module fdic_tb;
     task automatic restart_results();
         longint reference;
         longint distance;
+        string  lost;
         reference = first_out_cycle[1] - (segment_origin[1] + longint'(FRAME_CYCLES) * 1);
+        lost = "";
         for (int b = 1; b < frames; b++) begin
+            if (block_lost[b]) begin
+                lost = {lost, $sformatf(" %0d", b)};
+                continue;
+            end
             distance = first_out_cycle[b] - (segment_origin[b] + longint'(FRAME_CYCLES) * b);
             if (first_out_cycle[b] < 0 || distance != reference) begin
                 fail($sformatf("block %0d: first sample %0d cycles after the end of its frame, block 1 had %0d",
                                b, distance, reference));
             end
         end
-        $display("INFO every block's first sample %0d cycles after its last antenna sample at the port", reference);
+        $display("INFO every block's first sample %0d cycles after its last antenna sample at the port%s", reference,
+                 lost == "" ? "" : {", blocks lost to a core reset:", lost});
     endtask
 
-    task automatic restart_run();
-        int kinds [0:5];
-        kinds = '{SET_AT_PHASE_700, SET_AT_PHASE_1100, SET_IN_M659, SET_IN_M660, SET_IN_M2, SET_IN_M1};
-        power_up(0);
+    // One pass of the restart case, cut after each segment but the last as
+    // restart_kinds gives
+    task automatic restart_pass(input int cuts);
+        frames = (cuts + 1) * SEGMENT_FRAMES;
+        counted_from = 0;
+        for (int b = 0; b < MAX_FRAMES; b++) begin
+            block_lost[b] = 1'b0;
+        end
         junk_run = 1'b1;
         start_pass();
         ant_end = SEGMENT_FRAMES * 128;
         for (int b = 0; b < MAX_FRAMES; b++) begin
             segment_origin[b] = start_cycle;
         end
-        for (int c = 0; c <= 6; c++) begin
+        for (int c = 0; c <= cuts; c++) begin
             int first;
             first = c * SEGMENT_FRAMES;
-            junk_run = c < 6;
+            junk_run = c < cuts;
             for (int f = first + 1; f < first + SEGMENT_FRAMES; f++) begin
                 wait_until(frame_time(f, 300));
                 check_block_status(f - 1);
             end
-            if (c < 6) begin
-                restart_cut(first + SEGMENT_FRAMES - 1, kinds[c]);
+            if (c < cuts) begin
+                restart_cut(first + SEGMENT_FRAMES - 1, restart_kinds[c]);
             end
         end
         wait_until(frame_time(frames, 300));
@@ -2295,6 +2501,22 @@ module fdic_tb;
         collect_latency();
         restart_results();
         check_counters(0, 1'b0);
+    endtask
+
+    // The second pass starts from a core reset and makes the writes and
+    // resets that can meet a waiting restart.
+    task automatic restart_run();
+        power_up(0);
+        restart_kinds = '{SET_AT_PHASE_700, SET_AT_PHASE_1100, SET_IN_M659, SET_IN_M660, SET_IN_M2, SET_IN_M1};
+        restart_pass(6);
+
+        #(0.37 * clk_period);
+        reset_pulse(RESET_CORE);
+        repeat (4) @(posedge pclk);
+        admission_strobe = -1;
+        restart_kinds = '{TOGGLE_TWICE, CLEAR_IN_WAIT, APB_RESET_IN_WAIT, CORE_RESET_AHEAD, CORE_RESET_IN_MAC, 0};
+        $display("INFO second restart pass: a double toggle, a clear in the wait, an APB reset and two core resets in the wait");
+        restart_pass(5);
     endtask
 
     // ------------------------------------------------------------------------
