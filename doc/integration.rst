@@ -29,7 +29,9 @@ the partition and the top, flat timing across the hierarchy included. H04
 made the hand-off views of release 2.0 from S08's layout, sign-off extraction
 and flat timing, with the checks of its views and its manifest. H03, an
 earlier hand-off of the same build, gave the same figures except for the
-timing model, whose check it failed. The corners are
+timing model, whose check it failed. H05 made the views again from S09, a second
+clean rebuild whose routed layouts are byte for byte S08's, and its files
+equal H04's but for dates. The corners are
 ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
 

@@ -85,6 +85,12 @@ S08  fdic       67e9ac9   sign-off      +0.882    0         +0.062 f   -     0 d
 S08  flat       67e9ac9   flat timing   +0.609    0         +0.045 f   -     -    -
 H03  fdic       67e9ac9   hand-off      +0.609    0         +0.045 f   -     -    -
 H04  fdic       1b29f5d   hand-off      +0.609    0         +0.045 f   -     -    -
+S09  fdic_part  f848d7f   global route  +0.701    0         +0.200     0     -    -
+S09  fdic       f848d7f   global route  +0.831    0         +0.192     0     -    -
+S09  fdic_part  f848d7f   sign-off      +0.902    0         +0.069 f   -     0 d  324,983
+S09  fdic       f848d7f   sign-off      +0.882    0         +0.062 f   -     0 d  375,129
+S09  flat       f848d7f   flat timing   +0.609    0         +0.045 f   -     -    -
+H05  fdic       f848d7f   hand-off      +0.609    0         +0.045 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -179,6 +185,10 @@ Records
 - ``H04_handoff.rst``: the hand-off of release 2.0 made again from S08
   with the timing model written with gate inputs timed one by one, which
   passed every check and wrote its manifest; the cause of H03's failure.
+- ``S09_signoff.rst``: release 2.0 signed off again from a clean checkout
+  with the bench's new cases, on the same layout as S08, and the trace of
+  the east partitions' setup budget.
+- ``H05_handoff.rst``: the hand-off of release 2.0 made from S09.
 - ``B03_bench_cases.rst``: the restart and admission cases of review
   finding RV-7 in the restart and antenna_off runs, and the restart probes
   that did not probe until each segment was placed on its own.

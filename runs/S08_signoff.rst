@@ -98,7 +98,8 @@ The flat setup minimum is a MAC path inside ``u_part1``
 (``u_mac.u_lane1.b_im[1]`` to ``p_ii[29]``). The worst setup budget side is
 the top's own part of the paths to ``dn_data`` of the two east partitions,
 which now take 4.2 of the 4.34 ns that the top has. Both are met, but the
-second has fallen by 1.08 ns since S06, and its cause was not traced.
+second has fallen by 1.08 ns since S06. Its cause was not traced in this
+run. S09, section 3, traces it.
 
 4 Not run or not checked
 ========================
