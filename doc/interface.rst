@@ -514,13 +514,14 @@ The registers are these. Every counter stops at its largest value.
      - read, write
      - 0
      - [0] enable, [7:4] antenna_off (bit a leaves partition a out of every
-       MAC, Moosilauke-FDIC Specification, section 11.2)
+       MAC, Moosilauke-FDIC Specification, section 11.2), [11:8] user_off
+       (bit u leaves user u out of every MAC, section 11.3)
    * - 0x008
      - STATUS
      - read
      - 0
      - [3:0] partitions summed in the last MAC started, [7:4] users taken in the last
-       MAC, [11:8] ``frame_ok`` at the last MAC, [15:12] ``coef_ok`` now,
+       MAC (0 for a user without a READY block or with its user_off bit set), [11:8] ``frame_ok`` at the last MAC, [15:12] ``coef_ok`` now,
        [16] last MAC started at the deadline
    * - 0x00C
      - EXPONENT
@@ -632,6 +633,27 @@ gives the outcome, or states that the order is free.
        pins in cycle m when the core performs it in cycle m - 3 or earlier.
        Performed in cycle m - 2 or later, the cycle m included, it first
        reaches the next MAC. A started MAC keeps its mask.
+   * - a CTRL write against a MAC start (CTRL.user_off, the start decision
+       and the users taken)
+     - the start decision in cycle m - 2 uses writes performed up to cycle
+       m - 3, and the users taken in cycle m - 1 use writes performed up to
+       cycle m - 2. A write performed in m - 3 or earlier reaches the MAC in
+       full. One performed in m - 2 changes only which users take part, and
+       one performed in m - 1 or later first reaches the next MAC
+       (Moosilauke-FDIC Specification, section 11.3).
+   * - a CTRL.user_off bit set while its user's slot is IN_USE
+     - the running MAC keeps the user and reads its slot to the end. The bit
+       first reaches the next MAC.
+   * - a CTRL.user_off bit cleared while its user is in mid-block (a FILLING
+       slot)
+     - the words go on filling the slot. The user takes part in the first
+       MAC that the write reaches at which its block is READY. A MAC that
+       starts first discards the FILLING slot and counts it in
+       USR_LATE_COUNT, as for any user.
+   * - all four CTRL.user_off bits set
+     - no user is waited for. Each MAC starts when the partitions' FFTs are
+       done, every slot taken is freed unread, and each block is W·Y alone,
+       at the normal block time.
    * - a CTRL.antenna_off bit set while the antenna's coefficient set is
        being loaded
      - both leave the partition out. The set is written and tracked as

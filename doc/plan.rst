@@ -452,6 +452,10 @@ discarded. The user's further words are then out of sequence until its next
 pair 0. A user with no READY slot takes part with X = 0 and is recorded in
 STATUS. When the MAC ends, the IN_USE slots become FREE.
 
+A user whose CTRL.user_off bit is 1 at the MAC start (section 11.3) is
+handled by these rules as well, so its slots change state exactly as above.
+Its IN_USE slot is not read, and it takes part with X = 0.
+
 7.4 Pair-127 hold and usr_ready
 -------------------------------
 
@@ -478,8 +482,9 @@ take precedence.
 ---------------------------
 
 During the MAC the down bus carries, for each pair and user, the word from
-the user's IN_USE slot, or zero for a user without one, at the schedule of
-Moosilauke-FDIC Interface, section 2.3.
+the user's IN_USE slot, or zero for a user without one or with its
+CTRL.user_off bit set at the MAC start, at the schedule of Moosilauke-FDIC
+Interface, section 2.3.
 
 
 8 Frame strobe and block start
@@ -516,8 +521,9 @@ sent as 128 zero samples.
 -------------
 
 The MAC of a frame starts in the first cycle in which all four partitions
-have ``fft_done`` high and all four users hold a READY block, but not before
-phase 16 of the frame, or at phase 1,260, whichever comes first. Every
+have ``fft_done`` high and every user whose CTRL.user_off bit is 0 holds a
+READY block, but not before phase 16 of the frame, or at phase 1,260,
+whichever comes first. Every
 partition transforms on every strobe, so all four are waited for. This also
 keeps block 0, in which no partition has ``frame_ok`` high, from starting
 early. There is one MAC per frame, and none for a restart strobe.
@@ -702,6 +708,59 @@ taken out this way.
 CTRL.antenna_off was added in release 1.1 as an engineering change on the
 routed release 1.0 top, and is part of the base RTL from release 2.0. The
 ports, the pin order and the register map are those of release 1.0.
+
+11.3 User disable
+-----------------
+
+The operation and maintenance software takes one user's regenerated spectra
+out of the cancellation with CTRL.user_off, without a reset and without
+stopping the regenerator's stream. This serves a user whose regeneration is
+known to be wrong, which would add interference instead of removing it. The
+field is 0 after a core reset. While bit u is 1, user u takes part in no MAC:
+
+- the MAC start does not wait for the user's READY block (section 8.3),
+- the down bus carries zero for the user in every pair, exactly as for a user
+  without a READY block, so every partition subtracts nothing for it,
+- bit u of STATUS[7:4] is 0 for that MAC.
+
+Everything else stays as section 7 gives it. The user's words are accepted,
+written, dropped and counted by the same rules, ``usr_ready`` follows the
+same rules (section 7.4), and the pair-127 hold applies to the user. At the
+MAC start the user's newest READY slot becomes IN_USE and its other READY or
+FILLING slot is discarded and counted in USR_LATE_COUNT, as for every user
+(section 7.3). The IN_USE slot is not read and becomes FREE at the MAC end.
+An off user therefore never holds up the regenerator, and its slots never
+fill up. Clearing the bit takes the user back into the first MAC that the
+write reaches (below) at which the user holds a READY block.
+
+The field is read at two points of the MAC start. The decision to start, in
+cycle m - 2, reads the value after every write performed up to cycle m - 3.
+The users that take part are fixed in cycle m - 1 from the value after every
+write performed up to cycle m - 2. A write performed in cycle m - 3 or
+earlier therefore reaches the MAC whose ``mac_start`` is at the partition
+pins in cycle m in full, as for CTRL.antenna_off (section 11.2). A write
+performed in cycle m - 2 reaches the users that take part in that MAC, but
+not the decision to start it. A bit set in m - 2 leaves its user out of a MAC
+that waited for it. A bit cleared in m - 2 lets its user take part when it
+holds a READY block, and otherwise the user takes part with X = 0. A write
+performed in cycle m - 1 or later first reaches the next MAC. A started MAC
+keeps its users to its end, so a bit set while the user's slot is IN_USE
+first reaches the next MAC. The software rule of section 11.2 holds for both
+fields: every MAC whose ``mac_start`` follows the write's ``apb_pready`` by
+three ``clk`` cycles or more uses the new value.
+
+With all four bits set, no user is waited for. The MAC starts as soon as
+every partition has finished its FFT (phase 1,064), and every block is W·Y
+alone, sent at the normal block time. The latency of section 17.1 is
+counted as before, from the last word of the block's taken slots,
+including those of off users, and stays within its bound, since the
+pair-127 hold still limits when any block completes. With some bits set
+the MAC starts no later than with none set.
+
+CTRL.user_off was added in release 2.1 as a metal-only change on the routed
+release 2.0 top, made with the top's spare cells (section 13.6). The ports,
+the pin order and the register map other than CTRL[11:8] are those of
+release 2.0.
 
 
 12 Resets
