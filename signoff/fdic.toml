@@ -141,4 +141,4 @@ reason = "the bridge starts an access on apb_psel and answers with apb_pready, s
 [[allow]]
 what = "unread_input"
 names = ["apb_pwdata"]
-reason = "CTRL holds only the enable bit and a write to a counter clears it whatever the data, so only apb_pwdata[0] is read"
+reason = "CTRL holds the enable bit and the antenna_off field and a write to a counter clears it whatever the data, so only apb_pwdata[0] and [7:4] are read"
