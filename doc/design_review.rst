@@ -9,8 +9,9 @@ Moosilauke-FDIC Design Review
 
 The architecture plan was reviewed twice before the RTL was written, the
 second time as amended after the first. The antenna-disable change of
-release 1.1 was reviewed on its own (section 3), and so was the change of
-release 2.0 before its RTL was written (section 4). Each review worked concrete
+release 1.1 was reviewed on its own (section 3), and so were the changes of
+release 2.0 (section 4) and release 2.1 (section 5) before their RTL was
+written. The fixes of section 5 are still to be decided. Each review worked concrete
 cases through the plan and reported only faults it could show. Every fix taken is
 part of Moosilauke-FDIC Specification. The failing cases are stated against
 the plan as it stood when it was reviewed, so some of their figures (a hold
@@ -552,3 +553,152 @@ strobe, a rise of ``fft_done``, a change of ``users_ready`` or the end of
 ``busy`` in the prediction cycle. Block 0, ``usr_ready``, EXCLUDE_COUNT, the
 timing of STATUS and EXPONENT, the CTRL.antenna_off rule of cycle m - 3 and
 the admission rule at phase 280 are unchanged.
+
+
+5 Release 2.1 change
+====================
+
+This section reviews CTRL.user_off of release 2.1, as given in section 11.3
+of the specification and in the register map and contention rows of
+Moosilauke-FDIC Interface, together with the planned change of the top. The
+field is loaded in the access cycle of a CTRL write, with CTRL.enable and
+CTRL.antenna_off. The output of its load multiplexer is ORed into
+``users_ready_next``, so the start decision in cycle m - 2 and ``go_next``
+in m - 3 read the same value. At ``mac_go`` the user's bit masks
+``inuse_valid`` and ``users_taken``. The slot states, ``usr_ready`` and the
+pair-127 hold are those of release 2.0. Every case was worked cycle by cycle
+from the registers of the register file, the scheduler and the spectrum
+buffer. The cases with a stream of spectrum words were also run through a
+cycle model of the scheduler, the slots, the input FIFO, the read schedule
+and the hold. Cycles and phases count at the partition pins, with m the
+cycle of ``mac_start``. The timing of the new paths was not worked. These
+are the load multiplexer into ``go_next`` and the ``coef_ready`` register,
+and ``user_off`` into ``users_taken`` on the gated take clock.
+
+The faults found are listed below. Their fixes are decided after the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - UO-1
+     - The regenerator sends each block from the frame strobe, the words of
+       users 0 to 2 interleaved and then the 128 words of user 3. It makes
+       one word every two cycles and holds no more than the word it offers.
+       In release 2.0 every MAC starts at phase 1,207, after user 3's
+       pair 127 at phase 1,202, and takes all four users. With user 3 off,
+       the MAC starts at phase 1,067, when users 0 to 2 are READY. User 3's
+       FILLING slot (near pair 59) is discarded, and its pairs 60 to 126
+       are dropped at the hold's rate. Its pair-127 word is refused from
+       phase 1,269 until phase 540 of the next frame, and the next block's
+       words wait behind it for 1,191 cycles. Users 0 to 2 reach pair 60
+       at phase 902, the next MAC starts at the deadline with their slots
+       FILLING, and every later MAC takes none of them. Section 11.3 says
+       that an off user never holds up the regenerator and that a MAC
+       starts no later with a bit set. The MAC no longer waits for the off
+       user, but its pair-127 word still meets the hold.
+     - high
+     - open
+     - open
+   * - UO-2
+     - The same port, with users 0 to 2 sent from phase 540 and user 3's
+       block from phase 1,100, one word per cycle. In release 2.0 the MAC
+       starts at phase 1,232 and takes block k of every user. With user 3
+       off, the MAC starts at phase 1,067, user 3's pairs 0 to 126 are
+       accepted during the hold, and its pair 127 waits until phase 540 of
+       the next frame (the port is held for 1,055 to 1,106 cycles a frame).
+       The block becomes READY at phase 542 and is taken unread by the next
+       MAC. After the bit is cleared at phase 300 of frame 4, every MAC k
+       from then on reads user 3's block k - 1. USR_LATE_COUNT and
+       USR_DROP_COUNT stay at 0, STATUS[7:4] reads 1111 and the latency
+       (2,249 cycles) is within the bound, so nothing shows that the
+       previous block's signal is subtracted. Section 11.3 and the row for
+       a bit cleared in mid-block take the user back at the first MAC at
+       which it holds a READY block, which this stale block satisfies.
+       Slots carry no block number, so one late block misaligns a user in
+       release 2.0 as well, but here setting the bit is enough to bring an
+       aligned stream to that state.
+     - high
+     - open
+     - open
+   * - UO-3
+     - Sections 7.3 and 7.5 leave a user out when its bit is 1 at the MAC
+       start, which section 6 names cycle m. A write performed in cycle
+       m - 1 sets the bit in cycle m, so by those sections the user's slot
+       is not read and the down bus carries zero for it. Section 11.3 and
+       the interface row let that write first reach the next MAC, and the
+       planned RTL masks ``inuse_valid`` with the bit of cycle m - 1 and
+       reads the slot.
+     - low
+     - open
+     - open
+   * - UO-4
+     - STATUS[7:4] is loaded on the take clock at the end of cycle m - 1 and
+       changes in cycle m, one cycle after STATUS[3:0], [11:8] and [16].
+       Section 11.2 gives the cycle of the other fields, and none for
+       [7:4]. With CTRL = 0x211 written in m - 5 after a MAC that summed
+       and took all four, a STATUS read whose access cycle is m - 1 returns
+       [3:0] = 1110 and [7:4] = 1111, so antenna 0 is out and user 1 seems
+       still in. Nor can the field confirm the bit. With user 1's stream
+       stopped, STATUS[5] reads 0 both before the bit is set and after it
+       is cleared, yet section 11.3 keeps the software rule of section 11.2
+       for both fields.
+     - low
+     - open
+     - open
+   * - UO-5
+     - With all four bits set the MAC start is fixed, and section 11.3
+       gives it as soon as every partition has finished its FFT
+       (phase 1,064). Section 8.3 starts the MAC in the first cycle in
+       which ``fft_done`` is high, phase 1,064 at the pins. The scheduler
+       reads ``fft_done`` through its boundary register, so ``go`` comes at
+       phase 1,065, ``mac_start`` at phase 1,067 and the first sample at
+       phase 869 of the next frame. A check built from the text expects
+       both three cycles earlier. Section 8.3 has the same gap in
+       release 2.0 when every user is READY before phase 1,064.
+     - low
+     - open
+     - open
+   * - UO-6
+     - Section 10 keeps ``coef_ready`` low from phase 1,064 for a late
+       ``fft_done`` once every user holds a READY block. With user 3 off and
+       without a block, users 0 to 2 READY and ``fft_done`` of one
+       partition still low at phase 1,064, ``go_next`` is 1 from
+       phase 1,064 and admission closes there, although user 3 holds no
+       block. Unlike section 8.3, the sentence does not exclude off users.
+     - low
+     - open
+     - open
+
+These cases were worked and found sound. CTRL writes performed in each cycle
+from m - 4 to m + 1, setting and clearing the bit of the last user missing
+and of a READY user, give the outcome of section 11.3 and the interface row.
+A write in m - 3 or earlier reaches the MAC in full, one in m - 2 only its
+users, and one in m - 1 or later the next MAC. A bit set for the last user
+missing in cycle w starts the MAC at w + 3. ``go_next`` in m - 3 reads the
+same multiplexer output that ``users_ready`` holds in m - 2, so the decision
+always follows its prediction. Coefficient words accepted up to m - 3 are
+counted in the mask with no mismatch in any swept cycle. A bit set while
+the user's slot is IN_USE leaves ``inuse_valid``, which loads only at
+``mac_go``, so the slot is read to the end and freed at the MAC end. With all
+four bits set, every MAC starts at phase 1,067 with zero on the down bus and
+STATUS[16] at 0. Admission closes at phase 1,064, or from phase 280 by the
+late-admission rule, and the restart strobe reaches the pins at phase 1,729
+at the earliest. A bit cleared in mid-block before the MAC makes the MAC wait
+for that block or for the deadline. An off user's words pass the FIFO and
+the banks as before, and its unread slot leaves the bank free for writes. A
+core reset clears ``user_off`` with ``users_ready``, and a CTRL write cut by
+either reset lands whole or not at all, with its three fields together. A
+write that sets CTRL.enable and a user bit together restarts as before, and
+the bit acts from the MAC of block 0. A write in m - 2 that changes both
+CTRL.antenna_off and CTRL.user_off reaches the users of that MAC and the
+mask of the next, as the rows give. A write whose ``apb_pready`` precedes
+``mac_start`` by three cycles or more was performed well before m - 3, and
+BLOCK_COUNT steps in cycle m, when STATUS[7:4] also holds the MAC. Every
+latency in the worked streams, off users' blocks included, stays within
+2,442 cycles.
