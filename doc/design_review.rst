@@ -11,9 +11,9 @@ The architecture plan was reviewed twice before the RTL was written, the
 second time as amended after the first. The antenna-disable change of
 release 1.1 was reviewed on its own (section 3), and so were the changes of
 release 2.0 (section 4) and release 2.1 (section 5) before their RTL was
-written. The fixes of section 5 are still to be decided. Each review worked concrete
-cases through the plan and reported only faults it could show. Every fix taken is
-part of Moosilauke-FDIC Specification. The failing cases are stated against
+written. Each review worked concrete cases through the plan and reported
+only faults it could show. Every fix taken is part of Moosilauke-FDIC
+Specification. The failing cases are stated against
 the plan as it stood when it was reviewed, so some of their figures (a hold
 to phase 450, a latency of 2,420 cycles) differ from the specification.
 
@@ -575,7 +575,8 @@ cycle of ``mac_start``. The timing of the new paths was not worked. These
 are the load multiplexer into ``go_next`` and the ``coef_ready`` register,
 and ``user_off`` into ``users_taken`` on the gated take clock.
 
-The faults found are listed below. Their fixes are decided after the review.
+The faults found are listed below, with the fixes that the specification,
+the interface and the planned RTL took after the review.
 
 .. list-table::
    :header-rows: 1
@@ -603,8 +604,11 @@ The faults found are listed below. Their fixes are decided after the review.
        starts no later with a bit set. The MAC no longer waits for the off
        user, but its pair-127 word still meets the hold.
      - high
-     - open
-     - open
+     - An off user's words are accepted and discarded at the port, and the
+       pair-127 hold does not refuse them (specification, sections 7.4 and
+       11.3; interface, section 4). The port then takes them at its usual
+       rate, and the MAC starts no later with a bit set.
+     - user_off run, off user streamed after the others
    * - UO-2
      - The same port, with users 0 to 2 sent from phase 540 and user 3's
        block from phase 1,100, one word per cycle. In release 2.0 the MAC
@@ -624,8 +628,10 @@ The faults found are listed below. Their fixes are decided after the review.
        release 2.0 as well, but here setting the bit is enough to bring an
        aligned stream to that state.
      - high
-     - open
-     - open
+     - Same change as UO-1. An off user's words reach no slot, so it holds no
+       stale block when the bit is cleared, and its first block after the
+       clear starts with its next pair 0, for which the MAC waits.
+     - user_off run, off user cleared in an aligned stream
    * - UO-3
      - Sections 7.3 and 7.5 leave a user out when its bit is 1 at the MAC
        start, which section 6 names cycle m. A write performed in cycle
@@ -635,8 +641,9 @@ The faults found are listed below. Their fixes are decided after the review.
        planned RTL masks ``inuse_valid`` with the bit of cycle m - 1 and
        reads the slot.
      - low
-     - open
-     - open
+     - Sections 7.3 and 7.5 name the bit after the writes performed up to
+       cycle m - 2, as section 11.3 does.
+     - user_off run, CTRL writes from m - 4 to m + 1
    * - UO-4
      - STATUS[7:4] is loaded on the take clock at the end of cycle m - 1 and
        changes in cycle m, one cycle after STATUS[3:0], [11:8] and [16].
@@ -649,8 +656,9 @@ The faults found are listed below. Their fixes are decided after the review.
        is cleared, yet section 11.3 keeps the software rule of section 11.2
        for both fields.
      - low
-     - open
-     - open
+     - Sections 11.2 and 11.3 give STATUS[7:4] in cycle m, and section 11.3
+       has the software confirm the field by reading CTRL back.
+     - user_off run, STATUS read at m - 1 and m
    * - UO-5
      - With all four bits set the MAC start is fixed, and section 11.3
        gives it as soon as every partition has finished its FFT
@@ -662,8 +670,11 @@ The faults found are listed below. Their fixes are decided after the review.
        both three cycles earlier. Section 8.3 has the same gap in
        release 2.0 when every user is READY before phase 1,064.
      - low
-     - open
-     - open
+     - Section 8.3 gives the decision one cycle after ``fft_done`` at the pins
+       and ``mac_start`` two cycles later, phase 1,067 for a MAC that waits
+       only for the FFT, and section 11.3 and the interface row give phase
+       1,067.
+     - user_off run, all four bits set
    * - UO-6
      - Section 10 keeps ``coef_ready`` low from phase 1,064 for a late
        ``fft_done`` once every user holds a READY block. With user 3 off and
@@ -672,8 +683,9 @@ The faults found are listed below. Their fixes are decided after the review.
        phase 1,064 and admission closes there, although user 3 holds no
        block. Unlike section 8.3, the sentence does not exclude off users.
      - low
-     - open
-     - open
+     - Section 10 names every user whose CTRL.user_off bit is 0.
+     - text only; the scheduler check that every MAC decision follows a
+       ``go_next`` runs on the patched RTL
 
 These cases were worked and found sound. CTRL writes performed in each cycle
 from m - 4 to m + 1, setting and clearing the bit of the last user missing

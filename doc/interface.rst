@@ -515,7 +515,8 @@ The registers are these. Every counter stops at its largest value.
      - 0
      - [0] enable, [7:4] antenna_off (bit a leaves partition a out of every
        MAC, Moosilauke-FDIC Specification, section 11.2), [11:8] user_off
-       (bit u leaves user u out of every MAC, section 11.3)
+       (bit u leaves user u out of every MAC, Moosilauke-FDIC Specification,
+       section 11.3)
    * - 0x008
      - STATUS
      - read
@@ -633,6 +634,12 @@ gives the outcome, or states that the order is free.
        pins in cycle m when the core performs it in cycle m - 3 or earlier.
        Performed in cycle m - 2 or later, the cycle m included, it first
        reaches the next MAC. A started MAC keeps its mask.
+   * - words of a user whose CTRL.user_off bit is set
+     - accepted and discarded at the port, without being written or
+       counted. The pair-127 hold does not refuse them, so the port takes
+       them at its usual rate (Moosilauke-FDIC Specification, section 11.3).
+       A word is discarded when the bit is set after the writes performed
+       up to the cycle before its acceptance.
    * - a CTRL write against a MAC start (CTRL.user_off, the start decision
        and the users taken)
      - the start decision in cycle m - 2 uses writes performed up to cycle
@@ -644,16 +651,21 @@ gives the outcome, or states that the order is free.
    * - a CTRL.user_off bit set while its user's slot is IN_USE
      - the running MAC keeps the user and reads its slot to the end. The bit
        first reaches the next MAC.
-   * - a CTRL.user_off bit cleared while its user is in mid-block (a FILLING
+   * - a CTRL.user_off bit set while its user is in mid-block (a FILLING
        slot)
-     - the words go on filling the slot. The user takes part in the first
-       MAC that the write reaches at which its block is READY. A MAC that
-       starts first discards the FILLING slot and counts it in
-       USR_LATE_COUNT, as for any user.
+     - the words after the setting write are discarded. The FILLING slot is
+       discarded at the next MAC start and counted in USR_LATE_COUNT, as for
+       any user.
+   * - a CTRL.user_off bit cleared while its user is in mid-block
+     - the block's words after the clearing write find no FILLING slot, or
+       one that expects an earlier pair, and are dropped and counted in
+       USR_DROP_COUNT until the user's next pair 0. The user takes part
+       from the first MAC that the write reaches at which it holds a READY
+       block, and the MAC waits for that block up to the deadline.
    * - all four CTRL.user_off bits set
-     - no user is waited for. Each MAC starts when the partitions' FFTs are
-       done, every slot taken is freed unread, and each block is W·Y alone,
-       at the normal block time.
+     - no user is waited for. Each MAC starts at phase 1,067, three cycles
+       after the partitions' FFTs are done, every word is discarded at the
+       port, and each block is W·Y alone, at the normal block time.
    * - a CTRL.antenna_off bit set while the antenna's coefficient set is
        being loaded
      - both leave the partition out. The set is written and tracked as

@@ -452,15 +452,17 @@ discarded. The user's further words are then out of sequence until its next
 pair 0. A user with no READY slot takes part with X = 0 and is recorded in
 STATUS. When the MAC ends, the IN_USE slots become FREE.
 
-A user whose CTRL.user_off bit is 1 at the MAC start (section 11.3) is
-handled by these rules as well, so its slots change state exactly as above.
-Its IN_USE slot is not read, and it takes part with X = 0.
+A user whose CTRL.user_off bit is set after the writes performed up to
+cycle m - 2 (section 11.3) is handled by these rules as well, so its slots
+change state exactly as above. Its IN_USE slot is not read, and it takes
+part with X = 0.
 
 7.4 Pair-127 hold and usr_ready
 -------------------------------
 
 A word with pair 127 is accepted only from phase 540 of a frame until the MAC
-start, and only in a frame that still owes its MAC. It is refused between a
+start, and only in a frame that still owes its MAC. The hold does not apply
+to a user whose CTRL.user_off bit is set (section 11.3). It is refused between a
 MAC start and phase 540 of the next frame, and from a restart strobe until
 phase 540 after the first strobe that is not a restart strobe. This hold
 bounds the latency of every block, block 0 included (section 17).
@@ -483,7 +485,7 @@ take precedence.
 
 During the MAC the down bus carries, for each pair and user, the word from
 the user's IN_USE slot, or zero for a user without one or with its
-CTRL.user_off bit set at the MAC start, at the schedule of Moosilauke-FDIC
+CTRL.user_off bit set (section 7.3), at the schedule of Moosilauke-FDIC
 Interface, section 2.3.
 
 
@@ -520,10 +522,13 @@ sent as 128 zero samples.
 8.3 MAC start
 -------------
 
-The MAC of a frame starts in the first cycle in which all four partitions
-have ``fft_done`` high and every user whose CTRL.user_off bit is 0 holds a
-READY block, but not before phase 16 of the frame, or at phase 1,260,
-whichever comes first. Every
+The MAC of a frame is decided in the first cycle in which all four
+partitions' ``fft_done``, registered at the top's side of the boundary, are
+high and every user whose CTRL.user_off bit is 0 holds a READY block, but
+not before phase 16 of the frame, or at phase 1,260, whichever comes first.
+The decision is taken one cycle after ``fft_done`` is at the pins, and
+``mac_start`` reaches the pins two cycles after the decision, so a MAC that
+waits only for the FFT, done at phase 1,064, starts at phase 1,067. Every
 partition transforms on every strobe, so all four are waited for. This also
 keeps block 0, in which no partition has ``frame_ok`` high, from starting
 early. There is one MAC per frame, and none for a restart strobe.
@@ -602,7 +607,8 @@ does not read ``fft_done`` at the partition pins for this, since the
 partition boundary is registered on both sides (section 14.4), and takes
 every partition's FFT as done from phase 1,064, when the FFT ends. A
 partition whose ``fft_done`` is still low then keeps ``coef_ready`` low from
-phase 1,064, once every user holds a READY block, until the MAC starts.
+phase 1,064, once every user whose CTRL.user_off bit is 0 holds a READY
+block, until the MAC starts.
 That happens only when frame strobes come less than 1,064 cycles apart,
 which antenna valids that break the sample spacing cause (section 11.2). The include mask takes the set state after every word accepted up to cycle
 m - 3: a word with ``coef_addr`` = 0 accepted in cycle m - 3 leaves its
@@ -677,10 +683,10 @@ cycles or more uses the new value. A write that ends with ``apb_pslverr`` = 1
 (the core in reset) has no lasting effect. It is either not performed, or
 performed in the cycles before the core reset, which then clears CTRL
 (Moosilauke-FDIC Interface, section 4). STATUS[3:0], [11:8] and [16] and
-EXPONENT[15:0] take the values of a MAC in cycle m - 1, and BLOCK_COUNT and
-EXCLUDE_COUNT count it from cycle m. The software can therefore confirm the
-new mask in STATUS at the first MAC that BLOCK_COUNT counts after the
-write's ``apb_pready``.
+EXPONENT[15:0] take the values of a MAC in cycle m - 1, STATUS[7:4] in
+cycle m, and BLOCK_COUNT and EXCLUDE_COUNT count it from cycle m. The
+software can therefore confirm the new mask in STATUS at the first MAC that
+BLOCK_COUNT counts after the write's ``apb_pready``.
 
 With all four bits set, every MAC sums nothing. S is then zero in every bin,
 and each block is sent as 128 zero samples, at the normal block time. The
@@ -721,47 +727,60 @@ field is 0 after a core reset. While bit u is 1, user u takes part in no MAC:
 - the MAC start does not wait for the user's READY block (section 8.3),
 - the down bus carries zero for the user in every pair, exactly as for a user
   without a READY block, so every partition subtracts nothing for it,
-- bit u of STATUS[7:4] is 0 for that MAC.
+- bit u of STATUS[7:4] is 0 for that MAC,
+- the user's words are accepted and discarded at the port. They are not
+  written, not counted and not held by the pair-127 hold.
 
-Everything else stays as section 7 gives it. The user's words are accepted,
-written, dropped and counted by the same rules, ``usr_ready`` follows the
-same rules (section 7.4), and the pair-127 hold applies to the user. At the
-MAC start the user's newest READY slot becomes IN_USE and its other READY or
-FILLING slot is discarded and counted in USR_LATE_COUNT, as for every user
-(section 7.3). The IN_USE slot is not read and becomes FREE at the MAC end.
-An off user therefore never holds up the regenerator, and its slots never
-fill up. Clearing the bit takes the user back into the first MAC that the
-write reaches (below) at which the user holds a READY block.
+``usr_ready`` follows the rules of section 7.4 for every word except that an
+off user's pair-127 word is never refused by the hold. During the hold it is
+taken from the second cycle of its offer, as any other word, so an off user
+never holds up the regenerator. Its words reach no slot, so its slots never
+fill and it holds no stale block when the bit is cleared. The slots of
+section 7 keep their rules. A block that the user completed before the bit
+was set is taken at the next MAC start as section 7.3 gives, is not read and
+becomes FREE at the MAC end. A FILLING slot is discarded at the next MAC
+start and counted in USR_LATE_COUNT, as for every user. Once the bit is
+cleared, the user's words are written again. Its first block starts with its
+next pair 0, and the words of a block that was cut by the clearing are out
+of sequence and dropped (section 7.2). The user takes part again from the
+first MAC that the clearing write reaches (below) at which it holds a READY
+block, and until then the MAC waits for it as for any user.
 
-The field is read at two points of the MAC start. The decision to start, in
-cycle m - 2, reads the value after every write performed up to cycle m - 3.
-The users that take part are fixed in cycle m - 1 from the value after every
-write performed up to cycle m - 2. A write performed in cycle m - 3 or
-earlier therefore reaches the MAC whose ``mac_start`` is at the partition
-pins in cycle m in full, as for CTRL.antenna_off (section 11.2). A write
-performed in cycle m - 2 reaches the users that take part in that MAC, but
-not the decision to start it. A bit set in m - 2 leaves its user out of a MAC
-that waited for it. A bit cleared in m - 2 lets its user take part when it
-holds a READY block, and otherwise the user takes part with X = 0. A write
-performed in cycle m - 1 or later first reaches the next MAC. A started MAC
-keeps its users to its end, so a bit set while the user's slot is IN_USE
-first reaches the next MAC. The software rule of section 11.2 holds for both
-fields: every MAC whose ``mac_start`` follows the write's ``apb_pready`` by
-three ``clk`` cycles or more uses the new value.
+The field is read at three points. A word accepted in cycle t is discarded
+when the bit is set after every write performed up to cycle t - 1. The
+decision to start a MAC, in cycle m - 2, reads the value after every write
+performed up to cycle m - 3. The users that take part are fixed in cycle
+m - 1 from the value after every write performed up to cycle m - 2. A write
+performed in cycle m - 3 or earlier therefore reaches the MAC whose
+``mac_start`` is at the partition pins in cycle m in full, as for
+CTRL.antenna_off (section 11.2). A write performed in cycle m - 2 reaches the
+users that take part in that MAC, but not the decision to start it. A bit
+set in m - 2 leaves its user out of a MAC that waited for it. A bit cleared
+in m - 2 lets its user take part when it holds a READY block, and otherwise
+the user takes part with X = 0. A write performed in cycle m - 1 or later
+first reaches the next MAC. A started MAC keeps its users to its end, so a
+bit set while the user's slot is IN_USE first reaches the next MAC.
+STATUS[7:4] takes the users of a MAC in cycle m, one cycle after the other
+STATUS fields (section 11.2). A 0 there is the same for an off user and for
+a user without a READY block, so the software confirms the field by reading
+CTRL back. The rule of section 11.2 holds for both fields: every MAC whose
+``mac_start`` follows the write's ``apb_pready`` by three ``clk`` cycles or
+more uses the new value.
 
-With all four bits set, no user is waited for. The MAC starts as soon as
-every partition has finished its FFT (phase 1,064), and every block is W·Y
-alone, sent at the normal block time. The latency of section 17.1 is
-counted as before, from the last word of the block's taken slots,
-including those of off users, and stays within its bound, since the
-pair-127 hold still limits when any block completes. With some bits set
-the MAC starts no later than with none set.
+With all four bits set, no user is waited for. The MAC starts at phase
+1,067, three cycles after every partition has finished its FFT (section
+8.3), and every block is W·Y alone, sent at the normal block time. With some
+bits set the MAC starts no later than with none set. The latency of section
+17.1 is counted as before, from the last word of the block's taken slots.
+An off user's block is taken only when it was completed before the bit was
+set, so its last word was accepted in the window of section 7.4, and the
+bound holds.
 
-CTRL.user_off was added in release 2.1 as a metal-only change on the routed
-release 2.0 top, made with the top's spare cells (section 13.6). The ports,
-the pin order and the register map other than CTRL[11:8] are those of
-release 2.0.
-
+CTRL.user_off was specified for release 2.1 as a metal-only change on the
+routed release 2.0 top, made with the top's spare cells (section 13.6). The
+change cannot be made on Metal1 to Metal4 (section 13.7), so it is carried as
+a patch of the release 2.0 sources. The ports, the pin order and the
+register map other than CTRL[11:8] are those of release 2.0.
 
 12 Resets
 =========
@@ -1118,6 +1137,45 @@ writes a report that lists every spare cell with its cell, place, group and
 clock net. The partition's abstract and timing views hold no cells, so the
 report of the routed partition lies beside them, and the hand-off carries
 both reports.
+
+
+13.7 Limits of the spare plan
+-----------------------------
+
+The first change planned in the spare cells, CTRL.user_off of release 2.1
+(section 11.3), was mapped onto the routed release 2.0 top before any layout
+run (E03). Its logic fits the spares: 41 cells, among them 12 flops and 4
+multiplexers, in 14 of the 36 groups, each spare within 600 um of the logic
+that it joins. The change still cannot be made on Metal1 to Metal4, and the
+plan lacks the following.
+
+- Unread inputs end on TopMetal1. The write data of CTRL[11:8] enters on
+  ``apb_pwdata[11:8]``, which release 2.0 does not read. Each of the 30 input
+  ports that the netlist does not read (``apb_pwdata[3:1]``,
+  ``apb_pwdata[31:8]``, ``apb_paddr[1:0]`` and ``apb_penable``) is only a
+  pin on TopMetal1, with no via below it. Reaching one needs TopVia1, Metal5
+  and Via4, so a register change on new write-data bits always touches three
+  masks above Via3. Release 1.1's change, on the then unread
+  ``apb_pwdata[7:4]``, would have met the same limit. Each unread input
+  should be taken down to a short Metal4 stub at its pin when the grid and
+  the H-tree are laid out, and its first gate should be a port buffer with a
+  diode beside it, since the nearest group lies 260 um from the south edge
+  and a bare pin net that long exceeds the antenna ratio at a single gate.
+- Every spare flop is on ``clk``. A ``pclk`` register, such as a new bit of
+  the bridge's write data, moves its clock pin to ``pclk`` but keeps its
+  link in a ``clk`` chain. In ``shift`` both clocks pulse together, the
+  ``pclk`` tree is about 1 ns shorter than the top's ``clk`` tree at the
+  fast corner, and hold between the two clocks is not timed, so the link
+  would lose a bit. A few groups near the register file should hold a
+  ``pclk`` flop stitched into chain 8, or a flop that changes its clock
+  should move to that clock's chain.
+- The two leaves of the bridge's capture gate drive eight flops each, the
+  fanout limit, so a new register behind that gate hangs on the gate's root
+  net, one stage earlier than its neighbours. Each clock gate of the
+  register file should keep one free pin on each leaf.
+
+These items are for the next base release. Release 2.1 is not made as a
+metal-only change (E03).
 
 
 14 Clocks and clock tree
