@@ -48,6 +48,8 @@ include mk/mutants.mk
 include mk/antenna.mk
 include mk/rtl_mutants.mk
 include mk/sim_checks.mk
+include mk/eco.mk
+-include tools/eco.mk
 
 # ============================================================================
 # Model and RTL checks

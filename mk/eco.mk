@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# eco.mk
+# Patched source tree of the user-disable change
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Patched tree
+# ============================================================================
+
+# Release 2.0's sources stay as they are, so that make rebuilds its
+# databases. The change's RTL, model and testbench are patches, applied in
+# this order to a copy under the build folder, and the copy's model writes
+# its cases again.
+ECO          := eco2
+ECO_DIR      := eco/$(ECO)
+ECO_PATCHES  := $(wildcard $(ECO_DIR)/rtl.patch) $(wildcard $(ECO_DIR)/model.patch) $(wildcard $(ECO_DIR)/tb.patch)
+ECO_OUT      := $(BUILD)/$(ECO)
+ECO_TREE     := $(ECO_OUT)/tree
+ECO_COPIED   := rtl tb model tests constraints designs design.json
+ECO_SOURCES   = $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f)
+ECO_DESIGN   := $(ECO_TREE)/eco_design.json
+
+$(ECO_OUT)/tree.sha256: FORCE
+	$(if $(ECO_PATCHES),,$(error no patch in $(ECO_DIR)))
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_PATCHES))
+
+# The sign-off configuration reads the copy's design description, whose file
+# names count from the project's root.
+$(ECO_TREE)/design.json: $(ECO_OUT)/tree.sha256
+	@echo "eco: patched tree in $(ECO_TREE)"
+	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_TREE)
+	@for patch in $(ECO_PATCHES); do \
+	     patch -d $(ECO_TREE) -p1 --forward --no-backup-if-mismatch -s < $$patch \
+	     || { echo "eco: $$patch does not apply"; rm -rf $(ECO_TREE); exit 1; }; \
+	 done
+	@cd $(ECO_TREE) && { python3 model/gen_cases.py && python3 tests/cases/extra_cases.py; } > $(abspath $(ECO_OUT))/cases.log 2>&1 \
+	 || { tail -n 20 $(ECO_OUT)/cases.log; echo "eco: case generation failed"; exit 1; }
+	@python3 -c 'import json, sys; \
+	 root = sys.argv[1]; d = json.load(open(root + "/design.json")); \
+	 d["files"] = [root + "/" + f for f in d["files"]]; \
+	 d["bench"]["files"] = [root + "/" + f for f in d["bench"]["files"]]; \
+	 d["bench"]["data"] = [root + "/" + f for f in d["bench"]["data"]]; \
+	 json.dump(d, open(root + "/eco_design.json", "w"), indent=2)' $(ECO_TREE)
+	@touch $@
+
+.PHONY: eco-tree eco-model-test eco-sim eco-lint
+
+eco-tree: $(ECO_TREE)/design.json
+
+# The copy's model tests, from inside the copy
+eco-model-test: $(ECO_TREE)/design.json
+	cd $(ECO_TREE) && python3 -m pytest -q -p no:cacheprovider model/test_model.py && python3 tests/cases/extra_cases.py --check
+
+ECO_RTL = $(call design_list,$(ECO_DESIGN),["files"])
+
+eco-lint: $(ECO_TREE)/design.json $(BUILD)/lint/models.vlt
+	@$(call lint,fdic,$(ECO_RTL))
+
+# ============================================================================
+# Testbench on the patched RTL
+# ============================================================================
+
+# Every run of the copy's testbench, from the project's root as sign-off runs
+# it. The patched testbench reads the copy's cases. ECO_RUNS picks runs by a
+# pattern.
+eco-sim: $(ECO_TREE)/design.json
+	@mkdir -p $(ECO_OUT)/sim
+	@failed=0; \
+	 files="$$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*(d["files"] + d["bench"]["files"]))' $(ECO_DESIGN))"; \
+	 while IFS=$$'\t' read -r name words; do \
+	     if $(call simulate,$(BENCH_TOP),$$files,$$words +period_ns=$(PERIOD),$(ECO_OUT)/sim/$$name.log); then \
+	         echo "PASS $$name"; \
+	     else \
+	         echo "FAIL $$name, see $(ECO_OUT)/sim/$$name.log"; failed=1; \
+	     fi; \
+	 done < <(python3 -c 'import json, sys; [print(run.replace("+", "").replace(" ", ","), run, sep="\t") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(ECO_DESIGN) | grep -E '$(or $(ECO_RUNS),.)'); \
+	 exit $$failed
+
+# ============================================================================
+# Sign-off checks of the change's configuration
+# ============================================================================
+
+# CI judges the configuration, the patched sources and the testbench. make
+# signoff adds coverage and mutants.
+.PHONY: bench-fdic_eco2 bench-fdic_eco2-full
+
+bench-fdic_eco2: $(ECO_TREE)/design.json
+	$(SIGNOFF) run signoff/fdic_eco2.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/bench/fdic_eco2
+
+bench-fdic_eco2-full: $(ECO_TREE)/design.json
+	$(SIGNOFF) run signoff/fdic_eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/bench/fdic_eco2
+
+# ============================================================================
+# Spare-cell plan
+# ============================================================================
+
+# The change mapped onto the routed release 2.0 top's spare cells before any
+# layout run, with the distance of each spare to the logic that it joins. The
+# plan fails where the change cannot be made in those cells on Metal1 to
+# Metal4, and names each cause.
+ECO_PLAN := $(ECO_OUT)/plan/spare_plan.rpt
+
+.PHONY: eco-plan
+
+eco-plan: $(BUILD)/pnr/fdic/7_route.def
+	@mkdir -p $(dir $(ECO_PLAN))
+	python3 scripts/eco/spare_plan.py --netlist $(BUILD)/pnr/fdic/7_route.v --def $(BUILD)/pnr/fdic/7_route.def \
+	    --liberty $(CELL_LIB) --spares $(BUILD)/pnr/fdic/reports/spares.rpt -o $(ECO_PLAN)
