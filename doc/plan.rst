@@ -1144,8 +1144,8 @@ both reports.
 
 The first change planned in the spare cells, CTRL.user_off of release 2.1
 (section 11.3), was mapped onto the routed release 2.0 top before any layout
-run (E03). Its logic fits the spares: 41 cells, among them 12 flops and 4
-multiplexers, in 14 of the 36 groups, each spare within 600 um of the logic
+run (E03). Its logic fits the spares: 47 cells, among them 12 flops and 7
+multiplexers, in 15 of the 36 groups, each spare within 600 um of the logic
 that it joins. The change still cannot be made on Metal1 to Metal4, and the
 plan lacks the following.
 

@@ -269,6 +269,32 @@ def main():
         if not found[key]:
             fail(f"no net of the register file computes the CTRL {key}")
     select_net = min(found["select"], key=lambda net: len(loads(net)))
+
+    pairs = [random.choice([127, 127, 127, 126, 63, 0, 125, 111, 95, random.getrandbits(7)]) for _ in range(VECTORS)]
+    for bit in range(7):
+        if f"usr_pair[{bit}]" not in nets:
+            fail(f"no port usr_pair[{bit}]")
+    value = logic.evaluate({f"usr_pair[{bit}]": vector((p >> bit) & 1 for p in pairs) for bit in range(7)})
+    last = vector(p == 127 for p in pairs)
+    last_nets = [net for net in logic.driver if value(net) == last]
+    not_last_nets = [net for net in logic.driver if value(net) == ~last & mask]
+    capture = register("u_spec_buffer.in_valid")
+    ready_flop = register("u_spec_buffer.usr_ready")
+    ready_cone = set()
+    frontier = [cells[ready_flop][1]["D"]]
+    while frontier and len(ready_cone) < 200:
+        net = frontier.pop()
+        cell = driver_of(net)
+        if cell is None or cell in ready_cone or cells[cell][0].startswith("sg13g2_sdf"):
+            continue
+        ready_cone.add(cell)
+        frontier.extend(n for p, n in cells[cell][1].items() if p not in OUTPUT_PINS)
+    hold_loads = [(cell, pin, net) for net in not_last_nets for cell, pin in loads(net) if cell in ready_cone]
+    if len(hold_loads) != 1 or not last_nets:
+        fail(f"the pair-127 term of usr_ready was found {len(hold_loads)} times")
+    hold_gate, hold_pin, _ = hold_loads[0]
+    last_net = min(last_nets, key=lambda net: len(loads(net)))
+    user_nets = [cells[register(f"u_spec_buffer.in_user[{bit}]")][1]["D"] for bit in range(2)]
     strobe_n_net = min(found["strobe_n"], key=lambda net: len(loads(net)))
 
     users_ready = [register(f"u_spec_buffer.users_ready[{u}]") for u in range(4)]
@@ -309,6 +335,12 @@ def main():
         new(f"users_ready_next[{u}] or, inverter", "inv", [users_ready[u], prediction], group_with=f"users_ready_next[{u}] or")
         new(f"users_taken[{u}] mask", "nand2", [taken[u], in_use_gates[u]])
         new(f"users_taken[{u}] mask, inverter", "inv", [taken[u], in_use_gates[u]], group_with=f"users_taken[{u}] mask")
+    for low in range(2):
+        new(f"port user_off[{2 * low}:{2 * low + 1}] select", "mux2", [capture])
+    new("port user_off select", "mux2", [capture])
+    new("in_valid discard", "nand2", [capture])
+    new("in_valid discard, inverter", "inv", [capture], group_with="in_valid discard")
+    new("pair-127 hold bypass", "nand2", [hold_gate])
     new("CTRL select buffer", "buf", [read_data[0], read_data[3]])
     for i in range(4):
         new(f"core_rdata[{8 + i}] read term", "aoi21", [read_data[i]])
@@ -372,6 +404,9 @@ def main():
     gains = defaultdict(int)
     gains[select_net] += 1
     gains[strobe_n_net] += 4
+    for net in user_nets:
+        gains[net] += 2 if net == user_nets[0] else 1
+    gains[last_net] += 1
     for net, gain in gains.items():
         total = len(loads(net)) + gain
         verdict = "within" if total <= MAX_FANOUT else "over"
@@ -379,6 +414,7 @@ def main():
         if total > MAX_FANOUT:
             blockers.append(f"{net} would drive {total} pins, over {MAX_FANOUT}")
     out(f"CTRL select {select_net}, write strobe inverted {strobe_n_net}, MAC-start prediction gate {prediction}")
+    out(f"pair 127 {last_net}, its hold term {hold_gate}/{hold_pin}, port user {', '.join(user_nets)}")
 
     # Resets of the user_off flops: a net of the same source as CTRL.enable's
     # reset, with room, nearest to the flop
@@ -522,6 +558,30 @@ def main():
         for pin, net in cells[in_use_gates[u]][1].items():
             if net == take_nets[u]:
                 connect(in_use_gates[u], pin, output_net(invert, "Y"))
+    first = [spare(f"port user_off[{2 * low}:{2 * low + 1}] select") for low in range(2)]
+    second = spare("port user_off select")
+    for low in range(2):
+        connect(first[low], "A0", output_net(spare(f"u_regs.user_off[{2 * low}]"), "Q_N"))
+        connect(first[low], "A1", output_net(spare(f"u_regs.user_off[{2 * low + 1}]"), "Q_N"))
+        connect(first[low], "S", user_nets[0])
+        connect(first[low], "X", output_net(first[low], "X"))
+        connect(second, f"A{low}", output_net(first[low], "X"))
+    connect(second, "S", user_nets[1])
+    connect(second, "X", output_net(second, "X"))
+    discard = spare("in_valid discard")
+    invert = spare("in_valid discard, inverter")
+    connect(discard, "A", cells[capture][1]["D"])
+    connect(discard, "B", output_net(second, "X"))
+    connect(discard, "Y", output_net(discard, "Y"))
+    connect(invert, "A", output_net(discard, "Y"))
+    connect(invert, "Y", output_net(invert, "Y"))
+    connect(capture, "D", output_net(invert, "Y"))
+    bypass = spare("pair-127 hold bypass")
+    connect(bypass, "A", last_net)
+    connect(bypass, "B", output_net(second, "X"))
+    connect(bypass, "Y", output_net(bypass, "Y"))
+    connect(hold_gate, hold_pin, output_net(bypass, "Y"))
+
     buffer = spare("CTRL select buffer")
     connect(buffer, "A", select_net)
     connect(buffer, "X", output_net(buffer, "X"))
