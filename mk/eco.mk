@@ -107,3 +107,12 @@ eco-plan: $(BUILD)/pnr/fdic/7_route.def
 	@mkdir -p $(dir $(ECO_PLAN))
 	python3 scripts/eco/spare_plan.py --netlist $(BUILD)/pnr/fdic/7_route.v --def $(BUILD)/pnr/fdic/7_route.def \
 	    --liberty $(CELL_LIB) --spares $(BUILD)/pnr/fdic/reports/spares.rpt -o $(ECO_PLAN)
+
+# The plan on doctored copies of its inputs: Metal4 stubs at the four ports
+# (no blocker left), no spare multiplexer, and a netlist without the
+# registers that it looks for
+.PHONY: eco-plan-selftest
+
+eco-plan-selftest: $(BUILD)/pnr/fdic/7_route.def
+	python3 scripts/eco/plan_selftest.py --netlist $(BUILD)/pnr/fdic/7_route.v --def $(BUILD)/pnr/fdic/7_route.def \
+	    --liberty $(CELL_LIB) --spares $(BUILD)/pnr/fdic/reports/spares.rpt --out $(ECO_OUT)/plan/selftest

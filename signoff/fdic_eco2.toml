@@ -46,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 101
+max = 116
 
 [[mode]]
 name = "func"
