@@ -91,6 +91,7 @@ S09  fdic_part  f848d7f   sign-off      +0.902    0         +0.069 f   -     0 d
 S09  fdic       f848d7f   sign-off      +0.882    0         +0.062 f   -     0 d  375,129
 S09  flat       f848d7f   flat timing   +0.609    0         +0.045 f   -     -    -
 H05  fdic       f848d7f   hand-off      +0.609    0         +0.045 f   -     -    -
+E03  fdic_eco2  88353c0   spare plan    -         -         -          -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -114,6 +115,9 @@ tracks in the partition and 1 at the top.
 The P02 rows at c3d78d2 are the merged layout of release 2.0 (E02, F03 and
 P02's first changes) after the channel and strap changes of P02, section 6,
 and their slack checks are the sign-off command's slack item alone.
+E03 is the plan of release 2.1's change on the routed top of S09. It stopped
+before any layout run, because the change cannot be made on Metal1 to
+Metal4, so it has no figures.
 
 The testbench runs are recorded apart, in ``B01_bench.rst``, and the proofs
 of its mutant survivors in ``M01_mutant_proofs.rst``.
@@ -192,3 +196,5 @@ Records
 - ``B03_bench_cases.rst``: the restart and admission cases of review
   finding RV-7 in the restart and antenna_off runs, and the restart probes
   that did not probe until each segment was placed on its own.
+- ``E03_user_off_spares.rst``: the user-disable change of release 2.1 mapped
+  onto the top's spare cells, and why it cannot be made on Metal1 to Metal4.
