@@ -134,7 +134,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
 
 .PHONY: ci signoff
 
-CI_STEPS := model-test sim-checks sim-checks-selftest bench-fdic_part bench-fdic place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan check-selftest
+CI_STEPS := model-test sim-checks sim-checks-selftest bench-fdic_part bench-fdic eco-model-test bench-fdic_eco2 place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan check-selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -153,8 +153,10 @@ ci:
 # Every level from a clean checkout to GDS, the project's own checks on the
 # routed netlists, then sign-off of the partition and the top. All steps run,
 # and the target fails if any of them failed. The strict antenna checks of the
-# partition's GDS and of the assembled GDS come last, as each takes about a
-# quarter of an hour.
+# partition's GDS and of the assembled GDS follow, as each takes about a
+# quarter of an hour. Release 2.1's change comes last: its patched sources,
+# testbench and netlist, its plan on the routed top, which fails while the
+# change cannot be made in the spare cells, and its own sign-off.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -176,4 +178,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory flat-timing flat-em flat-em-top || failed=1; \
 	$(MAKE) --no-print-directory antenna-strict antenna-strict-part || failed=1; \
+	$(MAKE) --no-print-directory eco-tree eco-model-test eco-lint eco-sim eco-synth eco-equiv || failed=1; \
+	$(MAKE) --no-print-directory eco-plan eco-plan-selftest || failed=1; \
+	$(SIGNOFF) run signoff/fdic_eco2.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/fdic_eco2 || failed=1; \
 	exit $$failed
