@@ -22,6 +22,16 @@ delayed to give the chip hold margin, and the routed nets are repaired for
 antennas with a margin. The ports, the pin order and the outline are those of
 release 1.0. What changed for the chip is listed in sections 8 and 9.
 
+Release 2.1, the field CTRL.user_off (Moosilauke-FDIC Specification, section
+11.3), was to be a metal-only change of this block in its spare cells, on
+Metal1 to Metal4 and Via1 to Via3. It cannot be made so (E03). Its write data
+enters on ``apb_pwdata[11:8]``, which connect to nothing inside, and each
+pin can only be reached through TopVia1, Metal5 and Via4. Its mask list
+would therefore hold those three layers besides the seven allowed ones.
+Release 2.1 is not delivered, no view of release 2.0 changes, and the
+hand-off stays release 2.0's. Its RTL, model and testbench exist as a patch
+of release 2.0's sources and pass the testbench.
+
 Each figure carries the name of the run that gave it. S03 is the sign-off run
 of release 1.0, and H02 the hand-off run of release 1.1, made from the
 changed top of S06. S08 rebuilt release 2.0 at commit 67e9ac9 and signed off

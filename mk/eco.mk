@@ -77,6 +77,14 @@ eco-sim: $(ECO_TREE)/design.json
 	 done < <(python3 -c 'import json, sys; [print(run.replace("+", "").replace(" ", ","), run, sep="\t") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(ECO_DESIGN) | grep -E '$(or $(ECO_RUNS),.)'); \
 	 exit $$failed
 
+# The scheduler checks bound into every run of the copy, as make sim-checks
+# does for release 2.0
+.PHONY: eco-sim-checks
+
+eco-sim-checks: $(ECO_TREE)/design.json
+	@$(call sim_checks,$(ECO_TREE),$(ECO_OUT)/sim_checks) && echo "CHECK PASS eco_sim_checks: every run of the patched copy with the scheduler checks bound in" \
+	 || { echo "CHECK FAIL eco_sim_checks: a run failed or was not checked"; exit 1; }
+
 # ============================================================================
 # Sign-off checks of the change's configuration
 # ============================================================================
