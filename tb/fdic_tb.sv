@@ -27,7 +27,7 @@ module fdic_tb;
     localparam int MAX_SETS       = 8;
     localparam int SET_WORDS      = 768;
     localparam int MAX_USR_WORDS  = 8192;
-    localparam int MAX_COEF_WORDS = 8192;
+    localparam int MAX_COEF_WORDS = 9216;
     localparam int MAX_CTRL       = 32;
     localparam longint MAC_TO_OUTPUT = 1722;
     localparam int WATCHDOG       = 160000;
@@ -2045,10 +2045,16 @@ module fdic_tb;
     // and 4 the 768th word of the set in progress is held back and offered
     // first, from cycle m - 3 and m - 4, so that set is complete at the
     // decision only if that word is counted.
+    //
+    // The deadline pass also loads set 1 of antenna 1 again in block 1, from
+    // a word with coef_addr = 0 offered in cycle m - 4, which must leave
+    // partition 1 out of that block.
     localparam int ADMIT_FIRST  = 2;
     localparam int ADMIT_BLOCKS = 6;
     localparam int NO_OFFER     = 1000;
-    localparam int MAX_OFFERS   = 2 * ADMIT_BLOCKS;
+    localparam int MAX_OFFERS   = 2 * ADMIT_BLOCKS + 1;
+    localparam int RELOAD_BLOCK = 1;
+    localparam int RELOAD_AT    = -4;
 
     int     admit_offset [0:ADMIT_BLOCKS-1] = '{-3, -2, -1, 0, 1, 2};
     int     admit_set    [0:ADMIT_BLOCKS-1] = '{4, 1, 4, 1, 4, 1};
@@ -2105,6 +2111,12 @@ module fdic_tb;
         int     index;
         int     last_word;
         longint mac;
+        if (admit_deadline && frame == RELOAD_BLOCK) begin
+            predict_mac(frame, mac);
+            admit_mac[frame] = mac;
+            add_offer(frame, RELOAD_AT, 1, 0, mac);
+            add_set(1, 1, 1, SET_WORDS - 1, mac + RELOAD_AT - 1, 0);
+        end
         index = frame - ADMIT_FIRST;
         if (index < 0 || index >= ADMIT_BLOCKS) begin
             return;
@@ -2154,14 +2166,15 @@ module fdic_tb;
                          from_m(offer_offset[offer]), from_m(accepted - mac));
             end
         end
-        for (int b = ADMIT_FIRST; b < ADMIT_FIRST + ADMIT_BLOCKS; b++) begin
-            if (first_out_cycle[b] != admit_mac[b] + MAC_TO_OUTPUT) begin
+        for (int b = 1; b < ADMIT_FIRST + ADMIT_BLOCKS; b++) begin
+            if (admit_mac[b] >= 0 && first_out_cycle[b] != admit_mac[b] + MAC_TO_OUTPUT) begin
                 fail($sformatf("block %0d: first sample at cycle %0d, m + %0d for the offers' m = %0d, expected m + %0d",
                                b, first_out_cycle[b], first_out_cycle[b] - admit_mac[b], admit_mac[b], MAC_TO_OUTPUT));
             end
         end
-        $display("INFO %0d offers around %s MAC starts of blocks %0d to %0d", offers,
-                 admit_deadline ? "deadline" : "early", ADMIT_FIRST, ADMIT_FIRST + ADMIT_BLOCKS - 1);
+        $display("INFO %0d offers around %s MAC starts of blocks %0d to %0d%s", offers,
+                 admit_deadline ? "deadline" : "early", ADMIT_FIRST, ADMIT_FIRST + ADMIT_BLOCKS - 1,
+                 admit_mac[RELOAD_BLOCK] >= 0 ? $sformatf(" and the early MAC start of block %0d", RELOAD_BLOCK) : "");
     endtask
 
     // After the antenna_off pass, from a core reset: partition 0 off with its

@@ -19,15 +19,17 @@ import gen_cases  # noqa: E402
 FILES = ("ant.hex", "usr.hex", "coef.hex", "exp.hex", "blocks.hex", "ctrl.hex")
 
 # The admission case with user 3 missing from blocks 2 to 7, so that each of
-# those MACs starts at the deadline
+# those MACs starts at the deadline. Set 1 of antenna 1 is loaded again from
+# a word with coef_addr = 0 accepted in cycle m - 4 of block 1, which leaves
+# partition 1 out of that block.
 CASES = [
     gen_cases.Case("admission_deadline", 8, 110,
                    users={block: 0x7 for block in range(2, 8)},
                    ctrl_writes=[gen_cases.CtrlWrite(1, gen_cases.AHEAD, 0x1)],
                    scaled_sets=[gen_cases.ScaledSet(4, 1, 0.5)],
-                   set_events={1: {0: None}, 2: {1: None}, 3: {1: 4}, 4: {1: 1}, 5: {1: 4}, 6: {1: 1},
+                   set_events={1: {0: None, 1: None}, 2: {1: None}, 3: {1: 4}, 4: {1: 1}, 5: {1: 4}, 6: {1: 1},
                                7: {1: 4}},
-                   expected_summed={1: 0xE, 2: 0xC, 3: 0xE, 4: 0xE, 5: 0xE, 6: 0xE, 7: 0xE}),
+                   expected_summed={1: 0xC, 2: 0xC, 3: 0xE, 4: 0xE, 5: 0xE, 6: 0xE, 7: 0xE}),
 ]
 
 
