@@ -2217,6 +2217,15 @@ module fdic_tb;
     localparam int APB_RESET_IN_WAIT = 8;
     localparam int CORE_RESET_AHEAD  = 9;
     localparam int CORE_RESET_IN_MAC = 10;
+    localparam int CORE_RESET_IN_M3  = 11;
+
+    // A restart strobe comes at least this many cycles after the last strobe
+    localparam int STROBE_TO_RESTART = 1066;
+
+    // CTRL.enable cleared and set again in the FFT of a restart strobe at
+    // the pins in cycle R, in cycles R + 300 and R + 400
+    localparam int TOGGLE_CLEAR = 300;
+    localparam int TOGGLE_SET   = 400;
 
     longint segment_origin [0:MAX_FRAMES-1];
     bit     block_lost     [0:MAX_FRAMES-1];
@@ -2282,8 +2291,8 @@ module fdic_tb;
     // phase 280 of the frame that a restart strobe starts. It is therefore
     // high in cycle R + 279 and low in R + 280 for a strobe at the pins in
     // cycle R, which bounds the strobe from both sides. After a core reset
-    // the sets are loaded again, so the two core resets are probed from
-    // opposite sides instead.
+    // this probes the restart that the enable issues, and the sets loaded
+    // afterwards leave the segment's strobe to its samples alone.
     longint admission_strobe = -1;
 
     always @(posedge clk) begin : restart_admission
@@ -2300,8 +2309,8 @@ module fdic_tb;
     end
 
     // A core reset in the wait clears CTRL.enable and the owed block, whose
-    // samples never come. The sets are loaded again while the stream waits
-    // for the next enable.
+    // samples never come. The sets are loaded again only after phase 280 of
+    // the next restart strobe's frame (restart_cut).
     task automatic core_reset_in_wait(input int last, input longint mac);
         if (out_count != last * 128) begin
             fail($sformatf("core reset in the restart wait: %0d output samples, expected %0d", out_count, last * 128));
@@ -2318,7 +2327,6 @@ module fdic_tb;
         expect_register(REG_BLOCKS, 32'hFFFF_FFFF, 32'd0, "BLOCK_COUNT after a core reset in the restart wait");
         coef_count = 0;
         coef_position = 0;
-        add_initial_sets();
     endtask
 
     // Clear CTRL.enable after the strobe that ends block last and set it
@@ -2327,12 +2335,20 @@ module fdic_tb;
     // samples probe it: a late probe puts the first sample of the segment at
     // the pins in the cycle after the strobe, an early probe puts a sample
     // outside the stream at the pins in the strobe's own cycle.
+    //
+    // After a core reset the enable restarts at once, in cycle R. No set is
+    // loaded until phase 280 of that frame, so coef_ready probes R from both
+    // sides. CTRL.enable is then cleared, the sets are loaded, and it is set
+    // again before phase 1,064, so the segment's strobe follows R by 1,066
+    // cycles and the sets land before the segment's first summed block.
     task automatic restart_cut(input int last, input int kind);
         longint mac;
         longint strobe;
         longint performed;
         longint first_sample;
         longint enable_again;
+        longint reset_strobe;
+        int     reset_at;
         bit     late_probe;
         bit     core_reset;
         string  what;
@@ -2349,10 +2365,12 @@ module fdic_tb;
         junk_sent = 0;
         apb_write(REG_CTRL, 32'd0);
         status_read = 1'b0;
-        core_reset = kind == CORE_RESET_AHEAD || kind == CORE_RESET_IN_MAC;
+        core_reset = kind == CORE_RESET_AHEAD || kind == CORE_RESET_IN_MAC || kind == CORE_RESET_IN_M3;
+        reset_at = kind == CORE_RESET_AHEAD ? -40 : kind == CORE_RESET_IN_MAC ? 300 : -3;
+        reset_strobe = -1;
 
         late_probe = kind == SET_AT_PHASE_1100 || kind == SET_IN_M659 || kind == SET_IN_M2 || kind == CLEAR_IN_WAIT
-                     || kind == APB_RESET_IN_WAIT || kind == CORE_RESET_IN_MAC;
+                     || kind == APB_RESET_IN_WAIT || kind == CORE_RESET_IN_MAC || kind == CORE_RESET_IN_M3;
         case (kind)
             SET_AT_PHASE_1100: begin
                 predict_mac(last, mac);
@@ -2406,19 +2424,21 @@ module fdic_tb;
                 what = {what, ", presetn asserted in cycle m + 655"};
             end
             if (core_reset) begin
-                enable_again = mac + (kind == CORE_RESET_AHEAD ? 200 : 450);
-                strobe = enable_again + 3;
-                what = {what, $sformatf(", rst_n asserted in cycle %s and set in cycle %s",
-                                        from_m(kind == CORE_RESET_AHEAD ? -40 : 300), from_m(enable_again - mac))};
+                enable_again = mac + (kind == CORE_RESET_AHEAD ? 200 : kind == CORE_RESET_IN_MAC ? 450 : 150);
+                reset_strobe = enable_again + 3;
+                strobe = reset_strobe + STROBE_TO_RESTART;
+                what = {what, $sformatf(", rst_n asserted in cycle %s and set in cycle %s (strobe in cycle %0d, %s), cleared and set in R + %0d and R + %0d",
+                                        from_m(reset_at), from_m(enable_again - mac), reset_strobe,
+                                        from_m(reset_strobe - mac), TOGGLE_CLEAR, TOGGLE_SET)};
             end
             restart_probe(strobe, late_probe, first_sample);
             place_segment(last + 1, first_sample);
         end
-        admission_strobe = core_reset ? -1 : strobe;
+        admission_strobe = core_reset ? reset_strobe : strobe;
         $display("INFO restart after block %0d: CTRL.enable cleared at %s, set at %s, MAC of block %0d at cycle %0d; strobe expected at the pins in cycle %0d (m + %0d), %s probe",
                  last, frame_phase(frame_time(last, clear_phase)), what, last, mac, strobe, strobe - mac,
                  late_probe ? "late" : "early");
-        if (!status_read && kind != CORE_RESET_AHEAD) begin
+        if (!status_read && kind != CORE_RESET_AHEAD && kind != CORE_RESET_IN_M3) begin
             wait_until(mac + 100);
             check_block_status(last);
         end
@@ -2437,12 +2457,18 @@ module fdic_tb;
                 repeat (4) @(posedge pclk);
                 expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'd1, "CTRL after an APB reset in the restart wait");
             end
-            CORE_RESET_AHEAD, CORE_RESET_IN_MAC: begin
-                wait_until(mac + (kind == CORE_RESET_AHEAD ? -41 : 299));
+            CORE_RESET_AHEAD, CORE_RESET_IN_MAC, CORE_RESET_IN_M3: begin
+                wait_until(mac + reset_at - 1);
                 #(0.37 * clk_period);
                 core_reset_in_wait(last, mac);
                 wait_until(enable_again - 30);
                 ctrl_write_in_cycle(32'd1, enable_again, "enable after a core reset in the restart wait", performed);
+                wait_until(reset_strobe + TOGGLE_CLEAR - 30);
+                ctrl_write_in_cycle(32'd0, reset_strobe + TOGGLE_CLEAR, "clear in the FFT of the restart after a core reset",
+                                    performed);
+                add_initial_sets();
+                ctrl_write_in_cycle(32'd1, reset_strobe + TOGGLE_SET, "set in the FFT of the restart after a core reset",
+                                    performed);
             end
             default: ;
         endcase
@@ -2527,9 +2553,10 @@ module fdic_tb;
         reset_pulse(RESET_CORE);
         repeat (4) @(posedge pclk);
         admission_strobe = -1;
-        restart_kinds = '{TOGGLE_TWICE, CLEAR_IN_WAIT, APB_RESET_IN_WAIT, CORE_RESET_AHEAD, CORE_RESET_IN_MAC, 0};
-        $display("INFO second restart pass: a double toggle, a clear in the wait, an APB reset and two core resets in the wait");
-        restart_pass(5);
+        restart_kinds = '{TOGGLE_TWICE, CLEAR_IN_WAIT, APB_RESET_IN_WAIT, CORE_RESET_AHEAD, CORE_RESET_IN_MAC,
+                          CORE_RESET_IN_M3};
+        $display("INFO second restart pass: a double toggle, a clear in the wait, an APB reset and three core resets in the wait");
+        restart_pass(6);
     endtask
 
     // ------------------------------------------------------------------------
