@@ -521,11 +521,14 @@ documents took.
        and 1,100 and in cycles m - 2, m - 1, m + 659 and m + 660 (B02). Its
        second pass toggles CTRL.enable twice within one FFT, clears it in
        m + 659 while the restart waits and sets it in m + 700, and asserts
-       ``presetn`` and ``rst_n`` during the wait (B03). The admission
-       passes offer words in cycles m - 4 to m + 2, with ``coef_addr`` = 0
-       in m - 3 and a 768th word in m - 4 and m - 3, at early MACs and at
-       deadline MACs (B03). Every case begins after at least one MAC since
-       reset.
+       ``presetn`` and ``rst_n`` during the wait (B03). A third core reset
+       is asserted in m - 3, each core-reset restart strobe is probed from
+       both sides, and CTRL.enable is toggled within the FFT that follows it
+       (B04). The admission passes offer words in cycles m - 4 to m + 2,
+       with ``coef_addr`` = 0 in m - 3 and a 768th word in m - 4 and m - 3,
+       at early MACs and at deadline MACs (B03), and ``coef_addr`` = 0 in
+       m - 4 at an early MAC (B04). Every case begins after at least one MAC
+       since reset.
      - restart run, antenna_off run (admission passes)
 
 The other cases were worked and found sound. With ``mac_go`` added as in

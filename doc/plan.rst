@@ -1311,7 +1311,7 @@ The reference model (``model/fdic_model.py``) and the test cases it
 generates in ``tests/cases/`` follow this specification bit for bit. The
 testbench checks the output samples against the model's and prints the block
 latency in every run. Its runs are listed below. The twelve runs of
-release 2.0 pass in the simulator (B02, with the cases of B03 added), and
+release 2.0 pass in the simulator (B02, with the cases of B03 and B04 added), and
 in the bench check of sign-off (S08). In every run the initial coefficient sets of the four
 antennas are loaded word-interleaved. Sign-off's bench may not reach inside
 the design, so two checks of the scheduler are bound into every run
@@ -1369,7 +1369,9 @@ m - 1 to m + 661.
        is offered from one of the cycles m - 3 to m + 2, and in blocks 3
        and 4 the 768th word of the set in progress is offered first, from
        m - 3 and m - 4. The MACs of the first pass start early, and those
-       of the second, with user 3 missing, at the deadline. The bench
+       of the second, with user 3 missing, at the deadline. The second pass
+       also offers a word with ``coef_addr`` = 0 in cycle m - 4 of block 1,
+       which must leave partition 1 out of that MAC (B04). The bench
        checks the cycle in which each word is accepted, ``coef_ready`` from
        m - 4 to m + 661, the MAC start, STATUS and EXCLUDE_COUNT (section
        10)
@@ -1379,14 +1381,17 @@ m - 1 to m + 661.
        of an owed or running MAC. A second pass, from a core reset, toggles
        CTRL.enable twice within one FFT, clears it in cycle m + 659 while
        the restart waits and sets it in m + 700, asserts ``presetn`` from
-       m + 655, and asserts ``rst_n`` before and during the owed MAC, after
-       which the next enable must restart at once. Each owed block must be
+       m + 655, and asserts ``rst_n`` before and during the owed MAC and,
+       for 12 cycles, in cycle m - 3, after which the next enable must
+       restart at once. After each core reset CTRL.enable is cleared and set
+       again within the FFT of that restart strobe, so the next strobe must
+       follow it by 1,066 cycles (B04). Each owed block must be
        sent whole unless a core reset takes it, and each restart strobe
        must reach the partitions in the cycle of section 11.1. A sample in
        the strobe's own cycle or in the cycle after it probes one side of
-       each strobe. Where no set is loaded,
-       ``coef_ready`` must also be high in phase 279 and low in phase 280 of
-       the strobe's frame (section 10)
+       each strobe. Where no set is loaded, the core-reset restarts
+       included, ``coef_ready`` must also be high in phase 279 and low in
+       phase 280 of the strobe's frame (section 10)
 
 
 19 RTL freeze
