@@ -192,3 +192,6 @@ Records
 - ``B03_bench_cases.rst``: the restart and admission cases of review
   finding RV-7 in the restart and antenna_off runs, and the restart probes
   that did not probe until each segment was placed on its own.
+- ``B04_bench_items.rst``: the items of RV-7 that B03 left open, a word
+  with ``coef_addr`` = 0 in m - 4, a toggle within a restart's FFT, a core
+  reset in m - 3 and the core-reset restarts probed from both sides.
