@@ -508,7 +508,8 @@ documents took.
        is safe there, because ``coef_ready`` is low in reset.
      - low
      - Taken: the check is off while the core reset is asserted.
-     - scheduler checks (off in reset); a reset in cycle m - 3 was not run
+     - scheduler checks (off in reset); restart run, core reset in cycle
+       m - 3 (B04)
    * - RV-7
      - Section 18 of the specification lists no run for the amended rules.
        The set of the coef run that waits for ``coef_ready`` never offers a
