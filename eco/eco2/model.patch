@@ -66,10 +66,10 @@ diff --git a/model/fdic_model.py b/model/fdic_model.py
 +
 +class UserPort:
 +    """The spectrum port, the pair-127 hold, the slots and the MAC start of a
-+    steady stream, cycle by cycle, with CTRL.user_off (sections 7, 8.3, 11.3).
++    steady stream, cycle by cycle, with CTRL.user_off.
 +
 +    writes: (performed cycle, CTRL value), CTRL.enable held at 1.
-+    The cycles that the specification leaves open are parameters: a word
++    The cycles that the design leaves open are parameters: a word
 +    accepted in cycle t reaches its slot in cycle t + apply_delay and the
 +    start decision from the cycle after; the IN_USE slots are freed in
 +    m + mac_end; the hold reads the bit of cycle t - exempt_lag for a word
@@ -286,7 +286,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  
  
  CASES = [
-@@ -147,6 +157,261 @@ CASES = [
+@@ -147,6 +157,265 @@ CASES = [
  ]
  
  
@@ -304,7 +304,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +# performed within this many cycles.
 +LOOSE_SPAN = 40
 +
-+# The cycles that the specification leaves open, each taken at both ends
++# The cycles that the design leaves open, each taken at both ends
 +WORD_TO_SLOT = (1, 4)
 +MAC_END = (643, 660)
 +EXEMPT_LAG = (1, 2)
@@ -356,8 +356,9 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +def aligned_words(block, early, late, early_phase=540, late_phase=1100):
 +    """The users of early interleaved from phase 540 of the block's own frame
 +    and each user of late from phase 1100, one word per cycle."""
-+    words = [model.SpectrumWord(block, u, p, at(block, early_phase)) for p in range(HALF) for u in users_of(early)]
-+    return words + [model.SpectrumWord(block, u, p, at(block, late_phase)) for u in users_of(late) for p in range(HALF)]
++    start, later = at(block, early_phase), at(block, late_phase)
++    words = [model.SpectrumWord(block, u, p, start) for p in range(HALF) for u in users_of(early)]
++    return words + [model.SpectrumWord(block, u, p, later) for u in users_of(late) for p in range(HALF)]
 +
 +
 +def late_words(block, users, phase=1100):
@@ -459,8 +460,8 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +
 +
 +def port_runs(case):
-+    """The port model at both ends of every cycle that the specification
-+    leaves open, the loose writes at the start and at the end of their span."""
++    """The port model at both ends of every open cycle, with the loose writes
++    at the start and at the end of their span."""
 +    runs = []
 +    for apply_delay in WORD_TO_SLOT:
 +        for mac_end in MAC_END:
@@ -485,7 +486,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +        same = [(s.taken, s.antenna_off, s.data) for s in run.macs] == [(s.taken, s.antenna_off, s.data)
 +                                                                       for s in first.macs]
 +        if not same or (run.drops, run.lates) != (first.drops, first.lates):
-+            raise SystemExit(f"{case.name}: the outcome depends on a cycle that the specification leaves open")
++            raise SystemExit(f"{case.name}: the outcome depends on an open cycle")
 +    first.mac_open = [len({run.macs[b].m for run in runs}) > 1 for b in range(case.frames)]
 +    first.accept_open = [len({run.accept[i] for run in runs}) > 1 for i in range(len(case.words))]
 +    first.discard_open = [len({run.discarded[i] for run in runs}) > 1 for i in range(len(case.words))]
@@ -502,9 +503,11 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +        expected = case.expected_macs.get(block, model.MAC_EARLIEST)
 +        found = None if first.mac_open[block] else start.m - at(block, 0)
 +        if found != expected:
-+            raise SystemExit(f"{case.name}: MAC of block {block} at phase {found}, the case says {expected}")
++            raise SystemExit(f"{case.name}: MAC of block {block} at phase {found}, "
++                             f"the case says {expected}")
 +    if first.lates != case.expected_lates:
-+        raise SystemExit(f"{case.name}: {first.lates} user blocks discarded, the case says {case.expected_lates}")
++        raise SystemExit(f"{case.name}: {first.lates} user blocks discarded, "
++                         f"the case says {case.expected_lates}")
 +    scenario.port = first
 +    return first
 +
@@ -518,7 +521,8 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +            if start.data[user] is None:
 +                per_user.append(None)
 +                continue
-+            words = [model.words_from_spectrum(*scenario.spectra[start.data[user][p]][user])[p] for p in range(HALF)]
++            words = [model.words_from_spectrum(*scenario.spectra[start.data[user][p]][user])[p]
++                     for p in range(HALF)]
 +            per_user.append(model.spectrum_from_words(words))
 +        spectra.append(per_user)
 +    return spectra
@@ -548,7 +552,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  def qpsk(rng, length, rms):
      """QPSK chips at two samples per chip through a windowed-sinc pulse."""
      chips = length // 2 + 32
-@@ -336,12 +601,17 @@ class Scenario:
+@@ -336,12 +605,18 @@ class Scenario:
          return plan
  
      def users_taken(self):
@@ -562,13 +566,14 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 -                                self.users_taken(), self.case.dropped, antenna_off_plan(self.case.ctrl_writes),
 +        spectra, antenna_off = self.spectra, antenna_off_plan(self.case.ctrl_writes)
 +        if self.case.words:
-+            spectra, antenna_off = taken_spectra(self), {b: s.antenna_off for b, s in enumerate(port_outcome(self).macs)}
++            spectra = taken_spectra(self)
++            antenna_off = {b: s.antenna_off for b, s in enumerate(port_outcome(self).macs)}
 +        return model.run_stream(real, imag, valid, spectra, self.schedule(cancel),
 +                                self.users_taken(), self.case.dropped, antenna_off,
                                  self.case.restarts)
  
  
-@@ -404,6 +674,8 @@ def write_case(scenario, results, folder):
+@@ -404,6 +679,8 @@ def write_case(scenario, results, folder):
      if case.ctrl_writes:
          write_hex(folder, "ctrl.hex", 4, [write.word() for write in case.ctrl_writes])
          sizes["ctrl.hex"] = len(case.ctrl_writes)
@@ -577,7 +582,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
      return sizes
  
  
-@@ -413,7 +685,7 @@ def write_case(scenario, results, folder):
+@@ -413,7 +690,7 @@ def write_case(scenario, results, folder):
  def check_outcome(case, results):
      for block, result in enumerate(results):
          summed = 0 if block == 0 else case.expected_summed.get(block, ALL)
@@ -793,18 +798,20 @@ diff --git a/tests/cases/README.rst b/tests/cases/README.rst
  The admission_deadline case is written by ``tests/cases/extra_cases.py``, which
  runs the same generator and model on a case of its own. ``make model`` runs it
  as well, and its ``--check`` option, which ``make model-test`` runs, fails when
-@@ -116,6 +119,25 @@ Block 0 has no valid window in every case, so all partitions are left out and it
-        and summed in blocks 3 to 7 with sets 4 and 1 in turn.
-      - 6.5 dB
-      - 44.0 dB (block 1)
+@@ -100,6 +103,27 @@ Block 0 has no valid window in every case, so all partitions are left out and it
+        are 128 zeros each. The block before each restart is completed.
+      - 48.6 dB
+      - 47.4 to 50.0 dB
 +   * - user_off
 +     - 16
 +     - CTRL.user_off in mid-traffic. User 2 is off in blocks 2 to 4, with
-+       its pair-127 word of block 3 sent among the words of pair 60, and
-+       user 1 in blocks 4 and 5 (set while its slot is read in MAC 3). User 3
-+       is off in blocks 6 to 10, streamed after the others (6 to 8) and late
-+       in an aligned stream (9 and 10), and is back in block 11. All four are
-+       off in blocks 12 to 14. Users taken: 1011 in blocks 2 and 3, 1001 in
++       its pair-127 word of block 3 sent among the words of pair 60. It is
++       cleared in block 4 between two words of a burst and set again while
++       it is the last user missing, so that MAC starts at phase 1,203. User 1
++       is off in block 4, set while its slot is read in MAC 3. User 3 is off
++       in blocks 6 to 10, streamed after the others (6 to 8) and late in an
++       aligned stream (9 and 10), and is back in block 11. All four are off
++       in blocks 12 to 14. Users taken: 1011 in blocks 2 and 3, 1001 in
 +       block 4, 0111 in blocks 6 to 10, none in blocks 12 to 14.
 +     - 5.3 dB
 +     - 47.4 to 48.3 dB
@@ -816,10 +823,10 @@ diff --git a/tests/cases/README.rst b/tests/cases/README.rst
 +       0, 3 and 7 start at the deadline.
 +     - 7.7 dB
 +     - 49.8 to 51.3 dB
- 
- A block without one user keeps that user's interference, which sets the figure
- over all blocks of the latency, users and admission_deadline cases. Block 0 and the zero block of
-@@ -164,6 +186,25 @@ Every file is hexadecimal with one value per line and can be read with
+    * - admission
+      - 8
+      - CTRL.antenna_off[0] from block 1, with the set of antenna 0 in
+@@ -164,6 +188,25 @@ Every file is hexadecimal with one value per line and can be read with
     * - blocks.hex
       - frames
       - {zero_block [12], partitions_summed [11:8], users_taken [7:4], 4'b0}
@@ -845,7 +852,7 @@ diff --git a/tests/cases/README.rst b/tests/cases/README.rst
     * - ctrl.hex
       - CTRL writes
       - {block [15:8], place [7:4], antenna_off [3:0]}, antenna_off and
-@@ -221,3 +262,25 @@ and in block 7 (bin 117, lane 1) every partition's Z clips once, on +I, +Q, -I
+@@ -221,3 +264,25 @@ and in block 7 (bin 117, lane 1) every partition's Z clips once, on +I, +Q, -I
  and -Q for partitions 0 to 3. No antenna sample, user spectrum, IFFT stage or
  output sample saturates in any case, and no FFT stage of a partition that is
  summed.
