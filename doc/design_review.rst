@@ -612,7 +612,8 @@ the interface and the planned RTL took after the review.
        pair-127 hold does not refuse them (specification, sections 7.4 and
        11.3; interface, section 4). The port then takes them at its usual
        rate, and the MAC starts no later with a bit set.
-     - user_off run, off user streamed after the others
+     - user_off pass of release 2.1's regs run, off user streamed after
+       the others
    * - UO-2
      - The same port, with users 0 to 2 sent from phase 540 and user 3's
        block from phase 1,100, one word per cycle. In release 2.0 the MAC
@@ -635,7 +636,8 @@ the interface and the planned RTL took after the review.
      - Same change as UO-1. An off user's words reach no slot, so it holds no
        stale block when the bit is cleared, and its first block after the
        clear starts with its next pair 0, for which the MAC waits.
-     - user_off run, off user cleared in an aligned stream
+     - user_off pass of release 2.1's regs run, off user cleared in an
+       aligned stream
    * - UO-3
      - Sections 7.3 and 7.5 leave a user out when its bit is 1 at the MAC
        start, which section 6 names cycle m. A write performed in cycle
@@ -647,7 +649,8 @@ the interface and the planned RTL took after the review.
      - low
      - Sections 7.3 and 7.5 name the bit after the writes performed up to
        cycle m - 2, as section 11.3 does.
-     - user_off run, CTRL writes from m - 4 to m + 1
+     - user_off pass of release 2.1's regs run, CTRL writes from m - 4
+       to m + 1
    * - UO-4
      - STATUS[7:4] is loaded on the take clock at the end of cycle m - 1 and
        changes in cycle m, one cycle after STATUS[3:0], [11:8] and [16].
@@ -662,7 +665,8 @@ the interface and the planned RTL took after the review.
      - low
      - Sections 11.2 and 11.3 give STATUS[7:4] in cycle m, and section 11.3
        has the software confirm the field by reading CTRL back.
-     - user_off run, STATUS read at m - 1 and m
+     - user_off pass of release 2.1's regs run, STATUS read in m - 1 and
+       m
    * - UO-5
      - With all four bits set the MAC start is fixed, and section 11.3
        gives it as soon as every partition has finished its FFT
@@ -678,7 +682,7 @@ the interface and the planned RTL took after the review.
        and ``mac_start`` two cycles later, phase 1,067 for a MAC that waits
        only for the FFT, and section 11.3 and the interface row give phase
        1,067.
-     - user_off run, all four bits set
+     - user_off pass of release 2.1's regs run, all four bits set
    * - UO-6
      - Section 10 keeps ``coef_ready`` low from phase 1,064 for a late
        ``fft_done`` once every user holds a READY block. With user 3 off and

@@ -1510,6 +1510,20 @@ m - 1 to m + 661.
        included, ``coef_ready`` must also be high in phase 279 and low in
        phase 280 of the strobe's frame (section 10)
 
+Release 2.1's testbench and model are a patch of these (``eco/eco2/``), and
+its cases are written by the patched model. Sign-off takes at most twelve
+runs, so its regs run goes on, after its own pass, with the user_off
+passes from a power-up of their own. They make a CTRL access in the first
+``pclk`` cycle after each reset, and run two cases of 16 and 18 frames. The
+first sets and clears bits in mid-block, while a slot is IN_USE and for the
+last user missing. It streams an off user after the others and one late in
+an aligned stream, then clears its bit (findings UO-1 and UO-2), and sets
+all four bits. The second sets and clears a bit in each cycle from m - 4 to
+m + 1 and reads STATUS in m - 1 and m. Every output sample, every word's
+acceptance cycle, every MAC start and the counters are compared with the
+patched model. The 22 hand-written mutants of the change in
+``eco/eco2/mutants/`` are all caught (``make eco-rtl-mutants``).
+
 
 19 RTL freeze
 =============

@@ -78,11 +78,12 @@ eco-sim: $(ECO_TREE)/design.json
 	 exit $$failed
 
 # The scheduler checks bound into every run of the copy, as make sim-checks
-# does for release 2.0
+# does for release 2.0. The copy's bench reads its cases from the build
+# folder, so it runs from the project's root, as sign-off runs it.
 .PHONY: eco-sim-checks
 
 eco-sim-checks: $(ECO_TREE)/design.json
-	@$(call sim_checks,$(ECO_TREE),$(ECO_OUT)/sim_checks) && echo "CHECK PASS eco_sim_checks: every run of the patched copy with the scheduler checks bound in" \
+	@$(call sim_checks,.,$(ECO_OUT)/sim_checks,$(ECO_DESIGN)) && echo "CHECK PASS eco_sim_checks: every run of the patched copy with the scheduler checks bound in" \
 	 || { echo "CHECK FAIL eco_sim_checks: a run failed or was not checked"; exit 1; }
 
 # ============================================================================

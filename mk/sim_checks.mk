@@ -14,10 +14,12 @@
 SIM_CHECKS_OUT   := $(BUILD)/sim_checks
 SIM_CHECKS_FILES := tb/checks/fdic_scheduler_checks.sv
 
-# $(call sim_checks,ROOT,OUT): every bench run of the sources under ROOT
+# $(call sim_checks,ROOT,OUT[,DESIGN]): every bench run of the sources under
+# ROOT, run from ROOT, as the design description DESIGN (ROOT/design.json
+# unless given) lists them
 define sim_checks
 failed=0; mkdir -p $(2); \
-files="$$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/design.json")); print(*(d["files"] + d["bench"]["files"]))' $(1))"; \
+files="$$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*(d["files"] + d["bench"]["files"]))' $(or $(3),$(1)/design.json))"; \
 while IFS=$$'\t' read -r -u 3 name words; do \
     log=$(abspath $(2))/$$name.log; \
     (cd $(1) && $(SIMULATOR) sim $(SIM_MODELS) $$files $(abspath $(SIM_CHECKS_FILES)) --top $(BENCH_TOP) --seed 1 \
@@ -28,7 +30,7 @@ while IFS=$$'\t' read -r -u 3 name words; do \
     else \
         echo "FAIL $$name: exit $$status, $${summary:-no summary}, see $$log"; failed=1; \
     fi; \
-done 3< <(python3 -c 'import json, sys; [print(run.replace("+", "").replace(" ", ","), run, sep="\t") for run in json.load(open(sys.argv[1] + "/design.json"))["bench"]["plusargs"]]' $(1)); \
+done 3< <(python3 -c 'import json, sys; [print(run.replace("+", "").replace(" ", ","), run, sep="\t") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(or $(3),$(1)/design.json)); \
 [ $$failed -eq 0 ]
 endef
 

@@ -427,33 +427,17 @@ diff --git a/tb/fdic_tb.sv b/tb/fdic_tb.sv
      // ------------------------------------------------------------------------
      // Reset during a CTRL write
      // ------------------------------------------------------------------------
-@@ -2602,7 +2970,7 @@ module fdic_tb;
-         end
- 
-         case (test_name)
--            "workload", "latency", "users", "antenna", "backpressure", "coef", "antenna_off", "restart": case_name = test_name;
-+            "workload", "latency", "users", "antenna", "backpressure", "coef", "antenna_off", "restart", "user_off": case_name = test_name;
-             "core_reset", "apb_reset", "both_resets", "regs": case_name = "workload";
-             default: begin
-                 $display("ERROR unknown test %s", test_name);
-@@ -2627,6 +2995,7 @@ module fdic_tb;
+@@ -2667,6 +3035,13 @@ module fdic_tb;
              "apb_reset":   apb_reset_run();
              "antenna_off": antenna_off_run();
              "restart":     restart_run();
-+            "user_off":    user_off_run();
++            "regs": begin
++                // Sign-off takes at most twelve runs, so the user_off passes
++                // follow the register run's own, from a power-up of their own.
++                normal_run();
++                test_name = "user_off";
++                user_off_run();
++            end
              default:       normal_run();
          endcase
  
-diff --git a/design.json b/design.json
---- a/design.json
-+++ b/design.json
-@@ -78,7 +78,8 @@
-       "+test=both_resets",
-       "+test=regs",
-       "+test=antenna_off",
--      "+test=restart"
-+      "+test=restart",
-+      "+test=user_off"
-     ]
-   },
-   "spec": "doc/plan.rst",
