@@ -42,11 +42,8 @@ The patched RTL synthesizes to 13,289 cells against 13,275 for release 2.0
 (``make eco-synth``), with 12 more registers. Synthesis restructures the
 logic around the change, so the cell difference says little about its size,
 and the plan maps the change register by register onto the routed netlist.
-The resynthesized netlist is equal to the patched RTL (``make eco-equiv``).
-
-::
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+The equivalence checker proves the resynthesized netlist equal to the
+patched RTL (``make eco-equiv``, exit 0).
 
 2 Mapping onto the spares
 =========================
