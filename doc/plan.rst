@@ -528,7 +528,10 @@ high and every user whose CTRL.user_off bit is 0 holds a READY block, but
 not before phase 16 of the frame, or at phase 1,260, whichever comes first.
 The decision is taken one cycle after ``fft_done`` is at the pins, and
 ``mac_start`` reaches the pins two cycles after the decision, so a MAC that
-waits only for the FFT, done at phase 1,064, starts at phase 1,067. Every
+waits only for the FFT, done at phase 1,064, starts at phase 1,067. A block
+whose last word is accepted at the port in cycle t is READY for the decision
+in cycle t + 3, so a MAC that waits for it starts in cycle t + 5 at the
+earliest. Every
 partition transforms on every strobe, so all four are waited for. This also
 keeps block 0, in which no partition has ``frame_ok`` high, from starting
 early. There is one MAC per frame, and none for a restart strobe.
@@ -733,12 +736,13 @@ field is 0 after a core reset. While bit u is 1, user u takes part in no MAC:
 
 ``usr_ready`` follows the rules of section 7.4 for every word except that an
 off user's pair-127 word is never refused by the hold. During the hold it is
-taken from the second cycle of its offer, as any other word, so an off user
-never holds up the regenerator. Its words reach no slot, so its slots never
+taken from the second cycle of its offer, as any other word, when the bit is
+set in the first cycle of the offer, so an off user never holds up the
+regenerator. Its words reach no slot, so its slots never
 fill and it holds no stale block when the bit is cleared. The slots of
 section 7 keep their rules. A block that the user completed before the bit
-was set is taken at the next MAC start as section 7.3 gives, is not read and
-becomes FREE at the MAC end. A FILLING slot is discarded at the next MAC
+was set is taken at the next MAC start as section 7.3 gives, is not read,
+is not counted in USR_LATE_COUNT and becomes FREE at the MAC end. A FILLING slot is discarded at the next MAC
 start and counted in USR_LATE_COUNT, as for every user. Once the bit is
 cleared, the user's words are written again. Its first block starts with its
 next pair 0, and the words of a block that was cut by the clearing are out
