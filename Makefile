@@ -134,10 +134,22 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
 
 .PHONY: ci signoff
 
-CI_STEPS := model-test sim-checks sim-checks-selftest bench-fdic_part bench-fdic eco-model-test bench-fdic_eco2 place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan check-selftest
+CI_STEPS := model-test sim-checks sim-checks-selftest eco-model-test place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan check-selftest
+
+# Sign-off's bench checks spend most of their time compiling the bench on one
+# core, so the three run side by side, each with a third of the threads, and
+# each keeps its own log.
+CI_BENCHES := bench-fdic_part bench-fdic bench-fdic_eco2
+CI_BENCH_THREADS = $(shell echo $$(( ($(THREADS) + 2) / 3 )))
 
 ci:
+	@mkdir -p $(BUILD)/ci
+	@$(MAKE) --no-print-directory eco-tree
 	@passed=0; failed=0; \
+	for step in $(CI_BENCHES); do \
+	    ( start=$$SECONDS; $(MAKE) --no-print-directory $$step THREADS=$(CI_BENCH_THREADS) > $(BUILD)/ci/$$step.log 2>&1; \
+	      echo "$$? $$((SECONDS - start))" > $(BUILD)/ci/$$step.status ) & \
+	done; \
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
 	    start=$$SECONDS; \
@@ -145,6 +157,17 @@ ci:
 	        passed=$$((passed + 1)); echo "== $$step passed in $$((SECONDS - start)) s"; \
 	    else \
 	        failed=$$((failed + 1)); echo "== $$step FAILED in $$((SECONDS - start)) s"; \
+	    fi; \
+	done; \
+	wait; \
+	for step in $(CI_BENCHES); do \
+	    echo "== $$step, beside the steps above"; \
+	    cat $(BUILD)/ci/$$step.log; \
+	    read -r status seconds < $(BUILD)/ci/$$step.status 2>/dev/null || { status=1; seconds=0; }; \
+	    if [ "$$status" = 0 ]; then \
+	        passed=$$((passed + 1)); echo "== $$step passed in $$seconds s"; \
+	    else \
+	        failed=$$((failed + 1)); echo "== $$step FAILED in $$seconds s"; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
