@@ -201,7 +201,8 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory flat-timing flat-em flat-em-top || failed=1; \
 	$(MAKE) --no-print-directory antenna-strict antenna-strict-part || failed=1; \
-	$(MAKE) --no-print-directory eco-tree eco-model-test eco-lint eco-sim eco-sim-checks eco-rtl-mutants eco-synth eco-equiv || failed=1; \
-	$(MAKE) --no-print-directory eco-plan eco-plan-selftest || failed=1; \
+	$(MAKE) --no-print-directory -k eco-tree eco-model-test eco-lint eco-sim eco-sim-checks eco-rtl-mutants eco-synth eco-equiv || failed=1; \
+	$(MAKE) --no-print-directory eco-plan || failed=1; \
+	$(MAKE) --no-print-directory eco-plan-selftest || failed=1; \
 	$(SIGNOFF) run signoff/fdic_eco2.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/fdic_eco2 || failed=1; \
 	exit $$failed
