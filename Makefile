@@ -134,20 +134,20 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
 
 .PHONY: ci signoff
 
-CI_STEPS := model-test sim-checks sim-checks-selftest eco-model-test place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan check-selftest
+CI_STEPS := model-test sim-checks sim-checks-selftest eco-model-test bench-fdic_part bench-fdic place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan check-selftest
 
-# Sign-off's bench checks spend most of their time compiling the bench on one
-# core, so the three run side by side, each with a third of the threads, and
-# each keeps its own log.
-CI_BENCHES := bench-fdic_part bench-fdic bench-fdic_eco2
-CI_BENCH_THREADS = $(shell echo $$(( ($(THREADS) + 2) / 3 )))
+# Release 2.1's bench check spends most of its time compiling the bench on
+# one core, so it runs beside the other steps with three threads of its own
+# and keeps its own log.
+CI_BACKGROUND         := bench-fdic_eco2
+CI_BACKGROUND_THREADS := 3
 
 ci:
 	@mkdir -p $(BUILD)/ci
 	@$(MAKE) --no-print-directory eco-tree
 	@passed=0; failed=0; \
-	for step in $(CI_BENCHES); do \
-	    ( start=$$SECONDS; $(MAKE) --no-print-directory $$step THREADS=$(CI_BENCH_THREADS) > $(BUILD)/ci/$$step.log 2>&1; \
+	for step in $(CI_BACKGROUND); do \
+	    ( start=$$SECONDS; $(MAKE) --no-print-directory $$step THREADS=$(CI_BACKGROUND_THREADS) > $(BUILD)/ci/$$step.log 2>&1; \
 	      echo "$$? $$((SECONDS - start))" > $(BUILD)/ci/$$step.status ) & \
 	done; \
 	for step in $(CI_STEPS); do \
@@ -160,7 +160,7 @@ ci:
 	    fi; \
 	done; \
 	wait; \
-	for step in $(CI_BENCHES); do \
+	for step in $(CI_BACKGROUND); do \
 	    echo "== $$step, beside the steps above"; \
 	    cat $(BUILD)/ci/$$step.log; \
 	    read -r status seconds < $(BUILD)/ci/$$step.status 2>/dev/null || { status=1; seconds=0; }; \
