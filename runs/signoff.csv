@@ -14,6 +14,9 @@ fdic,setup_slack_ns,0.88191
 fdic,synth_cells,13275
 fdic,timed_endpoints,15255
 fdic,wire_length_um,1.81385e+06
+fdic_eco2,bench_block_cycles,1920
+fdic_eco2,bench_block_latency,2246
+fdic_eco2,synth_cells,13289
 fdic_part,bench_block_cycles,1920
 fdic_part,bench_block_latency,2246
 fdic_part,cell_area_um2,324983
