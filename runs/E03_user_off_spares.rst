@@ -92,7 +92,11 @@ their logic. The change touches 116 nets: 43 new ones at spare outputs and
 73 existing ones, among them the spares' tie nets that the rewired inputs
 leave. The plan's report lists every edit by cell, pin and net. Its goals
 in ``signoff/fdic_eco2.toml`` follow from it: no cell added, removed,
-resized or moved, and at most 116 nets routed again.
+resized or moved, and at most 116 nets routed again. The report also lists
+for each group the spares that the change uses and those that stay free.
+21 groups stay whole, and the 15 used ones keep 3 to 8 of their nine
+cells other than ties (added to the report after S10, with the same
+mapping).
 
 The user_off flops take the reset nets of CTRL.enable's source that are
 nearest to them and have room, and keep their clock leaves. The acc_wdata

@@ -398,6 +398,13 @@ def main():
         out(f"{kind:8s} {kinds.get(kind, 0):6d} {free[kind]:6d}")
     out("")
     groups = sorted({spares[cell['spare']]['group'] for cell in change if 'spare' in cell})
+    out("Spares of each group, used by the change or free")
+    for group in sorted({spare["group"] for spare in spares.values()}):
+        members = sorted(name for name, spare in spares.items() if spare["group"] == group)
+        in_group = [name for name in members if name in used]
+        free = [name.split("_", 2)[2] for name in members if name not in used and not spares[name]["kind"].startswith("tie")]
+        out(f"  g{group:02d}: {len(in_group)} used, free {' '.join(free) if free else 'none'}")
+    out("")
     out(f"groups used: {len(groups)} of {len({s['group'] for s in spares.values()})} ({', '.join(f'g{g:02d}' for g in groups)})")
 
     # Fanout of the nets that gain loads
