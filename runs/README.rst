@@ -92,6 +92,10 @@ S09  fdic       f848d7f   sign-off      +0.882    0         +0.062 f   -     0 d
 S09  flat       f848d7f   flat timing   +0.609    0         +0.045 f   -     -    -
 H05  fdic       f848d7f   hand-off      +0.609    0         +0.045 f   -     -    -
 E03  fdic_eco2  88353c0   spare plan    -         -         -          -     -    -
+S10  fdic_part  b69bc2e   sign-off      +0.902    0         +0.069 f   -     0 d  324,983
+S10  fdic       b69bc2e   sign-off      +0.882    0         +0.062 f   -     0 d  375,129
+S10  flat       b69bc2e   flat timing   +0.609    0         +0.045 f   -     -    -
+S10  fdic_eco2  b69bc2e   sign-off      -         -         -          -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -117,7 +121,8 @@ P02's first changes) after the channel and strap changes of P02, section 6,
 and their slack checks are the sign-off command's slack item alone.
 E03 is the plan of release 2.1's change on the routed top of S09. It stopped
 before any layout run, because the change cannot be made on Metal1 to
-Metal4, so it has no figures.
+Metal4, so it has no figures, and the S10 row of ``fdic_eco2`` is its RTL
+sign-off alone, with every layout check pending.
 
 The testbench runs are recorded apart, in ``B01_bench.rst``, and the proofs
 of its mutant survivors in ``M01_mutant_proofs.rst``.
@@ -201,3 +206,8 @@ Records
   reset in m - 3 and the core-reset restarts probed from both sides.
 - ``E03_user_off_spares.rst``: the user-disable change of release 2.1 mapped
   onto the top's spare cells, and why it cannot be made on Metal1 to Metal4.
+- ``S10_signoff.rst``: release 2.0 signed off again at both levels with
+  release 2.1's patched copy, mutants, netlist and spare plan, and the
+  change's own sign-off open on its missing layout.
+- ``C03_ci.rst``: duration of the CI run with release 2.1's checks, and why
+  its bench check runs beside the two levels' checks.
