@@ -694,6 +694,174 @@ the interface and the planned RTL took after the review.
      - Section 10 names every user whose CTRL.user_off bit is 0.
      - text only; the scheduler check that every MAC decision follows a
        ``go_next`` runs on the patched RTL
+   * - UO-7
+     - The field is moved in the RTL patch alone. The testbench and model
+       patches still write CTRL[11:8], and the regs run still takes 0x028
+       as unmapped. On the moved RTL the regs run fails in the simulator
+       with 128 errors. Its read and write of 0x028 end with
+       ``apb_pslverr`` = 0, and the write of 0xFFFF_FFFF sets all four
+       USER_CTRL bits. The three stray user words that follow are discarded
+       uncounted (USR_DROP_COUNT reads 0, not 3), the workload pass takes
+       every pair-127 word inside the hold (phases 398 to 404), and
+       blocks 1 to 9 are W·Y alone (1,152 samples differ). The user_off
+       passes then run with no user off. Their CTRL writes (0x401 to
+       0xF01) read back without bits 11:8, and 6,481 of 7,680 words are
+       taken in the model's cycle. The model still takes the field from
+       CTRL[11:8], the sweep's writes 0x211 and 0x631 among them. Eight of
+       the 22 mutants (field_low, field_reversed, next_field_low,
+       read_missing, read_shifted, reset_lost, reset_value and
+       write_any_register) no longer apply, and none aims at the new
+       decode.
+     - high
+     - The testbench and model patches move with the field. Every access of
+       a case carries its register, and the model keeps CTRL and USER_CTRL
+       apart. The sweep's writes 0x211 and 0x631 become a CTRL write and a
+       USER_CTRL write, with its STATUS reads in m - 1 and m placed again
+       for the pair. The regs run's unmapped list takes 0x02C in place of
+       0x028. The eight mutants are written again on USER_CTRL, mutants are
+       added for the decode (UO-12), and section 18 of the specification
+       gives the new passes and the mutant count.
+     - regs run with the user_off passes on USER_CTRL, passing on the
+       moved RTL; every mutant of the change applied and caught
+   * - UO-8
+     - Software written to release 2.1's interface as first committed
+       takes user 2 out with a CTRL write of 0x0000_0401. On the moved
+       release that write ends without error, keeps CTRL.enable at 1 and
+       drops bits 11:8, so user 2 stays in every MAC and its wrong
+       regeneration is still subtracted from all four antennas. Only a
+       read back of CTRL (0x0000_0001) shows it. A USER_CTRL write with the
+       mask at the draft's bits (0x400) or at bits 3:0 (0x004) does nothing
+       either. The bridge captures no other write-data bit, so the RTL
+       cannot flag such a write.
+     - medium
+     - The interface gives CTRL[11:8] as unused in every release (read 0,
+       writes ignored), and USER_CTRL as a row of its own at 0x028, read
+       and write, reset 0, with [7:4] user_off (bit 4 + u for user u, the
+       place of the user's bit in STATUS[7:4]) and every other bit unused.
+       The release notes and Moosilauke-FDIC Integration state that the
+       field left CTRL[11:8] and that software writes USER_CTRL and
+       confirms it by reading it back.
+     - CTRL and USER_CTRL map pass of the regs run: CTRL written with
+       0xFFFF_FF01 and USER_CTRL with 0x0000_0F0F in traffic, CTRL reading
+       0x0000_0001 and USER_CTRL 0, STATUS[7:4] reading 1111 at the next
+       MAC and the user counters unchanged
+   * - UO-9
+     - With user 2 off, a core reset clears USER_CTRL. Section 12.1 asks
+       only that the sets be loaded again and CTRL.enable set, so software
+       that follows it takes user 2 back in from block 1. Software that
+       restores USER_CTRL can still lose the write. A USER_CTRL write of
+       0x40 made in the first three ``pclk`` cycles after ``rst_n`` rises
+       may end with ``apb_pslverr`` = 1 and no effect (interface,
+       section 4), while the CTRL write of 0x001 that follows is performed,
+       and the canceller runs with user 2 in. In the draft one CTRL write
+       carried CTRL.enable and the user bits, so both landed or neither
+       did. Written the other way round, CTRL first, the user's words
+       between the two writes reach its slots. Its FILLING slot is then
+       discarded and counted in USR_LATE_COUNT, and a second write
+       delayed past a MAC start lets the user into that MAC.
+     - medium
+     - Sections 11.3 and 12.1 give the order after a core reset. USER_CTRL
+       is written, and read back after a write that ended without error,
+       before CTRL.enable is set. USER_CTRL can be written while
+       CTRL.enable is 0 and acts from the MAC of block 0.
+     - USER_CTRL restore pass of the regs run: a core reset with two bits
+       set, a USER_CTRL write in each of the first three ``pclk`` cycles
+       after ``rst_n`` rises and repeated after an error, then CTRL.enable,
+       with the off users' STATUS[7:4] bits 0 at every MAC and
+       USR_LATE_COUNT 0
+   * - UO-10
+     - ID reads 0x46444943 in releases 2.0 and 2.1, so the only sign of
+       release 2.1 is that an access to 0x028 ends without error. While the
+       core is in reset, and in the first three ``pclk`` cycles after
+       ``rst_n`` rises, every access ends with ``apb_pslverr`` = 1. Software
+       that probes 0x028 at boot, when the core reset is released together
+       with the processor's, can take a release 2.1 die for release 2.0 and
+       never offer the user disable. A write used as the probe would also
+       change USER_CTRL.
+     - low
+     - The interface states how software tells the releases apart. A read
+       of USER_CTRL that ends with an error shows release 2.0 only when
+       reads of CTRL just before and after it end without error and return
+       the same nonzero value, since a core reset between them clears CTRL.
+       While CTRL.enable is 0, a CTRL.antenna_off bit can be set for this.
+       The probe is a read.
+     - release probe pass of the regs run: a USER_CTRL read between two
+       CTRL reads, made during ``rst_n`` and in each of the first three
+       ``pclk`` cycles after it, where every error at 0x028 must come with
+       an error or a changed value on one of the CTRL reads
+   * - UO-11
+     - CTRL.antenna_off and the user bits are no longer set by one write.
+       Two accesses made back to back are performed 16 to 19 ``clk`` cycles
+       apart (17 or 18 in simulation, where the synchronizers never take the
+       later edge), so the cycle m - 3 of a MAC can fall between them.
+       Software that takes antenna 2 out with CTRL, performed in cycle
+       m - 5, and user 1 out with USER_CTRL, performed 17 cycles later in
+       m + 12, gets one block with antenna 2 out and user 1 in, with
+       STATUS[3:0] = 1011 and [7:4] = 1111. In the draft only a write
+       performed in m - 2 was split. The specification gives neither the
+       spacing nor a way to bring both into one MAC.
+     - low
+     - Section 11.3 gives the spacing of back-to-back accesses and the way
+       to apply both fields at one MAC. Both writes are made after
+       BLOCK_COUNT steps, because with samples at the nominal spacing the
+       next MAC starts at least 1,727 cycles later, and both are confirmed
+       in STATUS at the next step.
+     - CTRL and USER_CTRL split pass: the two written back to back, in
+       both orders, with the first performed in m - 5, m - 4 and m - 3 of
+       chosen MACs, and STATUS read after each MAC
+   * - UO-12
+     - The move adds a decode of word address 10 and changes the error
+       term of the read multiplexer, whose release 2.0 form is 1 for every
+       address above 9. Both are made in spare cells on the routed decode.
+       A decode on fewer than the ten captured address bits, which saves
+       spare gates, lets USER_CTRL answer at aliases such as 0x068 and
+       0x428. An error term left as it is ends a performed write at 0x028
+       with ``apb_pslverr`` = 1, which section 11.2 takes as having no
+       lasting effect. A user_off flop whose reset is taken from the
+       bridge's ``clk``-side reset, which ``presetn`` also asserts, is
+       cleared by an APB reset, and the off user comes back in while the
+       canceller runs on. No run sweeps the map or applies ``presetn``
+       with a USER_CTRL bit set, and the equivalence check of the change
+       compares the patched RTL with its own resynthesis, not with the
+       netlist made in the spare cells.
+     - low
+     - The interface states that USER_CTRL answers at 0x028 to 0x02B only
+       and that every address from 0x02C ends with an error. The spare plan
+       decodes all ten bits, keeps the error term exact and joins the
+       user_off resets to the core reset net of CTRL.enable. The netlist
+       made in the spare cells is proved equal to the patched RTL, resets
+       included.
+     - address sweep of the regs run: a read of every word address from
+       0x000 to 0xFFC at byte offsets 0 and 3 and a write of 0xFFFF_FFFF to
+       every address from 0x02C, each checked for ``apb_pslverr`` and read
+       data, with CTRL, USER_CTRL and the counters unchanged after the
+       writes; USER_CTRL = 0xA0 kept through an APB reset in traffic;
+       mutants for a four-bit decode, an unchanged error term and the
+       bridge's reset on user_off
+   * - UO-13
+     - The committed specification and interface describe the draft. The
+       interface's register map gives CTRL[11:8] as user_off and has no
+       row at 0x028, and its STATUS row and six rows of section 4 name
+       CTRL.user_off or a CTRL write. The specification names
+       CTRL.user_off in sections 7.3, 7.4, 7.5, 8.3, 10 and 11.3, has the
+       software confirm the field by reading CTRL back, and gives the
+       register map as release 2.0's other than CTRL[11:8]. Section 13.7
+       says that release 2.1 is not made in metal alone, with figures
+       (47 cells, 12 flops, 15 groups) from the CTRL[11:8] mapping, on
+       which the change's goal of at most 116 rerouted nets also rests.
+       Section 12.1 does not name USER_CTRL, and section 18 gives CTRL
+       accesses after each reset and 22 mutants caught. A check written
+       from this text expects an error at 0x028, as the regs run does
+       (UO-7).
+     - low
+     - Every such place names USER_CTRL.user_off and USER_CTRL writes, and
+       the interface adds the USER_CTRL row of UO-8. Section 12.1 names
+       USER_CTRL among the registers that ``rst_n`` clears and
+       ``presetn`` keeps. Section 13.7 and the rerouted-net goal take the
+       figures of the spare plan run again on the moved logic, and
+       section 18 gives the passes of UO-7 to UO-12.
+     - text only; the regs run reads USER_CTRL's reset value and the
+       error at 0x02C
 
 These cases were worked and found sound. CTRL writes performed in each cycle
 from m - 4 to m + 1, setting and clearing the bit of the last user missing
@@ -722,3 +890,32 @@ mask of the next, as the rows give. A write whose ``apb_pready`` precedes
 BLOCK_COUNT steps in cycle m, when STATUS[7:4] also holds the MAC. Every
 latency in the worked streams, off users' blocks included, stays within
 2,442 cycles.
+
+Rows UO-7 to UO-13 come from a later review of the move of the field from
+CTRL[11:8] to USER_CTRL at offset 0x028, [7:4], made so that the change
+uses only write-data and address bits that the bridge of release 2.0
+already captures. The moved patch was read against the bridge and the
+register file, the patched register file and the bridge were run on their
+own in the simulator, and the patched regs run was run on the moved RTL.
+The fixes of these rows are those that the specification, the interface,
+the patch set and the spare plan take for the move.
+
+These cases of the move were found sound. The register file loads
+user_off only on a write to word address 10, from ``acc_wdata[7:4]``, and
+``user_off_next`` is that load's multiplexer output, so the three read
+points of section 11.3 and the writes from m - 4 to m + 1 behave as in the
+draft, with USER_CTRL in place of CTRL. A CTRL write, with bits 11:8 set or
+not, leaves user_off, and a USER_CTRL write leaves CTRL.enable and
+CTRL.antenna_off. A read-modify-write of either register therefore cannot
+undo the other, whereas in the draft a CTRL write from release 2.0 software
+cleared every user bit, and a restart by CTRL.enable keeps the users off.
+No two accesses are performed in one cycle. Reads of 0x02C, 0x068, 0x428
+and 0xA28 end with an error and read 0, writes there change nothing, and
+0x029 to 0x02B reach USER_CTRL. No counter clear decodes address 10, so a
+write to 0x028 clears no counter, and the bench's counter loops end at
+0x024. A core reset during a USER_CTRL access ends it with an error and
+leaves USER_CTRL at 0 whether or not the write was performed. An access in
+the first ``pclk`` cycle after ``presetn`` rises is performed, and USER_CTRL
+is kept through ``presetn`` while its flops are on the core reset
+(UO-12). STATUS and USER_CTRL are read in separate accesses, as STATUS and
+CTRL were, so the BLOCK_COUNT rule of section 11.2 applies unchanged.
