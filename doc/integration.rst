@@ -22,15 +22,15 @@ delayed to give the chip hold margin, and the routed nets are repaired for
 antennas with a margin. The ports, the pin order and the outline are those of
 release 1.0. What changed for the chip is listed in sections 8 and 9.
 
-Release 2.1, the field CTRL.user_off (Moosilauke-FDIC Specification, section
-11.3), was to be a metal-only change of this block in its spare cells, on
-Metal1 to Metal4 and Via1 to Via3. It cannot be made so (E03). Its write data
-enters on ``apb_pwdata[11:8]``, which connect to nothing inside, and each
-pin can only be reached through TopVia1, Metal5 and Via4. Its mask list
-would therefore hold those three layers besides the seven allowed ones.
-Release 2.1 is not delivered, no view of release 2.0 changes, and the
-hand-off stays release 2.0's. Its RTL, model and testbench exist as a patch
-of release 2.0's sources and pass the testbench.
+Release 2.1 adds the register USER_CTRL, which takes one user's
+regenerated spectra out of the cancellation (Moosilauke-FDIC Specification,
+section 11.3). It is a metal-only change of the routed release 2.0 top in its
+spare cells, on Metal1 to Metal4 and Via1 to Via3. The field was first placed
+in CTRL[11:8], whose write data enters on ``apb_pwdata[11:8]``. Those pins
+connect to nothing inside and can only be reached through TopVia1, Metal5
+and Via4, so the field was moved to a new register whose write data the APB
+bridge already captures. Section 10 gives the change for software. The
+figures and views of the other sections are those of release 2.0.
 
 Each figure carries the name of the run that gave it. S03 is the sign-off run
 of release 1.0, and H02 the hand-off run of release 1.1, made from the
@@ -602,7 +602,42 @@ view check passed in H04, which wrote the manifest. The first hand-off of
 the same build, H03, stopped at the model check, as section 5.3 gives.
 
 
-10 Not checked
+10 Changes in release 2.1
+=========================
+
+Release 2.1 adds USER_CTRL at offset 0x028, read and write, reset 0
+(Moosilauke-FDIC Interface, section 3.2). Bit 4 + u of it is user_off of
+user u. While that bit is 1, user u takes part in no MAC, and its spectrum
+words are accepted at the port and discarded without being counted. Its
+pair-127 word passes the hold, so the regenerator's stream goes on
+(Moosilauke-FDIC Specification, section 11.3). With all four bits set,
+every block is W·Y alone at the normal block time. Release 2.0 ended an
+access to 0x028 with ``apb_pslverr`` = 1. Release 2.1 ends it without
+error, and accesses to 0x02C and above still end with ``apb_pslverr`` = 1.
+CTRL keeps the fields of release 2.0, and CTRL[11:8] reads 0 and ignores
+writes.
+
+An earlier draft of release 2.1 placed user_off in CTRL[11:8]. Software
+written for that draft must write USER_CTRL[7:4] instead and confirm the
+field by reading USER_CTRL back. A read-modify-write of CTRL no longer
+carries user_off, and a CTRL write leaves the users as they are. The two
+registers are written in separate accesses, which can reach different MACs
+(Moosilauke-FDIC Interface, section 4).
+
+A core reset clears USER_CTRL, and an APB reset keeps it. Software that
+keeps a user out writes USER_CTRL between steps 3 and 4 of section 7.2,
+repeats the write if it ends with ``apb_pslverr`` = 1, and reads USER_CTRL
+back before it sets CTRL.enable. The user is then out from the MAC of
+block 0 (Moosilauke-FDIC Specification, section 11.3). Software tells
+release 2.1 from release 2.0 by a read of USER_CTRL, as Moosilauke-FDIC
+Interface, section 3.2, gives.
+
+(mask list follows from the layout run) The masks that the change touches,
+and the views and figures of the hand-off that differ from release 2.0,
+follow from the layout run of the change.
+
+
+11 Not checked
 ==============
 
 The items below were not checked, or only in part.

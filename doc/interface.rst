@@ -484,8 +484,12 @@ returns through two stages to ``pclk``. ``apb_pready`` is then high for one
 cycle together with ``apb_prdata`` and ``apb_pslverr``. An access therefore
 has wait states.
 
-``apb_paddr`` is a byte address, and ``apb_paddr[1:0]`` is ignored. An
-unmapped address ends with ``apb_pslverr`` = 1, reads 0 and ignores a write.
+``apb_paddr`` is a byte address, and ``apb_paddr[1:0]`` is ignored, so each
+register answers at the four byte addresses of its word and at no other
+address. The registers take offsets 0x000 to 0x028 (USER_CTRL answers at
+0x028 to 0x02B), and every address from 0x02C to 0xFFF is unmapped. An
+access to an unmapped address ends with ``apb_pslverr`` = 1, reads 0 and
+ignores a write.
 Unused bits read 0 and ignore writes. A write to ID, STATUS or EXPONENT is
 ignored without error. A write of any value to a counter clears the whole
 register.
@@ -514,15 +518,16 @@ The registers are these. Every counter stops at its largest value.
      - read, write
      - 0
      - [0] enable, [7:4] antenna_off (bit a leaves partition a out of every
-       MAC, Moosilauke-FDIC Specification, section 11.2), [11:8] user_off
-       (bit u leaves user u out of every MAC, Moosilauke-FDIC Specification,
-       section 11.3)
+       MAC, Moosilauke-FDIC Specification, section 11.2). [11:8] are
+       unused in every release, read 0 and ignore writes.
    * - 0x008
      - STATUS
      - read
      - 0
      - [3:0] partitions summed in the last MAC started, [7:4] users taken in the last
-       MAC (0 for a user without a READY block or with its user_off bit set), [11:8] ``frame_ok`` at the last MAC, [15:12] ``coef_ok`` now,
+       MAC (0 for a user without a READY block or with its
+       USER_CTRL.user_off bit set), [11:8] ``frame_ok`` at the last MAC,
+       [15:12] ``coef_ok`` now,
        [16] last MAC started at the deadline
    * - 0x00C
      - EXPONENT
@@ -561,10 +566,83 @@ The registers are these. Every counter stops at its largest value.
      - read, write clears
      - 0
      - [15:0] blocks sent as zeros, [31:16] blocks lost with the queue full
+   * - 0x028
+     - USER_CTRL
+     - read, write
+     - 0
+     - [7:4] user_off (bit 4 + u leaves user u out of every MAC,
+       Moosilauke-FDIC Specification, section 11.3). Every other bit is
+       unused.
 
 Bit a of a four-bit STATUS field belongs to partition a or user a. A
 partition's field in EXPONENT is defined only when its ``frame_ok`` was high
 at that MAC.
+
+The fields of USER_CTRL are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 8 54
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [31:8]
+     - reserved
+     - read 0
+     - 0
+     - writes ignored
+   * - [7]
+     - user_off[3]
+     - read, write
+     - 0
+     - 1 leaves user 3 out of every MAC
+   * - [6]
+     - user_off[2]
+     - read, write
+     - 0
+     - 1 leaves user 2 out of every MAC
+   * - [5]
+     - user_off[1]
+     - read, write
+     - 0
+     - 1 leaves user 1 out of every MAC
+   * - [4]
+     - user_off[0]
+     - read, write
+     - 0
+     - 1 leaves user 0 out of every MAC
+   * - [3:0]
+     - reserved
+     - read 0
+     - 0
+     - writes ignored
+
+While its bit is 1, a user takes part in no MAC, its spectrum words are
+accepted and discarded at the port without being counted, and its pair-127
+word is not held. Bit 4 + u of USER_CTRL sits at the place of the user's
+bit in STATUS[7:4]. A write to USER_CTRL changes no other register and
+clears no counter, and a write to CTRL leaves USER_CTRL as it is. The core
+reset clears USER_CTRL and the APB reset keeps it.
+
+USER_CTRL is added in release 2.1. In release 2.0 offset 0x028 is
+unmapped, and an access to it ends with ``apb_pslverr`` = 1. An earlier
+draft of release 2.1 placed user_off in CTRL[11:8]. Software written for
+that draft must write USER_CTRL[7:4] instead and confirm the field by
+reading USER_CTRL back. A read-modify-write of CTRL no longer carries
+user_off, and a write to CTRL[11:8] is ignored without error, so a CTRL
+write meant to take a user out leaves the user in.
+
+ID reads 0x46444943 in both releases. Software tells them apart by a read
+of USER_CTRL made between two reads of CTRL, and never by a write. The read
+of USER_CTRL shows release 2.0 by ending with ``apb_pslverr`` = 1 only when
+both CTRL reads end without error and return the same nonzero value,
+because every access ends with an error while the core is in reset and may
+do so in the first three ``pclk`` cycles after ``rst_n`` rises, and a core
+reset between the reads clears CTRL. While CTRL.enable is 0, a
+CTRL.antenna_off bit can be set to give CTRL a nonzero value for the probe.
 
 
 4 Contention and ordering
@@ -634,35 +712,46 @@ gives the outcome, or states that the order is free.
        pins in cycle m when the core performs it in cycle m - 3 or earlier.
        Performed in cycle m - 2 or later, the cycle m included, it first
        reaches the next MAC. A started MAC keeps its mask.
-   * - words of a user whose CTRL.user_off bit is set
+   * - words of a user whose USER_CTRL.user_off bit is set
      - accepted and discarded at the port, without being written or
        counted. The pair-127 hold does not refuse them, so the port takes
        them at its usual rate (Moosilauke-FDIC Specification, section 11.3).
        A word is discarded when the bit is set after the writes performed
        up to the cycle before its acceptance.
-   * - a CTRL write against a MAC start (CTRL.user_off, the start decision
-       and the users taken)
+   * - a USER_CTRL write against a MAC start (the start decision and the
+       users taken)
      - the start decision in cycle m - 2 uses writes performed up to cycle
        m - 3, and the users taken in cycle m - 1 use writes performed up to
        cycle m - 2. A write performed in m - 3 or earlier reaches the MAC in
        full. One performed in m - 2 changes only which users take part, and
        one performed in m - 1 or later first reaches the next MAC
-       (Moosilauke-FDIC Specification, section 11.3).
-   * - a CTRL.user_off bit set while its user's slot is IN_USE
+       (Moosilauke-FDIC Specification, section 11.3). The outcome of each
+       cycle from m - 4 to m + 1 is given in the table below.
+   * - a CTRL write and a USER_CTRL write in neighbouring APB accesses
+     - the core performs them in the order of the accesses, 16 to 19
+       ``clk`` cycles apart when they are made back to back. Each write
+       reaches the MACs that its own access cycle gives, by the rows above.
+       The cycle m - 3 of a MAC can fall between them, and that MAC then
+       takes the new value of the first write and the old value of the
+       second. Both reach one MAC when they are made as soon as
+       BLOCK_COUNT is seen to step (Moosilauke-FDIC Specification, section
+       11.3). A USER_CTRL write made before the CTRL write that sets
+       CTRL.enable acts from the MAC of block 0.
+   * - a USER_CTRL.user_off bit set while its user's slot is IN_USE
      - the running MAC keeps the user and reads its slot to the end. The bit
        first reaches the next MAC.
-   * - a CTRL.user_off bit set while its user is in mid-block (a FILLING
-       slot)
+   * - a USER_CTRL.user_off bit set while its user is in mid-block (a
+       FILLING slot)
      - the words after the setting write are discarded. The FILLING slot is
        discarded at the next MAC start and counted in USR_LATE_COUNT, as for
        any user.
-   * - a CTRL.user_off bit cleared while its user is in mid-block
+   * - a USER_CTRL.user_off bit cleared while its user is in mid-block
      - the block's words after the clearing write find no FILLING slot, or
        one that expects an earlier pair, and are dropped and counted in
        USR_DROP_COUNT until the user's next pair 0. The user takes part
        from the first MAC that the write reaches at which it holds a READY
        block, and the MAC waits for that block up to the deadline.
-   * - all four CTRL.user_off bits set
+   * - all four USER_CTRL.user_off bits set
      - no user is waited for. Each MAC starts at phase 1,067, three cycles
        after the partitions' FFTs are done, every word is discarded at the
        port, and each block is W·Y alone, at the normal block time.
@@ -696,3 +785,49 @@ gives the outcome, or states that the order is free.
        window index there, the MAC's reads end before the next FFT writes
        the transform memory, and an IFFT memory is written only after its
        block has been sent.
+
+A USER_CTRL write reaches the MAC whose ``mac_start`` is at the partition
+pins in cycle m as below, by the cycle in which the core performs it. The
+columns give the value that the start decision and the users taken read, old
+or new (Moosilauke-FDIC Specification, section 11.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Access cycle
+     - Decision (m - 2)
+     - Users taken (m - 1)
+     - Outcome
+   * - m - 4
+     - new
+     - new
+     - reaches the MAC in full
+   * - m - 3
+     - new
+     - new
+     - reaches the MAC in full. A bit set for the last user that the
+       decision waits for lets the MAC start in cycle m.
+   * - m - 2
+     - old
+     - new
+     - changes only the users taken. A bit set leaves its user out of a MAC
+       that waited for it. A bit cleared lets its user take part when it
+       holds a READY block, and otherwise the user takes part with X = 0.
+   * - m - 1
+     - old
+     - old
+     - first reaches the next MAC. The MAC keeps its users and reads their
+       IN_USE slots to the end.
+   * - m
+     - old
+     - old
+     - first reaches the next MAC, as for m - 1
+   * - m + 1
+     - old
+     - old
+     - first reaches the next MAC, as for m - 1
+
+STATUS[7:4] shows the users taken from cycle m. A write performed in cycle
+m - 2 or earlier is therefore seen there in cycle m, and a later one only
+after the next MAC.

@@ -452,8 +452,8 @@ discarded. The user's further words are then out of sequence until its next
 pair 0. A user with no READY slot takes part with X = 0 and is recorded in
 STATUS. When the MAC ends, the IN_USE slots become FREE.
 
-A user whose CTRL.user_off bit is set after the writes performed up to
-cycle m - 2 (section 11.3) is handled by these rules as well, so its slots
+A user whose USER_CTRL.user_off bit is set after the writes performed up
+to cycle m - 2 (section 11.3) is handled by these rules as well, so its slots
 change state exactly as above. Its IN_USE slot is not read, and it takes
 part with X = 0.
 
@@ -461,11 +461,11 @@ part with X = 0.
 -------------------------------
 
 A word with pair 127 is accepted only from phase 540 of a frame until the MAC
-start, and only in a frame that still owes its MAC. The hold does not apply
-to a user whose CTRL.user_off bit is set (section 11.3). It is refused between a
+start, and only in a frame that still owes its MAC. It is refused between a
 MAC start and phase 540 of the next frame, and from a restart strobe until
 phase 540 after the first strobe that is not a restart strobe. This hold
-bounds the latency of every block, block 0 included (section 17).
+bounds the latency of every block, block 0 included (section 17). It does
+not apply to a user whose USER_CTRL.user_off bit is set (section 11.3).
 ``usr_ready`` is driven from a register and never from ``usr_user``,
 ``usr_pair`` or ``usr_valid`` of the same cycle. The top therefore judges the
 word that is offered, which the source holds stable while ``usr_valid`` is
@@ -485,7 +485,7 @@ take precedence.
 
 During the MAC the down bus carries, for each pair and user, the word from
 the user's IN_USE slot, or zero for a user without one or with its
-CTRL.user_off bit set (section 7.3), at the schedule of Moosilauke-FDIC
+USER_CTRL.user_off bit set (section 7.3), at the schedule of Moosilauke-FDIC
 Interface, section 2.3.
 
 
@@ -524,8 +524,12 @@ sent as 128 zero samples.
 
 The MAC of a frame is decided in the first cycle in which all four
 partitions' ``fft_done``, registered at the top's side of the boundary, are
-high and every user whose CTRL.user_off bit is 0 holds a READY block, but
-not before phase 16 of the frame, or at phase 1,260, whichever comes first.
+high and every user whose USER_CTRL.user_off bit is 0 holds a READY
+block, but not before phase 16 of the frame, or at phase 1,260, whichever
+comes first. The decision, in cycle m - 2 with m the cycle of
+``mac_start`` at the partition pins, reads USER_CTRL.user_off after every
+write performed up to cycle m - 3, so a USER_CTRL write performed in cycle
+m - 2 or later does not change when that MAC starts (section 11.3).
 The decision is taken one cycle after ``fft_done`` is at the pins, and
 ``mac_start`` reaches the pins two cycles after the decision, so a MAC that
 waits only for the FFT, done at phase 1,064, starts at phase 1,067. A block
@@ -610,8 +614,8 @@ does not read ``fft_done`` at the partition pins for this, since the
 partition boundary is registered on both sides (section 14.4), and takes
 every partition's FFT as done from phase 1,064, when the FFT ends. A
 partition whose ``fft_done`` is still low then keeps ``coef_ready`` low from
-phase 1,064, once every user whose CTRL.user_off bit is 0 holds a READY
-block, until the MAC starts.
+phase 1,064, once every user whose USER_CTRL.user_off bit is 0 holds a
+READY block, until the MAC starts.
 That happens only when frame strobes come less than 1,064 cycles apart,
 which antenna valids that break the sample spacing cause (section 11.2). The include mask takes the set state after every word accepted up to cycle
 m - 3: a word with ``coef_addr`` = 0 accepted in cycle m - 3 leaves its
@@ -672,7 +676,8 @@ EXPONENT field of the partition keep their meaning. Clearing the bit takes
 the partition back into the first MAC that the clearing write reaches (below)
 at which its frame and set are complete.
 
-A write to CTRL sets CTRL.enable and CTRL.antenna_off together. The core
+A write to CTRL sets CTRL.enable and CTRL.antenna_off together, and
+USER_CTRL.user_off is written on its own (section 11.3). The core
 performs the write in one ``clk`` cycle (the access cycle, section 3.1 of
 Moosilauke-FDIC Interface), and the include mask of a MAC is decided two
 cycles before ``mac_start`` reaches the partitions. For a MAC whose
@@ -722,10 +727,12 @@ ports, the pin order and the register map are those of release 1.0.
 -----------------
 
 The operation and maintenance software takes one user's regenerated spectra
-out of the cancellation with CTRL.user_off, without a reset and without
+out of the cancellation with USER_CTRL.user_off, without a reset and without
 stopping the regenerator's stream. This serves a user whose regeneration is
-known to be wrong, which would add interference instead of removing it. The
-field is 0 after a core reset. While bit u is 1, user u takes part in no MAC:
+known to be wrong, which would add interference instead of removing it. Bit
+u of the field, USER_CTRL[4 + u], belongs to user u (Moosilauke-FDIC
+Interface, section 3.2). The field is 0 after a core reset. While bit u is
+1, user u takes part in no MAC:
 
 - the MAC start does not wait for the user's READY block (section 8.3),
 - the down bus carries zero for the user in every pair, exactly as for a user
@@ -754,22 +761,44 @@ The field is read at three points. A word accepted in cycle t is discarded
 when the bit is set after every write performed up to cycle t - 1. The
 decision to start a MAC, in cycle m - 2, reads the value after every write
 performed up to cycle m - 3. The users that take part are fixed in cycle
-m - 1 from the value after every write performed up to cycle m - 2. A write
-performed in cycle m - 3 or earlier therefore reaches the MAC whose
-``mac_start`` is at the partition pins in cycle m in full, as for
-CTRL.antenna_off (section 11.2). A write performed in cycle m - 2 reaches the
-users that take part in that MAC, but not the decision to start it. A bit
-set in m - 2 leaves its user out of a MAC that waited for it. A bit cleared
-in m - 2 lets its user take part when it holds a READY block, and otherwise
-the user takes part with X = 0. A write performed in cycle m - 1 or later
+m - 1 from the value after every write performed up to cycle m - 2. A
+USER_CTRL write performed in cycle m - 3 or earlier therefore reaches the
+MAC whose ``mac_start`` is at the partition pins in cycle m in full, as a
+CTRL write does for CTRL.antenna_off (section 11.2). A USER_CTRL write
+performed in cycle m - 2 reaches the users that take part in that MAC, but
+not the decision to start it. A bit set in m - 2 leaves its user out of a
+MAC that waited for it. A bit cleared in m - 2 lets its user take part when
+it holds a READY block, and otherwise the user takes part with X = 0. A
+USER_CTRL write performed in cycle m - 1 or later, the cycle m included,
 first reaches the next MAC. A started MAC keeps its users to its end, so a
 bit set while the user's slot is IN_USE first reaches the next MAC.
 STATUS[7:4] takes the users of a MAC in cycle m, one cycle after the other
 STATUS fields (section 11.2). A 0 there is the same for an off user and for
 a user without a READY block, so the software confirms the field by reading
-CTRL back. The rule of section 11.2 holds for both fields: every MAC whose
-``mac_start`` follows the write's ``apb_pready`` by three ``clk`` cycles or
-more uses the new value.
+USER_CTRL back. As for CTRL, every MAC whose ``mac_start`` follows the
+``apb_pready`` of a USER_CTRL write by three ``clk`` cycles or more uses the
+new value, and a write that ends with ``apb_pslverr`` = 1 has no lasting
+effect (section 11.2). A core reset clears USER_CTRL.
+
+CTRL and USER_CTRL are written in separate accesses, and each write reaches
+the MACs that its own access cycle gives. Two accesses made back to back
+are performed 16 to 19 ``clk`` cycles apart, because each passes the
+bridge's handshake (Moosilauke-FDIC Interface, section 3.1). The cycle
+m - 3 of a MAC can therefore fall between a CTRL write and a USER_CTRL
+write, and that MAC then takes the new value of the first write and the old
+value of the second. Software that must change both fields at one MAC makes
+both writes as soon as it sees BLOCK_COUNT step. With samples at the nominal
+spacing the next MAC starts at least 1,727 cycles after that step, and
+STATUS confirms both fields at the following step.
+
+USER_CTRL can be written while CTRL.enable is 0, and a value written before
+the CTRL write that sets CTRL.enable acts from the MAC of block 0. After a
+core reset, software that keeps a user out writes USER_CTRL before it sets
+CTRL.enable, repeats a write that ends with ``apb_pslverr`` = 1, and reads
+USER_CTRL back (section 12.1). If CTRL.enable is set first, the user's
+words reach its slots until the USER_CTRL write, its FILLING slot is then
+discarded and counted in USR_LATE_COUNT, and a USER_CTRL write delayed past
+a MAC start lets the user into that MAC.
 
 With all four bits set, no user is waited for. The MAC starts at phase
 1,067, three cycles after every partition has finished its FFT (section
@@ -780,11 +809,16 @@ An off user's block is taken only when it was completed before the bit was
 set, so its last word was accepted in the window of section 7.4, and the
 bound holds.
 
-CTRL.user_off was specified for release 2.1 as a metal-only change on the
-routed release 2.0 top, made with the top's spare cells (section 13.6). The
-change cannot be made on Metal1 to Metal4 (section 13.7), so it is carried as
-a patch of the release 2.0 sources. The ports, the pin order and the
-register map other than CTRL[11:8] are those of release 2.0.
+USER_CTRL is added in release 2.1 as an engineering change on the routed
+release 2.0 top, made in metal only with the top's spare cells (section
+13.6). The field was first placed in CTRL[11:8]. That placement could not
+be made on Metal1 to Metal4, so the field was moved to USER_CTRL, whose
+write data and address bits the APB bridge of release 2.0 already captures
+(section 13.7). CTRL[11:8] reads 0 and ignores writes, as in release 2.0.
+The ports and the pin order are those of release 2.0. The register map is
+release 2.0's with USER_CTRL added at offset 0x028, which release 2.0 left
+unmapped.
+
 
 12 Resets
 =========
@@ -809,15 +843,16 @@ Data-path registers have no reset. The effect of each reset is given below.
      - ``presetn`` (APB)
    * - clears
      - every control register of the ``clk`` domain in the top and the
-       partitions: registers to their reset values (CTRL.enable = 0), frame
-       counts, spectrum slots (all FREE), set state (``coef_ok`` = 0), the
+       partitions: registers to their reset values (CTRL.enable = 0,
+       USER_CTRL = 0), frame counts, spectrum slots (all FREE), set state (``coef_ok`` = 0), the
        output queue, the core side of the APB bridge
      - the ``pclk`` side of the APB bridge, and the core side of the bridge
        through a synchronizer into ``clk``
    * - keeps
      - SRAM contents, which are not summed again before they are rewritten,
        because ``frame_ok`` and ``coef_ok`` are 0
-     - the registers and the whole canceller, which keeps running
+     - the registers, CTRL and USER_CTRL among them, and the whole
+       canceller, which keeps running
    * - ports while asserted
      - ``usr_ready``, ``coef_ready`` and ``out_valid`` low, APB accesses
        end at once with ``apb_pslverr`` = 1
@@ -827,8 +862,10 @@ Data-path registers have no reset. The effect of each reset is given below.
      - synchronous to ``pclk``
 
 No port accepts a transfer while the logic behind it is in reset. After a
-core reset the coefficient sets must be loaded again and CTRL.enable set. The
-outcome of an APB access at each reset is given in Moosilauke-FDIC
+core reset the coefficient sets must be loaded again and CTRL.enable set.
+USER_CTRL, which the core reset clears, is written again before CTRL.enable
+is set when a user is to stay out (section 11.3). An APB reset keeps CTRL and
+USER_CTRL, so the canceller runs on with the same users. The outcome of an APB access at each reset is given in Moosilauke-FDIC
 Interface, section 4.
 
 12.2 Minimum length
@@ -1146,25 +1183,42 @@ both reports.
 13.7 Limits of the spare plan
 -----------------------------
 
-The first change planned in the spare cells, CTRL.user_off of release 2.1
-(section 11.3), was mapped onto the routed release 2.0 top before any layout
-run (E03). Its logic fits the spares: 47 cells, among them 12 flops and 7
-multiplexers, in 15 of the 36 groups, each spare within 600 um of the logic
-that it joins. The change still cannot be made on Metal1 to Metal4, and the
-plan lacks the following.
+The first change made in the spare cells is USER_CTRL.user_off of release
+2.1 (section 11.3). The field was first placed in CTRL[11:8] and mapped onto
+the routed release 2.0 top before any layout run (E03). Its logic fitted the
+spares, but the change could not be made on Metal1 to Metal4. Its write data
+enters on ``apb_pwdata[11:8]``, which release 2.0 does not read. Each of the
+30 input ports that the netlist does not read (``apb_pwdata[3:1]``,
+``apb_pwdata[31:8]``, ``apb_paddr[1:0]`` and ``apb_penable``) is only a pin
+on TopMetal1, with no via below it. Reaching one needs TopVia1, Metal5 and
+Via4, so the change would have taken 10 mask layers (Metal1 to TopVia1)
+against the 7 of a metal-only change (Metal1 to Metal4 and Via1 to Via3).
+Release 1.1's change, on the then unread ``apb_pwdata[7:4]``, would have met
+the same limit.
 
-- Unread inputs end on TopMetal1. The write data of CTRL[11:8] enters on
-  ``apb_pwdata[11:8]``, which release 2.0 does not read. Each of the 30 input
-  ports that the netlist does not read (``apb_pwdata[3:1]``,
-  ``apb_pwdata[31:8]``, ``apb_paddr[1:0]`` and ``apb_penable``) is only a
-  pin on TopMetal1, with no via below it. Reaching one needs TopVia1, Metal5
-  and Via4, so a register change on new write-data bits always touches three
-  masks above Via3. Release 1.1's change, on the then unread
-  ``apb_pwdata[7:4]``, would have met the same limit. Each unread input
-  should be taken down to a short Metal4 stub at its pin when the grid and
-  the H-tree are laid out, and its first gate should be a port buffer with a
-  diode beside it, since the nearest group lies 260 um from the south edge
-  and a bare pin net that long exceeds the antenna ratio at a single gate.
+The field was therefore moved to a new register, USER_CTRL at offset 0x028,
+in bits [7:4]. The APB bridge of release 2.0 captures ``apb_pwdata[0]`` and
+``apb_pwdata[7:4]``, the write data of CTRL, and every address bit above
+bit 1, so the write data and the decode of the new register come from nets
+that the routed top already holds. The change adds no input and no ``pclk``
+register. Its decode of word address 10 takes all ten captured address
+bits, so USER_CTRL answers at 0x028 to 0x02B only, and the error term of the
+read multiplexer stays exact, so every address from 0x02C ends with an error.
+The user_off flops take the core reset net of CTRL.enable, not the bridge's
+reset, so ``presetn`` leaves them. The netlist made in the spare cells must
+be proved equal to the patched RTL, resets included.
+
+(figures of the new plan follow)
+
+The limits below do not touch release 2.1's change. They remain for any
+later change that needs a write-data bit that the bridge does not capture,
+and are for the next base release.
+
+- Each unread input should be taken down to a short Metal4 stub at its pin
+  when the grid and the H-tree are laid out, and its first gate should be a
+  port buffer with a diode beside it. The nearest group lies 260 um from the
+  south edge, and a bare pin net that long exceeds the antenna ratio at a
+  single gate.
 - Every spare flop is on ``clk``. A ``pclk`` register, such as a new bit of
   the bridge's write data, moves its clock pin to ``pclk`` but keeps its
   link in a ``clk`` chain. In ``shift`` both clocks pulse together, the
@@ -1177,9 +1231,6 @@ plan lacks the following.
   fanout limit, so a new register behind that gate hangs on the gate's root
   net, one stage earlier than its neighbours. Each clock gate of the
   register file should keep one free pin on each leaf.
-
-These items are for the next base release. Release 2.1 is not made as a
-metal-only change (E03).
 
 
 14 Clocks and clock tree
@@ -1515,18 +1566,43 @@ m - 1 to m + 661.
        phase 280 of the strobe's frame (section 10)
 
 Release 2.1's testbench and model are a patch of these (``eco/eco2/``), and
-its cases are written by the patched model. Sign-off takes at most twelve
-runs, so its regs run goes on, after its own pass, with the user_off
-passes from a power-up of their own. They make a CTRL access in the first
-``pclk`` cycle after each reset, and run two cases of 16 and 18 frames. The
-first sets and clears bits in mid-block, while a slot is IN_USE and for the
-last user missing. It streams an off user after the others and one late in
-an aligned stream, then clears its bit (findings UO-1 and UO-2), and sets
-all four bits. The second sets and clears a bit in each cycle from m - 4 to
-m + 1 and reads STATUS in m - 1 and m. Every output sample, every word's
-acceptance cycle, every MAC start and the counters are compared with the
-patched model. The 22 hand-written mutants of the change in
-``eco/eco2/mutants/`` are all caught (``make eco-rtl-mutants``).
+its cases are written by the patched model, which keeps CTRL and USER_CTRL
+apart. Sign-off takes at most twelve runs, so its regs run goes on, after its
+own pass, with the user_off passes from a power-up of their own. The regs
+run's own pass takes 0x02C as its unmapped address. The user_off passes make
+a USER_CTRL access in the first ``pclk`` cycle after each reset, and run two
+cases of 16 and 18 frames. The first sets and clears bits in mid-block,
+while a slot is IN_USE and for the last user missing. It streams an off user
+after the others and one late in an aligned stream, then clears its bit
+(findings UO-1 and UO-2), and sets all four bits. The second sets and clears
+a bit in each cycle from m - 4 to m + 1 and reads STATUS in m - 1 and m. It
+also writes CTRL and USER_CTRL back to back, in both orders, with the first
+performed in m - 5, m - 4 and m - 3 of chosen MACs, and reads STATUS after
+each MAC. The register map of the move is covered by these passes:
+
+- map: CTRL written with 0xFFFF_FF01 and USER_CTRL with 0x0000_0F0F in
+  traffic, with CTRL reading 0x0000_0001 and USER_CTRL 0, STATUS[7:4]
+  reading 1111 at the next MAC and the user counters unchanged,
+- restore: a core reset with two bits set, a USER_CTRL write in each of the
+  first three ``pclk`` cycles after ``rst_n`` rises, repeated after an
+  error, then CTRL.enable, with the off users' STATUS[7:4] bits 0 at every
+  MAC and USR_LATE_COUNT at 0,
+- release probe: a USER_CTRL read between two CTRL reads, made during
+  ``rst_n`` and in each of the first three ``pclk`` cycles after it, where
+  every error at 0x028 must come with an error or a changed value on one of
+  the CTRL reads,
+- address sweep: a read of every word address from 0x000 to 0xFFC at byte
+  offsets 0 and 3, and a write of 0xFFFF_FFFF to every address from 0x02C,
+  each checked for ``apb_pslverr`` and read data, with CTRL, USER_CTRL and
+  the counters unchanged after the writes, and USER_CTRL = 0xA0 kept through
+  an APB reset in traffic.
+
+Every output sample, every word's acceptance cycle, every MAC start and the
+counters are compared with the patched model. Every hand-written mutant of
+the change in ``eco/eco2/mutants/`` must be caught (``make
+eco-rtl-mutants``), among them mutants for a decode on four address bits, an
+unchanged error term of the read multiplexer and the bridge's reset on
+user_off.
 
 
 19 RTL freeze
