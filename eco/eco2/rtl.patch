@@ -40,46 +40,46 @@ diff --git a/rtl/fdic_regs.v b/rtl/fdic_regs.v
  
      input  wire [3:0]  last_mask,
      input  wire [3:0]  users_taken,
-@@ -49,7 +51,8 @@ module fdic_regs (
+@@ -47,9 +49,11 @@ module fdic_regs (
+     localparam A_COEF_DROP = 10'd7;
+     localparam A_EXCLUDE   = 10'd8;
      localparam A_OUT_DROP  = 10'd9;
++    localparam A_USER_CTRL = 10'd10;
  
      wire        write = acc_valid & acc_write;
--    wire        unused_wdata = ^{acc_wdata[31:8], acc_wdata[3:1]};
-+    wire        unused_wdata = ^{acc_wdata[31:12], acc_wdata[3:1]};
-+    wire        ctrl_write = write & (acc_addr == A_CTRL);
+     wire        unused_wdata = ^{acc_wdata[31:8], acc_wdata[3:1]};
++    wire        user_write = write & (acc_addr == A_USER_CTRL);
  
      // Counter clears take effect one cycle after the write, to keep the
      // address decode out of the counters' carry paths.
-@@ -69,13 +72,19 @@ module fdic_regs (
-     end
- 
-     // Control
-+    // The spectrum buffer reads user_off's next value, so that the MAC-start
-+    // prediction one cycle ahead sees a write of this cycle.
-+    assign user_off_next = ctrl_write ? acc_wdata[11:8] : user_off;
-+
-     always @(posedge clk or negedge rst_n) begin
-         if (!rst_n) begin
-             enable <= 1'b0;
-             antenna_off <= 4'd0;
--        end else if (write && acc_addr == A_CTRL) begin
-+            user_off <= 4'd0;
-+        end else if (ctrl_write) begin
-             enable <= acc_wdata[0];
-             antenna_off <= acc_wdata[7:4];
-+            user_off <= acc_wdata[11:8];
+@@ -79,6 +83,19 @@ module fdic_regs (
          end
      end
  
-@@ -161,7 +170,7 @@ module fdic_regs (
-         acc_err = 1'b0;
-         case (acc_addr)
-             A_ID:        acc_rdata = ID_VALUE;
--            A_CTRL:      acc_rdata = {24'd0, antenna_off, 3'd0, enable};
-+            A_CTRL:      acc_rdata = {20'd0, user_off, antenna_off, 3'd0, enable};
-             A_STATUS:    acc_rdata = {15'd0, last_deadline, coef_ok, last_frame_ok, users_taken, last_mask};
-             A_EXPONENT:  acc_rdata = {12'd0, last_ifft_exp, last_fft_exp};
-             A_BLOCKS:    acc_rdata = {16'd0, blocks};
++    // User control
++    // The spectrum buffer reads user_off's next value, so that the MAC-start
++    // prediction one cycle ahead sees a write of this cycle.
++    assign user_off_next = user_write ? acc_wdata[7:4] : user_off;
++
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            user_off <= 4'd0;
++        end else if (user_write) begin
++            user_off <= acc_wdata[7:4];
++        end
++    end
++
+     // Event counters, cleared by any write
+     wire [15:0] blocks;
+     wire [15:0] usr_drops;
+@@ -170,6 +187,7 @@ module fdic_regs (
+             A_COEF_DROP: acc_rdata = {16'd0, coef_drops};
+             A_EXCLUDE:   acc_rdata = excludes;
+             A_OUT_DROP:  acc_rdata = {lost_blocks, zero_blocks};
++            A_USER_CTRL: acc_rdata = {24'd0, user_off, 4'd0};
+             default: begin
+                 acc_rdata = 32'd0;
+                 acc_err = 1'b1;
 diff --git a/rtl/fdic_spec_buffer.v b/rtl/fdic_spec_buffer.v
 --- a/rtl/fdic_spec_buffer.v
 +++ b/rtl/fdic_spec_buffer.v
@@ -123,7 +123,7 @@ diff --git a/rtl/fdic_spec_buffer.v b/rtl/fdic_spec_buffer.v
      // Users with a READY slot, one cycle ahead of users_ready
 +    // A user that is switched off counts as ready, so that no MAC waits for
 +    // it. The next value of user_off keeps users_ready and the MAC-start
-+    // prediction in step with a CTRL write.
++    // prediction in step with a USER_CTRL write.
      integer r;
  
      always @(*) begin
