@@ -172,21 +172,30 @@ bench-fdic_eco2-full: $(ECO_TREE)/design.json
 # The change mapped onto the routed release 2.0 top's spare cells before any
 # layout run, with the distance of each spare to the logic that it joins. The
 # plan fails where the change cannot be made in those cells on Metal1 to
-# Metal4, and names each cause.
-ECO_PLAN := $(ECO_OUT)/plan/spare_plan.rpt
+# Metal4, and names each cause. Its edits, pin by pin, and the nets to route
+# again are the layout stage's input.
+ECO_PLAN     := $(ECO_OUT)/plan/spare_plan.rpt
+ECO_EDITS    := $(ECO_OUT)/plan/edits.txt
+ECO_CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+ECO_PLAN_ARGS = --netlist $(BUILD)/pnr/fdic/7_route.v --def $(BUILD)/pnr/fdic/7_route.def --liberty $(CELL_LIB) \
+                --lef $(ECO_CELL_LEF) --spares $(BUILD)/pnr/fdic/reports/spares.rpt
+
+$(ECO_OUT)/plan/inputs.sha256: $(BUILD)/pnr/fdic/7_route.odb FORCE
+	$(call stamp,$(BUILD)/pnr/fdic/7_route.v $(BUILD)/pnr/fdic/7_route.def $(CELL_LIB) $(ECO_CELL_LEF) \
+	    $(BUILD)/pnr/fdic/reports/spares.rpt scripts/eco/spare_plan.py,plan)
+
+$(ECO_EDITS): $(ECO_OUT)/plan/inputs.sha256
+	@rm -f $@
+	python3 scripts/eco/spare_plan.py $(ECO_PLAN_ARGS) -o $(ECO_PLAN) --edits $@
 
 .PHONY: eco-plan
 
-eco-plan: $(BUILD)/pnr/fdic/7_route.def
-	@mkdir -p $(dir $(ECO_PLAN))
-	python3 scripts/eco/spare_plan.py --netlist $(BUILD)/pnr/fdic/7_route.v --def $(BUILD)/pnr/fdic/7_route.def \
-	    --liberty $(CELL_LIB) --spares $(BUILD)/pnr/fdic/reports/spares.rpt -o $(ECO_PLAN)
+eco-plan: $(ECO_EDITS)
 
 # The plan on doctored copies of its inputs: Metal4 stubs at the four ports
 # (no blocker left), no spare multiplexer, and a netlist without the
 # registers that it looks for
 .PHONY: eco-plan-selftest
 
-eco-plan-selftest: $(BUILD)/pnr/fdic/7_route.def
-	python3 scripts/eco/plan_selftest.py --netlist $(BUILD)/pnr/fdic/7_route.v --def $(BUILD)/pnr/fdic/7_route.def \
-	    --liberty $(CELL_LIB) --spares $(BUILD)/pnr/fdic/reports/spares.rpt --out $(ECO_OUT)/plan/selftest
+eco-plan-selftest: $(BUILD)/pnr/fdic/7_route.odb
+	python3 scripts/eco/plan_selftest.py $(ECO_PLAN_ARGS) --out $(ECO_OUT)/plan/selftest

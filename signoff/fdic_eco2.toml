@@ -25,9 +25,10 @@ layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
 reason = "release 2.1 is a metal-only change of the release 2.0 top on its four lower metal layers"
 
 # The change's own targets, counted before any layout run from the mapping
-# of the change onto named spares (run record E03): no cell is added,
+# of the change onto named spares (run record E04): no cell is added,
 # removed, resized or moved, and only the nets of the change are routed
-# again.
+# again. Those are the 104 nets that the pin edits touch and the 18 nets whose
+# Metal1 or Metal2 wires pass within 0.3 um of a rewired spare pin.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -46,7 +47,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 116
+max = 122
 
 [[mode]]
 name = "func"
@@ -179,4 +180,4 @@ reason = "the bridge starts an access on apb_psel and answers with apb_pready, s
 [[allow]]
 what = "unread_input"
 names = ["apb_pwdata"]
-reason = "CTRL holds the enable bit and the antenna_off and user_off fields and a write to a counter clears it whatever the data, so only apb_pwdata[0], [7:4] and [11:8] are read"
+reason = "CTRL holds the enable bit and the antenna_off field, USER_CTRL the user_off field at the same bits, and a write to a counter clears it whatever the data, so only apb_pwdata[0] and [7:4] are read"

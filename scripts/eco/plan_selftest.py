@@ -11,61 +11,64 @@ import sys
 from pathlib import Path
 
 
-def run(plan, args, netlist, def_file, spares, out):
-    command = [sys.executable, plan, "--netlist", netlist, "--def", def_file, "--liberty", args.liberty,
-               "--spares", spares, "-o", str(out)]
-    result = subprocess.run(command, capture_output=True, text=True)
-    return result.returncode, result.stdout + result.stderr
-
-
 def main():
     parser = argparse.ArgumentParser(description="Run the spare-cell plan on doctored inputs")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--liberty", required=True)
+    parser.add_argument("--lef", required=True)
     parser.add_argument("--spares", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     plan = str(Path(__file__).with_name("spare_plan.py"))
-    failures = 0
-
-    # The four write-data ports given a Metal4 stub each: the plan must then
-    # find no blocker.
+    netlist = Path(args.netlist).read_text()
     text = Path(args.def_file).read_text()
-    reachable = text
-    for bit in range(8, 12):
-        pattern = rf"^(    - apb_pwdata\[{bit}\] \( PIN apb_pwdata\[{bit}\] \)) \+ USE SIGNAL ;$"
-        reachable, count = re.subn(pattern, r"\1 + USE SIGNAL\n      + ROUTED Metal4 ( 2400000 2000 ) ( * 9000 ) ;", reachable, flags=re.M)
-        if count != 1:
-            print(f"SELFTEST FAIL: apb_pwdata[{bit}] is not a bare pin in {args.def_file}")
-            sys.exit(1)
-    (out / "reachable.def").write_text(reachable)
-    cases = [
-        ("start database", args.netlist, args.def_file, args.spares, 1, "PLAN BLOCKED"),
-        ("ports reachable on Metal4", args.netlist, str(out / "reachable.def"), args.spares, 0, "PLAN OK"),
-    ]
+    cases = [("start database", args.netlist, args.def_file, args.spares, 0, "PLAN OK")]
 
     # No multiplexer left among the spares
     lines = [line for line in Path(args.spares).read_text().splitlines() if "_mux2 " not in line]
     (out / "no_mux.rpt").write_text("\n".join(lines) + "\n")
-    cases.append(("spares without multiplexers", args.netlist, str(out / "reachable.def"), str(out / "no_mux.rpt"), 1, "no free spare mux2"))
+    cases.append(("spares without multiplexers", args.netlist, args.def_file, str(out / "no_mux.rpt"), 1,
+                  "no free spare mux2"))
 
-    # A netlist without the register file's users_ready registers
-    netlist = Path(args.netlist).read_text()
-    broken = re.sub(r"users_ready\[", "users_rdy[", netlist)
-    (out / "broken.v").write_text(broken)
-    cases.append(("netlist without users_ready", str(out / "broken.v"), args.def_file, args.spares, 2, "PLAN FAIL"))
+    # A netlist without the spectrum buffer's users_ready registers
+    (out / "no_ready.v").write_text(netlist.replace("users_ready[", "users_rdy["))
+    cases.append(("netlist without users_ready", str(out / "no_ready.v"), args.def_file, args.spares, 2, "PLAN FAIL"))
 
+    # The bridge's write data bit 4 given a Metal5 wire, which the change
+    # would have to route again
+    doctored, count = re.subn(r"^(    - u_apb_bridge\.acc_wdata\\\[4\\\] .*?\n      \+ ROUTED )(Metal\d)",
+                              r"\1Metal5 ( 2400000 2000 ) ( * 9000 )\n      NEW \2", text, count=1, flags=re.M)
+    if count != 1:
+        print(f"SELFTEST FAIL: no routed net u_apb_bridge.acc_wdata[4] in {args.def_file}")
+        sys.exit(1)
+    (out / "metal5.def").write_text(doctored)
+    cases.append(("write data on Metal5", args.netlist, str(out / "metal5.def"), args.spares, 1,
+                  "has wiring on Metal5"))
+
+    # Every spare flop on a leaf of the pclk capture gate
+    doctored, count = re.subn(r"(sg13g2_sdfrbp_1 spare_g\d+_flop \(.*?\.CLK\()(\w+)(\))",
+                              r"\1clknet_leaf_0__00488_\3", netlist, flags=re.S)
+    if count == 0 or "clknet_leaf_0__00488_" not in netlist:
+        print(f"SELFTEST FAIL: no spare flop or no pclk leaf in {args.netlist}")
+        sys.exit(1)
+    (out / "pclk_spares.v").write_text(doctored)
+    cases.append(("spare flops on pclk", str(out / "pclk_spares.v"), args.def_file, args.spares, 1,
+                  "not clk"))
+
+    failures = 0
     for name, net, def_file, spares, code, words in cases:
-        got, text = run(plan, args, net, def_file, spares, out / "plan.rpt")
-        report = (out / "plan.rpt").read_text() if (out / "plan.rpt").exists() else ""
-        seen = words in text or words in report
-        verdict = "PASS" if got == code and seen else "FAIL"
+        report = out / "plan.rpt"
+        report.unlink(missing_ok=True)
+        command = [sys.executable, plan, "--netlist", net, "--def", def_file, "--liberty", args.liberty,
+                   "--lef", args.lef, "--spares", spares, "-o", str(report)]
+        result = subprocess.run(command, capture_output=True, text=True)
+        seen = words in result.stdout + result.stderr or (report.exists() and words in report.read_text())
+        verdict = "PASS" if result.returncode == code and seen else "FAIL"
         failures += verdict == "FAIL"
-        print(f"{verdict}  {name}: exit {got} (wanted {code}), '{words}' {'seen' if seen else 'not seen'}")
-        (out / "plan.rpt").unlink(missing_ok=True)
+        print(f"{verdict}  {name}: exit {result.returncode} (wanted {code}), '{words}' {'seen' if seen else 'not seen'}")
     sys.exit(1 if failures else 0)
 
 
