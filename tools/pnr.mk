@@ -298,23 +298,28 @@ $(TOP_RUN)/gds.sha256: $(TOP_RUN)/7_route.odb $(PART_RUN)/fdic_part.gds FORCE
 # shapes to that cell. The stream therefore reads the standard cells alone,
 # and the merge takes every other cell once, from the SRAM files first and
 # from the partition's GDS for the rest.
+# $(call top_stream,DEF,OUTPUT)
+define top_stream
+@echo "stream: fdic from $(1)"
+@mkdir -p $(dir $(2))stream $(dir $(2))logs
+@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+     -e 's|<map-file>.*</map-file>|<map-file>$(KLAYOUT_TECH)/sg13g2.map</map-file>|' \
+     $(KLAYOUT_TECH)/sg13g2.lyt > $(dir $(2))stream/sg13g2.lyt
+@start=$$(date +%s); \
+ GDS_ALLOW_EMPTY='$(TOP_STREAM_EMPTY)' $(STREAMER) -zz -rd design_name=fdic \
+     -rd in_def=$(1) -rd in_files="$(TOP_CELL_GDS)" -rd seal_file= -rd layer_map= \
+     -rd tech_file=$(dir $(2))stream/sg13g2.lyt -rd out_file=$(dir $(2))stream/fdic_def.gds \
+     -r $(FLOW_HOME)/util/def2stream.py > $(dir $(2))logs/stream.log 2>&1 \
+ && ! grep -E '^\[ERROR\]|^ERROR' $(dir $(2))logs/stream.log \
+ && $(MERGE_PYTHON) scripts/gds/merge.py $(addprefix --library ,$(TOP_SRAM_GDS)) --block $(PART_RUN)/fdic_part.gds \
+     --allow-empty '$(SRAM_EMPTY_CELLS)' -o $(2) $(dir $(2))stream/fdic_def.gds >> $(dir $(2))logs/stream.log 2>&1 \
+ || { rm -f $(2); tail -n 20 $(dir $(2))logs/stream.log; echo "stream of fdic failed, see $(dir $(2))logs/stream.log"; exit 1; }; \
+ grep -h -E '^(merged|note)' $(dir $(2))logs/stream.log; \
+ echo "stream: $(2) in $$(( $$(date +%s) - start )) s"
+endef
+
 $(TOP_RUN)/fdic.gds: $(TOP_RUN)/gds.sha256
-	@echo "stream: fdic"
-	@mkdir -p $(TOP_RUN)/stream $(TOP_RUN)/logs
-	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
-	     -e 's|<map-file>.*</map-file>|<map-file>$(KLAYOUT_TECH)/sg13g2.map</map-file>|' \
-	     $(KLAYOUT_TECH)/sg13g2.lyt > $(TOP_RUN)/stream/sg13g2.lyt
-	@start=$$(date +%s); \
-	 GDS_ALLOW_EMPTY='$(TOP_STREAM_EMPTY)' $(STREAMER) -zz -rd design_name=fdic \
-	     -rd in_def=$(TOP_RUN)/7_route.def -rd in_files="$(TOP_CELL_GDS)" -rd seal_file= -rd layer_map= \
-	     -rd tech_file=$(TOP_RUN)/stream/sg13g2.lyt -rd out_file=$(TOP_RUN)/stream/fdic_def.gds \
-	     -r $(FLOW_HOME)/util/def2stream.py > $(TOP_RUN)/logs/stream.log 2>&1 \
-	 && ! grep -E '^\[ERROR\]|^ERROR' $(TOP_RUN)/logs/stream.log \
-	 && $(MERGE_PYTHON) scripts/gds/merge.py $(addprefix --library ,$(TOP_SRAM_GDS)) --block $(PART_RUN)/fdic_part.gds \
-	     --allow-empty '$(SRAM_EMPTY_CELLS)' -o $@ $(TOP_RUN)/stream/fdic_def.gds >> $(TOP_RUN)/logs/stream.log 2>&1 \
-	 || { rm -f $@; tail -n 20 $(TOP_RUN)/logs/stream.log; echo "stream of fdic failed, see $(TOP_RUN)/logs/stream.log"; exit 1; }; \
-	 grep -h -E '^(merged|note)' $(TOP_RUN)/logs/stream.log; \
-	 echo "stream: $@ in $$(( $$(date +%s) - start )) s"
+	$(call top_stream,$(TOP_RUN)/7_route.def,$@)
 
 .PHONY: place-fdic htree-fdic cts-fdic groute-fdic route-fdic gds-fdic
 place-fdic: $(TOP_RUN)/4_place.odb doc/images/fdic_placed.png
