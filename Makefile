@@ -204,5 +204,9 @@ signoff:
 	$(MAKE) --no-print-directory -k eco-tree eco-model-test eco-lint eco-sim eco-sim-checks eco-rtl-mutants eco-synth eco-equiv || failed=1; \
 	$(MAKE) --no-print-directory eco-plan || failed=1; \
 	$(MAKE) --no-print-directory eco-plan-selftest || failed=1; \
+	$(MAKE) --no-print-directory eco-layout eco-equiv-layout || failed=1; \
+	$(MAKE) --no-print-directory eco-gds-compare || failed=1; \
+	$(MAKE) --no-print-directory eco-gds-compare-selftest || failed=1; \
 	$(SIGNOFF) run signoff/fdic_eco2.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/fdic_eco2 || failed=1; \
+	$(MAKE) --no-print-directory eco-checks || failed=1; \
 	exit $$failed

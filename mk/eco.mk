@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.mk
-# Patched source tree of the user-disable change
+# Patched tree, plan and checks of the user-disable change
 # ----------------------------------------------------------------------------
 
 # ============================================================================
@@ -199,3 +199,122 @@ eco-plan: $(ECO_EDITS)
 
 eco-plan-selftest: $(BUILD)/pnr/fdic/7_route.odb
 	python3 scripts/eco/plan_selftest.py $(ECO_PLAN_ARGS) --out $(ECO_OUT)/plan/selftest
+
+# ============================================================================
+# Project checks of the changed top
+# ============================================================================
+
+# The layout stage of the change writes the routed top, its netlist and the
+# assembled GDS, and sign-off of the change extracts its parasitics.
+ECO_TOP_NETLIST ?= $(ECO_OUT)/pnr/fdic/eco.v
+ECO_TOP_DEF     ?= $(ECO_OUT)/pnr/fdic/eco.def
+ECO_TOP_GDS     ?= $(ECO_OUT)/pnr/fdic/fdic.gds
+ECO_SIGNOFF_RUN ?= $(BUILD)/signoff/fdic_eco2
+
+ECO_PART_NETLIST := $(BUILD)/pnr/fdic_part/7_route.v
+ECO_PART_DEF     := $(BUILD)/pnr/fdic_part/7_route.def
+
+# The checks of make signoff, on the changed top, with results under the
+# change's own folder. The partition is unchanged, so its own checks are not
+# repeated. The change adds no cell, so its hold cells are those that release
+# 2.0's layout logs count, and the changed layout's logs are not read for them.
+# The static drop of each rail and the clock slew at every clock pin and
+# corner are judged by sign-off of the change itself.
+ECO_CHECK_STEPS := checks check-gds-cells flat-timing flat-em-top antenna-strict
+
+ECO_CHECK_VARIABLES = CHECKS_OUT=$(ECO_OUT)/checks CHECK_CELL_MODELS=$(ECO_OUT)/checks/cells/sg13g2_stdcell.v \
+                      SCAN_LEVELS=fdic X_RUNS=placed HOLD_LEVELS=fdic \
+                      CHECK_PART_NETLIST=$(ECO_PART_NETLIST) CHECK_TOP_NETLIST=$(ECO_TOP_NETLIST) \
+                      CHECK_TOP_DEF=$(ECO_TOP_DEF) HOLD_LOGS_fdic=$(BUILD)/pnr/fdic/logs \
+                      GDS_CELLS_LAYOUT=$(ECO_TOP_GDS) \
+                      FLAT_OUT=$(ECO_OUT)/flat FLAT_PART_NETLIST=$(ECO_PART_NETLIST) \
+                      FLAT_TOP_NETLIST=$(ECO_TOP_NETLIST) FLAT_TOP_RUN=$(ECO_SIGNOFF_RUN) \
+                      ANTENNA_OUT=$(ECO_OUT)/antenna ANTENNA_GDS=$(ECO_TOP_GDS) ANTENNA_TOP=fdic \
+                      'ANTENNA_DEFS=fdic=$(ECO_TOP_DEF) fdic_part=$(ECO_PART_DEF)'
+
+.PHONY: eco-checks
+
+# Every step runs, even when one before it failed
+eco-checks:
+	@failed=0; \
+	 for step in $(ECO_CHECK_STEPS); do \
+	     start=$$SECONDS; \
+	     if $(MAKE) --no-print-directory $$step $(ECO_CHECK_VARIABLES); then \
+	         echo "eco-checks: $$step passed in $$((SECONDS - start)) s"; \
+	     else \
+	         echo "eco-checks: $$step FAILED in $$((SECONDS - start)) s"; failed=$$((failed + 1)); \
+	     fi; \
+	 done; \
+	 echo "eco-checks: $$failed of $(words $(ECO_CHECK_STEPS)) steps failed"; \
+	 [ $$failed -eq 0 ]
+
+# ============================================================================
+# Masks of the change
+# ============================================================================
+
+# The change may redraw these layers alone, and only in the top cell. Release
+# 2.0's assembled top and partition GDS are those of the same build, and the
+# change's top takes its partition from there.
+ECO_MASK_LAYERS   := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+ECO_LAYER_NAMES   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+ECO_BASE_TOP_GDS  ?= $(BUILD)/pnr/fdic/fdic.gds
+ECO_BASE_PART_GDS ?= $(BUILD)/pnr/fdic_part/fdic_part.gds
+ECO_PART_GDS      ?= $(BUILD)/pnr/fdic_part/fdic_part.gds
+ECO_GDS_OUT       := $(ECO_OUT)/gds_compare
+
+# $(call gds_compare,BASE,CHANGED,PART_BASE,PART)
+gds_compare = $(GDS_PYTHON) scripts/eco/gds_compare.py --top fdic --layers $(ECO_LAYER_NAMES) \
+              $(addprefix --allow ,$(ECO_MASK_LAYERS)) --part $(3) $(4) $(1) $(2)
+
+.PHONY: eco-gds-compare eco-gds-compare-selftest
+
+eco-gds-compare:
+	@mkdir -p $(ECO_GDS_OUT)
+	@$(call gds_compare,$(ECO_BASE_TOP_GDS),$(ECO_TOP_GDS),$(ECO_BASE_PART_GDS),$(ECO_PART_GDS)) \
+	    | tee $(ECO_GDS_OUT)/compare.log
+
+# Doctored copies of release 2.0's GDS against the file itself
+ECO_GDS_SELFTEST      := $(ECO_GDS_OUT)/selftest
+ECO_GDS_SELFTEST_BASE ?= $(BUILD)/pnr/fdic/fdic.gds
+ECO_GDS_SELFTEST_PART ?= $(BUILD)/pnr/fdic_part/fdic_part.gds
+
+eco_comma := ,
+
+# $(call eco_gds_expect,CASE,STATUS,PATTERN,CHANGED,PART): the comparison
+# must end with that status and a closing line that matches the pattern
+define eco_gds_expect
+$(call gds_compare,$(ECO_GDS_SELFTEST_BASE),$(4),$(ECO_GDS_SELFTEST_PART),$(5)) > $(ECO_GDS_SELFTEST)/$(1).log 2>&1; status=$$?; \
+verdict=$$(grep '^CHECK ' $(ECO_GDS_SELFTEST)/$(1).log | tail -n 1); \
+if [ $$status -eq $(2) ] && echo "$$verdict" | grep -q -E '$(3)'; then \
+    echo "$(1): $$verdict"; \
+else \
+    echo "$(1): status $$status, $${verdict:-no verdict}, see $(ECO_GDS_SELFTEST)/$(1).log"; failed=1; \
+fi;
+endef
+
+# A square on Metal5 in the top must fail, a Metal2 wire moved in the top
+# must pass with Metal2 alone in the mask list, and a Metal1 shape moved in a
+# standard cell must fail. The file against a copy of itself must pass with
+# no mask, and a partition GDS longer by one byte or a missing file must fail.
+eco-gds-compare-selftest:
+	@rm -rf $(ECO_GDS_SELFTEST); mkdir -p $(ECO_GDS_SELFTEST)
+	@cp $(ECO_GDS_SELFTEST_BASE) $(ECO_GDS_SELFTEST)/copy.gds
+	@cp $(ECO_GDS_SELFTEST_PART) $(ECO_GDS_SELFTEST)/fdic_part.gds && printf '\0' >> $(ECO_GDS_SELFTEST)/fdic_part.gds
+	@$(GDS_PYTHON) scripts/gds/spoil_cell.py --cell fdic --mode add --layer 67/0 \
+	    -o $(ECO_GDS_SELFTEST)/metal5.gds $(ECO_GDS_SELFTEST_BASE)
+	@$(GDS_PYTHON) scripts/gds/spoil_cell.py --cell fdic --mode move --layer 10/0 \
+	    -o $(ECO_GDS_SELFTEST)/metal2.gds $(ECO_GDS_SELFTEST_BASE)
+	@$(GDS_PYTHON) scripts/gds/spoil_cell.py --cell sg13g2_nand2_1 --mode move --layer 8/0 \
+	    -o $(ECO_GDS_SELFTEST)/cell.gds $(ECO_GDS_SELFTEST_BASE)
+	@failed=0; \
+	$(call eco_gds_expect,metal5,1,^CHECK FAIL gds_compare: Metal5 outside .*; masks Metal5$$,$(ECO_GDS_SELFTEST)/metal5.gds,$(ECO_GDS_SELFTEST_PART)) \
+	$(call eco_gds_expect,metal2,0,^CHECK PASS gds_compare: masks Metal2;,$(ECO_GDS_SELFTEST)/metal2.gds,$(ECO_GDS_SELFTEST_PART)) \
+	$(call eco_gds_expect,cell,1,^CHECK FAIL gds_compare: 1 cell other than fdic differs$(eco_comma) first sg13g2_nand2_1;,$(ECO_GDS_SELFTEST)/cell.gds,$(ECO_GDS_SELFTEST_PART)) \
+	$(call eco_gds_expect,identical,0,^CHECK PASS gds_compare: masks none;,$(ECO_GDS_SELFTEST)/copy.gds,$(ECO_GDS_SELFTEST_PART)) \
+	$(call eco_gds_expect,partition,1,^CHECK FAIL gds_compare: partition GDS .* differs,$(ECO_GDS_SELFTEST)/copy.gds,$(ECO_GDS_SELFTEST)/fdic_part.gds) \
+	$(call eco_gds_expect,missing,1,^CHECK FAIL gds_compare: no layout,$(ECO_GDS_SELFTEST)/absent.gds,$(ECO_GDS_SELFTEST_PART)) \
+	if [ $$failed -eq 0 ]; then \
+	    echo "CHECK PASS eco_gds_compare_selftest: Metal5 and the standard cell failed, Metal2 and the copy passed with their masks, bad partition and missing files failed"; \
+	else \
+	    echo "CHECK FAIL eco_gds_compare_selftest: a case ended otherwise than it must"; exit 1; \
+	fi

@@ -16,13 +16,14 @@ gds = "build/eco2/pnr/fdic/fdic.gds"
 
 # The change starts from the routed release 2.0 top. Every cell, fill
 # included, stays where it is, the clock tree keeps its cells and sinks, and
-# only the wires and vias of Metal1 to Metal4 may change, so Metal5 and above
-# (the H-tree and the grid) are held. Spare cells are rewired, never added.
+# only the wires and vias of Metal1 to Metal4 may change, so Via4, Metal5 and
+# every layer above them (the H-tree and the grid) are held. Spare cells are
+# rewired, never added.
 [frozen]
 start = "build/pnr/fdic/7_route.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
-reason = "release 2.1 is a metal-only change of the release 2.0 top on its four lower metal layers"
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 2.1 is a metal-only change of the release 2.0 top on its four lower metal layers, so every layer above them is held"
 
 # The change's own targets, counted before any layout run from the mapping
 # of the change onto named spares (run record E04): no cell is added,
