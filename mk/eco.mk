@@ -192,6 +192,14 @@ $(ECO_EDITS): $(ECO_OUT)/plan/inputs.sha256
 
 eco-plan: $(ECO_EDITS)
 
+# Release 2.0's spare report with each spare that the change uses marked with
+# its new function and nets, and what stays free in each group
+ECO_SPARES := $(ECO_OUT)/pnr/fdic/reports/spares.rpt
+
+$(ECO_SPARES): $(ECO_EDITS) scripts/eco/spare_report.py
+	@mkdir -p $(@D)
+	python3 scripts/eco/spare_report.py --spares $(BUILD)/pnr/fdic/reports/spares.rpt --plan $(ECO_PLAN) --edits $(ECO_EDITS) -o $@
+
 # The plan on doctored copies of its inputs: Metal4 stubs at the four ports
 # (no blocker left), no spare multiplexer, and a netlist without the
 # registers that it looks for

@@ -194,8 +194,8 @@ to ``u_input.port_data[89]``, 16 ps below release 1.0's, and positive.
 7 Failures on the way
 =====================
 
-Trials in ``/var/cache/fdic/ho11`` showed each input of the wrong release to
-be refused.
+Trials in a separate build folder of the same commit showed each input of
+the wrong release to be refused.
 
 - With release 1.0's flat timing results, the freshness check failed,
   because they were older than ``eco.v`` and the extraction of the change.
