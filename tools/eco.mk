@@ -83,7 +83,7 @@ doc/images/fdic_eco2.png: $(ECO_PNR)/eco.odb flow/fdic/eco_image.tcl
 
 .PHONY: eco-layout
 
-eco-layout: $(ECO_PNR)/eco.odb $(ECO_PNR)/fdic.gds doc/images/fdic_eco2.png
+eco-layout: $(ECO_PNR)/eco.odb $(ECO_PNR)/fdic.gds $(ECO_SPARES) doc/images/fdic_eco2.png
 
 # The layout's netlist of the change against the patched RTL, with the hints
 # of the patched synthesis
