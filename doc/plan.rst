@@ -1208,7 +1208,47 @@ The user_off flops take the core reset net of CTRL.enable, not the bridge's
 reset, so ``presetn`` leaves them. The netlist made in the spare cells must
 be proved equal to the patched RTL, resets included.
 
-(figures of the new plan follow)
+The plan maps the moved change onto 45 spare cells in 10 of the 36 groups,
+25 to 301 um from the logic that each joins (156 um on average), before any
+layout run (E04). The table below gives the cells by kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Kind
+     - Cells
+     - Use
+   * - flop
+     - 4
+     - user_off[3:0], each on its own spare's ``clk`` leaf and chain link,
+       its reset moved to a core reset net of CTRL.enable's source
+   * - mux2
+     - 7
+     - four load multiplexers, three for the port's user number
+   * - nand2
+     - 7
+     - take masks, port discard, pair-127 hold bypass, error term
+   * - nor2
+     - 6
+     - word 10 select, write strobe, the four ready terms
+   * - inv
+     - 15
+     - polarity of the terms above
+   * - aoi21
+     - 4
+     - read terms of core_rdata[7:4]
+   * - buf
+     - 2
+     - select and write strobe, each driving up to 300 um
+
+The select of word 10 is the NOR of two nets of release 2.0's address
+decode, which are both 0 at that word alone of all 1,024 addresses. The
+change rewires 152 pins on 104 nets, 45 of them new, and touches no port,
+clock pin or scan pin. The router also takes 18 nets whose Metal1 or Metal2
+wires pass within 0.3 um of a rewired spare pin, because they shut in some
+of those pins, so 122 nets are routed again. That count is the goal of the
+frozen check.
 
 The limits below do not touch release 2.1's change. They remain for any
 later change that needs a write-data bit that the bridge does not capture,
