@@ -1,7 +1,7 @@
 diff --git a/model/fdic_model.py b/model/fdic_model.py
 --- a/model/fdic_model.py
 +++ b/model/fdic_model.py
-@@ -501,3 +501,257 @@ def run_stream(samples_real, samples_imag, valid, spectra, set_schedule, users_t
+@@ -501,3 +501,274 @@ def run_stream(samples_real, samples_imag, valid, spectra, set_schedule, users_t
                           for u in range(USERS)]
          results.append(canceller.block(block_spectra, block in dropped_blocks))
      return results
@@ -56,19 +56,32 @@ diff --git a/model/fdic_model.py b/model/fdic_model.py
 +    data: list
 +
 +
++# Register offsets, and the fields that the port model reads
++CTRL = 0x004
++USER_CTRL = 0x028
++REGISTER_BITS = {CTRL: 0xF1, USER_CTRL: 0xF0}
++
++
 +def user_off_of(value):
-+    return (value >> 8) & 0xF
++    return (value >> 4) & 0xF
 +
 +
 +def antenna_off_of(value):
 +    return (value >> 4) & 0xF
 +
 +
++def read_back(address, value):
++    """A register's value after a write, with its unused bits at 0."""
++    return value & REGISTER_BITS[address]
++
++
 +class UserPort:
 +    """The spectrum port, the pair-127 hold, the slots and the MAC start of a
-+    steady stream, cycle by cycle, with CTRL.user_off.
++    steady stream, cycle by cycle, with USER_CTRL.user_off.
 +
-+    writes: (performed cycle, CTRL value), CTRL.enable held at 1.
++    writes: (performed cycle, register offset, value) for CTRL and USER_CTRL,
++    CTRL.enable held at 1 and USER_CTRL at user_ctrl before the first write.
++    CTRL[11:8] is unused, so a write there leaves every user on.
 +    The cycles that the design leaves open are parameters: a word
 +    accepted in cycle t reaches its slot in cycle t + apply_delay and the
 +    start decision from the cycle after; the IN_USE slots are freed in
@@ -79,8 +92,9 @@ diff --git a/model/fdic_model.py b/model/fdic_model.py
 +    """
 +
 +    def __init__(self, frames, words, writes, apply_delay=1, mac_end=650, exempt_lag=1,
-+                 discard_off=True, exempt_off=True):
++                 discard_off=True, exempt_off=True, user_ctrl=0x000):
 +        self.frames = frames
++        self.user_ctrl = user_ctrl
 +        self.words = list(words)
 +        self.writes = sorted(writes, key=lambda write: write[0])
 +        self.apply_delay = apply_delay
@@ -93,16 +107,19 @@ diff --git a/model/fdic_model.py b/model/fdic_model.py
 +        first_cycle = min([w.offer for w in self.words] + [0]) - 2
 +        last_cycle = self.frames * FRAME_CYCLES
 +        ctrl = []
-+        value = 0x001
++        user_ctrl = []
++        values = {CTRL: 0x001, USER_CTRL: read_back(USER_CTRL, self.user_ctrl)}
 +        pending_writes = list(self.writes)
 +        for cycle in range(first_cycle, last_cycle):
 +            while pending_writes and pending_writes[0][0] <= cycle:
-+                value = pending_writes.pop(0)[1]
-+            ctrl.append(value)
++                _, address, value = pending_writes.pop(0)
++                values[address] = read_back(address, value)
++            ctrl.append(values[CTRL])
++            user_ctrl.append(values[USER_CTRL])
 +
 +        def off_at(cycle):
-+            """CTRL.user_off after every write performed up to the cycle."""
-+            return user_off_of(ctrl[max(cycle, first_cycle) - first_cycle])
++            """USER_CTRL.user_off after every write performed up to the cycle."""
++            return user_off_of(user_ctrl[max(cycle, first_cycle) - first_cycle])
 +
 +        slots = [[Slot(), Slot()] for _ in range(USERS)]
 +        newest = [0] * USERS
@@ -262,19 +279,20 @@ diff --git a/model/fdic_model.py b/model/fdic_model.py
 diff --git a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -94,6 +94,11 @@ class Case:
+@@ -94,6 +94,12 @@ class Case:
      set_events: block -> {antenna: set number, or None for a set in progress at that MAC};
      restarts: blocks whose frame is the first after a restart strobe;
      expected_summed: block -> partitions summed, as the case table states it.
 +
 +    A case with words runs the user port model instead of users: words are the
-+    spectrum words in the order the bench offers them, accesses its CTRL
-+    writes and STATUS reads; expected_users, expected_macs (phase of the MAC
++    spectrum words in the order the bench offers them, accesses its CTRL and
++    USER_CTRL writes, STATUS reads and APB resets, user_ctrl the USER_CTRL
++    value that the bench sets before the pass; expected_users, expected_macs (phase of the MAC
 +    start, None where it is left open) and expected_lates state the outcome.
      """
      name: str
      frames: int
-@@ -110,6 +115,11 @@ class Case:
+@@ -110,6 +116,12 @@ class Case:
      set_events: dict = field(default_factory=dict)
      restarts: tuple = ()
      expected_summed: dict = field(default_factory=dict)
@@ -283,10 +301,11 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +    expected_users: dict = field(default_factory=dict)
 +    expected_macs: dict = field(default_factory=dict)
 +    expected_lates: int = 0
++    user_ctrl: int = 0
  
  
  CASES = [
-@@ -147,6 +157,265 @@ CASES = [
+@@ -147,6 +159,337 @@ CASES = [
  ]
  
  
@@ -299,10 +318,16 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +LOOSE_WRITE = 0
 +EXACT_WRITE = 1
 +EXACT_STATUS = 2
++NEXT_WRITE = 3
++APB_RESET = 4
++WRITES = (LOOSE_WRITE, EXACT_WRITE, NEXT_WRITE)
 +
 +# A write that the bench starts without placing its access cycle is
-+# performed within this many cycles.
++# performed within this many cycles. A write started as the write before
++# ends is performed 16 to 19 cycles after it, and its cycle is stored as the
++# earliest.
 +LOOSE_SPAN = 40
++NEXT_SPACING = (16, 19)
 +
 +# The cycles that the design leaves open, each taken at both ends
 +WORD_TO_SLOT = (1, 4)
@@ -310,11 +335,15 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +EXEMPT_LAG = (1, 2)
 +
 +
++STATUS = 0x008
++
++
 +@dataclass
 +class Access:
 +    cycle: int
 +    kind: int
 +    value: int = 0
++    address: int = STATUS
 +
 +
 +def at(frame, phase):
@@ -370,16 +399,25 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +    return [model.SpectrumWord(block, user, p, at(block, phase)) for p in range(HALF)]
 +
 +
-+def loose(frame, phase, value):
-+    return Access(at(frame, phase), LOOSE_WRITE, value)
++def loose(frame, phase, value, address=model.USER_CTRL):
++    return Access(at(frame, phase), LOOSE_WRITE, value, address)
 +
 +
-+def exact(frame, phase, value):
-+    return Access(at(frame, phase), EXACT_WRITE, value)
++def exact(frame, phase, value, address=model.USER_CTRL):
++    return Access(at(frame, phase), EXACT_WRITE, value, address)
 +
 +
 +def status_read(frame, phase):
 +    return Access(at(frame, phase), EXACT_STATUS)
++
++
++def back_to_back(first, value, address):
++    """The write first, and a write of value to address started as it ends."""
++    return [first, Access(first.cycle + NEXT_SPACING[0], NEXT_WRITE, value, address)]
++
++
++def apb_reset(frame, phase):
++    return Access(at(frame, phase), APB_RESET)
 +
 +
 +# Users taken out in mid-traffic and back, with the review's streams. User 2
@@ -390,7 +428,9 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +# every two cycles (UO-1), then sent late in an aligned stream, off and back
 +# (UO-2). All four go off in mid-block, while the source sends late and then
 +# not at all, and come back. While user 2 is off, its pair-127 word of block 3
-+# follows another user's word in the hold.
++# follows another user's word in the hold. In block 1 a USER_CTRL write of
++# 0xF0F and a CTRL write of 0xFFFF_FF01 in m - 4 set only unused bits, and a
++# CTRL write while all four are off leaves them off.
 +USER_OFF_WORDS = (
 +    default_words(0) + default_words(1) + default_words(2) + early_last_words(3, 0x4)
 +    + default_words(4, 0xB) + alone_words(4, 2, 600) + default_words(5)
@@ -399,22 +439,27 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +    + default_words(12) + late_words(13, ALL) + default_words(15))
 +
 +USER_OFF_ACCESSES = [
-+    loose(2, 300, 0x401),
-+    exact(3, model.MAC_EARLIEST + 200, 0x601),
-+    exact(4, 660, 0x201),
-+    exact(4, 1200, 0x601),
-+    exact(4, 1250, 0x001),
-+    loose(5, 1200, 0x801),
-+    loose(11, 300, 0x001),
-+    loose(12, 200, 0xF01),
-+    loose(14, 1200, 0x001),
++    loose(1, 300, 0xF0F),
++    exact(1, model.MAC_EARLIEST - 4, 0xFFFF_FF01, model.CTRL),
++    loose(2, 300, 0x040),
++    exact(3, model.MAC_EARLIEST + 200, 0x060),
++    exact(4, 660, 0x020),
++    exact(4, 1200, 0x060),
++    exact(4, 1250, 0x000),
++    loose(5, 1200, 0x080),
++    loose(11, 300, 0x000),
++    loose(12, 200, 0x0F0),
++    loose(13, 200, 0x001, model.CTRL),
++    loose(14, 1200, 0x000),
 +]
 +
 +# Writes from m - 4 to m + 1 of MACs that would start at phase 1,067, each
 +# setting the bit of a user with a READY block and then clearing it in the
 +# next MAC, in which the user has none. Two more clear a bit set at phase 800
 +# over a READY block, in m - 2 and m - 1. STATUS is read in m - 1 after a
-+# deadline MAC and in m, with both fields changed by a write at phase 800.
++# deadline MAC and in m, with antenna_off and user_off changed by writes at
++# phases 800 and 900. A CTRL write in m - 3 of block 1 sets CTRL[11:8], which
++# must leave every user on.
 +SWEEP = [(-4, 0), (-3, 1), (-2, 2), (-1, 3), (0, 0), (1, 1)]
 +SWEEP_FIRST = {-4: 2, -3: 6, -2: 8, -1: 10, 0: 12, 1: 14}
 +
@@ -434,13 +479,51 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +    accesses = []
 +    for offset, user in SWEEP:
 +        block = SWEEP_FIRST[offset]
-+        accesses.append(exact(block, model.MAC_EARLIEST + offset, 0x001 | 1 << (8 + user)))
-+        accesses.append(exact(block + 1, model.MAC_EARLIEST + offset, 0x001))
-+    accesses += [loose(4, 800, 0x211), status_read(4, model.MAC_EARLIEST - 1),
-+                 loose(5, 800, 0x631), status_read(5, model.MAC_EARLIEST), loose(5, 1200, 0x001),
-+                 loose(16, 800, 0x401), exact(16, model.MAC_EARLIEST - 2, 0x001),
-+                 loose(17, 800, 0x801), exact(17, model.MAC_EARLIEST - 1, 0x001)]
++        accesses.append(exact(block, model.MAC_EARLIEST + offset, 1 << (4 + user)))
++        accesses.append(exact(block + 1, model.MAC_EARLIEST + offset, 0x000))
++    accesses += [exact(1, model.MAC_EARLIEST - 3, 0xFFFF_FF01, model.CTRL),
++                 loose(4, 800, 0x011, model.CTRL), loose(4, 900, 0x020), status_read(4, model.MAC_EARLIEST - 1),
++                 loose(5, 800, 0x031, model.CTRL), loose(5, 900, 0x060), status_read(5, model.MAC_EARLIEST),
++                 loose(5, 1200, 0x000), loose(5, 1400, 0x001, model.CTRL),
++                 loose(16, 800, 0x040), exact(16, model.MAC_EARLIEST - 2, 0x000),
++                 loose(17, 800, 0x080), exact(17, model.MAC_EARLIEST - 1, 0x000)]
 +    return sorted(accesses, key=lambda access: access.cycle)
++
++
++# Users 1 and 3 are off from before the pass, as the bench sets them after
++# a core reset and before CTRL.enable. CTRL.antenna_off[2] and user 0's bit
++# are then written back to back, CTRL first in MACs 2, 4 and 6 and USER_CTRL
++# first in MACs 8, 10 and 12, with the first write performed in m - 5, m - 4
++# and m - 3. Each pair is undone after the next MAC. An APB reset in frame 1
++# keeps both registers.
++SPLIT_USERS = 0x0A0
++SPLIT = {2: (model.CTRL, -5), 4: (model.CTRL, -4), 6: (model.CTRL, -3),
++         8: (model.USER_CTRL, -5), 10: (model.USER_CTRL, -4), 12: (model.USER_CTRL, -3)}
++
++
++def split_accesses():
++    accesses = [apb_reset(1, 300)]
++    for block, (first, offset) in SPLIT.items():
++        ctrl = Access(at(block, model.MAC_EARLIEST + offset), EXACT_WRITE, 0x041, model.CTRL)
++        user = Access(at(block, model.MAC_EARLIEST + offset), EXACT_WRITE, SPLIT_USERS | 0x010, model.USER_CTRL)
++        if first == model.CTRL:
++            accesses += back_to_back(ctrl, user.value, user.address)
++        else:
++            accesses += back_to_back(user, ctrl.value, ctrl.address)
++        accesses += [loose(block + 1, 1150, SPLIT_USERS), loose(block + 1, 1220, 0x001, model.CTRL)]
++    return accesses
++
++
++def split_outcome():
++    users = {}
++    summed = {}
++    for block, (first, _) in SPLIT.items():
++        users[block] = 0x5 if first == model.CTRL else 0x4
++        users[block + 1] = 0x4
++        summed[block + 1] = 0xB
++        if first == model.CTRL:
++            summed[block] = 0xB
++    return users, summed
 +
 +
 +CASES += [
@@ -456,21 +539,29 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +                         13: 0xE, 15: 0xD, 17: 0x7},
 +         expected_summed={4: 0xE, 5: 0xC},
 +         expected_macs={0: model.DEADLINE, 3: model.DEADLINE, 7: model.DEADLINE}),
++    Case("user_off_split", 14, 113,
++         words=[word for block in range(14) for word in default_words(block)], accesses=split_accesses(),
++         expected_users={block: split_outcome()[0].get(block, 0x5) for block in range(14)},
++         expected_summed=split_outcome()[1], user_ctrl=SPLIT_USERS),
 +]
 +
 +
 +def port_runs(case):
-+    """The port model at both ends of every open cycle, with the loose writes
-+    at the start and at the end of their span."""
++    """The port model at both ends of every open cycle, with the loose and
++    back-to-back writes at the start and at the end of their span."""
 +    runs = []
++    spacings = (0, NEXT_SPACING[1] - NEXT_SPACING[0]) if any(a.kind == NEXT_WRITE for a in case.accesses) else (0,)
 +    for apply_delay in WORD_TO_SLOT:
 +        for mac_end in MAC_END:
 +            for exempt_lag in EXEMPT_LAG:
 +                for lag in (0, LOOSE_SPAN):
-+                    writes = [(a.cycle + (lag if a.kind == LOOSE_WRITE else 0), a.value)
-+                              for a in case.accesses if a.kind != EXACT_STATUS]
-+                    port = model.UserPort(case.frames, case.words, writes, apply_delay, mac_end, exempt_lag)
-+                    runs.append(port.run())
++                    for spacing in spacings:
++                        shift = {LOOSE_WRITE: lag, EXACT_WRITE: 0, NEXT_WRITE: spacing}
++                        writes = [(a.cycle + shift[a.kind], a.address, a.value) for a in case.accesses
++                                  if a.kind in WRITES]
++                        port = model.UserPort(case.frames, case.words, writes, apply_delay, mac_end, exempt_lag,
++                                              user_ctrl=case.user_ctrl)
++                        runs.append(port.run())
 +    return runs
 +
 +
@@ -539,9 +630,9 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +        line |= ((word.offer + BIAS) << 20) | (port.accept[index] + BIAS)
 +        words.append(line)
 +    write_hex(folder, "words.hex", 16, words)
-+    accesses = [((a.cycle // model.FRAME_CYCLES) << 56) | (a.kind << 52) | ((a.cycle + BIAS) << 32) | a.value
-+                for a in case.accesses]
-+    write_hex(folder, "access.hex", 16, accesses)
++    accesses = [(a.address << 64) | ((a.cycle // model.FRAME_CYCLES) << 56) | (a.kind << 52)
++                | ((a.cycle + BIAS) << 32) | a.value for a in case.accesses]
++    write_hex(folder, "access.hex", 19, accesses)
 +    macs = [(int(port.mac_open[b]) << 15) | (int(s.deadline) << 14) | (s.m - at(b, 0))
 +            for b, s in enumerate(port.macs)]
 +    write_hex(folder, "macs.hex", 4, macs)
@@ -552,7 +643,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  def qpsk(rng, length, rms):
      """QPSK chips at two samples per chip through a windowed-sinc pulse."""
      chips = length // 2 + 32
-@@ -336,12 +605,18 @@ class Scenario:
+@@ -336,12 +679,18 @@ class Scenario:
          return plan
  
      def users_taken(self):
@@ -573,7 +664,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
                                  self.case.restarts)
  
  
-@@ -404,6 +679,8 @@ def write_case(scenario, results, folder):
+@@ -404,6 +753,8 @@ def write_case(scenario, results, folder):
      if case.ctrl_writes:
          write_hex(folder, "ctrl.hex", 4, [write.word() for write in case.ctrl_writes])
          sizes["ctrl.hex"] = len(case.ctrl_writes)
@@ -582,7 +673,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
      return sizes
  
  
-@@ -413,7 +690,7 @@ def write_case(scenario, results, folder):
+@@ -413,7 +764,7 @@ def write_case(scenario, results, folder):
  def check_outcome(case, results):
      for block, result in enumerate(results):
          summed = 0 if block == 0 else case.expected_summed.get(block, ALL)
@@ -591,10 +682,35 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
          dropped = block in case.dropped
          found = (result.summed, result.users, result.zero_block)
          if found != (summed, users, dropped):
+@@ -433,8 +784,6 @@ def generate(case, folder, verbose=False):
+     complete = [b for b in counted if results[b].users == ALL]
+     overall = cancellation(full, uncancelled, clean, counted)
+     per_block = {b: cancellation(full, uncancelled, clean, [b]) for b in counted}
+-    low = min(per_block[b] for b in complete)
+-    high = max(per_block[b] for b in complete)
+     sizes = write_case(scenario, results, folder)
+ 
+     saturated = []
+@@ -442,8 +791,13 @@ def generate(case, folder, verbose=False):
+         hits = ", ".join(f"{key} {count}" for key, count in sorted(result.stats.items()) if count)
+         if hits:
+             saturated.append(f"b{block}: {hits}")
+-    print(f"{case.name:<13} {case.frames:>2} frames  cancellation {overall:5.1f} dB, "
+-          f"blocks with every user {low:5.1f} .. {high:5.1f} dB")
++    if complete:
++        low = min(per_block[b] for b in complete)
++        high = max(per_block[b] for b in complete)
++        span = f"blocks with every user {low:5.1f} .. {high:5.1f} dB"
++    else:
++        span = "no block with every user"
++    print(f"{case.name:<13} {case.frames:>2} frames  cancellation {overall:5.1f} dB, {span}")
+     print(f"{'':<13} lines " + ", ".join(f"{name} {count}" for name, count in sizes.items()))
+     print(f"{'':<13} saturation: {'; '.join(saturated) if saturated else 'none'}; "
+           f"input clipped {scenario.input_clipped}, spectra clipped {scenario.spectrum_clipped}")
 diff --git a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -445,8 +445,190 @@ def test_cases_are_current(tmp_path):
+@@ -445,8 +445,235 @@ def test_cases_are_current(tmp_path):
          names = ["ant.hex", "usr.hex", "coef.hex", "exp.hex", "blocks.hex"]
          if case.ctrl_writes:
              names.append("ctrl.hex")
@@ -612,6 +728,14 @@ diff --git a/model/test_model.py b/model/test_model.py
 +# -----------------------------------------------------------------------------
 +def port(frames, words, writes=(), **options):
 +    return model.UserPort(frames, words, list(writes), **options).run()
++
++
++def user_write(cycle, users):
++    return (cycle, model.USER_CTRL, users << 4)
++
++
++def ctrl_write(cycle, value):
++    return (cycle, model.CTRL, value)
 +
 +
 +def default_stream(frames, skip=()):
@@ -641,7 +765,7 @@ diff --git a/model/test_model.py b/model/test_model.py
 +
 +@pytest.mark.parametrize("offset, taken", [(-4, 0xD), (-3, 0xD), (-2, 0xD), (-1, 0xF), (0, 0xF), (1, 0xF)])
 +def test_set_reaches_users_from_m_minus_2(offset, taken):
-+    write = (gen_cases.at(1, model.MAC_EARLIEST + offset), 0x201)
++    write = user_write(gen_cases.at(1, model.MAC_EARLIEST + offset), 0x2)
 +    result = port(3, default_stream(3), [write])
 +    assert phases(result) == [model.MAC_EARLIEST] * 3
 +    assert result.macs[1].taken == taken
@@ -655,7 +779,7 @@ diff --git a/model/test_model.py b/model/test_model.py
 +                                                  (0, model.MAC_EARLIEST, 0xD), (1, model.MAC_EARLIEST, 0xD)])
 +def test_clear_reaches_start_decision_from_m_minus_3(offset, phase, taken):
 +    # User 1 off from block 1's words on, so it holds no block at MAC 2
-+    writes = [(gen_cases.at(0, 1280), 0x201), (gen_cases.at(2, model.MAC_EARLIEST + offset), 0x001)]
++    writes = [user_write(gen_cases.at(0, 1280), 0x2), user_write(gen_cases.at(2, model.MAC_EARLIEST + offset), 0x0)]
 +    result = port(4, default_stream(4), writes)
 +    assert phases(result)[:3] == [model.MAC_EARLIEST, model.MAC_EARLIEST, phase]
 +    assert result.macs[2].taken == taken and result.macs[2].deadline == (phase == model.DEADLINE)
@@ -664,7 +788,7 @@ diff --git a/model/test_model.py b/model/test_model.py
 +
 +def test_clear_over_ready_block_in_m_minus_2():
 +    for offset, taken in [(-2, 0xF), (-1, 0xD)]:
-+        writes = [(gen_cases.at(1, 800), 0x201), (gen_cases.at(1, model.MAC_EARLIEST + offset), 0x001)]
++        writes = [user_write(gen_cases.at(1, 800), 0x2), user_write(gen_cases.at(1, model.MAC_EARLIEST + offset), 0x0)]
 +        result = port(3, default_stream(3), writes)
 +        assert phases(result) == [model.MAC_EARLIEST] * 3
 +        assert result.macs[1].taken == taken
@@ -674,16 +798,16 @@ diff --git a/model/test_model.py b/model/test_model.py
 +
 +def test_set_for_last_missing_user():
 +    for phase in (1100, 1200, 1256):
-+        result = port(2, default_stream(2, skip=[(1, 3)]), [(gen_cases.at(1, phase), 0x801)])
++        result = port(2, default_stream(2, skip=[(1, 3)]), [user_write(gen_cases.at(1, phase), 0x8)])
 +        assert phases(result)[1] == min(phase + 3, model.DEADLINE)
 +        assert result.macs[1].taken == 0x7 and not result.macs[1].deadline
-+    result = port(2, default_stream(2, skip=[(1, 3)]), [(gen_cases.at(1, model.DEADLINE - 2), 0x801)])
++    result = port(2, default_stream(2, skip=[(1, 3)]), [user_write(gen_cases.at(1, model.DEADLINE - 2), 0x8)])
 +    assert phases(result)[1] == model.DEADLINE and result.macs[1].deadline
 +
 +
 +def test_all_off_starts_at_fft_end():
 +    words = default_stream(1) + gen_cases.late_words(1, gen_cases.ALL) + gen_cases.late_words(2, gen_cases.ALL)
-+    result = port(3, words, [(gen_cases.at(0, 1200), 0xF01)])
++    result = port(3, words, [user_write(gen_cases.at(0, 1200), 0xF)])
 +    assert phases(result) == [model.MAC_EARLIEST] * 3
 +    assert [start.taken for start in result.macs] == [0xF, 0, 0]
 +    assert not any(start.deadline for start in result.macs)
@@ -699,7 +823,7 @@ diff --git a/model/test_model.py b/model/test_model.py
 +    # A word accepted in cycle t is discarded when the bit is set after the writes up to t - 1
 +    words = default_stream(2) + gen_cases.alone_words(1, 2, 600)
 +    clear = gen_cases.at(1, 660)
-+    result = port(2, words, [(gen_cases.at(0, 1280), 0x401), (clear, 0x001)])
++    result = port(2, words, [user_write(gen_cases.at(0, 1280), 0x4), user_write(clear, 0x0)])
 +    burst = range(1024, 1024 + 128)
 +    assert [result.accept[i] for i in burst] == list(range(gen_cases.at(1, 600), gen_cases.at(1, 728)))
 +    assert [result.discarded[i] for i in burst] == [result.accept[i] <= clear for i in burst]
@@ -708,14 +832,14 @@ diff --git a/model/test_model.py b/model/test_model.py
 +
 +
 +def test_in_use_slot_kept():
-+    write = (gen_cases.at(1, model.MAC_EARLIEST + 200), 0x201)
++    write = user_write(gen_cases.at(1, model.MAC_EARLIEST + 200), 0x2)
 +    result = port(3, default_stream(3), [write])
 +    assert result.macs[1].taken == 0xF and result.macs[1].data[1] == {p: 1 for p in range(128)}
 +    assert result.macs[2].taken == 0xD and result.lates == 0
 +
 +
 +def test_mid_block_set_discards_filling_slot():
-+    result = port(2, default_stream(2), [(gen_cases.at(1, 300), 0x401)])
++    result = port(2, default_stream(2), [user_write(gen_cases.at(1, 300), 0x4)])
 +    assert result.macs[1].taken == 0xB and phases(result)[1] == model.MAC_EARLIEST
 +    assert result.lates == 1 and result.drops == 0
 +
@@ -728,7 +852,7 @@ diff --git a/model/test_model.py b/model/test_model.py
 +
 +
 +def test_uo1_off_user_streamed_after_the_others():
-+    writes = [(gen_cases.at(0, 1200), 0x801)]
++    writes = [user_write(gen_cases.at(0, 1200), 0x8)]
 +    fixed = port(5, uo1_words(5), writes)
 +    assert phases(fixed) == [model.MAC_EARLIEST] * 5
 +    assert [start.taken for start in fixed.macs] == [0xF] + [0x7] * 4
@@ -748,7 +872,7 @@ diff --git a/model/test_model.py b/model/test_model.py
 +
 +
 +def test_uo2_user_cleared_in_aligned_stream():
-+    writes = [(gen_cases.at(1, 1300), 0x801), (gen_cases.at(4, 300), 0x001)]
++    writes = [user_write(gen_cases.at(1, 1300), 0x8), user_write(gen_cases.at(4, 300), 0x0)]
 +    fixed = port(6, uo2_words(6), writes)
 +    assert [start.taken for start in fixed.macs] == [0xF, 0xF, 0x7, 0x7, 0xF, 0xF]
 +    assert [start.data[3][127] for start in fixed.macs[4:]] == [4, 5]
@@ -761,7 +885,7 @@ diff --git a/model/test_model.py b/model/test_model.py
 +
 +
 +def test_status_fields_change_in_m_minus_1_and_m():
-+    writes = [(gen_cases.at(2, 800), 0x211)]
++    writes = [ctrl_write(gen_cases.at(2, 800), 0x011), user_write(gen_cases.at(2, 900), 0x2)]
 +    result = port(3, default_stream(3), writes)
 +    m = result.macs[2].m
 +    assert result.status_at(m - 2) == 0xFF00 | 0xF0 | 0xF
@@ -769,7 +893,44 @@ diff --git a/model/test_model.py b/model/test_model.py
 +    assert result.status_at(m) == 0xFF00 | 0xD0 | 0xE
 +
 +
-+@pytest.mark.parametrize("name", ["user_off", "user_off_sweep"])
++@pytest.mark.parametrize("offset", [-4, -3, -2, -1, 0, 1])
++def test_ctrl_high_bits_leave_users_on(offset):
++    # CTRL[11:8] is unused: a write there in any cycle around the MAC start
++    # changes neither the users nor the timing, and it leaves USER_CTRL as it is
++    reference = port(3, default_stream(3))
++    write = ctrl_write(gen_cases.at(1, model.MAC_EARLIEST + offset), 0xF01)
++    result = port(3, default_stream(3), [write])
++    assert phases(result) == phases(reference)
++    assert [start.taken for start in result.macs] == [0xF] * 3
++    assert result.accept == reference.accept and not any(result.discarded)
++    writes = [user_write(gen_cases.at(0, 1200), 0x2), ctrl_write(gen_cases.at(1, 300), 0x001)]
++    assert [start.taken for start in port(3, default_stream(3), writes).macs] == [0xF, 0xD, 0xD]
++
++
++def test_registers_keep_their_own_fields():
++    assert model.read_back(model.CTRL, 0xFFFF_FFFF) == 0x0F1
++    assert model.read_back(model.USER_CTRL, 0xFFFF_FFFF) == 0x0F0
++    # antenna_off comes from CTRL alone and user_off from USER_CTRL alone
++    writes = [ctrl_write(gen_cases.at(0, 1300), 0x021), user_write(gen_cases.at(0, 1300), 0x4)]
++    result = port(2, default_stream(2), writes)
++    assert (result.macs[1].antenna_off, result.macs[1].taken) == (0x2, 0xB)
++
++
++def test_back_to_back_pair_splits_at_m_minus_3():
++    # The first write of a pair in m - 3 reaches the MAC, the second one 16 to
++    # 19 cycles later the next MAC, whichever register comes first
++    case = next(c for c in gen_cases.CASES if c.name == "user_off_split")
++    outcome = gen_cases.port_outcome(gen_cases.Scenario(case))
++    for block, (first, _) in gen_cases.SPLIT.items():
++        now, after = outcome.macs[block], outcome.macs[block + 1]
++        assert (now.antenna_off, now.taken) == ((0x4, 0x5) if first == model.CTRL else (0x0, 0x4))
++        assert (after.antenna_off, after.taken) == (0x4, 0x4)
++    # Users 1 and 3 stay off from before the pass, and no word is counted
++    assert all(start.taken & 0xA == 0 for start in outcome.macs)
++    assert (outcome.drops, outcome.lates) == (0, 0)
++
++
++@pytest.mark.parametrize("name", ["user_off", "user_off_sweep", "user_off_split"])
 +def test_user_off_cases(name):
 +    case = next(c for c in gen_cases.CASES if c.name == name)
 +    scenario = gen_cases.Scenario(case)
@@ -788,45 +949,60 @@ diff --git a/model/test_model.py b/model/test_model.py
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -9,6 +9,9 @@ and ``model/test_model.py`` fails when a stored file differs from what the
+@@ -9,6 +9,10 @@ and ``model/test_model.py`` fails when a stored file differs from what the
  generator writes. The generator uses fixed seeds, so it writes the same files
  on every run with the same numpy release.
  
-+The user_off and user_off_sweep cases of release 2.1 are written by the same
-+generator through the model of the spectrum port (section 5).
++The user_off, user_off_sweep and user_off_split cases of release 2.1 are
++written by the same generator through the model of the spectrum port
++(section 5).
 +
  The admission_deadline case is written by ``tests/cases/extra_cases.py``, which
  runs the same generator and model on a case of its own. ``make model`` runs it
  as well, and its ``--check`` option, which ``make model-test`` runs, fails when
-@@ -100,6 +103,27 @@ Block 0 has no valid window in every case, so all partitions are left out and it
+@@ -100,6 +104,41 @@ Block 0 has no valid window in every case, so all partitions are left out and it
         are 128 zeros each. The block before each restart is completed.
       - 48.6 dB
       - 47.4 to 50.0 dB
 +   * - user_off
 +     - 16
-+     - CTRL.user_off in mid-traffic. User 2 is off in blocks 2 to 4, with
++     - USER_CTRL.user_off in mid-traffic. User 2 is off in blocks 2 to 4, with
 +       its pair-127 word of block 3 sent among the words of pair 60. It is
 +       cleared in block 4 between two words of a burst and set again while
 +       it is the last user missing, so that MAC starts at phase 1,203. User 1
 +       is off in block 4, set while its slot is read in MAC 3. User 3 is off
 +       in blocks 6 to 10, streamed after the others (6 to 8) and late in an
 +       aligned stream (9 and 10), and is back in block 11. All four are off
-+       in blocks 12 to 14. Users taken: 1011 in blocks 2 and 3, 1001 in
-+       block 4, 0111 in blocks 6 to 10, none in blocks 12 to 14.
++       in blocks 12 to 14. In block 1 a USER_CTRL write of 0xF0F and a CTRL
++       write of 0xFFFF_FF01 set only unused bits, and a CTRL write while all
++       four users are off leaves them off. Users
++       taken: 1011 in blocks 2 and 3, 1001 in block 4, 0111 in blocks 6 to
++       10, none in blocks 12 to 14.
 +     - 5.3 dB
 +     - 47.4 to 48.3 dB
 +   * - user_off_sweep
 +     - 18
-+     - CTRL writes in cycles m - 4 to m + 1, each setting one user's bit and
-+       clearing it at the next MAC, and two clearing a bit set over a READY
-+       block. Antennas 0 and 1 are off in blocks 4 and 5. The MACs of blocks
-+       0, 3 and 7 start at the deadline.
++     - USER_CTRL writes in cycles m - 4 to m + 1, each setting one user's
++       bit and clearing it at the next MAC, and two clearing a bit set over
++       a READY block. A CTRL write with bits 11:8 set in m - 3 of block 1
++       leaves every user on. Antennas 0 and 1 are off in blocks 4 and 5. The
++       MACs of blocks 0, 3 and 7 start at the deadline.
 +     - 7.7 dB
 +     - 49.8 to 51.3 dB
++   * - user_off_split
++     - 14
++     - Users 1 and 3 off from before the pass. CTRL.antenna_off[2] and user
++       0's bit written back to back, CTRL first at MACs 2, 4 and 6 and
++       USER_CTRL first at MACs 8, 10 and 12, the first write in m - 5, m - 4
++       and m - 3, and both undone after the next MAC. An APB reset in
++       frame 1. Users taken: 0101, or 0100 at each MAC after a pair and at
++       MACs 8, 10 and 12.
++     - 2.2 dB
++     - no block with every user
     * - admission
       - 8
       - CTRL.antenna_off[0] from block 1, with the set of antenna 0 in
-@@ -164,6 +188,25 @@ Every file is hexadecimal with one value per line and can be read with
+@@ -166,6 +205,27 @@ Every file is hexadecimal with one value per line and can be read with
     * - blocks.hex
       - frames
       - {zero_block [12], partitions_summed [11:8], users_taken [7:4], 4'b0}
@@ -839,9 +1015,11 @@ diff --git a/tests/cases/README.rst b/tests/cases/README.rst
 +       acceptance [19:0]
 +   * - access.hex
 +     - accesses
-+     - user_off cases only: frame [63:56], kind [55:52] (0 write started in
-+       its cycle, 1 write performed in its cycle, 2 STATUS read performed in
-+       its cycle), cycle [51:32], CTRL written or STATUS expected [31:0]
++     - user_off cases only: register offset [75:64] (CTRL, USER_CTRL or
++       STATUS), frame [63:56], kind [55:52] (0 write started in its cycle,
++       1 write performed in its cycle, 2 STATUS read performed in its cycle,
++       3 write started as the write before ends, 4 APB reset started in its
++       cycle), cycle [51:32], value written or STATUS expected [31:0]
 +   * - macs.hex
 +     - frames
 +     - user_off cases only: start left open [15], at the deadline [14], phase
@@ -852,7 +1030,7 @@ diff --git a/tests/cases/README.rst b/tests/cases/README.rst
     * - ctrl.hex
       - CTRL writes
       - {block [15:8], place [7:4], antenna_off [3:0]}, antenna_off and
-@@ -221,3 +264,25 @@ and in block 7 (bin 117, lane 1) every partition's Z clips once, on +I, +Q, -I
+@@ -223,3 +283,26 @@ and in block 7 (bin 117, lane 1) every partition's Z clips once, on +I, +Q, -I
  and -Q for partitions 0 to 3. No antenna sample, user spectrum, IFFT stage or
  output sample saturates in any case, and no FFT stage of a partition that is
  summed.
@@ -867,14 +1045,15 @@ diff --git a/tests/cases/README.rst b/tests/cases/README.rst
 +source with pace p offers a word no sooner than p cycles after it offered the
 +word before.
 +
-+Four cycles are not given by the specification: how soon an accepted word
++Five cycles are not given by the specification: how soon an accepted word
 +reaches its slot and the start decision (1 or 4 cycles), when the IN_USE
 +slots are freed (m + 643 or m + 660), which cycle's bit exempts an off user's
-+pair-127 word from the hold (t - 1 or t - 2), and when a write that the bench
-+starts without placing its access cycle is performed (within 40 cycles). The
-+generator runs the case at both ends of each and stops when the users taken,
-+their data, the mask or the counts differ. A MAC start or an acceptance
-+cycle that differs is marked as left open, which the MAC of block 11 of the
-+user_off case is, because it waits for a block completed after phase 1,064.
-+The bench then checks that it follows the block's last word and comes by
-+the deadline. The input FIFO is taken to have room.
++pair-127 word from the hold (t - 1 or t - 2), when a write that the bench
++starts without placing its access cycle is performed (within 40 cycles), and
++when a write started as the write before ends is performed (16 to 19 cycles
++after it). The generator runs the case at both ends of each and stops when
++the users taken, their data, the mask or the counts differ. A MAC start or
++an acceptance cycle that differs is marked as left open, which the MAC of
++block 11 of the user_off case is, because it waits for a block completed
++after phase 1,064. The bench then checks that it follows the block's last
++word and comes by the deadline. The input FIFO is taken to have room.

@@ -1,13 +1,13 @@
-Deliberate test fault: CTRL.user_off loaded from wdata[10:7].
+Deliberate test fault: USER_CTRL.user_off loaded from wdata[6:3].
 diff --git a/rtl/fdic_regs.v b/rtl/fdic_regs.v
 --- a/rtl/fdic_regs.v
 +++ b/rtl/fdic_regs.v
-@@ -84,7 +84,7 @@ module fdic_regs (
-         end else if (ctrl_write) begin
-             enable <= acc_wdata[0];
-             antenna_off <= acc_wdata[7:4];
--            user_off <= acc_wdata[11:8];
-+            user_off <= acc_wdata[10:7];
+@@ -92,7 +92,7 @@ module fdic_regs (
+         if (!rst_n) begin
+             user_off <= 4'd0;
+         end else if (user_write) begin
+-            user_off <= acc_wdata[7:4];
++            user_off <= acc_wdata[6:3];
          end
      end
  

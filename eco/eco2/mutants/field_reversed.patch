@@ -1,13 +1,13 @@
-Deliberate test fault: CTRL.user_off loaded with its bits in reverse order.
+Deliberate test fault: USER_CTRL.user_off loaded with its bits in reverse order.
 diff --git a/rtl/fdic_regs.v b/rtl/fdic_regs.v
 --- a/rtl/fdic_regs.v
 +++ b/rtl/fdic_regs.v
-@@ -84,7 +84,7 @@ module fdic_regs (
-         end else if (ctrl_write) begin
-             enable <= acc_wdata[0];
-             antenna_off <= acc_wdata[7:4];
--            user_off <= acc_wdata[11:8];
-+            user_off <= {acc_wdata[8], acc_wdata[9], acc_wdata[10], acc_wdata[11]};
+@@ -92,7 +92,7 @@ module fdic_regs (
+         if (!rst_n) begin
+             user_off <= 4'd0;
+         end else if (user_write) begin
+-            user_off <= acc_wdata[7:4];
++            user_off <= {acc_wdata[4], acc_wdata[5], acc_wdata[6], acc_wdata[7]};
          end
      end
  

@@ -1,13 +1,13 @@
-Deliberate test fault: the next value of CTRL.user_off taken from wdata[10:7].
+Deliberate test fault: the next value of USER_CTRL.user_off taken from wdata[6:3].
 diff --git a/rtl/fdic_regs.v b/rtl/fdic_regs.v
 --- a/rtl/fdic_regs.v
 +++ b/rtl/fdic_regs.v
-@@ -74,7 +74,7 @@ module fdic_regs (
-     // Control
+@@ -86,7 +86,7 @@ module fdic_regs (
+     // User control
      // The spectrum buffer reads user_off's next value, so that the MAC-start
      // prediction one cycle ahead sees a write of this cycle.
--    assign user_off_next = ctrl_write ? acc_wdata[11:8] : user_off;
-+    assign user_off_next = ctrl_write ? acc_wdata[10:7] : user_off;
+-    assign user_off_next = user_write ? acc_wdata[7:4] : user_off;
++    assign user_off_next = user_write ? acc_wdata[6:3] : user_off;
  
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
