@@ -1610,15 +1610,17 @@ its cases are written by the patched model, which keeps CTRL and USER_CTRL
 apart. Sign-off takes at most twelve runs, so its regs run goes on, after its
 own pass, with the user_off passes from a power-up of their own. The regs
 run's own pass takes 0x02C as its unmapped address. The user_off passes make
-a USER_CTRL access in the first ``pclk`` cycle after each reset, and run two
-cases of 16 and 18 frames. The first sets and clears bits in mid-block,
-while a slot is IN_USE and for the last user missing. It streams an off user
-after the others and one late in an aligned stream, then clears its bit
-(findings UO-1 and UO-2), and sets all four bits. The second sets and clears
-a bit in each cycle from m - 4 to m + 1 and reads STATUS in m - 1 and m. It
-also writes CTRL and USER_CTRL back to back, in both orders, with the first
-performed in m - 5, m - 4 and m - 3 of chosen MACs, and reads STATUS after
-each MAC. The register map of the move is covered by these passes:
+a USER_CTRL access in the first ``pclk`` cycle after each reset, and run
+three cases of 16, 18 and 14 frames. The first sets and clears bits in
+mid-block, while a slot is IN_USE and for the last user missing. It streams
+an off user after the others and one late in an aligned stream, then clears
+its bit (findings UO-1 and UO-2), and sets all four bits. The second sets
+and clears a bit in each cycle from m - 4 to m + 1 and reads STATUS in m - 1
+and m. The third starts with users 1 and 3 off from block 0, as the restore
+leaves them, and writes CTRL and USER_CTRL back to back, in both orders,
+with the first performed in m - 5, m - 4 and m - 3 of chosen MACs, reading
+STATUS after each MAC. It also takes an APB reset in traffic. The register
+map of the move is covered by these passes:
 
 - map: CTRL written with 0xFFFF_FF01 and USER_CTRL with 0x0000_0F0F in
   traffic, with CTRL reading 0x0000_0001 and USER_CTRL 0, STATUS[7:4]
