@@ -96,6 +96,10 @@ S10  fdic_part  b69bc2e   sign-off      +0.902    0         +0.069 f   -     0 d
 S10  fdic       b69bc2e   sign-off      +0.882    0         +0.062 f   -     0 d  375,129
 S10  flat       b69bc2e   flat timing   +0.609    0         +0.045 f   -     -    -
 S10  fdic_eco2  b69bc2e   sign-off      -         -         -          -     -    -
+E04  fdic_eco2  9f8a35b   first route   +0.081    0         +0.071 f   -     0    375,129
+E04  fdic_eco2  9f8a35b   global route  +0.667    0         +0.108     -     -    375,129
+E04  fdic_eco2  9f8a35b   routed        +0.787    0         +0.071 f   -     0    375,129
+E04  fdic_eco2  093c528   sign-off      +0.761    0         +0.062 f   -     -    375,129
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -123,6 +127,14 @@ E03 is the plan of release 2.1's change on the routed top of S09. It stopped
 before any layout run, because the change cannot be made on Metal1 to
 Metal4, so it has no figures, and the S10 row of ``fdic_eco2`` is its RTL
 sign-off alone, with every layout check pending.
+E04 is release 2.1's change moved to USER_CTRL and made in the spare cells
+on the routed top of S10, in the development build. Its first route had the
+word-10 select and the write strobe unbuffered, and was not kept. Its
+global-route row gives the change's own paths, the port path from
+``usr_user`` for setup and the change's register inputs for hold. Its
+routed rows give the stage's timing at both corners, fast hold marked f,
+and its sign-off row the layout checks of ``fdic_eco2`` without the bench,
+DRC, power and drop.
 
 The testbench runs are recorded apart, in ``B01_bench.rst``, and the proofs
 of its mutant survivors in ``M01_mutant_proofs.rst``.
@@ -211,3 +223,6 @@ Records
   change's own sign-off open on its missing layout.
 - ``C03_ci.rst``: duration of the CI run with release 2.1's checks, and why
   its bench check runs beside the two levels' checks.
+- ``E04_user_ctrl_spares.rst``: release 2.1's change moved to USER_CTRL,
+  mapped onto 45 spare cells and made on Metal1 to Metal4 with every other
+  wire held, its frozen figures, timing and masks.
