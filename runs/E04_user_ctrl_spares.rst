@@ -188,4 +188,9 @@ a metal-only change may touch.
   no passing run of the partition on its GDS, and the flat timing found
   10,028 nets without parasitics. Both read partition results older than
   the partition's GDS. With the partition's extraction of S10 the flat
-  timing passed. S11 makes both from one build.
+  timing passed. The drc check, run alone there, failed with 6,144 markers
+  of ``metal1_pin_Offgrid``, 1,536 in each partition. The SRAM sub-cells
+  hold offgrid Metal1 pin shapes, in this GDS as in S10's, and the check
+  looked inside the partition because no passing run of the partition on
+  that GDS was found. S11 makes all of these from
+  one build.
