@@ -223,6 +223,8 @@ Records
   change's own sign-off open on its missing layout.
 - ``C03_ci.rst``: duration of the CI run with release 2.1's checks, and why
   its bench check runs beside the two levels' checks.
+- ``C04_ci.rst``: the CI run with release 2.1's moved field and its longer
+  regs run.
 - ``E04_user_ctrl_spares.rst``: release 2.1's change moved to USER_CTRL,
   mapped onto 45 spare cells and made on Metal1 to Metal4 with every other
   wire held, its frozen figures, timing and masks.
