@@ -42,7 +42,7 @@ HANDOFF_TOP_STAGE_2.1  = eco
 HANDOFF_TOP_CONFIG_2.1 = fdic_eco2
 HANDOFF_TOP_FLAT_2.1   = $(BUILD)/eco2/flat/timing
 HANDOFF_RTL_2.1        = $(ECO_RTL)
-HANDOFF_CHANGE_2.1     = release 2.1, USER_CTRL.user_off made in the top's spare cells on Metal1 to Metal4
+HANDOFF_CHANGE_2.1     = release 2.1, USER_CTRL.user_off made in the spare cells of the top on Metal1 to Metal4
 
 HANDOFF_PART_RUN     ?= $(BUILD)/pnr/fdic_part
 HANDOFF_PART_CONFIG  ?= fdic_part
