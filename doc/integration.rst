@@ -29,8 +29,11 @@ spare cells, on Metal1 to Metal4 and Via1 to Via3. The field was first placed
 in CTRL[11:8], whose write data enters on ``apb_pwdata[11:8]``. Those pins
 connect to nothing inside and can only be reached through TopVia1, Metal5
 and Via4, so the field was moved to a new register whose write data the APB
-bridge already captures. Section 10 gives the change for software. The
-figures and views of the other sections are those of release 2.0.
+bridge already captures. S11 signed the changed top off at commit 56c79a1,
+and H06 made its hand-off views from S11's build. Section 10 gives the
+change for software, its masks and the views that differ. The figures and
+views of the other sections are those of release 2.0, and run record S11
+gives release 2.1's.
 
 Each figure carries the name of the run that gave it. S03 is the sign-off run
 of release 1.0, and H02 the hand-off run of release 1.1, made from the
@@ -632,9 +635,29 @@ block 0 (Moosilauke-FDIC Specification, section 11.3). Software tells
 release 2.1 from release 2.0 by a read of USER_CTRL, as Moosilauke-FDIC
 Interface, section 3.2, gives.
 
-(mask list follows from the layout run) The masks that the change touches,
-and the views and figures of the hand-off that differ from release 2.0,
-follow from the layout run of the change.
+Release 2.1 is made in metal alone, in 45 of the top's spare cells. Its
+masks are Metal2, Via1, Via2, Metal3, Via3 and Metal4 of the top. Metal1,
+Via4 and every layer above them, the base layers, every cell other than the
+top and the partition's GDS are those of release 2.0. The pins, the outline,
+the abstract (LEF) and the H-tree are unchanged. The hand-off views that
+differ from release 2.0's are these:
+
+- the GDS of the top, for the new wires and vias,
+- the netlists, where 152 pins of 45 spare cells and 20 other cells change
+  nets,
+- the top's SPEF, for its 119 rerouted nets,
+- the Liberty models of the top, whose arcs move with the top's clock
+  arrival, 1 ps later at the slow and typical corners after two gated clock
+  nets beside rewired spares were routed again, and with the paths through
+  the rewired spares,
+- the slow and typical constraints, whose virtual clock latency follows
+  that arrival,
+- the partition budgets, 2 ps lower on the setup sides of the east
+  partitions, and the spare report of the top, which marks each used spare
+  with its function and nets.
+
+The partition's views, its spare report and the fast-corner constraints are
+those of release 2.0.
 
 
 11 Not checked

@@ -100,6 +100,13 @@ E04  fdic_eco2  9f8a35b   first route   +0.081    0         +0.071 f   -     0  
 E04  fdic_eco2  9f8a35b   global route  +0.667    0         +0.108     -     -    375,129
 E04  fdic_eco2  9f8a35b   routed        +0.787    0         +0.071 f   -     0    375,129
 E04  fdic_eco2  093c528   sign-off      +0.761    0         +0.062 f   -     -    375,129
+S11  fdic_part  56c79a1   sign-off      +0.902    0         +0.069 f   -     0 d  324,983
+S11  fdic       56c79a1   sign-off      +0.882    0         +0.062 f   -     0 d  375,129
+S11  flat       56c79a1   flat timing   +0.609    0         +0.045 f   -     -    -
+S11  fdic_eco2  56c79a1   routed        +0.787    0         +0.071 f   0     0    375,129
+S11  fdic_eco2  56c79a1   sign-off      +0.761    0         +0.062 f   -     0 d  375,129
+S11  flat 2.1   56c79a1   flat timing   +0.609    0         +0.045 f   -     -    -
+H06  fdic_eco2  63f92d3   hand-off      +0.609    0         +0.045 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -134,7 +141,9 @@ global-route row gives the change's own paths, the port path from
 ``usr_user`` for setup and the change's register inputs for hold. Its
 routed rows give the stage's timing at both corners, fast hold marked f,
 and its sign-off row the layout checks of ``fdic_eco2`` without the bench,
-DRC, power and drop.
+DRC, power and drop. S11's ``fdic_eco2`` rows are the same layout rebuilt
+from a clean checkout, its routed row the stage's own timing, and its
+``flat 2.1`` row the flat timing of the changed top with the partitions.
 
 The testbench runs are recorded apart, in ``B01_bench.rst``, and the proofs
 of its mutant survivors in ``M01_mutant_proofs.rst``.
@@ -225,6 +234,11 @@ Records
   its bench check runs beside the two levels' checks.
 - ``C04_ci.rst``: the CI run with release 2.1's moved field and its longer
   regs run.
+- ``S11_signoff.rst``: release 2.0 and release 2.1 signed off from a clean
+  checkout, release 2.1 made in the spare cells, with every project check
+  on both tops.
+- ``H06_handoff.rst``: the hand-off of release 2.1 made from S11, and the
+  views that differ from release 2.0's.
 - ``E04_user_ctrl_spares.rst``: release 2.1's change moved to USER_CTRL,
   mapped onto 45 spare cells and made on Metal1 to Metal4 with every other
   wire held, its frozen figures, timing and masks.

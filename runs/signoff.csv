@@ -16,7 +16,19 @@ fdic,timed_endpoints,15255
 fdic,wire_length_um,1.81385e+06
 fdic_eco2,bench_block_cycles,1920
 fdic_eco2,bench_block_latency,2246
-fdic_eco2,synth_cells,13289
+fdic_eco2,cell_area_um2,375129
+fdic_eco2,core_area_um2,7.17321e+06
+fdic_eco2,die_area_um2,7.688e+06
+fdic_eco2,excepted_endpoints,242
+fdic_eco2,exceptions,16
+fdic_eco2,hold_slack_ns,0.062359
+fdic_eco2,max_delays_ns,8.68
+fdic_eco2,period_ns,8.68
+fdic_eco2,power_mw,53.181
+fdic_eco2,setup_slack_ns,0.76143
+fdic_eco2,synth_cells,13279
+fdic_eco2,timed_endpoints,15267
+fdic_eco2,wire_length_um,1.82858e+06
 fdic_part,bench_block_cycles,1920
 fdic_part,bench_block_latency,2246
 fdic_part,cell_area_um2,324983
