@@ -1171,9 +1171,12 @@ ends on it. A change that takes a spare flop does the following.
 Spare cells are named ``spare_gNN_KIND``, where NN is the group number,
 counted from the south-west corner west to east and line by line northward,
 and KIND is one of the kinds in the table above. A tie's output net takes
-the tie's name with ``_net`` appended. A change lists the spare cells that it
-rewires by these names in the exception of the sign-off's frozen check, with
-its reason (for example ``except = ["spare_g07_*"]``). Each level's layout
+the tie's name with ``_net`` appended. A metal-only change keeps every cell
+and place, so the sign-off's frozen check holds the base layers and the
+clock tree and needs no exception for the spares that it rewires, whose
+connections it does not freeze. A change that also moved or resized a spare
+would list it by these names in the check's exception, with its reason (for
+example ``except = ["spare_g07_*"]``). Each level's layout
 writes a report that lists every spare cell with its cell, place, group and
 clock net. The partition's abstract and timing views hold no cells, so the
 report of the routed partition lies beside them, and the hand-off carries
