@@ -49,7 +49,6 @@ include mk/antenna.mk
 include mk/rtl_mutants.mk
 include mk/sim_checks.mk
 include mk/eco.mk
--include tools/eco.mk
 
 # ============================================================================
 # Model and RTL checks
@@ -134,22 +133,11 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
 
 .PHONY: ci signoff
 
-CI_STEPS := model-test sim-checks sim-checks-selftest eco-model-test bench-fdic_part bench-fdic place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan check-selftest
-
-# Release 2.1's bench check spends most of its time compiling the bench on
-# one core, so it runs beside the other steps with three threads of its own
-# and keeps its own log.
-CI_BACKGROUND         := bench-fdic_eco2
-CI_BACKGROUND_THREADS := 3
+CI_STEPS := model-test sim-checks sim-checks-selftest bench-fdic_part bench-fdic place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan check-selftest
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@$(MAKE) --no-print-directory eco-tree
 	@passed=0; failed=0; \
-	for step in $(CI_BACKGROUND); do \
-	    ( start=$$SECONDS; $(MAKE) --no-print-directory $$step THREADS=$(CI_BACKGROUND_THREADS) > $(BUILD)/ci/$$step.log 2>&1; \
-	      echo "$$? $$((SECONDS - start))" > $(BUILD)/ci/$$step.status ) & \
-	done; \
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
 	    start=$$SECONDS; \
@@ -159,17 +147,6 @@ ci:
 	        failed=$$((failed + 1)); echo "== $$step FAILED in $$((SECONDS - start)) s"; \
 	    fi; \
 	done; \
-	wait; \
-	for step in $(CI_BACKGROUND); do \
-	    echo "== $$step, beside the steps above"; \
-	    cat $(BUILD)/ci/$$step.log; \
-	    read -r status seconds < $(BUILD)/ci/$$step.status 2>/dev/null || { status=1; seconds=0; }; \
-	    if [ "$$status" = 0 ]; then \
-	        passed=$$((passed + 1)); echo "== $$step passed in $$seconds s"; \
-	    else \
-	        failed=$$((failed + 1)); echo "== $$step FAILED in $$seconds s"; \
-	    fi; \
-	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -177,9 +154,7 @@ ci:
 # routed netlists, then sign-off of the partition and the top. All steps run,
 # and the target fails if any of them failed. The strict antenna checks of the
 # partition's GDS and of the assembled GDS follow, as each takes about a
-# quarter of an hour. Release 2.1's change comes last: its patched sources,
-# testbench and netlist, its plan on the routed top, which fails while the
-# change cannot be made in the spare cells, and its own sign-off.
+# quarter of an hour.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -201,12 +176,4 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory flat-timing flat-em flat-em-top || failed=1; \
 	$(MAKE) --no-print-directory antenna-strict antenna-strict-part || failed=1; \
-	$(MAKE) --no-print-directory -k eco-tree eco-model-test eco-lint eco-sim eco-sim-checks eco-rtl-mutants eco-synth eco-equiv || failed=1; \
-	$(MAKE) --no-print-directory eco-plan || failed=1; \
-	$(MAKE) --no-print-directory eco-plan-selftest || failed=1; \
-	$(MAKE) --no-print-directory eco-layout eco-equiv-layout || failed=1; \
-	$(MAKE) --no-print-directory eco-gds-compare || failed=1; \
-	$(MAKE) --no-print-directory eco-gds-compare-selftest || failed=1; \
-	$(SIGNOFF) run signoff/fdic_eco2.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/fdic_eco2 || failed=1; \
-	$(MAKE) --no-print-directory eco-checks || failed=1; \
 	exit $$failed

@@ -501,3 +501,274 @@ def run_stream(samples_real, samples_imag, valid, spectra, set_schedule, users_t
                          for u in range(USERS)]
         results.append(canceller.block(block_spectra, block in dropped_blocks))
     return results
+
+
+# -----------------------------------------------------------------------------
+# User port, slots and MAC start
+# -----------------------------------------------------------------------------
+# Cycles count at the partition pins from the strobe of frame 0 (cycle 0).
+FRAME_CYCLES = 1920
+FFT_DONE = 1064
+MAC_EARLIEST = FFT_DONE + 3
+DEADLINE = 1260
+HOLD_END = 540
+
+FREE, FILLING, READY, IN_USE = range(4)
+
+
+@dataclass
+class SpectrumWord:
+    """One word as the source offers it: never before cycle offer, and with pace,
+    never sooner than pace cycles after the previous word was offered."""
+    block: int
+    user: int
+    pair: int
+    offer: int
+    pace: int = 0
+    data_block: int = None
+
+    def __post_init__(self):
+        if self.data_block is None:
+            self.data_block = self.block
+
+
+@dataclass
+class Slot:
+    state: int = FREE
+    expect: int = 0
+    words: dict = field(default_factory=dict)
+    ready_at: int = 0
+
+
+@dataclass
+class MacStart:
+    frame: int
+    m: int
+    deadline: bool
+    taken: int
+    off_at_decision: int
+    off_at_take: int
+    antenna_off: int
+    data: list
+
+
+# Register offsets, and the fields that the port model reads
+CTRL = 0x004
+USER_CTRL = 0x028
+REGISTER_BITS = {CTRL: 0xF1, USER_CTRL: 0xF0}
+
+
+def user_off_of(value):
+    return (value >> 4) & 0xF
+
+
+def antenna_off_of(value):
+    return (value >> 4) & 0xF
+
+
+def read_back(address, value):
+    """A register's value after a write, with its unused bits at 0."""
+    return value & REGISTER_BITS[address]
+
+
+class UserPort:
+    """The spectrum port, the pair-127 hold, the slots and the MAC start of a
+    steady stream, cycle by cycle, with USER_CTRL.user_off.
+
+    writes: (performed cycle, register offset, value) for CTRL and USER_CTRL,
+    CTRL.enable held at 1 and USER_CTRL at user_ctrl before the first write.
+    CTRL[11:8] is unused, so a write there leaves every user on.
+    The cycles that the design leaves open are parameters: a word
+    accepted in cycle t reaches its slot in cycle t + apply_delay and the
+    start decision from the cycle after; the IN_USE slots are freed in
+    m + mac_end; the hold reads the bit of cycle t - exempt_lag for a word
+    accepted in cycle t. The input FIFO is taken to have room.
+    The release 2.0 behaviour of an off user's words is kept by
+    discard_off=False and exempt_off=False.
+    """
+
+    def __init__(self, frames, words, writes, apply_delay=1, mac_end=650, exempt_lag=1,
+                 discard_off=True, exempt_off=True, user_ctrl=0x000):
+        self.frames = frames
+        self.user_ctrl = user_ctrl
+        self.words = list(words)
+        self.writes = sorted(writes, key=lambda write: write[0])
+        self.apply_delay = apply_delay
+        self.mac_end = mac_end
+        self.exempt_lag = exempt_lag
+        self.discard_off = discard_off
+        self.exempt_off = exempt_off
+
+    def run(self):
+        first_cycle = min([w.offer for w in self.words] + [0]) - 2
+        last_cycle = self.frames * FRAME_CYCLES
+        ctrl = []
+        user_ctrl = []
+        values = {CTRL: 0x001, USER_CTRL: read_back(USER_CTRL, self.user_ctrl)}
+        pending_writes = list(self.writes)
+        for cycle in range(first_cycle, last_cycle):
+            while pending_writes and pending_writes[0][0] <= cycle:
+                _, address, value = pending_writes.pop(0)
+                values[address] = read_back(address, value)
+            ctrl.append(values[CTRL])
+            user_ctrl.append(values[USER_CTRL])
+
+        def off_at(cycle):
+            """USER_CTRL.user_off after every write performed up to the cycle."""
+            return user_off_of(user_ctrl[max(cycle, first_cycle) - first_cycle])
+
+        slots = [[Slot(), Slot()] for _ in range(USERS)]
+        newest = [0] * USERS
+        macs = {}
+        takes = {}
+        ends = {}
+        accept = [None] * len(self.words)
+        discarded = [False] * len(self.words)
+        dropped = [False] * len(self.words)
+        pending = []
+        drops = 0
+        lates = 0
+        position = 0
+        offer = None
+        previous_offer = None
+        previous_accept = None
+
+        for cycle in range(first_cycle + 2, last_cycle):
+            frame, phase = divmod(cycle, FRAME_CYCLES)
+
+            # Start decision, from the bits written up to the cycle before
+            if cycle >= 0 and phase >= FFT_DONE + 1 and frame not in macs:
+                off = off_at(cycle - 1)
+                ready = 0
+                for user in range(USERS):
+                    if any(s.state == READY and s.ready_at < cycle for s in slots[user]):
+                        ready |= 1 << user
+                waiting = ~off & 0xF & ~ready
+                if waiting == 0 or phase == DEADLINE - 2:
+                    takes[cycle + 1] = frame
+                    macs[frame] = MacStart(frame, cycle + 2, waiting != 0, 0, off, 0, 0, [None] * USERS)
+
+            # Users taken in m - 1, from the bits written up to m - 2
+            if cycle in takes:
+                start = macs[takes.pop(cycle)]
+                start.off_at_take = off_at(start.m - 2)
+                start.antenna_off = antenna_off_of(ctrl[start.m - 3 - first_cycle])
+                for user in range(USERS):
+                    user_slots = slots[user]
+                    ready = [index for index in range(2) if user_slots[index].state == READY]
+                    chosen = None
+                    if ready:
+                        chosen = newest[user] if newest[user] in ready else ready[0]
+                    discard = False
+                    for index in range(2):
+                        if index == chosen:
+                            user_slots[index].state = IN_USE
+                        elif user_slots[index].state in (READY, FILLING):
+                            user_slots[index].state = FREE
+                            discard = True
+                    lates += int(discard)
+                    if chosen is not None and not start.off_at_take >> user & 1:
+                        start.taken |= 1 << user
+                        start.data[user] = dict(user_slots[chosen].words)
+                ends[start.m + self.mac_end] = True
+
+            # Words reach their slots in the order of acceptance
+            while pending and pending[0][0] == cycle:
+                word = self.words[pending[0][1]]
+                index = pending.pop(0)[1]
+                user_slots = slots[word.user]
+                filling = [i for i in range(2) if user_slots[i].state == FILLING]
+                if word.pair == 0:
+                    if filling:
+                        target = filling[0]
+                    elif user_slots[0].state == FREE:
+                        target = 0
+                    elif user_slots[1].state == FREE:
+                        target = 1
+                    elif user_slots[0].state == READY and user_slots[1].state == READY:
+                        target = 1 - newest[word.user]
+                    else:
+                        target = 0 if user_slots[0].state == READY else 1
+                    if user_slots[target].state != FREE:
+                        lates += 1
+                    user_slots[target] = Slot(FILLING, 1, {0: word.data_block})
+                elif filling and user_slots[filling[0]].expect == word.pair:
+                    slot = user_slots[filling[0]]
+                    slot.words[word.pair] = word.data_block
+                    if word.pair == HALF - 1:
+                        slot.state = READY
+                        slot.ready_at = cycle
+                        newest[word.user] = filling[0]
+                    else:
+                        slot.expect = word.pair + 1
+                else:
+                    drops += 1
+                    dropped[index] = True
+
+            # MAC end frees the slots that were read
+            if ends.pop(cycle, False):
+                for user_slots in slots:
+                    for slot in user_slots:
+                        if slot.state == IN_USE:
+                            slot.state = FREE
+
+            # Port, one word after the other
+            if position < len(self.words):
+                word = self.words[position]
+                if offer is None:
+                    offer = word.offer
+                    if previous_accept is not None:
+                        offer = max(offer, previous_accept + 1)
+                    if previous_offer is not None and word.pace:
+                        offer = max(offer, previous_offer + word.pace)
+                if cycle >= offer:
+                    exempt = self.exempt_off and off_at(cycle - self.exempt_lag) >> word.user & 1
+                    if not self.held(cycle, macs) or (cycle > offer and (word.pair != HALF - 1 or exempt)):
+                        accept[position] = cycle
+                        if self.discard_off and off_at(cycle - 1) >> word.user & 1:
+                            discarded[position] = True
+                        else:
+                            pending.append((cycle + self.apply_delay, position))
+                        previous_offer = offer
+                        previous_accept = cycle
+                        offer = None
+                        position += 1
+
+        return PortResult(accept, discarded, dropped, [macs.get(f) for f in range(self.frames)], drops, lates)
+
+    @staticmethod
+    def held(cycle, macs):
+        """A pair-127 word of a user that is on is refused in this cycle."""
+        if cycle < 0:
+            return True
+        frame, phase = divmod(cycle, FRAME_CYCLES)
+        if phase < HOLD_END:
+            return True
+        start = macs.get(frame)
+        return start is not None and cycle >= start.m
+
+
+@dataclass
+class PortResult:
+    accept: list
+    discarded: list
+    dropped: list
+    macs: list
+    drops: int
+    lates: int
+
+    def status_at(self, cycle):
+        """STATUS read with its access cycle in the given cycle: the partitions,
+        frame_ok and the deadline bit of a MAC from m - 1, its users from m.
+        Every set is complete, so coef_ok is 0xF."""
+        summed, users, frame_ok, deadline = 0, 0, 0, 0
+        for start in self.macs:
+            if start is None:
+                continue
+            if start.m - 1 <= cycle:
+                frame_ok = 0 if start.frame == 0 else 0xF
+                summed = 0 if start.frame == 0 else ~start.antenna_off & 0xF
+                deadline = int(start.deadline)
+            if start.m <= cycle:
+                users = start.taken
+        return (deadline << 16) | (0xF << 12) | (frame_ok << 8) | (users << 4) | summed

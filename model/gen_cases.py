@@ -94,6 +94,12 @@ class Case:
     set_events: block -> {antenna: set number, or None for a set in progress at that MAC};
     restarts: blocks whose frame is the first after a restart strobe;
     expected_summed: block -> partitions summed, as the case table states it.
+
+    A case with words runs the user port model instead of users: words are the
+    spectrum words in the order the bench offers them, accesses its CTRL and
+    USER_CTRL writes, STATUS reads and APB resets, user_ctrl the USER_CTRL
+    value that the bench sets before the pass; expected_users, expected_macs (phase of the MAC
+    start, None where it is left open) and expected_lates state the outcome.
     """
     name: str
     frames: int
@@ -110,6 +116,12 @@ class Case:
     set_events: dict = field(default_factory=dict)
     restarts: tuple = ()
     expected_summed: dict = field(default_factory=dict)
+    words: list = field(default_factory=list)
+    accesses: list = field(default_factory=list)
+    expected_users: dict = field(default_factory=dict)
+    expected_macs: dict = field(default_factory=dict)
+    expected_lates: int = 0
+    user_ctrl: int = 0
 
 
 CASES = [
@@ -145,6 +157,337 @@ CASES = [
          set_events={1: {0: None}, 2: {1: None}, 3: {1: 4}, 4: {1: 1}, 5: {1: 4}, 6: {1: 1}, 7: {1: 4}},
          expected_summed={1: 0xE, 2: 0xC, 3: 0xE, 4: 0xE, 5: 0xE, 6: 0xE, 7: 0xE}),
 ]
+
+
+# -----------------------------------------------------------------------------
+# User disable
+# -----------------------------------------------------------------------------
+# Cycles count at the partition pins from the strobe of frame 0. The files
+# hold them with BIAS added, so that the words of block 0 stay positive.
+BIAS = 4096
+LOOSE_WRITE = 0
+EXACT_WRITE = 1
+EXACT_STATUS = 2
+NEXT_WRITE = 3
+APB_RESET = 4
+WRITES = (LOOSE_WRITE, EXACT_WRITE, NEXT_WRITE)
+
+# A write that the bench starts without placing its access cycle is
+# performed within this many cycles. A write started as the write before
+# ends is performed 16 to 19 cycles after it, and its cycle is stored as the
+# earliest.
+LOOSE_SPAN = 40
+NEXT_SPACING = (16, 19)
+
+# The cycles that the design leaves open, each taken at both ends
+WORD_TO_SLOT = (1, 4)
+MAC_END = (643, 660)
+EXEMPT_LAG = (1, 2)
+
+
+STATUS = 0x008
+
+
+@dataclass
+class Access:
+    cycle: int
+    kind: int
+    value: int = 0
+    address: int = STATUS
+
+
+def at(frame, phase):
+    return frame * model.FRAME_CYCLES + phase
+
+
+def users_of(mask):
+    return [user for user in range(model.USERS) if mask >> user & 1]
+
+
+def default_words(block, users=ALL):
+    """Pairs 0 to 126 of every user interleaved from phase 1300 of the frame
+    before, as fast as the port takes them, then the pair-127 words."""
+    start = at(block - 1, 1300)
+    words = [model.SpectrumWord(block, u, p, start) for p in range(HALF - 1) for u in users_of(users)]
+    return words + [model.SpectrumWord(block, u, HALF - 1, start) for u in users_of(users)]
+
+
+def early_last_words(block, moved, after_pair=60):
+    """The default stream with the pair-127 words of the users of moved sent
+    among the words of pair after_pair, so that in the hold such a word comes
+    right after another user's word."""
+    words = default_words(block)
+    last = [w for w in words if w.pair == HALF - 1 and moved >> w.user & 1]
+    rest = [w for w in words if w not in last]
+    split = 4 * (after_pair + 1)
+    return rest[:split] + last + rest[split:]
+
+
+def paced_words(block, first, after, phase, pace=2):
+    """A source that makes one word every pace cycles and holds no more than
+    the word it offers: the users of first interleaved from the phase, then
+    every word of the users of after."""
+    start = at(block, phase)
+    words = [model.SpectrumWord(block, u, p, start, pace) for p in range(HALF) for u in users_of(first)]
+    return words + [model.SpectrumWord(block, u, p, start, pace) for u in users_of(after) for p in range(HALF)]
+
+
+def aligned_words(block, early, late, early_phase=540, late_phase=1100):
+    """The users of early interleaved from phase 540 of the block's own frame
+    and each user of late from phase 1100, one word per cycle."""
+    start, later = at(block, early_phase), at(block, late_phase)
+    words = [model.SpectrumWord(block, u, p, start) for p in range(HALF) for u in users_of(early)]
+    return words + [model.SpectrumWord(block, u, p, later) for u in users_of(late) for p in range(HALF)]
+
+
+def late_words(block, users, phase=1100):
+    """Every user's words interleaved from a phase after the block's MAC start."""
+    return [model.SpectrumWord(block, u, p, at(block, phase)) for p in range(HALF) for u in users_of(users)]
+
+
+def alone_words(block, user, phase):
+    return [model.SpectrumWord(block, user, p, at(block, phase)) for p in range(HALF)]
+
+
+def loose(frame, phase, value, address=model.USER_CTRL):
+    return Access(at(frame, phase), LOOSE_WRITE, value, address)
+
+
+def exact(frame, phase, value, address=model.USER_CTRL):
+    return Access(at(frame, phase), EXACT_WRITE, value, address)
+
+
+def status_read(frame, phase):
+    return Access(at(frame, phase), EXACT_STATUS)
+
+
+def back_to_back(first, value, address):
+    """The write first, and a write of value to address started as it ends."""
+    return [first, Access(first.cycle + NEXT_SPACING[0], NEXT_WRITE, value, address)]
+
+
+def apb_reset(frame, phase):
+    return Access(at(frame, phase), APB_RESET)
+
+
+# Users taken out in mid-traffic and back, with the review's streams. User 2
+# goes off in mid-block and comes back in a burst of its own words, around a
+# write placed between two of them. User 1 goes off while its slot is read.
+# User 2 is then set again while it is the last user missing, which starts
+# the MAC three cycles later. User 3 is streamed after the others at one word
+# every two cycles (UO-1), then sent late in an aligned stream, off and back
+# (UO-2). All four go off in mid-block, while the source sends late and then
+# not at all, and come back. While user 2 is off, its pair-127 word of block 3
+# follows another user's word in the hold. In block 1 a USER_CTRL write of
+# 0xF0F and a CTRL write of 0xFFFF_FF01 in m - 4 set only unused bits, and a
+# CTRL write while all four are off leaves them off.
+USER_OFF_WORDS = (
+    default_words(0) + default_words(1) + default_words(2) + early_last_words(3, 0x4)
+    + default_words(4, 0xB) + alone_words(4, 2, 600) + default_words(5)
+    + paced_words(6, 0x7, 0x8, 150) + paced_words(7, 0x7, 0x8, 150) + paced_words(8, 0x7, 0x8, 150)
+    + aligned_words(9, 0x7, 0x8) + aligned_words(10, 0x7, 0x8) + aligned_words(11, 0x7, 0x8)
+    + default_words(12) + late_words(13, ALL) + default_words(15))
+
+USER_OFF_ACCESSES = [
+    loose(1, 300, 0xF0F),
+    exact(1, model.MAC_EARLIEST - 4, 0xFFFF_FF01, model.CTRL),
+    loose(2, 300, 0x040),
+    exact(3, model.MAC_EARLIEST + 200, 0x060),
+    exact(4, 660, 0x020),
+    exact(4, 1200, 0x060),
+    exact(4, 1250, 0x000),
+    loose(5, 1200, 0x080),
+    loose(11, 300, 0x000),
+    loose(12, 200, 0x0F0),
+    loose(13, 200, 0x001, model.CTRL),
+    loose(14, 1200, 0x000),
+]
+
+# Writes from m - 4 to m + 1 of MACs that would start at phase 1,067, each
+# setting the bit of a user with a READY block and then clearing it in the
+# next MAC, in which the user has none. Two more clear a bit set at phase 800
+# over a READY block, in m - 2 and m - 1. STATUS is read in m - 1 after a
+# deadline MAC and in m, with antenna_off and user_off changed by writes at
+# phases 800 and 900. A CTRL write in m - 3 of block 1 sets CTRL[11:8], which
+# must leave every user on.
+SWEEP = [(-4, 0), (-3, 1), (-2, 2), (-1, 3), (0, 0), (1, 1)]
+SWEEP_FIRST = {-4: 2, -3: 6, -2: 8, -1: 10, 0: 12, 1: 14}
+
+
+def sweep_words():
+    words = []
+    for block in range(1, 18):
+        users = ALL
+        for offset, user in SWEEP:
+            if block == SWEEP_FIRST[offset] + 1:
+                users &= ~(1 << user)
+        words += default_words(block, users)
+    return words
+
+
+def sweep_accesses():
+    accesses = []
+    for offset, user in SWEEP:
+        block = SWEEP_FIRST[offset]
+        accesses.append(exact(block, model.MAC_EARLIEST + offset, 1 << (4 + user)))
+        accesses.append(exact(block + 1, model.MAC_EARLIEST + offset, 0x000))
+    accesses += [exact(1, model.MAC_EARLIEST - 3, 0xFFFF_FF01, model.CTRL),
+                 loose(4, 800, 0x011, model.CTRL), loose(4, 900, 0x020), status_read(4, model.MAC_EARLIEST - 1),
+                 loose(5, 800, 0x031, model.CTRL), loose(5, 900, 0x060), status_read(5, model.MAC_EARLIEST),
+                 loose(5, 1200, 0x000), loose(5, 1400, 0x001, model.CTRL),
+                 loose(16, 800, 0x040), exact(16, model.MAC_EARLIEST - 2, 0x000),
+                 loose(17, 800, 0x080), exact(17, model.MAC_EARLIEST - 1, 0x000)]
+    return sorted(accesses, key=lambda access: access.cycle)
+
+
+# Users 1 and 3 are off from before the pass, as the bench sets them after
+# a core reset and before CTRL.enable. CTRL.antenna_off[2] and user 0's bit
+# are then written back to back, CTRL first in MACs 2, 4 and 6 and USER_CTRL
+# first in MACs 8, 10 and 12, with the first write performed in m - 5, m - 4
+# and m - 3. Each pair is undone after the next MAC. An APB reset in frame 1
+# keeps both registers.
+SPLIT_USERS = 0x0A0
+SPLIT = {2: (model.CTRL, -5), 4: (model.CTRL, -4), 6: (model.CTRL, -3),
+         8: (model.USER_CTRL, -5), 10: (model.USER_CTRL, -4), 12: (model.USER_CTRL, -3)}
+
+
+def split_accesses():
+    accesses = [apb_reset(1, 300)]
+    for block, (first, offset) in SPLIT.items():
+        ctrl = Access(at(block, model.MAC_EARLIEST + offset), EXACT_WRITE, 0x041, model.CTRL)
+        user = Access(at(block, model.MAC_EARLIEST + offset), EXACT_WRITE, SPLIT_USERS | 0x010, model.USER_CTRL)
+        if first == model.CTRL:
+            accesses += back_to_back(ctrl, user.value, user.address)
+        else:
+            accesses += back_to_back(user, ctrl.value, ctrl.address)
+        accesses += [loose(block + 1, 1150, SPLIT_USERS), loose(block + 1, 1220, 0x001, model.CTRL)]
+    return accesses
+
+
+def split_outcome():
+    users = {}
+    summed = {}
+    for block, (first, _) in SPLIT.items():
+        users[block] = 0x5 if first == model.CTRL else 0x4
+        users[block + 1] = 0x4
+        summed[block + 1] = 0xB
+        if first == model.CTRL:
+            summed[block] = 0xB
+    return users, summed
+
+
+CASES += [
+    Case("user_off", 16, 111,
+         words=USER_OFF_WORDS, accesses=USER_OFF_ACCESSES,
+         expected_users={2: 0xB, 3: 0xB, 4: 0x9, 6: 0x7, 7: 0x7, 8: 0x7, 9: 0x7, 10: 0x7, 12: 0x0, 13: 0x0,
+                         14: 0x0},
+         expected_macs={4: 1203, 11: None},
+         expected_lates=5),
+    Case("user_off_sweep", 18, 112,
+         words=sweep_words(), accesses=sweep_accesses(),
+         expected_users={0: 0x0, 2: 0xE, 3: 0xE, 4: 0xD, 5: 0x9, 6: 0xD, 7: 0xD, 8: 0xB, 9: 0xB, 11: 0x7,
+                         13: 0xE, 15: 0xD, 17: 0x7},
+         expected_summed={4: 0xE, 5: 0xC},
+         expected_macs={0: model.DEADLINE, 3: model.DEADLINE, 7: model.DEADLINE}),
+    Case("user_off_split", 14, 113,
+         words=[word for block in range(14) for word in default_words(block)], accesses=split_accesses(),
+         expected_users={block: split_outcome()[0].get(block, 0x5) for block in range(14)},
+         expected_summed=split_outcome()[1], user_ctrl=SPLIT_USERS),
+]
+
+
+def port_runs(case):
+    """The port model at both ends of every open cycle, with the loose and
+    back-to-back writes at the start and at the end of their span."""
+    runs = []
+    spacings = (0, NEXT_SPACING[1] - NEXT_SPACING[0]) if any(a.kind == NEXT_WRITE for a in case.accesses) else (0,)
+    for apply_delay in WORD_TO_SLOT:
+        for mac_end in MAC_END:
+            for exempt_lag in EXEMPT_LAG:
+                for lag in (0, LOOSE_SPAN):
+                    for spacing in spacings:
+                        shift = {LOOSE_WRITE: lag, EXACT_WRITE: 0, NEXT_WRITE: spacing}
+                        writes = [(a.cycle + shift[a.kind], a.address, a.value) for a in case.accesses
+                                  if a.kind in WRITES]
+                        port = model.UserPort(case.frames, case.words, writes, apply_delay, mac_end, exempt_lag,
+                                              user_ctrl=case.user_ctrl)
+                        runs.append(port.run())
+    return runs
+
+
+def port_outcome(scenario):
+    """The port model's result, the same whichever way the open cycles fall.
+    A MAC start or an acceptance cycle that moves with them is left open."""
+    if getattr(scenario, "port", None) is not None:
+        return scenario.port
+    case = scenario.case
+    runs = port_runs(case)
+    first = runs[0]
+    for run in runs[1:]:
+        same = [(s.taken, s.antenna_off, s.data) for s in run.macs] == [(s.taken, s.antenna_off, s.data)
+                                                                       for s in first.macs]
+        if not same or (run.drops, run.lates) != (first.drops, first.lates):
+            raise SystemExit(f"{case.name}: the outcome depends on an open cycle")
+    first.mac_open = [len({run.macs[b].m for run in runs}) > 1 for b in range(case.frames)]
+    first.accept_open = [len({run.accept[i] for run in runs}) > 1 for i in range(len(case.words))]
+    first.discard_open = [len({run.discarded[i] for run in runs}) > 1 for i in range(len(case.words))]
+    if any(len({run.macs[b].deadline for run in runs}) > 1 for b in range(case.frames)):
+        raise SystemExit(f"{case.name}: whether a MAC starts at the deadline depends on an open cycle")
+    for access in case.accesses:
+        if access.kind == EXACT_STATUS:
+            values = {run.status_at(access.cycle) for run in runs}
+            if len(values) > 1:
+                raise SystemExit(f"{case.name}: STATUS in cycle {access.cycle} depends on an open cycle")
+            access.value = values.pop()
+
+    for block, start in enumerate(first.macs):
+        expected = case.expected_macs.get(block, model.MAC_EARLIEST)
+        found = None if first.mac_open[block] else start.m - at(block, 0)
+        if found != expected:
+            raise SystemExit(f"{case.name}: MAC of block {block} at phase {found}, "
+                             f"the case says {expected}")
+    if first.lates != case.expected_lates:
+        raise SystemExit(f"{case.name}: {first.lates} user blocks discarded, "
+                         f"the case says {case.expected_lates}")
+    scenario.port = first
+    return first
+
+
+def taken_spectra(scenario):
+    """Each user's X at each MAC, from the words in the slot that it took."""
+    spectra = []
+    for start in port_outcome(scenario).macs:
+        per_user = []
+        for user in range(model.USERS):
+            if start.data[user] is None:
+                per_user.append(None)
+                continue
+            words = [model.words_from_spectrum(*scenario.spectra[start.data[user][p]][user])[p]
+                     for p in range(HALF)]
+            per_user.append(model.spectrum_from_words(words))
+        spectra.append(per_user)
+    return spectra
+
+
+def write_port_files(scenario, folder):
+    case = scenario.case
+    port = port_outcome(scenario)
+    words = []
+    for index, word in enumerate(case.words):
+        line = (word.block << 59) | (word.user << 57) | (word.pair << 50) | (word.data_block << 45)
+        line |= (word.pace << 43) | (int(port.discarded[index]) << 42) | (int(port.accept_open[index]) << 41)
+        line |= int(port.discard_open[index]) << 40
+        line |= ((word.offer + BIAS) << 20) | (port.accept[index] + BIAS)
+        words.append(line)
+    write_hex(folder, "words.hex", 16, words)
+    accesses = [(a.address << 64) | ((a.cycle // model.FRAME_CYCLES) << 56) | (a.kind << 52)
+                | ((a.cycle + BIAS) << 32) | a.value for a in case.accesses]
+    write_hex(folder, "access.hex", 19, accesses)
+    macs = [(int(port.mac_open[b]) << 15) | (int(s.deadline) << 14) | (s.m - at(b, 0))
+            for b, s in enumerate(port.macs)]
+    write_hex(folder, "macs.hex", 4, macs)
+    write_hex(folder, "counts.hex", 4, [port.drops, port.lates])
+    return {"words.hex": len(words), "access.hex": len(accesses), "macs.hex": len(macs), "counts.hex": 2}
 
 
 def qpsk(rng, length, rms):
@@ -336,12 +679,18 @@ class Scenario:
         return plan
 
     def users_taken(self):
+        if self.case.words:
+            return [start.taken for start in port_outcome(self).macs]
         return [self.case.users.get(block, ALL) for block in range(self.case.frames)]
 
     def run(self, antennas, cancel=True):
         real, imag, valid = self.stream(antennas)
-        return model.run_stream(real, imag, valid, self.spectra, self.schedule(cancel),
-                                self.users_taken(), self.case.dropped, antenna_off_plan(self.case.ctrl_writes),
+        spectra, antenna_off = self.spectra, antenna_off_plan(self.case.ctrl_writes)
+        if self.case.words:
+            spectra = taken_spectra(self)
+            antenna_off = {b: s.antenna_off for b, s in enumerate(port_outcome(self).macs)}
+        return model.run_stream(real, imag, valid, spectra, self.schedule(cancel),
+                                self.users_taken(), self.case.dropped, antenna_off,
                                 self.case.restarts)
 
 
@@ -404,6 +753,8 @@ def write_case(scenario, results, folder):
     if case.ctrl_writes:
         write_hex(folder, "ctrl.hex", 4, [write.word() for write in case.ctrl_writes])
         sizes["ctrl.hex"] = len(case.ctrl_writes)
+    if case.words:
+        sizes.update(write_port_files(scenario, folder))
     return sizes
 
 
@@ -413,7 +764,7 @@ def write_case(scenario, results, folder):
 def check_outcome(case, results):
     for block, result in enumerate(results):
         summed = 0 if block == 0 else case.expected_summed.get(block, ALL)
-        users = case.users.get(block, ALL)
+        users = (case.expected_users if case.words else case.users).get(block, ALL)
         dropped = block in case.dropped
         found = (result.summed, result.users, result.zero_block)
         if found != (summed, users, dropped):
@@ -433,8 +784,6 @@ def generate(case, folder, verbose=False):
     complete = [b for b in counted if results[b].users == ALL]
     overall = cancellation(full, uncancelled, clean, counted)
     per_block = {b: cancellation(full, uncancelled, clean, [b]) for b in counted}
-    low = min(per_block[b] for b in complete)
-    high = max(per_block[b] for b in complete)
     sizes = write_case(scenario, results, folder)
 
     saturated = []
@@ -442,8 +791,13 @@ def generate(case, folder, verbose=False):
         hits = ", ".join(f"{key} {count}" for key, count in sorted(result.stats.items()) if count)
         if hits:
             saturated.append(f"b{block}: {hits}")
-    print(f"{case.name:<13} {case.frames:>2} frames  cancellation {overall:5.1f} dB, "
-          f"blocks with every user {low:5.1f} .. {high:5.1f} dB")
+    if complete:
+        low = min(per_block[b] for b in complete)
+        high = max(per_block[b] for b in complete)
+        span = f"blocks with every user {low:5.1f} .. {high:5.1f} dB"
+    else:
+        span = "no block with every user"
+    print(f"{case.name:<13} {case.frames:>2} frames  cancellation {overall:5.1f} dB, {span}")
     print(f"{'':<13} lines " + ", ".join(f"{name} {count}" for name, count in sizes.items()))
     print(f"{'':<13} saturation: {'; '.join(saturated) if saturated else 'none'}; "
           f"input clipped {scenario.input_clipped}, spectra clipped {scenario.spectrum_clipped}")

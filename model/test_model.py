@@ -445,8 +445,235 @@ def test_cases_are_current(tmp_path):
         names = ["ant.hex", "usr.hex", "coef.hex", "exp.hex", "blocks.hex"]
         if case.ctrl_writes:
             names.append("ctrl.hex")
+        if case.words:
+            names += ["words.hex", "access.hex", "macs.hex", "counts.hex"]
         for name in names:
             assert filecmp.cmp(folder / name, os.path.join(stored, case.name, name), shallow=False), \
                 f"{case.name}/{name} differs from model/gen_cases.py"
         lines = {name: len(model.read_hex(folder / name)) for name in ("ant.hex", "exp.hex", "blocks.hex")}
         assert lines == {"ant.hex": case.frames * 128, "exp.hex": case.frames * 128, "blocks.hex": case.frames}
+
+
+# -----------------------------------------------------------------------------
+# User disable
+# -----------------------------------------------------------------------------
+def port(frames, words, writes=(), **options):
+    return model.UserPort(frames, words, list(writes), **options).run()
+
+
+def user_write(cycle, users):
+    return (cycle, model.USER_CTRL, users << 4)
+
+
+def ctrl_write(cycle, value):
+    return (cycle, model.CTRL, value)
+
+
+def default_stream(frames, skip=()):
+    words = []
+    for block in range(frames):
+        users = gen_cases.ALL
+        for skipped_block, user in skip:
+            if skipped_block == block:
+                users &= ~(1 << user)
+        words += gen_cases.default_words(block, users)
+    return words
+
+
+def phases(result):
+    return [start.m - gen_cases.at(start.frame, 0) for start in result.macs]
+
+
+def test_default_stream_timing():
+    result = port(3, default_stream(3))
+    assert phases(result) == [model.MAC_EARLIEST] * 3
+    assert [start.taken for start in result.macs] == [0xF] * 3
+    assert (result.drops, result.lates) == (0, 0)
+    # Held words are taken in the second cycle of their offer, pair 127 at phase 540
+    assert result.accept[:2] == [-619, -617]
+    assert result.accept[508:512] == [540, 541, 542, 543]
+
+
+@pytest.mark.parametrize("offset, taken", [(-4, 0xD), (-3, 0xD), (-2, 0xD), (-1, 0xF), (0, 0xF), (1, 0xF)])
+def test_set_reaches_users_from_m_minus_2(offset, taken):
+    write = user_write(gen_cases.at(1, model.MAC_EARLIEST + offset), 0x2)
+    result = port(3, default_stream(3), [write])
+    assert phases(result) == [model.MAC_EARLIEST] * 3
+    assert result.macs[1].taken == taken
+    # The next block's words come after the write and are discarded
+    assert result.macs[2].taken == 0xD and result.macs[2].data[1] is None
+    assert (result.drops, result.lates) == (0, 0)
+
+
+@pytest.mark.parametrize("offset, phase, taken", [(-4, model.DEADLINE, 0xD), (-3, model.DEADLINE, 0xD),
+                                                  (-2, model.MAC_EARLIEST, 0xD), (-1, model.MAC_EARLIEST, 0xD),
+                                                  (0, model.MAC_EARLIEST, 0xD), (1, model.MAC_EARLIEST, 0xD)])
+def test_clear_reaches_start_decision_from_m_minus_3(offset, phase, taken):
+    # User 1 off from block 1's words on, so it holds no block at MAC 2
+    writes = [user_write(gen_cases.at(0, 1280), 0x2), user_write(gen_cases.at(2, model.MAC_EARLIEST + offset), 0x0)]
+    result = port(4, default_stream(4), writes)
+    assert phases(result)[:3] == [model.MAC_EARLIEST, model.MAC_EARLIEST, phase]
+    assert result.macs[2].taken == taken and result.macs[2].deadline == (phase == model.DEADLINE)
+    assert result.macs[3].taken == 0xF
+
+
+def test_clear_over_ready_block_in_m_minus_2():
+    for offset, taken in [(-2, 0xF), (-1, 0xD)]:
+        writes = [user_write(gen_cases.at(1, 800), 0x2), user_write(gen_cases.at(1, model.MAC_EARLIEST + offset), 0x0)]
+        result = port(3, default_stream(3), writes)
+        assert phases(result) == [model.MAC_EARLIEST] * 3
+        assert result.macs[1].taken == taken
+        # A READY block taken unread is not discarded
+        assert result.lates == 0 and result.macs[2].taken == 0xF
+
+
+def test_set_for_last_missing_user():
+    for phase in (1100, 1200, 1256):
+        result = port(2, default_stream(2, skip=[(1, 3)]), [user_write(gen_cases.at(1, phase), 0x8)])
+        assert phases(result)[1] == min(phase + 3, model.DEADLINE)
+        assert result.macs[1].taken == 0x7 and not result.macs[1].deadline
+    result = port(2, default_stream(2, skip=[(1, 3)]), [user_write(gen_cases.at(1, model.DEADLINE - 2), 0x8)])
+    assert phases(result)[1] == model.DEADLINE and result.macs[1].deadline
+
+
+def test_all_off_starts_at_fft_end():
+    words = default_stream(1) + gen_cases.late_words(1, gen_cases.ALL) + gen_cases.late_words(2, gen_cases.ALL)
+    result = port(3, words, [user_write(gen_cases.at(0, 1200), 0xF)])
+    assert phases(result) == [model.MAC_EARLIEST] * 3
+    assert [start.taken for start in result.macs] == [0xF, 0, 0]
+    assert not any(start.deadline for start in result.macs)
+    # Every word is discarded and none is counted, and each is taken in the
+    # second cycle of its offer, the pair-127 words too
+    late = range(512, 1024)
+    assert all(result.discarded[i] for i in late) and (result.drops, result.lates) == (0, 0)
+    assert all(result.accept[i] == result.accept[i - 1] + 2 for i in late if i > 512)
+    assert result.accept[512] == gen_cases.at(1, 1101)
+
+
+def test_off_word_boundary_at_the_write():
+    # A word accepted in cycle t is discarded when the bit is set after the writes up to t - 1
+    words = default_stream(2) + gen_cases.alone_words(1, 2, 600)
+    clear = gen_cases.at(1, 660)
+    result = port(2, words, [user_write(gen_cases.at(0, 1280), 0x4), user_write(clear, 0x0)])
+    burst = range(1024, 1024 + 128)
+    assert [result.accept[i] for i in burst] == list(range(gen_cases.at(1, 600), gen_cases.at(1, 728)))
+    assert [result.discarded[i] for i in burst] == [result.accept[i] <= clear for i in burst]
+    assert result.drops == sum(result.accept[i] > clear for i in burst) == 67
+    assert result.macs[1].deadline and result.macs[1].taken == 0xB
+
+
+def test_in_use_slot_kept():
+    write = user_write(gen_cases.at(1, model.MAC_EARLIEST + 200), 0x2)
+    result = port(3, default_stream(3), [write])
+    assert result.macs[1].taken == 0xF and result.macs[1].data[1] == {p: 1 for p in range(128)}
+    assert result.macs[2].taken == 0xD and result.lates == 0
+
+
+def test_mid_block_set_discards_filling_slot():
+    result = port(2, default_stream(2), [user_write(gen_cases.at(1, 300), 0x4)])
+    assert result.macs[1].taken == 0xB and phases(result)[1] == model.MAC_EARLIEST
+    assert result.lates == 1 and result.drops == 0
+
+
+def uo1_words(frames):
+    words = default_stream(1)
+    for block in range(1, frames):
+        words += gen_cases.paced_words(block, 0x7, 0x8, 150)
+    return words
+
+
+def test_uo1_off_user_streamed_after_the_others():
+    writes = [user_write(gen_cases.at(0, 1200), 0x8)]
+    fixed = port(5, uo1_words(5), writes)
+    assert phases(fixed) == [model.MAC_EARLIEST] * 5
+    assert [start.taken for start in fixed.macs] == [0xF] + [0x7] * 4
+    pair127 = [i for i, w in enumerate(uo1_words(5)) if w.user == 3 and w.pair == 127 and w.block > 0]
+    assert all(fixed.accept[i] - fixed.accept[i - 1] == 2 for i in pair127)
+    # Release 2.0's hold refuses the off user's pair 127 until phase 540, and
+    # the words of users 0 to 2 behind it miss every later MAC
+    held = port(5, uo1_words(5), writes, exempt_off=False)
+    assert [start.taken for start in held.macs][2:] == [0, 0, 0]
+
+
+def uo2_words(frames):
+    words = default_stream(1)
+    for block in range(1, frames):
+        words += gen_cases.aligned_words(block, 0x7, 0x8)
+    return words
+
+
+def test_uo2_user_cleared_in_aligned_stream():
+    writes = [user_write(gen_cases.at(1, 1300), 0x8), user_write(gen_cases.at(4, 300), 0x0)]
+    fixed = port(6, uo2_words(6), writes)
+    assert [start.taken for start in fixed.macs] == [0xF, 0xF, 0x7, 0x7, 0xF, 0xF]
+    assert [start.data[3][127] for start in fixed.macs[4:]] == [4, 5]
+    assert phases(fixed)[2:4] == [model.MAC_EARLIEST] * 2 and phases(fixed)[4] > 1227
+    assert (fixed.drops, fixed.lates) == (0, 0)
+    # With release 2.0's port the off user's words fill a slot, and each MAC
+    # after the clear reads the block before
+    stale = port(6, uo2_words(6), writes, discard_off=False, exempt_off=False)
+    assert [start.data[3][127] for start in stale.macs[4:]] == [3, 4]
+
+
+def test_status_fields_change_in_m_minus_1_and_m():
+    writes = [ctrl_write(gen_cases.at(2, 800), 0x011), user_write(gen_cases.at(2, 900), 0x2)]
+    result = port(3, default_stream(3), writes)
+    m = result.macs[2].m
+    assert result.status_at(m - 2) == 0xFF00 | 0xF0 | 0xF
+    assert result.status_at(m - 1) == 0xFF00 | 0xF0 | 0xE
+    assert result.status_at(m) == 0xFF00 | 0xD0 | 0xE
+
+
+@pytest.mark.parametrize("offset", [-4, -3, -2, -1, 0, 1])
+def test_ctrl_high_bits_leave_users_on(offset):
+    # CTRL[11:8] is unused: a write there in any cycle around the MAC start
+    # changes neither the users nor the timing, and it leaves USER_CTRL as it is
+    reference = port(3, default_stream(3))
+    write = ctrl_write(gen_cases.at(1, model.MAC_EARLIEST + offset), 0xF01)
+    result = port(3, default_stream(3), [write])
+    assert phases(result) == phases(reference)
+    assert [start.taken for start in result.macs] == [0xF] * 3
+    assert result.accept == reference.accept and not any(result.discarded)
+    writes = [user_write(gen_cases.at(0, 1200), 0x2), ctrl_write(gen_cases.at(1, 300), 0x001)]
+    assert [start.taken for start in port(3, default_stream(3), writes).macs] == [0xF, 0xD, 0xD]
+
+
+def test_registers_keep_their_own_fields():
+    assert model.read_back(model.CTRL, 0xFFFF_FFFF) == 0x0F1
+    assert model.read_back(model.USER_CTRL, 0xFFFF_FFFF) == 0x0F0
+    # antenna_off comes from CTRL alone and user_off from USER_CTRL alone
+    writes = [ctrl_write(gen_cases.at(0, 1300), 0x021), user_write(gen_cases.at(0, 1300), 0x4)]
+    result = port(2, default_stream(2), writes)
+    assert (result.macs[1].antenna_off, result.macs[1].taken) == (0x2, 0xB)
+
+
+def test_back_to_back_pair_splits_at_m_minus_3():
+    # The first write of a pair in m - 3 reaches the MAC, the second one 16 to
+    # 19 cycles later the next MAC, whichever register comes first
+    case = next(c for c in gen_cases.CASES if c.name == "user_off_split")
+    outcome = gen_cases.port_outcome(gen_cases.Scenario(case))
+    for block, (first, _) in gen_cases.SPLIT.items():
+        now, after = outcome.macs[block], outcome.macs[block + 1]
+        assert (now.antenna_off, now.taken) == ((0x4, 0x5) if first == model.CTRL else (0x0, 0x4))
+        assert (after.antenna_off, after.taken) == (0x4, 0x4)
+    # Users 1 and 3 stay off from before the pass, and no word is counted
+    assert all(start.taken & 0xA == 0 for start in outcome.macs)
+    assert (outcome.drops, outcome.lates) == (0, 0)
+
+
+@pytest.mark.parametrize("name", ["user_off", "user_off_sweep", "user_off_split"])
+def test_user_off_cases(name):
+    case = next(c for c in gen_cases.CASES if c.name == name)
+    scenario = gen_cases.Scenario(case)
+    outcome = gen_cases.port_outcome(scenario)
+    results = scenario.run(scenario.antennas)
+    assert [r.users for r in results] == [s.taken for s in outcome.macs]
+    # X is zero for an off user: a block equals the same block with that
+    # user's spectrum left out
+    for block, start in enumerate(outcome.macs):
+        assert all(start.data[u] is None for u in range(4) if not start.taken >> u & 1)
+    all_off = [b for b, s in enumerate(outcome.macs) if s.taken == 0 and b > 0]
+    if all_off:
+        reference = scenario.run(scenario.antennas, cancel=False)
+        for block in all_off:
+            assert np.array_equal(results[block].out_real, reference[block].out_real)

@@ -74,6 +74,8 @@ module fdic (
     // ------------------------------------------------------------------------
     wire        enable;
     wire [3:0]  antenna_off;
+    wire [3:0]  user_off;
+    wire [3:0]  user_off_next;
     wire [95:0] part_data;
     wire [3:0]  part_valid;
     wire [3:0]  part_frame;
@@ -173,6 +175,8 @@ module fdic (
         .usr_valid        (usr_valid),
         .usr_ready        (usr_ready),
         .usr_hold         (usr_hold),
+        .user_off         (user_off),
+        .user_off_next    (user_off_next),
         .mac_go           (mac_go),
         .users_ready      (users_ready),
         .users_ready_next (users_ready_next),
@@ -475,6 +479,8 @@ module fdic (
         .acc_err       (acc_err),
         .enable        (enable),
         .antenna_off   (antenna_off),
+        .user_off      (user_off),
+        .user_off_next (user_off_next),
         .last_mask     (last_mask),
         .users_taken   (users_taken),
         .last_frame_ok (last_frame_ok),

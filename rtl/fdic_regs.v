@@ -16,6 +16,8 @@ module fdic_regs (
 
     output reg         enable,
     output reg  [3:0]  antenna_off,
+    output reg  [3:0]  user_off,
+    output wire [3:0]  user_off_next,
 
     input  wire [3:0]  last_mask,
     input  wire [3:0]  users_taken,
@@ -47,9 +49,11 @@ module fdic_regs (
     localparam A_COEF_DROP = 10'd7;
     localparam A_EXCLUDE   = 10'd8;
     localparam A_OUT_DROP  = 10'd9;
+    localparam A_USER_CTRL = 10'd10;
 
     wire        write = acc_valid & acc_write;
     wire        unused_wdata = ^{acc_wdata[31:8], acc_wdata[3:1]};
+    wire        user_write = write & (acc_addr == A_USER_CTRL);
 
     // Counter clears take effect one cycle after the write, to keep the
     // address decode out of the counters' carry paths.
@@ -76,6 +80,19 @@ module fdic_regs (
         end else if (write && acc_addr == A_CTRL) begin
             enable <= acc_wdata[0];
             antenna_off <= acc_wdata[7:4];
+        end
+    end
+
+    // User control
+    // The spectrum buffer reads user_off's next value, so that the MAC-start
+    // prediction one cycle ahead sees a write of this cycle.
+    assign user_off_next = user_write ? acc_wdata[7:4] : user_off;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            user_off <= 4'd0;
+        end else if (user_write) begin
+            user_off <= acc_wdata[7:4];
         end
     end
 
@@ -170,6 +187,7 @@ module fdic_regs (
             A_COEF_DROP: acc_rdata = {16'd0, coef_drops};
             A_EXCLUDE:   acc_rdata = excludes;
             A_OUT_DROP:  acc_rdata = {lost_blocks, zero_blocks};
+            A_USER_CTRL: acc_rdata = {24'd0, user_off, 4'd0};
             default: begin
                 acc_rdata = 32'd0;
                 acc_err = 1'b1;

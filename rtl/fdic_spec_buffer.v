@@ -14,6 +14,8 @@ module fdic_spec_buffer (
     input  wire        usr_valid,
     output reg         usr_ready,
     input  wire        usr_hold,
+    input  wire [3:0]  user_off,
+    input  wire [3:0]  user_off_next,
 
     input  wire        mac_go,
     output reg  [3:0]  users_ready,
@@ -54,11 +56,14 @@ module fdic_spec_buffer (
         in_data <= usr_data;
     end
 
+    // A user that is switched off has its words taken and discarded here.
+    wire        port_user_off = user_off[usr_user];
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_valid <= 1'b0;
         end else begin
-            in_valid <= accept;
+            in_valid <= accept & ~port_user_off;
         end
     end
 
@@ -221,7 +226,7 @@ module fdic_spec_buffer (
             late_seen <= late_bits;
             late_inc <= late_total;
             if (mac_go) begin
-                inuse_valid <= take_valid;
+                inuse_valid <= take_valid & ~user_off;
             end else if (mac_end) begin
                 inuse_valid <= 4'd0;
             end
@@ -230,11 +235,14 @@ module fdic_spec_buffer (
     end
 
     // Users with a READY slot, one cycle ahead of users_ready
+    // A user that is switched off counts as ready, so that no MAC waits for
+    // it. The next value of user_off keeps users_ready and the MAC-start
+    // prediction in step with a USER_CTRL write.
     integer r;
 
     always @(*) begin
         for (r = 0; r < 4; r = r + 1) begin
-            users_ready_next[r] = (slot_state[4*r +: 2] == READY) | (slot_state[4*r+2 +: 2] == READY);
+            users_ready_next[r] = (slot_state[4*r +: 2] == READY) | (slot_state[4*r+2 +: 2] == READY) | user_off_next[r];
         end
     end
 
@@ -253,7 +261,7 @@ module fdic_spec_buffer (
             users_taken <= 4'd0;
         end else begin
             inuse_bank <= take_bank;
-            users_taken <= take_valid;
+            users_taken <= take_valid & ~user_off;
         end
     end
 
@@ -312,7 +320,7 @@ module fdic_spec_buffer (
     // Words in flight are the FIFO and the capture register. Keeping them at
     // six or fewer leaves room for the word accepted now and the next one.
     wire [3:0]  level = fifo_count + {3'd0, in_valid};
-    wire        hold_pass = usr_valid & ~accept & (usr_pair != 7'd127);
+    wire        hold_pass = usr_valid & ~accept & ((usr_pair != 7'd127) | port_user_off);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
