@@ -24,25 +24,17 @@ HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 # Releases
 # ============================================================================
 
-# Release 2.0 is the base layout with the antenna-disable change in its RTL.
-# Releases 1.0 and 1.1 are built from their own release commits.
-HANDOFF_RELEASE ?= 2.0
+# Release 3.0 is the base layout with the user-disable field and the
+# scratch register in its RTL. Earlier releases are built from their own
+# release commits.
+HANDOFF_RELEASE ?= 3.0
 
-HANDOFF_TOP_RUN_2.0    = $(BUILD)/pnr/fdic
-HANDOFF_TOP_STAGE_2.0  = 7_route
-HANDOFF_TOP_CONFIG_2.0 = fdic
-HANDOFF_TOP_FLAT_2.0   = $(BUILD)/flat/timing
-HANDOFF_RTL_2.0        = $(RTL_fdic)
-HANDOFF_CHANGE_2.0     = release 2.0 as routed
-
-# Release 2.1 is release 2.0's routed top changed in its spare cells on
-# Metal1 to Metal4, with its own sign-off and flat timing.
-HANDOFF_TOP_RUN_2.1    = $(BUILD)/eco2/pnr/fdic
-HANDOFF_TOP_STAGE_2.1  = eco
-HANDOFF_TOP_CONFIG_2.1 = fdic_eco2
-HANDOFF_TOP_FLAT_2.1   = $(BUILD)/eco2/flat/timing
-HANDOFF_RTL_2.1        = $(ECO_RTL)
-HANDOFF_CHANGE_2.1     = release 2.1, USER_CTRL.user_off made in the spare cells of the top on Metal1 to Metal4
+HANDOFF_TOP_RUN_3.0    = $(BUILD)/pnr/fdic
+HANDOFF_TOP_STAGE_3.0  = 7_route
+HANDOFF_TOP_CONFIG_3.0 = fdic
+HANDOFF_TOP_FLAT_3.0   = $(BUILD)/flat/timing
+HANDOFF_RTL_3.0        = $(RTL_fdic)
+HANDOFF_CHANGE_3.0     = release 3.0 as routed
 
 HANDOFF_PART_RUN     ?= $(BUILD)/pnr/fdic_part
 HANDOFF_PART_CONFIG  ?= fdic_part
@@ -325,7 +317,7 @@ handoff-manifest:
 # Liberty step, so they come after it.
 handoff:
 	@[ -n '$(HANDOFF_RUN)' ] || { echo "CHECK FAIL handoff: give the run label as HANDOFF_RUN"; exit 1; }
-	@[ -n '$(HANDOFF_TOP_STAGE)' ] || { echo "CHECK FAIL handoff: no release $(HANDOFF_RELEASE), give 2.0 or 2.1"; exit 1; }
+	@[ -n '$(HANDOFF_TOP_STAGE)' ] || { echo "CHECK FAIL handoff: no release $(HANDOFF_RELEASE), give 3.0"; exit 1; }
 	@echo "hand-off: release $(HANDOFF_RELEASE), top $(HANDOFF_TOP).odb, sign-off $(HANDOFF_TOP_SIGNOFF), flat timing $(HANDOFF_FLAT)"
 	@rm -rf $(HO)
 	@$(MAKE) --no-print-directory handoff-views
