@@ -486,8 +486,8 @@ has wait states.
 
 ``apb_paddr`` is a byte address, and ``apb_paddr[1:0]`` is ignored, so each
 register answers at the four byte addresses of its word and at no other
-address. The registers take offsets 0x000 to 0x028 (USER_CTRL answers at
-0x028 to 0x02B), and every address from 0x02C to 0xFFF is unmapped. An
+address. The registers take offsets 0x000 to 0x02C (SCRATCH answers at
+0x02C to 0x02F), and every address from 0x030 to 0xFFF is unmapped. An
 access to an unmapped address ends with ``apb_pslverr`` = 1, reads 0 and
 ignores a write.
 Unused bits read 0 and ignore writes. A write to ID, STATUS or EXPONENT is
@@ -573,6 +573,12 @@ The registers are these. Every counter stops at its largest value.
      - [7:4] user_off (bit 4 + u leaves user u out of every MAC,
        Moosilauke-FDIC Specification, section 11.3). Every other bit is
        unused.
+   * - 0x02C
+     - SCRATCH
+     - read, write
+     - 0
+     - [31:0] scratch, a value that software writes and reads back, with no
+       effect on the canceller
 
 Bit a of a four-bit STATUS field belongs to partition a or user a. A
 partition's field in EXPONENT is defined only when its ``frame_ok`` was high
@@ -627,6 +633,18 @@ bit in STATUS[7:4]. A write to USER_CTRL changes no other register and
 clears no counter, and a write to CTRL leaves USER_CTRL as it is. The core
 reset clears USER_CTRL and the APB reset keeps it.
 
+A write to SCRATCH stores all 32 bits of ``apb_pwdata`` in the access
+cycle, and a read returns the last value written. A write to SCRATCH
+changes no other register and clears no counter, and no other write changes
+SCRATCH. The core reset clears SCRATCH and the APB reset keeps it, as for
+CTRL and USER_CTRL. A write that ends with ``apb_pslverr`` = 1 leaves
+SCRATCH as it was (Moosilauke-FDIC Specification, section 11.2).
+
+SCRATCH is added in release 3.0, so that the bridge captures and the
+register file reads every bit of ``apb_pwdata``. In releases 2.0 and 2.1
+offset 0x02C is unmapped, and an access to it ends with ``apb_pslverr`` = 1.
+Release 3.0 and release 2.1 hold the same registers otherwise.
+
 USER_CTRL is added in release 2.1. In release 2.0 offset 0x028 is
 unmapped, and an access to it ends with ``apb_pslverr`` = 1. An earlier
 draft of release 2.1 placed user_off in CTRL[11:8]. Software written for
@@ -635,9 +653,11 @@ reading USER_CTRL back. A read-modify-write of CTRL no longer carries
 user_off, and a write to CTRL[11:8] is ignored without error, so a CTRL
 write meant to take a user out leaves the user in.
 
-ID reads 0x46444943 in both releases. Software tells them apart by a read
-of USER_CTRL made between two reads of CTRL, and never by a write. The read
-of USER_CTRL shows release 2.0 by ending with ``apb_pslverr`` = 1 only when
+ID reads 0x46444943 in every release. Software tells release 2.0 from
+the later ones by a read of USER_CTRL made between two reads of CTRL, and
+release 2.1 from release 3.0 in the same way by a read of SCRATCH, and never
+by a write. The read shows the earlier release by ending with
+``apb_pslverr`` = 1 only when
 both CTRL reads end without error and return the same nonzero value,
 because every access ends with an error while the core is in reset and may
 do so in the first three ``pclk`` cycles after ``rst_n`` rises, and a core
@@ -737,6 +757,11 @@ gives the outcome, or states that the order is free.
        BLOCK_COUNT is seen to step (Moosilauke-FDIC Specification, section
        11.3). A USER_CTRL write made before the CTRL write that sets
        CTRL.enable acts from the MAC of block 0.
+   * - a SCRATCH write and a read of SCRATCH in neighbouring APB accesses
+     - the core performs them in the order of the accesses, so the read
+       returns all 32 written bits. A core reset between the two accesses
+       clears SCRATCH, and the read then returns 0 or ends with
+       ``apb_pslverr`` = 1.
    * - a USER_CTRL.user_off bit set while its user's slot is IN_USE
      - the running MAC keeps the user and reads its slot to the end. The bit
        first reaches the next MAC.

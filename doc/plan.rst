@@ -820,6 +820,19 @@ release 2.0's with USER_CTRL added at offset 0x028, which release 2.0 left
 unmapped.
 
 
+11.4 Scratch register
+---------------------
+
+SCRATCH at offset 0x02C holds 32 bits that software writes and reads back
+(Moosilauke-FDIC Interface, section 3.2). It controls nothing. The register
+takes every bit of ``apb_pwdata``, so the bridge captures the whole write
+word on both sides and every bit of it drives a register of the core. The
+``clk``-side capture registers of the bridge (``acc_wdata[31:0]``) are then
+sinks of logic that the base layers hold on Metal1 to Metal4, and a later
+field that is made in the spare cells takes its write data from them
+(section 13.7). SCRATCH is loaded in the access cycle of a write to word
+11, through its own clock gate, and the core reset clears it.
+
 12 Resets
 =========
 
@@ -844,14 +857,14 @@ Data-path registers have no reset. The effect of each reset is given below.
    * - clears
      - every control register of the ``clk`` domain in the top and the
        partitions: registers to their reset values (CTRL.enable = 0,
-       USER_CTRL = 0), frame counts, spectrum slots (all FREE), set state (``coef_ok`` = 0), the
+       USER_CTRL = 0, SCRATCH = 0), frame counts, spectrum slots (all FREE), set state (``coef_ok`` = 0), the
        output queue, the core side of the APB bridge
      - the ``pclk`` side of the APB bridge, and the core side of the bridge
        through a synchronizer into ``clk``
    * - keeps
      - SRAM contents, which are not summed again before they are rewritten,
        because ``frame_ok`` and ``coef_ok`` are 0
-     - the registers, CTRL and USER_CTRL among them, and the whole
+     - the registers, CTRL, USER_CTRL and SCRATCH among them, and the whole
        canceller, which keeps running
    * - ports while asserted
      - ``usr_ready``, ``coef_ready`` and ``out_valid`` low, APB accesses
