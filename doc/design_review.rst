@@ -10,8 +10,8 @@ Moosilauke-FDIC Design Review
 The architecture plan was reviewed twice before the RTL was written, the
 second time as amended after the first. The antenna-disable change of
 release 1.1 was reviewed on its own (section 3), and so were the changes of
-release 2.0 (section 4) and release 2.1 (section 5) before their RTL was
-written. Each review worked concrete cases through the plan and reported
+release 2.0 (section 4), release 2.1 (section 5) and release 3.0 (section 6)
+before their RTL was written. Each review worked concrete cases through the plan and reported
 only faults it could show. Every fix taken is part of Moosilauke-FDIC
 Specification. The failing cases are stated against
 the plan as it stood when it was reviewed, so some of their figures (a hold
@@ -919,3 +919,299 @@ the first ``pclk`` cycle after ``presetn`` rises is performed, and USER_CTRL
 is kept through ``presetn`` while its flops are on the core reset
 (UO-12). STATUS and USER_CTRL are read in separate accesses, as STATUS and
 CTRL were, so the BLOCK_COUNT rule of section 11.2 applies unchanged.
+
+
+6 Release 3.0 change
+====================
+
+This section reviews release 3.0 as given in the specification and in
+Moosilauke-FDIC Interface. The release adds SCRATCH at 0x02C, holds
+USER_CTRL.user_off in the base, defines the cycles of the spectrum buffer,
+the deadline bit and ``coef_ready`` that were left open, and lays out the base
+layers of sections 13.6 and 13.7 for later changes in metal. The RTL under
+review holds USER_CTRL but not yet SCRATCH, so SCRATCH was taken from the
+text as a 32-bit register at word 11, loaded in the access cycle of a write
+through its own clock gate and cleared by the core reset. Every case was
+worked cycle by cycle from the registers of the bridge, the register file,
+the reset control, the scheduler, the spectrum buffer and the coefficient
+control. Cycles count at the partition pins, with m the cycle of
+``mac_start``, A the access cycle of a write and R the cycle in which a
+restart strobe is at the pins. Some cases were also run in the simulator.
+The regs run was run on a copy of the RTL with SCRATCH added as specified,
+the scheduler and the spectrum buffer were run on their own with streams
+placed against the deadline and against a MAC, and the bridge was run alone
+with back-to-back accesses at five clock phases. No layout of release 3.0
+exists yet, so the base layers were worked from the floorplan scripts, the
+earlier layout records and the kit's LEF.
+
+The faults found are listed below, with the fix proposed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Section 18 and the regs run still take 0x02C as the first unmapped
+       address. On the RTL with SCRATCH added, the regs run fails in the
+       simulator with 6 errors. The map reads of 0x02C and 0x02F and the
+       read and write of 0x02C end with ``apb_pslverr`` = 0, and the map
+       write of 0xFFFF_FFFF to 0x02F ends without error and leaves SCRATCH
+       at 0xFFFF_FFFF. No run writes a value to SCRATCH and reads it back,
+       so a bridge with ``hold_wdata[8]`` or ``acc_wdata[31]`` stuck at 0
+       passes every run, although those bits are the reason for SCRATCH.
+       The write-data mutants act on CTRL.antenna_off alone,
+       ``error_cleared_02c`` now describes the correct design, and
+       ``decode_02c`` puts USER_CTRL on SCRATCH's word. No pass tells
+       release 2.1 from release 3.0 by the probe of Moosilauke-FDIC
+       Interface, section 3.2.
+     - high
+     - Section 18 and the regs run take 0x030 as the first unmapped address
+       for the address sweep, the map writes and the unmapped list. A
+       SCRATCH pass reads 0 at 0x02C to 0x02F after each reset, writes a
+       walking one and a walking zero over all 32 bits at byte offsets 0
+       to 3 in turn and reads each back, keeps a value through ``presetn``
+       in traffic and reads 0 after ``rst_n``. The probe pass adds a
+       SCRATCH read between two CTRL reads, during ``rst_n`` and in each
+       of the first three ``pclk`` cycles after it. Mutants are added for
+       a write-data bit stuck in each byte above bit 7 on both sides of
+       the bridge, a decode of word 11 on four address bits, an error term
+       left at word 11, SCRATCH on the bridge's reset and its gate enabled
+       by any write or by a read. The two 0x02C mutants move to 0x030.
+     - regs run (SCRATCH pass, sweep from 0x030, SCRATCH probe) on the RTL
+       with SCRATCH; every new mutant applied and caught
+   * - R3-2
+     - STATUS[16] was to be defined for a last user that becomes READY in
+       the deadline decision cycle, but the interface still reads "last MAC
+       started at the deadline". The RTL and the model set the bit when the
+       decision at phase 1,258 is taken without the early start term. Run
+       in the simulator with users 0 to 2 READY early, user 3's pair 127
+       accepted at phase 1,255 makes the decision find all four READY, the
+       MAC starts at phase 1,260 and STATUS[16] reads 0. Accepted at phase
+       1,256 or 1,257, the block is still taken (STATUS[7:4] = 1111), the
+       MAC starts at 1,260 and STATUS[16] reads 1. Accepted at 1,258, the
+       word is dropped and STATUS[16] reads 1 with STATUS[7:4] = 0111. A
+       check written from the text expects 1 in all four cases.
+     - medium
+     - The STATUS row of the interface and section 8.3 define [16] as the
+       RTL and the model have it. The bit is 1 when the start decision of
+       the last MAC, in cycle m - 2, was taken at phase 1,258 while a user
+       whose user_off bit is 0 held no READY block or a partition's
+       registered ``fft_done`` was low. The text gives the three cases
+       above, so that a last word accepted at phase 1,255 gives 0 at
+       m = 1,260, and one accepted at 1,256 or 1,257 gives 1 with the user
+       taken.
+     - latency run, deadline pass: user 3's pair 127 accepted at phases
+       1,255 to 1,258 of four blocks, with m, STATUS[16] and STATUS[7:4]
+       compared with the model
+   * - R3-3
+     - The new cycles are not followed by the model that every run is
+       compared with, and section 18 gives no run for them. The port model
+       frees the IN_USE slots in an open cycle from m + 643 to m + 660,
+       which leaves out the m + 639 of section 7.3, and takes the input
+       FIFO to have room. In the simulator, users 0 to 2 hold IN_USE slots
+       in bank 0 and user 3 in bank 1, and user 3 sends its next block from
+       m + 4, so its words go to bank 0, which the MAC reads in three of
+       every five cycles. The port holds more than six words from m + 58 and
+       refuses 51 offers for room before the reads end. The model takes each
+       of them at the hold's rate, so a case with this stream fails the
+       comparison of acceptance cycles. No run offers a pair 0 in m + 637
+       and m + 638, a pair-127 word in m - 3 to m, or a coefficient word in
+       the cycle R of a restart strobe after a core reset (the restart run
+       checks phases 279 and 280).
+     - medium
+     - The model holds the capture register, the eight-word FIFO with the
+       room rule of section 7.6, the read schedule m + 5p + u, the bank
+       rule of section 7.2 and the release in m + 639, and the case
+       generator drops the MAC end and the FIFO from its open cycles.
+       Section 18 adds to the users run a FIFO pass with the stream above
+       and a MAC-end pass with pair 0 offered in m + 637 and m + 638 before
+       that stream, to the latency run pair-127 offers in m - 3, m - 2,
+       m - 1 and m, and to the restart run a coefficient word offered in R
+       after each core reset, with ``coef_ready`` checked from R - 1 to
+       R + 1.
+     - users run (FIFO and MAC-end passes), latency run, restart run, each
+       acceptance cycle compared with the model
+   * - R3-4
+     - The top's planning case cannot end PLAN OK under the rules of
+       section 13.7.2. It hangs a nor2 on the nets of ``apb_paddr[1:0]``.
+       Pins 265 and 266 (x = 2,215.20 and 2,223.36 um) lie over the third
+       SRAM of the row (x 1,649 to 2,352 um, top edge at y = 144.53 um), so
+       each net runs at least 144.5 um on TopMetal1 to its diode in the
+       lowest row north of the pin, at least 237 um² at the 1.64 um width.
+       The layers rule refuses a net with wiring above Metal4 that the
+       change routes again, which every port net has, while the pins rule
+       accepts the same port because its net reaches the diode below
+       Metal5. The antenna rule adds the net's wires and counts no diode, so
+       one nor2 input (0.2418 um²) reads at least 980 against the bar of
+       170, and a spare buffer cannot split the net, since the TopMetal1
+       part lies before any new gate (1,112 on a buf_2 input). Section
+       13.7.1 says that the diode protects these gates, as the strict check
+       finds, because the diode is joined on Metal1 below every layer of
+       the new wires.
+     - medium
+     - The layers rule refuses only new or rerouted wiring above Metal4. A
+       net with wiring above Metal4 is joined by a new branch from one of
+       its pins below Metal5, with its existing wires held, which also
+       covers an ``acc_wdata`` net that the router takes to Metal5. The
+       antenna estimate counts a diode as the strict check does. A net
+       part judged at or above the layer on which it first joins a diode
+       takes 85 % of the with-diode limit (Ant.e), and the new branch
+       below that layer is held to 170. The plan's selftest adds a gate on
+       an unread input's net, which must end PLAN OK, and the same gate on
+       a copy of the net without its diode, which must be refused.
+     - top planning case on the routed release 3.0 top ending PLAN OK
+       (E05), and the plan's selftest
+   * - R3-5
+     - ``rst_n`` asserted while a SCRATCH read is answered. The ``pclk``
+       side's view of the core reset (``apb_core_up``) is cleared
+       asynchronously by ``rst_n``, and ``apb_pready``, ``apb_pslverr`` and
+       ``apb_prdata`` are combinational from it. SCRATCH holds
+       0xFFFF_FFFF, and the read's ``apb_pready`` cycle presents
+       ``apb_pslverr`` = 0 and the data. ``rst_n`` falls 1 ns before the
+       ``pclk`` edge that ends that cycle. The answer term falls and the
+       refusal rises, so ``apb_pslverr`` rises and the 32 data bits fall
+       within the last nanosecond before the master samples them, against
+       the 12.5 ns output budget. The master can take ``apb_pslverr`` = 0
+       with some data bits at 0, a value that is neither the one written
+       nor 0, which the interface row for a SCRATCH write and read rules
+       out. A waiting access sees ``apb_pready`` and ``apb_pslverr`` rise
+       together in the same way. The RTL simulation cannot show it, since
+       its reset edge reaches the outputs in no time.
+     - medium
+     - The ``pclk`` side takes the core-reset view through one more
+       register on ``pclk``, and the refusal, the answer and the branch
+       that holds the toggles at zero read that register. The three
+       outputs then change only at ``pclk`` edges. The register falls no
+       later than the acknowledge synchronizer can show the core side's
+       reset of ``ack_toggle``, so no stale answer is taken. Section 4 of
+       the interface gives the refusal one ``pclk`` cycle later.
+     - core_reset run with ``rst_n`` asserted in the ``apb_pready`` cycle of
+       a SCRATCH read and in the wait of another, each ending with an error
+       and ``apb_prdata`` = 0; sign-off's crossings check of the changed
+       bridge
+   * - R3-6
+     - ``presetn`` alone asserted close to the ``clk`` edge that starts the
+       access cycle of a SCRATCH write. ``bridge_rst_n`` follows
+       ``presetn`` asynchronously, so the request synchronizer and
+       ``req_seen`` clear, and ``request`` falls at an arbitrary time.
+       ``request`` enables the access gate, which loads ``acc_write``,
+       ``acc_addr`` and ``acc_wdata``, and is the D input of ``acc_valid``.
+       The gate's latch and ``acc_valid`` can resolve apart, so that
+       ``acc_valid`` is 1 for a cycle while ``acc_addr`` and ``acc_wdata``
+       still hold the access before. When that was a write to BLOCK_COUNT,
+       the counter is cleared a second time and SCRATCH keeps its old
+       value. In the access cycle itself ``acc_valid`` clears
+       asynchronously while SCRATCH, CTRL, USER_CTRL and the counter clears
+       sample it, because ``presetn`` does not reset them, so SCRATCH's gate
+       can give a runt pulse and load part of the 32 bits. The interface
+       states that a write cut by ``presetn`` lands whole or not at all,
+       which section 5 took as sound from the RTL alone.
+     - medium
+     - ``presetn`` no longer reaches the ``clk`` side, and
+       ``bridge_rst_n`` becomes the core reset alone. On the ``pclk`` side
+       ``presetn`` clears ``in_access``, ``sent`` and ``answered``, while
+       ``req_toggle``, ``ack_seen`` and the acknowledge synchronizer are
+       cleared only while the core is in reset, so no toggle changes under
+       ``presetn``. After ``presetn`` the ``pclk`` side captures no access
+       until ``ack_sync`` equals ``req_toggle``, so an access in flight is
+       performed once and its answer is dropped. Section 4 of the
+       interface gives this outcome, and section 12.1 of the specification
+       no longer names the core side of the bridge under ``presetn``.
+     - apb_reset run with ``presetn`` alone at several offsets across the
+       cycle before and the access cycle of SCRATCH and BLOCK_COUNT
+       writes, SCRATCH read back as the old or the new value and no other
+       register changed; sign-off's crossings check with no reset crossing
+       from ``presetn`` into the core's registers
+   * - R3-7
+     - SCRATCH holds 0x1234_5678. A write of 0xFFFF_FFFF is performed in
+       cycle A, and ``rst_n`` is asserted in A + 1, before the acknowledge
+       reaches ``pclk``. The access ends with ``apb_pslverr`` = 1, and
+       SCRATCH then reads 0, not the value it had, as section 3.2 of the
+       interface says a write ending with an error leaves it.
+     - low
+     - The interface states that a write ending with ``apb_pslverr`` = 1
+       has no lasting effect, and that SCRATCH then reads 0, because the
+       core reset that caused the error clears it.
+     - text; SCRATCH pass of the regs run with a core reset in A + 1
+   * - R3-8
+     - Section 18 still describes release 2.1's testbench and model as a
+       patch in ``eco/eco2/``, with its mutants there and caught by
+       ``make eco-rtl-mutants``. The fold removed the patch set and that
+       target, and its mutants now stand with the others in
+       ``tests/mutants/``. The list of runs gives no user_off passes of the
+       base regs run.
+     - low
+     - Section 18 gives the USER_CTRL passes as part of the base regs run,
+       names the mutants in ``tests/mutants/`` and the target that runs
+       them, and gives the count.
+     - text only
+   * - R3-9
+     - The partition's planning case leaves out a window "in which every
+       sample magnitude stays below 4,096". An antenna sample is 12-bit I
+       and Q, so every sample is below 4,096 and every window would be
+       quiet. ``window_peak[14:12]`` is 0 only when every I and Q component
+       lies from -256 to 255, which is the stage-0 input v = {I12, 4'b0}
+       of section 4.1 below 4,096 by the function mag().
+     - low
+     - Section 13.7.3 gives the bound on the stage-0 input v of section 4.1,
+       or in sample units as every I and Q of the window from -256 to 255.
+     - text; the case's data file
+   * - R3-10
+     - The interface row for spectrum words against a MAC start says that a
+       pair-127 word accepted in m - 2 or m - 1 is dropped and counted, and
+       its block counted late. For a user whose USER_CTRL.user_off bit is
+       set, the word is discarded at the port without a count, as the row
+       for such a user and section 7.4 give, and a word that its FILLING
+       slot does not expect has no block to count.
+     - low
+     - The row names a user whose bit is 0 and whose FILLING slot expects
+       pair 127, as section 7.4 does.
+     - text only
+
+These cases were worked and found sound. The register map answers at every
+byte address from 0x000 to 0x02F with the register of its word, and from
+0x030 with an error, read 0 and no write, with SCRATCH and USER_CTRL reset
+to 0 by the core reset and kept by the APB reset. The probe of section 3.2
+tells release 2.0, 2.1 and 3.0 apart whenever both CTRL reads end without
+error and agree, because a core reset between them clears CTRL. The folded
+USER_CTRL behaves as in release 2.1. The decision in m - 2 reads
+``user_off_next`` of m - 3 through ``users_ready``, the users taken in
+m - 1 read the bit after m - 2, and the port reads the bit after t - 1, so
+writes from m - 4 to m + 1 give the table of the interface. Accesses made
+back to back were performed 17 or 18 ``clk`` cycles apart at each of the
+five clock phases run, within the 16 to 19 that the order of CTRL and
+USER_CTRL writes relies on. The IN_USE
+slots are read up to m + 638 and freed in m + 639, so a pair 0 accepted in
+m + 638 finds them FREE. A pair-127 word is taken from phase 540 to m - 1,
+is dropped when taken in m - 2 or m - 1, and makes its block READY for the
+decision three cycles after its acceptance. The FIFO never holds more than
+eight words under the room rule of six, and no word is lost when it fills.
+After a core reset ``coef_ready`` is high up to A + 2, low in R = A + 3
+alone and high again from phase 1, and a set in progress keeps it high in
+R. An access in the first ``pclk`` cycle after either reset, and one cut by
+both resets together, ends as section 4 of the interface gives, in the
+RTL. The spare figures hold: 12 cells a group, 288 and 480 cells, 3,876 and
+6,459 um², 1.19 % and 1.83 % of cell area, 106 and 148 um from a grid
+cell's centre to its group, and 14 low and 4 high tie pins on two and one
+ties. Apart from R3-4, the top's case fits the base. Its ``pclk`` flop,
+multiplexer and nor2 take one ``pclk`` group in chain 8, its two ``clk``
+flops take grid flops on ungated leaves with multiplexers selected by the
+enables of the hold and access gates, ``align_check`` takes the core reset,
+and the crossing from ``hold_aligned`` is qualified as ``hold_addr`` is.
+The partition's case needs no clock, reset or chain and fits in gates.
+
+The review did not work the timing of the new paths (SCRATCH's gate enable,
+the spare multiplexers on the gate enables and the write suppression), the
+east partitions' budgets, the route margin at the coefficient SRAM, or IR
+drop, EM and clock slew. It could not check whether the routed netlist
+holds two decode nets that select word 12 alone, how many groups the
+planning cases take, or the fanout of the enables they join, because no
+layout of release 3.0 exists. Whether every grid group's flop takes
+``clk`` when its nearest register is one of the larger set of ``pclk``
+registers that SCRATCH keeps beside the bridge was also left to the layout
+check.
