@@ -78,10 +78,11 @@ The hand-off writes its constraints from the top's. It now puts the 0 ns
 budget of Moosilauke-FDIC Interface, section 1.1, in place of the block's
 requirement, so that the hand-off constraints are byte for byte those of the
 constraints before the change. It fails where a setting and its uses do not
-come together or a use is left in the file::
+come together or a use is left in the file, as it did on two bad copies in
+the hand-off's selftest folder (paths relative to the build folder)::
 
-    FAIL sdc: /tmp/h_top_logs/bad1.sdc: 0 settings and 4 uses of output_hold
-    FAIL sdc: /tmp/h_top_logs/bad2.sdc: 'output_hold' is left in the constraints
+    FAIL sdc: handoff_dev/selftest/bad1.sdc: 0 settings and 4 uses of output_hold
+    FAIL sdc: handoff_dev/selftest/bad2.sdc: 'output_hold' is left in the constraints
 
 The model check prints the three ``clk`` outputs with the least hold at each
 corner and mode, and fails where no ``clk`` output is timed for hold, as it
