@@ -133,20 +133,46 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
 
 .PHONY: ci signoff
 
-CI_STEPS := model-test sim-checks sim-checks-selftest bench-fdic_part bench-fdic place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan check-selftest
+# Each bench check builds its bench three times (plain, with coverage and with
+# the mutants), and each build spends most of its time on one large file on
+# one core. The two levels' checks therefore start first, side by side, and
+# the other steps run beside them on a few threads of their own. Sign-off
+# gives a build four of its cores and starts one only while a core is free,
+# so a level needs more than eight for its three builds to start together.
+CI_BENCH         := bench-fdic_part bench-fdic
+CI_BENCH_THREADS := 12
+CI_STEPS         := model-test sim-checks sim-checks-selftest place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan check-selftest
+CI_STEP_THREADS  := 4
 
 ci:
 	@mkdir -p $(BUILD)/ci
+	@rm -f $(foreach step,$(CI_BENCH),$(BUILD)/ci/$(step).log $(BUILD)/ci/$(step).status)
 	@passed=0; failed=0; \
+	for step in $(CI_BENCH); do \
+	    ( start=$$SECONDS; $(MAKE) --no-print-directory $$step THREADS=$(CI_BENCH_THREADS) > $(BUILD)/ci/$$step.log 2>&1; \
+	      echo "$$? $$((SECONDS - start))" > $(BUILD)/ci/$$step.status ) & \
+	done; \
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
 	    start=$$SECONDS; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    if $(MAKE) --no-print-directory $$step THREADS=$(CI_STEP_THREADS); then \
 	        passed=$$((passed + 1)); echo "== $$step passed in $$((SECONDS - start)) s"; \
 	    else \
 	        failed=$$((failed + 1)); echo "== $$step FAILED in $$((SECONDS - start)) s"; \
 	    fi; \
 	done; \
+	wait; \
+	for step in $(CI_BENCH); do \
+	    echo "== $$step, beside the steps above"; \
+	    cat $(BUILD)/ci/$$step.log; \
+	    read -r status seconds < $(BUILD)/ci/$$step.status 2>/dev/null || { status=1; seconds=0; }; \
+	    if [ "$$status" = 0 ]; then \
+	        passed=$$((passed + 1)); echo "== $$step passed in $$seconds s"; \
+	    else \
+	        failed=$$((failed + 1)); echo "== $$step FAILED in $$seconds s"; \
+	    fi; \
+	done; \
+	echo "== ci took $$SECONDS s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
