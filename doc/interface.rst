@@ -474,7 +474,8 @@ registers are in the ``clk`` domain behind a request and acknowledge bridge.
 The ``pclk`` side captures the access and toggles a request, which reaches
 ``clk`` through a two-stage synchronizer. The ``pclk`` side captures an
 access at the first rising ``pclk`` edge at which ``apb_psel`` is high while
-no access is in progress, which is the edge that ends the setup phase. The
+no access is in progress and the last one has been acknowledged, which is
+the edge that ends the setup phase. The
 core performs the access in one ``clk`` cycle (the access cycle), which
 begins at the third rising ``clk`` edge after the capturing edge, or at the
 fourth when that edge falls within the synchronizer's setup window of a
@@ -637,8 +638,9 @@ A write to SCRATCH stores all 32 bits of ``apb_pwdata`` in the access
 cycle, and a read returns the last value written. A write to SCRATCH
 changes no other register and clears no counter, and no other write changes
 SCRATCH. The core reset clears SCRATCH and the APB reset keeps it, as for
-CTRL and USER_CTRL. A write that ends with ``apb_pslverr`` = 1 leaves
-SCRATCH as it was (Moosilauke-FDIC Specification, section 11.2).
+CTRL and USER_CTRL. A write that ends with ``apb_pslverr`` = 1 has no
+effect, and the core reset that made it end so clears SCRATCH to 0
+(Moosilauke-FDIC Specification, section 11.2).
 
 SCRATCH is added in release 3.0, so that the bridge captures and the
 register file reads every bit of ``apb_pwdata``. In releases 2.0 and 2.1
@@ -660,7 +662,7 @@ by a write. The read shows the earlier release by ending with
 ``apb_pslverr`` = 1 only when
 both CTRL reads end without error and return the same nonzero value,
 because every access ends with an error while the core is in reset and may
-do so in the first three ``pclk`` cycles after ``rst_n`` rises, and a core
+do so in the first four ``pclk`` cycles after ``rst_n`` rises, and a core
 reset between the reads clears CTRL. While CTRL.enable is 0, a
 CTRL.antenna_off bit can be set to give CTRL a nonzero value for the probe.
 
@@ -808,18 +810,24 @@ gives the outcome, or states that the order is free.
      - both leave the partition out. The set is written and tracked as
        usual, and the partition is summed again at the first MAC at which
        the bit is 0 and the set is complete.
-   * - an APB access in the first three ``pclk`` cycles after ``rst_n`` rises
+   * - an APB access in the first four ``pclk`` cycles after ``rst_n`` rises
      - either ends at once with ``apb_pslverr`` = 1 and no effect, or is
        performed. Every access that starts later is performed.
    * - an APB access during ``presetn``
-     - no transfer, ``apb_pready`` stays low. A write cut by ``presetn``
-       either lands whole or not at all, and a read is abandoned.
-   * - an APB access in the first three ``pclk`` cycles after ``presetn``
+     - no transfer, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are
+       low from the assertion. An access captured by the second ``pclk``
+       edge after ``presetn`` falls is performed whole in the core, and its
+       answer is discarded. A later one is not captured. A write cut by
+       ``presetn`` therefore lands whole or not at all, and a read is
+       abandoned.
+   * - an APB access in the first five ``pclk`` cycles after ``presetn``
        rises
-     - performed, with wait states. The release synchronizer holds the
-       ``pclk`` side in reset for up to three cycles, with ``apb_pready``
-       low, and the side captures the access at its first edge out of
-       reset, since ``apb_psel`` stays high until ``apb_pready``.
+     - performed, with wait states. The release synchronizer and the
+       synchronizer of the access state hold the ``pclk`` side in reset for
+       up to five cycles, with ``apb_pready`` low, and the side captures the
+       access at its first edge out of reset, since ``apb_psel`` stays high
+       until ``apb_pready``. An access sent before the reset is acknowledged
+       first.
    * - a counter cleared by a write in the cycle of an event it counts
      - the clear goes first, and the event is counted after it.
    * - output backpressure against IFFT memory reuse

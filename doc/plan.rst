@@ -938,12 +938,13 @@ Data-path registers have no reset. The effect of each reset is given below.
        partitions: registers to their reset values (CTRL.enable = 0,
        USER_CTRL = 0, SCRATCH = 0), frame counts, spectrum slots (all FREE), set state (``coef_ok`` = 0), the
        output queue, the core side of the APB bridge
-     - the ``pclk`` side of the APB bridge, and the core side of the bridge
-       through a synchronizer into ``clk``
+     - the access state of the bridge's ``pclk`` side, through a
+       synchronizer, two ``pclk`` edges after assertion
    * - keeps
      - SRAM contents, which are not summed again before they are rewritten,
        because ``frame_ok`` and ``coef_ok`` are 0
-     - the registers, CTRL, USER_CTRL and SCRATCH among them, and the whole
+     - the registers, CTRL, USER_CTRL and SCRATCH among them, the core side
+       of the bridge with the request and acknowledge toggles, and the whole
        canceller, which keeps running
    * - ports while asserted
      - ``usr_ready``, ``coef_ready`` and ``out_valid`` low, APB accesses
@@ -952,6 +953,16 @@ Data-path registers have no reset. The effect of each reset is given below.
    * - release
      - synchronous to ``clk``, then the pipeline
      - synchronous to ``pclk``
+
+The APB reset reaches the bridge's access state through a synchronizer, and
+no register of either side changes at the edge at which ``presetn`` falls. An
+access that the ``pclk`` side has sent to the core is therefore performed
+once, whole, and its answer is discarded, and the side captures no new access
+until that access is acknowledged. The core side and the toggles follow the
+core reset alone, so the two sides stay in step across an APB reset. The
+``pclk`` side also sees the core reset through one more register, so the APB
+outputs change only at ``pclk`` edges, except that ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` fall as ``presetn`` is asserted.
 
 No port accepts a transfer while the logic behind it is in reset. After a
 core reset the coefficient sets must be loaded again and CTRL.enable set.

@@ -52,7 +52,6 @@ module fdic (
     // ------------------------------------------------------------------------
     wire        core_rst_n;
     wire [3:0]  part_rst_n;
-    wire        bridge_rst_n;
     wire        apb_rst_n;
     wire        apb_core_up;
 
@@ -64,7 +63,6 @@ module fdic (
         .test_mode    (test_mode),
         .core_rst_n   (core_rst_n),
         .part_rst_n   (part_rst_n),
-        .bridge_rst_n (bridge_rst_n),
         .apb_rst_n    (apb_rst_n),
         .apb_core_up  (apb_core_up)
     );
@@ -458,7 +456,7 @@ module fdic (
         .apb_pready   (apb_pready),
         .apb_pslverr  (apb_pslverr),
         .clk          (clk),
-        .bridge_rst_n (bridge_rst_n),
+        .bridge_rst_n (core_rst_n),
         .acc_valid    (acc_valid),
         .acc_write    (acc_write),
         .acc_addr     (acc_addr),

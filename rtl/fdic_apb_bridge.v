@@ -33,12 +33,13 @@ module fdic_apb_bridge (
     reg         sent;
     reg         answered;
     reg         req_toggle;
-    reg         ack_seen;
+    reg         core_up;
     reg  [9:0]  hold_addr;
     reg         hold_write;
     reg  [31:0] hold_wdata;
     reg  [31:0] answer_data;
     reg         answer_err;
+    wire        apb_active;
     wire        ack_sync;
     wire        hold_clk;
     wire        answer_clk;
@@ -47,18 +48,42 @@ module fdic_apb_bridge (
     reg         core_err;
     reg         ack_toggle;
 
-    // An access starts on psel alone, so that one whose setup phase fell in
-    // reset is still served once the pclk side is out of it.
-    wire        unused_inputs = ^{apb_paddr[1:0], apb_penable};
-    wire        capture = apb_psel & ~in_access;
-    wire        acked = in_access & sent & ~answered & (ack_sync != ack_seen);
+    // The APB reset reaches the access state through a synchronizer, so an
+    // access is captured and sent whole or not at all, whenever presetn
+    // falls. The port's outputs are held low from the reset's assertion.
+    fdic_sync2 u_active_sync (
+        .clk   (pclk),
+        .rst_n (1'b1),
+        .d     (apb_rst_n),
+        .q     (apb_active)
+    );
 
+    // The acknowledge synchronizer and the request toggle follow the core's
+    // reset alone. An access sent before an APB reset is then performed once
+    // and acknowledged, and the two toggles stay equal when no access is in
+    // flight.
     fdic_sync2 u_ack_sync (
         .clk   (pclk),
-        .rst_n (apb_rst_n),
+        .rst_n (1'b1),
         .d     (ack_toggle),
         .q     (ack_sync)
     );
+
+    // The core reset is seen through one more register, so the outputs
+    // change only at pclk edges. It falls at least one edge before the
+    // acknowledge synchronizer can show the core side's reset.
+    always @(posedge pclk) begin
+        core_up <= apb_core_up;
+    end
+
+    // An access starts on psel alone, so that one whose setup phase fell in
+    // reset is still served once the pclk side is out of it. No access is
+    // captured while the last one is still in flight.
+    wire        unused_inputs = ^{apb_paddr[1:0], apb_penable};
+    wire        idle = (ack_sync == req_toggle);
+    wire        capture = apb_psel & ~in_access & idle & apb_active;
+    wire        send = core_up & (capture | (in_access & ~sent));
+    wire        acked = in_access & sent & ~answered & idle;
 
     fdic_clock_gate u_hold_gate (
         .clk         (pclk),
@@ -85,31 +110,22 @@ module fdic_apb_bridge (
         answer_err <= core_err;
     end
 
-    // While the core is in reset the toggles are held at zero, the value the
-    // core side restarts from.
-    always @(posedge pclk or negedge apb_rst_n) begin
-        if (!apb_rst_n) begin
+    always @(posedge pclk) begin
+        if (!apb_active) begin
             in_access <= 1'b0;
             sent <= 1'b0;
             answered <= 1'b0;
-            req_toggle <= 1'b0;
-            ack_seen <= 1'b0;
-        end else if (!apb_core_up) begin
+        end else if (!core_up) begin
             in_access <= capture;
             sent <= 1'b0;
             answered <= 1'b0;
-            req_toggle <= 1'b0;
-            ack_seen <= 1'b0;
         end else if (capture) begin
             in_access <= 1'b1;
             sent <= 1'b1;
-            req_toggle <= ~req_toggle;
         end else if (in_access & ~sent) begin
             sent <= 1'b1;
-            req_toggle <= ~req_toggle;
         end else if (acked) begin
             answered <= 1'b1;
-            ack_seen <= ack_sync;
         end else if (answered) begin
             in_access <= 1'b0;
             sent <= 1'b0;
@@ -117,15 +133,25 @@ module fdic_apb_bridge (
         end
     end
 
+    // While the core is in reset the toggle is held at zero, the value the
+    // core side restarts from.
+    always @(posedge pclk) begin
+        if (!core_up) begin
+            req_toggle <= 1'b0;
+        end else if (send) begin
+            req_toggle <= ~req_toggle;
+        end
+    end
+
     // Responses come from registers of this side. An access that sees the
     // core in reset ends in that cycle.
-    wire        refuse = in_access & ~apb_core_up;
-    wire        respond = in_access & answered & apb_core_up;
+    wire        refuse = in_access & ~core_up;
+    wire        respond = in_access & answered & core_up;
 
     always @* begin
-        apb_pready = refuse | respond;
-        apb_pslverr = refuse | (respond & answer_err);
-        apb_prdata = respond ? answer_data : 32'd0;
+        apb_pready = apb_rst_n & (refuse | respond);
+        apb_pslverr = apb_rst_n & (refuse | (respond & answer_err));
+        apb_prdata = (apb_rst_n & respond) ? answer_data : 32'd0;
     end
 
     // ------------------------------------------------------------------------

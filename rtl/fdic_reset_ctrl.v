@@ -10,13 +10,11 @@ module fdic_reset_ctrl (
     input  wire       test_mode,
     output wire       core_rst_n,
     output wire [3:0] part_rst_n,
-    output wire       bridge_rst_n,
     output wire       apb_rst_n,
     output wire       apb_core_up
 );
 
     wire core_sync_n;
-    wire preset_core_n;
 
     // Core reset, first two stages
     fdic_reset_sync u_core_sync (
@@ -47,19 +45,12 @@ module fdic_reset_ctrl (
         end
     endgenerate
 
-    // APB reset in both domains
+    // APB reset
     fdic_reset_sync u_apb_sync (
         .clk       (pclk),
         .rst_n_in  (presetn),
         .test_mode (test_mode),
         .rst_n_out (apb_rst_n)
-    );
-
-    fdic_reset_sync u_preset_core_sync (
-        .clk       (clk),
-        .rst_n_in  (presetn),
-        .test_mode (test_mode),
-        .rst_n_out (preset_core_n)
     );
 
     // Core reset as seen from pclk
@@ -69,8 +60,5 @@ module fdic_reset_ctrl (
         .test_mode (test_mode),
         .rst_n_out (apb_core_up)
     );
-
-    // Both inputs leave reset synchronously to clk
-    assign bridge_rst_n = core_rst_n & preset_core_n;
 
 endmodule

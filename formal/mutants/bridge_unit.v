@@ -29,7 +29,6 @@ module mutant_bridge_unit (
     input  wire        acc_err
 );
 
-    wire bridge_rst_n;
     wire apb_rst_n;
     wire apb_core_up;
 
@@ -41,7 +40,6 @@ module mutant_bridge_unit (
         .test_mode    (test_mode),
         .core_rst_n   (core_rst_n),
         .part_rst_n   (part_rst_n),
-        .bridge_rst_n (bridge_rst_n),
         .apb_rst_n    (apb_rst_n),
         .apb_core_up  (apb_core_up)
     );
@@ -60,7 +58,7 @@ module mutant_bridge_unit (
         .apb_pready   (apb_pready),
         .apb_pslverr  (apb_pslverr),
         .clk          (clk),
-        .bridge_rst_n (bridge_rst_n),
+        .bridge_rst_n (core_rst_n),
         .acc_valid    (acc_valid),
         .acc_write    (acc_write),
         .acc_addr     (acc_addr),
