@@ -49,6 +49,7 @@ include mk/antenna.mk
 include mk/rtl_mutants.mk
 include mk/sim_checks.mk
 include mk/eco.mk
+include mk/reset_paths.mk
 
 # ============================================================================
 # Model and RTL checks
@@ -141,7 +142,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
 # so a level needs more than eight for its three builds to start together.
 CI_BENCH         := bench-fdic_part bench-fdic
 CI_BENCH_THREADS := 12
-CI_STEPS         := model-test sim-checks sim-checks-selftest place-fdic_part equiv-placed early-fdic_part early-fdic check-floorplan check-selftest
+CI_STEPS         := model-test sim-checks sim-checks-selftest place-fdic_part equiv-placed early-fdic_part early-fdic reset-paths reset-paths-selftest check-floorplan check-selftest
 CI_STEP_THREADS  := 4
 
 ci:
@@ -191,7 +192,7 @@ ROUTED_CHECKS := CHECK_PART_NETLIST=$(BUILD)/pnr/fdic_part/7_route.v \
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory model model-test lint sim sim-checks sim-checks-selftest rtl-mutants || failed=1; \
-	$(MAKE) --no-print-directory synth equiv route-fdic_part route-fdic || failed=1; \
+	$(MAKE) --no-print-directory synth equiv reset-paths reset-paths-selftest route-fdic_part route-fdic || failed=1; \
 	$(MAKE) --no-print-directory checks $(ROUTED_CHECKS) || failed=1; \
 	for gds in $(BUILD)/pnr/fdic_part/fdic_part.gds $(BUILD)/pnr/fdic/fdic.gds; do \
 	    $(MAKE) --no-print-directory check-gds-cells GDS_CELLS_LAYOUT=$$gds || failed=1; \
