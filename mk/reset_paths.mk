@@ -14,7 +14,7 @@ RESET_PATHS_TOP  := $(BUILD)/synth/fdic/synth.v
 
 # $(call reset_paths,TOP_NETLIST,LOG)
 reset_paths = RESET_PATHS_LIBS="$(RESET_PATHS_LIBS)" RESET_PATHS_NETLISTS="$(RESET_PATHS_PART) $(1)" \
-              sta -no_init -exit scripts/reset_paths/check.tcl > $(2) 2>&1; status=$$?; \
+              $(RESET_PATHS_TIMER) scripts/reset_paths/check.tcl > $(2) 2>&1; status=$$?; \
               grep -E '^(rst_n|presetn|CHECK)' $(2); \
               grep -q '^CHECK PASS reset_paths' $(2) && [ $$status -eq 0 ]
 
@@ -40,3 +40,4 @@ reset-paths-selftest: $(RESET_PATHS_PART) $(RESET_PATHS_TOP)
 	 done; \
 	 if [ $$failed -eq 0 ]; then echo "CHECK PASS reset_paths_selftest: both doctored netlists failed"; \
 	 else echo "CHECK FAIL reset_paths_selftest: a doctored netlist did not fail as it must"; exit 1; fi
+
