@@ -14,6 +14,9 @@ PNR_OUT     := $(BUILD)/pnr
 IMAGER      := openroad
 STREAMER    := klayout
 
+# The reset path check is a timing query on the synthesized netlists
+RESET_PATHS_TIMER ?= $(PNR) -exit -no_init -threads 1
+
 PNR_VERSION    = $(shell $(PNR) -version 2>&1 | head -n 1)
 STREAM_VERSION = $(shell $(STREAMER) -v 2>&1 | head -n 1)
 
