@@ -90,6 +90,18 @@ set_input_delay  {*}$core -min 0.0                         $core_scan_in
 set_output_delay {*}$core -max [expr {0.5 * $core_period}] $core_scan_out
 set_output_delay {*}$core -min [expr {-$output_hold}]      $core_scan_out
 
+# Partition inputs
+set partition_inputs [get_pins {u_part*/ant_* u_part*/dn_* u_part*/frame u_part*/mac_start u_part*/rst_n}]
+# The partitions take every input 4.34 ns after their mean clock arrival,
+# and through their views the top sees only the whole path, which has some
+# 3 ns to spare, so the top's own share is bounded here. The timer adds the
+# view's setup at the pin to this delay, 0.1 to 0.45 ns at the registered
+# inputs, which leaves the top 0.9 ns or more of its half period. At rst_n
+# the view takes off the partition's own reset tree, some 1.7 ns, and so
+# asks the top for a fast and sharp release. Flat timing, where these pins
+# are hierarchical, leaves the bound out and times the whole path.
+set_max_delay 3.0 -ignore_clock_latency -from [get_clocks clk] -to $partition_inputs
+
 # ============================================================================
 # Interfaces on pclk
 # ============================================================================
