@@ -119,7 +119,13 @@ report_corner_timing 6_groute_first
 clear_overflow 6_groute_incremental
 grt::set_congestion_report_file $reports_dir/6_groute_incremental.congestion.rpt
 global_route -start_incremental
-repair_design
+
+# The repair behind the tree moves the buffers of the SRAMs' read data
+# towards their capture registers, and the full route below lengthens some
+# of those wires again, which left read data pins 6 fF over their 64 fF
+# limit once extracted. The repair therefore keeps a fifth of every load
+# limit in hand.
+repair_design -cap_margin 20
 set before_repair [hold_repair_start]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
