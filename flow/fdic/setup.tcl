@@ -117,6 +117,23 @@ set flat_skew_limit      0.7
 set ocv_derate           0.05
 
 # ============================================================================
+# Repair
+# ============================================================================
+
+# Hold into the SRAMs reads up to 0.04 ns less at sign-off's fast corner than
+# on the flow's extraction, so their clock pins get 0.05 ns more hold
+# uncertainty before hold is repaired. Reading the constraints again does not
+# take it off: it lasts to the end of the stage, whose own reports include
+# it, and the next stage starts from the constraints alone.
+set sram_clock_pins {u_spec_buffer.u_bank*.u_macro/A_CLK u_ifft.g_mem*.u_mem.u_macro/?_CLK}
+set sram_hold_uncertainty 0.10
+
+proc pad_sram_hold {} {
+    global sram_clock_pins sram_hold_uncertainty
+    set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins $sram_clock_pins]
+}
+
+# ============================================================================
 # Checks
 # ============================================================================
 
