@@ -107,6 +107,14 @@ S11  fdic_eco2  56c79a1   routed        +0.787    0         +0.071 f   0     0  
 S11  fdic_eco2  56c79a1   sign-off      +0.761    0         +0.062 f   -     0 d  375,129
 S11  flat 2.1   56c79a1   flat timing   +0.609    0         +0.045 f   -     -    -
 H06  fdic_eco2  63f92d3   hand-off      +0.609    0         +0.045 f   -     -    -
+F04  fdic       9cc3a30   global route  +0.696    0         +0.116     1     -    373,316
+F04  fdic       9cc3a30   routed        +0.869    0         +0.237     -     0    375,708
+F04  fdic       9cc3a30   slack check   +0.862    0         +0.074 f   -     -    -
+F04  flat       9cc3a30   flat timing   +0.609    0         +0.055 f   -     -    -
+F04  fdic       a95249e   global route  +0.577    0         +0.259     0     -    372,110
+F04  fdic       a95249e   routed        +0.542    0         +0.271     -     0    373,870
+F04  fdic       a95249e   slack check   +0.510    0         +0.079 f   -     -    -
+F04  flat       a95249e   flat timing   +0.515    0         +0.047 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -144,6 +152,12 @@ and its sign-off row the layout checks of ``fdic_eco2`` without the bench,
 DRC, power and drop. S11's ``fdic_eco2`` rows are the same layout rebuilt
 from a clean checkout, its routed row the stage's own timing, and its
 ``flat 2.1`` row the flat timing of the changed top with the partitions.
+F04 rows are the top with release 2.1's RTL laid out again on release
+2.0's partition in the development build, first through the unchanged flow
+(9cc3a30) and then with the partition inputs' budget bounded at the top
+(a95249e). Their global-route rows give the overflow of the full route from
+which detailed routing starts, and the later slack check's setup is set by
+that bound (path group), the top's own paths reading +0.545 ns.
 
 The testbench runs are recorded apart, in ``B01_bench.rst``, and the proofs
 of its mutant survivors in ``M01_mutant_proofs.rst``.
@@ -242,3 +256,7 @@ Records
 - ``E04_user_ctrl_spares.rst``: release 2.1's change moved to USER_CTRL,
   mapped onto 45 spare cells and made on Metal1 to Metal4 with every other
   wire held, its frozen figures, timing and masks.
+- ``F04_east_budgets.rst``: the partition inputs' budgets bounded at the
+  top, which moved the down bus to the partitions it feeds and sharpened
+  the reset release, every budget side above +0.85 ns and the top's first
+  global route without overflow, with the placer seeds.
