@@ -57,7 +57,9 @@ foreach west $srams {
 # Global placement
 # ============================================================================
 
-global_placement -timing_driven -density $place_density
+# Seed 1 unless a trial names another
+set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
+global_placement -timing_driven -density $place_density -random_seed $place_seed
 spare_groups
 
 scan_stitch $scan_chains
