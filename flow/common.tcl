@@ -437,12 +437,16 @@ proc report_corner_timing {stage} {
 
 # Metal2 keeps its reserve for the pins of the cells. Where no cell stands,
 # or pins line one edge, it keeps its whole capacity. The router can only
-# cut capacity in a region, so Metal2 is left whole and the reserve is cut
+# cut capacity in a region, so the layer is left whole and the reserve is cut
 # over the rest of the die, in rectangles that meet at gcell edges: a gcell
 # in two of them would lose its capacity twice.
 set gcell_size [expr {15 * $track_pitch_x}]
 
 proc metal2_whole_capacity {boxes} {
+    whole_capacity Metal2 $boxes
+}
+
+proc whole_capacity {layer boxes} {
     global die_area gcell_size layer_adjustment
     lassign $die_area die_x0 die_y0 die_x1 die_y1
     set columns [expr {int(ceil(($die_x1 - $die_x0) / $gcell_size))}]
@@ -454,12 +458,12 @@ proc metal2_whole_capacity {boxes} {
             [expr {int(floor($x1 / $gcell_size))}] [expr {int(floor($y1 / $gcell_size))}]]
         lappend cells $cell
         lappend ys [lindex $cell 1] [lindex $cell 3]
-        puts [format "Metal2 whole from x %.2f to %.2f um, y %.2f to %.2f um" \
+        puts [format "%s whole from x %.2f to %.2f um, y %.2f to %.2f um" $layer \
             {*}[lmap index {0 2 1 3} {expr {[lindex $cell $index] * $gcell_size}}]]
     }
     set ys [lsort -integer -unique $ys]
 
-    set_global_routing_layer_adjustment Metal2 0.0
+    set_global_routing_layer_adjustment $layer 0.0
     set margin 0.05
     foreach low [lrange $ys 0 end-1] high [lrange $ys 1 end] {
         set free {}
@@ -473,23 +477,23 @@ proc metal2_whole_capacity {boxes} {
         foreach span [lsort -integer -index 0 $free] {
             lassign $span x0 x1
             if {$x0 > $x} {
-                reserve_metal2 $x $low $x0 $high $margin
+                reserve_capacity $layer $x $low $x0 $high $margin
             }
             set x [expr {max($x, $x1)}]
         }
         if {$x < $columns} {
-            reserve_metal2 $x $low $columns $high $margin
+            reserve_capacity $layer $x $low $columns $high $margin
         }
     }
 }
 
-proc reserve_metal2 {x0 y0 x1 y1 margin} {
+proc reserve_capacity {layer x0 y0 x1 y1 margin} {
     global die_area gcell_size layer_adjustment
     lassign $die_area die_x0 die_y0 die_x1 die_y1
     set_global_routing_region_adjustment [list \
         [expr {max($die_x0, $x0 * $gcell_size + $margin)}] [expr {max($die_y0, $y0 * $gcell_size + $margin)}] \
         [expr {min($die_x1, $x1 * $gcell_size - $margin)}] [expr {min($die_y1, $y1 * $gcell_size - $margin)}]] \
-        -layer Metal2 -adjustment $layer_adjustment(Metal2)
+        -layer $layer -adjustment $layer_adjustment($layer)
 }
 
 # Overflow against the adjusted capacity, as the router's congestion report

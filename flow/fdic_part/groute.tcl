@@ -15,20 +15,44 @@ foreach layer [lsort [array names layer_adjustment]] {
 
 # Channels between SRAMs
 # The channel between the coefficient and weight SRAMs has neither rows nor
-# cells, so its Metal2 tracks need no reserve for pins and keep their whole
-# capacity, as do the halos at its ends.
+# cells, and placement keeps its south mouth clear, so the Metal2 tracks of
+# both need no reserve for pins and keep their whole capacity, as do the
+# halos at their ends. With the reserve, the strap column in the mouth kept
+# 12 upright tracks and overflowed by one.
 set block [ord::get_db_block]
 set unit  [$block getDbUnitsPerMicron]
 set channels {}
 foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-        set box [$blockage getBBox]
-        lappend channels [list [expr {[$box xMin] / double($unit)}] \
-            [expr {[$box yMin] / double($unit) - $macro_halo}] [expr {[$box xMax] / double($unit)}] \
-            [expr {[$box yMax] / double($unit) + $macro_halo}]]
-    }
+    set box [$blockage getBBox]
+    lappend channels [list [expr {[$box xMin] / double($unit)}] \
+        [expr {[$box yMin] / double($unit) - $macro_halo}] [expr {[$box xMax] / double($unit)}] \
+        [expr {[$box yMax] / double($unit) + $macro_halo}]]
 }
 metal2_whole_capacity $channels
+
+# Operand band under the coefficient SRAM
+# Both MAC lanes choose their operands from the coefficient SRAM's two half
+# words and the weight SRAM, and those wires run east and west in the gcell
+# rows under the coefficient SRAM's east half, about 20 to an edge. With the
+# reserve an edge there keeps 22 flat tracks, a strap column 19 and the gcell
+# row cut by the SRAM's south edge 18. Metal3 keeps its whole capacity over
+# the band, from the SRAM's middle to the channel and from 100 um below its
+# south edge to a halo above it.
+set band_depth 100.0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq [lindex $sram_coef 0] && [string match [lindex $sram_coef 1] [$inst getName]]} {
+        set coef_box [$inst getBBox]
+    }
+    if {$master eq [lindex $sram_weight 0] && [string match [lindex $sram_weight 1] [$inst getName]]} {
+        set weight_box [$inst getBBox]
+    }
+}
+set band_x0 [expr {([$coef_box xMin] + [$coef_box xMax]) / 2.0 / $unit}]
+set band_x1 [expr {[$weight_box xMin] / double($unit)}]
+set band_y0 [expr {[$coef_box yMin] / double($unit) - $band_depth}]
+set band_y1 [expr {[$coef_box yMin] / double($unit) + $macro_halo}]
+whole_capacity Metal3 [list [list $band_x0 $band_y0 $band_x1 $band_y1]]
 
 # ============================================================================
 # Global route
