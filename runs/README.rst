@@ -107,6 +107,9 @@ S11  fdic_eco2  56c79a1   routed        +0.787    0         +0.071 f   0     0  
 S11  fdic_eco2  56c79a1   sign-off      +0.761    0         +0.062 f   -     0 d  375,129
 S11  flat 2.1   56c79a1   flat timing   +0.609    0         +0.045 f   -     -    -
 H06  fdic_eco2  63f92d3   hand-off      +0.609    0         +0.045 f   -     -    -
+P03  fdic_part  429c646   global route  +0.818    0         +0.200     0     -    324,427
+P03  fdic_part  429c646   routed        +0.696    0         +0.156     -     0    325,714
+P03  fdic_part  429c646   slack check   +0.888    0         +0.065 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -144,6 +147,10 @@ and its sign-off row the layout checks of ``fdic_eco2`` without the bench,
 DRC, power and drop. S11's ``fdic_eco2`` rows are the same layout rebuilt
 from a clean checkout, its routed row the stage's own timing, and its
 ``flat 2.1`` row the flat timing of the changed top with the partitions.
+P03 rows are the partition with Metal3 whole under the coefficient SRAM's
+east half and Metal2 whole over the channel's mouth, at the flow's seed in
+the development build. Its global-route row is the route after repair, and
+its slack check the sign-off command's slack item alone.
 
 The testbench runs are recorded apart, in ``B01_bench.rst``, and the proofs
 of its mutant survivors in ``M01_mutant_proofs.rst``.
@@ -242,3 +249,6 @@ Records
 - ``E04_user_ctrl_spares.rst``: release 2.1's change moved to USER_CTRL,
   mapped onto 45 spare cells and made on Metal1 to Metal4 with every other
   wire held, its frozen figures, timing and masks.
+- ``P03_partition_corner.rst``: the partition's thin global-route margin
+  round the coefficient SRAM's south-east corner, its cause and the fix that
+  left 30 placer seeds without overflow.
