@@ -48,6 +48,9 @@ foreach inst [$block getInsts] {
         set weight_box [$inst getBBox]
     }
 }
+if {![info exists coef_box] || ![info exists weight_box]} {
+    flow_fail "no coefficient or weight SRAM to place the operand band by"
+}
 set band_x0 [expr {([$coef_box xMin] + [$coef_box xMax]) / 2.0 / $unit}]
 set band_x1 [expr {[$weight_box xMin] / double($unit)}]
 set band_y0 [expr {[$coef_box yMin] / double($unit) - $band_depth}]
