@@ -115,6 +115,9 @@ F04  fdic       a95249e   global route  +0.577    0         +0.259     0     -  
 F04  fdic       a95249e   routed        +0.542    0         +0.271     -     0    373,870
 F04  fdic       a95249e   slack check   +0.510    0         +0.079 f   -     -    -
 F04  flat       a95249e   flat timing   +0.515    0         +0.047 f   -     -    -
+P03  fdic_part  429c646   global route  +0.818    0         +0.200     0     -    324,427
+P03  fdic_part  429c646   routed        +0.696    0         +0.156     -     0    325,714
+P03  fdic_part  429c646   slack check   +0.888    0         +0.065 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -158,6 +161,10 @@ F04 rows are the top with release 2.1's RTL laid out again on release
 (a95249e). Their global-route rows give the overflow of the full route from
 which detailed routing starts, and the later slack check's setup is set by
 that bound (path group), the top's own paths reading +0.545 ns.
+P03 rows are the partition with Metal3 whole under the coefficient SRAM's
+east half and Metal2 whole over the channel's mouth, at the flow's seed in
+the development build. Its global-route row is the route after repair, and
+its slack check the sign-off command's slack item alone.
 
 The testbench runs are recorded apart, in ``B01_bench.rst``, and the proofs
 of its mutant survivors in ``M01_mutant_proofs.rst``.
@@ -260,3 +267,6 @@ Records
   top, which moved the down bus to the partitions it feeds and sharpened
   the reset release, every budget side above +0.85 ns and the top's first
   global route without overflow, with the placer seeds.
+- ``P03_partition_corner.rst``: the partition's thin global-route margin
+  round the coefficient SRAM's south-east corner, its cause and the fix that
+  left 30 placer seeds without overflow.
