@@ -1096,14 +1096,17 @@ takes 161.5 um², of which 21.8 um² are ties.
      - 3
      - tie-offs of the group
 
-The groups stand on a regular grid of each level's own pitch, centred on
+Most groups stand on a regular grid of each level's own pitch, centred on
 the rows that lie outside exclusive regions. A grid point is used where two
 adjacent rows hold the group clear of the SRAMs, their halos, the SRAM
-channels kept free of cells and the top's clock channel, and is left out
-otherwise. At the top the grid therefore covers the strip alone, since the
-channels hold only the H-tree. The spare cells must not exceed 2 % of their
-level's standard-cell area, and count, pitch and area are these (S08, after
-routing).
+channels kept free of cells, the top's clock channel and the cells fixed at
+the floorplan, and is left out otherwise. At the top the grid therefore
+covers the strip alone, since the channels hold only the H-tree. The top
+also holds four groups of ``pclk`` beside the APB bridge. They are spread
+west to east over the ``pclk`` registers, in the row nearest the registers'
+mean height or the next free pair of rows above it. The spare cells must
+not exceed 2 % of their level's standard-cell area. The table gives count,
+pitch and area, planned from the placed top of release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -1120,13 +1123,13 @@ routing).
      - 24
      - 288
      - 3,876
-     - 1.19 % of 324,983 um²
+     - 1.19 % of 324,983 um² (release 2.0, unchanged)
    * - ``fdic``
-     - 250 x 160
-     - 36
-     - 432
-     - 5,813
-     - 1.55 % of 375,129 um²
+     - 250 x 160, and 4 of ``pclk``
+     - 40
+     - 480
+     - 6,459
+     - 1.83 % of 353,920 um² at placement
 
 The top's register file takes changes of release 1.1's size. With 12
 columns 250 um apart and 3 lines 160 um apart across the 3,080 um strip,
@@ -1147,18 +1150,23 @@ fixed there, so later placement, repair and the clock tree leave them in
 place. The gates and ties are dont_touch. The flop is not, because a
 dont_touch sink stops the tree builder.
 
-The flop's clock pin is on the clock tree. It joins the clock port of the
-nearest register, traced back through any clock gate, and the tree builder
-balances it with the level's other sinks. Every group of both levels is on
-``clk``. A tied clock pin would leave an unclocked register, and a change
-would then need a new wire from a leaf at the depth of its neighbours, which
-is the rule that release 1.1's change had to meet for the flat skew. The
-flop is also stitched into a scan chain by its place, with its scan enable
-on ``scan_en``, as every other flop is. Because its reset is tied, no chain
-ends on it. A change that takes a spare flop does the following.
+The flop's clock pin is on the clock tree. A grid group's flop joins the
+clock port of the nearest register, traced back through any clock gate, and
+every grid group of both levels is on ``clk``. The flop of a ``pclk`` group
+joins ``pclk``. The tree builder balances each flop with its clock's other
+sinks, on a leaf that no clock gate drives. A tied clock pin would leave an
+unclocked register, and a change would then need a new wire from a leaf at
+the depth of its neighbours, which is the rule that release 1.1's change had
+to meet for the flat skew. The flop is also stitched into its clock's scan
+chain by its place, with its scan enable on ``scan_en``, as every other flop
+is, so the ``pclk`` spares are links of chain 8. Because its reset is tied,
+no chain ends on it. A change that takes a spare flop does the following.
 
-- It keeps the clock leaf. A register of ``pclk`` or behind a clock gate
-  moves the clock pin to a leaf of that clock at its neighbours' depth.
+- It takes a flop of its register's clock: a ``pclk`` group's flop for a
+  ``pclk`` register, a grid group's flop for every other one.
+- It keeps the clock leaf. A register that the RTL clocks through a clock
+  gate takes the group's multiplexer as its load enable instead, selected
+  by the gate's enable (section 13.7).
 - It moves the reset from the tie-high cell to the reset net of the
   neighbouring register of the same domain, or leaves it tied for a register
   without reset.
@@ -1168,112 +1176,229 @@ ends on it. A change that takes a spare flop does the following.
 - It leaves SCD, SCE and Q's chain link as they are, so that the chain keeps
   its length and order.
 
-Spare cells are named ``spare_gNN_KIND``, where NN is the group number,
-counted from the south-west corner west to east and line by line northward,
-and KIND is one of the kinds in the table above. A tie's output net takes
-the tie's name with ``_net`` appended. A metal-only change keeps every cell
-and place, so the sign-off's frozen check holds the base layers and the
-clock tree and needs no exception for the spares that it rewires, whose
-connections it does not freeze. A change that also moved or resized a spare
-would list it by these names in the check's exception, with its reason (for
-example ``except = ["spare_g07_*"]``). Each level's layout
-writes a report that lists every spare cell with its cell, place, group and
-clock net. The partition's abstract and timing views hold no cells, so the
-report of the routed partition lies beside them, and the hand-off carries
-both reports.
+Spare cells are named ``spare_gNN_KIND``, where NN is the group number and
+KIND is one of the kinds in the table above. The grid groups are counted
+from the south-west corner west to east and line by line northward, and the
+``pclk`` groups follow them, west to east (``spare_g37`` to ``spare_g40``
+at the top). A tie's output net takes the tie's name with ``_net``
+appended. A metal-only change keeps every cell and place, so the sign-off's
+frozen check holds the base layers and the clock tree and needs no
+exception for the spares that it rewires, whose connections it does not
+freeze. A change that also moved or resized a spare would list it by these
+names in the check's exception, with its reason (for example
+``except = ["spare_g07_*"]``). Each level's layout writes a report that
+lists every spare cell with its cell, place, group and clock net. The
+partition's abstract and timing views hold no cells, so the report of the
+routed partition lies beside them, and the hand-off carries both reports.
 
 
-13.7 Limits of the spare plan
------------------------------
+13.7 Spare plan
+---------------
 
-The first change made in the spare cells is USER_CTRL.user_off of release
-2.1 (section 11.3). The field was first placed in CTRL[11:8] and mapped onto
-the routed release 2.0 top before any layout run (E03). Its logic fitted the
-spares, but the change could not be made on Metal1 to Metal4. Its write data
-enters on ``apb_pwdata[11:8]``, which release 2.0 does not read. Each of the
-30 input ports that the netlist does not read (``apb_pwdata[3:1]``,
-``apb_pwdata[31:8]``, ``apb_paddr[1:0]`` and ``apb_penable``) is only a pin
-on TopMetal1, with no via below it. Reaching one needs TopVia1, Metal5 and
-Via4, so the change would have taken 10 mask layers (Metal1 to TopVia1)
-against the 7 of a metal-only change (Metal1 to Metal4 and Via1 to Via3).
-Release 1.1's change, on the then unread ``apb_pwdata[7:4]``, would have met
-the same limit.
+A metal-only change redraws Metal1 to Metal4 and Via1 to Via3 of one level
+and keeps every cell, place, clock wire and layer from Via4 up. Before any
+layout run, the spare plan maps the change onto named spare cells of the
+routed level, checks it against the rules below and counts what the layout
+stage will route again. The base layers of release 3.0 are laid out so that
+the changes most likely after it meet these rules.
 
-The field was therefore moved to a new register, USER_CTRL at offset 0x028,
-in bits [7:4]. The APB bridge of release 2.0 captures ``apb_pwdata[0]`` and
-``apb_pwdata[7:4]``, the write data of CTRL, and every address bit above
-bit 1, so the write data and the decode of the new register come from nets
-that the routed top already holds. The change adds no input and no ``pclk``
-register. Its decode of word address 10 takes all ten captured address
-bits, so USER_CTRL answers at 0x028 to 0x02B only, and the error term of the
-read multiplexer stays exact, so every address from 0x02C ends with an error.
-The user_off flops take the core reset net of CTRL.enable, not the bridge's
-reset, so ``presetn`` leaves them. The netlist made in the spare cells must
-be proved equal to the patched RTL, resets included.
+13.7.1 Base layers of release 3.0
+.................................
 
-The plan maps the moved change onto 45 spare cells in 10 of the 36 groups,
-25 to 301 um from the logic that each joins (156 um on average), before any
-layout run (E04). The table below gives the cells by kind.
+Release 2.1's change showed three limits of release 2.0's base layers, each
+of which would have blocked a field in a write-data bit that the bridge did
+not capture. Release 3.0 removes them, and the table below gives what its
+base layers hold for a later change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 24 46 30
 
-   * - Kind
-     - Cells
-     - Use
-   * - flop
-     - 4
-     - user_off[3:0], each on its own spare's ``clk`` leaf and chain link,
-       its reset moved to a core reset net of CTRL.enable's source
-   * - mux2
-     - 7
-     - four load multiplexers, three for the port's user number
-   * - nand2
-     - 7
-     - take masks, port discard, pair-127 hold bypass, error term
-   * - nor2
-     - 6
-     - word 10 select, write strobe, the four ready terms
-   * - inv
-     - 15
-     - polarity of the terms above
-   * - aoi21
-     - 4
-     - read terms of core_rdata[7:4]
-   * - buf
-     - 2
-     - select and write strobe, each driving up to 300 um
+   * - Item
+     - Base of release 3.0
+     - Checked on the layout
+   * - write data
+     - SCRATCH at 0x02C reads and writes all 32 bits, so the bridge
+       captures every ``apb_pwdata`` bit in ``hold_wdata`` on ``pclk`` and
+       in ``acc_wdata`` on ``clk``, and both are read
+     - each ``acc_wdata`` net has a pin reached on Metal1 to Metal4
+   * - unread inputs
+     - ``apb_paddr[1:0]`` and ``apb_penable`` each end on a diode
+       (``sg13g2_antennanp``) in the lowest row north of its pin, fixed at
+       the floorplan, so the router takes the net from its TopMetal1 pin
+       down to the diode's Metal1 pin
+     - each port net has wiring on Metal4 or below and a cell pin
+   * - ``pclk`` spares
+     - four groups beside the bridge, their flops on ``pclk`` leaves and in
+       chain 8
+     - clock and chain of each spare flop, scan shift, chain balance
+   * - gated registers
+     - a new register behind a clock gate takes an ungated spare flop and
+       its group's multiplexer as the enable (13.7.2)
+     - the plan's clock rule
+   * - spare share
+     - at most 2 % of each level's cell area
+     - spare report of each routed level
 
-The select of word 10 is the NOR of two nets of release 2.0's address
-decode, which are both 0 at that word alone of all 1,024 addresses. The
-change rewires 152 pins on 104 nets, 45 of them new, and touches no port,
-clock pin or scan pin. The router also takes 18 nets whose Metal1 or Metal2
-wires pass within 0.3 um of a rewired spare pin, because they shut in some
-of those pins, so 122 nets are routed again. That count is the goal of the
-frozen check.
+The netlist still reads none of the three unread inputs, so sign-off's
+unread-input allows for them stay. The diodes are cells of the layout alone.
+A change that reads one of these ports joins the port net on Metal1 to
+Metal4 at the diode, and the diode protects the gates that the change hangs
+on it.
 
-The limits below do not touch release 2.1's change. They remain for any
-later change that needs a write-data bit that the bridge does not capture,
-and are for the next base release.
+13.7.2 Rules of the plan
+........................
 
-- Each unread input should be taken down to a short Metal4 stub at its pin
-  when the grid and the H-tree are laid out, and its first gate should be a
-  port buffer with a diode beside it. The nearest group lies 260 um from the
-  south edge, and a bare pin net that long exceeds the antenna ratio at a
-  single gate.
-- Every spare flop is on ``clk``. A ``pclk`` register, such as a new bit of
-  the bridge's write data, moves its clock pin to ``pclk`` but keeps its
-  link in a ``clk`` chain. In ``shift`` both clocks pulse together, the
-  ``pclk`` tree is about 1 ns shorter than the top's ``clk`` tree at the
-  fast corner, and hold between the two clocks is not timed, so the link
-  would lose a bit. A few groups near the register file should hold a
-  ``pclk`` flop stitched into chain 8, or a flop that changes its clock
-  should move to that clock's chain.
-- The two leaves of the bridge's capture gate drive eight flops each, the
-  fanout limit, so a new register behind that gate hangs on the gate's root
-  net, one stage earlier than its neighbours. Each clock gate of the
-  register file should keep one free pin on each leaf.
+The plan reads the level's routed netlist, DEF, spare report, Liberty and
+cell LEF, and a description of the change (its new cells by kind, each pin
+with the net that it joins, and the existing pins that it moves). A net of
+the change is named by a register and pin, a port, a clock gate's pin, a
+function of named nets, or the select of a register word, which the plan
+finds as two nets of the address decode that hold one value at that word
+alone of all 1,024 addresses. Each new cell takes the free spare of its kind
+nearest to the cells that it joins, the closest pair first, and a cell that
+belongs with a flop or gate takes that cell's group. The plan ends
+PLAN OK only when every rule below holds, and otherwise PLAN BLOCKED with
+each cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Rule
+     - A mapping is refused when
+   * - layers
+     - a net that it routes again has wiring above Metal4
+   * - pins
+     - it rewires a clock, scan-data, scan-enable or clock-gate pin, or a
+       port whose net has no cell pin reached below Metal5
+   * - clock
+     - a new register takes a spare flop of another clock, or a flop whose
+       clock pin a clock gate drives, or a ``pclk`` flop outside chain 8
+   * - enable
+     - a register that the RTL clocks through a gate has no load
+       multiplexer selected by that gate's enable net
+   * - fanout
+     - a net would drive more than 8 pins
+   * - antenna
+     - a net's estimated antenna ratio exceeds 85 % of the PDK's limit
+
+Clock gates are not given free pins on their leaves. The sign-off's frozen
+check holds the clock tree, so a metal-only change may not move a clock pin
+onto a gated leaf or add a load to a leaf net, and a free pin there could
+not be used. A spare flop instead stays on its own ungated leaf, which the
+tree builder has balanced with its neighbours, and its group's multiplexer
+holds the bit while the gate's enable is low, which gives the same function.
+The flop is then clocked in every cycle, which costs the power of one flop
+a bit, and the multiplexer lies in the bit's data path.
+
+The antenna estimate follows the PDK's rule Ant.b, the ratio of the
+cumulative metal area on Metal1 to TopMetal2 to the gate area that it
+connects, with a limit of 200 and no diode. For each net that the change
+routes, the plan takes the rectilinear length from the driver or nearest
+existing pin to each new pin, and for a new net the rectilinear spanning
+tree of its pins. It multiplies the length by 0.20 um, the default width of
+Metal2 to Metal4 in the technology LEF, and divides the area by the new
+pins' gate area from the cell LEF. For an existing net the area of its
+wires in the DEF is added and all its gate pins are counted, and the larger
+of the two ratios is taken. The driver's diffusion is not counted, because
+the strict check counts it only from the layer on which the driver joins,
+and a net on the diode of an unread input is estimated as the other nets
+are. The estimate is therefore an upper bound, and a mapping is refused
+above 170 (85 % of 200). Release 2.1's rewired spares read up to 172.23 in
+the strict check (86.1 %), which the rule refuses. A net that is refused
+for its length is split by a group's spare buffer between its ends. A via
+adds less than 0.2 to the ratio, under Ant.d's own limit of 20.
+
+13.7.3 Planning cases
+.....................
+
+Each level has one planning case, a change that the plan maps onto the
+routed level of release 3.0 with no layout run. Both must end PLAN OK on
+Metal1 to Metal4, and their counts are given in the run record of the base
+layers (E05). The changes are described in data files that the plan reads.
+
+At the top, a misaligned access ends with an error. A new register ERR_CTRL
+at 0x030 (word 12) holds ``align_check`` in bit 8, reset to 0 by the core
+reset and read back there. While ``align_check`` is 1, an access whose
+``apb_paddr[1:0]`` is not 0 writes nothing and ends with ``apb_pslverr`` =
+1. The case needs a write-data bit above bit 7 (``acc_wdata[8]``), a new
+decode (word 12), a new ``pclk`` register and two unread inputs, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Part
+     - Cells and nets
+   * - ``hold_aligned``, ``pclk``
+     - flop of a ``pclk`` group and its multiplexer, selected by the enable
+       of the bridge's hold gate, loaded with the NOR of ``apb_paddr[1:0]``
+   * - ``acc_aligned``, ``clk``
+     - flop and multiplexer, selected by the enable of the access gate,
+       loaded from ``hold_aligned``
+   * - ``align_check``, ``clk``
+     - flop and multiplexer, loaded from ``acc_wdata[8]`` by the write
+       strobe of word 12, reset by a core reset net of CTRL.enable's source
+   * - decode and strobe
+     - select of word 12 with its buffer, and the write strobe with its
+       buffer
+   * - read and error
+     - ``core_rdata[8]`` ORs in ``align_check`` at word 12, and
+       ``core_err`` takes word 12 out of the unmapped addresses and ORs in a
+       misaligned access while ``align_check`` is 1
+   * - write suppression
+     - ``acc_write`` is loaded with ``hold_write`` AND NOT (``hold_aligned``
+       low AND ``align_check``)
+
+``hold_aligned`` is held from the access's capture to its answer, as
+``hold_addr`` is, and the sign-off configuration that goes with the change
+lists it with the qualified crossings of the bridge.
+
+In the partition, a quiet window is left out. A window in which every
+sample magnitude stays below 4,096 (``window_peak[14:12]`` = 0 at the frame
+strobe) sets ``frame_ok`` to 0, so the top leaves that partition out of the
+MAC and counts it in EXCLUDE_COUNT (section 8.4), as for an incomplete
+window. This serves an antenna whose receiver has failed, whose spectrum
+would add noise to the sum. The case is a qualifying term on ``frame_ok``'s
+load, ``frame_ok`` <= ``window_ok`` AND (``window_peak[14:12]`` not 0),
+taken while ``frame_q`` is 1, in gates alone (one nor2, three nand2 and
+three inverters), and it changes every partition instance alike.
+
+13.7.4 Release 2.1
+..................
+
+Release 2.1's USER_CTRL.user_off (section 11.3) was first placed in
+CTRL[11:8] and mapped onto the routed release 2.0 top (E03). Its write data
+enters on ``apb_pwdata[11:8]``, which release 2.0 did not read, and each
+unread input was only a pin on TopMetal1 with no via below it. Reaching one
+needed TopVia1, Metal5 and Via4, so the change would have taken 10 mask
+layers against the 7 of a metal-only change. The field was therefore moved
+to USER_CTRL at 0x028, in bits [7:4], whose write data and address the
+release 2.0 bridge already captured, and mapped onto 45 spare cells in 10
+groups, with 122 nets routed again (E04). Release 3.0 holds the field in
+its RTL.
+
+13.7.5 Limits that remain
+.........................
+
+- No port can be added or moved, and no output can be driven that the
+  layout does not drive, so a change reads and drives only the existing
+  ports.
+- Four ``pclk`` groups serve a change of up to four new ``pclk``
+  registers. A larger one takes flops that change their clock and chain,
+  which shift mode cannot take, because hold between the clocks is not
+  timed there.
+- A bit that a gate enables costs a clocked flop and a multiplexer, and a
+  change with more than one such bit in a group's reach takes groups
+  further away.
+- The antenna estimate is an upper bound, and a long net takes a spare
+  buffer where the strict check might have passed it.
+- The plan does not time the new paths. They are timed by the layout stage
+  of the change, before and after its routing.
+- A change in the partition makes a new partition GDS and changes all four
+  instances, and the partition has no ``pclk`` and no register file, so its
+  changes are limited to gates and status bits on its existing outputs.
 
 
 14 Clocks and clock tree
