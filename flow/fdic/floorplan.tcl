@@ -178,6 +178,61 @@ if {[llength $unplaced] > 0} {
 }
 
 # ============================================================================
+# Unread inputs
+# ============================================================================
+
+# An input that nothing reads would stay a bare TopMetal1 pin, which a later
+# change could only reach through TopVia1, Metal5 and Via4. A diode in the
+# lowest row north of the pin gives the router a Metal1 pin to take the net
+# down to, and protects the gate that a change hangs on it. The scan inputs
+# are read once the chains are stitched, and keep no diode.
+set scan_ports [lmap chain $scan_chains {lindex $chain 0}]
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diode_width  [$diode_master getWidth]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}
+            || [$bterm getName] in $scan_ports || ($net ne "NULL" && [llength [$net getITerms]] > 0)} {
+        continue
+    }
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$bterm getName]]
+        $bterm connect $net
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set lowest ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] <= $pin_x - $diode_width && $pin_x + $diode_width <= [$box xMax]
+                && ($lowest eq "" || [$box yMin] < [[$lowest getBBox] yMin])} {
+            set lowest $row
+        }
+    }
+    if {$lowest eq ""} {
+        flow_fail "no row north of the pin of [$bterm getName]"
+    }
+    set box  [$lowest getBBox]
+    set step [$lowest getSpacing]
+    set x [expr {[$box xMin] + (($pin_x - [$box xMin]) / $step) * $step}]
+    set diode [odb::dbInst_create $block $diode_master port_diode_[incr diodes]]
+    $diode setOrient [$lowest getOrient]
+    $diode setLocation $x [$box yMin]
+    $diode setPlacementStatus FIRM
+    foreach iterm [$diode getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            $iterm connect $net
+        }
+    }
+    $diode setDoNotTouch 1
+    # The repair would otherwise put a port buffer in front of the diode
+    $net setDoNotTouch 1
+    puts [format "Unread input %-16s diode %s at (%.2f %.2f)" [$bterm getName] [$diode getName] \
+        [expr {$x / double($unit)}] [expr {[$box yMin] / double($unit)}]]
+}
+puts "Unread inputs: $diodes with a diode"
+
+# ============================================================================
 # Tie cells
 # ============================================================================
 
