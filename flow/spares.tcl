@@ -36,6 +36,12 @@ array set spare_pitch {
 # input low. A tie drives at most the fanout limit of eight pins.
 set spare_high_pins {RESET_B inv_a/A inv_b/A buf/A}
 
+# Groups of a clock other than the grid's, placed along that clock's
+# registers, and their number
+array set spare_clock_groups {
+    fdic {pclk 4}
+}
+
 # ============================================================================
 # Placeable area
 # ============================================================================
@@ -59,6 +65,18 @@ proc spare_keepouts {} {
     }
     foreach region [$block getRegions] {
         foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+# Cells that are fixed before the groups, such as the diodes of unread inputs
+proc spare_fixed_cells {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED FIXED}} {
+            set box [$inst getBBox]
             lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
@@ -170,7 +188,7 @@ proc spare_tie {block name master_name} {
 }
 
 proc spare_groups {} {
-    global spare_prefix spare_cells spare_pitch spare_high_pins design_name
+    global spare_prefix spare_cells spare_pitch spare_high_pins spare_clock_groups design_name
     global scan_enable_pin reports_dir
     set block [ord::get_db_block]
     set db    [ord::get_db]
@@ -197,6 +215,7 @@ proc spare_groups {} {
     # Grid over the rows outside exclusive regions, centred on them
     set rows     [spare_rows]
     set keepouts [spare_keepouts]
+    set fixed    [spare_fixed_cells]
     set free {}
     foreach entry $rows {
         lassign $entry x0 y0 x1 y1
@@ -235,7 +254,7 @@ proc spare_groups {} {
             set lower [spare_row_at $rows $y $x0 $x1]
             set upper [spare_row_at $rows [expr {$y + $row_step}] $x0 $x1]
             if {$lower eq "" || $upper eq ""
-                    || [spare_overlaps $x0 $y $x1 [expr {$y + 2 * $row_step}] $keepouts]} {
+                    || [spare_overlaps $x0 $y $x1 [expr {$y + 2 * $row_step}] [concat $keepouts $fixed]]} {
                 continue
             }
             lappend anchors [list $x0 $lower $upper]
@@ -246,10 +265,71 @@ proc spare_groups {} {
     }
 
     set registers  [spare_registers]
+
+    # Groups of another clock, spread west to east over its registers in
+    # the row nearest their mean height, or in the next rows up where that
+    # one is taken
+    if {[info exists spare_clock_groups($design_name)]} {
+        lassign $spare_clock_groups($design_name) clock_name clock_count
+        set clock_port [$block findBTerm $clock_name]
+        if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
+            flow_fail "no clock port $clock_name for spare groups"
+        }
+        set clock_net [$clock_port getNet]
+        set members {}
+        foreach register $registers {
+            lassign $register rx ry clock
+            if {[spare_clock_root $clock] eq $clock_net} {
+                lappend members [list $rx $ry]
+            }
+        }
+        if {[llength $members] == 0} {
+            flow_fail "no register of $clock_name to place its spare groups beside"
+        }
+        set west  [tcl::mathfunc::min {*}[lmap member $members {lindex $member 0}]]
+        set east  [tcl::mathfunc::max {*}[lmap member $members {lindex $member 0}]]
+        set sum_y 0
+        foreach member $members {
+            incr sum_y [lindex $member 1]
+        }
+        set mean_y [expr {$sum_y / [llength $members]}]
+        set taken [concat $fixed [lmap anchor $anchors {
+            lassign $anchor ax0 alower
+            list $ax0 [[$alower getBBox] yMin] [expr {$ax0 + $footprint}] [expr {[[$alower getBBox] yMin] + 2 * $row_step}]
+        }]]
+        set start_y [lindex $row_heights 0]
+        foreach height $row_heights {
+            if {abs($height - $mean_y) < abs($start_y - $mean_y)} {
+                set start_y $height
+            }
+        }
+        set span [expr {max($east - $west, $clock_count * $footprint)}]
+        for {set index 0} {$index < $clock_count} {incr index} {
+            set x0 [expr {round(($west + $east - $span) / 2.0 + ($index + 0.5) * $span / $clock_count - $footprint / 2.0)}]
+            set x1 [expr {$x0 + $footprint}]
+            set placed 0
+            for {set y $start_y} {$y < $start_y + 40 * $row_step} {incr y [expr {2 * $row_step}]} {
+                set lower [spare_row_at $rows $y $x0 $x1]
+                set upper [spare_row_at $rows [expr {$y + $row_step}] $x0 $x1]
+                set y1 [expr {$y + 2 * $row_step}]
+                if {$lower ne "" && $upper ne "" && ![spare_overlaps $x0 $y $x1 $y1 $keepouts]
+                        && ![spare_overlaps $x0 $y $x1 $y1 $taken]} {
+                    lappend anchors [list $x0 $lower $upper $clock_net]
+                    lappend taken [list $x0 $y $x1 $y1]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                flow_fail "no place for spare group [expr {$index + 1}] of $clock_name"
+            }
+        }
+    }
+
     set enable_net [[$block findBTerm scan_en] getNet]
     set group 0
     foreach anchor $anchors {
-        lassign $anchor x0 lower upper
+        lassign $anchor x0 lower upper group_clock
         set name [format "%s%02d" $spare_prefix [incr group]]
 
         # Ties
@@ -291,7 +371,9 @@ proc spare_groups {} {
                     continue
                 }
                 set pin [$mterm getName]
-                if {$kind eq "flop" && $pin eq "CLK"} {
+                if {$kind eq "flop" && $pin eq "CLK" && $group_clock ne ""} {
+                    $iterm connect $group_clock
+                } elseif {$kind eq "flop" && $pin eq "CLK"} {
                     lassign [$inst getLocation] fx fy
                     $iterm connect [spare_nearest_clock $registers $fx $fy]
                 } elseif {$kind eq "flop" && $pin eq $scan_enable_pin} {
