@@ -36,8 +36,8 @@ array set spare_pitch {
 # input low. A tie drives at most the fanout limit of eight pins.
 set spare_high_pins {RESET_B inv_a/A inv_b/A buf/A}
 
-# Groups of a clock other than the grid's, placed along that clock's
-# registers, and their number
+# Groups of a clock other than the grid's, placed between the grid's
+# groups beside that clock's registers, and their number
 array set spare_clock_groups {
     fdic {pclk 4}
 }
@@ -266,9 +266,9 @@ proc spare_groups {} {
 
     set registers  [spare_registers]
 
-    # Groups of another clock, spread west to east over its registers in
-    # the row nearest their mean height, or in the next rows up where that
-    # one is taken
+    # Groups of another clock, on the grid line nearest its registers and
+    # midway between the grid's columns, the midpoints nearest the
+    # registers first. The band then holds a group every half pitch.
     if {[info exists spare_clock_groups($design_name)]} {
         lassign $spare_clock_groups($design_name) clock_name clock_count
         set clock_port [$block findBTerm $clock_name]
@@ -286,26 +286,35 @@ proc spare_groups {} {
         if {[llength $members] == 0} {
             flow_fail "no register of $clock_name to place its spare groups beside"
         }
-        set west  [tcl::mathfunc::min {*}[lmap member $members {lindex $member 0}]]
-        set east  [tcl::mathfunc::max {*}[lmap member $members {lindex $member 0}]]
+        set sum_x 0
         set sum_y 0
         foreach member $members {
+            incr sum_x [lindex $member 0]
             incr sum_y [lindex $member 1]
         }
+        set mean_x [expr {$sum_x / [llength $members]}]
         set mean_y [expr {$sum_y / [llength $members]}]
+        set line [expr {max(0, min($lines - 1, round(($mean_y - $origin_y) / double($pitch_y))))}]
+        set grid_y [expr {$origin_y + $line * $pitch_y}]
+        set start_y [lindex $row_heights 0]
+        foreach height $row_heights {
+            if {abs($height - $grid_y) < abs($start_y - $grid_y)} {
+                set start_y $height
+            }
+        }
+        set midpoints {}
+        for {set column 0} {$column < $columns - 1} {incr column} {
+            lappend midpoints [expr {$origin_x + ($column + 0.5) * $pitch_x}]
+        }
+        set midpoints [lsort -real [lrange [lsort -real -command [list apply {{centre a b} {
+            expr {abs($a - $centre) < abs($b - $centre) ? -1 : (abs($a - $centre) > abs($b - $centre) ? 1 : 0)}
+        }} $mean_x] $midpoints] 0 [expr {$clock_count - 1}]]]
         set taken [concat $fixed [lmap anchor $anchors {
             lassign $anchor ax0 alower
             list $ax0 [[$alower getBBox] yMin] [expr {$ax0 + $footprint}] [expr {[[$alower getBBox] yMin] + 2 * $row_step}]
         }]]
-        set start_y [lindex $row_heights 0]
-        foreach height $row_heights {
-            if {abs($height - $mean_y) < abs($start_y - $mean_y)} {
-                set start_y $height
-            }
-        }
-        set span [expr {max($east - $west, $clock_count * $footprint)}]
-        for {set index 0} {$index < $clock_count} {incr index} {
-            set x0 [expr {round(($west + $east - $span) / 2.0 + ($index + 0.5) * $span / $clock_count - $footprint / 2.0)}]
+        foreach midpoint $midpoints {
+            set x0 [expr {round($midpoint - $footprint / 2.0)}]
             set x1 [expr {$x0 + $footprint}]
             set placed 0
             for {set y $start_y} {$y < $start_y + 40 * $row_step} {incr y [expr {2 * $row_step}]} {
@@ -321,7 +330,7 @@ proc spare_groups {} {
                 }
             }
             if {!$placed} {
-                flow_fail "no place for spare group [expr {$index + 1}] of $clock_name"
+                flow_fail "no place for a spare group of $clock_name at x [expr {$midpoint / double($unit)}]"
             }
         }
     }
