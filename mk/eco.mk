@@ -1,7 +1,63 @@
 # ----------------------------------------------------------------------------
 # eco.mk
-# Mask comparison for metal-only changes
+# Spare-cell plans and mask comparison for metal-only changes
 # ----------------------------------------------------------------------------
+
+# ============================================================================
+# Spare-cell plans
+# ============================================================================
+
+# Each planning case is mapped onto its routed level's spare cells before
+# any layout run. The plan fails where the case cannot be made in those
+# cells on Metal1 to Metal4, and names each cause. Its edits, pin by pin,
+# and the nets to route are the input of a change's layout stage.
+ECO_PLANS     := eco/plans/fdic_align.toml eco/plans/fdic_part_quiet.toml
+ECO_PLAN_OUT  := $(BUILD)/eco/plan
+ECO_CELL_LEF  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+ECO_TECH_LEF  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+ECO_RULES     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+
+# The partition's views hold no cells, so its routed spare report lies beside
+# them
+ECO_NETLIST_fdic      := $(BUILD)/pnr/fdic/7_route.v
+ECO_DEF_fdic          := $(BUILD)/pnr/fdic/7_route.def
+ECO_SPARES_fdic       := $(BUILD)/pnr/fdic/reports/spares.rpt
+ECO_NETLIST_fdic_part := $(BUILD)/pnr/fdic_part/7_route.v
+ECO_DEF_fdic_part     := $(BUILD)/pnr/fdic_part/7_route.def
+ECO_SPARES_fdic_part  := $(BUILD)/pnr/fdic_part/views/fdic_part_spares.rpt
+
+# $(call eco_plan_args,LEVEL)
+eco_plan_args = --netlist $(ECO_NETLIST_$(1)) --def $(ECO_DEF_$(1)) --spares $(ECO_SPARES_$(1)) \
+                --liberty $(CELL_LIB) --lef $(ECO_CELL_LEF) --tech-lef $(ECO_TECH_LEF) --rules $(ECO_RULES)
+
+.PHONY: eco-plan eco-plan-selftest
+
+# Each case's report, edits and spare report with the used spares marked
+eco-plan:
+	@failed=0; \
+	for change in $(ECO_PLANS); do \
+	    name=$$(basename $$change .toml); level=$$(sed -n 's/^level *= *"\(.*\)"/\1/p' $$change); \
+	    mkdir -p $(ECO_PLAN_OUT)/$$name; \
+	    echo "plan: $$name on $$level"; \
+	    case $$level in \
+	        fdic) inputs="$(call eco_plan_args,fdic)"; spares=$(ECO_SPARES_fdic) ;; \
+	        fdic_part) inputs="$(call eco_plan_args,fdic_part)"; spares=$(ECO_SPARES_fdic_part) ;; \
+	        *) echo "plan: $$change names no level of the design"; failed=1; continue ;; \
+	    esac; \
+	    python3 scripts/eco/spare_plan.py --change $$change $$inputs -o $(ECO_PLAN_OUT)/$$name/spare_plan.rpt \
+	        --edits $(ECO_PLAN_OUT)/$$name/edits.txt || { failed=1; continue; }; \
+	    python3 scripts/eco/spare_report.py --spares $$spares --plan $(ECO_PLAN_OUT)/$$name/spare_plan.rpt \
+	        --edits $(ECO_PLAN_OUT)/$$name/edits.txt -o $(ECO_PLAN_OUT)/$$name/spares.rpt || failed=1; \
+	done; \
+	exit $$failed
+
+# The plan on doctored copies of its inputs: each rule must refuse its case
+eco-plan-selftest:
+	python3 scripts/eco/plan_selftest.py --change eco/plans/fdic_align.toml --part-change eco/plans/fdic_part_quiet.toml \
+	    --netlist $(ECO_NETLIST_fdic) --def $(ECO_DEF_fdic) --spares $(ECO_SPARES_fdic) \
+	    --part-netlist $(ECO_NETLIST_fdic_part) --part-def $(ECO_DEF_fdic_part) --part-spares $(ECO_SPARES_fdic_part) \
+	    --liberty $(CELL_LIB) --lef $(ECO_CELL_LEF) --tech-lef $(ECO_TECH_LEF) --rules $(ECO_RULES) \
+	    --out $(ECO_PLAN_OUT)/selftest
 
 # ============================================================================
 # Masks of the change

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # spare_report.py
-# Spare-cell report of the changed top
+# Spare-cell report with a change's spares marked
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -24,7 +24,7 @@ def read(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Mark the spare cells that the change uses")
-    parser.add_argument("--spares", required=True, help="release 2.0's spare report")
+    parser.add_argument("--spares", required=True, help="the base level's spare report")
     parser.add_argument("--plan", required=True, help="the spare plan's report")
     parser.add_argument("--edits", required=True, help="the plan's pin edits")
     parser.add_argument("-o", "--output", required=True)
@@ -32,7 +32,7 @@ def main():
 
     # Function of each used spare, from the plan's mapping table
     functions = {}
-    mapping = read(args.plan).split("Mapping of the change onto the top's spare cells", 1)
+    mapping = read(args.plan).split("Mapping of the change onto the spare cells", 1)
     if len(mapping) != 2:
         fail(f"{args.plan} has no mapping table")
     for line in mapping[1].splitlines():
@@ -82,7 +82,7 @@ def main():
             continue
         groups[group][0 if name in functions else 1].append(kind)
     out.append("")
-    out.append(f"Release 2.1 uses {len(functions)} spare cells in "
+    out.append(f"The change uses {len(functions)} spare cells in "
                f"{sum(1 for used, free in groups.values() if used)} of {len(groups)} groups")
     out.append("")
     out.append(f"{'group':6s} {'used':>4s}  free")
