@@ -1102,11 +1102,14 @@ adjacent rows hold the group clear of the SRAMs, their halos, the SRAM
 channels kept free of cells, the top's clock channel and the cells fixed at
 the floorplan, and is left out otherwise. At the top the grid therefore
 covers the strip alone, since the channels hold only the H-tree. The top
-also holds four groups of ``pclk`` beside the APB bridge. They are spread
-west to east over the ``pclk`` registers, in the row nearest the registers'
-mean height or the next free pair of rows above it. The spare cells must
-not exceed 2 % of their level's standard-cell area. The table gives count,
-pitch and area, planned from the placed top of release 3.0.
+also holds four groups of ``pclk`` beside the APB bridge, on the grid line
+nearest the ``pclk`` registers (y = 260.82 um) and midway between the grid's
+columns, at the four midpoints nearest those registers (x = 2,030 to 2,780
+um). The band of the bridge and the register file thus holds a group every
+125 um, which a wire can span within the antenna bar of the spare plan
+(section 13.7.2). The spare cells must not exceed 2 % of their level's
+standard-cell area. The table gives count, pitch and area of each routed
+level of release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -1123,13 +1126,13 @@ pitch and area, planned from the placed top of release 3.0.
      - 24
      - 288
      - 3,876
-     - 1.19 % of 324,983 um² (release 2.0, unchanged)
+     - 1.19 % of 324,983 um²
    * - ``fdic``
      - 250 x 160, and 4 of ``pclk``
      - 40
      - 480
      - 6,459
-     - 1.83 % of 353,920 um² at placement
+     - 1.69 % of 382,866 um²
 
 The top's register file takes changes of release 1.1's size. With 12
 columns 250 um apart and 3 lines 160 um apart across the 3,080 um strip,
@@ -1151,10 +1154,12 @@ place. The gates and ties are dont_touch. The flop is not, because a
 dont_touch sink stops the tree builder.
 
 The flop's clock pin is on the clock tree. A grid group's flop joins the
-clock port of the nearest register, traced back through any clock gate, and
-every grid group of both levels is on ``clk``. The flop of a ``pclk`` group
-joins ``pclk``. The tree builder balances each flop with its clock's other
-sinks, on a leaf that no clock gate drives. A tied clock pin would leave an
+clock port of the nearest register, traced back through any clock gate. At
+the top the two grid groups east of the bridge (``spare_g11`` and
+``spare_g23``) take ``pclk`` that way, and every other grid group of both
+levels is on ``clk``. The flop of a ``pclk`` group joins ``pclk``. The tree
+builder balances each flop with its clock's other sinks, on a leaf that no
+clock gate drives. A tied clock pin would leave an
 unclocked register, and a change would then need a new wire from a leaf at
 the depth of its neighbours, which is the rule that release 1.1's change had
 to meet for the flat skew. The flop is also stitched into its clock's scan
@@ -1162,8 +1167,8 @@ chain by its place, with its scan enable on ``scan_en``, as every other flop
 is, so the ``pclk`` spares are links of chain 8. Because its reset is tied,
 no chain ends on it. A change that takes a spare flop does the following.
 
-- It takes a flop of its register's clock: a ``pclk`` group's flop for a
-  ``pclk`` register, a grid group's flop for every other one.
+- It takes a flop on a leaf of its register's clock, so a ``pclk``
+  register takes one of the six ``pclk`` spares at the top.
 - It keeps the clock leaf. A register that the RTL clocks through a clock
   gate takes the group's multiplexer as its load enable instead, selected
   by the gate's enable (section 13.7).
@@ -1208,37 +1213,40 @@ the changes most likely after it meet these rules.
 Release 2.1's change showed three limits of release 2.0's base layers, each
 of which would have blocked a field in a write-data bit that the bridge did
 not capture. Release 3.0 removes them, and the table below gives what its
-base layers hold for a later change.
+base layers hold for a later change, as measured on the routed top (E05).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 30
+   :widths: 22 44 34
 
    * - Item
      - Base of release 3.0
-     - Checked on the layout
+     - Measured on the routed top
    * - write data
      - SCRATCH at 0x02C reads and writes all 32 bits, so the bridge
        captures every ``apb_pwdata`` bit in ``hold_wdata`` on ``pclk`` and
        in ``acc_wdata`` on ``clk``, and both are read
-     - each ``acc_wdata`` net has a pin reached on Metal1 to Metal4
+     - every pin of the 32 ``acc_wdata`` nets is reached on Metal1 to
+       Metal4, and bit 10 also runs on Metal5
    * - unread inputs
      - ``apb_paddr[1:0]`` and ``apb_penable`` each end on a diode
        (``sg13g2_antennanp``) in the lowest row north of its pin, fixed at
        the floorplan, so the router takes the net from its TopMetal1 pin
        down to the diode's Metal1 pin
-     - each port net has wiring on Metal4 or below and a cell pin
+     - each of the three nets is wired from TopMetal1 to Metal1 and ends on
+       its diode's pin
    * - ``pclk`` spares
-     - four groups beside the bridge, their flops on ``pclk`` leaves and in
-       chain 8
-     - clock and chain of each spare flop, scan shift, chain balance
+     - four groups between the grid's columns beside the bridge, and two
+       grid groups east of it, their flops on ``pclk`` leaves and in chain 8
+     - six spare flops on ungated ``pclk`` leaves, chain 8 of 93 flops
+       passes the scan shift check, chain balance 412 to 413 and 93
    * - gated registers
      - a new register behind a clock gate takes an ungated spare flop and
        its group's multiplexer as the enable (13.7.2)
-     - the plan's clock rule
+     - every spare flop on an ungated leaf
    * - spare share
      - at most 2 % of each level's cell area
-     - spare report of each routed level
+     - 1.69 % at the top, 1.19 % in the partition
 
 The netlist still reads none of the three unread inputs, so sign-off's
 unread-input allows for them stay. The diodes are cells of the layout alone.
@@ -1249,17 +1257,18 @@ on it.
 13.7.2 Rules of the plan
 ........................
 
-The plan reads the level's routed netlist, DEF, spare report, Liberty and
-cell LEF, and a description of the change (its new cells by kind, each pin
-with the net that it joins, and the existing pins that it moves). A net of
-the change is named by a register and pin, a port, a clock gate's pin, a
-function of named nets, or the select of a register word, which the plan
-finds as two nets of the address decode that hold one value at that word
-alone of all 1,024 addresses. Each new cell takes the free spare of its kind
-nearest to the cells that it joins, the closest pair first, and a cell that
-belongs with a flop or gate takes that cell's group. The plan ends
-PLAN OK only when every rule below holds, and otherwise PLAN BLOCKED with
-each cause.
+The plan reads the level's routed netlist, DEF, spare report, Liberty, cell
+LEF and technology LEF, and a description of the change: its new cells by
+kind, each pin with the net that it joins, and the existing pins that it
+moves. A net of the change is named by a register and pin, a port, a clock
+gate's pin, a function of named nets or the select of a register word. The
+plan finds a select as two nets of the address decode, or two and a third
+of the other value, that hold one value at that word alone of all 1,024
+addresses. Each new cell first takes the free spare of its kind nearest to
+the cells that it joins, and a cell that belongs with a flop or gate takes
+that cell's group. The groups are then exchanged by annealing until the
+fewest wires exceed the antenna bar. The plan ends PLAN OK only when every
+rule below holds, and otherwise PLAN BLOCKED with each cause.
 
 .. list-table::
    :header-rows: 1
@@ -1268,20 +1277,29 @@ each cause.
    * - Rule
      - A mapping is refused when
    * - layers
-     - a net that it routes again has wiring above Metal4
+     - a net that loses a pin, and is therefore drawn again, has wiring
+       above Metal4, or a net beside a rewired spare pin that must give
+       way has such wiring
    * - pins
-     - it rewires a clock, scan-data, scan-enable or clock-gate pin, or a
-       port whose net has no cell pin reached below Metal5
+     - it rewires a clock, scan-data, scan-enable or clock-gate pin, or
+       reads a port whose net reaches no cell pin below Metal5
    * - clock
      - a new register takes a spare flop of another clock, or a flop whose
-       clock pin a clock gate drives, or a ``pclk`` flop outside chain 8
+       clock pin a clock gate drives, or a flop whose chain holds flops of
+       another clock
    * - enable
      - a register that the RTL clocks through a gate has no load
        multiplexer selected by that gate's enable net
    * - fanout
      - a net would drive more than 8 pins
    * - antenna
-     - a net's estimated antenna ratio exceeds 85 % of the PDK's limit
+     - a gate pin's estimated antenna ratio exceeds 170, 85 % of the PDK's
+       limit
+
+A net that only gains pins keeps its wires, Metal5 included, and takes a
+branch on Metal1 to Metal4 from one of its pins. A nand2 may stand on an
+o21ai and an inverter on a nor2 or an a21oi, the inputs left out keeping
+their tie-low.
 
 Clock gates are not given free pins on their leaves. The sign-off's frozen
 check holds the clock tree, so a metal-only change may not move a clock pin
@@ -1294,29 +1312,38 @@ a bit, and the multiplexer lies in the bit's data path.
 
 The antenna estimate follows the PDK's rule Ant.b, the ratio of the
 cumulative metal area on Metal1 to TopMetal2 to the gate area that it
-connects, with a limit of 200 and no diode. For each net that the change
-routes, the plan takes the rectilinear length from the driver or nearest
-existing pin to each new pin, and for a new net the rectilinear spanning
-tree of its pins. It multiplies the length by 0.20 um, the default width of
-Metal2 to Metal4 in the technology LEF, and divides the area by the new
-pins' gate area from the cell LEF. For an existing net the area of its
-wires in the DEF is added and all its gate pins are counted, and the larger
-of the two ratios is taken. The driver's diffusion is not counted, because
+connects, with a limit of 200 and no diode. For each gate pin that a new or
+redrawn wire reaches, the plan takes the rectilinear route length from the
+driver along a spanning tree of the net's pins, or from the nearest pin for
+a branch of a kept net. It multiplies the length by 0.20 um, the default
+width of Metal2 to Metal4 in the technology LEF, and divides by the pin's
+gate area from the cell LEF. The driver's diffusion is not counted, because
 the strict check counts it only from the layer on which the driver joins,
-and a net on the diode of an unread input is estimated as the other nets
-are. The estimate is therefore an upper bound, and a mapping is refused
-above 170 (85 % of 200). Release 2.1's rewired spares read up to 172.23 in
-the strict check (86.1 %), which the rule refuses. A net that is refused
-for its length is split by a group's spare buffer between its ends. A via
-adds less than 0.2 to the ratio, under Ant.d's own limit of 20.
+and the estimate is therefore an upper bound. On the routed top of release
+3.0, the layout's own antenna check reads more than 120 without a diode at
+57 gate pins. The one of them above this estimate is on a net of the clock
+tree, whose wires are twice as wide, and a change routes no clock net. On
+the 741 two-pin nets whose estimate exceeds 100 the check reads at most 0.75
+of the estimate, and 0.08 on average. Release
+2.1's rewired spares read up to 172.23 in the strict check (86.1 %), and
+the estimate of such a wire lies above its measured ratio, so the rule
+refuses it.
+
+The bar allows about 205 um of wire to a 0.24 um² gate and 181 um to a
+spare buffer's input, against 250 um between the grid's columns. The
+``pclk`` groups therefore stand between the columns beside the bridge. A
+wire that still exceeds the bar is split by a stage from the free spares
+near its middle: a buffer, a multiplexer whose tied select passes A0, or
+two inverting cells of one group in series. A via adds less than 0.2 to the
+ratio, under Ant.d's own limit of 20.
 
 13.7.3 Planning cases
 .....................
 
 Each level has one planning case, a change that the plan maps onto the
-routed level of release 3.0 with no layout run. Both must end PLAN OK on
-Metal1 to Metal4, and their counts are given in the run record of the base
-layers (E05). The changes are described in data files that the plan reads.
+routed level of release 3.0 with no layout run (``make eco-plan``). Both
+must end PLAN OK on Metal1 to Metal4. The changes are described in data
+files that the plan reads (``eco/plans``).
 
 At the top, a misaligned access ends with an error. A new register ERR_CTRL
 at 0x030 (word 12) holds ``align_check`` in bit 8, reset to 0 by the core
@@ -1334,26 +1361,28 @@ decode (word 12), a new ``pclk`` register and two unread inputs, as below.
    * - ``hold_aligned``, ``pclk``
      - flop of a ``pclk`` group and its multiplexer, selected by the enable
        of the bridge's hold gate, loaded with the NOR of ``apb_paddr[1:0]``
-   * - ``acc_aligned``, ``clk``
-     - flop and multiplexer, selected by the enable of the access gate,
-       loaded from ``hold_aligned``
    * - ``align_check``, ``clk``
      - flop and multiplexer, loaded from ``acc_wdata[8]`` by the write
        strobe of word 12, reset by a core reset net of CTRL.enable's source
    * - decode and strobe
-     - select of word 12 with its buffer, and the write strobe with its
-       buffer
-   * - read and error
-     - ``core_rdata[8]`` ORs in ``align_check`` at word 12, and
-       ``core_err`` takes word 12 out of the unmapped addresses and ORs in a
-       misaligned access while ``align_check`` is 1
+     - select of word 12 from two decode nets and a third, with an inverter
+       and a buffer, and the write strobe with its buffer
+   * - read
+     - ``core_rdata[8]`` ORs in ``align_check`` at word 12
+   * - error
+     - word 12 taken out of the unmapped addresses, ORed with a misaligned
+       access while ``align_check`` is 1, and held in a spare flop with its
+       multiplexer on the result gate's enable, which ``answer_err`` reads
+       in place of ``core_err``
    * - write suppression
-     - ``acc_write`` is loaded with ``hold_write`` AND NOT (``hold_aligned``
-       low AND ``align_check``)
+     - ``acc_write`` is loaded with ``hold_write`` AND NOT
+       (``hold_aligned`` low AND ``align_check``)
 
 ``hold_aligned`` is held from the access's capture to its answer, as
-``hold_addr`` is, and the sign-off configuration that goes with the change
-lists it with the qualified crossings of the bridge.
+``hold_write`` is, and the ``clk`` side reads it as it reads ``hold_write``.
+The sign-off configuration that goes with the change lists it with the
+qualified crossings of the bridge. ``core_err``'s own D net runs on Metal5,
+so the error is held beside it rather than moved onto its D pin.
 
 In the partition, a quiet window is left out. A window in which every
 sample magnitude stays below 4,096 (``window_peak[14:12]`` = 0 at the frame
@@ -1362,8 +1391,41 @@ MAC and counts it in EXCLUDE_COUNT (section 8.4), as for an incomplete
 window. This serves an antenna whose receiver has failed, whose spectrum
 would add noise to the sum. The case is a qualifying term on ``frame_ok``'s
 load, ``frame_ok`` <= ``window_ok`` AND (``window_peak[14:12]`` not 0),
-taken while ``frame_q`` is 1, in gates alone (one nor2, three nand2 and
-three inverters), and it changes every partition instance alike.
+taken while ``frame_q`` is 1. It is made in gates alone (one nor2, three
+nand2 and three inverters), reads the peak bits at the D pins of
+``u_ctrl.fft_in_peak[14:12]``, and changes every partition instance alike.
+
+The table gives the plan's figures for both cases on the routed levels of
+release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Top, ERR_CTRL.align_check
+     - Partition, quiet window
+   * - cells of the change, stage cells
+     - 22, 5
+     - 7, 4
+   * - spares by kind
+     - 3 flop, 4 mux2, 3 nand2, 3 oai21, 3 nor2, 1 aoi21, 7 inv, 3 buf
+     - 3 nand2, 2 nor2, 6 inv
+   * - groups
+     - 5 of 40
+     - 4 of 24
+   * - distance to the joined logic
+     - 0 to 195 um, 53 um on average
+     - 2 to 147 um, 50 um on average
+   * - nets touched (new, drawn again, branched)
+     - 56 (25, 17, 14)
+     - 22 (11, 7, 4)
+   * - nets routed again, with those beside rewired pins
+     - 68
+     - 23
+   * - worst antenna estimate
+     - 150.7 (75.4 %)
+     - 169.6 (84.8 %)
 
 13.7.4 Release 2.1
 ..................
@@ -1385,17 +1447,19 @@ its RTL.
 - No port can be added or moved, and no output can be driven that the
   layout does not drive, so a change reads and drives only the existing
   ports.
-- Four ``pclk`` groups serve a change of up to four new ``pclk``
+- Six spare flops of ``pclk`` serve a change of up to six new ``pclk``
   registers. A larger one takes flops that change their clock and chain,
   which shift mode cannot take, because hold between the clocks is not
   timed there.
-- A bit that a gate enables costs a clocked flop and a multiplexer, and a
-  change with more than one such bit in a group's reach takes groups
-  further away.
-- The antenna estimate is an upper bound, and a long net takes a spare
-  buffer where the strict check might have passed it.
+- A net that runs on Metal5 or above cannot lose a pin, so a change whose
+  logic must move such a pin takes a spare register or gate beside it, as
+  the error of the top's planning case does.
+- The antenna bar limits a wire to about 200 um. Outside the band of the
+  bridge and the register file the groups stand 250 um apart, so a change
+  that spans them there needs a stage in each gap.
 - The plan does not time the new paths. They are timed by the layout stage
-  of the change, before and after its routing.
+  of the change, before and after its routing, and that stage must keep the
+  wires of the nets that only gain pins.
 - A change in the partition makes a new partition GDS and changes all four
   instances, and the partition has no ``pclk`` and no register file, so its
   changes are limited to gates and status bits on its existing outputs.
