@@ -306,9 +306,8 @@ proc spare_groups {} {
         for {set column 0} {$column < $columns - 1} {incr column} {
             lappend midpoints [expr {$origin_x + ($column + 0.5) * $pitch_x}]
         }
-        set midpoints [lsort -real [lrange [lsort -real -command [list apply {{centre a b} {
-            expr {abs($a - $centre) < abs($b - $centre) ? -1 : (abs($a - $centre) > abs($b - $centre) ? 1 : 0)}
-        }} $mean_x] $midpoints] 0 [expr {$clock_count - 1}]]]
+        set nearest [lsort -real -index 0 [lmap midpoint $midpoints {list [expr {abs($midpoint - $mean_x)}] $midpoint}]]
+        set midpoints [lsort -real [lmap entry [lrange $nearest 0 [expr {$clock_count - 1}]] {lindex $entry 1}]]
         set taken [concat $fixed [lmap anchor $anchors {
             lassign $anchor ax0 alower
             list $ax0 [[$alower getBBox] yMin] [expr {$ax0 + $footprint}] [expr {[[$alower getBBox] yMin] + 2 * $row_step}]
