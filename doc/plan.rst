@@ -1258,9 +1258,9 @@ on it.
 ........................
 
 The plan reads the level's routed netlist, DEF, spare report, Liberty, cell
-LEF and technology LEF, and a description of the change: its new cells by
-kind, each pin with the net that it joins, and the existing pins that it
-moves. A net of the change is named by a register and pin, a port, a clock
+LEF, technology LEF and the kit's rule values, and a description of the
+change: its new cells by kind, each pin with the net that it joins, and the
+existing pins that it moves. A net of the change is named by a register and pin, a port, a clock
 gate's pin, a function of named nets or the select of a register word. The
 plan finds a select as two nets of the address decode, or two and a third
 of the other value, that hold one value at that word alone of all 1,024

@@ -107,6 +107,13 @@ S11  fdic_eco2  56c79a1   routed        +0.787    0         +0.071 f   0     0  
 S11  fdic_eco2  56c79a1   sign-off      +0.761    0         +0.062 f   -     0 d  375,129
 S11  flat 2.1   56c79a1   flat timing   +0.609    0         +0.045 f   -     -    -
 H06  fdic_eco2  63f92d3   hand-off      +0.609    0         +0.045 f   -     -    -
+E05  fdic       b7b1d60   global route  +0.928    0         +0.193     1     -    378,021
+E05  fdic       b7b1d60   routed        +0.921    0         +0.266     -     0    379,616
+E05  fdic       1f99db5   global route  +1.029    0         +0.123     0     -    381,320
+E05  fdic       1f99db5   routed        +0.895    0         +0.270     -     0    382,866
+E05  fdic       1f99db5   slack check   +0.837    0         +0.078 f   -     -    -
+E05  fdic       23f6606   spare plan    -         -         -          -     -    -
+E05  fdic_part  23f6606   spare plan    -         -         -          -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -144,6 +151,11 @@ and its sign-off row the layout checks of ``fdic_eco2`` without the bench,
 DRC, power and drop. S11's ``fdic_eco2`` rows are the same layout rebuilt
 from a clean checkout, its routed row the stage's own timing, and its
 ``flat 2.1`` row the flat timing of the changed top with the partitions.
+E05 rows are the top of release 3.0's RTL in the development build, laid
+out with the flow before the base-layer changes (b7b1d60) and with them
+(1f99db5), the latter's slack check the sign-off command's slack item. Its
+spare-plan rows map the planning cases of both levels with no layout run,
+so they have no figures.
 
 The testbench runs are recorded apart, in ``B01_bench.rst``, and the proofs
 of its mutant survivors in ``M01_mutant_proofs.rst``.
@@ -242,3 +254,6 @@ Records
 - ``E04_user_ctrl_spares.rst``: release 2.1's change moved to USER_CTRL,
   mapped onto 45 spare cells and made on Metal1 to Metal4 with every other
   wire held, its frozen figures, timing and masks.
+- ``E05_base_spares.rst``: the base layers of release 3.0 for later
+  metal-only changes, diodes on the unread inputs, ``pclk`` spares in
+  chain 8, and both planning cases mapped at PLAN OK.
