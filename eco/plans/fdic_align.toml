@@ -173,3 +173,43 @@ net = "u_apb_bridge.core_err, in a spare/Q"
 register = "u_apb_bridge.acc_write"
 pin = "D"
 net = "acc_write suppression, inverter/Y"
+
+# ============================================================================
+# Function of the changed netlist
+# ============================================================================
+
+[[expect]]
+new = "u_apb_bridge.hold_aligned"
+pin = "D"
+function = "(hold_enable & ~(paddr0 | paddr1)) | (~hold_enable & aligned)"
+names = { aligned = "u_apb_bridge.hold_aligned/Q" }
+
+[[expect]]
+new = "u_regs.align_check"
+pin = "D"
+function = "(~write_n & word12 & wdata8) | (~(~write_n & word12) & check)"
+names = { check = "u_regs.align_check/Q" }
+
+[[expect]]
+register = "u_apb_bridge.core_rdata[8]"
+pin = "D"
+function = "read8 | (word12 & check)"
+names = { check = "u_regs.align_check/Q" }
+
+[[expect]]
+new = "u_apb_bridge.core_err, in a spare"
+pin = "D"
+function = "(result_enable & ((unmapped & ~word12) | (check & ~aligned))) | (~result_enable & error)"
+names = { check = "u_regs.align_check/Q", aligned = "u_apb_bridge.hold_aligned/Q", error = "u_apb_bridge.core_err, in a spare/Q" }
+
+[[expect]]
+register = "u_apb_bridge.answer_err"
+pin = "D"
+function = "error"
+names = { error = "u_apb_bridge.core_err, in a spare/Q" }
+
+[[expect]]
+register = "u_apb_bridge.acc_write"
+pin = "D"
+function = "hold_write & ~(check & ~aligned)"
+names = { check = "u_regs.align_check/Q", aligned = "u_apb_bridge.hold_aligned/Q" }

@@ -70,3 +70,12 @@ pins = { A = "frame_ok load AND/Y" }
 register = "u_ctrl.frame_ok"
 pin = "D"
 net = "frame_ok load AND, inverter/Y"
+
+# ============================================================================
+# Function of the changed netlist
+# ============================================================================
+
+[[expect]]
+register = "u_ctrl.frame_ok"
+pin = "D"
+function = "load & ~(frame & ~(peak12 | peak13 | peak14))"

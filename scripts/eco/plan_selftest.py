@@ -109,6 +109,11 @@ def main():
          doctor(change, r'(S = )"hold_enable"', r'\1"write_n"', "the hold multiplexer's select"),
          "change", 1, "has no load multiplexer on that enable")
 
+    # Function: the read term takes the flop's inverted output
+    case("read term of the wrong polarity", "polarity.toml",
+         doctor(change, r'(A2 = "u_regs\.align_check/)Q(")', r"\1Q_N\2", "the read term's flop input"),
+         "change", 1, "differs from its description")
+
     # Pins: a move of a clock pin
     case("clock pin moved", "clock_pin.toml",
          change + '\n[[move]]\nregister = "u_apb_bridge.core_err"\npin = "CLK"\nnet = "hold_write"\n',
