@@ -1295,6 +1295,10 @@ rule below holds, and otherwise PLAN BLOCKED with each cause.
    * - antenna
      - a gate pin's estimated antenna ratio exceeds 170, 85 % of the PDK's
        limit
+   * - function
+     - a pin of the changed netlist that the description names differs
+       from its given function on 256 random vectors, with addresses at
+       and one bit from the new word and every register a free input
 
 A net that only gains pins keeps its wires, Metal5 included, and takes a
 branch on Metal1 to Metal4 from one of its pins. A nand2 may stand on an
@@ -1343,7 +1347,8 @@ ratio, under Ant.d's own limit of 20.
 Each level has one planning case, a change that the plan maps onto the
 routed level of release 3.0 with no layout run (``make eco-plan``). Both
 must end PLAN OK on Metal1 to Metal4. The changes are described in data
-files that the plan reads (``eco/plans``).
+files that the plan reads (``eco/plans``), each with the function of the
+pins that it changes.
 
 At the top, a misaligned access ends with an error. A new register ERR_CTRL
 at 0x030 (word 12) holds ``align_check`` in bit 8, reset to 0 by the core

@@ -126,6 +126,17 @@ used spares marked, under ``build/eco/plan``.
    antenna estimate: worst 169.6 of 200 (84.8 %) on frame_q
    PLAN OK: 11 cells on 11 spares in 4 groups, 22 nets touched, 23 routed again, antenna 84.8 % of the limit, 0 blockers
 
+The function of each pin that a case changes matched its description:
+six pins at the top (``hold_aligned``, ``align_check`` and the spare error
+flop at D, and the D pins of ``core_rdata[8]``, ``answer_err`` and
+``acc_write``) and ``frame_ok``'s D in the partition.
+
+::
+
+   function: u_apb_bridge.core_rdata[8]$_DFF_P_/D = read8 | (word12 & check) on 256 vectors
+   function: u_apb_bridge.acc_write$_DFF_P_/D = hold_write & ~(check & ~aligned) on 256 vectors
+   function: u_ctrl.frame_ok$_DFFE_PN0P_/D = load & ~(frame & ~(peak12 | peak13 | peak14)) on 256 vectors
+
 At the top the case takes 22 cells of its own and 5 stage cells in groups
 g08 to g10, g37 and g38. ``hold_aligned`` is ``spare_g38_flop`` on
 ``pclk``, ``align_check`` is ``spare_g09_flop`` with its reset on a core
@@ -180,10 +191,11 @@ estimate above the measure, not by how much a new wire will read.
    PASS  pclk spare flops on clk: exit 1 (wanted 1), 'no free spare flop on an ungated leaf of pclk' seen
    PASS  clk spare flops behind a clock gate: exit 1 (wanted 1), 'no free spare flop on an ungated leaf of clk' seen
    PASS  gated register without its enable: exit 1 (wanted 1), 'has no load multiplexer on that enable' seen
+   PASS  read term of the wrong polarity: exit 1 (wanted 1), 'differs from its description' seen
    PASS  clock pin moved: exit 1 (wanted 1), '/CLK would be rewired' seen
    PASS  write strobe over its fanout: exit 1 (wanted 1), 'pins, over 8' seen
    PASS  gates a tenth of their area: exit 1 (wanted 1), 'antenna estimate of' seen
-   SELFTEST PASS: 12 cases, each rule failing on its doctored input
+   SELFTEST PASS: 13 cases, each rule failing on its doctored input
 
 6 Checks
 ========
