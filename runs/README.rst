@@ -118,6 +118,13 @@ F04  flat       a95249e   flat timing   +0.515    0         +0.047 f   -     -  
 P03  fdic_part  429c646   global route  +0.818    0         +0.200     0     -    324,427
 P03  fdic_part  429c646   routed        +0.696    0         +0.156     -     0    325,714
 P03  fdic_part  429c646   slack check   +0.888    0         +0.065 f   -     -    -
+E05  fdic       b7b1d60   global route  +0.928    0         +0.193     1     -    378,021
+E05  fdic       b7b1d60   routed        +0.921    0         +0.266     -     0    379,616
+E05  fdic       1f99db5   global route  +1.029    0         +0.123     0     -    381,320
+E05  fdic       1f99db5   routed        +0.895    0         +0.270     -     0    382,866
+E05  fdic       1f99db5   slack check   +0.837    0         +0.078 f   -     -    -
+E05  fdic       23f6606   spare plan    -         -         -          -     -    -
+E05  fdic_part  23f6606   spare plan    -         -         -          -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -165,6 +172,11 @@ P03 rows are the partition with Metal3 whole under the coefficient SRAM's
 east half and Metal2 whole over the channel's mouth, at the flow's seed in
 the development build. Its global-route row is the route after repair, and
 its slack check the sign-off command's slack item alone.
+E05 rows are the top of release 3.0's RTL in the development build, laid
+out with the flow before the base-layer changes (b7b1d60) and with them
+(1f99db5), the latter's slack check the sign-off command's slack item. Its
+spare-plan rows map the planning cases of both levels with no layout run,
+so they have no figures.
 
 The testbench runs are recorded apart, in ``B01_bench.rst``, and the proofs
 of its mutant survivors in ``M01_mutant_proofs.rst``.
@@ -270,3 +282,6 @@ Records
 - ``P03_partition_corner.rst``: the partition's thin global-route margin
   round the coefficient SRAM's south-east corner, its cause and the fix that
   left 30 placer seeds without overflow.
+- ``E05_base_spares.rst``: the base layers of release 3.0 for later
+  metal-only changes, diodes on the unread inputs, ``pclk`` spares in
+  chain 8, and both planning cases mapped at PLAN OK.
