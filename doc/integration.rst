@@ -468,8 +468,11 @@ two may be asserted together or apart, in any order. Both are asserted
 asynchronously and released through separate two-stage synchronizers
 (Moosilauke-FDIC Specification, section 12). The top and the four partitions
 leave core reset in the same cycle, 4 to 5 ``clk`` cycles after ``rst_n``
-rises. The ``pclk`` side stays in reset for up to three ``pclk`` cycles after
-``presetn`` rises.
+rises. The ``pclk`` side stays in reset for up to five ``pclk`` cycles after
+``presetn`` rises. The APB reset reaches the bridge's access state through a
+synchronizer and leaves the core side and the registers as they are, so an
+access that the bridge has already sent to the core is performed once,
+whole, and its answer is discarded.
 
 While the core is in reset, ``usr_ready``, ``coef_ready`` and ``out_valid``
 are low and APB accesses end at once with ``apb_pslverr`` = 1. While the APB
@@ -483,9 +486,9 @@ are not used before they are rewritten.
 The block is started as follows.
 
 1. Run both clocks and assert ``rst_n`` and ``presetn`` for at least 100 ns.
-2. Release both resets. An APB access that starts in the first three
+2. Release both resets. An APB access that starts in the first five
    ``pclk`` cycles after ``presetn`` rises is performed with wait states. An
-   access in the first three ``pclk`` cycles after ``rst_n`` rises either
+   access in the first four ``pclk`` cycles after ``rst_n`` rises either
    ends at once with ``apb_pslverr`` = 1 or is performed, and any later
    access is performed.
 3. Load the coefficient set of each antenna, 768 words in address order.
