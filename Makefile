@@ -181,7 +181,8 @@ ci:
 # routed netlists, then sign-off of the partition and the top. All steps run,
 # and the target fails if any of them failed. The strict antenna checks of the
 # partition's GDS and of the assembled GDS follow, as each takes about a
-# quarter of an hour.
+# quarter of an hour. The spare plan then maps the two planning cases onto
+# the routed levels, and its selftest refuses each doctored input.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -203,4 +204,6 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory flat-timing flat-em flat-em-top || failed=1; \
 	$(MAKE) --no-print-directory antenna-strict antenna-strict-part || failed=1; \
+	$(MAKE) --no-print-directory eco-plan || failed=1; \
+	$(MAKE) --no-print-directory eco-plan-selftest || failed=1; \
 	exit $$failed
