@@ -1492,9 +1492,10 @@ The sign-off configuration that goes with the change lists it with the
 qualified crossings of the bridge. ``core_err``'s own D net runs on Metal5,
 so the error is held beside it rather than moved onto its D pin.
 
-In the partition, a quiet window is left out. A window in which every
-sample magnitude stays below 4,096 (``window_peak[14:12]`` = 0 at the frame
-strobe) sets ``frame_ok`` to 0, so the top leaves that partition out of the
+In the partition, a quiet window is left out. A window in which the I and
+Q of every sample stay within -256 to 255 (``window_peak[14:12]`` = 0 at the
+frame strobe, since the peak holds each 12-bit magnitude in its bits 14:4)
+sets ``frame_ok`` to 0, so the top leaves that partition out of the
 MAC and counts it in EXCLUDE_COUNT (section 8.4), as for an incomplete
 window. This serves an antenna whose receiver has failed, whose spectrum
 would add noise to the sum. The case is a qualifying term on ``frame_ok``'s
