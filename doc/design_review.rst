@@ -1084,16 +1084,17 @@ The faults found are listed below, with the fix proposed for each.
        its reset edge reaches the outputs in no time.
      - medium
      - The ``pclk`` side takes the core-reset view through one more
-       register on ``pclk``, and the refusal, the answer and the branch
-       that holds the toggles at zero read that register. The three
-       outputs then change only at ``pclk`` edges. The register falls no
-       later than the acknowledge synchronizer can show the core side's
-       reset of ``ack_toggle``, so no stale answer is taken. Section 4 of
-       the interface gives the refusal one ``pclk`` cycle later.
-     - core_reset run with ``rst_n`` asserted in the ``apb_pready`` cycle of
-       a SCRATCH read and in the wait of another, each ending with an error
-       and ``apb_prdata`` = 0; sign-off's crossings check of the changed
-       bridge
+       register on ``pclk`` (``core_up``), and the refusal, the answer and
+       the branch that holds the request toggle at zero read that register.
+       The three outputs then change only at ``pclk`` edges, except that
+       ``presetn`` holds them low. The register falls at least one edge
+       before the acknowledge synchronizer can show the core side's reset
+       of ``ack_toggle``, so no stale answer is taken. An access waiting at
+       ``rst_n`` ends one ``pclk`` cycle later than before, and section 4 of
+       the interface gives up to four ``pclk`` cycles after ``rst_n`` rises.
+     - reset path check (``make reset-paths``): no timing path from
+       ``rst_n`` to the 34 APB outputs on the synthesized netlists, 34 on
+       release 2.0's; core_reset run
    * - R3-6
      - ``presetn`` alone asserted close to the ``clk`` edge that starts the
        access cycle of a SCRATCH write. ``bridge_rst_n`` follows
@@ -1114,19 +1115,21 @@ The faults found are listed below, with the fix proposed for each.
      - medium
      - ``presetn`` no longer reaches the ``clk`` side, and
        ``bridge_rst_n`` becomes the core reset alone. On the ``pclk`` side
-       ``presetn`` clears ``in_access``, ``sent`` and ``answered``, while
-       ``req_toggle``, ``ack_seen`` and the acknowledge synchronizer are
-       cleared only while the core is in reset, so no toggle changes under
-       ``presetn``. After ``presetn`` the ``pclk`` side captures no access
-       until ``ack_sync`` equals ``req_toggle``, so an access in flight is
-       performed once and its answer is dropped. Section 4 of the
-       interface gives this outcome, and section 12.1 of the specification
-       no longer names the core side of the bridge under ``presetn``.
-     - apb_reset run with ``presetn`` alone at several offsets across the
-       cycle before and the access cycle of SCRATCH and BLOCK_COUNT
-       writes, SCRATCH read back as the old or the new value and no other
-       register changed; sign-off's crossings check with no reset crossing
-       from ``presetn`` into the core's registers
+       the APB reset reaches ``in_access``, ``sent`` and ``answered``
+       through a two-stage synchronizer as a synchronous clear, so no
+       register of the bridge changes at the edge at which ``presetn``
+       falls, and it only holds the three outputs low. The request toggle
+       and the acknowledge synchronizer are cleared only while the core is
+       in reset, and the acknowledge is taken when ``ack_sync`` equals
+       ``req_toggle``, so ``ack_seen`` is gone. The ``pclk`` side captures
+       no access until ``ack_sync`` equals ``req_toggle``, so an access in
+       flight is performed once, whole, and its answer is dropped. Section
+       4 of the interface and section 12.1 of the specification give this
+       outcome.
+     - reset path check: no timing path from ``presetn`` to a ``clk``
+       register, 24 register pins on release 2.0's netlists; apb_reset run
+       with ``presetn`` alone in each cycle of CTRL and SCRATCH writes;
+       sign-off's crossings check
    * - R3-7
      - SCRATCH holds 0x1234_5678. A write of 0xFFFF_FFFF is performed in
        cycle A, and ``rst_n`` is asserted in A + 1, before the acknowledge
@@ -1158,9 +1161,9 @@ The faults found are listed below, with the fix proposed for each.
        lies from -256 to 255, which is the stage-0 input v = {I12, 4'b0}
        of section 4.1 below 4,096 by the function mag().
      - low
-     - Section 13.7.3 gives the bound on the stage-0 input v of section 4.1,
-       or in sample units as every I and Q of the window from -256 to 255.
-     - text; the case's data file
+     - Section 13.7.3 gives the bound in sample units, every I and Q of the
+       window from -256 to 255.
+     - text
    * - R3-10
      - The interface row for spectrum words against a MAC start says that a
        pair-127 word accepted in m - 2 or m - 1 is dropped and counted, and
