@@ -49,6 +49,7 @@ include mk/antenna.mk
 include mk/rtl_mutants.mk
 include mk/sim_checks.mk
 include mk/eco.mk
+include mk/proofs.mk
 
 # ============================================================================
 # Model and RTL checks
