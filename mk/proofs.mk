@@ -3,7 +3,7 @@
 # Proofs of the scheduler's MAC-start prediction
 # ----------------------------------------------------------------------------
 
-.PHONY: scheduler-proof scheduler-converse
+.PHONY: scheduler-proof scheduler-proof-selftest scheduler-converse
 
 PROOF_BUILD   := $(BUILD)/scheduler
 PROOF_FORMAL  := formal/scheduler
@@ -70,3 +70,18 @@ scheduler-proof:
 scheduler-converse:
 	$(call scheduler_sby,converse,scheduler.sby,converse,,$(PROOF_BUILD)/converse.txt)
 	$(call scheduler_summary,scheduler_converse,refuted,$(PROOF_BUILD)/converse.txt)
+
+# ============================================================================
+# Selftest
+# ============================================================================
+
+# Every run below must end with a counterexample: go_next without the
+# parts_ready term, go_next without the deadline term (traced by BMC to the
+# deadline), the proof without its fft_done rule, and a users_ready register
+# that also takes the current user_off.
+scheduler-proof-selftest:
+	$(call scheduler_sby,selftest_parts_term,scheduler.sby,prediction,parts_term.patch,$(PROOF_BUILD)/selftest_parts_term.txt)
+	$(call scheduler_sby,selftest_deadline_term,scheduler.sby,deadline,deadline_term.patch,$(PROOF_BUILD)/selftest_deadline_term.txt)
+	$(call scheduler_sby,selftest_done_rule,scheduler.sby,no_done_rule,,$(PROOF_BUILD)/selftest_done_rule.txt)
+	$(call scheduler_sby,selftest_users_ready,users_ready.sby,,ready_user_off.patch,$(PROOF_BUILD)/selftest_users_ready.txt)
+	$(call scheduler_summary,scheduler_proof_selftest,refuted,$(addprefix $(PROOF_BUILD)/,selftest_parts_term.txt selftest_deadline_term.txt selftest_done_rule.txt selftest_users_ready.txt))
