@@ -1545,7 +1545,11 @@ antennas are loaded word-interleaved. Sign-off's bench may not reach inside
 the design, so two checks of the scheduler are bound into every run
 separately (``make sim-checks``): every MAC decision follows a ``go_next``
 in the cycle before, and no restart strobe reaches the partitions from
-m - 1 to m + 661.
+m - 1 to m + 661. The first is also proved for every input sequence from
+reset (``make scheduler-proof``, M03), given only that no partition raises
+``fft_done`` from phase 4 to 1,063. A ``go_next`` is not always followed by
+a decision, since a partition still busy at phase 1,064 only closes
+admission early (section 10).
 
 .. list-table::
    :header-rows: 1
