@@ -21,8 +21,9 @@ module scheduler_prediction (
     // Scheduler and the users_ready register
     // ========================================================================
 
-    // The spectrum buffer registers users_ready_next into users_ready on the
-    // core reset, which users_ready.sv proves. users_ready_next stays free.
+    // The spectrum buffer registers users_ready_next as users_ready, cleared
+    // by the core reset, which users_ready.sv proves. users_ready_next stays
+    // free.
     reg  [3:0]  users_ready;
 
     always @(posedge clk or negedge rst_n) begin
@@ -106,7 +107,8 @@ module scheduler_prediction (
     // Fixed stimulus for the deep traces, which BMC does not reach with free
     // inputs in the time limit. A restart strobe follows the reset, and a
     // frame strobe comes 128 cycles later, as antenna valids that break the
-    // sample spacing can cause. No partition finishes its FFT.
+    // sample spacing can cause. No partition finishes its FFT, and SCENARIO
+    // gives users_ready_next.
     reg  [11:0] cycle = 12'd0;
 
     always @(posedge clk) begin
@@ -157,8 +159,8 @@ module scheduler_prediction (
     // Every prediction outside reset is followed by a decision. A partition
     // may still be low from phase 1,064 when its frame began less than
     // 1,064 cycles after the strobe before it, as its engine was then still
-    // busy and ignored the strobe. Otherwise fft_done keeps the interface
-    // rule.
+    // busy and ignored the strobe. Otherwise fft_done is low from phase 4 to
+    // 1,063 and high from 1,064.
     reg  [10:0] last_length;
     reg         rst_n_before;
 
