@@ -50,6 +50,7 @@ include mk/rtl_mutants.mk
 include mk/sim_checks.mk
 include mk/eco.mk
 include mk/reset_paths.mk
+include mk/proofs.mk
 
 # ============================================================================
 # Model and RTL checks
@@ -192,7 +193,7 @@ ROUTED_CHECKS := CHECK_PART_NETLIST=$(BUILD)/pnr/fdic_part/7_route.v \
 
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory model model-test lint sim sim-checks sim-checks-selftest rtl-mutants || failed=1; \
+	$(MAKE) --no-print-directory model model-test lint sim sim-checks sim-checks-selftest scheduler-proof scheduler-proof-selftest rtl-mutants || failed=1; \
 	$(MAKE) --no-print-directory synth equiv reset-paths reset-paths-selftest route-fdic_part route-fdic || failed=1; \
 	$(MAKE) --no-print-directory checks $(ROUTED_CHECKS) || failed=1; \
 	for gds in $(BUILD)/pnr/fdic_part/fdic_part.gds $(BUILD)/pnr/fdic/fdic.gds; do \
