@@ -143,7 +143,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
 # so a level needs more than eight for its three builds to start together.
 CI_BENCH         := bench-fdic_part bench-fdic
 CI_BENCH_THREADS := 12
-CI_STEPS         := model-test sim-checks sim-checks-selftest place-fdic_part equiv-placed early-fdic_part early-fdic reset-paths reset-paths-selftest check-floorplan check-selftest
+CI_STEPS         := model-test sim-checks sim-checks-selftest scheduler-proof place-fdic_part equiv-placed early-fdic_part early-fdic reset-paths reset-paths-selftest check-floorplan check-selftest
 CI_STEP_THREADS  := 4
 
 ci:

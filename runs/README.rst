@@ -285,3 +285,8 @@ Records
 - ``E05_base_spares.rst``: the base layers of release 3.0 for later
   metal-only changes, diodes on the unread inputs, ``pclk`` spares in
   chain 8, and both planning cases mapped at PLAN OK.
+- ``M03_scheduler_prediction.rst``: the scheduler's one-cycle prediction of
+  the MAC start proved unbounded in the direction that admission relies on,
+  and the converse refuted.
+- ``C05_ci.rst``: where CI's time goes, the two levels' bench checks side by
+  side, and the bench compile that keeps CI over its aim.
