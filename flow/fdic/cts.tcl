@@ -167,7 +167,7 @@ estimate_parasitics -placement
 report_corner_timing 5_cts_tree
 
 set before_repair [hold_repair_start]
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -placement
 pad_sram_hold
 
 # Shift paths run flop to flop with no logic, so scan_en is freed while hold

@@ -127,7 +127,7 @@ global_route -start_incremental
 # limit in hand.
 repair_design -cap_margin 20
 set before_repair [hold_repair_start]
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -global_routing
 pad_sram_hold
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin

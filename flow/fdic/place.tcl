@@ -55,8 +55,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -placement
 detailed_placement
 global_connect
 check_placement

@@ -133,6 +133,24 @@ proc pad_sram_hold {} {
     set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins $sram_clock_pins]
 }
 
+# The bound on the partition inputs misses by up to 1.6 ns at the reset
+# releases ahead of each repair, and closes only at its end. The repair sizes
+# every cell by the worst path, so under the bound it left the top's own
+# paths unrepaired and sized some 450 of their cells down. Setup is therefore
+# repaired first with the bound taken off, and then with it, by sizing up and
+# buffering alone, so that the second round keeps what the first one won.
+set partition_input_pins {u_part*/ant_* u_part*/dn_* u_part*/frame u_part*/mac_start u_part*/rst_n}
+
+proc repair_setup {estimate} {
+    global setup_margin partition_input_pins
+    unset_path_exceptions -from [get_clocks clk] -to [get_pins $partition_input_pins]
+    estimate_parasitics $estimate
+    repair_timing -setup -setup_margin $setup_margin
+    read_checked_sdc $::env(SDC_FILE)
+    estimate_parasitics $estimate
+    repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_buffer_removal
+}
+
 # ============================================================================
 # Checks
 # ============================================================================
