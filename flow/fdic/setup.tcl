@@ -138,7 +138,9 @@ proc pad_sram_hold {} {
 # every cell by the worst path, so under the bound it left the top's own
 # paths unrepaired and sized some 450 of their cells down. Setup is therefore
 # repaired first with the bound taken off, and then with it, by sizing up and
-# buffering alone, so that the second round keeps what the first one won.
+# buffering alone. The second round also keeps the logic as it stands, since
+# its rebuilt cones reach into nearby logic and took 0.5 ns from the IFFT
+# butterfly's paths at one placer seed.
 set partition_input_pins {u_part*/ant_* u_part*/dn_* u_part*/frame u_part*/mac_start u_part*/rst_n}
 
 proc repair_setup {estimate} {
@@ -148,7 +150,7 @@ proc repair_setup {estimate} {
     repair_timing -setup -setup_margin $setup_margin
     read_checked_sdc $::env(SDC_FILE)
     estimate_parasitics $estimate
-    repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_buffer_removal -skip_pin_swap
 }
 
 # ============================================================================
