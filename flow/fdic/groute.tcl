@@ -41,6 +41,20 @@ set channel_y1 [expr {[[[partition_inst u_part1] getBBox] yMax] / double($unit)}
 metal2_whole_capacity [list [list $die_x0 $band_low $die_x1 $band_high] \
     [list $channel_x0 $channel_y0 $channel_x1 $channel_y1]]
 
+# Wires from the SRAM pins turn east and west on Metal3 in the rows above
+# the halos, from the IFFT memories' edge up past the spectrum banks' band.
+# Metal3's reserve left single tracks over there, above the IFFT memories and
+# at bank 1's west end, once the top's own paths were repaired in full, so
+# that band keeps Metal3's whole capacity too.
+set sram_low $sram_top
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+        set sram_low [expr {min($sram_low, [[$inst getBBox] yMax])}]
+    }
+}
+whole_capacity Metal3 [list [list $die_x0 [expr {$sram_low / double($unit) - $row_height}] \
+    $die_x1 [expr {$band_high + 2 * $row_height}]]]
+
 # ============================================================================
 # Diodes at the partitions
 # ============================================================================
