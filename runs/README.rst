@@ -125,6 +125,14 @@ E05  fdic       1f99db5   routed        +0.895    0         +0.270     -     0  
 E05  fdic       1f99db5   slack check   +0.837    0         +0.078 f   -     -    -
 E05  fdic       23f6606   spare plan    -         -         -          -     -    -
 E05  fdic_part  23f6606   spare plan    -         -         -          -     -    -
+F05  fdic       2186f23   global route  +0.404    0         +0.229     0     -    380,059
+F05  fdic       2186f23   routed        +0.385    0         +0.269     -     0    382,008
+F05  fdic       2186f23   slack check   +0.408    0         +0.060 f   -     -    -
+F05  flat       2186f23   flat timing   +0.321    0         +0.034 f   -     -    -
+F05  fdic       01c8da7   global route  +0.434    0         +0.154     0     -    380,520
+F05  fdic       01c8da7   routed        +0.392    0         +0.251     -     0    383,028
+F05  fdic       01c8da7   slack check   +0.385    0         +0.081 f   -     -    -
+F05  flat       01c8da7   flat timing   +0.605    0         +0.056 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -177,6 +185,11 @@ out with the flow before the base-layer changes (b7b1d60) and with them
 (1f99db5), the latter's slack check the sign-off command's slack item. Its
 spare-plan rows map the planning cases of both levels with no layout run,
 so they have no figures.
+F05 rows are the top of release 3.0 in the development build before
+(2186f23) and after (01c8da7) the two-round setup repair and the Metal3 band
+above the SRAM row. Their setup is set by the partition-input bound (path
+group). The top's own paths read +0.385 and +1.009 ns routed, and +0.660
+and +0.997 ns at the slack check.
 
 The testbench runs are recorded apart, in ``B01_bench.rst``, and the proofs
 of its mutant survivors in ``M01_mutant_proofs.rst``.
@@ -285,3 +298,6 @@ Records
 - ``E05_base_spares.rst``: the base layers of release 3.0 for later
   metal-only changes, diodes on the unread inputs, ``pclk`` spares in
   chain 8, and both planning cases mapped at PLAN OK.
+- ``F05_top_setup.rst``: the top's own setup margin lost under the
+  partition-input bound, traced to the setup repair rather than the clock
+  tree, and won back by repairing in two rounds, with placer seeds.
