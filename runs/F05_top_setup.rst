@@ -100,7 +100,9 @@ options was needed:
   paths back to +0.225 ns at placement (+0.459 ns routed).
 - With sizing down barred alone, it took out 80 of the first round's
   buffers and the top's paths fell from +1.057 to +0.408 ns at placement
-  (+0.791 ns routed).
+  (+0.791 ns routed). With sizing down and pin swaps barred but buffers
+  free to go, the top's paths routed at +0.675, +0.877 and +0.538 ns at
+  seeds 1, 4 and 6, while the bound gained 0.04 to 0.11 ns.
 - Without ``-skip_pin_swap`` it rebuilt 42 cones of logic, which reached
   into the butterfly and took it from +1.01 to +0.45 ns at placer seed 2
   (+0.611 ns routed, against +0.758 ns with it, both before the Metal3
