@@ -663,7 +663,35 @@ The partition's views, its spare report and the fast-corner constraints are
 those of release 2.0.
 
 
-11 Not checked
+11 Changes in release 3.0
+=========================
+
+Release 3.0 is a new base layout. USER_CTRL of release 2.1 is part of its
+RTL, with the same offset, fields and cycles (section 10). SCRATCH is added
+at offset 0x02C, 32 bits read and write, reset 0 by the core reset and kept
+by the APB reset (Moosilauke-FDIC Interface, section 3.2). An access to
+0x02C now ends without error, and accesses to 0x030 and above end with
+``apb_pslverr`` = 1. Software tells release 3.0 from release 2.1 by a read
+of SCRATCH between two reads of CTRL, as section 3.2 of the interface gives.
+
+The APB bridge takes the APB reset through a synchronizer and no longer
+resets its core side with it. An access that the bridge has sent to the core
+before ``presetn`` is asserted is performed once, whole, and its answer is
+discarded, and the bridge captures the next access only after that one is
+acknowledged. The ``pclk`` side stays in reset for up to five ``pclk``
+cycles after ``presetn`` rises, and an access may still end with an error
+in the first four ``pclk`` cycles after ``rst_n`` rises (section 7). The
+APB outputs change only at ``pclk`` edges, except that ``presetn`` holds
+them low from its assertion.
+
+The ports, their directions and budgets, the pin order and positions, the
+outline, the abstract's obstructions and the supply straps are those of
+release 2.1. The inputs that the netlist does not read (``apb_paddr[1:0]``
+and ``apb_penable``) each end on an antenna diode beside the pin, so a later
+change can join them on Metal1 to Metal4. Every view of the hand-off is new,
+because every cell of both levels is placed and routed again.
+
+12 Not checked
 ==============
 
 The items below were not checked, or only in part.
