@@ -35,6 +35,13 @@ change for software, its masks and the views that differ. The figures and
 views of the other sections are those of release 2.0, and run record S11
 gives release 2.1's.
 
+Release 3.0 is the next base layout, with USER_CTRL in its RTL, the
+register SCRATCH, an APB bridge whose reset cannot cut an access, and base
+layers laid out for later metal-only changes. Section 11 gives what changes
+for the chip. Release 3.0 has not yet been signed off or handed off, so
+every figure below is still that of release 2.0 or 2.1, and release 2.1 is
+the release to integrate.
+
 Each figure carries the name of the run that gave it. S03 is the sign-off run
 of release 1.0, and H02 the hand-off run of release 1.1, made from the
 changed top of S06. S08 rebuilt release 2.0 at commit 67e9ac9 and signed off
