@@ -131,6 +131,24 @@ def main():
                 "the gate areas"),
          "lef", 1, "antenna estimate of")
 
+    # Antenna stages: the partition's spares with no buffer or multiplexer
+    # and one inverting cell in each group, so no wire that needs a stage
+    # can be split. The change's own nor2 takes the one nor2 kept.
+    part_spares = []
+    nor2_kept = False
+    for line in Path(args.part_spares).read_text().splitlines():
+        found = re.match(r"(spare_g\d+_(\w+?)(?:_[ab])?)\s", line)
+        if found and found.group(2) == "nor2" and not nor2_kept:
+            nor2_kept = True
+        elif found and (found.group(2) in ("buf", "mux2", "aoi21", "nor2") or found.group(1).endswith("_inv_b")):
+            continue
+        part_spares.append(line)
+    if len(part_spares) == len(Path(args.part_spares).read_text().splitlines()):
+        stop(f"nothing to doctor for the stages of {args.part_spares}")
+    path = out / "no_stage.rpt"
+    path.write_text("\n".join(part_spares) + "\n")
+    cases.append(("partition without free stages", {**part, "spares": str(path)}, 1, "antenna estimate of"))
+
     failures = 0
     for name, inputs, code, words in cases:
         report = out / "plan.rpt"
