@@ -1370,8 +1370,19 @@ of the other value, that hold one value at that word alone of all 1,024
 addresses. Each new cell first takes the free spare of its kind nearest to
 the cells that it joins, and a cell that belongs with a flop or gate takes
 that cell's group. The groups are then exchanged by annealing until the
-fewest wires exceed the antenna bar. The plan ends PLAN OK only when every
-rule below holds, and otherwise PLAN BLOCKED with each cause.
+fewest wires exceed the antenna bar, and the wires still above it are split
+by stages (13.7.2, antenna estimate). Where a gate pin is still above the
+bar, or a net that the layers rule refuses crosses a rewired spare pin, the
+plan searches further in a fixed order: another free spare of the cell's
+kind nearest the wire's other end (inside its group for a cell that belongs
+with another), the cell's group moved as a whole to a group near that end,
+and another pairing of the word's decode nets of the same polarity. Each
+trial is mapped and split again in full and judged by the layers, fanout
+and antenna rules. The trial with the fewest refused nets is kept, then the
+one with the least antenna excess and the fewest stage cells, until no net
+is refused or no trial does better. The plan is deterministic, so the same
+inputs give the same mapping. It ends PLAN OK only when every rule below
+holds, and otherwise PLAN BLOCKED with each cause.
 
 .. list-table::
    :header-rows: 1
@@ -1439,10 +1450,13 @@ refuses it.
 The bar allows about 205 um of wire to a 0.24 um² gate and 181 um to a
 spare buffer's input, against 250 um between the grid's columns. The
 ``pclk`` groups therefore stand between the columns beside the bridge. A
-wire that still exceeds the bar is split by a stage from the free spares
-near its middle: a buffer, a multiplexer whose tied select passes A0, or
-two inverting cells of one group in series. A via adds less than 0.2 to the
-ratio, under Ant.d's own limit of 20.
+wire that still exceeds the bar is split by a stage from the free spares: a
+buffer, a multiplexer whose tied select passes A0, or two inverting cells
+of one group in series. A stage is taken only where both parts of the wire
+come under the bar, a single cell before a pair and then the one nearest
+the middle. Every stage cell is counted with the change's cells and listed
+in the report. A via adds less than 0.2 to the ratio, under Ant.d's own
+limit of 20.
 
 13.7.3 Planning cases
 .....................
@@ -1504,8 +1518,11 @@ taken while ``frame_q`` is 1. It is made in gates alone (one nor2, three
 nand2 and three inverters), reads the peak bits at the D pins of
 ``u_ctrl.fft_in_peak[14:12]``, and changes every partition instance alike.
 
-The table gives the plan's figures for both cases on the routed levels of
-release 3.0.
+The table gives the plan's figures for both cases on the integrated routed
+levels of release 3.0. On the top, the search moves the first gate of the
+word 12 select from the nand2 of group 9 to the o21ai of group 37, beside
+the driver of its long decode net. Both cases also end PLAN OK on the
+routed levels of E05.
 
 .. list-table::
    :header-rows: 1
@@ -1515,25 +1532,25 @@ release 3.0.
      - Top, ERR_CTRL.align_check
      - Partition, quiet window
    * - cells of the change, stage cells
-     - 22, 5
-     - 7, 4
+     - 21, 4
+     - 7, 3
    * - spares by kind
-     - 3 flop, 4 mux2, 3 nand2, 3 oai21, 3 nor2, 1 aoi21, 7 inv, 3 buf
-     - 3 nand2, 2 nor2, 6 inv
+     - 3 flop, 4 mux2, 2 nand2, 4 oai21, 3 nor2, 2 aoi21, 4 inv, 3 buf
+     - 3 nand2, 1 nor2, 5 inv, 1 buf
    * - groups
-     - 5 of 40
+     - 4 of 40
      - 4 of 24
    * - distance to the joined logic
-     - 0 to 195 um, 53 um on average
-     - 2 to 147 um, 50 um on average
+     - 4 to 254 um, 71 um on average
+     - 4 to 147 um, 54 um on average
    * - nets touched (new, drawn again, branched)
-     - 56 (25, 17, 14)
-     - 22 (11, 7, 4)
+     - 52 (23, 15, 14)
+     - 21 (10, 7, 4)
    * - nets routed again, with those beside rewired pins
-     - 68
+     - 63
      - 23
    * - worst antenna estimate
-     - 150.7 (75.4 %)
+     - 155.1 (77.5 %)
      - 169.6 (84.8 %)
 
 13.7.4 Release 2.1
