@@ -306,3 +306,6 @@ Records
 - ``F05_top_setup.rst``: the top's own setup margin lost under the
   partition-input bound, traced to the setup repair rather than the clock
   tree, and won back by repairing in two rounds, with placer seeds.
+- ``E06_plan_search.rst``: the top's planning case blocked on the
+  integrated layout, and the plan's search of other spares and stages that
+  maps both cases on every layout tried.
