@@ -696,17 +696,33 @@ gives the outcome, or states that the order is free.
      - accepted and handled by the sequence rule of Moosilauke-FDIC
        Specification, section 7.2, in the user's other slot. A word out of
        sequence is dropped and counted in USR_DROP_COUNT.
+   * - a pair 0 for a user whose IN_USE slot the MAC end frees
+     - the slots are freed in cycle m + 639. A pair 0 accepted in cycle
+       m + 638 or later finds the slot FREE and, with the other slot FREE
+       too, starts its block in bank 0. One accepted up to cycle m + 637
+       starts it in the other slot (Moosilauke-FDIC Specification, section
+       7.3).
+   * - spectrum words against a MAC start (the slots taken in cycle m - 1)
+     - a word accepted up to cycle m - 3 is in its slot when the MAC takes
+       the slots, and one accepted from cycle m - 2 on reaches its slot
+       after them. A pair-127 word accepted in cycle m - 2 or m - 1 is
+       therefore dropped and counted in USR_DROP_COUNT, and its block in
+       USR_LATE_COUNT.
    * - a bank write and a MAC read of the same bank in one cycle
-     - the MAC read goes first, and the word waits in the input FIFO. Only
-       ``usr_ready`` shows it, when the FIFO fills.
+     - the MAC read goes first, and the word waits in the input FIFO with
+       the words behind it. Only ``usr_ready`` shows it, which is low in
+       cycle c + 1 when the capture register and the FIFO hold more than six
+       words in cycle c. No word is lost or counted, and the words keep
+       their order (Moosilauke-FDIC Specification, section 7.6).
    * - words of different users on the spectrum port
      - the order between users is free. Each user's pairs must be in order.
-   * - a pair-127 word during the hold, which lasts from a MAC start to
-       phase 540 of the next frame, and from a restart strobe to phase 540
-       after the first strobe that is not a restart strobe
+   * - a pair-127 word during the hold, which lasts from cycle m of a MAC
+       start to phase 539 of the next frame, and from a restart strobe to
+       phase 539 after the first strobe that is not a restart strobe
      - refused, with ``usr_ready`` low, until the hold ends
        (Moosilauke-FDIC Specification, section 7.4). Words behind it on the
-       port wait with it.
+       port wait with it. The word is taken at the earliest in phase 540,
+       and at the latest in cycle m - 1 of the frame's MAC.
    * - words of sets for different antennas
      - the order between antennas is free. Each antenna's words must be in
        address order.
@@ -716,6 +732,13 @@ gives the outcome, or states that the order is free.
        aborted, and its partition is left out until a complete set lands.
    * - a coefficient word with address 0 during a set of the same antenna
      - the set restarts and the restart is counted in COEF_DROP_COUNT
+   * - a coefficient word offered as the restart strobe after a core reset
+       reaches the partitions
+     - with no set in progress, ``coef_ready`` is low in the cycle in which
+       the strobe is at the partition pins, three cycles after the access
+       cycle of the CTRL write that sets CTRL.enable, and high in the
+       cycles before and after it. The word is taken in the next cycle
+       (Moosilauke-FDIC Specification, section 10).
    * - an APB access while the core is in reset
      - ends at once, with ``apb_pready`` high in the first cycle of the APB
        access phase, without wait states,

@@ -432,9 +432,10 @@ FILLING slot. The rules for a word of user u, pair p are these.
      - Action
    * - p = 0
      - starts a new block in the user's FILLING slot if there is one, else
-       in a FREE slot, else in the slot that is not IN_USE (the older one
-       when both are READY). A block held in that slot is discarded. The
-       slot becomes FILLING and expects pair 1.
+       in a FREE slot (the one in bank 0 when both are FREE), else in the
+       slot that is not IN_USE (the older one when both are READY). A block
+       held in that slot is discarded. The slot becomes FILLING and expects
+       pair 1.
    * - p equal to the pair that the user's FILLING slot expects
      - is written. After pair 127 the slot becomes READY and is marked as the
        user's newest complete block.
@@ -446,11 +447,27 @@ Every discarded block is counted in USR_LATE_COUNT.
 7.3 At the MAC start and end
 ----------------------------
 
+A word accepted at the port in cycle t reaches its slot in cycle t + 1, when
+the rules of section 7.2 are applied to it. The MAC start takes the slots in
+cycle m - 1, with m the cycle in which ``mac_start`` is at the partition
+pins, before the word of that cycle. Words accepted up to cycle m - 3 are
+therefore in their slots when the MAC start takes them, and words accepted
+from cycle m - 2 on reach the slots after it.
+
 At the MAC start, each user's newest READY slot becomes IN_USE and the user
 takes part. Any other READY slot of the user, and its FILLING slot, are
 discarded. The user's further words are then out of sequence until its next
 pair 0. A user with no READY slot takes part with X = 0 and is recorded in
-STATUS. When the MAC ends, the IN_USE slots become FREE.
+STATUS.
+
+The spectrum buffer reads the IN_USE slots from cycle m to cycle m + 638
+(section 7.5). The MAC end frees them in cycle m + 639, before the word of
+that cycle, so they are FREE from cycle m + 640. A pair 0 accepted in cycle
+m + 638 or later finds the user's IN_USE slot FREE. A pair 0 accepted up to
+cycle m + 637 finds it IN_USE, and its block starts in the user's other
+slot. With both slots FREE a block starts in bank 0 (section 7.2), so the
+cycle of a user's first pair 0 after the MAC end decides the bank that the
+next MAC reads for that user.
 
 A user whose USER_CTRL.user_off bit is set after the writes performed up
 to cycle m - 2 (section 11.3) is handled by these rules as well, so its slots
@@ -460,25 +477,38 @@ part with X = 0.
 7.4 Pair-127 hold and usr_ready
 -------------------------------
 
-A word with pair 127 is accepted only from phase 540 of a frame until the MAC
-start, and only in a frame that still owes its MAC. It is refused between a
-MAC start and phase 540 of the next frame, and from a restart strobe until
-phase 540 after the first strobe that is not a restart strobe. This hold
-bounds the latency of every block, block 0 included (section 17). It does
-not apply to a user whose USER_CTRL.user_off bit is set (section 11.3).
+A word with pair 127 is accepted only in a frame that still owes its MAC,
+from phase 540 of the frame to cycle m - 1 of its MAC. Phase 540 is the
+first cycle in which the port can take it, and m - 1 the last. The hold
+refuses it from the MAC start, in cycle m, to phase 539 of the next frame,
+and from a restart strobe to phase 539 after the first strobe that is not a
+restart strobe. This hold bounds the latency of every block, block 0
+included (section 17). It does not apply to a user whose USER_CTRL.user_off
+bit is set (section 11.3).
+
+A pair-127 word of a user whose bit is 0, accepted in cycle m - 2 or m - 1,
+reaches its slot after the MAC start has discarded the user's FILLING slot
+(section 7.3). The word is then dropped and counted in USR_DROP_COUNT, and
+the block is counted in USR_LATE_COUNT. A block is taken by the MAC when its
+pair-127 word is accepted by cycle m - 3, and the start decision in cycle
+m - 2 finds it READY when the word is accepted by cycle m - 5 (section 8.3).
+
 ``usr_ready`` is driven from a register and never from ``usr_user``,
 ``usr_pair`` or ``usr_valid`` of the same cycle. The top therefore judges the
 word that is offered, which the source holds stable while ``usr_valid`` is
-high and ``usr_ready`` is low. During the hold a new offer is refused in its
-first cycle and accepted from the next cycle, unless it is a pair-127 word,
-which waits until the hold ends. The port then takes at most one word every
-two cycles. Outside the hold, ``usr_ready`` depends only on the room in the
-input FIFO, on reset and on CTRL.enable. ``usr_ready`` is low while the core
-is in reset and while CTRL.enable is 0.
+high and ``usr_ready`` is low. ``usr_ready`` is high in cycle c + 1 when all
+of these hold in cycle c:
 
-Accepted words pass through an input FIFO of eight words. A write to a bank
-waits when the MAC reads that bank in the same cycle, because the MAC's reads
-take precedence.
+- CTRL.enable is 1 after the writes performed up to cycle c - 1,
+- the port holds at most six words (section 7.6),
+- the hold does not apply in cycle c + 1, or a word that is not a pair-127
+  word was offered in cycle c and not accepted.
+
+During the hold a new offer is therefore refused in its first cycle and
+accepted from the next cycle, unless it is a pair-127 word, which waits until
+the hold ends. The port then takes at most one word every two cycles.
+Outside the hold, ``usr_ready`` depends only on the room in the input FIFO,
+on reset and on CTRL.enable. ``usr_ready`` is low while the core is in reset.
 
 7.5 Down bus during the MAC
 ---------------------------
@@ -486,7 +516,43 @@ take precedence.
 During the MAC the down bus carries, for each pair and user, the word from
 the user's IN_USE slot, or zero for a user without one or with its
 USER_CTRL.user_off bit set (section 7.3), at the schedule of Moosilauke-FDIC
-Interface, section 2.3.
+Interface, section 2.3. The spectrum buffer reads the word of user u, pair p
+from the bank of the user's IN_USE slot in cycle m + 5p + u (p = 0 to 127,
+u = 0 to 3), four cycles before the word is at the partition pins. It makes
+no read for a user without an IN_USE slot or with its bit set, and none in
+cycle m + 5p + 4.
+
+7.6 Input FIFO
+--------------
+
+Accepted words pass through a capture register and an input FIFO of eight
+words, and keep their order of acceptance. A word accepted in cycle t is in
+the capture register in cycle t + 1, where the rules of section 7.2 are
+applied to it. A word that is written enters the FIFO at the end of that
+cycle. A word that is dropped is held in the capture register for that cycle
+and never enters the FIFO. A word of a user whose USER_CTRL.user_off bit is
+set is discarded at the port and enters neither.
+
+The FIFO writes its oldest word to the word's bank in each cycle in which
+the spectrum buffer does not read that bank (section 7.5), one word per
+cycle, because the MAC's reads take precedence. A word accepted in cycle t
+is written in cycle t + 2 at the earliest. The words behind the oldest one
+wait with it, also when their own bank is free.
+
+In cycle c the port holds the word in the capture register, whether it is
+then written or dropped, and every word that entered the FIFO before cycle c
+and was not written to its bank before cycle c. ``usr_ready`` is high in
+cycle c + 1 only when the port holds at most six words in cycle c (section
+7.4). No word is lost or counted when the FIFO fills. ``usr_ready`` is low
+instead, and the source holds its word until the port takes it.
+
+The FIFO fills only while a MAC reads the bank that its words go to, and a
+MAC runs only inside the hold, where the port takes at most one word every
+two cycles. A user's new block goes to the bank of its other slot, which the
+MAC reads for the users whose IN_USE slots lie there. When three users are
+read from that bank, the FIFO writes two words in every five cycles, and
+once the port holds six words it takes two words in every five cycles until
+the MAC's reads end.
 
 
 8 Frame strobe and block start
@@ -626,9 +692,22 @@ that is complete at the decision has landed before the MAC reads it. While CTRL.
 is also low from phase 280 of a frame until that frame's MAC starts. A set
 sent at full rate from phase 280 lands by phase 1,048, before the earliest
 MAC start, which follows the FFT at phase 1,064 (section 6).
-After a restart strobe, which has no MAC, that low time lasts until the next
-strobe. Otherwise ``coef_ready`` is high. A set can therefore start in the
-window from the end of one MAC's reads to phase 280 of the next frame. A
+After a restart strobe, which has no MAC, that low time lasts to the cycle
+in which the next strobe is at the partition pins, that cycle included.
+
+After a core reset the top counts no frame until its first strobe, which is
+a restart strobe, and takes the time before it as late in a frame without a
+MAC. No MAC is owed and no strobe has been issued, so the restart strobe is
+issued in the cycle after the CTRL write that sets CTRL.enable (section
+11.1). For a write performed in access cycle A it is at the partition pins
+in cycle A + 3. While no set is in progress for any antenna, ``coef_ready``
+is low in that cycle A + 3 alone. It is high up to cycle A + 2, because
+CTRL.enable reaches ``coef_ready`` through two registers, and again from
+cycle A + 4 (phase 1 of the strobe's frame) to phase 279. A set in progress
+keeps it high in cycle A + 3.
+
+Otherwise ``coef_ready`` is high. A set can therefore start in the window
+from the end of one MAC's reads to phase 280 of the next frame. A
 source may still pause in mid set, and the set then only leaves its
 partition out of the block whose MAC it straddles.
 
