@@ -512,6 +512,10 @@ FFT_DONE = 1064
 MAC_EARLIEST = FFT_DONE + 3
 DEADLINE = 1260
 HOLD_END = 540
+MAC_LAST_READ = 638
+MAC_FREE = 639
+FIFO_WORDS = 8
+FIFO_ROOM = 6
 
 FREE, FILLING, READY, IN_USE = range(4)
 
@@ -550,6 +554,8 @@ class MacStart:
     off_at_take: int
     antenna_off: int
     data: list
+    tie: bool = False
+    banks: list = field(default_factory=lambda: [None] * USERS)
 
 
 # Register offsets, and the fields that the port model reads
@@ -572,32 +578,34 @@ def read_back(address, value):
 
 
 class UserPort:
-    """The spectrum port, the pair-127 hold, the slots and the MAC start of a
-    steady stream, cycle by cycle, with USER_CTRL.user_off.
+    """The spectrum port, the pair-127 hold, the slots, the input FIFO and the
+    MAC start of a steady stream, cycle by cycle, with USER_CTRL.user_off.
 
     writes: (performed cycle, register offset, value) for CTRL and USER_CTRL,
     CTRL.enable held at 1 and USER_CTRL at user_ctrl before the first write.
     CTRL[11:8] is unused, so a write there leaves every user on.
-    The cycles that the design leaves open are parameters: a word
-    accepted in cycle t reaches its slot in cycle t + apply_delay and the
-    start decision from the cycle after; the IN_USE slots are freed in
-    m + mac_end; the hold reads the bit of cycle t - exempt_lag for a word
-    accepted in cycle t. The input FIFO is taken to have room.
+    A word accepted in cycle t is in the capture register in cycle t + 1,
+    where it reaches its slot, and in the FIFO from t + 2 if it is written.
+    The MAC start takes the slots in m - 1 and the MAC end frees them in
+    m + free_at, both before the word of that cycle. The FIFO writes its
+    oldest word in every cycle in which the MAC does not read its bank, and
+    usr_ready rises in a cycle after one in which the port holds at most room
+    words. The hold refuses a pair-127 word from m + hold_at.
     The release 2.0 behaviour of an off user's words is kept by
     discard_off=False and exempt_off=False.
     """
 
-    def __init__(self, frames, words, writes, apply_delay=1, mac_end=650, exempt_lag=1,
-                 discard_off=True, exempt_off=True, user_ctrl=0x000):
+    def __init__(self, frames, words, writes, discard_off=True, exempt_off=True, user_ctrl=0x000,
+                 free_at=MAC_FREE, room=FIFO_ROOM, hold_at=0):
         self.frames = frames
         self.user_ctrl = user_ctrl
         self.words = list(words)
         self.writes = sorted(writes, key=lambda write: write[0])
-        self.apply_delay = apply_delay
-        self.mac_end = mac_end
-        self.exempt_lag = exempt_lag
         self.discard_off = discard_off
         self.exempt_off = exempt_off
+        self.free_at = free_at
+        self.room = room
+        self.hold_at = hold_at
 
     def run(self):
         first_cycle = min([w.offer for w in self.words] + [0]) - 2
@@ -610,6 +618,8 @@ class UserPort:
             while pending_writes and pending_writes[0][0] <= cycle:
                 _, address, value = pending_writes.pop(0)
                 values[address] = read_back(address, value)
+                if address == CTRL and not values[CTRL] & 1:
+                    raise ValueError(f"CTRL write in cycle {cycle} clears CTRL.enable, which the port model keeps at 1")
             ctrl.append(values[CTRL])
             user_ctrl.append(values[USER_CTRL])
 
@@ -619,34 +629,42 @@ class UserPort:
 
         slots = [[Slot(), Slot()] for _ in range(USERS)]
         newest = [0] * USERS
+        ready_after = {}
         macs = {}
         takes = {}
-        ends = {}
+        frees = {}
+        reading = []
         accept = [None] * len(self.words)
         discarded = [False] * len(self.words)
         dropped = [False] * len(self.words)
-        pending = []
+        waited = [0] * len(self.words)
+        banks = [None] * len(self.words)
+        written = [None] * len(self.words)
+        captured = None
+        fifo = []
+        fifo_peak = 0
         drops = 0
         lates = 0
         position = 0
         offer = None
         previous_offer = None
         previous_accept = None
+        room_before = True
+        passed_before = False
 
         for cycle in range(first_cycle + 2, last_cycle):
             frame, phase = divmod(cycle, FRAME_CYCLES)
 
-            # Start decision, from the bits written up to the cycle before
+            # Start decision, from the READY slots of two cycles before and
+            # the bits written up to the cycle before
             if cycle >= 0 and phase >= FFT_DONE + 1 and frame not in macs:
                 off = off_at(cycle - 1)
-                ready = 0
-                for user in range(USERS):
-                    if any(s.state == READY and s.ready_at < cycle for s in slots[user]):
-                        ready |= 1 << user
+                ready = ready_after.get(cycle - 2, 0)
                 waiting = ~off & 0xF & ~ready
                 if waiting == 0 or phase == DEADLINE - 2:
                     takes[cycle + 1] = frame
-                    macs[frame] = MacStart(frame, cycle + 2, waiting != 0, 0, off, 0, 0, [None] * USERS)
+                    macs[frame] = MacStart(frame, cycle + 2, waiting != 0, 0, off, 0, 0, [None] * USERS,
+                                           waiting == 0 and phase == DEADLINE - 2)
 
             # Users taken in m - 1, from the bits written up to m - 2
             if cycle in takes:
@@ -670,12 +688,22 @@ class UserPort:
                     if chosen is not None and not start.off_at_take >> user & 1:
                         start.taken |= 1 << user
                         start.data[user] = dict(user_slots[chosen].words)
-                ends[start.m + self.mac_end] = True
+                        start.banks[user] = chosen
+                frees[start.m + self.free_at] = True
+                reading.append(start)
 
-            # Words reach their slots in the order of acceptance
-            while pending and pending[0][0] == cycle:
-                word = self.words[pending[0][1]]
-                index = pending.pop(0)[1]
+            # MAC end frees the slots that were read
+            if frees.pop(cycle, False):
+                for user_slots in slots:
+                    for slot in user_slots:
+                        if slot.state == IN_USE:
+                            slot.state = FREE
+
+            # The word in the capture register reaches its slot
+            entering = None
+            if captured is not None:
+                index = captured
+                word = self.words[index]
                 user_slots = slots[word.user]
                 filling = [i for i in range(2) if user_slots[i].state == FILLING]
                 if word.pair == 0:
@@ -692,6 +720,7 @@ class UserPort:
                     if user_slots[target].state != FREE:
                         lates += 1
                     user_slots[target] = Slot(FILLING, 1, {0: word.data_block})
+                    entering = (index, target)
                 elif filling and user_slots[filling[0]].expect == word.pair:
                     slot = user_slots[filling[0]]
                     slot.words[word.pair] = word.data_block
@@ -701,18 +730,39 @@ class UserPort:
                         newest[word.user] = filling[0]
                     else:
                         slot.expect = word.pair + 1
+                    entering = (index, filling[0])
                 else:
                     drops += 1
                     dropped[index] = True
+            ready_after[cycle] = sum(1 << user for user in range(USERS)
+                                     if any(slot.state == READY for slot in slots[user]))
 
-            # MAC end frees the slots that were read
-            if ends.pop(cycle, False):
-                for user_slots in slots:
-                    for slot in user_slots:
-                        if slot.state == IN_USE:
-                            slot.state = FREE
+            # FIFO: the oldest word goes to its bank unless the MAC reads it
+            read_bank = None
+            reading = [start for start in reading if cycle <= start.m + MAC_LAST_READ]
+            for start in reading:
+                offset = cycle - start.m
+                if offset >= 0 and offset % 5 < USERS:
+                    read_bank = start.banks[offset % 5]
+            level = len(fifo) + int(captured is not None)
+            if fifo and fifo[0][1] != read_bank:
+                written[fifo[0][0]] = cycle
+                fifo.pop(0)
+            if entering is not None:
+                fifo.append(entering)
+                banks[entering[0]] = entering[1]
+            if len(fifo) > FIFO_WORDS:
+                raise AssertionError(f"input FIFO holds {len(fifo)} words in cycle {cycle}")
+            fifo_peak = max(fifo_peak, len(fifo))
+            captured = None
 
-            # Port, one word after the other
+            # Port, one word after the other, against usr_ready of this cycle
+            held = self.held(cycle, macs)
+            usr_ready = room_before and (not held or passed_before)
+            offered = False
+            taken = False
+            pair_127 = False
+            exempt = False
             if position < len(self.words):
                 word = self.words[position]
                 if offer is None:
@@ -722,30 +772,37 @@ class UserPort:
                     if previous_offer is not None and word.pace:
                         offer = max(offer, previous_offer + word.pace)
                 if cycle >= offer:
-                    exempt = self.exempt_off and off_at(cycle - self.exempt_lag) >> word.user & 1
-                    if not self.held(cycle, macs) or (cycle > offer and (word.pair != HALF - 1 or exempt)):
+                    offered = True
+                    pair_127 = word.pair == HALF - 1
+                    exempt = self.exempt_off and off_at(cycle - 1) >> word.user & 1
+                    if usr_ready:
+                        taken = True
                         accept[position] = cycle
                         if self.discard_off and off_at(cycle - 1) >> word.user & 1:
                             discarded[position] = True
                         else:
-                            pending.append((cycle + self.apply_delay, position))
+                            captured = position
                         previous_offer = offer
                         previous_accept = cycle
                         offer = None
                         position += 1
+                    elif not room_before:
+                        waited[position] += 1
+            room_before = level <= self.room
+            passed_before = offered and not taken and (not pair_127 or exempt)
 
-        return PortResult(accept, discarded, dropped, [macs.get(f) for f in range(self.frames)], drops, lates)
+        return PortResult(accept, discarded, dropped, [macs.get(f) for f in range(self.frames)], drops, lates,
+                          waited, banks, written, fifo_peak)
 
-    @staticmethod
-    def held(cycle, macs):
-        """A pair-127 word of a user that is on is refused in this cycle."""
+    def held(self, cycle, macs):
+        """The hold applies in this cycle, for a pair-127 word of a user that is on."""
         if cycle < 0:
             return True
         frame, phase = divmod(cycle, FRAME_CYCLES)
         if phase < HOLD_END:
             return True
         start = macs.get(frame)
-        return start is not None and cycle >= start.m
+        return start is not None and cycle >= start.m + self.hold_at
 
 
 @dataclass
@@ -756,6 +813,10 @@ class PortResult:
     macs: list
     drops: int
     lates: int
+    waited: list = field(default_factory=list)
+    banks: list = field(default_factory=list)
+    written: list = field(default_factory=list)
+    fifo_peak: int = 0
 
     def status_at(self, cycle):
         """STATUS read with its access cycle in the given cycle: the partitions,

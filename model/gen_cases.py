@@ -179,12 +179,6 @@ WRITES = (LOOSE_WRITE, EXACT_WRITE, NEXT_WRITE)
 LOOSE_SPAN = 40
 NEXT_SPACING = (16, 19)
 
-# The cycles that the design leaves open, each taken at both ends
-WORD_TO_SLOT = (1, 4)
-MAC_END = (643, 660)
-EXEMPT_LAG = (1, 2)
-
-
 STATUS = 0x008
 
 
@@ -381,7 +375,7 @@ CASES += [
          words=USER_OFF_WORDS, accesses=USER_OFF_ACCESSES,
          expected_users={2: 0xB, 3: 0xB, 4: 0x9, 6: 0x7, 7: 0x7, 8: 0x7, 9: 0x7, 10: 0x7, 12: 0x0, 13: 0x0,
                          14: 0x0},
-         expected_macs={4: 1203, 11: None},
+         expected_macs={4: 1203, 11: 1232},
          expected_lates=5),
     Case("user_off_sweep", 18, 112,
          words=sweep_words(), accesses=sweep_accesses(),
@@ -396,28 +390,141 @@ CASES += [
 ]
 
 
+# -----------------------------------------------------------------------------
+# Cycles of the spectrum buffer
+# -----------------------------------------------------------------------------
+# m of an early MAC, as a phase, and the first offer after it
+M_EARLY = model.MAC_EARLIEST
+AFTER_M = M_EARLY + 5
+
+
+def pairs_of(block, users, first, last, cycle, data_block=None):
+    """Pairs first..last of the users in the mask, interleaved by pair."""
+    return [model.SpectrumWord(block, u, p, cycle, data_block=data_block)
+            for p in range(first, last + 1) for u in users_of(users)]
+
+
+def split_block(block, early, late, late_offer, early_last=40):
+    """A block sent during the MAC of the block before: pairs 0 to early_last
+    of the users of early from m + 5, the late user's pair 0 offered in
+    late_offer, so that the hold takes it one cycle later, then the rest."""
+    mac = at(block - 1, M_EARLY)
+    words = pairs_of(block, early, 0, early_last, mac + 5)
+    words += pairs_of(block, late, 0, 0, late_offer)
+    words += pairs_of(block, early, early_last + 1, HALF - 2, 0)
+    words += pairs_of(block, late, 1, HALF - 2, 0)
+    return words + pairs_of(block, ALL, HALF - 1, HALF - 1, 0)
+
+
+def streamed_block(block, first, others):
+    """The users of first streamed during the MAC of the block before, one
+    after the other, then the others interleaved and every pair-127 word."""
+    mac = at(block - 1, M_EARLY)
+    words = [model.SpectrumWord(block, u, p, mac + 5) for u in users_of(first) for p in range(HALF - 1)]
+    words += pairs_of(block, others, 0, HALF - 2, 0)
+    return words + pairs_of(block, ALL, HALF - 1, HALF - 1, 0)
+
+
+# The IN_USE slots are freed in m + 639, before the word of that cycle. Every
+# block 0 is in bank 0. User 3's pair 0 of block 1, accepted in m + 637,
+# still finds its slot IN_USE and goes to bank 1 with the others, so MAC 1
+# reads bank 1 alone and user 3's block 2, streamed during it, never waits.
+# User 2's pair 0 of block 3, accepted in m + 638 of MAC 2, finds its slot
+# FREE and goes to bank 0, while users 0, 1 and 3 go to bank 1. User 2's
+# block 4, streamed during MAC 3, then goes to bank 1, which MAC 3 reads for
+# three users, so the FIFO fills and the port takes two words in every five
+# cycles. Among those words user 2 repeats two pairs, which are dropped but
+# held in the capture register, and user 0 is off for a while, so that its
+# words are discarded at the port and never held. User 0 sends block 4 again
+# after its bit is cleared.
+def slot_free_words():
+    words = default_words(0)
+    words += split_block(1, 0x7, 0x8, at(0, M_EARLY + 636))
+    words += streamed_block(2, 0x8, 0x7)
+    words += split_block(3, 0xB, 0x4, at(2, M_EARLY + 637))
+    mac = at(3, M_EARLY)
+    fill = []
+    for pair in range(HALF - 1):
+        fill.append(model.SpectrumWord(4, 2, pair, mac + 5))
+        if pair in (30, 31):
+            fill.append(model.SpectrumWord(4, 2, pair, mac + 5))
+        if 60 <= pair < 90:
+            fill.append(model.SpectrumWord(4, 0, pair - 60, mac + 5, data_block=3))
+    words += fill
+    words += pairs_of(4, 0xB, 0, HALF - 2, at(3, M_EARLY + 660))
+    words += pairs_of(4, ALL, HALF - 1, HALF - 1, 0)
+    for block in range(5, 10):
+        words += default_words(block)
+    return words
+
+
+SLOT_FREE_ACCESSES = [
+    status_read(3, M_EARLY),
+    exact(3, M_EARLY + 60, 0x010),
+    exact(3, M_EARLY + 400, 0x000),
+]
+
+
+# The pair-127 hold begins in cycle m. User 3's last word of blocks 1 to 5
+# is offered in cycles m - 4 to m of a MAC that starts at the deadline
+# without waiting for it: taken in m - 4 and m - 3, dropped in m - 2 and
+# m - 1 with the block discarded, and refused in m until phase 540 of the
+# next frame, which holds every word behind it. In blocks 7 and 8 user 0
+# sends a second block after its first, whose last word is offered in
+# m - 1 and m of an early MAC, and user 1's pair 0 of the next block is
+# offered in m, where the hold refuses its first cycle.
+PAIR_HOLD_LAST = {1: -4, 2: -3, 3: -2, 4: -1, 5: 0}
+
+
+def pair_hold_words():
+    words = default_words(0)
+    for block, offset in PAIR_HOLD_LAST.items():
+        words += pairs_of(block, ALL, 0, HALF - 2, at(block - 1, 1300))
+        words += pairs_of(block, 0x7, HALF - 1, HALF - 1, 0)
+        words += pairs_of(block, 0x8, HALF - 1, HALF - 1, at(block, model.DEADLINE + offset))
+    words += default_words(6) + default_words(7)
+    for block, offset in ((7, -1), (8, 0)):
+        words += pairs_of(block, 0x1, 0, HALF - 2, 0, data_block=block - 1)
+        words += pairs_of(block, 0x1, HALF - 1, HALF - 1, at(block, M_EARLY + offset), data_block=block - 1)
+        words += pairs_of(block + 1, 0x2, 0, 0, at(block, M_EARLY))
+        words += pairs_of(block + 1, 0xD, 0, 0, 0)
+        words += pairs_of(block + 1, ALL, 1, HALF - 2, 0)
+        words += pairs_of(block + 1, ALL, HALF - 1, HALF - 1, 0)
+    return words
+
+
+PAIR_HOLD_ACCESSES = [status_read(block, model.DEADLINE - 1) for block in (1, 3)]
+
+CASES += [
+    Case("slot_free", 10, 114,
+         words=slot_free_words(), accesses=SLOT_FREE_ACCESSES, expected_lates=0),
+    Case("pair_hold", 10, 115,
+         words=pair_hold_words(), accesses=PAIR_HOLD_ACCESSES,
+         expected_users={3: 0x7, 4: 0x7, 5: 0x7},
+         expected_macs={1: model.DEADLINE, 2: model.DEADLINE, 3: model.DEADLINE, 4: model.DEADLINE,
+                        5: model.DEADLINE},
+         expected_lates=5),
+]
+
+
 def port_runs(case):
-    """The port model at both ends of every open cycle, with the loose and
-    back-to-back writes at the start and at the end of their span."""
+    """The port model with the loose and back-to-back writes at the start and
+    at the end of their span."""
     runs = []
     spacings = (0, NEXT_SPACING[1] - NEXT_SPACING[0]) if any(a.kind == NEXT_WRITE for a in case.accesses) else (0,)
-    for apply_delay in WORD_TO_SLOT:
-        for mac_end in MAC_END:
-            for exempt_lag in EXEMPT_LAG:
-                for lag in (0, LOOSE_SPAN):
-                    for spacing in spacings:
-                        shift = {LOOSE_WRITE: lag, EXACT_WRITE: 0, NEXT_WRITE: spacing}
-                        writes = [(a.cycle + shift[a.kind], a.address, a.value) for a in case.accesses
-                                  if a.kind in WRITES]
-                        port = model.UserPort(case.frames, case.words, writes, apply_delay, mac_end, exempt_lag,
-                                              user_ctrl=case.user_ctrl)
-                        runs.append(port.run())
+    for lag in (0, LOOSE_SPAN):
+        for spacing in spacings:
+            shift = {LOOSE_WRITE: lag, EXACT_WRITE: 0, NEXT_WRITE: spacing}
+            writes = [(a.cycle + shift[a.kind], a.address, a.value) for a in case.accesses if a.kind in WRITES]
+            port = model.UserPort(case.frames, case.words, writes, user_ctrl=case.user_ctrl)
+            runs.append(port.run())
     return runs
 
 
 def port_outcome(scenario):
-    """The port model's result, the same whichever way the open cycles fall.
-    A MAC start or an acceptance cycle that moves with them is left open."""
+    """The port model's result, the same wherever the loose writes fall in
+    their span. A MAC start or an acceptance cycle that moves with them is
+    left open."""
     if getattr(scenario, "port", None) is not None:
         return scenario.port
     case = scenario.case
@@ -427,17 +534,22 @@ def port_outcome(scenario):
         same = [(s.taken, s.antenna_off, s.data) for s in run.macs] == [(s.taken, s.antenna_off, s.data)
                                                                        for s in first.macs]
         if not same or (run.drops, run.lates) != (first.drops, first.lates):
-            raise SystemExit(f"{case.name}: the outcome depends on an open cycle")
+            raise SystemExit(f"{case.name}: the outcome depends on when a loose write is performed")
     first.mac_open = [len({run.macs[b].m for run in runs}) > 1 for b in range(case.frames)]
     first.accept_open = [len({run.accept[i] for run in runs}) > 1 for i in range(len(case.words))]
     first.discard_open = [len({run.discarded[i] for run in runs}) > 1 for i in range(len(case.words))]
     if any(len({run.macs[b].deadline for run in runs}) > 1 for b in range(case.frames)):
-        raise SystemExit(f"{case.name}: whether a MAC starts at the deadline depends on an open cycle")
+        raise SystemExit(f"{case.name}: whether a MAC starts at the deadline depends on a loose write")
+    # STATUS[16] is not given for a MAC whose last block is READY in the
+    # decision cycle at phase 1,258, so no case may hold one.
+    ties = [b for b in range(case.frames) if any(run.macs[b].tie for run in runs)]
+    if ties:
+        raise SystemExit(f"{case.name}: MAC {ties[0]} at phase 1,260 with every block READY for its decision")
     for access in case.accesses:
         if access.kind == EXACT_STATUS:
             values = {run.status_at(access.cycle) for run in runs}
             if len(values) > 1:
-                raise SystemExit(f"{case.name}: STATUS in cycle {access.cycle} depends on an open cycle")
+                raise SystemExit(f"{case.name}: STATUS in cycle {access.cycle} depends on a loose write")
             access.value = values.pop()
 
     for block, start in enumerate(first.macs):

@@ -661,7 +661,7 @@ def test_back_to_back_pair_splits_at_m_minus_3():
     assert (outcome.drops, outcome.lates) == (0, 0)
 
 
-@pytest.mark.parametrize("name", ["user_off", "user_off_sweep", "user_off_split"])
+@pytest.mark.parametrize("name", ["user_off", "user_off_sweep", "user_off_split", "slot_free", "pair_hold"])
 def test_user_off_cases(name):
     case = next(c for c in gen_cases.CASES if c.name == name)
     scenario = gen_cases.Scenario(case)
@@ -677,3 +677,111 @@ def test_user_off_cases(name):
         reference = scenario.run(scenario.antennas, cancel=False)
         for block in all_off:
             assert np.array_equal(results[block].out_real, reference[block].out_real)
+
+
+# -----------------------------------------------------------------------------
+# Spectrum buffer cycles
+# -----------------------------------------------------------------------------
+def case_named(name):
+    return next(c for c in gen_cases.CASES if c.name == name)
+
+
+def case_port(name, **options):
+    case = case_named(name)
+    writes = [(a.cycle, a.address, a.value) for a in case.accesses if a.kind in gen_cases.WRITES]
+    return case, model.UserPort(case.frames, case.words, writes, user_ctrl=case.user_ctrl, **options).run()
+
+
+def last_word_at(phase):
+    """Block 1 with user 3's pair-127 word offered in the given phase of frame 1."""
+    words = gen_cases.default_words(0)
+    words += gen_cases.pairs_of(1, gen_cases.ALL, 0, 126, gen_cases.at(0, 1300))
+    words += gen_cases.pairs_of(1, 0x7, 127, 127, 0)
+    return words + gen_cases.pairs_of(1, 0x8, 127, 127, gen_cases.at(1, phase))
+
+
+@pytest.mark.parametrize("phase, mac, deadline, taken", [(1100, 1105, False, 0xF), (1253, 1258, False, 0xF),
+                                                        (1256, 1260, True, 0xF), (1257, 1260, True, 0xF),
+                                                        (1258, 1260, True, 0x7), (1259, 1260, True, 0x7)])
+def test_last_word_against_the_decision(phase, mac, deadline, taken):
+    # READY for the decision three cycles after the word, taken up to m - 3
+    result = port(2, last_word_at(phase))
+    assert result.accept[-1] == gen_cases.at(1, phase)
+    assert (phases(result)[1], result.macs[1].deadline, result.macs[1].taken) == (mac, deadline, taken)
+    assert not result.macs[1].tie
+    assert (result.drops, result.lates) == ((1, 1) if taken == 0x7 else (0, 0))
+
+
+def test_deadline_tie_is_flagged_and_refused():
+    # STATUS[16] is not given when the last block is READY for the decision at phase 1,258
+    result = port(2, last_word_at(1255))
+    assert phases(result)[1] == model.DEADLINE and result.macs[1].tie and result.macs[1].taken == 0xF
+    case = gen_cases.Case("tie", 2, 1, words=last_word_at(1255),
+                          accesses=[gen_cases.status_read(1, model.DEADLINE)],
+                          expected_macs={1: model.DEADLINE})
+    with pytest.raises(SystemExit, match="every block READY"):
+        gen_cases.port_outcome(gen_cases.Scenario(case))
+
+
+def test_pair_127_hold_begins_in_m():
+    case, result = case_port("pair_hold")
+    last = [i for i, w in enumerate(case.words) if w.user == 3 and w.pair == 127 and 1 <= w.block <= 5]
+    offsets = [result.accept[i] - result.macs[case.words[i].block].m for i in last]
+    assert offsets == [-4, -3, -2, -1, model.FRAME_CYCLES - model.DEADLINE + model.HOLD_END]
+    assert [result.dropped[i] for i in last] == [False, False, True, True, True]
+    assert [start.taken for start in result.macs[1:6]] == [0xF, 0xF, 0x7, 0x7, 0x7]
+    # An early MAC: the second block's last word in m - 1 is taken and
+    # dropped, in m it is held to phase 540, and a pair 0 offered in m waits
+    # one cycle
+    second = [i for i, w in enumerate(case.words) if w.user == 0 and w.pair == 127 and w.data_block != w.block]
+    assert [result.accept[i] - result.macs[7].m for i in second] == [-1, model.FRAME_CYCLES * 2 - model.MAC_EARLIEST
+                                                                     + model.HOLD_END]
+    assert all(result.dropped[i] for i in second)
+    pair0 = next(i for i, w in enumerate(case.words) if w.block == 8 and w.user == 1 and w.pair == 0)
+    assert result.accept[pair0] == result.macs[7].m + 1
+    assert (result.drops, result.lates) == (5, 5)
+
+
+def test_mac_end_frees_slots_in_m_plus_639():
+    # User 3's pair 0 in m + 637 goes to bank 1 beside the IN_USE slot, in
+    # m + 638 to bank 0, freed before that cycle's word
+    for offer, bank in ((model.MAC_EARLIEST + 636, 1), (model.MAC_EARLIEST + 637, 0)):
+        words = gen_cases.default_words(0) + gen_cases.split_block(1, 0x7, 0x8, gen_cases.at(0, offer))
+        result = port(2, words)
+        index = next(i for i, w in enumerate(words) if w.block == 1 and w.user == 3 and w.pair == 0)
+        assert result.accept[index] == gen_cases.at(0, offer + 1)
+        assert result.banks[index] == bank and result.macs[1].banks == [1, 1, 1, bank]
+
+
+def test_fifo_fills_behind_three_reads():
+    case, result = case_port("slot_free")
+    assert [start.banks for start in result.macs[:4]] == [[0] * 4, [1] * 4, [0] * 4, [1, 1, 0, 1]]
+    stream = [i for i, w in enumerate(case.words) if w.block == 4 and w.user == 2 and w.pair < 127]
+    waited = [i for i in stream if result.waited[i]]
+    assert result.fifo_peak == model.FIFO_ROOM and len(waited) >= 15
+    # once the port holds six words it takes two words in every five cycles
+    span = [result.accept[i] for i in stream if 42 <= case.words[i].pair <= 60]
+    assert [later - earlier for earlier, later in zip(span, span[1:])] == [2 + k % 2 for k in range(18)]
+    # repeats are dropped and counted, the off user's words are discarded,
+    # and no word of the stream waits while they pass
+    assert result.drops == 2 and result.lates == 0
+    off = [i for i, w in enumerate(case.words) if w.block == 4 and w.user == 0 and w.data_block == 3]
+    assert len(off) == 30 and all(result.discarded[i] for i in off)
+    beside = [i for i in stream if off[0] < i < off[-1]]
+    assert not any(result.waited[i] for i in beside)
+    # every word is written, in order, before the MAC that reads it
+    assert all(result.written[i] is not None for i in range(len(case.words))
+               if not result.dropped[i] and not result.discarded[i])
+
+
+@pytest.mark.parametrize("name, options", [("slot_free", {"free_at": model.MAC_FREE - 1}),
+                                           ("slot_free", {"free_at": model.MAC_FREE + 1}),
+                                           ("slot_free", {"room": model.FIFO_ROOM - 1}),
+                                           ("slot_free", {"room": model.FIFO_ROOM + 1}),
+                                           ("pair_hold", {"hold_at": -1}),
+                                           ("pair_hold", {"hold_at": 1})])
+def test_buffer_cases_see_their_cycles(name, options):
+    # One cycle either way moves words of the case that the bench checks
+    case, reference = case_port(name)
+    _, moved = case_port(name, **options)
+    assert moved.accept != reference.accept
