@@ -1640,7 +1640,15 @@ m - 1 to m + 661.
        after the deadline, and a user missing with the MAC at the deadline
    * - users
      - a missing user, a repeated pair, a repeated block, a late pair 0 and a
-       skipped pair
+       skipped pair. Two passes follow from a power-up of their own, on
+       cases written by the model of the spectrum port (B05). In slot_free
+       a pair 0 is accepted in m + 637 of one MAC end and in m + 638 of
+       another, and the input FIFO fills behind the next MAC's reads, with
+       repeated pairs and an off user's words among the stream. In
+       pair_hold a block's last word is offered in each cycle from m - 4 to
+       m of MACs at the deadline, and in m - 1 and m of early MACs. Every
+       word's acceptance cycle, every MAC start, STATUS after every MAC and
+       the counters are compared with the model (sections 7.3, 7.4 and 7.6)
    * - antenna
      - an antenna without samples for three frames, and one missing sample
    * - backpressure
@@ -1698,7 +1706,9 @@ m - 1 to m + 661.
        the strobe's own cycle or in the cycle after it probes one side of
        each strobe. Where no set is loaded, the core-reset restarts
        included, ``coef_ready`` must also be high in phase 279 and low in
-       phase 280 of the strobe's frame (section 10)
+       phase 280 of the strobe's frame (section 10). After each of the
+       three core resets it must be low in the restart strobe's own cycle
+       and high in the cycles before and after it (B05)
 
 Release 2.1's testbench and model are a patch of these (``eco/eco2/``), and
 its cases are written by the patched model, which keeps CTRL and USER_CTRL

@@ -2084,7 +2084,7 @@ module fdic_tb;
     longint      uo_accept_at   [0:MAX_USR_WORDS-1];
 
     function automatic bit user_off_case();
-        return case_name == "user_off" || case_name == "user_off_sweep" || case_name == "user_off_split";
+        return case_name == "user_off" || case_name == "user_off_sweep" || case_name == "user_off_split" || buffer_case();
     endfunction
 
     function automatic longint pins(input int frame, input int phase);
@@ -2622,6 +2622,93 @@ module fdic_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Spectrum buffer cycles
+    // ------------------------------------------------------------------------
+    // The slot_free and pair_hold cases run on the port model's files, as
+    // the user_off cases do.
+    function automatic bit buffer_case();
+        return case_name == "slot_free" || case_name == "pair_hold";
+    endfunction
+
+    task automatic buffer_pass(input string name);
+        case_name = name;
+        no_coef_events = 1'b1;
+        load_case();
+        load_user_off();
+        expect_register(REG_USER_CTRL, 32'hFFFF_FFFF, 32'd0, "USER_CTRL before the pass");
+        uo_user_ctrl = 32'd0;
+        uo_ctrl = 32'h0000_0001;
+        $display("INFO spectrum buffer pass on case %s: %0d frames, %0d words, %0d accesses", case_name, frames,
+                 uo_words, uo_accesses);
+        start_pass();
+        user_off_frames();
+        finish_pass();
+        collect_latency();
+        user_off_results();
+        buffer_report();
+    endtask
+
+    // First and last words of a block taken near a MAC start or a MAC end,
+    // against the m of that MAC from its first sample
+    task automatic buffer_report();
+        longint mac;
+        longint since;
+        for (int i = 0; i < usr_count; i++) begin
+            if (usr_pair_of[i] != 0 && usr_pair_of[i] != 127) begin
+                continue;
+            end
+            for (int b = 0; b < frames; b++) begin
+                if (first_out_cycle[b] < 0) begin
+                    continue;
+                end
+                mac = first_out_cycle[b] - MAC_TO_OUTPUT;
+                since = usr_accept_of[i] - mac;
+                if ((since >= -6 && since <= 2) || (since >= 630 && since <= 645)) begin
+                    $display("INFO block %0d user %0d pair %0d taken in cycle %s of MAC %0d", usr_block_of[i],
+                             usr_user_of[i], usr_pair_of[i], from_m(since), b);
+                end
+            end
+        end
+    endtask
+
+    task automatic buffer_run();
+        power_up(0);
+        buffer_pass("slot_free");
+        #(0.37 * clk_period);
+        reset_pulse(RESET_CORE);
+        repeat (4) @(posedge pclk);
+        buffer_pass("pair_hold");
+    endtask
+
+    // After a core reset the restart strobe that the enable issues finds no
+    // frame and no MAC behind it, so with no set in progress coef_ready is
+    // low in the strobe's own cycle R and high in R - 1 and R + 1.
+    longint reset_strobe_at = -1;
+    int     reset_strobes_checked = 0;
+
+    always @(posedge clk) begin : reset_strobe_admission
+        if (reset_strobe_at >= 0 && rst_n && cycle >= reset_strobe_at - 1 && cycle <= reset_strobe_at + 1) begin
+            if (coef_ready !== (cycle != reset_strobe_at)) begin
+                fail($sformatf("restart strobe after a core reset expected in cycle %0d: coef_ready %b in cycle %s",
+                               reset_strobe_at, coef_ready, cycle == reset_strobe_at ? "R" :
+                               cycle < reset_strobe_at ? "R - 1" : "R + 1"));
+            end
+            if (cycle == reset_strobe_at + 1) begin
+                reset_strobes_checked++;
+            end
+        end
+    end
+
+    task automatic reset_strobe_results(input int expected);
+        if (reset_strobes_checked != expected) begin
+            fail($sformatf("coef_ready checked at %0d restart strobes after a core reset, expected %0d",
+                           reset_strobes_checked, expected));
+        end
+        $display("INFO coef_ready low in the cycle of %0d restart strobes after a core reset and high beside it",
+                 reset_strobes_checked);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Reset during a CTRL write
     // ------------------------------------------------------------------------
     // One reset alone, asserted in each clk cycle of a CTRL write from the
@@ -3113,6 +3200,7 @@ module fdic_tb;
             place_segment(last + 1, first_sample);
         end
         admission_strobe = core_reset ? reset_strobe : strobe;
+        reset_strobe_at = core_reset ? reset_strobe : -1;
         $display("INFO restart after block %0d: CTRL.enable cleared at %s, set at %s, MAC of block %0d at cycle %0d; strobe expected at the pins in cycle %0d (m + %0d), %s probe",
                  last, frame_phase(frame_time(last, clear_phase)), what, last, mac, strobe, strobe - mac,
                  late_probe ? "late" : "early");
@@ -3235,6 +3323,7 @@ module fdic_tb;
                           CORE_RESET_IN_M3};
         $display("INFO second restart pass: a double toggle, a clear in the wait, an APB reset and three core resets in the wait");
         restart_pass(6);
+        reset_strobe_results(3);
     endtask
 
     // ------------------------------------------------------------------------
@@ -3345,6 +3434,10 @@ module fdic_tb;
             "apb_reset":   apb_reset_run();
             "antenna_off": antenna_off_run();
             "restart":     restart_run();
+            "users": begin
+                normal_run();
+                buffer_run();
+            end
             "regs": begin
                 // Sign-off takes at most twelve runs, so the user_off passes
                 // follow the register run's own, from a power-up of their own.
