@@ -225,6 +225,10 @@ Records
 - ``B04_bench_items.rst``: the items of RV-7 that B03 left open, a word
   with ``coef_addr`` = 0 in m - 4, a toggle within a restart's FFT, a core
   reset in m - 3 and the core-reset restarts probed from both sides.
+- ``B05_open_cycles.rst``: the spectrum buffer's cycles at the MAC end, the
+  full input FIFO, the start of the pair-127 hold and ``coef_ready`` at the
+  restart strobe after a core reset, specified, modelled and checked, and
+  STATUS[16] at the deadline left open.
 - ``E03_user_off_spares.rst``: the user-disable change of release 2.1 mapped
   onto the top's spare cells, and why it cannot be made on Metal1 to Metal4.
 - ``S10_signoff.rst``: release 2.0 signed off again at both levels with
