@@ -707,9 +707,11 @@ gives the outcome, or states that the order is free.
    * - spectrum words against a MAC start (the slots taken in cycle m - 1)
      - a word accepted up to cycle m - 3 is in its slot when the MAC takes
        the slots, and one accepted from cycle m - 2 on reaches its slot
-       after them. A pair-127 word accepted in cycle m - 2 or m - 1 is
-       therefore dropped and counted in USR_DROP_COUNT, and its block in
-       USR_LATE_COUNT.
+       after them. A pair-127 word of a user whose USER_CTRL.user_off bit
+       is 0 and whose FILLING slot expects it, accepted in cycle m - 2 or
+       m - 1, is therefore dropped and counted in USR_DROP_COUNT, and its
+       block in USR_LATE_COUNT. A word of a user whose bit is 1 is
+       discarded at the port without a count.
    * - a bank write and a MAC read of the same bank in one cycle
      - the MAC read goes first, and the word waits in the input FIFO with
        the words behind it. Only ``usr_ready`` shows it, which is low in
