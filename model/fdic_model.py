@@ -554,7 +554,6 @@ class MacStart:
     off_at_take: int
     antenna_off: int
     data: list
-    tie: bool = False
     banks: list = field(default_factory=lambda: [None] * USERS)
 
 
@@ -661,10 +660,11 @@ class UserPort:
                 off = off_at(cycle - 1)
                 ready = ready_after.get(cycle - 2, 0)
                 waiting = ~off & 0xF & ~ready
+                # STATUS[16] is the early term's absence, so a decision at
+                # phase 1,258 that finds every user READY still gives 0.
                 if waiting == 0 or phase == DEADLINE - 2:
                     takes[cycle + 1] = frame
-                    macs[frame] = MacStart(frame, cycle + 2, waiting != 0, 0, off, 0, 0, [None] * USERS,
-                                           waiting == 0 and phase == DEADLINE - 2)
+                    macs[frame] = MacStart(frame, cycle + 2, waiting != 0, 0, off, 0, 0, [None] * USERS)
 
             # Users taken in m - 1, from the bits written up to m - 2
             if cycle in takes:

@@ -661,7 +661,8 @@ def test_back_to_back_pair_splits_at_m_minus_3():
     assert (outcome.drops, outcome.lates) == (0, 0)
 
 
-@pytest.mark.parametrize("name", ["user_off", "user_off_sweep", "user_off_split", "slot_free", "pair_hold"])
+@pytest.mark.parametrize("name", ["user_off", "user_off_sweep", "user_off_split", "slot_free", "pair_hold",
+                                  "deadline_bit"])
 def test_user_off_cases(name):
     case = next(c for c in gen_cases.CASES if c.name == name)
     scenario = gen_cases.Scenario(case)
@@ -701,6 +702,7 @@ def last_word_at(phase):
 
 
 @pytest.mark.parametrize("phase, mac, deadline, taken", [(1100, 1105, False, 0xF), (1253, 1258, False, 0xF),
+                                                        (1254, 1259, False, 0xF), (1255, 1260, False, 0xF),
                                                         (1256, 1260, True, 0xF), (1257, 1260, True, 0xF),
                                                         (1258, 1260, True, 0x7), (1259, 1260, True, 0x7)])
 def test_last_word_against_the_decision(phase, mac, deadline, taken):
@@ -708,19 +710,36 @@ def test_last_word_against_the_decision(phase, mac, deadline, taken):
     result = port(2, last_word_at(phase))
     assert result.accept[-1] == gen_cases.at(1, phase)
     assert (phases(result)[1], result.macs[1].deadline, result.macs[1].taken) == (mac, deadline, taken)
-    assert not result.macs[1].tie
     assert (result.drops, result.lates) == ((1, 1) if taken == 0x7 else (0, 0))
 
 
-def test_deadline_tie_is_flagged_and_refused():
-    # STATUS[16] is not given when the last block is READY for the decision at phase 1,258
-    result = port(2, last_word_at(1255))
-    assert phases(result)[1] == model.DEADLINE and result.macs[1].tie and result.macs[1].taken == 0xF
-    case = gen_cases.Case("tie", 2, 1, words=last_word_at(1255),
-                          accesses=[gen_cases.status_read(1, model.DEADLINE)],
-                          expected_macs={1: model.DEADLINE})
-    with pytest.raises(SystemExit, match="every block READY"):
-        gen_cases.port_outcome(gen_cases.Scenario(case))
+def test_deadline_bit_follows_the_early_term():
+    # A decision at phase 1,258 that finds every user READY records 0, and
+    # the generator writes such a case
+    case, result = case_port("deadline_bit")
+    last = [i for i, w in enumerate(case.words) if w.user == 3 and w.pair == 127 and 1 <= w.block <= 4]
+    assert [result.accept[i] - gen_cases.at(case.words[i].block, 0) for i in last] == [1255, 1256, 1257, 1258]
+    assert [result.dropped[i] for i in last] == [False, False, False, True]
+    assert phases(result)[1:5] == [model.DEADLINE] * 4
+    assert [(start.deadline, start.taken) for start in result.macs[1:5]] == [(False, 0xF), (True, 0xF), (True, 0xF),
+                                                                            (True, 0x7)]
+    assert not any(start.deadline for start in result.macs[5:])
+    reads = [result.status_at(gen_cases.at(block, model.DEADLINE)) for block in range(1, 5)]
+    assert reads == [0x0000_FFFF, 0x0001_FFFF, 0x0001_FFFF, 0x0001_FF7F]
+    assert result.status_at(gen_cases.at(1, model.DEADLINE - 1)) == 0x0000_FFFF
+    assert (result.drops, result.lates) == (1, 1)
+    outcome = gen_cases.port_outcome(gen_cases.Scenario(case))
+    assert [a.value for a in case.accesses] == reads
+    assert [start.m for start in outcome.macs] == [start.m for start in result.macs]
+
+
+def test_deadline_bit_sees_the_decision_cycle():
+    # Read one cycle later, the last word of block 1 leaves the bit at 1
+    case = case_named("deadline_bit")
+    words = [model.SpectrumWord(w.block, w.user, w.pair, w.offer + (1 if w.block == 1 and w.user == 3 and w.pair == 127
+                                                                  else 0)) for w in case.words]
+    result = port(case.frames, words)
+    assert result.macs[1].deadline and result.macs[1].taken == 0xF
 
 
 def test_pair_127_hold_begins_in_m():
