@@ -529,7 +529,10 @@ The registers are these. Every counter stops at its largest value.
        MAC (0 for a user without a READY block or with its
        USER_CTRL.user_off bit set), [11:8] ``frame_ok`` at the last MAC,
        [15:12] ``coef_ok`` now,
-       [16] last MAC started at the deadline
+       [16] last MAC started by the deadline term, that is, in its
+       decision cycle m - 2 a user whose USER_CTRL.user_off bit is 0 held
+       no READY block or a partition's registered ``fft_done`` was low
+       (Moosilauke-FDIC Specification, section 8.3)
    * - 0x00C
      - EXPONENT
      - read

@@ -611,6 +611,40 @@ fall first (Moosilauke-FDIC Interface, section 2.3). The FFT is done at phase
 1,064, before the deadline, so every partition has ``fft_done`` high when its
 MAC starts.
 
+STATUS[16] records which term started the last MAC. It is 0 when, in the
+decision cycle m - 2, every partition's registered ``fft_done`` was high
+and every user whose USER_CTRL.user_off bit is 0 held a READY block, and 1
+otherwise. A 1 is therefore possible only for a decision at phase 1,258
+with m at phase 1,260. A decision at phase 1,258 that finds every user
+READY gives 0, although the MAC starts at the deadline. The table gives the
+bit for a last user whose pair-127 word is accepted at phase t, with every
+other user READY early.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 14 46
+
+   * - Acceptance phase t
+     - m
+     - STATUS[16]
+     - Last user's block
+   * - 1,254 or earlier
+     - t + 5, 1,067 at the earliest
+     - 0
+     - taken
+   * - 1,255
+     - 1,260
+     - 0
+     - taken, READY for the decision at phase 1,258
+   * - 1,256 or 1,257
+     - 1,260
+     - 1
+     - taken, READY only for the users taken in m - 1
+   * - 1,258
+     - 1,260
+     - 1
+     - word dropped and block discarded (section 7.4)
+
 8.4 Left-out partitions and users
 ---------------------------------
 
