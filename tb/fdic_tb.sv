@@ -2627,7 +2627,7 @@ module fdic_tb;
     // The slot_free and pair_hold cases run on the port model's files, as
     // the user_off cases do.
     function automatic bit buffer_case();
-        return case_name == "slot_free" || case_name == "pair_hold";
+        return case_name == "slot_free" || case_name == "pair_hold" || case_name == "deadline_bit";
     endfunction
 
     task automatic buffer_pass(input string name);
@@ -2678,6 +2678,51 @@ module fdic_tb;
         reset_pulse(RESET_CORE);
         repeat (4) @(posedge pclk);
         buffer_pass("pair_hold");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Deadline bit
+    // ------------------------------------------------------------------------
+    // User 3's last word of blocks 1 to 4 is taken at phases 1,255 to 1,258,
+    // so the deadline decision finds it READY, READY only for the take, or
+    // still filling. The pass follows the latency run's own, from a power-up.
+    localparam int DEADLINE_BIT_FIRST = 1;
+    localparam int DEADLINE_BIT_LAST  = 4;
+
+    task automatic deadline_bit_run();
+        power_up(0);
+        buffer_pass("deadline_bit");
+        deadline_bit_report();
+    endtask
+
+    // Each of the four MACs must hold the case's STATUS read in its cycle m
+    task automatic deadline_bit_report();
+        longint      mac;
+        longint      last;
+        logic [75:0] line;
+        int          reads;
+        for (int b = DEADLINE_BIT_FIRST; b <= DEADLINE_BIT_LAST; b++) begin
+            mac = first_out_cycle[b] - MAC_TO_OUTPUT;
+            last = -1;
+            for (int i = 0; i < usr_count; i++) begin
+                if (usr_block_of[i] == b && usr_user_of[i] == 3 && usr_pair_of[i] == 127) begin
+                    last = usr_accept_of[i];
+                end
+            end
+            reads = 0;
+            for (int a = 0; a < uo_accesses; a++) begin
+                line = uo_access_mem[a][75:0];
+                if (int'(line[55:52]) == UO_STATUS && from_model(line[51:32]) == mac) begin
+                    reads++;
+                    $display("INFO block %0d: user 3's last word taken in phase %0d, MAC at phase %0d, STATUS[16] %b and STATUS[7:4] %b in m",
+                             b, last - pins(b, 0), mac - pins(b, 0), line[16], line[7:4]);
+                end
+            end
+            if (first_out_cycle[b] < 0 || reads != 1) begin
+                fail($sformatf("block %0d: %0d STATUS reads of the case in m, MAC start at phase %0d", b, reads,
+                               mac - pins(b, 0)));
+            end
+        end
     endtask
 
     // After a core reset the restart strobe that the enable issues finds no
@@ -3437,6 +3482,10 @@ module fdic_tb;
             "users": begin
                 normal_run();
                 buffer_run();
+            end
+            "latency": begin
+                normal_run();
+                deadline_bit_run();
             end
             "regs": begin
                 // Sign-off takes at most twelve runs, so the user_off passes
