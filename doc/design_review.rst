@@ -997,17 +997,19 @@ The faults found are listed below, with the fix proposed for each.
        word is dropped and STATUS[16] reads 1 with STATUS[7:4] = 0111. A
        check written from the text expects 1 in all four cases.
      - medium
-     - The STATUS row of the interface and section 8.3 define [16] as the
-       RTL and the model have it. The bit is 1 when the start decision of
-       the last MAC, in cycle m - 2, was taken at phase 1,258 while a user
-       whose user_off bit is 0 held no READY block or a partition's
-       registered ``fft_done`` was low. The text gives the three cases
-       above, so that a last word accepted at phase 1,255 gives 0 at
-       m = 1,260, and one accepted at 1,256 or 1,257 gives 1 with the user
-       taken.
-     - latency run, deadline pass: user 3's pair 127 accepted at phases
-       1,255 to 1,258 of four blocks, with m, STATUS[16] and STATUS[7:4]
-       compared with the model
+     - The RTL is kept. The STATUS row of the interface and section 8.3
+       define [16] as the RTL has it: 1 when, in the decision cycle m - 2,
+       a user whose user_off bit is 0 held no READY block or a partition's
+       registered ``fft_done`` was low, and 0 otherwise, at phase 1,258
+       too. Section 8.3 gives the bit against the acceptance phase of the
+       last word, READY for the decision three cycles later. The model no
+       longer flags a MAC whose last block is READY for the decision at
+       phase 1,258, and the generator no longer refuses such a case.
+     - latency run, deadline_bit pass: user 3's pair 127 accepted at
+       phases 1,255 to 1,258 of blocks 1 to 4, m at 1,260 in each,
+       STATUS[16] 0, 1, 1, 1 and STATUS[7:4] 1111, 1111, 1111, 0111 read
+       in m, and the output, compared with the model (B07). Mutants
+       ``deadline_bit_late`` and ``deadline_bit_next`` are caught
    * - R3-3
      - The new cycles are not followed by the model that every run is
        compared with, and section 18 gives no run for them. The port model
