@@ -614,9 +614,9 @@ MAC starts.
 STATUS[16] records which term started the last MAC. It is 0 when, in the
 decision cycle m - 2, every partition's registered ``fft_done`` was high
 and every user whose USER_CTRL.user_off bit is 0 held a READY block, and 1
-otherwise. A 1 is therefore possible only for a decision at phase 1,258
-with m at phase 1,260. A decision at phase 1,258 that finds every user
-READY gives 0, although the MAC starts at the deadline. The table gives the
+otherwise. The deadline term alone starts a MAC only at phase 1,258, so a
+1 is possible only with m at phase 1,260. A decision at phase 1,258 that
+finds every user READY gives 0, although the MAC starts at the deadline. The table gives the
 bit for a last user whose pair-127 word is accepted at phase t, with every
 other user READY early.
 
