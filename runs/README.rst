@@ -313,3 +313,6 @@ Records
 - ``E06_plan_search.rst``: the top's planning case blocked on the
   integrated layout, and the plan's search of other spares and stages that
   maps both cases on every layout tried.
+- ``B07_deadline_bit.rst``: STATUS[16] defined as the scheduler records it,
+  from the early term of the decision in m - 2, and checked with the last
+  word at phases 1,255 to 1,258 in a new pass of the latency run.
