@@ -50,10 +50,11 @@ module fdic_regs (
     localparam A_EXCLUDE   = 10'd8;
     localparam A_OUT_DROP  = 10'd9;
     localparam A_USER_CTRL = 10'd10;
+    localparam A_SCRATCH   = 10'd11;
 
     wire        write = acc_valid & acc_write;
-    wire        unused_wdata = ^{acc_wdata[31:8], acc_wdata[3:1]};
     wire        user_write = write & (acc_addr == A_USER_CTRL);
+    wire        scratch_write = write & (acc_addr == A_SCRATCH);
 
     // Counter clears take effect one cycle after the write, to keep the
     // address decode out of the counters' carry paths.
@@ -93,6 +94,25 @@ module fdic_regs (
             user_off <= 4'd0;
         end else if (user_write) begin
             user_off <= acc_wdata[7:4];
+        end
+    end
+
+    // Scratch
+    wire        scratch_clk;
+    reg  [31:0] scratch;
+
+    fdic_clock_gate u_scratch_gate (
+        .clk         (clk),
+        .enable      (scratch_write),
+        .test_enable (scan_en),
+        .gclk        (scratch_clk)
+    );
+
+    always @(posedge scratch_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scratch <= 32'd0;
+        end else begin
+            scratch <= acc_wdata;
         end
     end
 
@@ -188,6 +208,7 @@ module fdic_regs (
             A_EXCLUDE:   acc_rdata = excludes;
             A_OUT_DROP:  acc_rdata = {lost_blocks, zero_blocks};
             A_USER_CTRL: acc_rdata = {24'd0, user_off, 4'd0};
+            A_SCRATCH:   acc_rdata = scratch;
             default: begin
                 acc_rdata = 32'd0;
                 acc_err = 1'b1;

@@ -137,8 +137,3 @@ reason = "register addresses are word aligned, so the two low address bits are i
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the bridge starts an access on apb_psel and answers with apb_pready, so the enable phase adds nothing"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_pwdata"]
-reason = "CTRL holds the enable bit and the antenna_off field and a write to a counter clears it whatever the data, so only apb_pwdata[0] and [7:4] are read"
