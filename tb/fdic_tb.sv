@@ -20,6 +20,7 @@ module fdic_tb;
     localparam logic [11:0] REG_EXCLUDE   = 12'h020;
     localparam logic [11:0] REG_OUT_DROP  = 12'h024;
     localparam logic [11:0] REG_USER_CTRL = 12'h028;
+    localparam logic [11:0] REG_SCRATCH   = 12'h02C;
     localparam logic [31:0] ID_VALUE      = 32'h46444943;
 
     localparam int SAMPLE_SPACING = 15;
@@ -802,6 +803,125 @@ module fdic_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Register table
+    // ------------------------------------------------------------------------
+    // Moosilauke-FDIC Interface, section 3.2, kept apart from the model
+    localparam int REGISTER_WORDS = 12;
+    localparam int READ_ONLY      = 0;
+    localparam int READ_WRITE     = 1;
+    localparam int WRITE_CLEARS   = 2;
+
+    string       register_names  [0:REGISTER_WORDS-1] = '{"ID", "CTRL", "STATUS", "EXPONENT", "BLOCK_COUNT",
+                                                          "USR_DROP_COUNT", "USR_LATE_COUNT", "COEF_DROP_COUNT",
+                                                          "EXCLUDE_COUNT", "OUT_DROP_COUNT", "USER_CTRL", "SCRATCH"};
+    int          register_access [0:REGISTER_WORDS-1] = '{READ_ONLY, READ_WRITE, READ_ONLY, READ_ONLY, WRITE_CLEARS,
+                                                          WRITE_CLEARS, WRITE_CLEARS, WRITE_CLEARS, WRITE_CLEARS,
+                                                          WRITE_CLEARS, READ_WRITE, READ_WRITE};
+    logic [31:0] register_reset  [0:REGISTER_WORDS-1] = '{32'h4644_4943, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0,
+                                                          32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
+    logic [31:0] register_bits   [0:REGISTER_WORDS-1] = '{32'hFFFF_FFFF, 32'h0000_00F1, 32'h0001_FFFF, 32'h000F_FFFF,
+                                                          32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_FFFF,
+                                                          32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_00F0, 32'hFFFF_FFFF};
+
+    function automatic string word_name(input logic [11:0] address);
+        return address[11:2] < REGISTER_WORDS ? register_names[address[11:2]] : $sformatf("%03h", address);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Register monitor
+    // ------------------------------------------------------------------------
+    // Every APB response of every run is judged against the table. A read of
+    // a read-write register must give the value of the last write that ended
+    // without error, or its reset value after a core reset. A write cut by
+    // presetn may land whole or not at all, so the next read sets the value.
+    logic [31:0] register_value [0:REGISTER_WORDS-1];
+    bit          register_known [0:REGISTER_WORDS-1];
+    realtime     setup_edge;
+    realtime     core_release = 0.0;
+    bit          reset_in_access;
+    int          monitor_errors = 0;
+
+    initial begin
+        for (int r = 0; r < REGISTER_WORDS; r++) register_known[r] = 1'b0;
+    end
+
+    always @(negedge rst_n) begin
+        for (int r = 0; r < REGISTER_WORDS; r++) begin
+            register_value[r] = register_reset[r];
+            register_known[r] = 1'b1;
+        end
+        reset_in_access = 1'b1;
+    end
+
+    always @(posedge rst_n) begin
+        core_release = $realtime;
+    end
+
+    always @(negedge presetn) begin
+        if (rst_n && apb_psel && apb_pwrite && apb_paddr[11:2] < REGISTER_WORDS) begin
+            register_known[apb_paddr[11:2]] = 1'b0;
+        end
+    end
+
+    function automatic void monitor_fail(string message);
+        monitor_errors++;
+        fail({"register monitor: ", message});
+    endfunction
+
+    always @(posedge pclk) begin : register_monitor
+        int          word;
+        string       access;
+        logic [31:0] value;
+        if (apb_psel && !apb_penable) begin
+            setup_edge = $realtime;
+            reset_in_access = !rst_n;
+        end
+        if (checks_on && presetn && apb_psel && apb_penable && apb_pready === 1'b1) begin
+            word = int'(apb_paddr[11:2]);
+            access = $sformatf("%s %s", apb_pwrite ? "write to" : "read of", word_name(apb_paddr));
+            value = apb_prdata;
+            if (word >= REGISTER_WORDS) begin
+                if (apb_pslverr !== 1'b1 || value !== 32'd0) begin
+                    monitor_fail($sformatf("%s: pslverr %b prdata %08h, an unmapped address ends with 1 and 0",
+                                           access, apb_pslverr, value));
+                end
+            end else if (apb_pslverr !== 1'b0) begin
+                if (value !== 32'd0) begin
+                    monitor_fail($sformatf("%s ended with pslverr %b and prdata %08h", access, apb_pslverr, value));
+                end
+                if (!reset_in_access && rst_n && setup_edge - core_release > 4.0 * PCLK_PERIOD) begin
+                    monitor_fail($sformatf("%s ended with pslverr %b, set up %0.1f ns after the core reset ended",
+                                           access, apb_pslverr, setup_edge - core_release));
+                end
+            end else if (reset_in_access || !rst_n) begin
+                if (register_access[word] == READ_WRITE) begin
+                    register_known[word] = 1'b0;
+                end
+            end else if (apb_pwrite) begin
+                if (register_access[word] == READ_WRITE) begin
+                    register_value[word] = apb_pwdata & register_bits[word];
+                    register_known[word] = 1'b1;
+                end
+            end else begin
+                if ((value & ~register_bits[word]) !== 32'd0) begin
+                    monitor_fail($sformatf("%s gave %08h, unused bits set (bits %08h)", access, value, register_bits[word]));
+                end
+                if (register_access[word] == READ_ONLY && register_reset[word] != 32'd0 && value !== register_reset[word]) begin
+                    monitor_fail($sformatf("%s gave %08h, expected %08h", access, value, register_reset[word]));
+                end
+                if (register_access[word] == READ_WRITE) begin
+                    if (register_known[word] && value !== register_value[word]) begin
+                        monitor_fail($sformatf("%s gave %08h, the last write and resets leave %08h", access, value,
+                                               register_value[word]));
+                    end
+                    register_value[word] = value;
+                    register_known[word] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------------------
     int  reset_count = 0;
@@ -1006,6 +1126,8 @@ module fdic_tb;
                 add_pairs(b, 4'b1110, 127, 127, frame_time(b - 1, 1300));
             end else if (case_name == "admission_deadline" && b >= 2) begin
                 default_block(b, 4'b0111);
+            end else if (regs_waiting_block(b)) begin
+                regs_wait_block(b);
             end else if (case_name == "users" && b == 8) begin
                 for (int p = 0; p < 128; p++) begin
                     for (int u = 0; u < 4; u++) begin
@@ -1260,6 +1382,9 @@ module fdic_tb;
         if (admission_case()) begin
             admission_hook(frame);
         end
+        if (test_name == "regs") begin
+            regs_traffic_hook(frame);
+        end
         if (test_name == "regs" && frame == 2) begin
             apb_write(REG_EXCLUDE, 32'hFFFF_FFFF);
             expect_register(REG_EXCLUDE, 32'hFFFF_FFFF, 32'd0, "EXCLUDE_COUNT after clear");
@@ -1492,34 +1617,26 @@ module fdic_tb;
         bit          error;
         int          status;
         logic [11:0] unmapped [0:5];
-        logic [31:0] held [0:10];
+        logic [31:0] held [0:REGISTER_WORDS-1];
         logic [31:0] expected;
         logic [11:0] address;
         int          misses;
 
-        // Reset values
-        expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
-        expect_register(12'h003, 32'hFFFF_FFFF, ID_VALUE, "ID at byte offset 3");
-        expect_register(REG_CTRL, 32'h1, 32'd0, "CTRL reset");
-        expect_register(REG_STATUS, 32'h1_FFFF, 32'd0, "STATUS reset");
-        expect_register(REG_EXPONENT, 32'hF_FFFF, 32'd0, "EXPONENT reset");
-        for (int r = 4; r < 10; r++) begin
-            expect_register(12'(4 * r), 32'hFFFF_FFFF, 32'd0, "counter reset");
-        end
+        register_table_checks();
 
-        // Every word address at byte offsets 0 and 3: ID, ten registers at 0,
-        // and pslverr with 0 from 02C on
+        // Every word address at byte offsets 0 and 3: the registers at their
+        // reset values, and pslverr with 0 from 030 on
         misses = 0;
         for (int word = 0; word < 1024; word++) begin
             for (int offset = 0; offset < 4; offset += 3) begin
                 address = 12'(4 * word + offset);
-                expected = word == 0 ? ID_VALUE : 32'd0;
+                expected = word < REGISTER_WORDS ? register_reset[word] : 32'd0;
                 apb_access(1'b0, address, 32'd0, value, error, status);
-                if (status != APB_OK || error !== (word > 10) || value !== expected) begin
+                if (status != APB_OK || error !== (word >= REGISTER_WORDS) || value !== expected) begin
                     misses++;
                     if (misses <= 8) begin
                         fail($sformatf("map read of %03h: status %0d pslverr %b data %08h, expected pslverr %b data %08h",
-                                       address, status, error, value, word > 10, expected));
+                                       address, status, error, value, word >= REGISTER_WORDS, expected));
                     end
                 end
             end
@@ -1554,7 +1671,7 @@ module fdic_tb;
         expect_register(REG_USER_CTRL, 32'hFFFF_FFFF, 32'd0, "USER_CTRL written ffffff0f");
 
         // Unmapped addresses
-        unmapped[0] = 12'h02C;
+        unmapped[0] = 12'h030;
         unmapped[1] = 12'h03C;
         unmapped[2] = 12'h068;
         unmapped[3] = 12'h428;
@@ -1612,15 +1729,16 @@ module fdic_tb;
         apb_write(REG_CTRL, 32'd0);
         expect_register(REG_USR_DROP, 32'hFFFF, 32'd3, "USR_DROP_COUNT after 3 stray words");
 
-        // Writes of ffffffff to every word address from 02C, at byte offsets 0
-        // to 3 in turn, with CTRL, USER_CTRL and two counters not at 0
+        // Writes of ffffffff to every word address from 030, at byte offsets 0
+        // to 3 in turn, with CTRL, USER_CTRL, SCRATCH and two counters not at 0
         apb_write(REG_CTRL, 32'h0000_0050);
         apb_write(REG_USER_CTRL, 32'h0000_00A0);
-        for (int r = 0; r < 11; r++) begin
+        apb_write(REG_SCRATCH, 32'hC3A5_5A3C);
+        for (int r = 0; r < REGISTER_WORDS; r++) begin
             apb_read(12'(4 * r), held[r]);
         end
         misses = 0;
-        for (int word = 11; word < 1024; word++) begin
+        for (int word = REGISTER_WORDS; word < 1024; word++) begin
             address = 12'(4 * word + word % 4);
             apb_access(1'b1, address, 32'hFFFF_FFFF, value, error, status);
             if (status != APB_OK || error !== 1'b1) begin
@@ -1630,14 +1748,17 @@ module fdic_tb;
                 end
             end
         end
-        for (int r = 0; r < 11; r++) begin
+        for (int r = 0; r < REGISTER_WORDS; r++) begin
             expect_register(12'(4 * r), 32'hFFFF_FFFF, held[r], "register after the map writes");
         end
-        if (held[1] !== 32'h0000_0050 || held[10] !== 32'h0000_00A0 || held[5] !== 32'd3 || held[7] !== 32'd3) begin
-            fail($sformatf("before the map writes: CTRL %08h USER_CTRL %08h USR_DROP_COUNT %08h COEF_DROP_COUNT %08h",
-                           held[1], held[10], held[5], held[7]));
+        if (held[1] !== 32'h0000_0050 || held[10] !== 32'h0000_00A0 || held[11] !== 32'hC3A5_5A3C || held[5] !== 32'd3
+            || held[7] !== 32'd3) begin
+            fail($sformatf("before the map writes: CTRL %08h USER_CTRL %08h SCRATCH %08h USR_DROP_COUNT %08h COEF_DROP_COUNT %08h",
+                           held[1], held[10], held[11], held[5], held[7]));
         end
-        $display("INFO map writes: %0d of 1013 wrong, CTRL, USER_CTRL and the counters kept", misses);
+        scratch_keeps_others();
+        $display("INFO map writes: %0d of %0d wrong, CTRL, USER_CTRL, SCRATCH and the counters kept", misses,
+                 1024 - REGISTER_WORDS);
         apb_write(REG_CTRL, 32'd0);
         apb_write(REG_USER_CTRL, 32'd0);
 
@@ -2181,7 +2302,7 @@ module fdic_tb;
     endtask
 
     function automatic logic [31:0] read_back(input logic [11:0] address, input logic [31:0] wdata);
-        return address == REG_CTRL ? wdata & 32'h0000_00F1 : wdata & 32'h0000_00F0;
+        return wdata & register_bits[address[11:2]];
     endfunction
 
     // A write started in its cycle must still be performed within the span
@@ -2476,19 +2597,20 @@ module fdic_tb;
         $display("INFO %s:%s", what, outcome);
     endtask
 
-    // Release probe: a USER_CTRL read between two CTRL reads, made during a
-    // core reset and from each of the first three pclk cycles after it. An
-    // error at 028 must come with an error or a changed value on a CTRL read,
-    // or software would take this release for release 2.0.
-    task automatic release_probe();
+    // Release probe: a read of the probed register between two CTRL reads,
+    // made during a core reset and from each of the first three pclk cycles
+    // after it. An error there must come with an error or a changed value on
+    // a CTRL read, or software would take this release for an earlier one.
+    task automatic release_probe(input logic [11:0] probed);
         logic [11:0] address [0:2];
         logic [31:0] rdata   [0:2];
         bit          error   [0:2];
         int          status;
         int          resets_before;
         string       outcome;
-        address = '{REG_CTRL, REG_USER_CTRL, REG_CTRL};
+        address = '{REG_CTRL, probed, REG_CTRL};
         for (int start = 0; start <= 3; start++) begin
+            apb_write(probed, 32'hFFFF_FFFF);
             apb_write(REG_CTRL, 32'h0000_0010);
             expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0010, "CTRL before the release probe");
             @(posedge clk);
@@ -2510,14 +2632,15 @@ module fdic_tb;
                 if (status != APB_OK) begin
                     fail($sformatf("release probe %0d: read of %03h did not complete (status %0d)", start, address[i], status));
                 end
-                outcome = {outcome, $sformatf(" %s %s", register_name(address[i]),
+                outcome = {outcome, $sformatf(" %s %s", word_name(address[i]),
                                               error[i] ? "pslverr" : $sformatf("%08h", rdata[i]))};
             end
             if (error[1] && !error[0] && !error[2] && rdata[0] === 32'h0000_0010 && rdata[2] === 32'h0000_0010) begin
-                fail($sformatf("release probe %0d: USER_CTRL ended with pslverr between two CTRL reads of 00000010", start));
+                fail($sformatf("release probe %0d: %s ended with pslverr between two CTRL reads of 00000010", start,
+                               word_name(probed)));
             end
             if (!error[1] && rdata[1] !== 32'd0) begin
-                fail($sformatf("release probe %0d: USER_CTRL reads %08h after a core reset", start, rdata[1]));
+                fail($sformatf("release probe %0d: %s reads %08h after a core reset", start, word_name(probed), rdata[1]));
             end
             wait (reset_count == resets_before + 1);
             $display("INFO release probe %s:%s", start == 0 ? "during the core reset" :
@@ -2601,7 +2724,7 @@ module fdic_tb;
         user_off_after_reset(RESET_CORE, 1'b0);
         user_off_after_reset(RESET_APB, 1'b1);
         user_off_after_reset(RESET_APB, 1'b0);
-        release_probe();
+        release_probe(REG_USER_CTRL);
         user_off_pass("user_off", 32'd0, 1'b0);
 
         // Every bit set, then a core reset between the passes
@@ -2712,6 +2835,272 @@ module fdic_tb;
             end
             ctrl_uncertain = 1'b0;
             enable_off = !after[0];
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Register kinds and SCRATCH
+    // ------------------------------------------------------------------------
+    logic [31:0] table_value [0:REGISTER_WORDS-1];
+
+    // A write, then every read-write register read back
+    task automatic table_write(input int word, input logic [31:0] wdata);
+        apb_write(12'(4 * word), wdata);
+        if (register_access[word] == READ_WRITE) begin
+            table_value[word] = wdata & register_bits[word];
+        end
+        for (int r = 0; r < REGISTER_WORDS; r++) begin
+            if (register_access[r] == READ_WRITE) begin
+                expect_register(12'(4 * r), 32'hFFFF_FFFF, table_value[r],
+                                $sformatf("%s after a write of %08h to %s", register_names[r], wdata, register_names[word]));
+            end
+        end
+    endtask
+
+    task automatic register_table_checks();
+        logic [31:0] patterns [0:3];
+        logic [31:0] value;
+        logic [31:0] bit_mask;
+
+        // Reset values
+        for (int r = 0; r < REGISTER_WORDS; r++) begin
+            expect_register(12'(4 * r), 32'hFFFF_FFFF, register_reset[r], {register_names[r], " reset value"});
+            table_value[r] = register_reset[r];
+        end
+
+        // Read-write registers
+        patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_AAAA, 32'h5555_5555};
+        for (int r = 0; r < REGISTER_WORDS; r++) begin
+            if (register_access[r] == READ_WRITE) begin
+                for (int p = 0; p < 4; p++) begin
+                    table_write(r, patterns[p]);
+                end
+            end
+        end
+
+        // Each SCRATCH bit alone at 1 and alone at 0
+        for (int b = 0; b < 32; b++) begin
+            bit_mask = 32'd1 << b;
+            apb_write(REG_SCRATCH, bit_mask);
+            expect_register(REG_SCRATCH, 32'hFFFF_FFFF, bit_mask, $sformatf("SCRATCH bit %0d written 1 alone", b));
+            apb_write(REG_SCRATCH, ~bit_mask);
+            expect_register(REG_SCRATCH, 32'hFFFF_FFFF, ~bit_mask, $sformatf("SCRATCH bit %0d written 0 alone", b));
+        end
+        table_value[REG_SCRATCH[11:2]] = ~bit_mask;
+
+        // Read-only and counter words written with ones, beside nonzero read-write registers
+        table_write(REG_CTRL[11:2], 32'h0000_00A0);
+        table_write(REG_USER_CTRL[11:2], 32'h0000_0050);
+        table_write(REG_SCRATCH[11:2], 32'h9669_C33C);
+        for (int r = 0; r < REGISTER_WORDS; r++) begin
+            if (register_access[r] != READ_WRITE) begin
+                table_write(r, 32'hFFFF_FFFF);
+                expect_register(12'(4 * r), 32'hFFFF_FFFF, register_reset[r],
+                                $sformatf("%s after a write of ffffffff", register_names[r]));
+            end
+        end
+        for (int r = 0; r < REGISTER_WORDS; r++) begin
+            if (register_access[r] == READ_WRITE) begin
+                table_write(r, 32'd0);
+            end
+        end
+        $display("INFO register table: reset values, read bits and access kinds of %0d registers, each SCRATCH bit written 0 and 1",
+                 REGISTER_WORDS);
+    endtask
+
+    // A SCRATCH write changes no other register and clears no counter
+    task automatic scratch_keeps_others();
+        logic [31:0] held [0:REGISTER_WORDS-1];
+        logic [31:0] wdata;
+        for (int r = 0; r < REGISTER_WORDS; r++) begin
+            apb_read(12'(4 * r), held[r]);
+        end
+        wdata = ~held[REG_SCRATCH[11:2]];
+        apb_write(REG_SCRATCH, wdata);
+        for (int r = 0; r < REGISTER_WORDS; r++) begin
+            expect_register(12'(4 * r), 32'hFFFF_FFFF, r == REG_SCRATCH[11:2] ? wdata : held[r],
+                            $sformatf("%s after a SCRATCH write of %08h", register_names[r], wdata));
+        end
+    endtask
+
+    // One reset alone in each clk cycle of a SCRATCH write, as for CTRL. The
+    // core reset clears SCRATCH whether or not the write was performed.
+    // After presetn it holds the old or the new word whole, the new one if
+    // the write ended without error.
+    task automatic scratch_write_reset_sweep(input int kind);
+        logic [31:0] old_value;
+        logic [31:0] wdata;
+        logic [31:0] rdata;
+        logic [31:0] after;
+        logic [31:0] later;
+        bit          error;
+        int          status;
+        int          resets_before;
+        longint      setup;
+        string       name;
+        string       when;
+        string       outcome;
+        name = kind == RESET_CORE ? "rst_n" : "presetn";
+        old_value = 32'h3C5A_96E1;
+        wdata = ~old_value;
+        for (int offset = -SETUP_TO_ACCESS; offset <= 1; offset++) begin
+            when = offset < 0 ? $sformatf("access - %0d", -offset) : $sformatf("access + %0d", offset);
+            apb_write(REG_SCRATCH, old_value);
+            expect_register(REG_SCRATCH, 32'hFFFF_FFFF, old_value, $sformatf("SCRATCH before %s in cycle %s", name, when));
+            ctrl_uncertain = kind == RESET_APB;
+            resets_before = reset_count;
+            align_to_pclk();
+            setup = cycle_at(pclk_edge_time + 0.1);
+            fork
+                begin
+                    wait_until(setup + SETUP_TO_ACCESS + offset - 1);
+                    #(0.37 * clk_period);
+                    reset_pulse(kind);
+                end
+            join_none
+            apb_access(1'b1, REG_SCRATCH, wdata, rdata, error, status);
+            wait (reset_count == resets_before + 1);
+            repeat (4) @(posedge pclk);
+            apb_read(REG_SCRATCH, after);
+            wait_cycles(200);
+            apb_read(REG_SCRATCH, later);
+            ctrl_uncertain = 1'b0;
+
+            outcome = status == APB_OK ? $sformatf("ended with pslverr %b", error) :
+                      status == APB_ABORTED ? "abandoned" : "timed out";
+            $display("INFO %s asserted in cycle %s of a SCRATCH write of %08h over %08h: the write %s, SCRATCH %08h after the reset",
+                     name, when, wdata, old_value, outcome, after);
+            if (later !== after) begin
+                fail($sformatf("%s in cycle %s of a SCRATCH write: SCRATCH reads %08h after the reset, %08h 200 cycles later",
+                               name, when, after, later));
+            end
+            if (kind == RESET_CORE) begin
+                if (status != APB_OK) begin
+                    fail($sformatf("rst_n in cycle %s of a SCRATCH write: the access did not end (status %0d)", when, status));
+                end
+                if (after !== 32'd0) begin
+                    fail($sformatf("rst_n in cycle %s of a SCRATCH write: SCRATCH reads %08h after the core reset, expected 0",
+                                   when, after));
+                end
+            end else begin
+                if (status == APB_TIMEOUT) begin
+                    fail($sformatf("presetn in cycle %s of a SCRATCH write: the access timed out", when));
+                end
+                if (status == APB_OK && !error && after !== wdata) begin
+                    fail($sformatf("presetn in cycle %s of a SCRATCH write: the write ended without error, SCRATCH reads %08h",
+                                   when, after));
+                end
+                if (after !== old_value && after !== wdata) begin
+                    fail($sformatf("presetn in cycle %s of a SCRATCH write: SCRATCH reads %08h, neither %08h nor %08h",
+                                   when, after, old_value, wdata));
+                end
+            end
+        end
+    endtask
+
+    // SCRATCH read and write in the first pclk cycle after a reset ends
+    task automatic scratch_after_reset(input int kind, input bit write_first);
+        logic [31:0] earlier;
+        logic [31:0] base;
+        logic [31:0] wdata;
+        logic [31:0] rdata;
+        bit          error;
+        int          status;
+        bit          landed;
+        bit          early;
+        bit          write;
+        string       what;
+        string       outcome;
+        earlier = 32'h8421_1248;
+        base = kind == RESET_APB ? earlier : 32'd0;
+        wdata = 32'h7BDE_EDB7;
+        what = $sformatf("SCRATCH %s in the first pclk cycle after the %s reset", write_first ? "write" : "read",
+                         reset_name(kind));
+        apb_write(REG_SCRATCH, earlier);
+        expect_register(REG_SCRATCH, 32'hFFFF_FFFF, earlier, "SCRATCH before the reset");
+        landed = 1'b0;
+        @(posedge clk);
+        #(0.37 * clk_period);
+        reset_pulse(kind);
+        outcome = "";
+        for (int step = 0; step < 2; step++) begin
+            early = kind == RESET_CORE && $realtime - reset_release_time < 3.0 * PCLK_PERIOD;
+            write = (step == 0) == write_first;
+            if (write) begin
+                apb_access(1'b1, REG_SCRATCH, wdata, rdata, error, status);
+                landed = status == APB_OK && !error;
+            end else begin
+                apb_access(1'b0, REG_SCRATCH, 32'd0, rdata, error, status);
+                if (status == APB_OK && !error && rdata !== (landed ? wdata : base)) begin
+                    fail($sformatf("%s: SCRATCH reads %08h, expected %08h", what, rdata, landed ? wdata : base));
+                end
+            end
+            if (status != APB_OK) begin
+                fail($sformatf("%s: the access did not complete (status %0d)", what, status));
+            end else if (error && !early) begin
+                fail($sformatf("%s: pslverr %0.1f ns after the reset ended", what, $realtime - reset_release_time));
+            end
+            outcome = {outcome, $sformatf(" %s %0s", write ? "write" : "read", error ? "refused" : "performed")};
+        end
+        repeat (4) @(posedge pclk);
+        expect_register(REG_SCRATCH, 32'hFFFF_FFFF, landed ? wdata : base, what);
+        $display("INFO %s:%s", what, outcome);
+    endtask
+
+    task automatic scratch_checks();
+        scratch_after_reset(RESET_CORE, 1'b1);
+        scratch_after_reset(RESET_CORE, 1'b0);
+        scratch_after_reset(RESET_APB, 1'b1);
+        scratch_after_reset(RESET_APB, 1'b0);
+        release_probe(REG_SCRATCH);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Register writes in the regs pass
+    // ------------------------------------------------------------------------
+    // In block 7 user 3 sends its last word at phase 1,230, so the MAC waits
+    // for it from the end of the FFT. A CTRL write of 81 and one of 01 are
+    // performed in that wait: the field that antenna_off takes is user_off's
+    // place in USER_CTRL, and neither write may start the MAC or reach it.
+    localparam int WAIT_BLOCK = 7;
+    localparam int WAIT_PHASE = 1230;
+
+    function automatic bit regs_waiting_block(input int block);
+        return test_name == "regs" && block == WAIT_BLOCK;
+    endfunction
+
+    function automatic void regs_wait_block(input int block);
+        add_pairs(block, 4'b1111, 0, 126, frame_time(block - 1, 1300));
+        add_pairs(block, 4'b0111, 127, 127, frame_time(block - 1, 1300));
+        add_pairs(block, 4'b1000, 127, 127, frame_time(block, WAIT_PHASE));
+    endfunction
+
+    task automatic regs_traffic_hook(input int frame);
+        logic [31:0] blocks_before;
+        logic [31:0] blocks_after;
+        if (frame == 3) begin
+            apb_write(REG_SCRATCH, 32'h6996_0FF0);
+            expect_register(REG_SCRATCH, 32'hFFFF_FFFF, 32'h6996_0FF0, "SCRATCH written in traffic");
+            expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0001, "CTRL after a SCRATCH write in traffic");
+            expect_register(REG_USER_CTRL, 32'hFFFF_FFFF, 32'd0, "USER_CTRL after a SCRATCH write in traffic");
+        end
+        if (frame == WAIT_BLOCK) begin
+            wait_until(frame_time(WAIT_BLOCK, 1070));
+            apb_read(REG_BLOCKS, blocks_before);
+            apb_write(REG_CTRL, 32'h0000_0081);
+            expect_register(REG_USER_CTRL, 32'hFFFF_FFFF, 32'd0, "USER_CTRL after a CTRL write of 00000081");
+            apb_write(REG_CTRL, 32'h0000_0001);
+            apb_read(REG_BLOCKS, blocks_after);
+            if (blocks_after !== blocks_before) begin
+                fail($sformatf("block %0d: BLOCK_COUNT %0d before the CTRL writes of 81 and 01 and %0d after them, so a MAC started while user 3 was missing",
+                               WAIT_BLOCK, blocks_before, blocks_after));
+            end
+            if (cycle >= frame_time(WAIT_BLOCK, WAIT_PHASE)) begin
+                fail($sformatf("block %0d: the CTRL writes in the MAC's wait ended at %s, after user 3's last word",
+                               WAIT_BLOCK, frame_phase(cycle)));
+            end
+            $display("INFO block %0d: CTRL written 81 and 01 while the MAC waited for user 3, ended at %s, BLOCK_COUNT %0d",
+                     WAIT_BLOCK, frame_phase(cycle), blocks_after);
         end
     endtask
 
@@ -3262,6 +3651,7 @@ module fdic_tb;
         power_up(kind);
         if (kind == RESET_CORE) begin
             ctrl_write_reset_sweep(RESET_CORE);
+            scratch_write_reset_sweep(RESET_CORE);
         end
 
         // From a random start a clock-gated CTRL may keep its state until a reset
@@ -3290,6 +3680,7 @@ module fdic_tb;
         power_up(RESET_APB);
         transfer_loop(RESET_APB, 1'b0, -2, -3);
         ctrl_write_reset_sweep(RESET_APB);
+        scratch_write_reset_sweep(RESET_APB);
         apb_write(REG_CTRL, 32'd0);
         start_pass();
         run_frames(frames);
@@ -3351,6 +3742,7 @@ module fdic_tb;
                 normal_run();
                 test_name = "user_off";
                 user_off_run();
+                scratch_checks();
             end
             default:       normal_run();
         endcase
