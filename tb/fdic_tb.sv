@@ -3105,6 +3105,77 @@ module fdic_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Output queue full
+    // ------------------------------------------------------------------------
+    // out_ready is held low from the start of a second backpressure pass.
+    // Blocks 0 and 1 then hold the two IFFT memories, blocks 2 and 3 take
+    // the last two records of the queue as zero blocks, and every later
+    // block finds the queue full and is lost.
+    localparam int QUEUE_FRAMES = 8;
+    localparam int QUEUE_SAMPLES = 4 * 128;
+
+    bit queue_check = 1'b0;
+    int queue_count;
+    int queue_mismatches;
+
+    always @(posedge clk) begin : queue_monitor
+        logic [23:0] expected;
+        if (queue_check && out_valid && out_ready) begin
+            expected = queue_count < 256 ? exp_mem[queue_count][23:0] : 24'd0;
+            if (queue_count >= QUEUE_SAMPLES) begin
+                fail($sformatf("queue full: output sample %0d beyond the %0d of the four queued records", queue_count,
+                               QUEUE_SAMPLES));
+            end else if (out_data !== expected) begin
+                queue_mismatches++;
+                if (queue_mismatches <= 4) begin
+                    fail($sformatf("queue full: record %0d sample %0d: out_data %06h, expected %06h", queue_count / 128,
+                                   queue_count % 128, out_data, expected));
+                end
+            end
+            queue_count++;
+        end
+    end
+
+    task automatic queue_full_pass();
+        logic [31:0] out_drop;
+        logic [31:0] expected;
+        longint      deadline;
+        apb_write(REG_CTRL, 32'd0);
+        apb_write(REG_OUT_DROP, 32'd0);
+        start_pass();
+        out_check = 1'b0;
+        ready_mode = READY_LOW;
+        ant_end = QUEUE_FRAMES * 128;
+        queue_count = 0;
+        queue_mismatches = 0;
+        queue_check = 1'b1;
+        for (int f = 1; f <= QUEUE_FRAMES; f++) begin
+            wait_until(frame_time(f, 300));
+            apb_read(REG_OUT_DROP, out_drop);
+            expected = {16'(f < 4 ? 0 : f - 4), 16'(f < 2 ? 0 : f < 4 ? f - 2 : 2)};
+            if (out_drop !== expected) begin
+                fail($sformatf("queue full, %0d MACs with out_ready low: OUT_DROP_COUNT %08h, expected %08h", f, out_drop,
+                               expected));
+            end
+        end
+        if (queue_count != 0) begin
+            fail($sformatf("queue full: %0d samples taken while out_ready was low", queue_count));
+        end
+        ready_mode = READY_HIGH;
+        deadline = cycle + QUEUE_SAMPLES + 2000;
+        wait_until(deadline);
+        queue_check = 1'b0;
+        if (queue_count != QUEUE_SAMPLES || queue_mismatches != 0) begin
+            fail($sformatf("queue full: %0d samples after out_ready rose, %0d differ, expected blocks 0 and 1 and two zero blocks",
+                           queue_count, queue_mismatches));
+        end
+        stop_pass();
+        expect_register(REG_OUT_DROP, 32'hFFFF_FFFF, {16'd4, 16'd2}, "OUT_DROP_COUNT after the queue-full pass");
+        $display("INFO queue full: %0d MACs with out_ready low, 2 zero blocks and %0d lost, %0d samples after out_ready rose",
+                 QUEUE_FRAMES, QUEUE_FRAMES - 4, queue_count);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Coefficient admission
     // ------------------------------------------------------------------------
     // Blocks 2 to 7 each get word 0 of the next set for antenna 1, offered
@@ -3644,6 +3715,9 @@ module fdic_tb;
         check_counters(test_name == "regs" ? 5 : 0, test_name == "regs");
         if (test_name == "regs") begin
             regs_after_traffic();
+        end
+        if (case_name == "backpressure") begin
+            queue_full_pass();
         end
     endtask
 
