@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # rtl_mutants.mk
-# Hand-written mutants of the antenna-disable logic
+# Hand-written mutants of the registers and disable logic
 # ----------------------------------------------------------------------------
 
 # ============================================================================
@@ -17,8 +17,10 @@ MUTANT_SOURCES    = $(shell git ls-files $(MUTANT_COPIED) 2>/dev/null || find $(
 # of the copy is made in the copy's folder, where the bench finds its cases. A mutant is caught when some run fails. The copy
 # without a patch comes first, and every run must pass on it, or a failure
 # would count as a catch. A run whose log lacks the bench's first INFO line
-# never started, so the mutant is broken and not caught. RTL_MUTANTS=regex
-# takes a subset by name.
+# never started, so the mutant is broken and not caught. A caught mutant's
+# line names the runs that failed and the first error of the first of them,
+# which tells the check that caught it. RTL_MUTANTS=regex takes a subset by
+# name.
 .PHONY: rtl-mutants
 
 rtl-mutants:
@@ -39,13 +41,14 @@ rtl-mutants:
 	         fi; \
 	     fi; \
 	     files="$$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/design.json")); print(*(d["files"] + d["bench"]["files"]))' $$dir)"; \
-	     failed=""; started=1; \
+	     failed=""; first=""; started=1; \
 	     while IFS=$$'\t' read -r -u 3 run words; do \
 	         log=$$dir/sim/$$run.log; \
 	         if (cd $$dir && $(call simulate,$(BENCH_TOP),$$files,$$words +period_ns=$(PERIOD),$(abspath $$dir)/sim/$$run.log)); then \
 	             :; \
 	         else \
 	             failed="$$failed$${failed:+,}$$run"; \
+	             [ -n "$$first" ] || first=$$log; \
 	             grep -q '^INFO test ' $$log || started=0; \
 	         fi; \
 	     done 3< <(python3 -c 'import json, sys; [print(run.replace("+", "").replace(" ", ","), run, sep="\t") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $$dir/design.json); \
@@ -56,7 +59,8 @@ rtl-mutants:
 	     elif [ $$started = 0 ]; then \
 	         printf '%-9s %-22s %s\n' BROKEN $$name "the bench did not start in $$failed, see $$dir/sim"; \
 	     elif [ -n "$$failed" ]; then \
-	         printf '%-9s %-22s %s\n' CAUGHT $$name "$$failed"; \
+	         error=$$(grep -m 1 '^ERROR' $$first || grep -v '^ *$$' $$first | tail -n 1); \
+	         printf '%-9s %-22s %s: %s\n' CAUGHT $$name "$$failed" "$$(sed -E 's/^ERROR at ([0-9.]+ ns, )?cycle [0-9]+: //' <<< "$$error")"; \
 	     else \
 	         printf '%-9s %-22s %s\n' SURVIVED $$name "$$(head -n 1 $$patch | sed 's/^Deliberate test fault: //')"; \
 	     fi; \
