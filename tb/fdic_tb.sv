@@ -3478,7 +3478,7 @@ module fdic_tb;
     // loaded until phase 280 of that frame, so coef_ready probes R from both
     // sides. CTRL.enable is then cleared, the sets are loaded, and it is set
     // again before phase 1,064, so the segment's strobe follows R by 1,066
-    // cycles and the sets land before the segment's first summed block.
+    // cycles. The sets are loaded around that strobe (add_sets_after_restart).
     task automatic restart_cut(input int last, input int kind);
         longint mac;
         longint strobe;
@@ -3604,7 +3604,7 @@ module fdic_tb;
                 wait_until(reset_strobe + TOGGLE_CLEAR - 30);
                 ctrl_write_in_cycle(32'd0, reset_strobe + TOGGLE_CLEAR, "clear in the FFT of the restart after a core reset",
                                     performed);
-                add_initial_sets();
+                add_sets_after_restart(strobe);
                 ctrl_write_in_cycle(32'd1, reset_strobe + TOGGLE_SET, "set in the FFT of the restart after a core reset",
                                     performed);
             end
@@ -3696,6 +3696,51 @@ module fdic_tb;
         $display("INFO second restart pass: a double toggle, a clear in the wait, an APB reset and three core resets in the wait");
         restart_pass(6);
     endtask
+
+    // ------------------------------------------------------------------------
+    // Restart after a core reset
+    // ------------------------------------------------------------------------
+    // After a core reset's restart R, antenna 0's set is loaded before the
+    // next strobe S and the other three sets only from S + 300. No set is in
+    // progress at S + 280, so coef_ready bounds S from both sides as it
+    // bounds R, high in S + 279 and low in S + 280, and the samples probe it
+    // once more. coef_ready then stays low until the strobe that ends the
+    // segment's frame 0, and the three sets land about 18 cycles before the
+    // decision of the segment's first summed block.
+    longint segment_strobe = -1;
+
+    function automatic void add_sets_after_restart(input longint strobe);
+        add_set(0, 0, 0, SET_WORDS - 1, 0, 0);
+        for (int w = 0; w < SET_WORDS; w++) begin
+            for (int a = 1; a < 4; a++) begin
+                add_coef(a, w, a * SET_WORDS + w, strobe + 300, 0);
+            end
+        end
+        segment_strobe = strobe;
+    endfunction
+
+    always @(posedge clk) begin : segment_admission
+        if (segment_strobe >= 0 && rst_n) begin
+            if (cycle == segment_strobe + 279) begin
+                if (coef_position < SET_WORDS || coef_position > SET_WORDS) begin
+                    fail($sformatf("restart strobe expected in cycle %0d: %0d coefficient words accepted by S + 279, expected the %0d of antenna 0",
+                                   segment_strobe, coef_position, SET_WORDS));
+                end
+                if (coef_ready !== 1'b1) begin
+                    fail($sformatf("restart strobe expected in cycle %0d after a core reset's restart: coef_ready %b in cycle S + 279, expected high",
+                                   segment_strobe, coef_ready));
+                end
+            end
+            if (cycle == segment_strobe + 280) begin
+                if (coef_ready !== 1'b0) begin
+                    fail($sformatf("restart strobe expected in cycle %0d after a core reset's restart: coef_ready %b in cycle S + 280, phase 280 of its frame",
+                                   segment_strobe, coef_ready));
+                end
+                $display("INFO restart strobe in cycle %0d after a core reset's restart: coef_ready checked in S + 279 and S + 280",
+                         segment_strobe);
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Main sequence
