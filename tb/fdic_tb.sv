@@ -839,6 +839,7 @@ module fdic_tb;
     realtime     setup_edge;
     realtime     core_release = 0.0;
     bit          reset_in_access;
+    int          monitor_responses = 0;
     int          monitor_errors = 0;
 
     initial begin
@@ -863,6 +864,14 @@ module fdic_tb;
         end
     end
 
+    // A run in which the monitor judged nothing fails
+    function automatic void monitor_summary();
+        if (monitor_responses == 0) begin
+            fail("register monitor: no APB response judged");
+        end
+        $display("INFO register monitor: %0d APB responses judged, %0d errors", monitor_responses, monitor_errors);
+    endfunction
+
     function automatic void monitor_fail(string message);
         monitor_errors++;
         fail({"register monitor: ", message});
@@ -872,34 +881,45 @@ module fdic_tb;
         int          word;
         string       access;
         logic [31:0] value;
+        logic [31:0] wdata;
+        logic        error;
+        bit          write;
         if (apb_psel && !apb_penable) begin
             setup_edge = $realtime;
             reset_in_access = !rst_n;
         end
         if (checks_on && presetn && apb_psel && apb_penable && apb_pready === 1'b1) begin
             word = int'(apb_paddr[11:2]);
-            access = $sformatf("%s %s", apb_pwrite ? "write to" : "read of", word_name(apb_paddr));
+            write = apb_pwrite;
+            access = $sformatf("%s %s", write ? "write to" : "read of", word_name(apb_paddr));
             value = apb_prdata;
+            wdata = apb_pwdata;
+            error = apb_pslverr;
+
+            // Judged a little after the edge, so that a check of the bench
+            // on the same response reports first
+            #0.05;
+            monitor_responses++;
             if (word >= REGISTER_WORDS) begin
-                if (apb_pslverr !== 1'b1 || value !== 32'd0) begin
+                if (error !== 1'b1 || value !== 32'd0) begin
                     monitor_fail($sformatf("%s: pslverr %b prdata %08h, an unmapped address ends with 1 and 0",
-                                           access, apb_pslverr, value));
+                                           access, error, value));
                 end
-            end else if (apb_pslverr !== 1'b0) begin
+            end else if (error !== 1'b0) begin
                 if (value !== 32'd0) begin
-                    monitor_fail($sformatf("%s ended with pslverr %b and prdata %08h", access, apb_pslverr, value));
+                    monitor_fail($sformatf("%s ended with pslverr %b and prdata %08h", access, error, value));
                 end
                 if (!reset_in_access && rst_n && setup_edge - core_release > 4.0 * PCLK_PERIOD) begin
                     monitor_fail($sformatf("%s ended with pslverr %b, set up %0.1f ns after the core reset ended",
-                                           access, apb_pslverr, setup_edge - core_release));
+                                           access, error, setup_edge - core_release));
                 end
             end else if (reset_in_access || !rst_n) begin
                 if (register_access[word] == READ_WRITE) begin
                     register_known[word] = 1'b0;
                 end
-            end else if (apb_pwrite) begin
+            end else if (write) begin
                 if (register_access[word] == READ_WRITE) begin
-                    register_value[word] = apb_pwdata & register_bits[word];
+                    register_value[word] = wdata & register_bits[word];
                     register_known[word] = 1'b1;
                 end
             end else begin
@@ -3867,6 +3887,7 @@ module fdic_tb;
         endcase
 
         print_registers();
+        monitor_summary();
 
         // Figures
         if (latency_blocks == 0) begin
