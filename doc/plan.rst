@@ -1545,7 +1545,13 @@ antennas are loaded word-interleaved. Sign-off's bench may not reach inside
 the design, so two checks of the scheduler are bound into every run
 separately (``make sim-checks``): every MAC decision follows a ``go_next``
 in the cycle before, and no restart strobe reaches the partitions from
-m - 1 to m + 661.
+m - 1 to m + 661. In every run a register monitor judges each APB response
+against a register table of the bench's own, written from Moosilauke-FDIC
+Interface, section 3.2: unmapped addresses end with ``apb_pslverr`` = 1 and
+read 0, unused bits read 0, ID reads its value, an error at a mapped address
+comes only from a core reset or the four ``pclk`` cycles after it, and a
+read of CTRL, USER_CTRL or SCRATCH returns the last write that ended
+without error, or 0 after a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -1565,7 +1571,11 @@ m - 1 to m + 661.
    * - antenna
      - an antenna without samples for three frames, and one missing sample
    * - backpressure
-     - ``out_ready`` low for 2,000 cycles (one zero block), then random
+     - ``out_ready`` low for 2,000 cycles (one zero block), then random. A
+       second pass holds ``out_ready`` low from its start, so blocks 2 and 3
+       are zero blocks and blocks 4 to 7 are lost with the queue full.
+       OUT_DROP_COUNT is read after every MAC, and the four queued records
+       are compared when ``out_ready`` rises
    * - coef
      - sets loaded between MACs, a set paused for 1,000 cycles, a set that
        waits for ``coef_ready``, a set restarted while others are open, and a
@@ -1574,14 +1584,25 @@ m - 1 to m + 661.
      - a core reset inside a MAC, then the workload again from frame 0;
        ``rst_n`` alone asserted in each cycle of a CTRL write, from the APB
        setup phase to the cycle after the access cycle, with the outcome of
-       Moosilauke-FDIC Interface, section 4, checked for each
+       Moosilauke-FDIC Interface, section 4, checked for each, and in each
+       cycle of a SCRATCH write, after which SCRATCH must read 0
    * - apb_reset
      - an APB reset in mid-traffic, with the canceller running on;
-       ``presetn`` alone asserted in each cycle of a CTRL write, as above
+       ``presetn`` alone asserted in each cycle of a CTRL write and of a
+       SCRATCH write, as above, after which SCRATCH must hold the old or the
+       new word whole, and the new one if the write ended without error
    * - both_resets
      - both resets together in mid-traffic
    * - regs
-     - every register, the error responses and the clearing of counters
+     - every register, the error responses and the clearing of counters.
+       The register table gives every reset value, read bit and access
+       kind. Each read-write register is written with ones, zeros and both
+       alternating patterns, with the other two read back after each write,
+       and each SCRATCH bit is written 1 alone and 0 alone. In block 7 user 3
+       sends its last word at phase 1,230, and CTRL is written 0x81 and then
+       0x01 while the MAC waits for it: USER_CTRL must read 0 and BLOCK_COUNT
+       must not step. SCRATCH is written in traffic and once more with the
+       counters at nonzero values
    * - antenna_off
      - release 1.1. CTRL.antenna_off takes partition 1 and then all four out
        in mid-traffic and back, and STATUS and EXCLUDE_COUNT are read after
@@ -1613,7 +1634,9 @@ m - 1 to m + 661.
        for 12 cycles, in cycle m - 3, after which the next enable must
        restart at once. After each core reset CTRL.enable is cleared and set
        again within the FFT of that restart strobe, so the next strobe must
-       follow it by 1,066 cycles (B04). Each owed block must be
+       follow it by 1,066 cycles (B04). Antenna 0's set is loaded before that
+       strobe and the other three after it, so ``coef_ready`` bounds it from
+       both sides as well, high in its phase 279 and low in phase 280. Each owed block must be
        sent whole unless a core reset takes it, and each restart strobe
        must reach the partitions in the cycle of section 11.1. A sample in
        the strobe's own cycle or in the cycle after it probes one side of
@@ -1621,11 +1644,13 @@ m - 1 to m + 661.
        included, ``coef_ready`` must also be high in phase 279 and low in
        phase 280 of the strobe's frame (section 10)
 
-Release 2.1's testbench and model are a patch of these (``eco/eco2/``), and
-its cases are written by the patched model, which keeps CTRL and USER_CTRL
-apart. Sign-off takes at most twelve runs, so its regs run goes on, after its
-own pass, with the user_off passes from a power-up of their own. The regs
-run's own pass takes 0x02C as its unmapped address. The user_off passes make
+Release 2.1's testbench, model and cases were a patch of these
+(``eco/eco2/``) and are part of them from release 3.0. The model keeps CTRL
+and USER_CTRL apart. Sign-off takes at most twelve runs, so its regs run goes on, after its
+own pass, with the user_off passes from a power-up of their own, and then
+with SCRATCH read and written in the first ``pclk`` cycle after each reset
+and the release probe on SCRATCH. The regs run's own pass takes 0x030 as
+its unmapped address. The user_off passes make
 a USER_CTRL access in the first ``pclk`` cycle after each reset, and run
 three cases of 16, 18 and 14 frames. The first sets and clears bits in
 mid-block, while a slot is IN_USE and for the last user missing. It streams
@@ -1650,17 +1675,19 @@ map of the move is covered by these passes:
   every error at 0x028 must come with an error or a changed value on one of
   the CTRL reads,
 - address sweep: a read of every word address from 0x000 to 0xFFC at byte
-  offsets 0 and 3, and a write of 0xFFFF_FFFF to every address from 0x02C,
-  each checked for ``apb_pslverr`` and read data, with CTRL, USER_CTRL and
-  the counters unchanged after the writes, and USER_CTRL = 0xA0 kept through
-  an APB reset in traffic.
+  offsets 0 and 3, and a write of 0xFFFF_FFFF to every address from 0x030
+  (0x02C before release 3.0), each checked for ``apb_pslverr`` and read
+  data, with CTRL, USER_CTRL, SCRATCH and the counters unchanged after the
+  writes, and USER_CTRL = 0xA0 kept through an APB reset in traffic.
 
 Every output sample, every word's acceptance cycle, every MAC start and the
-counters are compared with the patched model. Every hand-written mutant of
-the change in ``eco/eco2/mutants/`` must be caught (``make
-eco-rtl-mutants``), among them mutants for a decode on four address bits, an
-unchanged error term of the read multiplexer and the bridge's reset on
-user_off.
+counters are compared with the model. Every hand-written mutant in
+``tests/mutants/`` must be caught (``make rtl-mutants``), among them mutants
+for a decode on four address bits, an unchanged error term of the read
+multiplexer, the bridge's reset on user_off and on SCRATCH, a stuck or
+swapped SCRATCH bit, and counters that drop or move an event. Each line of
+the mutant report names the runs that failed and the first error of the
+first of them.
 
 
 19 RTL freeze
