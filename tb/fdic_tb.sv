@@ -805,7 +805,7 @@ module fdic_tb;
     // ------------------------------------------------------------------------
     // Register table
     // ------------------------------------------------------------------------
-    // Moosilauke-FDIC Interface, section 3.2, kept apart from the model
+    // Reset values, read bits and access kinds by word, kept apart from the model
     localparam int REGISTER_WORDS = 12;
     localparam int READ_ONLY      = 0;
     localparam int READ_WRITE     = 1;
