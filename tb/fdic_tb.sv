@@ -729,6 +729,7 @@ module fdic_tb;
             return;
         end
         whole_in_reset = !rst_n;
+        monitor_setup(write, address);
         apb_penable <= 1'b1;
         waited = 0;
         forever begin
@@ -741,6 +742,7 @@ module fdic_tb;
             if (apb_pready === 1'b1) begin
                 rdata = apb_prdata;
                 error = apb_pslverr;
+                monitor_response(write, address, wdata, rdata, error);
                 if ($isunknown({apb_pslverr, write ? 32'd0 : apb_prdata})) begin
                     fail($sformatf("APB %s %03h ended with unknown pslverr %b or prdata %08h",
                                    write ? "write" : "read", address, apb_pslverr, apb_prdata));
@@ -834,11 +836,16 @@ module fdic_tb;
     // a read-write register must give the value of the last write that ended
     // without error, or its reset value after a core reset. A write cut by
     // presetn may land whole or not at all, so the next read sets the value.
+    // The master reports each access here, because an always block at pclk
+    // sees the master's own edge updates in one simulator and not the other.
     logic [31:0] register_value [0:REGISTER_WORDS-1];
     bit          register_known [0:REGISTER_WORDS-1];
     realtime     setup_edge;
     realtime     core_release = 0.0;
     bit          reset_in_access;
+    bit          access_open = 1'b0;
+    bit          access_write;
+    int          access_word;
     int          monitor_responses = 0;
     int          monitor_errors = 0;
 
@@ -859,9 +866,10 @@ module fdic_tb;
     end
 
     always @(negedge presetn) begin
-        if (rst_n && apb_psel && apb_pwrite && apb_paddr[11:2] < REGISTER_WORDS) begin
-            register_known[apb_paddr[11:2]] = 1'b0;
+        if (rst_n && access_open && access_write && access_word < REGISTER_WORDS) begin
+            register_known[access_word] = 1'b0;
         end
+        access_open = 1'b0;
     end
 
     // A run in which the monitor judged nothing fails
@@ -877,69 +885,77 @@ module fdic_tb;
         fail({"register monitor: ", message});
     endfunction
 
-    always @(posedge pclk) begin : register_monitor
-        int          word;
-        string       access;
-        logic [31:0] value;
-        logic [31:0] wdata;
-        logic        error;
-        bit          write;
-        if (apb_psel && !apb_penable) begin
-            setup_edge = $realtime;
-            reset_in_access = !rst_n;
-        end
-        if (checks_on && presetn && apb_psel && apb_penable && apb_pready === 1'b1) begin
-            word = int'(apb_paddr[11:2]);
-            write = apb_pwrite;
-            access = $sformatf("%s %s", write ? "write to" : "read of", word_name(apb_paddr));
-            value = apb_prdata;
-            wdata = apb_pwdata;
-            error = apb_pslverr;
+    // At the setup edge of an access
+    function automatic void monitor_setup(input bit write, input logic [11:0] address);
+        setup_edge = $realtime;
+        reset_in_access = !rst_n;
+        access_open = 1'b1;
+        access_write = write;
+        access_word = int'(address[11:2]);
+    endfunction
 
-            // Judged a little after the edge, so that a check of the bench
-            // on the same response reports first
-            #0.05;
-            monitor_responses++;
-            if (word >= REGISTER_WORDS) begin
-                if (error !== 1'b1 || value !== 32'd0) begin
-                    monitor_fail($sformatf("%s: pslverr %b prdata %08h, an unmapped address ends with 1 and 0",
-                                           access, error, value));
+    // At the response, judged 0.05 ns later, so that a check of the bench on
+    // the same response reports first
+    task automatic monitor_response(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                    input logic [31:0] value, input logic error);
+        access_open = 1'b0;
+        if (!checks_on) begin
+            return;
+        end
+        fork
+            begin
+                #0.05;
+                monitor_judge(write, address, wdata, value, error);
+            end
+        join_none
+    endtask
+
+    function automatic void monitor_judge(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                          input logic [31:0] value, input logic error);
+        int    word;
+        string access;
+        word = int'(address[11:2]);
+        access = {write ? "write to " : "read of ", word_name(address)};
+        monitor_responses++;
+        if (word >= REGISTER_WORDS) begin
+            if (error !== 1'b1 || value !== 32'd0) begin
+                monitor_fail($sformatf("%s: pslverr %b prdata %08h, an unmapped address ends with 1 and 0",
+                                       access, error, value));
+            end
+        end else if (error !== 1'b0) begin
+            if (value !== 32'd0) begin
+                monitor_fail($sformatf("%s ended with pslverr %b and prdata %08h", access, error, value));
+            end
+            if (!reset_in_access && rst_n && setup_edge - core_release > 4.0 * PCLK_PERIOD) begin
+                monitor_fail($sformatf("%s ended with pslverr %b, set up %0.1f ns after the core reset ended",
+                                       access, error, setup_edge - core_release));
+            end
+        end else if (reset_in_access || !rst_n) begin
+            if (register_access[word] == READ_WRITE) begin
+                register_known[word] = 1'b0;
+            end
+        end else if (write) begin
+            if (register_access[word] == READ_WRITE) begin
+                register_value[word] = wdata & register_bits[word];
+                register_known[word] = 1'b1;
+            end
+        end else begin
+            if ((value & ~register_bits[word]) !== 32'd0) begin
+                monitor_fail($sformatf("%s gave %08h, unused bits set (bits %08h)", access, value, register_bits[word]));
+            end
+            if (register_access[word] == READ_ONLY && register_reset[word] != 32'd0 && value !== register_reset[word]) begin
+                monitor_fail($sformatf("%s gave %08h, expected %08h", access, value, register_reset[word]));
+            end
+            if (register_access[word] == READ_WRITE) begin
+                if (register_known[word] && value !== register_value[word]) begin
+                    monitor_fail($sformatf("%s gave %08h, the last write and resets leave %08h", access, value,
+                                           register_value[word]));
                 end
-            end else if (error !== 1'b0) begin
-                if (value !== 32'd0) begin
-                    monitor_fail($sformatf("%s ended with pslverr %b and prdata %08h", access, error, value));
-                end
-                if (!reset_in_access && rst_n && setup_edge - core_release > 4.0 * PCLK_PERIOD) begin
-                    monitor_fail($sformatf("%s ended with pslverr %b, set up %0.1f ns after the core reset ended",
-                                           access, error, setup_edge - core_release));
-                end
-            end else if (reset_in_access || !rst_n) begin
-                if (register_access[word] == READ_WRITE) begin
-                    register_known[word] = 1'b0;
-                end
-            end else if (write) begin
-                if (register_access[word] == READ_WRITE) begin
-                    register_value[word] = wdata & register_bits[word];
-                    register_known[word] = 1'b1;
-                end
-            end else begin
-                if ((value & ~register_bits[word]) !== 32'd0) begin
-                    monitor_fail($sformatf("%s gave %08h, unused bits set (bits %08h)", access, value, register_bits[word]));
-                end
-                if (register_access[word] == READ_ONLY && register_reset[word] != 32'd0 && value !== register_reset[word]) begin
-                    monitor_fail($sformatf("%s gave %08h, expected %08h", access, value, register_reset[word]));
-                end
-                if (register_access[word] == READ_WRITE) begin
-                    if (register_known[word] && value !== register_value[word]) begin
-                        monitor_fail($sformatf("%s gave %08h, the last write and resets leave %08h", access, value,
-                                               register_value[word]));
-                    end
-                    register_value[word] = value;
-                    register_known[word] = 1'b1;
-                end
+                register_value[word] = value;
+                register_known[word] = 1'b1;
             end
         end
-    end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Resets
