@@ -982,8 +982,10 @@ The faults found are listed below, with the fix proposed for each.
        the bridge, a decode of word 11 on four address bits, an error term
        left at word 11, SCRATCH on the bridge's reset and its gate enabled
        by any write or by a read. The two 0x02C mutants move to 0x030.
-     - regs run (SCRATCH pass, sweep from 0x030, SCRATCH probe) on the RTL
-       with SCRATCH; every new mutant applied and caught
+     - regs run: the register table, each SCRATCH bit written 1 alone and
+       0 alone, the sweep with 0x030 unmapped and the probe on SCRATCH;
+       the register monitor of every run; 13 SCRATCH mutants and the two
+       moved to 0x030, all caught (B06)
    * - R3-2
      - STATUS[16] was to be defined for a last user that becomes READY in
        the deadline decision cycle, but the interface still reads "last MAC
@@ -1036,8 +1038,10 @@ The faults found are listed below, with the fix proposed for each.
        m - 1 and m, and to the restart run a coefficient word offered in R
        after each core reset, with ``coef_ready`` checked from R - 1 to
        R + 1.
-     - users run (FIFO and MAC-end passes), latency run, restart run, each
-       acceptance cycle compared with the model
+     - users run (slot_free and pair_hold passes, every acceptance cycle,
+       MAC start, STATUS and counter compared with the model), restart run
+       (``coef_ready`` from R - 1 to R + 1 after each core reset), nine
+       mutants caught (B05)
    * - R3-4
      - The top's planning case cannot end PLAN OK under the rules of
        section 13.7.2. It hangs a nor2 on the nets of ``apb_paddr[1:0]``.
