@@ -706,8 +706,8 @@ module fdic_tb;
     real apb_done_time;
 
     // Drives from the current time, so the next pclk edge is the setup edge
-    task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output bit error, output int status);
+    task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output bit error, output int status);
         int  waited;
         bit  whole_in_reset;
         rdata = 32'd0;
@@ -767,6 +767,40 @@ module fdic_tb;
         apb_psel    <= 1'b0;
         apb_penable <= 1'b0;
         apb_done_time = $realtime;
+    endtask
+
+    // APB master process
+    // Every transfer of the bench runs here, and apb_access only hands over
+    // its arguments and waits, in the same time step. Verilator inlines a
+    // task at each of its calls, and a whole transfer inlined at every call
+    // made the main process too large for the compiler. The bench starts one
+    // transfer at a time, from the main process only.
+    bit          apb_busy = 1'b0;
+    bit          apb_req_write;
+    logic [11:0] apb_req_address;
+    logic [31:0] apb_req_wdata;
+    logic [31:0] apb_req_rdata;
+    bit          apb_req_error;
+    int          apb_req_status;
+
+    initial begin : apb_master
+        forever begin
+            wait (apb_busy);
+            apb_transfer(apb_req_write, apb_req_address, apb_req_wdata, apb_req_rdata, apb_req_error, apb_req_status);
+            apb_busy = 1'b0;
+        end
+    end
+
+    task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output int status);
+        apb_req_write   = write;
+        apb_req_address = address;
+        apb_req_wdata   = wdata;
+        apb_busy        = 1'b1;
+        wait (!apb_busy);
+        rdata  = apb_req_rdata;
+        error  = apb_req_error;
+        status = apb_req_status;
     endtask
 
     task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata);
@@ -991,7 +1025,7 @@ module fdic_tb;
     endtask
 
     // Power-on reset; the reset under test is held at its minimum length
-    task automatic power_up(input int short_kind);
+    task automatic power_up_body(input int short_kind);
         #0.5;
         rst_n = 1'b0;
         presetn = 1'b0;
@@ -1212,7 +1246,7 @@ module fdic_tb;
     endtask
 
     // Load sets 0..3, enable, and start every stream from frame 0
-    task automatic start_pass();
+    task automatic start_pass_body();
         longint deadline;
         stop_pass();
         wait_cycles(4);
@@ -1338,7 +1372,7 @@ module fdic_tb;
     endtask
 
     // Wait for every output sample of the pass, then a quiet spell
-    task automatic finish_pass();
+    task automatic finish_pass_body();
         longint deadline;
         deadline = frame_time(frames - 1, 5000);
         while (out_count < frames * 128 && cycle < deadline) begin
@@ -1398,7 +1432,7 @@ module fdic_tb;
     endtask
 
     // Run the frames of a pass, reading STATUS once per block
-    task automatic run_frames(input int last_frame);
+    task automatic run_frames_body(input int last_frame);
         for (int f = 1; f <= last_frame; f++) begin
             if (cycle > frame_time(f, 480)) begin
                 $display("INFO STATUS of block %0d not read, frame %0d phase 480 passed", f - 1, f);
@@ -1445,7 +1479,7 @@ module fdic_tb;
     // First block that the counters hold, after a core reset in the pass
     int counted_from = 0;
 
-    task automatic check_counters(input int blocks_cleared, input bit exclude_cleared);
+    task automatic check_counters_body(input int blocks_cleared, input bit exclude_cleared);
         int exclude [0:3];
         int usr_drop, usr_late, coef_drop, out_drop;
         logic [31:0] expected_exclude;
@@ -3913,6 +3947,83 @@ module fdic_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Step processes
+    // ------------------------------------------------------------------------
+    // The longer steps shared by the runs each run in a process of their own,
+    // and the task of the step's name hands over its arguments and waits, in
+    // the same time step. Inlined at every call, as Verilator inlines tasks,
+    // they made the run sequences too large for the compiler. A step is called
+    // by one process at a time and never from within itself.
+    bit step_power_up       = 1'b0;
+    bit step_start_pass     = 1'b0;
+    bit step_run_frames     = 1'b0;
+    bit step_finish_pass    = 1'b0;
+    bit step_check_counters = 1'b0;
+    int power_up_kind;
+    int run_frames_last;
+    int counters_cleared;
+    bit counters_exclude_cleared;
+
+    initial forever begin : power_up_step
+        wait (step_power_up);
+        power_up_body(power_up_kind);
+        step_power_up = 1'b0;
+    end
+
+    initial forever begin : start_pass_step
+        wait (step_start_pass);
+        start_pass_body();
+        step_start_pass = 1'b0;
+    end
+
+    initial forever begin : run_frames_step
+        wait (step_run_frames);
+        run_frames_body(run_frames_last);
+        step_run_frames = 1'b0;
+    end
+
+    initial forever begin : finish_pass_step
+        wait (step_finish_pass);
+        finish_pass_body();
+        step_finish_pass = 1'b0;
+    end
+
+    initial forever begin : check_counters_step
+        wait (step_check_counters);
+        check_counters_body(counters_cleared, counters_exclude_cleared);
+        step_check_counters = 1'b0;
+    end
+
+    task automatic power_up(input int short_kind);
+        power_up_kind = short_kind;
+        step_power_up = 1'b1;
+        wait (!step_power_up);
+    endtask
+
+    task automatic start_pass();
+        step_start_pass = 1'b1;
+        wait (!step_start_pass);
+    endtask
+
+    task automatic run_frames(input int last_frame);
+        run_frames_last = last_frame;
+        step_run_frames = 1'b1;
+        wait (!step_run_frames);
+    endtask
+
+    task automatic finish_pass();
+        step_finish_pass = 1'b1;
+        wait (!step_finish_pass);
+    endtask
+
+    task automatic check_counters(input int blocks_cleared, input bit exclude_cleared);
+        counters_cleared = blocks_cleared;
+        counters_exclude_cleared = exclude_cleared;
+        step_check_counters = 1'b1;
+        wait (!step_check_counters);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main sequence
     // ------------------------------------------------------------------------
     task automatic normal_run();
@@ -3978,6 +4089,74 @@ module fdic_tb;
         check_counters(0, 1'b0);
     endtask
 
+    // Run sequences
+    // Each sequence is a process of its own, started by the main process
+    // through run_sequence, so that it compiles as a function of its own.
+    // The reset runs stay in the main process, because their reset offset
+    // is drawn from its seeded stream, and the simulator gives every process
+    // a stream of its own.
+    localparam int SEQ_NORMAL      = 1;
+    localparam int SEQ_CORE_RESET  = 2;
+    localparam int SEQ_BOTH_RESETS = 3;
+    localparam int SEQ_APB_RESET   = 4;
+    localparam int SEQ_ANTENNA_OFF = 5;
+    localparam int SEQ_RESTART     = 6;
+    localparam int SEQ_USERS       = 7;
+    localparam int SEQ_LATENCY     = 8;
+    localparam int SEQ_REGS        = 9;
+
+    int run_sequence = 0;
+    bit run_ended = 1'b0;
+
+    initial begin : normal_sequence
+        wait (run_sequence == SEQ_NORMAL);
+        normal_run();
+        run_ended = 1'b1;
+    end
+
+    initial begin : apb_reset_sequence
+        wait (run_sequence == SEQ_APB_RESET);
+        apb_reset_run();
+        run_ended = 1'b1;
+    end
+
+    initial begin : antenna_off_sequence
+        wait (run_sequence == SEQ_ANTENNA_OFF);
+        antenna_off_run();
+        run_ended = 1'b1;
+    end
+
+    initial begin : restart_sequence
+        wait (run_sequence == SEQ_RESTART);
+        restart_run();
+        run_ended = 1'b1;
+    end
+
+    initial begin : users_sequence
+        wait (run_sequence == SEQ_USERS);
+        normal_run();
+        buffer_run();
+        run_ended = 1'b1;
+    end
+
+    initial begin : latency_sequence
+        wait (run_sequence == SEQ_LATENCY);
+        normal_run();
+        deadline_bit_run();
+        run_ended = 1'b1;
+    end
+
+    initial begin : regs_sequence
+        wait (run_sequence == SEQ_REGS);
+        // Sign-off takes at most twelve runs, so the user_off passes
+        // follow the register run's own, from a power-up of their own.
+        normal_run();
+        test_name = "user_off";
+        user_off_run();
+        scratch_checks();
+        run_ended = 1'b1;
+    end
+
     initial begin : main
         int block_intervals;
         longint interval_sum;
@@ -4020,29 +4199,21 @@ module fdic_tb;
         setup_done = 1'b1;
 
         case (test_name)
-            "core_reset":  core_reset_run(RESET_CORE);
-            "both_resets": core_reset_run(RESET_BOTH);
-            "apb_reset":   apb_reset_run();
-            "antenna_off": antenna_off_run();
-            "restart":     restart_run();
-            "users": begin
-                normal_run();
-                buffer_run();
-            end
-            "latency": begin
-                normal_run();
-                deadline_bit_run();
-            end
-            "regs": begin
-                // Sign-off takes at most twelve runs, so the user_off passes
-                // follow the register run's own, from a power-up of their own.
-                normal_run();
-                test_name = "user_off";
-                user_off_run();
-                scratch_checks();
-            end
-            default:       normal_run();
+            "core_reset":  run_sequence = SEQ_CORE_RESET;
+            "both_resets": run_sequence = SEQ_BOTH_RESETS;
+            "apb_reset":   run_sequence = SEQ_APB_RESET;
+            "antenna_off": run_sequence = SEQ_ANTENNA_OFF;
+            "restart":     run_sequence = SEQ_RESTART;
+            "users":       run_sequence = SEQ_USERS;
+            "latency":     run_sequence = SEQ_LATENCY;
+            "regs":        run_sequence = SEQ_REGS;
+            default:       run_sequence = SEQ_NORMAL;
         endcase
+        if (run_sequence == SEQ_CORE_RESET || run_sequence == SEQ_BOTH_RESETS) begin
+            core_reset_run(run_sequence == SEQ_CORE_RESET ? RESET_CORE : RESET_BOTH);
+        end else begin
+            wait (run_ended);
+        end
 
         print_registers();
         monitor_summary();
