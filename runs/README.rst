@@ -316,3 +316,6 @@ Records
 - ``B07_deadline_bit.rst``: STATUS[16] defined as the scheduler records it,
   from the early term of the decision in m - 2, and checked with the last
   word at phases 1,255 to 1,258 in a new pass of the latency run.
+- ``B08_bench_compile.rst``: the bench's long steps and run sequences in
+  processes of their own, so that Verilator no longer builds the whole
+  bench as one function, and its build time before and after.
