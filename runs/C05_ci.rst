@@ -15,8 +15,8 @@ writes its own log in ``build/ci``, which is printed once the other steps
 have ended, and counts in the closing line like any other step. The checks
 themselves, their limits and the twelve runs of the bench are unchanged.
 
-The time of the whole CI in a fresh clone on an idle machine is to be
-measured.
+The whole CI was not run for this record. C06 measured it after the bench
+was split into processes of its own (B08).
 
 1 Where the time goes
 =====================

@@ -319,3 +319,5 @@ Records
 - ``B08_bench_compile.rst``: the bench's long steps and run sequences in
   processes of their own, so that Verilator no longer builds the whole
   bench as one function, and its build time before and after.
+- ``C06_ci.rst``: CI in 190 s in a fresh clone after the bench split, with
+  the coverage and mutant figures of both levels.
