@@ -133,6 +133,11 @@ F05  fdic       01c8da7   global route  +0.434    0         +0.154     0     -  
 F05  fdic       01c8da7   routed        +0.392    0         +0.251     -     0    383,028
 F05  fdic       01c8da7   slack check   +0.385    0         +0.081 f   -     -    -
 F05  flat       01c8da7   flat timing   +0.605    0         +0.056 f   -     -    -
+R07  fdic_part  01c8da7   slack check   +0.888    0         +0.065 f   -     -    325,032
+R07  fdic_part  01c8da7   DRC, LVS      -         -         -          -     0 d  -
+R07  fdic       01c8da7   slack check   +0.385    0         +0.081 f   -     -    382,071
+R07  fdic       01c8da7   DRC           -         -         -          -     -    -
+R07  flat       01c8da7   flat timing   +0.605    0         +0.056 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -176,7 +181,9 @@ F04 rows are the top with release 2.1's RTL laid out again on release
 (a95249e). Their global-route rows give the overflow of the full route from
 which detailed routing starts, and the later slack check's setup is set by
 that bound (path group), the top's own paths reading +0.545 ns.
-P03 rows are the partition with Metal3 whole under the coefficient SRAM's
+R07 rows are release 3.0's layouts in the development build, checked item
+by item. The top's DRC read 6,144 markers, all inside the partitions,
+which that build took in flat, as the record gives. P03 rows are the partition with Metal3 whole under the coefficient SRAM's
 east half and Metal2 whole over the channel's mouth, at the flow's seed in
 the development build. Its global-route row is the route after repair, and
 its slack check the sign-off command's slack item alone.
@@ -321,3 +328,6 @@ Records
   bench as one function, and its build time before and after.
 - ``C06_ci.rst``: CI in 190 s in a fresh clone after the bench split, with
   the coverage and mutant figures of both levels.
+- ``R07_development_checks.rst``: release 3.0's layouts in the development
+  build, checked item by item, and the top's DRC with the partitions taken
+  in flat.

@@ -1,0 +1,81 @@
+.. ============================================================================
+.. R07_development_checks.rst
+.. Checks of release 3.0's layout in the development build
+.. ============================================================================
+
+==========================================
+R07 Release 3.0 in the development build
+==========================================
+
+Release 3.0's layouts were built in the development build from the sources
+of commit 01c8da7, the last change to the RTL, constraints and flow, and
+checked piece by piece with the sign-off command's items and the project's
+checks. These are not sign-off figures. The partition's sign-off in that
+build is stale, so no run of the top could take the partition as signed
+off, and sign-off's bench, coverage, mutant and gate-level checks were run
+in CI instead (C06).
+
+1 Sign-off items
+================
+
+Sign-off ran its design, size, structure, crossings, placement, macros,
+grid, routing, antenna, power, IR, corners, parasitics, slack, clocks,
+electrical, SDC, constrained, exceptions, equivalence and RTL items on
+each level, each in its own output folder. All passed::
+
+    SIGNOFF PARTIAL fdic_part (not signed off): 21 passed
+    figures: ... setup_slack_ns=0.88804 hold_slack_ns=0.064882 ...
+    SIGNOFF PARTIAL fdic (not signed off): 21 passed
+    figures: ... setup_slack_ns=0.385046 hold_slack_ns=0.081357 ...
+
+The top's setup figure is the slack of the 3.0 ns bound on the partition
+inputs. The top's own paths read +0.997 ns (F05).
+
+2 Project checks
+================
+
+The project's checks passed on the routed netlists, flat timing and the
+partition budgets on sign-off's extraction, the electromigration check on
+its currents, and the strict antenna check on both GDS files::
+
+    CHECK PASS scan_shift: fdic_part 2 chains of 875, fdic 9 chains of 96 to 1287 flops
+    CHECK PASS x_after_reset: every control output known after reset on synth, placed
+    CHECK PASS tm2_spacing: 49 wide parts, closest facing pair 40.00 um (at least 5.0)
+    CHECK PASS hold_buffers: fdic_part 1.53 % (4,999 of 325,714 um2), fdic 1.65 % (6,321 of 383,028 um2)
+    CHECK PASS flat_timing: slow func_setup_wns 0.605, fast func_hold_wns 0.056, slow func_skew 0.534, ...
+                            worst budget 0.090 (fast_1p32V_m40C u_part0_func_hold_in_top)
+    CHECK PASS em: fdic_part worst Metal1 at 0.130 of its limit
+    CHECK PASS em: fdic worst Metal1 at 0.185 of its limit
+    CHECK PASS antenna_strict: every net part within 90 % of its limit, closest without a diode 169.89 against 200 (top)
+    CHECK PASS antenna_strict: every net part within 90 % of its limit, closest without a diode 169.63 against 200 (partition)
+
+The budgets' worst setup sides at the slow corner were +0.955 (u_part0),
++0.984 (u_part1), +0.890 (u_part2) and +0.941 ns (u_part3). IR drop read
+0.058 % in the partition and 0.116 % at the top.
+
+3 DRC and LVS
+=============
+
+DRC and LVS of the partition passed. At the top both failed, for a cause of
+this build. With no current sign-off of the partition beside it, the DRC
+took the four partitions in flat, with 756,814 Activ polygons against
+67,986 in S11, where the partition was a checked black box. It then read
+6,144 ``metal1_pin`` shapes inside the partitions 1 nm off the 5 nm grid::
+
+    FAIL  drc          3 of 4 items passed, 6554 s
+            fail rule/metal1_pin_Offgrid: 6144 of '3.1 metal1_pin_Offgrid' at (2849.08, 1885.24) in fdic ...
+    ERROR lvs          12 of 13 items passed, 2270 s
+            error inside/fdic_part: nothing shows that this macro is clean
+
+The partition's own DRC of the same GDS reports no off-grid shape, and the
+markers lie in all four instances, at both orientations. Whether they come
+from the flattening or from the partition's pin shapes was not traced. S12,
+which signs the partition off in the same build first, is to show whether
+they stand.
+
+4 Not run
+=========
+
+The hand-off views, the output hold of the hand-off model and the tap
+report of the hand-off were not made. The placer seeds other than the
+flow's own were run only in F04, F05 and P03.
