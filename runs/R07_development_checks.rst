@@ -67,11 +67,15 @@ took the four partitions in flat, with 756,814 Activ polygons against
     ERROR lvs          12 of 13 items passed, 2270 s
             error inside/fdic_part: nothing shows that this macro is clean
 
-The partition's own DRC of the same GDS reports no off-grid shape, and the
-markers lie in all four instances, at both orientations. Whether they come
-from the flattening or from the partition's pin shapes was not traced. S12,
-which signs the partition off in the same build first, is to show whether
-they stand.
+The markers lie in all four instances, at both orientations. A scan of
+the partition's GDS for ``metal1_pin`` (8/2) shapes off the grid found 1,808
+of its 307,096, all zero-area shapes of the kit's SRAM cell
+``RSC_IHPSG13_WLDRVX8``, for example at (429.006, 297.135) um. They lie
+inside the partition's SRAMs, which the partition's own DRC and S11's DRC of
+the top take as the kit's black boxes, and which the flat run of this build
+checked inside. S12, which signs the partition off in the same build first,
+is to show that the top then takes the partition as a checked black box
+again.
 
 4 Not run
 =========
