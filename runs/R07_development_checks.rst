@@ -77,7 +77,23 @@ checked inside. S12, which signs the partition off in the same build first,
 is to show that the top then takes the partition as a checked black box
 again.
 
-4 Not run
+4 Whole sign-off of the partition
+=================================
+
+Once the bench builds in half a minute (B08), the partition's whole
+sign-off was run in the development build with the sources of commit
+3a039fb, on eight threads, in about ten minutes. It passed::
+
+    PASS  mutants      2 of 2 items passed, 220 s
+    PASS  drc          3 of 3 items passed, 588 s
+    PASS  lvs          12 of 12 items passed, 208 s
+    figures: bench_block_latency=2246 bench_block_cycles=1920 ... setup_slack_ns=0.88804 hold_slack_ns=0.064882
+    SIGNOFF PASS fdic_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It is not S12: it ran in the development build, whose layouts were made
+over several commits, and the figures were not recorded.
+
+5 Not run
 =========
 
 The hand-off views, the output hold of the hand-off model and the tap
