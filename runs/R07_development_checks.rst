@@ -77,8 +77,8 @@ checked inside. S12, which signs the partition off in the same build first,
 is to show that the top then takes the partition as a checked black box
 again.
 
-4 Whole sign-off of the partition
-=================================
+4 Whole sign-off of both levels
+===============================
 
 Once the bench builds in half a minute (B08), the partition's whole
 sign-off was run in the development build with the sources of commit
@@ -90,8 +90,21 @@ sign-off was run in the development build with the sources of commit
     figures: bench_block_latency=2246 bench_block_cycles=1920 ... setup_slack_ns=0.88804 hold_slack_ns=0.064882
     SIGNOFF PASS fdic_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-It is not S12: it ran in the development build, whose layouts were made
-over several commits, and the figures were not recorded.
+The top's whole sign-off followed in the same build, on twelve threads, in
+about 25 minutes. With the partition signed off beside it, its DRC and LVS
+took the partition as a checked black box again, and every check passed
+but the record, whose figures are still release 2.1's in
+``runs/signoff.csv``, since the run did not record its own::
+
+    PASS  lvs          12 of 12 items passed, 342 s
+            note: black boxes, not checked inside: fdic_part (passed in .../signoff/fdic_part/report.json)
+    PASS  drc          3 of 3 items passed, 1289 s
+    FAIL  record       12 of 17 items passed, 0 s
+            fail setup_slack_ns: 0.38505, recorded as 0.88191 (within 0.174)
+    SIGNOFF FAIL fdic (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+Neither run is S12: they ran in the development build, whose layouts were
+made over several commits, and their figures were not recorded.
 
 5 Not run
 =========
