@@ -301,6 +301,12 @@ toggles pass two-stage synchronizers and the data is held until they arrive.
 In ``shift`` both resets are held at 1, since ``test_mode`` would otherwise
 pass the raw resets to the APB outputs.
 
+From release 3.0 the sign-off constraints of the top also bound the top's
+share of every path into a partition input to 3.0 ns (Moosilauke-FDIC
+Specification, section 14.4). That bound divides the block's own paths between
+its levels and names pins inside the block, so the hand-off constraints
+leave it out.
+
 5.3 Timing model
 ----------------
 

@@ -1750,6 +1750,15 @@ both corners, and each side must have positive slack. The boundary lies at
 the driver of the net that crosses it, so the wire counts on the receiving
 side.
 
+Through the partition's timing view the top sees only the whole path from
+its register to the partition's, which has some 3 ns to spare, so its
+repair would leave the top's share long and the partition's budget side
+short. The top's constraints therefore bound every path into a partition
+input (antenna data, the down bus, ``frame``, ``mac_start`` and ``rst_n``)
+to 3.0 ns from the launching clock edge, without clock latency. With the
+view's setup at the pin this leaves the top 0.9 ns or more of its half
+period. Flat timing leaves the bound out and times the whole path.
+
 14.5 Antennas at the partition boundary
 ---------------------------------------
 

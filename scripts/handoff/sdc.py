@@ -39,7 +39,14 @@ REPLACED = [
 OUTPUT_HOLD = r'(?m)^(?:# [^\n]*\n)*set output_hold [\d.]+\n\n'
 OUTPUT_HOLD_USE = r'-min \[expr \{-\$output_hold\}\]( +)'
 
-FORBIDDEN = ['at_mean_arrival', 'reference_pin', 'source ', 'set_driving_cell', 'set_load', 'output_hold']
+# The bound on the partitions' input pins shares the top's own layout between
+# the top and the partitions. Its pins are inside the block, which a chip
+# reads through its model, so integration does not get it.
+PARTITION_BOUND = (r'(?m)^# Partition inputs\nset partition_inputs \[get_pins [^\n]*\n(?:# [^\n]*\n)*'
+                   r'set_max_delay [^\n]*\$partition_inputs\n\n?')
+
+FORBIDDEN = ['at_mean_arrival', 'reference_pin', 'source ', 'set_driving_cell', 'set_load', 'output_hold',
+             'get_pins', 'partition_inputs']
 
 # Real clock of each port budget and its virtual clock
 CLOCKS = {'clk': 'clk_io', 'pclk': 'pclk_io'}
@@ -135,6 +142,9 @@ def write(source_path, output, mode, latency_path, corner):
         body, count = re.subn(pattern, replacement, body)
         if count != 1:
             raise ValueError(f'{source_path}: {count} matches of {pattern!r}, not one')
+    body, bounds = re.subn(PARTITION_BOUND, '', body)
+    if bounds > 1:
+        raise ValueError(f'{source_path}: {bounds} bounds on the partition inputs, not one at most')
     body = budget_hold(body, source_path)
     body = crossings(body)
     body = body.replace('@REFERENCE@', reference(body, latency, corner))
