@@ -349,9 +349,10 @@ HANDOFF_SCRATCH_RESULT = $(HANDOFF_SELFTEST)/$(firstword $(HANDOFF_FLAT_CORNERS)
 
 # Bad inputs: a view made before its database was touched, an empty and a
 # missing view, two pins swapped, an antenna budget moved, a clock latency
-# moved, budgets counted from the clock pin, a partition's flat figures
-# dropped, a cell without VDD, a VDD strap left out of the abstract, and a
-# spread limit below the layout's spread.
+# moved, budgets counted from the clock pin, a pin inside the block left in
+# the constraints, a partition's flat figures dropped, a cell without VDD, a
+# VDD strap left out of the abstract, and a spread limit below the layout's
+# spread.
 handoff-selftest:
 	@rm -rf $(HANDOFF_SELFTEST); mkdir -p $(HANDOFF_SELFTEST)
 	@cp $(HO)/sdc/fdic_func_slow.sdc $(HANDOFF_SELFTEST)/stale.sdc
@@ -370,12 +371,14 @@ handoff-selftest:
 	@awk '!done && /^ sg13g2_.* \\u_part1\// { cell = 1 } cell && $$0 == "    .VDD(VDD)," { done = 1; cell = 0; next } { print }' \
 	     $(HO)/netlist/fdic_flat.v > $(HANDOFF_SELFTEST)/unpowered.v
 	@grep -v -x '        RECT  0 2372.56 3100 2382.56 ;' $(HO)/lef/fdic.lef > $(HANDOFF_SELFTEST)/strapless.lef
+	@sed -e 's/^set_load .*/&\nset_disable_timing [get_pins u_part0\/frame]/' constraints/fdic_func.sdc > $(HANDOFF_SELFTEST)/inner_pin.sdc
 	@failed=0; \
 	$(call handoff_expect,views_stale,handoff_views,older than,python3 -B scripts/handoff/manifest.py check $(HANDOFF_SELFTEST)/stale.sdc=$(HANDOFF_SELFTEST)/database.sdc) \
 	$(call handoff_expect,views_empty,handoff_views,is empty,python3 -B scripts/handoff/manifest.py check $(HANDOFF_SELFTEST)/empty.sdc=constraints/fdic_func.sdc) \
 	$(call handoff_expect,views_missing,handoff_views,is missing,python3 -B scripts/handoff/manifest.py check $(HANDOFF_SELFTEST)/none.sdc=constraints/fdic_func.sdc) \
 	$(call handoff_expect,pins,handoff_pins,pin 0 from the west is ant0_data\[1\],python3 -B scripts/handoff/lef_pins.py --lef $(HANDOFF_SELFTEST)/swapped.lef --doc doc/interface.rst --outline $(HANDOFF_OUTLINE)) \
 	$(call handoff_expect,sdc,handoff_sdc,ant0_data\[0\] has input delay 4.4,python3 -B scripts/handoff/sdc.py check --lef $(HO)/lef/fdic.lef --doc doc/interface.rst --corner slow $(HANDOFF_SELFTEST)/moved.sdc $(HO)/sdc/fdic_shift_slow.sdc $(HO)/liberty/latency_slow.txt) \
+	$(call handoff_expect,sdc_inner,sdc,get_pins. is left,python3 -B scripts/handoff/sdc.py write --mode func --corner slow --latency $(HO)/liberty/latency_slow.txt -o $(HANDOFF_SELFTEST)/inner_pin_out.sdc $(HANDOFF_SELFTEST)/inner_pin.sdc) \
 	$(call handoff_expect,sdc_latency,handoff_sdc,clk_io min latency,python3 -B scripts/handoff/sdc.py check --lef $(HO)/lef/fdic.lef --doc doc/interface.rst --corner slow $(HO)/sdc/fdic_func_slow.sdc $(HO)/sdc/fdic_shift_slow.sdc $(HANDOFF_SELFTEST)/latency_moved.txt) \
 	$(call handoff_expect,sdc_model,sdc_model,fdic_func_pin.sdc: antennas hold slack -,$(HANDOFF_SESSION) SDC_CORNER=slow SDC_MODEL=$(HO)/liberty/fdic_slow.lib SDC_WRAPPER=$(HO)/liberty/check/slow_model_wrapper.v SDC_FILES="$(HANDOFF_SELFTEST)/fdic_func_pin.sdc $(HANDOFF_SELFTEST)/fdic_shift_pin.sdc" $(HANDOFF_TIMER) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff/sdc_read.tcl) \
 	$(call handoff_expect,budgets,handoff_budgets,no figure u_part2_budget,python3 -B scripts/handoff/budgets.py --lef $(HANDOFF_VIEWS)/fdic_part.lef --func constraints/fdic_part_func.sdc --shift constraints/fdic_part_shift.sdc --instances "$(HANDOFF_INSTANCES)" --out $(HANDOFF_SELFTEST)/budgets $(firstword $(HANDOFF_FLAT_CORNERS))=$(HANDOFF_SCRATCH_RESULT)) \
