@@ -138,6 +138,12 @@ R07  fdic_part  01c8da7   DRC, LVS      -         -         -          -     0 d
 R07  fdic       01c8da7   slack check   +0.385    0         +0.081 f   -     -    382,071
 R07  fdic       01c8da7   DRC           -         -         -          -     -    -
 R07  flat       01c8da7   flat timing   +0.605    0         +0.056 f   -     -    -
+S12  fdic_part  702710e   routed        +0.696    0         +0.156     0     0    325,714
+S12  fdic_part  702710e   sign-off      +0.888    0         +0.065 f   -     0 d  325,032
+S12  fdic       702710e   routed        +0.392    0         +0.251     0     0    383,028
+S12  fdic       702710e   sign-off      +0.385    0         +0.081 f   -     0 d  382,071
+S12  flat       702710e   flat timing   +0.605    0         +0.056 f   -     -    -
+H07  fdic       dffd130   hand-off      +0.605    0         +0.056 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -331,3 +337,9 @@ Records
 - ``R07_development_checks.rst``: release 3.0's layouts in the development
   build, checked item by item, and the top's DRC with the partitions taken
   in flat.
+- ``S12_signoff.rst``: release 3.0 signed off from a clean checkout, with
+  every project check, flat timing, the budgets of the four instances, the
+  strict antenna checks and the spare plan's planning cases.
+- ``H07_handoff.rst``: the hand-off of release 3.0 made from S12, the
+  constraint writer's fault that a rehearsal found, and the views that
+  differ from release 2.1's.
