@@ -14,45 +14,38 @@ three copies, one per sector. Each copy runs on ``clk`` (8.68 ns) and ``pclk``
 through pins on the south edge. Function, ports and registers are given in
 Moosilauke-FDIC Specification and Moosilauke-FDIC Interface.
 
-This is release 2.0. It takes the field CTRL.antenna_off of release 1.1
-into the base RTL, holds the restart strobe until the owed MAC has read its
-data, closes coefficient admission in the cycle in which the include mask is
-decided, and places spare cells at both levels. The ``clk`` outputs are
-delayed to give the chip hold margin, and the routed nets are repaired for
-antennas with a margin. The ports, the pin order and the outline are those of
-release 1.0. What changed for the chip is listed in sections 8 and 9.
+This is release 3.0, the release to integrate. It is a new base layout, in
+which every cell of the partition and of the top is placed and routed again.
+Its RTL holds the register USER_CTRL of release 2.1 and the new register
+SCRATCH, and an APB reset no longer cuts an access that the APB bridge has
+sent to the core. Its base layers hold a diode on each input that the
+netlist does not read and spare cells on both clocks, for later metal-only
+changes. The ports, the pin order, the outline and the supply straps are
+those of release 1.0. Release 3.0 is signed off in S12 and handed off in
+H07, and its release commit is "Release 3.0". Section 11 gives what changed
+for the chip.
 
-Release 2.1 adds the register USER_CTRL, which takes one user's
-regenerated spectra out of the cancellation (Moosilauke-FDIC Specification,
-section 11.3). It is a metal-only change of the routed release 2.0 top in its
-spare cells, on Metal1 to Metal4 and Via1 to Via3. The field was first placed
-in CTRL[11:8], whose write data enters on ``apb_pwdata[11:8]``. Those pins
-connect to nothing inside and can only be reached through TopVia1, Metal5
-and Via4, so the field was moved to a new register whose write data the APB
-bridge already captures. S11 signed the changed top off at commit 56c79a1,
-and H06 made its hand-off views from S11's build. Section 10 gives the
-change for software, its masks and the views that differ. The figures and
-views of the other sections are those of release 2.0, and run record S11
-gives release 2.1's.
+Release 2.0 took the field CTRL.antenna_off of release 1.1 into the base
+RTL, held the restart strobe until the owed MAC had read its data, closed
+coefficient admission in the cycle in which the include mask is decided,
+and placed spare cells at both levels. It also delayed the ``clk`` outputs
+to give the chip hold margin and repaired the routed nets for antennas with
+a margin, which release 3.0 keeps. Release 2.1 added USER_CTRL as a
+metal-only change of the routed release 2.0 top in its spare cells
+(Moosilauke-FDIC Specification, section 11.3). Sections 8 to 10 give what
+releases 1.1, 2.0 and 2.1 changed for the chip.
 
-Release 3.0 is the next base layout, with USER_CTRL in its RTL, the
-register SCRATCH, an APB bridge whose reset cannot cut an access, and base
-layers laid out for later metal-only changes. Section 11 gives what changes
-for the chip. Release 3.0 has not yet been signed off or handed off, so
-every figure below is still that of release 2.0 or 2.1, and release 2.1 is
-the release to integrate.
-
-Each figure carries the name of the run that gave it. S03 is the sign-off run
-of release 1.0, and H02 the hand-off run of release 1.1, made from the
-changed top of S06. S08 rebuilt release 2.0 at commit 67e9ac9 and signed off
-the partition and the top, flat timing across the hierarchy included. H04
-made the hand-off views of release 2.0 from S08's layout, sign-off extraction
-and flat timing, with the checks of its views and its manifest. H03, an
-earlier hand-off of the same build, gave the same figures except for the
-timing model, whose check it failed. H05 made the views again from S09, a second
-clean rebuild whose routed layouts are byte for byte S08's, and its files
-equal H04's but for dates. The corners are
-``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+Each figure carries the name of the run that gave it. S12 rebuilt release
+3.0 from a clean checkout at commit 702710e and signed off the partition and
+the top, flat timing across the hierarchy included. H07 made the hand-off
+views of release 3.0 from S12's layout, sign-off extraction and flat timing,
+with the checks of its views and its manifest. A figure that was not read
+again for release 3.0 keeps the run of its own release and says so. S03 is
+the sign-off run of release 1.0, and H02 the hand-off run of release 1.1,
+made from the changed top of S06. S08 and H04 signed off and handed off
+release 2.0, and H03, an earlier hand-off of the same build, failed the
+check of its timing model. S11 and H06 did the same for release 2.1. The
+corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
 
 1 Placement
