@@ -54,7 +54,7 @@ corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 1.1 Outline and abutment
 ------------------------
 
-The outline is 3,100 x 2,480 um (H04). The views describe the block in R0,
+The outline is 3,100 x 2,480 um (H07). The views describe the block in R0,
 with all signal pins on the south edge in the order of Moosilauke-FDIC
 Interface, section 1.2, from west to east. Only R0 was built and checked. A
 mirrored placement (MY) would keep the pins on the south edge but reverse
@@ -67,20 +67,20 @@ the access notches of the signal pins.
 1.2 Layers over the block
 -------------------------
 
-The abstract closes Metal1 to Metal5 over the whole outline (H04). TopMetal1
+The abstract closes Metal1 to Metal5 over the whole outline (H07). TopMetal1
 is closed as well, except for a notch 0.5 um round each signal pin, from the
 south edge to y = 4.5 um. TopMetal2 holds the supply straps, each with a 5 um
 keep-off band on both sides, and leaves 50 open bands between them.
 
 A chip wire may cross the block only on TopMetal2, east to west, inside the
-open bands (H04). The 48 inner bands are 30 um high, and the bands at the
+open bands (H07). The 48 inner bands are 30 um high, and the bands at the
 edges are 17.56 um (south, y 0 to 17.56) and 42.44 um (north, y 2,437.56 to
 2,480). The notes of the abstract list all bands. Such a wire couples to the
 TopMetal1 wires below it (pin wires and the H-tree riser). The extraction of
 the chip must count that coupling, which the SPEF of the block does not hold.
 
 The straps cover 19.8 % of the outline on TopMetal2, below the 25 % that the
-technology asks (H04). The chip's fill must therefore add TopMetal2 fill in
+technology asks (H07). The chip's fill must therefore add TopMetal2 fill in
 the open bands.
 
 
@@ -93,7 +93,7 @@ the open bands.
 The block has 298 input and 70 output pins, at the positions and in the order
 of Moosilauke-FDIC Interface, section 1.2. Each is a TopMetal1 rectangle of
 1.64 x 4.0 um at the south edge, reached from the south through its notch
-(H04). ``clk`` is pin 346 (x = 2,876.16 um) and ``pclk`` is pin 263
+(H07). ``clk`` is pin 346 (x = 2,876.16 um) and ``pclk`` is pin 263
 (x = 2,198.88 um).
 
 2.2 Antenna figures
@@ -102,43 +102,43 @@ of Moosilauke-FDIC Interface, section 1.2. Each is a TopMetal1 rectangle of
 The abstract gives each input the gate area of its net inside the block and,
 where the net has a diode, the diffusion area of the diode. Each output has
 the diffusion of its driver and no gate area. The figures are summarized by
-port group below (um², TopMetal1, H04). CAR is the largest cumulative area
+port group below (um², TopMetal1, H07). CAR is the largest cumulative area
 ratio already on the nets of the group inside the block.
 
 ==========================  ====  ================  ================  =====
 Group                       Pins  Gate area         Diffusion         CAR
 ==========================  ====  ================  ================  =====
-antennas                    100   0.1092 to 0.2132  2.0154 on 91      3,136
-users, inputs               58    0.1092, 0.1807    2.0154 on 57      3,305
-coefficients, inputs        77    0.1092, 0.1807    2.0154            3,260
-``out_ready``               1     0.2132            2.0154            1,178
-APB inputs in use           17    0.1807            2.0154            1,429
-APB inputs not read         30    none              none              \-
-``clk``, ``pclk``           2     0.7254, 1.0088    2.0154            483
-``rst_n``, ``presetn``      2     0.1807            2.0154            1,456
+antennas                    100   0.1092 to 0.2132  2.0154 on 88      4,301
+users, inputs               58    0.1092, 0.1807    2.0154 on 56      3,370
+coefficients, inputs        77    0.1092, 0.1807    2.0154            3,336
+``out_ready``               1     0.2132            2.0154            1,783
+APB inputs in use           44    0.1092 to 0.2132  2.0154            2,395
+APB inputs not read         3     none              2.0154            \-
+``clk``, ``pclk``           2     0.7254, 0.9386    2.0154            483
+``rst_n``, ``presetn``      2     0.2132, 0.3146    2.0154            1,235
 ``test_mode``, ``scan_en``  2     2.2763, 0.1807    2.0154            1,385
-``scan_in``                 9     0.1807 to 1.4508  2.0154            1,431
+``scan_in``                 9     0.1807 to 1.4508  2.0154            3,322
 outputs                     70    none              0.6324 to 0.7086  \-
 ==========================  ====  ================  ================  =====
 
 With 2.0154 um² of diffusion the technology LEF allows a cumulative ratio of
-about 40,300 on TopMetal1, against 200 with none. Ten inputs have gate area
-and no diffusion: ``ant3_data`` bits 9, 14, 15, 17, 20, 21, 22 and 23,
-``ant3_valid`` and ``usr_data[0]``. The ratio of these nets inside the block
-reaches 80.1 (``ant3_data[9]``), and the chip must protect them on its side.
-The inputs ``apb_pwdata[7:4]``, which release 1.1 read without a diode, now
-have one. The 30 APB
-inputs that the RTL does not read (``apb_paddr[1:0]``, ``apb_penable``,
-``apb_pwdata[31:8]``, ``apb_pwdata[3:1]``) connect to nothing inside.
+about 40,300 on TopMetal1, against 200 with none. Fourteen inputs have gate
+area and no diffusion: ``ant3_data`` bits 8, 9, 13, 15, 16, 17, 18, 20, 21,
+22 and 23, ``ant3_valid`` and ``usr_data`` bits 2 and 3. The ratio of these
+nets inside the block reaches 91.2 (``ant3_data[8]``), and the chip must
+protect them on its side. Every APB input has a diode, ``apb_pwdata[7:4]``
+among them, which release 1.1 read without one. The three APB inputs that
+the RTL does not read (``apb_paddr[1:0]`` and ``apb_penable``) each end on
+a diode beside the pin and connect to nothing else inside.
 
 Inside, each partition input has a diode beside the gate nearest its pin, and
 the top places a diode at each top gate that a partition output drives. After
 detailed routing the nets of both levels are repaired with a 15 % margin on
 the ratio, and a diode is placed beside any gate that the repair leaves above
 85 % of its limit. The antenna check of the routed block finds no net that
-breaks a rule (S08). The strict check of the assembled GDS credits a diode
+breaks a rule (S12). The strict check of the assembled GDS credits a diode
 only where it is joined at or below the layer, and it finds the closest net
-part without a diode at 169.02 of 200 on Metal4, 84.5 % of the limit (S08).
+part without a diode at 169.89 of 200 on Metal4, 84.9 % of the limit (S12).
 
 
 3 Power
@@ -148,7 +148,7 @@ part without a diode at 169.02 of 200 on Metal4, 84.5 % of the limit (S08).
 ---------------
 
 The supply pins are the TopMetal2 straps of the top's grid, 10 um wide and
-running over the full width (H04). They are listed below, with the lower edge
+running over the full width (H07). They are listed below, with the lower edge
 of the lowest and highest strap.
 
 =====  =====  =============  ==============  =======
@@ -168,7 +168,7 @@ at the same height line up their straps.
 
 The specification shares a static drop of 3 % per rail between the partition
 (2.0 %) and the grid of the top (1.0 %), and the two drops add. The sign-off
-IR check gave the worst drops below at the slow corner, against 1.08 V (S08).
+IR check gave the worst drops below at the slow corner, against 1.08 V (S12).
 The top's grid was fed only at the east and west ends of its TopMetal2
 straps, where the chip joins them, and the partition over its TopMetal1
 pins, which the top's straps of each rail cross every 100 um. The SRAMs'
@@ -177,20 +177,20 @@ array supply is joined to ``VDD`` and has no rail of its own.
 =============  ====  =====  =================
 Level          Rail  Limit  Worst drop
 =============  ====  =====  =================
-``fdic_part``  VDD   2.0 %  0.574 mV, 0.053 %
-``fdic_part``  VSS   2.0 %  0.624 mV, 0.058 %
-``fdic``       VDD   1.0 %  1.453 mV, 0.135 %
-``fdic``       VSS   1.0 %  1.450 mV, 0.134 %
+``fdic_part``  VDD   2.0 %  0.579 mV, 0.054 %
+``fdic_part``  VSS   2.0 %  0.627 mV, 0.058 %
+``fdic``       VDD   1.0 %  1.282 mV, 0.119 %
+``fdic``       VSS   1.0 %  1.274 mV, 0.118 %
 =============  ====  =====  =================
 
-The block thus takes 0.188 % on VDD and 0.192 % on VSS of the 3 %. The
+The block thus takes 0.173 % on VDD and 0.176 % on VSS of the 3 %. The
 chip's own grid up to the straps' ends is not in these figures.
 
 3.3 Power at the workload
 -------------------------
 
-The block draws 53.2 mW in the workload run at the slow corner in the
-``func`` mode, with both clocks at their functional periods (S08). The figure
+The block draws 52.7 mW in the workload run at the slow corner in the
+``func`` mode, with both clocks at their functional periods (S12). The figure
 includes the partitions, for which the sign-off command adds the power of the
 partition from its own run, 10.41 mW per instance. The partitions were
 therefore not analysed under the activity of the top. Glitch power is left
