@@ -204,7 +204,7 @@ out, because the activity comes from a simulation without cell delays.
 -------------------
 
 The clock tree of the chip sees each ``clk`` pin as one sink, behind which the
-registers of the block lie as given below (ns, S08). The figures come from
+registers of the block lie as given below (ns, S12). The figures come from
 flat timing with the 5 % derates. The range runs from the earliest early
 arrival to the latest late one, the means are of the late arrivals, and the
 SRAMs are left out.
@@ -212,38 +212,45 @@ SRAMs are left out.
 ======  ===============  =========  ================  =========
 Corner  Pin to register  Mean, top  Mean, partitions  Flat skew
 ======  ===============  =========  ================  =========
-slow    2.581 to 3.116   3.048      2.982 to 2.983    0.535
-fast    1.062 to 1.273   1.240      1.234             0.212
+slow    2.541 to 3.075   2.950      2.993 to 2.994    0.534
+fast    1.021 to 1.269   1.193      1.239 to 1.240    0.248
 ======  ===============  =========  ================  =========
 
-The late end is a read register of spectrum bank 0 at slow and an output
-FIFO register at fast. The mean at the port registers comes from the sign-off
-timing of the top and was read for release 1.0 only, 2.725 ns at slow and
-1.121 ns at fast (S03).
+The late end at both corners is a read register of a partition's
+coefficient memory, and the early end a register of the top (the IFFT
+butterfly at slow, the coefficient control at fast). The top's registers
+now arrive earlier on average than the partitions'. The mean at the port
+registers comes from the sign-off timing of the top and was read for
+release 1.0 only, 2.725 ns at slow and 1.121 ns at fast (S03). It was not
+read again for release 3.0.
 
 The interface budgets count from the mean arrival at the port registers, which
-was 1.696 ns at the typical corner (S03). A chip register clocked at that
-arrival sees the budgets exactly as Moosilauke-FDIC Interface, section 1.1,
-states them. The ``pclk`` registers are reached in 0.613 to 0.636 ns at slow
-and 0.257 to 0.262 ns at fast without derates (S08). The mean at the ``pclk``
-port registers was 0.696, 0.433 and 0.282 ns at the three corners (S03).
+was 1.696 ns at the typical corner in release 1.0 (S03). A chip register
+clocked at that arrival sees the budgets exactly as Moosilauke-FDIC
+Interface, section 1.1, states them. The ``pclk`` registers are reached in
+0.787 to 0.846 ns at slow and 0.329 to 0.353 ns at fast without derates
+(S12). The mean at the ``pclk`` port registers was 0.696, 0.433 and
+0.282 ns at the three corners in release 1.0 (S03) and was not read again.
 
 4.2 H-tree and clock pins
 -------------------------
 
 The H-tree drives the four partition clock pins from ``clk``. Its taps arrive
-at 1.436 to 1.437 ns at slow and at 0.572 ns at fast, a spread of 0.001 and
-0.000 ns against the limit of 0.100 ns (H04). The branch to the registers of
-the top leaves the tree at 1.837 ns at slow and 0.713 ns at fast (H04). It is
-balanced to the taps plus the inner insertion of the partitions, within
-0.004 ns on the routed layout (S03).
+at 1.449 to 1.450 ns at slow and at 0.578 ns at fast, a spread below 1 ps at
+both corners against the limit of 0.100 ns (H07). The branch to the
+registers of the top leaves the tree at 1.840 ns at slow and 0.716 ns at
+fast (H07). It is balanced to the taps plus the inner insertion of the
+partitions, and on the routed layout the mean of the top's registers comes
+0.069 ns earlier at slow and 0.044 ns earlier at fast, within the limit of
+0.100 ns (S12).
 
 The block was timed with an ``sg13g2_buf_4`` driving each input, the clock
 pins included, and 20 fF on each output. That driver gave a transition at the
-``clk`` pin of 0.092, 0.056 and 0.035 ns at slow, typical and fast, and at the
-``pclk`` pin of 0.109, 0.066 and 0.041 ns (S03). The taps above hold for that
-transition. The clock pins load the chip's tree with 0.047 pF (``clk``) and
-0.075 pF (``pclk``) at slow (H04).
+``clk`` pin of 0.091, 0.055 and 0.034 ns at slow, typical and fast, and at the
+``pclk`` pin of 0.172, 0.106 and 0.064 ns (S12). The taps above hold for that
+transition. The clock pins load the chip's tree with 0.045 pF (``clk``) and
+0.102 pF (``pclk``) at slow (H07). The ``pclk`` load has grown with the 96
+registers on ``pclk``, against 60 in release 2.0.
 
 
 5 Timing
