@@ -280,12 +280,12 @@ The sign-off constraints count these budgets from the mean clock arrival at
 the block's registers (section 4.1). The hand-off constraints keep the values
 and that reference: they are written for each mode and corner, with the
 budgets on virtual clocks ``clk_io`` and ``pclk_io`` whose latency is the
-mean register arrival of the flat block at the corner (``clk`` 2.562 to
-2.884 ns at slow, 1.596 to 1.805 ns typical, 1.055 to 1.199 ns fast, early to
+mean register arrival of the flat block at the corner (``clk`` 2.544 to
+2.864 ns at slow, 1.584 to 1.791 ns typical, 1.046 to 1.189 ns fast, early to
 late), and without port driver or load. The hand-off check found all 2,118
 budgets of the six files equal to those of Moosilauke-FDIC Interface,
 section 1.1, and every port path of the Liberty model met setup and hold
-under them at its corner (H04). Their output checks are stricter than
+under them at its corner (H07). Their output checks are stricter than
 sign-off's by the spread between early and late arrival. The output hold
 that this leaves at the chip is given in section 5.4.
 
@@ -311,7 +311,7 @@ leave it out.
 ----------------
 
 The chip times the block with its Liberty at the three corners, each written
-from flat timing in a separate session (H04). A flat run can use the flat
+from flat timing in a separate session (H07). A flat run can use the flat
 netlist instead, with the SPEF of the top read at the ``fdic`` instance and
 that of the partition once for each of ``u_part0`` to ``u_part3``
 (``read_spef -path``). The model has the properties below.
@@ -321,52 +321,54 @@ that of the partition once for each of ``u_part0`` to ``u_part3``
   and 1.05 cell derates to the delays of the ``fdic`` instances and must not
   derate their checks. Without it, the late clock-to-output times read about
   5 % early (about 0.28 ns at slow).
-- ``rst_n`` and ``presetn`` have recovery arcs against ``clk`` and ``pclk``,
-  clock latency included, and no removal arcs. The 8.68 ns bound of section
-  5.2 is held by the block constraints alone.
-- ``apb_paddr[1:0]``, ``apb_penable``, ``apb_pwdata[31:8]``,
-  ``apb_pwdata[3:1]``, ``test_mode`` and ``scan_en`` have no arcs. The mode
-  pins must be constant in each mode. ``apb_pwdata[7:4]`` has arcs against
-  ``pclk`` from release 1.1 on.
+- ``rst_n`` has recovery arcs against ``clk`` and ``pclk``, and ``presetn``
+  against ``pclk`` alone, since it no longer resets the core side. The arcs
+  include clock latency, and there are no removal arcs. The 8.68 ns bound
+  of section 5.2 is held by the block constraints alone.
+- ``apb_paddr[1:0]``, ``apb_penable``, ``test_mode`` and ``scan_en`` have no
+  arcs. The mode pins must be constant in each mode. Every bit of
+  ``apb_pwdata`` has arcs against ``pclk`` from release 3.0 on, because
+  SCRATCH takes all 32 bits.
 - The exceptions between ``clk`` and ``pclk`` concern inner paths only and
   are not in the model.
 
 The check of the model times each port on the model and on the flat netlist
 with the same parasitics. Setup and hold must agree within 10 ps, and a
 clock-to-output arc may be at most 10 ps optimistic and 0.25 ns pessimistic.
-Setup and hold agreed to the picosecond at all three corners, and every
-output within 6 ps at slow and 2 ps at typical and fast (H04). The model is
-written with the inputs of a gate that carry one signal timed one by one,
-as flat timing reads them. Written with such inputs switching together, it
-widened the arcs of the 34 APB outputs, and the earliest ``apb_pslverr``
-came 0.264 ns before flat timing at slow (H03). Flat timing of the block
-gives the same figures either way (H04).
+Setup and hold agreed within 1 ps at slow and typical and to the picosecond
+at fast, and every output within 6 ps at slow and 2 ps at typical and fast
+(H07). The model is written with the inputs of a gate that carry one signal
+timed one by one, as flat timing reads them. In release 2.0, a model
+written with such inputs switching together widened the arcs of the 34 APB
+outputs, and the earliest ``apb_pslverr`` came 0.264 ns before flat timing
+at slow (H03). Flat timing of the block gave the same figures either way
+(H04).
 
 The worst figures of the model per group are given below (ns from the clock
-edge at the pin, 20 fF load, no uncertainty, H04). A negative setup lies after
+edge at the pin, 20 fF load, no uncertainty, H07). A negative setup lies after
 the capturing edge. The output columns give the latest clock-to-output at slow
 and the earliest at fast.
 
 ============  =====  ==========  =========  =========  ========  ========
 Group         Clock  Setup slow  Hold slow  Hold fast  Out slow  Out fast
 ============  =====  ==========  =========  =========  ========  ========
-antennas      clk    -1.229      2.307      0.962      \-        \-
-users         clk    -0.805      2.223      0.925      5.505     1.911
-coefficients  clk    -0.915      2.234      0.934      5.231     1.880
-output        clk    0.291       2.100      0.883      5.344     1.847
-APB           pclk   1.623       0.035      0.033      3.869     0.668
-scan          clk    -0.049      1.800      0.782      5.759     1.702
-scan          pclk   0.822       -0.500     -0.152     2.369     0.727
+antennas      clk    -1.027      2.229      0.930      \-        \-
+users         clk    -0.308      2.197      0.901      5.069     1.824
+coefficients  clk    -1.001      2.186      0.896      5.042     1.811
+output        clk    0.070       2.123      0.863      5.434     1.803
+APB           pclk   1.087       0.239      0.105      3.198     0.535
+scan          clk    -0.782      2.011      0.848      5.524     1.774
+scan          pclk   0.430       -0.132     -0.002     1.678     0.558
 ============  =====  ==========  =========  =========  ========  ========
 
-The recovery requirement of the resets at slow is -1.420 ns against ``clk``
-and 0.410 ns against ``pclk`` (H04). Flat timing of the block leaves 0.609 ns
-of setup at slow, inside the MAC of ``u_part1``, and 0.175 and 0.045 ns of
-hold at slow and fast in ``func``, the last at an address of spectrum bank 0
-into its SRAM. It leaves 7.737 ns of setup in ``shift`` (S08). Release 1.1
-left 0.900 ns of setup at slow and 0.038 ns of hold at fast (S06). Hold of
-the block must be read from flat timing, because the run of the top alone
-is optimistic on its inputs (F02).
+The recovery requirement of the resets at slow is -1.473 ns against ``clk``
+(``rst_n``) and 0.174 ns against ``pclk`` (H07). Flat timing of the block
+leaves 0.605 ns of setup at slow, inside the MAC of ``u_part0``, and 0.173
+and 0.056 ns of hold at slow and fast in ``func``, the last at an address
+into the sample memory of ``u_part1``. It leaves 7.498 ns of setup in
+``shift`` (S12). Release 2.0 left 0.609 ns of setup at slow and 0.045 ns of
+hold at fast (S08). Hold of the block must be read from flat timing,
+because the run of the top alone is optimistic on its inputs (F02).
 
 5.4 Output hold at the chip
 ---------------------------
@@ -380,24 +382,25 @@ arrival. The hand-off constraints hold the block to this with the late mean
 arrival and 0.05 ns of hold uncertainty. The earliest output is read on the
 model with the 0.95 early derate and no load on the pin, as section 5.3
 requires, and the required time is the late mean arrival plus the 0.05 ns
-uncertainty and the 0 ns budget. Release 2.0 keeps at least 0.05 ns beyond
-that at every ``clk`` output and corner.
+uncertainty and the 0 ns budget. Release 3.0 keeps at least 0.05 ns beyond
+that at every ``clk`` output and corner, and 0.506 ns at the least (H07).
 
 The block's own constraints count the same budget from the early arrival of
 the register nearest the mean, with 20 fF on the pin. Most ``clk`` outputs
 come from a register through the port buffer alone, so their hold is set by
-this count, and sign-off reads more slack than the chip by 0.17 ns at fast
-and 0.37 ns at slow (0.031 ns of it the load at fast). Release 1.1 therefore
-left 0.008 ns at ``out_data[23]`` at fast (H02), and the development build of
-release 2.0 without a change left 0.036 ns at ``out_data[20]`` (F03). The block's
-constraints now require every ``clk`` output to hold for 0.42 ns after the
-mean arrival, which is the larger of the two differences plus 0.05 ns, so
-that sign-off alone holds the chip's margin at every corner. Hold repair
-delays the outputs to meet it, and the hand-off constraints keep the 0 ns
-budget.
+this count. In the development build of release 2.0, before the rule below,
+sign-off read more slack than the chip by 0.17 ns at fast and 0.37 ns at
+slow (0.031 ns of it the load at fast), and the chip was left 0.036 ns at
+``out_data[20]`` (F03). Release 1.1 had left 0.008 ns at ``out_data[23]``
+at fast (H02). These differences were not read again for release 3.0. The
+block's constraints now require every ``clk`` output to hold for 0.42 ns
+after the mean arrival, which is the larger of the two differences plus
+0.05 ns, so that sign-off alone holds the chip's margin at every corner.
+Hold repair delays the outputs to meet it, and the hand-off constraints keep
+the 0 ns budget.
 
 The next table gives the three outputs with the least margin at each corner
-(ns after the edge at the ``clk`` pin, H04). The check of the model prints the
+(ns after the edge at the ``clk`` pin, H07). The check of the model prints the
 margins. The late mean arrival is the latency of ``clk_io`` in the hand-off
 constraints, and the earliest output is the required time plus the margin.
 The shift-mode constraints give the same figures.
@@ -405,26 +408,26 @@ The shift-mode constraints give the same figures.
 ======  ==================  ========  ================  ===============  ======
 Corner  Mean arrival, late  Required  Output            Earliest output  Margin
 ======  ==================  ========  ================  ===============  ======
-slow    2.884               2.934     ``scan_out[0]``   4.383            1.449
-slow    2.884               2.934     ``out_data[3]``   4.473            1.539
-slow    2.884               2.934     ``out_data[9]``   4.476            1.542
-typ     1.805               1.855     ``scan_out[0]``   2.618            0.763
-typ     1.805               1.855     ``scan_out[2]``   2.677            0.822
-typ     1.805               1.855     ``out_data[1]``   2.760            0.905
-fast    1.199               1.249     ``scan_out[0]``   1.673            0.424
-fast    1.199               1.249     ``scan_out[2]``   1.711            0.462
-fast    1.199               1.249     ``out_data[1]``   1.812            0.563
+slow    2.864               2.914     ``out_data[11]``  4.337            1.423
+slow    2.864               2.914     ``out_data[16]``  4.368            1.454
+slow    2.864               2.914     ``out_data[22]``  4.368            1.454
+typ     1.791               1.841     ``out_data[11]``  2.685            0.844
+typ     1.791               1.841     ``out_data[22]``  2.708            0.867
+typ     1.791               1.841     ``out_data[16]``  2.708            0.867
+fast    1.189               1.239     ``scan_out[2]``   1.745            0.506
+fast    1.189               1.239     ``out_data[11]``  1.768            0.529
+fast    1.189               1.239     ``coef_ready``    1.775            0.536
 ======  ==================  ========  ================  ===============  ======
 
 The chip must meet the 0 ns budget at every corner, and the margin is all
 that the block adds to it. Put another way, the capturing edge plus the hold
-time less the smallest chip path may come at most 1.691 ns after the edge at
-the ``clk`` pin at the fast corner, 2.568 ns at typical and 4.333 ns at slow.
+time less the smallest chip path may come at most 1.695 ns after the edge at
+the ``clk`` pin at the fast corner, 2.635 ns at typical and 4.287 ns at slow.
 Load on the pin only delays the output, and without the early derate the
 model reads later, which the chip must not take as margin. The delay cells
 leave the outputs later at slow as well. The least setup of the model under
-the hand-off constraints at slow is 0.975 ns at ``scan_out[1]``, whose budget
-is half the period (H04).
+the hand-off constraints at slow is 1.192 ns at ``scan_out[1]``, whose budget
+is half the period (H07).
 
 6 Test
 ======
