@@ -457,19 +457,20 @@ is not timed as a separate mode.
 Chain 2N + C runs from ``scan_in[2N+C]`` through chain C of ``u_partN`` and
 then through a segment of the top's ``clk`` registers to ``scan_out[2N+C]``.
 Each chain ends on a register that reset clears, so each ``scan_out`` is known
-after reset. The nine chains of release 2.0 are these (S08). The spare flops
-are on the chains, 12 in each partition chain and the top's 36 in its
-segments, and the segments of one clock differ by one flop at most.
+after reset. The nine chains of release 3.0 are these (S12). The spare flops
+are on the chains: 11 in chain 0 and 13 in chain 1 of each partition, the
+top's 33 on ``clk`` in its segments and its 7 on ``pclk`` in chain 8. The
+segments of one clock differ by one flop at most.
 
 ==========================  =====  =========  ========  ======
 Chains                      Clock  Partition  Top       Length
 ==========================  =====  =========  ========  ======
-0, 1, 4, 5                  clk    875        404       1,279
-2, 3, 6, 7                  clk    875        405       1,280
-8                           pclk   \-         60        60
+0, 5                        clk    875        411       1,286
+1, 2, 3, 4, 6, 7            clk    875        412       1,287
+8                           pclk   \-         96        96
 ==========================  =====  =========  ========  ======
 
-A full load of the longest chain takes 1,280 shift cycles, 51.2 us at 25 MHz.
+A full load of the longest chain takes 1,287 shift cycles, 51.5 us at 25 MHz.
 
 
 7 Resets and start-up
