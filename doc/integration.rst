@@ -705,8 +705,66 @@ The ports, their directions and budgets, the pin order and positions, the
 outline, the abstract's obstructions and the supply straps are those of
 release 2.1. The inputs that the netlist does not read (``apb_paddr[1:0]``
 and ``apb_penable``) each end on an antenna diode beside the pin, so a later
-change can join them on Metal1 to Metal4. Every view of the hand-off is new,
-because every cell of both levels is placed and routed again.
+change can join them on Metal1 to Metal4. The top holds 40 groups of spare
+cells (480 cells), four more than release 2.0, and seven of its spare flops
+are on ``pclk``. The partition keeps its 24 groups.
+
+The figures of the hand-off that changed are given below.
+
+===================================  ===========================  ===========================
+Item                                 Release 2.1 (H06)            Release 3.0 (H07)
+===================================  ===========================  ===========================
+Flat cells, of them the top's        401,943, 115,047             401,585, 114,765
+Registers on ``clk``, ``pclk``       10,236 and 60                10,294 and 96
+Spare cells, partition and top       288 and 432                  288 and 480
+Scan chains 0 to 7, chain 8          1,279 or 1,280, 60 flops     1,286 or 1,287, 96 flops
+Mean ``clk`` arrival, slow           2.563 to 2.885 ns            2.544 to 2.864 ns
+Mean ``pclk`` arrival, slow          0.439 to 0.501 ns            0.571 to 0.653 ns
+H-tree taps, slow                    1.436 to 1.437 ns            1.449 to 1.450 ns
+Load of ``clk``, ``pclk``, slow      0.047, 0.075 pF              0.045, 0.102 pF
+Latest ``clk`` output, slow model    5.762 ns                     5.524 ns
+Earliest ``clk`` output, fast model  1.703 ns                     1.774 ns
+Least output hold, fast              0.425 ns (``scan_out[0]``)   0.506 ns (``scan_out[2]``)
+Inputs with gate and no diode        10                           14
+APB inputs not read                  30                           3
+Hand-off manifest                    71 files                     71 files
+===================================  ===========================  ===========================
+
+Every view of the hand-off is made anew, because every cell of both levels
+is placed and routed again. H07's manifest was compared with H06's file by
+file. Of its 71 files, 10 have the same SHA-256: the notes of the abstract,
+the H-tree script, the joining notes of the SPEF files, the three wrappers
+of the model check and four files of the equivalence job (its job file,
+box list, list of open values and exit status). Three kinds of view keep
+their content although their files differ:
+
+- the abstracts of the top and of the partition, whose outline, pins,
+  obstructions and supply straps equal release 2.1's line for line, and
+  whose antenna figures alone differ (section 2.2),
+- the six SDC files, whose budgets and exceptions equal release 2.1's, and
+  whose latency of ``clk_io`` and ``pclk_io`` follows the new clock arrival
+  (section 5.1),
+- the partition budgets, whose values equal release 2.1's, and whose slack
+  figures come from the new flat timing.
+
+The other views differ for the causes below, which follow from what release
+3.0 changes and were not traced line by line in each view:
+
+- the GDS of the top, with the partition's GDS inside it, for the new
+  placement and routing of both levels,
+- the flat and hierarchical netlists, for the RTL of release 3.0, the new
+  spare groups and diodes of the top, and the buffers of the new layout,
+- the SPEF files of both levels, for the new routing,
+- the Liberty models of the top, their latency files and checks, for the
+  new timing, the arcs on every bit of ``apb_pwdata`` and the recovery of
+  ``presetn`` against ``pclk`` alone (section 5.3),
+- the Liberty models and spare report of the partition, for its new
+  placement and routing,
+- the H-tree reports, for the tree routed again, with the taps 13 ps later
+  at slow,
+- the spare report of the top, for its 40 groups at new places,
+- the proof of the flat netlist and its logs, for the RTL of release 3.0
+  and the new netlist.
 
 12 Not checked
 ==============
