@@ -775,28 +775,28 @@ The items below were not checked, or only in part.
   to fall short (section 1.2). DRC across an abutted edge was not run.
 - The SRAMs are black boxes to DRC and LVS. At the DRC of the top the
   partition is a black box as well, and it passes its own DRC.
-- The survivors of the sign-off mutant check (8, 10 and 27 at the top and
-  21 in the partition in S08) are proved equivalent to the design from
-  reset (M01), in the functional mode only, on the RTL and with a model of
-  the SRAMs. ``make mutant-proofs`` passed again on the RTL of release 2.0,
-  with mutant 110 of release 1.0's draw as well.
+- The survivors of the sign-off mutant check (9, 11 and 27 at the top and
+  21 in the partition in S12) are the mutations that M01 proved equivalent
+  to the design from reset, in the functional mode only, on the RTL and
+  with a model of the SRAMs. ``make mutant-proofs`` passed again on the RTL
+  of release 3.0, with mutant 110 of release 1.0's draw as well (C06).
 - All fast-corner figures use the -55 C view of the SRAMs for -40 C.
 - Flat timing was run at the slow and fast corners. The typical corner is
   covered only by sign-off and by the check of the model.
 - The RTL check leaves a few compare points to random cycles (315 of 6,271
-  in the partition, 85 of 11,481 at the top, S08), and shift mode was not
-  searched for crossings (S08).
+  in the partition, 85 of 11,751 at the top, S12), and shift mode was not
+  searched for crossings (S12).
 - The proof of the flat netlist leaves out the scan outputs and holds
-  ``scan_en`` at 0 (H04). The chains are checked by shifting them in the
-  simulator (S08).
+  ``scan_en`` at 0 (H07). The chains are checked by shifting them in the
+  simulator (S12).
 - The grid of the partition was not analysed under the workload of the top
-  (S08).
+  (S12).
 - No limit was derived for the coupling of chip wires on TopMetal2 to the
   TopMetal1 wires of the block (section 1.2).
 - The antenna figures of the pins come from the abstract writer and were not
   compared with a separate antenna run. The strict check of the assembled
   GDS and of the partition's own GDS holds every net part to 90 % of its
-  limit, and the closest parts without a diode read 169.02 and 168.46 of 200
-  (S08).
-- The bench does not cover two FILLING slots of one user, or a write cut by
-  ``presetn`` on a register wider than one bit (B01).
+  limit, and the closest parts without a diode read 169.89 and 169.63 of 200
+  (S12).
+- The bench does not cover two FILLING slots of one user (B01). A write cut
+  by ``presetn`` is checked on the 32 bits of SCRATCH (B06).
