@@ -38,14 +38,15 @@ releases 1.1, 2.0 and 2.1 changed for the chip.
 Each figure carries the name of the run that gave it. S12 rebuilt release
 3.0 from a clean checkout at commit 702710e and signed off the partition and
 the top, flat timing across the hierarchy included. H07 made the hand-off
-views of release 3.0 from S12's layout, sign-off extraction and flat timing,
-with the checks of its views and its manifest. A figure that was not read
-again for release 3.0 keeps the run of its own release and says so. S03 is
-the sign-off run of release 1.0, and H02 the hand-off run of release 1.1,
-made from the changed top of S06. S08 and H04 signed off and handed off
-release 2.0, and H03, an earlier hand-off of the same build, failed the
-check of its timing model. S11 and H06 did the same for release 2.1. The
-corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+views of release 3.0 at commit dffd130 from S12's layout, sign-off
+extraction and flat timing, with the checks of its views and its manifest.
+A figure that was not read again for release 3.0 keeps the run of its own
+release and says so. S03 is the sign-off run of release 1.0, and H02 the
+hand-off run of release 1.1, made from the changed top of S06. S08 and H04
+signed off and handed off release 2.0, and H03, an earlier hand-off of the
+same build, failed the check of its timing model. S11 and H06 did the same
+for release 2.1. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``.
 
 
 1 Placement
@@ -732,11 +733,12 @@ Hand-off manifest                    71 files                     71 files
 
 Every view of the hand-off is made anew, because every cell of both levels
 is placed and routed again. H07's manifest was compared with H06's file by
-file. Of its 71 files, 10 have the same SHA-256: the notes of the abstract,
+file. Of its 71 files, 9 have the same SHA-256: the notes of the abstract,
 the H-tree script, the joining notes of the SPEF files, the three wrappers
-of the model check and four files of the equivalence job (its job file,
-box list, list of open values and exit status). Three kinds of view keep
-their content although their files differ:
+of the model check and three files of the equivalence job (its box list,
+list of open values and exit status). The job file of the proof differs
+only in its thread count. Three kinds of view keep their content although
+their files differ:
 
 - the abstracts of the top and of the partition, whose outline, pins,
   obstructions and supply straps equal release 2.1's line for line, and
@@ -765,6 +767,7 @@ The other views differ for the causes below, which follow from what release
 - the spare report of the top, for its 40 groups at new places,
 - the proof of the flat netlist and its logs, for the RTL of release 3.0
   and the new netlist.
+
 
 12 Not checked
 ==============
