@@ -35,6 +35,15 @@ BENCH_TOP   := $(call design_list,design.json,["bench"]["top"])
 BENCH_FILES := $(call design_list,design.json,["bench"]["files"])
 PERIOD      := $(call design_list,design.json,["clocks"][0]["period_ns"])
 
+# One layout serves both speed grades and is implemented at the faster one's
+# period. Each sign-off configuration passes its own period to the same
+# constraint files, and every other step takes it from CORE_PERIOD.
+grade_period = $(shell python3 -c 'import tomllib, sys; print(tomllib.load(open(sys.argv[1], "rb"))["mode"][0]["vars"]["CORE_PERIOD"])' $(1))
+ifeq ($(origin CORE_PERIOD),undefined)
+CORE_PERIOD := $(call grade_period,signoff/fdic_part_122m.toml)
+endif
+export CORE_PERIOD
+
 # The layout keeps four threads wherever it runs, so that its results repeat
 PNR_THREADS := 4
 

@@ -7,7 +7,9 @@
 # Clocks
 # ============================================================================
 
-set core_period 8.68
+# The core period is the speed grade's, passed in by the sign-off
+# configuration and the flow (CORE_PERIOD). Every bound below follows it.
+set core_period $::env(CORE_PERIOD)
 set apb_period  25.0
 create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name pclk -period $apb_period  [get_ports pclk]
@@ -92,15 +94,17 @@ set_output_delay {*}$core -min [expr {-$output_hold}]      $core_scan_out
 
 # Partition inputs
 set partition_inputs [get_pins {u_part*/ant_* u_part*/dn_* u_part*/frame u_part*/mac_start u_part*/rst_n}]
-# The partitions take every input 4.34 ns after their mean clock arrival,
-# and through their views the top sees only the whole path, which has some
-# 3 ns to spare, so the top's own share is bounded here. The timer adds the
-# view's setup at the pin to this delay, 0.1 to 0.45 ns at the registered
-# inputs, which leaves the top 0.9 ns or more of its half period. At rst_n
-# the view takes off the partition's own reset tree, some 1.7 ns, and so
-# asks the top for a fast and sharp release. Flat timing, where these pins
-# are hierarchical, leaves the bound out and times the whole path.
-set_max_delay 3.0 -ignore_clock_latency -from [get_clocks clk] -to $partition_inputs
+# The partitions take every input half a period after their mean clock
+# arrival, and through their views the top sees only the whole path, which
+# has some 3 ns to spare, so the top's own share is bounded here, 1.34 ns
+# inside the half period (3.0 ns at 8.68). The timer adds the view's setup at
+# the pin to this delay, 0.1 to 0.45 ns at the registered inputs, which
+# leaves the top 0.9 ns or more of its half period. At rst_n the view takes
+# off the partition's own reset tree, some 1.7 ns, and so asks the top for a
+# fast and sharp release. Flat timing, where these pins are hierarchical,
+# leaves the bound out and times the whole path.
+set partition_bound [expr {0.5 * $core_period - 1.34}]
+set_max_delay $partition_bound -ignore_clock_latency -from [get_clocks clk] -to $partition_inputs
 
 # ============================================================================
 # Interfaces on pclk
@@ -124,7 +128,7 @@ set_output_delay {*}$apb -min 0.0                        [get_ports {scan_out[8]
 
 # rst_n and presetn are asserted at any time and released through synchronizers,
 # so only their delay to the first stages is bounded.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # The release is resynchronized, so a hold check from these pins proves nothing.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -134,9 +138,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # The acknowledge toggle reaches pclk through a two-stage synchronizer and the
 # read data is held until it arrives, so the delay is bounded, not timed.
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The request toggle and the held access reach clk the same way.
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The clocks have no phase relation, so hold from clk to pclk is not checked.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Nor is hold from pclk to clk.

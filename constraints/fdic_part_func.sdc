@@ -7,7 +7,9 @@
 # Clock
 # ============================================================================
 
-set period 8.68
+# The speed grade's period, passed in by the sign-off configuration and the
+# flow (CORE_PERIOD)
+set period $::env(CORE_PERIOD)
 create_clock -name clk -period $period [get_ports clk]
 
 set_clock_uncertainty -setup 0.26 [get_clocks clk]

@@ -104,11 +104,15 @@ set_case_analysis 1 [get_ports presetn]
 # Crossings between clk and pclk
 # ============================================================================
 
+# The crossings keep the functional bound of one core period (CORE_PERIOD,
+# the speed grade's), so that shift mode asks no less of them.
+set crossing_bound $::env(CORE_PERIOD)
+
 # The acknowledge toggle reaches pclk through a two-stage synchronizer and the
 # read data is held until it arrives, so the delay is bounded, not timed.
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The request toggle and the held access reach clk the same way.
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The clocks have no phase relation, so hold from clk to pclk is not checked.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Nor is hold from pclk to clk.
