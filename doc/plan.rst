@@ -11,8 +11,9 @@ Moosilauke-FDIC is the frequency-domain interference canceller of one sector
 of a WCDMA NodeB baseband chip. It takes four antenna streams at 7.68 Msps and
 subtracts from each the regenerated signals of four users, in 256-point
 overlap-save blocks of 128 new samples. It is built in IHP SG13G2 and runs on
-one core clock of 115.2 MHz (8.68 ns), with the APB3 register file on its own
-40 MHz clock. Each antenna is processed by its own hardened partition
+one core clock of 115.2 MHz (8.68 ns), or 122.88 MHz (8.138 ns) in the faster
+speed grade of section 20, with the APB3 register file on its own 40 MHz
+clock. Each antenna is processed by its own hardened partition
 ``fdic_part`` (instances ``u_part0`` to ``u_part3``, instance N serving
 antenna N). The top level ``fdic`` buffers the user spectra and broadcasts
 them to the partitions, sums the four cleaned antennas per bin, runs the
@@ -1643,7 +1644,8 @@ The clocks and modes are these. Timing is closed at the slow corner
      - Value
    * - ``clk``
      - core clock
-     - 8.68 ns (115.2 MHz), setup uncertainty 0.26 ns, hold 0.05 ns
+     - 8.68 ns (115.2 MHz) or 8.138 ns (122.88 MHz, section 20), setup
+       uncertainty 0.26 ns, hold 0.05 ns
    * - ``pclk``
      - APB clock, asynchronous to ``clk``
      - 25.0 ns (40 MHz)
@@ -1656,7 +1658,7 @@ The clocks and modes are these. Timing is closed at the slow corner
 
 Every crossing between ``clk`` and ``pclk`` uses a two-stage synchronizer
 (``fdic_sync2``) or data qualified by a synchronized signal, and is bounded by
-a maximum delay of 8.68 ns. After the 0.26 ns uncertainty and the 5 % derate,
+a maximum delay of one core period. After the 0.26 ns uncertainty and the 5 % derate,
 about 7.9 ns of logic and wire remain in a ``clk`` cycle. The slow-corner
 clock-to-output of the SRAMs is about 5.3 ns (256x32) and 6.5 ns (512x64).
 Each read is therefore captured in a register beside the macro with no logic
@@ -1734,8 +1736,8 @@ registers, and the budgets are as follows.
      - Inputs
      - Outputs
    * - setup
-     - valid 4.34 ns (half the period) after the mean arrival
-     - valid 4.34 ns after the mean arrival
+     - valid half the period (4.34 ns at 8.68) after the mean arrival
+     - valid half the period after the mean arrival
    * - hold
      - may change at the mean arrival (0 ns)
      - hold their value 0.3 ns after the mean arrival
@@ -1755,9 +1757,9 @@ its register to the partition's, which has some 3 ns to spare, so its
 repair would leave the top's share long and the partition's budget side
 short. The top's constraints therefore bound every path into a partition
 input (antenna data, the down bus, ``frame``, ``mac_start`` and ``rst_n``)
-to 3.0 ns from the launching clock edge, without clock latency. With the
-view's setup at the pin this leaves the top 0.9 ns or more of its half
-period. Flat timing leaves the bound out and times the whole path.
+to half the period less 1.34 ns (3.0 ns at 8.68) from the launching clock
+edge, without clock latency. With the view's setup at the pin, at most
+0.45 ns, this leaves the top 0.9 ns or more of its half period. Flat timing leaves the bound out and times the whole path.
 
 14.5 Antennas at the partition boundary
 ---------------------------------------
@@ -2057,3 +2059,107 @@ and whose top is routed to GDS (run R05), with the outline fixed at a die of
 3,100 x 2,480 um (1.25:1) and a partition outline of 1,520 x 867 um. A later
 change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, written in its commit message.
+
+
+20 Speed grades
+===============
+
+20.1 Grades
+-----------
+
+The block is built once and is used at two core clock rates. The faster grade
+serves chips whose system clock is 32 times the chip rate. The function and
+every cycle of it, the ports and pin order, the outline, ``LANES`` = 2, the
+SRAMs, the register map, ``pclk`` at 40 MHz and scan shift at 25 MHz are the
+same in both grades. One layout, implemented at 8.138 ns, serves both, and it
+is signed off under the configurations given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Grade
+     - ``clk`` period
+     - Chip rate
+     - Sign-off configurations
+   * - 115.2 MHz
+     - 8.680 ns
+     - 30 times
+     - ``fdic_part``, ``fdic``
+   * - 122.88 MHz
+     - 8.138 ns
+     - 32 times
+     - ``fdic_part_122m``, ``fdic_122m``
+
+20.2 Period and derived bounds
+------------------------------
+
+The period stands once in each mode's constraints, which take it from the
+variable ``CORE_PERIOD``. Each sign-off configuration passes its own grade's
+value, and the flow and the project's own checks take it from make, which
+defaults to the faster grade. The bounds that follow the period are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - Bound
+     - Rule
+     - 8.680 ns
+     - 8.138 ns
+   * - partition port budget, each side (section 14.4)
+     - half the period
+     - 4.340
+     - 4.069
+   * - partition-input bound at the top (section 14.4)
+     - half the period less 1.34
+     - 3.000
+     - 2.729
+   * - ``rst_n`` and ``presetn`` to the first synchronizer stage
+     - one period
+     - 8.680
+     - 8.138
+   * - ``clk`` and ``pclk`` crossings, both modes
+     - one period
+     - 8.680
+     - 8.138
+   * - scan ports of chains 0 to 7, functional mode
+     - half the period
+     - 4.340
+     - 4.069
+   * - logic and wire in a register-to-register path
+     - (period - 0.26) / 1.05
+     - 8.02
+     - 7.50
+   * - wire, setup and skew after a 512x64 read
+     - period - 0.26 - 1.05 x 6.5
+     - 1.60
+     - 1.05
+
+The port delays of the top stay those of the 115.2 MHz grade in ns (3.9 ns
+for the antennas, 4.3 ns for the user spectra, 3.5 ns for the coefficients
+and the output, 12.5 ns for the APB), because the neighbours' launch and
+wire delays do not shrink with the period. Every port path on ``clk``
+therefore has 0.542 ns less in the faster grade.
+
+The APB bridge needs at least two ``clk`` edges strictly between two
+``pclk`` edges. This holds for any core period under 12.5 ns, and so for
+both grades.
+
+20.3 Targets of the faster grade
+--------------------------------
+
+The targets of section 14 and of the Interface document hold unchanged at
+8.138 ns: insertion delay at most 5.1 ns, flat skew at most 0.7 ns, tap
+arrivals within 100 ps at both corners, hold buffers under 10 %, static IR
+drop of 2.0 % in a partition and 1.0 % at the top, and grid currents within
+the DC electromigration limits. Setup is met at the slow corner with 5 % OCV
+at the partition, at the top through the partition's views and in flat
+timing, each with an aim of +0.10 ns, and hold at the fast corner. Every
+budget side of every placed instance has at least +0.30 ns of setup and
++0.05 ns of hold. The layout margins of release 3.0 carry over: no global
+route overflow entering detailed routing, an output hold of the hand-off
+model of at least 0.05 ns, strict antenna ratios at most 90 % of the bar,
+spare cells at most 2 % of the cell area, and both spare planning cases
+planned.
+
