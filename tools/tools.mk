@@ -39,9 +39,11 @@ MACRO_MODELS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) 
 
 # $(call stamp,FILES,WORDS): the stamp is rewritten only when the content of
 # the files or the words change, so make follows content and not dates.
+# The core period that the constraints read (CORE_PERIOD) is part of every
+# stamp, so that a stage is redone for another speed grade.
 define stamp
 @mkdir -p $(@D)
-@sha256sum $(1) > $@.new && echo '$(2)' >> $@.new
+@sha256sum $(1) > $@.new && echo '$(2) period $(CORE_PERIOD)' >> $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
