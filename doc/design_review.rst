@@ -11,7 +11,8 @@ The architecture plan was reviewed twice before the RTL was written, the
 second time as amended after the first. The antenna-disable change of
 release 1.1 was reviewed on its own (section 3), and so were the changes of
 release 2.0 (section 4), release 2.1 (section 5) and release 3.0 (section 6)
-before their RTL was written. Each review worked concrete cases through the plan and reported
+before their RTL was written, and the 122.88 MHz speed grade of release 4.0
+(section 7) before its layout was made. Each review worked concrete cases through the plan and reported
 only faults it could show. Every fix taken is part of Moosilauke-FDIC
 Specification. The failing cases are stated against
 the plan as it stood when it was reviewed, so some of their figures (a hold
@@ -23,7 +24,8 @@ applies to the largest figure over all runs. The twelve runs of release 2.0
 (workload, latency, users, antenna, backpressure, coef, core_reset,
 apb_reset, both_resets, regs, antenna_off and restart) pass in the simulator
 (B02) and in the bench check of sign-off (S08). The largest block latency
-is 2,440 cycles (S08).
+is 2,440 cycles (S08). Most findings of section 7 are covered by timing and
+sign-off runs instead, which its table names by the check they make.
 
 
 1 First review
@@ -1224,3 +1226,263 @@ layout of release 3.0 exists. Whether every grid group's flop takes
 ``clk`` when its nearest register is one of the larger set of ``pclk``
 registers that SCRATCH keeps beside the bridge was also left to the layout
 check.
+
+
+7 Release 4.0 change
+====================
+
+This section reviews release 4.0 as section 20 of the specification gives
+it: a speed grade at 122.88 MHz (``clk`` 8.138 ns) served by one layout,
+implemented at 8.138 ns, with the RTL, the ports, the SRAMs and the register
+map of release 3.0. Every case was worked at 8.138 ns against the
+specification, Moosilauke-FDIC Interface, the constraints and the RTL, with
+cycles counted at the partition pins as in section 6 of the specification.
+The timing figures are those of T01, the routed layouts of release 3.0 timed
+at 8.138 ns by sign-off's timing of both levels and by flat timing, and of a
+diagnosis timing of the partition alone in T01. No layout was made or timed
+for this review. Three simulations were run on the RTL: the twelve runs of
+the testbench with ``clk`` at 8.138 ns and ``pclk`` at 25 ns, a copy of the
+testbench with the antenna samples 16 cycles apart at 8.138 ns, and the APB
+bridge alone with 20 back-to-back accesses at 8.68 and at 8.138 ns, from 18
+``pclk`` phases each. The port budgets, the SRAM paths, the OCV of the
+H-tree, the reset and crossing bounds, IR drop and electromigration were
+worked by hand from T01 and S12.
+
+The faults found are listed below, with the fix proposed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The partition is closed to the setup aim of section 20.3 (+0.10 ns)
+       in its own sign-off, and flat timing then fails. On the same MAC lane
+       path (``u_mac.u_lane0.p_ri[0]`` to ``term_im[24]``) T01 reads
+       +0.346 ns in the partition's sign-off and +0.063 ns in flat timing,
+       0.283 ns less, and S12 read +0.888 and +0.605 ns at 8.68 ns. A
+       partition at +0.10 ns therefore reads about -0.18 ns flat, and T01
+       already misses the flat aim by 0.037 ns. Timed alone with the same
+       netlist, parasitics and constraints, the partition reads +0.346 ns
+       with the cell library that sign-off reads, the flow platform's, and
+       +0.080 ns with the kit's copy in ``libs.ref``, which flat timing
+       reads. The library thus makes 0.266 ns of the gap, and the longer
+       clock path of flat timing the rest. Flat timing also reads the kit's
+       512x64 view, where sign-off reads its copy of the platform's.
+     - high
+     - Flat timing reads, for each corner, the Liberty files that sign-off
+       reads: the platform's cell library and 512x64 view and the kit's two
+       256x32 views. Its figures and sign-off's then differ only by the flat
+       clock path. Until it does, the partition is closed to +0.39 ns in its
+       own timing, so that it reads +0.10 ns flat.
+     - flat timing of the 8.138 ns layout: setup at least +0.10 ns, and the
+       MAC lane path within 0.03 ns of the partition's sign-off slack
+   * - R4-2
+     - The sign-off configurations of the faster grade, ``fdic_122m`` and
+       ``fdic_part_122m``, take ``design.json`` and
+       ``designs/fdic_part.json``, whose ``clk`` is 8.68 ns, and sign-off
+       adds the first clock's period to every bench run. The bench, the
+       gate-level runs and the mutants of the 122.88 MHz grade therefore
+       run at 8.68 ns, where a ``pclk`` cycle holds 2.88 ``clk`` cycles, and
+       never at 8.138 ns, where it holds 3.07 and an APB access can take one
+       ``pclk`` cycle fewer (R4-5). Run on the RTL with ``+period_ns=8.138``,
+       all twelve runs pass, with a largest latency of 2,440 cycles and
+       ``block_cycles`` of 1,920, so the fault lies in the configuration
+       alone.
+     - medium
+     - Each configuration of the faster grade names a design description of
+       its own (``designs/fdic_122m.json``,
+       ``designs/fdic_part_122m.json``), equal to the base one except for a
+       ``clk`` period of 8.138 ns.
+     - bench, gate-level runs and mutants of ``fdic_122m`` and
+       ``fdic_part_122m``, with every run log giving ``clk`` 8.138 ns
+   * - R4-3
+     - At 122.88 MHz the receive hub sends a sample every 16 cycles, so a
+       block takes 2,048 cycles. Section 6 still gives 1,920 cycles as the
+       time of 128 samples at 7.68 Msps (at 8.138 ns that is 15.6 us, or
+       8.19 Msps), section 8.1 calls 15 cycles the nominal rate, and
+       sections 9 and 17.2 derive their figures from 1,920. The locked
+       testbench fixes the spacing at 15, and the cases of the spectrum
+       port model (the deadline_bit, slot_free and user_off passes) hold
+       offer cycles placed on 1,920-cycle frames, so no run exercises the
+       schedule at the grade's nominal rate. In a copy of the testbench with
+       16-cycle spacing at 8.138 ns, the passes placed by frame phase give
+       every output sample equal to the model in all twelve runs, latencies
+       up to 2,440 cycles and ``block_cycles`` of 2,048, which only the
+       bench's own line at 1,920 refuses. The passes placed by the port
+       model fail: the deadline_bit pass has 896 samples wrong and reads
+       3,666 to 4,111 cycles of latency in blocks 6 to 9, because its offers
+       keep the cycles of 1,920-cycle frames, run 128 cycles a frame ahead
+       of the 2,048-cycle frames and reach other MACs than the ones they
+       were written for.
+     - medium
+     - The RTL is kept. Section 6 gives the schedule at both nominal
+       spacings: a block of 1,920 or 2,048 cycles, new sample i at phase
+       15(i + 1) or 16(i + 1), a stage-0 margin of 11 or 12 cycles, and the
+       last MAC read 15 or 143 cycles before the next strobe. Section 17.2
+       gives the sustained rate of each grade, and section 9 the stall that
+       can first drop a block, 1,794 or 2,050 cycles. A simulation of the
+       project's own in ``tests/`` runs the passes placed by frame phase at
+       16-cycle spacing and 8.138 ns, with the spectrum port cases written
+       again by the model for 2,048-cycle frames.
+     - that simulation: every output sample and every word's acceptance
+       cycle equal to the model, latency at most 2,500 cycles, and
+       ``block_cycles`` of 2,048
+   * - R4-4
+     - Section 14.4 bounds every path into a partition input to half the
+       period less 1.34 ns and says that the view's setup at the pin, at
+       most 0.45 ns, leaves the top 0.9 ns or more. At ``rst_n`` the view's
+       setup is the partition's reset tree, 1.655 to 1.731 ns in T01, so at
+       8.138 ns the top keeps 2.729 - 1.655 = 1.074 ns (``u_part1``) down to
+       0.999 ns (``u_part2``) for its last reset stage, the test-mode
+       multiplexer and the route to the pin. The route to ``u_part1`` takes
+       0.960 ns, which leaves +0.114 ns, the top's worst setup path and only
+       0.014 ns above the aim of section 20.3 (+0.385 ns at 8.68 ns in S12).
+       Flat timing gives the same path +3.83 ns, so the margin is the
+       bound's alone.
+     - low
+     - Section 14.4 states the ``rst_n`` case: the top's own share there is
+       the bound less the view's reset setup, about 1.07 ns at 8.138 ns and
+       1.35 ns at 8.68 ns, and the top's layout keeps the reset route to
+       ``u_part1`` within 0.97 ns. The bound is kept, because it is met and
+       the partition's side at ``rst_n`` is already the tightest budget side
+       in flat timing (+0.619 ns).
+     - top sign-off at 8.138 ns: slack of the paths to ``u_part*/rst_n`` at
+       least +0.10 ns
+   * - R4-5
+     - Section 11.3 and section 4 of the interface give back-to-back APB
+       accesses as performed 16 to 19 ``clk`` cycles apart. At 8.68 ns an
+       access always takes six ``pclk`` cycles, and the bridge run alone
+       performs them 17 or 18 cycles apart at each of the 18 phases. At
+       8.138 ns the first ``clk`` edge after the capturing ``pclk`` edge can
+       fall within 0.59 ns of it. The acknowledge then toggles three
+       ``clk`` periods (24.41 ns) later, before the next ``pclk`` edge, and
+       the access takes five ``pclk`` cycles. The accesses are then 16, 18
+       or 19 cycles apart, and 15 to 20 when a synchronizer takes its later
+       edge.
+     - low
+     - The text gives the spacing for each grade, 16 to 19 cycles at
+       8.68 ns and 15 to 20 at 8.138 ns. No rule depends on it, since
+       software makes both writes after BLOCK_COUNT steps and the next MAC
+       starts at least 1,727 cycles later.
+     - a simulation of the bridge alone with back-to-back accesses at both
+       periods over the ``pclk`` phases
+   * - R4-6
+     - The clock-ratio rule of the bridge proof gives its reason for
+       8.68 ns against 25 ns alone. At 8.138 ns three or four ``clk`` edges
+       fall strictly between two ``pclk`` edges (25 / 8.138 = 3.07). The
+       rule assumes two or more and no upper bound, so the proof covers both
+       grades, and only its comment is wrong for the faster one. The
+       reset-length rule (11 ``clk`` and 3 ``pclk`` edges in 100 ns) also
+       holds, with 12 ``clk`` edges at 8.138 ns.
+     - low
+     - The comment names the bound that the rule needs, a core period under
+       12.5 ns, as section 20.2 does.
+     - text only, the proof (M01) is unchanged
+   * - R4-7
+     - Flat timing splits each path from a partition output at 0.420 ns
+       after the mean clock arrival (T01, and S12 before it), while the
+       partition's constraints and section 14.4 hold the outputs 0.3 ns.
+       The script reads 0.3 from the partition's constraints and then reads
+       the top's constraints in the same Tcl scope, whose
+       ``output_hold`` of 0.42 replaces it. The partition's output side for
+       hold therefore reads 0.12 ns less than its budget gives, and the
+       top's side 0.12 ns more. At the fast corner the top's sides of 0.410
+       to 0.546 ns would read 0.290 to 0.426 ns, still above the +0.05 ns
+       of section 20.3.
+     - low
+     - The script keeps the partition's value under a name that no
+       constraint file sets, and prints the value at which it splits.
+     - flat timing, with its budget heading giving 0.300 ns out
+   * - R4-8
+     - Several figures hold at 8.68 ns alone but read as general. The
+       interface gives ``clk`` an 8.68 ns period (section 1.1) and every
+       partition budget as 4.34 ns (section 2.1), against 8.138 and
+       4.069 ns in the faster grade. The specification says that about
+       7.9 ns of logic and wire remain in a cycle (section 14.1), which is
+       8.02 ns at 8.68 ns and 7.50 ns at 8.138 ns (section 20.2), that every
+       multiplier is pipelined for 8.68 ns (section 3.5), and that 100 ns
+       are 12 ``clk`` cycles of 104 ns (section 12.2), while at 8.138 ns
+       12 cycles last 97.7 ns. Moosilauke-FDIC Integration gives the
+       8.68 ns period in its opening, the 4.34 ns scan budgets in section
+       5.1 and the 8.68 ns bound on ``rst_n`` and ``presetn`` in section
+       5.2.
+     - low
+     - Each of these figures is given for both grades or taken from the
+       table of section 20.2. Section 12.2 keeps 100 ns as the rule, which
+       13 ``clk`` cycles (105.8 ns) meet at 8.138 ns. The testbench already
+       holds each reset for 100 ns at that period.
+     - text only
+
+These cases were worked and found sound at 8.138 ns.
+
+- Ports, with the delays of the 115.2 MHz grade (T01, top sign-off, slow
+  corner). The worst input path has +1.024 ns (``usr_pair`` into the
+  ``usr_ready`` register), the antennas +2.098 ns, the coefficients
+  +2.526 ns and ``out_ready`` +1.446 ns. The outputs have +1.341 ns
+  (``usr_ready``), +1.794 ns (``out_data``), +2.164 ns (``coef_ready``) and
+  +1.124 ns (``scan_out`` in ``func``), and the APB ports +9.74 ns or more.
+  The worst input hold is +0.081 ns at the fast corner (``ant3_data``).
+- Partition budgets of 4.069 ns each side. In flat timing every setup side
+  has +0.619 ns or more (the partition's side at ``rst_n`` in ``u_part2``)
+  and every hold side +0.090 ns or more (the top's side into ``u_part0`` at
+  the fast corner), against +0.30 and +0.05 ns. Under the 2.729 ns bound the
+  down bus has +0.555 ns (``dn_data`` of ``u_part3``).
+- OCV on the unshared branches. The top's and the partitions' branches part
+  at the crossing of the channels, 1.32 ns from the pin at the slow corner
+  and about 0.49 ns at the fast corner. At the slow corner 1.63 ns (top) and
+  1.67 ns (partition) are unshared, so 5 % costs 0.165 ns of setup, and at
+  the fast corner about 0.70 and 0.75 ns give 0.07 ns of hold, both within
+  the 0.3 ns of section 14.3 and independent of the period. The worst hold
+  across a boundary is +0.227 ns at the fast corner. Flat skew is 0.534 ns
+  (slow) and 0.248 ns (fast), the longest insertion 3.075 ns, and the
+  partitions' register arrivals lie within 1 ps of each other at both
+  corners.
+- SRAM reads. The 512x64 macro's clock to output reads 6.809 ns with the
+  derate, and the capture registers beside it have +0.455 ns (spectrum bank
+  0), +0.566 ns (bank 1) and +0.531 ns (coefficient memory) of the 1.05 ns
+  of section 20.2. The 256x32 reads have +1.140 to +1.756 ns.
+- MAC lane. The one-cycle accumulate (``acc_re`` from ``tm_first``) has
+  +0.603 ns in the partition's sign-off, and R4-1's gap leaves it about
+  +0.34 ns flat. The worst lane path, the complex sum with its shift into
+  ``term_im``, lies before the loop. The multipliers have +0.477 ns and
+  the FFT butterfly +0.596 ns.
+- Crossings and resets. Under the 8.138 ns bounds the worst ``pclk`` to
+  ``clk`` path has +6.960 ns (``hold_wdata`` to ``acc_wdata``), the worst
+  ``clk`` to ``pclk`` path +7.046 ns (``core_rdata`` to ``answer_data``),
+  and ``rst_n`` and ``presetn`` +6.06 ns or more to their first stages. The
+  held access is captured at least two ``clk`` periods (16.3 ns) after the
+  request toggles, and the read data two ``pclk`` periods after the
+  acknowledge. After ``rst_n`` rises no request toggles before 75 ns,
+  while the ``clk`` side leaves reset within five cycles (40.7 ns). A reset
+  of 100 ns covers the bridge's handshake of two ``pclk`` and two ``clk``
+  cycles (66.3 ns). All twelve runs of the testbench pass on the RTL at
+  8.138 ns.
+- Hold at the fast corner, which does not depend on the period: +0.065 ns
+  in the partition and +0.056 ns flat, both at the read address of the
+  sample memory, and +0.081 ns at the top, at the ``ant3_data`` port.
+- Schedule at 16-cycle spacing, from the RTL. The frame strobe counts
+  samples, not cycles, and ``frame_ok`` needs 128 in each frame. Window
+  index i is read 12 cycles or more before new sample i overwrites it. The
+  MAC deadline (phase 1,260) and its last read (phase 1,905) stay, 143
+  cycles before the next strobe. The pair-127 hold (phase 540 to m - 1)
+  and coefficient admission (closed from phase 280) count phases, and a
+  set can start in a window of 408 cycles or more after the latest MAC's
+  reads. The output sends one sample a cycle with no pacing by samples.
+  The latency bound stays 2,442 cycles. The phase counter reaches 2,047,
+  its saturating value, in the last cycle of a 2,048-cycle frame, and in a
+  longer frame every comparison that reads it (against 15, 278, 538, 1,064
+  and 1,257) keeps the value that it has at the end of a nominal frame.
+- IR drop and electromigration. Scaled by 8.68 / 8.138 = 1.067 from S12,
+  the static drop is about 0.058 and 0.062 % in the partition and 0.127
+  and 0.126 % at the top, against 2.0 and 1.0 %, and the worst wires are at
+  0.139 (partition) and 0.200 (top) of the DC limit.
+
+The review did not work the hold buffer share, the tap report, clock slew
+or the antenna ratios of the layout at 8.138 ns, which does not exist yet,
+nor the timing of the planning cases of section 13.7.3 at that period. No
+gate-level simulation was run at 8.138 ns and no proof was run again.
