@@ -43,10 +43,19 @@ OUTPUT_HOLD_USE = r'-min \[expr \{-\$output_hold\}\]( +)'
 # the top and the partitions. Its pins are inside the block, which a chip
 # reads through its model, so integration does not get it.
 PARTITION_BOUND = (r'(?m)^# Partition inputs\nset partition_inputs \[get_pins [^\n]*\n(?:# [^\n]*\n)*'
-                   r'set_max_delay [^\n]*\$partition_inputs\n\n?')
+                   r'(?:set partition_bound [^\n]*\n)?set_max_delay [^\n]*\$partition_inputs\n\n?')
+
+# Each source reads the grade's core period from the environment once, with a
+# comment above it. Integration gets the figure and a comment of its own.
+PERIOD_READ = r'(?m)((?:^# [^\n]*\n)*)^set (\w+)( +)\$::env\(CORE_PERIOD\)\n'
+PERIOD_COMMENTS = {
+    'core_period': '# Core period of the {grade} grade, which every bound below follows\n',
+    'crossing_bound': '# The crossings keep the functional bound, one core period of the\n'
+                      '# {grade} grade, so that shift mode asks no less of them.\n',
+}
 
 FORBIDDEN = ['at_mean_arrival', 'reference_pin', 'source ', 'set_driving_cell', 'set_load', 'output_hold',
-             'get_pins', 'partition_inputs']
+             'get_pins', 'partition_inputs', 'partition_bound', '::env', 'CORE_PERIOD']
 
 # Real clock of each port budget and its virtual clock
 CLOCKS = {'clk': 'clk_io', 'pclk': 'pclk_io'}
@@ -134,10 +143,23 @@ def budget_hold(body, source_path):
     return body
 
 
-def write(source_path, output, mode, latency_path, corner):
+def grade_period(body, source_path, period, grade):
+    """The grade's period in place of the environment's, with its own comment."""
+    reads = re.findall(PERIOD_READ, body)
+    if len(reads) != 1:
+        raise ValueError(f'{source_path}: {len(reads)} reads of CORE_PERIOD, not one')
+    name = reads[0][1]
+    if name not in PERIOD_COMMENTS:
+        raise ValueError(f'{source_path}: CORE_PERIOD read into {name}, which the writer does not know')
+    comment = PERIOD_COMMENTS[name].format(grade=grade)
+    return re.sub(PERIOD_READ, lambda match: f'{comment}set {name}{match.group(3)}{period}\n', body)
+
+
+def write(source_path, output, mode, latency_path, corner, period, grade):
     text = open(source_path).read()
     body = text.split('\n\n', 1)[1]
     latency = read_latency(latency_path)
+    body = grade_period(body, source_path, period, grade)
     for pattern, replacement in REPLACED:
         body, count = re.subn(pattern, replacement, body)
         if count != 1:
@@ -155,7 +177,7 @@ def write(source_path, output, mode, latency_path, corner):
     name = output.rsplit('/', 1)[-1]
     title = {'func': 'functional mode', 'shift': 'scan shift mode'}[mode]
     rule = '# ' + '-' * 76
-    banner = f'{rule}\n# {name}\n# Canceller constraints for integration, {title}, {corner} corner\n{rule}\n\n'
+    banner = f'{rule}\n# {name}\n# Integration constraints at {grade}, {title}, {corner} corner\n{rule}\n\n'
     with open(output, 'w') as target:
         target.write(banner + body)
 
@@ -178,6 +200,7 @@ class Constraints:
         self.latencies = {}
         self.uncertainties = {}
         self.exceptions = []
+        self.bounds = []
         self.cases = {}
         self.faults = []
         tcl = tkinter.Tcl()
@@ -280,10 +303,15 @@ class Constraints:
 
     def exception(self, command):
         def record(*words):
-            _, values, _ = self.options(list(words), {'-setup', '-hold', '-ignore_clock_latency'}, {'-from', '-to'})
+            _, values, rest = self.options(list(words), {'-setup', '-hold', '-ignore_clock_latency'}, {'-from', '-to'})
             self.exceptions.append((command, ' '.join(words), {
                 side: set(self.tcl.splitlist(values[f'-{side}'])) if f'-{side}' in values else set()
                 for side in ('from', 'to')}))
+            if command == 'set_max_delay':
+                try:
+                    self.bounds.append((float(rest[0]), ' '.join(words)))
+                except (IndexError, ValueError):
+                    self.faults.append(f'set_max_delay {" ".join(words)} is unreadable')
             return ''
         return record
 
@@ -364,7 +392,7 @@ def expected(doc, ports):
         faults += [f'document port {bit} is not a pin' for bit in missing]
         clock = clock.strip('`')
         plain = re.fullmatch(r'(input|output) ([\d.]+) ns', budget)
-        period = re.fullmatch(r'([\d.]+) ns period.*', budget)
+        period = re.match(r'([\d.]+) ns\b', budget) if clock == 'clock' else None
         scan = re.fullmatch(r'shift (input|output) ([\d.]+) ns, bits 7:0 on ``(\w+)``, bit 8 on ``(\w+)``', budget)
         if plain:
             for bit in bits:
@@ -422,6 +450,23 @@ def reference_faults(label, constraints, latency):
     return faults
 
 
+def grade_faults(label, mode, constraints, periods, grade_period):
+    """Clock periods and delay bounds against the grade's period and the document."""
+    faults = []
+    if mode == 'func':
+        for clock, period in periods.items():
+            if abs(constraints.clocks.get(clock, -1) - period) > TOLERANCE:
+                faults.append(f'{label}: clock {clock} period {constraints.clocks.get(clock)}, the document {period}')
+        if abs(constraints.clocks.get('clk', -1) - grade_period) > TOLERANCE:
+            faults.append(f'{label}: clock clk period {constraints.clocks.get("clk")}, the grade {grade_period:g}')
+    for bound, words in constraints.bounds:
+        if abs(bound - grade_period) > TOLERANCE:
+            faults.append(f'{label}: set_max_delay {words}, not the grade period {grade_period:g}')
+    if not constraints.bounds:
+        faults.append(f'{label}: no set_max_delay')
+    return faults
+
+
 def check(args):
     faults = []
     size, pins = read_lef(args.lef, 'fdic')
@@ -433,6 +478,8 @@ def check(args):
     outputs = [name for name in ports if pins[name]['direction'] == 'OUTPUT']
     budgets, periods, constants, document_faults = expected(args.doc, ports)
     faults += document_faults
+    # The document gives one core period, and each grade has its own
+    periods.pop('clk', None)
     counted = 0
     for corner, func, shift, latency_path in args.corner:
         try:
@@ -451,10 +498,7 @@ def check(args):
             text = open(path).read()
             faults += [f'{label}: {word!r} in the constraints' for word in FORBIDDEN if word in text]
             faults += reference_faults(label, constraints, latency)
-            if mode == 'func':
-                for clock, period in periods.items():
-                    if abs(constraints.clocks.get(clock, -1) - period) > TOLERANCE:
-                        faults.append(f'{label}: clock {clock} period {constraints.clocks.get(clock)}, the document {period}')
+            faults += grade_faults(label, mode, constraints, periods, args.period)
             for port in constants:
                 if port not in constraints.cases:
                     faults.append(f'{label}: {port} is not held constant')
@@ -479,7 +523,7 @@ def check(args):
         return 1
     corners = ', '.join(corner[0] for corner in args.corner)
     print(f'CHECK PASS handoff_sdc: {counted} port budgets of both modes at {corners} as in the interface document, '
-          'on virtual clocks at the mean register arrival')
+          f'on virtual clocks at the mean register arrival, clk and every delay bound at {args.period:g} ns')
     return 0
 
 
@@ -490,17 +534,22 @@ def main():
     writer.add_argument('--mode', choices=['func', 'shift'], required=True)
     writer.add_argument('--corner', required=True)
     writer.add_argument('--latency', required=True, help='mean register arrival of each clock at the corner')
+    writer.add_argument('--period', required=True, help="the grade's core period in ns, as its configuration gives it")
+    writer.add_argument('--grade', required=True, help='name of the grade for the comments, such as 115.2 MHz')
     writer.add_argument('-o', '--output', required=True)
     writer.add_argument('source')
     checker = commands.add_parser('check')
     checker.add_argument('--lef', required=True)
     checker.add_argument('--doc', required=True)
+    checker.add_argument('--period', required=True, type=float, help="the grade's core period in ns")
     checker.add_argument('--corner', nargs=4, action='append', default=[],
                          metavar=('NAME', 'FUNC', 'SHIFT', 'LATENCY'))
     args = parser.parse_args()
     if args.command == 'write':
         try:
-            write(args.source, args.output, args.mode, args.latency, args.corner)
+            if not float(args.period) > 0:
+                raise ValueError(f'period {args.period} is not positive')
+            write(args.source, args.output, args.mode, args.latency, args.corner, args.period, args.grade)
         except (OSError, ValueError) as error:
             print(f'FAIL sdc: {error}')
             return 1
