@@ -6,6 +6,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -40,6 +41,19 @@ def read_result(path):
             else:
                 raise ValueError(f'{path}:{number}: unreadable line {line.strip()}')
     return figures, failures, finished
+
+
+def flat_split(result_path):
+    """Setup budget and output hold at which the flat run split the boundary paths in func, from its log."""
+    log_path = re.sub(r'\.result$', '.log', result_path)
+    if log_path == result_path:
+        raise ValueError(f'{result_path} is not a .result file')
+    with open(log_path) as source:
+        splits = re.findall(r'^Partition budgets in func, setup ([\d.]+) ns, hold 0 ns in and ([\d.]+) ns out',
+                            source.read(), re.M)
+    if len(splits) != 1:
+        raise ValueError(f'{log_path}: {len(splits)} func budget lines, not one')
+    return float(splits[0][0]), float(splits[0][1])
 
 
 def port_budgets(sdc, ports, inputs, outputs):
@@ -80,6 +94,8 @@ def main():
     parser.add_argument('--func', required=True)
     parser.add_argument('--shift', required=True)
     parser.add_argument('--instances', required=True)
+    parser.add_argument('--period', required=True, type=float, help="the grade's core period in ns")
+    parser.add_argument('--grade', required=True, help='name of the grade, such as 115.2 MHz')
     parser.add_argument('--sides', choices=['auto', 'required'], default='auto')
     parser.add_argument('--out', required=True)
     parser.add_argument('results', nargs='+', help='CORNER=RESULT of the flat run')
@@ -89,7 +105,8 @@ def main():
     faults = []
     notes = []
 
-    # Budgets the partition was closed to
+    # Budgets at the grade's period, which the constraints read from the environment
+    os.environ['CORE_PERIOD'] = f'{args.period:g}'
     try:
         size, pins = read_lef(args.lef, 'fdic_part')
         ports = [name for name, pin in pins.items() if pin['use'] not in ('POWER', 'GROUND')]
@@ -101,6 +118,16 @@ def main():
     except (OSError, ValueError) as error:
         print(f'CHECK FAIL handoff_budgets: unreadable constraints: {error}')
         return 1
+    func_groups, func_clocks, _ = closed['func']
+    if abs(func_clocks.get('clk', -1) - args.period) > 0.0005:
+        faults.append(f'func: partition clock period {func_clocks.get("clk")}, the grade {args.period:g}')
+    setup_budgets = {late for kind, clock, late, early in func_groups if clock == 'clk'}
+    if len(setup_budgets) != 1:
+        print(f'CHECK FAIL handoff_budgets: {len(setup_budgets)} setup budgets on clk in func, not one')
+        return 1
+    setup_budget = setup_budgets.pop()
+    output_holds = {-early for kind, clock, late, early in func_groups if kind == 'output'}
+    hold_shift = {}
     for mode, (groups, clocks, cases) in closed.items():
         budgeted = {port for group in groups.values() for port in group}
         open_ports = [port for port in ports if port not in budgeted and port not in clocks and port not in cases]
@@ -118,6 +145,22 @@ def main():
             continue
         if not finished:
             faults.append(f'{corner}: flat result unfinished')
+        try:
+            share, held = flat_split(path)
+            if abs(share - setup_budget) > 0.0005:
+                faults.append(f'{corner}: flat timing split the boundary at {share:.3f} ns, '
+                              f'the budget at {args.period:g} ns is {setup_budget:.3f} ns')
+            # An output hold other than the partition's moves the two hold
+            # sides of its outputs by the difference. The files keep the flat
+            # figures with a note, and the sides are judged at the partition's.
+            for hold in output_holds:
+                if abs(held - hold) > 0.0005:
+                    hold_shift[corner] = held - hold
+                    notes.append(f'{corner}: flat timing held the partition outputs {held:.3f} ns, their constraints '
+                                 f'{hold:.3f} ns, so its out_part hold sides read {held - hold:.3f} ns low and its '
+                                 f'out_top hold sides as much high')
+        except (OSError, ValueError) as error:
+            faults.append(f'{corner}: no budget of the flat run: {error}')
         faults += [f'{corner}: flat run failed: {failure}' for failure in failures]
         sides_present = any(f'{instance}_{mode}_{check}_{side}' in figures
                             for instance in instances for mode in MODES for check in CHECKS for side in SIDES)
@@ -150,6 +193,10 @@ def main():
     for key, value in slack.items():
         if value < 0:
             faults.append(f'{" ".join(key)} slack {value:.3f} ns')
+        if len(key) == 5 and key[1] in hold_shift and key[3] == 'hold' and key[4] in ('out_part', 'out_top'):
+            moved = value + hold_shift[key[1]] * (1 if key[4] == 'out_part' else -1)
+            if moved < 0 <= value:
+                faults.append(f'{" ".join(key)} slack {moved:.3f} ns at the partition\'s output hold')
 
     if faults:
         more = f'; {len(faults) - 6} more' if len(faults) > 6 else ''
@@ -159,7 +206,7 @@ def main():
     # One file per instance
     os.makedirs(args.out, exist_ok=True)
     for instance in instances:
-        lines = [f'Budgets of {instance} (fdic_part)', '']
+        lines = [f'Budgets of {instance} (fdic_part) at {args.grade}, clk {args.period:g} ns', '']
         lines.append('Every port delay counts from the mean clock arrival at the partition registers.')
         lines.append('')
         lines.append(f'{"mode":<7}{"kind":<8}{"clock":<7}{"max ns":>8}{"min ns":>8}  ports')
@@ -195,7 +242,8 @@ def main():
     worst = min(slack[(instance, corner, 'budget')] for instance in instances for corner in corners)
     for note in notes:
         print(f'note: {note}')
-    print(f'CHECK PASS handoff_budgets: {len(instances)} instances, {len(corners)} corners, worst budget slack {worst:.3f} ns')
+    print(f'CHECK PASS handoff_budgets: {args.grade}, {len(instances)} instances, {len(corners)} corners, '
+          f'boundary split at {setup_budget:.3f} ns, worst budget slack {worst:.3f} ns')
     return 0
 
 
