@@ -55,7 +55,10 @@ def provenance(args):
         if not os.path.isfile(report) or os.path.getsize(report) == 0:
             raise ValueError(f'no sign-off report {report} of {config}')
         lines.append(f'{"signoff":<10} {config}, report {report} sha256 {sha256(report)}')
-    lines.append(f'{"flat":<10} {args.flat}')
+    for name, label, period, flat in args.grade:
+        if not os.path.isdir(os.path.join(args.root, 'sdc', name)):
+            raise ValueError(f'no constraints of grade {name} in {args.root}/sdc')
+        lines.append(f'{"grade":<10} {name}, {label}, clk {period} ns, flat timing {flat}')
     return lines
 
 
@@ -105,7 +108,8 @@ def main():
     writer.add_argument('--top', required=True, help='routed database of the top')
     writer.add_argument('--change', required=True, help='what the top is')
     writer.add_argument('--signoff', action='append', required=True, help='CONFIGURATION=REPORT')
-    writer.add_argument('--flat', required=True, help='folder of the flat timing results')
+    writer.add_argument('--grade', nargs=4, action='append', required=True,
+                        metavar=('NAME', 'LABEL', 'PERIOD', 'FLAT'), help='speed grade and its flat timing folder')
     writer.add_argument('-o', '--output', required=True)
     args = parser.parse_args()
     if args.command == 'check':
