@@ -51,8 +51,11 @@ liberty_spefs = $(HANDOFF_TOP_SIGNOFF)/parasitics/$(LIBERTY_CELLS_$(1)).spef \
 LIBERTY_TIME_LIMIT := 600
 
 # $(call liberty_session,CORNER,SCRIPT,LOG,SETTINGS): one corner a session,
-# because a session with several gives the fast model the slow outputs
-liberty_session = LIBERTY_CORNER=$(LIBERTY_CELLS_$(1)) LIBERTY_LIBS="$(call liberty_kit,$(1))" \
+# because a session with several gives the fast model the slow outputs. The
+# block constraints take the period of the grade whose sign-off runs give the
+# parasitics.
+liberty_session = CORE_PERIOD=$(HANDOFF_VIEW_PERIOD) \
+                  LIBERTY_CORNER=$(LIBERTY_CELLS_$(1)) LIBERTY_LIBS="$(call liberty_kit,$(1))" \
                   LIBERTY_PART_NETLIST=$(HANDOFF_PART_RUN)/7_route.v LIBERTY_TOP_NETLIST=$(HANDOFF_TOP).v \
                   LIBERTY_TOP_SPEF=$(word 1,$(call liberty_spefs,$(1))) LIBERTY_PART_SPEF=$(word 2,$(call liberty_spefs,$(1))) \
                   LIBERTY_INSTANCES="$(HANDOFF_INSTANCES)" LIBERTY_SDC=$(LIBERTY_SDC) $(4) \
