@@ -430,6 +430,76 @@ leave the outputs later at slow as well. The least setup of the model under
 the hand-off constraints at slow is 1.192 ns at ``scan_out[1]``, whose budget
 is half the period (H07).
 
+5.5 Speed grades
+----------------
+
+From release 4.0 one layout serves two speed grades, which differ in the
+period of ``clk`` alone. Each grade is signed off under configurations of its
+own, whose modes pass the period to the same constraint files, and each is
+handed off with its own constraints and partition budgets. The function, the
+ports and pins, ``pclk`` and the shift mode are the same in both grades. The
+items that differ for the chip are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - 115.2 MHz
+     - 122.88 MHz
+   * - ``clk`` period
+     - 8.68 ns
+     - 8.138 ns
+   * - Sign-off configurations
+     - ``fdic``, ``fdic_part``
+     - ``fdic_122m``, ``fdic_part_122m``
+   * - Port budgets on ``clk`` and ``pclk`` (section 5.1)
+     - as in section 5.1
+     - as in section 5.1
+   * - ``scan_in[7:0]`` and ``scan_out[7:0]`` in ``func``
+     - 4.34 ns
+     - 4.069 ns
+   * - Bound on the resets and the crossings (section 5.2)
+     - 8.68 ns
+     - 8.138 ns
+   * - Partition budget, each side of the boundary
+     - 4.34 ns
+     - 4.069 ns
+   * - Hand-off constraints
+     - ``sdc/115m/``
+     - ``sdc/122m/``
+   * - Partition budget files
+     - ``partition/budgets/115m/``
+     - ``partition/budgets/122m/``
+
+The port budgets are given in ns and stay as they are at 122.88 MHz, because
+the launch and wire delays of the neighbouring blocks do not shrink with the
+period. The chip keeps the same budgets, and the block's share of every port
+path on ``clk`` is 0.542 ns shorter than at 115.2 MHz. The functional
+budgets of the scan chains 0 to 7 are half the period on both sides, so each
+side loses 0.271 ns. Hold at the ports is checked at the launching edge, so
+the output hold of section 5.4 does not depend on the grade.
+
+Both sides of the partition boundary get half the period (Moosilauke-FDIC
+Specification, section 14.4), which leaves each side 0.271 ns less at
+122.88 MHz. The budget file of each placed instance gives its sides from
+flat timing at the grade's own period, and the hand-off refuses a flat run
+that split the boundary at the other grade's half period.
+
+A chip of the 122.88 MHz grade takes its constraints from ``sdc/122m/`` and
+the partition budgets from ``partition/budgets/122m/``. A chip of the
+115.2 MHz grade takes those in ``sdc/115m/`` and ``partition/budgets/115m/``.
+Each constraint file names its grade in its title and sets ``core_period``
+once, and every bound in it follows that value. The hand-off check holds the
+``clk`` period and every ``set_max_delay`` of a grade's files to that grade's
+period. All other views serve both grades: the GDS, the abstracts, the
+netlists, the SPEF files, the Liberty models with their latency files, the
+H-tree reports and the spare reports. The models give their arcs from the
+clock edges and carry the block's least ``clk`` period as a minimum-period
+arc, which the chip's timer holds against the grade's period. Each corner's
+model is checked under the constraints of both grades. The manifest names
+each grade with its period and the flat timing run of its budgets.
+
 6 Test
 ======
 
