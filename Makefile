@@ -217,3 +217,40 @@ signoff:
 	$(MAKE) --no-print-directory eco-plan || failed=1; \
 	$(MAKE) --no-print-directory eco-plan-selftest || failed=1; \
 	exit $$failed
+
+# ============================================================================
+# Speed grades
+# ============================================================================
+
+# The design descriptions of the faster grade are the base ones at its
+# period, written by a script and committed.
+GRADE_DESIGNS := fdic:design.json:designs/fdic_122m.json fdic_part:designs/fdic_part.json:designs/fdic_part_122m.json
+
+.PHONY: grade-designs grade-designs-check grade-designs-selftest
+
+# $(call grade_design,FLAGS)
+define grade_design
+failed=0; \
+for entry in $(GRADE_DESIGNS); do \
+    IFS=: read -r level base out <<< "$$entry"; \
+    python3 scripts/grades/grade_design.py --base $$base --config signoff/$${level}_122m.toml --out $$out $(1) || failed=1; \
+done; \
+exit $$failed
+endef
+
+grade-designs:
+	@$(call grade_design,)
+
+grade-designs-check:
+	@$(call grade_design,--check)
+
+# A description with one file more than its base must fail the check
+grade-designs-selftest:
+	@mkdir -p $(BUILD)/grades
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"].append("rtl/extra.v"); open(sys.argv[2], "w").write(json.dumps(d, indent=2) + "\n")' \
+	    designs/fdic_122m.json $(BUILD)/grades/fdic_122m.json
+	@if python3 scripts/grades/grade_design.py --base design.json --config signoff/fdic_122m.toml --out $(BUILD)/grades/fdic_122m.json --check; then \
+	    echo "CHECK FAIL grade_design_selftest: a description with an extra file passed"; exit 1; \
+	else \
+	    echo "CHECK PASS grade_design_selftest: the check refused a description with an extra file"; \
+	fi

@@ -3,6 +3,7 @@
 # Sign-off of the top level at 115.2 MHz
 # ----------------------------------------------------------------------------
 include = ["signoff/fdic.limits.toml", "signoff/common/fdic.toml"]
+design = "design.json"
 
 # The speed grade's core period, which every constraint file takes from
 # CORE_PERIOD

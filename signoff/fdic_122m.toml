@@ -3,6 +3,7 @@
 # Sign-off of the top level at 122.88 MHz
 # ----------------------------------------------------------------------------
 include = ["signoff/fdic_122m.limits.toml", "signoff/common/fdic.toml"]
+design = "designs/fdic_122m.json"
 
 # The speed grade's core period, which every constraint file takes from
 # CORE_PERIOD

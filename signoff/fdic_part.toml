@@ -3,6 +3,7 @@
 # Sign-off of the antenna partition at 115.2 MHz
 # ----------------------------------------------------------------------------
 include = ["signoff/fdic_part.limits.toml", "signoff/common/fdic_part.toml"]
+design = "designs/fdic_part.json"
 
 # The speed grade's core period, which every constraint file takes from
 # CORE_PERIOD

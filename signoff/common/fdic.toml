@@ -2,8 +2,6 @@
 # fdic.toml
 # Sign-off settings of the top level shared by both speed grades
 # ----------------------------------------------------------------------------
-design = "design.json"
-
 [files]
 synth = "build/synth/fdic/synth.v"
 def = "build/pnr/fdic/7_route.def"

@@ -2,8 +2,6 @@
 # fdic_part.toml
 # Sign-off settings of the antenna partition shared by both speed grades
 # ----------------------------------------------------------------------------
-design = "designs/fdic_part.json"
-
 [files]
 synth = "build/synth/fdic_part/synth.v"
 def = "build/pnr/fdic_part/7_route.def"
