@@ -9,10 +9,12 @@ Moosilauke-FDIC Integration
 
 The canceller ``fdic`` is a hard block that holds the four partitions
 ``u_part0`` to ``u_part3``, the logic of the top and 20 SRAMs. The chip places
-three copies, one per sector. Each copy runs on ``clk`` (8.68 ns) and ``pclk``
+three copies, one per sector. Each copy runs on ``clk`` and ``pclk``
 (25.0 ns), which are asynchronous to each other, and reaches its receive hub
-through pins on the south edge. Function, ports and registers are given in
-Moosilauke-FDIC Specification and Moosilauke-FDIC Interface.
+through pins on the south edge. The ``clk`` period is 8.68 ns in the
+115.2 MHz grade and 8.138 ns in the 122.88 MHz grade (section 5.5).
+Function, ports and registers are given in Moosilauke-FDIC Specification and
+Moosilauke-FDIC Interface.
 
 This is release 3.0, the release to integrate. It is a new base layout, in
 which every cell of the partition and of the top is placed and routed again.
@@ -40,6 +42,7 @@ Each figure carries the name of the run that gave it. S12 rebuilt release
 the top, flat timing across the hierarchy included. H07 made the hand-off
 views of release 3.0 at commit dffd130 from S12's layout, sign-off
 extraction and flat timing, with the checks of its views and its manifest.
+Both ran with ``clk`` at 8.68 ns.
 A figure that was not read again for release 3.0 keeps the run of its own
 release and says so. S03 is the sign-off run of release 1.0, and H02 the
 hand-off run of release 1.1, made from the changed top of S06. S08 and H04
@@ -273,9 +276,13 @@ users (``usr_*``)                    clk    4.3    4.3     20.0
 coefficients (``coef_*``)            clk    3.5    3.5     20.0
 output (``out_*``)                   clk    3.5    3.5     20.0
 APB (``apb_*``)                      pclk   12.5   12.5    20.0
-``scan_in[7:0]``, ``scan_out[7:0]``  clk    4.34   4.34    20.0
+``scan_in[7:0]``, ``scan_out[7:0]``  clk    T/2    T/2     20.0
 ``scan_in[8]``, ``scan_out[8]``      pclk   12.5   12.5    20.0
 ===================================  =====  =====  ======  =====
+
+T is the ``clk`` period, so the functional budgets of scan chains 0 to 7
+are 4.34 ns at 8.68 ns and 4.069 ns at 8.138 ns. Every other budget is the
+same in both grades.
 
 The sign-off constraints count these budgets from the mean clock arrival at
 the block's registers (section 4.1). The hand-off constraints keep the values
@@ -293,20 +300,26 @@ that this leaves at the chip is given in section 5.4.
 5.2 Exceptions
 --------------
 
-The constraints bound ``rst_n`` and ``presetn`` by a maximum delay of 8.68 ns
-that ignores clock latency and make hold from them false in ``func``. Both are
-asserted at any time and released through synchronizers, so only their delay
-to the first stages matters. Paths from ``clk`` to ``pclk`` and back are
-bounded alike and have no hold check, because the request and acknowledge
-toggles pass two-stage synchronizers and the data is held until they arrive.
-In ``shift`` both resets are held at 1, since ``test_mode`` would otherwise
-pass the raw resets to the APB outputs.
+The constraints bound ``rst_n`` and ``presetn`` by a maximum delay of one
+``clk`` period (8.68 or 8.138 ns) that ignores clock latency and make hold
+from them false in ``func``. Both are asserted at any time and released
+through synchronizers, so only their delay to the first stages matters.
+Paths from ``clk`` to ``pclk`` and back are bounded alike and have no hold
+check, because the request and acknowledge toggles pass two-stage
+synchronizers and the data is held until they arrive. In ``shift`` both
+resets are held at 1, since ``test_mode`` would otherwise pass the raw
+resets to the APB outputs.
 
 From release 3.0 the sign-off constraints of the top also bound the top's
-share of every path into a partition input to 3.0 ns (Moosilauke-FDIC
-Specification, section 14.4). That bound divides the block's own paths between
-its levels and names pins inside the block, so the hand-off constraints
-leave it out.
+share of every path into a partition input to half the ``clk`` period less
+1.34 ns, 3.0 ns at 8.68 ns and 2.729 ns at 8.138 ns (Moosilauke-FDIC
+Specification, section 14.4). The partition's constraints give its
+``rst_n`` input a late arrival of the period less 2.0 ns, against half the
+period at its other inputs. The top releases ``rst_n`` from its reset
+pipeline, and the late arrival keeps the partition's reset tree short, so
+that the top's share under the bound has room. Both divide the block's own
+paths between its levels and name pins inside the block, so the hand-off
+constraints leave them out.
 
 5.3 Timing model
 ----------------
@@ -324,8 +337,8 @@ that of the partition once for each of ``u_part0`` to ``u_part3``
   5 % early (about 0.28 ns at slow).
 - ``rst_n`` has recovery arcs against ``clk`` and ``pclk``, and ``presetn``
   against ``pclk`` alone, since it no longer resets the core side. The arcs
-  include clock latency, and there are no removal arcs. The 8.68 ns bound
-  of section 5.2 is held by the block constraints alone.
+  include clock latency, and there are no removal arcs. The bound of one
+  period in section 5.2 is held by the block constraints alone.
 - ``apb_paddr[1:0]``, ``apb_penable``, ``test_mode`` and ``scan_en`` have no
   arcs. The mode pins must be constant in each mode. Every bit of
   ``apb_pwdata`` has arcs against ``pclk`` from release 3.0 on, because
@@ -428,7 +441,7 @@ Load on the pin only delays the output, and without the early derate the
 model reads later, which the chip must not take as margin. The delay cells
 leave the outputs later at slow as well. The least setup of the model under
 the hand-off constraints at slow is 1.192 ns at ``scan_out[1]``, whose budget
-is half the period (H07).
+is half the period, 4.34 ns in H07.
 
 5.5 Speed grades
 ----------------

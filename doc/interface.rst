@@ -150,7 +150,7 @@ is named.
      - in
      - 1
      - clock
-     - 8.68 ns period
+     - 8.68 ns period (115.2 MHz) or 8.138 ns (122.88 MHz)
    * - ``rst_n``
      - in
      - 1
@@ -177,7 +177,9 @@ is named.
      - both
      - shift output 20 ns, bits 7:0 on ``clk``, bit 8 on ``pclk``
 
-The shift-mode budgets are half of the 40 ns shift period.
+The shift-mode budgets are half of the 40 ns shift period. Every budget
+above is the same in both speed grades (Moosilauke-FDIC Specification,
+section 20).
 
 1.2 Pin order
 -------------
@@ -328,11 +330,12 @@ offered in the first cycle after reset ends therefore waits for ready.
 
 Every partition port is on the ``clk`` clock and is registered inside the
 partition at the pin. Each side of the boundary gets half of the period, so
-every input and output budget is 4.34 ns, counted from the mean clock
-arrival. The partition's outline is 1,520 x 867 um. Its signal pins are on
-Metal4 along the south edge, and ``clk`` is on Metal5 at the middle of the
-east edge, 433.5 um above the lower edge (Moosilauke-FDIC Specification,
-section 13.3). The ports are these.
+every input and output budget is 4.34 ns at 8.68 ns and 4.069 ns at
+8.138 ns, counted from the mean clock arrival. The partition's outline is
+1,520 x 867 um. Its signal pins are on Metal4 along the south edge, and
+``clk`` is on Metal5 at the middle of the east edge, 433.5 um above the
+lower edge (Moosilauke-FDIC Specification, section 13.3). The ports are
+these.
 
 .. list-table::
    :header-rows: 1
@@ -778,9 +781,10 @@ gives the outcome, or states that the order is free.
        (Moosilauke-FDIC Specification, section 11.3). The outcome of each
        cycle from m - 4 to m + 1 is given in the table below.
    * - a CTRL write and a USER_CTRL write in neighbouring APB accesses
-     - the core performs them in the order of the accesses, 16 to 19
-       ``clk`` cycles apart when they are made back to back. Each write
-       reaches the MACs that its own access cycle gives, by the rows above.
+     - the core performs them in the order of the accesses. Made back to
+       back, they are performed 16 to 19 ``clk`` cycles apart at 8.68 ns
+       and 15 to 20 at 8.138 ns. Each write reaches the MACs that its own
+       access cycle gives, by the rows above.
        The cycle m - 3 of a MAC can fall between them, and that MAC then
        takes the new value of the first write and the old value of the
        second. Both reach one MAC when they are made as soon as

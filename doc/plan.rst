@@ -286,8 +286,10 @@ issues its reads in natural order (butterfly n = 0, 1, ... of group 0,
 reading i_0 to i_3), so window index i (below 128) is read at least 11 cycles
 before its overwrite deadline (section 6). The schedule was first planned
 for a transform of up to 1,100 cycles, and the coefficient admission of
-section 10 still counts from that bound. Every multiplier is pipelined for
-the 8.68 ns period at the slow corner.
+section 10 still counts from that bound. Every multiplier is pipelined so
+that each stage fits one ``clk`` period of either grade at the slow corner,
+and the layout is implemented at 8.138 ns, the faster grade's period
+(section 20.1).
 
 
 4 Partition arithmetic
@@ -896,12 +898,13 @@ effect (section 11.2). A core reset clears USER_CTRL.
 
 CTRL and USER_CTRL are written in separate accesses, and each write reaches
 the MACs that its own access cycle gives. Two accesses made back to back
-are performed 16 to 19 ``clk`` cycles apart, because each passes the
-bridge's handshake (Moosilauke-FDIC Interface, section 3.1). The cycle
-m - 3 of a MAC can therefore fall between a CTRL write and a USER_CTRL
-write, and that MAC then takes the new value of the first write and the old
-value of the second. Software that must change both fields at one MAC makes
-both writes as soon as it sees BLOCK_COUNT step. With samples at the nominal
+are performed 16 to 19 ``clk`` cycles apart at 8.68 ns and 15 to 20 at
+8.138 ns, because each passes the bridge's handshake (Moosilauke-FDIC
+Interface, section 3.1). The cycle m - 3 of a MAC can therefore fall
+between a CTRL write and a USER_CTRL write, and that MAC then takes the new
+value of the first write and the old value of the second. Software that
+must change both fields at one MAC makes both writes as soon as it sees
+BLOCK_COUNT step. With samples at the nominal
 spacing the next MAC starts at least 1,727 cycles after that step, and
 STATUS confirms both fields at the following step.
 
@@ -1010,11 +1013,14 @@ Interface, section 4.
 -------------------
 
 Each reset must be asserted for at least 100 ns with both clocks running.
-That is 12 ``clk`` cycles (104 ns) and 4 ``pclk`` cycles. The longest
-sequence that a reset must clear is the APB bridge's handshake, with two
-synchronizer stages in each direction (two ``clk`` and two ``pclk`` cycles),
-and 100 ns covers it with margin. Both resets may be asserted together or
-apart, in any order.
+That is 4 ``pclk`` cycles, and 12 ``clk`` cycles (104.2 ns) at 8.68 ns or
+13 (105.8 ns) at 8.138 ns, where 12 cycles last only 97.7 ns. The
+registers of the ``clk`` domain are cleared at the assertion, and the
+longest sequence that a reset must clear is the APB bridge's handshake,
+with two synchronizer stages in each direction (two ``clk`` and two
+``pclk`` cycles, 67.4 ns at 8.68 ns and 66.3 ns at 8.138 ns), and 100 ns
+covers it with margin. Both resets may be asserted together or apart, in
+any order.
 
 
 13 Floorplan
@@ -1658,14 +1664,16 @@ The clocks and modes are these. Timing is closed at the slow corner
 
 Every crossing between ``clk`` and ``pclk`` uses a two-stage synchronizer
 (``fdic_sync2``) or data qualified by a synchronized signal, and is bounded by
-a maximum delay of one core period. After the 0.26 ns uncertainty and the 5 % derate,
-about 7.9 ns of logic and wire remain in a ``clk`` cycle. The slow-corner
-clock-to-output of the SRAMs is about 5.3 ns (256x32) and 6.5 ns (512x64).
-Each read is therefore captured in a register beside the macro with no logic
-in between. For the 512x64 macro, 8.68 - 0.26 - 1.05 x 6.5 = 1.6 ns remain
-for the wire, the register's setup and the clock skew. Every register bank
-with a common enable is clocked through a clock gate (``fdic_clock_gate``,
-``sg13g2_slgcp_1``), whose test enable is ``scan_en``.
+a maximum delay of one core period. After the 0.26 ns uncertainty and the
+5 % derate, (period - 0.26) / 1.05 of logic and wire remain in a ``clk``
+cycle, 8.02 ns at 8.68 ns and 7.50 ns at 8.138 ns (section 20.2). The
+slow-corner clock-to-output of the SRAMs is about 5.3 ns (256x32) and 6.5 ns
+(512x64). Each read is therefore captured in a register beside the macro with
+no logic in between. For the 512x64 macro, period - 0.26 - 1.05 x 6.5 ns
+remain for the wire, the register's setup and the clock skew, 1.60 ns at
+8.68 ns and 1.05 ns at 8.138 ns. Every register bank with a common enable
+is clocked through a clock gate (``fdic_clock_gate``, ``sg13g2_slgcp_1``),
+whose test enable is ``scan_en``.
 
 14.2 H-tree
 -----------
@@ -1736,7 +1744,8 @@ registers, and the budgets are as follows.
      - Inputs
      - Outputs
    * - setup
-     - valid half the period (4.34 ns at 8.68) after the mean arrival
+     - valid half the period (4.34 ns at 8.68 ns, 4.069 ns at 8.138 ns)
+       after the mean arrival
      - valid half the period after the mean arrival
    * - hold
      - may change at the mean arrival (0 ns)
@@ -1757,9 +1766,11 @@ its register to the partition's, which has some 3 ns to spare, so its
 repair would leave the top's share long and the partition's budget side
 short. The top's constraints therefore bound every path into a partition
 input (antenna data, the down bus, ``frame``, ``mac_start`` and ``rst_n``)
-to half the period less 1.34 ns (3.0 ns at 8.68) from the launching clock
-edge, without clock latency. With the view's setup at the pin, at most
-0.45 ns, this leaves the top 0.9 ns or more of its half period. Flat timing leaves the bound out and times the whole path.
+to half the period less 1.34 ns (3.0 ns at 8.68 ns, 2.729 ns at
+8.138 ns) from the launching clock edge, without clock latency. With the
+view's setup at the pin, at most 0.45 ns, this leaves the top 0.9 ns or
+more of its half period. Flat timing leaves the bound out and times the
+whole path.
 
 14.5 Antennas at the partition boundary
 ---------------------------------------
