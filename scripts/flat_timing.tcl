@@ -65,10 +65,12 @@ set budget_share    [expr {[info exists ::env(FLAT_BUDGET_SHARE)] ? $::env(FLAT_
 set budget_mode     func
 set extra_sdc       [expr {[info exists ::env(FLAT_EXTRA_SDC)] ? $::env(FLAT_EXTRA_SDC) : ""}]
 
-# The partition's outputs hold for the time its constraints give them
-set output_hold ""
+# The partition's outputs hold for the time its constraints give them. The
+# name differs from the top constraints' own output_hold, which the session
+# reads into the same scope and which overwrote it before.
+set partition_output_hold ""
 if {[info exists ::env(FLAT_PART_SDC)] && ![catch {open $::env(FLAT_PART_SDC)} channel]} {
-    regexp -line {^set output_hold\s+([0-9.]+)} [read $channel] -> output_hold
+    regexp -line {^set output_hold\s+([0-9.]+)} [read $channel] -> partition_output_hold
     close $channel
 }
 
@@ -87,7 +89,7 @@ proc figure {name value} {
 
 proc ns {value} { format %.3f $value }
 
-if {$output_hold eq ""} {
+if {$partition_output_hold eq ""} {
     fail "unreadable input: no output_hold in the partition constraints"
     exit 1
 }
@@ -354,7 +356,7 @@ foreach {mode sdc} $::env(FLAT_MODES) {
     # rather than from path objects, which this timer stops filling in after
     # some thousand path queries in one session.
     set period [get_property [get_clocks $clock_name] period]
-    puts "\nPartition budgets in $mode, setup [ns [expr {$budget_share * $period}]] ns, hold 0 ns in and [ns $output_hold] ns out after the mean clock arrival (ns)"
+    puts "\nPartition budgets in $mode, setup [ns [expr {$budget_share * $period}]] ns, hold 0 ns in and [ns $partition_output_hold] ns out after the mean clock arrival (ns)"
     puts [format "%-8s %-6s %10s %10s %10s %10s %10s" instance check "mean clk" "in top" "in part" "out part" "out top"]
     foreach instance $instances {
         set crossings [boundary_crossings $instance]
@@ -391,7 +393,7 @@ foreach {mode sdc} $::env(FLAT_MODES) {
                 } elseif {$direction eq "input"} {
                     set sending [expr {$arrival - $budget_point}]
                 } else {
-                    set sending [expr {$arrival - $budget_point - $output_hold}]
+                    set sending [expr {$arrival - $budget_point - $partition_output_hold}]
                 }
                 set receiving [expr {$slack - $sending}]
                 if {$direction eq "input"} {
