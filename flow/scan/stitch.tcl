@@ -9,6 +9,10 @@
 
 set scan_strip_width 40.0
 
+# A chain ends on a flop whose Q has at most this many loads, so that the
+# output port does not tap a distribution net such as a reset pipeline's.
+set scan_end_loads 2
+
 # ============================================================================
 # Nets and pins
 # ============================================================================
@@ -287,17 +291,53 @@ proc scan_has_reset {inst} {
     return 1
 }
 
+# Inputs that read a flop's Q before the chain is stitched
+proc scan_load_count {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
 proc scan_connect_chain {chain order} {
-    global scan_data_pin sync_first_stage
+    global scan_data_pin sync_first_stage scan_end_loads
     set block [ord::get_db_block]
     lassign $chain in_port out_port clock block_inst block_chain
 
     # Chain end
     # The last flop drives scan_out in functional mode too, so it must be
-    # one that reset clears, and never a synchronizer's first stage.
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        set inst [lindex $order $index]
-        if {[scan_has_reset $inst] && ![string match $sync_first_stage [$inst getName]]} {
+    # one that reset clears, and never a synchronizer's first stage. Of
+    # those, the lightly loaded one nearest the output port ends the chain.
+    # The bands end in the north, and an end taken from there crossed the
+    # top strip to a south-edge port (0.3 ns short in flat timing at 8.138).
+    # A chain with no such flop ends on its nearest resettable one.
+    lassign [[$block findBTerm $out_port] getFirstPinLocation] found out_x out_y
+    set index -1
+    foreach load_limit [list $scan_end_loads inf] {
+        set nearest {}
+        for {set candidate 0} {$candidate < [llength $order]} {incr candidate} {
+            set inst [lindex $order $candidate]
+            if {![scan_has_reset $inst] || [string match $sync_first_stage [$inst getName]]} {
+                continue
+            }
+            if {[scan_load_count $inst] > $load_limit} {
+                continue
+            }
+            lassign [scan_centre $inst] x y
+            set distance [expr {abs($x - $out_x) + abs($y - $out_y)}]
+            if {$index < 0 || $distance < $nearest} {
+                set index $candidate
+                set nearest $distance
+            }
+        }
+        if {$index >= 0} {
             break
         }
     }
