@@ -81,8 +81,14 @@ set_output_delay {*}$core -max $half [get_ports {z_valid z_data*}]
 set_output_delay {*}$core -min [expr {-$output_hold}] [get_ports {z_valid z_data*}]
 
 # The top releases rst_n from its reset pipeline on clk, so the pin is timed
-# like data and keeps its recovery and removal checks.
-set_input_delay  {*}$core -max $half [get_ports rst_n]
+# like data and keeps its recovery and removal checks. It arrives 2.0 ns
+# before the next edge, which holds the reset tree to about 1.3 ns from the
+# pin to the farthest register, against half a period for the data inputs.
+# Built to half a period, the tree took 2.5 ns, of which the timing view
+# handed 1.7 ns to the top as setup at the pin, and the top's
+# partition-input bound had no room for it.
+set reset_arrival [expr {$period - 2.0}]
+set_input_delay  {*}$core -max $reset_arrival [get_ports rst_n]
 set_input_delay  {*}$core -min 0.0   [get_ports rst_n]
 
 # Identity

@@ -331,7 +331,10 @@ offered in the first cycle after reset ends therefore waits for ready.
 Every partition port is on the ``clk`` clock and is registered inside the
 partition at the pin. Each side of the boundary gets half of the period, so
 every input and output budget is 4.34 ns at 8.68 ns and 4.069 ns at
-8.138 ns, counted from the mean clock arrival. The partition's outline is
+8.138 ns, counted from the mean clock arrival. The partition's own
+constraints let ``rst_n`` arrive as late as the period less 2.0 ns, so that
+its reset tree stays short (Moosilauke-FDIC Specification, section 14.4).
+The partition's outline is
 1,520 x 867 um. Its signal pins are on Metal4 along the south edge, and
 ``clk`` is on Metal5 at the middle of the east edge, 433.5 um above the
 lower edge (Moosilauke-FDIC Specification, section 13.3). The ports are

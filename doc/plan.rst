@@ -1772,6 +1772,15 @@ view's setup at the pin, at most 0.45 ns, this leaves the top 0.9 ns or
 more of its half period. Flat timing leaves the bound out and times the
 whole path.
 
+At ``rst_n`` the view's setup at the pin is the partition's own reset tree
+from the pin to its registers' recovery checks. Built to half a period, that
+tree took 2.5 ns in release 3.0 and gave the pin 1.7 ns of setup, which left
+the top's release path +0.114 ns under the bound at 8.138 ns (T01). The
+partition's constraints therefore give ``rst_n`` a late arrival, the period
+less 2.0 ns after the mean clock arrival, which holds the reset tree to about
+1.3 ns and leaves the top's release path its half period. The budget of
+``rst_n`` in flat timing stays half the period on each side.
+
 14.5 Antennas at the partition boundary
 ---------------------------------------
 
