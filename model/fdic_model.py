@@ -507,13 +507,19 @@ def run_stream(samples_real, samples_imag, valid, spectra, set_schedule, users_t
 # User port, slots and MAC start
 # -----------------------------------------------------------------------------
 # Cycles count at the partition pins from the strobe of frame 0 (cycle 0).
-FRAME_CYCLES = 1920
+# The 115.2 MHz grade receives a sample every 15 cycles and the 122.88 MHz
+# grade every 16. The schedule below is the same in cycles at every spacing
+# of 15 or more, and only the frame grows with the spacing.
+SAMPLE_SPACING = 15
+NOMINAL_SPACING_122M = 16
+FRAME_CYCLES = HALF * SAMPLE_SPACING
 FFT_DONE = 1064
 MAC_EARLIEST = FFT_DONE + 3
 DEADLINE = 1260
 HOLD_END = 540
 MAC_LAST_READ = 638
 MAC_FREE = 639
+MAC_TO_OUTPUT = 1722
 FIFO_WORDS = 8
 FIFO_ROOM = 6
 
@@ -590,13 +596,19 @@ class UserPort:
     oldest word in every cycle in which the MAC does not read its bank, and
     usr_ready rises in a cycle after one in which the port holds at most room
     words. The hold refuses a pair-127 word from m + hold_at.
+    Antenna samples come every spacing cycles, so a frame lasts 128 times
+    that, and phases count from each frame's strobe.
     The release 2.0 behaviour of an off user's words is kept by
     discard_off=False and exempt_off=False.
     """
 
     def __init__(self, frames, words, writes, discard_off=True, exempt_off=True, user_ctrl=0x000,
-                 free_at=MAC_FREE, room=FIFO_ROOM, hold_at=0):
+                 free_at=MAC_FREE, room=FIFO_ROOM, hold_at=0, spacing=SAMPLE_SPACING):
+        if spacing < SAMPLE_SPACING:
+            raise ValueError(f"sample spacing {spacing} is below the {SAMPLE_SPACING} cycles that the schedule needs")
         self.frames = frames
+        self.spacing = spacing
+        self.frame_cycles = HALF * spacing
         self.user_ctrl = user_ctrl
         self.words = list(words)
         self.writes = sorted(writes, key=lambda write: write[0])
@@ -608,7 +620,7 @@ class UserPort:
 
     def run(self):
         first_cycle = min([w.offer for w in self.words] + [0]) - 2
-        last_cycle = self.frames * FRAME_CYCLES
+        last_cycle = self.frames * self.frame_cycles
         ctrl = []
         user_ctrl = []
         values = {CTRL: 0x001, USER_CTRL: read_back(USER_CTRL, self.user_ctrl)}
@@ -652,7 +664,7 @@ class UserPort:
         passed_before = False
 
         for cycle in range(first_cycle + 2, last_cycle):
-            frame, phase = divmod(cycle, FRAME_CYCLES)
+            frame, phase = divmod(cycle, self.frame_cycles)
 
             # Start decision, from the READY slots of two cycles before and
             # the bits written up to the cycle before
@@ -792,13 +804,13 @@ class UserPort:
             passed_before = offered and not taken and (not pair_127 or exempt)
 
         return PortResult(accept, discarded, dropped, [macs.get(f) for f in range(self.frames)], drops, lates,
-                          waited, banks, written, fifo_peak)
+                          waited, banks, written, fifo_peak, self.frame_cycles)
 
     def held(self, cycle, macs):
         """The hold applies in this cycle, for a pair-127 word of a user that is on."""
         if cycle < 0:
             return True
-        frame, phase = divmod(cycle, FRAME_CYCLES)
+        frame, phase = divmod(cycle, self.frame_cycles)
         if phase < HOLD_END:
             return True
         start = macs.get(frame)
@@ -817,6 +829,25 @@ class PortResult:
     banks: list = field(default_factory=list)
     written: list = field(default_factory=list)
     fifo_peak: int = 0
+    frame_cycles: int = FRAME_CYCLES
+
+    def latencies(self, words):
+        """Cycles from the last accepted word of each block's taken users to
+        its first output sample, by block, or None where no word counts."""
+        last = {}
+        for index, word in enumerate(words):
+            start = self.macs[word.block] if word.block < len(self.macs) else None
+            if start is None or self.accept[index] is None or not start.taken >> word.user & 1:
+                continue
+            last[word.block] = max(last.get(word.block, self.accept[index]), self.accept[index])
+        return [start.m + MAC_TO_OUTPUT - last[block] if block in last else None
+                for block, start in enumerate(self.macs)]
+
+    def block_cycles(self):
+        """Mean interval between the MAC starts from block 1 on, which is that
+        between the first output samples while out_ready is high."""
+        starts = [start.m for start in self.macs[1:]]
+        return (starts[-1] - starts[0]) / (len(starts) - 1)
 
     def status_at(self, cycle):
         """STATUS read with its access cycle in the given cycle: the partitions,

@@ -99,7 +99,8 @@ class Case:
     spectrum words in the order the bench offers them, accesses its CTRL and
     USER_CTRL writes, STATUS reads and APB resets, user_ctrl the USER_CTRL
     value that the bench sets before the pass; expected_users, expected_macs (phase of the MAC
-    start, None where it is left open) and expected_lates state the outcome.
+    start, None where it is left open) and expected_lates state the outcome. spacing is
+    the cycles between antenna samples, which sets the frame of the port model.
     """
     name: str
     frames: int
@@ -122,6 +123,7 @@ class Case:
     expected_macs: dict = field(default_factory=dict)
     expected_lates: int = 0
     user_ctrl: int = 0
+    spacing: int = model.SAMPLE_SPACING
 
 
 CASES = [
@@ -190,18 +192,18 @@ class Access:
     address: int = STATUS
 
 
-def at(frame, phase):
-    return frame * model.FRAME_CYCLES + phase
+def at(frame, phase, spacing=model.SAMPLE_SPACING):
+    return frame * HALF * spacing + phase
 
 
 def users_of(mask):
     return [user for user in range(model.USERS) if mask >> user & 1]
 
 
-def default_words(block, users=ALL):
+def default_words(block, users=ALL, spacing=model.SAMPLE_SPACING):
     """Pairs 0 to 126 of every user interleaved from phase 1300 of the frame
     before, as fast as the port takes them, then the pair-127 words."""
-    start = at(block - 1, 1300)
+    start = at(block - 1, 1300, spacing)
     words = [model.SpectrumWord(block, u, p, start) for p in range(HALF - 1) for u in users_of(users)]
     return words + [model.SpectrumWord(block, u, HALF - 1, start) for u in users_of(users)]
 
@@ -546,7 +548,7 @@ def port_runs(case):
         for spacing in spacings:
             shift = {LOOSE_WRITE: lag, EXACT_WRITE: 0, NEXT_WRITE: spacing}
             writes = [(a.cycle + shift[a.kind], a.address, a.value) for a in case.accesses if a.kind in WRITES]
-            port = model.UserPort(case.frames, case.words, writes, user_ctrl=case.user_ctrl)
+            port = model.UserPort(case.frames, case.words, writes, user_ctrl=case.user_ctrl, spacing=case.spacing)
             runs.append(port.run())
     return runs
 
@@ -579,7 +581,7 @@ def port_outcome(scenario):
 
     for block, start in enumerate(first.macs):
         expected = case.expected_macs.get(block, model.MAC_EARLIEST)
-        found = None if first.mac_open[block] else start.m - at(block, 0)
+        found = None if first.mac_open[block] else start.m - at(block, 0, case.spacing)
         if found != expected:
             raise SystemExit(f"{case.name}: MAC of block {block} at phase {found}, "
                              f"the case says {expected}")
@@ -617,10 +619,10 @@ def write_port_files(scenario, folder):
         line |= ((word.offer + BIAS) << 20) | (port.accept[index] + BIAS)
         words.append(line)
     write_hex(folder, "words.hex", 16, words)
-    accesses = [(a.address << 64) | ((a.cycle // model.FRAME_CYCLES) << 56) | (a.kind << 52)
+    accesses = [(a.address << 64) | ((a.cycle // (HALF * case.spacing)) << 56) | (a.kind << 52)
                 | ((a.cycle + BIAS) << 32) | a.value for a in case.accesses]
     write_hex(folder, "access.hex", 19, accesses)
-    macs = [(int(port.mac_open[b]) << 15) | (int(s.deadline) << 14) | (s.m - at(b, 0))
+    macs = [(int(port.mac_open[b]) << 15) | (int(s.deadline) << 14) | (s.m - at(b, 0, case.spacing))
             for b, s in enumerate(port.macs)]
     write_hex(folder, "macs.hex", 4, macs)
     write_hex(folder, "counts.hex", 4, [port.drops, port.lates])

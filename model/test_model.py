@@ -804,3 +804,73 @@ def test_buffer_cases_see_their_cycles(name, options):
     case, reference = case_port(name)
     _, moved = case_port(name, **options)
     assert moved.accept != reference.accept
+
+
+# -----------------------------------------------------------------------------
+# Sample spacing of the 122.88 MHz grade
+# -----------------------------------------------------------------------------
+def spaced_stream(frames, spacing, missing=()):
+    """The default stream at a sample spacing, without the users of missing
+    (block, user) pairs."""
+    words = []
+    for block in range(frames):
+        users = gen_cases.ALL
+        for missing_block, user in missing:
+            if missing_block == block:
+                users &= ~(1 << user)
+        words += gen_cases.default_words(block, users, spacing)
+    return words
+
+
+def spaced_phases(result, spacing):
+    return [start.m - gen_cases.at(start.frame, 0, spacing) for start in result.macs]
+
+
+@pytest.mark.parametrize("spacing, frame_cycles", [(15, 1920), (16, 2048), (17, 2176), (20, 2560)])
+def test_schedule_keeps_its_phases_at_any_spacing(spacing, frame_cycles):
+    words = spaced_stream(4, spacing)
+    result = port(4, words, spacing=spacing)
+    assert result.frame_cycles == frame_cycles
+    assert spaced_phases(result, spacing) == [model.MAC_EARLIEST] * 4
+    assert [start.taken for start in result.macs] == [0xF] * 4 and (result.drops, result.lates) == (0, 0)
+    # Every block's pair-127 words wait for phase 540 and the MACs follow the strobes
+    last = [i for i, w in enumerate(words) if w.pair == 127]
+    assert [result.accept[i] - gen_cases.at(words[i].block, 0, spacing) for i in last] == [540, 541, 542, 543] * 4
+    assert result.block_cycles() == frame_cycles
+    assert result.latencies(words) == [model.MAC_EARLIEST + model.MAC_TO_OUTPUT - 543] * 4
+
+
+def test_nominal_spacing_of_the_122m_grade():
+    spacing = model.NOMINAL_SPACING_122M
+    words = spaced_stream(6, spacing, missing=[(3, 3)])
+    result = port(6, words, spacing=spacing)
+    # The first word is refused in its first cycle, as before the hold ends
+    assert result.accept[:2] == [1300 - 2048 + 1, 1300 - 2048 + 3]
+    # User 3 missing from block 3 moves that MAC to the deadline and no other
+    assert spaced_phases(result, spacing) == [1067, 1067, 1067, model.DEADLINE, 1067, 1067]
+    assert [(start.deadline, start.taken) for start in result.macs[2:5]] == [(False, 0xF), (True, 0x7), (False, 0xF)]
+    # The latency bound of 720 + 1,722 cycles holds, reached within two cycles
+    latencies = result.latencies(words)
+    assert latencies[3] == model.DEADLINE + model.MAC_TO_OUTPUT - 542 == 2440
+    assert max(latencies) <= model.DEADLINE - model.HOLD_END + model.MAC_TO_OUTPUT == 2442
+    assert result.block_cycles() == 2048
+    # The last transform memory read of a MAC at the deadline leaves 143 cycles to the next strobe
+    assert result.frame_cycles - (model.DEADLINE + 645) == 143
+
+
+@pytest.mark.parametrize("phase, mac, deadline, taken", [(1254, 1259, False, 0xF), (1255, 1260, False, 0xF),
+                                                        (1256, 1260, True, 0xF), (1258, 1260, True, 0x7)])
+def test_last_word_against_the_decision_at_16_cycles(phase, mac, deadline, taken):
+    spacing = model.NOMINAL_SPACING_122M
+    words = gen_cases.default_words(0, spacing=spacing)
+    words += gen_cases.pairs_of(1, gen_cases.ALL, 0, 126, gen_cases.at(0, 1300, spacing))
+    words += gen_cases.pairs_of(1, 0x7, 127, 127, 0)
+    words += gen_cases.pairs_of(1, 0x8, 127, 127, gen_cases.at(1, phase, spacing))
+    result = port(2, words, spacing=spacing)
+    assert result.accept[-1] == gen_cases.at(1, phase, spacing)
+    assert (spaced_phases(result, spacing)[1], result.macs[1].deadline, result.macs[1].taken) == (mac, deadline, taken)
+
+
+def test_spacing_below_15_refused():
+    with pytest.raises(ValueError):
+        model.UserPort(2, spaced_stream(2, 15), [], spacing=14)
