@@ -68,6 +68,7 @@ include mk/proofs.mk
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 	python3 tests/cases/extra_cases.py --check
+	python3 tests/nominal_rate/gen_case.py --check
 
 .PHONY: all model model-test lint sim
 
@@ -76,6 +77,7 @@ all: synth equiv
 model:
 	python3 model/gen_cases.py
 	python3 tests/cases/extra_cases.py
+	python3 tests/nominal_rate/gen_case.py
 
 lint: $(BUILD)/lint/models.vlt
 	@failed=0; \
