@@ -57,6 +57,7 @@ include mk/mutants.mk
 include mk/antenna.mk
 include mk/rtl_mutants.mk
 include mk/sim_checks.mk
+include mk/nominal_rate.mk
 include mk/eco.mk
 include mk/reset_paths.mk
 include mk/proofs.mk

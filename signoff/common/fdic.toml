@@ -79,6 +79,14 @@ output_pct = [0, 50]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Sustained traffic at the 122.88 MHz grade's sample spacing of 16 cycles,
+# checked against the model, and STATUS[16] from partitions whose FFT is
+# still busy. The locked bench keeps the 15-cycle spacing.
+[[extra_bench]]
+top = "fdic_nominal_tb"
+files = ["tests/nominal_rate/fdic_nominal_tb.sv"]
+plusargs = ["+test=nominal", "+test=late_partition"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
