@@ -360,13 +360,15 @@ v = mem[digitrev(n)] and s = f - 8 (-6 to 2), and sends per component::
 6 Block schedule
 ================
 
-A block takes 1,920 cycles, the time of 128 antenna samples at 7.68 Msps.
-The frame phase counts cycles from the frame strobe (phase 0). Phases and
-the MAC start m count at the partition pins. The top's phase counter is
-zero in the cycle in which ``frame`` is at the pins, and ``mac_start`` leaves
-the top's register straight to the pins, so the phase is the same at both
-levels. The output times below (the first sample at m + 1,722) use the same
-m. The schedule of one block is given below, with m
+A block takes 1,920 cycles, the time of 128 antenna samples at 7.68 Msps
+with samples 15 cycles apart. At the 122.88 MHz grade it takes 2,048
+cycles, with every phase below but that of the next strobe unchanged
+(section 17.3). The frame phase counts cycles from the frame strobe
+(phase 0). Phases and the MAC start m count at the partition pins. The top's
+phase counter is zero in the cycle in which ``frame`` is at the pins, and
+``mac_start`` leaves the top's register straight to the pins, so the phase
+is the same at both levels. The output times below (the first sample at
+m + 1,722) use the same m. The schedule of one block is given below, with m
 the phase of the MAC start.
 
 .. list-table::
@@ -566,10 +568,11 @@ While CTRL.enable is 1, the top counts the cycles in which any
 cycle in which the 128th counted sample reaches them. A sample in the cycle
 of the strobe belongs to the ending frame. The four antenna valids are
 expected in the same cycle, because the receive hub samples the antennas
-together, and consecutive samples must be at least 15 cycles apart (the
-nominal rate). When CTRL.enable rises, the top issues one restart strobe,
-which carries no sample and starts no MAC. Section 11.1 gives the cycle in
-which it is issued.
+together, and consecutive samples must be at least 15 cycles apart. That is
+the nominal rate at 115.2 MHz, and the 122.88 MHz grade's hub sends a sample
+every 16 cycles (section 17.3). When CTRL.enable rises, the top issues one
+restart strobe, which carries no sample and starts no MAC. Section 11.1
+gives the cycle in which it is issued.
 
 8.2 Frame check in the partition
 --------------------------------
@@ -616,9 +619,13 @@ decision cycle m - 2, every partition's registered ``fft_done`` was high
 and every user whose USER_CTRL.user_off bit is 0 held a READY block, and 1
 otherwise. The deadline term alone starts a MAC only at phase 1,258, so a
 1 is possible only with m at phase 1,260. A decision at phase 1,258 that
-finds every user READY gives 0, although the MAC starts at the deadline. The table gives the
-bit for a last user whose pair-127 word is accepted at phase t, with every
-other user READY early.
+finds every user READY gives 0, although the MAC starts at the deadline.
+While samples keep the spacing of section 8.1, every partition's registered
+``fft_done`` is high from phase 1,065, so a 1 always comes from a user. A
+partition is late only when a strobe finds its FFT engine still running,
+that is, when strobes come less than 1,064 cycles apart (section 10). The
+table gives the bit for a last user whose pair-127 word is accepted at phase
+t, with every other user READY early.
 
 .. list-table::
    :header-rows: 1
@@ -901,7 +908,8 @@ m - 3 of a MAC can therefore fall between a CTRL write and a USER_CTRL
 write, and that MAC then takes the new value of the first write and the old
 value of the second. Software that must change both fields at one MAC makes
 both writes as soon as it sees BLOCK_COUNT step. With samples at the nominal
-spacing the next MAC starts at least 1,727 cycles after that step, and
+spacing the next MAC starts at least 1,727 cycles after that step (1,855 at
+122.88 MHz, section 17.3), and
 STATUS confirms both fields at the following step.
 
 USER_CTRL can be written while CTRL.enable is 0, and a value written before
@@ -1876,6 +1884,88 @@ frame offset and ``out_ready`` high, and the run fails if any block is
 dropped. The limit is 1,920 cycles, and the workload run measures 1,920
 (B01).
 
+17.3 The 122.88 MHz grade
+-------------------------
+
+At the 122.88 MHz grade (``clk`` 8.138 ns, 32 times the chip rate) the
+receive hub sends an antenna sample every 16 cycles, which is 7.68 Msps. A
+frame of 128 samples then lasts 2,048 cycles, so the frame strobe comes every
+2,048 cycles and a block takes 16.67 us, as at 115.2 MHz. The design is the
+same cycle for cycle. The scheduler counts every phase from the strobe, so
+each phase of section 6 holds at this spacing and only the next strobe moves
+from phase 1,920 to 2,048. The figures that follow from the two spacings are
+compared below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - 115.2 MHz, 15 cycles
+     - 122.88 MHz, 16 cycles
+   * - frame strobe interval, block time
+     - 1,920 cycles
+     - 2,048 cycles
+   * - stage-0 read of window index i ahead of new sample i
+     - 11(i + 1) cycles at least
+     - 12(i + 1) cycles at least
+   * - FFT done, MAC start, MAC deadline
+     - phases 1,064, 1,067 to 1,260, 1,260
+     - phases 1,064, 1,067 to 1,260, 1,260
+   * - last transform memory read of a MAC at the deadline
+     - phase 1,905, 15 cycles before the strobe
+     - phase 1,905, 143 cycles before the strobe
+   * - MAC time in a block
+     - 33.3 %
+     - 31.3 %
+   * - pair-127 words accepted
+     - phase 540 to m - 1
+     - phase 540 to m - 1
+   * - pair-127 hold, from m to phase 539 of the next frame
+     - 1,200 to 1,393 cycles
+     - 1,328 to 1,521 cycles
+   * - ``coef_ready`` high between two MACs with no set in progress
+     - 279 to 472 cycles
+     - 407 to 600 cycles
+   * - block latency bound (section 17.1)
+     - 2,442 cycles, 21.20 us
+     - 2,442 cycles, 19.87 us
+   * - output stall that drops no block (section 9)
+     - up to 1,794 cycles
+     - up to 2,050 cycles
+   * - MAC start after BLOCK_COUNT steps (section 11.3)
+     - 1,727 cycles at least
+     - 1,855 cycles at least
+
+The MAC deadline stays at phase 1,260. A MAC started there makes its last
+read at phase 1,905, 143 cycles before the next window's stage 0 writes the
+transform memory from the strobe at phase 2,048, against 15 cycles at
+115.2 MHz. The spectrum port keeps its phases. A block's last word is accepted from
+phase 540 to m - 1, and only the hold, in which the port takes at most one
+word every two cycles, grows by 128 cycles. The latency bound of section 17.1
+counts from phase 540 to the deadline and from the MAC start to the first
+sample, so it stays 2,442 cycles, within the limit of 2,500.
+
+Each antenna delivers one block every 2,048 cycles, and the output sends one
+block every 2,048 cycles. The design takes a block every 1,920 cycles at
+most, so 6.25 % of each block time is idle at this grade. The testbench keeps
+the 15-cycle spacing, at which it measures 1,920 cycles (B01), the limit of
+both grades. At 16 cycles a bench of its own measures a block time of 2,048 cycles and a largest latency
+of 2,440 cycles (B09, section 18).
+
+The design handles every spacing of 15 cycles or more, also one that changes
+from sample to sample. The framer counts samples, not cycles, and the FFT,
+the MAC, the inverse transform and the output take fixed numbers of cycles
+from the strobe or the MAC start. The scheduler's phase counter has 11 bits
+and stops at 2,047, which a 16-cycle frame reaches in its last cycle. In a
+longer frame it holds 2,047 until the next strobe. Each phase decision asks
+whether the phase has reached a bound (the phase-16 guard, the end of the
+FFT, the pair-127 hold, the admission limit at phase 280 and the deadline),
+and the restart hold whether it is still below 1,064, so every decision keeps
+its value in the held phase. Below 15 cycles the frame is shorter than 1,906
+cycles, and a MAC at the deadline would still read the transform memory
+when the next window's stage 0 writes it.
+
 
 18 Verification
 ===============
@@ -2047,6 +2137,37 @@ multiplexer, the bridge's reset on user_off and on SCRATCH, a stuck or
 swapped SCRATCH bit, and counters that drop or move an event. Each line of
 the mutant report names the runs that failed and the first error of the
 first of them.
+
+The sample spacing of the 122.88 MHz grade is checked outside the locked
+testbench by a bench of its own (``tests/nominal_rate/``). Sign-off runs it
+as an extra bench of both top configurations, and ``make nominal-rate`` runs
+it in the simulator. Its two runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - nominal
+     - ten frames with samples 16 cycles apart, every user's spectra from
+       phase 1,300 of the frame before and ``out_ready`` high. User 3 leaves
+       out block 6, so that MAC starts at the deadline with the last words
+       at phase 540. Every output sample, every word's acceptance cycle,
+       every MAC start, STATUS after every MAC and the counters are compared
+       with the model at that spacing (case nominal_rate). The run fails
+       unless the block time is 2,048 cycles, the largest block latency is
+       within 2,500 cycles and OUT_DROP_COUNT is 0
+   * - late_partition
+     - every user off and frame 3 sent with samples 4 cycles apart, which
+       the interface does not allow, so that its strobe comes 512 cycles
+       after the one before and finds every FFT engine running. Frame 2 then
+       has no MAC, and the MAC of frame 3 must start at phase 1,260 with no
+       partition summed, STATUS[16] at 1 and 128 zero samples, while the
+       MACs before and after it start at phase 1,067 with the bit at 0
+
+``make nominal-rate-selftest`` runs the bench on bad inputs, each of which
+must fail its run with the error that names it.
 
 
 19 RTL freeze
