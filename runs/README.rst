@@ -343,3 +343,7 @@ Records
 - ``H07_handoff.rst``: the hand-off of release 3.0 made from S12, the
   constraint writer's fault that a rehearsal found, and the views that
   differ from release 2.1's.
+- ``B09_nominal_rate.rst``: the 122.88 MHz grade's sample spacing of 16
+  cycles run against the model outside the locked bench, with a block time
+  of 2,048 cycles and a largest latency of 2,440, and STATUS[16] from late
+  partitions, reached only by breaking the spacing.
