@@ -99,7 +99,7 @@ grt::set_congestion_report_file $reports_dir/6_groute.congestion.rpt
 global_route -start_incremental
 repair_design
 set before_repair [hold_repair_start]
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $final_setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

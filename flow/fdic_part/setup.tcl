@@ -70,3 +70,12 @@ set scan_chains {
     {scan_in[0] scan_out[0] clk}
     {scan_in[1] scan_out[1] clk}
 }
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# The last setup repair, on global routes, goes 0.1 ns past the partition's
+# own constraints, so that flat timing, which reads its paths 0.02 ns worse
+# at the top's clock slews, keeps the aim of 0.1 ns.
+set final_setup_margin 0.1
