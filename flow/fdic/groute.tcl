@@ -137,9 +137,10 @@ global_route -start_incremental
 # The repair behind the tree moves the buffers of the SRAMs' read data
 # towards their capture registers, and the full route below lengthens some
 # of those wires again, which left read data pins 6 fF over their 64 fF
-# limit once extracted. The repair therefore keeps a fifth of every load
-# limit in hand.
-repair_design -cap_margin 20
+# limit once extracted. It also took a partition output of u_part3 down the
+# column channel, 25 % longer than estimated here, to 300.1 fF against the
+# pin's 300 fF. The repair therefore keeps 30 % of every load limit in hand.
+repair_design -cap_margin 30
 set before_repair [hold_repair_start]
 repair_setup -global_routing
 pad_sram_hold
