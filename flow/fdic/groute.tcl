@@ -56,6 +56,56 @@ whole_capacity Metal3 [list [list $die_x0 [expr {$sram_low / double($unit) - $ro
     $die_x1 [expr {$band_high + 2 * $row_height}]]]
 
 # ============================================================================
+# Metal5 over the register map's logic
+# ============================================================================
+
+# The APB bridge, the register file and the output stage hold the logic that
+# a metal-only change of the register map draws again, and the spare plan
+# refuses a net with wiring above Metal4 that it must draw again
+# (specification, section 13.7). The first layout at 8.138 ns took
+# u_apb_bridge.hold_write and an output FIFO net onto Metal5 there, which
+# blocked the top's planning case. A cut in the global router's capacity
+# there left the net on Metal5 all the same, so Metal5 over that logic is
+# closed by routing obstructions, apart from the band of the clock trunk,
+# and the tree's own nets there take TopMetal1.
+set map_x0 $die_x1
+set map_y0 $die_y1
+set map_x1 $die_x0
+set map_y1 $die_y0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(apb_bridge|regs|output)\.} [$inst getName]]} {
+        set box [$inst getBBox]
+        set map_x0 [expr {min($map_x0, [$box xMin] / double($unit))}]
+        set map_y0 [expr {min($map_y0, [$box yMin] / double($unit))}]
+        set map_x1 [expr {max($map_x1, [$box xMax] / double($unit))}]
+        set map_y1 [expr {max($map_y1, [$box yMax] / double($unit))}]
+    }
+}
+if {$map_x1 <= $map_x0} {
+    flow_fail "no cells of the APB bridge, the register file or the output stage"
+}
+set trunk_low  $die_y1
+set trunk_high $die_y0
+foreach inst [htree_insts] {
+    if {[regexp {_(root|west_[0-9]+)$} [$inst getName]]} {
+        set box [$inst getBBox]
+        set trunk_low  [expr {min($trunk_low, [$box yMin] / double($unit) - 2 * $row_height)}]
+        set trunk_high [expr {max($trunk_high, [$box yMax] / double($unit) + 2 * $row_height)}]
+    }
+}
+if {$trunk_high <= $trunk_low} {
+    flow_fail "no buffers of the clock trunk"
+}
+set metal5 [[$db getTech] findLayer Metal5]
+foreach {low high} [list $map_y0 $trunk_low $trunk_high $map_y1] {
+    if {$high > $low} {
+        odb::dbObstruction_create $block $metal5 [expr {round($map_x0 * $unit)}] [expr {round($low * $unit)}] \
+            [expr {round($map_x1 * $unit)}] [expr {round($high * $unit)}]
+        puts [format "Metal5 closed to signals from x %.2f to %.2f um, y %.2f to %.2f um" $map_x0 $map_x1 $low $high]
+    }
+}
+
+# ============================================================================
 # Diodes at the partitions
 # ============================================================================
 
