@@ -1407,7 +1407,7 @@ band of two rows on each side of the clock trunk's buffers. The nets that a
 change of the register map draws again then keep to Metal1 to Metal4 there,
 and the top's clock tree takes TopMetal1 above that logic. The first layout
 at 8.138 ns, without the rule, took ``u_apb_bridge.hold_write`` onto Metal5
-for 74 um and blocked the top's planning case (R12).
+for 74 um and blocked the top's planning case (R15).
 
 The netlist still reads none of the three unread inputs, so sign-off's
 unread-input allows for them stay. The diodes are cells of the layout alone.
