@@ -144,6 +144,60 @@ S12  fdic       702710e   routed        +0.392    0         +0.251     0     0  
 S12  fdic       702710e   sign-off      +0.385    0         +0.081 f   -     0 d  382,071
 S12  flat       702710e   flat timing   +0.605    0         +0.056 f   -     -    -
 H07  fdic       dffd130   hand-off      +0.605    0         +0.056 f   -     -    -
+T01  fdic_part  410ec34   timing only   +0.346    0         +0.065 f   -     -    -
+T01  fdic       410ec34   timing only   +0.114    0         +0.081 f   -     -    -
+T01  flat       410ec34   flat timing   +0.063    0         +0.056 f   -     -    -
+R08  fdic_part  7830bc1   placement     +0.639    0         -0.634     -     -    -
+R08  fdic_part  7830bc1   clock tree    +0.510    0         +0.162     -     -    322,457
+R08  fdic_part  7830bc1   global route  +0.654    0         +0.181     0     -    324,598
+R08  fdic_part  7830bc1   routed        +0.641    0         +0.124     -     0    -
+R08  fdic       7830bc1   placement     -0.312    -0.589    -          -     -    -
+R08  fdic       7830bc1   clock tree    -0.221    -0.420    +0.303     -     -    377,522
+R08  fdic       7830bc1   global route  -0.079    -0.079    +0.184     0     -    381,550
+R08  fdic       7830bc1   routed        +0.113    0         +0.246     -     0    -
+R08  fdic_part  7830bc1   timing only   +0.705    0         +0.071 f   -     -    -
+R08  fdic       7830bc1   timing only   +0.077    0         +0.081 f   -     -    -
+R08  flat       7830bc1   flat timing   -0.055    -         -          -     -    -
+R09  fdic_part  exp       placement     -0.192    -         -          -     -    -
+R09  fdic_part  exp       routed        -0.067    -         -          -     -    -
+R09  fdic       exp       scan stitch   -         -         -          -     -    -
+R10  fdic_part  exp       placement     -0.069    -1.866    -0.659     -     -    -
+R10  fdic_part  exp       clock tree    -0.172    -13.437   +0.203     -     -    323,112
+R10  fdic_part  exp       global route  +0.118    0         +0.207     0     -    325,518
+R10  fdic_part  exp       routed        -0.016    -0.030    +0.190     -     0    -
+R10  fdic_part  exp       placement     -0.008    -0.070    -0.659     -     -    -
+R10  fdic_part  exp       clock tree    -0.115    -7.308    +0.203     -     -    324,955
+R10  fdic_part  exp       global route  +0.089    0         +0.211     0     -    326,853
+R10  fdic_part  exp       routed        +0.097    0         +0.151     -     0    -
+R10  fdic       exp       placement     +0.346    0         -          -     -    -
+R10  fdic       exp       clock tree    +0.386    0         +0.311     -     -    381,098
+R10  fdic       exp       global route  +0.523    0         +0.227     0     -    385,429
+R10  fdic       exp       routed        +0.501    0         +0.286     -     0    -
+R11  fdic_part  exp       placement     +0.263    0         -0.650     -     -    -
+R11  fdic_part  exp       clock tree    +0.209    0         +0.212     -     -    324,146
+R11  fdic_part  exp       global route  +0.363    0         +0.196     0     -    327,238
+R11  fdic_part  exp       routed        +0.284    0         +0.203     -     0    -
+R11  fdic       exp       placement     +0.274    0         -          -     -    -
+R11  fdic       exp       clock tree    +0.343    0         +0.319     -     -    385,328
+R11  fdic       exp       global route  -0.007    -0.007    +0.108     0     -    389,737
+R11  fdic       exp       routed        +0.518    0         +0.260     -     0    -
+R12  fdic_part  exp       global route  +0.517    0         +0.196     0     -    326,416
+R12  fdic_part  exp       routed        +0.397    0         +0.197     -     0    -
+R12  fdic       exp       placement     +0.290    0         -          -     -    -
+R12  fdic       exp       clock tree    +0.387    0         +0.325     -     -    384,304
+R12  fdic       exp       global route  -0.110    -0.165    +0.258     0     -    388,933
+R12  fdic       exp       routed        +0.481    0         +0.274     -     0    -
+R12  fdic_part  exp       timing only   +0.366    0         +0.053 f   -     -    -
+R12  fdic       exp       timing only   +0.373    0         +0.085 f   -     -    -
+R12  flat       exp       flat timing   +0.109    0         +0.033 f   -     -    -
+R13  fdic       exp       global route  +0.529    0         +0.257     1     -    -
+R13  fdic       exp       routed        +0.457    0         +0.258     -     0    -
+R13  fdic       exp       global route  -0.045    -0.046    +0.242     2     -    -
+R13  fdic       exp       routed        +0.412    0         +0.303     -     0    -
+R14  fdic       c4901bb   global route  -0.194    -0.194    +0.261     0     -    388,975
+R14  fdic       c4901bb   routed        +0.541    0         +0.305     -     0    -
+R14  fdic       c4901bb   timing only   +0.437    0         +0.076 f   -     -    -
+R14  flat       c4901bb   flat timing   +0.322    0         +0.042 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -203,6 +257,26 @@ F05 rows are the top of release 3.0 in the development build before
 above the SRAM row. Their setup is set by the partition-input bound (path
 group). The top's own paths read +0.385 and +1.009 ns routed, and +0.660
 and +0.997 ns at the slack check.
+Rows from T01 on are timed at 8.138 ns, the period of the 122.88 MHz
+grade, where the rows above are at 8.68 ns. Their timing-only rows are the
+sign-off command's timing groups (``--only timing``) of ``fdic_part_122m``
+and ``fdic_122m``. T01 timed release 3.0's layouts of S12 (702710e) with
+the constraints of commit 410ec34 and ran no layout. R08 is the first
+layout at 8.138 ns, in the development build at 7830bc1. R09 to R13 were
+trial flows in a build of their own, which were not committed as such, so
+their commit reads exp. Their changes that were kept are in commits
+9602121 (chain ends), 338bbd1 (the partition's ``rst_n`` arrival), 956c2de
+(the partition's last setup margin) and c4901bb (the top's load margin).
+R09's top stopped in the scan stitch, and its routing markers were not
+recorded. R10's first four rows add 0.15 ns of setup margin to every repair
+of the partition, and the eight after them leave it out. R12's partition
+was placed and given its tree as in R11, so only its later stages are
+listed. R13 and R14 ran the top again from R12's clock-tree database on
+R12's partition. R13's first two rows are its variant with an incremental
+route after the second load repair, and the last two the variant with a
+further full route. R14 is the flow of c4901bb, and its top goes to
+sign-off with R12's partition. Area in these rows is the cell area that
+the flow printed after the clock tree and global route.
 
 The testbench runs are recorded apart, in ``B01_bench.rst``, and the proofs
 of its mutant survivors in ``M01_mutant_proofs.rst``.
@@ -347,3 +421,17 @@ Records
   cycles run against the model outside the locked bench, with a block time
   of 2,048 cycles and a largest latency of 2,440, and STATUS[16] from late
   partitions, reached only by breaking the spacing.
+- ``T01_timing_8138.rst``: release 3.0's layouts timed at 8.138 ns with no
+  new layout, the worst path of every class of endpoint and of every port
+  group at both levels, and the Liberty revision behind the 0.283 ns
+  between the partition's view and flat timing.
+- ``R08_first_layout_8138.rst``: the first layout of both levels at
+  8.138 ns, failed in flat timing at the end of the top's scan chain 0,
+  with the reset release at +0.077 ns under the partition-input bound.
+- ``R09_reset_tree.rst``: the partition's ``rst_n`` arrival moved to the
+  period less 2.0 ns over three runs, two of them failed, and the scan
+  chains ended near their output ports.
+- ``R12_margin_and_load.rst``: the partition's last setup repair with
+  0.1 ns of margin, the top's load limit missed at ``u_part3/z_data[1]``,
+  two rejected repairs after the full route, and the 30 % load margin of
+  the layout that goes to sign-off.
