@@ -121,14 +121,14 @@ The sweeps gave the outcomes below, for a reset asserted 0.37 of a ``clk``
 period into the named cycle. In the rows marked performed, CTRL held the
 new value from the end of the access cycle until the reset arrived.
 
-=================  ====================================  ======================================
-Cycle              ``rst_n`` (0xF1 over 0)               ``presetn`` (0xA1 over 0x50)
-=================  ====================================  ======================================
-access - 5 to - 3  pslverr 1 after 2 pclk, not performed  abandoned, not performed
-access - 2 to - 1  pslverr 1 after 2 pclk, not performed  abandoned, not performed
-access             pslverr 1 after 2 pclk, not performed  abandoned, not performed
-access + 1         pslverr 1 after 3 pclk, performed      abandoned, performed (CTRL reads 0xA1)
-=================  ====================================  ======================================
+=================  ======================================  ======================================
+Cycle              ``rst_n`` (0xF1 over 0)                 ``presetn`` (0xA1 over 0x50)
+=================  ======================================  ======================================
+access - 5 to - 3  pslverr 1 after 2 pclk, not performed   abandoned, not performed
+access - 2 to - 1  pslverr 1 after 2 pclk, not performed   abandoned, not performed
+access             pslverr 1 after 2 pclk, not performed   abandoned, not performed
+access + 1         pslverr 1 after 3 pclk, performed       abandoned, performed (CTRL reads 0xA1)
+=================  ======================================  ======================================
 
 CTRL read 0 after every core reset and its value was unchanged 200 cycles
 later in every row, so no write was performed after a reset ended. A
