@@ -1274,11 +1274,13 @@ The faults found are listed below, with the fix proposed for each.
        clock path of flat timing the rest. Flat timing also reads the kit's
        512x64 view, where sign-off reads its copy of the platform's.
      - high
-     - Flat timing reads, for each corner, the Liberty files that sign-off
-       reads: the platform's cell library and 512x64 view and the kit's two
-       256x32 views. Its figures and sign-off's then differ only by the flat
-       clock path. Until it does, the partition is closed to +0.39 ns in its
-       own timing, so that it reads +0.10 ns flat.
+     - Taken in another form. The layout flow and flat timing keep the
+       kit's cell library, revision 0.1.4, against the platform's 0.1.3
+       that sign-off reads. It is the newer and the slower of the two on
+       these paths, so flat timing stays the stricter reading, and the
+       layout is closed to it: the partition's last setup repair goes
+       0.1 ns past its constraints, which read with the kit's library
+       (R12).
      - flat timing of the 8.138 ns layout: setup at least +0.10 ns, and the
        MAC lane path within 0.03 ns of the partition's sign-off slack
    * - R4-2
