@@ -17,7 +17,8 @@ full global route, which were rejected, and R14 keeps more of every limit in
 hand before it. The runs were made in a trial build with
 ``make route-fdic_part route-fdic`` on four threads. R13 and R14 ran the top again
 from R12's clock-tree database, on R12's partition. R14's flow is that of
-commit c4901bb, and R14 is the layout that goes to sign-off.
+commit c4901bb. R14's layout then went to the spare plan, which blocked
+the top's planning case (R15).
 
 1 Partition setup margin
 ========================

@@ -198,6 +198,12 @@ R14  fdic       c4901bb   global route  -0.194    -0.194    +0.261     0     -  
 R14  fdic       c4901bb   routed        +0.541    0         +0.305     -     0    -
 R14  fdic       c4901bb   timing only   +0.437    0         +0.076 f   -     -    -
 R14  flat       c4901bb   flat timing   +0.322    0         +0.042 f   -     -    -
+R15  fdic       exp       global route  -         -         -          9     -    -
+R15  fdic       exp       routed        +0.496    0         +0.238     -     0    -
+R15  fdic       0fc0ede   global route  -0.032    -0.032    +0.242     0     -    -
+R15  fdic       0fc0ede   routed        +0.518    0         +0.269     -     0    -
+R15  fdic       0fc0ede   timing only   +0.509    0         +0.065 f   -     -    -
+R15  flat       0fc0ede   flat timing   +0.349    0         +0.016 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -433,5 +439,8 @@ Records
   chains ended near their output ports.
 - ``R12_margin_and_load.rst``: the partition's last setup repair with
   0.1 ns of margin, the top's load limit missed at ``u_part3/z_data[1]``,
-  two rejected repairs after the full route, and the 30 % load margin of
-  the layout that goes to sign-off.
+  two rejected repairs after the full route, and the 30 % load margin.
+- ``R15_planning_metal5.rst``: the top's planning case blocked on the
+  8.138 ns layout by nets on Metal5 over the register map's logic, a
+  capacity cut that left them there, and the routing obstructions that let
+  both planning cases plan.
