@@ -25,7 +25,8 @@ reset-paths: $(RESET_PATHS_PART) $(RESET_PATHS_TOP)
 	@$(call reset_paths,$(RESET_PATHS_TOP),$(RESET_PATHS_OUT)/reset_paths.log)
 
 # Each doctored copy of the top's netlist must fail: the bridge's view of the
-# core reset as a buffer, and acc_valid reset by the APB reset.
+# core reset as a buffer, and acc_valid reset by the APB reset. The netlists
+# as built must fail too when no core period is given.
 reset-paths-selftest: $(RESET_PATHS_PART) $(RESET_PATHS_TOP)
 	@mkdir -p $(RESET_PATHS_OUT)/selftest
 	@failed=0; \
@@ -38,6 +39,11 @@ reset-paths-selftest: $(RESET_PATHS_PART) $(RESET_PATHS_TOP)
 	         grep -q '^CHECK FAIL reset_paths: \(rst_n\|presetn\) reaches' $(RESET_PATHS_OUT)/selftest/$$fault.log || failed=1; \
 	     fi; \
 	 done; \
-	 if [ $$failed -eq 0 ]; then echo "CHECK PASS reset_paths_selftest: both doctored netlists failed"; \
-	 else echo "CHECK FAIL reset_paths_selftest: a doctored netlist did not fail as it must"; exit 1; fi
-
+	 if ( unset CORE_PERIOD; $(call reset_paths,$(RESET_PATHS_TOP),$(RESET_PATHS_OUT)/selftest/no_period.log) ) > /dev/null; then \
+	     echo "no_period: passed, but must fail"; failed=1; \
+	 else \
+	     echo "no_period: $$(grep '^CHECK' $(RESET_PATHS_OUT)/selftest/no_period.log || echo no verdict)"; \
+	     grep -q '^CHECK FAIL reset_paths: no core period' $(RESET_PATHS_OUT)/selftest/no_period.log || failed=1; \
+	 fi; \
+	 if [ $$failed -eq 0 ]; then echo "CHECK PASS reset_paths_selftest: both doctored netlists and the run without a period failed"; \
+	 else echo "CHECK FAIL reset_paths_selftest: a bad input did not fail as it must"; exit 1; fi

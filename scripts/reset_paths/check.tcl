@@ -26,8 +26,14 @@ foreach netlist $::env(RESET_PATHS_NETLISTS) {
 }
 if {[catch {link_design fdic} message]} { fail "cannot link fdic: $message" }
 
+# Clocks, the core clock at the speed grade's period
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : ""}]
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    fail "no core period in CORE_PERIOD ('$core_period')"
+}
+
 set sta_preset_clear_arcs_enabled 1
-create_clock -name clk  -period 8.68 [get_ports clk]
+create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name pclk -period 25.0 [get_ports pclk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
@@ -67,5 +73,5 @@ puts "presetn to pclk register data pins: $preset_pclk endpoints $preset_pclk_fi
 if {$preset_pclk == 0} { fail "no path from presetn to a pclk register, so the clear arcs were not traced" }
 if {$rst_outputs > 0} { fail "rst_n reaches $rst_outputs APB outputs, first $rst_first" }
 if {$preset_clk > 0} { fail "presetn reaches $preset_clk clk register pins, first $preset_first" }
-puts "CHECK PASS reset_paths: no path from rst_n to the 34 APB outputs, none from presetn to [llength $clk_pins] clk register pins, $preset_pclk from presetn to pclk data pins"
+puts "CHECK PASS reset_paths: clk at $core_period ns, no path from rst_n to the 34 APB outputs, none from presetn to [llength $clk_pins] clk register pins, $preset_pclk from presetn to pclk data pins"
 exit 0
