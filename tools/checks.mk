@@ -80,10 +80,10 @@ X_RUNS ?= synth placed
 X_NETLISTS_synth  ?= $(CHECK_SYNTH_TOP) $(CHECK_SYNTH_PART)
 X_NETLISTS_placed ?= $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
 
-# $(call x_after_reset_run,OUT,LABEL,NETLISTS)
+# $(call x_after_reset_run,OUT,LABEL,NETLISTS): clk at the speed grade's period
 define x_after_reset_run
 mkdir -p $(1); rm -f $(1)/$(2).log; \
-$(call check_sim,x_after_reset_tb,$(3) scripts/x_after_reset/x_after_reset_tb.sv,$(1)/$(2).log) \
+$(call check_sim,x_after_reset_tb,$(3) scripts/x_after_reset/x_after_reset_tb.sv +core_period_ns=$(CORE_PERIOD),$(1)/$(2).log) \
     || echo "simulator status $$?" >> $(1)/$(2).log; \
 $(call check_inputs,$(3),$(1)/$(2).log);
 endef
