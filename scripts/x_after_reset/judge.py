@@ -14,7 +14,7 @@ import sys
 
 NAME = "x_after_reset"
 
-HEADER = re.compile(r"^outputs (\d+), watched from ([\d.]+) ns for (\d+) clk cycles")
+HEADER = re.compile(r"^outputs (\d+), watched from ([\d.]+) ns for (\d+) clk cycles of ([\d.]+) ns")
 ROW = re.compile(r"^output\s+(\S+)\s+(\S+)\s+unknown\s+(\d+)(?:\s+first\s+([\d.]+))?")
 
 
@@ -28,8 +28,9 @@ def read_run(label, path):
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
-        return None, [f"{label}: cannot read {path}: {error.strerror}"]
+        return None, None, [f"{label}: cannot read {path}: {error.strerror}"]
     expected = None
+    period = None
     rows = []
     ended = False
     for line in lines:
@@ -37,14 +38,15 @@ def read_run(label, path):
         row = ROW.match(line)
         if header:
             expected = int(header.group(1))
+            period = header.group(4)
         elif row:
             rows.append((row.group(1), row.group(2), int(row.group(3)), row.group(4)))
         elif line.strip() == "run end":
             ended = True
     if expected is None or not ended or len(rows) != expected:
-        causes = [line for line in lines if line.startswith(("no input", "simulator status"))]
-        return None, [f"{label} did not finish ({'; '.join(causes) or f'see {path}'})"]
-    return rows, []
+        causes = [line for line in lines if line.startswith(("no input", "core period", "simulator status"))]
+        return None, None, [f"{label} did not finish ({'; '.join(causes) or f'see {path}'})"]
+    return rows, period, []
 
 
 def main():
@@ -54,12 +56,14 @@ def main():
 
     faults = []
     unfinished = []
+    periods = set()
     for label, path in runs:
-        rows, problems = read_run(label, path)
+        rows, period, problems = read_run(label, path)
         unfinished.extend(problems)
         if rows is None:
             continue
-        print(f"{label}:")
+        periods.add(period)
+        print(f"{label}, clk at {period} ns:")
         for name, value, unknown, first in rows:
             note = f", unknown in {unknown} samples from {first} ns" if unknown else ""
             print(f"    {name:<18} {value}{note}")
@@ -69,7 +73,7 @@ def main():
     labels = ", ".join(label for label, _ in runs)
     if faults or unfinished:
         finish(False, "; ".join(unfinished + ([f"unknown after reset: {', '.join(faults)}"] if faults else [])))
-    finish(True, f"every control output known after reset on {labels}")
+    finish(True, f"every control output known after reset on {labels}, clk at {' and '.join(sorted(periods))} ns")
 
 
 if __name__ == "__main__":

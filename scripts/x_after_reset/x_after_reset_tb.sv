@@ -9,13 +9,16 @@ module x_after_reset_tb;
     // ------------------------------------------------------------------------
     // Timing
     // ------------------------------------------------------------------------
-    localparam real CLK_PERIOD  = 8.68;
     localparam real PCLK_PERIOD = 25.0;
     localparam real RESET_NS    = 100.0;
     localparam int  CYCLES      = 400;
 
-    // Clocks start 1 ns late, so that no edge falls on the reset release
+    // Clocks start 1 ns late, so that no edge falls on the reset release. The
+    // core period is the speed grade's, so its edges are checked against the
+    // release at the start.
     localparam real CLOCK_START = 1.0;
+
+    real clk_period = 0.0;
 
     // ------------------------------------------------------------------------
     // Ports, idle
@@ -106,7 +109,7 @@ module x_after_reset_tb;
     // ------------------------------------------------------------------------
     initial begin
         #(CLOCK_START);
-        forever #(CLK_PERIOD / 2.0) clk = ~clk;
+        forever #(clk_period / 2.0) clk = ~clk;
     end
 
     initial begin
@@ -144,6 +147,20 @@ module x_after_reset_tb;
     // Reset, idle run and report
     // ------------------------------------------------------------------------
     initial begin
+        real half;
+        real offset;
+
+        if (!$value$plusargs("core_period_ns=%f", clk_period) || clk_period <= 0.0) begin
+            $display("core period missing, give +core_period_ns=NS");
+            $finish;
+        end
+        half   = clk_period / 2.0;
+        offset = (RESET_NS - CLOCK_START) - half * $floor((RESET_NS - CLOCK_START) / half);
+        if (offset < 0.001 || half - offset < 0.001) begin
+            $display("core period %0.3f ns puts a clk edge on the reset release", clk_period);
+            $finish;
+        end
+
         for (int index = 0; index < COUNT; index++) begin
             unknown[index] = 0;
         end
@@ -157,7 +174,7 @@ module x_after_reset_tb;
         @(negedge clk);
         watching = 1'b0;
 
-        $display("outputs %0d, watched from %0.2f ns for %0d clk cycles", COUNT, RESET_NS, CYCLES);
+        $display("outputs %0d, watched from %0.2f ns for %0d clk cycles of %0.3f ns", COUNT, RESET_NS, CYCLES, clk_period);
         for (int index = 0; index < COUNT; index++) begin
             if (unknown[index] == 0) begin
                 $display("output %s %b unknown 0", names[index], watched[COUNT - 1 - index]);
