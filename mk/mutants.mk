@@ -8,7 +8,7 @@ include tools/mutants.mk
 .PHONY: mutant-proofs mutant-proofs-selftest
 
 MUTANT_BUILD := $(BUILD)/mutants
-MUTANT_PROVE := python3 formal/mutants/prove.py
+MUTANT_PROVE := python3 formal/mutants/prove.py --core-period=$(CORE_PERIOD)
 
 # ============================================================================
 # Survivors

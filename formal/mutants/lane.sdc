@@ -3,4 +3,5 @@
 # Clock of one MAC lane synthesized alone
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 8.68 [get_ports clk]
+# The speed grade's period (CORE_PERIOD)
+create_clock -name clk -period $::env(CORE_PERIOD) [get_ports clk]

@@ -377,7 +377,21 @@ def rewrite(source, target, report, multiclock, boxes):
 # ============================================================================
 
 
-def prove(key, proof, build, timeout):
+def picoseconds(period):
+    try:
+        value = float(period)
+    except (TypeError, ValueError):
+        value = 0.0
+    if value <= 0.0:
+        raise RuntimeError('no core period, give --core-period or CORE_PERIOD')
+    return round(value * 1000)
+
+
+def prove(key, proof, build, timeout, core_period):
+    # The environment counts clock edges in the speed grade's period
+    defines = ''
+    if proof.get('environment'):
+        defines = '-DCORE_PERIOD_PS=%d ' % picoseconds(core_period)
     work = os.path.join(build, key)
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
@@ -389,7 +403,7 @@ def prove(key, proof, build, timeout):
         'read_verilog -lib %s' % ' '.join(box_files(proof)),
         'read_rtlil gold.il',
         'read_rtlil gate.il',
-        'read_verilog -formal miter.sv',
+        'read_verilog -formal %smiter.sv' % defines,
         'hierarchy -check -top miter',
         'proc',
         'flatten',
@@ -494,6 +508,7 @@ def main():
     parser.add_argument('--selftest', action='store_true')
     parser.add_argument('--summary', action='store_true')
     parser.add_argument('--timeout', type=int, default=600)
+    parser.add_argument('--core-period', default=os.environ.get('CORE_PERIOD'))
     parser.add_argument('names', nargs='*')
     args = parser.parse_args()
     if args.summary:
@@ -504,7 +519,9 @@ def main():
     lines = []
     for key in keys:
         try:
-            verdict, detail, seconds = prove(key, table[key], build, args.timeout)
+            verdict, detail, seconds = prove(key, table[key], build, args.timeout, args.core_period)
+            if table[key].get('environment'):
+                detail += ', clk at %s ns' % args.core_period
         except Exception as error:
             verdict, detail, seconds = 'undecided', 'the proof did not run: %s' % error, 0.0
         line = '\t'.join([key, verdict, '%.1f' % seconds, table[key]['survivor'], detail])
