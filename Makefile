@@ -44,6 +44,14 @@ CORE_PERIOD := $(call grade_period,signoff/fdic_part_122m.toml)
 endif
 export CORE_PERIOD
 
+# Sign-off configurations, each partition before its top, and the top of each
+# grade
+CONFIGS := fdic_part fdic fdic_part_122m fdic_122m
+GRADES  := fdic fdic_122m
+
+config_level = $(patsubst %_122m,%,$(1))
+grade_part   = $(patsubst fdic%,fdic_part%,$(1))
+
 # The layout keeps four threads wherever it runs, so that its results repeat
 PNR_THREADS := 4
 
@@ -101,12 +109,19 @@ sim:
 # Sign-off testbench runs
 # ============================================================================
 
-.PHONY: bench bench-fdic_part bench-fdic
+.PHONY: bench $(addprefix bench-,$(CONFIGS))
 
-bench: bench-fdic_part bench-fdic
+# The faster grade runs the same bench on the same RTL, so its checks leave
+# coverage and the mutants to those of the 115.2 MHz grade.
+BENCH_GROUPS_fdic_part      := lock,design,bench,coverage,mutants
+BENCH_GROUPS_fdic           := lock,design,bench,coverage,mutants
+BENCH_GROUPS_fdic_part_122m := lock,design,bench
+BENCH_GROUPS_fdic_122m      := lock,design,bench
 
-$(addprefix bench-,$(LEVELS)): bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/bench/$*
+bench: $(addprefix bench-,$(CONFIGS))
+
+$(addprefix bench-,$(CONFIGS)): bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_GROUPS_$*) -j $(THREADS) --out $(BUILD)/bench/$*
 
 # ============================================================================
 # Synthesis and equivalence
@@ -124,7 +139,7 @@ equiv-placed: $(BUILD)/equiv/fdic_part-placed/pass
 # Layout
 # ============================================================================
 
-.PHONY: place early early-fdic_part early-fdic
+.PHONY: place early $(addprefix early-,$(CONFIGS))
 
 place: place-fdic_part place-fdic
 
@@ -133,10 +148,12 @@ place: place-fdic_part place-fdic
 # unless the layout include names it.
 placed_def = $(or $(PLACED_DEF_$(1)),$(patsubst %.v,%.def,$(PLACED_NETLIST_$(1))))
 
-early: early-fdic_part early-fdic
+early: $(addprefix early-,$(CONFIGS))
 
-$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
-	$(SIGNOFF) run signoff/$*.toml --early $(or $(wildcard $(call placed_def,$*)),$<) -j $(THREADS) --out $(BUILD)/early/$*
+# Both grades' configurations judge the same level, each at its own period
+.SECONDEXPANSION:
+$(addprefix early-,$(CONFIGS)): early-%: $(BUILD)/synth/$$(call config_level,$$*)/synth.v
+	$(SIGNOFF) run signoff/$*.toml --early $(or $(wildcard $(call placed_def,$(call config_level,$*))),$<) -j $(THREADS) --out $(BUILD)/early/$*
 
 # ============================================================================
 # Continuous integration
@@ -144,23 +161,27 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
 
 .PHONY: ci signoff
 
-# Each bench check builds its bench three times (plain, with coverage and with
-# the mutants), and each build spends most of its time on one large file on
-# one core. The two levels' checks therefore start first, side by side, and
-# the other steps run beside them on a few threads of their own. Sign-off
-# gives a build four of its cores and starts one only while a core is free,
-# so a level needs more than eight for its three builds to start together.
-CI_BENCH         := bench-fdic_part bench-fdic
-CI_BENCH_THREADS := 12
-CI_STEPS         := model-test sim-checks sim-checks-selftest scheduler-proof place-fdic_part equiv-placed early-fdic_part early-fdic reset-paths reset-paths-selftest check-floorplan check-selftest
-CI_STEP_THREADS  := 4
+# A bench check of the 115.2 MHz grade builds its bench three times (plain,
+# with coverage and with the mutants), and each build spends most of its time
+# on one large file on one core. The bench checks therefore start first, side
+# by side, and the other steps run beside them on a few threads of their own.
+# Sign-off gives a build four of its cores and starts one only while a core
+# is free, so a level needs more than eight for its three builds to start
+# together. The faster grade's checks build the bench once and take four.
+CI_BENCH        := bench-fdic_part:12 bench-fdic:12 bench-fdic_part_122m:4 bench-fdic_122m:4
+CI_STEPS        := model-test sim-checks sim-checks-selftest scheduler-proof place-fdic_part equiv-placed \
+                   $(addprefix early-,$(CONFIGS)) reset-paths reset-paths-selftest check-floorplan check-selftest
+CI_STEP_THREADS := 4
+
+ci_step = $(firstword $(subst :, ,$(1)))
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@rm -f $(foreach step,$(CI_BENCH),$(BUILD)/ci/$(step).log $(BUILD)/ci/$(step).status)
+	@rm -f $(foreach job,$(CI_BENCH),$(addprefix $(BUILD)/ci/$(call ci_step,$(job)),.log .status))
 	@passed=0; failed=0; \
-	for step in $(CI_BENCH); do \
-	    ( start=$$SECONDS; $(MAKE) --no-print-directory $$step THREADS=$(CI_BENCH_THREADS) > $(BUILD)/ci/$$step.log 2>&1; \
+	for job in $(CI_BENCH); do \
+	    step=$${job%:*}; \
+	    ( start=$$SECONDS; $(MAKE) --no-print-directory $$step THREADS=$${job#*:} > $(BUILD)/ci/$$step.log 2>&1; \
 	      echo "$$? $$((SECONDS - start))" > $(BUILD)/ci/$$step.status ) & \
 	done; \
 	for step in $(CI_STEPS); do \
@@ -173,7 +194,8 @@ ci:
 	    fi; \
 	done; \
 	wait; \
-	for step in $(CI_BENCH); do \
+	for job in $(CI_BENCH); do \
+	    step=$${job%:*}; \
 	    echo "== $$step, beside the steps above"; \
 	    cat $(BUILD)/ci/$$step.log; \
 	    read -r status seconds < $(BUILD)/ci/$$step.status 2>/dev/null || { status=1; seconds=0; }; \
@@ -188,12 +210,14 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Every level from a clean checkout to GDS, the project's own checks on the
-# routed netlists, then sign-off of the partition and the top. All steps run,
-# and the target fails if any of them failed. The strict antenna checks of the
-# partition's GDS and of the assembled GDS follow, as each takes about a
-# quarter of an hour. The spare plan then maps the two planning cases onto
-# the routed levels, and its selftest refuses each doctored input.
-# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
+# routed netlists, then sign-off of the partition and the top in each grade's
+# configurations. Flat timing with the instances' budgets and the grid
+# currents follow for each grade. All steps run, and the target fails if any
+# of them failed. The strict antenna checks of the partition's GDS and of the
+# assembled GDS follow, as each takes about a quarter of an hour. The spare
+# plan then maps the two planning cases onto the routed levels, and its
+# selftest refuses each doctored input. SIGNOFF_FLAGS=--record writes the
+# run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 ROUTED_CHECKS := CHECK_PART_NETLIST=$(BUILD)/pnr/fdic_part/7_route.v \
@@ -209,11 +233,25 @@ signoff:
 	    $(MAKE) --no-print-directory check-gds-cells GDS_CELLS_LAYOUT=$$gds || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory check-gds-cells-selftest || failed=1; \
-	for level in fdic_part fdic; do \
-	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$$level || failed=1; \
+	for config in $(CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$$config || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory flat-timing flat-em flat-em-top || failed=1; \
+	for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory flat-grade-$$grade || failed=1; \
+	done; \
 	$(MAKE) --no-print-directory antenna-strict antenna-strict-part || failed=1; \
 	$(MAKE) --no-print-directory eco-plan || failed=1; \
 	$(MAKE) --no-print-directory eco-plan-selftest || failed=1; \
+	exit $$failed
+
+# Flat timing reads the extraction of the 115.2 MHz runs at either period,
+# since both grades share one layout. The grid currents come from each grade's
+# own power run.
+.PHONY: $(addprefix flat-grade-,$(GRADES))
+
+$(addprefix flat-grade-,$(GRADES)): flat-grade-%:
+	@failed=0; \
+	$(MAKE) --no-print-directory flat-timing CORE_PERIOD=$(call grade_period,signoff/$*.toml) FLAT_OUT=$(BUILD)/flat/$* || failed=1; \
+	$(MAKE) --no-print-directory flat-em FLAT_PART_RUN=$(BUILD)/signoff/$(call grade_part,$*) || failed=1; \
+	$(MAKE) --no-print-directory flat-em-top FLAT_TOP_RUN=$(BUILD)/signoff/$* || failed=1; \
 	exit $$failed
