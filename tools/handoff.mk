@@ -50,12 +50,12 @@ HANDOFF_GRADES := 115m 122m
 HANDOFF_GRADE_115m       := 115.2 MHz
 HANDOFF_TOP_CONFIG_115m  := fdic
 HANDOFF_PART_CONFIG_115m := fdic_part
-HANDOFF_FLAT_115m        ?= $(BUILD)/flat/timing
+HANDOFF_FLAT_115m        ?= $(BUILD)/flat/fdic/timing
 
 HANDOFF_GRADE_122m       := 122.88 MHz
 HANDOFF_TOP_CONFIG_122m  := fdic_122m
 HANDOFF_PART_CONFIG_122m := fdic_part_122m
-HANDOFF_FLAT_122m        ?= $(BUILD)/flat_122m/timing
+HANDOFF_FLAT_122m        ?= $(BUILD)/flat/fdic_122m/timing
 
 handoff_period = $(shell python3 -B scripts/handoff/grade_period.py \
                  signoff/$(HANDOFF_TOP_CONFIG_$(1)).toml signoff/$(HANDOFF_PART_CONFIG_$(1)).toml)
