@@ -173,7 +173,8 @@ $(addprefix early-,$(CONFIGS)): early-%: $(BUILD)/synth/$$(call config_level,$$*
 # together. The faster grade's checks build the bench once and take four.
 CI_BENCH        := bench-fdic_part:12 bench-fdic:12 bench-fdic_part_122m:4 bench-fdic_122m:4
 CI_STEPS        := model-test sim-checks sim-checks-selftest scheduler-proof place-fdic_part equiv-placed \
-                   $(addprefix early-,$(CONFIGS)) reset-paths reset-paths-selftest check-floorplan check-selftest
+                   $(addprefix early-,$(CONFIGS)) reset-paths reset-paths-selftest check-floorplan check-selftest \
+                   grade-designs-check grade-designs-selftest
 CI_STEP_THREADS := 4
 
 ci_step = $(firstword $(subst :, ,$(1)))
