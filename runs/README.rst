@@ -444,3 +444,5 @@ Records
   8.138 ns layout by nets on Metal5 over the register map's logic, a
   capacity cut that left them there, and the routing obstructions that let
   both planning cases plan.
+- ``M04_proofs_both_grades.rst``: the mutant survivor proofs with the clock
+  rules derived from the core period, proved at 8.68 and 8.138 ns.
