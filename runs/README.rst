@@ -446,3 +446,5 @@ Records
   both planning cases plan.
 - ``M04_proofs_both_grades.rst``: the mutant survivor proofs with the clock
   rules derived from the core period, proved at 8.68 and 8.138 ns.
+- ``C07_ci.rst``: CI of both speed grades in 294 s in a fresh clone, with
+  the bench and early checks of all four configurations.
