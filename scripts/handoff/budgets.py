@@ -121,11 +121,27 @@ def main():
     func_groups, func_clocks, _ = closed['func']
     if abs(func_clocks.get('clk', -1) - args.period) > 0.0005:
         faults.append(f'func: partition clock period {func_clocks.get("clk")}, the grade {args.period:g}')
+    # The boundary is split at half the period. A port that the partition's
+    # constraints let arrive later (rst_n, whose reset tree is kept short)
+    # asks more of the partition than the split, and its sides in the flat
+    # run are judged at the split all the same. An earlier one would take
+    # time from the top that the split gives it, and fails.
+    setup_budget = 0.5 * args.period
     setup_budgets = {late for kind, clock, late, early in func_groups if clock == 'clk'}
-    if len(setup_budgets) != 1:
-        print(f'CHECK FAIL handoff_budgets: {len(setup_budgets)} setup budgets on clk in func, not one')
+    if not any(abs(late - setup_budget) <= 0.0005 for late in setup_budgets):
+        print(f'CHECK FAIL handoff_budgets: no setup budget on clk in func at half the period, {setup_budget:.3f} ns')
         return 1
-    setup_budget = setup_budgets.pop()
+    for (kind, clock, late, early), group in sorted(func_groups.items()):
+        if clock != 'clk' or abs(late - setup_budget) <= 0.0005:
+            continue
+        if late < setup_budget:
+            faults.append(f'func: {port_list(group)} {kind} budget {late:.3f} ns, inside the split at {setup_budget:.3f} ns')
+        elif kind == 'input':
+            notes.append(f'func: {port_list(group)} may arrive {late:.3f} ns after the mean clock arrival in the '
+                         f'partition\'s constraints, later than the split at {setup_budget:.3f} ns, and its sides are '
+                         f'judged at the split')
+        else:
+            faults.append(f'func: {port_list(group)} output budget {late:.3f} ns, not the split at {setup_budget:.3f} ns')
     output_holds = {-early for kind, clock, late, early in func_groups if kind == 'output'}
     hold_shift = {}
     for mode, (groups, clocks, cases) in closed.items():
