@@ -169,6 +169,7 @@ report_corner_timing 5_cts_tree
 set before_repair [hold_repair_start]
 repair_setup -placement
 pad_sram_hold
+pad_input_hold
 
 # Shift paths run flop to flop with no logic, so scan_en is freed while hold
 # is repaired, or the shift mode would see them unrepaired.

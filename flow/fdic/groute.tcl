@@ -194,6 +194,7 @@ repair_design -cap_margin 30
 set before_repair [hold_repair_start]
 repair_setup -global_routing
 pad_sram_hold
+pad_input_hold
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

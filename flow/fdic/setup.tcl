@@ -133,6 +133,20 @@ proc pad_sram_hold {} {
     set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins $sram_clock_pins]
 }
 
+# The chip times the block's inputs against the mean clock arrival of every
+# register of the die, which at the fast corner lies before the top's own.
+# The hand-off model of the first 8.138 ns layout read -0.005 ns of hold at
+# ant0_data[3], where the top's own view read +0.065 ns. The clk inputs are
+# therefore repaired for hold as if they changed 0.1 ns before the mean
+# arrival. Reading the constraints again takes it off.
+set early_input_ports {ant* usr_data* usr_user* usr_pair* usr_valid coef_data* coef_addr* coef_ant* coef_valid out_ready}
+set input_hold_lead   0.1
+
+proc pad_input_hold {} {
+    global early_input_ports input_hold_lead
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_lead}] [get_ports $early_input_ports]
+}
+
 # The bound on the partition inputs misses by up to 1.6 ns at the reset
 # releases ahead of each repair, and closes only at its end. The repair sizes
 # every cell by the worst path, so under the bound it left the top's own
