@@ -1746,6 +1746,15 @@ Hold across the partition boundary loses about 0.3 ns to OCV on the unshared
 branches, which is repaired at the boundary registers. Hold buffers must stay
 under 10 % of the cell area.
 
+The chip times the top's inputs against the mean clock arrival of every
+register of the die, and at the fast corner that mean lies before the mean
+of the top's own registers, from which the top's constraints count. The
+layout therefore repairs the hold of the ``clk`` inputs as if they changed
+0.1 ns before the mean arrival, which the constraints themselves do not
+ask. On the first layout at 8.138 ns the hand-off model read -0.005 ns of
+hold at ``ant0_data[3]`` at the fast corner, where the top's own view read
++0.065 ns (S13).
+
 14.4 Partition budgets
 ----------------------
 
