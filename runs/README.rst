@@ -204,6 +204,11 @@ R15  fdic       0fc0ede   global route  -0.032    -0.032    +0.242     0     -  
 R15  fdic       0fc0ede   routed        +0.518    0         +0.269     -     0    -
 R15  fdic       0fc0ede   timing only   +0.509    0         +0.065 f   -     -    -
 R15  flat       0fc0ede   flat timing   +0.349    0         +0.016 f   -     -    -
+S13  fdic_part  6b06d6e   routed        +0.397    0         +0.197     0     0    327,020
+S13  fdic_part  6b06d6e   sign-off      +0.366    0         +0.053 f   -     0 d  327,020
+S13  fdic       6b06d6e   routed        +0.518    0         +0.269     0     0    390,018
+S13  fdic       6b06d6e   sign-off      +0.509    0         +0.065 f   -     0 d  390,018
+S13  flat       6b06d6e   flat timing   +0.349    0         +0.016 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -448,3 +453,6 @@ Records
   rules derived from the core period, proved at 8.68 and 8.138 ns.
 - ``C07_ci.rst``: CI of both speed grades in 294 s in a fresh clone, with
   the bench and early checks of all four configurations.
+- ``S13_signoff.rst``: release 4.0's first layout signed off from a clean
+  checkout under all four configurations, and the hand-off check of the
+  model that then failed on an input's hold at the fast corner.
