@@ -209,6 +209,12 @@ S13  fdic_part  6b06d6e   sign-off      +0.366    0         +0.053 f   -     0 d
 S13  fdic       6b06d6e   routed        +0.518    0         +0.269     0     0    390,018
 S13  fdic       6b06d6e   sign-off      +0.509    0         +0.065 f   -     0 d  390,018
 S13  flat       6b06d6e   flat timing   +0.349    0         +0.016 f   -     -    -
+S14  fdic_part  e36a30d   routed        +0.397    0         +0.197     0     0    327,020
+S14  fdic_part  e36a30d   sign-off      +0.366    0         +0.053 f   -     0 d  327,020
+S14  fdic       e36a30d   routed        +0.516    0         +0.291     0     0    392,281
+S14  fdic       e36a30d   sign-off      +0.361    0         +0.108 f   -     0 d  392,281
+S14  flat       e36a30d   flat timing   +0.349    0         +0.042 f   -     -    -
+H08  fdic       e36a30d   hand-off      +0.349    0         +0.042 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -456,3 +462,8 @@ Records
 - ``S13_signoff.rst``: release 4.0's first layout signed off from a clean
   checkout under all four configurations, and the hand-off check of the
   model that then failed on an input's hold at the fast corner.
+- ``S14_signoff.rst``: release 4.0 signed off under all four configurations
+  from a clean checkout, with flat timing and the budgets at both periods
+  and every project check.
+- ``H08_handoff.rst``: the hand-off of both grades made from S14, with the
+  least hold of the model at every corner.
