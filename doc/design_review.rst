@@ -1281,8 +1281,8 @@ The faults found are listed below, with the fix proposed for each.
        layout is closed to it: the partition's last setup repair goes
        0.1 ns past its constraints, which read with the kit's library
        (R12).
-     - flat timing of the 8.138 ns layout: setup at least +0.10 ns, and the
-       MAC lane path within 0.03 ns of the partition's sign-off slack
+     - flat timing of S14 at 8.138 ns: setup +0.349 ns against the aim of
+       +0.10 ns; the MAC lane path no longer the worst (T01, R12)
    * - R4-2
      - The sign-off configurations of the faster grade, ``fdic_122m`` and
        ``fdic_part_122m``, take ``design.json`` and
@@ -1300,8 +1300,9 @@ The faults found are listed below, with the fix proposed for each.
        its own (``designs/fdic_122m.json``,
        ``designs/fdic_part_122m.json``), equal to the base one except for a
        ``clk`` period of 8.138 ns.
-     - bench, gate-level runs and mutants of ``fdic_122m`` and
-       ``fdic_part_122m``, with every run log giving ``clk`` 8.138 ns
+     - S14: the bench and gate-level runs of ``fdic_122m`` and
+       ``fdic_part_122m`` with ``+period_ns=8.138`` in every run, and CI's
+       check of the descriptions against the base ones (C07)
    * - R4-3
      - At 122.88 MHz the receive hub sends a sample every 16 cycles, so a
        block takes 2,048 cycles. Section 6 still gives 1,920 cycles as the
@@ -1331,9 +1332,9 @@ The faults found are listed below, with the fix proposed for each.
        project's own in ``tests/`` runs the passes placed by frame phase at
        16-cycle spacing and 8.138 ns, with the spectrum port cases written
        again by the model for 2,048-cycle frames.
-     - that simulation: every output sample and every word's acceptance
-       cycle equal to the model, latency at most 2,500 cycles, and
-       ``block_cycles`` of 2,048
+     - B09: every output sample and every word's acceptance cycle equal to
+       the model, largest latency 2,440 cycles, block time 2,048 cycles, in
+       CI and ``make signoff``
    * - R4-4
      - Section 14.4 bounds every path into a partition input to half the
        period less 1.34 ns and says that the view's setup at the pin, at
@@ -1347,14 +1348,13 @@ The faults found are listed below, with the fix proposed for each.
        Flat timing gives the same path +3.83 ns, so the margin is the
        bound's alone.
      - low
-     - Section 14.4 states the ``rst_n`` case: the top's own share there is
-       the bound less the view's reset setup, about 1.07 ns at 8.138 ns and
-       1.35 ns at 8.68 ns, and the top's layout keeps the reset route to
-       ``u_part1`` within 0.97 ns. The bound is kept, because it is met and
-       the partition's side at ``rst_n`` is already the tightest budget side
-       in flat timing (+0.619 ns).
-     - top sign-off at 8.138 ns: slack of the paths to ``u_part*/rst_n`` at
-       least +0.10 ns
+     - Fixed at the cause. The partition's constraints let ``rst_n`` arrive
+       the period less 2.0 ns after the mean clock arrival, so that its
+       reset tree is built to about 1.3 ns instead of 2.5 ns and the view's
+       setup at the pin falls (R09). Section 14.4 states the case. The bound
+       is kept.
+     - S14: the top's worst setup path at 8.138 ns is the down bus into
+       ``u_part1`` (+0.361 ns), and no ``rst_n`` path is among its worst
    * - R4-5
      - Section 11.3 and section 4 of the interface give back-to-back APB
        accesses as performed 16 to 19 ``clk`` cycles apart. At 8.68 ns an
@@ -1371,8 +1371,8 @@ The faults found are listed below, with the fix proposed for each.
        8.68 ns and 15 to 20 at 8.138 ns. No rule depends on it, since
        software makes both writes after BLOCK_COUNT steps and the next MAC
        starts at least 1,727 cycles later.
-     - a simulation of the bridge alone with back-to-back accesses at both
-       periods over the ``pclk`` phases
+     - the review's simulation of the bridge alone at both periods over 18
+       ``pclk`` phases; text only
    * - R4-6
      - The clock-ratio rule of the bridge proof gives its reason for
        8.68 ns against 25 ns alone. At 8.138 ns three or four ``clk`` edges
@@ -1382,9 +1382,12 @@ The faults found are listed below, with the fix proposed for each.
        reset-length rule (11 ``clk`` and 3 ``pclk`` edges in 100 ns) also
        holds, with 12 ``clk`` edges at 8.138 ns.
      - low
-     - The comment names the bound that the rule needs, a core period under
-       12.5 ns, as section 20.2 does.
-     - text only, the proof (M01) is unchanged
+     - The rules take the period from ``CORE_PERIOD`` and derive their edge
+       counts from it, two and 11 at 8.68 ns and three and 12 at 8.138 ns.
+       The rule of two edges, which section 20.2 states, holds for any core
+       period under 12.5 ns.
+     - M04: the proofs with the edge counts derived from the period, proved
+       at 8.68 and 8.138 ns
    * - R4-7
      - Flat timing splits each path from a partition output at 0.420 ns
        after the mean clock arrival (T01, and S12 before it), while the
@@ -1399,7 +1402,8 @@ The faults found are listed below, with the fix proposed for each.
      - low
      - The script keeps the partition's value under a name that no
        constraint file sets, and prints the value at which it splits.
-     - flat timing, with its budget heading giving 0.300 ns out
+     - S14's flat timing at both periods, whose budget heading gives
+       0.300 ns out
    * - R4-8
      - Several figures hold at 8.68 ns alone but read as general. The
        interface gives ``clk`` an 8.68 ns period (section 1.1) and every
