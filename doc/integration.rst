@@ -16,7 +16,15 @@ through pins on the south edge. The ``clk`` period is 8.68 ns in the
 Function, ports and registers are given in Moosilauke-FDIC Specification and
 Moosilauke-FDIC Interface.
 
-This is release 3.0, the release to integrate. It is a new base layout, in
+This is release 4.0, the release to integrate. It adds the 122.88 MHz grade
+on one layout, implemented at 8.138 ns, which serves both grades. Its RTL,
+ports, pin order, outline and supply straps are release 3.0's. Release 4.0
+is signed off in S14 under both grades and handed off in H08, and its
+release commit is "Release 4.0". Section 12 gives what changed for the
+chip, and section 5.5 what differs between the grades. The figures of the
+other sections are release 3.0's where they name S12 or H07.
+
+Release 3.0 was the previous base. It is a new base layout, in
 which every cell of the partition and of the top is placed and routed again.
 Its RTL holds the register USER_CTRL of release 2.1 and the new register
 SCRATCH, and an APB reset no longer cuts an access that the APB bridge has
@@ -852,7 +860,53 @@ The other views differ for the causes below, which follow from what release
   and the new netlist.
 
 
-12 Not checked
+12 Changes in release 4.0
+=========================
+
+Every cell of the top was placed and routed again, and every cell of the
+partition at its new synthesis, so every view differs from H07's. The
+items that matter to the chip are listed below, from S14 and H08.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 4.0
+     - Release 3.0
+   * - ``clk`` periods signed off
+     - 8.68 and 8.138 ns
+     - 8.68 ns
+   * - Least output hold of the model, slow / typ / fast
+     - 1.426 / 0.776 / 0.441 ns
+     - 1.423 / 0.844 / 0.506 ns
+   * - Least input hold of the model, fast
+     - 0.085 ns (``apb_pwdata[2]``)
+     - 0.066 ns (on S12's layout)
+   * - Least port setup of the model, slow, ``func``
+     - +0.679 ns at 8.68 ns, +0.408 ns at 8.138 ns
+     - +1.192 ns at 8.68 ns (on S12's layout)
+   * - H-tree taps, slow / fast
+     - 1.752 to 1.755 / 0.702 to 0.704 ns
+     - 1.449 to 1.450 / 0.578 ns
+   * - Insertion delay, flat, slow
+     - 3.090 ns
+     - 3.075 ns
+   * - Worst budget side, setup / hold
+     - +0.680 ns at 8.138 ns, +0.951 ns at 8.68 ns / +0.117 ns
+     - +0.890 / +0.090 ns
+   * - Power at the workload, top with its partitions
+     - 56.89 mW at 8.138 ns, 53.37 mW at 8.68 ns
+     - 52.71 mW
+
+The top's ``clk`` inputs are repaired for hold 0.1 ns ahead of the mean
+clock arrival, because the chip times them against the mean arrival of
+every register of the die (Moosilauke-FDIC Specification, section 14.3).
+Metal5 over the APB bridge, the register file and the output stage carries
+no signal, so that a metal-only change there can keep to Metal1 to Metal4
+(section 13.7.1 of the specification).
+
+13 Not checked
 ==============
 
 The items below were not checked, or only in part.
