@@ -786,7 +786,9 @@ class UserPort:
                 if cycle >= offer:
                     offered = True
                     pair_127 = word.pair == HALF - 1
-                    exempt = self.exempt_off and off_at(cycle - 1) >> word.user & 1
+                    # The hold's exception reads the bit that judges the word
+                    # when it is taken in the next cycle.
+                    exempt = self.exempt_off and off_at(cycle) >> word.user & 1
                     if usr_ready:
                         taken = True
                         accept[position] = cycle

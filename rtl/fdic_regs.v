@@ -56,22 +56,16 @@ module fdic_regs (
     wire        user_write = write & (acc_addr == A_USER_CTRL);
     wire        scratch_write = write & (acc_addr == A_SCRATCH);
 
-    // Counter clears take effect one cycle after the write, to keep the
-    // address decode out of the counters' carry paths.
-    reg  [5:0]  clear;
+    // Counter clears, decoded in the access cycle, so that an event of the
+    // same cycle is counted after the clear.
+    wire [5:0]  clear;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            clear <= 6'd0;
-        end else begin
-            clear[0] <= write & (acc_addr == A_BLOCKS);
-            clear[1] <= write & (acc_addr == A_USR_DROP);
-            clear[2] <= write & (acc_addr == A_USR_LATE);
-            clear[3] <= write & (acc_addr == A_COEF_DROP);
-            clear[4] <= write & (acc_addr == A_EXCLUDE);
-            clear[5] <= write & (acc_addr == A_OUT_DROP);
-        end
-    end
+    assign clear[0] = write & (acc_addr == A_BLOCKS);
+    assign clear[1] = write & (acc_addr == A_USR_DROP);
+    assign clear[2] = write & (acc_addr == A_USR_LATE);
+    assign clear[3] = write & (acc_addr == A_COEF_DROP);
+    assign clear[4] = write & (acc_addr == A_EXCLUDE);
+    assign clear[5] = write & (acc_addr == A_OUT_DROP);
 
     // Control
     always @(posedge clk or negedge rst_n) begin

@@ -319,8 +319,10 @@ module fdic_spec_buffer (
     // Ready
     // Words in flight are the FIFO and the capture register. Keeping them at
     // six or fewer leaves room for the word accepted now and the next one.
+    // The hold lets an off user's pair-127 word through by the bit that will
+    // judge the word when it is taken in the next cycle.
     wire [3:0]  level = fifo_count + {3'd0, in_valid};
-    wire        hold_pass = usr_valid & ~accept & ((usr_pair != 7'd127) | port_user_off);
+    wire        hold_pass = usr_valid & ~accept & ((usr_pair != 7'd127) | user_off_next[usr_user]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
