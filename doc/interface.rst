@@ -499,7 +499,7 @@ access to an unmapped address ends with ``apb_pslverr`` = 1, reads 0 and
 ignores a write.
 Unused bits read 0 and ignore writes. A write to ID, STATUS or EXPONENT is
 ignored without error. A write of any value to a counter clears the whole
-register.
+register in the access cycle.
 
 3.2 Register map
 ----------------
@@ -735,7 +735,10 @@ gives the outcome, or states that the order is free.
      - refused, with ``usr_ready`` low, until the hold ends
        (Moosilauke-FDIC Specification, section 7.4). Words behind it on the
        port wait with it. The word is taken at the earliest in phase 540,
-       and at the latest in cycle m - 1 of the frame's MAC.
+       and at the latest in cycle m - 1 of the frame's MAC. The hold reads
+       the user's USER_CTRL.user_off bit after the writes performed up to
+       each cycle c of the offer. While the bit is 0 the word waits, and
+       once it is 1 the word can be taken in cycle c + 1 and is discarded.
    * - words of sets for different antennas
      - the order between antennas is free. Each antenna's words must be in
        address order.
@@ -772,8 +775,9 @@ gives the outcome, or states that the order is free.
      - accepted and discarded at the port, without being written or
        counted. The pair-127 hold does not refuse them, so the port takes
        them at its usual rate (Moosilauke-FDIC Specification, section 11.3).
-       A word is discarded when the bit is set after the writes performed
-       up to the cycle before its acceptance.
+       A word accepted in cycle t is discarded when the bit is set after
+       the writes performed up to cycle t - 1, and the hold lets a pair-127
+       word offered in cycle t - 1 through by the same value.
    * - a USER_CTRL write against a MAC start (the start decision and the
        users taken)
      - the start decision in cycle m - 2 uses writes performed up to cycle
@@ -808,11 +812,14 @@ gives the outcome, or states that the order is free.
        discarded at the next MAC start and counted in USR_LATE_COUNT, as for
        any user.
    * - a USER_CTRL.user_off bit cleared while its user is in mid-block
-     - the block's words after the clearing write find no FILLING slot, or
-       one that expects an earlier pair, and are dropped and counted in
-       USR_DROP_COUNT until the user's next pair 0. The user takes part
-       from the first MAC that the write reaches at which it holds a READY
-       block, and the MAC waits for that block up to the deadline.
+     - the words after the clearing write follow the sequence rule of
+       Moosilauke-FDIC Specification, section 7.2. When none of the block's
+       words was discarded while the bit was set and no MAC start came
+       between, the FILLING slot expects the next word and the block goes
+       on. Otherwise a word out of sequence is dropped and counted in
+       USR_DROP_COUNT. The user takes part from the first MAC that the
+       write reaches at which it holds a READY block, and the MAC waits for
+       that block up to the deadline.
    * - all four USER_CTRL.user_off bits set
      - no user is waited for. Each MAC starts at phase 1,067, three cycles
        after the partitions' FFTs are done, every word is discarded at the

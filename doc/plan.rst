@@ -488,8 +488,10 @@ first cycle in which the port can take it, and m - 1 the last. The hold
 refuses it from the MAC start, in cycle m, to phase 539 of the next frame,
 and from a restart strobe to phase 539 after the first strobe that is not a
 restart strobe. This hold bounds the latency of every block, block 0
-included (section 17). It does not apply to a user whose USER_CTRL.user_off
-bit is set (section 11.3).
+included (section 17). It does not apply to a pair-127 word offered in
+cycle c by a user whose USER_CTRL.user_off bit is 1 after the writes
+performed up to cycle c, the value that discards the word when it is taken
+in cycle c + 1 (section 11.3).
 
 A pair-127 word of a user whose bit is 0, accepted in cycle m - 2 or m - 1,
 reaches its slot after the MAC start has discarded the user's FILLING slot
@@ -506,12 +508,14 @@ of these hold in cycle c:
 
 - CTRL.enable is 1 after the writes performed up to cycle c - 1,
 - the port holds at most six words (section 7.6),
-- the hold does not apply in cycle c + 1, or a word that is not a pair-127
-  word was offered in cycle c and not accepted.
+- the hold does not apply in cycle c + 1, or a word offered in cycle c and
+  not accepted is not a pair-127 word or belongs to a user whose
+  USER_CTRL.user_off bit is 1 after the writes performed up to cycle c.
 
 During the hold a new offer is therefore refused in its first cycle and
-accepted from the next cycle, unless it is a pair-127 word, which waits until
-the hold ends. The port then takes at most one word every two cycles.
+accepted from the next cycle, unless it is a pair-127 word of a user whose
+bit is 0, which waits until the hold ends. The port then takes at most one
+word every two cycles.
 Outside the hold, ``usr_ready`` depends only on the room in the input FIFO,
 on reset and on CTRL.enable. ``usr_ready`` is low while the core is in reset.
 
@@ -865,26 +869,30 @@ Interface, section 3.2). The field is 0 after a core reset. While bit u is
   written, not counted and not held by the pair-127 hold.
 
 ``usr_ready`` follows the rules of section 7.4 for every word except that an
-off user's pair-127 word is never refused by the hold. During the hold it is
-taken from the second cycle of its offer, as any other word, when the bit is
-set in the first cycle of the offer, so an off user never holds up the
-regenerator. Its words reach no slot, so its slots never
-fill and it holds no stale block when the bit is cleared. The slots of
-section 7 keep their rules. A block that the user completed before the bit
+off user's pair-127 word is never refused by the hold. During the hold such a
+word offered in cycle c is taken from cycle c + 1, as any other word, when
+the bit is 1 after the writes performed up to cycle c, so an off user never
+holds up the regenerator. A pair-127 word of a user whose bit is 0 after
+those writes waits for the end of the hold as any such word does. An off
+user's words reach no slot, so its slots never fill and it holds no stale
+block when the bit is cleared. The slots of section 7 keep their rules. A block that the user completed before the bit
 was set is taken at the next MAC start as section 7.3 gives, is not read,
 is not counted in USR_LATE_COUNT and becomes FREE at the MAC end. A FILLING slot is discarded at the next MAC
 start and counted in USR_LATE_COUNT, as for every user. Once the bit is
-cleared, the user's words are written again. Its first block starts with its
-next pair 0, and the words of a block that was cut by the clearing are out
-of sequence and dropped (section 7.2). The user takes part again from the
-first MAC that the clearing write reaches (below) at which it holds a READY
-block, and until then the MAC waits for it as for any user.
+cleared, the user's words are written again by the rules of section 7.2. A
+block of which no word was discarded while the bit was set goes on in its
+FILLING slot when no MAC start came between, and a word that the slot does
+not expect is dropped and counted in USR_DROP_COUNT. The user takes part
+again from the first MAC that the clearing write reaches (below) at which it
+holds a READY block, and until then the MAC waits for it as for any user.
 
-The field is read at three points. A word accepted in cycle t is discarded
-when the bit is set after every write performed up to cycle t - 1. The
-decision to start a MAC, in cycle m - 2, reads the value after every write
-performed up to cycle m - 3. The users that take part are fixed in cycle
-m - 1 from the value after every write performed up to cycle m - 2. A
+The field is read at three points. At the port, the hold's exception for a
+word offered in cycle c and the discard of that word when it is taken in
+cycle c + 1 read one value, the bit after every write performed up to cycle
+c. A word accepted in cycle t is therefore discarded when the bit is set
+after every write performed up to cycle t - 1. The decision to start a MAC,
+in cycle m - 2, reads the value after every write performed up to cycle
+m - 3. The users that take part are fixed in cycle m - 1 from the value after every write performed up to cycle m - 2. A
 USER_CTRL write performed in cycle m - 3 or earlier therefore reaches the
 MAC whose ``mac_start`` is at the partition pins in cycle m in full, as a
 CTRL write does for CTRL.antenna_off (section 11.2). A USER_CTRL write
