@@ -294,11 +294,16 @@ below, and ``clk`` is pin 346 at x = 2,876.16 um.
 1.3 Transfers
 -------------
 
-A cycle with ``antN_valid`` high carries one sample of antenna N. The four
-valids rise in the same cycle, and consecutive samples are at least 15
-cycles apart. The antenna ports have no handshake. Samples are ignored while
-the core is in reset or CTRL.enable is 0, and after CTRL.enable is set until
-the restart strobe (Moosilauke-FDIC Specification, section 11.1).
+A cycle with ``antN_valid`` high carries one sample of antenna N. The valids
+that are high for a sample are high in the same cycle, and consecutive
+samples are at least 15 cycles apart. An antenna whose valid stays low while
+the others rise leaves only its own partition out, by the frame check of
+Moosilauke-FDIC Specification, section 8.2. The antenna ports have no
+handshake. A sample at the antenna ports in cycle T is at the partition
+pins, where the frame phases are counted, in cycle T + 3. Samples are
+ignored while the core is in reset or CTRL.enable is 0, and after
+CTRL.enable is set until the restart strobe (Moosilauke-FDIC Specification,
+section 11.1).
 
 The spectrum, coefficient and output ports use valid and ready. A word is
 transferred in each cycle in which both are high. While valid is high and
@@ -744,8 +749,10 @@ gives the outcome, or states that the order is free.
        address order.
    * - a coefficient word out of order (a gap, a repeat, or an address above
        767)
-     - accepted, dropped and counted in COEF_DROP_COUNT. The antenna's set is
-       aborted, and its partition is left out until a complete set lands.
+     - accepted, dropped and counted in COEF_DROP_COUNT. A set in progress
+       for the antenna is aborted, and its partition is left out until a
+       complete set lands. With no set in progress the word changes neither
+       ``coef_ok`` nor the memories, and the partition stays in the sum.
    * - a coefficient word with address 0 during a set of the same antenna
      - the set restarts and the restart is counted in COEF_DROP_COUNT
    * - a coefficient word offered as the restart strobe after a core reset

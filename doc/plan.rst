@@ -47,9 +47,10 @@ The exact arithmetic of each step is given in sections 3 to 5.
 -------------
 
 The antenna samples are registered at the top and forwarded to the partitions
-through a pipeline of equal depth. In each partition the framer writes them
-into the sample memory, and on every frame strobe the FFT engine transforms
-the 256-sample window. Stage 0 reads the sample memory and writes the
+through a pipeline of equal depth, so a sample at the antenna ports in cycle
+T is at the partition pins in cycle T + 3. In each partition the framer
+writes them into the sample memory, and on every frame strobe the FFT engine
+transforms the 256-sample window. Stage 0 reads the sample memory and writes the
 transform memory, and stages 1 to 3 work in place in the transform memory.
 On ``mac_start`` the MAC lanes read Y from the transform memory, W and C from
 the partition's own weight and coefficient memories, and X from the down bus,
@@ -573,8 +574,8 @@ the MAC's reads end.
 While CTRL.enable is 1, the top counts the cycles in which any
 ``antN_valid`` is high and issues ``frame`` to all four partitions in the
 cycle in which the 128th counted sample reaches them. A sample in the cycle
-of the strobe belongs to the ending frame. The four antenna valids are
-expected in the same cycle, because the receive hub samples the antennas
+of the strobe belongs to the ending frame. The antenna valids that are high
+are expected in the same cycle, because the receive hub samples the antennas
 together, and consecutive samples must be at least 15 cycles apart. That is
 the nominal rate at 115.2 MHz, and the 122.88 MHz grade's hub sends a sample
 every 16 cycles (section 17.3). When CTRL.enable rises, the top issues one
@@ -711,7 +712,9 @@ may interleave.
   progress for that antenna is restarted and counted in COEF_DROP_COUNT.
 - A word whose address is the antenna's next address continues the set.
 - Any other word, including ``coef_addr`` above 767, is accepted, dropped
-  and counted in COEF_DROP_COUNT, and it aborts that antenna's set.
+  and counted in COEF_DROP_COUNT. It aborts a set in progress for that
+  antenna, and with none in progress it changes neither ``coef_ok`` nor the
+  set.
 
 Accepted words in order are sent on the down bus to the partition of
 ``coef_ant``. ``coef_ok[a]`` is 0 after reset and from the first word of a set
@@ -770,9 +773,10 @@ CTRL.enable is 0 after a core reset. The coefficient sets can be loaded
 while the canceller is disabled. A CTRL write that changes CTRL.enable from
 0 to 1 makes the top issue the restart strobe and count antenna samples from
 zero, so frame 0 starts with the first sample after the strobe. A write that
-leaves CTRL.enable at 1 issues no restart strobe. Clearing CTRL.enable stops
-the forwarding and counting of antenna samples, so no further frame strobe
-is issued, and it holds ``usr_ready`` low. A block whose frame strobe was
+leaves CTRL.enable at 1 issues no restart strobe. A sample at the antenna
+ports in cycle T is forwarded and counted only when CTRL.enable is 1 after
+the writes performed up to cycle T. Clearing CTRL.enable therefore stops the
+frame strobes, and it holds ``usr_ready`` low. A block whose frame strobe was
 issued before is completed and sent, however soon CTRL.enable is set again.
 
 The FFT that every partition starts on the restart strobe overwrites the
