@@ -320,7 +320,8 @@ driven from a register.
   low is given in Moosilauke-FDIC Specification, section 10.
 - The output port sends the blocks in order, 128 samples each, with at most
   one sample per cycle. ``out_valid`` stays high, with ``out_data`` stable,
-  until the sample is taken.
+  until the sample is taken. When a sample is offered is given in
+  Moosilauke-FDIC Specification, section 9.
 
 While ``rst_n`` is asserted, and until the logic behind each port has left
 reset, ``usr_ready``, ``coef_ready`` and ``out_valid`` are low. A word
@@ -536,10 +537,10 @@ The registers are these. Every counter stops at its largest value.
      - STATUS
      - read
      - 0
-     - [3:0] partitions summed in the last MAC started, [7:4] users taken in the last
-       MAC (0 for a user without a READY block or with its
-       USER_CTRL.user_off bit set), [11:8] ``frame_ok`` at the last MAC,
-       [15:12] ``coef_ok`` now,
+     - [3:0] include mask of the last MAC started, also when its block is
+       then sent as zeros or lost, [7:4] users taken in the last MAC (0 for
+       a user without a READY block or with its USER_CTRL.user_off bit
+       set), [11:8] ``frame_ok`` at the last MAC, [15:12] ``coef_ok`` now,
        [16] last MAC started by the deadline term, that is, in its
        decision cycle m - 2 a user whose USER_CTRL.user_off bit is 0 held
        no READY block or a partition's registered ``fft_done`` was low
@@ -549,7 +550,9 @@ The registers are these. Every counter stops at its largest value.
      - read
      - 0
      - [3:0], [7:4], [11:8], [15:12] ``fft_exp`` of partitions 0 to 3 at the
-       last MAC, [19:16] IFFT exponent of the last block completed
+       last MAC, [19:16] IFFT exponent of the last block whose inverse
+       transform is done, whether or not it has been sent. A block sent as
+       zeros or lost leaves [19:16] as it is.
    * - 0x010
      - BLOCK_COUNT
      - read, write clears
@@ -860,7 +863,11 @@ gives the outcome, or states that the order is free.
      - the memory is not reused while its block is unsent. The new block's
        sums are dropped and 128 zero samples are sent in its place, or, with
        the queue of four records full, the block is lost. Both are counted in
-       OUT_DROP_COUNT.
+       OUT_DROP_COUNT. A block whose last sample is taken in cycle m - 2 or
+       earlier has left the queue and freed its memory for the MAC whose
+       ``mac_start`` is at the partition pins in cycle m, and one whose last
+       sample is taken later still counts among the four
+       (Moosilauke-FDIC Specification, section 9).
    * - a write and a read of one address of a two-port SRAM in one cycle
      - never issued. The FFT engines never read an address in its write
        cycle, the framer writes a half only after the FFT has read the

@@ -680,18 +680,27 @@ section 7.3.
 9 Output backpressure and zero blocks
 =====================================
 
-The blocks use the two IFFT memories in turn, whether or not a block is
-dropped. A memory is reused only after its block
-has been sent. If at a MAC start the block's memory still holds a block that
-has not been sent completely, the new block's sums are dropped. The output
-then sends 128 zero samples in its place, in block order, so that the output
-sample count always matches the antenna sample count.
+Every MAC start takes the next of the two IFFT memories in turn, also for a
+block that is then sent as zeros or lost with the queue full. A memory is
+reused only after its block has been sent. If at a MAC start the block's
+memory still holds a block that has not been sent completely, the new
+block's sums are dropped. The output then sends 128 zero samples in its
+place, in block order, so that the output sample count always matches the
+antenna sample count.
 
 Each block enters a queue of four records at its MAC start, as a memory
-record or a zero record. The output sends the head record's 128 samples, at
-most one per cycle, once its inverse transform is done (at once for a zero
-record). When the queue is full at a MAC start, the block is lost and no zero
-block is sent. Zero blocks and lost blocks are counted in the two fields of
+record or a zero record. The record being sent counts among the four until
+its last sample is taken. A record whose last sample is taken in cycle m - 2
+or earlier has left the queue, and freed its memory, for the MAC whose
+``mac_start`` is at the partition pins in cycle m, and one taken later still
+counts. When the queue is full at a MAC start, the block is lost and no zero
+block is sent. The output sends the head record's 128 samples, at most one
+per cycle, once its inverse transform is done (in cycle m for a zero
+record). While ``out_ready`` is high, a record's samples are offered in
+consecutive cycles. Its first sample is offered in the cycle after the last
+sample of the record before it is taken, or five cycles after its inverse
+transform is done when that is later (m + 1,722 for a transform done at
+m + 1,717). Zero blocks and lost blocks are counted in the two fields of
 OUT_DROP_COUNT. The despreaders normally take a sample in every cycle in
 which one is offered. A block is dropped only after a stall of two block
 periods (3,840 cycles) less the time from the MAC start to the first
