@@ -841,7 +841,11 @@ gives the outcome, or states that the order is free.
        the bit is 0 and the set is complete.
    * - an APB access in the first four ``pclk`` cycles after ``rst_n`` rises
      - either ends at once with ``apb_pslverr`` = 1 and no effect, or is
-       performed. Every access that starts later is performed.
+       performed. The ``pclk`` side sends an access one cycle after its
+       capture when it sees the core leave reset at the capturing edge, so
+       a performed access has its access cycle at most one ``pclk`` cycle
+       later than section 3.1 gives. Every access that starts later is
+       performed.
    * - an APB access during ``presetn``
      - no transfer, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are
        low from the assertion. An access captured by the second ``pclk``
@@ -851,12 +855,14 @@ gives the outcome, or states that the order is free.
        abandoned.
    * - an APB access in the first five ``pclk`` cycles after ``presetn``
        rises
-     - performed, with wait states. The release synchronizer and the
-       synchronizer of the access state hold the ``pclk`` side in reset for
-       up to five cycles, with ``apb_pready`` low, and the side captures the
-       access at its first edge out of reset, since ``apb_psel`` stays high
-       until ``apb_pready``. An access sent before the reset is acknowledged
-       first.
+     - performed, with wait states, when the core is out of reset. The
+       release synchronizer and the synchronizer of the access state hold
+       the ``pclk`` side in reset for up to five cycles, with ``apb_pready``
+       low, and the side captures the access at its first edge out of reset,
+       since ``apb_psel`` stays high until ``apb_pready``. An access
+       captured after ``presetn`` rises ends as the rows on the core reset
+       give for the moment of its capture. An access sent before the reset
+       is acknowledged first.
    * - a counter cleared by a write in the cycle of an event it counts
      - the clear goes first, and the event is counted after it.
    * - output backpressure against IFFT memory reuse
