@@ -294,11 +294,16 @@ below, and ``clk`` is pin 346 at x = 2,876.16 um.
 1.3 Transfers
 -------------
 
-A cycle with ``antN_valid`` high carries one sample of antenna N. The four
-valids rise in the same cycle, and consecutive samples are at least 15
-cycles apart. The antenna ports have no handshake. Samples are ignored while
-the core is in reset or CTRL.enable is 0, and after CTRL.enable is set until
-the restart strobe (Moosilauke-FDIC Specification, section 11.1).
+A cycle with ``antN_valid`` high carries one sample of antenna N. The valids
+that are high for a sample are high in the same cycle, and consecutive
+samples are at least 15 cycles apart. An antenna whose valid stays low while
+the others rise leaves only its own partition out, by the frame check of
+Moosilauke-FDIC Specification, section 8.2. The antenna ports have no
+handshake. A sample at the antenna ports in cycle T is at the partition
+pins, where the frame phases are counted, in cycle T + 3. Samples are
+ignored while the core is in reset or CTRL.enable is 0, and after
+CTRL.enable is set until the restart strobe (Moosilauke-FDIC Specification,
+section 11.1).
 
 The spectrum, coefficient and output ports use valid and ready. A word is
 transferred in each cycle in which both are high. While valid is high and
@@ -315,7 +320,8 @@ driven from a register.
   low is given in Moosilauke-FDIC Specification, section 10.
 - The output port sends the blocks in order, 128 samples each, with at most
   one sample per cycle. ``out_valid`` stays high, with ``out_data`` stable,
-  until the sample is taken.
+  until the sample is taken. When a sample is offered is given in
+  Moosilauke-FDIC Specification, section 9.
 
 While ``rst_n`` is asserted, and until the logic behind each port has left
 reset, ``usr_ready``, ``coef_ready`` and ``out_valid`` are low. A word
@@ -499,7 +505,7 @@ access to an unmapped address ends with ``apb_pslverr`` = 1, reads 0 and
 ignores a write.
 Unused bits read 0 and ignore writes. A write to ID, STATUS or EXPONENT is
 ignored without error. A write of any value to a counter clears the whole
-register.
+register in the access cycle.
 
 3.2 Register map
 ----------------
@@ -531,10 +537,10 @@ The registers are these. Every counter stops at its largest value.
      - STATUS
      - read
      - 0
-     - [3:0] partitions summed in the last MAC started, [7:4] users taken in the last
-       MAC (0 for a user without a READY block or with its
-       USER_CTRL.user_off bit set), [11:8] ``frame_ok`` at the last MAC,
-       [15:12] ``coef_ok`` now,
+     - [3:0] include mask of the last MAC started, also when its block is
+       then sent as zeros or lost, [7:4] users taken in the last MAC (0 for
+       a user without a READY block or with its USER_CTRL.user_off bit
+       set), [11:8] ``frame_ok`` at the last MAC, [15:12] ``coef_ok`` now,
        [16] last MAC started by the deadline term, that is, in its
        decision cycle m - 2 a user whose USER_CTRL.user_off bit is 0 held
        no READY block or a partition's registered ``fft_done`` was low
@@ -544,7 +550,9 @@ The registers are these. Every counter stops at its largest value.
      - read
      - 0
      - [3:0], [7:4], [11:8], [15:12] ``fft_exp`` of partitions 0 to 3 at the
-       last MAC, [19:16] IFFT exponent of the last block completed
+       last MAC, [19:16] IFFT exponent of the last block whose inverse
+       transform is done, whether or not it has been sent. A block sent as
+       zeros or lost leaves [19:16] as it is.
    * - 0x010
      - BLOCK_COUNT
      - read, write clears
@@ -735,14 +743,19 @@ gives the outcome, or states that the order is free.
      - refused, with ``usr_ready`` low, until the hold ends
        (Moosilauke-FDIC Specification, section 7.4). Words behind it on the
        port wait with it. The word is taken at the earliest in phase 540,
-       and at the latest in cycle m - 1 of the frame's MAC.
+       and at the latest in cycle m - 1 of the frame's MAC. The hold reads
+       the user's USER_CTRL.user_off bit after the writes performed up to
+       each cycle c of the offer. While the bit is 0 the word waits, and
+       once it is 1 the word can be taken in cycle c + 1 and is discarded.
    * - words of sets for different antennas
      - the order between antennas is free. Each antenna's words must be in
        address order.
    * - a coefficient word out of order (a gap, a repeat, or an address above
        767)
-     - accepted, dropped and counted in COEF_DROP_COUNT. The antenna's set is
-       aborted, and its partition is left out until a complete set lands.
+     - accepted, dropped and counted in COEF_DROP_COUNT. A set in progress
+       for the antenna is aborted, and its partition is left out until a
+       complete set lands. With no set in progress the word changes neither
+       ``coef_ok`` nor the memories, and the partition stays in the sum.
    * - a coefficient word with address 0 during a set of the same antenna
      - the set restarts and the restart is counted in COEF_DROP_COUNT
    * - a coefficient word offered as the restart strobe after a core reset
@@ -772,8 +785,9 @@ gives the outcome, or states that the order is free.
      - accepted and discarded at the port, without being written or
        counted. The pair-127 hold does not refuse them, so the port takes
        them at its usual rate (Moosilauke-FDIC Specification, section 11.3).
-       A word is discarded when the bit is set after the writes performed
-       up to the cycle before its acceptance.
+       A word accepted in cycle t is discarded when the bit is set after
+       the writes performed up to cycle t - 1, and the hold lets a pair-127
+       word offered in cycle t - 1 through by the same value.
    * - a USER_CTRL write against a MAC start (the start decision and the
        users taken)
      - the start decision in cycle m - 2 uses writes performed up to cycle
@@ -808,11 +822,14 @@ gives the outcome, or states that the order is free.
        discarded at the next MAC start and counted in USR_LATE_COUNT, as for
        any user.
    * - a USER_CTRL.user_off bit cleared while its user is in mid-block
-     - the block's words after the clearing write find no FILLING slot, or
-       one that expects an earlier pair, and are dropped and counted in
-       USR_DROP_COUNT until the user's next pair 0. The user takes part
-       from the first MAC that the write reaches at which it holds a READY
-       block, and the MAC waits for that block up to the deadline.
+     - the words after the clearing write follow the sequence rule of
+       Moosilauke-FDIC Specification, section 7.2. When none of the block's
+       words was discarded while the bit was set and no MAC start came
+       between, the FILLING slot expects the next word and the block goes
+       on. Otherwise a word out of sequence is dropped and counted in
+       USR_DROP_COUNT. The user takes part from the first MAC that the
+       write reaches at which it holds a READY block, and the MAC waits for
+       that block up to the deadline.
    * - all four USER_CTRL.user_off bits set
      - no user is waited for. Each MAC starts at phase 1,067, three cycles
        after the partitions' FFTs are done, every word is discarded at the
@@ -824,7 +841,11 @@ gives the outcome, or states that the order is free.
        the bit is 0 and the set is complete.
    * - an APB access in the first four ``pclk`` cycles after ``rst_n`` rises
      - either ends at once with ``apb_pslverr`` = 1 and no effect, or is
-       performed. Every access that starts later is performed.
+       performed. The ``pclk`` side sends an access one cycle after its
+       capture when it sees the core leave reset at the capturing edge, so
+       a performed access has its access cycle at most one ``pclk`` cycle
+       later than section 3.1 gives. Every access that starts later is
+       performed.
    * - an APB access during ``presetn``
      - no transfer, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are
        low from the assertion. An access captured by the second ``pclk``
@@ -834,19 +855,25 @@ gives the outcome, or states that the order is free.
        abandoned.
    * - an APB access in the first five ``pclk`` cycles after ``presetn``
        rises
-     - performed, with wait states. The release synchronizer and the
-       synchronizer of the access state hold the ``pclk`` side in reset for
-       up to five cycles, with ``apb_pready`` low, and the side captures the
-       access at its first edge out of reset, since ``apb_psel`` stays high
-       until ``apb_pready``. An access sent before the reset is acknowledged
-       first.
+     - performed, with wait states, when the core is out of reset. The
+       release synchronizer and the synchronizer of the access state hold
+       the ``pclk`` side in reset for up to five cycles, with ``apb_pready``
+       low, and the side captures the access at its first edge out of reset,
+       since ``apb_psel`` stays high until ``apb_pready``. An access
+       captured after ``presetn`` rises ends as the rows on the core reset
+       give for the moment of its capture. An access sent before the reset
+       is acknowledged first.
    * - a counter cleared by a write in the cycle of an event it counts
      - the clear goes first, and the event is counted after it.
    * - output backpressure against IFFT memory reuse
      - the memory is not reused while its block is unsent. The new block's
        sums are dropped and 128 zero samples are sent in its place, or, with
        the queue of four records full, the block is lost. Both are counted in
-       OUT_DROP_COUNT.
+       OUT_DROP_COUNT. A block whose last sample is taken in cycle m - 2 or
+       earlier has left the queue and freed its memory for the MAC whose
+       ``mac_start`` is at the partition pins in cycle m, and one whose last
+       sample is taken later still counts among the four
+       (Moosilauke-FDIC Specification, section 9).
    * - a write and a read of one address of a two-port SRAM in one cycle
      - never issued. The FFT engines never read an address in its write
        cycle, the framer writes a half only after the FFT has read the

@@ -47,9 +47,10 @@ The exact arithmetic of each step is given in sections 3 to 5.
 -------------
 
 The antenna samples are registered at the top and forwarded to the partitions
-through a pipeline of equal depth. In each partition the framer writes them
-into the sample memory, and on every frame strobe the FFT engine transforms
-the 256-sample window. Stage 0 reads the sample memory and writes the
+through a pipeline of equal depth, so a sample at the antenna ports in cycle
+T is at the partition pins in cycle T + 3. In each partition the framer
+writes them into the sample memory, and on every frame strobe the FFT engine
+transforms the 256-sample window. Stage 0 reads the sample memory and writes the
 transform memory, and stages 1 to 3 work in place in the transform memory.
 On ``mac_start`` the MAC lanes read Y from the transform memory, W and C from
 the partition's own weight and coefficient memories, and X from the down bus,
@@ -488,8 +489,10 @@ first cycle in which the port can take it, and m - 1 the last. The hold
 refuses it from the MAC start, in cycle m, to phase 539 of the next frame,
 and from a restart strobe to phase 539 after the first strobe that is not a
 restart strobe. This hold bounds the latency of every block, block 0
-included (section 17). It does not apply to a user whose USER_CTRL.user_off
-bit is set (section 11.3).
+included (section 17). It does not apply to a pair-127 word offered in
+cycle c by a user whose USER_CTRL.user_off bit is 1 after the writes
+performed up to cycle c, the value that discards the word when it is taken
+in cycle c + 1 (section 11.3).
 
 A pair-127 word of a user whose bit is 0, accepted in cycle m - 2 or m - 1,
 reaches its slot after the MAC start has discarded the user's FILLING slot
@@ -506,12 +509,14 @@ of these hold in cycle c:
 
 - CTRL.enable is 1 after the writes performed up to cycle c - 1,
 - the port holds at most six words (section 7.6),
-- the hold does not apply in cycle c + 1, or a word that is not a pair-127
-  word was offered in cycle c and not accepted.
+- the hold does not apply in cycle c + 1, or a word offered in cycle c and
+  not accepted is not a pair-127 word or belongs to a user whose
+  USER_CTRL.user_off bit is 1 after the writes performed up to cycle c.
 
 During the hold a new offer is therefore refused in its first cycle and
-accepted from the next cycle, unless it is a pair-127 word, which waits until
-the hold ends. The port then takes at most one word every two cycles.
+accepted from the next cycle, unless it is a pair-127 word of a user whose
+bit is 0, which waits until the hold ends. The port then takes at most one
+word every two cycles.
 Outside the hold, ``usr_ready`` depends only on the room in the input FIFO,
 on reset and on CTRL.enable. ``usr_ready`` is low while the core is in reset.
 
@@ -569,8 +574,8 @@ the MAC's reads end.
 While CTRL.enable is 1, the top counts the cycles in which any
 ``antN_valid`` is high and issues ``frame`` to all four partitions in the
 cycle in which the 128th counted sample reaches them. A sample in the cycle
-of the strobe belongs to the ending frame. The four antenna valids are
-expected in the same cycle, because the receive hub samples the antennas
+of the strobe belongs to the ending frame. The antenna valids that are high
+are expected in the same cycle, because the receive hub samples the antennas
 together, and consecutive samples must be at least 15 cycles apart. That is
 the nominal rate at 115.2 MHz, and the 122.88 MHz grade's hub sends a sample
 every 16 cycles (section 17.3). When CTRL.enable rises, the top issues one
@@ -675,18 +680,27 @@ section 7.3.
 9 Output backpressure and zero blocks
 =====================================
 
-The blocks use the two IFFT memories in turn, whether or not a block is
-dropped. A memory is reused only after its block
-has been sent. If at a MAC start the block's memory still holds a block that
-has not been sent completely, the new block's sums are dropped. The output
-then sends 128 zero samples in its place, in block order, so that the output
-sample count always matches the antenna sample count.
+Every MAC start takes the next of the two IFFT memories in turn, also for a
+block that is then sent as zeros or lost with the queue full. A memory is
+reused only after its block has been sent. If at a MAC start the block's
+memory still holds a block that has not been sent completely, the new
+block's sums are dropped. The output then sends 128 zero samples in its
+place, in block order, so that the output sample count always matches the
+antenna sample count.
 
 Each block enters a queue of four records at its MAC start, as a memory
-record or a zero record. The output sends the head record's 128 samples, at
-most one per cycle, once its inverse transform is done (at once for a zero
-record). When the queue is full at a MAC start, the block is lost and no zero
-block is sent. Zero blocks and lost blocks are counted in the two fields of
+record or a zero record. The record being sent counts among the four until
+its last sample is taken. A record whose last sample is taken in cycle m - 2
+or earlier has left the queue, and freed its memory, for the MAC whose
+``mac_start`` is at the partition pins in cycle m, and one taken later still
+counts. When the queue is full at a MAC start, the block is lost and no zero
+block is sent. The output sends the head record's 128 samples, at most one
+per cycle, once its inverse transform is done (in cycle m for a zero
+record). While ``out_ready`` is high, a record's samples are offered in
+consecutive cycles. Its first sample is offered in the cycle after the last
+sample of the record before it is taken, or five cycles after its inverse
+transform is done when that is later (m + 1,722 for a transform done at
+m + 1,717). Zero blocks and lost blocks are counted in the two fields of
 OUT_DROP_COUNT. The despreaders normally take a sample in every cycle in
 which one is offered. A block is dropped only after a stall of two block
 periods (3,840 cycles) less the time from the MAC start to the first
@@ -707,7 +721,9 @@ may interleave.
   progress for that antenna is restarted and counted in COEF_DROP_COUNT.
 - A word whose address is the antenna's next address continues the set.
 - Any other word, including ``coef_addr`` above 767, is accepted, dropped
-  and counted in COEF_DROP_COUNT, and it aborts that antenna's set.
+  and counted in COEF_DROP_COUNT. It aborts a set in progress for that
+  antenna, and with none in progress it changes neither ``coef_ok`` nor the
+  set.
 
 Accepted words in order are sent on the down bus to the partition of
 ``coef_ant``. ``coef_ok[a]`` is 0 after reset and from the first word of a set
@@ -766,9 +782,10 @@ CTRL.enable is 0 after a core reset. The coefficient sets can be loaded
 while the canceller is disabled. A CTRL write that changes CTRL.enable from
 0 to 1 makes the top issue the restart strobe and count antenna samples from
 zero, so frame 0 starts with the first sample after the strobe. A write that
-leaves CTRL.enable at 1 issues no restart strobe. Clearing CTRL.enable stops
-the forwarding and counting of antenna samples, so no further frame strobe
-is issued, and it holds ``usr_ready`` low. A block whose frame strobe was
+leaves CTRL.enable at 1 issues no restart strobe. A sample at the antenna
+ports in cycle T is forwarded and counted only when CTRL.enable is 1 after
+the writes performed up to cycle T. Clearing CTRL.enable therefore stops the
+frame strobes, and it holds ``usr_ready`` low. A block whose frame strobe was
 issued before is completed and sent, however soon CTRL.enable is set again.
 
 The FFT that every partition starts on the restart strobe overwrites the
@@ -865,26 +882,30 @@ Interface, section 3.2). The field is 0 after a core reset. While bit u is
   written, not counted and not held by the pair-127 hold.
 
 ``usr_ready`` follows the rules of section 7.4 for every word except that an
-off user's pair-127 word is never refused by the hold. During the hold it is
-taken from the second cycle of its offer, as any other word, when the bit is
-set in the first cycle of the offer, so an off user never holds up the
-regenerator. Its words reach no slot, so its slots never
-fill and it holds no stale block when the bit is cleared. The slots of
-section 7 keep their rules. A block that the user completed before the bit
+off user's pair-127 word is never refused by the hold. During the hold such a
+word offered in cycle c is taken from cycle c + 1, as any other word, when
+the bit is 1 after the writes performed up to cycle c, so an off user never
+holds up the regenerator. A pair-127 word of a user whose bit is 0 after
+those writes waits for the end of the hold as any such word does. An off
+user's words reach no slot, so its slots never fill and it holds no stale
+block when the bit is cleared. The slots of section 7 keep their rules. A block that the user completed before the bit
 was set is taken at the next MAC start as section 7.3 gives, is not read,
 is not counted in USR_LATE_COUNT and becomes FREE at the MAC end. A FILLING slot is discarded at the next MAC
 start and counted in USR_LATE_COUNT, as for every user. Once the bit is
-cleared, the user's words are written again. Its first block starts with its
-next pair 0, and the words of a block that was cut by the clearing are out
-of sequence and dropped (section 7.2). The user takes part again from the
-first MAC that the clearing write reaches (below) at which it holds a READY
-block, and until then the MAC waits for it as for any user.
+cleared, the user's words are written again by the rules of section 7.2. A
+block of which no word was discarded while the bit was set goes on in its
+FILLING slot when no MAC start came between, and a word that the slot does
+not expect is dropped and counted in USR_DROP_COUNT. The user takes part
+again from the first MAC that the clearing write reaches (below) at which it
+holds a READY block, and until then the MAC waits for it as for any user.
 
-The field is read at three points. A word accepted in cycle t is discarded
-when the bit is set after every write performed up to cycle t - 1. The
-decision to start a MAC, in cycle m - 2, reads the value after every write
-performed up to cycle m - 3. The users that take part are fixed in cycle
-m - 1 from the value after every write performed up to cycle m - 2. A
+The field is read at three points. At the port, the hold's exception for a
+word offered in cycle c and the discard of that word when it is taken in
+cycle c + 1 read one value, the bit after every write performed up to cycle
+c. A word accepted in cycle t is therefore discarded when the bit is set
+after every write performed up to cycle t - 1. The decision to start a MAC,
+in cycle m - 2, reads the value after every write performed up to cycle
+m - 3. The users that take part are fixed in cycle m - 1 from the value after every write performed up to cycle m - 2. A
 USER_CTRL write performed in cycle m - 3 or earlier therefore reaches the
 MAC whose ``mac_start`` is at the partition pins in cycle m in full, as a
 CTRL write does for CTRL.antenna_off (section 11.2). A USER_CTRL write
