@@ -66,6 +66,7 @@ include mk/antenna.mk
 include mk/rtl_mutants.mk
 include mk/sim_checks.mk
 include mk/nominal_rate.mk
+include mk/same_cycle.mk
 include mk/eco.mk
 include mk/reset_paths.mk
 include mk/proofs.mk
@@ -174,7 +175,8 @@ $(addprefix early-,$(CONFIGS)): early-%: $(BUILD)/synth/$$(call config_level,$$*
 CI_BENCH        := bench-fdic_part:12 bench-fdic:12 bench-fdic_part_122m:4 bench-fdic_122m:4
 CI_STEPS        := model-test sim-checks sim-checks-selftest scheduler-proof place-fdic_part equiv-placed \
                    $(addprefix early-,$(CONFIGS)) reset-paths reset-paths-selftest check-floorplan check-selftest \
-                   grade-designs-check grade-designs-selftest nominal-rate nominal-rate-selftest
+                   grade-designs-check grade-designs-selftest nominal-rate nominal-rate-selftest \
+                   same-cycle same-cycle-selftest
 CI_STEP_THREADS := 4
 
 ci_step = $(firstword $(subst :, ,$(1)))
@@ -231,7 +233,7 @@ ROUTED_CHECKS := CHECK_PART_NETLIST=$(BUILD)/pnr/fdic_part/7_route.v \
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory model model-test lint sim sim-checks sim-checks-selftest scheduler-proof scheduler-proof-selftest rtl-mutants || failed=1; \
-	$(MAKE) --no-print-directory nominal-rate nominal-rate-selftest grade-designs-check grade-designs-selftest || failed=1; \
+	$(MAKE) --no-print-directory nominal-rate nominal-rate-selftest same-cycle same-cycle-selftest grade-designs-check grade-designs-selftest || failed=1; \
 	$(MAKE) --no-print-directory synth equiv reset-paths reset-paths-selftest route-fdic_part route-fdic || failed=1; \
 	$(MAKE) --no-print-directory checks $(ROUTED_CHECKS) || failed=1; \
 	for gds in $(BUILD)/pnr/fdic_part/fdic_part.gds $(BUILD)/pnr/fdic/fdic.gds; do \
