@@ -85,6 +85,12 @@ top = "fdic_nominal_tb"
 files = ["tests/nominal_rate/fdic_nominal_tb.sv"]
 plusargs = ["+test=nominal", "+test=late_partition"]
 
+# Counter clears and the pair-127 hold against writes in the cycle of their event
+[[extra_bench]]
+top = "fdic_same_cycle_tb"
+files = ["tests/same_cycle/fdic_same_cycle_tb.sv"]
+plusargs = ["+test=counter_clear", "+test=hold_clear"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
