@@ -10,7 +10,7 @@
 MUTANT_PATCH_DIR := tests/mutants
 MUTANT_PATCHES   := $(sort $(wildcard $(MUTANT_PATCH_DIR)/*.patch))
 MUTANT_OUT       := $(BUILD)/rtl_mutants
-MUTANT_COPIED    := rtl tb tests/cases design.json
+MUTANT_COPIED    := rtl tb tests/cases tests/same_cycle design.json
 MUTANT_SOURCES    = $(shell git ls-files $(MUTANT_COPIED) 2>/dev/null || find $(MUTANT_COPIED) -type f)
 
 # Each mutant is a patch on its own copy of the sources, and every bench run
@@ -21,6 +21,11 @@ MUTANT_SOURCES    = $(shell git ls-files $(MUTANT_COPIED) 2>/dev/null || find $(
 # line names the runs that failed and the first error of the first of them,
 # which tells the check that caught it. RTL_MUTANTS=regex takes a subset by
 # name.
+#
+# The two runs of the same-cycle bench follow the testbench's runs in every
+# copy, as same_cycle.NAME. They add about a second to each copy, and they
+# alone catch the mutants that restore the registered counter clear and the
+# hold's exception of release 4.0.
 .PHONY: rtl-mutants
 
 rtl-mutants:
@@ -40,18 +45,19 @@ rtl-mutants:
 	             continue; \
 	         fi; \
 	     fi; \
-	     files="$$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/design.json")); print(*(d["files"] + d["bench"]["files"]))' $$dir)"; \
+	     rtl="$$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1] + "/design.json"))["files"])' $$dir)"; \
 	     failed=""; first=""; started=1; \
-	     while IFS=$$'\t' read -r -u 3 run words; do \
+	     while IFS=$$'\t' read -r -u 3 run top files words; do \
 	         log=$$dir/sim/$$run.log; \
-	         if (cd $$dir && $(call simulate,$(BENCH_TOP),$$files,$$words +period_ns=$(PERIOD),$(abspath $$dir)/sim/$$run.log)); then \
+	         if (cd $$dir && $(call simulate,$$top,$$rtl $$files,$$words +period_ns=$(PERIOD),$(abspath $$dir)/sim/$$run.log)); then \
 	             :; \
 	         else \
 	             failed="$$failed$${failed:+,}$$run"; \
 	             [ -n "$$first" ] || first=$$log; \
 	             grep -q '^INFO test ' $$log || started=0; \
 	         fi; \
-	     done 3< <(python3 -c 'import json, sys; [print(run.replace("+", "").replace(" ", ","), run, sep="\t") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $$dir/design.json); \
+	     done 3< <(python3 -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; [print(run.replace("+", "").replace(" ", ","), bench["top"], " ".join(bench["files"]), run, sep="\t") for run in bench["plusargs"]]' $$dir/design.json; \
+	               for run in $(SAME_CYCLE_RUNS); do printf 'same_cycle.%s\t%s\t%s\t+test=%s\n' $$run $(SAME_CYCLE_TOP) "$(SAME_CYCLE_FILES)" $$run; done); \
 	     if [ $$name = unmutated ]; then \
 	         if [ -n "$$failed" ]; then \
 	             echo "rtl-mutants: the unmutated copy fails $$failed, see $$dir/sim"; exit 1; \
