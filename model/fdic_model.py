@@ -599,11 +599,13 @@ class UserPort:
     Antenna samples come every spacing cycles, so a frame lasts 128 times
     that, and phases count from each frame's strobe.
     The release 2.0 behaviour of an off user's words is kept by
-    discard_off=False and exempt_off=False.
+    discard_off=False and exempt_off=False. The hold's exception reads the
+    bit after the writes up to the offer's cycle, and exempt_lag=1 gives the
+    reading of releases 2.1 to 4.0, one cycle earlier.
     """
 
     def __init__(self, frames, words, writes, discard_off=True, exempt_off=True, user_ctrl=0x000,
-                 free_at=MAC_FREE, room=FIFO_ROOM, hold_at=0, spacing=SAMPLE_SPACING):
+                 free_at=MAC_FREE, room=FIFO_ROOM, hold_at=0, spacing=SAMPLE_SPACING, exempt_lag=0):
         if spacing < SAMPLE_SPACING:
             raise ValueError(f"sample spacing {spacing} is below the {SAMPLE_SPACING} cycles that the schedule needs")
         self.frames = frames
@@ -617,6 +619,7 @@ class UserPort:
         self.free_at = free_at
         self.room = room
         self.hold_at = hold_at
+        self.exempt_lag = exempt_lag
 
     def run(self):
         first_cycle = min([w.offer for w in self.words] + [0]) - 2
@@ -788,7 +791,7 @@ class UserPort:
                     pair_127 = word.pair == HALF - 1
                     # The hold's exception reads the bit that judges the word
                     # when it is taken in the next cycle.
-                    exempt = self.exempt_off and off_at(cycle) >> word.user & 1
+                    exempt = self.exempt_off and off_at(cycle - self.exempt_lag) >> word.user & 1
                     if usr_ready:
                         taken = True
                         accept[position] = cycle

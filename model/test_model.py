@@ -761,6 +761,36 @@ def test_pair_127_hold_begins_in_m():
     assert (result.drops, result.lates) == (5, 5)
 
 
+def hold_clear_words():
+    """Blocks 0 to 2 of every user with pair 127 at phases 560 to 650, then
+    user 2's next block from phase 1,100 of frame 2 with its pair 127 at
+    phase 1,642."""
+    words = []
+    for block in range(3):
+        words += gen_cases.pairs_of(block, gen_cases.ALL, 0, 126, gen_cases.at(block - 1, 1300))
+        words += [model.SpectrumWord(block, u, 127, gen_cases.at(block, 560 + 30 * u)) for u in range(model.USERS)]
+    words += gen_cases.pairs_of(3, 0x4, 0, 126, gen_cases.at(2, 1100))
+    return words + [model.SpectrumWord(3, 2, 127, gen_cases.at(2, 1642))]
+
+
+def test_hold_against_a_clear_in_the_offer_cycle():
+    offer = gen_cases.at(2, 1642)
+    writes = [user_write(gen_cases.at(2, 1500), 0x4), user_write(offer, 0x0)]
+    words = hold_clear_words()
+    result = port(4, words, writes)
+    # The clear performed in the offer's cycle keeps the word in the hold
+    assert result.accept[-1] == gen_cases.at(3, model.HOLD_END) and not result.discarded[-1]
+    assert phases(result) == [model.MAC_EARLIEST] * 3 + [model.DEADLINE]
+    assert result.macs[3].taken == 0x4 and result.macs[3].deadline
+    assert result.latencies(words) == [2139, 2139, 2139, 2442]
+    assert (result.drops, result.lates) == (0, 0)
+    # Read one cycle earlier, the exception lets the word in from the next
+    # cycle and the discard keeps it, so the block waits for the deadline
+    old = port(4, words, writes, exempt_lag=1)
+    assert old.accept[-1] == offer + 1 and not old.discarded[-1]
+    assert old.macs[3].taken == 0x4 and old.latencies(words)[3] == 3259
+
+
 def test_mac_end_frees_slots_in_m_plus_639():
     # User 3's pair 0 in m + 637 goes to bank 1 beside the IN_USE slot, in
     # m + 638 to bank 0, freed before that cycle's word
