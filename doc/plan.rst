@@ -2209,6 +2209,41 @@ it in the simulator. Its two runs are listed below.
 ``make nominal-rate-selftest`` runs the bench on bad inputs, each of which
 must fail its run with the error that names it.
 
+Register writes performed in the cycle of an event that they meet are
+checked by a bench of their own (``tests/same_cycle/``), which sign-off runs
+as an extra bench of both top configurations and ``make same-cycle`` runs in
+the simulator. It takes every cycle from the documented phases and places
+each write in its access cycle (Moosilauke-FDIC Interface, section 3.1).
+Both runs load every set and let each user send a block per frame, with
+pair 127 at phases 560 to 650. Their content is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - counter_clear
+     - partition 3 off and every MAC at phase 1,067. BLOCK_COUNT in three
+       frames and EXCLUDE_COUNT in three more are cleared with the access
+       cycle in m - 2, m - 1 and m and read before the next MAC, which
+       must give one MAC for m - 2 and m - 1 and none for m (section 11.2,
+       and Moosilauke-FDIC Interface, section 4)
+   * - hold_clear
+     - after the MAC of frame 2, user 2 sends pairs 0 to 126 of its next
+       block, USER_CTRL.user_off[2] is set at phase 1,500 and cleared in
+       cycle c at phase 1,642, in which the user first offers its pair-127
+       word. The word must wait for phase 540 of frame 3, whose MAC starts
+       at the deadline with user 2 alone, and every block latency must be
+       within 2,500 cycles (sections 7.4 and 11.3). The run measures 2,442
+
+``make same-cycle-selftest`` runs each run on a copy of the RTL with a line
+of release 4.0 restored, the counter clear one cycle after the access cycle
+or the hold's exception read before the writes of cycle c. Each must fail
+with the error that names it. Release 4.0 reads 0 for the clear in m - 1,
+and takes the pair-127 word in c + 1, which gives a latency of 3,259
+cycles.
+
 
 19 RTL freeze
 =============
