@@ -40,6 +40,39 @@ global_placement -incremental -density $place_density
 global_connect
 
 # ============================================================================
+# Far partitions' outputs
+# ============================================================================
+
+# The outputs of u_part1 and u_part3 cross the partition below them to the
+# south strip, and each gets a buffer where its straight wire leaves that
+# partition. A far pin then drives about 0.9 mm, 0.09 to 0.17 pF of its
+# 0.3 pF limit where the router keeps the wire straight. Left to the repair,
+# these buffers went beside the sinks at the column channel and drew the
+# wires along the row channel first, which took u_part1/z_data[5] to
+# 304.7 fF once extracted. The wires from the far pins to these buffers are
+# marked dont_touch, since the repair's load margin otherwise buffered them
+# again at the channel.
+set exit_buffer  sg13g2_buf_4
+set exit_buffers {}
+set exit_nets    {}
+foreach {far near} {u_part1 u_part0 u_part3 u_part2} {
+    set exit_y [expr {[[[$block findInst $near] getBBox] yMin] / double($unit) - 5.0}]
+    foreach iterm [[$block findInst $far] getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set box    [$iterm getBBox]
+        set exit_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+        lappend exit_buffers [insert_buffer -buffer_cell $exit_buffer -net [$net getName] \
+            -location [list $exit_x $exit_y] -buffer_name ${far}_exit -net_name ${far}_exit]
+        lappend exit_nets [$net getName]
+    }
+}
+set_dont_touch [concat $exit_buffers $exit_nets]
+puts "Exit buffers: [llength $exit_buffers] outputs of u_part1 and u_part3"
+
+# ============================================================================
 # Repair
 # ============================================================================
 
