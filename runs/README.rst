@@ -467,3 +467,7 @@ Records
   and every project check.
 - ``H08_handoff.rst``: the hand-off of both grades made from S14, with the
   least hold of the model at every corner.
+- ``B10_same_cycle.rst``: two faults of release 4.0's top against writes in
+  the cycle of the event that they meet, a counter clear and the pair-127
+  hold's exception for an off user, the bench that fails on release 4.0
+  and passes after the mends, and the counters that no run reaches.
