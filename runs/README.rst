@@ -215,6 +215,11 @@ S14  fdic       e36a30d   routed        +0.516    0         +0.291     0     0  
 S14  fdic       e36a30d   sign-off      +0.361    0         +0.108 f   -     0 d  392,281
 S14  flat       e36a30d   flat timing   +0.349    0         +0.042 f   -     -    -
 H08  fdic       e36a30d   hand-off      +0.349    0         +0.042 f   -     -    -
+R16  fdic       06b2bfa   routed        +0.345    0         +0.289     0     0    -
+R16  fdic       06b2bfa   timing only   +0.210    0         +0.107 f   -     -    -
+R16  fdic       f670cf5   global route  -0.244    -0.599    +0.275     0     -    -
+R16  fdic       f670cf5   routed        +0.513    0         +0.251     -     0    -
+R16  fdic       f670cf5   timing only   +0.378    0         +0.096 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -471,3 +476,6 @@ Records
   the cycle of the event that they meet, a counter clear and the pair-127
   hold's exception for an off user, the bench that fails on release 4.0
   and passes after the mends, and the counters that no run reaches.
+- ``R16_far_outputs.rst``: the mended top's load limit missed at
+  ``u_part1/z_data[5]``, five layouts that followed, and the buffers where
+  the far partitions' outputs leave the partition below.
