@@ -10,7 +10,7 @@ R16 Load limit of the far partitions' outputs
 The top was laid out again with the RTL mends of B10 (commit 06b2bfa), on
 the partition of S14, which the mends do not touch. Its sign-off slack and
 electrical checks then failed the load limit at one output of ``u_part1``,
-the class of endpoint that R12 met at ``u_part3/z_data[1]``. Six layouts
+the class of endpoint that R12 met at ``u_part3/z_data[1]``. Five layouts
 followed in a development build, with ``make route-fdic_part route-fdic``
 and ``signoff run signoff/fdic_122m.toml --only slack,electrical``. The
 fix is in commit f670cf5.
