@@ -10,7 +10,7 @@ R16 Load limit of the far partitions' outputs
 The top was laid out again with the RTL mends of B10 (commit 06b2bfa), on
 the partition of S14, which the mends do not touch. Its sign-off slack and
 electrical checks then failed the load limit at one output of ``u_part1``,
-the class of endpoint that R12 met at ``u_part3/z_data[1]``. Five layouts
+the class of endpoint that R12 met at ``u_part3/z_data[1]``. Six layouts
 followed in a development build, with ``make route-fdic_part route-fdic``
 and ``signoff run signoff/fdic_122m.toml --only slack,electrical``. The
 fix is in commit f670cf5.
@@ -63,7 +63,7 @@ The table gives each attempt's global route and sign-off figures at
      - +0.053 ns
      - +0.107 ns
      - 261 fF
-   * - partition output buffers of sg13g2_buf_4 at placement
+   * - partition output buffers of sg13g2_buf_4 at placement (a second layout swapped them in after the tree)
      - partition skew 0.208 ns, over its 0.200 ns budget
      -
      -

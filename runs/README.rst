@@ -477,5 +477,5 @@ Records
   hold's exception for an off user, the bench that fails on release 4.0
   and passes after the mends, and the counters that no run reaches.
 - ``R16_far_outputs.rst``: the mended top's load limit missed at
-  ``u_part1/z_data[5]``, five layouts that followed, and the buffers where
+  ``u_part1/z_data[5]``, six layouts that followed, and the buffers where
   the far partitions' outputs leave the partition below.
