@@ -1177,7 +1177,10 @@ track straight north over the SRAM row. The far partitions (``u_part1``,
 ``u_part3``) are reached straight north over the near ones on TopMetal1,
 landing on their pins in the row channel. The 1,500 um core width holds 457
 TopMetal1 tracks at the 3.28 um pitch for a partition's 154 south-edge
-signals. The channels are plain.
+signals. Each output of a far partition is buffered where its wire leaves
+the near partition, 5 um below that partition's south edge, so that the far
+pin drives only the 0.9 mm across it, within the 0.3 pF limit of the
+partition's timing view (R16). The channels are plain.
 
 13.5 Size
 ---------
