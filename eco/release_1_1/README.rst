@@ -40,5 +40,5 @@ The table below lists the files.
      - the sign-off configuration of the change, with its ``[frozen]`` table
 
 To run them, check out commit 7591880 into a folder of its own, with its
-own build folder, and run ``make signoff`` there (Moosilauke-FDIC Release
-History, section 5).
+own build folder, and run ``make signoff`` there. Run record E01 gives the
+change's layout, and S06 its sign-off.

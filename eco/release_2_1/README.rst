@@ -38,5 +38,5 @@ The table below lists the files.
      - the sign-off configuration of the change, with its ``[frozen]`` table
 
 To run them, check out commit 42ff8b1 into a folder of its own, with its
-own build folder, and run ``make signoff`` there (run record E01 gives
-the figures that it made).
+own build folder, and run ``make signoff`` there. Run records E03 and E04
+give the change's layout, and S11 its sign-off.
