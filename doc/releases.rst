@@ -1,13 +1,13 @@
 .. ============================================================================
 .. releases.rst
-.. Releases of the canceller up to 3.0
+.. Releases of the canceller up to 4.0
 .. ============================================================================
 
 ===============================
 Moosilauke-FDIC Release History
 ===============================
 
-Moosilauke-FDIC was released five times before release 4.0. Each release is
+Moosilauke-FDIC was released six times before release 4.1. Each release is
 a commit on main, and each stays buildable from its own release commit, in
 a folder of its own with an empty build folder. The current release, its
 targets and its commands are given in the README.
@@ -21,6 +21,7 @@ signed it off and handed it off.
 =======  ====================================  ===================  ===================
 Release  Release commit                        Signed off           Handed off
 =======  ====================================  ===================  ===================
+4.0      "Release 4.0"                         S14 at e36a30d       H08 at e36a30d
 3.0      "Release 3.0"                         S12 at 702710e       H07 at dffd130
 2.1      "Release 2.1 in the spare cells"      S11 at 56c79a1       H06
          (42ff8b1)
@@ -31,11 +32,226 @@ Release  Release commit                        Signed off           Handed off
 =======  ====================================  ===================  ===================
 
 A release is built by ``make signoff THREADS=8`` and then ``make handoff
-HANDOFF_RUN=LABEL`` in a clone of its release commit. Sections 3.3 and 5
+HANDOFF_RUN=LABEL`` in a clone of its release commit. Sections 4.3 and 6
 give the commands of the releases whose later commits dropped their
 change's patches, layout stage or configuration.
 
-2 Release 3.0
+2 Release 4.0
+=============
+
+Release 4.0 is the commit "Release 4.0" on main. Its RTL, constraints and
+flow are those of commit e36a30d, which S14 signed off from a clean
+checkout under all four configurations (``runs/S14_signoff.rst``), and H08
+made its hand-off views of both grades from S14's build
+(``runs/H08_handoff.rst``).
+
+2.1 Changes
+-----------
+
+Release 4.0 adds a speed grade for chips whose system clock is 32 times
+the chip rate, in which ``clk`` runs at 122.88 MHz (8.138 ns). The function
+and every cycle of it, the ports and pin order, the outline, ``LANES`` = 2,
+the SRAMs, the register map, ``pclk`` at 40 MHz and scan shift at 25 MHz
+are release 3.0's, and the RTL is unchanged. One layout, implemented at
+8.138 ns, serves both grades. It is signed off under the 115.2 MHz
+configurations (``fdic_part``, ``fdic``) and under the 122.88 MHz ones
+(``fdic_part_122m``, ``fdic_122m``), which name design descriptions of
+their own with ``clk`` at 8.138 ns, so that their bench and gate runs use
+that period. Each configuration passes its period to the same constraints
+(``CORE_PERIOD``), and the partition budgets, the partition-input bound,
+the reset bound and the crossing bounds follow it (Moosilauke-FDIC
+Specification, section 20). The port delays stay in ns as at 115.2 MHz,
+because the neighbours' launch and wire delays do not shrink with the
+period.
+
+Release 3.0's routed layouts met every check at 8.138 ns with no change
+(T01). Their weakest classes were the partition's MAC lane (+0.346 ns), the
+top's ``rst_n`` release under the partition-input bound (+0.114 ns) and the
+same MAC-lane path in flat timing (+0.063 ns). The gap of 0.283 ns between
+the partition's own view and flat timing on that path is the cell library:
+sign-off reads the flow platform's Liberty (revision 0.1.3), and the flow
+and flat timing the kit's (0.1.4), which is slower on these paths. The
+layout and flat timing keep the kit's. The changes below, each with the run
+or finding that asked for it, give the layout its margins at 8.138 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Reason
+   * - synthesis and layout at 8.138 ns
+     - the MAC lane and the FFT butterfly get faster logic; the partition
+       reads +0.705 ns in sign-off's view at 8.138 ns (R08)
+   * - the partition's ``rst_n`` arrives the period less 2.0 ns after the
+       mean clock arrival in its constraints
+     - its reset tree took 2.5 ns and left the top +0.077 ns under the
+       partition-input bound (R08, R09, review R4-4)
+   * - scan chains end on the lightly loaded resettable flop nearest their
+       output port
+     - chain 0 ended across the die from its port, -0.055 ns in flat timing
+       (R08, R09)
+   * - the partition's last setup repair goes 0.1 ns past its constraints
+     - flat timing reads the partition with the kit's library (T01, R12,
+       review R4-1)
+   * - the top's load repair keeps 30 % of every limit in hand
+     - ``u_part3/z_data[1]`` read 300.1 fF against 300 fF (R12)
+   * - Metal5 over the APB bridge, the register file and the output stage
+       is closed to signals
+     - nets there on Metal5 blocked the top's planning case (R15)
+   * - the top's ``clk`` inputs are repaired for hold 0.1 ns ahead of the
+       mean clock arrival
+     - the hand-off model read -0.005 ns of hold at ``ant0_data[3]`` on
+       S13's layout (S13)
+   * - flat timing keeps the partition's output hold in its own variable
+     - the top's 0.42 ns had replaced the partition's 0.3 ns (review R4-7)
+   * - the hand-off writes the constraints and budgets of each grade
+     - the grades' periods and budgets differ (H08)
+
+At 122.88 MHz the receive hub sends a sample every 16 cycles and a block
+every 2,048 cycles. The model runs that spacing, and a bench of the
+project's own, outside the locked testbench, checks every output sample
+against the model and measures a block time of 2,048 cycles and a largest
+latency of 2,440 cycles (B09). An independent review of the grade found
+eight faults (Moosilauke-FDIC Design Review, section 7), each fixed or
+answered as that section gives.
+
+2.2 Figures
+-----------
+
+The table gives the targets of both grades on release 4.0's layout, from
+S14 and H08.
+Setup is read at the slow corner with 5 % OCV on the extracted layout, and
+hold at the fast corner with 0.05 ns of uncertainty. Figures that the
+period does not change are given once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 30 26
+
+   * - Target
+     - Limit
+     - 122.88 MHz (S14)
+     - 115.2 MHz (S14)
+   * - Setup, partition
+     - met, aim +0.10 ns
+     - +0.366 ns
+     - +0.414 ns
+   * - Setup, top (views)
+     - met, aim +0.10 ns
+     - +0.361 ns (down bus into ``u_part1``), +0.539 ns own paths
+     - +0.632 ns
+   * - Setup, flat
+     - met, aim +0.10 ns
+     - +0.349 ns
+     - +0.715 ns
+   * - Hold, part / top / flat
+     - met
+     - +0.053 / +0.108 / +0.042 ns
+     - the same
+   * - Budget sides, four instances
+     - +0.30 ns setup (func), +0.05 ns hold
+     - +0.680 ns setup (``u_part3``), +0.117 ns hold (``u_part0``)
+     - +0.951 ns setup (``u_part3``), +0.117 ns hold (``u_part0``)
+   * - Insertion delay, flat
+     - at most 5.1 ns
+     - 3.090 ns slow
+     - the same
+   * - Flat skew with OCV
+     - at most 0.7 ns
+     - 0.548 ns slow, 0.240 ns fast
+     - the same
+   * - Tap arrivals
+     - within 100 ps
+     - 3 ps slow, 2 ps fast (H08)
+     - the same
+   * - Hold buffers, cell area
+     - under 10 % a level
+     - 1.71 % part, 2.30 % top
+     - the same
+   * - Static IR drop, worst rail
+     - 2.0 % part + 1.0 % top
+     - 0.102 % + 0.134 % = 0.236 % of 1.08 V
+     - 0.095 % + 0.126 % = 0.221 %
+   * - Grid electromigration
+     - DC limits
+     - 0.211 of the limit (top Metal4), 0.162 in the partition
+     - 0.198 (top Metal4), 0.151 in the partition
+   * - Clock slew, worst pin
+     - 150 ps
+     - 54.4 ps part, 55.6 ps top
+     - the same
+   * - Global-route overflow
+     - 0 at detailed routing
+     - 0 part, 0 top
+     - the same
+   * - Output hold, hand-off model
+     - at least 0.05 ns
+     - 0.441 ns fast, ``scan_out[1]`` (H08)
+     - the same
+   * - Strict antenna, both GDS
+     - at most 90 % of the limit
+     - 85.0 % top, 84.1 % part
+     - the same
+   * - Spare cells, cell area
+     - at most 2 % a level
+     - 1.19 % part, 1.65 % top
+     - the same
+   * - Spare planning cases
+     - PLAN OK, both
+     - PLAN OK, both (antenna 81.5 % and 61.1 % of the bar)
+     - the same
+   * - Block latency
+     - at most 2,500 cycles
+     - 2,440 cycles, and 2,440 at 16 cycles a sample (B09)
+     - 2,440 cycles
+   * - Throughput
+     - 1,920 cycles a block
+     - 1,920 cycles at 15 cycles a sample, 2,048 at the nominal 16 (B09)
+     - 1,920 cycles
+   * - Cells, part / in all
+     - about 18,000 / 86,000
+     - 19,903 / 93,081 at synthesis
+     - the same
+   * - Sign-off verdicts
+     - SIGNOFF PASS
+     - PASS ``fdic_part_122m``, ``fdic_122m``
+     - PASS ``fdic_part``, ``fdic``
+
+The figures come from S14, a clean checkout of commit e36a30d, and from
+H08 in S14's build at the same commit.
+
+2.3 Open items
+--------------
+
+Nothing of sign-off was open at release 4.0, and ``signoff/pending`` was
+empty. These items of the project stayed open or unchecked.
+
+- Hold in flat timing reads +0.042 ns at the fast corner, inside
+  ``u_part1`` on its FFT read address into the sample SRAM. It is met, but
+  with less room than release 3.0's +0.056 ns (S14).
+- The top's scan chain 0 has no lightly loaded resettable flop to end on,
+  and ends on a reset pipeline stage of ``u_part0`` instead (R09). Its port
+  path is met in flat timing.
+- At 8.138 ns three ``clk`` periods take 24.41 ns of the 25 ns ``pclk``
+  period, so the APB bridge's ratio rule of three edges holds with little
+  room. The proof under the rule of two edges covers both grades (M04).
+- No STATUS[16] of 1 caused by a late partition can be reached at the ports
+  within the interface, and the bench runs none (B07, B09). The bank-0 rule
+  of a user's first block cannot be seen at the ports (B05).
+- The placer seeds that release 3.0 tried (F05) were not tried again on
+  release 4.0's layout.
+- Not checked: DRC density, the inside of the SRAMs, 316 and 85 compare
+  points of the RTL check that rest on random cycles, crossings in shift
+  mode, flat timing at the typical corner, and a rebuild of release 2.1 from
+  its release commit.
+
+Release 3.0's open items of the ``rst_n`` release under the partition-input
+bound and of the partition's planning case close in release 4.0. The
+bound's worst path is now the down bus (+0.361 ns at 8.138 ns), and the
+partition's case reads 61.1 % of the antenna bar (S14).
+
+3 Release 3.0
 =============
 
 Release 3.0 is the commit "Release 3.0" on main. Its RTL, constraints and
@@ -54,7 +270,7 @@ changed (Moosilauke-FDIC Design Review, section 6), among them two reset
 hazards of the APB bridge. The bridge is now built so that neither reset can
 cut an access or reach the APB outputs between ``pclk`` edges.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes from release 2.1 and the finding that asked for each are listed
@@ -123,7 +339,7 @@ Offset             Release 2.1                 Release 3.0
 Software tells release 3.0 from release 2.1 by a read of SCRATCH between
 two reads of CTRL (Moosilauke-FDIC Integration, section 11).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 S12 gave these verdicts (``runs/S12_signoff.rst``)::
@@ -135,7 +351,7 @@ Flat timing, the budgets of the four instances, the strict antenna checks
 of both GDS files, the spare plan's planning cases and every project check
 passed in the same run, and every hand-off check passed in H07.
 
-2.3 Closed items
+3.3 Closed items
 ----------------
 
 Release 3.0 closed the items below, each with its record.
@@ -187,7 +403,7 @@ Release 3.0 closed the items below, each with its record.
   refuses a mapping above 85 % of the limit. Both planning cases end
   PLAN OK on S12's layouts (E05, E06, S12).
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The table gives release 3.0's figures from S12 and H07, beside release
@@ -282,7 +498,7 @@ The table gives release 3.0's figures from S12 and H07, beside release
      - 19,707 / 92,231 at synthesis
      - 19,707 / 92,103, and 45 spare cells rewired
 
-2.5 Open items
+3.5 Open items
 --------------
 
 Release 3.0 left the items below open.
@@ -307,14 +523,14 @@ Release 3.0 left the items below open.
   density, the inside of the SRAMs, 315 and 85 compare points of the RTL
   check that rest on random cycles, and crossings in shift mode.
 
-3 Release 2.1
+4 Release 2.1
 =============
 
 Release 2.1 is the commit "Release 2.1 in the spare cells" on main. The
 earlier commit "Release 2.1" holds the draft with the field in CTRL[11:8],
 which could not be made in metal alone (E03).
 
-3.1 Function
+4.1 Function
 ------------
 
 Release 2.1 adds USER_CTRL at offset 0x028, whose bits [7:4] are
@@ -332,7 +548,7 @@ block the port (UO-1 and UO-2), and the review of the move found the bench
 and model still on CTRL[11:8] and the write order needed after a core reset
 (UO-7 to UO-13). Both are fixed.
 
-3.2 The change in the spare cells
+4.2 The change in the spare cells
 ---------------------------------
 
 At its release commit the RTL, model, testbench and 36 hand-written mutants
@@ -363,14 +579,15 @@ left out.
    :width: 420px
    :alt: Rewired spare cells and their nets on the routed top
 
-3.3 Sign-off and rebuild
+4.3 Sign-off and rebuild
 ------------------------
 
 S11 signed the change off at commit 56c79a1, and H06 handed it off
-(``runs/H06_handoff.rst``). Release 3.0 carries the change in its RTL and no
-longer carries the patches, the layout stage or the change's sign-off
-configuration, so release 2.1 is built from its own release commit, in a
-folder of its own with an empty build folder::
+(``runs/H06_handoff.rst``). Release 3.0 carries the change in its RTL, so
+the build no longer uses the change's patches, layout stage or sign-off
+configuration. They are kept in ``eco/release_2_1/`` and
+``tools/release_2_1/`` as they were at commit 42ff8b1, and release 2.1 is
+built from that commit, in a folder of its own with an empty build folder::
 
     git worktree add ../fdic-2.1 42ff8b1
     cd ../fdic-2.1 && ln -s /PATH/TO/EMPTY/FOLDER build
@@ -380,7 +597,7 @@ folder of its own with an empty build folder::
 This rebuild was not run again for release 3.0. Release 2.0 is built in the
 same way from its own release commit "Release 2.0".
 
-4 Release 2.0
+5 Release 2.0
 =============
 
 Release 2.0 is the commit "Release 2.0" on main, whose layout is that of
@@ -391,7 +608,7 @@ and H05 handed it off, so the hand-off is built from that commit. The
 ports, the pin order, the outline, the register map, the block latency and
 the throughput are release 1.0's.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes from release 1.1 and the finding that asked for each are listed
@@ -445,7 +662,7 @@ below.
      - S07: 199.81 of 200 at the port buffer of ``scan_in[3]``
      - S07, S08
 
-4.2 Sign-off and hand-off
+5.2 Sign-off and hand-off
 -------------------------
 
 Release 2.0 left open the items that the status section of its release
@@ -461,14 +678,16 @@ earliest ``apb_pslverr`` came 0.264 ns before flat timing. The model is now
 written with such inputs timed one by one, as flat timing reads them, and
 H04 passed (``runs/H04_handoff.rst``).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is the commit "Release 1.1" (7591880). It is release 1.0 with
 the antenna-disable change made as an ECO on the routed top, and S06 signed
-it off. Release 2.0 no longer carries the ECO's patches, stage or
-configuration, so release 1.1 is built from its own commit, in a folder of
-its own with an empty build folder::
+it off. Release 2.0 carries the change in its RTL, so the build no longer
+uses the ECO's patches, stage or configuration. They are kept in
+``eco/release_1_1/`` and ``tools/release_1_1/`` as they were at commit
+7591880, and release 1.1 is built from that commit, in a folder of its own
+with an empty build folder::
 
     git worktree add ../fdic-1.1 7591880
     cd ../fdic-1.1 && ln -s /PATH/TO/EMPTY/FOLDER build
@@ -476,7 +695,7 @@ its own with an empty build folder::
 
 This rebuild was not run again for release 2.0.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 (commit 91b3932) was signed off in S03 at commit ee3358b and
