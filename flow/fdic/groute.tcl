@@ -66,7 +66,7 @@ whole_capacity Metal3 [list [list $die_x0 [expr {$sram_low / double($unit) - $ro
 # u_apb_bridge.hold_write and an output FIFO net onto Metal5 there, which
 # blocked the top's planning case. A cut in the global router's capacity
 # there left the net on Metal5 all the same, so Metal5 over that logic is
-# closed by routing obstructions, apart from the band of the clock trunk,
+# closed by routing obstructions, apart from a band for the clock trunk,
 # and the tree's own nets there take TopMetal1.
 set map_x0 $die_x1
 set map_y0 $die_y1
@@ -84,19 +84,38 @@ foreach inst [$block getInsts] {
 if {$map_x1 <= $map_x0} {
     flow_fail "no cells of the APB bridge, the register file or the output stage"
 }
+
+# The repair's buffers into that logic stand just outside its cells, and one
+# of them took the bridge's error net onto Metal5 4 um above them, so the
+# closed area reaches five rows further west, east and north. Its south edge
+# stays, because the Metal5 straps of the SRAM row lie below it.
+set map_margin [expr {5 * $row_height}]
+set map_x0 [expr {$map_x0 - $map_margin}]
+set map_x1 [expr {$map_x1 + $map_margin}]
+set map_y1 [expr {$map_y1 + $map_margin}]
 set trunk_low  $die_y1
 set trunk_high $die_y0
 foreach inst [htree_insts] {
     if {[regexp {_(root|west_[0-9]+)$} [$inst getName]]} {
         set box [$inst getBBox]
-        set trunk_low  [expr {min($trunk_low, [$box yMin] / double($unit) - 2 * $row_height)}]
-        set trunk_high [expr {max($trunk_high, [$box yMax] / double($unit) + 2 * $row_height)}]
+        set trunk_low  [expr {min($trunk_low, [$box yMin] / double($unit))}]
+        set trunk_high [expr {max($trunk_high, [$box yMax] / double($unit))}]
     }
 }
 if {$trunk_high <= $trunk_low} {
     flow_fail "no buffers of the clock trunk"
 }
-set metal5 [[$db getTech] findLayer Metal5]
+
+# The band is one Metal5 track in the middle of the trunk buffers' rows and
+# 1.5 pitches either side, which holds the trunk at its double width and
+# spacing and no signal beside it. A band of two rows more either side let
+# the bridge's read data and error nets onto Metal5 there, which blocked
+# the top's planning case.
+set metal5      [[$db getTech] findLayer Metal5]
+set pitch       [expr {[$metal5 getPitch] / double($unit)}]
+set trunk_track [expr {round(($trunk_low + $trunk_high) / 2.0 / $pitch) * $pitch}]
+set trunk_low   [expr {$trunk_track - 1.5 * $pitch}]
+set trunk_high  [expr {$trunk_track + 1.5 * $pitch}]
 foreach {low high} [list $map_y0 $trunk_low $trunk_high $map_y1] {
     if {$high > $low} {
         odb::dbObstruction_create $block $metal5 [expr {round($map_x0 * $unit)}] [expr {round($low * $unit)}] \

@@ -45,16 +45,16 @@ global_connect
 
 # The outputs of u_part1 and u_part3 cross the partition below them to the
 # south strip, and each gets a buffer where its straight wire leaves that
-# partition. A far pin then drives about 0.9 mm, 0.09 to 0.17 pF of its
-# 0.3 pF limit where the router keeps the wire straight. Left to the repair,
-# these buffers went beside the sinks at the column channel and drew the
-# wires along the row channel first, which took u_part1/z_data[5] to
-# 304.7 fF once extracted. The wires from the far pins to these buffers are
-# marked dont_touch, since the repair's load margin otherwise buffered them
-# again at the channel.
+# partition, in the strip's first row. A far pin then drives about 0.9 mm,
+# 0.09 to 0.17 pF of its 0.3 pF limit where the router keeps the wire
+# straight. Left to the repair, these buffers went beside the sinks at the
+# column channel and drew the wires along the row channel first, which took
+# u_part1/z_data[5] to 304.7 fF once extracted. The wires from the far pins
+# to these buffers are kept from the repair, whose estimate reads them over
+# the limit and would buffer them again at the column channel.
 set exit_buffer  sg13g2_buf_4
 set exit_buffers {}
-set exit_nets    {}
+set exit_nets    0
 foreach {far near} {u_part1 u_part0 u_part3 u_part2} {
     set exit_y [expr {[[[$block findInst $near] getBBox] yMin] / double($unit) - 5.0}]
     foreach iterm [[$block findInst $far] getITerms] {
@@ -66,11 +66,12 @@ foreach {far near} {u_part1 u_part0 u_part3 u_part2} {
         set exit_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
         lappend exit_buffers [insert_buffer -buffer_cell $exit_buffer -net [$net getName] \
             -location [list $exit_x $exit_y] -buffer_name ${far}_exit -net_name ${far}_exit]
-        lappend exit_nets [$net getName]
+        $net setDoNotTouch 1
+        incr exit_nets
     }
 }
-set_dont_touch [concat $exit_buffers $exit_nets]
-puts "Exit buffers: [llength $exit_buffers] outputs of u_part1 and u_part3"
+set_dont_touch $exit_buffers
+puts "Exit buffers: [llength $exit_buffers] outputs of u_part1 and u_part3, $exit_nets far pin nets kept from the repair"
 
 # ============================================================================
 # Repair
