@@ -1424,14 +1424,17 @@ base layers hold for a later change, as measured on the routed top (E05).
      - at most 2 % of each level's cell area
      - 1.69 % at the top, 1.19 % in the partition
 
-Release 4.0 adds one rule to these base layers. Metal5 over the APB bridge,
-the register file and the output stage is closed to signals by routing
-obstructions, from the lowest to the highest of their cells, apart from a
-band of two rows on each side of the clock trunk's buffers. The nets that a
-change of the register map draws again then keep to Metal1 to Metal4 there,
-and the top's clock tree takes TopMetal1 above that logic. The first layout
-at 8.138 ns, without the rule, took ``u_apb_bridge.hold_write`` onto Metal5
-for 74 um and blocked the top's planning case (R15).
+One more rule holds for these base layers. Metal5 over the APB bridge, the
+register file and the output stage is closed to signals by routing
+obstructions, from the south edge of their cells to five rows beyond their
+west, east and north edges, apart from the clock trunk's own track and 1.5
+Metal5 pitches on either side of it. The nets that a change of the register
+map draws again then keep to Metal1 to Metal4 there, and the top's clock
+tree takes TopMetal1 above that logic. Without the rule, the first layout
+at 8.138 ns took ``u_apb_bridge.hold_write`` onto Metal5 and blocked the
+top's planning case (R15). With a band of two rows either side of the
+trunk, and with no margin round the logic, the bridge's read data and error
+nets took Metal5 and blocked it again (R17).
 
 The netlist still reads none of the three unread inputs, so sign-off's
 unread-input allows for them stay. The diodes are cells of the layout alone.

@@ -13,7 +13,8 @@ electrical checks then failed the load limit at one output of ``u_part1``,
 the class of endpoint that R12 met at ``u_part3/z_data[1]``. Six layouts
 followed in a development build, with ``make route-fdic_part route-fdic``
 and ``signoff run signoff/fdic_122m.toml --only slack,electrical``. The
-fix is in commit f670cf5.
+fix is in commit f670cf5, and commit f893c56 makes its hold on the far
+pins' wires work.
 
 1 Failure
 =========
@@ -89,14 +90,25 @@ not have changed the 0.3 pF in the view, so both were rejected.
 The layout kept gives each of the 82 outputs of ``u_part1`` and ``u_part3``
 a buffer of sg13g2_buf_4 at the point where its straight wire leaves the
 partition below, 5 um under that partition's south edge, before the
-repair. The wires from the far pins to those buffers are marked
-dont_touch, because the repair's load margin otherwise buffered some of
-them again at the column channel (z_data[0] and z_data[12] of ``u_part1``
-in the layout without it). One output, ``u_part3/z_data[8]``, still got a
-repair buffer at the channel. Extracted at the slow corner, the far pins'
-loads have a median of 131 fF and lie between 88 and 261 fF. Five exceed
-200 fF, where the router took the wire round the crowded TopMetal1 over
-the near partition. The flow's own figures of the kept layout were::
+repair. Legalization puts it in the strip's first row. The wires from the
+far pins to those buffers are kept from the repair, whose placement
+estimate reads the 0.9 mm over the limit. In f670cf5 they were given to
+``set_dont_touch`` by name, which marked none of them, and the repair still
+put its own buffers at the column channel on some (``u_part1/z_data[0]``
+and ``z_data[12]``, and ``u_part3/z_data[8]``, whose load then read
+261 fF). Commit f893c56 marks each net on the database itself. Placement
+and the clock tree then leave every far pin on its exit buffer, but the
+load repair at global route, which keeps 30 % of the limit in hand, still
+put a buffer beside the column channel on four of them
+(``u_part1/z_data[1]``, ``z_data[10]`` and ``z_data[15]``, and
+``u_part3/z_data[13]``). A trial that asked for the buffers in
+the row channel under the pins found no rows there, and legalization took
+them to the strip as well.
+
+Extracted at the slow corner on the layout of f893c56 (R17's last
+layout), the far pins' loads have a median of 131 fF and lie between 88
+and 232 fF. Eight exceed 200 fF, where the router took the wire round the
+crowded TopMetal1 over the near partition. The flow of f670cf5 read::
 
     Exit buffers: 82 outputs of u_part1 and u_part3
     Overflow at 6_groute: 0 tracks, no congestion report written
@@ -104,12 +116,13 @@ the near partition. The flow's own figures of the kept layout were::
     Timing at 7_route fast: setup WNS 1.830 ns, TNS 0.000 ns, hold WNS 0.079 ns, TNS 0.000 ns
     Antennas at 7_route: 0 nets over the ratio
 
-The top's worst setup at 8.138 ns is the down bus into ``u_part3``
-(+0.378 ns), as in S14 (+0.361 ns into ``u_part1``).
+The top's worst setup at 8.138 ns is the down bus into a far partition,
+as in S14 (+0.361 ns into ``u_part1``).
 
 3 Not checked
 =============
 
 These layouts ran only the slack and electrical items of sign-off. S15
-signs off the kept layout whole, from a clean checkout. The TopMetal1
-crowding that sends five far outputs round was not studied further.
+signed off f670cf5's layout from a clean checkout, and S16 that of
+f893c56. The TopMetal1 crowding that sends some far outputs round was not
+studied further.

@@ -220,6 +220,14 @@ R16  fdic       06b2bfa   timing only   +0.210    0         +0.107 f   -     -  
 R16  fdic       f670cf5   global route  -0.244    -0.599    +0.275     0     -    -
 R16  fdic       f670cf5   routed        +0.513    0         +0.251     -     0    -
 R16  fdic       f670cf5   timing only   +0.378    0         +0.096 f   -     -    -
+S15  fdic_part  1c8ef59   routed        +0.397    0         +0.197     0     0    327,020
+S15  fdic_part  1c8ef59   sign-off      +0.366    0         +0.053 f   -     0 d  327,020
+S15  fdic       1c8ef59   routed        +0.513    0         +0.251     0     0    385,154
+S15  fdic       1c8ef59   sign-off      +0.378    0         +0.096 f   -     0 d  385,154
+S15  flat       1c8ef59   flat timing   +0.349    0         +0.032 f   -     -    -
+R17  fdic       f893c56   global route  -         -         -          1     -    -
+R17  fdic       f893c56   routed        +0.438    0         +0.256     -     0    -
+R17  fdic       f893c56   timing only   +0.291    0         +0.100 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -479,3 +487,9 @@ Records
 - ``R16_far_outputs.rst``: the mended top's load limit missed at
   ``u_part1/z_data[5]``, six layouts that followed, and the buffers where
   the far partitions' outputs leave the partition below.
+- ``S15_signoff.rst``: the mended top signed off under all four
+  configurations from a clean checkout, with the top's planning case
+  blocked by two nets on Metal5.
+- ``R17_planning_metal5.rst``: the Metal5 rule over the register map's
+  logic narrowed to the trunk's track and widened round the logic, five
+  layouts, and both planning cases PLAN OK again.
