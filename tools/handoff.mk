@@ -24,10 +24,15 @@ HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 # Releases
 # ============================================================================
 
-# Release 4.0 serves both speed grades from one layout, which lies where
-# release 3.0's did. Earlier releases are built from their own release
+# Releases 4.0 and 4.1 serve both speed grades from one layout, which lies
+# where release 3.0's did. Earlier releases are built from their own release
 # commits.
-HANDOFF_RELEASE ?= 4.0
+HANDOFF_RELEASE ?= 4.1
+
+HANDOFF_TOP_RUN_4.1   = $(BUILD)/pnr/fdic
+HANDOFF_TOP_STAGE_4.1 = 7_route
+HANDOFF_RTL_4.1       = $(RTL_fdic)
+HANDOFF_CHANGE_4.1    = release 4.1 as routed
 
 HANDOFF_TOP_RUN_4.0   = $(BUILD)/pnr/fdic
 HANDOFF_TOP_STAGE_4.0 = 7_route
@@ -363,7 +368,7 @@ handoff-manifest:
 # Liberty step, so they come after it.
 handoff:
 	@[ -n '$(HANDOFF_RUN)' ] || { echo "CHECK FAIL handoff: give the run label as HANDOFF_RUN"; exit 1; }
-	@[ -n '$(HANDOFF_TOP_STAGE)' ] || { echo "CHECK FAIL handoff: no release $(HANDOFF_RELEASE), give 4.0 or 3.0"; exit 1; }
+	@[ -n '$(HANDOFF_TOP_STAGE)' ] || { echo "CHECK FAIL handoff: no release $(HANDOFF_RELEASE), give 4.1, 4.0 or 3.0"; exit 1; }
 	@$(foreach grade,$(HANDOFF_GRADES),[ -n '$(HANDOFF_PERIOD_$(grade))' ] \
 	     || { echo "CHECK FAIL handoff: no core period of grade $(grade) in its sign-off configurations"; exit 1; };)
 	@echo "hand-off: release $(HANDOFF_RELEASE), top $(HANDOFF_TOP).odb, shared views from $(HANDOFF_TOP_SIGNOFF)"
