@@ -50,8 +50,9 @@ global_connect
 # straight. Left to the repair, these buffers went beside the sinks at the
 # column channel and drew the wires along the row channel first, which took
 # u_part1/z_data[5] to 304.7 fF once extracted. The wires from the far pins
-# to these buffers are kept from the repair, whose estimate reads them over
-# the limit and would buffer them again at the column channel.
+# to these buffers are marked dont_touch, because the repair's estimate
+# reads them over the limit. The load repair at global route still buffers
+# a few of them at the column channel.
 set exit_buffer  sg13g2_buf_4
 set exit_buffers {}
 set exit_nets    0
