@@ -228,6 +228,12 @@ S15  flat       1c8ef59   flat timing   +0.349    0         +0.032 f   -     -  
 R17  fdic       f893c56   global route  -         -         -          1     -    -
 R17  fdic       f893c56   routed        +0.438    0         +0.256     -     0    -
 R17  fdic       f893c56   timing only   +0.291    0         +0.100 f   -     -    -
+S16  fdic_part  f893c56   routed        +0.397    0         +0.197     0     0    327,020
+S16  fdic_part  f893c56   sign-off      +0.366    0         +0.053 f   -     0 d  327,020
+S16  fdic       f893c56   routed        +0.438    0         +0.256     1     0    385,166
+S16  fdic       f893c56   sign-off      +0.291    0         +0.100 f   -     0 d  385,166
+S16  flat       f893c56   flat timing   +0.349    0         +0.021 f   -     -    -
+H09  fdic       f893c56   hand-off      +0.349    0         +0.021 f   -     -    -
 ===  =========  ========  ============  ========  ========  =========  ====  ===  ==========
 
 The router left no marker at either level in any routed run. P01 rows are
@@ -493,3 +499,10 @@ Records
 - ``R17_planning_metal5.rst``: the Metal5 rule over the register map's
   logic narrowed to the trunk's track and widened round the logic, five
   layouts, and both planning cases PLAN OK again.
+- ``S16_signoff.rst``: release 4.1 signed off under all four
+  configurations from a clean checkout, with flat timing and the budgets at
+  both periods and every project check.
+- ``H09_handoff.rst``: the hand-off of both grades made from S16, with the
+  least hold of the model at every corner.
+- ``C09_ci.rst``: CI of release 4.1 in 331 s in a fresh clone, with the
+  same-cycle bench and its selftest.

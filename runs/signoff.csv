@@ -1,34 +1,34 @@
 name,figure,value
 fdic,bench_block_cycles,1920
 fdic,bench_block_latency,2246
-fdic,cell_area_um2,392281
+fdic,cell_area_um2,385166
 fdic,core_area_um2,7.17321e+06
 fdic,die_area_um2,7.688e+06
 fdic,excepted_endpoints,772
 fdic,exceptions,17
-fdic,hold_slack_ns,0.107525
+fdic,hold_slack_ns,0.100222
 fdic,max_delays_ns,11.68
 fdic,period_ns,8.68
-fdic,power_mw,53.3653
-fdic,setup_slack_ns,0.632411
-fdic,synth_cells,13469
-fdic,timed_endpoints,15655
-fdic,wire_length_um,1.86704e+06
+fdic,power_mw,52.7611
+fdic,setup_slack_ns,0.561553
+fdic,synth_cells,13474
+fdic,timed_endpoints,15625
+fdic,wire_length_um,1.86971e+06
 fdic_122m,bench_block_cycles,1920
 fdic_122m,bench_block_latency,2246
-fdic_122m,cell_area_um2,392281
+fdic_122m,cell_area_um2,385166
 fdic_122m,core_area_um2,7.17321e+06
 fdic_122m,die_area_um2,7.688e+06
 fdic_122m,excepted_endpoints,772
 fdic_122m,exceptions,17
-fdic_122m,hold_slack_ns,0.107525
+fdic_122m,hold_slack_ns,0.100222
 fdic_122m,max_delays_ns,10.867
 fdic_122m,period_ns,8.138
-fdic_122m,power_mw,56.8866
-fdic_122m,setup_slack_ns,0.361411
-fdic_122m,synth_cells,13469
-fdic_122m,timed_endpoints,15655
-fdic_122m,wire_length_um,1.86704e+06
+fdic_122m,power_mw,56.2439
+fdic_122m,setup_slack_ns,0.290553
+fdic_122m,synth_cells,13474
+fdic_122m,timed_endpoints,15625
+fdic_122m,wire_length_um,1.86971e+06
 fdic_part,bench_block_cycles,1920
 fdic_part,bench_block_latency,2246
 fdic_part,cell_area_um2,327020
