@@ -16,13 +16,20 @@ through pins on the south edge. The ``clk`` period is 8.68 ns in the
 Function, ports and registers are given in Moosilauke-FDIC Specification and
 Moosilauke-FDIC Interface.
 
-This is release 4.0, the release to integrate. It adds the 122.88 MHz grade
-on one layout, implemented at 8.138 ns, which serves both grades. Its RTL,
-ports, pin order, outline and supply straps are release 3.0's. Release 4.0
-is signed off in S14 under both grades and handed off in H08, and its
-release commit is "Release 4.0". Section 12 gives what changed for the
-chip, and section 5.5 what differs between the grades. The figures of the
-other sections are release 3.0's where they name S12 or H07.
+This is release 4.1, the release to integrate. It mends two faults of
+release 4.0's top, a counter clear that lost the event of its own cycle and
+the pair-127 hold against a USER_CTRL write in the offer's first cycle, and
+lays the top out again. Its ports, pin order, outline, supply straps and
+partition layout are release 4.0's. Release 4.1 is signed off in S16 under
+both grades and handed off in H09, and its release commit is "Release 4.1".
+Section 13 gives what changed for the chip.
+
+Release 4.0 added the 122.88 MHz grade on one layout, implemented at
+8.138 ns, which serves both grades. Its RTL, ports, pin order, outline and
+supply straps are release 3.0's. Release 4.0 is signed off in S14 and
+handed off in H08. Section 12 gives what it changed for the chip, and
+section 5.5 what differs between the grades. The figures of the other
+sections are release 3.0's where they name S12 or H07.
 
 Release 3.0 was the previous base. It is a new base layout, in
 which every cell of the partition and of the top is placed and routed again.
@@ -906,7 +913,56 @@ Metal5 over the APB bridge, the register file and the output stage carries
 no signal, so that a metal-only change there can keep to Metal1 to Metal4
 (section 13.7.1 of the specification).
 
-13 Not checked
+13 Changes in release 4.1
+=========================
+
+The partition's layout and views are release 4.0's, and the top was placed
+and routed again, so the top's views differ from H08's. The items that
+matter to the chip are listed below, from S16 and H09.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 4.1
+     - Release 4.0
+   * - Least output hold of the model, slow / typ / fast
+     - 1.205 / 0.642 / 0.361 ns
+     - 1.426 / 0.776 / 0.441 ns
+   * - Least input hold of the model, fast
+     - 0.079 ns (``apb_pwdata[10]``)
+     - 0.085 ns (``apb_pwdata[2]``)
+   * - Least port setup of the model, slow, ``func``
+     - +1.342 ns at 8.68 ns, +0.811 ns at 8.138 ns
+     - +0.679 ns at 8.68 ns, +0.408 ns at 8.138 ns
+   * - H-tree taps, slow / fast
+     - 1.721 to 1.722 / 0.676 to 0.678 ns
+     - 1.752 to 1.755 / 0.702 to 0.704 ns
+   * - Insertion delay, flat, slow
+     - 3.099 ns
+     - 3.090 ns
+   * - Worst budget side, setup / hold
+     - +1.171 ns at 8.138 ns, +1.442 ns at 8.68 ns / +0.129 ns
+     - +0.680 ns at 8.138 ns, +0.951 ns at 8.68 ns / +0.117 ns
+   * - Power at the workload, top with its partitions
+     - 56.24 mW at 8.138 ns, 52.76 mW at 8.68 ns
+     - 56.89 mW at 8.138 ns, 53.37 mW at 8.68 ns
+
+A write to a counter now clears it in the access cycle, and an event of
+that cycle is counted after the clear (Moosilauke-FDIC Interface, section
+4), so a count read after a clear holds every event from the clear's
+access cycle on. An off user's pair-127 word passes the hold only
+when its USER_CTRL.user_off bit is set after the writes up to the cycle of
+the offer, the value that then discards it, so a clearing write can no
+longer let a word through the hold and into a block (Moosilauke-FDIC
+Specification, section 7.4). Each output of ``u_part1`` and ``u_part3`` is
+buffered in the top's strip where its wire leaves the partition below, and
+Metal5 over the register map's logic is closed to signals apart from the
+clock trunk's own track (Moosilauke-FDIC Specification, sections 13.4 and
+13.7).
+
+14 Not checked
 ==============
 
 The items below were not checked, or only in part.
